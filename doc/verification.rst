@@ -1,0 +1,136 @@
+.. ==========================================================================
+.. verification.rst: testbench runs and test case format
+.. ==========================================================================
+
+=============================
+Verification of the read folder
+=============================
+
+1. Testbench
+============
+
+The top-level testbench ``ccs_tb`` drives ``ccs_top`` from a test case
+and checks every packet on the stream against the packets that the
+reference model expects. The reference model (``model/ccs_model.py``) is
+written from the specification and is exact at the record level. The
+case generator (``model/make_cases.py``) writes each case's stimulus and
+expected results to ``tests/cases/NAME/``.
+
+A run selects its case with ``+test=NAME``. Each run ends with ``BENCH
+PASS`` or ``BENCH FAIL`` and has a watchdog.
+
+1.1 Runs
+--------
+
+The following table lists the runs.
+
+================= ==============================================================
+Run               Contents
+================= ==============================================================
+``workload``      Sustained traffic with ``in_valid`` held high, four wells open
+                  at all times, several passes per well, alternating strands,
+                  adapters with substitutions and indels, one cut-subread well
+                  and random stream backpressure. Prints ``FIGURE
+                  cycles_per_kbase``. It is also the power workload.
+``inserts400``    Sustained traffic of 400-base inserts. Prints the figure.
+``inserts2000``   Sustained traffic of 2,000-base inserts. Prints the figure.
+``errors``        Fifth well, repeated start of read, beats of wells not
+                  open, ten back-to-back errors, counters read back.
+``core_reset``    ``rst_n`` alone in mid-traffic, an ingress beat offered in
+                  the first cycle after it ends, registers kept.
+``axi_reset``     ``s_axil_aresetn`` alone in mid-traffic, open wells keep
+                  their configuration, an AXI4-Lite access in the first
+                  cycle after it ends, counters kept.
+``resets``        Both resets at their minimum length, alone and together,
+                  from a random state and in each cycle of a counter read.
+``limits``        Templates of 2,048 and 2,049 calls, more than 63 passes,
+                  error-free wells, deletions before a window boundary,
+                  wells ending mid-pass, a missing adapter, adapters with
+                  indels.
+``registers``     Register map, reserved bits, byte strobes, unmapped
+                  addresses, an adapter rewrite while wells are open.
+``trace``         Trace bus latency and hold, with traffic.
+================= ==============================================================
+
+1.2 Throughput figure
+---------------------
+
+``FIGURE cycles_per_kbase N`` is ``1000 x 4 x C / K``, where C is the
+number of ``clk`` cycles from the first to the last ingress beat
+accepted and K the number of calls accepted in that interval. The
+workload is long enough that the engines' buffers hold under 2% of its
+calls.
+
+2. Test case format
+===================
+
+Each case is a directory ``tests/cases/NAME/`` with two files read by
+``$readmemh``. Word 0 of each file holds the number of words that follow.
+
+2.1 Stimulus
+------------
+
+``stim.hex`` holds one 96-bit command per line, executed in order.
+
+======== ===== ===============================================================
+Bits     Width Field
+======== ===== ===============================================================
+95:88    8     Operation
+87:64    24    Argument
+63:0     64    Data
+======== ===== ===============================================================
+
+The operations are the following.
+
+==== ================ ==========================================================
+Code Name             Action
+==== ================ ==========================================================
+0x01 ``BEAT``         Hold ``in_valid`` low for ``arg`` cycles, then offer
+                      ``data`` until it is accepted
+0x02 ``IDLE``         Hold ``in_valid`` low for ``arg`` cycles
+0x03 ``WRITE``        AXI4-Lite write of ``data[31:0]`` with strobes
+                      ``data[35:32]`` to address ``arg[11:0]``
+0x04 ``READ``         AXI4-Lite read of ``arg[11:0]``; fail unless the data
+                      equals ``data[31:0]`` in the bits set in ``data[63:32]``
+0x05 ``CORE_RESET``   ``rst_n`` low for ``arg`` ``clk`` cycles
+0x06 ``AXI_RESET``    ``s_axil_aresetn`` low for ``arg`` ``aclk`` cycles
+0x07 ``DRAIN``        Wait until every required packet listed so far has
+                      arrived
+0x08 ``READY``        Stream backpressure: ``m_axis_tready`` low in ``arg``
+                      percent of cycles, from seed ``data[31:0]``
+0x09 ``BOTH_RESET``   Both resets low for ``arg`` ``clk`` cycles, starting on
+                      an ``aclk`` edge
+0x0a ``READ_RESET``   Start an AXI4-Lite read of ``arg[11:0]`` and, ``arg[23:16]``
+                      ``clk`` cycles after ``arvalid`` rises, assert the resets
+                      in ``data[1:0]`` (1 core, 2 AXI4-Lite, 3 both) for
+                      ``data[15:8]`` ``clk`` cycles; the read data is not
+                      checked
+0x0b ``RANDOM``       ``arg`` cycles of unchecked random beats, protocol errors
+                      and register reads from seed ``data[31:0]``
+0x00 ``END``          End of the case
+==== ================ ==========================================================
+
+A core reset cuts any packet in progress on the stream, and the
+testbench drops such a partial packet.
+
+2.2 Expected packets
+--------------------
+
+``expect.hex`` holds one 136-bit word per record, grouped by packet in
+the order in which the model finishes them.
+
+======== ===== ===============================================================
+Bits     Width Field
+======== ===== ===============================================================
+127:0    128   Record
+128      1     Last record of the packet
+129      1     First record of the packet (the header)
+131      1     Optional: the packet may be missing, and must match if present
+135:132  4     Zero
+======== ===== ===============================================================
+
+The testbench matches each packet that arrives to an expected packet by
+the well tag and piece number of its header, and fails on a packet that
+matches none, on a record that differs, and at the end of the case on a
+required packet that has not arrived. Packets of wells that are in
+flight at a core reset are optional.
