@@ -76,7 +76,9 @@ asynchronous.
 ----------
 
 Both resets are active low and synchronous to their own clock. A reset
-clears every control register of its domain. Data registers whose content
+clears every control register of its domain. The ports that a reset holds
+idle are low from the first edge of their clock that samples the reset
+low, because every one of them is driven from a register. Data registers whose content
 is qualified by a cleared valid bit, SRAM contents and the trace bus data
 registers are not cleared.
 
@@ -248,11 +250,13 @@ Bits     Width Field
 26:0     27    Well tag
 27       1     Cut: 0 for a folded well, 1 for a cut-subread piece
 28       1     Last packet of the well
-39:29    11    Piece number, from 0 in each well (0 for a folded well)
+39:29    11    Piece number, from 0 in each well, wrapping (0 for a folded
+               well)
 51:40    12    Records that follow the header in this packet
 63:52    12    Template length m (folded), calls in this piece (cut)
 71:64    8     Passes folded, saturating at 255 (folded); subread index,
-               saturating at 255 (cut)
+               from 0 over the subreads that have calls, saturating at
+               255 (cut)
 87:72    16    Sum of the window edit distances of the well, saturating
                at 65,535 (folded); zero (cut)
 127:124  4     Type ``a``
@@ -322,8 +326,8 @@ well-not-open errors.
 ---------------------
 
 The packer grants one engine at a time, in round-robin order from the
-engine after the last one granted, among the engines whose ``rec_valid``
-is high. It holds the grant until the engine's ``rec_last`` record is
+engine after the last one granted (engine 0 first after a core reset),
+among the engines whose ``rec_valid`` is high. It holds the grant until the engine's ``rec_last`` record is
 taken. Packets of one engine leave in the order in which the engine
 finished its wells. The order of packets from different engines is free.
 
@@ -342,6 +346,8 @@ that the downstream receiver captures it two cycles after it was
 captured here. The data registers load only when their valid input is set
 (through a clock gate), so ``trc_out_data`` holds the last valid value
 while ``trc_out_valid`` is low. A core reset clears both valid stages.
+The data registers are not reset and may load during a core reset, so
+``trc_out_data`` is defined again from the first valid value after it.
 
 6. Registers
 ============
@@ -382,14 +388,18 @@ Offset  Name                  Type Contents
 
 Every read-write register resets to zero. Bits [31:16] of
 ``ENGINE_CFG`` are reserved for a later limit: they read as zero and
-writes to them are ignored. Adapter base ``b`` lies in bits ``2b+1:2b``
+writes to them are ignored. Its bits [7:6] and [15:12] are unused, read as
+zero and ignore writes. ``CONTROL`` reads as zero, and a write clears the
+counters only when ``s_axil_wstrb[0]`` is set. The two low address bits
+are ignored. Adapter base ``b`` lies in bits ``2b+1:2b``
 of ``ADAPTER0`` to ``ADAPTER2`` taken as one 96-bit value. An
 ``ADAPTER_LEN`` above 48 acts as 48.
 
-The counters are 32 bits wide, run on ``clk`` and wrap. A read returns
-the count at the ``aclk`` edge on which the read address is accepted.
-A clear from ``CONTROL`` and an event in the same cycle leave the count at
-zero.
+The counters are 32 bits wide, run on ``clk`` and wrap. A read of a
+counter or of ``STATUS`` returns the value at the ``aclk`` edge on which
+the read address is accepted. A clear holds every counter at zero in the
+two ``clk`` cycles of the ``aclk`` cycle that follows the write's
+acceptance, so events in those two cycles are not counted.
 
 6.2 Concurrent accesses
 -----------------------
@@ -398,9 +408,10 @@ The register file serves one transfer at a time. When a write (address
 and data both valid) and a read are both waiting, the read is served
 first. A read of a register that a write updates returns the value
 before the write if the read is served first, and the new value
-otherwise. A configuration write takes effect on the ``cfg_*`` bus on the
-next ``aclk`` edge, and an engine that takes a well in the same ``clk``
-cycle may latch either the old or the new value.
+otherwise. A configuration write takes effect on the ``cfg_*`` bus at the
+``aclk`` edge that follows its acceptance. An engine that accepts a
+start-of-read beat from two ``clk`` cycles before to two ``clk`` cycles
+after that edge may latch either the old or the new value.
 
 7. Fold engine
 ==============
@@ -419,7 +430,14 @@ The calls of a well, in order, form its read. The adapter matcher (section
 starts the next one at ``h + 1``. The end of read ends the last subread.
 A subread with no calls is dropped and is not a pass.
 
-The first subread of a well is its template, of m calls. If m is more
+The pass buffer stores the calls of a well two per word in read order,
+whatever the beats that carried them. It holds 512 calls. The band needs
+at most the rows of its own window (256), the rows that its cells hold
+beyond the path (W-1) and the calls held back by the release delay
+(``L + LIMIT``, at most 63), 382 calls in all, so the band can always
+finish a window once the walker has finished the window before it.
+
+The first subread of a well that has calls is its template, of m calls. If m is more
 than 2,048 the well is a cut-subread well (section 7.8). Otherwise each
 later subread is a pass, and is aligned to the template (sections 7.3 to
 7.6). Pass numbers q count from 0 for the template. A pass is aligned to
@@ -433,7 +451,8 @@ Pass     Rule
 Closed   Ended by an adapter hit. Aligned end to end: from (0, 0) to (n, m).
 Capped   More than ``floor(3m/2)`` calls. Only its first ``n = floor(3m/2)``
          calls are aligned, as a closed pass, and the rest is dropped. It
-         counts as two passes for the strand order.
+         counts as two passes for the strand order, and as one pass folded
+         in the header and on ``evt_pass``.
 Open     Ended by the end of read, with at most ``floor(3m/2)`` calls. Its
          alignment ends at its last call with a free template end
          (section 7.4).
@@ -530,8 +549,10 @@ not in the band:
 * left: ``S(i, j-1)`` on d, plus 1.
 
 The score is the smallest candidate. The cell's two-bit traceback pointer
-names the candidate that gave it, with diagonal before up before left on
-a tie, and is ``none`` when the score is INF.
+names the candidate that gave it, and is ``none`` when the score is INF.
+On a tie an even pass takes up, then left, then diagonal, and an odd pass
+takes diagonal, then up, then left. Both strands then place an indel in a
+run of equal bases at the same forward template position.
 
 ============ ======== =============================
 Pointer      Code     Move into the cell
@@ -553,10 +574,12 @@ A closed or capped pass ends on the step that computes anti-diagonal
 ``n + m``. Its end cell is ``(n, m)``, which rules 2 and 3 keep in the
 band.
 
-An open pass ends on the first step whose anti-diagonal holds row n in
-the band with a finite score that is the lowest score in the band on that
-anti-diagonal (ties count), or else on the step whose row-n cell has
-``j = m``. Its end cell is that row-n cell.
+An open pass ends on the first step that computes anti-diagonal ``d+1``
+whose row-n cell has a finite score no greater than every score that the
+band holds for anti-diagonals d and ``d+1`` (after a restart, the seed's
+anti-diagonal counts as d), or else on the step whose row-n cell has ``j =
+m``. Its end cell is that row-n cell. Two anti-diagonals are compared
+because a match moves two anti-diagonals at once.
 
 The next pass of the well starts on the step after the end step, from
 its own origin. Steps of consecutive passes follow each other in the same
@@ -575,7 +598,9 @@ has a pick: the cell with the lowest score among the cells of the
 window's last two steps that belong to that pass, the later step first on
 a tie, and then the lower cell index. The next window's band restarts
 from the pick (section 7.3). If the pick lies on step 254, the band of step
-255 is dropped and recomputed from the restart.
+255 is dropped and recomputed from the restart. If the pass of step 255
+began on step 255, the window has no pick: step 255 is dropped, and the
+next window starts that pass again from its origin.
 
 The window's edit distance is the sum of the end scores of the path
 segments that its walk follows (section 7.6): the pick's score and the
@@ -597,7 +622,8 @@ windows' walks therefore join exactly, and no cell is booked twice.
 
 Every move into a cell ``(i, j)`` with ``1 <= j <= m`` books one update on
 the record of template position ``p(j) = j - 1`` for an even pass and ``p(j)
-= m - j`` for an odd pass:
+= m - j`` for an odd pass, except that an insertion on an odd pass goes to
+``m - j - 1``, the forward position before the inserted call:
 
 ============ =================================================================
 Move         Update of record p(j)
@@ -615,9 +641,10 @@ folded. The seed and the origin are not booked.
 
 **Saturation.** Let N be the sum of the four base counts. If an update
 would make N more than 63, the insertion count more than 31 or the
-deletion count more than 31, every count and sum of the record is halved
-(rounded down) and the update is then applied to the halved record, in
-one write.
+deletion count more than 31, every field of the record is halved and the
+update is then applied to the halved record, in one write. Counts are
+rounded up and sums down, so a sum never exceeds its field's largest
+value times N, and the means stay within their fields.
 
 7.7 Emitter
 -----------
@@ -669,3 +696,24 @@ section 7.5 is computed for every window before its walk, beside the
 record accumulator. A limit of zero will mean no limit, so the design
 with ``cfg_spare`` tied low will behave as the changed design with the
 limit at zero.
+
+9. Known limits
+===============
+
+The following limits of the folding rules are accepted as they stand.
+
+================================= ==============================================
+Case                              Outcome
+================================= ==============================================
+Wells with a single subread       One record per call leaves the engine, and
+                                  the packer takes one record per cycle, so such
+                                  wells pass at about half the link's rate.
+                                  The throughput target applies to wells of two
+                                  or more passes.
+A partial first subread           The template is shorter than the insert, so
+                                  full passes exceed ``floor(3m/2)`` and are
+                                  capped, which also shifts their strand order.
+Adapter copies with indels        The subread ends ``L`` calls before the hit,
+                                  so an adapter that lost or gained a base moves
+                                  the subread's end by one call.
+================================= ==============================================
