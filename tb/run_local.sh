@@ -1,0 +1,67 @@
+#!/usr/bin/env bash
+# ============================================================================
+# run_local.sh: build the top-level testbench and run one case
+# ============================================================================
+# usage: tb/run_local.sh [CASE] [PLUSARG ...]
+
+set -euo pipefail
+
+root=$(cd "$(dirname "$0")/.." && pwd)
+cd "$root"
+case_name=${1:-trace}
+shift || true
+work=build/tb_local
+mkdir -p "$work/models"
+
+# ----------------------------------------------------------------------------
+# Simulation models
+# ----------------------------------------------------------------------------
+
+# The kit's fakeram models OR each write into the old word, so run-time
+# copies are made that replace the word.
+kit=$FLOW_HOME/platforms/asap7/verilog
+for macro in fakeram_256x128 fakeram7_256x34 fakeram7_256x256; do
+  sed 's/(wd_in) | (mem\[addr_in\])/wd_in/' "$kit/$macro.v" > "$work/models/$macro.v"
+done
+
+cat > "$work/models/ICGx1_ASAP7_75t_R.v" <<'EOF'
+module ICGx1_ASAP7_75t_R (output GCLK, input ENA, input SE, input CLK);
+  reg enable_latch;
+  always_latch if (!CLK) enable_latch = ENA | SE;
+  assign GCLK = CLK & enable_latch;
+endmodule
+EOF
+
+# ----------------------------------------------------------------------------
+# Build
+# ----------------------------------------------------------------------------
+
+if [[ -f design.json ]]; then
+  mapfile -t rtl < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
+else
+  mapfile -t rtl < <(ls rtl/common/*.sv rtl/macros/*.sv rtl/engine/*.sv rtl/top/*.sv)
+fi
+
+verilator --binary --timing --timescale 1ns/1ps \
+  -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY \
+  -DFUNCTIONAL -DUNIT_DELAY= --x-initial unique --x-assign unique \
+  --top-module ccs_tb -o bench --Mdir "$work/obj" -j 4 -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
+  "$work"/models/*.v "${rtl[@]}" tb/ccs_tb*.sv > "$work/build.log" 2>&1 || {
+    grep -m 5 '%Error' "$work/build.log" || tail -n 20 "$work/build.log"
+    echo "run_local: the bench does not build, see $work/build.log"
+    exit 1
+  }
+
+# ----------------------------------------------------------------------------
+# Run
+# ----------------------------------------------------------------------------
+
+log=$work/run.$case_name.log
+status=0
+start=$(date +%s.%N)
+"$work/obj/bench" +verilator+seed+1 "+test=$case_name" "$@" +period_ns=0.909 > "$log" 2>&1 || status=$?
+seconds=$(echo "$(date +%s.%N) - $start" | bc)
+grep -E '^(ERROR|FIGURE|ccs_tb:|BENCH)' "$log" | head -n 40 || true
+verdict=$(grep -v -E '^(- |FIGURE |\[)|^%Error: .*\$stop|^Aborting' "$log" | grep -v '^$' | tail -n 1)
+printf 'run_local: %s in %.1f s, exit %d, see %s\n' "$case_name" "$seconds" "$status" "$log"
+[[ $status -eq 0 && $verdict == "BENCH PASS" ]] || exit 1
