@@ -40,10 +40,16 @@ module ccs_tb_stream (
   bit           packet_optional [PacketLimit];
   bit           packet_arrived  [PacketLimit];
   int           packet_next   [PacketLimit];
+  int           packet_well   [PacketLimit];
   int           key_first [logic [37:0]];
   int           key_last  [logic [37:0]];
-  int           tag_pending [logic [26:0]];
-  bit           tag_sent    [logic [26:0]];
+
+  // the packets of one well follow each other, the last one flagged
+  int           well_count                   = 0;
+  int           well_first    [PacketLimit];
+  int           well_size     [PacketLimit];
+  logic [26:0]  well_tag      [PacketLimit];
+  bit           well_closed                  = 1'b1;
 
   int           error_count    = 0;
   bit           load_broken    = 1'b0;
@@ -83,13 +89,17 @@ module ccs_tb_stream (
     key_last[key] = packet_count;
     if (optional)
       optional_count++;
-    else begin
+    else
       left_count++;
-      if (tag_pending.exists(header[26:0]))
-        tag_pending[header[26:0]]++;
-      else
-        tag_pending[header[26:0]] = 1;
+    if (well_closed || well_tag[well_count - 1] != header[26:0]) begin
+      well_first[well_count] = packet_count;
+      well_size[well_count]  = 0;
+      well_tag[well_count]   = header[26:0];
+      well_count++;
     end
+    well_size[well_count - 1]++;
+    well_closed                = header[28];
+    packet_well[packet_count]  = well_count - 1;
     packet_count++;
   endfunction
 
@@ -187,6 +197,9 @@ module ccs_tb_stream (
   int           received_packets  = 0;
   int           dropped_packets   = 0;
   int           ignored_packets   = 0;
+  int           listed_wells      = 0;
+  logic [26:0]  open_tag [4];
+  bit           open_slot [4]     = '{4{1'b0}};
 
   function automatic bit same_records(input int packet);
     if (packet_length[packet] != received_count)
@@ -198,13 +211,10 @@ module ccs_tb_stream (
   endfunction
 
   function automatic void arrive(input int packet);
-    logic [26:0] tag;
     packet_arrived[packet] = 1'b1;
     if (!packet_optional[packet]) begin
-      tag = expect_memory[packet_first[packet]][26:0];
       left_count--;
-      tag_pending[tag]--;
-      if (tag_sent.exists(tag))
+      if (packet_well[packet] < listed_wells)
         waiting_count--;
     end
   endfunction
@@ -307,6 +317,46 @@ module ccs_tb_stream (
     end
   endfunction
 
+  // A well's packets are listed once its end-of-read beat is in, as the
+  // model lists them. Protocol errors are replayed so that their beats
+  // close nothing.
+  function automatic void list_well(input logic [26:0] tag);
+    int first;
+    if (listed_wells >= well_count || well_tag[listed_wells] != tag)
+      return;
+    first = well_first[listed_wells];
+    for (int packet = first; packet < first + well_size[listed_wells]; packet++)
+      if (!packet_optional[packet] && !packet_arrived[packet])
+        waiting_count++;
+    listed_wells++;
+  endfunction
+
+  function automatic void follow_beat(input logic [63:0] beat);
+    int slot;
+    int free;
+    slot = -1;
+    free = -1;
+    for (int index = 3; index >= 0; index--) begin
+      if (open_slot[index] && open_tag[index] == beat[63:37])
+        slot = index;
+      if (!open_slot[index])
+        free = index;
+    end
+    if (beat[35]) begin
+      if (slot >= 0 || free < 0)
+        return;
+      slot            = free;
+      open_slot[slot] = 1'b1;
+      open_tag[slot]  = beat[63:37];
+    end
+    else if (slot < 0)
+      return;
+    if (beat[36]) begin
+      open_slot[slot] = 1'b0;
+      list_well(beat[63:37]);
+    end
+  endfunction
+
   function automatic void list_missing();
     int shown;
     shown = 0;
@@ -357,23 +407,21 @@ module ccs_tb_stream (
     stall_keep    = m_axis_tkeep;
     stall_last    = m_axis_tlast;
 
+    if (random_start)
+      unchecked = 1'b1;
+    if (in_valid && in_ready && !unchecked)
+      follow_beat(in_data);
+
     if (!rst_n) begin
       if (in_packet)
         dropped_packets++;
       in_packet = 1'b0;
       unchecked = 1'b0;
       judged    = 1'b1;
+      open_slot = '{4{1'b0}};
     end
     reset_previous = rst_n;
 
-    if (in_valid && in_ready && in_data[35] && !tag_sent.exists(in_data[63:37])) begin
-      tag_sent[in_data[63:37]] = 1'b1;
-      if (tag_pending.exists(in_data[63:37]))
-        waiting_count += tag_pending[in_data[63:37]];
-    end
-
-    if (random_start)
-      unchecked = 1'b1;
     if (final_check)
       list_missing();
 
