@@ -320,7 +320,8 @@ Well not open               A beat without start of read whose tag is not open
 =========================== ==================================================
 
 The beats that follow a dropped fifth well's start of read are counted as
-well-not-open errors.
+well-not-open errors. A start of read whose tag is open is a repeated start of read,
+even while four wells are open.
 
 5.2 Packer and stream
 ---------------------
@@ -670,7 +671,9 @@ The header of a folded well has cut 0, last 1, piece 0, m records, the
 template length m, the number of passes aligned (template excluded) and
 the sum of the window edit distances of the well.
 
-A well whose template is the only subread emits its initial records.
+A well whose template is the only subread emits its initial records. A well
+with no subread that has calls (every call lies in adapters) emits a
+header with m equal to zero and no consensus records.
 
 7.8 Cut-subread wells
 ---------------------
