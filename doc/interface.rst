@@ -153,7 +153,9 @@ The bus has no ready. A sample captured at ``clk`` edge E is driven on
 ``trc_out_*`` after edge E+1, so the receiver captures it at E+2, exactly
 two cycles later. ``trc_out_data`` holds the last valid sample while
 ``trc_out_valid`` is low. A core reset clears both valid stages, so a
-sample is passed only when ``rst_n`` is high at both E and E+1.
+sample is passed only when ``rst_n`` is high at both E and E+1. The data
+registers are not reset and may load during a core reset, so
+``trc_out_data`` is defined again from the first valid sample after it.
 
 2.5 AXI4-Lite
 -------------
@@ -237,7 +239,8 @@ The ``cfg_*`` inputs are static. The engine latches them at the ``clk``
 edge at which it accepts a start-of-read beat, and keeps them for that
 well. ``evt_busy`` is a level and ``evt_calls`` a count per cycle.
 ``evt_pass`` and ``evt_well`` are high for one cycle per event, because
-the counters add one for every cycle in which they are high.
+the counters add one for every cycle in which they are high. A capped pass
+gives one ``evt_pass``.
 
 4. Resets
 =========
@@ -255,8 +258,8 @@ Reset               Clock  Minimum       Outputs held low                      C
                                          ``bvalid``, ``arready``, ``rvalid``   transfer in progress
 =================== ====== ============= ===================================== ===================================
 
-The outputs listed are low in every cycle that follows an edge of their
-clock at which the reset was sampled low. ``in_ready`` also stays low until
+Each output listed is driven from a register, and is low in every cycle
+that follows an edge of its clock at which the reset was sampled low. ``in_ready`` also stays low until
 the two reset registers at the top and the one in each engine have
 released, and it rises within four ``clk`` cycles after ``rst_n`` rises.
 
@@ -304,7 +307,8 @@ Offset  Name                  Type Reset          Cleared by
 ======= ===================== ==== ============== ===============================
 
 Every other address reads as zero and ignores writes, and every response
-is OKAY. Byte strobes are honoured on the read-write registers.
+is OKAY. Address bits 1:0 are ignored. Byte strobes are honoured on the
+read-write registers. ``CONTROL`` reads as zero.
 
 5.1 Fields
 ----------
@@ -315,20 +319,23 @@ configuration registers.
 =============== ======= ====================================================
 Register        Bits    Field
 =============== ======= ====================================================
-``CONTROL``     0       Write 1 to clear every counter
+``CONTROL``     0       Write 1 with ``s_axil_wstrb[0]`` set to clear
+                        every counter
 ``STATUS``      3:0     Engine e busy (``evt_busy``) in bit e
 ``STATUS``      7:4     Engine e has an open well in bit 4 + e
 ``STATUS``      11:8    Number of open wells, 0 to 4
 ``ENGINE_CFG``  5:0     ``ADAPTER_LEN``, drives ``cfg_adapter_len``
 ``ENGINE_CFG``  11:8    ``ADAPTER_LIMIT``, drives ``cfg_adapter_limit``
+``ENGINE_CFG``  7:6     Unused, reads as zero, writes ignored
+``ENGINE_CFG``  15:12   Unused, reads as zero, writes ignored
 ``ENGINE_CFG``  31:16   Reserved, reads as zero, writes ignored
 ``ADAPTER0..2`` 31:0    Adapter bases, drive ``cfg_adapter``
 =============== ======= ====================================================
 
 The three adapter registers form one 96-bit value with ``ADAPTER0`` in bits
 31:0, and adapter base b lies in its bits 2b+1:2b. An ``ADAPTER_LEN`` above
-48 acts as 48. A configuration write reaches ``cfg_*`` on the next
-``aclk`` edge.
+48 acts as 48. A configuration write reaches ``cfg_*`` at the ``aclk``
+edge that follows its acceptance.
 
 5.2 Counters
 ------------
@@ -348,8 +355,11 @@ Counter                Adds
 ``ENGe_WELLS``         1 while ``evt_well`` of engine e is high
 ====================== ======================================================
 
-A read returns the count at the ``aclk`` edge on which the read address is
-accepted. The beats that follow a dropped fifth well's start of read are
+A read of a counter or of ``STATUS`` returns the value at the ``aclk``
+edge on which the read address is accepted. A clear holds every counter at
+zero in the two ``clk`` cycles of the ``aclk`` cycle that follows the
+write's acceptance, and events in those two cycles are not counted. The
+beats that follow a dropped fifth well's start of read are
 counted as well-not-open errors.
 
 6. Concurrent requests
@@ -365,14 +375,21 @@ Write (address and data valid) and read     The read is served first and returns
 waiting in the same cycle                   before the write.
 Read of a register that a write updates     Old value if the read is served first, new value
                                             otherwise.
-``CONTROL[0]`` clear and a counted event    The count is zero after the clear.
-in the same cycle
+``CONTROL[0]`` clear and a counted event    An event in either ``clk`` cycle of the
+                                            ``aclk`` cycle after the write's acceptance is
+                                            lost, and the count is zero after it.
+Counter or ``STATUS`` read and a change of  The value at the ``aclk`` edge that accepts the
+the value                                   read address.
 Counter read during a core reset            Returns zero.
-Configuration write and an engine taking a  The engine latches the old or the new value.
-well in the same ``clk`` cycle              Order free.
+Configuration write and an engine accepting The engine latches the old or the new value if
+a start of read                             it accepts the beat from two ``clk`` cycles
+                                            before to two after the ``aclk`` edge that
+                                            updates ``cfg_*``. Outside that window it
+                                            latches the value then on ``cfg_*``.
 Several engines holding a whole packet      Round robin from the engine after the last one
-                                            granted. The grant is held to ``rec_last``.
-                                            Order between engines free.
+                                            granted, engine 0 first after a core reset. The
+                                            grant is held to ``rec_last``. Order between
+                                            engines free.
 Start of read with four wells open          Fifth-well error, dropped in one cycle, no stall.
 Start of read whose tag is already open     Repeated start-of-read error, dropped. The open
                                             well keeps its engine.
@@ -392,27 +409,3 @@ AXI4-Lite reset during a transfer           The transfer is abandoned without a 
 Both resets together                        Reset state from any state, each reset at least
                                             its minimum length.
 =========================================== =================================================
-
-7. Points not yet defined
-=========================
-
-The specification does not yet define the following, so verification
-must not check them until it does:
-
-* whether the outputs held low in reset are already low in the cycle in
-  which the reset first goes low, before an edge has sampled it,
-* the ``clk`` cycles in which a ``CONTROL[0]`` clear acts, since one
-  ``aclk`` cycle spans two ``clk`` cycles,
-* the ``clk`` cycles around a configuration write in which an engine that
-  takes a well may latch either value,
-* ``ENGINE_CFG`` bits 7:6 and 15:12, the value read from ``CONTROL``, and
-  whether a ``CONTROL`` write with ``s_axil_wstrb[0]`` low clears,
-* whether ``STATUS`` is sampled like the counters, and how an address with
-  bits 1:0 not zero is decoded,
-* whether ``trc_out_data`` can change while ``rst_n`` is asserted,
-* the engine that the packer's round robin starts from after a core reset,
-* the template of a well whose first subread is empty because its first
-  adapter hit lies within ``ADAPTER_LEN`` of the read start,
-* the piece number past 2,047 pieces, the first subread index of a
-  cut-subread well, and whether a capped pass counts once or twice in the
-  header and in ``evt_pass``.
