@@ -124,7 +124,8 @@ records ends with a half beat whose ``m_axis_tkeep`` is ``0000ffff`` and
 whose bits 255:128 are zero. Every other beat has ``m_axis_tkeep`` all
 ones. The record formats are those of specification 4.3.
 
-A folded well leaves as one packet of m + 1 records. A cut-subread well
+A folded well leaves as one packet of m + 1 records, a bare header when
+no subread has calls (m is then zero). A cut-subread well
 leaves as pieces of at most 1,024 calls, each a packet of at most 257
 records. Packets of one engine leave in the order in which that engine
 finished its wells, and the order of packets from different engines is
@@ -390,9 +391,11 @@ Several engines holding a whole packet      Round robin from the engine after th
                                             granted, engine 0 first after a core reset. The
                                             grant is held to ``rec_last``. Order between
                                             engines free.
-Start of read with four wells open          Fifth-well error, dropped in one cycle, no stall.
-Start of read whose tag is already open     Repeated start-of-read error, dropped. The open
-                                            well keeps its engine.
+Start of read of a new tag with four wells  Fifth-well error, dropped in one cycle, no stall.
+open
+Start of read whose tag is already open     Repeated start-of-read error, dropped, also
+                                            with four wells open. The open well keeps its
+                                            engine.
 Beat whose tag is not open, without start   Well-not-open error, dropped in one cycle.
 of read
 New well with several engines free          Takes the lowest-numbered engine with no open
