@@ -1,0 +1,41 @@
+// ============================================================================
+// ccs_trace_station.sv: one register stage of the sensor-trace bus
+// ============================================================================
+
+module ccs_trace_station (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+  input  logic         in_valid,
+  input  logic [255:0] in_data,
+  output logic         out_valid,
+  output logic [255:0] out_data
+);
+
+  logic load;
+  logic data_clk;
+
+  // Data loads only with a valid beat that survives the reset, so out_data
+  // keeps the last value that left with out_valid high.
+  assign load = rst_n & in_valid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      out_valid <= 1'b0;
+    end else begin
+      out_valid <= in_valid;
+    end
+  end
+
+  clock_gate u_data_gate (
+    .clk         (clk),
+    .enable      (load),
+    .test_enable (scan_en),
+    .gated_clk   (data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
+    out_data <= in_data;
+  end
+
+endmodule
