@@ -1,0 +1,190 @@
+.. ==========================================================================
+.. design_review.rst: review findings, fixes and covering runs
+.. ==========================================================================
+
+==================================
+Design review of the read folder
+==================================
+
+1. Review
+=========
+
+The architecture plan was reviewed before design work by reviewers who
+had no part in it. They worked concrete cases through the plan, recomputed
+its budgets and reported only faults that they could show with a failing
+case. Findings R1 to R16 were fixed in the plan and carried into the
+specification *Monsaraz-CCS circular-consensus read folder*. The
+specification was then reviewed in the same way, which gave findings P1
+to P8.
+
+A finding is serious when it gives wrong results, a hang or a missed
+target in ordinary traffic, moderate when it does so in rarer traffic or
+costs less, and minor when it shifts a single count at the template ends.
+The runs named in the last column are the testbench runs of *Verification
+of the read folder*, section 1.1, and the flow runs of the implementation.
+
+2. Findings on the plan
+=======================
+
+The following table gives each finding on the plan with its fix as built.
+
+==== ======================================== ========= ====================================== ================================
+Id   Failing case                             Severity  Fix as built                           Covered by
+==== ======================================== ========= ====================================== ================================
+R1   A pass identical to a 1,000-base         serious   The band picks the lowest cell over    ``limits``: error-free wells, a
+     template. Window 0 ends between two tied           the window's last two steps, the walk  net deletion before a window
+     cells off the path, so each window                 starts there and the next window       boundary.
+     boundary books a false indel and books             restarts from it (specification 7.5,
+     position 128 twice.                                7.6).
+R2   A cut-subread well holds the packer      serious   Every packet is bounded (pieces of at  ``workload``: a cut-subread well
+     while another engine's head beat holds             most 1,024 calls) and the packer       among four open wells, with
+     ``in_ready`` low, so the long well's               grants only an engine that holds a     backpressure. No bound on
+     remaining beats never arrive.                      whole packet (specification 3.2, 5.2,  ``in_ready`` low time is checked
+                                                        7.8).                                  yet.
+R3   400-base inserts: a window restart at    serious   Windows run on across pass ends, and   ``workload``, ``inserts400``,
+     every pass stalls the band up to 224               the figure counts every call accepted  ``inserts2000``: figure at most
+     cycles, and the figure reaches about               over a long workload (specification    2,100 each.
+     2,560.                                             7.4, 7.5).
+R4   A path on odd anti-diagonals: the last   serious   A one-word write-back buffer retires   ``limits``: deletion before a
+     write-back of one walk and the first               in the bank's next idle cycle and      boundary, against the model.
+     read of the next hit the same                      forwards to a read (record             Bank-conflict assertion in the
+     single-port bank in one cycle.                     accumulator, not visible at the        accumulator.
+                                                        ports).
+R5   A 45-base adapter with one inserted base serious   The matcher computes edit distance     ``limits``: adapters with one to
+     has 16 or 17 mismatches in its best                with a Myers column, one base per      three indels. ``workload``:
+     window, so mismatch counting misses most           cycle (specification 7.2).             adapters with substitutions and
+     adapters.                                                                                 indels.
+R6   A well ends in an unclosed 1,000-base    serious   The last subread is folded as an open  ``limits``: wells ending
+     subread, half of which is already in the           pass with a free template end          mid-pass at several points.
+     records when the end of read arrives.              (specification 7.1, 7.4).
+R7   A 16-window pass whose window 9 exceeds  serious   The late change is read per window     The late change's own testbench
+     the late limit, after windows 0 to 8 are           (specification 8). The requirement     run with the limit set. Not
+     written.                                           speaks of a pass, so this reading      written yet.
+                                                        needs the customer's consent.
+R8   126 passes of a short insert: counts     serious   A record saturates as a unit and every ``limits``: more than 63 passes,
+     stop at 63 while sums grow, so the mean            field is halved in the same write      means against the model.
+     pulse width doubles and overflows.                 (specification 7.6).
+R9   An AXI4-Lite reset or an adapter rewrite serious   Each engine latches ``cfg_*`` when it  ``axi_reset``, ``registers``:
+     changes ``cfg_*`` under four open wells.           accepts a start of read (specification adapter rewrite with wells open.
+                                                        2.2, 6.2, 7.1).
+R10  A missed adapter merges two passes, and  serious   A subread longer than 1.5 m is capped  ``limits``: a well with one
+     alternation then gives every later pass            and counts as two passes for the       adapter removed.
+     the wrong strand.                                  strand order (specification 7.1).
+R11  Software writes zero into the reserved   moderate  A limit of zero means no limit         The late change's run with the
+     field, and the late change then drops              (specification 8).                     limit at zero against the frozen
+     every window with an error.                                                               stream. Not written yet.
+R12  Ten back-to-back error beats give ten    moderate  Event and error counters run on        ``errors``: ten back-to-back
+     ``clk`` strobes, of which an ``aclk``              ``clk`` and are read over the          errors, counters read back.
+     counter sees five.                                 synchronous path (specification 6.1).
+R13  A partition synthesized to 21,000 cells  serious   ``BAND_W`` is set between 48 and 64    First synthesis and first
+     at W = 64 places at 23,000 to 27,000               from the first placed count, and SRAM  placement of ``fold_engine``
+     once hold buffers, scan repair and the             clock pins hang on the register tree.  (runs table).
+     clock tree are added.
+R14  A side computed from finished cell area  moderate  The side is derived from the           The floorplan check in CI:
+     starts at 50 to 52% instead of 54%, and            synthesized area, and SRAM gaps are at utilization at the floorplan and
+     the SRAM gaps near 14 um lose their                least 14 um or closed.                 gap widths.
+     taps.
+R15  A single logic budget of 830 ps ignores  serious   Budgets per path class with LVT flops: Placed timing at SS per path
+     the scan flop, derates and the SRAMs'              729, 573 and 500 ps.                   class at both levels, and the
+     typical-only views.                                                                       SLVT share.
+R16  M8 runs parallel to M6, so a strap over  moderate  M9 straps join the partitions' M6 pins Sign-off grid and drop checks of
+     one row misses the mirrored row's pins             through via stacks, and the            both levels. Not run yet.
+     by about 0.9 um.                                   partition's drop is taken from those
+                                                        joins.
+==== ======================================== ========= ====================================== ================================
+
+3. Findings on the specification
+================================
+
+The following table gives each finding on the specification. Fixes that
+the specification has taken are marked so, and the others are proposed or
+accepted as known limits.
+
+==== ======================================== ========= ====================================== ================================
+Id   Failing case                             Severity  Fix                                    Covered by
+==== ======================================== ========= ====================================== ================================
+P1   A pass ends on step 254, so the next     moderate  Proposed and taken: a pass that begins A directed ``limits`` case with
+     pass's first step is step 255. The pick            on step 255 gives no pick, step 255 is a pass starting on step 255. Not
+     sees only (0, 1) and (1, 0), both at 1,            dropped and the pass restarts from its in the case list yet.
+     takes (0, 1), and an error-free pass               origin (specification 7.5).
+     books a deletion and an insertion on its
+     first position.
+P2   An open pass identical to the template's serious   Proposed and taken: the row-n cell is  ``limits``: error-free wells
+     first n bases. Its row-n cell (n, n-1)             compared with the band over two        ending mid-pass must fold with
+     ties the band minimum of 1 on                      anti-diagonals (specification 7.4).    zero indels.
+     anti-diagonal 2n-1, so the pass ends
+     there and books its last call as an
+     insertion.
+P3   Template ACG, insert ACXG: even passes   serious   Proposed and taken: tie order by       A directed ``limits`` case with
+     book the insertion on position 1 and odd           strand, and an odd pass books an       indels in runs and alternating
+     passes on 2, so neither record reaches a           insertion on m-j-1 (specification 7.3, strands. Not in the case list
+     majority. Template GAAC, insert GAC: the           7.6).                                  yet.
+     two strands delete different As and both
+     are flagged.
+P4   A record with one count (pulse width     moderate  Proposed and taken: halving rounds     A directed ``limits`` case with
+     100) halves on its 32nd insertion to N =           counts up and sums down (specification 32 insertions at one position.
+     0 with a sum of 50, and the next match             7.6).                                  Not in the case list yet.
+     gives a mean of 150 in a 7-bit field.
+     From counts 1, 1, 1, 1 the pulse-width
+     sum later reaches 8,255 in 13 bits.
+P5   Wells whose template is the only subread moderate  None. Accepted as a known limit, and   None. No run has single-subread
+     give one 128-bit record per call, and              the throughput target applies to wells wells.
+     the packer takes one record per cycle,             of two or more passes (specification
+     so the link runs at half rate.                     9).
+P6   A read that starts 600 bases into a      moderate  None. Accepted as a known limit,       None.
+     1,000-base insert gives m = 400. Every             because the requirements make the
+     full pass is capped and counts as two,             first pass the template (specification
+     so forward passes are aligned to the               9).
+     wrong strand.
+P7   An adapter that lost one base moves the  minor     None. Accepted as a known limit        None.
+     hit one position earlier, so the subread           (specification 9).
+     loses its last call and a deletion is
+     booked on the template end.
+P8   A missed adapter on a 2,000-base insert  serious   Proposed: store only the calls that a  A ``limits`` case with a missed
+     leaves 1,045 dropped calls in the pass             pass aligns, by rewinding the write    adapter on a 2,000-base insert,
+     buffer between one window's capped rows            pointer over an adapter copy and       and a well of adapter dimers.
+     and the next pass's rows. The buffer               writing none of a capped pass's rest.  Not in the case list yet.
+     cannot take both, the window never ends
+     and the link stalls for good. A well of
+     4-base inserts does the same with
+     adapter calls (1,568 calls in one
+     window).
+==== ======================================== ========= ====================================== ================================
+
+With the tie orders of specification 7.3, one substitution, insertion or
+deletion is booked identically by both strands, in runs as well. Two edits
+within a few bases can still be booked differently where a mismatch and an
+indel cost the same (template TGTGGC, pass GATGG). This is a residue of
+any tie rule, and a flag needs a majority of the passes, so it is not
+counted as a fault.
+
+4. Budgets
+==========
+
+The following table gives the budgets that were recomputed. The band
+figures assume a template preload of 6 cycles per pass (four template
+words and the read latency) and a pick of 3 cycles per window, and an
+engine that receives a quarter of the link (0.5 calls per cycle), so a
+pass of n calls with a 45-call adapter arrives in 2(n + 45) cycles.
+
+======================================== ================================== ==============================
+Budget                                   Figure                             Result
+======================================== ================================== ==============================
+Pass buffer, rows one window needs       256 + 63 + 63 = 382 calls of 512   Holds for aligned calls only
+                                                                            (P8).
+Pass buffer port, words per cycle        0.25 + 0.25 + 0.25 = 0.75          Holds.
+Band against ingress, 400-base inserts   816 of 890 cycles per pass         Holds, 92%.
+Band against ingress, 2,000-base inserts 4,006 + 16 picks of 4,090 cycles   Holds while a pick costs at
+                                                                            most 5 cycles.
+Score within a window                    at most 256 of 510                 Holds.
+Record sums after halving                8,001 and 16,065 at N = 63         Fit 13 and 14 bits.
+Packer intake, records per cycle         about 2/P for P passes             Holds for P of 2 or more (P5).
+Partition side at 54%                    9,163 + 2,300 um2 in 146 um        53.8%.
+Die from the floorplan                   354 x 332 um                       Near square.
+======================================== ================================== ==============================
+
+The rows of a window are bounded by its 256 steps, because a step moves
+the band down by at most one row. The walker of the previous window may
+still hold its own rows, so the band can wait for it, but it cannot wait
+for its own walk. This is why the bound holds only when no adapter or
+dropped call lies between the rows of one window (P8).
