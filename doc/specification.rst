@@ -432,7 +432,10 @@ starts the next one at ``h + 1``. The end of read ends the last subread.
 A subread with no calls is dropped and is not a pass.
 
 The pass buffer stores the calls of a well two per word in read order,
-whatever the beats that carried them. It holds 512 calls. The band needs
+whatever the beats that carried them, and keeps only the calls that the
+template or a pass uses: the calls of an adapter copy are removed once
+its hit is decided, and the dropped rest of a capped pass is never
+stored. It holds 512 calls. The band needs
 at most the rows of its own window (256), the rows that its cells hold
 beyond the path (W-1) and the calls held back by the release delay
 (``L + LIMIT``, at most 63), 382 calls in all, so the band can always
