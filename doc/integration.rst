@@ -1,0 +1,262 @@
+.. ==========================================================================
+.. integration.rst: chip integration notes for the read folder
+.. ==========================================================================
+
+===========================================
+Monsaraz-CCS read folder integration notes
+===========================================
+
+1. Design
+=========
+
+``ccs_top`` is the circular-consensus read folder, placed once on the
+chip. It is built in ASAP7 and contains four instances of the hardened
+partition ``fold_engine`` and 34 SRAMs. Reads enter on the west edge,
+consensus records leave on the east edge for the DMA, and the chip's
+sensor-trace bus crosses the block from west to east through two register
+stations that the block owns. The ports and registers are described in
+*Monsaraz-CCS read folder interfaces*, and the function in *Monsaraz-CCS
+circular-consensus read folder*.
+
+The following table gives the main physical figures. Figures that are not
+measured yet are marked as targets.
+
+=========================== ======================= ==========
+Item                        Value                   Status
+=========================== ======================= ==========
+Outline                     about 355 x 335 um      target
+Cells as placed             about 95,000            target
+SRAMs                       34                      fixed
+Partition outline           about 146 x 146 um      target
+Signal layers, top          M1 to M7                fixed
+Signal layers, partition    M1 to M6                fixed
+Power layers, top           M8 and M9               fixed
+=========================== ======================= ==========
+
+The outline is fixed at RTL freeze and then stays through the late change.
+
+2. Pins by edge
+===============
+
+The following table gives the signal pins on each edge.
+
+======== ======================== ============================================ =====
+Edge     Interface                Ports                                        Pins
+======== ======================== ============================================ =====
+west     Ingress                  ``in_valid``, ``in_ready``, ``in_data``      66
+west     Trace in                 ``trc_in_valid``, ``trc_in_data``            257
+east     Stream out               ``m_axis_*``                                 291
+east     Trace out                ``trc_out_valid``, ``trc_out_data``          257
+north    Clocks and resets        ``clk``, ``aclk``, ``rst_n``,                4
+                                  ``s_axil_aresetn``
+north    AXI4-Lite                ``s_axil_*``                                 106
+north    Scan                     ``scan_en``, ``scan_in``, ``scan_out``       39
+======== ======================== ============================================ =====
+
+The west edge carries 323 pins, the east edge 548 and the north edge 149,
+1,020 in all. The south edge has no signal pins. The order of the pins
+along each edge is set by the pin placement and handed over as the pin
+order view (section 8). The ``clk`` pin is placed above the channel
+between the two partition columns, so that the top clock tree reaches all
+four partition clock pins near the die centre.
+
+3. Clocks
+=========
+
+The following table gives the clocks. Both enter on the north edge.
+
+======= =========== ===================================================
+Clock   Period (ns) Notes
+======= =========== ===================================================
+clk     0.909       Core, 1.1 GHz
+aclk    1.818       AXI4-Lite, edge-aligned with ``clk`` at the pins
+======= =========== ===================================================
+
+Setup is timed with 27 ps of uncertainty at SS (0.63 V, 100 C) with 5% OCV,
+and hold with 8 ps at SS and FF. Paths between ``clk`` and ``aclk`` are
+timed as synchronous paths, and the ``aclk`` tree is balanced to the
+``clk`` tree at the crossing registers. The block therefore takes the two
+clocks as aligned at its pins, and any skew between them there must come
+out of the chip's clock budget. In scan shift (mode ``shift``) both clocks
+run at 10 ns. No input is asynchronous.
+
+4. Resets
+=========
+
+``rst_n`` and ``s_axil_aresetn`` are active low and synchronous, so they
+must come from the chip's reset synchronizers on ``clk`` and ``aclk``, and
+both clocks must run while a reset is asserted. At power-up both are
+asserted together. The minimum lengths and what each reset clears are
+given in the interfaces description, section 4.
+
+A core reset has effects outside the block that the chip must allow for:
+
+* the trace bus drops every sample presented while ``rst_n`` is asserted,
+  and ``trc_out_valid`` stays low until the stations refill,
+* a packet in progress on the stream is cut without ``m_axis_tlast``, so
+  the DMA must be reset with the block or discard a packet that a new
+  header interrupts,
+* the performance and error counters return to zero.
+
+An AXI4-Lite reset alone returns ``ADAPTER_LEN`` to zero, and every well
+that opens before software writes the configuration again leaves as a
+single subread. Software should write the configuration while no well
+opens, because a well that opens between two of the writes latches a mix
+of old and new values.
+
+5. Port budgets
+===============
+
+Every port is driven by a ``BUFx4_ASAP7_75t_R`` and loaded with 10 fF. The
+following table gives the external delay that the block is built against,
+measured from the rising edge of the port's clock.
+
+=================== ====== =============== ================
+Interface           Clock  Input (ps)      Output (ps)
+=================== ====== =============== ================
+Ingress             clk    365             410
+Stream out          clk    455             455
+Trace bus           clk    500             455
+AXI4-Lite           aclk   730             730
+Resets              own    40% of period   \-
+Scan, in shift      both   4,000           4,000
+=================== ====== =============== ================
+
+The 40% of a reset input is 364 ps on ``clk`` and 727 ps on ``aclk``. The
+slack at the ports is not measured yet.
+
+Every partition port is registered inside the partition and at the top,
+so each path between the top and a partition is a register-to-register
+path with at most one crossing of the spine. The partition budgets are
+derived from the placed top and handed over with the partition (section
+8). They are targets until that placement exists.
+
+6. Trace bus
+============
+
+The trace bus is 256 data bits and a valid, without a ready, and its
+latency through the block is exactly two ``clk`` cycles, edge to edge.
+The following table gives the budgets of its two stations.
+
+=============================== ========================= ==================
+Path                            Budget                    Placement
+=============================== ========================= ==================
+West pins to station 1          909 - 500 = 409 ps        within 20 um of
+                                                          the west edge
+Station 1 to station 2          one cycle, about 190 um   station 2 at about
+                                                          60% of die width
+Station 2 to east pins          909 - 455 = 454 ps        \-
+=============================== ========================= ==================
+
+The data registers of each station load only when valid is set, through a
+clock gate, to avoid toggling 512 registers on idle cycles. The 257 wires
+run in the spine on M2, M4 and M6 and never enter a partition, so no
+partition has a feedthrough.
+
+7. Power
+========
+
+The block has one supply (``VDD`` and ``VSS``). The partition grid uses M1
+and M2 rails and M5 and M6 straps, with its supply pins on M6. The top
+adds M8 and M9 over the whole die, and joins each partition's M6 pins from
+the M9 straps through via stacks, which serves all four orientations.
+
+The static IR-drop limit of 3% per rail is shared between the levels,
+because their drops add. The top is allowed 2%, computed from supply
+points spaced as the chip's bumps over the block, and each partition 1%,
+computed from supply points at the via stacks where the top joins it. The
+chip must therefore place its bumps over the block at the spacing that the
+analysis assumes.
+
+The following table gives the SRAM power used in the analysis, at full
+rate. These are estimates.
+
+====================== ======= ============= ==========
+SRAM                   Count   Each (mW)     Total (mW)
+====================== ======= ============= ==========
+``fakeram_256x128``    24      3.0           72.0
+``fakeram7_256x256``   2       5.0           10.0
+``fakeram7_128x64``    4       1.5           6.0
+``fakeram7_256x34``    4       1.5           6.0
+====================== ======= ============= ==========
+
+The SRAMs take 94 mW in all, 21 mW in each partition and 10 mW in the
+top. The logic power is not measured yet. It will come from the activity
+of the testbench's sustained workload on the routed netlist.
+
+8. Hand-off views
+=================
+
+The following table gives the views handed over to chip integration. None
+is built yet, so every row is a target.
+
+=================== ============================ ===========================
+View                Levels                       Corners or modes
+=================== ============================ ===========================
+GDS                 ``fold_engine``,             frozen and late change
+                    ``ccs_top``
+LEF abstract        ``fold_engine``,             \-
+                    ``ccs_top``
+Liberty model       ``fold_engine``,             SS, TT, FF
+                    ``ccs_top``
+Netlist             ``fold_engine``,             frozen and late change
+                    ``ccs_top``
+SPEF                ``fold_engine``,             SS, TT, FF
+                    ``ccs_top``
+SDC                 ``fold_engine``,             ``func``, ``shift``
+                    ``ccs_top``
+Pin order           ``ccs_top``                  \-
+Partition budgets   ``fold_engine``              ``func``
+Flat timing report  ``ccs_top`` with partitions  SS, FF
+=================== ============================ ===========================
+
+Each Liberty model is written from an SDC without a driving cell on the
+clock ports, one corner per run, because the model would otherwise add
+the clock driver's delay to every arc and take the slow clock-to-output
+for every corner. The SRAMs have typical views only, so every figure that
+rests on them is an estimate.
+
+9. Scan
+=======
+
+Every register is scanned. The scan flop has only an inverted output, so
+each chain inverts, and a chain holds the registers of one clock. The
+following table gives the chains.
+
+============= ================================= =================
+Chains        Registers                         Length
+============= ================================= =================
+0 to 15       Engine e, chain c is ``4e + c``   at most 2,000
+16, 17        Top, ``clk`` domain               at most 2,000
+18            Top, ``aclk`` domain              at most 2,000
+============= ================================= =================
+
+The lengths are targets. ``scan_en`` also drives the test enable of every
+clock gate. The scan outputs are driven low until the chains are stitched
+in the flow.
+
+10. Late change
+===============
+
+After sign-off, a window whose edit distance exceeds a programmable limit
+will no longer accumulate. The following table gives what is in place for
+it.
+
+============================ ===============================================
+Provision                    Where
+============================ ===============================================
+Limit register               ``ENGINE_CFG[31:16]``, reserved, reads zero
+Path to the engines          ``cfg_spare[15:0]``, partition pins present and
+                             tied low at the top
+Window edit distance         Computed before each walk, beside the record
+                             accumulator
+Gate                         Spare cells and free sites beside the
+                             accumulator's write enable in every instance
+============================ ===============================================
+
+A limit of zero means no limit, so the frozen design behaves as the
+changed design with the limit at zero. The change keeps the outline, the
+pins and the macro positions, so the LEF abstracts and the pin order stay
+as handed over. It changes all four partition instances and the top's
+register file, so the GDS, netlists, Liberty models and SPEF of both
+levels are handed over again.
