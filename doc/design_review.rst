@@ -140,11 +140,11 @@ P7   An adapter that lost one base moves the  minor     None. Accepted as a know
      hit one position earlier, so the subread           (specification 9).
      loses its last call and a deletion is
      booked on the template end.
-P8   A missed adapter on a 2,000-base insert  serious   Proposed: store only the calls that a  A ``limits`` case with a missed
-     leaves 1,045 dropped calls in the pass             pass aligns, by rewinding the write    adapter on a 2,000-base insert,
-     buffer between one window's capped rows            pointer over an adapter copy and       and a well of adapter dimers.
-     and the next pass's rows. The buffer               writing none of a capped pass's rest.  Not in the case list yet.
-     cannot take both, the window never ends
+P8   A missed adapter on a 2,000-base insert  serious   Proposed and taken: the pass buffer    A ``limits`` case with a missed
+     leaves 1,045 dropped calls in the pass             keeps only calls that the template or  adapter on a 2,000-base insert,
+     buffer between one window's capped rows            a pass uses, removing adapter copies   and a well of adapter dimers.
+     and the next pass's rows. The buffer               and never storing a capped pass's rest Not in the case list yet.
+     cannot take both, the window never ends            (specification 7.1).
      and the link stalls for good. A well of
      4-base inserts does the same with
      adapter calls (1,568 calls in one
@@ -170,8 +170,8 @@ pass of n calls with a 45-call adapter arrives in 2(n + 45) cycles.
 ======================================== ================================== ==============================
 Budget                                   Figure                             Result
 ======================================== ================================== ==============================
-Pass buffer, rows one window needs       256 + 63 + 63 = 382 calls of 512   Holds for aligned calls only
-                                                                            (P8).
+Pass buffer, rows one window needs       256 + 63 + 63 = 382 calls of 512   Holds, with only used calls
+                                                                            stored (P8).
 Pass buffer port, words per cycle        0.25 + 0.25 + 0.25 = 0.75          Holds.
 Band against ingress, 400-base inserts   816 of 890 cycles per pass         Holds, 92%.
 Band against ingress, 2,000-base inserts 4,006 + 16 picks of 4,090 cycles   Holds while a pick costs at
@@ -186,5 +186,5 @@ Die from the floorplan                   354 x 332 um                       Near
 The rows of a window are bounded by its 256 steps, because a step moves
 the band down by at most one row. The walker of the previous window may
 still hold its own rows, so the band can wait for it, but it cannot wait
-for its own walk. This is why the bound holds only when no adapter or
-dropped call lies between the rows of one window (P8).
+for its own walk. The bound therefore needs the pass buffer to hold no
+adapter or dropped call between the rows of one window (P8).
