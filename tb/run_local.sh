@@ -2,7 +2,7 @@
 # ============================================================================
 # run_local.sh: build the top-level testbench and run one case
 # ============================================================================
-# usage: tb/run_local.sh [CASE] [PLUSARG ...]
+# usage: tb/run_local.sh [CASE | all] [PLUSARG ...]
 
 set -euo pipefail
 
@@ -36,17 +36,17 @@ EOF
 # Build
 # ----------------------------------------------------------------------------
 
-if [[ -f design.json ]]; then
-  mapfile -t rtl < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
-else
-  mapfile -t rtl < <(ls rtl/common/*.sv rtl/macros/*.sv rtl/engine/*.sv rtl/top/*.sv)
-fi
+design=designs/ccs_top.json
+[[ -f $design ]] || { echo "run_local: $design is missing"; exit 1; }
+mapfile -t rtl < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$design")
+mapfile -t bench < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["files"]))' "$design")
+mapfile -t cases < <(python3 -c 'import json, sys; print("\n".join(run.split("=")[1].split()[0] for run in json.load(open(sys.argv[1]))["bench"]["plusargs"]))' "$design")
 
 verilator --binary --timing --timescale 1ns/1ps \
   -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY \
   -DFUNCTIONAL -DUNIT_DELAY= --x-initial unique --x-assign unique \
   --top-module ccs_tb -o bench --Mdir "$work/obj" -j 4 -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
-  "$work"/models/*.v "${rtl[@]}" tb/ccs_tb*.sv > "$work/build.log" 2>&1 || {
+  "$work"/models/*.v rtl/macros/fakeram7_128x64.sv "${rtl[@]}" "${bench[@]}" > "$work/build.log" 2>&1 || {
     grep -m 5 '%Error' "$work/build.log" || tail -n 20 "$work/build.log"
     echo "run_local: the bench does not build, see $work/build.log"
     exit 1
@@ -56,12 +56,17 @@ verilator --binary --timing --timescale 1ns/1ps \
 # Run
 # ----------------------------------------------------------------------------
 
-log=$work/run.$case_name.log
-status=0
-start=$(date +%s.%N)
-"$work/obj/bench" +verilator+seed+1 "+test=$case_name" "$@" +period_ns=0.909 > "$log" 2>&1 || status=$?
-seconds=$(echo "$(date +%s.%N) - $start" | bc)
-grep -E '^(ERROR|FIGURE|ccs_tb:|BENCH)' "$log" | head -n 40 || true
-verdict=$(grep -v -E '^(- |FIGURE |\[)|^%Error: .*\$stop|^Aborting' "$log" | grep -v '^$' | tail -n 1)
-printf 'run_local: %s in %.1f s, exit %d, see %s\n' "$case_name" "$seconds" "$status" "$log"
-[[ $status -eq 0 && $verdict == "BENCH PASS" ]] || exit 1
+[[ $case_name == all ]] || cases=("$case_name")
+failed=0
+for name in "${cases[@]}"; do
+  log=$work/run.$name.log
+  status=0
+  start=$(date +%s.%N)
+  "$work/obj/bench" +verilator+seed+1 "+test=$name" "$@" +period_ns=0.909 > "$log" 2>&1 || status=$?
+  seconds=$(echo "$(date +%s.%N) - $start" | bc)
+  grep -E '^(ERROR|FIGURE)' "$log" | head -n 20 || true
+  verdict=$(grep -v -E '^(- |FIGURE |\[)|^%Error: .*\$stop|^Aborting' "$log" | grep -v '^$' | tail -n 1)
+  printf 'run_local: %-12s %-11s %5.1f s  exit %d  %s\n' "$name" "$verdict" "$seconds" "$status" "$log"
+  [[ $status -eq 0 && $verdict == "BENCH PASS" ]] || failed=1
+done
+exit $failed
