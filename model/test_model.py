@@ -1,0 +1,462 @@
+#!/usr/bin/env python3
+# ============================================================================
+# test_model.py: hand-worked checks of the reference model
+# ============================================================================
+
+import os
+import random
+import sys
+import unittest
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import ccs_model as model
+from ccs_model import INF, make_call, make_beat
+
+# ============================================================================
+# Helpers
+# ============================================================================
+
+ADAPTER = [int(base) for base in "031202331013220130312230021320113201032103213"]
+
+
+def random_calls(length, seed):
+    generator = random.Random(seed)
+    return [make_call(generator.randrange(4), generator.randrange(1, 128), generator.randrange(256))
+            for _ in range(length)]
+
+
+def bases_to_calls(bases, pulse_width=9, ipd=17):
+    return [make_call(base, pulse_width, ipd) for base in bases]
+
+
+def reverse_complement(calls, pulse_width=5, ipd=6):
+    return [make_call(3 - (call & 3), pulse_width, ipd) for call in reversed(calls)]
+
+
+def expected_counts(template, per_base):
+    return [[per_base if base == (call & 3) else 0 for base in range(4)] + [0, 0]
+            for call in template]
+
+
+def plain_distances(bases, pattern):
+    length = len(pattern)
+    column = list(range(length + 1))
+    distances = []
+    for base in bases:
+        next_column = [0]
+        for row in range(1, length + 1):
+            next_column.append(min(column[row - 1] + (pattern[row - 1] != base),
+                                   column[row] + 1, next_column[row - 1] + 1))
+        column = next_column
+        distances.append(column[length])
+    return distances
+
+
+def config_45():
+    adapter = sum(base << (2 * index) for index, base in enumerate(ADAPTER))
+    return model.WellConfig(adapter, 45, 6)
+
+
+# ============================================================================
+# Adapter matcher
+# ============================================================================
+
+class MatcherTest(unittest.TestCase):
+
+    def test_distances_by_hand(self):
+        # pattern ACG against read TACGT
+        self.assertEqual(model.adapter_distances([3, 0, 1, 2, 3], [0, 1, 2]), [3, 2, 1, 0, 1])
+
+    def test_distances_match_plain_programming(self):
+        generator = random.Random(3)
+        for trial in range(40):
+            pattern = [generator.randrange(4) for _ in range(generator.randint(1, 48))]
+            read = [generator.randrange(4) for _ in range(200)]
+            start = generator.randrange(150)
+            read[start:start + len(pattern)] = pattern
+            self.assertEqual(model.adapter_distances(read, pattern), plain_distances(read, pattern))
+
+    def test_suppression_drops_adjacent_adapter(self):
+        # ACGACG: candidate at 1, hit at 2, positions to 5 suppressed
+        distances = model.adapter_distances([0, 1, 2, 0, 1, 2], [0, 1, 2])
+        self.assertEqual(distances, [2, 1, 0, 1, 1, 0])
+        hits = model.adapter_hits(distances, 3, 1)
+        self.assertEqual(hits, [2])
+        subreads = model.cut_subreads(list("ACGACG"), hits, 3)
+        self.assertEqual(subreads, [(list("ACG"), False)])
+
+    def test_tie_takes_earliest_and_read_end_limits_window(self):
+        # pattern AC, limit 1, read CAAC
+        distances = model.adapter_distances([1, 0, 0, 1], [0, 1])
+        self.assertEqual(distances, [1, 1, 1, 0])
+        hits = model.adapter_hits(distances, 2, 1)
+        self.assertEqual(hits, [0, 3])
+        self.assertEqual(model.cut_subreads(list("CAAC"), hits, 2), [(["A"], True)])
+
+    def test_hits_with_indels(self):
+        generator = random.Random(5)
+        parts = [[generator.randrange(4) for _ in range(60)] for _ in range(4)]
+        inserted = ADAPTER[:20] + [0] + ADAPTER[20:]
+        deleted = ADAPTER[:30] + ADAPTER[31:]
+        mixed = list(ADAPTER)
+        mixed[5] ^= 1
+        mixed[40] ^= 2
+        mixed = mixed[:12] + [3] + mixed[12:25] + mixed[26:]
+        read = parts[0] + inserted + parts[1] + deleted + parts[2] + mixed + parts[3]
+
+        subreads = model.split_read(bases_to_calls(read), config_45())
+        # one adapter base stays after an insertion, one subread base goes with a deletion
+        expected = [parts[0] + ADAPTER[:1], parts[1][:-1], parts[2], parts[3]]
+        self.assertEqual([[call & 3 for call in part] for part, _ in subreads], expected)
+        self.assertEqual([closed for _, closed in subreads], [True, True, True, False])
+
+
+# ============================================================================
+# Band
+# ============================================================================
+
+class BandTest(unittest.TestCase):
+
+    def test_steps_by_hand(self):
+        # template AC, read AC, band of 4
+        band = model.PassBand(bases_to_calls([0, 1]), [0, 1], False, True, 4, {})
+        trace = []
+        end = None
+        while end is None:
+            end = band.step()
+            trace.append((band.top, band.scores))
+        self.assertEqual(trace, [
+            (-2, [INF, INF, 1, 1]),
+            (-1, [INF, 2, 0, 2]),
+            (0, [INF, 1, 1, INF]),
+            (1, [INF, 0, INF, INF]),
+        ])
+        self.assertEqual(end, (2, 2, 0))
+
+    def test_traceback_prefers_diagonal(self):
+        # read AAC on template AC: (2, 1) ties diagonal and up, the diagonal wins
+        # and the insertion falls on column 0, where nothing is booked
+        template = bases_to_calls([0, 1])
+        records, distance = model.fold_passes(template, [(bases_to_calls([0, 0, 1]), False, True)], 64)
+        self.assertEqual(distance, 1)
+        self.assertEqual([record[:6] for record in records], [[2, 0, 0, 0, 0, 0], [0, 2, 0, 0, 0, 0]])
+
+    def test_forced_right(self):
+        # all-INF ends tie on an odd step, down is barred at the last row
+        band = model.PassBand(bases_to_calls([0, 1]), [0, 1, 2, 3, 0, 1, 2, 3], False, True, 4, {})
+        band.restart(5, 2, 0)
+        band.scores = [INF] * 4
+        band.step_count = 1
+        band.step()
+        self.assertEqual(band.top, 2)
+        self.assertEqual(band.stats["forced_shifts"], 1)
+
+    def test_forced_down(self):
+        # all-INF ends tie on an even step, right is barred at the last column
+        band = model.PassBand(bases_to_calls([0] * 8), [0, 1], False, True, 4, {})
+        band.restart(5, 0, 3)
+        band.scores = [INF] * 4
+        band.step()
+        self.assertEqual(band.top, 1)
+        self.assertEqual(band.stats["forced_shifts"], 1)
+
+
+# ============================================================================
+# Folding
+# ============================================================================
+
+class FoldTest(unittest.TestCase):
+
+    def setUp(self):
+        self.template = random_calls(300, 11)
+        self.reverse = reverse_complement(self.template)
+        self.forward = [make_call(call & 3, 4, 3) for call in self.template]
+
+    def test_error_free_passes(self):
+        stats = {}
+        records, distance = model.fold_passes(
+            self.template, [(self.reverse, True, True), (self.forward, False, True)], 64, stats)
+        self.assertEqual(distance, 0)
+        self.assertEqual([record[:6] for record in records], expected_counts(self.template, 3))
+        for position, record in enumerate(records):
+            pulse_width, ipd = self.template[position] >> 2 & 0x7f, self.template[position] >> 9
+            self.assertEqual(record[6:], [pulse_width + 5 + 4, ipd + 6 + 3])
+        self.assertGreaterEqual(stats["windows"], 5)
+
+    def test_single_substitution(self):
+        read = list(self.reverse)
+        read[100] = make_call((read[100] & 3) ^ 1, 5, 6)
+        records, distance = model.fold_passes(self.template, [(read, True, True)], 64)
+        expected = expected_counts(self.template, 2)
+        position = 300 - 1 - 100
+        template_base = self.template[position] & 3
+        expected[position][template_base] = 1
+        expected[position][3 - ((read[100] & 3))] += 1
+        self.assertEqual(distance, 1)
+        self.assertEqual([record[:6] for record in records], expected)
+
+    def test_deletion_before_window_boundary(self):
+        # column 124 of 300: the pick falls on step 254 and step 255 is recomputed
+        stats = {}
+        read = self.reverse[:123] + self.reverse[124:]
+        records, distance = model.fold_passes(self.template, [(read, True, True)], 64, stats)
+        expected = expected_counts(self.template, 2)
+        position = 300 - 124
+        expected[position] = [1 if base == (self.template[position] & 3) else 0 for base in range(4)] + [0, 1]
+        self.assertEqual(distance, 1)
+        self.assertEqual([record[:6] for record in records], expected)
+        self.assertEqual(stats["picks_early"], 1)
+
+    def test_deletion_at_window_boundary(self):
+        # column 128: the tie on score 1 picks the mismatch cell on step 255
+        read = self.reverse[:127] + self.reverse[128:]
+        records, distance = model.fold_passes(self.template, [(read, True, True)], 64)
+        expected = expected_counts(self.template, 2)
+        expected[172] = [1 if base == (self.template[172] & 3) else 0 for base in range(4)] + [0, 0]
+        expected[172][3 - (read[127] & 3)] += 1
+        expected[171] = [1 if base == (self.template[171] & 3) else 0 for base in range(4)] + [0, 1]
+        self.assertEqual(distance, 2)
+        self.assertEqual([record[:6] for record in records], expected)
+
+    def test_open_pass_ends_at_last_call(self):
+        # 80 error-free calls end on (80, 79): column 80 unbooked, one insertion at column 79
+        records, distance = model.fold_passes(
+            self.template, [(self.reverse, True, True), (self.forward[:80], False, False)], 64)
+        expected = expected_counts(self.template, 2)
+        for position in range(79):
+            expected[position][self.template[position] & 3] = 3
+        expected[78][4] = 1
+        self.assertEqual(distance, 1)
+        self.assertEqual([record[:6] for record in records], expected)
+
+    def test_open_pass_past_template_end(self):
+        # insertions past column m are not booked; the extra calls never match column m
+        extra = bases_to_calls([(self.template[0] & 3) ^ 1] * 10)
+        records, distance = model.fold_passes(
+            self.template, [(self.reverse + extra, True, False)], 64)
+        self.assertEqual([record[:6] for record in records], expected_counts(self.template, 2))
+        self.assertEqual(distance, 10)
+
+    def test_capped_pass(self):
+        # a missed adapter joins two passes; the cap keeps 150 calls and the next pass is odd again
+        generator = random.Random(2)
+        template = bases_to_calls([0] + [generator.choice([0, 1, 2]) for _ in range(99)])
+        reverse = reverse_complement(template)
+        joined = reverse + [make_call(call & 3, 5, 6) for call in template]
+        adapter = bases_to_calls(ADAPTER)
+        read = template + adapter + joined + adapter + reverse + adapter
+        stats = {}
+        packets, passes = model.fold_well(0x1234, read, config_45(), 64, stats)
+        self.assertEqual(passes, 2)
+        self.assertEqual(stats["capped_passes"], 1)
+        header = packets[0].records[0]
+        self.assertEqual(header >> 64 & 0xff, 2)
+        self.assertEqual(header >> 72 & 0xffff, 50)
+        counts = [record >> 32 & 0xffffffff for record in packets[0].records[1:]]
+        self.assertEqual(counts, [3 << (6 * (call & 3)) for call in template])
+
+    def test_saturation_of_bases(self):
+        # 70 error-free passes: 63, then 31 + 1, then 7 more gives 39
+        template = bases_to_calls([0, 1, 2, 3, 3, 2, 1, 0, 0, 2, 1, 3], 10, 20)
+        reverse = reverse_complement(template, 10, 20)
+        forward = bases_to_calls([call & 3 for call in template], 10, 20)
+        passes = [(reverse, True, True) if number % 2 else (forward, False, True) for number in range(1, 71)]
+        stats = {}
+        records, distance = model.fold_passes(template, passes, 64, stats)
+        self.assertEqual(distance, 0)
+        for position, record in enumerate(records):
+            counts = [39 if base == (template[position] & 3) else 0 for base in range(4)]
+            self.assertEqual(record, counts + [0, 0, 395, 790])
+        self.assertEqual(stats["halve_bases"], 12)
+        consensus = model.consensus_record(0, records[0])
+        self.assertEqual(consensus & 0x1ffffff, 0 | 39 << 2 | 10 << 8 | 20 << 15)
+
+    def test_saturation_of_indels(self):
+        record = [40, 3, 20, 0, 31, 7, 5001, 9999]
+        model.book(record, model.UP)
+        self.assertEqual(record, [20, 1, 10, 0, 16, 3, 2500, 4999])
+        record = [1, 1, 1, 60, 2, 31, 4000, 8000]
+        model.book(record, model.LEFT)
+        self.assertEqual(record, [0, 0, 0, 30, 1, 16, 2000, 4000])
+        record = [1, 1, 1, 60, 2, 3, 4000, 8000]
+        model.book(record, model.DIAGONAL, make_call(2, 100, 200), odd=True)
+        self.assertEqual(record, [0, 1, 0, 30, 1, 1, 2100, 4200])
+
+
+# ============================================================================
+# Wells and emitter
+# ============================================================================
+
+class WellTest(unittest.TestCase):
+
+    def test_consensus_fields(self):
+        record = [3, 5, 5, 0, 7, 6, 1000, 2000]
+        word = model.consensus_record(17, record)
+        packed = 3 | 5 << 6 | 5 << 12 | 7 << 24 | 6 << 29 | 1000 << 34 | 2000 << 47
+        self.assertEqual(word, 1 | 0 << 2 | 76 << 8 | 153 << 15 | 1 << 23 | 0 << 24
+                         | packed << 32 | 17 << 96 | 1 << 124)
+        self.assertEqual(model.consensus_record(0, [0] * 8), 1 << 124)
+
+    def test_header_saturates(self):
+        header = model.header_record(5, 0, 1, 0, 4, 4, 300, 70000)
+        self.assertEqual(header, 5 | 1 << 28 | 4 << 40 | 4 << 52 | 255 << 64 | 65535 << 72 | 0xa << 124)
+
+    def test_passes_field_saturates(self):
+        # a 12-base adapter at limit 0 around a 4-base insert, 300 passes
+        adapter = [0, 0, 1, 1, 2, 2, 3, 3, 0, 1, 2, 3]
+        insert = [1, 3, 0, 2]
+        reverse = [3 - base for base in reversed(insert)]
+        read = list(insert)
+        for number in range(1, 301):
+            read += adapter + (reverse if number % 2 else insert)
+        read += adapter
+        config = model.WellConfig(sum(base << (2 * index) for index, base in enumerate(adapter)), 12, 0)
+        packets, passes = model.fold_well(7, bases_to_calls(read), config)
+        self.assertEqual(passes, 300)
+        records = packets[0].records
+        self.assertEqual(records[0] >> 64 & 0xff, 255)
+        # 300 bookings after the first: 62 to reach 63, 7 cycles of 32, then 14 more from 31
+        self.assertEqual([record >> 32 & 0xffffff for record in records[1:]],
+                         [45 << (6 * base) for base in insert])
+
+    def test_template_of_2048_folds(self):
+        template = random_calls(2048, 21)
+        packets, _ = model.fold_well(9, template + bases_to_calls(ADAPTER) + template[:10], config_45())
+        self.assertEqual(len(packets), 1)
+        header = packets[0].records[0]
+        self.assertEqual(header >> 27 & 1, 0)
+        self.assertEqual(header >> 40 & 0xfff, 2048)
+        self.assertEqual(header >> 52 & 0xfff, 2048)
+        self.assertEqual(len(packets[0].records), 2049)
+
+    def test_cut_subread_pieces(self):
+        first = random_calls(2049, 22)
+        second = random_calls(1030, 23)
+        third = random_calls(3, 24)
+        read = first + bases_to_calls(ADAPTER) + second + bases_to_calls(ADAPTER) + third
+        packets, passes = model.fold_well(0x7654321, read, config_45())
+        self.assertEqual(passes, 0)
+        calls = [1024, 1024, 1, 1024, 6, 3]
+        indices = [0, 0, 0, 1, 1, 2]
+        for number, packet in enumerate(packets):
+            header = packet.records[0]
+            records = (calls[number] + 3) // 4
+            self.assertEqual(header, 0x7654321 | 1 << 27 | int(number == 5) << 28 | number << 29
+                             | records << 40 | calls[number] << 52 | indices[number] << 64 | 0xa << 124)
+            self.assertEqual(len(packet.records), records + 1)
+        self.assertEqual(packets[2].records[1], first[2048] | 1 << 68 | 2 << 124)
+        self.assertEqual(packets[4].records[2], second[1028] | second[1029] << 17 | 2 << 68 | 2 << 124)
+
+    def test_template_only(self):
+        # one call per record: quality 1, the call's own kinetics as means
+        read = random_calls(50, 25)
+        packets, passes = model.fold_well(3, read, model.WellConfig())
+        self.assertEqual(passes, 0)
+        self.assertEqual(packets[0].records[0], 3 | 1 << 28 | 50 << 40 | 50 << 52 | 0xa << 124)
+        expected = []
+        for position, call in enumerate(read):
+            base, pulse_width, ipd = call & 3, call >> 2 & 0x7f, call >> 9
+            packed = 1 << (6 * base) | pulse_width << 34 | ipd << 47
+            expected.append(base | 1 << 2 | pulse_width << 8 | ipd << 15 | packed << 32
+                            | position << 96 | 1 << 124)
+        self.assertEqual(packets[0].records[1:], expected)
+
+
+# ============================================================================
+# Dispatcher, registers and resets
+# ============================================================================
+
+class FolderTest(unittest.TestCase):
+
+    def settle(self, folder):
+        folder.execute(model.OP_DRAIN, 0, 0)
+        folder.execute(model.OP_IDLE, 256, 0)
+
+    def read(self, folder, address):
+        return folder.execute(model.OP_READ, address, 0)[0]
+
+    def test_dispatch_and_errors(self):
+        folder = model.Folder()
+        call = make_call(1, 2, 3)
+        for tag in (10, 11, 12, 13):
+            folder.execute(model.OP_BEAT, 0, make_beat(tag, [call, call], start=True))
+        folder.execute(model.OP_BEAT, 0, make_beat(14, [call], start=True))
+        folder.execute(model.OP_BEAT, 0, make_beat(14, [call, call]))
+        folder.execute(model.OP_BEAT, 0, make_beat(12, [call], start=True))
+        folder.execute(model.OP_BEAT, 0, make_beat(11, [call], end=True))
+        folder.execute(model.OP_BEAT, 0, make_beat(15, [call, call], start=True))
+        for _ in range(10):
+            folder.execute(model.OP_BEAT, 0, make_beat(99, [call]))
+        for tag in (10, 12, 13, 15):
+            folder.execute(model.OP_BEAT, 0, make_beat(tag, [call], end=True))
+        self.settle(folder)
+
+        self.assertEqual([packet.engine for packet in folder.packets], [1, 0, 2, 3, 1])
+        self.assertEqual(self.read(folder, model.REG_ERR_FIFTH), 1)
+        self.assertEqual(self.read(folder, model.REG_ERR_REPEAT), 1)
+        self.assertEqual(self.read(folder, model.REG_ERR_NOTOPEN), 11)
+        self.assertEqual([self.read(folder, 0x104 + 0x10 * engine) for engine in range(4)], [3, 6, 3, 3])
+        self.assertEqual([self.read(folder, 0x10c + 0x10 * engine) for engine in range(4)], [1, 2, 1, 1])
+        folder.execute(model.OP_WRITE, model.REG_CONTROL, 1 | 0xf << 32)
+        self.assertEqual(self.read(folder, model.REG_ERR_NOTOPEN), 0)
+
+    def test_registers(self):
+        folder = model.Folder()
+        self.assertEqual(self.read(folder, model.REG_ID), 0x43435301)
+        folder.execute(model.OP_WRITE, model.REG_ENGINE_CFG, 0xffffffff | 0x1 << 32)
+        self.assertEqual(folder.execute(model.OP_READ, model.REG_ENGINE_CFG, 0), (0x3f, 0xffff0f3f))
+        folder.execute(model.OP_WRITE, model.REG_ENGINE_CFG, 0x0000062d | 0xe << 32)
+        self.assertEqual(self.read(folder, model.REG_ENGINE_CFG), 0x63f)
+        folder.execute(model.OP_WRITE, model.REG_ENGINE_CFG, 0xffff0000 | 0xc << 32)
+        self.assertEqual(self.read(folder, model.REG_ENGINE_CFG), 0x63f)
+        folder.execute(model.OP_WRITE, model.REG_ADAPTER1, 0x12345678 | 0x5 << 32)
+        self.assertEqual(self.read(folder, model.REG_ADAPTER1), 0x00340078)
+        folder.execute(model.OP_WRITE, 0x01c, 0xffffffff | 0xf << 32)
+        self.assertEqual(folder.execute(model.OP_READ, 0x01c, 0), (0, 0xffffffff))
+        self.assertEqual(folder.config().length, 48)
+        folder.execute(model.OP_AXI_RESET, 4, 0)
+        self.assertEqual(self.read(folder, model.REG_ENGINE_CFG), 0)
+        self.assertEqual(self.read(folder, model.REG_ADAPTER1), 0)
+
+    def test_configuration_latched_at_start(self):
+        folder = model.Folder()
+        adapter = config_45().adapter
+        for index in range(3):
+            folder.execute(model.OP_WRITE, model.REG_ADAPTER0 + 4 * index, adapter >> (32 * index) & 0xffffffff | 0xf << 32)
+        folder.execute(model.OP_WRITE, model.REG_ENGINE_CFG, 45 | 6 << 8 | 0xf << 32)
+        insert = random_calls(100, 31)
+        read = insert + bases_to_calls(ADAPTER) + reverse_complement(insert)
+        beats = model.well_beats(1, read)
+        folder.execute(model.OP_BEAT, 0, beats[0])
+        folder.execute(model.OP_IDLE, 256, 0)
+        folder.execute(model.OP_AXI_RESET, 4, 0)
+        for beat in beats[1:]:
+            folder.execute(model.OP_BEAT, 0, beat)
+        header = folder.packets[0].records[0]
+        self.assertEqual(header >> 52 & 0xfff, 100)
+        self.assertEqual(header >> 64 & 0xff, 1)
+
+    def test_core_reset_marks_in_flight(self):
+        folder = model.Folder()
+        call = make_call(2, 2, 2)
+        folder.execute(model.OP_BEAT, 0, make_beat(1, [call], start=True, end=True))
+        folder.execute(model.OP_DRAIN, 0, 0)
+        folder.execute(model.OP_BEAT, 0, make_beat(2, [call], start=True, end=True))
+        folder.execute(model.OP_BEAT, 0, make_beat(3, [call], start=True))
+        folder.execute(model.OP_CORE_RESET, 8, 0)
+        folder.execute(model.OP_BEAT, 0, make_beat(3, [call], end=True))
+        folder.execute(model.OP_IDLE, 256, 0)
+        self.assertEqual([(packet.tag, packet.optional) for packet in folder.packets], [(1, False), (2, True)])
+        self.assertEqual(self.read(folder, model.REG_ERR_NOTOPEN), 1)
+        self.assertEqual(self.read(folder, 0x104), 0)
+
+    def test_unsettled_counter_read_is_refused(self):
+        folder = model.Folder()
+        folder.execute(model.OP_BEAT, 0, make_beat(1, [make_call(0, 1, 1)], start=True))
+        with self.assertRaises(model.ModelError):
+            folder.execute(model.OP_READ, model.REG_ERR_NOTOPEN, 0)
+
+
+if __name__ == "__main__":
+    unittest.main(verbosity=1)
