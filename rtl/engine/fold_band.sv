@@ -54,4 +54,931 @@ module fold_band #(
   output logic         busy
 );
 
+  localparam int W             = BAND_W;
+  localparam int GROUP_CELLS   = 8;
+  localparam int GROUPS        = (W + GROUP_CELLS - 1) / GROUP_CELLS;
+  localparam int PRELOAD_FULL  = (W - 1) / 16;
+  localparam int PRELOAD_REST  = (W - 1) % 16;
+  localparam int TAG_BITS      = 30;
+
+  localparam logic signed [12:0] ORIGIN_TOP  = 13'(-(W - 1));
+  localparam logic signed [12:0] ORIGIN_SPAN = 13'(W - 1);
+  localparam logic signed [12:0] BAND_CELLS  = 13'(W);
+
+  localparam logic [8:0] INF = 9'h1ff;
+
+  localparam logic [1:0] EVAL_OPEN = 2'd1;
+  localparam logic [1:0] EVAL_PICK = 2'd2;
+  localparam logic [1:0] EVAL_END  = 2'd3;
+
+  typedef enum logic [2:0] {
+    IDLE,
+    PRELOAD,
+    RUN,
+    DRAIN,
+    OFFER
+  } state_t;
+
+  state_t state;
+
+  // ==========================================================================
+  // Registers
+  // ==========================================================================
+
+  // cell arrays
+  logic [8:0]  score         [W];
+  logic [2:0]  diagonal_low      [W+1];
+  logic        diagonal_infinite [W+1];
+  logic [1:0]  pointer_word  [W];
+  logic [1:0]  read_base     [W];
+  logic        row_beyond    [W];
+  logic [1:0]  template_base [W];
+  logic        column_beyond [W];
+
+  // pass
+  logic         pass_active;
+  logic         strand;
+  logic         previous_strand;
+  logic [11:0]  template_length;
+  logic         rows_done;
+  logic         pass_open;
+  logic [11:0]  pass_rows;
+  logic [11:0]  pass_call_base;
+  logic [11:0]  call_counter;
+  logic         pass_ended;
+  logic         at_origin;
+
+  // band position
+  logic signed [12:0] top;
+  logic [12:0]        anti_diagonal;
+  logic               tie_parity;
+  logic signed [12:0] columns_left;
+  logic               pending_valid;
+  logic               pending_shift;
+
+  // template feed
+  logic [31:0]  group_bases;
+  logic [4:0]   group_count;
+  logic [31:0]  prefetch_bases;
+  logic         prefetch_valid;
+  logic [7:0]   groups_total;
+  logic [7:0]   groups_accepted;
+  logic [2:0]   preload_index;
+
+  // row queue
+  logic [1:0]   row_queue_base [2];
+  logic         row_queue_last [2];
+  logic         row_queue_open [2];
+  logic [1:0]   row_queue_count;
+
+  // window
+  logic [8:0]   window_steps;
+  logic         bank;
+  logic         walker_bank;
+  logic [255:0] shift_history;
+  logic [255:0] end_history;
+  logic [9:0]   window_distance;
+  logic [11:0]  previous_call_top;
+  logic         offer_pick;
+
+  // current scores' evaluation status
+  logic         score_open_done;
+  logic         score_pick_done;
+  logic         score_end_needed;
+  logic         score_is_seed;
+
+  // recorded pass end
+  logic         end_found;
+  logic [7:0]   end_step;
+  logic [5:0]   end_cell;
+  logic [11:0]  end_column;
+  logic [11:0]  end_call;
+  logic         end_strand;
+  logic [8:0]   last_open_minimum;
+
+  // pick candidates
+  logic [8:0]   pick_early_score;
+  logic [5:0]   pick_early_cell;
+  logic [8:0]   pick_late_score;
+  logic [5:0]   pick_late_cell;
+
+  // traceback write
+  logic         write_pending;
+  logic [7:0]   write_address;
+  logic         write_bank;
+
+  // ==========================================================================
+  // Row and column state at the band's ends
+  // ==========================================================================
+
+  logic        head_valid;
+  logic [1:0]  head_base;
+  logic        head_last;
+  logic        head_open;
+  logic        n_known;
+  logic [11:0] n_value;
+  logic        open_tail;
+  logic        next_row_beyond;
+  logic        next_column_beyond;
+  logic        row_known;
+  logic        column_known;
+  logic        final_step;
+
+  assign head_valid = row_queue_count != 2'd0;
+  assign head_base  = row_queue_base[0];
+  assign head_last  = row_queue_last[0];
+  assign head_open  = row_queue_open[0];
+
+  assign n_known            = rows_done | (head_valid & head_last);
+  assign n_value            = pass_rows + {11'd0, !rows_done};
+  assign open_tail          = rows_done ? pass_open : (head_valid & head_last & head_open);
+  assign next_row_beyond    = rows_done;
+  assign next_column_beyond = columns_left <= 13'sd0;
+  assign row_known          = rows_done | head_valid;
+  assign column_known       = next_column_beyond | (group_count != 5'd0);
+  assign final_step         = n_known & (anti_diagonal == {1'b0, n_value} + {1'b0, template_length} - 13'd1);
+
+  // ==========================================================================
+  // Cell update
+  // ==========================================================================
+
+  logic       score_infinite    [W];
+  logic [8:0] candidate_score   [W+1];
+  logic [1:0] candidate_pointer [W+1];
+
+  always_comb begin
+    for (int k = 0; k < W; k++) begin
+      score_infinite[k] = score[k] == INF;
+    end
+  end
+
+  for (genvar k = 0; k <= W; k++) begin : g_candidate
+    logic [1:0] row_base_here;
+    logic [1:0] column_base_here;
+    logic       row_out;
+    logic       column_out;
+
+    if (k < W) begin : g_row
+      assign row_base_here = read_base[k];
+      assign row_out       = row_beyond[k];
+    end else begin : g_next_row
+      assign row_base_here = head_base;
+      assign row_out       = next_row_beyond;
+    end
+
+    if (k > 0) begin : g_column
+      assign column_base_here = template_base[k-1];
+      assign column_out       = column_beyond[k-1];
+    end else begin : g_next_column
+      assign column_base_here = group_bases[1:0];
+      assign column_out       = next_column_beyond;
+    end
+
+    localparam int ABOVE = (k > 0) ? k - 1 : 0;
+    localparam int SAME  = (k < W) ? k : W - 1;
+
+    fold_band_cell u_cell (
+      .up_score          ((k == 0) ? INF : score[ABOVE]),
+      .up_infinite       ((k == 0) | score_infinite[ABOVE]),
+      .left_score        ((k == W) ? INF : score[SAME]),
+      .left_infinite     ((k == W) | score_infinite[SAME]),
+      .diagonal_low      (diagonal_low[k]),
+      .diagonal_infinite (diagonal_infinite[k]),
+      .mismatch          (row_base_here != column_base_here),
+      .valid             (!row_out & !column_out),
+      .odd_strand        (strand),
+      .score             (candidate_score[k]),
+      .pointer           (candidate_pointer[k])
+    );
+  end
+
+  // ==========================================================================
+  // Shift decision, one copy per group of cells
+  // ==========================================================================
+
+  // Each group of eight cells gets its own copy of the end comparison, so
+  // that no single select net fans out to the whole band.
+
+  logic down_allowed;
+  logic right_allowed;
+
+  assign down_allowed  = !row_beyond[1];
+  assign right_allowed = !column_beyond[W-2];
+
+  (* keep *) logic shift_down_group [GROUPS];
+  (* keep *) logic shift_down;
+
+  for (genvar group = 0; group < GROUPS; group++) begin : g_decision
+    logic prefer_down;
+    assign prefer_down = (score[W-1] < score[0]) | ((score[W-1] == score[0]) & tie_parity);
+    assign shift_down_group[group] = prefer_down ? down_allowed : !right_allowed;
+  end
+
+  logic control_prefer_down;
+  assign control_prefer_down = (score[W-1] < score[0]) | ((score[W-1] == score[0]) & tie_parity);
+  assign shift_down          = control_prefer_down ? down_allowed : !right_allowed;
+
+  // ==========================================================================
+  // Minimum search
+  // ==========================================================================
+
+  logic                aligning;
+  logic                need_end;
+  logic                need_open;
+  logic                need_pick;
+  logic                issue_valid;
+  logic [1:0]          issue_kind;
+  logic [TAG_BITS-1:0] issue_tag;
+  logic                result_valid;
+  logic [8:0]          result_score;
+  logic [5:0]          result_cell;
+  logic [TAG_BITS-1:0] result_tag;
+  logic                minimum_busy;
+  logic [W*9-1:0]      flat_scores;
+
+  logic signed [12:0] score_top;
+  logic signed [12:0] row_n_cell;
+  logic               row_n_inside;
+  logic [11:0]        row_n_column;
+  logic [7:0]         score_step;
+
+  assign score_top    = top + {12'd0, pending_valid & pending_shift};
+  assign row_n_cell   = $signed({1'b0, n_value}) - score_top;
+  assign row_n_inside = (row_n_cell >= 13'sd0) & (row_n_cell < BAND_CELLS);
+  assign row_n_column = anti_diagonal[11:0] - n_value;
+  assign score_step   = window_steps[7:0] - 8'd1;
+
+  assign aligning  = (state == RUN) | (state == DRAIN);
+  assign need_end  = aligning & score_end_needed & !end_found;
+  assign need_open = aligning & open_tail & !score_open_done & !score_end_needed & !pass_ended;
+  assign need_pick = aligning & (window_steps >= 9'd255) & !score_pick_done & !score_end_needed & !pass_ended
+                   & !score_is_seed;
+
+  assign issue_valid = need_end | need_open | need_pick;
+
+  always_comb begin
+    if (need_end) begin
+      issue_kind = EVAL_END;
+    end else if (need_open) begin
+      issue_kind = EVAL_OPEN;
+    end else begin
+      issue_kind = EVAL_PICK;
+    end
+  end
+
+  assign issue_tag = {issue_kind, !score_is_seed, row_n_inside, row_n_cell[5:0], row_n_column, score_step};
+
+  always_comb begin
+    for (int k = 0; k < W; k++) begin
+      flat_scores[k*9 +: 9] = score[k];
+    end
+  end
+
+  fold_band_minimum #(
+    .CELLS    (W),
+    .TAG_BITS (TAG_BITS)
+  ) u_minimum (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .scan_en      (scan_en),
+    .issue_valid  (issue_valid),
+    .issue_higher (issue_kind != EVAL_PICK),
+    .issue_tag    (issue_tag),
+    .scores       (flat_scores),
+    .result_valid (result_valid),
+    .result_score (result_score),
+    .result_cell  (result_cell),
+    .result_tag   (result_tag),
+    .busy         (minimum_busy)
+  );
+
+  logic [1:0]  result_kind;
+  logic        result_check;
+  logic        result_inside;
+  logic [5:0]  result_row_n_cell;
+  logic [11:0] result_column;
+  logic [7:0]  result_step;
+  logic        open_end;
+
+  assign {result_kind, result_check, result_inside, result_row_n_cell, result_column, result_step} = result_tag;
+
+  assign open_end = result_valid & (result_kind == EVAL_OPEN) & result_check & result_inside
+                  & (result_cell == result_row_n_cell) & (result_score != INF)
+                  & (result_score <= last_open_minimum) & !end_found;
+
+  // ==========================================================================
+  // Step control
+  // ==========================================================================
+
+  logic step_now;
+  logic defer_now;
+  logic preload_group_needed;
+  logic preload_step_now;
+  logic preload_last;
+  logic origin_now;
+  logic drain_done;
+  logic offer_accept;
+  logic restart_now;
+  logic apply_pending_now;
+  logic base_update;
+  logic base_down;
+  logic pop_now;
+  logic consume_column_now;
+  logic seed_now;
+  logic [5:0] seed_cell;
+
+  assign step_now = (state == RUN) & !pass_ended & row_known & column_known
+                  & (window_steps != 9'd256) & !need_end
+                  & ({1'b0, need_open} + {1'b0, need_pick} <= 2'd1);
+
+  assign defer_now = step_now & (window_steps == 9'd255) & !final_step;
+
+  assign preload_group_needed = {5'd0, preload_index} < groups_total;
+  assign preload_step_now     = (state == PRELOAD) & (!preload_group_needed | prefetch_valid);
+  assign preload_last         = preload_index == 3'(PRELOAD_FULL);
+  assign origin_now           = preload_step_now & preload_last;
+
+  assign drain_done = (state == DRAIN) & !issue_valid & !minimum_busy;
+
+  assign offer_accept      = (state == OFFER) & win_ready;
+  assign restart_now       = offer_accept & offer_pick;
+  assign apply_pending_now = restart_now & pending_valid & (win_start_step == 8'd255);
+
+  assign base_update = (step_now & !defer_now) | apply_pending_now;
+  assign base_down   = apply_pending_now ? pending_shift : shift_down;
+
+  assign pop_now            = base_update & base_down & !rows_done;
+  assign consume_column_now = base_update & !base_down & !next_column_beyond;
+
+  assign seed_now  = origin_now | restart_now;
+  assign seed_cell = origin_now ? 6'(W-1) : win_start_cell;
+
+  // ==========================================================================
+  // Score, diagonal and pointer registers
+  // ==========================================================================
+
+  logic score_clock;
+
+  clock_gate u_score_gate (
+    .clk         (clk),
+    .enable      (step_now | seed_now),
+    .test_enable (scan_en),
+    .gated_clk   (score_clock)
+  );
+
+  for (genvar k = 0; k < W; k++) begin : g_score
+    localparam int GROUP = k / GROUP_CELLS;
+    localparam int ABOVE = (k > 0) ? k - 1 : k;
+    logic down_here;
+    assign down_here = shift_down_group[GROUP];
+
+    always_ff @(posedge score_clock) begin
+      if (seed_now) begin
+        score[k]             <= (6'(k) == seed_cell) ? 9'd0 : INF;
+        diagonal_infinite[k] <= 1'b1;
+      end else begin
+        score[k]             <= down_here ? candidate_score[k+1] : candidate_score[k];
+        pointer_word[k]      <= down_here ? candidate_pointer[k+1] : candidate_pointer[k];
+        if (k == 0) begin
+          diagonal_low[k]      <= score[k][2:0];
+          diagonal_infinite[k] <= !down_here | score_infinite[k];
+        end else begin
+          diagonal_low[k]      <= down_here ? score[k][2:0] : score[ABOVE][2:0];
+          diagonal_infinite[k] <= down_here ? score_infinite[k] : score_infinite[ABOVE];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge score_clock) begin
+    if (seed_now) begin
+      diagonal_infinite[W] <= 1'b1;
+    end else begin
+      diagonal_low[W]      <= score[W-1][2:0];
+      diagonal_infinite[W] <= shift_down_group[GROUPS-1] | score_infinite[W-1];
+    end
+  end
+
+  // ==========================================================================
+  // Read bases and template bases
+  // ==========================================================================
+
+  logic row_clock;
+  logic template_clock;
+
+  clock_gate u_row_gate (
+    .clk         (clk),
+    .enable      ((base_update & base_down) | origin_now),
+    .test_enable (scan_en),
+    .gated_clk   (row_clock)
+  );
+
+  clock_gate u_template_gate (
+    .clk         (clk),
+    .enable      ((base_update & !base_down) | preload_step_now),
+    .test_enable (scan_en),
+    .gated_clk   (template_clock)
+  );
+
+  for (genvar k = 0; k < W; k++) begin : g_bases
+    localparam int BELOW      = (k < W - 1) ? k + 1 : k;
+    localparam int ABOVE      = (k > 0) ? k - 1 : k;
+    localparam int FROM_FULL  = (k >= 16) ? k - 16 : k;
+    localparam int FROM_REST  = (k >= PRELOAD_REST) ? k - PRELOAD_REST : k;
+    localparam int GROUP_FULL = (k < 16) ? 15 - k : 0;
+    localparam int GROUP_REST = (k < PRELOAD_REST) ? PRELOAD_REST - 1 - k : 0;
+
+    logic origin_beyond;
+
+    if (k == W - 1) begin : g_last_column
+      assign origin_beyond = 1'b0;
+    end else begin : g_column
+      assign origin_beyond = template_length < 12'(W - 1 - k);
+    end
+
+    always_ff @(posedge row_clock) begin
+      if (k == W - 1) begin
+        read_base[k]  <= head_base;
+        row_beyond[k] <= !origin_now & next_row_beyond;
+      end else begin
+        read_base[k]  <= read_base[BELOW];
+        row_beyond[k] <= !origin_now & row_beyond[BELOW];
+      end
+    end
+
+    always_ff @(posedge template_clock) begin
+      if (preload_step_now & !preload_last) begin
+        if (k >= 16) begin
+          template_base[k] <= template_base[FROM_FULL];
+        end else begin
+          template_base[k] <= prefetch_bases[2*GROUP_FULL +: 2];
+        end
+      end else if (preload_step_now) begin
+        if (k >= PRELOAD_REST) begin
+          template_base[k] <= template_base[FROM_REST];
+        end else begin
+          template_base[k] <= prefetch_bases[2*GROUP_REST +: 2];
+        end
+      end else if (k == 0) begin
+        template_base[k] <= group_bases[1:0];
+      end else begin
+        template_base[k] <= template_base[ABOVE];
+      end
+
+      if (origin_now) begin
+        column_beyond[k] <= origin_beyond;
+      end else if (!preload_step_now) begin
+        if (k == 0) begin
+          column_beyond[k] <= next_column_beyond;
+        end else begin
+          column_beyond[k] <= column_beyond[ABOVE];
+        end
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Template group buffer and prefetch
+  // ==========================================================================
+
+  logic group_refill;
+  logic prefetch_take;
+  logic prefetch_consume;
+
+  assign group_refill     = prefetch_valid & (state != PRELOAD)
+                          & ((group_count == 5'd0) | (consume_column_now & (group_count == 5'd1)));
+  assign prefetch_consume = group_refill | (preload_step_now & preload_group_needed);
+  assign prefetch_take    = tpl_valid & tpl_ready;
+
+  assign tpl_ready = pass_active & (groups_accepted < groups_total)
+                   & (!prefetch_valid | ((state == PRELOAD) & preload_group_needed));
+
+  always_ff @(posedge clk) begin
+    if (prefetch_take) begin
+      prefetch_bases <= tpl_bases;
+    end
+    if (origin_now) begin
+      group_bases <= prefetch_bases >> (2 * PRELOAD_REST);
+    end else if (group_refill) begin
+      group_bases <= prefetch_bases;
+    end else if (consume_column_now) begin
+      group_bases <= group_bases >> 2;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      prefetch_valid  <= 1'b0;
+      groups_accepted <= 8'd0;
+      group_count     <= 5'd0;
+      preload_index   <= 3'd0;
+    end else begin
+      if (prefetch_take) begin
+        prefetch_valid <= 1'b1;
+      end else if (prefetch_consume | tpl_restart) begin
+        prefetch_valid <= 1'b0;
+      end
+
+      if (pass_valid & pass_ready) begin
+        groups_accepted <= 8'd0;
+      end else if (prefetch_take) begin
+        groups_accepted <= groups_accepted + 8'd1;
+      end
+
+      if (origin_now) begin
+        group_count <= preload_group_needed ? 5'(16 - PRELOAD_REST) : 5'd0;
+      end else if (group_refill) begin
+        group_count <= 5'd16;
+      end else if (consume_column_now) begin
+        group_count <= group_count - 5'd1;
+      end
+
+      if (pass_valid & pass_ready) begin
+        preload_index <= 3'd0;
+      end else if (preload_step_now) begin
+        preload_index <= preload_index + 3'd1;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Row queue
+  // ==========================================================================
+
+  logic row_push;
+
+  assign row_ready = row_queue_count != 2'd2;
+  assign row_push  = row_valid & row_ready;
+
+  always_ff @(posedge clk) begin
+    if (pop_now) begin
+      row_queue_base[0] <= row_queue_base[1];
+      row_queue_last[0] <= row_queue_last[1];
+      row_queue_open[0] <= row_queue_open[1];
+    end
+    if (row_push) begin
+      if ((row_queue_count == 2'd0) | ((row_queue_count == 2'd1) & pop_now)) begin
+        row_queue_base[0] <= row_base;
+        row_queue_last[0] <= row_last;
+        row_queue_open[0] <= row_open;
+      end else begin
+        row_queue_base[1] <= row_base;
+        row_queue_last[1] <= row_last;
+        row_queue_open[1] <= row_open;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      row_queue_count <= 2'd0;
+    end else begin
+      row_queue_count <= row_queue_count + {1'b0, row_push} - {1'b0, pop_now};
+    end
+  end
+
+  // ==========================================================================
+  // Window history and traceback SRAMs
+  // ==========================================================================
+
+  logic history_clock;
+  logic history_shift_bit;
+
+  assign history_shift_bit = at_origin ? previous_strand : shift_down;
+
+  clock_gate u_history_gate (
+    .clk         (clk),
+    .enable      (step_now),
+    .test_enable (scan_en),
+    .gated_clk   (history_clock)
+  );
+
+  always_ff @(posedge history_clock) begin
+    shift_history <= {history_shift_bit, shift_history[255:1]};
+    end_history   <= {final_step, end_history[255:1]};
+  end
+
+  assign win_shift    = shift_history;
+  assign win_pass_end = end_history;
+
+  logic [127:0] traceback_word;
+  logic [127:0] traceback_read [2];
+
+  always_comb begin
+    traceback_word = '0;
+    for (int k = 0; k < W; k++) begin
+      traceback_word[2*k +: 2] = pointer_word[k];
+    end
+  end
+
+  for (genvar index = 0; index < 2; index++) begin : g_traceback
+    logic write_here;
+    logic read_here;
+
+    assign write_here = write_pending & (write_bank == index[0]);
+    assign read_here  = tb_read_enable & (walker_bank == index[0]);
+
+    sram_256x128 u_sram (
+      .clk        (clk),
+      .enable     (write_here | read_here),
+      .write      (write_here),
+      .address    (write_here ? write_address : tb_read_address),
+      .write_data (traceback_word),
+      .read_data  (traceback_read[index])
+    );
+  end
+
+  assign tb_read_data = walker_bank ? traceback_read[1] : traceback_read[0];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_pending <= 1'b0;
+    end else begin
+      write_pending <= step_now;
+    end
+    if (step_now) begin
+      write_address <= window_steps[7:0];
+      write_bank    <= bank;
+    end
+  end
+
+  // ==========================================================================
+  // Pick
+  // ==========================================================================
+
+  logic               pick_late;
+  logic [5:0]         pick_cell;
+  logic [8:0]         pick_score;
+  logic signed [12:0] pick_top;
+  logic [12:0]        pick_anti_diagonal;
+  logic [12:0]        pick_row;
+
+  assign pick_late          = pick_late_score <= pick_early_score;
+  assign pick_cell          = pick_late ? pick_late_cell : pick_early_cell;
+  assign pick_score         = pick_late ? pick_late_score : pick_early_score;
+  assign pick_top           = pick_late ? score_top : top;
+  assign pick_anti_diagonal = pick_late ? anti_diagonal : anti_diagonal - 13'd1;
+  assign pick_row           = pick_top + {7'd0, pick_cell};
+
+  // ==========================================================================
+  // Control
+  // ==========================================================================
+
+  logic        accept_pass;
+  logic        accept_well_end;
+  logic [9:0]  distance_add;
+  logic [9:0]  distance_sum;
+  logic [10:0] distance_wide;
+
+  assign pass_ready      = state == IDLE;
+  assign accept_pass     = pass_valid & pass_ready & !pass_well_end;
+  assign accept_well_end = pass_valid & pass_ready & pass_well_end;
+
+  always_comb begin
+    distance_add = 10'd0;
+    if (result_valid & (result_kind == EVAL_END) & !end_found) begin
+      distance_add = {1'b0, result_score};
+    end else if (open_end) begin
+      distance_add = {1'b0, result_score};
+    end else if (drain_done & !end_found) begin
+      distance_add = {1'b0, pick_score};
+    end
+  end
+
+  assign distance_wide = {1'b0, window_distance} + {1'b0, distance_add};
+  assign distance_sum  = distance_wide[10] ? 10'h3ff : distance_wide[9:0];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state             <= IDLE;
+      pass_active       <= 1'b0;
+      pass_ended        <= 1'b0;
+      at_origin         <= 1'b0;
+      rows_done         <= 1'b0;
+      pass_open         <= 1'b0;
+      pass_rows         <= 12'd0;
+      call_counter      <= 12'd0;
+      pending_valid     <= 1'b0;
+      window_steps      <= 9'd0;
+      bank              <= 1'b0;
+      walker_bank       <= 1'b0;
+      window_distance   <= 10'd0;
+      previous_call_top <= 12'hfff;
+      score_open_done   <= 1'b0;
+      score_pick_done   <= 1'b0;
+      score_end_needed  <= 1'b0;
+      score_is_seed     <= 1'b0;
+      end_found         <= 1'b0;
+      win_valid         <= 1'b0;
+      tpl_restart       <= 1'b0;
+      offer_pick        <= 1'b0;
+    end else begin
+      tpl_restart <= 1'b0;
+
+      // evaluation status of the current scores
+      if (step_now | seed_now) begin
+        score_open_done  <= 1'b0;
+        score_pick_done  <= 1'b0;
+        score_end_needed <= step_now & final_step;
+        score_is_seed    <= seed_now;
+      end else if (issue_valid) begin
+        if (issue_kind == EVAL_OPEN) begin
+          score_open_done <= 1'b1;
+        end
+        if (issue_kind == EVAL_PICK) begin
+          score_pick_done <= 1'b1;
+        end
+        if (issue_kind == EVAL_END) begin
+          score_end_needed <= 1'b0;
+        end
+      end
+
+      // rows
+      if (origin_now) begin
+        rows_done      <= 1'b0;
+        pass_rows      <= 12'd0;
+        pass_call_base <= call_counter;
+      end else if (pop_now) begin
+        pass_rows    <= pass_rows + 12'd1;
+        call_counter <= call_counter + 12'd1;
+        if (head_last) begin
+          rows_done <= 1'b1;
+          pass_open <= head_open;
+        end
+      end
+
+      // results
+      if (result_valid) begin
+        if (result_kind == EVAL_OPEN) begin
+          last_open_minimum <= result_score;
+        end
+        if (result_kind == EVAL_PICK) begin
+          if (result_step == 8'd255) begin
+            pick_late_score <= result_score;
+            pick_late_cell  <= result_cell;
+          end else begin
+            pick_early_score <= result_score;
+            pick_early_cell  <= result_cell;
+          end
+        end
+        if (((result_kind == EVAL_END) & !end_found) | open_end) begin
+          end_found  <= 1'b1;
+          end_step   <= result_step;
+          end_cell   <= result_cell;
+          end_column <= (result_kind == EVAL_END) ? template_length : result_column;
+          end_call   <= pass_call_base + n_value - 12'd1;
+          end_strand <= strand;
+        end
+        if (open_end) begin
+          pass_ended  <= 1'b1;
+          pass_active <= 1'b0;
+          tpl_restart <= 1'b1;
+          if (state == RUN) begin
+            state <= DRAIN;
+          end
+        end
+      end
+      window_distance <= distance_sum;
+
+      // window step
+      if (step_now) begin
+        window_steps  <= window_steps + 9'd1;
+        anti_diagonal <= anti_diagonal + 13'd1;
+        tie_parity    <= !tie_parity;
+        at_origin     <= 1'b0;
+        if (final_step) begin
+          pass_ended  <= 1'b1;
+          pass_active <= 1'b0;
+          tpl_restart <= 1'b1;
+          state       <= DRAIN;
+        end else if (window_steps == 9'd255) begin
+          pending_valid <= 1'b1;
+          pending_shift <= shift_down;
+          state         <= DRAIN;
+        end
+      end
+      if (base_update) begin
+        top <= top + {12'd0, base_down};
+        if (!base_down) begin
+          columns_left <= columns_left - 13'sd1;
+        end
+      end
+
+      case (state)
+        IDLE: begin
+          if (accept_pass) begin
+            state           <= PRELOAD;
+            pass_active     <= 1'b1;
+            pass_ended      <= 1'b0;
+            end_found       <= 1'b0;
+            previous_strand <= strand;
+            strand          <= pass_strand;
+            template_length <= pass_template_length;
+            groups_total    <= 8'((pass_template_length + 12'd15) >> 4);
+          end else if (accept_well_end) begin
+            state      <= OFFER;
+            win_valid  <= 1'b1;
+            offer_pick <= 1'b0;
+            win_final  <= 1'b1;
+          end
+        end
+
+        PRELOAD: begin
+          if (origin_now) begin
+            state         <= RUN;
+            top           <= ORIGIN_TOP;
+            anti_diagonal <= 13'd0;
+            tie_parity    <= 1'b0;
+            at_origin     <= 1'b1;
+            pending_valid <= 1'b0;
+            columns_left  <= $signed({1'b0, template_length}) - ORIGIN_SPAN;
+          end
+        end
+
+        DRAIN: begin
+          if (drain_done) begin
+            if (end_found) begin
+              if (end_step >= 8'd254) begin
+                state      <= OFFER;
+                win_valid  <= 1'b1;
+                offer_pick <= 1'b0;
+                win_final  <= 1'b0;
+              end else begin
+                state <= IDLE;
+              end
+            end else begin
+              state      <= OFFER;
+              win_valid  <= 1'b1;
+              offer_pick <= 1'b1;
+              win_final  <= 1'b0;
+            end
+          end
+        end
+
+        OFFER: begin
+          if (win_ready) begin
+            win_valid         <= 1'b0;
+            window_steps      <= 9'd0;
+            window_distance   <= 10'd0;
+            previous_call_top <= win_call_top;
+            if (win_steps != 9'd0) begin
+              bank        <= !bank;
+              walker_bank <= bank;
+            end
+            if (offer_pick) begin
+              state         <= RUN;
+              tie_parity    <= 1'b0;
+              pending_valid <= 1'b0;
+              if (!pick_late) begin
+                anti_diagonal <= anti_diagonal - 13'd1;
+              end
+            end else begin
+              state     <= IDLE;
+              end_found <= 1'b0;
+            end
+          end
+        end
+
+        default: begin
+        end
+      endcase
+    end
+  end
+
+  // ==========================================================================
+  // Window hand-over
+  // ==========================================================================
+
+  assign win_steps           = window_steps;
+  assign win_template_length = template_length;
+  assign win_distance        = window_distance;
+  assign win_call_count      = 9'(win_call_top - previous_call_top);
+
+  always_comb begin
+    if (offer_pick) begin
+      win_start_step     = pick_late ? 8'd255 : 8'd254;
+      win_start_cell     = pick_cell;
+      win_start_column   = 12'(pick_anti_diagonal - pick_row);
+      win_start_strand   = strand;
+      win_start_pass_end = 1'b0;
+      win_call_top       = pass_call_base + pick_row[11:0] - 12'd1;
+    end else if (window_steps == 9'd0) begin
+      win_start_step     = 8'd0;
+      win_start_cell     = 6'd0;
+      win_start_column   = 12'd0;
+      win_start_strand   = 1'b0;
+      win_start_pass_end = 1'b0;
+      win_call_top       = previous_call_top;
+    end else begin
+      win_start_step     = end_step;
+      win_start_cell     = end_cell;
+      win_start_column   = end_column;
+      win_start_strand   = end_strand;
+      win_start_pass_end = 1'b1;
+      win_call_top       = end_call;
+    end
+  end
+
+  assign busy = (state != IDLE) | (window_steps != 9'd0) | (row_queue_count != 2'd0);
+
 endmodule

@@ -1,0 +1,62 @@
+#!/bin/bash
+# ============================================================================
+# run.sh: back-end unit benches
+# ============================================================================
+set -u
+cd "$(dirname "$0")/../../.."
+root=$PWD
+work=$root/build/unit/back
+sim=$work/sim
+mkdir -p $sim
+failures=0
+passes=0
+
+# Run-time models: the kit's SRAM models OR each write into the old word, so
+# a copy that replaces the word is made here, with the clock gate's model.
+kit=$FLOW_HOME/platforms/asap7/verilog
+for macro in fakeram_256x128; do
+  sed -e 's/(wd_in) | (mem\[addr_in\])/wd_in/' -e '/specify/,/endspecify/d' $kit/$macro.v > $sim/$macro.v
+  grep -q "mem\[addr_in\] <= wd_in" $sim/$macro.v || { echo "cannot correct $macro"; exit 1; }
+done
+cat > $sim/ICGx1_ASAP7_75t_R.v <<'MODEL'
+/* verilator lint_off LATCH */
+module ICGx1_ASAP7_75t_R (input CLK, input ENA, input SE, output GCLK);
+  reg enable_latch;
+  always @(CLK or ENA or SE) if (!CLK) enable_latch = ENA | SE;
+  assign GCLK = CLK & enable_latch;
+endmodule
+MODEL
+models="$sim/fakeram_256x128.v $sim/ICGx1_ASAP7_75t_R.v"
+
+build() {
+  local name=$1 top=$2 width=$3; shift 3
+  verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module $top -GBAND_W=$width \
+    -Mdir $work/$name "$@" $models > $work/$name.build.log 2>&1 || { echo "$name: build FAIL"; failures=$((failures + 1)); return 1; }
+}
+
+check() {
+  local name=$1; shift
+  if timeout 600 "$@" > $work/$name.log 2>&1 && grep -q "PASS" $work/$name.log; then
+    passes=$((passes + 1))
+  else
+    echo "$name: FAIL (see $work/$name.log)"
+    grep -m5 "MISMATCH\|TIMEOUT\|ERROR" $work/$name.log
+    failures=$((failures + 1))
+  fi
+}
+
+# band
+band_files="tests/unit/back/band_tb.sv rtl/engine/fold_band.sv rtl/engine/fold_band_cell.sv rtl/engine/fold_band_minimum.sv rtl/common/clock_gate.sv rtl/common/sram_256x128.sv"
+for width in 64 48; do
+  if build band$width band_tb $width $band_files; then
+    for seed in 1 2 3; do
+      python3 tests/unit/back/band_golden.py $work/band$width-$seed --width $width --seed $seed > /dev/null
+      for stall in 0 40; do
+        check band$width-seed$seed-stall$stall $work/band$width/Vband_tb +dir=$work/band$width-$seed +stall=$stall
+      done
+    done
+  fi
+done
+
+echo "back-end unit benches: $passes passed, $failures failed"
+[ $failures -eq 0 ]
