@@ -5,7 +5,7 @@
 module ccs_counters (
   input  logic            clk,
   input  logic            rst_n,
-  input  logic            clear_request,
+  input  logic            clear,
 
   input  logic [3:0]      evt_busy,
   input  logic [3:0][1:0] evt_calls,
@@ -41,25 +41,6 @@ module ccs_counters (
       engine_well  <= evt_well;
     end
   end
-
-  // --------------------------------------------------------------------------
-  // Clear from CONTROL
-  // --------------------------------------------------------------------------
-
-  // clear_request is an aclk register and so is high for two clk cycles.
-  // Only the first clears, so that events in the second are counted.
-  logic clear_seen;
-  logic clear;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      clear_seen <= 1'b0;
-    end else begin
-      clear_seen <= clear_request;
-    end
-  end
-
-  assign clear = clear_request & !clear_seen;
 
   // --------------------------------------------------------------------------
   // Counters

@@ -66,10 +66,12 @@ module ccs_packer (
   assign active_next = grant | (active & !release_grant);
   assign engine_next = grant ? pick : engine;
 
+  // engine holds the last one granted, and its reset value makes engine 0
+  // the first in turn
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       active    <= 1'b0;
-      engine    <= 2'd0;
+      engine    <= 2'd3;
       rec_ready <= 4'b0;
     end else begin
       active <= active_next;

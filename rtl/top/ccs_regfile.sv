@@ -57,39 +57,45 @@ module ccs_regfile (
   // Handshakes
   // --------------------------------------------------------------------------
 
-  logic       read_take;
-  logic       address_take;
-  logic       data_take;
-  logic       address_held;
-  logic       data_held;
-  logic       write_now;
-  logic       rvalid_next;
-  logic       bvalid_next;
-  logic       address_held_next;
-  logic       data_held_next;
-  logic       idle_next;
-  logic [9:0] write_word;
+  logic        read_take;
+  logic        address_take;
+  logic        data_take;
+  logic        address_held;
+  logic        data_held;
+  logic        response_owed;
+  logic        write_now;
+  logic        rvalid_next;
+  logic        bvalid_next;
+  logic        address_held_next;
+  logic        data_held_next;
+  logic        response_owed_next;
+  logic        idle_next;
+  logic [9:0]  write_word;
   logic [31:0] write_data;
-  logic [3:0] write_strobe;
+  logic [3:0]  write_strobe;
 
   assign read_take    = s_axil_arvalid & s_axil_arready;
   assign address_take = s_axil_awvalid & s_axil_awready;
   assign data_take    = s_axil_wvalid & s_axil_wready;
 
-  // A held write waits while a response is out, so a read taken together
-  // with the write's address and data is served first.
-  assign write_now = address_held & data_held & !s_axil_rvalid & !s_axil_bvalid;
+  // A write takes effect on the edge after its address and data are both
+  // in. A read taken on the same edge has already sampled its data, so it
+  // is served first, and the write response waits for the read response.
+  assign write_now = address_held & data_held;
 
-  assign rvalid_next       = read_take | (s_axil_rvalid & !s_axil_rready);
-  assign bvalid_next       = write_now | (s_axil_bvalid & !s_axil_bready);
-  assign address_held_next = (address_held & !write_now) | address_take;
-  assign data_held_next    = (data_held & !write_now) | data_take;
-  assign idle_next         = !rvalid_next & !bvalid_next;
+  assign rvalid_next        = read_take | (s_axil_rvalid & !s_axil_rready);
+  assign bvalid_next        = (s_axil_bvalid & !s_axil_bready)
+                            | (!s_axil_bvalid & (write_now | response_owed) & !rvalid_next);
+  assign response_owed_next = (write_now | response_owed) & !bvalid_next;
+  assign address_held_next  = (address_held & !write_now) | address_take;
+  assign data_held_next     = (data_held & !write_now) | data_take;
+  assign idle_next          = !rvalid_next & !bvalid_next & !response_owed_next;
 
   always_ff @(posedge aclk) begin
     if (!s_axil_aresetn) begin
       s_axil_rvalid  <= 1'b0;
       s_axil_bvalid  <= 1'b0;
+      response_owed  <= 1'b0;
       address_held   <= 1'b0;
       data_held      <= 1'b0;
       s_axil_arready <= 1'b0;
@@ -98,6 +104,7 @@ module ccs_regfile (
     end else begin
       s_axil_rvalid  <= rvalid_next;
       s_axil_bvalid  <= bvalid_next;
+      response_owed  <= response_owed_next;
       address_held   <= address_held_next;
       data_held      <= data_held_next;
       s_axil_arready <= idle_next & !(address_held_next & data_held_next);
@@ -149,14 +156,9 @@ module ccs_regfile (
     end
   end
 
-  // counter_clear lasts one aclk cycle, and the counters take its first clk cycle
-  always_ff @(posedge aclk) begin
-    if (!s_axil_aresetn) begin
-      counter_clear <= 1'b0;
-    end else begin
-      counter_clear <= write_now & (write_word == CONTROL_WORD) & write_strobe[0] & write_data[0];
-    end
-  end
+  // The clear is taken straight from the held write, so the counters clear
+  // at both clk edges of the aclk cycle that follows the write's acceptance.
+  assign counter_clear = write_now & (write_word == CONTROL_WORD) & write_strobe[0] & write_data[0];
 
   // --------------------------------------------------------------------------
   // Read data

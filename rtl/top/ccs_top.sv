@@ -182,7 +182,7 @@ module ccs_top (
   ccs_counters u_counters (
     .clk                  (clk),
     .rst_n                (core_rst_n),
-    .clear_request        (counter_clear),
+    .clear                (counter_clear),
     .evt_busy             (evt_busy),
     .evt_calls            (evt_calls),
     .evt_pass             (evt_pass),

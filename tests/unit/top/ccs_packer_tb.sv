@@ -264,7 +264,7 @@ module ccs_packer_tb;
   // Grant rule: round robin from the engine after the last one granted, among
   // the engines with rec_valid high, held until the rec_last record is taken
   bit holder_active = 1'b0;
-  int holder = 0;
+  int holder = 3;
 
   initial begin
     logic [3:0] valid_seen;
@@ -279,7 +279,7 @@ module ccs_packer_tb;
       last_seen  = rec_last;
       if (!rst_n) begin
         holder_active = 1'b0;
-        holder        = 0;
+        holder        = 3;
       end else begin
         if ($countones(ready_seen) > 1) begin
           fail("rec_ready is not one-hot");

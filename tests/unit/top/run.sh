@@ -41,7 +41,7 @@ run_bench() {
   shift
   local out=$work/$bench
   rm -rf "$out"
-  if ! verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
+  if ! verilator --binary --timing -j 4 --output-split 0 --output-split-cfuncs 0 -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
          --top-module "$bench" -Mdir "$out" -o "$bench" \
          "$@" "$root/tests/unit/top/$bench.sv" > "$work/$bench.build.log" 2>&1; then
     echo "$bench: build failed, see $work/$bench.build.log"
@@ -71,6 +71,9 @@ record() {
 
 record run_bench ccs_packer_tb "${models[@]}" "$rtl/common/sram_256x256.sv" "$work/fakeram7_256x256.v" \
   "$rtl/top/ccs_packer.sv" "$rtl/top/ccs_packer_queue.sv" "$rtl/top/ccs_stream_port.sv"
+
+record run_bench ccs_regfile_tb "$rtl/top/ccs_regfile.sv" "$rtl/top/ccs_counters.sv"
+record run_bench ccs_dispatcher_tb "$rtl/top/ccs_ingress.sv" "$rtl/top/ccs_dispatcher.sv"
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
