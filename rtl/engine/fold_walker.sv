@@ -54,4 +54,322 @@ module fold_walker #(
   output logic         busy
 );
 
+  localparam int W = BAND_W;
+
+  localparam logic [1:0] NONE     = 2'd0;
+  localparam logic [1:0] DIAGONAL = 2'd1;
+  localparam logic [1:0] UP       = 2'd2;
+
+  localparam logic [2:0] KIND_BASE      = 3'd1;
+  localparam logic [2:0] KIND_INSERTION = 3'd2;
+  localparam logic [2:0] KIND_DELETION  = 3'd3;
+  localparam logic [2:0] KIND_WINDOW    = 3'd4;
+  localparam logic [2:0] KIND_WELL      = 3'd5;
+
+  // ==========================================================================
+  // Window state
+  // ==========================================================================
+
+  logic         active;
+  logic         final_window;
+  logic         opening;
+  logic         closing;
+  logic [9:0]   distance;
+  logic [11:0]  template_length;
+  logic [255:0] shift_bits;
+  logic [255:0] end_bits;
+  logic [7:0]   passes;
+
+  // path position
+  logic               walking;
+  logic signed [8:0]  path_step;
+  logic [5:0]         path_cell;
+  logic [11:0]        path_column;
+  logic               path_odd;
+  logic               path_cell_unknown;
+  logic               segment_pass_end;
+
+  // word pipeline
+  logic signed [8:0]  read_step;
+  logic               fetch_valid;
+  logic [7:0]         fetch_step;
+  logic               word_valid;
+  logic [7:0]         word_step;
+  logic [127:0]       word;
+
+  assign win_ready = !active;
+
+  // ==========================================================================
+  // Call queue
+  // ==========================================================================
+
+  logic [16:0] call_queue [4];
+  logic [2:0]  call_count;
+  logic        call_pop;
+  logic        call_push;
+  logic [16:0] head_call;
+
+  assign call_ready = call_count != 3'd4;
+  assign call_push  = call_valid & call_ready;
+  assign head_call  = call_queue[0];
+
+  always_ff @(posedge clk) begin
+    if (call_pop) begin
+      call_queue[0] <= call_queue[1];
+      call_queue[1] <= call_queue[2];
+      call_queue[2] <= call_queue[3];
+    end
+    if (call_push) begin
+      call_queue[2'(call_count - {2'd0, call_pop})] <= call_data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      call_count <= 3'd0;
+    end else begin
+      call_count <= call_count + {2'd0, call_push} - {2'd0, call_pop};
+    end
+  end
+
+  // ==========================================================================
+  // Move of the current word
+  // ==========================================================================
+
+  logic [1:0]  pointer;
+  logic [5:0]  found_cell;
+  logic [1:0]  found_pointer;
+  logic        here;
+  logic        shift_now;
+  logic        shift_before;
+  logic        needs_call;
+  logic        books;
+  logic [10:0] position;
+  logic [2:0]  kind;
+  logic [5:0]  next_cell;
+  logic signed [8:0] next_step;
+  logic        origin_next;
+  logic        seed_next;
+  logic        stall;
+  logic        advance;
+  logic        output_free;
+
+  // The end cell of a closed or capped pass is the only cell of its word that
+  // has a pointer, so its index is found by OR-ing the pointer fields.
+  always_comb begin
+    found_cell    = 6'd0;
+    found_pointer = NONE;
+    for (int k = 0; k < W; k++) begin
+      if (word[2*k +: 2] != NONE) begin
+        found_cell = found_cell | 6'(k);
+      end
+      found_pointer = found_pointer | word[2*k +: 2];
+    end
+  end
+
+  assign pointer      = path_cell_unknown ? found_pointer : word[2*path_cell +: 2];
+  assign here         = word_valid & walking & (path_step == $signed({1'b0, word_step}));
+  assign shift_now    = shift_bits[255];
+  assign shift_before = shift_bits[254];
+
+  logic [5:0]  cell_here;
+  logic [11:0] column_after;
+
+  assign cell_here    = path_cell_unknown ? found_cell : path_cell;
+  assign column_after = path_column - 12'd1;
+
+  always_comb begin
+    needs_call = (pointer == DIAGONAL) | (pointer == UP);
+    if (pointer == DIAGONAL) begin
+      kind = KIND_BASE;
+    end else if (pointer == UP) begin
+      kind = KIND_INSERTION;
+    end else begin
+      kind = KIND_DELETION;
+    end
+
+    if (pointer == UP) begin
+      books = (path_column != 12'd0) & (path_column != template_length);
+    end else begin
+      books = path_column != 12'd0;
+    end
+
+    if (!path_odd) begin
+      position = 11'(path_column - 12'd1);
+    end else if (pointer == UP) begin
+      position = 11'(template_length - path_column - 12'd1);
+    end else begin
+      position = 11'(template_length - path_column);
+    end
+
+    if (pointer == DIAGONAL) begin
+      next_step   = $signed({1'b0, word_step}) - 9'sd2;
+      next_cell   = cell_here - 6'd1 + {5'd0, shift_now} + {5'd0, shift_before};
+      origin_next = end_bits[253];
+    end else begin
+      next_step   = $signed({1'b0, word_step}) - 9'sd1;
+      next_cell   = cell_here + {5'd0, shift_now} - ((pointer == UP) ? 6'd1 : 6'd0);
+      origin_next = end_bits[254];
+    end
+    // A pointer of none cannot lie on a path. It ends the walk, so that a
+    // faulty word cannot run the walker past its window.
+    seed_next = (next_step < 9'sd0) | (pointer == NONE);
+  end
+
+  assign output_free = !upd_valid | upd_ready;
+  assign stall   = here & ((needs_call & (call_count == 3'd0)) | (books & !output_free) | opening);
+  assign advance = word_valid & !stall;
+
+  assign call_pop = here & !stall & needs_call;
+
+  // ==========================================================================
+  // Traceback reads
+  // ==========================================================================
+
+  // A stalled word keeps its register, so the word behind it is dropped and
+  // read again once the stall clears.
+
+  logic walk_done;
+
+  assign walk_done      = here & !stall & seed_next;
+  assign tb_read_enable = active & !closing & (read_step >= 9'sd0) & !stall & !walk_done;
+  assign tb_read_address = read_step[7:0];
+
+  always_ff @(posedge clk) begin
+    if (tb_read_enable) begin
+      fetch_step <= read_step[7:0];
+    end
+    if (fetch_valid & !stall) begin
+      word      <= tb_read_data;
+      word_step <= fetch_step;
+    end
+  end
+
+  // ==========================================================================
+  // Control
+  // ==========================================================================
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      active            <= 1'b0;
+      opening           <= 1'b0;
+      closing           <= 1'b0;
+      walking           <= 1'b0;
+      fetch_valid       <= 1'b0;
+      word_valid        <= 1'b0;
+      call_range_valid  <= 1'b0;
+      upd_valid         <= 1'b0;
+      evt_pass          <= 1'b0;
+      passes            <= 8'd0;
+    end else begin
+      evt_pass <= 1'b0;
+
+      if (call_range_valid & call_range_ready) begin
+        call_range_valid <= 1'b0;
+      end
+      if (upd_valid & upd_ready) begin
+        upd_valid <= 1'b0;
+      end
+
+      // window accepted
+      if (win_valid & win_ready) begin
+        active            <= 1'b1;
+        final_window      <= win_final;
+        distance          <= win_distance;
+        template_length   <= win_template_length;
+        shift_bits        <= win_shift;
+        end_bits          <= win_pass_end;
+        path_step         <= $signed({1'b0, win_start_step});
+        path_cell         <= win_start_cell;
+        path_column       <= win_start_column;
+        path_odd          <= win_start_strand;
+        path_cell_unknown <= 1'b0;
+        segment_pass_end  <= win_start_pass_end;
+        read_step         <= $signed(win_steps) - 9'sd1;
+        walking           <= win_steps != 9'd0;
+        opening           <= win_steps != 9'd0;
+        closing           <= win_steps == 9'd0;
+        call_range_valid  <= win_call_count != 9'd0;
+        call_range_top    <= win_call_top;
+        call_range_count  <= win_call_count;
+      end
+
+      // window start record
+      if (opening & output_free) begin
+        opening      <= 1'b0;
+        upd_valid    <= 1'b1;
+        upd_kind     <= KIND_WINDOW;
+        upd_distance <= distance;
+      end
+
+      // word pipeline
+      fetch_valid <= tb_read_enable;
+      if (tb_read_enable) begin
+        read_step <= read_step - 9'sd1;
+      end
+      if (stall) begin
+        fetch_valid <= 1'b0;
+        read_step   <= $signed({1'b0, word_step}) - 9'sd1;
+      end else if (fetch_valid) begin
+        word_valid <= 1'b1;
+      end else if (advance) begin
+        word_valid <= 1'b0;
+      end
+      if (advance) begin
+        shift_bits <= shift_bits << 1;
+        end_bits   <= end_bits << 1;
+      end
+
+      // move
+      if (here & !stall) begin
+        if (books) begin
+          upd_valid    <= 1'b1;
+          upd_kind     <= kind;
+          upd_position <= position;
+          upd_base     <= path_odd ? ~head_call[1:0] : head_call[1:0];
+          upd_pulse    <= head_call[8:2];
+          upd_ipd      <= head_call[16:9];
+        end
+        path_step         <= next_step;
+        path_cell         <= next_cell;
+        path_cell_unknown <= 1'b0;
+        if (pointer != UP) begin
+          path_column <= column_after;
+        end
+
+        if (seed_next | origin_next) begin
+          evt_pass <= segment_pass_end;
+          if (segment_pass_end & (passes != 8'hff)) begin
+            passes <= passes + 8'd1;
+          end
+        end
+        if (seed_next) begin
+          walking     <= 1'b0;
+          closing     <= 1'b1;
+          fetch_valid <= 1'b0;
+          word_valid  <= 1'b0;
+        end else if (origin_next) begin
+          path_cell_unknown <= 1'b1;
+          path_column       <= template_length;
+          path_odd          <= (pointer == DIAGONAL) ? shift_before : shift_now;
+          segment_pass_end  <= 1'b1;
+        end
+      end
+
+      // window done
+      if (closing & output_free & !opening & !(here & !stall)) begin
+        closing <= 1'b0;
+        active  <= 1'b0;
+        if (final_window) begin
+          upd_valid  <= 1'b1;
+          upd_kind   <= KIND_WELL;
+          upd_passes <= passes;
+          passes     <= 8'd0;
+        end
+      end
+    end
+  end
+
+  assign busy = active | upd_valid | call_range_valid | (call_count != 3'd0);
+
 endmodule

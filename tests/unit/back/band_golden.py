@@ -122,9 +122,11 @@ def fold_well(template, passes, width, state):
     windows = []
 
     def new_window():
-        return {"words": [], "shift": [], "end": [], "check": [], "distance": 0}
+        return {"words": [], "shift": [], "end": [], "check": [], "distance": 0,
+                "history": {}, "seeds": {}, "ends": []}
 
     def close(window, start, final):
+        walk_window(window, start, state)
         top_call = start["call"] if start else state["previous_call"]
         entry = {
             "steps": len(window["words"]),
@@ -142,6 +144,7 @@ def fold_well(template, passes, width, state):
             "shift": window["shift"],
             "end": window["end"],
             "check": window["check"],
+            "updates": window["updates"],
         }
         state["previous_call"] = top_call
         windows.append(entry)
@@ -149,9 +152,11 @@ def fold_well(template, passes, width, state):
     window = new_window()
     last_end = None
     previous_odd = None
-    for rows, odd, is_open in passes:
+    for index, (rows, odd, is_open) in enumerate(passes):
         band = Pass(rows, template, odd, is_open, width)
         band.restart(0, -(width - 1), width - 1)
+        band.base = state["calls"]
+        window["seeds"][id(band)] = 0
         base = state["calls"]
         state["calls"] = (state["calls"] + band.n) % 4096
         first = True
@@ -161,6 +166,7 @@ def fold_well(template, passes, width, state):
             word, down, final, end = band.step()
             step = len(window["words"])
             history[step] = (before, band.top, band.d, list(band.scores))
+            window["history"][step] = (band, band.top, band.d, word)
             window["words"].append(word)
             window["shift"].append(int(previous_odd) if first and previous_odd is not None else int(down))
             window["check"].append(not first or previous_odd is not None)
@@ -171,7 +177,8 @@ def fold_well(template, passes, width, state):
                 window["distance"] += score
                 last_end = {"step": step, "cell": cell, "column": column,
                             "strand": int(odd), "pass_end": 1,
-                            "call": (base + band.n - 1) % 4096}
+                            "call": (base + band.n - 1) % 4096, "band": band}
+                window["ends"].append(last_end)
                 if step >= 254:
                     close(window, last_end, 0)
                     window = new_window()
@@ -188,16 +195,64 @@ def fold_well(template, passes, width, state):
                 window["distance"] += score
                 row = top + k
                 start = {"step": pick_step, "cell": k, "column": d - row, "strand": int(odd),
-                         "pass_end": 0, "call": (base + row - 1) % 4096}
+                         "pass_end": 0, "call": (base + row - 1) % 4096, "band": band}
                 close(window, start, 0)
                 window = new_window()
+                window["seeds"][id(band)] = d
                 band.restart(d, top, k)
         previous_odd = odd
     if window["words"]:
         close(window, last_end, 1)
     else:
         close(window, None, 1)
+    windows[-1]["updates"].append(("well", state["passes"]))
+    state["passes"] = 0
     return windows
+
+
+def walk_window(window, start, state):
+    """Book every move of the window's segments, latest first."""
+    updates = []
+    window["updates"] = updates
+    if not window["words"]:
+        return
+    updates.append(("window", min(window["distance"], 1023)))
+    segments = []
+    if start is not None:
+        segments.append(start)
+    for end in reversed(window["ends"]):
+        if start is None or end is not start:
+            if start is not None and end["step"] == start["step"]:
+                continue
+            segments.append(end)
+    for segment in segments:
+        band = segment["band"]
+        step = segment["step"]
+        _, top, d, _ = window["history"][step]
+        i = top + segment["cell"]
+        j = segment["column"]
+        seed = window["seeds"][id(band)]
+        m = band.m
+        while i + j > seed:
+            owner, top, d, word = window["history"][step]
+            assert owner is band and d == i + j
+            pointer = (word >> (2 * (i - top))) & 3
+            assert pointer != NONE
+            if pointer == DIAGONAL:
+                call = state["calls_data"][(band.base + i - 1) % len(state["calls_data"])]
+                base = call & 3
+                position = m - j if band.odd else j - 1
+                updates.append(("base", position, 3 - base if band.odd else base, (call >> 2) & 127, call >> 9))
+                i, j, step = i - 1, j - 1, step - 2
+            elif pointer == UP:
+                if 1 <= j <= m - 1:
+                    updates.append(("insertion", m - j - 1 if band.odd else j - 1))
+                i, step = i - 1, step - 1
+            else:
+                updates.append(("deletion", m - j if band.odd else j - 1))
+                j, step = j - 1, step - 1
+        if segment["pass_end"]:
+            state["passes"] += 1
 
 
 # ============================================================================
@@ -266,7 +321,13 @@ def hex_line(value, digits):
 
 def write(directory, width, seed):
     wells = build(width, seed)
-    state = {"calls": 0, "previous_call": 4095}
+    generator = random.Random(seed + 1000)
+    calls_data = []
+    for template, passes in wells:
+        for rows, odd, is_open in passes:
+            for base in rows:
+                calls_data.append(base | generator.randrange(1, 128) << 2 | generator.randrange(256) << 9)
+    state = {"calls": 0, "previous_call": 4095, "passes": 0, "calls_data": calls_data}
     descriptors, groups, group_counts, rows_out = [], [], [], []
     windows = []
     for template, passes in wells:
@@ -320,6 +381,22 @@ def write(directory, width, seed):
         for step in range(256):
             words.append(window["words"][step] if step < checked else 0)
     dump("window.hex", fields, 21)
+    dump("call.hex", calls_data, 5)
+    kinds = {"base": 1, "insertion": 2, "deletion": 3, "window": 4, "well": 5}
+    items = []
+    for window in windows:
+        for update in window["updates"]:
+            kind = kinds[update[0]]
+            if kind == 1:
+                value = kind | update[1] << 3 | update[2] << 14 | update[3] << 16 | update[4] << 23
+            elif kind in (2, 3):
+                value = kind | update[1] << 3
+            elif kind == 4:
+                value = kind | update[1] << 31
+            else:
+                value = kind | update[1] << 41
+            items.append(value)
+    dump("update.hex", items, 13)
     dump("vector.hex", vectors, 256)
     dump("word.hex", words, 32)
     return len(windows)

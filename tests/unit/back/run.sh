@@ -58,5 +58,17 @@ for width in 64 48; do
   fi
 done
 
+# band and walker
+walker_files="tests/unit/back/walker_tb.sv rtl/engine/fold_band.sv rtl/engine/fold_band_cell.sv rtl/engine/fold_band_minimum.sv rtl/engine/fold_walker.sv rtl/common/clock_gate.sv rtl/common/sram_256x128.sv"
+for width in 64 48; do
+  if build walker$width walker_tb $width $walker_files; then
+    for seed in 1 2 3; do
+      for stall in 0 40; do
+        check walker$width-seed$seed-stall$stall $work/walker$width/Vwalker_tb +dir=$work/band$width-$seed +stall=$stall
+      done
+    done
+  fi
+done
+
 echo "back-end unit benches: $passes passed, $failures failed"
 [ $failures -eq 0 ]
