@@ -1,0 +1,115 @@
+// ============================================================================
+// fold_beat_queue.sv: ingress beat queue and per-well configuration latch
+// ============================================================================
+
+module fold_beat_queue #(
+  parameter int DEPTH = 4
+) (
+  input  logic        clk,
+  input  logic        reset_n,
+
+  input  logic        beat_valid,
+  output logic        beat_ready,
+  input  logic [63:0] beat_data,
+
+  input  logic [95:0] cfg_adapter,
+  input  logic [5:0]  cfg_adapter_len,
+  input  logic [3:0]  cfg_adapter_limit,
+
+  output logic        head_valid,
+  input  logic        head_pop,
+  output logic [63:0] head_data,
+
+  output logic        pending_valid,
+  input  logic        pending_take,
+  output logic [95:0] pending_adapter,
+  output logic [5:0]  pending_length,
+  output logic [3:0]  pending_limit,
+
+  output logic [1:0]  calls_accepted,
+  output logic        busy
+);
+
+  localparam int PW = $clog2(DEPTH);
+
+  logic [63:0]   entry [DEPTH];
+  logic [PW-1:0] write_ptr;
+  logic [PW-1:0] read_ptr;
+  logic [PW:0]   count;
+  logic          full;
+  logic          eor_last;
+  logic          blocked;
+  logic          accept;
+
+  // --------------------------------------------------------------------------
+  // Acceptance
+  // --------------------------------------------------------------------------
+
+  // A second start of read must not overwrite a latched configuration that
+  // the matcher has not taken yet, so the queue stops after the end of read
+  // of a well whose configuration is still pending.
+  assign beat_ready = reset_n & ~full & ~blocked;
+  assign accept     = beat_valid & beat_ready;
+
+  assign calls_accepted = accept ? (beat_data[34] ? 2'd2 : 2'd1) : 2'd0;
+
+  assign head_valid = (count != '0);
+  assign head_data  = entry[read_ptr];
+  assign busy       = head_valid | pending_valid;
+
+  // --------------------------------------------------------------------------
+  // Queue
+  // --------------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      entry[write_ptr] <= beat_data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      write_ptr <= '0;
+      read_ptr  <= '0;
+      count     <= '0;
+      full      <= 1'b0;
+    end else begin
+      if (accept) begin
+        write_ptr <= (write_ptr == PW'(DEPTH - 1)) ? '0 : write_ptr + 1'b1;
+      end
+      if (head_pop) begin
+        read_ptr <= (read_ptr == PW'(DEPTH - 1)) ? '0 : read_ptr + 1'b1;
+      end
+      count <= count + (PW + 1)'(accept) - (PW + 1)'(head_pop);
+      full  <= (count + (PW + 1)'(accept) - (PW + 1)'(head_pop)) == (PW + 1)'(DEPTH);
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Configuration latch
+  // --------------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    if (accept && beat_data[35]) begin
+      pending_adapter <= cfg_adapter;
+      pending_length  <= (cfg_adapter_len > 6'd48) ? 6'd48 : cfg_adapter_len;
+      pending_limit   <= cfg_adapter_limit;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      pending_valid <= 1'b0;
+      eor_last      <= 1'b0;
+      blocked       <= 1'b0;
+    end else begin
+      pending_valid <= (pending_valid & ~pending_take) | (accept & beat_data[35]);
+      if (accept) begin
+        eor_last <= beat_data[36];
+      end
+      blocked <= ((pending_valid & ~pending_take) | (accept & beat_data[35]))
+               & (accept ? beat_data[36] : eor_last);
+    end
+  end
+
+endmodule

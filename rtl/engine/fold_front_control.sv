@@ -1,0 +1,525 @@
+// ============================================================================
+// fold_front_control.sv: subread and pass control of the fold engine
+// ============================================================================
+
+module fold_front_control (
+  input  logic        clk,
+  input  logic        reset_n,
+
+  // subread events and release pointer
+  input  logic        event_valid,
+  input  logic        event_close,
+  input  logic [9:0]  event_last,
+  input  logic [11:0] event_length,
+  input  logic        event_capped,
+  input  logic        event_open,
+  input  logic        event_well_end,
+  input  logic [9:0]  release_addr,
+  input  logic [2:0]  closes_pending,
+  output logic        event_room,
+
+  // wells
+  input  logic        well_valid,
+  input  logic [26:0] well_tag,
+  output logic        well_room,
+
+  // pass buffer streams
+  output logic        drain_start,
+  output logic [9:0]  drain_start_addr,
+  output logic [9:0]  drain_limit,
+  input  logic        drain_valid,
+  output logic        drain_ready,
+  input  logic [16:0] drain_call,
+  input  logic [9:0]  drain_addr,
+
+  output logic        rows_start,
+  output logic [9:0]  rows_start_addr,
+  output logic [9:0]  rows_limit,
+  input  logic        rows_valid,
+  output logic        rows_ready,
+  input  logic [1:0]  rows_base,
+  input  logic [9:0]  rows_addr,
+
+  output logic        walk_start,
+  output logic [9:0]  walk_start_addr,
+  input  logic        walk_valid,
+  output logic        walk_ready,
+  input  logic [16:0] walk_call,
+
+  output logic [9:0]  free_addr,
+
+  // template store
+  output logic        store_valid,
+  output logic        store_first,
+  output logic        store_last,
+  output logic [1:0]  store_base,
+  output logic        stream_start,
+  output logic        stream_strand,
+  output logic [11:0] stream_length,
+  output logic        stream_stop,
+
+  // band
+  output logic        pass_valid,
+  input  logic        pass_ready,
+  output logic        pass_well_end,
+  output logic        pass_strand,
+  output logic [11:0] pass_template_length,
+  input  logic        tpl_restart,
+  output logic        row_valid,
+  input  logic        row_ready,
+  output logic [1:0]  row_base,
+  output logic        row_last,
+  output logic        row_open,
+
+  // walker
+  input  logic        call_range_valid,
+  output logic        call_range_ready,
+  input  logic [11:0] call_range_top,
+  input  logic [8:0]  call_range_count,
+  output logic        call_valid,
+  input  logic        call_ready,
+  output logic [16:0] call_data,
+
+  // accumulator
+  output logic        init_valid,
+  input  logic        init_ready,
+  output logic        init_end,
+  output logic [16:0] init_call,
+  output logic        init_cut,
+  output logic [26:0] init_tag,
+  output logic        stage_valid,
+  input  logic        stage_ready,
+  output logic [16:0] stage_call,
+  output logic        stage_subread_end,
+  output logic        stage_well_end,
+
+  output logic        busy
+);
+
+  typedef enum logic [2:0] {
+    IDLE         = 3'd0,
+    TEMPLATE     = 3'd1,
+    TEMPLATE_END = 3'd2,
+    PASS_START   = 3'd3,
+    PASS_ROWS    = 3'd4,
+    WELL_END     = 3'd5,
+    CUT          = 3'd6
+  } state_t;
+
+  localparam int EVENTS = 8;
+
+  function automatic logic at_or_after(input logic [11:0] a, input logic [11:0] b);
+    return (a - b) < 12'd2048;
+  endfunction
+
+  function automatic logic newer(input logic [9:0] a, input logic [9:0] b);
+    logic [9:0] gap;
+    gap = a - b;
+    return (gap != '0) & ~gap[9];
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Event queue
+  // --------------------------------------------------------------------------
+
+  logic [25:0] event_entry [EVENTS];
+  logic [2:0]  event_push_ptr;
+  logic [2:0]  event_pop_ptr;
+  logic [3:0]  event_count;
+  logic        event_pop;
+  logic        event_pop_two;
+  logic [25:0] head;
+  logic        head_valid;
+  logic        second_valid;
+  logic        head_close;
+  logic [9:0]  head_last;
+  logic [11:0] head_length;
+  logic        head_capped;
+  logic        head_open;
+  logic        head_well_end;
+  logic        second_close;
+  logic [9:0]  released;
+
+  assign head          = event_entry[event_pop_ptr];
+  assign head_valid    = event_count != '0;
+  assign second_valid  = event_count > 4'd1;
+  assign head_close    = head[25];
+  assign head_last     = head[24:15];
+  assign head_length   = head[14:3];
+  assign head_capped   = head[2];
+  assign head_open     = head[1];
+  assign head_well_end = head[0];
+  assign second_close  = event_entry[event_pop_ptr + 1'b1][25];
+
+  // Events from calls still between issue and the queue must always fit.
+  assign event_room = (event_count + 4'(closes_pending)) <= 4'(EVENTS - 5);
+
+  always_ff @(posedge clk) begin
+    if (event_valid) begin
+      event_entry[event_push_ptr] <= {event_close, event_last, event_length,
+                                      event_capped, event_open, event_well_end};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      event_push_ptr <= '0;
+      event_pop_ptr  <= '0;
+      event_count    <= '0;
+      released       <= '0;
+    end else begin
+      event_push_ptr <= event_push_ptr + 3'(event_valid);
+      event_pop_ptr  <= event_pop_ptr + 3'(event_pop) + 3'(event_pop_two);
+      event_count    <= event_count + 4'(event_valid) - 4'(event_pop) - 4'(event_pop_two);
+      // one cycle late, so that a subread's end is queued before its last call is released
+      released       <= release_addr;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Wells
+  // --------------------------------------------------------------------------
+
+  logic [26:0] tag_entry [2];
+  logic        tag_write;
+  logic        tag_read;
+  logic [1:0]  tag_count;
+  logic        tag_take;
+
+  assign well_room = tag_count != 2'd2;
+
+  always_ff @(posedge clk) begin
+    if (well_valid) begin
+      tag_entry[tag_write] <= well_tag;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      tag_write <= 1'b0;
+      tag_read  <= 1'b0;
+      tag_count <= '0;
+    end else begin
+      tag_write <= tag_write ^ well_valid;
+      tag_read  <= tag_read ^ tag_take;
+      tag_count <= tag_count + 2'(well_valid) - 2'(tag_take);
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Subread sequence
+  // --------------------------------------------------------------------------
+
+  state_t      state;
+  state_t      state_next;
+  logic [9:0]  next_start;
+  logic [11:0] position;
+  logic [11:0] length;
+  logic        strand;
+  logic        cut;
+  logic        awaiting_restart;
+  logic [11:0] row_number;
+  logic [26:0] tag;
+
+  logic        drain_take;
+  logic        drain_end;
+  logic        rows_end;
+  logic        rows_take;
+  logic        pass_take;
+  logic        pass_exists;
+  logic        well_known_end;
+  logic        well_goes_on;
+
+  assign drain_end = head_valid & head_close & (drain_addr == head_last);
+  assign rows_end  = head_valid & head_close & (rows_addr == head_last);
+
+  // a cut subread's last call waits until it is known whether the well ends
+  assign well_known_end = head_well_end | (second_valid & ~second_close);
+  assign well_goes_on   = (second_valid & second_close) | newer(released, head_last + 1'b1);
+
+  assign pass_exists = (head_valid & head_close) | newer(released, next_start);
+
+  always_comb begin
+    state_next    = state;
+    tag_take      = 1'b0;
+    event_pop     = 1'b0;
+    event_pop_two = 1'b0;
+    drain_start   = 1'b0;
+    drain_ready   = 1'b0;
+    rows_start    = 1'b0;
+    init_valid    = 1'b0;
+    init_end      = 1'b0;
+    init_cut      = cut;
+    stage_valid   = 1'b0;
+    pass_valid    = 1'b0;
+    pass_well_end = 1'b0;
+    stream_start  = 1'b0;
+    store_valid   = 1'b0;
+    drain_take    = 1'b0;
+
+    case (state)
+      IDLE: begin
+        if (tag_count != '0) begin
+          tag_take    = 1'b1;
+          drain_start = 1'b1;
+          state_next  = TEMPLATE;
+        end
+      end
+
+      TEMPLATE: begin
+        if (position == 12'd2048 && drain_valid) begin
+          state_next = TEMPLATE_END;
+        end else if (head_valid && (!head_close || position == head_length)) begin
+          state_next = TEMPLATE_END;
+        end else begin
+          init_valid  = drain_valid;
+          drain_ready = init_ready;
+          drain_take  = drain_valid & init_ready;
+          store_valid = drain_take;
+        end
+      end
+
+      TEMPLATE_END: begin
+        init_valid = 1'b1;
+        init_end   = 1'b1;
+        if (init_ready) begin
+          if (cut) begin
+            state_next = CUT;
+          end else begin
+            event_pop  = 1'b1;
+            state_next = head_well_end ? WELL_END : PASS_START;
+          end
+        end
+      end
+
+      PASS_START: begin
+        if (head_valid && !head_close) begin
+          event_pop  = 1'b1;
+          state_next = WELL_END;
+        end else if (pass_exists && !awaiting_restart) begin
+          pass_valid = 1'b1;
+          if (pass_ready) begin
+            stream_start = 1'b1;
+            rows_start   = 1'b1;
+            state_next   = PASS_ROWS;
+          end
+        end
+      end
+
+      PASS_ROWS: begin
+        if (rows_take && rows_end) begin
+          event_pop  = 1'b1;
+          state_next = head_well_end ? WELL_END : PASS_START;
+        end
+      end
+
+      WELL_END: begin
+        if (!awaiting_restart) begin
+          pass_valid    = 1'b1;
+          pass_well_end = 1'b1;
+          if (pass_ready) begin
+            state_next = IDLE;
+          end
+        end
+      end
+
+      default: begin
+        if (drain_valid && (!drain_end || well_known_end || well_goes_on)) begin
+          stage_valid = 1'b1;
+          drain_ready = stage_ready;
+          drain_take  = stage_ready;
+          if (stage_ready && drain_end) begin
+            event_pop = 1'b1;
+            if (well_known_end) begin
+              event_pop_two = !head_well_end;
+              state_next    = IDLE;
+            end else begin
+              drain_start = 1'b1;
+            end
+          end
+        end else if (head_valid && !head_close) begin
+          event_pop  = 1'b1;
+          state_next = IDLE;
+        end
+      end
+    endcase
+  end
+
+  assign pass_take = pass_valid & pass_ready;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      state            <= IDLE;
+      next_start       <= '0;
+      awaiting_restart <= 1'b0;
+      row_number       <= '0;
+    end else begin
+      state <= state_next;
+      if (event_pop && head_close) begin
+        next_start <= head_last + 1'b1;
+      end
+      if (pass_take && !pass_well_end) begin
+        awaiting_restart <= 1'b1;
+      end else if (tpl_restart) begin
+        awaiting_restart <= 1'b0;
+      end
+      if (rows_take) begin
+        row_number <= row_number + 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (tag_take) begin
+      tag      <= tag_entry[tag_read];
+      position <= '0;
+      cut      <= 1'b0;
+      strand   <= 1'b1;
+    end else if (drain_take && state == TEMPLATE) begin
+      position <= position + 1'b1;
+    end
+    if (state == TEMPLATE && position == 12'd2048 && drain_valid) begin
+      cut <= 1'b1;
+    end
+    if (state == TEMPLATE && head_valid && head_close && position == head_length) begin
+      length <= head_length;
+    end
+    if (state == PASS_ROWS && rows_take && rows_end && !head_capped) begin
+      strand <= ~strand;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Outputs to the units
+  // --------------------------------------------------------------------------
+
+  assign drain_start_addr = (state == CUT) ? head_last + 1'b1 : next_start;
+  assign drain_limit      = (head_valid && head_close) ? head_last + 1'b1 : released;
+  assign rows_start_addr  = next_start;
+  assign rows_limit       = (head_valid && head_close) ? head_last + 1'b1 : released;
+
+  assign init_call = drain_call;
+  assign init_tag  = tag;
+
+  assign store_first = position == '0;
+  assign store_last  = head_valid & head_close & (position + 1'b1 == head_length);
+  assign store_base  = drain_call[1:0];
+
+  assign stage_call        = drain_call;
+  assign stage_subread_end = drain_end;
+  assign stage_well_end    = drain_end & well_known_end;
+
+  assign pass_strand          = strand;
+  assign pass_template_length = length;
+  assign stream_strand        = strand;
+  assign stream_length        = length;
+  assign stream_stop          = tpl_restart;
+
+  assign row_valid  = (state == PASS_ROWS) & rows_valid;
+  assign rows_ready = (state == PASS_ROWS) & row_ready;
+  assign rows_take  = row_valid & row_ready;
+  assign row_base   = rows_base;
+  assign row_last   = rows_end;
+  assign row_open   = head_open;
+
+  // --------------------------------------------------------------------------
+  // Walker calls
+  // --------------------------------------------------------------------------
+
+  // Rows of one well's passes are contiguous in the pass buffer, so a call
+  // number maps to an address by one offset per well. Two wells can be in
+  // flight between the band and the walker.
+  logic [11:0] well_first [2];
+  logic [9:0]  well_offset [2];
+  logic        oldest;
+  logic [1:0]  offset_count;
+  logic        first_pass;
+  logic        offset_push;
+  logic        offset_pop;
+  logic        push_slot;
+  logic [8:0]  remaining;
+  logic [11:0] freed;
+  logic [11:0] range_top;
+  logic        range_take;
+  logic        use_second;
+  logic        freed_second;
+
+  assign offset_push  = pass_take & ~pass_well_end & first_pass;
+  assign offset_pop   = range_take & use_second;
+  assign push_slot    = (oldest ^ offset_pop) ^ ((offset_count - 2'(offset_pop)) != '0);
+
+  assign use_second   = (offset_count == 2'd2) & at_or_after(call_range_top, well_first[~oldest]);
+  assign freed_second = (offset_count == 2'd2) & at_or_after(freed, well_first[~oldest]);
+
+  assign call_range_ready = remaining == '0;
+  assign range_take       = call_range_valid & call_range_ready & (call_range_count != '0);
+  assign walk_start       = range_take;
+  assign walk_start_addr  = call_range_top[9:0] + well_offset[oldest ^ use_second];
+
+  assign call_valid = walk_valid & (remaining != '0);
+  assign walk_ready = call_ready & (remaining != '0);
+  assign call_data  = walk_call;
+
+  always_ff @(posedge clk) begin
+    if (tag_take) begin
+      first_pass <= 1'b1;
+    end else if (pass_take) begin
+      first_pass <= 1'b0;
+    end
+    if (offset_push) begin
+      well_first[push_slot]  <= row_number;
+      well_offset[push_slot] <= next_start - row_number[9:0];
+    end
+    if (range_take) begin
+      range_top <= call_range_top;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      oldest       <= 1'b0;
+      offset_count <= '0;
+      remaining    <= '0;
+      freed        <= '0;
+    end else begin
+      oldest       <= oldest ^ offset_pop;
+      offset_count <= offset_count + 2'(offset_push) - 2'(offset_pop);
+      if (range_take) begin
+        remaining <= call_range_count;
+      end else if (call_valid && call_ready) begin
+        remaining <= remaining - 1'b1;
+        if (remaining == 9'd1) begin
+          freed <= range_top + 1'b1;
+        end
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Free pointer
+  // --------------------------------------------------------------------------
+
+  logic [9:0] front_oldest;
+
+  always_comb begin
+    case (state)
+      IDLE, PASS_START, WELL_END: front_oldest = next_start;
+      PASS_ROWS:                  front_oldest = rows_addr;
+      default:                    front_oldest = drain_addr;
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      free_addr <= '0;
+    end else if (freed != row_number) begin
+      free_addr <= freed[9:0] + well_offset[oldest ^ freed_second];
+    end else begin
+      free_addr <= front_oldest;
+    end
+  end
+
+  assign busy = (state != IDLE) | (tag_count != '0) | head_valid | (remaining != '0)
+              | (freed != row_number);
+
+endmodule

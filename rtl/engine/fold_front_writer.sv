@@ -1,0 +1,438 @@
+// ============================================================================
+// fold_front_writer.sv: subread cutting and compacted pass buffer writes
+// ============================================================================
+
+module fold_front_writer #(
+  parameter int DEPTH = 20
+) (
+  input  logic        clk,
+  input  logic        reset_n,
+
+  input  logic        in_valid,
+  input  logic        in_first,
+  input  logic        in_last,
+  input  logic [16:0] in_call,
+  input  logic        in_hit,
+  input  logic [3:0]  in_offset,
+
+  input  logic [5:0]  length,
+  input  logic [3:0]  limit,
+
+  output logic        write_valid,
+  output logic [7:0]  write_address,
+  output logic [33:0] write_data,
+
+  output logic        fix_valid,
+  output logic [7:0]  fix_address,
+  input  logic        fix_grant,
+  input  logic        fix_return,
+  input  logic [16:0] fix_data,
+
+  output logic        event_valid,
+  output logic        event_close,
+  output logic [9:0]  event_last,
+  output logic [11:0] event_length,
+  output logic        event_capped,
+  output logic        event_open,
+  output logic        event_well_end,
+
+  output logic [9:0]  release_addr,
+  output logic [9:0]  next_addr,
+  output logic        popped,
+  output logic [2:0]  closes_pending,
+  output logic        idle
+);
+
+  localparam int IW = $clog2(DEPTH);
+
+  typedef enum logic [1:0] {
+    TEMPLATE = 2'd0,
+    PASS     = 2'd1,
+    CUT      = 2'd2
+  } phase_t;
+
+  // --------------------------------------------------------------------------
+  // Delay queue
+  // --------------------------------------------------------------------------
+
+  // A call leaves the queue once limit + 1 later calls have been matched, so
+  // every hit before it is decided. Adapter calls that have already left are
+  // removed from the pass buffer by moving the write pointer back.
+  logic [16:0]   entry_call [DEPTH];
+  logic          entry_first [DEPTH];
+  logic          entry_last [DEPTH];
+  logic          entry_discard [DEPTH];
+  logic          entry_hit [DEPTH];
+  logic [IW-1:0] push_ptr;
+  logic [IW-1:0] pop_ptr;
+  logic [IW:0]   count;
+  logic          flushing;
+  logic          pause;
+  logic          pop;
+
+  function automatic logic [IW-1:0] back(input logic [IW-1:0] index, input logic [6:0] steps);
+    logic [IW+1:0] wrapped;
+    wrapped = (IW + 2)'(index) - (IW + 2)'(steps);
+    if (wrapped[IW+1]) begin
+      wrapped = wrapped + (IW + 2)'(DEPTH);
+    end
+    return IW'(wrapped);
+  endfunction
+
+  assign pop = (count != '0) & ~pause
+             & (flushing | ((IW + 1)'(count) + (IW + 1)'(in_valid) > (IW + 1)'(limit) + 1'b1));
+
+  // --------------------------------------------------------------------------
+  // Hit bookkeeping
+  // --------------------------------------------------------------------------
+
+  logic [11:0] matched;
+  logic [11:0] matched_now;
+  logic [12:0] span;
+  logic        span_empty;
+  logic [6:0]  reach;
+  logic        mark_now;
+  logic        mark_head;
+  logic        rewind;
+
+  // positions of the current subread up to the call being pushed, saturating
+  assign matched_now = in_first ? 12'd1 : ((matched == 12'hfff) ? matched : matched + 1'b1);
+  assign span        = 13'(matched_now) - 13'(in_offset) - 13'(length);
+  assign span_empty  = span[12] | (span == '0);
+
+  // distance back from the newest call to the first adapter call
+  assign reach = span_empty ? 7'(matched_now - 1'b1) : 7'(in_offset) + 7'(length) - 7'd1;
+
+  assign mark_now  = in_valid & in_hit & (reach <= 7'(count) - 7'(pop));
+  assign mark_head = in_valid & in_hit & pop & (reach == 7'(count));
+  assign rewind    = in_valid & in_hit & (reach > 7'(count));
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      matched <= '0;
+    end else if (in_valid) begin
+      matched <= in_hit ? 12'(in_offset) : matched_now;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (in_valid) begin
+      entry_call[push_ptr]  <= in_call;
+      entry_first[push_ptr] <= in_first;
+      entry_last[push_ptr]  <= in_last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < DEPTH; i++) begin
+      if (in_valid && IW'(i) == push_ptr) begin
+        entry_discard[i] <= in_hit && reach == '0;
+        entry_hit[i]     <= in_hit && in_offset == '0;
+      end else begin
+        if (mark_now && IW'(i) == back(push_ptr, reach)) begin
+          entry_discard[i] <= 1'b1;
+        end
+        if (in_valid && in_hit && IW'(i) == back(push_ptr, 7'(in_offset))) begin
+          entry_hit[i] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      push_ptr <= '0;
+      pop_ptr  <= '0;
+      count    <= '0;
+      flushing <= 1'b0;
+    end else begin
+      if (in_valid) begin
+        push_ptr <= (push_ptr == IW'(DEPTH - 1)) ? '0 : push_ptr + 1'b1;
+      end
+      if (pop) begin
+        pop_ptr <= (pop_ptr == IW'(DEPTH - 1)) ? '0 : pop_ptr + 1'b1;
+      end
+      count <= count + (IW + 1)'(in_valid) - (IW + 1)'(pop);
+      if (in_valid && in_last) begin
+        flushing <= 1'b1;
+      end else if (pop && entry_last[pop_ptr]) begin
+        flushing <= 1'b0;
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Subread state
+  // --------------------------------------------------------------------------
+
+  phase_t      phase;
+  logic        discarding;
+  logic [11:0] kept_positions;
+  logic [11:0] cap;
+  logic [9:0]  start_addr;
+  logic [9:0]  write_addr;
+  logic [16:0] pack_even;
+  logic        fix_wait;
+  logic [9:0]  released;
+
+  logic [16:0] head_call;
+  logic        head_first;
+  logic        head_last;
+  logic        head_discard;
+  logic        head_hit;
+
+  phase_t      phase_next;
+  logic        discarding_next;
+  logic [11:0] kept_next;
+  logic [11:0] cap_next;
+  logic [9:0]  start_next;
+  logic [9:0]  addr_next;
+  logic [16:0] pack_next;
+  logic        write_next;
+  logic [7:0]  write_word_next;
+  logic [33:0] write_data_next;
+  logic        close;
+  logic [11:0] close_length;
+  logic        close_by_end;
+  logic        close_marked;
+  logic        capped_now;
+  phase_t      phase_now;
+  logic        well_end;
+  logic [9:0]  kept_length;
+  logic        fix_start;
+  logic [9:0]  rewind_addr;
+
+  assign head_call    = entry_call[pop_ptr];
+  assign head_first   = entry_first[pop_ptr];
+  assign head_last    = entry_last[pop_ptr];
+  assign head_discard = entry_discard[pop_ptr] | mark_head;
+  assign head_hit     = entry_hit[pop_ptr];
+
+  always_comb begin
+    phase_next      = phase;
+    discarding_next = discarding;
+    kept_next       = kept_positions;
+    cap_next        = cap;
+    start_next      = start_addr;
+    addr_next       = write_addr;
+    pack_next       = pack_even;
+    write_next      = 1'b0;
+    write_word_next = write_addr[8:1];
+    write_data_next = {17'd0, pack_even};
+    close           = 1'b0;
+    close_length    = kept_positions;
+    close_by_end    = 1'b0;
+    close_marked    = 1'b0;
+    kept_length     = '0;
+    phase_now       = (pop && !rewind && head_first) ? TEMPLATE : phase;
+    well_end        = 1'b0;
+    fix_start       = 1'b0;
+    rewind_addr     = write_addr;
+
+    // Rewind over adapter calls already written
+    if (rewind) begin
+      close_length = span_empty ? 12'd0 : span[11:0];
+      if (phase_now == PASS) begin
+        kept_length = (close_length > cap) ? cap[9:0] : close_length[9:0];
+        rewind_addr = start_addr + kept_length;
+      end else begin
+        rewind_addr = write_addr - 10'(reach - 7'(count));
+      end
+      close           = !span_empty;
+      discarding_next = 1'b1;
+      addr_next       = rewind_addr;
+      if (rewind_addr[0] && rewind_addr == write_addr) begin
+        write_next      = 1'b1;
+        write_word_next = rewind_addr[8:1];
+      end
+      fix_start = rewind_addr[0] && (write_addr - rewind_addr) >= 10'd2;
+    end
+
+    if (pop && !rewind) begin
+      if (head_first) begin
+        phase_next      = TEMPLATE;
+        discarding_next = 1'b0;
+        kept_next       = '0;
+        start_next      = write_addr;
+      end
+
+      // Adapter calls and the rest of a capped pass
+      if (head_discard && !discarding_next) begin
+        close           = kept_next != '0;
+        close_marked    = kept_next != '0;
+        close_length    = kept_next;
+        discarding_next = 1'b1;
+        if (write_addr[0]) begin
+          write_next = 1'b1;
+        end
+      end
+
+      if (discarding_next) begin
+        if (head_hit) begin
+          discarding_next = 1'b0;
+          kept_next       = '0;
+          start_next      = write_addr;
+        end
+      end else begin
+        if (!(phase_next == PASS && kept_next >= cap)) begin
+          addr_next = write_addr + 1'b1;
+          if (write_addr[0]) begin
+            write_next      = 1'b1;
+            write_data_next = {head_call, pack_even};
+          end else begin
+            pack_next = head_call;
+          end
+        end
+        kept_next = (kept_next == 12'hfff) ? kept_next : kept_next + 1'b1;
+      end
+
+      if (head_last) begin
+        well_end = 1'b1;
+        if (!discarding_next && kept_next != '0) begin
+          close        = 1'b1;
+          close_length = kept_next;
+          close_by_end = 1'b1;
+          if (addr_next[0] && !write_addr[0]) begin
+            write_next      = 1'b1;
+            write_data_next = {17'd0, head_call};
+          end else if (addr_next[0]) begin
+            write_next = 1'b1;
+          end
+        end
+      end
+    end
+
+    capped_now = phase_now == PASS && close_length > cap;
+
+    // The first subread with calls is the template
+    if (close && phase_now == TEMPLATE) begin
+      if (close_length > 12'd2048) begin
+        phase_next = CUT;
+      end else begin
+        phase_next = PASS;
+        cap_next   = close_length + (close_length >> 1);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      phase          <= TEMPLATE;
+      discarding     <= 1'b0;
+      kept_positions <= '0;
+      start_addr     <= '0;
+      write_addr     <= '0;
+      write_valid    <= 1'b0;
+    end else begin
+      phase          <= phase_next;
+      discarding     <= discarding_next;
+      kept_positions <= kept_next;
+      start_addr     <= start_next;
+      write_addr     <= addr_next;
+      write_valid    <= write_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    cap  <= cap_next;
+    if (write_next) begin
+      write_address <= write_word_next;
+      write_data    <= write_data_next;
+    end
+    if (fix_return && fix_wait) begin
+      pack_even <= fix_data;
+    end else begin
+      pack_even <= pack_next;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Word repair after a rewind
+  // --------------------------------------------------------------------------
+
+  // A rewind to an odd address leaves the even half of that word in the
+  // SRAM only, because later adapter calls have overwritten the pack
+  // register. The queue stops until the word is read back.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      fix_valid <= 1'b0;
+      fix_wait  <= 1'b0;
+    end else begin
+      if (fix_start) begin
+        fix_valid <= 1'b1;
+        fix_wait  <= 1'b1;
+      end else begin
+        if (fix_grant) begin
+          fix_valid <= 1'b0;
+        end
+        if (fix_return) begin
+          fix_wait <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fix_start) begin
+      fix_address <= rewind_addr[8:1];
+    end
+  end
+
+  assign pause = fix_wait;
+
+  // --------------------------------------------------------------------------
+  // Release and events
+  // --------------------------------------------------------------------------
+
+  logic [9:0] release_target;
+  logic [9:0] release_step;
+  logic [9:0] release_gain;
+  logic [9:0] release_base;
+
+  assign release_step   = (length == '0) ? 10'd1 : 10'(length);
+  assign release_base   = flushing ? addr_next : addr_next - release_step;
+  assign release_target = close ? addr_next : (release_base & 10'h3fe);
+
+  assign release_gain = release_target - released;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      released <= '0;
+    end else if (release_gain != '0 && !release_gain[9]) begin
+      released <= release_target;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      event_valid <= 1'b0;
+    end else begin
+      event_valid <= close | well_end;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (close | well_end) begin
+      event_close    <= close;
+      event_last     <= addr_next - 1'b1;
+      event_length   <= close_length;
+      event_capped   <= capped_now;
+      event_open     <= close_by_end && !capped_now;
+      event_well_end <= well_end;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      closes_pending <= '0;
+    end else begin
+      closes_pending <= closes_pending + 3'(mark_now && !span_empty) - 3'(close_marked);
+    end
+  end
+
+  assign release_addr = released;
+  assign next_addr    = write_addr;
+  assign popped       = pop;
+  assign idle         = (count == '0) & ~flushing;
+
+endmodule
