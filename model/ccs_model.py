@@ -205,8 +205,10 @@ def book(record, move, call=0, odd=False, stats=None):
 
 
 def halve(record, stats, cause):
-    for field in range(8):
-        record[field] >>= 1
+    for field in range(PULSE_SUM):
+        record[field] = (record[field] + 1) >> 1
+    record[PULSE_SUM] >>= 1
+    record[IPD_SUM] >>= 1
     tally(stats, cause)
 
 
@@ -233,9 +235,9 @@ def consensus_record(position, record):
 
 
 def header_record(tag, cut, last, piece, records, length, passes, distance):
-    if piece >= 1 << 11 or records >= 1 << 12 or length >= 1 << 12:
+    if records >= 1 << 12 or length >= 1 << 12:
         raise ModelError("a header field overflows")
-    return (tag | int(cut) << 27 | int(last) << 28 | piece << 29 | records << 40
+    return (tag | int(cut) << 27 | int(last) << 28 | (piece & 0x7ff) << 29 | records << 40
             | length << 52 | min(passes, 255) << 64 | min(distance, 65535) << 72
             | TYPE_HEADER << 124)
 
@@ -356,7 +358,7 @@ class PassBand:
             return None
         if inside:
             score = new[cell]
-            if score < INF and score <= min(new):
+            if score < INF and score <= min(new) and score <= min(scores):
                 tally(stats, "open_ends_lowest")
                 return (n, new_diagonal - n, score)
         if new_diagonal == n + m:
@@ -390,11 +392,13 @@ class PassBand:
 
         if min(candidate_diagonal, candidate_up, candidate_left) != score:
             raise ModelError("stored score does not match its sources")
-        if candidate_diagonal == score:
-            return DIAGONAL
-        if candidate_up == score:
-            return UP
-        return LEFT
+        if self.odd:
+            order = ((candidate_diagonal, DIAGONAL), (candidate_up, UP), (candidate_left, LEFT))
+        else:
+            order = ((candidate_up, UP), (candidate_left, LEFT), (candidate_diagonal, DIAGONAL))
+        for candidate, move in order:
+            if candidate == score:
+                return move
 
 
 # ============================================================================
@@ -416,7 +420,7 @@ def walk(band, history, seed, start, records, stats):
             elif move == LEFT:
                 book(records[position], LEFT, stats=stats)
             elif column <= m - 1:
-                book(records[position], UP, stats=stats)
+                book(records[position - 1 if band.odd else position], UP, stats=stats)
         if move == DIAGONAL:
             row, column = row - 1, column - 1
         elif move == UP:
@@ -466,7 +470,8 @@ def fold_passes(template_calls, passes, width=DEFAULT_WIDTH, stats=None):
 
         # pick over the last two steps
         pick = None
-        if not finished and not last_step_ended:
+        restart_origin = not finished and not last_step_ended and steps_in_window == 1
+        if not finished and not last_step_ended and not restart_origin:
             best = INF
             for back in range(min(2, steps_in_window)):
                 diagonal = band.diagonal - back
@@ -489,6 +494,9 @@ def fold_passes(template_calls, passes, width=DEFAULT_WIDTH, stats=None):
 
         if pick is not None:
             band.restart(*pick)
+        if restart_origin:
+            band.restart(0, -(width - 1), width - 1)
+            tally(stats, "origin_restarts")
         tally(stats, "windows")
         total += distance
     return records, total
@@ -536,7 +544,8 @@ def fold_well(tag, calls, config, width=DEFAULT_WIDTH, stats=None):
         stats = {}
     subreads = split_read(calls, config)
     if not subreads:
-        raise ModelError("well %07x has no subread" % tag)
+        tally(stats, "empty_wells")
+        return [Packet(tag, 0, [header_record(tag, 0, 1, 0, 0, 0, 0, 0)])], 0
     tally(stats, "subreads", len(subreads))
     template = subreads[0][0]
     m = len(template)
@@ -680,8 +689,7 @@ class Folder:
     # ------------------------------------------------------------------------
 
     def write(self, address, value, strobes):
-        if address & 3:
-            raise ModelError("unaligned register address 0x%03x" % address)
+        address &= 0xffc
         byte_mask = 0
         for lane in range(4):
             if strobes >> lane & 1:
@@ -696,16 +704,13 @@ class Folder:
             index = (address - REG_ADAPTER0) >> 2
             self.adapter[index] = (self.adapter[index] & ~byte_mask | value & byte_mask) & MASK32
         elif address == REG_CONTROL:
-            if strobes != 0xf:
-                raise ModelError("CONTROL write with partial strobes")
-            if value & 1:
+            if strobes & value & 1:
                 self.require_settled("counter clear")
                 self.clear_counters()
 
     def read(self, address):
         # value and the mask of predictable bits
-        if address & 3:
-            raise ModelError("unaligned register address 0x%03x" % address)
+        address &= 0xffc
         counter = address in (REG_ERR_FIFTH, REG_ERR_REPEAT, REG_ERR_NOTOPEN) or \
             (REG_ENGINE_BASE <= address < REG_ENGINE_BASE + 0x10 * ENGINES and address & 0xc != 0)
         if self.unknown and (counter or address == REG_STATUS):
@@ -714,7 +719,7 @@ class Folder:
         if address == REG_ID:
             return ID_VALUE, MASK32
         if address == REG_CONTROL:
-            return 0, 0
+            return 0, MASK32
         if address == REG_STATUS:
             self.require_settled("status read", packets=False)
             engines = 0
@@ -724,7 +729,7 @@ class Folder:
             idle = not self.open and self.drained == len(self.packets)
             return value, MASK32 if idle else MASK32 & ~0xf
         if address == REG_ENGINE_CFG:
-            return self.engine_cfg, MASK32 & ~0xf0c0
+            return self.engine_cfg, MASK32
         if REG_ADAPTER0 <= address <= REG_ADAPTER2:
             return self.adapter[(address - REG_ADAPTER0) >> 2], MASK32
         if address in self.errors:

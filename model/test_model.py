@@ -134,13 +134,16 @@ class BandTest(unittest.TestCase):
         ])
         self.assertEqual(end, (2, 2, 0))
 
-    def test_traceback_prefers_diagonal(self):
-        # read AAC on template AC: (2, 1) ties diagonal and up, the diagonal wins
-        # and the insertion falls on column 0, where nothing is booked
+    def test_insertion_in_run_on_both_strands(self):
+        # template AC with an extra A: read AAC (even) and GTT (odd) both book
+        # the insertion on forward position 0, through up first (even) and
+        # diagonal first (odd) at the tied cells (2, 1) and (3, 2)
         template = bases_to_calls([0, 1])
-        records, distance = model.fold_passes(template, [(bases_to_calls([0, 0, 1]), False, True)], 64)
-        self.assertEqual(distance, 1)
-        self.assertEqual([record[:6] for record in records], [[2, 0, 0, 0, 0, 0], [0, 2, 0, 0, 0, 0]])
+        expected = [[2, 0, 0, 0, 1, 0], [0, 2, 0, 0, 0, 0]]
+        for read, odd in (([0, 0, 1], False), ([2, 3, 3], True)):
+            records, distance = model.fold_passes(template, [(bases_to_calls(read), odd, True)], 64)
+            self.assertEqual(distance, 1)
+            self.assertEqual([record[:6] for record in records], expected)
 
     def test_forced_right(self):
         # all-INF ends tie on an odd step, down is barred at the last row
@@ -184,6 +187,20 @@ class FoldTest(unittest.TestCase):
             self.assertEqual(record[6:], [pulse_width + 5 + 4, ipd + 6 + 3])
         self.assertGreaterEqual(stats["windows"], 5)
 
+    def test_pass_starting_on_last_step(self):
+        # pass 1 has 120 + 135 = 255 steps, so pass 2 begins on step 255 and starts
+        # again from its origin in the next window; the 15 extra calls never match column m
+        template = self.template[:120]
+        reverse = reverse_complement(template)
+        extra = bases_to_calls([(template[0] & 3) ^ 1] * 15)
+        forward = [make_call(call & 3, 4, 3) for call in template]
+        stats = {}
+        records, distance = model.fold_passes(
+            template, [(reverse + extra, True, True), (forward, False, True)], 64, stats)
+        self.assertEqual(stats["origin_restarts"], 1)
+        self.assertEqual(distance, 15)
+        self.assertEqual([record[:6] for record in records], expected_counts(template, 3))
+
     def test_single_substitution(self):
         read = list(self.reverse)
         read[100] = make_call((read[100] & 3) ^ 1, 5, 6)
@@ -220,14 +237,13 @@ class FoldTest(unittest.TestCase):
         self.assertEqual([record[:6] for record in records], expected)
 
     def test_open_pass_ends_at_last_call(self):
-        # 80 error-free calls end on (80, 79): column 80 unbooked, one insertion at column 79
+        # 80 error-free calls: (80, 79) scores 1 against 0 on (79, 79), so the end is (80, 80)
         records, distance = model.fold_passes(
             self.template, [(self.reverse, True, True), (self.forward[:80], False, False)], 64)
         expected = expected_counts(self.template, 2)
-        for position in range(79):
+        for position in range(80):
             expected[position][self.template[position] & 3] = 3
-        expected[78][4] = 1
-        self.assertEqual(distance, 1)
+        self.assertEqual(distance, 0)
         self.assertEqual([record[:6] for record in records], expected)
 
     def test_open_pass_past_template_end(self):
@@ -257,7 +273,7 @@ class FoldTest(unittest.TestCase):
         self.assertEqual(counts, [3 << (6 * (call & 3)) for call in template])
 
     def test_saturation_of_bases(self):
-        # 70 error-free passes: 63, then 31 + 1, then 7 more gives 39
+        # 70 error-free passes: 63, then 32 + 1 (counts round up), then 7 more gives 40
         template = bases_to_calls([0, 1, 2, 3, 3, 2, 1, 0, 0, 2, 1, 3], 10, 20)
         reverse = reverse_complement(template, 10, 20)
         forward = bases_to_calls([call & 3 for call in template], 10, 20)
@@ -266,22 +282,22 @@ class FoldTest(unittest.TestCase):
         records, distance = model.fold_passes(template, passes, 64, stats)
         self.assertEqual(distance, 0)
         for position, record in enumerate(records):
-            counts = [39 if base == (template[position] & 3) else 0 for base in range(4)]
+            counts = [40 if base == (template[position] & 3) else 0 for base in range(4)]
             self.assertEqual(record, counts + [0, 0, 395, 790])
         self.assertEqual(stats["halve_bases"], 12)
         consensus = model.consensus_record(0, records[0])
-        self.assertEqual(consensus & 0x1ffffff, 0 | 39 << 2 | 10 << 8 | 20 << 15)
+        self.assertEqual(consensus & 0x1ffffff, 0 | 40 << 2 | 9 << 8 | 19 << 15)
 
     def test_saturation_of_indels(self):
         record = [40, 3, 20, 0, 31, 7, 5001, 9999]
         model.book(record, model.UP)
-        self.assertEqual(record, [20, 1, 10, 0, 16, 3, 2500, 4999])
+        self.assertEqual(record, [20, 2, 10, 0, 17, 4, 2500, 4999])
         record = [1, 1, 1, 60, 2, 31, 4000, 8000]
         model.book(record, model.LEFT)
-        self.assertEqual(record, [0, 0, 0, 30, 1, 16, 2000, 4000])
+        self.assertEqual(record, [1, 1, 1, 30, 1, 17, 2000, 4000])
         record = [1, 1, 1, 60, 2, 3, 4000, 8000]
         model.book(record, model.DIAGONAL, make_call(2, 100, 200), odd=True)
-        self.assertEqual(record, [0, 1, 0, 30, 1, 1, 2100, 4200])
+        self.assertEqual(record, [1, 2, 1, 30, 1, 2, 2100, 4200])
 
 
 # ============================================================================
@@ -301,6 +317,13 @@ class WellTest(unittest.TestCase):
     def test_header_saturates(self):
         header = model.header_record(5, 0, 1, 0, 4, 4, 300, 70000)
         self.assertEqual(header, 5 | 1 << 28 | 4 << 40 | 4 << 52 | 255 << 64 | 65535 << 72 | 0xa << 124)
+        header = model.header_record(5, 1, 0, 2049, 2, 5, 0, 0)
+        self.assertEqual(header, 5 | 1 << 27 | 1 << 29 | 2 << 40 | 5 << 52 | 0xa << 124)
+
+    def test_well_of_adapter_only(self):
+        packets, passes = model.fold_well(6, bases_to_calls(ADAPTER), config_45())
+        self.assertEqual(passes, 0)
+        self.assertEqual([packet.records for packet in packets], [[6 | 1 << 28 | 0xa << 124]])
 
     def test_passes_field_saturates(self):
         # a 12-base adapter at limit 0 around a 4-base insert, 300 passes
@@ -316,9 +339,10 @@ class WellTest(unittest.TestCase):
         self.assertEqual(passes, 300)
         records = packets[0].records
         self.assertEqual(records[0] >> 64 & 0xff, 255)
-        # 300 bookings after the first: 62 to reach 63, 7 cycles of 32, then 14 more from 31
+        # 300 bookings after the first: 62 reach 63, the 63rd gives 32 + 1, then a
+        # halving every 31 bookings leaves 7 cycles and 20 more, so 33 + 20
         self.assertEqual([record >> 32 & 0xffffff for record in records[1:]],
-                         [45 << (6 * base) for base in insert])
+                         [53 << (6 * base) for base in insert])
 
     def test_template_of_2048_folds(self):
         template = random_calls(2048, 21)
@@ -398,20 +422,26 @@ class FolderTest(unittest.TestCase):
         self.assertEqual(self.read(folder, model.REG_ERR_NOTOPEN), 11)
         self.assertEqual([self.read(folder, 0x104 + 0x10 * engine) for engine in range(4)], [3, 6, 3, 3])
         self.assertEqual([self.read(folder, 0x10c + 0x10 * engine) for engine in range(4)], [1, 2, 1, 1])
-        folder.execute(model.OP_WRITE, model.REG_CONTROL, 1 | 0xf << 32)
+        folder.execute(model.OP_WRITE, model.REG_CONTROL, 1 | 0xe << 32)
+        self.assertEqual(self.read(folder, model.REG_ERR_NOTOPEN), 11)
+        folder.execute(model.OP_WRITE, model.REG_CONTROL, 1 | 0x1 << 32)
         self.assertEqual(self.read(folder, model.REG_ERR_NOTOPEN), 0)
 
     def test_registers(self):
         folder = model.Folder()
         self.assertEqual(self.read(folder, model.REG_ID), 0x43435301)
         folder.execute(model.OP_WRITE, model.REG_ENGINE_CFG, 0xffffffff | 0x1 << 32)
-        self.assertEqual(folder.execute(model.OP_READ, model.REG_ENGINE_CFG, 0), (0x3f, 0xffff0f3f))
+        self.assertEqual(folder.execute(model.OP_READ, model.REG_ENGINE_CFG, 0), (0x3f, 0xffffffff))
+        self.assertEqual(self.read(folder, model.REG_ENGINE_CFG | 2), 0x3f)
+        self.assertEqual(folder.execute(model.OP_READ, model.REG_CONTROL, 0), (0, 0xffffffff))
         folder.execute(model.OP_WRITE, model.REG_ENGINE_CFG, 0x0000062d | 0xe << 32)
         self.assertEqual(self.read(folder, model.REG_ENGINE_CFG), 0x63f)
         folder.execute(model.OP_WRITE, model.REG_ENGINE_CFG, 0xffff0000 | 0xc << 32)
         self.assertEqual(self.read(folder, model.REG_ENGINE_CFG), 0x63f)
         folder.execute(model.OP_WRITE, model.REG_ADAPTER1, 0x12345678 | 0x5 << 32)
         self.assertEqual(self.read(folder, model.REG_ADAPTER1), 0x00340078)
+        folder.execute(model.OP_WRITE, model.REG_ADAPTER2 | 3, 0xabcd | 0x3 << 32)
+        self.assertEqual(self.read(folder, model.REG_ADAPTER2), 0xabcd)
         folder.execute(model.OP_WRITE, 0x01c, 0xffffffff | 0xf << 32)
         self.assertEqual(folder.execute(model.OP_READ, 0x01c, 0), (0, 0xffffffff))
         self.assertEqual(folder.config().length, 48)
