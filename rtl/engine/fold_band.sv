@@ -294,6 +294,7 @@ module fold_band #(
   logic [5:0]          result_cell;
   logic [TAG_BITS-1:0] result_tag;
   logic                minimum_busy;
+  logic                minimum_sampling;
   logic [W*9-1:0]      flat_scores;
 
   logic signed [12:0] score_top;
@@ -314,7 +315,7 @@ module fold_band #(
   assign need_pick = aligning & (window_steps >= 9'd255) & !score_pick_done & !score_end_needed & !pass_ended
                    & !score_is_seed;
 
-  assign issue_valid = need_end | need_open | need_pick;
+  assign issue_valid = (need_end | need_open | need_pick) & !minimum_sampling;
 
   always_comb begin
     if (need_end) begin
@@ -345,6 +346,7 @@ module fold_band #(
     .issue_higher (issue_kind != EVAL_PICK),
     .issue_tag    (issue_tag),
     .scores       (flat_scores),
+    .sampling     (minimum_sampling),
     .result_valid (result_valid),
     .result_score (result_score),
     .result_cell  (result_cell),
@@ -387,9 +389,10 @@ module fold_band #(
   logic seed_now;
   logic [5:0] seed_cell;
 
+  // Each search reads the scores in two consecutive cycles, so the band
+  // steps only once every search of its current scores has been started.
   assign step_now = (state == RUN) & !pass_ended & row_known & column_known
-                  & (window_steps != 9'd256) & !need_end
-                  & ({1'b0, need_open} + {1'b0, need_pick} <= 2'd1);
+                  & (window_steps != 9'd256) & !need_end & !need_open & !need_pick;
 
   assign defer_now = step_now & (window_steps == 9'd255) & !final_step;
 
@@ -398,7 +401,7 @@ module fold_band #(
   assign preload_last         = preload_index == 3'(PRELOAD_FULL);
   assign origin_now           = preload_step_now & preload_last;
 
-  assign drain_done = (state == DRAIN) & !issue_valid & !minimum_busy;
+  assign drain_done = (state == DRAIN) & !need_end & !need_open & !need_pick & !minimum_busy;
 
   assign offer_accept      = (state == OFFER) & win_ready;
   assign restart_now       = offer_accept & offer_pick;

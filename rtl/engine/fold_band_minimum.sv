@@ -1,5 +1,5 @@
 // ============================================================================
-// fold_band_minimum.sv: pipelined lowest-score search over the band
+// fold_band_minimum.sv: lowest-score search over the band, two halves
 // ============================================================================
 
 module fold_band_minimum #(
@@ -14,6 +14,7 @@ module fold_band_minimum #(
   input  logic                  issue_higher,
   input  logic [TAG_BITS-1:0]   issue_tag,
   input  logic [CELLS*9-1:0]    scores,
+  output logic                  sampling,
 
   output logic                  result_valid,
   output logic [8:0]            result_score,
@@ -24,96 +25,106 @@ module fold_band_minimum #(
 
   localparam logic [8:0] INF = 9'h1ff;
 
-  // Ties go to the lower cell index, or to the higher one when issue_higher
-  // is set. Two tree levels per pipeline stage.
+  // The lower 32 cells are searched in the cycle of the issue and the upper
+  // 32 in the next, so the scores must hold for both cycles. Ties go to the
+  // lower cell index, or to the higher one when issue_higher is set.
 
-  logic [8:0] leaf_score [64];
+  function automatic logic take_high(input logic [8:0] low, input logic [8:0] high, input logic higher);
+    take_high = (high < low) | ((high == low) & higher);
+  endfunction
+
+  logic [8:0] leaf_score [32];
 
   always_comb begin
-    for (int leaf = 0; leaf < 64; leaf++) begin
-      leaf_score[leaf] = (leaf < CELLS) ? scores[leaf*9 +: 9] : INF;
+    for (int leaf = 0; leaf < 32; leaf++) begin
+      int index;
+      index = sampling ? leaf + 32 : leaf;
+      leaf_score[leaf] = (index < CELLS) ? scores[index*9 +: 9] : INF;
     end
   end
 
   // ==========================================================================
-  // Stage 1: 64 to 16
+  // Stage 1: 32 to 8
   // ==========================================================================
 
-  logic [8:0] level1_score [32];
-  logic       level1_index [32];
-  logic [8:0] level2_score [16];
-  logic [1:0] level2_index [16];
-
-  always_comb begin
-    for (int node = 0; node < 32; node++) begin
-      logic take_high;
-      take_high = (leaf_score[2*node+1] < leaf_score[2*node])
-                | ((leaf_score[2*node+1] == leaf_score[2*node]) & issue_higher);
-      level1_score[node] = take_high ? leaf_score[2*node+1] : leaf_score[2*node];
-      level1_index[node] = take_high;
-    end
-    for (int node = 0; node < 16; node++) begin
-      logic take_high;
-      take_high = (level1_score[2*node+1] < level1_score[2*node])
-                | ((level1_score[2*node+1] == level1_score[2*node]) & issue_higher);
-      level2_score[node] = take_high ? level1_score[2*node+1] : level1_score[2*node];
-      level2_index[node] = take_high ? {1'b1, level1_index[2*node+1]} : {1'b0, level1_index[2*node]};
-    end
-  end
-
-  logic                stage1_valid;
   logic                stage1_higher;
   logic [TAG_BITS-1:0] stage1_tag;
-  logic [8:0]          stage1_score [16];
-  logic [1:0]          stage1_index [16];
-  logic                stage1_clock;
+  logic [8:0]          level1_score [16];
+  logic                level1_index [16];
+  logic [8:0]          level2_score [8];
+  logic [1:0]          level2_index [8];
+  logic                mode;
+
+  assign mode = sampling ? stage1_higher : issue_higher;
+
+  always_comb begin
+    for (int node = 0; node < 16; node++) begin
+      logic high;
+      high = take_high(leaf_score[2*node], leaf_score[2*node+1], mode);
+      level1_score[node] = high ? leaf_score[2*node+1] : leaf_score[2*node];
+      level1_index[node] = high;
+    end
+    for (int node = 0; node < 8; node++) begin
+      logic high;
+      high = take_high(level1_score[2*node], level1_score[2*node+1], mode);
+      level2_score[node] = high ? level1_score[2*node+1] : level1_score[2*node];
+      level2_index[node] = high ? {1'b1, level1_index[2*node+1]} : {1'b0, level1_index[2*node]};
+    end
+  end
+
+  logic       stage1_valid;
+  logic       stage1_upper;
+  logic [8:0] stage1_score [8];
+  logic [1:0] stage1_index [8];
+  logic       stage1_clock;
 
   clock_gate u_stage1_gate (
     .clk         (clk),
-    .enable      (issue_valid),
+    .enable      (issue_valid | sampling),
     .test_enable (scan_en),
     .gated_clk   (stage1_clock)
   );
 
   always_ff @(posedge stage1_clock) begin
-    stage1_higher <= issue_higher;
-    stage1_tag    <= issue_tag;
-    stage1_score  <= level2_score;
-    stage1_index  <= level2_index;
+    stage1_score <= level2_score;
+    stage1_index <= level2_index;
+    if (!sampling) begin
+      stage1_higher <= issue_higher;
+      stage1_tag    <= issue_tag;
+    end
   end
 
   // ==========================================================================
-  // Stage 2: 16 to 4
+  // Stage 2: 8 to 2
   // ==========================================================================
 
-  logic [8:0] level3_score [8];
-  logic [2:0] level3_index [8];
-  logic [8:0] level4_score [4];
-  logic [3:0] level4_index [4];
+  logic [8:0] level3_score [4];
+  logic [2:0] level3_index [4];
+  logic [8:0] level4_score [2];
+  logic [3:0] level4_index [2];
 
   always_comb begin
-    for (int node = 0; node < 8; node++) begin
-      logic take_high;
-      take_high = (stage1_score[2*node+1] < stage1_score[2*node])
-                | ((stage1_score[2*node+1] == stage1_score[2*node]) & stage1_higher);
-      level3_score[node] = take_high ? stage1_score[2*node+1] : stage1_score[2*node];
-      level3_index[node] = take_high ? {1'b1, stage1_index[2*node+1]} : {1'b0, stage1_index[2*node]};
-    end
     for (int node = 0; node < 4; node++) begin
-      logic take_high;
-      take_high = (level3_score[2*node+1] < level3_score[2*node])
-                | ((level3_score[2*node+1] == level3_score[2*node]) & stage1_higher);
-      level4_score[node] = take_high ? level3_score[2*node+1] : level3_score[2*node];
-      level4_index[node] = take_high ? {1'b1, level3_index[2*node+1]} : {1'b0, level3_index[2*node]};
+      logic high;
+      high = take_high(stage1_score[2*node], stage1_score[2*node+1], stage1_higher);
+      level3_score[node] = high ? stage1_score[2*node+1] : stage1_score[2*node];
+      level3_index[node] = high ? {1'b1, stage1_index[2*node+1]} : {1'b0, stage1_index[2*node]};
+    end
+    for (int node = 0; node < 2; node++) begin
+      logic high;
+      high = take_high(level3_score[2*node], level3_score[2*node+1], stage1_higher);
+      level4_score[node] = high ? level3_score[2*node+1] : level3_score[2*node];
+      level4_index[node] = high ? {1'b1, level3_index[2*node+1]} : {1'b0, level3_index[2*node]};
     end
   end
 
   logic                stage2_valid;
+  logic                stage2_upper;
   logic                stage2_higher;
   logic [TAG_BITS-1:0] stage2_tag;
-  logic [8:0]          stage2_score [4];
-  logic [3:0]          stage2_index [4];
-  logic                stage2_clock;
+  logic [8:0] stage2_score [2];
+  logic [3:0] stage2_index [2];
+  logic       stage2_clock;
 
   clock_gate u_stage2_gate (
     .clk         (clk),
@@ -123,39 +134,28 @@ module fold_band_minimum #(
   );
 
   always_ff @(posedge stage2_clock) begin
-    stage2_higher <= stage1_higher;
-    stage2_tag    <= stage1_tag;
     stage2_score  <= level4_score;
     stage2_index  <= level4_index;
+    stage2_higher <= stage1_higher;
+    stage2_tag    <= stage1_tag;
   end
 
   // ==========================================================================
-  // Stage 3: 4 to 1
+  // Stage 3: 2 to 1, then the two halves
   // ==========================================================================
 
-  logic [8:0] level5_score [2];
-  logic [4:0] level5_index [2];
-  logic [8:0] level6_score;
-  logic [5:0] level6_index;
+  logic       level5_high;
+  logic [8:0] level5_score;
+  logic [4:0] level5_index;
+  logic [8:0] lower_score;
+  logic [4:0] lower_index;
+  logic       halves_high;
+  logic       stage3_clock;
 
-  always_comb begin
-    for (int node = 0; node < 2; node++) begin
-      logic take_high;
-      take_high = (stage2_score[2*node+1] < stage2_score[2*node])
-                | ((stage2_score[2*node+1] == stage2_score[2*node]) & stage2_higher);
-      level5_score[node] = take_high ? stage2_score[2*node+1] : stage2_score[2*node];
-      level5_index[node] = take_high ? {1'b1, stage2_index[2*node+1]} : {1'b0, stage2_index[2*node]};
-    end
-    begin
-      logic take_high;
-      take_high = (level5_score[1] < level5_score[0])
-                | ((level5_score[1] == level5_score[0]) & stage2_higher);
-      level6_score = take_high ? level5_score[1] : level5_score[0];
-      level6_index = take_high ? {1'b1, level5_index[1]} : {1'b0, level5_index[0]};
-    end
-  end
-
-  logic stage3_clock;
+  assign level5_high  = take_high(stage2_score[0], stage2_score[1], stage2_higher);
+  assign level5_score = level5_high ? stage2_score[1] : stage2_score[0];
+  assign level5_index = level5_high ? {1'b1, stage2_index[1]} : {1'b0, stage2_index[0]};
+  assign halves_high  = take_high(lower_score, level5_score, stage2_higher);
 
   clock_gate u_stage3_gate (
     .clk         (clk),
@@ -165,24 +165,33 @@ module fold_band_minimum #(
   );
 
   always_ff @(posedge stage3_clock) begin
-    result_tag   <= stage2_tag;
-    result_score <= level6_score;
-    result_cell  <= level6_index;
+    if (stage2_upper) begin
+      result_score <= halves_high ? level5_score : lower_score;
+      result_cell  <= halves_high ? {1'b1, level5_index} : {1'b0, lower_index};
+      result_tag   <= stage2_tag;
+    end else begin
+      lower_score <= level5_score;
+      lower_index <= level5_index;
+    end
   end
 
   // stage valid bits
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      sampling     <= 1'b0;
       stage1_valid <= 1'b0;
       stage2_valid <= 1'b0;
       result_valid <= 1'b0;
     end else begin
-      stage1_valid <= issue_valid;
+      sampling     <= issue_valid & !sampling;
+      stage1_valid <= issue_valid | sampling;
+      stage1_upper <= sampling;
       stage2_valid <= stage1_valid;
-      result_valid <= stage2_valid;
+      stage2_upper <= stage1_upper;
+      result_valid <= stage2_valid & stage2_upper;
     end
   end
 
-  assign busy = stage1_valid | stage2_valid | result_valid;
+  assign busy = sampling | stage1_valid | stage2_valid | result_valid;
 
 endmodule
