@@ -607,7 +607,6 @@ class Folder:
         self.drained = 0
         self.axi_reset()
         self.core_reset()
-        self.idle_cycles = SETTLE_CYCLES
 
     # ------------------------------------------------------------------------
     # Resets
@@ -623,6 +622,7 @@ class Folder:
         self.drained = len(self.packets)
         self.open = {}
         self.unknown = False
+        self.idle_cycles = SETTLE_CYCLES
         self.clear_counters()
 
     def clear_counters(self):

@@ -1,0 +1,759 @@
+#!/usr/bin/env python3
+# ============================================================================
+# make_cases.py: test case generator for the top-level testbench
+# ============================================================================
+
+import argparse
+import os
+import random
+import sys
+import time
+from concurrent.futures import ProcessPoolExecutor
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import ccs_model as model
+from ccs_model import make_call, make_beat
+
+# ============================================================================
+# Sizes and settings
+# ============================================================================
+
+BAND_WIDTH          = 64
+
+WORKLOAD_CALLS      = 112000
+INSERTS400_CALLS    = 60000
+INSERTS2000_CALLS   = 60000
+TRACE_CALLS         = 5000
+TRAFFIC_INSERT      = (500, 1800)
+TRAFFIC_SUBREADS    = (3, 8)
+SHORT_SUBREADS      = (3, 4)
+CUT_INSERT          = 2300
+DIMER_PASSES        = 256
+INDEL_PASSES        = 40
+
+SUBSTITUTION_RATE   = 0.018
+INSERTION_RATE      = 0.016
+DELETION_RATE       = 0.016
+OPEN_WELL_SHARE     = 0.8
+BACKPRESSURE        = 10
+SETTLE              = 256
+CONFIG_QUIET        = 1024
+
+ADAPTER_LIMIT       = 6
+ADAPTER             = "ATCTCGTAGGCATTGACCGATTGCAATCGGTCAATGCCTGATGAG"
+ADAPTER_REWRITE     = "GGATCCTTAGCACTGTACAGGTACTTGAGTCATCGCTAACCATG"
+ADAPTER_48          = "TTGACAGCTAGTCCGATACGGATCGTAAGCTTGCGATCCAGTTACGAC"
+
+BASES = "ACGT"
+
+assert len(ADAPTER) == 45 and len(ADAPTER_48) == 48
+
+# ============================================================================
+# Reads
+# ============================================================================
+
+def encode(text):
+    return [BASES.index(letter) for letter in text]
+
+
+def complement(bases):
+    return [3 - base for base in reversed(bases)]
+
+
+def adapter_word(text):
+    return sum(base << (2 * index) for index, base in enumerate(encode(text)))
+
+
+class ReadMaker:
+    def __init__(self, seed):
+        self.random = random.Random(seed)
+
+    def bases(self, length):
+        return [self.random.randrange(4) for _ in range(length)]
+
+    def noisy(self, bases):
+        copy = []
+        for base in bases:
+            roll = self.random.random()
+            if roll < SUBSTITUTION_RATE:
+                copy.append((base + self.random.randrange(1, 4)) & 3)
+            elif roll < SUBSTITUTION_RATE + INSERTION_RATE:
+                copy.append(base)
+                copy.append(self.random.randrange(4))
+            elif roll >= SUBSTITUTION_RATE + INSERTION_RATE + DELETION_RATE:
+                copy.append(base)
+        return copy
+
+    def calls(self, bases):
+        return [make_call(base, self.random.randint(1, 127), self.random.randrange(256)) for base in bases]
+
+    def molecule(self, insert, subreads, adapter, open_fraction=None, noisy=True):
+        bases = []
+        for index in range(subreads):
+            strand = insert if index % 2 == 0 else complement(insert)
+            copy = self.noisy(strand) if noisy else list(strand)
+            if index == subreads - 1 and open_fraction is not None:
+                copy = copy[:max(1, int(len(copy) * open_fraction))]
+            bases += copy
+            if index < subreads - 1:
+                bases += self.noisy(adapter) if noisy else list(adapter)
+        return bases
+
+    def traffic_well(self, insert_length, adapter, subreads=TRAFFIC_SUBREADS):
+        subreads = self.random.randint(*subreads)
+        open_fraction = None
+        if self.random.random() < OPEN_WELL_SHARE:
+            open_fraction = self.random.uniform(0.05, 0.95)
+        return self.calls(self.molecule(self.bases(insert_length), subreads, adapter, open_fraction))
+
+
+def interleave(wells, slots=4):
+    # one slot per open well, round robin, the next well in a slot after its end of read
+    queue = list(wells)
+    active = [[] for _ in range(slots)]
+    beats = []
+    while queue or any(active):
+        for slot in range(slots):
+            if not active[slot] and queue:
+                tag, calls = queue.pop(0)
+                active[slot] = model.well_beats(tag, calls)[::-1]
+            if active[slot]:
+                beats.append(active[slot].pop())
+    return beats
+
+
+# ============================================================================
+# Case builder
+# ============================================================================
+
+class Case:
+    def __init__(self, name, seed):
+        self.name = name
+        self.random = random.Random(seed)
+        self.maker = ReadMaker(seed + 1)
+        self.folder = model.Folder(BAND_WIDTH)
+        self.words = []
+        self.tags = set()
+        self.started = time.time()
+
+    def command(self, operation, argument=0, data=0):
+        result = self.folder.execute(operation, argument, data)
+        self.words.append(model.command_word(operation, argument, data))
+        return result
+
+    def tag(self):
+        while True:
+            tag = self.random.randrange(1 << 20, 1 << 27)
+            if tag not in self.tags:
+                self.tags.add(tag)
+                return tag
+
+    def beat(self, data, gap=0):
+        self.command(model.OP_BEAT, gap, data)
+
+    def beats(self, beats, gap=0):
+        for data in beats:
+            self.beat(data, gap)
+
+    def idle(self, cycles):
+        self.command(model.OP_IDLE, cycles)
+
+    def write(self, address, value, strobes=0xf):
+        self.command(model.OP_WRITE, address, value | strobes << 32)
+
+    def read(self, address, mask=0xffffffff):
+        value, known = self.folder.read(address)
+        checked = mask & known
+        self.command(model.OP_READ, address, (value & checked) | checked << 32)
+
+    def drain(self):
+        self.command(model.OP_DRAIN)
+
+    def ready(self, percent=BACKPRESSURE):
+        self.command(model.OP_READY, percent, self.random.getrandbits(32))
+
+    def configure(self, adapter=ADAPTER, length=None, limit=ADAPTER_LIMIT):
+        word = adapter_word(adapter)
+        for index in range(3):
+            self.write(model.REG_ADAPTER0 + 4 * index, word >> (32 * index) & 0xffffffff)
+        self.write(model.REG_ENGINE_CFG, (len(adapter) if length is None else length) | limit << 8)
+        for address in (model.REG_ENGINE_CFG, model.REG_ADAPTER0, model.REG_ADAPTER1, model.REG_ADAPTER2):
+            self.read(address)
+        self.idle(16)
+
+    def counters(self):
+        for address in (model.REG_ERR_FIFTH, model.REG_ERR_REPEAT, model.REG_ERR_NOTOPEN):
+            self.read(address)
+        for engine in range(model.ENGINES):
+            for field in (0x4, 0x8, 0xc):
+                self.read(model.REG_ENGINE_BASE + 0x10 * engine + field)
+        self.read(model.REG_STATUS)
+
+    def settle(self):
+        self.drain()
+        self.idle(SETTLE)
+
+    def finish(self):
+        self.settle()
+        self.counters()
+        self.command(model.OP_END)
+
+    def wells(self, count_or_calls, insert_range, adapter=ADAPTER):
+        wells = []
+        total = 0
+        while total < count_or_calls:
+            calls = self.maker.traffic_well(self.random.randint(*insert_range), encode(adapter))
+            wells.append((self.tag(), calls))
+            total += len(calls)
+        return wells
+
+    def traffic(self, count, insert_range, adapter=ADAPTER, subreads=SHORT_SUBREADS):
+        return [(self.tag(), self.maker.traffic_well(self.random.randint(*insert_range), encode(adapter), subreads))
+                for _ in range(count)]
+
+    # a well folded on its own, to check how the model sees it
+    def fold(self, calls, adapter=ADAPTER, length=None, limit=ADAPTER_LIMIT):
+        config = model.WellConfig(adapter_word(adapter), len(adapter) if length is None else length, limit)
+        stats = {}
+        packets, passes = model.fold_well(0, calls, config, BAND_WIDTH, stats)
+        return packets, passes, stats
+
+    def save(self, directory):
+        path = os.path.join(directory, self.name)
+        os.makedirs(path, exist_ok=True)
+        model.write_hex(os.path.join(path, "stim.hex"), self.words, 24)
+        model.write_hex(os.path.join(path, "expect.hex"), self.folder.expected_words(), 34)
+        packets = self.folder.packets
+        return {
+            "name": self.name,
+            "commands": len(self.words),
+            "calls": sum(len(model.beat_fields(word & ((1 << 64) - 1))[1])
+                         for word in self.words if word >> 88 == model.OP_BEAT),
+            "wells": self.folder.stats.get("wells", 0),
+            "packets": len(packets),
+            "optional": sum(1 for packet in packets if packet.optional),
+            "records": sum(len(packet.records) for packet in packets),
+            "seconds": time.time() - self.started,
+            "stats": self.folder.stats,
+        }
+
+
+def expect(condition, message):
+    if not condition:
+        raise SystemExit("make_cases: " + message)
+
+
+# ============================================================================
+# Sustained traffic
+# ============================================================================
+
+def case_workload(seed):
+    case = Case("workload", seed)
+    case.ready()
+    case.configure()
+
+    wells = case.wells(WORKLOAD_CALLS, TRAFFIC_INSERT)
+    cut = case.maker.calls(case.maker.molecule(case.maker.bases(CUT_INSERT), 3, encode(ADAPTER)))
+    _, _, stats = case.fold(cut)
+    expect(stats.get("cut_wells") == 1, "workload: the long well is not cut")
+    wells.insert(len(wells) // 3, (case.tag(), cut))
+
+    case.beats(interleave(wells))
+    case.finish()
+    return case
+
+
+def case_inserts(name, length, calls, seed):
+    case = Case(name, seed)
+    case.ready()
+    case.configure()
+    wells = case.wells(calls, (length, length))
+    for _, read in wells:
+        _, _, stats = case.fold(read)
+        expect("cut_wells" not in stats, "%s: a template exceeds 2,048 calls" % name)
+    case.beats(interleave(wells))
+    case.finish()
+    return case
+
+
+def case_trace(seed):
+    case = Case("trace", seed)
+    case.ready()
+    case.configure()
+    for data in interleave(case.wells(TRACE_CALLS, (150, 300))):
+        case.beat(data, case.random.choice([0, 0, 0, 1, 2, 5]))
+    case.finish()
+    return case
+
+
+# ============================================================================
+# Protocol errors
+# ============================================================================
+
+def case_errors(seed):
+    case = Case("errors", seed)
+    case.ready()
+    case.configure()
+    call = make_call(2, 40, 80)
+
+    # four open wells, then each error once
+    beats = [model.well_beats(tag, calls) for tag, calls in case.traffic(4, (250, 400))]
+    for round_index in range(20):
+        for well in beats:
+            case.beat(well[round_index])
+    fifth = case.tag()
+    case.beat(make_beat(fifth, [call, call], start=True))
+    case.beat(make_beat(fifth, [call, call]))
+    case.beat(make_beat(fifth, [call], end=True))
+    case.beat(make_beat(case.tag(), [call], start=True, end=True))
+    case.beat(make_beat(model.beat_fields(beats[0][0])[0], [call, call], start=True))
+    case.beat(make_beat(model.beat_fields(beats[1][0])[0], [call], start=True, end=True))
+    case.beat(make_beat(case.tag(), [call, call]))
+    case.beat(make_beat(case.tag(), [call], end=True))
+
+    # ten back-to-back errors, then errors between good beats
+    stray = case.tag()
+    for _ in range(10):
+        case.beat(make_beat(stray, [call, call]))
+    for index, data in enumerate(rest_of_wells(beats, 20)):
+        case.beat(data)
+        if index % 97 == 13:
+            case.beat(make_beat(stray, [call]))
+        if index % 89 == 50 and len(case.folder.open) == model.ENGINES:
+            case.beat(make_beat(case.tag(), [call, call], start=True))
+    case.settle()
+    case.counters()
+
+    # clear, then a write without strobe 0, which clears nothing
+    case.write(model.REG_CONTROL, 1)
+    case.counters()
+    case.beat(make_beat(stray, [call]))
+    case.idle(SETTLE)
+    case.write(model.REG_CONTROL, 1, strobes=0xe)
+    case.read(model.REG_ERR_NOTOPEN)
+
+    # short wells: one beat, odd length, half beats inside
+    case.beat(make_beat(case.tag(), [call], start=True, end=True))
+    odd = case.maker.calls(case.maker.molecule(case.maker.bases(120), 3, encode(ADAPTER)))
+    if len(odd) % 2 == 0:
+        odd = odd[:-1]
+    case.beats(model.well_beats(case.tag(), odd))
+    halves = case.maker.calls(case.maker.molecule(case.maker.bases(150), 3, encode(ADAPTER)))
+    tag = case.tag()
+    position = 0
+    while position < len(halves):
+        size = 1 if case.random.random() < 0.3 else 2
+        part = halves[position:position + size]
+        case.beat(make_beat(tag, part, position == 0, position + len(part) >= len(halves)))
+        position += len(part)
+    case.finish()
+    return case
+
+
+def rest_of_wells(beats, sent):
+    # round-robin remainder after the first beats of each well
+    queues = [list(well[sent:]) for well in beats]
+    out = []
+    while any(queues):
+        for queue in queues:
+            if queue:
+                out.append(queue.pop(0))
+    return out
+
+
+# ============================================================================
+# Resets
+# ============================================================================
+
+def case_core_reset(seed):
+    case = Case("core_reset", seed)
+    case.ready()
+    case.configure()
+
+    case.beats(interleave(case.traffic(4, (150, 300))))
+    case.settle()
+    case.counters()
+
+    # reset in mid-traffic, a beat in the first cycle after it
+    beats = interleave(case.traffic(8, (150, 300)))
+    for index, data in enumerate(beats):
+        case.beat(data)
+        closed = len(case.folder.packets) > case.folder.drained
+        if index > len(beats) // 3 and len(case.folder.open) == model.ENGINES and closed:
+            break
+    open_tags = list(case.folder.open)
+    expect(len(open_tags) == model.ENGINES, "core_reset: four wells must be open at the reset")
+    case.command(model.OP_CORE_RESET, 8)
+    case.beats(interleave(case.traffic(2, (150, 250))))
+    for tag in open_tags[:2]:
+        case.beat(make_beat(tag, [make_call(1, 9, 9), make_call(2, 9, 9)]))
+    for address in (model.REG_ENGINE_CFG, model.REG_ADAPTER0, model.REG_ADAPTER1, model.REG_ADAPTER2):
+        case.read(address)
+    case.beats(interleave(case.traffic(4, (150, 300))))
+    case.settle()
+    case.counters()
+
+    # a longer reset while idle
+    case.command(model.OP_CORE_RESET, 40)
+    case.counters()
+    case.beats(interleave(case.traffic(2, (150, 250))))
+    case.finish()
+    return case
+
+
+def case_axi_reset(seed):
+    case = Case("axi_reset", seed)
+    case.ready()
+    case.configure()
+    case.beats(interleave(case.traffic(4, (150, 300))))
+    case.settle()
+
+    # four wells open across the reset keep their adapter
+    beats = [model.well_beats(tag, calls) for tag, calls in case.traffic(4, (200, 300))]
+    for round_index in range(60):
+        for well in beats:
+            case.beat(well[round_index])
+    case.idle(CONFIG_QUIET)
+    case.command(model.OP_AXI_RESET, 4)
+    case.read(model.REG_ENGINE_CFG)
+    case.read(model.REG_ADAPTER0)
+    case.beats(rest_of_wells(beats, 60))
+
+    # a well opened after the reset has no adapter, so one subread
+    plain = case.maker.calls(case.maker.molecule(case.maker.bases(300), 4, encode(ADAPTER)))
+    case.beats(model.well_beats(case.tag(), plain))
+    case.idle(SETTLE)
+
+    # an access in the first cycle after the reset
+    case.command(model.OP_AXI_RESET, 4)
+    case.write(model.REG_ENGINE_CFG, 40 | 5 << 8)
+    case.read(model.REG_ENGINE_CFG)
+    case.configure(ADAPTER_REWRITE, limit=5)
+    case.beats(interleave(case.traffic(4, (150, 300), ADAPTER_REWRITE)))
+    case.finish()
+    return case
+
+
+def case_resets(seed):
+    case = Case("resets", seed)
+    case.ready()
+    case.configure()
+    case.beats(interleave(case.traffic(4, (100, 200))))
+    case.settle()
+
+    # each reset alone and both, at minimum length
+    case.command(model.OP_AXI_RESET, 4)
+    case.read(model.REG_ENGINE_CFG)
+    case.counters()
+    case.configure()
+    case.command(model.OP_CORE_RESET, 8)
+    case.read(model.REG_ERR_NOTOPEN)
+    case.counters()
+    case.read(model.REG_ENGINE_CFG)
+    case.beats(interleave(case.traffic(2, (100, 200))))
+    case.settle()
+    case.command(model.OP_BOTH_RESET, 8)
+    case.read(model.REG_ENGINE_CFG)
+    case.counters()
+
+    # from a random state
+    for resets in ("both", "core", "axi"):
+        case.configure()
+        case.command(model.OP_RANDOM, 3000, case.random.getrandbits(32))
+        if resets == "both":
+            case.command(model.OP_BOTH_RESET, 8)
+        elif resets == "core":
+            case.command(model.OP_CORE_RESET, 8)
+        else:
+            case.command(model.OP_AXI_RESET, 4)
+            case.read(model.REG_ENGINE_CFG)
+            case.command(model.OP_CORE_RESET, 8)
+        case.read(model.REG_ID)
+        case.counters()
+        case.configure()
+        case.beats(interleave(case.traffic(2, (100, 200))))
+        case.settle()
+        case.counters()
+
+    # in each cycle of a counter read
+    address = model.REG_ENGINE_BASE + 0x4
+    for resets in (1, 2, 3):
+        for delay in range(16):
+            tag = case.tag()
+            case.beat(make_beat(tag, [make_call(0, 5, 5), make_call(3, 6, 6)], start=True, end=True))
+            case.settle()
+            case.command(model.OP_READ_RESET, address | delay << 16, resets | 8 << 8)
+            case.read(address)
+            if resets & 2:
+                case.read(model.REG_ENGINE_CFG)
+                case.configure()
+    case.beats(interleave(case.traffic(2, (100, 200))))
+    case.finish()
+    return case
+
+
+# ============================================================================
+# Registers
+# ============================================================================
+
+def case_registers(seed):
+    case = Case("registers", seed)
+    case.ready()
+    mapped = [model.REG_ID, model.REG_CONTROL, model.REG_STATUS, model.REG_ENGINE_CFG,
+              model.REG_ADAPTER0, model.REG_ADAPTER1, model.REG_ADAPTER2,
+              model.REG_ERR_FIFTH, model.REG_ERR_REPEAT, model.REG_ERR_NOTOPEN]
+    mapped += [model.REG_ENGINE_BASE + offset for offset in range(0, 0x40, 4)]
+    unmapped = [0x01c, 0x02c, 0x030, 0x0fc, 0x140, 0x200, 0x804, 0xffc]
+
+    # reset values and unmapped addresses
+    for address in mapped + unmapped:
+        case.read(address)
+    for address in unmapped + [model.REG_ID, model.REG_ERR_FIFTH, model.REG_STATUS, 0x104]:
+        case.write(address, 0xffffffff)
+    for address in unmapped + [model.REG_ID, model.REG_ERR_FIFTH, model.REG_STATUS, 0x104]:
+        case.read(address)
+
+    # byte strobes, reserved and unused bits, low address bits
+    for strobes in range(16):
+        value = case.random.getrandbits(32)
+        case.write(model.REG_ADAPTER0 + 4 * (strobes % 3), value, strobes)
+        case.read(model.REG_ADAPTER0 + 4 * (strobes % 3))
+        case.write(model.REG_ENGINE_CFG, case.random.getrandbits(32), strobes)
+        case.read(model.REG_ENGINE_CFG)
+    case.write(model.REG_ENGINE_CFG, 0xffffffff)
+    case.read(model.REG_ENGINE_CFG)
+    case.write(model.REG_ADAPTER1 | 1, 0x5a5a5a5a)
+    case.read(model.REG_ADAPTER1 | 2)
+    case.read(model.REG_ENGINE_CFG | 3)
+
+    # ADAPTER_LEN above 48 acts as 48
+    case.configure(ADAPTER_48, length=60, limit=6)
+    wells = [(case.tag(), case.maker.calls(case.maker.molecule(case.maker.bases(200), 3, encode(ADAPTER_48))))
+             for _ in range(2)]
+    case.beats(interleave(wells))
+    case.settle()
+
+    # adapter rewrite while four wells are open
+    case.configure()
+    beats = [model.well_beats(tag, calls) for tag, calls in case.traffic(4, (200, 300))]
+    for round_index in range(40):
+        for well in beats:
+            case.beat(well[round_index])
+    case.idle(CONFIG_QUIET)
+    case.read(model.REG_STATUS)
+    case.configure(ADAPTER_REWRITE, length=44, limit=5)
+    case.beats(rest_of_wells(beats, 40))
+    case.beats(interleave(case.wells(1500, (200, 300), ADAPTER_REWRITE)))
+    case.settle()
+    case.counters()
+    case.write(model.REG_CONTROL, 1)
+    case.read(model.REG_CONTROL)
+    case.counters()
+    case.finish()
+    return case
+
+
+# ============================================================================
+# Limits
+# ============================================================================
+
+def exact_well(case, insert, strands, adapter=ADAPTER, tail=None):
+    bases = []
+    for index, copy in enumerate(strands):
+        bases += copy
+        if index < len(strands) - 1 or tail == "adapter":
+            bases += encode(adapter)
+    return case.maker.calls(bases)
+
+
+def case_limits(seed):
+    case = Case("limits", seed)
+    case.ready()
+    case.configure()
+    maker = case.maker
+    adapter = encode(ADAPTER)
+    wells = []
+
+    def add(calls, check=None):
+        packets, passes, stats = case.fold(calls)
+        if check:
+            expect(check(packets, passes, stats), "limits: well %d is not as built" % len(wells))
+        wells.append((case.tag(), calls))
+
+    def header(packets):
+        return packets[0].records[0]
+
+    # template of exactly 2,048, a missed adapter (capped at 3,072), a short open pass
+    insert = maker.bases(2048)
+    reverse = complement(insert)
+    add(exact_well(case, insert, [insert, reverse + maker.noisy(insert), reverse[:300]]),
+        lambda p, n, s: header(p) >> 52 & 0xfff == 2048 and s.get("capped_passes") == 1)
+
+    # template of 2,049: a cut-subread well
+    insert = maker.bases(2049)
+    add(exact_well(case, insert, [insert, maker.noisy(complement(insert))[:1100], maker.bases(5)]),
+        lambda p, n, s: s.get("cut_wells") == 1 and len(p) == 6)
+
+    # adapter dimer: a 4-base insert, more than 255 passes, records halved
+    insert = encode("CAGT")
+    copies = [insert if index % 2 == 0 else complement(insert) for index in range(DIMER_PASSES + 1)]
+    add(exact_well(case, insert, copies),
+        lambda p, n, s: n == DIMER_PASSES and header(p) >> 64 & 0xff == 255 and s.get("halve_bases"))
+
+    # the same insertion and deletion in every pass: both counts pass 31
+    insert = encode("ACGTTGCA" * 2) + maker.bases(24) + encode("GATC") + maker.bases(28) + encode("TCAG")
+    edited = insert[:30] + [1] + insert[30:50] + insert[51:]
+    copies = [insert] + [edited if index % 2 == 0 else complement(edited) for index in range(1, INDEL_PASSES + 1)]
+    add(exact_well(case, insert, copies, tail="adapter"),
+        lambda p, n, s: s.get("halve_insertions") and s.get("halve_deletions"))
+
+    # error-free wells across several windows
+    for length in (400, 700):
+        insert = maker.bases(length)
+        add(exact_well(case, insert, [insert, complement(insert), insert[:length // 2]]),
+            lambda p, n, s: header(p) >> 72 & 0xffff == 0)
+
+    # one deletion just before, and at, the first window boundary
+    for column in (122, 124, 127, 128):
+        insert = maker.bases(300)
+        reverse = complement(insert)
+        add(exact_well(case, insert, [insert, reverse[:column - 1] + reverse[column:], insert[:100]]))
+
+    # a pass that begins on step 255 starts again from its origin
+    insert = maker.bases(120)
+    extra = [(insert[0] ^ 1)] * 15
+    add(exact_well(case, insert, [insert, complement(insert) + extra, insert, complement(insert)], tail="adapter"),
+        lambda p, n, s: s.get("origin_restarts") == 1)
+
+    # indels in runs of equal bases, on both strands
+    insert = encode("AAAACCCGGGGTTTACAGGGTTTTTCAAAGC") + maker.bases(120) + encode("CCCCCAAATTTTGG")
+    longer = insert[:2] + [0] + insert[2:40] + insert[41:100] + [3] + insert[100:]
+    add(exact_well(case, insert, [insert, complement(longer), longer, complement(longer), longer], tail="adapter"))
+
+    # wells that end mid-pass, one of them past 1.5 times the template
+    insert = maker.bases(120)
+    for length in (1, 2, 3, 30, 60, 119, 120, 126, 180, 181, 210):
+        copy = complement(insert) + maker.bases(max(0, length - 120))
+        add(exact_well(case, insert, [insert, maker.noisy(complement(insert)), insert, copy[:length]]),
+            (lambda limit: lambda p, n, s: ("capped_passes" in s) == (limit > 180))(length))
+
+    # reads that end inside an adapter copy
+    for cut in (10, 30, 40, 44):
+        insert = maker.bases(150)
+        calls = exact_well(case, insert, [insert, complement(insert)], tail="adapter")
+        add(calls[:len(calls) - 45 + cut])
+
+    # a missed adapter between passes 2 and 3
+    insert = maker.bases(300)
+    copies = [maker.noisy(insert), maker.noisy(complement(insert)),
+              maker.noisy(insert) + maker.noisy(complement(insert)), maker.noisy(insert)]
+    add(exact_well(case, insert, copies), lambda p, n, s: s.get("capped_passes") == 1 and n == 3)
+
+    # adapters with one to three indels and substitutions
+    for indels in (1, 2, 3):
+        insert = maker.bases(120)
+        bases = []
+        for index in range(6):
+            bases += maker.noisy(insert if index % 2 == 0 else complement(insert))
+            if index < 5:
+                copy = list(adapter)
+                for _ in range(indels):
+                    spot = case.random.randrange(3, len(copy) - 3)
+                    if case.random.random() < 0.5:
+                        del copy[spot]
+                    else:
+                        copy.insert(spot, case.random.randrange(4))
+                spot = case.random.randrange(len(copy))
+                copy[spot] = (copy[spot] + 1) & 3
+                bases += copy
+        add(maker.calls(bases), lambda p, n, s: s.get("subreads") == 6)
+
+    # reads without a template: one call, only an adapter, an adapter first
+    add([make_call(2, 17, 33)])
+    add(maker.calls(adapter), lambda p, n, s: len(p[0].records) == 1 and header(p) >> 52 & 0xfff == 0)
+    insert = maker.bases(200)
+    add(maker.calls(adapter + insert + adapter + complement(insert)),
+        lambda p, n, s: header(p) >> 52 & 0xfff == 200)
+
+    case.beats(interleave(wells))
+    case.finish()
+    return case
+
+
+# ============================================================================
+# Main
+# ============================================================================
+
+CASES = {
+    "workload":     (case_workload, 101),
+    "inserts400":   (lambda seed: case_inserts("inserts400", 400, INSERTS400_CALLS, seed), 202),
+    "inserts2000":  (lambda seed: case_inserts("inserts2000", 2000, INSERTS2000_CALLS, seed), 303),
+    "errors":       (case_errors, 404),
+    "core_reset":   (case_core_reset, 505),
+    "axi_reset":    (case_axi_reset, 606),
+    "resets":       (case_resets, 707),
+    "limits":       (case_limits, 808),
+    "registers":    (case_registers, 909),
+    "trace":        (case_trace, 1010),
+}
+
+
+def build(name, directory):
+    function, seed = CASES[name]
+    return function(seed).save(directory)
+
+
+README = """\
+Test cases
+==========
+
+The cases in this directory are generated by ``model/make_cases.py`` from
+fixed seeds, with the reference model ``model/ccs_model.py`` giving every
+expected packet and register value. Do not edit them by hand. They are
+rebuilt with ``make cases`` and hold for a band width of {width} cells.
+
+The following table gives the size of each case.
+
+================ ======== ====== ======== ========= ========
+Case             Commands Calls  Wells    Packets   Records
+================ ======== ====== ======== ========= ========
+{rows}
+================ ======== ====== ======== ========= ========
+
+Packets marked optional belong to wells in flight at a core reset.
+"""
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Generate the testbench cases")
+    parser.add_argument("--output", default="tests/cases")
+    parser.add_argument("--only", nargs="*", choices=sorted(CASES))
+    parser.add_argument("--jobs", type=int, default=4)
+    arguments = parser.parse_args()
+
+    names = arguments.only or list(CASES)
+    with ProcessPoolExecutor(max_workers=arguments.jobs) as pool:
+        results = list(pool.map(build, names, [arguments.output] * len(names)))
+
+    for result in results:
+        print("%-12s %6d commands %7d calls %4d wells %4d packets (%d optional) %7d records  %6.1f s"
+              % (result["name"], result["commands"], result["calls"], result["wells"], result["packets"],
+                 result["optional"], result["records"], result["seconds"]))
+        print("             " + " ".join("%s=%d" % item for item in sorted(result["stats"].items())))
+
+    if not arguments.only:
+        rows = []
+        for result in results:
+            packets = "%d" % result["packets"]
+            if result["optional"]:
+                packets += " (%d)" % result["optional"]
+            rows.append("%-16s %8d %6d %8d %-9s %8d" % (result["name"], result["commands"], result["calls"],
+                                                       result["wells"], packets, result["records"]))
+        with open(os.path.join(arguments.output, "README.rst"), "w") as handle:
+            handle.write(README.format(width=BAND_WIDTH, rows="\n".join(rows)))
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
