@@ -605,6 +605,7 @@ class Folder:
         self.stats = {}
         self.packets = []
         self.drained = 0
+        self.used_tags = set()
         self.axi_reset()
         self.core_reset()
 
@@ -663,6 +664,9 @@ class Folder:
             if len(self.open) == ENGINES:
                 self.errors[REG_ERR_FIFTH] += 1
                 return
+            if tag in self.used_tags:
+                raise ModelError("well tag %07x used twice" % tag)
+            self.used_tags.add(tag)
             busy = {well.engine for well in self.open.values()}
             engine = min(set(range(ENGINES)) - busy)
             self.open[tag] = OpenWell(engine, self.config())

@@ -199,10 +199,10 @@ class Case:
         self.counters()
         self.command(model.OP_END)
 
-    def wells(self, count_or_calls, insert_range, adapter=ADAPTER):
+    def wells(self, calls_wanted, insert_range, adapter=ADAPTER):
         wells = []
         total = 0
-        while total < count_or_calls:
+        while total < calls_wanted:
             calls = self.maker.traffic_well(self.random.randint(*insert_range), encode(adapter))
             wells.append((self.tag(), calls))
             total += len(calls)
@@ -558,12 +558,13 @@ def case_registers(seed):
 # Limits
 # ============================================================================
 
-def exact_well(case, insert, strands, adapter=ADAPTER, tail=None):
+def exact_well(case, copies, closed=False):
+    # copies joined by exact adapters, the last one closed by an adapter if asked
     bases = []
-    for index, copy in enumerate(strands):
+    for index, copy in enumerate(copies):
         bases += copy
-        if index < len(strands) - 1 or tail == "adapter":
-            bases += encode(adapter)
+        if index < len(copies) - 1 or closed:
+            bases += encode(ADAPTER)
     return case.maker.calls(bases)
 
 
@@ -587,68 +588,68 @@ def case_limits(seed):
     # template of exactly 2,048, a missed adapter (capped at 3,072), a short open pass
     insert = maker.bases(2048)
     reverse = complement(insert)
-    add(exact_well(case, insert, [insert, reverse + maker.noisy(insert), reverse[:300]]),
+    add(exact_well(case, [insert, reverse + maker.noisy(insert), reverse[:300]]),
         lambda p, n, s: header(p) >> 52 & 0xfff == 2048 and s.get("capped_passes") == 1)
 
     # template of 2,049: a cut-subread well
     insert = maker.bases(2049)
-    add(exact_well(case, insert, [insert, maker.noisy(complement(insert))[:1100], maker.bases(5)]),
+    add(exact_well(case, [insert, maker.noisy(complement(insert))[:1100], maker.bases(5)]),
         lambda p, n, s: s.get("cut_wells") == 1 and len(p) == 6)
 
     # adapter dimer: a 4-base insert, more than 255 passes, records halved
     insert = encode("CAGT")
     copies = [insert if index % 2 == 0 else complement(insert) for index in range(DIMER_PASSES + 1)]
-    add(exact_well(case, insert, copies),
+    add(exact_well(case, copies),
         lambda p, n, s: n == DIMER_PASSES and header(p) >> 64 & 0xff == 255 and s.get("halve_bases"))
 
     # the same insertion and deletion in every pass: both counts pass 31
     insert = encode("ACGTTGCA" * 2) + maker.bases(24) + encode("GATC") + maker.bases(28) + encode("TCAG")
     edited = insert[:30] + [1] + insert[30:50] + insert[51:]
     copies = [insert] + [edited if index % 2 == 0 else complement(edited) for index in range(1, INDEL_PASSES + 1)]
-    add(exact_well(case, insert, copies, tail="adapter"),
+    add(exact_well(case, copies, closed=True),
         lambda p, n, s: s.get("halve_insertions") and s.get("halve_deletions"))
 
     # error-free wells across several windows
     for length in (400, 700):
         insert = maker.bases(length)
-        add(exact_well(case, insert, [insert, complement(insert), insert[:length // 2]]),
+        add(exact_well(case, [insert, complement(insert), insert[:length // 2]]),
             lambda p, n, s: header(p) >> 72 & 0xffff == 0)
 
     # one deletion just before, and at, the first window boundary
     for column in (122, 124, 127, 128):
         insert = maker.bases(300)
         reverse = complement(insert)
-        add(exact_well(case, insert, [insert, reverse[:column - 1] + reverse[column:], insert[:100]]))
+        add(exact_well(case, [insert, reverse[:column - 1] + reverse[column:], insert[:100]]))
 
     # a pass that begins on step 255 starts again from its origin
     insert = maker.bases(120)
     extra = [(insert[0] ^ 1)] * 15
-    add(exact_well(case, insert, [insert, complement(insert) + extra, insert, complement(insert)], tail="adapter"),
+    add(exact_well(case, [insert, complement(insert) + extra, insert, complement(insert)], closed=True),
         lambda p, n, s: s.get("origin_restarts") == 1)
 
     # indels in runs of equal bases, on both strands
     insert = encode("AAAACCCGGGGTTTACAGGGTTTTTCAAAGC") + maker.bases(120) + encode("CCCCCAAATTTTGG")
     longer = insert[:2] + [0] + insert[2:40] + insert[41:100] + [3] + insert[100:]
-    add(exact_well(case, insert, [insert, complement(longer), longer, complement(longer), longer], tail="adapter"))
+    add(exact_well(case, [insert, complement(longer), longer, complement(longer), longer], closed=True))
 
     # wells that end mid-pass, one of them past 1.5 times the template
     insert = maker.bases(120)
     for length in (1, 2, 3, 30, 60, 119, 120, 126, 180, 181, 210):
         copy = complement(insert) + maker.bases(max(0, length - 120))
-        add(exact_well(case, insert, [insert, maker.noisy(complement(insert)), insert, copy[:length]]),
+        add(exact_well(case, [insert, maker.noisy(complement(insert)), insert, copy[:length]]),
             (lambda limit: lambda p, n, s: ("capped_passes" in s) == (limit > 180))(length))
 
     # reads that end inside an adapter copy
     for cut in (10, 30, 40, 44):
         insert = maker.bases(150)
-        calls = exact_well(case, insert, [insert, complement(insert)], tail="adapter")
+        calls = exact_well(case, [insert, complement(insert)], closed=True)
         add(calls[:len(calls) - 45 + cut])
 
     # a missed adapter between passes 2 and 3
     insert = maker.bases(300)
     copies = [maker.noisy(insert), maker.noisy(complement(insert)),
               maker.noisy(insert) + maker.noisy(complement(insert)), maker.noisy(insert)]
-    add(exact_well(case, insert, copies), lambda p, n, s: s.get("capped_passes") == 1 and n == 3)
+    add(exact_well(case, copies), lambda p, n, s: s.get("capped_passes") == 1 and n == 3)
 
     # adapters with one to three indels and substitutions
     for indels in (1, 2, 3):
