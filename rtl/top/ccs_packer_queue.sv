@@ -56,8 +56,12 @@ module ccs_packer_queue (
   assign read_drop = read_valid & !read_ready;
   assign commit    = read_valid & read_ready;
 
-  // The staged beat always writes, and a read to its bank waits one cycle
-  assign read_issue = (fetch_pointer != write_pointer) & read_ready & !(stage_valid & same_bank);
+  // The staged beat always writes, and a read to its bank waits one cycle.
+  // fetch_available is registered to keep the pointer compare off the
+  // SRAM enable path.
+  logic fetch_available;
+
+  assign read_issue = fetch_available & read_ready & !(stage_valid & same_bank);
 
   // A new beat that meets a read in its bank is staged
   assign write_direct = write_valid & !stage_valid & !(read_issue & same_bank);
@@ -85,19 +89,23 @@ module ccs_packer_queue (
     stage_word <= write_word;
   end
 
+  logic [9:0] write_pointer_next;
+  logic [9:0] fetch_pointer_next;
+
+  assign write_pointer_next = write_pointer + {9'b0, write_issue};
+  assign fetch_pointer_next = read_drop ? commit_pointer : fetch_pointer + {9'b0, read_issue};
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      write_pointer  <= 10'd0;
-      fetch_pointer  <= 10'd0;
-      commit_pointer <= 10'd0;
+      write_pointer   <= 10'd0;
+      fetch_pointer   <= 10'd0;
+      commit_pointer  <= 10'd0;
+      fetch_available <= 1'b0;
     end else begin
-      write_pointer  <= write_pointer + {9'b0, write_issue};
-      commit_pointer <= commit_pointer + {9'b0, commit};
-      if (read_drop) begin
-        fetch_pointer <= commit_pointer;
-      end else begin
-        fetch_pointer <= fetch_pointer + {9'b0, read_issue};
-      end
+      write_pointer   <= write_pointer_next;
+      fetch_pointer   <= fetch_pointer_next;
+      commit_pointer  <= commit_pointer + {9'b0, commit};
+      fetch_available <= fetch_pointer_next != write_pointer_next;
     end
   end
 

@@ -57,8 +57,18 @@ module ccs_stream_port (
 
   always_ff @(posedge head_clk) begin
     m_axis_tdata <= spare_valid ? spare_data : beat_data;
-    head_keep    <= spare_valid ? !spare_half : !beat_half;
-    m_axis_tlast <= spare_valid ? spare_last : beat_last;
+  end
+
+  // The head is free throughout a reset, so its gated clock runs and the
+  // two sideband flags leave the reset known
+  always_ff @(posedge head_clk) begin
+    if (!rst_n) begin
+      head_keep    <= 1'b1;
+      m_axis_tlast <= 1'b0;
+    end else begin
+      head_keep    <= spare_valid ? !spare_half : !beat_half;
+      m_axis_tlast <= spare_valid ? spare_last : beat_last;
+    end
   end
 
   assign m_axis_tkeep = {{16{head_keep}}, 16'hffff};

@@ -242,7 +242,7 @@ module ccs_packer_tb;
           read_drops++;
         end
         if (u_packer.u_queue.stage_valid & u_packer.u_queue.same_bank
-            & (u_packer.u_queue.fetch_pointer != u_packer.u_queue.write_pointer)) begin
+            & u_packer.u_queue.fetch_available) begin
           blocked_reads++;
         end
         if (u_packer.active & !u_packer.room) begin
