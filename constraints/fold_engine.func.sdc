@@ -1,0 +1,75 @@
+# ============================================================================
+# fold_engine.func.sdc: fold engine functional mode (ps, fF)
+# ============================================================================
+
+# ============================================================================
+# Clock
+# ============================================================================
+
+create_clock -name clk -period 909 [get_ports clk]
+set_clock_uncertainty -setup 27 [get_clocks clk]
+set_clock_uncertainty -hold  8  [get_clocks clk]
+
+# ============================================================================
+# Derates
+# ============================================================================
+
+set_timing_derate -early 0.95
+set_timing_derate -late  1.05
+
+# The SRAMs have a typical view only.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeram7_256x34 */fakeram7_128x64}]
+set_timing_derate -late  1.10 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeram7_256x34 */fakeram7_128x64}]
+
+# ============================================================================
+# Drivers and loads
+# ============================================================================
+
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# ============================================================================
+# Test
+# ============================================================================
+
+# Scan shift is off in this mode and is timed in the shift mode.
+set_case_analysis 0 [get_ports scan_en]
+
+# ============================================================================
+# Port budgets
+# ============================================================================
+
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+
+# Inputs come from top registers across one spine crossing, outputs go to
+# top registers the same way.
+set beat_in         250
+set beat_out        250
+set record_in       250
+set record_out      250
+set config_in       250
+set event_out       250
+set test_in         364
+set test_out        364
+
+set_input_delay  {*}$core -max $beat_in   [get_ports {beat_valid beat_data[*]}]
+set_input_delay  {*}$core -min 0          [get_ports {beat_valid beat_data[*]}]
+set_output_delay {*}$core -max $beat_out  [get_ports beat_ready]
+set_output_delay {*}$core -min 0          [get_ports beat_ready]
+
+set_input_delay  {*}$core -max $record_in  [get_ports rec_ready]
+set_input_delay  {*}$core -min 0           [get_ports rec_ready]
+set_output_delay {*}$core -max $record_out [get_ports {rec_valid rec_last rec_data[*]}]
+set_output_delay {*}$core -min 0           [get_ports {rec_valid rec_last rec_data[*]}]
+
+set_input_delay  {*}$core -max $config_in [get_ports {cfg_adapter[*] cfg_adapter_len[*] cfg_adapter_limit[*] cfg_spare[*]}]
+set_input_delay  {*}$core -min 0          [get_ports {cfg_adapter[*] cfg_adapter_len[*] cfg_adapter_limit[*] cfg_spare[*]}]
+
+set_output_delay {*}$core -max $event_out [get_ports {evt_busy evt_calls[*] evt_pass evt_well}]
+set_output_delay {*}$core -min 0          [get_ports {evt_busy evt_calls[*] evt_pass evt_well}]
+
+set_input_delay  {*}$core -max $test_in  [get_ports {rst_n scan_en scan_in[*]}]
+set_input_delay  {*}$core -min 0         [get_ports {rst_n scan_en scan_in[*]}]
+set_output_delay {*}$core -max $test_out [get_ports {scan_out[*]}]
+set_output_delay {*}$core -min 0         [get_ports {scan_out[*]}]

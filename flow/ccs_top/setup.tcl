@@ -1,0 +1,72 @@
+# ============================================================================
+# setup.tcl: read folder top level settings by flow stage
+# ============================================================================
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+
+set clock_period        909
+set synth_parameters    {}
+set synth_blackboxes    {fold_engine}
+# The partition's SRAMs are read too, because its RTL is elaborated
+# before it is kept as a black box.
+set synth_macros        {fakeram7_256x256 fakeram_256x128 fakeram7_256x34 fakeram7_128x64}
+
+# ============================================================================
+# Constraints
+# ============================================================================
+
+set func_sdc            constraints/ccs_top.func.sdc
+
+# ============================================================================
+# Floorplan
+# ============================================================================
+
+set core_margin         2.16
+set grid_step           0.54
+set channel_width       10.8
+set spine_height_min    40.0
+set spine_density       0.45
+set east_column_min     50.0
+set partition_halo      0.54
+set sram_gap_min        14.0
+set sram_halo           0.54
+set hold_room           5.4
+set hold_room_density   0.40
+set station_reach       20.0
+set station_two_at      0.60
+
+set partitions          {u_eng0 R0 u_eng1 MY u_eng2 MX u_eng3 R180}
+set packer_srams        {*u_bank*}
+set station_one         {u_station1.*}
+set station_two         {u_station2.*}
+
+# ============================================================================
+# Power grid
+# ============================================================================
+
+set supply_pin_layer    M9
+
+# ============================================================================
+# Scan
+# ============================================================================
+
+set scan_chains {
+    clk  {16 scan_in[16] scan_out[16]
+          17 scan_in[17] scan_out[17]}
+    aclk {18 scan_in[18] scan_out[18]}
+}
+set scan_chain_max      2000
+set scan_row_height     10.0
+
+# ============================================================================
+# Placement
+# ============================================================================
+
+set signal_layers       M2-M7
+set clock_layers        M4-M7
+set place_density       0.55
+set setup_margin        0
+set accumulator_srams   {}
+set spare_cells         {}

@@ -1,0 +1,30 @@
+# ============================================================================
+# detail_place.tcl: timing repair and legal placement
+# ============================================================================
+
+source flow/lib/kit.tcl
+source flow/lib/floorplan_util.tcl
+source flow/lib/report.tcl
+
+load_stage 4_gplace
+read_constraints $func_sdc
+apply_dont_use
+set_parasitics
+release_hold_room
+estimate_parasitics -placement
+
+repair_timing -setup -setup_margin $setup_margin -max_utilization 70
+detailed_placement
+improve_placement
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+
+report_stage 5_place
+foreach line [report_path_classes $stage_dir/5_place.paths] {
+    utl::info FLW 51 $line
+}
+report_tns
+report_wns
+
+save_stage 5_place

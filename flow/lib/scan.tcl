@@ -1,0 +1,121 @@
+# ============================================================================
+# scan.tcl: scan flop swap and stitching by location
+# ============================================================================
+
+# The clock port behind a clock pin, through buffers and clock gates.
+proc clock_root {iterm} {
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+        foreach bterm [$net getBTerms] {
+            return [$bterm getName]
+        }
+        set driver ""
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} {
+                set driver $candidate
+            }
+        }
+        if {$driver eq ""} {
+            return ""
+        }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match ICG* $master]} {
+            set net [[$inst findITerm CLK] getNet]
+        } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
+            set net [[$inst findITerm A] getNet]
+        } else {
+            return ""
+        }
+    }
+    return ""
+}
+
+# ============================================================================
+# Flop swap
+# ============================================================================
+
+# Every DFFHQN becomes the SDFH of the same drive and flavour, under the
+# same name, with its scan enable on the scan_en port.
+proc swap_scan_flops {} {
+    set block [ord::get_db_block]
+    set db [ord::get_db]
+    set enable [[$block findBTerm scan_en] getNet]
+    set count 0
+    foreach inst [$block getInsts] {
+        set master [[$inst getMaster] getName]
+        if {![regexp {^DFFHQNx([0-9])_ASAP7_75t_(L|R|SL)$} $master -> drive flavour]} {
+            continue
+        }
+        set name [$inst getName]
+        set nets {}
+        foreach pin {CLK D QN} {
+            dict set nets $pin [[$inst findITerm $pin] getNet]
+        }
+        odb::dbInst_destroy $inst
+        set scan [odb::dbInst_create $block [$db findMaster SDFHx${drive}_ASAP7_75t_$flavour] $name]
+        dict for {pin net} $nets {
+            [$scan findITerm $pin] connect $net
+        }
+        [$scan findITerm SE] connect $enable
+        incr count
+    }
+    utl::info FLW 10 "Swapped $count flops to scan flops."
+}
+
+# ============================================================================
+# Stitching
+# ============================================================================
+
+# Chains of one clock split its flops into vertical stripes of equal count,
+# each walked as a snake in rows of the given height from the south.
+proc stitch_chains {clock chains row_height} {
+    set block [ord::get_db_block]
+    set flops {}
+    foreach inst [$block getInsts] {
+        if {![string match SDFH* [[$inst getMaster] getName]]} {
+            continue
+        }
+        if {[clock_root [$inst findITerm CLK]] ne $clock} {
+            continue
+        }
+        lassign [$inst getLocation] x y
+        lappend flops [list $x $y $inst]
+    }
+    set flops [lsort -integer -index 0 $flops]
+    set total [llength $flops]
+    set row [expr {round($row_height * [$block getDbUnitsPerMicron])}]
+    set remaining [expr {[llength $chains] / 3}]
+    set first 0
+    set lengths {}
+    foreach {chain in_port out_port} $chains {
+        set share [expr {($total - $first) / $remaining}]
+        incr remaining -1
+        set keyed {}
+        foreach flop [lrange $flops $first [expr {$first + $share - 1}]] {
+            lassign $flop x y inst
+            set band [expr {$y / $row}]
+            lappend keyed [list $band [expr {$band % 2 ? -$x : $x}] $inst]
+        }
+        incr first $share
+        set order [lsort -integer -index 0 [lsort -integer -index 1 $keyed]]
+
+        set previous [[$block findBTerm $in_port] getNet]
+        foreach item $order {
+            set inst [lindex $item 2]
+            [$inst findITerm SI] connect $previous
+            set output [$inst findITerm QN]
+            set previous [$output getNet]
+            if {$previous eq "NULL"} {
+                set previous [odb::dbNet_create $block [$inst getName]_scan]
+                $output connect $previous
+            }
+        }
+        set port [$block findBTerm $out_port]
+        $port disconnect
+        $port connect $previous
+        lappend lengths $chain [llength $order]
+    }
+    utl::info FLW 11 "Clock $clock chains (name length): $lengths"
+    return $lengths
+}

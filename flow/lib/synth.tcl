@@ -1,0 +1,102 @@
+# ============================================================================
+# synth.tcl: Yosys synthesis to ASAP7 cells
+# ============================================================================
+
+yosys -import
+
+set block       $::env(BLOCK)
+set output      $::env(STAGE_DIR)
+set kit         $::env(FLOW_HOME)/platforms/asap7
+source flow/$block/setup.tcl
+if {[info exists ::env(SYNTH_PARAMETERS)]} {
+    set synth_parameters $::env(SYNTH_PARAMETERS)
+}
+
+# ============================================================================
+# Libraries
+# ============================================================================
+
+set cell_libs {}
+foreach group {INVBUF_LVT_SS_nldm_220122 SIMPLE_LVT_SS_nldm_211120 AO_LVT_SS_nldm_211120 OA_LVT_SS_nldm_211120} {
+    lappend cell_libs $kit/lib/NLDM/asap7sc7p5t_$group.lib.gz
+}
+set flop_lib    $kit/lib/NLDM/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
+set other_libs  [list $kit/lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
+                      $kit/lib/NLDM/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz]
+set macro_libs  {}
+foreach macro $synth_macros {
+    lappend macro_libs $kit/lib/NLDM/$macro.lib
+}
+foreach lib [concat $cell_libs $flop_lib $other_libs $macro_libs] {
+    read_liberty -lib $lib
+}
+
+# Flops map to DFFHQN only, whose scan twin is SDFH. ABC takes one pattern
+# for the fractional drives, because it crashed on the two that the
+# platform lists.
+set flop_dont_use {}
+foreach pattern {DFFHQx4* DFFL* DFFASR* DHL* DLL* SDF* ICG*} {
+    lappend flop_dont_use -dont_use $pattern
+}
+set logic_dont_use {-dont_use *x*p*_ASAP7*}
+
+# ============================================================================
+# Elaboration
+# ============================================================================
+
+set slang_args [list -D SYNTHESIS --ignore-assertions --top $block]
+foreach {name value} $synth_parameters {
+    lappend slang_args -G $name=$value
+}
+foreach module $synth_blackboxes {
+    lappend slang_args --blackboxed-module $module
+}
+read_slang {*}$slang_args {*}$::env(RTL_FILES)
+setattr -unset init
+hierarchy -check -top $block
+
+# ============================================================================
+# Generic synthesis
+# ============================================================================
+
+synth -flatten -noabc -top $block
+opt -purge
+yosys rename -wire -suffix _reg {t:$_*DFF*}
+
+# ============================================================================
+# Mapping
+# ============================================================================
+
+dfflibmap -liberty $flop_lib {*}$flop_dont_use
+opt
+
+set constraints $output/abc.constr
+set file [open $constraints w]
+puts $file "set_driving_cell BUFx2_ASAP7_75t_L"
+puts $file "set_load 3.898"
+close $file
+
+set abc_libs {}
+foreach lib $cell_libs {
+    lappend abc_libs -liberty $lib
+}
+abc -script $::env(FLOW_HOME)/scripts/abc_speed.script {*}$abc_libs {*}$logic_dont_use \
+    -constr $constraints -D $clock_period
+
+setundef -zero
+splitnets
+opt_clean -purge
+hilomap -singleton -hicell TIEHIx1_ASAP7_75t_L H -locell TIELOx1_ASAP7_75t_L L
+insbuf -buf BUFx2_ASAP7_75t_L A Y
+
+# ============================================================================
+# Reports and netlist
+# ============================================================================
+
+set stat_libs {}
+foreach lib [concat $cell_libs $flop_lib $other_libs $macro_libs] {
+    lappend stat_libs -liberty $lib
+}
+tee -o $output/synth_check.txt check -assert -mapped
+tee -o $output/synth_stat.txt stat {*}$stat_libs
+write_verilog -noattr -noexpr -nohex -nodec $output/1_synth.v

@@ -1,0 +1,138 @@
+# ============================================================================
+# flow.mk: synthesis through placement of both levels
+# ============================================================================
+
+FLOW_THREADS ?= 4
+FLOW_BUILD   ?= build
+
+ENGINE_RTL ?= $(sort $(wildcard rtl/engine/*.sv)) $(sort $(wildcard rtl/common/*.sv))
+TOP_RTL    ?= $(sort $(wildcard rtl/top/*.sv)) $(ENGINE_RTL)
+
+FLOW_LIB   := flow/lib/kit.tcl flow/lib/floorplan_util.tcl flow/lib/scan.tcl \
+              flow/lib/checks.tcl flow/lib/report.tcl
+
+ENGINE_DIR := $(FLOW_BUILD)/fold_engine
+TOP_DIR    := $(FLOW_BUILD)/ccs_top
+ENGINE_ABSTRACT := $(ENGINE_DIR)/fold_engine.lef $(ENGINE_DIR)/fold_engine_ss.lib $(ENGINE_DIR)/fold_engine_ff.lib
+
+.PHONY: FORCE flow-help ci-flow
+.DELETE_ON_ERROR:
+
+# ============================================================================
+# Stage keys
+# ============================================================================
+
+# A stage's key holds the hash of every file it reads, the previous stage's
+# result included, and is rewritten only when that hash changes, so a run
+# restarts from the first stage whose inputs changed by content.
+# $(call stage_key,block,stage,inputs)
+define stage_key
+$(FLOW_BUILD)/$(1)/$(2).key: $(3) FORCE
+	@mkdir -p $$(@D)/logs
+	@sha1sum $(3) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+FLOW_ENV = BLOCK=$(1) STAGE_DIR=$(FLOW_BUILD)/$(1) THREADS=$(FLOW_THREADS) TMPDIR=/tmp \
+           EXTRA_LEFS="$(2)" EXTRA_LIBS_SS="$(3)" EXTRA_LIBS_FF="$(4)"
+
+# $(call openroad_stage,block,script,log)
+define openroad_run
+$(call FLOW_ENV,$(1),$(4),$(5),$(6)) openroad -exit -no_init -no_splash flow/lib/$(2).tcl \
+    > $(FLOW_BUILD)/$(1)/logs/$(3).log 2>&1 || { tail -30 $(FLOW_BUILD)/$(1)/logs/$(3).log; exit 1; }
+endef
+
+# ============================================================================
+# Partition
+# ============================================================================
+
+$(eval $(call stage_key,fold_engine,1_synth,$(ENGINE_RTL) flow/lib/synth.tcl flow/fold_engine/setup.tcl))
+$(eval $(call stage_key,fold_engine,2_floorplan,$(ENGINE_DIR)/1_synth.v flow/lib/floorplan.tcl $(FLOW_LIB) \
+    flow/fold_engine/setup.tcl flow/fold_engine/floorplan.tcl constraints/fold_engine.func.sdc))
+$(eval $(call stage_key,fold_engine,3_pdn,$(ENGINE_DIR)/2_floorplan.odb flow/lib/pdn.tcl $(FLOW_LIB) \
+    flow/fold_engine/setup.tcl flow/fold_engine/pdn.tcl))
+$(eval $(call stage_key,fold_engine,4_gplace,$(ENGINE_DIR)/3_pdn.odb flow/lib/global_place.tcl $(FLOW_LIB) \
+    flow/fold_engine/setup.tcl constraints/fold_engine.func.sdc))
+$(eval $(call stage_key,fold_engine,5_place,$(ENGINE_DIR)/4_gplace.odb flow/lib/detail_place.tcl $(FLOW_LIB) \
+    flow/fold_engine/setup.tcl constraints/fold_engine.func.sdc))
+$(eval $(call stage_key,fold_engine,abstract,$(ENGINE_DIR)/5_place.odb flow/lib/abstract.tcl flow/lib/kit.tcl \
+    flow/fold_engine/setup.tcl constraints/fold_engine.func.sdc))
+
+$(ENGINE_DIR)/1_synth.v: $(ENGINE_DIR)/1_synth.key
+	BLOCK=fold_engine STAGE_DIR=$(ENGINE_DIR) RTL_FILES="$(ENGINE_RTL)" TMPDIR=/tmp \
+	    yosys -c flow/lib/synth.tcl > $(ENGINE_DIR)/logs/1_synth.log 2>&1 \
+	    || { tail -30 $(ENGINE_DIR)/logs/1_synth.log; exit 1; }
+
+$(ENGINE_DIR)/2_floorplan.odb: $(ENGINE_DIR)/2_floorplan.key
+	$(call openroad_run,fold_engine,floorplan,2_floorplan)
+
+$(ENGINE_DIR)/3_pdn.odb: $(ENGINE_DIR)/3_pdn.key
+	$(call openroad_run,fold_engine,pdn,3_pdn)
+
+$(ENGINE_DIR)/4_gplace.odb: $(ENGINE_DIR)/4_gplace.key
+	$(call openroad_run,fold_engine,global_place,4_gplace)
+
+$(ENGINE_DIR)/5_place.odb: $(ENGINE_DIR)/5_place.key
+	$(call openroad_run,fold_engine,detail_place,5_place)
+
+$(ENGINE_ABSTRACT) &: $(ENGINE_DIR)/abstract.key
+	CORNERS=ss $(call openroad_run,fold_engine,abstract,abstract_ss)
+	CORNERS=ff $(call openroad_run,fold_engine,abstract,abstract_ff)
+
+# ============================================================================
+# Top
+# ============================================================================
+
+TOP_VIEWS = $(ENGINE_DIR)/fold_engine.lef,$(ENGINE_DIR)/fold_engine_ss.lib,$(ENGINE_DIR)/fold_engine_ff.lib
+
+$(eval $(call stage_key,ccs_top,1_synth,$(TOP_RTL) flow/lib/synth.tcl flow/ccs_top/setup.tcl))
+$(eval $(call stage_key,ccs_top,2_floorplan,$(TOP_DIR)/1_synth.v $(ENGINE_ABSTRACT) flow/lib/floorplan.tcl \
+    $(FLOW_LIB) flow/ccs_top/setup.tcl flow/ccs_top/floorplan.tcl constraints/ccs_top.func.sdc))
+$(eval $(call stage_key,ccs_top,3_pdn,$(TOP_DIR)/2_floorplan.odb flow/lib/pdn.tcl $(FLOW_LIB) \
+    flow/ccs_top/setup.tcl flow/ccs_top/pdn.tcl))
+$(eval $(call stage_key,ccs_top,4_gplace,$(TOP_DIR)/3_pdn.odb flow/lib/global_place.tcl $(FLOW_LIB) \
+    flow/ccs_top/setup.tcl constraints/ccs_top.func.sdc))
+$(eval $(call stage_key,ccs_top,5_place,$(TOP_DIR)/4_gplace.odb flow/lib/detail_place.tcl $(FLOW_LIB) \
+    flow/ccs_top/setup.tcl constraints/ccs_top.func.sdc))
+
+TOP_OPENROAD = $(call openroad_run,ccs_top,$(1),$(2),$(ENGINE_DIR)/fold_engine.lef,$(ENGINE_DIR)/fold_engine_ss.lib,$(ENGINE_DIR)/fold_engine_ff.lib)
+
+$(TOP_DIR)/1_synth.v: $(TOP_DIR)/1_synth.key
+	BLOCK=ccs_top STAGE_DIR=$(TOP_DIR) RTL_FILES="$(TOP_RTL)" TMPDIR=/tmp \
+	    yosys -c flow/lib/synth.tcl > $(TOP_DIR)/logs/1_synth.log 2>&1 \
+	    || { tail -30 $(TOP_DIR)/logs/1_synth.log; exit 1; }
+
+$(TOP_DIR)/2_floorplan.odb: $(TOP_DIR)/2_floorplan.key
+	$(call TOP_OPENROAD,floorplan,2_floorplan)
+
+$(TOP_DIR)/3_pdn.odb: $(TOP_DIR)/3_pdn.key
+	$(call TOP_OPENROAD,pdn,3_pdn)
+
+$(TOP_DIR)/4_gplace.odb: $(TOP_DIR)/4_gplace.key
+	$(call TOP_OPENROAD,global_place,4_gplace)
+
+$(TOP_DIR)/5_place.odb: $(TOP_DIR)/5_place.key
+	$(call TOP_OPENROAD,detail_place,5_place)
+
+# ============================================================================
+# Entry points
+# ============================================================================
+
+STAGES := synth:1_synth.v floorplan:2_floorplan.odb pdn:3_pdn.odb gplace:4_gplace.odb place:5_place.odb
+$(foreach block,fold_engine ccs_top,$(foreach stage,$(STAGES),\
+    $(eval .PHONY: $(word 1,$(subst :, ,$(stage)))-$(block))\
+    $(eval $(word 1,$(subst :, ,$(stage)))-$(block): $(FLOW_BUILD)/$(block)/$(word 2,$(subst :, ,$(stage))))))
+
+.PHONY: abstract-fold_engine check-floorplan
+abstract-fold_engine: $(ENGINE_ABSTRACT)
+
+# The partition through global placement, which stops on an unconstrained
+# endpoint, an SDC name that matches nothing, an illegal macro or an
+# unconnected supply, then the floorplan and scan check.
+ci-flow: gplace-fold_engine
+	python3 scripts/check_floorplan.py $(ENGINE_DIR)/4_gplace.def flow/fold_engine/setup.tcl
+
+flow-help:
+	@echo "make synth-BLOCK ... place-BLOCK   stages of fold_engine or ccs_top"
+	@echo "make abstract-fold_engine          LEF and Liberty of the placed partition"
+	@echo "make ci-flow                       partition through global placement, with checks"
