@@ -1,0 +1,28 @@
+# ============================================================================
+# Makefile: build, test and sign-off entry points
+# ============================================================================
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+
+# ----------------------------------------------------------------------------
+# Fragments by area
+# ----------------------------------------------------------------------------
+
+include $(sort $(wildcard mk/*.mk))
+
+# ----------------------------------------------------------------------------
+# Entry points
+# ----------------------------------------------------------------------------
+
+.PHONY: help test ci signoff
+
+help:
+	@echo "make test      the checks that CI runs on every landing"
+	@echo "make model     the reference model's own tests"
+	@echo "make signoff   every level from a clean checkout to GDS, then the sign-off runs"
+
+test: ci
+
+ci:
+	bash scripts/ci_checks.sh

@@ -1,0 +1,73 @@
+#!/usr/bin/env python3
+# ============================================================================
+# designs.py: writes designs/ccs_top.json and designs/fold_engine.json
+# ============================================================================
+
+import json
+import pathlib
+
+root = pathlib.Path(__file__).resolve().parent.parent
+
+
+def sources(folder):
+    return sorted(str(path.relative_to(root)) for path in (root / folder).glob("*.sv"))
+
+
+common = sources("rtl/common")
+top_only = [path for path in common if "256x256" in path]
+common = [path for path in common if path not in top_only]
+engine = sources("rtl/engine")
+top = sources("rtl/top")
+bench = sources("tb")
+bench = [path for path in bench if path.endswith("ccs_tb.sv")] + [path for path in bench if not path.endswith("ccs_tb.sv")]
+
+runs = ["workload", "inserts400", "inserts2000", "errors", "core_reset", "axi_reset",
+        "resets", "limits", "registers", "trace"]
+plusargs = [f"+test={run}" for run in runs]
+
+lineage = {"kind": "own", "documents": []}
+
+top_design = {
+    "top": "ccs_top",
+    "files": common + top_only + engine + top,
+    "inc": [],
+    "clocks": [
+        {"port": "clk", "period_ns": 0.909, "target_ns": 0.909},
+        {"port": "aclk", "period_ns": 1.818, "target_ns": 1.818},
+    ],
+    "reset": {"port": "rst_n", "active": "low", "sync": True},
+    "more_resets": [{"port": "s_axil_aresetn", "active": "low", "sync": True}],
+    "bench": {"top": "ccs_tb", "files": bench, "inc": [], "data": ["tests/cases"],
+              "seconds": 40, "plusargs": plusargs},
+    "spec": "doc/specification.rst",
+    "model": "model/ccs_model.py",
+    "macros": ["fold_engine", "fakeram7_256x256", "fakeram_256x128", "fakeram7_256x34", "fakeram7_128x64"],
+    "platform": "asap7",
+    "flow": {"config": "flow/ccs_top/setup.tcl",
+             "sdc": ["constraints/ccs_top.func.sdc"]},
+    "goal": {"figure": "bench_cycles_per_kbase", "claimed": None},
+    "lineage": lineage,
+}
+
+engine_design = {
+    "top": "fold_engine",
+    "files": common + engine,
+    "inc": [],
+    "clocks": [{"port": "clk", "period_ns": 0.909, "target_ns": 0.909}],
+    "reset": {"port": "rst_n", "active": "low", "sync": True},
+    "bench": {"top": "ccs_tb", "files": top_only + top + bench, "inc": [], "data": ["tests/cases"],
+              "seconds": 40, "plusargs": plusargs, "instance": "dut.u_eng0"},
+    "spec": "doc/specification.rst",
+    "model": "model/ccs_model.py",
+    "macros": ["fakeram_256x128", "fakeram7_256x34", "fakeram7_128x64"],
+    "platform": "asap7",
+    "flow": {"config": "flow/fold_engine/setup.tcl",
+             "sdc": ["constraints/fold_engine.func.sdc"]},
+    "goal": {"figure": None, "claimed": None},
+    "lineage": lineage,
+}
+
+for name, design in (("ccs_top", top_design), ("fold_engine", engine_design)):
+    path = root / "designs" / f"{name}.json"
+    path.write_text(json.dumps(design, indent=2) + "\n")
+    print(f"wrote {path.relative_to(root)}")
