@@ -42,6 +42,7 @@ module ccs_packer_queue (
 
   logic         stage_valid;
   logic [255:0] stage_word;
+  logic         fetch_available;
   logic         read_drop;
   logic         read_issue;
   logic         write_issue;
@@ -56,17 +57,16 @@ module ccs_packer_queue (
   assign read_drop = read_valid & !read_ready;
   assign commit    = read_valid & read_ready;
 
-  // The staged beat always writes, and a read to its bank waits one cycle.
-  // fetch_available is registered to keep the pointer compare off the
-  // SRAM enable path.
-  logic fetch_available;
-
+  // The staged beat always writes, and a read to its bank waits one cycle
   assign read_issue = fetch_available & read_ready & !(stage_valid & same_bank);
 
   // A new beat that meets a read in its bank is staged
   assign write_direct = write_valid & !stage_valid & !(read_issue & same_bank);
   assign write_issue  = stage_valid | write_direct;
   assign stage_load   = write_valid & (stage_valid | (read_issue & same_bank));
+
+  // Staging register
+  logic stage_clk;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -75,8 +75,6 @@ module ccs_packer_queue (
       stage_valid <= stage_load;
     end
   end
-
-  logic stage_clk;
 
   clock_gate u_stage_gate (
     .clk         (clk),
@@ -89,6 +87,8 @@ module ccs_packer_queue (
     stage_word <= write_word;
   end
 
+  // Pointers. fetch_available is registered to keep the pointer compare off
+  // the SRAM enable path.
   logic [9:0] write_pointer_next;
   logic [9:0] fetch_pointer_next;
 
