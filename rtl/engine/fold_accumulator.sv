@@ -58,4 +58,540 @@ module fold_accumulator (
   output logic         busy
 );
 
+  localparam logic [2:0] KIND_WINDOW = 3'd4;
+  localparam logic [2:0] KIND_WELL   = 3'd5;
+
+  // ==========================================================================
+  // Update queue
+  // ==========================================================================
+
+  typedef struct packed {
+    logic [2:0]  kind;
+    logic [10:0] position;
+    logic [1:0]  base;
+    logic [6:0]  pulse;
+    logic [7:0]  ipd;
+    logic [9:0]  distance;
+    logic [7:0]  passes;
+  } item_t;
+
+  typedef struct packed {
+    logic [2:0]  kind;
+    logic [10:0] position;
+    logic [1:0]  base;
+    logic [6:0]  pulse;
+    logic [7:0]  ipd;
+  } update_t;
+
+  item_t      queue [2];
+  logic [1:0] queue_count;
+  logic       queue_pop;
+  logic       queue_push;
+  item_t      head;
+  logic       head_valid;
+
+  assign upd_ready  = queue_count != 2'd2;
+  assign queue_push = upd_valid & upd_ready;
+  assign head       = queue[0];
+  assign head_valid = queue_count != 2'd0;
+
+  always_ff @(posedge clk) begin
+    if (queue_pop) begin
+      queue[0] <= queue[1];
+    end
+    if (queue_push) begin
+      queue[(queue_count == 2'd0) | ((queue_count == 2'd1) & queue_pop) ? 0 : 1]
+        <= '{upd_kind, upd_position, upd_base, upd_pulse, upd_ipd, upd_distance, upd_passes};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      queue_count <= 2'd0;
+    end else begin
+      queue_count <= queue_count + {1'b0, queue_push} - {1'b0, queue_pop};
+    end
+  end
+
+  // ==========================================================================
+  // Well state
+  // ==========================================================================
+
+  logic        building;
+  logic        staging;
+  logic [26:0] well_tag;
+  logic [11:0] well_length;
+  logic [15:0] distance_sum;
+  logic [1:0]  outstanding;
+  logic        outstanding_cut;
+
+  // ==========================================================================
+  // Update pipeline: take, read, apply
+  // ==========================================================================
+
+  logic         stage1_valid;
+  update_t      stage1;
+  logic         stage1_merge;
+  logic         stage1_read;
+  logic         stage1_forward;
+  logic [1:0]   stage1_bank;
+  logic         stage2_valid;
+  update_t      stage2;
+  logic         stage2_merge;
+  logic [127:0] fetched;
+
+  logic         open_valid;
+  logic         open_dirty;
+  logic [9:0]   open_word;
+  logic [127:0] open_data;
+
+  logic         buffer_valid;
+  logic [9:0]   buffer_word;
+  logic [127:0] buffer_data;
+
+  logic [9:0]   head_word;
+  logic [1:0]   head_bank;
+  logic         head_update;
+  logic         recent_valid;
+  logic [9:0]   recent_word;
+  logic         merge;
+  logic         hazard;
+  logic         forward;
+  logic         needs_read;
+  logic         read_blocked;
+  logic         take;
+  logic         read_now;
+  logic         flushed;
+  logic         take_window;
+  logic         take_well;
+
+  assign head_word   = head.position[10:1];
+  assign head_bank   = head_word[1:0];
+  assign head_update = (head.kind != KIND_WINDOW) & (head.kind != KIND_WELL);
+
+  always_comb begin
+    if (stage1_valid) begin
+      recent_valid = 1'b1;
+      recent_word  = stage1.position[10:1];
+    end else if (stage2_valid) begin
+      recent_valid = 1'b1;
+      recent_word  = stage2.position[10:1];
+    end else begin
+      recent_valid = open_valid;
+      recent_word  = open_word;
+    end
+  end
+
+  // An update to the word of the update just ahead of it is merged in the
+  // open word. A word still further up the pipeline makes the update wait,
+  // and a word waiting in the write-back buffer is forwarded from there.
+  assign merge        = recent_valid & (head_word == recent_word);
+  assign hazard       = !merge & ((stage1_valid & (head_word == stage1.position[10:1]))
+                                | (stage2_valid & (head_word == stage2.position[10:1]))
+                                | (open_valid & (head_word == open_word)));
+  assign forward      = !merge & !hazard & buffer_valid & (head_word == buffer_word);
+  assign needs_read   = !merge & !hazard & !forward;
+  assign read_blocked = needs_read & buffer_valid & (buffer_word[1:0] == head_bank);
+
+  assign take     = head_valid & head_update & building & !hazard & !read_blocked;
+  assign read_now = take & needs_read;
+
+  assign flushed     = !stage1_valid & !stage2_valid & !open_dirty & !buffer_valid;
+  assign take_window = head_valid & (head.kind == KIND_WINDOW) & building;
+  assign take_well   = head_valid & (head.kind == KIND_WELL) & building & flushed & !done_valid;
+  assign queue_pop   = take | take_window | take_well;
+
+  // apply
+  logic [127:0] base_word;
+  logic [60:0]  base_record;
+  logic [63:0]  new_record;
+  logic [127:0] new_word;
+
+  assign base_word   = stage2_merge ? open_data : fetched;
+  assign base_record = stage2.position[0] ? base_word[124:64] : base_word[60:0];
+
+  fold_accumulator_update u_update (
+    .record  (base_record),
+    .kind    (stage2.kind),
+    .base    (stage2.base),
+    .pulse   (stage2.pulse),
+    .ipd     (stage2.ipd),
+    .updated (new_record)
+  );
+
+  assign new_word = stage2.position[0] ? {new_record, base_word[63:0]} : {base_word[127:64], new_record};
+
+  // retire the open word when another word takes its place, or when idle
+  logic       retire;
+  logic [1:0] retire_bank;
+  logic       retire_direct;
+  logic       retire_buffered;
+  logic       buffer_write;
+
+  assign retire          = open_valid & open_dirty & (!stage2_valid | !stage2_merge);
+  assign retire_bank     = open_word[1:0];
+  assign retire_direct   = retire & !(read_now & (head_bank == retire_bank));
+  assign retire_buffered = retire & !retire_direct;
+  assign buffer_write    = buffer_valid & !(retire_direct & (retire_bank == buffer_word[1:0]));
+
+  // ==========================================================================
+  // Fill writes: initial records and cut-subread calls
+  // ==========================================================================
+
+  logic         fill_valid;
+  logic [9:0]   fill_word;
+  logic [127:0] fill_data;
+  logic         fill_piece_end;
+  logic         fill_allowed;
+  logic         fill_write;
+  logic         pair_valid;
+  logic [63:0]  pair_record;
+  logic [11:0]  record_count;
+  logic         init_closing;
+  logic         init_cut_pending;
+  logic [26:0]  init_tag_pending;
+
+  logic [10:0]  stage_count;
+  logic [10:0]  stage_word;
+  logic [1:0]   stage_slot;
+  logic [7:0]   stage_subread;
+  logic         stage_last_pending;
+  logic [10:0]  emit_gap;
+
+  logic [63:0]  call_record;
+
+  assign call_record = {3'd0, 6'd0, init_call[16:9], 6'd0, init_call[8:2], 5'd0, 5'd0,
+                        6'(init_call[1:0] == 2'd3), 6'(init_call[1:0] == 2'd2),
+                        6'(init_call[1:0] == 2'd1), 6'(init_call[1:0] == 2'd0)};
+
+  // A new well's words may be written once the older well's emitter has read
+  // them. Staged calls use the record words as a ring behind the emitter.
+  assign emit_gap = emit_word - stage_word;
+
+  always_comb begin
+    if (staging) begin
+      fill_allowed = emit_active & !done_valid & (outstanding == 2'd1)
+                   & (emit_gap != 11'd0) & (emit_gap <= 11'd1024);
+    end else if (!done_valid & (outstanding == 2'd0)) begin
+      fill_allowed = 1'b1;
+    end else begin
+      fill_allowed = emit_active & !done_valid & (outstanding == 2'd1) & !outstanding_cut
+                   & ({1'b0, fill_word} < emit_word);
+    end
+  end
+
+  // initial records
+  logic init_take;
+  logic stage_take;
+
+  assign init_ready  = !fill_valid & !building & !staging & !init_closing;
+  assign init_take   = init_valid & init_ready;
+  assign stage_ready = staging & !fill_valid & !stage_last_pending & !piece_valid;
+  assign stage_take  = stage_valid & stage_ready;
+
+  // ==========================================================================
+  // Bank arbitration
+  // ==========================================================================
+
+  logic [3:0]  bank_read;
+  logic [3:0]  bank_retire;
+  logic [3:0]  bank_buffer;
+  logic [3:0]  bank_taken;
+  logic        emit_grant_now;
+  logic [1:0]  emit_bank;
+
+  always_comb begin
+    bank_read   = 4'd0;
+    bank_retire = 4'd0;
+    bank_buffer = 4'd0;
+    if (read_now) begin
+      bank_read[head_bank] = 1'b1;
+    end
+    if (retire_direct) begin
+      bank_retire[retire_bank] = 1'b1;
+    end
+    if (buffer_write) begin
+      bank_buffer[buffer_word[1:0]] = 1'b1;
+    end
+  end
+
+  assign bank_taken     = bank_read | bank_retire | bank_buffer;
+  assign emit_bank      = emit_read_word[1:0];
+  assign emit_grant_now = emit_read_valid & !bank_taken[emit_bank];
+  assign fill_write     = fill_valid & fill_allowed & !bank_taken[fill_word[1:0]]
+                        & !(emit_grant_now & (emit_bank == fill_word[1:0]));
+
+  assign emit_read_grant = emit_grant_now;
+
+  // ==========================================================================
+  // Record SRAMs
+  // ==========================================================================
+
+  logic [127:0] bank_data [4];
+  logic [1:0]   emit_data_bank;
+
+  for (genvar bank = 0; bank < 4; bank++) begin : g_bank
+    logic         enable;
+    logic         write;
+    logic [7:0]   address;
+    logic [127:0] write_data;
+
+    always_comb begin
+      enable     = 1'b1;
+      write      = 1'b0;
+      address    = emit_read_word[9:2];
+      write_data = fill_data;
+      if (bank_read[bank]) begin
+        address = head_word[9:2];
+      end else if (bank_retire[bank]) begin
+        write      = 1'b1;
+        address    = open_word[9:2];
+        write_data = open_data;
+      end else if (bank_buffer[bank]) begin
+        write      = 1'b1;
+        address    = buffer_word[9:2];
+        write_data = buffer_data;
+      end else if (emit_grant_now & (emit_bank == 2'(bank))) begin
+        address = emit_read_word[9:2];
+      end else if (fill_write & (fill_word[1:0] == 2'(bank))) begin
+        write   = 1'b1;
+        address = fill_word[9:2];
+      end else begin
+        enable = 1'b0;
+      end
+    end
+
+    sram_256x128 u_sram (
+      .clk        (clk),
+      .enable     (enable),
+      .write      (write),
+      .address    (address),
+      .write_data (write_data),
+      .read_data  (bank_data[bank])
+    );
+
+    // no bank serves two requests in one cycle
+    always_ff @(posedge clk) begin
+      if (rst_n) begin
+        assert ({1'b0, bank_read[bank]} + {1'b0, bank_retire[bank]} + {1'b0, bank_buffer[bank]}
+                + {1'b0, emit_grant_now & (emit_bank == 2'(bank))}
+                + {1'b0, fill_write & (fill_word[1:0] == 2'(bank))} <= 3'd1)
+          else $error("record bank %0d got two requests in one cycle", bank);
+      end
+    end
+  end
+
+  assign emit_read_data = bank_data[emit_data_bank];
+
+  // ==========================================================================
+  // Pipeline registers
+  // ==========================================================================
+
+  always_ff @(posedge clk) begin
+    if (take) begin
+      stage1         <= '{head.kind, head.position, head.base, head.pulse, head.ipd};
+      stage1_merge   <= merge;
+      stage1_read    <= needs_read;
+      stage1_forward <= forward;
+      stage1_bank    <= head_bank;
+    end
+    if (stage1_valid) begin
+      stage2       <= stage1;
+      stage2_merge <= stage1_merge;
+    end
+    if (stage1_valid & stage1_read) begin
+      fetched <= bank_data[stage1_bank];
+    end else if (stage1_valid & stage1_forward) begin
+      fetched <= buffer_data;
+    end
+    if (stage2_valid) begin
+      open_word <= stage2.position[10:1];
+      open_data <= new_word;
+    end
+    if (retire_buffered) begin
+      buffer_word <= open_word;
+      buffer_data <= open_data;
+    end
+    if (emit_grant_now) begin
+      emit_data_bank <= emit_bank;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stage1_valid <= 1'b0;
+      stage2_valid <= 1'b0;
+      open_valid   <= 1'b0;
+      open_dirty   <= 1'b0;
+      buffer_valid <= 1'b0;
+    end else begin
+      stage1_valid <= take;
+      stage2_valid <= stage1_valid;
+      if (stage2_valid) begin
+        open_valid <= 1'b1;
+        open_dirty <= 1'b1;
+      end else if (retire) begin
+        open_dirty <= 1'b0;
+      end
+      if (take_well) begin
+        open_valid <= 1'b0;
+      end
+      buffer_valid <= retire_buffered | (buffer_valid & !buffer_write);
+    end
+  end
+
+  // ==========================================================================
+  // Wells, fills and pieces
+  // ==========================================================================
+
+  logic piece_push;
+  logic done_load_folded;
+  logic done_load_cut;
+  logic [16:0] distance_wide;
+
+  assign piece_push       = fill_write & fill_piece_end;
+  assign done_load_folded = take_well;
+  assign done_load_cut    = init_closing & !fill_valid & init_cut_pending & !done_valid;
+  assign distance_wide    = {1'b0, distance_sum} + {7'd0, head.distance};
+
+  always_ff @(posedge clk) begin
+    if (init_take & !init_end) begin
+      pair_record <= call_record;
+    end
+    if (init_take) begin
+      if (!init_end & pair_valid) begin
+        fill_data <= {call_record, pair_record};
+        fill_word <= record_count[10:1];
+      end else if (init_end & pair_valid) begin
+        fill_data <= {64'd0, pair_record};
+        fill_word <= record_count[10:1];
+      end
+      if (init_end) begin
+        init_cut_pending <= init_cut;
+        init_tag_pending <= init_tag;
+      end
+    end
+    if (stage_take) begin
+      fill_word <= stage_word[9:0];
+      if (stage_slot == 2'd0) begin
+        fill_data <= {57'd0, 3'd1, 51'd0, stage_call};
+      end else begin
+        fill_data[17*stage_slot +: 17] <= stage_call;
+        fill_data[70:68]               <= 3'(stage_slot) + 3'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      building           <= 1'b0;
+      staging            <= 1'b0;
+      fill_valid         <= 1'b0;
+      fill_piece_end     <= 1'b0;
+      pair_valid         <= 1'b0;
+      record_count       <= 12'd0;
+      init_closing       <= 1'b0;
+      done_valid         <= 1'b0;
+      piece_valid        <= 1'b0;
+      outstanding        <= 2'd0;
+      distance_sum       <= 16'd0;
+      stage_last_pending <= 1'b0;
+    end else begin
+      // initial records
+      if (init_take) begin
+        if (init_end) begin
+          init_closing <= 1'b1;
+          fill_valid   <= pair_valid;
+          pair_valid   <= 1'b0;
+        end else begin
+          record_count <= record_count + 12'd1;
+          pair_valid   <= !pair_valid;
+          fill_valid   <= pair_valid;
+        end
+      end
+      if (fill_write) begin
+        fill_valid     <= 1'b0;
+        fill_piece_end <= 1'b0;
+      end
+
+      // template complete
+      if (init_closing & !fill_valid & !init_cut_pending) begin
+        init_closing <= 1'b0;
+        building     <= 1'b1;
+        well_tag     <= init_tag_pending;
+        well_length  <= record_count;
+        record_count <= 12'd0;
+        distance_sum <= 16'd0;
+      end
+      if (done_load_cut) begin
+        init_closing  <= 1'b0;
+        staging       <= 1'b1;
+        record_count  <= 12'd0;
+        stage_count   <= 11'd0;
+        stage_word    <= 11'd0;
+        stage_slot    <= 2'd0;
+        stage_subread <= 8'd0;
+      end
+
+      // window and well items
+      if (take_window) begin
+        distance_sum    <= distance_wide[16] ? 16'hffff : distance_wide[15:0];
+      end
+      if (take_well) begin
+        building <= 1'b0;
+      end
+
+      // finished wells
+      if (done_load_folded | done_load_cut) begin
+        done_valid    <= 1'b1;
+        done_cut      <= done_load_cut;
+        done_tag      <= done_load_cut ? init_tag_pending : well_tag;
+        done_length   <= done_load_cut ? record_count : well_length;
+        done_passes   <= head.passes;
+        done_distance <= distance_sum;
+      end else if (done_valid & done_ready) begin
+        done_valid      <= 1'b0;
+        outstanding_cut <= done_cut;
+      end
+      outstanding <= outstanding + {1'b0, done_valid & done_ready} - {1'b0, emit_finished};
+
+      // staged calls
+      if (stage_take) begin
+        stage_slot  <= stage_slot + 2'd1;
+        stage_count <= stage_count + 11'd1;
+        if ((stage_slot == 2'd3) | stage_subread_end | (stage_count == 11'd1023)) begin
+          fill_valid     <= 1'b1;
+          fill_piece_end <= stage_subread_end | (stage_count == 11'd1023);
+          stage_slot     <= 2'd0;
+        end
+        if (stage_subread_end | (stage_count == 11'd1023)) begin
+          piece_calls   <= stage_count + 11'd1;
+          piece_subread <= stage_subread;
+          piece_last    <= stage_well_end;
+          stage_count   <= 11'd0;
+        end
+        if (stage_subread_end & (stage_subread != 8'hff)) begin
+          stage_subread <= stage_subread + 8'd1;
+        end
+        stage_last_pending <= stage_well_end;
+      end
+      if (fill_write & staging) begin
+        stage_word <= stage_word + 11'd1;
+      end
+      if (piece_push) begin
+        piece_valid <= 1'b1;
+        if (stage_last_pending) begin
+          staging            <= 1'b0;
+          stage_last_pending <= 1'b0;
+        end
+      end else if (piece_valid & piece_ready) begin
+        piece_valid <= 1'b0;
+      end
+    end
+  end
+
+  assign busy = head_valid | stage1_valid | stage2_valid | open_dirty | buffer_valid | building
+              | staging | init_closing | pair_valid | fill_valid | done_valid | piece_valid
+              | (outstanding != 2'd0);
+
 endmodule

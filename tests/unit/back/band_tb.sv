@@ -116,14 +116,14 @@ module band_tb;
     end else begin
       if (pass_valid & pass_ready) begin
         pass_index <= pass_index + 1;
-        pass_valid <= 1'b0;
+        pass_valid <= (pass_index + 1 < pass_count) && ($urandom_range(99) >= stall_percent);
       end else begin
         pass_valid <= (pass_index < pass_count) && ($urandom_range(99) >= stall_percent);
       end
 
       if (row_valid & row_ready) begin
         row_index <= row_index + 1;
-        row_valid <= 1'b0;
+        row_valid <= (row_index + 1 < row_count) && ($urandom_range(99) >= stall_percent);
       end else begin
         row_valid <= (row_index < row_count) && ($urandom_range(99) >= stall_percent);
       end
@@ -135,7 +135,8 @@ module band_tb;
         tpl_valid      <= 1'b0;
       end else if (tpl_valid & tpl_ready) begin
         template_group <= template_group + 1;
-        tpl_valid      <= 1'b0;
+        tpl_valid      <= (template_group + 1 < int'(group_count_memory[template_pass + 1]))
+                        && ($urandom_range(99) >= stall_percent);
       end else begin
         tpl_valid <= (template_group < int'(group_count_memory[template_pass + 1]))
                    && ($urandom_range(99) >= stall_percent);

@@ -30,13 +30,15 @@ models="$sim/fakeram_256x128.v $sim/ICGx1_ASAP7_75t_R.v"
 
 build() {
   local name=$1 top=$2 width=$3; shift 3
-  verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module $top -GBAND_W=$width \
+  local parameters=""
+  [ -n "$width" ] && parameters="-GBAND_W=$width"
+  verilator --binary --timing --assert -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module $top $parameters \
     -Mdir $work/$name "$@" $models > $work/$name.build.log 2>&1 || { echo "$name: build FAIL"; failures=$((failures + 1)); return 1; }
 }
 
 check() {
   local name=$1; shift
-  if timeout 600 "$@" > $work/$name.log 2>&1 && grep -q "PASS" $work/$name.log; then
+  if timeout 600 "$@" > $work/$name.log 2>&1 && grep -q "PASS" $work/$name.log && ! grep -q "Assertion failed" $work/$name.log; then
     passes=$((passes + 1))
   else
     echo "$name: FAIL (see $work/$name.log)"
@@ -69,6 +71,16 @@ for width in 64 48; do
     done
   fi
 done
+
+# accumulator
+accumulator_files="tests/unit/back/accumulator_tb.sv rtl/engine/fold_accumulator.sv rtl/engine/fold_accumulator_update.sv rtl/common/sram_256x128.sv"
+if build accumulator accumulator_tb "" $accumulator_files; then
+  for seed in 1 2 3; do
+    for stall in 0 30; do
+      check accumulator-seed$seed-stall$stall $work/accumulator/Vaccumulator_tb +seed=$seed +stall=$stall
+    done
+  done
+fi
 
 echo "back-end unit benches: $passes passed, $failures failed"
 [ $failures -eq 0 ]
