@@ -50,7 +50,7 @@ module fold_accumulator (
   input  logic         emit_read_valid,
   input  logic [9:0]   emit_read_word,
   output logic         emit_read_grant,
-  output logic [127:0] emit_read_data,
+  output logic [124:0] emit_read_data,
   input  logic         emit_active,
   input  logic [10:0]  emit_word,
   input  logic         emit_finished,
@@ -381,7 +381,7 @@ module fold_accumulator (
     end
   end
 
-  assign emit_read_data = bank_data[emit_data_bank];
+  assign emit_read_data = bank_data[emit_data_bank][124:0];
 
   // ==========================================================================
   // Pipeline registers

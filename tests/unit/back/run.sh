@@ -82,5 +82,15 @@ if build accumulator accumulator_tb "" $accumulator_files; then
   done
 fi
 
+# accumulator and emitter
+emitter_files="tests/unit/back/emitter_tb.sv rtl/engine/fold_accumulator.sv rtl/engine/fold_accumulator_update.sv rtl/engine/fold_emitter.sv rtl/common/clock_gate.sv rtl/common/sram_256x128.sv"
+if build emitter emitter_tb "" $emitter_files; then
+  for seed in 1 2 3; do
+    for stall in 0 40; do
+      check emitter-seed$seed-stall$stall $work/emitter/Vemitter_tb +seed=$seed +stall=$stall
+    done
+  done
+fi
+
 echo "back-end unit benches: $passes passed, $failures failed"
 [ $failures -eq 0 ]
