@@ -246,6 +246,8 @@ module ccs_tb_stream (
 
   // The first candidate that matches exactly wins, so a tag that was reused
   // after a core reset can match either its optional or its required packet.
+  // A packet that differs still takes its closest candidate, so that a DRAIN
+  // goes on and later packets are checked.
   function automatic void close_packet();
     logic [37:0] key;
     int          candidate;
@@ -269,8 +271,10 @@ module ccs_tb_stream (
     end
     if (unchecked)
       ignored_packets++;
-    else if (closest >= 0)
+    else if (closest >= 0) begin
       describe_difference(closest);
+      arrive(closest);
+    end
     else if (key_first.exists(key))
       report($sformatf("packet tag %07x piece %0d arrived again", received[0][26:0], received[0][39:29]));
     else
