@@ -263,7 +263,7 @@ module ccs_tb;
       else begin
         $readmemh(path, stim_memory);
         stim_count = int'(word_count);
-        $display("ccs_tb: case %s, %0d commands", test_name, stim_count);
+        $display("ccs_tb: %0d commands loaded", stim_count);
       end
     end
     if (stim_broken)

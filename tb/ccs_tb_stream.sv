@@ -168,8 +168,8 @@ module ccs_tb_stream (
       if (!load_broken && open)
         load_fault($sformatf("%s ends inside a packet", path));
       if (!load_broken)
-        $display("ccs_tb: %0d records in %0d packets (%0d optional) from %s",
-                 word_count, packet_count, optional_count, path);
+        $display("ccs_tb: %0d records in %0d packets (%0d optional) loaded",
+                 word_count, packet_count, optional_count);
     end
 
     errors        = error_count;
