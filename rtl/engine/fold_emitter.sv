@@ -79,13 +79,27 @@ module fold_emitter (
   logic         word_valid;
   logic [124:0] word;
   logic         word_half;
+  logic         next_valid;
+  logic [124:0] next_word;
+  logic         word_emptying;
   logic         fetch_start;
+  logic [1:0]   words_held;
 
-  assign fetch_start = (state == BODY) & (fetches_left != 11'd0) & !word_valid & !emit_read_valid & !data_pending;
+  // A word arriving for an empty or emptying word register goes straight in,
+  // otherwise it waits in the next-word register, so that one word is read
+  // every two cycles.
+  assign words_held  = {1'b0, word_valid & !word_emptying} + {1'b0, next_valid} + {1'b0, data_pending}
+                     + {1'b0, emit_read_valid};
+  assign fetch_start = (state == BODY) & (fetches_left != 11'd0) & !emit_read_valid & (words_held < 2'd2);
 
   always_ff @(posedge clk) begin
-    if (data_pending) begin
+    if ((!word_valid | word_emptying) & next_valid) begin
+      word <= next_word;
+    end else if ((!word_valid | word_emptying) & data_pending) begin
       word <= emit_read_data;
+    end
+    if (data_pending & (next_valid | (word_valid & !word_emptying))) begin
+      next_word <= emit_read_data;
     end
   end
 
@@ -291,6 +305,8 @@ module fold_emitter (
 
   assign take_word_call = (state == BODY) & cut & !staged_piece & word_valid & !held_valid;
   assign direct_load    = output_free & direct_ready & !third_valid;
+  assign word_emptying  = (take_consensus & (word_half | (records_done == records - 12'd1)))
+                        | take_word_call | (direct_load & (state == BODY));
 
   // ==========================================================================
   // Output register
@@ -330,6 +346,7 @@ module fold_emitter (
       emit_read_valid <= 1'b0;
       data_pending    <= 1'b0;
       word_valid      <= 1'b0;
+      next_valid      <= 1'b0;
       held_valid      <= 1'b0;
       first_valid     <= 1'b0;
       second_valid    <= 1'b0;
@@ -350,28 +367,26 @@ module fold_emitter (
         emit_word       <= emit_word + 11'd1;
         fetches_left    <= fetches_left - 11'd1;
       end
+      // words
       if (data_pending) begin
         data_pending <= 1'b0;
-        word_valid   <= 1'b1;
-        word_half    <= 1'b0;
       end
-
-      // consume
       if (take_consensus) begin
         word_half <= 1'b1;
-        if (word_half | (records_done == records - 12'd1)) begin
-          word_valid <= 1'b0;
-        end
       end
       if (take_word_call) begin
         held_calls <= {word_call[1], word_call[0]};
         held_valid <= 1'b1;
-        word_valid <= 1'b0;
       end
       if (direct_load & (state == BODY)) begin
-        word_valid <= 1'b0;
         held_valid <= 1'b0;
       end
+      if (!word_valid | word_emptying) begin
+        word_valid <= next_valid | data_pending;
+        word_half  <= 1'b0;
+      end
+      next_valid <= (next_valid & !(!word_valid | word_emptying))
+                  | (data_pending & (next_valid | (word_valid & !word_emptying)));
       if (body_record) begin
         records_done <= records_done + 12'd1;
       end
