@@ -134,7 +134,6 @@ module fold_accumulator (
   logic         stage1_merge;
   logic         stage1_read;
   logic         stage1_forward;
-  logic [1:0]   stage1_bank;
   logic         stage2_valid;
   update_t      stage2;
   logic         stage2_merge;
@@ -232,7 +231,7 @@ module fold_accumulator (
   assign retire_bank     = open_word[1:0];
   assign retire_direct   = retire & !(read_now & (head_bank == retire_bank));
   assign retire_buffered = retire & !retire_direct;
-  assign buffer_write    = buffer_valid & !(retire_direct & (retire_bank == buffer_word[1:0]));
+  assign buffer_write    = buffer_valid & !retire_direct;
 
   // ==========================================================================
   // Fill writes: initial records and cut-subread calls
@@ -293,6 +292,9 @@ module fold_accumulator (
   // Bank arbitration
   // ==========================================================================
 
+  // At most one read and one write proceed in a cycle, so a single read-data
+  // and a single write-data multiplexer serve all four banks.
+
   logic [3:0]  bank_read;
   logic [3:0]  bank_retire;
   logic [3:0]  bank_buffer;
@@ -317,9 +319,9 @@ module fold_accumulator (
 
   assign bank_taken     = bank_read | bank_retire | bank_buffer;
   assign emit_bank      = emit_read_word[1:0];
-  assign emit_grant_now = emit_read_valid & !bank_taken[emit_bank];
-  assign fill_write     = fill_valid & fill_allowed & !bank_taken[fill_word[1:0]]
-                        & !(emit_grant_now & (emit_bank == fill_word[1:0]));
+  assign emit_grant_now = emit_read_valid & !read_now & !bank_taken[emit_bank];
+  assign fill_write     = fill_valid & fill_allowed & !retire_direct & !buffer_write
+                        & !bank_read[fill_word[1:0]] & !(emit_grant_now & (emit_bank == fill_word[1:0]));
 
   assign emit_read_grant = emit_grant_now;
 
@@ -328,29 +330,37 @@ module fold_accumulator (
   // ==========================================================================
 
   logic [127:0] bank_data [4];
-  logic [1:0]   emit_data_bank;
+  logic [1:0]   read_bank;
+  logic [127:0] read_data;
+  logic [127:0] write_data;
+
+  always_comb begin
+    if (retire_direct) begin
+      write_data = open_data;
+    end else if (buffer_write) begin
+      write_data = buffer_data;
+    end else begin
+      write_data = fill_data;
+    end
+  end
 
   for (genvar bank = 0; bank < 4; bank++) begin : g_bank
-    logic         enable;
-    logic         write;
-    logic [7:0]   address;
-    logic [127:0] write_data;
+    logic       enable;
+    logic       write;
+    logic [7:0] address;
 
     always_comb begin
-      enable     = 1'b1;
-      write      = 1'b0;
-      address    = emit_read_word[9:2];
-      write_data = fill_data;
+      enable  = 1'b1;
+      write   = 1'b0;
+      address = emit_read_word[9:2];
       if (bank_read[bank]) begin
         address = head_word[9:2];
       end else if (bank_retire[bank]) begin
-        write      = 1'b1;
-        address    = open_word[9:2];
-        write_data = open_data;
+        write   = 1'b1;
+        address = open_word[9:2];
       end else if (bank_buffer[bank]) begin
-        write      = 1'b1;
-        address    = buffer_word[9:2];
-        write_data = buffer_data;
+        write   = 1'b1;
+        address = buffer_word[9:2];
       end else if (emit_grant_now & (emit_bank == 2'(bank))) begin
         address = emit_read_word[9:2];
       end else if (fill_write & (fill_word[1:0] == 2'(bank))) begin
@@ -381,7 +391,8 @@ module fold_accumulator (
     end
   end
 
-  assign emit_read_data = bank_data[emit_data_bank][124:0];
+  assign read_data      = bank_data[read_bank];
+  assign emit_read_data = read_data[124:0];
 
   // ==========================================================================
   // Pipeline registers
@@ -393,14 +404,13 @@ module fold_accumulator (
       stage1_merge   <= merge;
       stage1_read    <= needs_read;
       stage1_forward <= forward;
-      stage1_bank    <= head_bank;
     end
     if (stage1_valid) begin
       stage2       <= stage1;
       stage2_merge <= stage1_merge;
     end
     if (stage1_valid & stage1_read) begin
-      fetched <= bank_data[stage1_bank];
+      fetched <= read_data;
     end else if (stage1_valid & stage1_forward) begin
       fetched <= buffer_data;
     end
@@ -412,8 +422,10 @@ module fold_accumulator (
       buffer_word <= open_word;
       buffer_data <= open_data;
     end
-    if (emit_grant_now) begin
-      emit_data_bank <= emit_bank;
+    if (read_now) begin
+      read_bank <= head_bank;
+    end else if (emit_grant_now) begin
+      read_bank <= emit_bank;
     end
   end
 
