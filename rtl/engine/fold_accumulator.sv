@@ -5,6 +5,7 @@
 module fold_accumulator (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   // record updates
   input  logic         upd_valid,
@@ -83,7 +84,8 @@ module fold_accumulator (
     logic [7:0]  ipd;
   } update_t;
 
-  item_t      queue [2];
+  item_t      queue_first;
+  item_t      queue_second;
   logic [1:0] queue_count;
   logic       queue_pop;
   logic       queue_push;
@@ -92,17 +94,37 @@ module fold_accumulator (
 
   assign upd_ready  = queue_count != 2'd2;
   assign queue_push = upd_valid & upd_ready;
-  assign head       = queue[0];
+  assign head       = queue_first;
   assign head_valid = queue_count != 2'd0;
 
-  always_ff @(posedge clk) begin
-    if (queue_pop) begin
-      queue[0] <= queue[1];
-    end
-    if (queue_push) begin
-      queue[(queue_count == 2'd0) | ((queue_count == 2'd1) & queue_pop) ? 0 : 1]
-        <= '{upd_kind, upd_position, upd_base, upd_pulse, upd_ipd, upd_distance, upd_passes};
-    end
+  logic  push_first;
+  item_t incoming;
+  logic  first_clock;
+  logic  second_clock;
+
+  assign push_first = queue_push & ((queue_count == 2'd0) | ((queue_count == 2'd1) & queue_pop));
+  assign incoming   = '{upd_kind, upd_position, upd_base, upd_pulse, upd_ipd, upd_distance, upd_passes};
+
+  clock_gate u_first_gate (
+    .clk         (clk),
+    .enable      (queue_pop | push_first),
+    .test_enable (scan_en),
+    .gated_clk   (first_clock)
+  );
+
+  clock_gate u_second_gate (
+    .clk         (clk),
+    .enable      (queue_push & !push_first),
+    .test_enable (scan_en),
+    .gated_clk   (second_clock)
+  );
+
+  always_ff @(posedge first_clock) begin
+    queue_first <= push_first ? incoming : queue_second;
+  end
+
+  always_ff @(posedge second_clock) begin
+    queue_second <= incoming;
   end
 
   always_ff @(posedge clk) begin
@@ -132,7 +154,6 @@ module fold_accumulator (
   logic         stage1_valid;
   update_t      stage1;
   logic         stage1_merge;
-  logic         stage1_read;
   logic         stage1_forward;
   logic         stage2_valid;
   update_t      stage2;
@@ -398,30 +419,62 @@ module fold_accumulator (
   // Pipeline registers
   // ==========================================================================
 
+  logic take_clock;
+  logic shift_clock;
+  logic apply_clock;
+  logic buffer_clock;
+
+  clock_gate u_take_gate (
+    .clk         (clk),
+    .enable      (take),
+    .test_enable (scan_en),
+    .gated_clk   (take_clock)
+  );
+
+  clock_gate u_shift_gate (
+    .clk         (clk),
+    .enable      (stage1_valid),
+    .test_enable (scan_en),
+    .gated_clk   (shift_clock)
+  );
+
+  clock_gate u_apply_gate (
+    .clk         (clk),
+    .enable      (stage2_valid),
+    .test_enable (scan_en),
+    .gated_clk   (apply_clock)
+  );
+
+  clock_gate u_buffer_gate (
+    .clk         (clk),
+    .enable      (retire_buffered),
+    .test_enable (scan_en),
+    .gated_clk   (buffer_clock)
+  );
+
+  always_ff @(posedge take_clock) begin
+    stage1         <= '{head.kind, head.position, head.base, head.pulse, head.ipd};
+    stage1_merge   <= merge;
+    stage1_forward <= forward;
+  end
+
+  always_ff @(posedge shift_clock) begin
+    stage2       <= stage1;
+    stage2_merge <= stage1_merge;
+    fetched      <= stage1_forward ? buffer_data : read_data;
+  end
+
+  always_ff @(posedge apply_clock) begin
+    open_word <= stage2.position[10:1];
+    open_data <= new_word;
+  end
+
+  always_ff @(posedge buffer_clock) begin
+    buffer_word <= open_word;
+    buffer_data <= open_data;
+  end
+
   always_ff @(posedge clk) begin
-    if (take) begin
-      stage1         <= '{head.kind, head.position, head.base, head.pulse, head.ipd};
-      stage1_merge   <= merge;
-      stage1_read    <= needs_read;
-      stage1_forward <= forward;
-    end
-    if (stage1_valid) begin
-      stage2       <= stage1;
-      stage2_merge <= stage1_merge;
-    end
-    if (stage1_valid & stage1_read) begin
-      fetched <= read_data;
-    end else if (stage1_valid & stage1_forward) begin
-      fetched <= buffer_data;
-    end
-    if (stage2_valid) begin
-      open_word <= stage2.position[10:1];
-      open_data <= new_word;
-    end
-    if (retire_buffered) begin
-      buffer_word <= open_word;
-      buffer_data <= open_data;
-    end
     if (read_now) begin
       read_bank <= head_bank;
     end else if (emit_grant_now) begin

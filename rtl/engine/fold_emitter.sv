@@ -92,15 +92,34 @@ module fold_emitter (
                      + {1'b0, emit_read_valid};
   assign fetch_start = (state == BODY) & (fetches_left != 11'd0) & !emit_read_valid & (words_held < 2'd2);
 
-  always_ff @(posedge clk) begin
-    if ((!word_valid | word_emptying) & next_valid) begin
-      word <= next_word;
-    end else if ((!word_valid | word_emptying) & data_pending) begin
-      word <= emit_read_data;
-    end
-    if (data_pending & (next_valid | (word_valid & !word_emptying))) begin
-      next_word <= emit_read_data;
-    end
+  logic word_load;
+  logic next_load;
+  logic word_clock;
+  logic next_clock;
+
+  assign word_load = (!word_valid | word_emptying) & (next_valid | data_pending);
+  assign next_load = data_pending & (next_valid | (word_valid & !word_emptying));
+
+  clock_gate u_word_gate (
+    .clk         (clk),
+    .enable      (word_load),
+    .test_enable (scan_en),
+    .gated_clk   (word_clock)
+  );
+
+  clock_gate u_next_gate (
+    .clk         (clk),
+    .enable      (next_load),
+    .test_enable (scan_en),
+    .gated_clk   (next_clock)
+  );
+
+  always_ff @(posedge word_clock) begin
+    word <= next_valid ? next_word : emit_read_data;
+  end
+
+  always_ff @(posedge next_clock) begin
+    next_word <= emit_read_data;
   end
 
   // ==========================================================================
@@ -314,14 +333,17 @@ module fold_emitter (
 
   logic output_well_end;
 
-  always_ff @(posedge clk) begin
-    if (output_free) begin
-      if (third_valid) begin
-        rec_data <= consensus_record;
-      end else if (direct_load) begin
-        rec_data <= direct_record;
-      end
-    end
+  logic output_clock;
+
+  clock_gate u_output_gate (
+    .clk         (clk),
+    .enable      (output_free & (third_valid | direct_load)),
+    .test_enable (scan_en),
+    .gated_clk   (output_clock)
+  );
+
+  always_ff @(posedge output_clock) begin
+    rec_data <= third_valid ? consensus_record : direct_record;
   end
 
   // ==========================================================================

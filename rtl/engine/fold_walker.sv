@@ -7,6 +7,7 @@ module fold_walker #(
 ) (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   // finished window
   input  logic         win_valid,
@@ -235,13 +236,41 @@ module fold_walker #(
   assign tb_read_enable = active & !closing & (read_step >= 9'sd0) & !stall & !walk_done;
   assign tb_read_address = read_step[7:0];
 
+  logic word_clock;
+  logic history_clock;
+
+  clock_gate u_word_gate (
+    .clk         (clk),
+    .enable      (fetch_valid & !stall),
+    .test_enable (scan_en),
+    .gated_clk   (word_clock)
+  );
+
+  clock_gate u_history_gate (
+    .clk         (clk),
+    .enable      ((win_valid & win_ready) | advance),
+    .test_enable (scan_en),
+    .gated_clk   (history_clock)
+  );
+
   always_ff @(posedge clk) begin
     if (tb_read_enable) begin
       fetch_step <= read_step[7:0];
     end
-    if (fetch_valid & !stall) begin
-      word      <= tb_read_data;
-      word_step <= fetch_step;
+  end
+
+  always_ff @(posedge word_clock) begin
+    word      <= tb_read_data;
+    word_step <= fetch_step;
+  end
+
+  always_ff @(posedge history_clock) begin
+    if (win_valid & win_ready) begin
+      shift_bits <= win_shift;
+      end_bits   <= win_pass_end;
+    end else begin
+      shift_bits <= shift_bits << 1;
+      end_bits   <= end_bits << 1;
     end
   end
 
@@ -277,8 +306,6 @@ module fold_walker #(
         final_window      <= win_final;
         distance          <= win_distance;
         template_length   <= win_template_length;
-        shift_bits        <= win_shift;
-        end_bits          <= win_pass_end;
         path_step         <= $signed({1'b0, win_start_step});
         path_cell         <= win_start_cell;
         path_column       <= win_start_column;
@@ -314,10 +341,6 @@ module fold_walker #(
         word_valid <= 1'b1;
       end else if (advance) begin
         word_valid <= 1'b0;
-      end
-      if (advance) begin
-        shift_bits <= shift_bits << 1;
-        end_bits   <= end_bits << 1;
       end
 
       // move

@@ -57,7 +57,10 @@ module accumulator_tb;
   logic         emit_finished;
   logic         busy;
 
-  fold_accumulator u_accumulator (.*);
+  fold_accumulator u_accumulator (
+    .scan_en (1'b0),
+    .*
+  );
 
   // ==========================================================================
   // Golden records

@@ -64,7 +64,8 @@ module emitter_tb;
   logic         emitter_busy;
 
   fold_accumulator u_accumulator (
-    .busy (accumulator_busy),
+    .scan_en (1'b0),
+    .busy    (accumulator_busy),
     .*
   );
 

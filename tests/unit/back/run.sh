@@ -73,7 +73,7 @@ for width in 64 48; do
 done
 
 # accumulator
-accumulator_files="tests/unit/back/accumulator_tb.sv rtl/engine/fold_accumulator.sv rtl/engine/fold_accumulator_update.sv rtl/common/sram_256x128.sv"
+accumulator_files="tests/unit/back/accumulator_tb.sv rtl/engine/fold_accumulator.sv rtl/engine/fold_accumulator_update.sv rtl/common/clock_gate.sv rtl/common/sram_256x128.sv"
 if build accumulator accumulator_tb "" $accumulator_files; then
   for seed in 1 2 3; do
     for stall in 0 30; do

@@ -102,7 +102,8 @@ module walker_tb;
   );
 
   fold_walker #(.BAND_W(BAND_W)) u_walker (
-    .busy (walker_busy),
+    .scan_en (1'b0),
+    .busy    (walker_busy),
     .*
   );
 
