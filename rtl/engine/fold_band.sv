@@ -55,8 +55,6 @@ module fold_band #(
 );
 
   localparam int W             = BAND_W;
-  localparam int GROUP_CELLS   = 8;
-  localparam int GROUPS        = (W + GROUP_CELLS - 1) / GROUP_CELLS;
   localparam int PRELOAD_FULL  = (W - 1) / 16;
   localparam int PRELOAD_REST  = (W - 1) % 16;
   localparam int TAG_BITS      = 30;
@@ -253,30 +251,18 @@ module fold_band #(
   end
 
   // ==========================================================================
-  // Shift decision, one copy per group of cells
+  // Shift decision
   // ==========================================================================
-
-  // Each group of eight cells gets its own copy of the end comparison, so
-  // that no single select net fans out to the whole band.
 
   logic down_allowed;
   logic right_allowed;
+  logic prefer_down;
+  logic shift_down;
 
   assign down_allowed  = !row_beyond[1];
   assign right_allowed = !column_beyond[W-2];
-
-  (* keep *) logic shift_down_group [GROUPS];
-  (* keep *) logic shift_down;
-
-  for (genvar group = 0; group < GROUPS; group++) begin : g_decision
-    logic prefer_down;
-    assign prefer_down = (score[W-1] < score[0]) | ((score[W-1] == score[0]) & tie_parity);
-    assign shift_down_group[group] = prefer_down ? down_allowed : !right_allowed;
-  end
-
-  logic control_prefer_down;
-  assign control_prefer_down = (score[W-1] < score[0]) | ((score[W-1] == score[0]) & tie_parity);
-  assign shift_down          = control_prefer_down ? down_allowed : !right_allowed;
+  assign prefer_down   = (score[W-1] < score[0]) | ((score[W-1] == score[0]) & tie_parity);
+  assign shift_down    = prefer_down ? down_allowed : !right_allowed;
 
   // ==========================================================================
   // Minimum search
@@ -430,24 +416,20 @@ module fold_band #(
   );
 
   for (genvar k = 0; k < W; k++) begin : g_score
-    localparam int GROUP = k / GROUP_CELLS;
     localparam int ABOVE = (k > 0) ? k - 1 : k;
-    logic down_here;
-    assign down_here = shift_down_group[GROUP];
-
     always_ff @(posedge score_clock) begin
       if (seed_now) begin
         score[k]             <= (6'(k) == seed_cell) ? 9'd0 : INF;
         diagonal_infinite[k] <= 1'b1;
       end else begin
-        score[k]             <= down_here ? candidate_score[k+1] : candidate_score[k];
-        pointer_word[k]      <= down_here ? candidate_pointer[k+1] : candidate_pointer[k];
+        score[k]             <= shift_down ? candidate_score[k+1] : candidate_score[k];
+        pointer_word[k]      <= shift_down ? candidate_pointer[k+1] : candidate_pointer[k];
         if (k == 0) begin
           diagonal_low[k]      <= score[k][2:0];
-          diagonal_infinite[k] <= !down_here | score_infinite[k];
+          diagonal_infinite[k] <= !shift_down | score_infinite[k];
         end else begin
-          diagonal_low[k]      <= down_here ? score[k][2:0] : score[ABOVE][2:0];
-          diagonal_infinite[k] <= down_here ? score_infinite[k] : score_infinite[ABOVE];
+          diagonal_low[k]      <= shift_down ? score[k][2:0] : score[ABOVE][2:0];
+          diagonal_infinite[k] <= shift_down ? score_infinite[k] : score_infinite[ABOVE];
         end
       end
     end
@@ -458,7 +440,7 @@ module fold_band #(
       diagonal_infinite[W] <= 1'b1;
     end else begin
       diagonal_low[W]      <= score[W-1][2:0];
-      diagonal_infinite[W] <= shift_down_group[GROUPS-1] | score_infinite[W-1];
+      diagonal_infinite[W] <= shift_down | score_infinite[W-1];
     end
   end
 

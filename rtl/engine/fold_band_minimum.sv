@@ -44,15 +44,13 @@ module fold_band_minimum #(
   end
 
   // ==========================================================================
-  // Stage 1: 32 to 8
+  // Stage 1: 32 to 16
   // ==========================================================================
 
   logic                stage1_higher;
   logic [TAG_BITS-1:0] stage1_tag;
   logic [8:0]          level1_score [16];
   logic                level1_index [16];
-  logic [8:0]          level2_score [8];
-  logic [1:0]          level2_index [8];
   logic                mode;
 
   assign mode = sampling ? stage1_higher : issue_higher;
@@ -64,18 +62,12 @@ module fold_band_minimum #(
       level1_score[node] = high ? leaf_score[2*node+1] : leaf_score[2*node];
       level1_index[node] = high;
     end
-    for (int node = 0; node < 8; node++) begin
-      logic high;
-      high = take_high(level1_score[2*node], level1_score[2*node+1], mode);
-      level2_score[node] = high ? level1_score[2*node+1] : level1_score[2*node];
-      level2_index[node] = high ? {1'b1, level1_index[2*node+1]} : {1'b0, level1_index[2*node]};
-    end
   end
 
   logic       stage1_valid;
   logic       stage1_upper;
-  logic [8:0] stage1_score [8];
-  logic [1:0] stage1_index [8];
+  logic [8:0] stage1_score [16];
+  logic       stage1_index [16];
   logic       stage1_clock;
 
   clock_gate u_stage1_gate (
@@ -86,8 +78,8 @@ module fold_band_minimum #(
   );
 
   always_ff @(posedge stage1_clock) begin
-    stage1_score <= level2_score;
-    stage1_index <= level2_index;
+    stage1_score <= level1_score;
+    stage1_index <= level1_index;
     if (!sampling) begin
       stage1_higher <= issue_higher;
       stage1_tag    <= issue_tag;
@@ -95,26 +87,26 @@ module fold_band_minimum #(
   end
 
   // ==========================================================================
-  // Stage 2: 8 to 2
+  // Stage 2: 16 to 4
   // ==========================================================================
 
+  logic [8:0] level2_score [8];
+  logic [1:0] level2_index [8];
   logic [8:0] level3_score [4];
   logic [2:0] level3_index [4];
-  logic [8:0] level4_score [2];
-  logic [3:0] level4_index [2];
 
   always_comb begin
-    for (int node = 0; node < 4; node++) begin
+    for (int node = 0; node < 8; node++) begin
       logic high;
       high = take_high(stage1_score[2*node], stage1_score[2*node+1], stage1_higher);
-      level3_score[node] = high ? stage1_score[2*node+1] : stage1_score[2*node];
-      level3_index[node] = high ? {1'b1, stage1_index[2*node+1]} : {1'b0, stage1_index[2*node]};
+      level2_score[node] = high ? stage1_score[2*node+1] : stage1_score[2*node];
+      level2_index[node] = high ? {1'b1, stage1_index[2*node+1]} : {1'b0, stage1_index[2*node]};
     end
-    for (int node = 0; node < 2; node++) begin
+    for (int node = 0; node < 4; node++) begin
       logic high;
-      high = take_high(level3_score[2*node], level3_score[2*node+1], stage1_higher);
-      level4_score[node] = high ? level3_score[2*node+1] : level3_score[2*node];
-      level4_index[node] = high ? {1'b1, level3_index[2*node+1]} : {1'b0, level3_index[2*node]};
+      high = take_high(level2_score[2*node], level2_score[2*node+1], stage1_higher);
+      level3_score[node] = high ? level2_score[2*node+1] : level2_score[2*node];
+      level3_index[node] = high ? {1'b1, level2_index[2*node+1]} : {1'b0, level2_index[2*node]};
     end
   end
 
@@ -122,9 +114,9 @@ module fold_band_minimum #(
   logic                stage2_upper;
   logic                stage2_higher;
   logic [TAG_BITS-1:0] stage2_tag;
-  logic [8:0] stage2_score [2];
-  logic [3:0] stage2_index [2];
-  logic       stage2_clock;
+  logic [8:0]          stage2_score [4];
+  logic [2:0]          stage2_index [4];
+  logic                stage2_clock;
 
   clock_gate u_stage2_gate (
     .clk         (clk),
@@ -134,28 +126,38 @@ module fold_band_minimum #(
   );
 
   always_ff @(posedge stage2_clock) begin
-    stage2_score  <= level4_score;
-    stage2_index  <= level4_index;
+    stage2_score  <= level3_score;
+    stage2_index  <= level3_index;
     stage2_higher <= stage1_higher;
     stage2_tag    <= stage1_tag;
   end
 
   // ==========================================================================
-  // Stage 3: 2 to 1, then the two halves
+  // Stage 3: 4 to 1
   // ==========================================================================
 
+  logic [8:0] level4_score [2];
+  logic [3:0] level4_index [2];
   logic       level5_high;
-  logic [8:0] level5_score;
-  logic [4:0] level5_index;
-  logic [8:0] lower_score;
-  logic [4:0] lower_index;
-  logic       halves_high;
-  logic       stage3_clock;
 
-  assign level5_high  = take_high(stage2_score[0], stage2_score[1], stage2_higher);
-  assign level5_score = level5_high ? stage2_score[1] : stage2_score[0];
-  assign level5_index = level5_high ? {1'b1, stage2_index[1]} : {1'b0, stage2_index[0]};
-  assign halves_high  = take_high(lower_score, level5_score, stage2_higher);
+  always_comb begin
+    for (int node = 0; node < 2; node++) begin
+      logic high;
+      high = take_high(stage2_score[2*node], stage2_score[2*node+1], stage2_higher);
+      level4_score[node] = high ? stage2_score[2*node+1] : stage2_score[2*node];
+      level4_index[node] = high ? {1'b1, stage2_index[2*node+1]} : {1'b0, stage2_index[2*node]};
+    end
+  end
+
+  assign level5_high = take_high(level4_score[0], level4_score[1], stage2_higher);
+
+  logic                stage3_valid;
+  logic                stage3_upper;
+  logic                stage3_higher;
+  logic [TAG_BITS-1:0] stage3_tag;
+  logic [8:0]          stage3_score;
+  logic [4:0]          stage3_index;
+  logic                stage3_clock;
 
   clock_gate u_stage3_gate (
     .clk         (clk),
@@ -165,13 +167,38 @@ module fold_band_minimum #(
   );
 
   always_ff @(posedge stage3_clock) begin
-    if (stage2_upper) begin
-      result_score <= halves_high ? level5_score : lower_score;
-      result_cell  <= halves_high ? {1'b1, level5_index} : {1'b0, lower_index};
-      result_tag   <= stage2_tag;
+    stage3_score  <= level5_high ? level4_score[1] : level4_score[0];
+    stage3_index  <= level5_high ? {1'b1, level4_index[1]} : {1'b0, level4_index[0]};
+    stage3_higher <= stage2_higher;
+    stage3_tag    <= stage2_tag;
+  end
+
+  // ==========================================================================
+  // Stage 4: the two halves
+  // ==========================================================================
+
+  logic [8:0] lower_score;
+  logic [4:0] lower_index;
+  logic       halves_high;
+  logic       stage4_clock;
+
+  assign halves_high = take_high(lower_score, stage3_score, stage3_higher);
+
+  clock_gate u_stage4_gate (
+    .clk         (clk),
+    .enable      (stage3_valid),
+    .test_enable (scan_en),
+    .gated_clk   (stage4_clock)
+  );
+
+  always_ff @(posedge stage4_clock) begin
+    if (stage3_upper) begin
+      result_score <= halves_high ? stage3_score : lower_score;
+      result_cell  <= halves_high ? {1'b1, stage3_index} : {1'b0, lower_index};
+      result_tag   <= stage3_tag;
     end else begin
-      lower_score <= level5_score;
-      lower_index <= level5_index;
+      lower_score <= stage3_score;
+      lower_index <= stage3_index;
     end
   end
 
@@ -181,6 +208,7 @@ module fold_band_minimum #(
       sampling     <= 1'b0;
       stage1_valid <= 1'b0;
       stage2_valid <= 1'b0;
+      stage3_valid <= 1'b0;
       result_valid <= 1'b0;
     end else begin
       sampling     <= issue_valid & !sampling;
@@ -188,10 +216,12 @@ module fold_band_minimum #(
       stage1_upper <= sampling;
       stage2_valid <= stage1_valid;
       stage2_upper <= stage1_upper;
-      result_valid <= stage2_valid & stage2_upper;
+      stage3_valid <= stage2_valid;
+      stage3_upper <= stage2_upper;
+      result_valid <= stage3_valid & stage3_upper;
     end
   end
 
-  assign busy = sampling | stage1_valid | stage2_valid | result_valid;
+  assign busy = sampling | stage1_valid | stage2_valid | stage3_valid | result_valid;
 
 endmodule
