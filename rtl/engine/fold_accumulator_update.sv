@@ -43,41 +43,47 @@ module fold_accumulator_update (
     end
   end
 
-  // halving: counts rounded up, sums down
+  // Both the halved and the plain record are booked, and the halving
+  // decision only selects between them, so that the count sum runs in
+  // parallel with the sum adders.
+  logic [5:0]  booked_count [4];
   logic [5:0]  halved_count [4];
+  logic [4:0]  booked_insertions;
   logic [4:0]  halved_insertions;
+  logic [4:0]  booked_deletions;
   logic [4:0]  halved_deletions;
+  logic [12:0] pulse_add;
+  logic [13:0] ipd_add;
+  logic [12:0] booked_pulse_sum;
   logic [12:0] halved_pulse_sum;
+  logic [13:0] booked_ipd_sum;
   logic [13:0] halved_ipd_sum;
 
-  always_comb begin
-    for (int index = 0; index < 4; index++) begin
-      halved_count[index] = halve ? 6'(({1'b0, count[index]} + 7'd1) >> 1) : count[index];
-    end
-    halved_insertions = halve ? 5'(({1'b0, insertions} + 6'd1) >> 1) : insertions;
-    halved_deletions  = halve ? 5'(({1'b0, deletions} + 6'd1) >> 1) : deletions;
-    halved_pulse_sum  = halve ? pulse_sum >> 1 : pulse_sum;
-    halved_ipd_sum    = halve ? ipd_sum >> 1 : ipd_sum;
-  end
-
-  // booking
-  logic [5:0]  new_count [4];
-  logic [4:0]  new_insertions;
-  logic [4:0]  new_deletions;
-  logic [12:0] new_pulse_sum;
-  logic [13:0] new_ipd_sum;
+  assign pulse_add = (kind == KIND_BASE) ? {6'd0, pulse} : 13'd0;
+  assign ipd_add   = (kind == KIND_BASE) ? {6'd0, ipd} : 14'd0;
 
   always_comb begin
     for (int index = 0; index < 4; index++) begin
-      new_count[index] = halved_count[index] + {5'd0, (kind == KIND_BASE) & (base == 2'(index))};
+      logic increment;
+      increment = (kind == KIND_BASE) & (base == 2'(index));
+      booked_count[index] = count[index] + {5'd0, increment};
+      halved_count[index] = 6'(({1'b0, count[index]} + 7'd1) >> 1) + {5'd0, increment};
     end
-    new_insertions = halved_insertions + {4'd0, kind == KIND_INSERTION};
-    new_deletions  = halved_deletions + {4'd0, (kind != KIND_BASE) & (kind != KIND_INSERTION)};
-    new_pulse_sum  = halved_pulse_sum + ((kind == KIND_BASE) ? {6'd0, pulse} : 13'd0);
-    new_ipd_sum    = halved_ipd_sum + ((kind == KIND_BASE) ? {6'd0, ipd} : 14'd0);
   end
 
-  assign updated = {3'd0, new_ipd_sum, new_pulse_sum, new_deletions, new_insertions,
-                    new_count[3], new_count[2], new_count[1], new_count[0]};
+  assign booked_insertions = insertions + {4'd0, kind == KIND_INSERTION};
+  assign halved_insertions = 5'(({1'b0, insertions} + 6'd1) >> 1) + {4'd0, kind == KIND_INSERTION};
+  assign booked_deletions  = deletions + {4'd0, (kind != KIND_BASE) & (kind != KIND_INSERTION)};
+  assign halved_deletions  = 5'(({1'b0, deletions} + 6'd1) >> 1) + {4'd0, (kind != KIND_BASE) & (kind != KIND_INSERTION)};
+  assign booked_pulse_sum  = pulse_sum + pulse_add;
+  assign halved_pulse_sum  = (pulse_sum >> 1) + pulse_add;
+  assign booked_ipd_sum    = ipd_sum + ipd_add;
+  assign halved_ipd_sum    = (ipd_sum >> 1) + ipd_add;
+
+  assign updated = halve
+    ? {3'd0, halved_ipd_sum, halved_pulse_sum, halved_deletions, halved_insertions,
+       halved_count[3], halved_count[2], halved_count[1], halved_count[0]}
+    : {3'd0, booked_ipd_sum, booked_pulse_sum, booked_deletions, booked_insertions,
+       booked_count[3], booked_count[2], booked_count[1], booked_count[0]};
 
 endmodule
