@@ -279,7 +279,7 @@ def case_inserts(name, length, calls, seed):
 
 def case_trace(seed):
     case = Case("trace", seed)
-    case.ready()
+    case.ready(50)
     case.configure()
     for data in interleave(case.wells(TRACE_CALLS, (150, 300))):
         case.beat(data, case.random.choice([0, 0, 0, 1, 2, 5]))
@@ -499,7 +499,7 @@ def case_resets(seed):
 
 def case_registers(seed):
     case = Case("registers", seed)
-    case.ready()
+    case.ready(90)
     mapped = [model.REG_ID, model.REG_CONTROL, model.REG_STATUS, model.REG_ENGINE_CFG,
               model.REG_ADAPTER0, model.REG_ADAPTER1, model.REG_ADAPTER2,
               model.REG_ERR_FIFTH, model.REG_ERR_REPEAT, model.REG_ERR_NOTOPEN]
