@@ -123,16 +123,38 @@ $(foreach block,fold_engine ccs_top,$(foreach stage,$(STAGES),\
     $(eval .PHONY: $(word 1,$(subst :, ,$(stage)))-$(block))\
     $(eval $(word 1,$(subst :, ,$(stage)))-$(block): $(FLOW_BUILD)/$(block)/$(word 2,$(subst :, ,$(stage))))))
 
-.PHONY: abstract-fold_engine check-floorplan
+.PHONY: abstract-fold_engine
 abstract-fold_engine: $(ENGINE_ABSTRACT)
+
+# $(call check_floorplan,block,stage,settings)
+CHECK_FLOORPLAN = BLOCK=$(1) STAGE_DIR=$(FLOW_BUILD)/$(1) CHECK_STAGE=$(2) SETTINGS=$(3) \
+    openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
+
+.PHONY: check-floorplan-fold_engine check-floorplan-ccs_top check-floorplan-bad
+check-floorplan-fold_engine check-floorplan-ccs_top: check-floorplan-%: $(FLOW_BUILD)/%/5_place.odb
+	$(call CHECK_FLOORPLAN,$*,2_floorplan,flow/$*/setup.tcl)
+	$(call CHECK_FLOORPLAN,$*,5_place,flow/$*/setup.tcl)
+
+# The check must catch every fault of the broken settings.
+check-floorplan-bad: $(ENGINE_DIR)/4_gplace.odb
+	@! $(call CHECK_FLOORPLAN,fold_engine,4_gplace,tests/cases/floorplan_bad/setup.tcl) \
+	    > $(ENGINE_DIR)/logs/check_floorplan_bad.log 2>&1
+	@while read -r expected; do \
+	    grep -q "^$$expected:" $(ENGINE_DIR)/logs/check_floorplan_bad.log \
+	        || { echo "floorplan check missed: $$expected"; exit 1; }; \
+	done < tests/cases/floorplan_bad/expect.txt
+	@echo "floorplan check caught every fault of tests/cases/floorplan_bad"
 
 # The partition through global placement, which stops on an unconstrained
 # endpoint, an SDC name that matches nothing, an illegal macro or an
 # unconnected supply, then the floorplan and scan check.
-ci-flow: gplace-fold_engine
-	python3 scripts/check_floorplan.py $(ENGINE_DIR)/4_gplace.def flow/fold_engine/setup.tcl
+ci-flow: $(ENGINE_DIR)/4_gplace.odb
+	$(call CHECK_FLOORPLAN,fold_engine,2_floorplan,flow/fold_engine/setup.tcl)
+	$(call CHECK_FLOORPLAN,fold_engine,4_gplace,flow/fold_engine/setup.tcl)
+	$(MAKE) --no-print-directory check-floorplan-bad
 
 flow-help:
 	@echo "make synth-BLOCK ... place-BLOCK   stages of fold_engine or ccs_top"
 	@echo "make abstract-fold_engine          LEF and Liberty of the placed partition"
+	@echo "make check-floorplan-BLOCK         placed BLOCK against floorplan and scan targets"
 	@echo "make ci-flow                       partition through global placement, with checks"

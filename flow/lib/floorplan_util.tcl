@@ -46,9 +46,16 @@ proc macro_size {inst} {
 }
 
 # Lower-left corner in um, snapped to the site grid.
+# place_macro puts the pins on tracks, which can push an SRAM flush with
+# the north edge out of the core: it is then set one M4 track lower.
 proc place_sram {inst x y orientation} {
     set x [snap_down $x 0.054]
+    set core [[ord::get_db_block] getCoreArea]
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
+    if {[[$inst getBBox] yMax] > [$core yMax]} {
+        $inst setPlacementStatus PLACED
+        place_macro -macro_name [$inst getName] -location [list $x [expr {$y - 0.048}]] -orientation $orientation
+    }
     $inst setPlacementStatus FIRM
 }
 
@@ -153,12 +160,13 @@ proc place_pin_edge {pins edge from to layers} {
             west  {set location [list [microns [$die xMin]] $track]}
             east  {set location [list [microns [$die xMax]] $track]}
         }
+        set wire [microns [$tech_layer getWidth]]
         if {$edge in {south north}} {
-            set size {0.024 0.192}
+            set size [list $wire 0.192]
         } else {
-            set size {0.192 0.024}
+            set size [list 0.192 $wire]
         }
-        place_pin -pin_name $pin -layer $layer -location $location -pin_size $size
+        place_pin -pin_name $pin -layer $layer -location $location -pin_size $size -force_to_die_boundary
         set along [expr {$along + $step}]
         incr index
     }
@@ -172,8 +180,25 @@ proc bus {name width} {
     return $bits
 }
 
-# An inclusive region holding the instances whose names match.
-proc fence {name pattern box} {
+# The clock gates whose names match and the registers behind them.
+proc gated_registers {pattern} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match ICG* [[$inst getMaster] getName]] || ![string match $pattern [$inst getName]]} {
+            continue
+        }
+        lappend found $inst
+        foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend found [$iterm getInst]
+            }
+        }
+    }
+    return $found
+}
+
+# An inclusive region holding the instances given.
+proc fence {name insts box} {
     set block [ord::get_db_block]
     set region [odb::dbRegion_create $block $name]
     set scale [$block getDbUnitsPerMicron]
@@ -181,12 +206,8 @@ proc fence {name pattern box} {
     odb::dbBox_create $region [expr {round($x0 * $scale)}] [expr {round($y0 * $scale)}] \
         [expr {round($x1 * $scale)}] [expr {round($y1 * $scale)}]
     set group [odb::dbGroup_create $region $name]
-    set count 0
-    foreach inst [$block getInsts] {
-        if {[string match $pattern [$inst getName]]} {
-            $group addInst $inst
-            incr count
-        }
+    foreach inst $insts {
+        $group addInst $inst
     }
-    utl::info FLW 22 "Region $name holds $count instances."
+    utl::info FLW 22 "Region $name holds [llength $insts] instances."
 }

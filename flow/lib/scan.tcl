@@ -31,6 +31,27 @@ proc clock_root {iterm} {
     return ""
 }
 
+# The port buffer on a port's net, where one was inserted.
+proc port_buffer {net direction} {
+    foreach iterm [$net getITerms] {
+        set master [[[$iterm getInst] getMaster] getName]
+        if {![string match BUF* $master]} continue
+        if {($direction eq "output" && [$iterm isOutputSignal]) ||
+            ($direction eq "input" && [$iterm isInputSignal])} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+
+proc port_side_net {bterm} {
+    set buffer [port_buffer [$bterm getNet] input]
+    if {$buffer ne ""} {
+        return [[$buffer findITerm Y] getNet]
+    }
+    return [$bterm getNet]
+}
+
 # ============================================================================
 # Flop swap
 # ============================================================================
@@ -100,7 +121,7 @@ proc stitch_chains {clock chains row_height} {
         incr first $share
         set order [lsort -integer -index 0 [lsort -integer -index 1 $keyed]]
 
-        set previous [[$block findBTerm $in_port] getNet]
+        set previous [port_side_net [$block findBTerm $in_port]]
         foreach item $order {
             set inst [lindex $item 2]
             [$inst findITerm SI] connect $previous
@@ -112,8 +133,15 @@ proc stitch_chains {clock chains row_height} {
             }
         }
         set port [$block findBTerm $out_port]
-        $port disconnect
-        $port connect $previous
+        set buffer [port_buffer [$port getNet] output]
+        if {$buffer ne ""} {
+            set input [$buffer findITerm A]
+            $input disconnect
+            $input connect $previous
+        } else {
+            $port disconnect
+            $port connect $previous
+        }
         lappend lengths $chain [llength $order]
     }
     utl::info FLW 11 "Clock $clock chains (name length): $lengths"

@@ -83,6 +83,15 @@ foreach lib $cell_libs {
 abc -script $::env(FLOW_HOME)/scripts/abc_speed.script {*}$abc_libs {*}$logic_dont_use \
     -constr $constraints -D $clock_period
 
+# Hardened blocks are instantiated bare, because the placement tools read
+# no parameters on an instance.
+foreach module $synth_blackboxes {
+    set dump [tee -q -s result.string dump t:$module]
+    foreach {match name} [regexp -all -inline {parameter \\(\S+)} $dump] {
+        setparam -unset $name t:$module
+    }
+}
+
 setundef -zero
 splitnets
 opt_clean -purge
