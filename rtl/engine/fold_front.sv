@@ -224,6 +224,7 @@ module fold_front (
   logic        drain_start;
   logic [9:0]  drain_start_addr;
   logic [9:0]  drain_limit;
+  logic        drain_limit_final;
   logic        drain_valid;
   logic        drain_ready;
   logic [16:0] drain_call;
@@ -231,6 +232,7 @@ module fold_front (
   logic        rows_start;
   logic [9:0]  rows_start_addr;
   logic [9:0]  rows_limit;
+  logic        rows_limit_final;
   logic        rows_valid;
   logic        rows_ready;
   logic [9:0]  rows_addr;
@@ -260,6 +262,7 @@ module fold_front (
     .row_start        (rows_start),
     .row_start_addr   (rows_start_addr),
     .row_limit        (rows_limit),
+    .row_limit_final  (rows_limit_final),
     .row_valid        (rows_valid),
     .row_ready        (rows_ready),
     .row_call         (rows_call),
@@ -267,6 +270,7 @@ module fold_front (
     .drain_start      (drain_start),
     .drain_start_addr (drain_start_addr),
     .drain_limit      (drain_limit),
+    .drain_limit_final (drain_limit_final),
     .drain_valid      (drain_valid),
     .drain_ready      (drain_ready),
     .drain_call       (drain_call),
@@ -333,6 +337,7 @@ module fold_front (
     .drain_start          (drain_start),
     .drain_start_addr     (drain_start_addr),
     .drain_limit          (drain_limit),
+    .drain_limit_final    (drain_limit_final),
     .drain_valid          (drain_valid),
     .drain_ready          (drain_ready),
     .drain_call           (drain_call),
@@ -340,6 +345,7 @@ module fold_front (
     .rows_start           (rows_start),
     .rows_start_addr      (rows_start_addr),
     .rows_limit           (rows_limit),
+    .rows_limit_final     (rows_limit_final),
     .rows_valid           (rows_valid),
     .rows_ready           (rows_ready),
     .rows_base            (rows_call[1:0]),

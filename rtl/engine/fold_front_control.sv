@@ -27,6 +27,7 @@ module fold_front_control (
   output logic        drain_start,
   output logic [9:0]  drain_start_addr,
   output logic [9:0]  drain_limit,
+  output logic        drain_limit_final,
   input  logic        drain_valid,
   output logic        drain_ready,
   input  logic [16:0] drain_call,
@@ -35,6 +36,7 @@ module fold_front_control (
   output logic        rows_start,
   output logic [9:0]  rows_start_addr,
   output logic [9:0]  rows_limit,
+  output logic        rows_limit_final,
   input  logic        rows_valid,
   output logic        rows_ready,
   input  logic [1:0]  rows_base,
@@ -397,6 +399,8 @@ module fold_front_control (
   assign drain_limit      = (head_valid && head_close) ? head_last + 1'b1 : released;
   assign rows_start_addr  = next_start;
   assign rows_limit       = (head_valid && head_close) ? head_last + 1'b1 : released;
+  assign rows_limit_final  = head_valid & head_close;
+  assign drain_limit_final = head_valid & head_close;
 
   assign init_call = drain_call;
   assign init_tag  = tag;
@@ -420,7 +424,7 @@ module fold_front_control (
   assign rows_take  = row_valid & row_ready;
   assign row_base   = rows_base;
   assign row_last   = rows_end;
-  assign row_open   = head_open;
+  assign row_open   = head_open & rows_end;
 
   // --------------------------------------------------------------------------
   // Walker calls

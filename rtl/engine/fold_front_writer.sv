@@ -426,7 +426,7 @@ module fold_front_writer #(
     if (!reset_n) begin
       closes_pending <= '0;
     end else begin
-      closes_pending <= closes_pending + 3'(mark_now && !span_empty) - 3'(close_marked);
+      closes_pending <= closes_pending + 3'((mark_now || mark_head) && !span_empty) - 3'(close_marked);
     end
   end
 

@@ -11,6 +11,7 @@ module fold_pass_buffer_reader #(
   input  logic        start,
   input  logic [9:0]  start_addr,
   input  logic [9:0]  limit,
+  input  logic        limit_final,
 
   output logic        request,
   output logic [7:0]  request_word,
@@ -50,7 +51,10 @@ module fold_pass_buffer_reader #(
   // --------------------------------------------------------------------------
 
   // Ascending streams stop at the limit, which the release pointer or the
-  // end of the subread sets. Descending streams are bounded by their user.
+  // end of the subread sets. A word is fetched only when both of its calls
+  // lie below the limit, except at the end of the subread, because the next
+  // subread may still write the odd half. Descending streams are bounded by
+  // their user.
   logic [9:0] gap;
 
   assign gap       = limit - out_addr;
@@ -93,7 +97,7 @@ module fold_pass_buffer_reader #(
     end
 
     stored_next = 2'(full_next[0]) + 2'(full_next[1]) + flight_next - discard_next;
-    gap_next    = limit - {word_next, 1'b0};
+    gap_next    = limit - {word_next, ~limit_final};
   end
 
   always_ff @(posedge clk) begin

@@ -1,0 +1,67 @@
+#!/usr/bin/env bash
+# ============================================================================
+# run.sh: front-end unit benches of the fold engine
+# ============================================================================
+set -euo pipefail
+
+root=$(cd "$(dirname "$0")/../../.." && pwd)
+work=${FRONT_BUILD:-$root/build/front}
+kit=${FLOW_HOME:?FLOW_HOME must point at the flow installation}/platforms/asap7/verilog
+mkdir -p "$work/models"
+
+# The kit's SRAM models OR a write into the old word; the benches need a
+# plain overwrite, so corrected copies are made here at run time.
+for macro in fakeram7_256x34 fakeram_256x128; do
+  sed 's/mem\[addr_in\] <= (wd_in) | (mem\[addr_in\]);/mem[addr_in] <= wd_in;/' \
+    "$kit/$macro.v" > "$work/models/$macro.v"
+  grep -q 'mem\[addr_in\] <= wd_in;' "$work/models/$macro.v"
+done
+
+rtl=$root/rtl
+front_files=(
+  "$rtl"/engine/fold_front*.sv
+  "$rtl/engine/fold_beat_queue.sv"
+  "$rtl/engine/fold_adapter_matcher.sv"
+  "$rtl"/engine/fold_pass_buffer*.sv
+  "$rtl/engine/fold_template_store.sv"
+  "$rtl/common/sram_256x34.sv"
+  "$rtl/common/sram_128x64.sv"
+  "$rtl/macros/fakeram7_128x64.sv"
+  "$work/models/fakeram7_256x34.v"
+)
+
+build() {
+  local top=$1
+  shift
+  mkdir -p "$work/$top"
+  verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -j 4 \
+    --Mdir "$work/$top/obj_dir" --top-module "$top" -o "$top" "$@" > "$work/$top/build.log" 2>&1 \
+    || { echo "FAIL $top: build, see $work/$top/build.log"; exit 1; }
+}
+
+passed=0
+failed=0
+run() {
+  local top=$1
+  shift
+  local log=$work/$top/run$(echo "$*" | tr -c 'a-z0-9\n' '_').log
+  if timeout 600 "$work/$top/obj_dir/$top" "$@" > "$log" 2>&1 && grep -q "^PASS $top" "$log"; then
+    passed=$((passed + 1))
+  else
+    echo "FAIL $top $*: see $log"
+    failed=$((failed + 1))
+  fi
+}
+
+build matcher_tb "$root/tests/unit/front/matcher_tb.sv" "$rtl/engine/fold_adapter_matcher.sv"
+run matcher_tb +seed=7
+run matcher_tb +seed=99
+
+build front_tb "$root/tests/unit/front/front_tb.sv" "${front_files[@]}"
+run front_tb +seed=11 +stress=30
+run front_tb +seed=5 +stress=0
+run front_tb +seed=77 +stress=60
+run front_tb +seed=4242 +stress=50
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
