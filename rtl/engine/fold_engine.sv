@@ -210,6 +210,7 @@ module fold_engine #(
   fold_walker #(.BAND_W(BAND_W)) u_walker (
     .clk                 (clk),
     .rst_n               (reset_n),
+    .scan_en             (scan_en),
     .win_valid           (win_valid),
     .win_ready           (win_ready),
     .win_steps           (win_steps),
@@ -267,7 +268,7 @@ module fold_engine #(
   logic         emit_read_valid;
   logic [9:0]   emit_read_word;
   logic         emit_read_grant;
-  logic [127:0] emit_read_data;
+  logic [124:0] emit_read_data;
   logic         emit_active;
   logic [10:0]  emit_word;
   logic         emit_finished;
@@ -278,6 +279,7 @@ module fold_engine #(
   fold_accumulator u_accumulator (
     .clk               (clk),
     .rst_n             (reset_n),
+    .scan_en           (scan_en),
     .upd_valid         (upd_valid),
     .upd_ready         (upd_ready),
     .upd_kind          (upd_kind),
@@ -323,6 +325,7 @@ module fold_engine #(
   fold_emitter u_emitter (
     .clk             (clk),
     .rst_n           (reset_n),
+    .scan_en         (scan_en),
     .done_valid      (done_valid),
     .done_ready      (done_ready),
     .done_tag        (done_tag),
