@@ -52,8 +52,6 @@ module fold_accumulator (
   input  logic [9:0]   emit_read_word,
   output logic         emit_read_grant,
   output logic [124:0] emit_read_data,
-  input  logic         emit_active,
-  input  logic [10:0]  emit_word,
   input  logic         emit_finished,
 
   output logic         busy
@@ -145,7 +143,6 @@ module fold_accumulator (
   logic [11:0] well_length;
   logic [15:0] distance_sum;
   logic [1:0]  outstanding;
-  logic        outstanding_cut;
 
   // ==========================================================================
   // Update pipeline: take, read, apply
@@ -185,8 +182,11 @@ module fold_accumulator (
   logic         take_window;
   logic         take_well;
 
-  assign head_word   = head.position[10:1];
-  assign head_bank   = head_word[1:0];
+  logic [9:0] head_address;
+
+  assign head_word    = head.position[10:1];
+  assign head_address = walk_base + head_word;
+  assign head_bank    = head_address[1:0];
   assign head_update = (head.kind != KIND_WINDOW) & (head.kind != KIND_WELL);
 
   always_comb begin
@@ -211,7 +211,7 @@ module fold_accumulator (
                                 | (open_valid & (head_word == open_word)));
   assign forward      = !merge & !hazard & buffer_valid & (head_word == buffer_word);
   assign needs_read   = !merge & !hazard & !forward;
-  assign read_blocked = needs_read & buffer_valid & (buffer_word[1:0] == head_bank);
+  assign read_blocked = needs_read & buffer_valid & (buffer_word[1:0] == head_word[1:0]);
 
   assign take     = head_valid & head_update & building & !hazard & !read_blocked;
   assign read_now = take & needs_read;
@@ -243,13 +243,17 @@ module fold_accumulator (
 
   // retire the open word when another word takes its place, or when idle
   logic       retire;
+  logic [9:0] retire_address;
+  logic [9:0] buffer_address;
   logic [1:0] retire_bank;
   logic       retire_direct;
   logic       retire_buffered;
   logic       buffer_write;
 
   assign retire          = open_valid & open_dirty & (!stage2_valid | !stage2_merge);
-  assign retire_bank     = open_word[1:0];
+  assign retire_address  = walk_base + open_word;
+  assign buffer_address  = walk_base + buffer_word;
+  assign retire_bank     = retire_address[1:0];
   assign retire_direct   = retire & !(read_now & (head_bank == retire_bank));
   assign retire_buffered = retire & !retire_direct;
   assign buffer_write    = buffer_valid & !retire_direct;
@@ -259,7 +263,6 @@ module fold_accumulator (
   // ==========================================================================
 
   logic         fill_valid;
-  logic [9:0]   fill_word;
   logic [127:0] fill_data;
   logic         fill_piece_end;
   logic         fill_allowed;
@@ -267,16 +270,24 @@ module fold_accumulator (
   logic         pair_valid;
   logic [63:0]  pair_record;
   logic [11:0]  record_count;
+  logic         init_open;
   logic         init_closing;
   logic         init_cut_pending;
   logic [26:0]  init_tag_pending;
+  logic [11:0]  init_length;
+  logic [9:0]   init_base;
 
   logic [10:0]  stage_count;
-  logic [10:0]  stage_word;
   logic [1:0]   stage_slot;
   logic [7:0]   stage_subread;
   logic         stage_last_pending;
-  logic [10:0]  emit_gap;
+
+  // record ring
+  logic [9:0]   ring_tail;
+  logic [10:0]  ring_used;
+  logic [9:0]   walk_base;
+  logic [9:0]   done_base;
+  logic [9:0]   emit_base;
 
   logic [63:0]  call_record;
 
@@ -284,27 +295,17 @@ module fold_accumulator (
                         6'(init_call[1:0] == 2'd3), 6'(init_call[1:0] == 2'd2),
                         6'(init_call[1:0] == 2'd1), 6'(init_call[1:0] == 2'd0)};
 
-  // A new well's words may be written once the older well's emitter has read
-  // them. Staged calls use the record words as a ring behind the emitter.
-  assign emit_gap = emit_word - stage_word;
-
-  always_comb begin
-    if (staging) begin
-      fill_allowed = emit_active & !done_valid & (outstanding == 2'd1)
-                   & (emit_gap != 11'd0) & (emit_gap <= 11'd1024);
-    end else if (!done_valid & (outstanding == 2'd0)) begin
-      fill_allowed = 1'b1;
-    end else begin
-      fill_allowed = emit_active & !done_valid & (outstanding == 2'd1) & !outstanding_cut
-                   & ({1'b0, fill_word} < emit_word);
-    end
-  end
+  // The record words form a ring. Each well takes the words after the
+  // previous well's, in the order written, and a word is free again once the
+  // emitter has read it, so a new template goes in while older wells are
+  // still being folded or emitted.
+  assign fill_allowed = !ring_used[10];
 
   // initial records
   logic init_take;
   logic stage_take;
 
-  assign init_ready  = !fill_valid & !building & !staging & !init_closing;
+  assign init_ready  = !fill_valid & !staging & !init_closing;
   assign init_take   = init_valid & init_ready;
   assign stage_ready = staging & !fill_valid & !stage_last_pending & !piece_valid;
   assign stage_take  = stage_valid & stage_ready;
@@ -334,15 +335,18 @@ module fold_accumulator (
       bank_retire[retire_bank] = 1'b1;
     end
     if (buffer_write) begin
-      bank_buffer[buffer_word[1:0]] = 1'b1;
+      bank_buffer[buffer_address[1:0]] = 1'b1;
     end
   end
 
   assign bank_taken     = bank_read | bank_retire | bank_buffer;
-  assign emit_bank      = emit_read_word[1:0];
+  logic [9:0] emit_address;
+
+  assign emit_address   = emit_base + emit_read_word;
+  assign emit_bank      = emit_address[1:0];
   assign emit_grant_now = emit_read_valid & !read_now & !bank_taken[emit_bank];
   assign fill_write     = fill_valid & fill_allowed & !retire_direct & !buffer_write
-                        & !bank_read[fill_word[1:0]] & !(emit_grant_now & (emit_bank == fill_word[1:0]));
+                        & !bank_read[ring_tail[1:0]] & !(emit_grant_now & (emit_bank == ring_tail[1:0]));
 
   assign emit_read_grant = emit_grant_now;
 
@@ -373,20 +377,20 @@ module fold_accumulator (
     always_comb begin
       enable  = 1'b1;
       write   = 1'b0;
-      address = emit_read_word[9:2];
+      address = emit_address[9:2];
       if (bank_read[bank]) begin
-        address = head_word[9:2];
+        address = head_address[9:2];
       end else if (bank_retire[bank]) begin
         write   = 1'b1;
-        address = open_word[9:2];
+        address = retire_address[9:2];
       end else if (bank_buffer[bank]) begin
         write   = 1'b1;
-        address = buffer_word[9:2];
+        address = buffer_address[9:2];
       end else if (emit_grant_now & (emit_bank == 2'(bank))) begin
-        address = emit_read_word[9:2];
-      end else if (fill_write & (fill_word[1:0] == 2'(bank))) begin
+        address = emit_address[9:2];
+      end else if (fill_write & (ring_tail[1:0] == 2'(bank))) begin
         write   = 1'b1;
-        address = fill_word[9:2];
+        address = ring_tail[9:2];
       end else begin
         enable = 1'b0;
       end
@@ -406,7 +410,7 @@ module fold_accumulator (
       if (rst_n) begin
         assert ({1'b0, bank_read[bank]} + {1'b0, bank_retire[bank]} + {1'b0, bank_buffer[bank]}
                 + {1'b0, emit_grant_now & (emit_bank == 2'(bank))}
-                + {1'b0, fill_write & (fill_word[1:0] == 2'(bank))} <= 3'd1)
+                + {1'b0, fill_write & (ring_tail[1:0] == 2'(bank))} <= 3'd1)
           else $error("record bank %0d got two requests in one cycle", bank);
       end
     end
@@ -516,7 +520,7 @@ module fold_accumulator (
 
   assign piece_push       = fill_write & fill_piece_end;
   assign done_load_folded = take_well;
-  assign done_load_cut    = init_closing & !fill_valid & init_cut_pending & !done_valid;
+  assign done_load_cut    = init_closing & !fill_valid & init_cut_pending & !done_valid & !building;
   assign distance_wide    = {1'b0, distance_sum} + {7'd0, head.distance};
 
   always_ff @(posedge clk) begin
@@ -526,18 +530,19 @@ module fold_accumulator (
     if (init_take) begin
       if (!init_end & pair_valid) begin
         fill_data <= {call_record, pair_record};
-        fill_word <= record_count[10:1];
       end else if (init_end & pair_valid) begin
         fill_data <= {64'd0, pair_record};
-        fill_word <= record_count[10:1];
+      end
+      if (!init_open) begin
+        init_base <= ring_tail;
       end
       if (init_end) begin
         init_cut_pending <= init_cut;
         init_tag_pending <= init_tag;
+        init_length      <= record_count;
       end
     end
     if (stage_take) begin
-      fill_word <= stage_word[9:0];
       if (stage_slot == 2'd0) begin
         fill_data <= {57'd0, 3'd1, 51'd0, stage_call};
       end else begin
@@ -555,7 +560,10 @@ module fold_accumulator (
       fill_piece_end     <= 1'b0;
       pair_valid         <= 1'b0;
       record_count       <= 12'd0;
+      init_open          <= 1'b0;
       init_closing       <= 1'b0;
+      ring_tail          <= 10'd0;
+      ring_used          <= 11'd0;
       done_valid         <= 1'b0;
       piece_valid        <= 1'b0;
       outstanding        <= 2'd0;
@@ -564,10 +572,12 @@ module fold_accumulator (
     end else begin
       // initial records
       if (init_take) begin
+        init_open <= !init_end;
         if (init_end) begin
           init_closing <= 1'b1;
           fill_valid   <= pair_valid;
           pair_valid   <= 1'b0;
+          record_count <= 12'd0;
         end else begin
           record_count <= record_count + 12'd1;
           pair_valid   <= !pair_valid;
@@ -577,23 +587,23 @@ module fold_accumulator (
       if (fill_write) begin
         fill_valid     <= 1'b0;
         fill_piece_end <= 1'b0;
+        ring_tail      <= ring_tail + 10'd1;
       end
+      ring_used <= ring_used + {10'd0, fill_write} - {10'd0, emit_grant_now};
 
       // template complete
-      if (init_closing & !fill_valid & !init_cut_pending) begin
+      if (init_closing & !fill_valid & !init_cut_pending & !building) begin
         init_closing <= 1'b0;
         building     <= 1'b1;
         well_tag     <= init_tag_pending;
-        well_length  <= record_count;
-        record_count <= 12'd0;
+        well_length  <= init_length;
+        walk_base    <= init_base;
         distance_sum <= 16'd0;
       end
       if (done_load_cut) begin
         init_closing  <= 1'b0;
         staging       <= 1'b1;
-        record_count  <= 12'd0;
         stage_count   <= 11'd0;
-        stage_word    <= 11'd0;
         stage_slot    <= 2'd0;
         stage_subread <= 8'd0;
       end
@@ -611,12 +621,13 @@ module fold_accumulator (
         done_valid    <= 1'b1;
         done_cut      <= done_load_cut;
         done_tag      <= done_load_cut ? init_tag_pending : well_tag;
-        done_length   <= done_load_cut ? record_count : well_length;
+        done_length   <= done_load_cut ? init_length : well_length;
+        done_base     <= done_load_cut ? init_base : walk_base;
         done_passes   <= head.passes;
         done_distance <= distance_sum;
       end else if (done_valid & done_ready) begin
-        done_valid      <= 1'b0;
-        outstanding_cut <= done_cut;
+        done_valid <= 1'b0;
+        emit_base  <= done_base;
       end
       outstanding <= outstanding + {1'b0, done_valid & done_ready} - {1'b0, emit_finished};
 
@@ -639,9 +650,6 @@ module fold_accumulator (
           stage_subread <= stage_subread + 8'd1;
         end
         stage_last_pending <= stage_well_end;
-      end
-      if (fill_write & staging) begin
-        stage_word <= stage_word + 11'd1;
       end
       if (piece_push) begin
         piece_valid <= 1'b1;

@@ -26,8 +26,6 @@ module fold_emitter (
   output logic [9:0]   emit_read_word,
   input  logic         emit_read_grant,
   input  logic [124:0] emit_read_data,
-  output logic         emit_active,
-  output logic [10:0]  emit_word,
   output logic         emit_finished,
 
   // record port
@@ -70,6 +68,7 @@ module fold_emitter (
   logic [11:0] records_done;
   logic        staged_piece;
   logic [10:0] fetches_left;
+  logic [9:0]  read_count;
 
   // ==========================================================================
   // Word fetch
@@ -358,12 +357,11 @@ module fold_emitter (
   assign body_record = take_consensus | (direct_load & (state == BODY));
   assign packet_done = (state == BODY) & (records_done == records) & !pipeline_valid & output_free;
 
-  assign emit_read_word = emit_word[9:0];
+  assign emit_read_word = read_count;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state           <= IDLE;
-      emit_active     <= 1'b0;
       emit_finished   <= 1'b0;
       emit_read_valid <= 1'b0;
       data_pending    <= 1'b0;
@@ -386,7 +384,7 @@ module fold_emitter (
       if (emit_read_valid & emit_read_grant) begin
         emit_read_valid <= 1'b0;
         data_pending    <= 1'b1;
-        emit_word       <= emit_word + 11'd1;
+        read_count      <= read_count + 10'd1;
         fetches_left    <= fetches_left - 11'd1;
       end
       // words
@@ -432,8 +430,7 @@ module fold_emitter (
         IDLE: begin
           if (done_valid) begin
             state        <= HEADER;
-            emit_active  <= 1'b1;
-            emit_word    <= 11'd0;
+            read_count   <= 10'd0;
             tag          <= done_tag;
             length       <= done_length;
             cut          <= done_cut;
@@ -460,7 +457,6 @@ module fold_emitter (
           if (packet_done) begin
             if (last_packet) begin
               state         <= IDLE;
-              emit_active   <= 1'b0;
               emit_finished <= 1'b1;
             end else if (piece_number == 11'd0) begin
               state        <= HEADER;

@@ -52,8 +52,6 @@ module accumulator_tb;
   logic [9:0]   emit_read_word;
   logic         emit_read_grant;
   logic [127:0] emit_read_data;
-  logic         emit_active;
-  logic [10:0]  emit_word;
   logic         emit_finished;
   logic         busy;
 
@@ -330,6 +328,7 @@ module accumulator_tb;
   // ==========================================================================
 
   int   errors;
+  logic emitting;
   int   emit_well;
   int   words_total;
   int   read_next;
@@ -371,12 +370,10 @@ module accumulator_tb;
     expected_word = {high, low};
   endfunction
 
-  assign emit_word = 11'(checked);
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       emit_well       <= 0;
-      emit_active     <= 1'b0;
+      emitting     <= 1'b0;
       emit_finished   <= 1'b0;
       emit_read_valid <= 1'b0;
       done_ready      <= 1'b0;
@@ -389,7 +386,7 @@ module accumulator_tb;
       done_ready    <= 1'b0;
       piece_ready   <= 1'b0;
 
-      if (!emit_active & done_valid & !done_ready) begin
+      if (!emitting & done_valid & !done_ready) begin
         if ({done_tag, done_length, done_cut} != {well_tags[emit_well], 12'(well_length[emit_well]), well_cut[emit_well]}) begin
           fail($sformatf("done tag %h length %0d cut %0d", done_tag, done_length, done_cut));
         end
@@ -397,7 +394,7 @@ module accumulator_tb;
           fail($sformatf("done passes %0d distance %0d", done_passes, done_distance));
         end
         done_ready  <= 1'b1;
-        emit_active <= 1'b1;
+        emitting <= 1'b1;
         words_total <= (well_length[emit_well] + 1) / 2;
         read_next   <= 0;
         checked     <= 0;
@@ -412,7 +409,7 @@ module accumulator_tb;
         pending         <= 1'b1;
         pending_word    <= read_next;
         read_next       <= read_next + 1;
-      end else if (emit_active & !pending & !emit_read_valid & (read_next < words_total)
+      end else if (emitting & !pending & !emit_read_valid & (read_next < words_total)
                    & ($urandom_range(99) >= stall_percent)) begin
         emit_read_valid <= 1'b1;
         emit_read_word  <= 10'(read_next);
@@ -441,7 +438,7 @@ module accumulator_tb;
       end
 
       // end of a well or of a piece
-      if (emit_active & !pending & !emit_read_valid & (read_next == words_total)) begin
+      if (emitting & !pending & !emit_read_valid & (read_next == words_total)) begin
         if (well_cut[emit_well] & (piece_index < piece_sizes.size())) begin
           if (piece_valid & !piece_ready) begin
             if ({piece_calls, piece_subread, piece_last}
@@ -459,7 +456,7 @@ module accumulator_tb;
             piece_index <= piece_index + 1;
           end
         end else begin
-          emit_active   <= 1'b0;
+          emitting   <= 1'b0;
           emit_finished <= 1'b1;
           emit_well     <= emit_well + 1;
         end

@@ -52,8 +52,6 @@ module emitter_tb;
   logic [9:0]   emit_read_word;
   logic         emit_read_grant;
   logic [124:0] emit_read_data;
-  logic         emit_active;
-  logic [10:0]  emit_word;
   logic         emit_finished;
   logic         rec_valid;
   logic         rec_ready;
