@@ -19,7 +19,7 @@ from ccs_model import make_call, make_beat
 # Sizes and settings
 # ============================================================================
 
-BAND_WIDTH          = 64
+BAND_WIDTH          = 48
 
 WORKLOAD_CALLS      = 112000
 INSERTS400_CALLS    = 60000

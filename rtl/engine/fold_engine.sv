@@ -3,7 +3,7 @@
 // ============================================================================
 
 module fold_engine #(
-  parameter int BAND_W = 64
+  parameter int BAND_W = 48
 ) (
   input  logic         clk,
   input  logic         rst_n,
