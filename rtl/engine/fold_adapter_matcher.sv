@@ -7,6 +7,7 @@ module fold_adapter_matcher #(
 ) (
   input  logic               clk,
   input  logic               reset_n,
+  input  logic               scan_en,
 
   input  logic               in_valid,
   input  logic [1:0]         in_base,
@@ -58,13 +59,20 @@ module fold_adapter_matcher #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (in_valid) begin
-      s0_first   <= in_first;
-      s0_last    <= in_last;
-      s0_payload <= in_payload;
-      s0_match   <= match;
-    end
+  logic match_clock;
+
+  clock_gate u_match_gate (
+    .clk         (clk),
+    .enable      (in_valid),
+    .test_enable (scan_en),
+    .gated_clk   (match_clock)
+  );
+
+  always_ff @(posedge match_clock) begin
+    s0_first   <= in_first;
+    s0_last    <= in_last;
+    s0_payload <= in_payload;
+    s0_match   <= match;
   end
 
   // --------------------------------------------------------------------------
@@ -92,14 +100,21 @@ module fold_adapter_matcher #(
   assign horizontal_minus = plus_in & cross_horizontal;
 
   // row zero of a substring search has no horizontal delta, so zeros shift in
-  always_ff @(posedge clk) begin
-    if (s0_valid) begin
-      vertical_plus  <= (horizontal_minus << 1) | ~(cross_vertical | (horizontal_plus << 1));
-      vertical_minus <= (horizontal_plus << 1) & cross_vertical;
-      s1_first       <= s0_first;
-      s1_last        <= s0_last;
-      s1_payload     <= s0_payload;
-    end
+  logic column_clock;
+
+  clock_gate u_column_gate (
+    .clk         (clk),
+    .enable      (s0_valid),
+    .test_enable (scan_en),
+    .gated_clk   (column_clock)
+  );
+
+  always_ff @(posedge column_clock) begin
+    vertical_plus  <= (horizontal_minus << 1) | ~(cross_vertical | (horizontal_plus << 1));
+    vertical_minus <= (horizontal_plus << 1) & cross_vertical;
+    s1_first       <= s0_first;
+    s1_last        <= s0_last;
+    s1_payload     <= s0_payload;
   end
 
   always_ff @(posedge clk) begin
@@ -121,10 +136,17 @@ module fold_adapter_matcher #(
   assign score_base = s1_first ? length : score;
   assign distance   = score_base + 6'(vertical_minus[length]) - 6'(vertical_plus[length]);
 
-  always_ff @(posedge clk) begin
-    if (s1_valid) begin
-      score <= distance;
-    end
+  logic score_clock;
+
+  clock_gate u_score_gate (
+    .clk         (clk),
+    .enable      (s1_valid),
+    .test_enable (scan_en),
+    .gated_clk   (score_clock)
+  );
+
+  always_ff @(posedge score_clock) begin
+    score <= distance;
   end
 
   // --------------------------------------------------------------------------
@@ -193,12 +215,10 @@ module fold_adapter_matcher #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (s1_valid) begin
-      age    <= age_next;
-      best   <= best_next;
-      offset <= offset_next;
-    end
+  always_ff @(posedge score_clock) begin
+    age    <= age_next;
+    best   <= best_next;
+    offset <= offset_next;
   end
 
   // --------------------------------------------------------------------------
@@ -213,14 +233,12 @@ module fold_adapter_matcher #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (s1_valid) begin
-      out_first   <= s1_first;
-      out_last    <= s1_last;
-      out_payload <= s1_payload;
-      out_hit     <= hit;
-      out_offset  <= offset_next;
-    end
+  always_ff @(posedge score_clock) begin
+    out_first   <= s1_first;
+    out_last    <= s1_last;
+    out_payload <= s1_payload;
+    out_hit     <= hit;
+    out_offset  <= offset_next;
   end
 
 endmodule

@@ -7,6 +7,7 @@ module fold_beat_queue #(
 ) (
   input  logic        clk,
   input  logic        reset_n,
+  input  logic        scan_en,
 
   input  logic        beat_valid,
   output logic        beat_ready,
@@ -61,10 +62,24 @@ module fold_beat_queue #(
   // Queue
   // --------------------------------------------------------------------------
 
-  always_ff @(posedge clk) begin
-    if (accept) begin
-      entry[write_ptr] <= beat_data;
+  // wide registers load through clock gates rather than hold multiplexers
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    logic entry_clock;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (accept && write_ptr == PW'(i)),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clock)
+    );
+
+    logic [63:0] value;
+
+    always_ff @(posedge entry_clock) begin
+      value <= beat_data;
     end
+
+    assign entry[i] = value;
   end
 
   always_ff @(posedge clk) begin
@@ -89,12 +104,19 @@ module fold_beat_queue #(
   // Configuration latch
   // --------------------------------------------------------------------------
 
-  always_ff @(posedge clk) begin
-    if (accept && beat_data[35]) begin
-      pending_adapter <= cfg_adapter;
-      pending_length  <= (cfg_adapter_len > 6'd48) ? 6'd48 : cfg_adapter_len;
-      pending_limit   <= cfg_adapter_limit;
-    end
+  logic latch_clock;
+
+  clock_gate u_latch_gate (
+    .clk         (clk),
+    .enable      (accept & beat_data[35]),
+    .test_enable (scan_en),
+    .gated_clk   (latch_clock)
+  );
+
+  always_ff @(posedge latch_clock) begin
+    pending_adapter <= cfg_adapter;
+    pending_length  <= (cfg_adapter_len > 6'd48) ? 6'd48 : cfg_adapter_len;
+    pending_limit   <= cfg_adapter_limit;
   end
 
   always_ff @(posedge clk) begin

@@ -5,6 +5,7 @@
 module fold_front (
   input  logic         clk,
   input  logic         reset_n,
+  input  logic         scan_en,
 
   input  logic         beat_valid,
   output logic         beat_ready,
@@ -73,6 +74,7 @@ module fold_front (
   fold_beat_queue u_beat_queue (
     .clk               (clk),
     .reset_n           (reset_n),
+    .scan_en           (scan_en),
     .beat_valid        (beat_valid),
     .beat_ready        (beat_ready),
     .beat_data         (beat_data),
@@ -110,6 +112,7 @@ module fold_front (
   fold_front_ingress u_ingress (
     .clk             (clk),
     .reset_n         (reset_n),
+    .scan_en         (scan_en),
     .head_valid      (head_valid),
     .head_pop        (head_pop),
     .head_data       (head_data),
@@ -149,6 +152,7 @@ module fold_front (
   fold_adapter_matcher #(.PAYLOAD(17)) u_matcher (
     .clk         (clk),
     .reset_n     (reset_n),
+    .scan_en     (scan_en),
     .in_valid    (call_issue),
     .in_base     (call_issue_data[1:0]),
     .in_first    (call_issue_first),
@@ -187,6 +191,7 @@ module fold_front (
   fold_front_writer u_writer (
     .clk            (clk),
     .reset_n        (reset_n),
+    .scan_en        (scan_en),
     .in_valid       (matched_valid),
     .in_first       (matched_first),
     .in_last        (matched_last),
@@ -251,6 +256,7 @@ module fold_front (
   fold_pass_buffer u_pass_buffer (
     .clk              (clk),
     .reset_n          (reset_n),
+    .scan_en          (scan_en),
     .write_valid      (write_valid),
     .write_address    (write_address),
     .write_data       (write_data),
@@ -299,6 +305,7 @@ module fold_front (
   fold_template_store u_template_store (
     .clk           (clk),
     .reset_n       (reset_n),
+    .scan_en       (scan_en),
     .write_valid   (store_valid),
     .write_first   (store_first),
     .write_last    (store_last),
@@ -321,6 +328,7 @@ module fold_front (
   fold_front_control u_control (
     .clk                  (clk),
     .reset_n              (reset_n),
+    .scan_en              (scan_en),
     .event_valid          (event_valid),
     .event_close          (event_close),
     .event_last           (event_last),

@@ -5,6 +5,7 @@
 module fold_front_control (
   input  logic        clk,
   input  logic        reset_n,
+  input  logic        scan_en,
 
   // subread events and release pointer
   input  logic        event_valid,
@@ -156,11 +157,23 @@ module fold_front_control (
   // Events from calls still between issue and the queue must always fit.
   assign event_room = (event_count + 4'(closes_pending)) <= 4'(EVENTS - 5);
 
-  always_ff @(posedge clk) begin
-    if (event_valid) begin
-      event_entry[event_push_ptr] <= {event_close, event_last, event_length,
-                                      event_capped, event_open, event_well_end};
+  for (genvar i = 0; i < EVENTS; i++) begin : g_event
+    logic entry_clock;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (event_valid && event_push_ptr == 3'(i)),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clock)
+    );
+
+    logic [25:0] value;
+
+    always_ff @(posedge entry_clock) begin
+      value <= {event_close, event_last, event_length, event_capped, event_open, event_well_end};
     end
+
+    assign event_entry[i] = value;
   end
 
   always_ff @(posedge clk) begin
@@ -190,10 +203,23 @@ module fold_front_control (
 
   assign well_room = tag_count != 2'd2;
 
-  always_ff @(posedge clk) begin
-    if (well_valid) begin
-      tag_entry[tag_write] <= well_tag;
+  for (genvar i = 0; i < 2; i++) begin : g_tag
+    logic tag_clock;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (well_valid && tag_write == 1'(i)),
+      .test_enable (scan_en),
+      .gated_clk   (tag_clock)
+    );
+
+    logic [26:0] value;
+
+    always_ff @(posedge tag_clock) begin
+      value <= well_tag;
     end
+
+    assign tag_entry[i] = value;
   end
 
   always_ff @(posedge clk) begin
@@ -371,9 +397,21 @@ module fold_front_control (
     end
   end
 
+  logic well_clock;
+
+  clock_gate u_well_gate (
+    .clk         (clk),
+    .enable      (tag_take),
+    .test_enable (scan_en),
+    .gated_clk   (well_clock)
+  );
+
+  always_ff @(posedge well_clock) begin
+    tag <= tag_entry[tag_read];
+  end
+
   always_ff @(posedge clk) begin
     if (tag_take) begin
-      tag      <= tag_entry[tag_read];
       position <= '0;
       cut      <= 1'b0;
       strand   <= 1'b1;
@@ -470,13 +508,29 @@ module fold_front_control (
     end else if (pass_take) begin
       first_pass <= 1'b0;
     end
-    if (offset_push) begin
-      well_first[push_slot]  <= row_number;
-      well_offset[push_slot] <= next_start - row_number[9:0];
-    end
     if (range_take) begin
       range_top <= call_range_top;
     end
+  end
+
+  for (genvar i = 0; i < 2; i++) begin : g_offset
+    logic offset_clock;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (offset_push && push_slot == 1'(i)),
+      .test_enable (scan_en),
+      .gated_clk   (offset_clock)
+    );
+
+    logic [21:0] value;
+
+    always_ff @(posedge offset_clock) begin
+      value <= {row_number, next_start - row_number[9:0]};
+    end
+
+    assign well_first[i]  = value[21:10];
+    assign well_offset[i] = value[9:0];
   end
 
   always_ff @(posedge clk) begin

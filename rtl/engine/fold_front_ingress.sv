@@ -7,6 +7,7 @@ module fold_front_ingress #(
 ) (
   input  logic        clk,
   input  logic        reset_n,
+  input  logic        scan_en,
 
   input  logic        head_valid,
   output logic        head_pop,
@@ -75,18 +76,34 @@ module fold_front_ingress #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (issue) begin
-      call_data  <= second ? head_data[33:17] : head_data[16:0];
-      call_first <= first;
-      call_last  <= last;
-    end
-    if (issue && first) begin
-      adapter  <= pending_adapter;
-      length   <= pending_length;
-      limit    <= pending_limit;
-      well_tag <= head_data[63:37];
-    end
+  logic call_clock;
+  logic well_clock;
+
+  clock_gate u_call_gate (
+    .clk         (clk),
+    .enable      (issue),
+    .test_enable (scan_en),
+    .gated_clk   (call_clock)
+  );
+
+  clock_gate u_well_gate (
+    .clk         (clk),
+    .enable      (issue & first),
+    .test_enable (scan_en),
+    .gated_clk   (well_clock)
+  );
+
+  always_ff @(posedge call_clock) begin
+    call_data  <= second ? head_data[33:17] : head_data[16:0];
+    call_first <= first;
+    call_last  <= last;
+  end
+
+  always_ff @(posedge well_clock) begin
+    adapter  <= pending_adapter;
+    length   <= pending_length;
+    limit    <= pending_limit;
+    well_tag <= head_data[63:37];
   end
 
   // --------------------------------------------------------------------------

@@ -7,6 +7,7 @@ module fold_front_writer #(
 ) (
   input  logic        clk,
   input  logic        reset_n,
+  input  logic        scan_en,
 
   input  logic        in_valid,
   input  logic        in_first,
@@ -115,12 +116,25 @@ module fold_front_writer #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (in_valid) begin
-      entry_call[push_ptr]  <= in_call;
-      entry_first[push_ptr] <= in_first;
-      entry_last[push_ptr]  <= in_last;
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    logic entry_clock;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (in_valid && push_ptr == IW'(i)),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clock)
+    );
+
+    logic [18:0] value;
+
+    always_ff @(posedge entry_clock) begin
+      value <= {in_first, in_last, in_call};
     end
+
+    assign entry_call[i]  = value[16:0];
+    assign entry_first[i] = value[18];
+    assign entry_last[i]  = value[17];
   end
 
   always_ff @(posedge clk) begin
@@ -333,12 +347,30 @@ module fold_front_writer #(
     end
   end
 
+  logic write_clock;
+  logic event_clock;
+
+  clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (write_next),
+    .test_enable (scan_en),
+    .gated_clk   (write_clock)
+  );
+
+  clock_gate u_event_gate (
+    .clk         (clk),
+    .enable      (close | well_end),
+    .test_enable (scan_en),
+    .gated_clk   (event_clock)
+  );
+
+  always_ff @(posedge write_clock) begin
+    write_address <= write_word_next;
+    write_data    <= write_data_next;
+  end
+
   always_ff @(posedge clk) begin
-    cap  <= cap_next;
-    if (write_next) begin
-      write_address <= write_word_next;
-      write_data    <= write_data_next;
-    end
+    cap <= cap_next;
     if (fix_return && fix_wait) begin
       pack_even <= fix_data;
     end else begin
@@ -390,7 +422,7 @@ module fold_front_writer #(
   logic [9:0] release_base;
 
   assign release_step   = (length == '0) ? 10'd1 : 10'(length);
-  assign release_base   = flushing ? addr_next : addr_next - release_step;
+  assign release_base   = addr_next - release_step;
   assign release_target = close ? addr_next : (release_base & 10'h3fe);
 
   assign release_gain = release_target - released;
@@ -411,15 +443,13 @@ module fold_front_writer #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (close | well_end) begin
-      event_close    <= close;
-      event_last     <= addr_next - 1'b1;
-      event_length   <= close_length;
-      event_capped   <= capped_now;
-      event_open     <= close_by_end && !capped_now;
-      event_well_end <= well_end;
-    end
+  always_ff @(posedge event_clock) begin
+    event_close    <= close;
+    event_last     <= addr_next - 1'b1;
+    event_length   <= close_length;
+    event_capped   <= capped_now;
+    event_open     <= close_by_end && !capped_now;
+    event_well_end <= well_end;
   end
 
   always_ff @(posedge clk) begin

@@ -5,6 +5,7 @@
 module fold_pass_buffer (
   input  logic        clk,
   input  logic        reset_n,
+  input  logic        scan_en,
 
   input  logic        write_valid,
   input  logic [7:0]  write_address,
@@ -132,12 +133,23 @@ module fold_pass_buffer (
     end
   end
 
+  logic return_clock;
+
+  clock_gate u_return_gate (
+    .clk         (clk),
+    .enable      (read_q),
+    .test_enable (scan_en),
+    .gated_clk   (return_clock)
+  );
+
   always_ff @(posedge clk) begin
     user_q <= fix_grant ? FIX : read_user;
-    if (read_q) begin
-      return_user <= user_q;
-      return_data <= read_data;
-    end
+  end
+
+  // SRAM read data is captured before it fans out to the streams
+  always_ff @(posedge return_clock) begin
+    return_user <= user_q;
+    return_data <= read_data;
   end
 
   assign fix_return = return_valid & (return_user == FIX);
@@ -150,6 +162,7 @@ module fold_pass_buffer (
   fold_pass_buffer_reader #(.DESCENDING(1'b0)) u_row (
     .clk          (clk),
     .reset_n      (reset_n),
+    .scan_en      (scan_en),
     .start        (row_start),
     .start_addr   (row_start_addr),
     .limit        (row_limit),
@@ -168,6 +181,7 @@ module fold_pass_buffer (
   fold_pass_buffer_reader #(.DESCENDING(1'b0)) u_drain (
     .clk          (clk),
     .reset_n      (reset_n),
+    .scan_en      (scan_en),
     .start        (drain_start),
     .start_addr   (drain_start_addr),
     .limit        (drain_limit),
@@ -187,6 +201,7 @@ module fold_pass_buffer (
   fold_pass_buffer_reader #(.DESCENDING(1'b1)) u_walk (
     .clk          (clk),
     .reset_n      (reset_n),
+    .scan_en      (scan_en),
     .start        (walk_start),
     .start_addr   (walk_start_addr),
     .limit        (walk_start_addr),

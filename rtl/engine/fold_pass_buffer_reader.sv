@@ -7,6 +7,7 @@ module fold_pass_buffer_reader #(
 ) (
   input  logic        clk,
   input  logic        reset_n,
+  input  logic        scan_en,
 
   input  logic        start,
   input  logic [9:0]  start_addr,
@@ -116,12 +117,28 @@ module fold_pass_buffer_reader #(
     end
   end
 
+  for (genvar i = 0; i < 2; i++) begin : g_word
+    logic word_clock;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (accept && tail == 1'(i)),
+      .test_enable (scan_en),
+      .gated_clk   (word_clock)
+    );
+
+    logic [33:0] value;
+
+    always_ff @(posedge word_clock) begin
+      value <= return_data;
+    end
+
+    assign word_data[i] = value;
+  end
+
   always_ff @(posedge clk) begin
     next_word    <= word_next;
     request_word <= word_next[7:0];
-    if (accept) begin
-      word_data[tail] <= return_data;
-    end
   end
 
   always_ff @(posedge clk) begin

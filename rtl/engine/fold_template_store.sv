@@ -5,6 +5,7 @@
 module fold_template_store (
   input  logic        clk,
   input  logic        reset_n,
+  input  logic        scan_en,
 
   input  logic        write_valid,
   input  logic        write_first,
@@ -52,14 +53,21 @@ module fold_template_store (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (write_valid) begin
-      pack       <= word_image[59:0];
-      nibble     <= nibble_at + 1'b1;
-      write_word <= word_at + 7'(nibble_at == 4'd15);
-      store_data <= word_image;
-      store_word <= word_at;
-    end
+  logic pack_clock;
+
+  clock_gate u_pack_gate (
+    .clk         (clk),
+    .enable      (write_valid),
+    .test_enable (scan_en),
+    .gated_clk   (pack_clock)
+  );
+
+  always_ff @(posedge pack_clock) begin
+    pack       <= word_image[59:0];
+    nibble     <= nibble_at + 1'b1;
+    write_word <= word_at + 7'(nibble_at == 4'd15);
+    store_data <= word_image;
+    store_word <= word_at;
   end
 
   // --------------------------------------------------------------------------
@@ -76,6 +84,8 @@ module fold_template_store (
   logic [63:0] read_data;
   logic [31:0] codes;
   logic [31:0] word_code [2];
+  logic [31:0] head_code;
+  logic [31:0] next_code;
   logic [1:0]  words;
   logic [1:0]  words_left;
   logic        arrive;
@@ -159,14 +169,44 @@ module fold_template_store (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (out_load) begin
-      tpl_bases    <= group;
-      word_code[0] <= word_code[1];
-    end
-    if (arrive) begin
-      word_code[words_left[0]] <= codes;
-    end
+  logic out_clock;
+  logic head_clock;
+  logic next_clock;
+
+  clock_gate u_out_gate (
+    .clk         (clk),
+    .enable      (out_load),
+    .test_enable (scan_en),
+    .gated_clk   (out_clock)
+  );
+
+  clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      (out_load | (arrive & ~words_left[0])),
+    .test_enable (scan_en),
+    .gated_clk   (head_clock)
+  );
+
+  clock_gate u_next_gate (
+    .clk         (clk),
+    .enable      (arrive & words_left[0]),
+    .test_enable (scan_en),
+    .gated_clk   (next_clock)
+  );
+
+  always_ff @(posedge out_clock) begin
+    tpl_bases <= group;
   end
+
+  always_ff @(posedge head_clock) begin
+    head_code <= (arrive && !words_left[0]) ? codes : next_code;
+  end
+
+  always_ff @(posedge next_clock) begin
+    next_code <= codes;
+  end
+
+  assign word_code[0] = head_code;
+  assign word_code[1] = next_code;
 
 endmodule

@@ -8,6 +8,7 @@ module front_tb;
 
   logic        clk = 1'b0;
   logic        reset_n;
+  logic        scan_en = 1'b0;
   logic        beat_valid;
   logic        beat_ready;
   logic [63:0] beat_data;
@@ -357,20 +358,25 @@ module front_tb;
       int take;
       take = (p + 1 < read_length && random_below(4) != 0) ? 2 : 1;
       while (random_below(100) < stress) begin
-        beat_valid <= 1'b0;
-        @(posedge clk);
+        @(negedge clk);
+        beat_valid = 1'b0;
       end
-      beat_valid <= 1'b1;
-      beat_data  <= {tag, p + take == read_length, p == 0, take == 2,
-                     (take == 2) ? read_call[p+1] : 17'd0, read_call[p]};
-      cfg_adapter       <= pattern;
-      cfg_adapter_len   <= 6'(length);
-      cfg_adapter_limit <= 4'(limit);
+      @(negedge clk);
+      beat_valid = 1'b1;
+      beat_data  = {tag, p + take == read_length, p == 0, take == 2,
+                    (take == 2) ? read_call[p+1] : 17'd0, read_call[p]};
+      cfg_adapter       = pattern;
+      cfg_adapter_len   = 6'(length);
+      cfg_adapter_limit = 4'(limit);
+      // beat_ready comes from registers, so its value here holds at the next edge
+      while (!beat_ready) begin
+        @(negedge clk);
+      end
       @(posedge clk);
-      while (!beat_ready) @(posedge clk);
       p += take;
     end
-    beat_valid <= 1'b0;
+    @(negedge clk);
+    beat_valid = 1'b0;
     wells_sent++;
   endtask
 
@@ -432,6 +438,11 @@ module front_tb;
           if (row_valid && row_ready) begin
             row_item_t expected;
             expected = expect_row.pop_front();
+            if (debug > 1) begin
+              $display("%0t row %0d addr %0d head valid %b close %b last %0d released %0d", $time, row_count,
+                       dut.u_control.rows_addr, dut.u_control.head_valid, dut.u_control.head_close,
+                       dut.u_control.head_last, dut.u_control.released);
+            end
             if ({row_base, row_last, row_open} != expected) begin
               $display("ERROR row %0d: base %0d last %b open %b, expected %p", row_count, row_base,
                        row_last, row_open, expected);
@@ -589,7 +600,8 @@ module front_tb;
     beat_data  = '0;
     for (int b = 0; b < 48; b++) pattern[2*b +: 2] = 2'(random_below(4));
     repeat (4) @(posedge clk);
-    reset_n <= 1'b1;
+    @(negedge clk);
+    reset_n = 1'b1;
     @(posedge clk);
 
     well(0, 300, 4, 45, 6);

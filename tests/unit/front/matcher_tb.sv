@@ -9,6 +9,7 @@ module matcher_tb;
 
   logic        clk = 1'b0;
   logic        reset_n = 1'b0;
+  logic        scan_en = 1'b0;
   logic        in_valid = 1'b0;
   logic [1:0]  in_base = '0;
   logic        in_first = 1'b0;
@@ -29,6 +30,7 @@ module matcher_tb;
   fold_adapter_matcher dut (
     .clk         (clk),
     .reset_n     (reset_n),
+    .scan_en     (scan_en),
     .in_valid    (in_valid),
     .in_base     (in_base),
     .in_first    (in_first),
@@ -217,17 +219,18 @@ module matcher_tb;
       begin
         for (int e = 0; e < read_length; e++) begin
           while (random_below(3) == 0) begin
-            in_valid <= 1'b0;
-            @(posedge clk);
+            @(negedge clk);
+            in_valid = 1'b0;
           end
-          in_valid   <= 1'b1;
-          in_base    <= read_base[e];
-          in_first   <= (e == 0);
-          in_last    <= (e == read_length - 1);
-          in_payload <= 19'(e);
-          @(posedge clk);
+          @(negedge clk);
+          in_valid   = 1'b1;
+          in_base    = read_base[e];
+          in_first   = (e == 0);
+          in_last    = (e == read_length - 1);
+          in_payload = 19'(e);
         end
-        in_valid <= 1'b0;
+        @(negedge clk);
+        in_valid = 1'b0;
       end
       begin
         while (received < read_length) begin
@@ -261,7 +264,8 @@ module matcher_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("mutate=%d", mutate));
     repeat (4) @(posedge clk);
-    reset_n <= 1'b1;
+    @(negedge clk);
+    reset_n = 1'b1;
     @(posedge clk);
 
     for (int r = 0; r < READS; r++) begin

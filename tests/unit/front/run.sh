@@ -17,6 +17,15 @@ for macro in fakeram7_256x34 fakeram_256x128; do
   grep -q 'mem\[addr_in\] <= wd_in;' "$work/models/$macro.v"
 done
 
+# simulation model of the kit's clock gate, a latch on the low phase
+cat > "$work/models/icg.v" <<'MODEL'
+module ICGx1_ASAP7_75t_R (input CLK, input ENA, input SE, output GCLK);
+  reg enable_latch;
+  always @(CLK or ENA or SE) if (!CLK) enable_latch = ENA | SE;
+  assign GCLK = CLK & enable_latch;
+endmodule
+MODEL
+
 rtl=$root/rtl
 front_files=(
   "$rtl"/engine/fold_front*.sv
@@ -27,7 +36,9 @@ front_files=(
   "$rtl/common/sram_256x34.sv"
   "$rtl/common/sram_128x64.sv"
   "$rtl/macros/fakeram7_128x64.sv"
+  "$rtl/common/clock_gate.sv"
   "$work/models/fakeram7_256x34.v"
+  "$work/models/icg.v"
 )
 
 build() {
@@ -53,7 +64,8 @@ run() {
   fi
 }
 
-build matcher_tb "$root/tests/unit/front/matcher_tb.sv" "$rtl/engine/fold_adapter_matcher.sv"
+build matcher_tb "$root/tests/unit/front/matcher_tb.sv" "$rtl/engine/fold_adapter_matcher.sv" \
+  "$rtl/common/clock_gate.sv" "$work/models/icg.v"
 run matcher_tb +seed=7
 run matcher_tb +seed=99
 
@@ -62,6 +74,8 @@ run front_tb +seed=11 +stress=30
 run front_tb +seed=5 +stress=0
 run front_tb +seed=77 +stress=60
 run front_tb +seed=4242 +stress=50
+run front_tb +seed=3 +stress=10
+run front_tb +seed=123 +stress=40
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
