@@ -144,6 +144,13 @@ module fold_accumulator (
   logic [15:0] distance_sum;
   logic [1:0]  outstanding;
 
+  // record ring
+  logic [9:0]  ring_tail;
+  logic [10:0] ring_used;
+  logic [9:0]  walk_base;
+  logic [9:0]  done_base;
+  logic [9:0]  emit_base;
+
   // ==========================================================================
   // Update pipeline: take, read, apply
   // ==========================================================================
@@ -281,13 +288,6 @@ module fold_accumulator (
   logic [1:0]   stage_slot;
   logic [7:0]   stage_subread;
   logic         stage_last_pending;
-
-  // record ring
-  logic [9:0]   ring_tail;
-  logic [10:0]  ring_used;
-  logic [9:0]   walk_base;
-  logic [9:0]   done_base;
-  logic [9:0]   emit_base;
 
   logic [63:0]  call_record;
 

@@ -201,8 +201,8 @@ module fold_band #(
   // ==========================================================================
 
   logic       score_infinite    [W];
-  logic [8:0] candidate_score   [W+1];
-  logic [1:0] candidate_pointer [W+1];
+  logic [W:0][8:0] candidate_score;
+  logic [W:0][1:0] candidate_pointer;
 
   always_comb begin
     for (int k = 0; k < W; k++) begin
@@ -235,6 +235,12 @@ module fold_band #(
     localparam int ABOVE = (k > 0) ? k - 1 : 0;
     localparam int SAME  = (k < W) ? k : W - 1;
 
+    logic [8:0] cell_score;
+    logic [1:0] cell_pointer;
+
+    assign candidate_score[k]   = cell_score;
+    assign candidate_pointer[k] = cell_pointer;
+
     fold_band_cell u_cell (
       .up_score          ((k == 0) ? INF : score[ABOVE]),
       .up_infinite       ((k == 0) | score_infinite[ABOVE]),
@@ -245,8 +251,8 @@ module fold_band #(
       .mismatch          (row_base_here != column_base_here),
       .valid             (!row_out & !column_out),
       .odd_strand        (strand),
-      .score             (candidate_score[k]),
-      .pointer           (candidate_pointer[k])
+      .score             (cell_score),
+      .pointer           (cell_pointer)
     );
   end
 

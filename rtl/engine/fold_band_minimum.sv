@@ -33,7 +33,7 @@ module fold_band_minimum #(
     take_high = (high < low) | ((high == low) & higher);
   endfunction
 
-  logic [8:0] leaf_score [32];
+  logic [31:0][8:0] leaf_score;
 
   always_comb begin
     for (int leaf = 0; leaf < 32; leaf++) begin
@@ -49,8 +49,8 @@ module fold_band_minimum #(
 
   logic                stage1_higher;
   logic [TAG_BITS-1:0] stage1_tag;
-  logic [8:0]          level1_score [16];
-  logic                level1_index [16];
+  logic [15:0][8:0]    level1_score;
+  logic [15:0]         level1_index;
   logic                mode;
 
   assign mode = sampling ? stage1_higher : issue_higher;
@@ -66,8 +66,8 @@ module fold_band_minimum #(
 
   logic       stage1_valid;
   logic       stage1_upper;
-  logic [8:0] stage1_score [16];
-  logic       stage1_index [16];
+  logic [15:0][8:0] stage1_score;
+  logic [15:0]      stage1_index;
   logic       stage1_clock;
 
   clock_gate u_stage1_gate (
@@ -90,10 +90,10 @@ module fold_band_minimum #(
   // Stage 2: 16 to 4
   // ==========================================================================
 
-  logic [8:0] level2_score [8];
-  logic [1:0] level2_index [8];
-  logic [8:0] level3_score [4];
-  logic [2:0] level3_index [4];
+  logic [7:0][8:0] level2_score;
+  logic [7:0][1:0] level2_index;
+  logic [3:0][8:0] level3_score;
+  logic [3:0][2:0] level3_index;
 
   always_comb begin
     for (int node = 0; node < 8; node++) begin
@@ -114,8 +114,8 @@ module fold_band_minimum #(
   logic                stage2_upper;
   logic                stage2_higher;
   logic [TAG_BITS-1:0] stage2_tag;
-  logic [8:0]          stage2_score [4];
-  logic [2:0]          stage2_index [4];
+  logic [3:0][8:0]     stage2_score;
+  logic [3:0][2:0]     stage2_index;
   logic                stage2_clock;
 
   clock_gate u_stage2_gate (
@@ -136,8 +136,8 @@ module fold_band_minimum #(
   // Stage 3: 4 to 1
   // ==========================================================================
 
-  logic [8:0] level4_score [2];
-  logic [3:0] level4_index [2];
+  logic [1:0][8:0] level4_score;
+  logic [1:0][3:0] level4_index;
   logic       level5_high;
 
   always_comb begin

@@ -220,24 +220,36 @@ module fold_emitter (
   end
 
   // three quotient bits of each mean per stage
-  function automatic consensus_t divide(input consensus_t item, input int pulse_high, input int pulse_steps,
-                                        input int ipd_high, input int ipd_steps);
-    logic [6:0] step;
-    for (int index = 0; index < pulse_steps; index++) begin
-      step = divide_step(item.pulse_remainder, item.record[34 + pulse_high - index], item.total);
-      item.pulse_remainder = step[5:0];
-      item.pulse_quotient[pulse_high - index] = step[6];
-    end
-    for (int index = 0; index < ipd_steps; index++) begin
-      step = divide_step(item.ipd_remainder, item.record[47 + ipd_high - index], item.total);
-      item.ipd_remainder = step[5:0];
-      item.ipd_quotient[ipd_high - index] = step[6];
-    end
-    return item;
-  endfunction
+  logic [6:0] pulse_step [6];
+  logic [6:0] ipd_step_early [6];
 
-  assign after_first  = divide(first, 6, 3, 7, 3);
-  assign after_second = divide(second, 3, 3, 4, 3);
+  always_comb begin
+    pulse_step[0]     = divide_step(first.pulse_remainder, first.record[40], first.total);
+    pulse_step[1]     = divide_step(pulse_step[0][5:0], first.record[39], first.total);
+    pulse_step[2]     = divide_step(pulse_step[1][5:0], first.record[38], first.total);
+    ipd_step_early[0] = divide_step(first.ipd_remainder, first.record[54], first.total);
+    ipd_step_early[1] = divide_step(ipd_step_early[0][5:0], first.record[53], first.total);
+    ipd_step_early[2] = divide_step(ipd_step_early[1][5:0], first.record[52], first.total);
+    after_first                 = first;
+    after_first.pulse_remainder = pulse_step[2][5:0];
+    after_first.pulse_quotient  = {pulse_step[0][6], pulse_step[1][6], pulse_step[2][6], 4'd0};
+    after_first.ipd_remainder   = ipd_step_early[2][5:0];
+    after_first.ipd_quotient    = {ipd_step_early[0][6], ipd_step_early[1][6], ipd_step_early[2][6], 5'd0};
+  end
+
+  always_comb begin
+    pulse_step[3]     = divide_step(second.pulse_remainder, second.record[37], second.total);
+    pulse_step[4]     = divide_step(pulse_step[3][5:0], second.record[36], second.total);
+    pulse_step[5]     = divide_step(pulse_step[4][5:0], second.record[35], second.total);
+    ipd_step_early[3] = divide_step(second.ipd_remainder, second.record[51], second.total);
+    ipd_step_early[4] = divide_step(ipd_step_early[3][5:0], second.record[50], second.total);
+    ipd_step_early[5] = divide_step(ipd_step_early[4][5:0], second.record[49], second.total);
+    after_second                 = second;
+    after_second.pulse_remainder = pulse_step[5][5:0];
+    after_second.pulse_quotient  = {second.pulse_quotient[6:4], pulse_step[3][6], pulse_step[4][6], pulse_step[5][6], 1'b0};
+    after_second.ipd_remainder   = ipd_step_early[5][5:0];
+    after_second.ipd_quotient    = {second.ipd_quotient[7:5], ipd_step_early[3][6], ipd_step_early[4][6], ipd_step_early[5][6], 2'd0};
+  end
 
   // last quotient bits
   logic       pulse_bit;
@@ -372,6 +384,7 @@ module fold_emitter (
       second_valid    <= 1'b0;
       third_valid     <= 1'b0;
       rec_valid       <= 1'b0;
+      rec_last        <= 1'b0;
       evt_well        <= 1'b0;
     end else begin
       emit_finished <= 1'b0;
@@ -419,7 +432,7 @@ module fold_emitter (
       end
       if (output_free) begin
         rec_valid       <= third_valid | direct_load;
-        rec_last        <= third_valid ? third.last : direct_last;
+        rec_last        <= third_valid ? third.last : (direct_load & direct_last);
         output_well_end <= (third_valid ? third.last : direct_last) & last_packet;
       end
       if (rec_valid & rec_ready & rec_last & output_well_end) begin
