@@ -270,8 +270,6 @@ module fold_engine #(
   logic [9:0]   emit_read_word;
   logic         emit_read_grant;
   logic [124:0] emit_read_data;
-  logic         emit_active;
-  logic [10:0]  emit_word;
   logic         emit_finished;
   logic         accumulator_busy;
   logic         well_done;
@@ -317,8 +315,6 @@ module fold_engine #(
     .emit_read_word    (emit_read_word),
     .emit_read_grant   (emit_read_grant),
     .emit_read_data    (emit_read_data),
-    .emit_active       (emit_active),
-    .emit_word         (emit_word),
     .emit_finished     (emit_finished),
     .busy              (accumulator_busy)
   );
@@ -343,8 +339,6 @@ module fold_engine #(
     .emit_read_word  (emit_read_word),
     .emit_read_grant (emit_read_grant),
     .emit_read_data  (emit_read_data),
-    .emit_active     (emit_active),
-    .emit_word       (emit_word),
     .emit_finished   (emit_finished),
     .rec_valid       (rec_valid),
     .rec_ready       (rec_ready),
