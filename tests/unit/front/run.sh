@@ -77,5 +77,17 @@ run front_tb +seed=4242 +stress=50
 run front_tb +seed=3 +stress=10
 run front_tb +seed=123 +stress=40
 
+engine_files=(
+  "$rtl"/engine/*.sv
+  "$rtl"/common/*.sv
+  "$rtl/macros/fakeram7_128x64.sv"
+  "$work/models/fakeram7_256x34.v"
+  "$work/models/fakeram_256x128.v"
+  "$work/models/icg.v"
+)
+build engine_tb "$root/tests/unit/front/engine_tb.sv" "${engine_files[@]}"
+run engine_tb +seed=3
+run engine_tb +seed=17
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
