@@ -5,8 +5,11 @@
 FLOW_THREADS ?= 4
 FLOW_BUILD   ?= build
 
-ENGINE_RTL ?= $(sort $(wildcard rtl/engine/*.sv)) $(sort $(wildcard rtl/common/*.sv))
-TOP_RTL    ?= $(sort $(wildcard rtl/top/*.sv)) $(ENGINE_RTL)
+# RTL_ROOT may name an exported commit (make rtl-snapshot), so that a run
+# does not pick up files that are being edited in the checkout.
+RTL_ROOT   ?= .
+ENGINE_RTL ?= $(sort $(wildcard $(RTL_ROOT)/rtl/engine/*.sv)) $(sort $(wildcard $(RTL_ROOT)/rtl/common/*.sv))
+TOP_RTL    ?= $(sort $(wildcard $(RTL_ROOT)/rtl/top/*.sv)) $(ENGINE_RTL)
 
 FLOW_LIB   := flow/lib/kit.tcl flow/lib/floorplan_util.tcl flow/lib/scan.tcl \
               flow/lib/checks.tcl flow/lib/report.tcl
@@ -123,8 +126,13 @@ $(foreach block,fold_engine ccs_top,$(foreach stage,$(STAGES),\
     $(eval .PHONY: $(word 1,$(subst :, ,$(stage)))-$(block))\
     $(eval $(word 1,$(subst :, ,$(stage)))-$(block): $(FLOW_BUILD)/$(block)/$(word 2,$(subst :, ,$(stage))))))
 
-.PHONY: abstract-fold_engine
+.PHONY: abstract-fold_engine rtl-snapshot
 abstract-fold_engine: $(ENGINE_ABSTRACT)
+
+rtl-snapshot:
+	@commit=$$(git rev-parse --short HEAD); mkdir -p $(FLOW_BUILD)/rtl/$$commit; \
+	git archive HEAD rtl | tar -x -C $(FLOW_BUILD)/rtl/$$commit; echo "RTL_ROOT=$(FLOW_BUILD)/rtl/$$commit"
+
 
 # $(call check_floorplan,block,stage,settings)
 CHECK_FLOORPLAN = BLOCK=$(1) STAGE_DIR=$(FLOW_BUILD)/$(1) CHECK_STAGE=$(2) SETTINGS=$(3) \

@@ -251,6 +251,14 @@ module fold_front_control (
 
   logic        drain_take;
   logic        drain_end;
+  logic        init_offer;
+  logic        init_end_offer;
+  logic        init_cut_offer;
+  logic        init_accept;
+  logic        stage_offer;
+  logic        stage_accept;
+  logic        init_clock;
+  logic        stage_clock;
   logic        rows_end;
   logic        rows_take;
   logic        pass_take;
@@ -275,10 +283,10 @@ module fold_front_control (
     drain_start   = 1'b0;
     drain_ready   = 1'b0;
     rows_start    = 1'b0;
-    init_valid    = 1'b0;
-    init_end      = 1'b0;
-    init_cut      = cut;
-    stage_valid   = 1'b0;
+    init_offer     = 1'b0;
+    init_end_offer = 1'b0;
+    init_cut_offer = cut;
+    stage_offer    = 1'b0;
     pass_valid    = 1'b0;
     pass_well_end = 1'b0;
     stream_start  = 1'b0;
@@ -300,17 +308,17 @@ module fold_front_control (
         end else if (head_valid && (!head_close || position == head_length)) begin
           state_next = TEMPLATE_END;
         end else begin
-          init_valid  = drain_valid;
-          drain_ready = init_ready;
-          drain_take  = drain_valid & init_ready;
+          init_offer  = drain_valid;
+          drain_ready = init_accept;
+          drain_take  = drain_valid & init_accept;
           store_valid = drain_take;
         end
       end
 
       TEMPLATE_END: begin
-        init_valid = 1'b1;
-        init_end   = 1'b1;
-        if (init_ready) begin
+        init_offer     = 1'b1;
+        init_end_offer = 1'b1;
+        if (init_accept) begin
           if (cut) begin
             state_next = CUT;
           end else begin
@@ -353,10 +361,10 @@ module fold_front_control (
 
       default: begin
         if (drain_valid && (!drain_end || well_known_end || well_goes_on)) begin
-          stage_valid = 1'b1;
-          drain_ready = stage_ready;
-          drain_take  = stage_ready;
-          if (stage_ready && drain_end) begin
+          stage_offer = 1'b1;
+          drain_ready = stage_accept;
+          drain_take  = stage_accept;
+          if (stage_accept && drain_end) begin
             event_pop = 1'b1;
             if (well_known_end) begin
               event_pop_two = !head_well_end;
@@ -440,16 +448,59 @@ module fold_front_control (
   assign rows_limit_final  = head_valid & head_close;
   assign drain_limit_final = head_valid & head_close;
 
-  assign init_call = drain_call;
-  assign init_tag  = tag;
+  // --------------------------------------------------------------------------
+  // Accumulator outputs
+  // --------------------------------------------------------------------------
+
+  assign init_accept  = ~init_valid | init_ready;
+  assign stage_accept = ~stage_valid | stage_ready;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      init_valid  <= 1'b0;
+      stage_valid <= 1'b0;
+    end else begin
+      if (init_accept) begin
+        init_valid <= init_offer;
+      end
+      if (stage_accept) begin
+        stage_valid <= stage_offer;
+      end
+    end
+  end
+
+  clock_gate u_init_gate (
+    .clk         (clk),
+    .enable      (init_offer & init_accept),
+    .test_enable (scan_en),
+    .gated_clk   (init_clock)
+  );
+
+  clock_gate u_stage_gate (
+    .clk         (clk),
+    .enable      (stage_offer & stage_accept),
+    .test_enable (scan_en),
+    .gated_clk   (stage_clock)
+  );
+
+  always_ff @(posedge init_clock) begin
+    init_end  <= init_end_offer;
+    init_call <= drain_call;
+    init_cut  <= init_cut_offer;
+    init_tag  <= tag;
+  end
+
+  always_ff @(posedge stage_clock) begin
+    stage_call        <= drain_call;
+    stage_subread_end <= drain_end;
+    stage_well_end    <= drain_end & well_known_end;
+  end
+
 
   assign store_first = position == '0;
   assign store_last  = head_valid & head_close & (position + 1'b1 == head_length);
   assign store_base  = drain_call[1:0];
 
-  assign stage_call        = drain_call;
-  assign stage_subread_end = drain_end;
-  assign stage_well_end    = drain_end & well_known_end;
 
   assign pass_strand          = strand;
   assign pass_template_length = length;

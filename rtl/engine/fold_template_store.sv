@@ -27,6 +27,10 @@ module fold_template_store (
   // --------------------------------------------------------------------------
 
   // Bases are kept one-hot, four bits each, sixteen to a word.
+  logic        base_valid;
+  logic        base_first;
+  logic        base_last;
+  logic [1:0]  base_code;
   logic [59:0] pack;
   logic [3:0]  nibble;
   logic [6:0]  write_word;
@@ -37,19 +41,40 @@ module fold_template_store (
   logic [6:0]  word_at;
   logic [63:0] word_image;
 
-  assign nibble_at = write_first ? 4'd0 : nibble;
-  assign word_at   = write_first ? 7'd0 : write_word;
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      base_valid <= 1'b0;
+    end else begin
+      base_valid <= write_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    base_first <= write_first;
+    base_last  <= write_last;
+    base_code  <= write_base;
+  end
+
+  assign nibble_at = base_first ? 4'd0 : nibble;
+  assign word_at   = base_first ? 7'd0 : write_word;
 
   always_comb begin
-    word_image = {4'b0000, pack};
-    word_image[4*nibble_at +: 4] = 4'b0001 << write_base;
+    for (int n = 0; n < 16; n++) begin
+      if (4'(n) == nibble_at) begin
+        word_image[4*n +: 4] = 4'b0001 << base_code;
+      end else if (n < 15) begin
+        word_image[4*n +: 4] = pack[4*n +: 4];
+      end else begin
+        word_image[4*n +: 4] = 4'b0000;
+      end
+    end
   end
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       store <= 1'b0;
     end else begin
-      store <= write_valid & (write_last | (nibble_at == 4'd15));
+      store <= base_valid & (base_last | (nibble_at == 4'd15));
     end
   end
 
@@ -57,7 +82,7 @@ module fold_template_store (
 
   clock_gate u_pack_gate (
     .clk         (clk),
-    .enable      (write_valid),
+    .enable      (base_valid),
     .test_enable (scan_en),
     .gated_clk   (pack_clock)
   );
