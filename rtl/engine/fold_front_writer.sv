@@ -81,7 +81,7 @@ module fold_front_writer #(
   endfunction
 
   assign pop = (count != '0) & ~pause
-             & (flushing | ((IW + 1)'(count) + (IW + 1)'(in_valid) > (IW + 1)'(limit) + 1'b1));
+             & (flushing | ((IW + 1)'(count) + (IW + 1)'(push_valid) > (IW + 1)'(limit) + 1'b1));
 
   // --------------------------------------------------------------------------
   // Hit bookkeeping
@@ -104,9 +104,39 @@ module fold_front_writer #(
   // distance back from the newest call to the first adapter call
   assign reach = span_empty ? 7'(matched_now - 1'b1) : 7'(in_offset) + 7'(length) - 7'd1;
 
-  assign mark_now  = in_valid & in_hit & (reach <= 7'(count) - 7'(pop));
-  assign mark_head = in_valid & in_hit & pop & (reach == 7'(count));
-  assign rewind    = in_valid & in_hit & (reach > 7'(count));
+  // The span of a hit is registered with the call, off the queue's paths.
+  logic        push_valid;
+  logic        push_first;
+  logic        push_last;
+  logic [16:0] push_call;
+  logic        push_hit;
+  logic [3:0]  push_offset;
+  logic [11:0] push_span;
+  logic        push_span_empty;
+  logic [6:0]  push_reach;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      push_valid <= 1'b0;
+    end else begin
+      push_valid <= in_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    push_first      <= in_first;
+    push_last       <= in_last;
+    push_call       <= in_call;
+    push_hit        <= in_hit & in_valid;
+    push_offset     <= in_offset;
+    push_span       <= span[11:0];
+    push_span_empty <= span_empty;
+    push_reach      <= reach;
+  end
+
+  assign mark_now  = push_valid & push_hit & (push_reach <= 7'(count) - 7'(pop));
+  assign mark_head = push_valid & push_hit & pop & (push_reach == 7'(count));
+  assign rewind    = push_valid & push_hit & (push_reach > 7'(count));
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -121,7 +151,7 @@ module fold_front_writer #(
 
     clock_gate u_gate (
       .clk         (clk),
-      .enable      (in_valid && push_ptr == IW'(i)),
+      .enable      (push_valid && push_ptr == IW'(i)),
       .test_enable (scan_en),
       .gated_clk   (entry_clock)
     );
@@ -129,7 +159,7 @@ module fold_front_writer #(
     logic [18:0] value;
 
     always_ff @(posedge entry_clock) begin
-      value <= {in_first, in_last, in_call};
+      value <= {push_first, push_last, push_call};
     end
 
     assign entry_call[i]  = value[16:0];
@@ -139,14 +169,14 @@ module fold_front_writer #(
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < DEPTH; i++) begin
-      if (in_valid && IW'(i) == push_ptr) begin
-        entry_discard[i] <= in_hit && reach == '0;
-        entry_hit[i]     <= in_hit && in_offset == '0;
+      if (push_valid && IW'(i) == push_ptr) begin
+        entry_discard[i] <= push_hit && push_reach == '0;
+        entry_hit[i]     <= push_hit && push_offset == '0;
       end else begin
-        if (mark_now && IW'(i) == back(push_ptr, reach)) begin
+        if (mark_now && IW'(i) == back(push_ptr, push_reach)) begin
           entry_discard[i] <= 1'b1;
         end
-        if (in_valid && in_hit && IW'(i) == back(push_ptr, 7'(in_offset))) begin
+        if (push_valid && push_hit && IW'(i) == back(push_ptr, 7'(push_offset))) begin
           entry_hit[i] <= 1'b1;
         end
       end
@@ -160,14 +190,14 @@ module fold_front_writer #(
       count    <= '0;
       flushing <= 1'b0;
     end else begin
-      if (in_valid) begin
+      if (push_valid) begin
         push_ptr <= (push_ptr == IW'(DEPTH - 1)) ? '0 : push_ptr + 1'b1;
       end
       if (pop) begin
         pop_ptr <= (pop_ptr == IW'(DEPTH - 1)) ? '0 : pop_ptr + 1'b1;
       end
-      count <= count + (IW + 1)'(in_valid) - (IW + 1)'(pop);
-      if (in_valid && in_last) begin
+      count <= count + (IW + 1)'(push_valid) - (IW + 1)'(pop);
+      if (push_valid && push_last) begin
         flushing <= 1'b1;
       end else if (pop && entry_last[pop_ptr]) begin
         flushing <= 1'b0;
@@ -245,14 +275,14 @@ module fold_front_writer #(
 
     // Rewind over adapter calls already written
     if (rewind) begin
-      close_length = span_empty ? 12'd0 : span[11:0];
+      close_length = push_span_empty ? 12'd0 : push_span;
       if (phase_now == PASS) begin
         kept_length = (close_length > cap) ? cap[9:0] : close_length[9:0];
         rewind_addr = start_addr + kept_length;
       end else begin
-        rewind_addr = write_addr - 10'(reach - 7'(count));
+        rewind_addr = write_addr - 10'(push_reach - 7'(count));
       end
-      close           = !span_empty;
+      close           = !push_span_empty;
       discarding_next = 1'b1;
       addr_next       = rewind_addr;
       if (rewind_addr[0] && rewind_addr == write_addr) begin
@@ -422,8 +452,10 @@ module fold_front_writer #(
   logic [9:0] release_base;
 
   assign release_step   = (length == '0) ? 10'd1 : 10'(length);
-  assign release_base   = addr_next - release_step;
-  assign release_target = close ? addr_next : (release_base & 10'h3fe);
+  // The release pointer follows the registered write pointer and events one
+  // cycle late, which keeps it behind the event that closes a subread.
+  assign release_base   = write_addr - release_step;
+  assign release_target = (event_valid && event_close) ? event_last + 1'b1 : (release_base & 10'h3fe);
 
   assign release_gain = release_target - released;
 
@@ -456,13 +488,13 @@ module fold_front_writer #(
     if (!reset_n) begin
       closes_pending <= '0;
     end else begin
-      closes_pending <= closes_pending + 3'((mark_now || mark_head) && !span_empty) - 3'(close_marked);
+      closes_pending <= closes_pending + 3'((mark_now || mark_head) && !push_span_empty) - 3'(close_marked);
     end
   end
 
   assign release_addr = released;
   assign next_addr    = write_addr;
   assign popped       = pop;
-  assign idle         = (count == '0) & ~flushing;
+  assign idle         = ~push_valid & (count == '0) & ~flushing;
 
 endmodule
