@@ -92,5 +92,14 @@ if build emitter emitter_tb "" $emitter_files; then
   done
 fi
 
+# four-state reset check (Icarus)
+reset_files="tests/unit/back/reset_tb.sv rtl/engine/fold_band.sv rtl/engine/fold_band_cell.sv rtl/engine/fold_band_minimum.sv rtl/engine/fold_walker.sv rtl/engine/fold_accumulator.sv rtl/engine/fold_accumulator_update.sv rtl/engine/fold_emitter.sv rtl/common/clock_gate.sv rtl/common/sram_256x128.sv"
+if iverilog -g2012 -o $work/reset.vvp $reset_files $models > $work/reset.build.log 2>&1; then
+  check reset vvp $work/reset.vvp
+else
+  echo "reset: build FAIL (see $work/reset.build.log)"
+  failures=$((failures + 1))
+fi
+
 echo "back-end unit benches: $passes passed, $failures failed"
 [ $failures -eq 0 ]
