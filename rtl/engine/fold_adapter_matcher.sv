@@ -79,51 +79,130 @@ module fold_adapter_matcher #(
   // Column update
   // --------------------------------------------------------------------------
 
-  logic [ROWS-1:0]    vertical_plus;
-  logic [ROWS-1:0]    vertical_minus;
-  logic [ROWS-1:0]    plus_in;
-  logic [ROWS-1:0]    minus_in;
-  logic [ROWS-1:0]    cross_vertical;
-  logic [ROWS-1:0]    cross_horizontal;
-  logic [ROWS-1:0]    horizontal_plus;
-  logic [ROWS-1:0]    horizontal_minus;
+  // The column is split after row 24 and the upper half runs one cycle
+  // behind the lower half, taking its carry and edge deltas from registers.
+  // This halves the adder in the column loop.
+  localparam int LOW  = 25;
+  localparam int HIGH = ROWS - LOW;
+
+  logic [LOW-1:0]     low_plus;
+  logic [LOW-1:0]     low_minus;
+  logic [LOW-1:0]     low_plus_in;
+  logic [LOW-1:0]     low_minus_in;
+  logic [LOW-1:0]     low_cross_vertical;
+  logic [LOW-1:0]     low_cross_horizontal;
+  logic [LOW-1:0]     low_horizontal_plus;
+  logic [LOW-1:0]     low_horizontal_minus;
+  logic [LOW:0]       low_sum;
+  logic               low_valid;
+  logic               low_first;
+  logic               low_last;
+  logic [PAYLOAD-1:0] low_payload;
+  logic [HIGH-1:0]    low_match_high;
+  logic               low_carry;
+  logic               low_edge_plus;
+  logic               low_edge_minus;
+
+  assign low_plus_in          = s0_first ? '1 : low_plus;
+  assign low_minus_in         = s0_first ? '0 : low_minus;
+  assign low_sum              = (LOW + 1)'(s0_match[LOW-1:0] & low_plus_in) + (LOW + 1)'(low_plus_in);
+  assign low_cross_vertical   = s0_match[LOW-1:0] | low_minus_in;
+  assign low_cross_horizontal = (low_sum[LOW-1:0] ^ low_plus_in) | s0_match[LOW-1:0];
+  assign low_horizontal_plus  = low_minus_in | ~(low_cross_horizontal | low_plus_in);
+  assign low_horizontal_minus = low_plus_in & low_cross_horizontal;
+
+  logic low_clock;
+
+  clock_gate u_low_gate (
+    .clk         (clk),
+    .enable      (s0_valid),
+    .test_enable (scan_en),
+    .gated_clk   (low_clock)
+  );
+
+  // row zero of a substring search has no horizontal delta, so zeros shift in
+  always_ff @(posedge low_clock) begin
+    low_plus       <= {low_horizontal_minus[LOW-2:0], 1'b0}
+                    | ~(low_cross_vertical | {low_horizontal_plus[LOW-2:0], 1'b0});
+    low_minus      <= {low_horizontal_plus[LOW-2:0], 1'b0} & low_cross_vertical;
+    low_first      <= s0_first;
+    low_last       <= s0_last;
+    low_payload    <= s0_payload;
+    low_match_high <= s0_match[ROWS-1:LOW];
+    low_carry      <= low_sum[LOW];
+    low_edge_plus  <= low_horizontal_plus[LOW-1];
+    low_edge_minus <= low_horizontal_minus[LOW-1];
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      low_valid <= 1'b0;
+    end else begin
+      low_valid <= s0_valid;
+    end
+  end
+
+  logic [HIGH-1:0]    high_plus;
+  logic [HIGH-1:0]    high_minus;
+  logic [HIGH-1:0]    high_plus_in;
+  logic [HIGH-1:0]    high_minus_in;
+  logic [HIGH-1:0]    high_cross_vertical;
+  logic [HIGH-1:0]    high_cross_horizontal;
+  // the top row's horizontal deltas shift out of the column
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [HIGH-1:0]    high_horizontal_plus;
+  logic [HIGH-1:0]    high_horizontal_minus;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [HIGH-1:0]    high_sum;
   logic               s1_valid;
   logic               s1_first;
   logic               s1_last;
   logic [PAYLOAD-1:0] s1_payload;
+  logic               pick_plus;
+  logic               pick_minus;
 
-  assign plus_in          = s0_first ? '1 : vertical_plus;
-  assign minus_in         = s0_first ? '0 : vertical_minus;
-  assign cross_vertical   = s0_match | minus_in;
-  assign cross_horizontal = (((s0_match & plus_in) + plus_in) ^ plus_in) | s0_match;
-  assign horizontal_plus  = minus_in | ~(cross_horizontal | plus_in);
-  assign horizontal_minus = plus_in & cross_horizontal;
+  assign high_plus_in          = low_first ? '1 : high_plus;
+  assign high_minus_in         = low_first ? '0 : high_minus;
+  assign high_sum              = (low_match_high & high_plus_in) + high_plus_in + HIGH'(low_carry);
+  assign high_cross_vertical   = low_match_high | high_minus_in;
+  assign high_cross_horizontal = (high_sum ^ high_plus_in) | low_match_high;
+  assign high_horizontal_plus  = high_minus_in | ~(high_cross_horizontal | high_plus_in);
+  assign high_horizontal_minus = high_plus_in & high_cross_horizontal;
 
-  // row zero of a substring search has no horizontal delta, so zeros shift in
-  logic column_clock;
+  logic high_clock;
 
-  clock_gate u_column_gate (
+  clock_gate u_high_gate (
     .clk         (clk),
-    .enable      (s0_valid),
+    .enable      (low_valid),
     .test_enable (scan_en),
-    .gated_clk   (column_clock)
+    .gated_clk   (high_clock)
   );
 
-  always_ff @(posedge column_clock) begin
-    vertical_plus  <= (horizontal_minus << 1) | ~(cross_vertical | (horizontal_plus << 1));
-    vertical_minus <= (horizontal_plus << 1) & cross_vertical;
-    s1_first       <= s0_first;
-    s1_last        <= s0_last;
-    s1_payload     <= s0_payload;
+  // the lower half's registers still hold this column, so its score bit is taken now
+  always_ff @(posedge high_clock) begin
+    high_plus  <= {high_horizontal_minus[HIGH-2:0], low_edge_minus}
+                | ~(high_cross_vertical | {high_horizontal_plus[HIGH-2:0], low_edge_plus});
+    high_minus <= {high_horizontal_plus[HIGH-2:0], low_edge_plus} & high_cross_vertical;
+    s1_first   <= low_first;
+    s1_last    <= low_last;
+    s1_payload <= low_payload;
+    pick_plus  <= low_plus[5'(length)];
+    pick_minus <= low_minus[5'(length)];
   end
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       s1_valid <= 1'b0;
     end else begin
-      s1_valid <= s0_valid;
+      s1_valid <= low_valid;
     end
   end
+
+  logic score_plus;
+  logic score_minus;
+
+  assign score_plus  = (length < 6'(LOW)) ? pick_plus : high_plus[5'(length - 6'(LOW))];
+  assign score_minus = (length < 6'(LOW)) ? pick_minus : high_minus[5'(length - 6'(LOW))];
 
   // --------------------------------------------------------------------------
   // Score
@@ -134,7 +213,7 @@ module fold_adapter_matcher #(
   logic [5:0] distance;
 
   assign score_base = s1_first ? length : score;
-  assign distance   = score_base + 6'(vertical_minus[length]) - 6'(vertical_plus[length]);
+  assign distance   = score_base + 6'(score_minus) - 6'(score_plus);
 
   logic score_clock;
 
