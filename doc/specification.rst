@@ -52,6 +52,34 @@ Record accumulator  partition  Four 256x128 SRAMs of per-position records
 Emitter             partition  Header and consensus records, cut subreads
 =================== ========== =================================================
 
+.. _sizes:
+
+1.2 Size and band width
+-----------------------
+
+The plan estimated 21,000 cells for the partition as placed, 11,000 for the
+top's own logic and about 95,000 in all. The first synthesis and placement
+of the complete RTL measured the following (flow run ``fe-p1`` and the
+synthesis runs before it).
+
+============================== ============ ============
+Count                          BAND_W 64    BAND_W 48
+============================== ============ ============
+Partition, first synthesis     51,797       48,920
+Partition, first placement     51,257       not run
+Partition flops                7,296        7,086
+Top's own logic, synthesis     10,572       10,572
+============================== ============ ============
+
+Clock tree, hold repair at the SRAM inputs and shift hold repair were
+estimated from the first placement at about 3,500 more cells. The
+partition therefore stays near 2.4 times its estimate at either width, so
+``BAND_W`` is set to 48, the width nearest the estimate, and the planned
+size is corrected to about 52,000 cells for the partition and about
+220,000 for the block as placed. No logic was added or removed to reach a
+count. The locked size limit of the partition (42,000 planned cells, with
+synthesis allowed 1.5 times that) holds at this width.
+
 2. Clocks and resets
 ====================
 
