@@ -198,11 +198,37 @@ module fold_adapter_matcher #(
     end
   end
 
-  logic score_plus;
-  logic score_minus;
+  // the last pattern row's deltas are selected in a stage of their own
+  logic               s2_valid;
+  logic               s2_first;
+  logic               s2_last;
+  logic [PAYLOAD-1:0] s2_payload;
+  logic               score_plus;
+  logic               score_minus;
+  logic               select_clock;
 
-  assign score_plus  = (length < 6'(LOW)) ? pick_plus : high_plus[5'(length - 6'(LOW))];
-  assign score_minus = (length < 6'(LOW)) ? pick_minus : high_minus[5'(length - 6'(LOW))];
+  clock_gate u_select_gate (
+    .clk         (clk),
+    .enable      (s1_valid),
+    .test_enable (scan_en),
+    .gated_clk   (select_clock)
+  );
+
+  always_ff @(posedge select_clock) begin
+    s2_first    <= s1_first;
+    s2_last     <= s1_last;
+    s2_payload  <= s1_payload;
+    score_plus  <= (length < 6'(LOW)) ? pick_plus : high_plus[5'(length - 6'(LOW))];
+    score_minus <= (length < 6'(LOW)) ? pick_minus : high_minus[5'(length - 6'(LOW))];
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      s2_valid <= 1'b0;
+    end else begin
+      s2_valid <= s1_valid;
+    end
+  end
 
   // --------------------------------------------------------------------------
   // Score
@@ -212,14 +238,14 @@ module fold_adapter_matcher #(
   logic [5:0] score_base;
   logic [5:0] distance;
 
-  assign score_base = s1_first ? length : score;
+  assign score_base = s2_first ? length : score;
   assign distance   = score_base + 6'(score_minus) - 6'(score_plus);
 
   logic score_clock;
 
   clock_gate u_score_gate (
     .clk         (clk),
-    .enable      (s1_valid),
+    .enable      (s2_valid),
     .test_enable (scan_en),
     .gated_clk   (score_clock)
   );
@@ -247,11 +273,11 @@ module fold_adapter_matcher #(
   logic       better;
 
   always_comb begin
-    candidate_next = s1_first ? 1'b0 : candidate;
+    candidate_next = s2_first ? 1'b0 : candidate;
     age_next       = age + 1'b1;
     best_next      = best;
     offset_next    = offset + 1'b1;
-    suppress_next  = s1_first ? 6'd0 : suppress;
+    suppress_next  = s2_first ? 6'd0 : suppress;
     hit            = 1'b0;
     better         = distance < best;
 
@@ -264,7 +290,7 @@ module fold_adapter_matcher #(
         best_next   = distance;
         offset_next = 4'd0;
       end
-      if (age_next == limit || s1_last) begin
+      if (age_next == limit || s2_last) begin
         hit = 1'b1;
       end
     end else if (distance <= 6'(limit)) begin
@@ -272,7 +298,7 @@ module fold_adapter_matcher #(
       age_next       = 4'd0;
       best_next      = distance;
       offset_next    = 4'd0;
-      if (limit == 4'd0 || s1_last) begin
+      if (limit == 4'd0 || s2_last) begin
         hit = 1'b1;
       end
     end
@@ -288,7 +314,7 @@ module fold_adapter_matcher #(
     if (!reset_n) begin
       candidate <= 1'b0;
       suppress  <= 6'd0;
-    end else if (s1_valid) begin
+    end else if (s2_valid) begin
       candidate <= candidate_next;
       suppress  <= suppress_next;
     end
@@ -308,14 +334,14 @@ module fold_adapter_matcher #(
     if (!reset_n) begin
       out_valid <= 1'b0;
     end else begin
-      out_valid <= s1_valid;
+      out_valid <= s2_valid;
     end
   end
 
   always_ff @(posedge score_clock) begin
-    out_first   <= s1_first;
-    out_last    <= s1_last;
-    out_payload <= s1_payload;
+    out_first   <= s2_first;
+    out_last    <= s2_last;
+    out_payload <= s2_payload;
     out_hit     <= hit;
     out_offset  <= offset_next;
   end
