@@ -46,6 +46,16 @@ module fold_front_writer #(
 
   localparam int IW = $clog2(DEPTH);
 
+  logic        push_valid;
+  logic        push_first;
+  logic        push_last;
+  logic [16:0] push_call;
+  logic        push_hit;
+  logic [3:0]  push_offset;
+  logic [11:0] push_span;
+  logic        push_span_empty;
+  logic [6:0]  push_reach;
+
   typedef enum logic [1:0] {
     TEMPLATE = 2'd0,
     PASS     = 2'd1,
@@ -105,15 +115,6 @@ module fold_front_writer #(
   assign reach = span_empty ? 7'(matched_now - 1'b1) : 7'(in_offset) + 7'(length) - 7'd1;
 
   // The span of a hit is registered with the call, off the queue's paths.
-  logic        push_valid;
-  logic        push_first;
-  logic        push_last;
-  logic [16:0] push_call;
-  logic        push_hit;
-  logic [3:0]  push_offset;
-  logic [11:0] push_span;
-  logic        push_span_empty;
-  logic [6:0]  push_reach;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
