@@ -122,14 +122,19 @@ module ccs_tb;
   // Checkers
   // ==========================================================================
 
-  logic random_start = 1'b0;
-  logic final_check  = 1'b0;
+  logic random_start  = 1'b0;
+  logic final_check   = 1'b0;
+  logic counter_clear = 1'b0;
   int   stream_errors;
   logic stream_broken;
   int   stream_outstanding;
   int   stream_required_left;
   int   stream_quiet_cycles;
   int   stream_beats;
+  int   engine_holds [4];
+  bit   engine_took [4];
+  bit   engine_open [4];
+  bit   random_epoch;
   int   trace_errors;
   int   trace_words;
 
@@ -146,12 +151,17 @@ module ccs_tb;
     .in_data       (in_data),
     .random_start  (random_start),
     .final_check   (final_check),
+    .counter_clear (counter_clear),
     .errors        (stream_errors),
     .broken        (stream_broken),
     .outstanding   (stream_outstanding),
     .required_left (stream_required_left),
     .quiet_cycles  (stream_quiet_cycles),
-    .beats         (stream_beats)
+    .beats         (stream_beats),
+    .engine_holds  (engine_holds),
+    .engine_took   (engine_took),
+    .engine_open   (engine_open),
+    .random_traffic(random_epoch)
   );
 
   ccs_tb_trace u_trace (
@@ -370,6 +380,7 @@ module ccs_tb;
   logic [1:0]   r_stall_resp      = '0;
   int           axi_transfers     = 0;
   int           axi_abandoned     = 0;
+  logic [31:0]  axi_read_value    = '0;
 
   function automatic logic [31:0] axi_random();
     axi_state = xorshift(axi_state);
@@ -488,6 +499,7 @@ module ccs_tb;
       end
       else if (axi_is_read) begin
         if (read_open && s_axil_rvalid && s_axil_rready) begin
+          axi_read_value = s_axil_rdata;
           if (axi_checked && ((s_axil_rdata ^ axi_data) & axi_mask) != 32'h0)
             report($sformatf("READ 0x%03x returned %08x, the model gives %08x in the bits %08x",
                              axi_address, s_axil_rdata, axi_data, axi_mask));
@@ -500,6 +512,8 @@ module ccs_tb;
       end
       else begin
         if (write_open && s_axil_bvalid && s_axil_bready) begin
+          if (axi_address[11:2] == 10'h001 && axi_strobes[0] && axi_data[0])
+            counter_clear <= 1'b1;
           axi_busy = 1'b0;
           axi_transfers++;
           progress = 1'b1;
@@ -768,9 +782,23 @@ module ccs_tb;
         if (phase == 0) begin
           if (stream_required_left != 0 || stream_quiet_cycles < QuietCycles)
             return 1'b0;
+          phase = 1;
+          count = 0;
+        end
+        if (phase == 1) begin
+          if (!axi_sample || axi_busy)
+            return 1'b0;
+          if (count > 0)
+            busy_reads[count - 1] = axi_read_value;
+          if (count < 8) begin
+            axi_start(1'b1, 12'h100 + 12'(16 * (count % 4)), '0, '0, '0, 1'b0);
+            count++;
+            return 1'b0;
+          end
+          check_busy();
           final_check <= 1'b1;
           count        = 3;
-          phase        = 1;
+          phase        = 2;
         end
         else begin
           progress = 1'b1;
@@ -786,6 +814,31 @@ module ccs_tb;
         return 1'b1;
       end
     endcase
+  endfunction
+
+  // ENG*_BUSY has no exact model value, but an engine that never took a
+  // well since the last core reset counts nothing, an engine holds each
+  // well at least from its start-of-read beat to its end-of-read beat, and
+  // an idle engine stops counting. Each engine is read twice, after the
+  // stream has been quiet.
+  logic [31:0]  busy_reads [8];
+
+  function automatic void check_busy();
+    if (random_epoch)
+      return;
+    for (int engine = 0; engine < 4; engine++) begin
+      logic [31:0] first;
+      logic [31:0] second;
+      first  = busy_reads[engine];
+      second = busy_reads[engine + 4];
+      if (!engine_took[engine] && first != 32'h0)
+        report($sformatf("ENG%0d_BUSY reads %0d, but the engine took no well since the core reset", engine, first));
+      if (engine_took[engine] && longint'(first) < longint'(engine_holds[engine]))
+        report($sformatf("ENG%0d_BUSY reads %0d, fewer than the %0d cycles from start to end of read of its wells",
+                         engine, first, engine_holds[engine]));
+      if (!engine_open[engine] && second != first)
+        report($sformatf("ENG%0d_BUSY moved from %0d to %0d while the engine was idle", engine, first, second));
+    end
   endfunction
 
   function automatic void sequence_step();
@@ -844,8 +897,9 @@ module ccs_tb;
     cycle++;
     axi_sample   = !aclk;
     progress     = 1'b0;
-    random_start <= 1'b0;
-    final_check  <= 1'b0;
+    random_start  <= 1'b0;
+    final_check   <= 1'b0;
+    counter_clear <= 1'b0;
 
     check_ingress();
     if (beat_accepted)

@@ -15,12 +15,17 @@ module ccs_tb_stream (
   input  logic [63:0]  in_data,
   input  logic         random_start,
   input  logic         final_check,
+  input  logic         counter_clear,
   output int           errors,
   output logic         broken,
   output int           outstanding,
   output int           required_left,
   output int           quiet_cycles,
-  output int           beats
+  output int           beats,
+  output int           engine_holds [4],
+  output bit           engine_took [4],
+  output bit           engine_open [4],
+  output bit           random_traffic
 );
 
   localparam int ExpectWords  = 1 << 18;
@@ -112,8 +117,12 @@ module ccs_tb_stream (
     int           first;
     bit           open;
 
-    errors        = 0;
-    broken        = 1'b0;
+    errors         = 0;
+    broken         = 1'b0;
+    engine_holds   = '{4{0}};
+    engine_took    = '{4{1'b0}};
+    engine_open    = '{4{1'b0}};
+    random_traffic = 1'b0;
     outstanding   = 0;
     required_left = 0;
     quiet_cycles  = 0;
@@ -200,6 +209,10 @@ module ccs_tb_stream (
   int           listed_wells      = 0;
   logic [26:0]  open_tag [4];
   bit           open_slot [4]     = '{4{1'b0}};
+  int           hold_tally [4]    = '{4{0}};
+  longint       open_cycle [4]    = '{4{0}};
+  longint       sample_count      = 0;
+  bit           took_well [4]     = '{4{1'b0}};
 
   function automatic bit same_records(input int packet);
     if (packet_length[packet] != received_count)
@@ -323,7 +336,8 @@ module ccs_tb_stream (
 
   // A well's packets are listed once its end-of-read beat is in, as the
   // model lists them. Protocol errors are replayed so that their beats
-  // close nothing.
+  // close nothing. A well takes the lowest free engine, so the slot of the
+  // replayed table is the engine.
   function automatic void list_well(input logic [26:0] tag);
     int first;
     if (listed_wells >= well_count || well_tag[listed_wells] != tag)
@@ -352,11 +366,14 @@ module ccs_tb_stream (
       slot            = free;
       open_slot[slot] = 1'b1;
       open_tag[slot]  = beat[63:37];
+      took_well[slot]  = 1'b1;
+      open_cycle[slot] = sample_count;
     end
     else if (slot < 0)
       return;
     if (beat[36]) begin
       open_slot[slot] = 1'b0;
+      hold_tally[slot] += int'(sample_count - open_cycle[slot]) + 1;
       list_well(beat[63:37]);
     end
   endfunction
@@ -389,6 +406,7 @@ module ccs_tb_stream (
   always @(negedge clk) begin
     bit taken;
     taken = 1'b0;
+    sample_count++;
 
     if (judged) begin
       if (!reset_previous && m_axis_tvalid)
@@ -422,9 +440,15 @@ module ccs_tb_stream (
       in_packet = 1'b0;
       unchecked = 1'b0;
       judged    = 1'b1;
-      open_slot = '{4{1'b0}};
+      open_slot  = '{4{1'b0}};
+      took_well  = '{4{1'b0}};
+      hold_tally = '{4{0}};
     end
     reset_previous = rst_n;
+
+    if (counter_clear) begin
+      hold_tally = '{4{0}};
+    end
 
     if (final_check)
       list_missing();
@@ -435,7 +459,11 @@ module ccs_tb_stream (
     outstanding   <= waiting_count;
     required_left <= left_count;
     quiet_cycles  <= idle_count;
-    beats         <= beat_count;
+    beats          <= beat_count;
+    engine_holds   <= hold_tally;
+    engine_took    <= took_well;
+    engine_open    <= open_slot;
+    random_traffic <= unchecked;
   end
 
 endmodule
