@@ -90,8 +90,14 @@ module fold_front_writer #(
     return IW'(wrapped);
   endfunction
 
-  assign pop = (count != '0) & ~pause
-             & (flushing | ((IW + 1)'(count) + (IW + 1)'(push_valid) > (IW + 1)'(limit) + 1'b1));
+  // The pop decision is registered from the next state. A word repair
+  // stops the queue one cycle late, which is safe because the call that
+  // leaves in that cycle still lies inside the adapter being removed.
+  logic [IW:0] count_next;
+  logic        flushing_next;
+
+  assign count_next    = count + (IW + 1)'(push_valid) - (IW + 1)'(pop);
+  assign flushing_next = (push_valid && push_last) || (flushing && !(pop && entry_last[pop_ptr]));
 
   // --------------------------------------------------------------------------
   // Hit bookkeeping
@@ -190,6 +196,7 @@ module fold_front_writer #(
       pop_ptr  <= '0;
       count    <= '0;
       flushing <= 1'b0;
+      pop      <= 1'b0;
     end else begin
       if (push_valid) begin
         push_ptr <= (push_ptr == IW'(DEPTH - 1)) ? '0 : push_ptr + 1'b1;
@@ -197,12 +204,10 @@ module fold_front_writer #(
       if (pop) begin
         pop_ptr <= (pop_ptr == IW'(DEPTH - 1)) ? '0 : pop_ptr + 1'b1;
       end
-      count <= count + (IW + 1)'(push_valid) - (IW + 1)'(pop);
-      if (push_valid && push_last) begin
-        flushing <= 1'b1;
-      end else if (pop && entry_last[pop_ptr]) begin
-        flushing <= 1'b0;
-      end
+      count    <= count_next;
+      flushing <= flushing_next;
+      pop      <= (count_next != '0) & ~(pause & ~fix_return)
+                & (flushing_next | ((IW + 1)'(count_next) + (IW + 1)'(in_valid) > (IW + 1)'(limit) + 1'b1));
     end
   end
 
@@ -240,6 +245,8 @@ module fold_front_writer #(
   logic [11:0] close_length;
   logic        close_by_end;
   logic        close_marked;
+  logic        advanced;
+  logic [9:0]  last_addr;
   logic        capped_now;
   phase_t      phase_now;
   logic        well_end;
@@ -272,6 +279,7 @@ module fold_front_writer #(
     phase_now       = (pop && !rewind && head_first) ? TEMPLATE : phase;
     well_end        = 1'b0;
     fix_start       = 1'b0;
+    advanced        = 1'b0;
     rewind_addr     = write_addr;
 
     // Rewind over adapter calls already written
@@ -320,6 +328,7 @@ module fold_front_writer #(
         end
       end else begin
         if (!(phase_next == PASS && kept_next >= cap)) begin
+          advanced  = 1'b1;
           addr_next = write_addr + 1'b1;
           if (write_addr[0]) begin
             write_next      = 1'b1;
@@ -348,6 +357,15 @@ module fold_front_writer #(
     end
 
     capped_now = phase_now == PASS && close_length > cap;
+
+    // last call written, without the write pointer's own carry chain
+    if (rewind) begin
+      last_addr = rewind_addr - 1'b1;
+    end else if (advanced) begin
+      last_addr = write_addr;
+    end else begin
+      last_addr = write_addr - 1'b1;
+    end
 
     // The first subread with calls is the template
     if (close && phase_now == TEMPLATE) begin
@@ -478,7 +496,7 @@ module fold_front_writer #(
 
   always_ff @(posedge event_clock) begin
     event_close    <= close;
-    event_last     <= addr_next - 1'b1;
+    event_last     <= last_addr;
     event_length   <= close_length;
     event_capped   <= capped_now;
     event_open     <= close_by_end && !capped_now;
