@@ -111,6 +111,12 @@ module fold_front_writer #(
   logic        mark_now;
   logic        mark_head;
   logic        rewind;
+  logic        rewind_apply;
+  logic        rewind_pass;
+  logic [11:0] rewind_length;
+  logic [9:0]  rewind_kept;
+  logic [9:0]  rewind_other;
+  logic [11:0] span_length;
 
   // positions of the current subread up to the call being pushed, saturating
   assign matched_now = in_first ? 12'd1 : ((matched == 12'hfff) ? matched : matched + 1'b1);
@@ -206,7 +212,7 @@ module fold_front_writer #(
       end
       count    <= count_next;
       flushing <= flushing_next;
-      pop      <= (count_next != '0) & ~(pause & ~fix_return)
+      pop      <= (count_next != '0) & ~((pause & ~fix_return) | fix_start)
                 & (flushing_next | ((IW + 1)'(count_next) + (IW + 1)'(in_valid) > (IW + 1)'(limit) + 1'b1));
     end
   end
@@ -250,7 +256,6 @@ module fold_front_writer #(
   logic        capped_now;
   phase_t      phase_now;
   logic        well_end;
-  logic [9:0]  kept_length;
   logic        fix_start;
   logic [9:0]  rewind_addr;
 
@@ -275,23 +280,23 @@ module fold_front_writer #(
     close_length    = kept_positions;
     close_by_end    = 1'b0;
     close_marked    = 1'b0;
-    kept_length     = '0;
     phase_now       = (pop && !rewind && head_first) ? TEMPLATE : phase;
     well_end        = 1'b0;
     fix_start       = 1'b0;
     advanced        = 1'b0;
     rewind_addr     = write_addr;
 
-    // Rewind over adapter calls already written
+    // Rewind over adapter calls already written. The discard starts at once
+    // and the write pointer moves back in the next cycle, when the call
+    // that leaves the queue is still an adapter call.
     if (rewind) begin
-      close_length = push_span_empty ? 12'd0 : push_span;
-      if (phase_now == PASS) begin
-        kept_length = (close_length > cap) ? cap[9:0] : close_length[9:0];
-        rewind_addr = start_addr + kept_length;
-      end else begin
-        rewind_addr = write_addr - 10'(push_reach - 7'(count));
-      end
-      close           = !push_span_empty;
+      discarding_next = 1'b1;
+    end
+
+    if (rewind_apply) begin
+      rewind_addr     = rewind_pass ? start_addr + rewind_kept : rewind_other;
+      close           = rewind_length != '0;
+      close_length    = rewind_length;
       discarding_next = 1'b1;
       addr_next       = rewind_addr;
       if (rewind_addr[0] && rewind_addr == write_addr) begin
@@ -324,7 +329,7 @@ module fold_front_writer #(
         if (head_hit) begin
           discarding_next = 1'b0;
           kept_next       = '0;
-          start_next      = write_addr;
+          start_next      = addr_next;
         end
       end else begin
         if (!(phase_next == PASS && kept_next >= cap)) begin
@@ -359,7 +364,7 @@ module fold_front_writer #(
     capped_now = phase_now == PASS && close_length > cap;
 
     // last call written, without the write pointer's own carry chain
-    if (rewind) begin
+    if (rewind_apply) begin
       last_addr = rewind_addr - 1'b1;
     end else if (advanced) begin
       last_addr = write_addr;
@@ -424,6 +429,26 @@ module fold_front_writer #(
       pack_even <= fix_data;
     end else begin
       pack_even <= pack_next;
+    end
+  end
+
+
+  assign span_length = push_span_empty ? 12'd0 : push_span;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      rewind_apply <= 1'b0;
+    end else begin
+      rewind_apply <= rewind;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rewind) begin
+      rewind_pass   <= phase == PASS;
+      rewind_length <= span_length;
+      rewind_kept   <= (span_length > cap) ? cap[9:0] : span_length[9:0];
+      rewind_other  <= write_addr - 10'(push_reach - 7'(count));
     end
   end
 
