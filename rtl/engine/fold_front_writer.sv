@@ -111,6 +111,7 @@ module fold_front_writer #(
   logic        mark_now;
   logic        mark_head;
   logic        rewind;
+  logic        fix_start;
   logic        rewind_apply;
   logic        rewind_pass;
   logic [11:0] rewind_length;
@@ -256,7 +257,6 @@ module fold_front_writer #(
   logic        capped_now;
   phase_t      phase_now;
   logic        well_end;
-  logic        fix_start;
   logic [9:0]  rewind_addr;
 
   assign head_call    = entry_call[pop_ptr];

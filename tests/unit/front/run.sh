@@ -52,6 +52,32 @@ build() {
 
 passed=0
 failed=0
+
+# read_slang, as synthesis uses it, is stricter than Verilator about order
+cat > "$work/macro_stubs.sv" <<'STUBS'
+(* blackbox *) module fakeram7_256x34 (output [33:0] rd_out, input [7:0] addr_in, input we_in,
+  input [33:0] wd_in, input clk, input ce_in); endmodule
+(* blackbox *) module fakeram7_128x64 (output [63:0] rd_out, input [6:0] addr_in, input we_in,
+  input [63:0] wd_in, input clk, input ce_in); endmodule
+(* blackbox *) module ICGx1_ASAP7_75t_R (input CLK, input ENA, input SE, output GCLK); endmodule
+STUBS
+slang_files=(
+  "$rtl"/engine/fold_front*.sv
+  "$rtl/engine/fold_beat_queue.sv"
+  "$rtl/engine/fold_adapter_matcher.sv"
+  "$rtl"/engine/fold_pass_buffer*.sv
+  "$rtl/engine/fold_template_store.sv"
+  "$rtl/common/sram_256x34.sv"
+  "$rtl/common/sram_128x64.sv"
+  "$rtl/common/clock_gate.sv"
+)
+if TMPDIR=/tmp yosys -p "read_slang --top fold_front $work/macro_stubs.sv ${slang_files[*]}" \
+     > "$work/slang.log" 2>&1; then
+  passed=$((passed + 1))
+else
+  echo "FAIL read_slang of the front end: see $work/slang.log"
+  failed=$((failed + 1))
+fi
 run() {
   local top=$1
   shift
