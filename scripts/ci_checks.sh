@@ -59,10 +59,10 @@ done
 # Flow through global placement, floorplan targets, early sign-off
 # ----------------------------------------------------------------------------
 
-step "flow fold_engine to global placement" make --no-print-directory ci-flow
-step "floorplan and scan targets" make --no-print-directory check-floorplan
+step "flow fold_engine to global placement, floorplan and scan targets" make --no-print-directory ci-flow
 step "signoff early fold_engine" signoff_partial build/ci/fold_engine.early.log \
-  signoff/fold_engine.toml --early build/fold_engine/3_3_place_gp.odb --out build/ci/fold_engine.early
+  signoff/fold_engine.toml --early build/fold_engine/4_gplace.odb --out build/ci/fold_engine.early
+step "synthesis ccs_top" make --no-print-directory synth-ccs_top
 step "signoff early ccs_top" signoff_partial build/ci/ccs_top.early.log \
   signoff/ccs_top.toml --early build/ccs_top/1_synth.v --out build/ci/ccs_top.early
 

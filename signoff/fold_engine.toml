@@ -21,6 +21,10 @@ name = "fakeram_256x128"
 [[macro]]
 name = "fakeram7_256x34"
 
+# in the bench only, through the top level around the partition
+[[macro]]
+name = "fakeram7_256x256"
+
 # the kit ships an empty stub for this one
 [[macro]]
 name  = "fakeram7_128x64"
