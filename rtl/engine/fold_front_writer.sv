@@ -120,12 +120,17 @@ module fold_front_writer #(
   logic [11:0] span_length;
 
   // positions of the current subread up to the call being pushed, saturating
-  assign matched_now = in_first ? 12'd1 : ((matched == 12'hfff) ? matched : matched + 1'b1);
-  assign span        = 13'(matched_now) - 13'(in_offset) - 13'(length);
+  // ahead holds matched + 1 - length, so a hit's span needs one subtraction
+  logic [12:0] ahead;
+  logic        saturated;
+
+  assign saturated   = matched == 12'hfff;
+  assign matched_now = in_first ? 12'd1 : (saturated ? matched : matched + 1'b1);
+  assign span        = (in_first ? 13'd1 - 13'(length) : ahead) - 13'(in_offset);
   assign span_empty  = span[12] | (span == '0);
 
   // distance back from the newest call to the first adapter call
-  assign reach = span_empty ? 7'(matched_now - 1'b1) : 7'(in_offset) + 7'(length) - 7'd1;
+  assign reach = span_empty ? (in_first ? 7'd0 : 7'(matched)) : 7'(in_offset) + 7'(length) - 7'd1;
 
   // The span of a hit is registered with the call, off the queue's paths.
 
@@ -155,8 +160,16 @@ module fold_front_writer #(
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       matched <= '0;
+      ahead   <= '0;
     end else if (in_valid) begin
       matched <= in_hit ? 12'(in_offset) : matched_now;
+      if (in_hit) begin
+        ahead <= 13'(in_offset) + 13'd1 - 13'(length);
+      end else if (in_first) begin
+        ahead <= 13'd2 - 13'(length);
+      end else if (!saturated) begin
+        ahead <= ahead + 1'b1;
+      end
     end
   end
 
@@ -332,7 +345,7 @@ module fold_front_writer #(
           start_next      = addr_next;
         end
       end else begin
-        if (!(phase_next == PASS && kept_next >= cap)) begin
+        if (!(phase_now == PASS && kept_next >= cap)) begin
           advanced  = 1'b1;
           addr_next = write_addr + 1'b1;
           if (write_addr[0]) begin
@@ -372,13 +385,15 @@ module fold_front_writer #(
       last_addr = write_addr - 1'b1;
     end
 
-    // The first subread with calls is the template
-    if (close && phase_now == TEMPLATE) begin
-      if (close_length > 12'd2048) begin
+    // The first subread with calls is the template. Its close sets the
+    // phase and the cap one cycle later, before any call of a pass can
+    // reach the cap.
+    if (event_valid && event_close && phase == TEMPLATE && !(pop && head_first)) begin
+      if (event_length > 12'd2048) begin
         phase_next = CUT;
       end else begin
         phase_next = PASS;
-        cap_next   = close_length + (close_length >> 1);
+        cap_next   = event_length + (event_length >> 1);
       end
     end
   end
