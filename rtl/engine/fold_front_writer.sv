@@ -74,6 +74,15 @@ module fold_front_writer #(
   logic          entry_last [DEPTH];
   logic          entry_discard [DEPTH];
   logic          entry_hit [DEPTH];
+  logic          discard_in [DEPTH];
+  logic          hit_in [DEPTH];
+  logic [IW-1:0] pop_next;
+  logic [16:0]   head_call;
+  logic          head_first;
+  logic          head_last;
+  logic          head_marked;
+  logic          head_discard;
+  logic          head_hit;
   logic [IW-1:0] push_ptr;
   logic [IW-1:0] pop_ptr;
   logic [IW:0]   count;
@@ -96,8 +105,9 @@ module fold_front_writer #(
   logic [IW:0] count_next;
   logic        flushing_next;
 
+  assign pop_next      = !pop ? pop_ptr : ((pop_ptr == IW'(DEPTH - 1)) ? '0 : pop_ptr + 1'b1);
   assign count_next    = count + (IW + 1)'(push_valid) - (IW + 1)'(pop);
-  assign flushing_next = (push_valid && push_last) || (flushing && !(pop && entry_last[pop_ptr]));
+  assign flushing_next = (push_valid && push_last) || (flushing && !(pop && head_last));
 
   // --------------------------------------------------------------------------
   // Hit bookkeeping
@@ -194,21 +204,41 @@ module fold_front_writer #(
     assign entry_last[i]  = value[17];
   end
 
-  always_ff @(posedge clk) begin
+  always_comb begin
     for (int i = 0; i < DEPTH; i++) begin
       if (push_valid && IW'(i) == push_ptr) begin
-        entry_discard[i] <= push_hit && push_reach == '0;
-        entry_hit[i]     <= push_hit && push_offset == '0;
+        discard_in[i] = push_hit && push_reach == '0;
+        hit_in[i]     = push_hit && push_offset == '0;
       end else begin
-        if (mark_now && IW'(i) == back(push_ptr, push_reach)) begin
-          entry_discard[i] <= 1'b1;
-        end
-        if (push_valid && push_hit && IW'(i) == back(push_ptr, 7'(push_offset))) begin
-          entry_hit[i] <= 1'b1;
-        end
+        discard_in[i] = entry_discard[i] | (mark_now && IW'(i) == back(push_ptr, push_reach));
+        hit_in[i]     = entry_hit[i] | (push_hit && IW'(i) == back(push_ptr, 7'(push_offset)));
       end
     end
   end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < DEPTH; i++) begin
+      entry_discard[i] <= discard_in[i];
+      entry_hit[i]     <= hit_in[i];
+    end
+  end
+
+  // The entry that leaves next is held in its own register, so the queue's
+  // read multiplexer stays off the writer's paths.
+  always_ff @(posedge clk) begin
+    if (push_valid && push_ptr == pop_next) begin
+      head_call  <= push_call;
+      head_first <= push_first;
+      head_last  <= push_last;
+    end else begin
+      head_call  <= entry_call[pop_next];
+      head_first <= entry_first[pop_next];
+      head_last  <= entry_last[pop_next];
+    end
+    head_marked <= discard_in[pop_next];
+    head_hit    <= hit_in[pop_next];
+  end
+
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -221,9 +251,7 @@ module fold_front_writer #(
       if (push_valid) begin
         push_ptr <= (push_ptr == IW'(DEPTH - 1)) ? '0 : push_ptr + 1'b1;
       end
-      if (pop) begin
-        pop_ptr <= (pop_ptr == IW'(DEPTH - 1)) ? '0 : pop_ptr + 1'b1;
-      end
+      pop_ptr <= pop_next;
       count    <= count_next;
       flushing <= flushing_next;
       pop      <= (count_next != '0) & ~((pause & ~fix_return) | fix_start)
@@ -245,11 +273,6 @@ module fold_front_writer #(
   logic        fix_wait;
   logic [9:0]  released;
 
-  logic [16:0] head_call;
-  logic        head_first;
-  logic        head_last;
-  logic        head_discard;
-  logic        head_hit;
 
   phase_t      phase_next;
   logic        discarding_next;
@@ -272,11 +295,7 @@ module fold_front_writer #(
   logic        well_end;
   logic [9:0]  rewind_addr;
 
-  assign head_call    = entry_call[pop_ptr];
-  assign head_first   = entry_first[pop_ptr];
-  assign head_last    = entry_last[pop_ptr];
-  assign head_discard = entry_discard[pop_ptr] | mark_head;
-  assign head_hit     = entry_hit[pop_ptr];
+  assign head_discard = head_marked | mark_head;
 
   always_comb begin
     phase_next      = phase;
