@@ -121,6 +121,15 @@ module fold_front_writer #(
   logic        mark_now;
   logic        mark_head;
   logic        rewind;
+  logic        classify_clock;
+  logic        closed_valid;
+  logic        closed;
+  logic [9:0]  closed_last;
+  logic [11:0] closed_length;
+  logic        closed_by_end;
+  logic        closed_well_end;
+  logic        closed_clock;
+  logic        closed_capped;
   logic        fix_start;
   logic        rewind_apply;
   logic        rewind_pass;
@@ -290,7 +299,6 @@ module fold_front_writer #(
   logic        close_marked;
   logic        advanced;
   logic [9:0]  last_addr;
-  logic        capped_now;
   phase_t      phase_now;
   logic        well_end;
   logic [9:0]  rewind_addr;
@@ -393,8 +401,6 @@ module fold_front_writer #(
       end
     end
 
-    capped_now = phase_now == PASS && close_length > cap;
-
     // last call written, without the write pointer's own carry chain
     if (rewind_apply) begin
       last_addr = rewind_addr - 1'b1;
@@ -407,12 +413,12 @@ module fold_front_writer #(
     // The first subread with calls is the template. Its close sets the
     // phase and the cap one cycle later, before any call of a pass can
     // reach the cap.
-    if (event_valid && event_close && phase == TEMPLATE && !(pop && head_first)) begin
-      if (event_length > 12'd2048) begin
+    if (closed_valid && closed && phase == TEMPLATE && !(pop && head_first)) begin
+      if (closed_length > 12'd2048) begin
         phase_next = CUT;
       end else begin
         phase_next = PASS;
-        cap_next   = event_length + (event_length >> 1);
+        cap_next   = closed_length + (closed_length >> 1);
       end
     end
   end
@@ -443,6 +449,13 @@ module fold_front_writer #(
     .enable      (write_next),
     .test_enable (scan_en),
     .gated_clk   (write_clock)
+  );
+
+  clock_gate u_classify_gate (
+    .clk         (clk),
+    .enable      (closed_valid),
+    .test_enable (scan_en),
+    .gated_clk   (classify_clock)
   );
 
   clock_gate u_event_gate (
@@ -545,21 +558,37 @@ module fold_front_writer #(
     end
   end
 
+  // A close is registered first and classified (capped, open) one cycle
+  // later, off the writer's own paths.
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      event_valid <= 1'b0;
+      closed_valid <= 1'b0;
+      event_valid  <= 1'b0;
     end else begin
-      event_valid <= close | well_end;
+      closed_valid <= close | well_end;
+      event_valid  <= closed_valid;
     end
   end
 
-  always_ff @(posedge event_clock) begin
-    event_close    <= close;
-    event_last     <= last_addr;
-    event_length   <= close_length;
-    event_capped   <= capped_now;
-    event_open     <= close_by_end && !capped_now;
-    event_well_end <= well_end;
+  assign closed_clock  = event_clock;
+  assign closed_capped = phase == PASS && closed_length > cap;
+
+  always_ff @(posedge closed_clock) begin
+    closed          <= close;
+    closed_last     <= last_addr;
+    closed_length   <= close_length;
+    closed_by_end   <= close_by_end;
+    closed_well_end <= well_end;
+  end
+
+  always_ff @(posedge classify_clock) begin
+    event_close    <= closed;
+    event_last     <= closed_last;
+    event_length   <= closed_length;
+    event_capped   <= closed_capped;
+    event_open     <= closed_by_end && !closed_capped;
+    event_well_end <= closed_well_end;
   end
 
   always_ff @(posedge clk) begin
