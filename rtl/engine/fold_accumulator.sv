@@ -546,8 +546,12 @@ module fold_accumulator (
       if (stage_slot == 2'd0) begin
         fill_data <= {57'd0, 3'd1, 51'd0, stage_call};
       end else begin
-        fill_data[17*stage_slot +: 17] <= stage_call;
-        fill_data[70:68]               <= 3'(stage_slot) + 3'd1;
+        for (int slot = 1; slot < 4; slot++) begin
+          if (2'(slot) == stage_slot) begin
+            fill_data[17*slot +: 17] <= stage_call;
+          end
+        end
+        fill_data[70:68] <= 3'(stage_slot) + 3'd1;
       end
     end
   end
