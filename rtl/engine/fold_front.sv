@@ -297,8 +297,10 @@ module fold_front (
   logic        store_first;
   logic        store_last;
   logic [1:0]  store_base;
+  logic        store_half;
   logic        stream_start;
   logic        stream_strand;
+  logic        stream_half;
   logic [11:0] stream_length;
   logic        stream_stop;
 
@@ -309,9 +311,11 @@ module fold_front (
     .write_valid   (store_valid),
     .write_first   (store_first),
     .write_last    (store_last),
+    .write_half    (store_half),
     .write_base    (store_base),
     .stream_start  (stream_start),
     .stream_strand (stream_strand),
+    .stream_half   (stream_half),
     .stream_length (stream_length),
     .stream_stop   (stream_stop),
     .tpl_valid     (tpl_valid),
@@ -368,8 +372,10 @@ module fold_front (
     .store_first          (store_first),
     .store_last           (store_last),
     .store_base           (store_base),
+    .store_half           (store_half),
     .stream_start         (stream_start),
     .stream_strand        (stream_strand),
+    .stream_half          (stream_half),
     .stream_length        (stream_length),
     .stream_stop          (stream_stop),
     .pass_valid           (pass_valid),

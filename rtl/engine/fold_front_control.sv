@@ -56,8 +56,10 @@ module fold_front_control (
   output logic        store_first,
   output logic        store_last,
   output logic [1:0]  store_base,
+  output logic        store_half,
   output logic        stream_start,
   output logic        stream_strand,
+  output logic        stream_half,
   output logic [11:0] stream_length,
   output logic        stream_stop,
 
@@ -105,7 +107,6 @@ module fold_front_control (
     TEMPLATE_END = 3'd2,
     PASS_START   = 3'd3,
     PASS_ROWS    = 3'd4,
-    WELL_END     = 3'd5,
     CUT          = 3'd6
   } state_t;
 
@@ -251,6 +252,10 @@ module fold_front_control (
 
   logic        drain_take;
   logic        drain_end;
+  logic        pass_offer;
+  logic        well_owed;
+  logic [1:0]  owed;
+  logic        half;
   logic        init_offer;
   logic        init_end_offer;
   logic        init_cut_offer;
@@ -287,15 +292,15 @@ module fold_front_control (
     init_end_offer = 1'b0;
     init_cut_offer = cut;
     stage_offer    = 1'b0;
-    pass_valid    = 1'b0;
-    pass_well_end = 1'b0;
+    pass_offer    = 1'b0;
+    well_owed     = 1'b0;
     stream_start  = 1'b0;
     store_valid   = 1'b0;
     drain_take    = 1'b0;
 
     case (state)
       IDLE: begin
-        if (tag_count != '0) begin
+        if (tag_count != '0 && owed != 2'd2) begin
           tag_take    = 1'b1;
           drain_start = 1'b1;
           state_next  = TEMPLATE;
@@ -323,7 +328,8 @@ module fold_front_control (
             state_next = CUT;
           end else begin
             event_pop  = 1'b1;
-            state_next = head_well_end ? WELL_END : PASS_START;
+            well_owed  = head_well_end;
+            state_next = head_well_end ? IDLE : PASS_START;
           end
         end
       end
@@ -331,9 +337,10 @@ module fold_front_control (
       PASS_START: begin
         if (head_valid && !head_close) begin
           event_pop  = 1'b1;
-          state_next = WELL_END;
-        end else if (pass_exists && !awaiting_restart) begin
-          pass_valid = 1'b1;
+          well_owed  = 1'b1;
+          state_next = IDLE;
+        end else if (pass_exists && !awaiting_restart && owed == '0) begin
+          pass_offer = 1'b1;
           if (pass_ready) begin
             stream_start = 1'b1;
             rows_start   = 1'b1;
@@ -345,17 +352,8 @@ module fold_front_control (
       PASS_ROWS: begin
         if (rows_take && rows_end) begin
           event_pop  = 1'b1;
-          state_next = head_well_end ? WELL_END : PASS_START;
-        end
-      end
-
-      WELL_END: begin
-        if (!awaiting_restart) begin
-          pass_valid    = 1'b1;
-          pass_well_end = 1'b1;
-          if (pass_ready) begin
-            state_next = IDLE;
-          end
+          well_owed  = head_well_end;
+          state_next = head_well_end ? IDLE : PASS_START;
         end
       end
 
@@ -381,7 +379,11 @@ module fold_front_control (
     endcase
   end
 
-  assign pass_take = pass_valid & pass_ready;
+  // A well's end goes to the band after its last pass, while the next
+  // well's template is already written into the other half of the store.
+  assign pass_well_end = owed != '0;
+  assign pass_valid    = (pass_well_end & ~awaiting_restart) | pass_offer;
+  assign pass_take     = pass_valid & pass_ready;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -389,11 +391,17 @@ module fold_front_control (
       next_start       <= '0;
       awaiting_restart <= 1'b0;
       row_number       <= '0;
+      owed             <= '0;
+      half             <= 1'b0;
     end else begin
       state <= state_next;
+      if (tag_take) begin
+        half <= ~half;
+      end
       if (event_pop && head_close) begin
         next_start <= head_last + 1'b1;
       end
+      owed <= owed + 2'(well_owed) - 2'(pass_take & pass_well_end);
       if (pass_take && !pass_well_end) begin
         awaiting_restart <= 1'b1;
       end else if (tpl_restart) begin
@@ -505,6 +513,8 @@ module fold_front_control (
   assign pass_strand          = strand;
   assign pass_template_length = length;
   assign stream_strand        = strand;
+  assign stream_half          = half;
+  assign store_half           = half;
   assign stream_length        = length;
   assign stream_stop          = tpl_restart;
 
@@ -556,7 +566,7 @@ module fold_front_control (
   always_ff @(posedge clk) begin
     if (tag_take) begin
       first_pass <= 1'b1;
-    end else if (pass_take) begin
+    end else if (pass_take && !pass_well_end) begin
       first_pass <= 1'b0;
     end
     if (range_take) begin
@@ -612,7 +622,7 @@ module fold_front_control (
 
   always_comb begin
     case (state)
-      IDLE, PASS_START, WELL_END: front_oldest = next_start;
+      IDLE, PASS_START:           front_oldest = next_start;
       PASS_ROWS:                  front_oldest = rows_addr;
       default:                    front_oldest = drain_addr;
     endcase
@@ -628,7 +638,7 @@ module fold_front_control (
     end
   end
 
-  assign busy = (state != IDLE) | (tag_count != '0) | head_valid | (remaining != '0)
+  assign busy = (state != IDLE) | (owed != '0) | (tag_count != '0) | head_valid | (remaining != '0)
               | (freed != row_number);
 
 endmodule

@@ -10,10 +10,12 @@ module fold_template_store (
   input  logic        write_valid,
   input  logic        write_first,
   input  logic        write_last,
+  input  logic        write_half,
   input  logic [1:0]  write_base,
 
   input  logic        stream_start,
   input  logic        stream_strand,
+  input  logic        stream_half,
   input  logic [11:0] stream_length,
   input  logic        stream_stop,
 
@@ -26,19 +28,21 @@ module fold_template_store (
   // Writes
   // --------------------------------------------------------------------------
 
-  // Bases are kept one-hot, four bits each, sixteen to a word.
+  // Each half holds one template, 32 two-bit bases to a word, so the next
+  // well's template is written while the band still reads the current one.
   logic        base_valid;
   logic        base_first;
   logic        base_last;
+  logic        base_half;
   logic [1:0]  base_code;
-  logic [59:0] pack;
-  logic [3:0]  nibble;
-  logic [6:0]  write_word;
+  logic [61:0] pack;
+  logic [4:0]  slot;
+  logic [5:0]  write_word;
   logic        store;
   logic [63:0] store_data;
-  logic [6:0]  store_word;
-  logic [3:0]  nibble_at;
-  logic [6:0]  word_at;
+  logic [6:0]  store_address;
+  logic [4:0]  slot_at;
+  logic [5:0]  word_at;
   logic [63:0] word_image;
 
   always_ff @(posedge clk) begin
@@ -52,20 +56,21 @@ module fold_template_store (
   always_ff @(posedge clk) begin
     base_first <= write_first;
     base_last  <= write_last;
+    base_half  <= write_half;
     base_code  <= write_base;
   end
 
-  assign nibble_at = base_first ? 4'd0 : nibble;
-  assign word_at   = base_first ? 7'd0 : write_word;
+  assign slot_at = base_first ? 5'd0 : slot;
+  assign word_at = base_first ? 6'd0 : write_word;
 
   always_comb begin
-    for (int n = 0; n < 16; n++) begin
-      if (4'(n) == nibble_at) begin
-        word_image[4*n +: 4] = 4'b0001 << base_code;
-      end else if (n < 15) begin
-        word_image[4*n +: 4] = pack[4*n +: 4];
+    for (int n = 0; n < 32; n++) begin
+      if (5'(n) == slot_at) begin
+        word_image[2*n +: 2] = base_code;
+      end else if (n < 31) begin
+        word_image[2*n +: 2] = pack[2*n +: 2];
       end else begin
-        word_image[4*n +: 4] = 4'b0000;
+        word_image[2*n +: 2] = 2'b00;
       end
     end
   end
@@ -74,7 +79,7 @@ module fold_template_store (
     if (!reset_n) begin
       store <= 1'b0;
     end else begin
-      store <= base_valid & (base_last | (nibble_at == 4'd15));
+      store <= base_valid & (base_last | (slot_at == 5'd31));
     end
   end
 
@@ -88,11 +93,11 @@ module fold_template_store (
   );
 
   always_ff @(posedge pack_clock) begin
-    pack       <= word_image[59:0];
-    nibble     <= nibble_at + 1'b1;
-    write_word <= word_at + 7'(nibble_at == 4'd15);
-    store_data <= word_image;
-    store_word <= word_at;
+    pack          <= word_image[61:0];
+    slot          <= slot_at + 1'b1;
+    write_word    <= word_at + 6'(slot_at == 5'd31);
+    store_data    <= word_image;
+    store_address <= {base_half, word_at};
   end
 
   // --------------------------------------------------------------------------
@@ -101,30 +106,22 @@ module fold_template_store (
 
   logic        running;
   logic        reverse;
-  logic [3:0]  shift;
-  logic [6:0]  fetch_word;
+  logic        half;
+  logic [5:0]  fetch_word;
   logic        fetch;
   logic        fetched;
   logic        fetch_drop;
   logic [63:0] read_data;
-  logic [31:0] codes;
-  logic [31:0] word_code [2];
-  logic [31:0] head_code;
-  logic [31:0] next_code;
+  logic [63:0] head_word;
+  logic [63:0] next_word;
   logic [1:0]  words;
   logic [1:0]  words_left;
   logic        arrive;
   logic        out_load;
-
-  always_comb begin
-    for (int b = 0; b < 16; b++) begin
-      codes[2*b]     = read_data[4*b+1] | read_data[4*b+3];
-      codes[2*b + 1] = read_data[4*b+2] | read_data[4*b+3];
-    end
-  end
+  logic        leave;
 
   assign arrive     = fetched & ~fetch_drop & running;
-  assign words_left = words - 2'(out_load);
+  assign words_left = words - 2'(leave);
   assign fetch      = running & ~store & ~stream_start & ~stream_stop
                     & ((words_left + 2'(fetched)) < 2'd2);
 
@@ -132,7 +129,7 @@ module fold_template_store (
     .clk        (clk),
     .enable     (store | fetch),
     .write      (store),
-    .address    (store ? store_word : fetch_word),
+    .address    (store ? store_address : {half, fetch_word}),
     .write_data (store_data),
     .read_data  (read_data)
   );
@@ -155,8 +152,8 @@ module fold_template_store (
     fetch_drop <= stream_start | stream_stop;
     if (stream_start) begin
       reverse    <= stream_strand;
-      shift      <= 4'd0 - stream_length[3:0];
-      fetch_word <= stream_strand ? 7'((stream_length - 1'b1) >> 4) : 7'd0;
+      half       <= stream_half;
+      fetch_word <= stream_strand ? 6'((stream_length - 1'b1) >> 5) : 6'd0;
     end else if (fetch) begin
       fetch_word <= reverse ? fetch_word - 1'b1 : fetch_word + 1'b1;
     end
@@ -166,19 +163,24 @@ module fold_template_store (
   // Group assembly
   // --------------------------------------------------------------------------
 
-  // An odd pass reads the template backwards and complemented, so each
-  // group spans two stored words and is aligned by the template length.
-  logic [63:0] window;
-  logic [31:0] group;
+  // A forward group is one half of a word. An odd pass reads the template
+  // backwards and complemented, so its group is cut from two words at an
+  // offset set by the template length, and a word is used up every second
+  // group.
+  logic [127:0] window;
+  logic [31:0]  group;
+  logic [4:0]   offset;
+  logic         upper;
 
   always_comb begin
-    for (int b = 0; b < 32; b++) begin
-      window[2*b +: 2] = (b < 16) ? ~word_code[0][2*(15 - b) +: 2] : ~word_code[1][2*(31 - b) +: 2];
+    for (int b = 0; b < 64; b++) begin
+      window[2*b +: 2] = (b < 32) ? ~head_word[2*(31 - b) +: 2] : ~next_word[2*(63 - b) +: 2];
     end
-    group = reverse ? 32'(window >> (6'(shift) << 1)) : word_code[0];
+    group = reverse ? 32'(window >> ({1'b0, 5'd31 - offset} << 1)) : (upper ? head_word[63:32] : head_word[31:0]);
   end
 
   assign out_load = running & (words >= (reverse ? 2'd2 : 2'd1)) & (~tpl_valid | tpl_ready);
+  assign leave    = out_load & (reverse ? ~offset[4] : upper);
 
   always_ff @(posedge clk) begin
     if (!reset_n || stream_start || stream_stop) begin
@@ -191,6 +193,16 @@ module fold_template_store (
       end else if (tpl_ready) begin
         tpl_valid <= 1'b0;
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (stream_start) begin
+      offset <= 5'(stream_length - 1'b1);
+      upper  <= 1'b0;
+    end else if (out_load) begin
+      offset <= offset ^ 5'b10000;
+      upper  <= ~upper;
     end
   end
 
@@ -207,7 +219,7 @@ module fold_template_store (
 
   clock_gate u_head_gate (
     .clk         (clk),
-    .enable      (out_load | (arrive & ~words_left[0])),
+    .enable      (leave | (arrive & ~words_left[0])),
     .test_enable (scan_en),
     .gated_clk   (head_clock)
   );
@@ -224,14 +236,11 @@ module fold_template_store (
   end
 
   always_ff @(posedge head_clock) begin
-    head_code <= (arrive && !words_left[0]) ? codes : next_code;
+    head_word <= (arrive && !words_left[0]) ? read_data : next_word;
   end
 
   always_ff @(posedge next_clock) begin
-    next_code <= codes;
+    next_word <= read_data;
   end
-
-  assign word_code[0] = head_code;
-  assign word_code[1] = next_code;
 
 endmodule
