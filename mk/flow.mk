@@ -11,8 +11,12 @@ RTL_ROOT   ?= .
 ENGINE_RTL ?= $(sort $(wildcard $(RTL_ROOT)/rtl/engine/*.sv)) $(sort $(wildcard $(RTL_ROOT)/rtl/common/*.sv))
 TOP_RTL    ?= $(sort $(wildcard $(RTL_ROOT)/rtl/top/*.sv)) $(ENGINE_RTL)
 
-FLOW_LIB   := flow/lib/kit.tcl flow/lib/floorplan_util.tcl flow/lib/scan.tcl \
-              flow/lib/checks.tcl flow/lib/report.tcl
+# Library files that each stage reads
+FLOORPLAN_LIB := flow/lib/floorplan.tcl flow/lib/kit.tcl flow/lib/floorplan_util.tcl flow/lib/scan.tcl
+PDN_LIB       := flow/lib/pdn.tcl flow/lib/kit.tcl
+GPLACE_LIB    := flow/lib/global_place.tcl flow/lib/kit.tcl flow/lib/floorplan_util.tcl flow/lib/scan.tcl \
+                 flow/lib/checks.tcl
+DPLACE_LIB    := flow/lib/detail_place.tcl flow/lib/kit.tcl flow/lib/floorplan_util.tcl flow/lib/report.tcl
 
 ENGINE_DIR := $(FLOW_BUILD)/fold_engine
 TOP_DIR    := $(FLOW_BUILD)/ccs_top
@@ -50,13 +54,13 @@ endef
 # ============================================================================
 
 $(eval $(call stage_key,fold_engine,1_synth,$(ENGINE_RTL) flow/lib/synth.tcl flow/fold_engine/setup.tcl))
-$(eval $(call stage_key,fold_engine,2_floorplan,$(ENGINE_DIR)/1_synth.v flow/lib/floorplan.tcl $(FLOW_LIB) \
+$(eval $(call stage_key,fold_engine,2_floorplan,$(ENGINE_DIR)/1_synth.v $(FLOORPLAN_LIB) \
     flow/fold_engine/setup.tcl flow/fold_engine/floorplan.tcl constraints/fold_engine.func.sdc))
-$(eval $(call stage_key,fold_engine,3_pdn,$(ENGINE_DIR)/2_floorplan.odb flow/lib/pdn.tcl $(FLOW_LIB) \
+$(eval $(call stage_key,fold_engine,3_pdn,$(ENGINE_DIR)/2_floorplan.odb $(PDN_LIB) \
     flow/fold_engine/setup.tcl flow/fold_engine/pdn.tcl))
-$(eval $(call stage_key,fold_engine,4_gplace,$(ENGINE_DIR)/3_pdn.odb flow/lib/global_place.tcl $(FLOW_LIB) \
+$(eval $(call stage_key,fold_engine,4_gplace,$(ENGINE_DIR)/3_pdn.odb $(GPLACE_LIB) \
     flow/fold_engine/setup.tcl constraints/fold_engine.func.sdc))
-$(eval $(call stage_key,fold_engine,5_place,$(ENGINE_DIR)/4_gplace.odb flow/lib/detail_place.tcl $(FLOW_LIB) \
+$(eval $(call stage_key,fold_engine,5_place,$(ENGINE_DIR)/4_gplace.odb $(DPLACE_LIB) \
     flow/fold_engine/setup.tcl constraints/fold_engine.func.sdc))
 $(eval $(call stage_key,fold_engine,abstract,$(ENGINE_DIR)/5_place.odb flow/lib/abstract.tcl flow/lib/kit.tcl \
     flow/fold_engine/setup.tcl constraints/fold_engine.func.sdc))
@@ -89,13 +93,13 @@ $(ENGINE_ABSTRACT) &: $(ENGINE_DIR)/abstract.key
 TOP_VIEWS = $(ENGINE_DIR)/fold_engine.lef,$(ENGINE_DIR)/fold_engine_ss.lib,$(ENGINE_DIR)/fold_engine_ff.lib
 
 $(eval $(call stage_key,ccs_top,1_synth,$(TOP_RTL) flow/lib/synth.tcl flow/ccs_top/setup.tcl))
-$(eval $(call stage_key,ccs_top,2_floorplan,$(TOP_DIR)/1_synth.v $(ENGINE_ABSTRACT) flow/lib/floorplan.tcl \
-    $(FLOW_LIB) flow/ccs_top/setup.tcl flow/ccs_top/floorplan.tcl constraints/ccs_top.func.sdc))
-$(eval $(call stage_key,ccs_top,3_pdn,$(TOP_DIR)/2_floorplan.odb flow/lib/pdn.tcl $(FLOW_LIB) \
+$(eval $(call stage_key,ccs_top,2_floorplan,$(TOP_DIR)/1_synth.v $(ENGINE_ABSTRACT) $(FLOORPLAN_LIB) \
+    flow/ccs_top/setup.tcl flow/ccs_top/floorplan.tcl constraints/ccs_top.func.sdc))
+$(eval $(call stage_key,ccs_top,3_pdn,$(TOP_DIR)/2_floorplan.odb $(PDN_LIB) \
     flow/ccs_top/setup.tcl flow/ccs_top/pdn.tcl))
-$(eval $(call stage_key,ccs_top,4_gplace,$(TOP_DIR)/3_pdn.odb flow/lib/global_place.tcl $(FLOW_LIB) \
+$(eval $(call stage_key,ccs_top,4_gplace,$(TOP_DIR)/3_pdn.odb $(GPLACE_LIB) \
     flow/ccs_top/setup.tcl constraints/ccs_top.func.sdc))
-$(eval $(call stage_key,ccs_top,5_place,$(TOP_DIR)/4_gplace.odb flow/lib/detail_place.tcl $(FLOW_LIB) \
+$(eval $(call stage_key,ccs_top,5_place,$(TOP_DIR)/4_gplace.odb $(DPLACE_LIB) \
     flow/ccs_top/setup.tcl constraints/ccs_top.func.sdc))
 
 TOP_OPENROAD = $(call openroad_run,ccs_top,$(1),$(2),$(ENGINE_DIR)/fold_engine.lef,$(ENGINE_DIR)/fold_engine_ss.lib,$(ENGINE_DIR)/fold_engine_ff.lib)

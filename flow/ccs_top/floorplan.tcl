@@ -67,8 +67,8 @@ reserve_hold_room $packer $hold_room $hold_room_density
 # ============================================================================
 
 set station_two_x [expr {$station_two_at * ($east + $core_margin)}]
-fence station_one [gated_registers $station_one] [list $west $spine_bottom [expr {$west + $station_reach}] $spine_top]
-fence station_two [gated_registers $station_two] [list [expr {$station_two_x - $station_reach / 2}] $spine_bottom \
+mark_area station_one [list [expr {$west + 1.08}] $spine_bottom [expr {$west + $station_reach}] $spine_top]
+mark_area station_two [list [expr {$station_two_x - $station_reach / 2}] $spine_bottom \
     [expr {$station_two_x + $station_reach / 2}] $spine_top]
 
 # ============================================================================

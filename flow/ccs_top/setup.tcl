@@ -40,8 +40,7 @@ set station_two_at      0.60
 set partitions          {u_eng0 R0 u_eng1 MY u_eng2 MX u_eng3 R180}
 set packer_srams        {*u_bank*}
 # Trace stations by the name of their clock gates
-set station_one         {u_station1.*}
-set station_two         {u_station2.*}
+set packed_groups       {station_one u_station1.* station_two u_station2.*}
 
 # ============================================================================
 # Power grid

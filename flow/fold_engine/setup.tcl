@@ -35,6 +35,7 @@ set traceback_srams     {*traceback*}
 set accumulator_srams   {*accumulator*}
 set template_sram       {*template*}
 set pass_buffer_sram    {*pass_buffer*}
+set packed_groups       {}
 
 # ============================================================================
 # Power grid

@@ -20,7 +20,24 @@ read_constraints $view_sdc
 set_parasitics
 estimate_parasitics -placement
 
-write_timing_model -library_name ${block_name}_$corner $stage_dir/${block_name}_$corner.lib
+set view $stage_dir/${block_name}_$corner.lib
+write_timing_model -library_name ${block_name}_$corner $view
+
+# Before its clock tree exists the block's clock pin drives every register
+# directly, and the view would carry that net's delay (near 3 ns) as
+# insertion delay and its load as pin capacitance. Both are cleared, so
+# that the top is timed with ideal clocks into the block as well.
+set channel [open $view]
+set text [read $channel]
+close $channel
+set start [string first {pin("clk")} $text]
+set end [string first {pin(} $text [expr {$start + 5}]]
+set clock_pin [string range $text $start [expr {$end - 1}]]
+regsub -all {values\("[-0-9.]+"\)} $clock_pin {values("0.00000")} clock_pin
+regsub {capacitance : [0-9.]+;} $clock_pin {capacitance : 1.0000;} clock_pin
+set channel [open $view w]
+puts -nonewline $channel [string replace $text $start [expr {$end - 1}] $clock_pin]
+close $channel
 if {$corner eq "ss"} {
     write_abstract_lef -bloat_occupied_layers $stage_dir/$block_name.lef
 }

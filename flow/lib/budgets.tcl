@@ -17,7 +17,7 @@ proc pin_budget {pin direction} {
         return ""
     }
     set end [lindex $ends 0]
-    foreach point [get_property [get_property $end path] points] {
+    foreach point [get_property $end points] {
         if {[get_full_name [get_property $point pin]] eq [get_full_name $pin]} {
             set arrival [get_property $point arrival]
         }

@@ -52,9 +52,12 @@ proc place_sram {inst x y orientation} {
     set x [snap_down $x 0.054]
     set core [[ord::get_db_block] getCoreArea]
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
-    if {[[$inst getBBox] yMax] > [$core yMax]} {
+    set excess [expr {[[$inst getBBox] yMax] - [$core yMax]}]
+    if {$excess > 0} {
+        set track [expr {round(0.048 * [[ord::get_db_block] getDbUnitsPerMicron])}]
+        lassign [$inst getLocation] x_dbu y_dbu
         $inst setPlacementStatus PLACED
-        place_macro -macro_name [$inst getName] -location [list $x [expr {$y - 0.048}]] -orientation $orientation
+        $inst setLocation $x_dbu [expr {$y_dbu - $track * int(ceil(double($excess) / $track))}]
     }
     $inst setPlacementStatus FIRM
 }
@@ -197,17 +200,31 @@ proc gated_registers {pattern} {
     return $found
 }
 
-# An inclusive region holding the instances given.
-proc fence {name insts box} {
+# A named area of the block, kept as a property of the database, into
+# which a group of registers is packed after global placement. Placement
+# regions are not used, because the global placer counts every blockage
+# of the die into each region and diverged on them.
+proc mark_area {name box} {
+    odb::dbStringProperty_create [ord::get_db_block] area_$name $box
+}
+
+proc pack_group {name insts} {
     set block [ord::get_db_block]
-    set region [odb::dbRegion_create $block $name]
+    set property [odb::dbStringProperty_find $block area_$name]
+    lassign [$property getValue] x0 y0 x1 y1
     set scale [$block getDbUnitsPerMicron]
-    lassign $box x0 y0 x1 y1
-    odb::dbBox_create $region [expr {round($x0 * $scale)}] [expr {round($y0 * $scale)}] \
-        [expr {round($x1 * $scale)}] [expr {round($y1 * $scale)}]
-    set group [odb::dbGroup_create $region $name]
+    set row [expr {round(0.27 * $scale)}]
+    set step [expr {round(1.458 * $scale)}]
+    set x [expr {round($x0 * $scale)}]
+    set y [expr {round($y0 * $scale)}]
     foreach inst $insts {
-        $group addInst $inst
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+        incr y $row
+        if {$y + $row > $y1 * $scale} {
+            set y [expr {round($y0 * $scale)}]
+            incr x $step
+        }
     }
-    utl::info FLW 22 "Region $name holds [llength $insts] instances."
+    utl::info FLW 22 "Packed [llength $insts] instances into $name."
 }

@@ -38,6 +38,10 @@ foreach {clock chain length} $chain_report {
 }
 close $file
 
+foreach {area pattern} $packed_groups {
+    pack_group $area [gated_registers $pattern]
+}
+
 # ============================================================================
 # Repair
 # ============================================================================

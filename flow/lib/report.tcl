@@ -13,7 +13,9 @@ proc instance_counts {} {
         set master [$inst getMaster]
         set name [$master getName]
         if {[$master isBlock]} {
-            incr macros
+            if {[string match fakeram* $name]} {
+                incr macros
+            }
         } elseif {[string match TAPCELL* $name]} {
             incr taps
         } else {
@@ -28,6 +30,17 @@ proc instance_counts {} {
         }
     }
     return [dict create cells $cells taps $taps slvt $slvt flops $flops macros $macros cell_area $area]
+}
+
+proc partition_names {} {
+    set names {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] && ![string match fakeram* [$master getName]]} {
+            lappend names [$inst getName]
+        }
+    }
+    return $names
 }
 
 proc sram_pins {kind} {
@@ -51,6 +64,13 @@ proc report_path_classes {file} {
         into_sram   [list -to $sram_inputs] \
         from_input  [list -from [all_inputs]] \
         to_output   [list -to [all_outputs]]]
+    set blocks [partition_names]
+    if {[llength $blocks]} {
+        set block_pins [get_pins -of_objects [get_cells $blocks]]
+        lappend classes \
+            into_block  [list -to [get_pins $block_pins -filter "direction == input"]] \
+            from_block  [list -from [get_pins $block_pins -filter "name == clk"]]
+    }
     set summary {}
     set details {}
     foreach {class arguments} $classes {
@@ -85,6 +105,7 @@ proc report_stage {stage} {
     lassign [netlist_area] cell_area macro_area
     set setup_wns [expr {[sta::worst_slack_cmd max] * 1e12}]
     set setup_tns [expr {[sta::total_negative_slack_cmd max] * 1e12}]
+    set hold_wns  [expr {[sta::worst_slack_cmd min] * 1e12}]
     set file [open $stage_dir/$stage.figures w]
     foreach {key value} [list \
         cells        [dict get $counts cells] \
@@ -93,11 +114,12 @@ proc report_stage {stage} {
         taps         [dict get $counts taps] \
         srams        [dict get $counts macros] \
         cell_area    [format %.1f $cell_area] \
-        sram_area    [format %.1f $macro_area] \
+        macro_area   [format %.1f $macro_area] \
         core_area    [format %.1f $core_area] \
         utilization  [format %.1f [expr {100 * ($cell_area + $macro_area) / $core_area}]] \
         wns_ps       [format %.1f [expr {min(0, $setup_wns)}]] \
-        tns_ps       [format %.1f $setup_tns]] {
+        tns_ps       [format %.1f $setup_tns] \
+        hold_ps      [format %.1f [expr {min(0, $hold_wns)}]]] {
         puts $file [format "%-13s %s" $key $value]
         utl::info FLW 50 [format "%-13s %s" $key $value]
     }
