@@ -58,6 +58,7 @@ module fold_band #(
   localparam int PRELOAD_FULL  = (W - 1) / 16;
   localparam int PRELOAD_REST  = (W - 1) % 16;
   localparam int TAG_BITS      = 30;
+  localparam int ROW_QUEUE     = 4;
 
   localparam logic signed [12:0] ORIGIN_TOP  = 13'(-(W - 1));
   localparam logic signed [12:0] ORIGIN_SPAN = 13'(W - 1);
@@ -124,10 +125,8 @@ module fold_band #(
   logic [2:0]   preload_index;
 
   // row queue
-  logic [1:0]   row_queue_base [2];
-  logic         row_queue_last [2];
-  logic         row_queue_open [2];
-  logic [1:0]   row_queue_count;
+  logic [3:0]   row_queue [ROW_QUEUE];
+  logic [2:0]   row_queue_count;
 
   // window
   logic [8:0]   window_steps;
@@ -182,10 +181,8 @@ module fold_band #(
   logic        column_known;
   logic        final_step;
 
-  assign head_valid = row_queue_count != 2'd0;
-  assign head_base  = row_queue_base[0];
-  assign head_last  = row_queue_last[0];
-  assign head_open  = row_queue_open[0];
+  assign head_valid = row_queue_count != 3'd0;
+  assign {head_open, head_last, head_base} = row_queue[0];
 
   assign n_known            = rows_done | (head_valid & head_last);
   assign n_value            = pass_rows + {11'd0, !rows_done};
@@ -598,33 +595,24 @@ module fold_band #(
 
   logic row_push;
 
-  assign row_ready = row_queue_count != 2'd2;
+  assign row_ready = row_queue_count != 3'(ROW_QUEUE);
   assign row_push  = row_valid & row_ready;
 
   always_ff @(posedge clk) begin
-    if (pop_now) begin
-      row_queue_base[0] <= row_queue_base[1];
-      row_queue_last[0] <= row_queue_last[1];
-      row_queue_open[0] <= row_queue_open[1];
-    end
-    if (row_push) begin
-      if ((row_queue_count == 2'd0) | ((row_queue_count == 2'd1) & pop_now)) begin
-        row_queue_base[0] <= row_base;
-        row_queue_last[0] <= row_last;
-        row_queue_open[0] <= row_open;
-      end else begin
-        row_queue_base[1] <= row_base;
-        row_queue_last[1] <= row_last;
-        row_queue_open[1] <= row_open;
+    for (int slot = 0; slot < ROW_QUEUE; slot++) begin
+      if (row_push & (3'(slot) == row_queue_count - {2'd0, pop_now})) begin
+        row_queue[slot] <= {row_open, row_last, row_base};
+      end else if (pop_now & (slot < ROW_QUEUE - 1)) begin
+        row_queue[slot] <= row_queue[(slot < ROW_QUEUE - 1) ? slot + 1 : slot];
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      row_queue_count <= 2'd0;
+      row_queue_count <= 3'd0;
     end else begin
-      row_queue_count <= row_queue_count + {1'b0, row_push} - {1'b0, pop_now};
+      row_queue_count <= row_queue_count + {2'd0, row_push} - {2'd0, pop_now};
     end
   end
 
@@ -970,6 +958,6 @@ module fold_band #(
     end
   end
 
-  assign busy = (state != IDLE) | (window_steps != 9'd0) | (row_queue_count != 2'd0);
+  assign busy = (state != IDLE) | (window_steps != 9'd0) | (row_queue_count != 3'd0);
 
 endmodule
