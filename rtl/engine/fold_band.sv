@@ -85,14 +85,14 @@ module fold_band #(
   // ==========================================================================
 
   // cell arrays
-  logic [8:0]  score         [W];
+  logic [8:0]  score             [W];
   logic [2:0]  diagonal_low      [W+1];
   logic        diagonal_infinite [W+1];
-  logic [1:0]  pointer_word  [W];
-  logic [1:0]  read_base     [W];
-  logic        row_beyond    [W];
-  logic [1:0]  template_base [W];
-  logic        column_beyond [W];
+  logic [1:0]  pointer_word      [W];
+  logic [1:0]  read_base         [W];
+  logic        row_beyond        [W];
+  logic [1:0]  template_base     [W];
+  logic        column_beyond     [W];
 
   // pass
   logic         pass_active;
@@ -197,7 +197,7 @@ module fold_band #(
   // Cell update
   // ==========================================================================
 
-  logic       score_infinite    [W];
+  logic            score_infinite [W];
   logic [W:0][8:0] candidate_score;
   logic [W:0][1:0] candidate_pointer;
 
