@@ -325,17 +325,10 @@ module fold_accumulator (
   logic [1:0]  emit_bank;
 
   always_comb begin
-    bank_read   = 4'd0;
-    bank_retire = 4'd0;
-    bank_buffer = 4'd0;
-    if (read_now) begin
-      bank_read[head_bank] = 1'b1;
-    end
-    if (retire_direct) begin
-      bank_retire[retire_bank] = 1'b1;
-    end
-    if (buffer_write) begin
-      bank_buffer[buffer_address[1:0]] = 1'b1;
+    for (int bank = 0; bank < 4; bank++) begin
+      bank_read[bank]   = read_now & (head_bank == 2'(bank));
+      bank_retire[bank] = retire_direct & (retire_bank == 2'(bank));
+      bank_buffer[bank] = buffer_write & (buffer_address[1:0] == 2'(bank));
     end
   end
 

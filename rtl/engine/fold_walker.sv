@@ -115,13 +115,12 @@ module fold_walker #(
   assign head_call  = call_queue[0];
 
   always_ff @(posedge clk) begin
-    if (call_pop) begin
-      call_queue[0] <= call_queue[1];
-      call_queue[1] <= call_queue[2];
-      call_queue[2] <= call_queue[3];
-    end
-    if (call_push) begin
-      call_queue[2'(call_count - {2'd0, call_pop})] <= call_data;
+    for (int slot = 0; slot < 4; slot++) begin
+      if (call_push & (3'(slot) == call_count - {2'd0, call_pop})) begin
+        call_queue[slot] <= call_data;
+      end else if (call_pop & (slot < 3)) begin
+        call_queue[slot] <= call_queue[(slot < 3) ? slot + 1 : slot];
+      end
     end
   end
 
