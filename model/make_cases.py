@@ -435,6 +435,22 @@ def case_axi_reset(seed):
     return case
 
 
+def last_candidate(calls):
+    # read position at which the last adapter candidate opened
+    distances = model.adapter_distances([call & 3 for call in calls], encode(ADAPTER))
+    position = 0
+    start = None
+    while position < len(distances):
+        if distances[position] <= ADAPTER_LIMIT:
+            start = position
+            last = min(position + ADAPTER_LIMIT, len(distances) - 1)
+            hit = min(range(position, last + 1), key=distances.__getitem__)
+            position = max(hit + len(ADAPTER), position + ADAPTER_LIMIT) + 1
+        else:
+            position += 1
+    return start
+
+
 def case_resets(seed):
     case = Case("resets", seed)
     case.ready()
@@ -455,6 +471,27 @@ def case_resets(seed):
     case.settle()
     case.command(model.OP_BOTH_RESET, 8)
     case.read(model.REG_ENGINE_CFG)
+    case.counters()
+
+    # core reset while every engine holds an open adapter candidate
+    beats = []
+    for engine, depth in enumerate((0, 2, 4, 5)):
+        insert = case.maker.bases(case.random.randint(100, 200))
+        calls = case.maker.calls(insert + encode(ADAPTER) + case.maker.noisy(complement(insert)) + encode(ADAPTER))
+        start = last_candidate(calls)
+        calls = calls[:start + depth + 1]
+        expect(last_candidate(calls) == start and start + ADAPTER_LIMIT >= len(calls),
+               "resets: no open candidate on engine %d" % engine)
+        tag = case.tag()
+        beats.append([make_beat(tag, calls[index:index + 2], start=index == 0)
+                      for index in range(0, len(calls), 2)])
+    case.beats(rest_of_wells(beats, 0))
+    expect(sorted(well.engine for well in case.folder.open.values()) == list(range(model.ENGINES)),
+           "resets: the candidate wells are not one per engine")
+    case.idle(64)
+    case.command(model.OP_CORE_RESET, 8)
+    case.beats(interleave(case.traffic(4, (100, 200))))
+    case.settle()
     case.counters()
 
     # from a random state
@@ -568,88 +605,136 @@ def exact_well(case, copies, closed=False):
     return case.maker.calls(bases)
 
 
+def dispatch(case, queues):
+    # The dispatcher gives a new well to the lowest engine without an open
+    # well. A lower engine whose queue has run dry is therefore given a short
+    # filler well before a higher engine opens its next well.
+    queues = [list(queue) for queue in queues]
+    active = [[] for _ in queues]
+    beats = []
+
+    def open_next(engine):
+        if queues[engine]:
+            tag, calls = queues[engine].pop(0)
+        else:
+            tag, calls = case.traffic(1, (100, 200))[0]
+        active[engine] = model.well_beats(tag, calls)[::-1]
+        beats.append(active[engine].pop())
+
+    while any(queues) or any(active):
+        for engine in range(len(queues)):
+            if active[engine] or not queues[engine]:
+                continue
+            for lower in range(engine):
+                while not active[lower]:
+                    open_next(lower)
+            open_next(engine)
+        for well in active:
+            if well:
+                beats.append(well.pop())
+    return beats
+
+
 def case_limits(seed):
     case = Case("limits", seed)
     case.ready()
     case.configure()
     maker = case.maker
     adapter = encode(ADAPTER)
-    wells = []
+    queues = [[] for _ in range(model.ENGINES)]
+    placed = {}
 
-    def add(calls, check=None):
+    def add(engine, calls, check=None):
         packets, passes, stats = case.fold(calls)
         if check:
-            expect(check(packets, passes, stats), "limits: well %d is not as built" % len(wells))
-        wells.append((case.tag(), calls))
+            expect(check(packets, passes, stats), "limits: well %d of engine %d is not as built"
+                   % (len(queues[engine]), engine))
+        tag = case.tag()
+        queues[engine].append((tag, calls))
+        placed[tag] = engine
 
     def header(packets):
         return packets[0].records[0]
 
-    # template of exactly 2,048, a missed adapter (capped at 3,072), a short open pass
-    insert = maker.bases(2048)
-    reverse = complement(insert)
-    add(exact_well(case, [insert, reverse + maker.noisy(insert), reverse[:300]]),
-        lambda p, n, s: header(p) >> 52 & 0xfff == 2048 and s.get("capped_passes") == 1)
+    # ------------------------------------------------------------------------
+    # Special wells, one of each on every engine
+    # ------------------------------------------------------------------------
 
-    # template of 2,049: a cut-subread well
-    insert = maker.bases(2049)
-    add(exact_well(case, [insert, maker.noisy(complement(insert))[:1100], maker.bases(5)]),
-        lambda p, n, s: s.get("cut_wells") == 1 and len(p) == 6)
+    for engine in range(model.ENGINES):
 
-    # adapter dimer: a 4-base insert, more than 255 passes, records halved
-    insert = encode("CAGT")
-    copies = [insert if index % 2 == 0 else complement(insert) for index in range(DIMER_PASSES + 1)]
-    add(exact_well(case, copies),
-        lambda p, n, s: n == DIMER_PASSES and header(p) >> 64 & 0xff == 255 and s.get("halve_bases"))
+        # template of exactly 2,048, a missed adapter (capped at 3,072), a short open pass
+        insert = maker.bases(2048)
+        reverse = complement(insert)
+        add(engine, exact_well(case, [insert, reverse + maker.noisy(insert), reverse[:300]]),
+            lambda p, n, s: header(p) >> 52 & 0xfff == 2048 and s.get("capped_passes") == 1)
 
-    # the same insertion and deletion in every pass: both counts pass 31
-    insert = encode("ACGTTGCA" * 2) + maker.bases(24) + encode("GATC") + maker.bases(28) + encode("TCAG")
-    edited = insert[:30] + [1] + insert[30:50] + insert[51:]
-    copies = [insert] + [edited if index % 2 == 0 else complement(edited) for index in range(1, INDEL_PASSES + 1)]
-    add(exact_well(case, copies, closed=True),
-        lambda p, n, s: s.get("halve_insertions") and s.get("halve_deletions"))
+        # template of 2,049: a cut-subread well
+        insert = maker.bases(2049)
+        add(engine, exact_well(case, [insert, maker.noisy(complement(insert))[:1100], maker.bases(5)]),
+            lambda p, n, s: s.get("cut_wells") == 1 and len(p) == 6)
+
+        # adapter dimer: a 4-base insert, more than 255 passes, records halved
+        insert = encode("CAGT")
+        copies = [insert if index % 2 == 0 else complement(insert) for index in range(DIMER_PASSES + 1)]
+        add(engine, exact_well(case, copies),
+            lambda p, n, s: n == DIMER_PASSES and header(p) >> 64 & 0xff == 255 and s.get("halve_bases"))
+
+        # the same insertion and deletion in every pass: both counts pass 31
+        insert = encode("ACGTTGCA" * 2) + maker.bases(24) + encode("GATC") + maker.bases(28) + encode("TCAG")
+        edited = insert[:30] + [1] + insert[30:50] + insert[51:]
+        copies = [insert] + [edited if index % 2 == 0 else complement(edited)
+                             for index in range(1, INDEL_PASSES + 1)]
+        add(engine, exact_well(case, copies, closed=True),
+            lambda p, n, s: s.get("halve_insertions") and s.get("halve_deletions"))
+
+        # one deletion just before, and at, the first window boundary
+        for column in (122, 124, 127, 128):
+            insert = maker.bases(300)
+            reverse = complement(insert)
+            add(engine, exact_well(case, [insert, reverse[:column - 1] + reverse[column:], insert[:100]]))
+
+        # a pass that begins on step 255 starts again from its origin
+        insert = maker.bases(120)
+        extra = [(insert[0] ^ 1)] * 15
+        add(engine, exact_well(case, [insert, complement(insert) + extra, insert, complement(insert)], closed=True),
+            lambda p, n, s: s.get("origin_restarts") == 1)
+
+        # indels in runs of equal bases, on both strands
+        insert = encode("AAAACCCGGGGTTTACAGGGTTTTTCAAAGC") + maker.bases(120) + encode("CCCCCAAATTTTGG")
+        longer = insert[:2] + [0] + insert[2:40] + insert[41:100] + [3] + insert[100:]
+        add(engine, exact_well(case, [insert, complement(longer), longer, complement(longer), longer], closed=True))
+
+        # wells that end mid-pass, the odd pass on the last column at 126 and 180 and capped past 180
+        insert = maker.bases(120)
+        for length in (1, 2, 3, 30, 60, 119, 120, 126, 180, 181, 210):
+            copy = complement(insert) + maker.bases(max(0, length - 120))
+            add(engine, exact_well(case, [insert, maker.noisy(complement(insert)), insert, copy[:length]]),
+                (lambda limit: lambda p, n, s: ("capped_passes" in s) == (limit > 180)
+                 and ("open_ends_last_column" in s) == (limit in (126, 180)))(length))
+
+        # a missed adapter between passes 2 and 3
+        insert = maker.bases(300)
+        copies = [maker.noisy(insert), maker.noisy(complement(insert)),
+                  maker.noisy(insert) + maker.noisy(complement(insert)), maker.noisy(insert)]
+        add(engine, exact_well(case, copies), lambda p, n, s: s.get("capped_passes") == 1 and n == 3)
+
+    # ------------------------------------------------------------------------
+    # Other wells, spread over the engines
+    # ------------------------------------------------------------------------
+
+    others = []
 
     # error-free wells across several windows
     for length in (400, 700):
         insert = maker.bases(length)
-        add(exact_well(case, [insert, complement(insert), insert[:length // 2]]),
-            lambda p, n, s: header(p) >> 72 & 0xffff == 0)
-
-    # one deletion just before, and at, the first window boundary
-    for column in (122, 124, 127, 128):
-        insert = maker.bases(300)
-        reverse = complement(insert)
-        add(exact_well(case, [insert, reverse[:column - 1] + reverse[column:], insert[:100]]))
-
-    # a pass that begins on step 255 starts again from its origin
-    insert = maker.bases(120)
-    extra = [(insert[0] ^ 1)] * 15
-    add(exact_well(case, [insert, complement(insert) + extra, insert, complement(insert)], closed=True),
-        lambda p, n, s: s.get("origin_restarts") == 1)
-
-    # indels in runs of equal bases, on both strands
-    insert = encode("AAAACCCGGGGTTTACAGGGTTTTTCAAAGC") + maker.bases(120) + encode("CCCCCAAATTTTGG")
-    longer = insert[:2] + [0] + insert[2:40] + insert[41:100] + [3] + insert[100:]
-    add(exact_well(case, [insert, complement(longer), longer, complement(longer), longer], closed=True))
-
-    # wells that end mid-pass, one of them past 1.5 times the template
-    insert = maker.bases(120)
-    for length in (1, 2, 3, 30, 60, 119, 120, 126, 180, 181, 210):
-        copy = complement(insert) + maker.bases(max(0, length - 120))
-        add(exact_well(case, [insert, maker.noisy(complement(insert)), insert, copy[:length]]),
-            (lambda limit: lambda p, n, s: ("capped_passes" in s) == (limit > 180))(length))
+        others.append((exact_well(case, [insert, complement(insert), insert[:length // 2]]),
+                       lambda p, n, s: header(p) >> 72 & 0xffff == 0))
 
     # reads that end inside an adapter copy
     for cut in (10, 30, 40, 44):
         insert = maker.bases(150)
         calls = exact_well(case, [insert, complement(insert)], closed=True)
-        add(calls[:len(calls) - 45 + cut])
-
-    # a missed adapter between passes 2 and 3
-    insert = maker.bases(300)
-    copies = [maker.noisy(insert), maker.noisy(complement(insert)),
-              maker.noisy(insert) + maker.noisy(complement(insert)), maker.noisy(insert)]
-    add(exact_well(case, copies), lambda p, n, s: s.get("capped_passes") == 1 and n == 3)
+        others.append((calls[:len(calls) - 45 + cut], None))
 
     # adapters with one to three indels and substitutions
     for indels in (1, 2, 3):
@@ -668,16 +753,26 @@ def case_limits(seed):
                 spot = case.random.randrange(len(copy))
                 copy[spot] = (copy[spot] + 1) & 3
                 bases += copy
-        add(maker.calls(bases), lambda p, n, s: s.get("subreads") == 6)
+        others.append((maker.calls(bases), lambda p, n, s: s.get("subreads") == 6))
 
     # reads without a template: one call, only an adapter, an adapter first
-    add([make_call(2, 17, 33)])
-    add(maker.calls(adapter), lambda p, n, s: len(p[0].records) == 1 and header(p) >> 52 & 0xfff == 0)
+    others.append(([make_call(2, 17, 33)], None))
+    others.append((maker.calls(adapter), lambda p, n, s: len(p[0].records) == 1 and header(p) >> 52 & 0xfff == 0))
     insert = maker.bases(200)
-    add(maker.calls(adapter + insert + adapter + complement(insert)),
-        lambda p, n, s: header(p) >> 52 & 0xfff == 200)
+    others.append((maker.calls(adapter + insert + adapter + complement(insert)),
+                   lambda p, n, s: header(p) >> 52 & 0xfff == 200))
 
-    case.beats(interleave(wells))
+    for index, (calls, check) in enumerate(others):
+        add(index % model.ENGINES, calls, check)
+
+    # ------------------------------------------------------------------------
+    # Dispatch and placement check
+    # ------------------------------------------------------------------------
+
+    case.beats(dispatch(case, queues))
+    engines = {packet.tag: packet.engine for packet in case.folder.packets}
+    for tag, engine in placed.items():
+        expect(engines.get(tag) == engine, "limits: well %07x is not on engine %d" % (tag, engine))
     case.finish()
     return case
 
