@@ -42,11 +42,14 @@ Run               Contents
                   their configuration, an AXI4-Lite access in the first
                   cycle after it ends, counters kept.
 ``resets``        Both resets at their minimum length, alone and together,
-                  from a random state and in each cycle of a counter read.
+                  from a random state, in each cycle of a counter read, and
+                  a core reset while every engine holds an open adapter
+                  candidate.
 ``limits``        Templates of 2,048 and 2,049 calls, more than 63 passes,
                   error-free wells, deletions before a window boundary,
                   wells ending mid-pass, a missing adapter, adapters with
-                  indels.
+                  indels. Each of these wells is opened once on every
+                  engine.
 ``registers``     Register map, reserved bits, byte strobes, unmapped
                   addresses, an adapter rewrite while wells are open.
 ``trace``         Trace bus latency and hold, with traffic.
