@@ -29,7 +29,7 @@ module fold_front_control (
   output logic [9:0]  drain_start_addr,
   output logic [9:0]  drain_limit,
   output logic        drain_limit_final,
-  input  logic        drain_valid,
+  input  logic        drain_offer,
   output logic        drain_ready,
   input  logic [16:0] drain_call,
   input  logic [9:0]  drain_addr,
@@ -38,7 +38,7 @@ module fold_front_control (
   output logic [9:0]  rows_start_addr,
   output logic [9:0]  rows_limit,
   output logic        rows_limit_final,
-  input  logic        rows_valid,
+  input  logic        rows_offer,
   output logic        rows_ready,
   input  logic [1:0]  rows_base,
   input  logic [9:0]  rows_addr,
@@ -143,17 +143,37 @@ module fold_front_control (
   logic        head_well_end;
   logic        second_close;
   logic [9:0]  released;
+  logic [9:0]  released_early;
 
-  assign head          = event_entry[event_pop_ptr];
-  assign head_valid    = event_count != '0;
-  assign second_valid  = event_count > 4'd1;
+  // The head and the entry behind it are read into registers. They are
+  // taken as valid only after a cycle without a push or a pop, which costs
+  // one cycle per subread and keeps the queue's multiplexer off the paths.
+  logic head_fresh;
+  logic second_close_q;
+
+  always_ff @(posedge clk) begin
+    head           <= event_entry[event_pop_ptr];
+    second_close_q <= event_entry[event_pop_ptr + 1'b1][25];
+  end
+
+  assign head_valid    = head_fresh & (event_count != '0);
+
+  // calls leave only while the head register is current
+  logic drain_valid;
+  logic rows_valid;
+  logic drain_pull;
+
+  assign drain_valid = drain_offer & head_fresh;
+  assign rows_valid  = rows_offer & head_fresh;
+  assign drain_ready = drain_pull & head_fresh;
+  assign second_valid  = head_fresh & (event_count > 4'd1);
   assign head_close    = head[25];
   assign head_last     = head[24:15];
   assign head_length   = head[14:3];
   assign head_capped   = head[2];
   assign head_open     = head[1];
   assign head_well_end = head[0];
-  assign second_close  = event_entry[event_pop_ptr + 1'b1][25];
+  assign second_close  = second_close_q;
 
   // Events from calls still between issue and the queue must always fit.
   assign event_room = (event_count + 4'(closes_pending)) <= 4'(EVENTS - 5);
@@ -182,13 +202,17 @@ module fold_front_control (
       event_push_ptr <= '0;
       event_pop_ptr  <= '0;
       event_count    <= '0;
+      released_early <= '0;
       released       <= '0;
+      head_fresh     <= 1'b0;
     end else begin
       event_push_ptr <= event_push_ptr + 3'(event_valid);
       event_pop_ptr  <= event_pop_ptr + 3'(event_pop) + 3'(event_pop_two);
       event_count    <= event_count + 4'(event_valid) - 4'(event_pop) - 4'(event_pop_two);
-      // one cycle late, so that a subread's end is queued before its last call is released
-      released       <= release_addr;
+      // late, so that a subread's end is in the head register before its last call is released
+      released_early <= release_addr;
+      released       <= released_early;
+      head_fresh     <= ~(event_valid | event_pop | event_pop_two);
     end
   end
 
@@ -286,7 +310,7 @@ module fold_front_control (
     event_pop     = 1'b0;
     event_pop_two = 1'b0;
     drain_start   = 1'b0;
-    drain_ready   = 1'b0;
+    drain_pull   = 1'b0;
     rows_start    = 1'b0;
     init_offer     = 1'b0;
     init_end_offer = 1'b0;
@@ -314,7 +338,7 @@ module fold_front_control (
           state_next = TEMPLATE_END;
         end else begin
           init_offer  = drain_valid;
-          drain_ready = init_accept;
+          drain_pull = init_accept;
           drain_take  = drain_valid & init_accept;
           store_valid = drain_take;
         end
@@ -360,7 +384,7 @@ module fold_front_control (
       default: begin
         if (drain_valid && (!drain_end || well_known_end || well_goes_on)) begin
           stage_offer = 1'b1;
-          drain_ready = stage_accept;
+          drain_pull = stage_accept;
           drain_take  = stage_accept;
           if (stage_accept && drain_end) begin
             event_pop = 1'b1;
@@ -519,7 +543,7 @@ module fold_front_control (
   assign stream_stop          = tpl_restart;
 
   assign row_valid  = (state == PASS_ROWS) & rows_valid;
-  assign rows_ready = (state == PASS_ROWS) & row_ready;
+  assign rows_ready = (state == PASS_ROWS) & row_ready & head_fresh;
   assign rows_take  = row_valid & row_ready;
   assign row_base   = rows_base;
   assign row_last   = rows_end;
