@@ -199,8 +199,10 @@ module ccs_regfile (
     endcase
   end
 
-  // Values from the core domain read as zero while rst_n is low, because the
-  // counters clear only after the reset has passed its two register stages.
+  // Values from the core domain read as zero from the first clk edge that
+  // samples rst_n low, because the counters clear only after the reset has
+  // passed its two register stages. The registered copy keeps the pin off
+  // the read data path.
   always_ff @(posedge aclk) begin
     if (read_take) begin
       if (!core_rst_n & (counter_selected | (read_word == STATUS_WORD))) begin

@@ -168,7 +168,7 @@ module ccs_top (
     .s_axil_rready     (s_axil_rready),
     .s_axil_rdata      (s_axil_rdata),
     .s_axil_rresp      (s_axil_rresp),
-    .core_rst_n        (rst_n),
+    .core_rst_n        (reset_stage1_n),
     .engine_busy       (engine_busy),
     .well_open         (well_open),
     .counter_index     (counter_index),
