@@ -42,16 +42,19 @@ set_case_analysis 0 [get_ports scan_en]
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 
-# Inputs come from top registers across one spine crossing, outputs go to
-# top registers the same way.
-set beat_in         250
-set beat_out        250
-set record_in       250
-set record_out      250
-set config_in       250
-set event_out       250
-set test_in         364
-set test_out        364
+# The top's share of each path, measured on the placed top with ideal
+# clocks and rounded up to 10 ps. The scan budgets exceed the period,
+# because the top's route from its north pins to a partition's pin edge
+# is not buffered yet.
+set beat_in         620
+set beat_out        660
+set record_in       280
+set record_out      500
+set config_in       370
+set event_out       120
+set reset_in        550
+set scan_in         1210
+set scan_out        1090
 
 set_input_delay  {*}$core -max $beat_in   [get_ports {beat_valid beat_data[*]}]
 set_input_delay  {*}$core -min 0          [get_ports {beat_valid beat_data[*]}]
@@ -69,7 +72,9 @@ set_input_delay  {*}$core -min 0          [get_ports {cfg_adapter[*] cfg_adapter
 set_output_delay {*}$core -max $event_out [get_ports {evt_busy evt_calls[*] evt_pass evt_well}]
 set_output_delay {*}$core -min 0          [get_ports {evt_busy evt_calls[*] evt_pass evt_well}]
 
-set_input_delay  {*}$core -max $test_in  [get_ports {rst_n scan_en scan_in[*]}]
-set_input_delay  {*}$core -min 0         [get_ports {rst_n scan_en scan_in[*]}]
-set_output_delay {*}$core -max $test_out [get_ports {scan_out[*]}]
+set_input_delay  {*}$core -max $reset_in [get_ports {rst_n scan_en}]
+set_input_delay  {*}$core -min 0         [get_ports {rst_n scan_en}]
+set_input_delay  {*}$core -max $scan_in  [get_ports {scan_in[*]}]
+set_input_delay  {*}$core -min 0         [get_ports {scan_in[*]}]
+set_output_delay {*}$core -max $scan_out [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0         [get_ports {scan_out[*]}]

@@ -186,6 +186,68 @@ if {!$floorplan} {
 }
 
 # ============================================================================
+# Partitions
+# ============================================================================
+
+# Each partition's pins face the spine and its clock pin the die centre,
+# and the channel between the columns stays plain and at most 12 um.
+if {[llength $others]} {
+    set centre_x [expr {[microns [$die xMax]] / 2}]
+    set centre_y [expr {[microns [$die yMax]] / 2}]
+    set bad {}
+    set lefts {}
+    set rights {}
+    foreach inst $others {
+        lassign [box_of $inst] x0 y0 x1 y1
+        set facing [expr {abs($y0 - $centre_y) < abs($y1 - $centre_y) ? $y0 : $y1}]
+        set clock_x [expr {abs($x0 - $centre_x) < abs($x1 - $centre_x) ? $x0 : $x1}]
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getSigType] in {POWER GROUND}} continue
+            set box [$iterm getBBox]
+            set pin_y [expr {[microns [expr {([$box yMin] + [$box yMax]) / 2}]]}]
+            if {abs($pin_y - $facing) > 1.0} {
+                lappend bad "[$inst getName]/[[$iterm getMTerm] getName] off the spine side"
+                break
+            }
+            if {[[$iterm getMTerm] getName] eq "clk"} {
+                set pin_x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+                if {abs($pin_x - $clock_x) > 3.0} {
+                    lappend bad "[$inst getName]/clk away from the centre corner"
+                }
+            }
+        }
+        if {$x1 < $centre_x} {
+            lappend lefts $x1
+        } else {
+            lappend rights $x0
+        }
+    }
+    set channel [expr {[tcl::mathfunc::min {*}$rights] - [tcl::mathfunc::max {*}$lefts]}]
+    verdict partitions [expr {![llength $bad]}] \
+        [expr {[llength $bad] ? [join $bad ", "] : "pins face the spine, clock pins the die centre"}]
+    verdict channel [expr {$channel <= 12.0}] [format "%.2f um between the partition columns" $channel]
+}
+
+# Trace stations by the clock gates of their data registers.
+if {[info exists packed_groups] && !$floorplan} {
+    source flow/lib/scan.tcl
+    set west_edge [microns [$core xMin]]
+    set places {}
+    foreach {area pattern} $packed_groups {
+        set xs {}
+        foreach inst [gated_registers $pattern] {
+            lappend xs [microns [lindex [$inst getLocation] 0]]
+        }
+        lappend places $area [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::max {*}$xs]
+    }
+    lassign $places - one_min one_max - two_min two_max
+    set two_middle [expr {($two_min + $two_max) / 2 / $width}]
+    verdict stations [expr {$one_max - $west_edge <= $station_reach + 1.0 && abs($two_middle - $station_two_at) <= 0.05}] \
+        [format "station 1 within %.1f um of the west edge, station 2 at %.0f%% of the width" \
+            [expr {$one_max - $west_edge}] [expr {100 * $two_middle}]]
+}
+
+# ============================================================================
 # Pins and layers
 # ============================================================================
 

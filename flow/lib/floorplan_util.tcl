@@ -201,9 +201,10 @@ proc gated_registers {pattern} {
 }
 
 # A named area of the block, kept as a property of the database, into
-# which a group of registers is packed after global placement. Placement
-# regions are not used, because the global placer counts every blockage
-# of the die into each region and diverged on them.
+# which a group of registers is packed after global placement. The group
+# becomes a placement region only then, which holds it during legalization,
+# because the global placer counts every blockage of the die into each
+# region and diverged on them.
 proc mark_area {name box} {
     odb::dbStringProperty_create [ord::get_db_block] area_$name $box
 }
@@ -217,7 +218,12 @@ proc pack_group {name insts} {
     set step [expr {round(1.458 * $scale)}]
     set x [expr {round($x0 * $scale)}]
     set y [expr {round($y0 * $scale)}]
+    set region [odb::dbRegion_create $block $name]
+    odb::dbBox_create $region [expr {round($x0 * $scale)}] [expr {round($y0 * $scale)}] \
+        [expr {round($x1 * $scale)}] [expr {round($y1 * $scale)}]
+    set group [odb::dbGroup_create $region $name]
     foreach inst $insts {
+        $group addInst $inst
         $inst setLocation $x $y
         $inst setPlacementStatus PLACED
         incr y $row

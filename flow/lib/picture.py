@@ -42,4 +42,4 @@ for kind, layer in layers.items():
     view.insert_layer(view.end_layers(), properties)
 view.max_hier()
 view.zoom_fit()
-view.save_image(picture, 640, 640)
+view.save_image(picture, 480, 480)

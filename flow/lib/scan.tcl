@@ -88,8 +88,25 @@ proc swap_scan_flops {} {
 # Stitching
 # ============================================================================
 
-# Chains of one clock split its flops into vertical stripes of equal count,
-# each walked as a snake in rows of the given height from the south.
+# Flops in rows of the given height, walked as a snake northwards or
+# southwards.
+proc snake {flops row direction} {
+    set keyed {}
+    foreach flop $flops {
+        lassign $flop x y inst
+        set band [expr {$y / $row}]
+        lappend keyed [list $band [expr {$band % 2 ? -$x : $x}] $inst]
+    }
+    set order {}
+    foreach item [lsort -integer -index 0 -$direction [lsort -integer -index 1 $keyed]] {
+        lappend order [lindex $item 2]
+    }
+    return $order
+}
+
+# Chains of one clock split its flops into vertical stripes of equal count.
+# Each stripe runs north along its west half and back south along its east
+# half, so that both ends of a chain lie near the south pin edge.
 proc stitch_chains {clock chains row_height} {
     set block [ord::get_db_block]
     set flops {}
@@ -112,18 +129,14 @@ proc stitch_chains {clock chains row_height} {
     foreach {chain in_port out_port} $chains {
         set share [expr {($total - $first) / $remaining}]
         incr remaining -1
-        set keyed {}
-        foreach flop [lrange $flops $first [expr {$first + $share - 1}]] {
-            lassign $flop x y inst
-            set band [expr {$y / $row}]
-            lappend keyed [list $band [expr {$band % 2 ? -$x : $x}] $inst]
-        }
+        set stripe [lrange $flops $first [expr {$first + $share - 1}]]
         incr first $share
-        set order [lsort -integer -index 0 [lsort -integer -index 1 $keyed]]
+        set half [expr {[llength $stripe] / 2}]
+        set order [concat [snake [lrange $stripe 0 [expr {$half - 1}]] $row increasing] \
+                          [snake [lrange $stripe $half end] $row decreasing]]
 
         set previous [port_side_net [$block findBTerm $in_port]]
-        foreach item $order {
-            set inst [lindex $item 2]
+        foreach inst $order {
             [$inst findITerm SI] connect $previous
             set output [$inst findITerm QN]
             set previous [$output getNet]
