@@ -44,12 +44,17 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set axi  [at_mean_arrival aclk]
 
-set axi_inputs  [get_ports {s_axil_aresetn s_axil_awvalid s_axil_awaddr[*] s_axil_wvalid s_axil_wdata[*]
-                            s_axil_wstrb[*] s_axil_bready s_axil_arvalid s_axil_araddr[*] s_axil_rready}]
-set axi_outputs [get_ports {s_axil_awready s_axil_wready s_axil_bvalid s_axil_bresp[*] s_axil_arready
-                            s_axil_rvalid s_axil_rdata[*] s_axil_rresp[*] scan_out[18]}]
-set core_inputs  [remove_from_collection [all_inputs -no_clocks] $axi_inputs]
-set core_outputs [remove_from_collection [all_outputs] $axi_outputs]
+set core_inputs  [get_ports {in_valid in_data[*] trc_in_valid trc_in_data[*] m_axis_tready rst_n scan_en
+                             scan_in[*]}]
+set core_outputs [get_ports {in_ready trc_out_valid trc_out_data[*] m_axis_tvalid m_axis_tdata[*]
+                             m_axis_tkeep[*] m_axis_tlast scan_out[0] scan_out[1] scan_out[2] scan_out[3]
+                             scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9]
+                             scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15]
+                             scan_out[16] scan_out[17]}]
+set axi_inputs   [get_ports {s_axil_aresetn s_axil_awvalid s_axil_awaddr[*] s_axil_wvalid s_axil_wdata[*]
+                             s_axil_wstrb[*] s_axil_bready s_axil_arvalid s_axil_araddr[*] s_axil_rready}]
+set axi_outputs  [get_ports {s_axil_awready s_axil_wready s_axil_bvalid s_axil_bresp[*] s_axil_arready
+                             s_axil_rvalid s_axil_rdata[*] s_axil_rresp[*] scan_out[18]}]
 
 set_input_delay  {*}$core -max 4000 $core_inputs
 set_input_delay  {*}$core -min 0    $core_inputs
