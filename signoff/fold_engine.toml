@@ -51,3 +51,64 @@ hold   = { scan_en = 0 }
 ports  = ["scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and their chains stitched after placement"
+
+# ============================================================================
+# Port budgets
+# ============================================================================
+
+# Measured on the placed top (run top-3) as the top's share of each path
+# through a partition pin; the scan budgets exceed the period until the
+# top buffers its scan routes through the channel.
+
+[[timing.port]]
+name     = ["beat_valid", "beat_data*"]
+modes    = ["func"]
+input_ns = [0.0, 0.620]
+
+[[timing.port]]
+name      = ["beat_ready"]
+modes     = ["func"]
+output_ns = [0.0, 0.660]
+
+[[timing.port]]
+name     = ["rec_ready"]
+modes    = ["func"]
+input_ns = [0.0, 0.280]
+
+[[timing.port]]
+name      = ["rec_valid", "rec_last", "rec_data*"]
+modes     = ["func"]
+output_ns = [0.0, 0.500]
+
+[[timing.port]]
+name     = ["cfg_*"]
+modes    = ["func"]
+input_ns = [0.0, 0.370]
+
+[[timing.port]]
+name      = ["evt_*"]
+modes     = ["func"]
+output_ns = [0.0, 0.120]
+
+[[timing.port]]
+name     = ["rst_n", "scan_en"]
+modes    = ["func"]
+input_ns = [0.0, 0.550]
+
+[[timing.port]]
+name     = ["scan_in*"]
+modes    = ["func"]
+input_ns = [0.0, 1.210]
+
+[[timing.port]]
+name      = ["scan_out*"]
+modes     = ["func"]
+output_ns = [0.0, 1.090]
+
+# every port in scan shift, and the drivers and loads everywhere
+[[timing.port]]
+name       = ["*"]
+input_pct  = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+driver     = "BUFx4_ASAP7_75t_R"
+load_ff    = 10.0
