@@ -31,9 +31,9 @@ model = ["rtl/macros/fakeram7_128x64.sv"]
 
 [[macro]]
 name = "fold_engine"
-lef  = "build/fold_engine/views/fold_engine.lef"
+lef  = "build/fold_engine/fold_engine.lef"
 gds  = "build/fold_engine/6_final.gds"
-lib  = { slow = "build/fold_engine/views/fold_engine_slow.lib", typical = "build/fold_engine/views/fold_engine_typical.lib", fast = "build/fold_engine/views/fold_engine_fast.lib" }
+lib  = { slow = "build/fold_engine/fold_engine_ss.lib", typical = "build/fold_engine/fold_engine_tt.lib", fast = "build/fold_engine/fold_engine_ff.lib" }
 
 # ============================================================================
 # Modes
