@@ -2,9 +2,9 @@
 .. fe-1.rst: first placement of the full fold engine
 .. ==========================================================================
 
-=====================================
+========================================
 Run fe-1: first full partition placement
-=====================================
+========================================
 
 The first ``fold_engine`` with all eight SRAMs (RTL of commit 248b6d6, with
 the front-end control file as it stood in the checkout) went through every

@@ -2,9 +2,9 @@
 .. fe-2.rst: partition placement on a committed RTL snapshot
 .. ==========================================================================
 
-============================================
+===============================================
 Run fe-2: partition placement at commit c835ca1
-============================================
+===============================================
 
 From this run on the flow reads an exported commit (``make rtl-snapshot``,
 ``RTL_ROOT=build/rtl/c835ca1``) instead of the checkout, where files were

@@ -2,9 +2,9 @@
 .. fe-3.rst: partition placement under the budgets from the top
 .. ==========================================================================
 
-===============================================
+==============================================
 Run fe-3: partition under budgets from the top
-===============================================
+==============================================
 
 Run fe-3 placed the partition of run fe-2 (RTL commit c835ca1) again with
 two changes. The port budgets of ``constraints/fold_engine.func.sdc`` were

@@ -2,9 +2,9 @@
 .. fe-f1.rst: SRAMs pushed out of the partition core
 .. ==========================================================================
 
-===========================================
+================================================
 Run fe-f1: SRAMs pushed out of the core (failed)
-===========================================
+================================================
 
 The first global placement of the full partition stopped in the flow's
 own macro check::

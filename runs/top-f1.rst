@@ -2,9 +2,9 @@
 .. top-f1.rst: global placement of the top diverged on its regions
 .. ==========================================================================
 
-==============================================
+==================================================
 Run top-f1: top global placement diverged (failed)
-==============================================
+==================================================
 
 The first top placement held each trace station in a placement region
 (``odb::dbRegion_create`` with a group of the station's clock gate and

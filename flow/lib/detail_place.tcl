@@ -15,6 +15,18 @@ estimate_parasitics -placement
 
 repair_timing -setup -setup_margin $setup_margin -max_utilization 70
 detailed_placement
+
+# improve_placement moves grouped cells out of their regions, so they are
+# fixed where legalization has put them and the groups are dropped.
+foreach region [[ord::get_db_block] getRegions] {
+    foreach group [$region getGroups] {
+        foreach inst [$group getInsts] {
+            $inst setPlacementStatus FIRM
+        }
+        odb::dbGroup_destroy $group
+    }
+    odb::dbRegion_destroy $region
+}
 improve_placement
 optimize_mirroring
 check_placement -verbose

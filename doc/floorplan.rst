@@ -1,0 +1,306 @@
+.. ==========================================================================
+.. floorplan.rst: floorplan and clocking of the partition and the top
+.. ==========================================================================
+
+===============================================
+Monsaraz-CCS read folder floorplan and clocking
+===============================================
+
+1. Design
+=========
+
+The read folder is built in two levels. The partition ``fold_engine`` is
+hardened once and placed four times in the top ``ccs_top``, in two rows
+around a horizontal spine that carries the data flow from west to east.
+The partition routes and powers M1 to M6, and the top adds M7 for signals
+and M8 and M9 for power. Every size below is derived from the synthesized
+netlist by the flow scripts (``flow/fold_engine`` and ``flow/ccs_top``),
+so a change of the RTL moves the outline with it until the outline is
+fixed at RTL freeze.
+
+Figures quoted here come from the runs named with them, which are
+described in *Read folder implementation runs*. SRAM timing rests on the kit's
+typical-only views, so every slack is an estimate.
+
+2. Partition
+============
+
+2.1 Outline
+-----------
+
+The partition is square. Its core side ``S`` is set at the floorplan from
+the netlist as it is placed, after the synthesis buffers are removed and
+the scan flops are swapped in, at a starting utilization of 54%::
+
+    S = sqrt((A_cells + A_SRAM) / 0.54), rounded up to 0.54 um
+
+A ring of 1.08 um between the core and the die edge holds the pins. The
+following table gives the figures of run fe-3.
+
+============================== ============ =========================
+Item                           Value        Note
+============================== ============ =========================
+SRAM area (8 macros)           9,163.1 um2  LEF outlines
+Cell area at the floorplan     6,297.6 um2  after scan swap
+Cell area at synthesis         6,006 um2    Liberty, with ABC buffers
+Core side ``S``                169.56 um    53.8% at the floorplan
+Die side                       171.72 um
+============================== ============ =========================
+
+The plan's estimate of 146 um assumed 2,300 um2 of cells. The synthesized
+partition is close to three times that, which sets the side.
+
+2.2 SRAMs
+---------
+
+All six 256x128 macros stand in one row flush with the north core edge,
+because two of them stacked (168 um) would not fit in the side. Their pin
+edges face three channels of equal width::
+
+    gap = (S - 6 x 16.72) / 3 = 23.0 um  (at least 14 + 2 x 0.54)
+
+The west channel holds the band array between the two traceback SRAMs.
+The two middle and east channels each hold the record accumulator logic
+between a facing pair of accumulator SRAMs. SRAMs that are not paired
+across a channel abut back to back, so every gap is either closed or at
+least 14 um wide and every row gets its taps.
+
+The following table gives the placement of run fe-3, with the origin at
+the die's lower left corner.
+
+=================================== ================= ====== =================
+Instance                            Macro             Orient Lower left (um)
+=================================== ================= ====== =================
+``u_band.g_traceback[0]``           fakeram_256x128   MY     1.080, 86.640
+``u_band.g_traceback[1]``           fakeram_256x128   R0     40.824, 86.640
+``u_accumulator.g_bank[0]``         fakeram_256x128   MY     57.564, 86.640
+``u_accumulator.g_bank[1]``         fakeram_256x128   R0     97.308, 86.640
+``u_accumulator.g_bank[2]``         fakeram_256x128   MY     114.048, 86.640
+``u_accumulator.g_bank[3]``         fakeram_256x128   R0     153.900, 86.640
+``u_front.u_template_store``        fakeram7_128x64   MY     1.080, 65.040
+``u_front.u_pass_buffer``           fakeram7_256x34   R0     32.886, 1.104
+=================================== ================= ====== =================
+
+The template SRAM hangs under the west traceback SRAM, and the pass
+buffer stands on the south edge 15.1 um east of it, so both pin edges face
+the adapter matcher and the band's input end in the south-west. The beat
+queue and the emitter are drawn to the south edge by the pins.
+
+Every SRAM input needs about 50 ps of hold at every corner. A strip of
+5.4 um along each pin edge is held at 40% density during global placement
+and released for legalization, which leaves room for about five hold
+buffers per input. A keep-out of 0.54 um surrounds each SRAM.
+
+Spare gates for the late change (two clusters of 30: NAND2, NOR2, AOI21,
+OAI21, XNOR2, AND2 and inverters, inputs tied low) are placed midway
+between the write enables of each accumulator pair, at the north end of
+the two accumulator channels.
+
+2.3 Pins
+--------
+
+Every pin is on the south edge on M5, which faces the spine in all four
+orientations. The clock pin is 1 um from the south-east corner, which
+faces the die centre. The following table gives the pin groups from west
+to east, as fractions of the core side.
+
+================= =========== ===================================================
+Span              Pins        Ports
+================= =========== ===================================================
+0.00 to 0.20      66          ``beat_valid``, ``beat_ready``, ``beat_data``
+0.20 to 0.50      122         ``cfg_adapter``, ``cfg_adapter_len``,
+                              ``cfg_adapter_limit``, ``cfg_spare``
+0.50 to 0.60      16          ``rst_n``, ``scan_en``, ``scan_in``, ``evt_*``,
+                              ``scan_out``
+0.60 to 0.96      131         ``rec_valid``, ``rec_ready``, ``rec_last``,
+                              ``rec_data``
+corner            1           ``clk``
+================= =========== ===================================================
+
+2.4 Power grid
+--------------
+
+The partition's grid is given in the following table. Its supply pins are
+the M6 straps.
+
+====== ========= ========= ======== ==================================
+Layer  Width um  Pitch um  Dir      Use
+====== ========= ========= ======== ==================================
+M1     0.018     0.54      H        rails
+M2     0.018     0.54      H        rails
+M5     0.12      5.4       V        straps, and joins to the SRAMs' M4
+M6     0.288     5.4       H        straps and supply pins
+====== ========= ========= ======== ==================================
+
+The static IR-drop limit of 3% is shared as 1% in the partition and 2% at
+the top, because their drops add. The partition's drop is to be computed
+from supply points at the via stacks where the top's M9 straps join its
+M6 pins (section 3.5), not from whole straps. It has not been analysed
+yet.
+
+2.5 Scan
+--------
+
+Every register is swapped to the SDFH scan flop of its drive and flavour
+at the floorplan, with its scan enable on ``scan_en``. After global
+placement the flops are cut into four vertical stripes of equal count.
+Each stripe is chained as a snake in 10 um rows, north along its west
+half and back south along its east half, from ``scan_in[c]`` to
+``scan_out[c]``, so that both ends of a chain lie near the pin edge. Run
+fe-3 has 7,562 flops in chains of 1,890 and 1,891, below the limit of
+about 2,000.
+
+3. Top
+======
+
+3.1 Outline
+-----------
+
+The core is made of the four partitions, the channel between the west and
+east columns, the spine and the east column::
+
+    W = 2 D + c + e        H = 2 D + s
+
+with the partition die side ``D``, the channel ``c`` of 10.8 um, the east
+column ``e`` and the spine ``s``. A core margin of 2.16 um surrounds them.
+
+The east column must hold a 256x256 SRAM (33.25 um) and a facing gap of
+at least 14 um plus keep-outs, so it is 50.22 um. The spine is 40.5 um:
+its cells fill well under 45% of it, and the height is set by the
+horizontal routes, about 1,170 wires (the trace bus, four beat buses, four
+record buses and the shared ``cfg_*`` bus) on M2, M4 and M6, which offer
+about 64 tracks per um. The following table gives the figures of run
+top-4.
+
+====================== ================= =================================
+Item                   Value             Note
+====================== ================= =================================
+Partition die ``D``    171.72 um         run fe-3
+Channel ``c``          10.82 um          at most 12 um
+East column ``e``      50.22 um
+Spine ``s``            40.50 um
+Die                    408.78 x 388.26   aspect 1.05
+====================== ================= =================================
+
+The plan's die of about 355 x 335 um followed from its 146 um partition.
+
+3.2 Partitions and SRAMs
+------------------------
+
+The following table gives the placement of run top-4.
+
+==================== ======== ================= ==================================
+Instance             Orient   Lower left (um)   Pin edge, clock corner
+==================== ======== ================= ==================================
+``u_eng0``           R0       2.160, 214.380    south, south-east
+``u_eng1``           MY       184.704, 214.380  south, south-west
+``u_eng2``           MX       2.160, 2.160      north, north-east
+``u_eng3``           R180     184.704, 2.160    north, north-west
+``u_bank0`` (packer) MX       373.356, 302.088  west, control pins at the spine
+``u_bank1`` (packer) R0       373.356, 2.160    west, control pins at the spine
+==================== ======== ================= ==================================
+
+The channels between the partitions are plain channels, closed to cells by
+placement blockages. They carry the north-edge signals down to the spine
+on M3, M5 and M7. No signal of the top enters a partition, and the
+partitions have no feedthrough.
+
+3.3 Trace stations
+------------------
+
+The trace bus has 500 ps of outside delay at its west pins and 455 ps at
+its east pins, which leaves 409 ps from the west pins to station 1 and
+454 ps from station 2 to the east pins, less uncertainty (27 ps), setup
+and the 5% derate. Station 1 is therefore held by a region within 20 um of
+the west core edge, and station 2 by a region 20 um wide centred at 60% of
+the die width (245 um), so that the 164 um from station 2 to the east pins
+and the 225 um between the stations each take one buffered wire. The
+regions hold the stations' data registers and their clock gates, found by
+the clock gate's instance name.
+
+3.4 Pins
+--------
+
+The west pins (``trc_in_*`` and ``in_*``, 323) stand within the spine on
+M4 and M6, since the spine is the only horizontal route across the die.
+The east pins put ``trc_out_*`` within the spine on M4 and M6, and the
+stream pins on M6 above and below it, over the east column, where only M1
+to M4 are blocked. The north pins are on M7 above the channel, with
+``clk`` at its centre, the AXI4-Lite, reset and ``aclk`` pins to its west
+and the scan pins to its east.
+
+3.5 Power grid
+--------------
+
+The top's grid is given in the following table. Its supply pins are the
+M9 straps.
+
+====== ========= ========= ======== ==================================================
+Layer  Width um  Pitch um  Dir      Use
+====== ========= ========= ======== ==================================================
+M1     0.018     0.54      H        rails in the spine and east column
+M2     0.018     0.54      H        rails
+M5     0.12      5.4       V        straps, joins to the packer SRAMs' M4
+M6     0.288     5.4       H        straps
+M7     0.544     10.8      V        straps, joined to M6 at a cut pitch of 0.34 um
+M8     1.6       21.6      H        straps over the whole die
+M9     1.6       21.6      V        straps over the whole die, supply pins
+====== ========= ========= ======== ==================================================
+
+M8 runs parallel to the partitions' M6 pins and misses those of the
+mirrored row, so the partitions are joined from M9 through via stacks
+down to M6. The top's 2% share of the drop is to be computed from supply
+points spaced as the chip's bumps, which the flow does not analyse yet.
+
+4. Clocking
+===========
+
+``clk`` enters at the north edge above the channel and runs down the
+channel to the centre of the die, where the four partition clock pins
+meet, and on to the spine's registers. ``aclk`` enters beside it and
+serves the register file. The two clocks are edge-aligned at the chip and
+every crossing is timed as a synchronous path, so the ``aclk`` tree is to
+be balanced to the ``clk`` tree's latency at the crossing registers.
+
+Inside the partition the tree starts at the south-east corner. The SRAM
+clock pins are to be disconnected before clock-tree synthesis and hung on
+the register tree after it, which keeps the SRAMs' hold buffers few. The
+clock nets are to be estimated on M5 (``set_wire_rc -clock``). Clock-tree
+synthesis is the next stage of the flow and has not been run.
+
+5. Partition port budgets
+=========================
+
+Every path between the top and a partition runs between a register of
+the top in the spine and a register of the partition, across one spine
+crossing. The budget of a partition input is the latest arrival at its
+pin, and that of an output is the period less the time at which the top
+still needs the data at the pin. Both are taken over the four instances
+on the placed top of run top-3, with ideal clocks, and rounded up to
+10 ps. They stand in ``constraints/fold_engine.func.sdc`` and are to be
+given to the partition's sign-off configuration with a minimum of zero.
+They will move by the difference of clock latency between the levels once
+the trees are built.
+
+The following table gives the budgets.
+
+========================================= ====== =========== ===================
+Ports                                     Dir    Budget (ps) Measured (ps)
+========================================= ====== =========== ===================
+``beat_valid``, ``beat_data``             in     620         423, 614
+``beat_ready``                            out    660         660
+``rec_ready``                             in     280         278
+``rec_valid``, ``rec_last``, ``rec_data`` out    500         495, 475, 451
+``cfg_adapter``, ``_len``, ``_limit``     in     370         364, 265, 310
+``cfg_spare``                             in     370         tied low
+``evt_*``                                 out    120         119
+``rst_n``, ``scan_en``                    in     550         549
+``scan_in``                               in     1,210       1,208
+``scan_out``                              out    1,090       1,089
+========================================= ====== =========== ===================
+
+Two budgets cannot be met as the design stands. The scan budgets exceed
+the period, because the route from the north pins down the channel to a
+partition's pin edge (about 190 um) holds no buffer. ``beat_ready`` leaves
+the engine 318 ps after the clock, combinational from the beat queue's
+state, and with the top's 660 ps the path needs more than a cycle.

@@ -1,0 +1,62 @@
+.. ==========================================================================
+.. README.rst: implementation runs of the read folder
+.. ==========================================================================
+
+===============================
+Read folder implementation runs
+===============================
+
+1. Runs
+=======
+
+Each run is made with ``make place-fold_engine`` or ``make place-ccs_top``
+at four threads, on the RTL commit named, and stops at the stage given.
+Slack is setup slack at SS (0.63 V, 100 C) with 5% derates, 27 ps of
+uncertainty and ideal clocks, on placement parasitics. Hold is taken at FF
+with ideal clocks. Global routing and detailed routing have not been run,
+so overflow and DRC counts do not exist yet. SRAM timing rests on
+typical-only views, so every slack is an estimate. The following table
+lists the runs that decided something, with a record of each.
+
+====== =========== ======= ============ ======== ========= ======== ========= ======= =========== ========
+Run    Level       RTL     Stage        WNS (ps) TNS (ns)  Hold(ps) Overflow  DRC     Core (um2)  Cells
+====== =========== ======= ============ ======== ========= ======== ========= ======= =========== ========
+fe-1   fold_engine 248b6d6 placed       -449.6   -190.2    n/a      not run   not run 28,934      51,257
+fe-f1  fold_engine 248b6d6 floorplan    failed   failed    failed   not run   not run 28,934      n/a
+fe-2   fold_engine c835ca1 placed       -574.9   -306.4    -12.5    not run   not run 28,751      51,252
+fe-3   fold_engine c835ca1 placed       -634.7   -368.0    -12.8    not run   not run 28,751      51,152
+top-f1 ccs_top     c835ca1 global place failed   failed    failed   not run   not run 155,288     n/a
+top-3  ccs_top     c835ca1 placed       -426.5   -16.9     0.0      not run   not run 155,288     17,798
+top-4  ccs_top     c835ca1 placed       -404.7   -10.2     0.0      not run   not run 155,288     17,700
+====== =========== ======= ============ ======== ========= ======== ========= ======= =========== ========
+
+Run fe-1 used the checkout as it stood, with one front-end file changed
+since commit 248b6d6. Later runs read an exported commit. Cell counts
+leave out taps and end caps, and the top's count leaves out its four
+partitions. The top's core holds the partitions and SRAMs.
+
+2. Records
+==========
+
+The following table lists the records.
+
+============= ==================================================================
+Record        Subject
+============= ==================================================================
+fe-1.rst      First full partition placement, cell counts and band width
+fe-f1.rst     SRAMs pushed out of the core by track snapping (failed)
+fe-2.rst      Partition on a committed snapshot, worst paths by class
+fe-3.rst      Partition under the budgets measured on the top
+top-f1.rst    Top global placement diverged on placement regions (failed)
+top-3.rst     Top placement, partition views without insertion delay, budgets
+top-4.rst     Top placement around the partition of fe-3
+============= ==================================================================
+
+3. Pictures
+===========
+
+``fold_engine_place.png`` shows the partition of run fe-3 and
+``ccs_top_place.png`` the top of run top-4. SRAMs are green, partitions
+blue, logic yellow, registers red, buffers violet and spare gates cyan.
+They are drawn by ``flow/lib/picture.tcl`` and ``flow/lib/picture.py``
+from the placed databases.
