@@ -52,7 +52,8 @@ place_sram [lindex $accumulator 3] [expr {$east - $width}] $row_bottom R0
 # adapter matcher between them.
 set template [find_macros $template_sram]
 lassign [macro_size $template] template_width template_height
-place_sram $template $west [expr {$row_bottom - $template_height}] MY
+set traceback_bottom [microns [[[lindex $traceback 0] getBBox] yMin]]
+place_sram $template $west [expr {$traceback_bottom - $template_height - 0.048}] MY $traceback_bottom
 
 set pass_buffer [find_macros $pass_buffer_sram]
 set x [expr {$west + $template_width + $sram_gap_min + 2 * $sram_halo}]

@@ -46,15 +46,20 @@ proc macro_size {inst} {
 }
 
 # Lower-left corner in um, snapped to the site grid.
-# place_macro puts the pins on tracks, which can push an SRAM flush with
-# the north edge out of the core: it is then set one M4 track lower.
-proc place_sram {inst x y orientation} {
+# place_macro puts the pins on tracks, which can push an SRAM above the
+# core or into the macro above it: it is then lowered by whole M4 tracks.
+proc place_sram {inst x y orientation {ceiling ""}} {
     set x [snap_down $x 0.054]
-    set core [[ord::get_db_block] getCoreArea]
+    set block [ord::get_db_block]
+    if {$ceiling eq ""} {
+        set ceiling [[$block getCoreArea] yMax]
+    } else {
+        set ceiling [expr {round($ceiling * [$block getDbUnitsPerMicron])}]
+    }
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
-    set excess [expr {[[$inst getBBox] yMax] - [$core yMax]}]
+    set excess [expr {[[$inst getBBox] yMax] - $ceiling}]
     if {$excess > 0} {
-        set track [expr {round(0.048 * [[ord::get_db_block] getDbUnitsPerMicron])}]
+        set track [expr {round(0.048 * [$block getDbUnitsPerMicron])}]
         lassign [$inst getLocation] x_dbu y_dbu
         $inst setPlacementStatus PLACED
         $inst setLocation $x_dbu [expr {$y_dbu - $track * int(ceil(double($excess) / $track))}]
