@@ -229,7 +229,7 @@ if {[llength $others]} {
 }
 
 # Trace stations by the clock gates of their data registers.
-if {[info exists packed_groups] && !$floorplan} {
+if {[info exists packed_groups] && [llength $packed_groups] && !$floorplan} {
     source flow/lib/scan.tcl
     set west_edge [microns [$core xMin]]
     set places {}
