@@ -104,8 +104,8 @@ accepted as known limits.
 Id   Failing case                             Severity  Fix                                    Covered by
 ==== ======================================== ========= ====================================== ================================
 P1   A pass ends on step 254, so the next     moderate  Proposed and taken: a pass that begins A directed ``limits`` case with
-     pass's first step is step 255. The pick            on step 255 gives no pick, step 255 is a pass starting on step 255. Not
-     sees only (0, 1) and (1, 0), both at 1,            dropped and the pass restarts from its in the case list yet.
+     pass's first step is step 255. The pick            on step 255 gives no pick, step 255 is a pass starting on step 255, on
+     sees only (0, 1) and (1, 0), both at 1,            dropped and the pass restarts from its every engine.
      takes (0, 1), and an error-free pass               origin (specification 7.5).
      books a deletion and an insertion on its
      first position.
@@ -117,14 +117,14 @@ P2   An open pass identical to the template's serious   Proposed and taken: the 
      insertion.
 P3   Template ACG, insert ACXG: even passes   serious   Proposed and taken: tie order by       A directed ``limits`` case with
      book the insertion on position 1 and odd           strand, and an odd pass books an       indels in runs and alternating
-     passes on 2, so neither record reaches a           insertion on m-j-1 (specification 7.3, strands. Not in the case list
-     majority. Template GAAC, insert GAC: the           7.6).                                  yet.
+     passes on 2, so neither record reaches a           insertion on m-j-1 (specification 7.3, strands, on every engine.
+     majority. Template GAAC, insert GAC: the           7.6).
      two strands delete different As and both
      are flagged.
 P4   A record with one count (pulse width     moderate  Proposed and taken: halving rounds     A directed ``limits`` case with
-     100) halves on its 32nd insertion to N =           counts up and sums down (specification 32 insertions at one position.
-     0 with a sum of 50, and the next match             7.6).                                  Not in the case list yet.
-     gives a mean of 150 in a 7-bit field.
+     100) halves on its 32nd insertion to N =           counts up and sums down (specification 40 passes that repeat one
+     0 with a sum of 50, and the next match             7.6).                                  insertion and one deletion, on
+     gives a mean of 150 in a 7-bit field.                                                     every engine.
      From counts 1, 1, 1, 1 the pulse-width
      sum later reaches 8,255 in 13 bits.
 P5   Wells whose template is the only subread moderate  None. Accepted as a known limit, and   None. No run has single-subread
@@ -141,9 +141,9 @@ P7   An adapter that lost one base moves the  minor     None. Accepted as a know
      loses its last call and a deletion is
      booked on the template end.
 P8   A missed adapter on a 2,000-base insert  serious   Proposed and taken: the pass buffer    A ``limits`` case with a missed
-     leaves 1,045 dropped calls in the pass             keeps only calls that the template or  adapter on a 2,000-base insert,
-     buffer between one window's capped rows            a pass uses, removing adapter copies   and a well of adapter dimers.
-     and the next pass's rows. The buffer               and never storing a capped pass's rest Not in the case list yet.
+     leaves 1,045 dropped calls in the pass             keeps only calls that the template or  adapter on a 2,048-call template
+     buffer between one window's capped rows            a pass uses, removing adapter copies   and a 256-pass adapter-dimer
+     and the next pass's rows. The buffer               and never storing a capped pass's rest well, on every engine.
      cannot take both, the window never ends            (specification 7.1).
      and the link stalls for good. A well of
      4-base inserts does the same with
