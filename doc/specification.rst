@@ -156,41 +156,41 @@ offered in that cycle completes normally.
 
 The top-level ports are grouped by the die edge on which they are placed.
 
-================================= ===== ===== ====== ========================================
-Port                              Dir   Width Edge   Function
-================================= ===== ===== ====== ========================================
-``clk``                           in    1     north  Core clock
-``aclk``                          in    1     north  AXI4-Lite clock
-``rst_n``                         in    1     north  Core reset, active low
-``s_axil_aresetn``                in    1     north  AXI4-Lite reset, active low
-``in_valid``                      in    1     west   Ingress beat valid
-``in_ready``                      out   1     west   Ingress beat accepted
-``in_data``                       in    64    west   Ingress beat (section 4.1)
-``trc_in_valid``                  in    1     west   Trace bus valid
-``trc_in_data``                   in    256   west   Trace bus data
-``trc_out_valid``                 out   1     east   Trace bus valid, two cycles later
-``trc_out_data``                  out   256   east   Trace bus data, two cycles later
-``m_axis_tvalid``                 out   1     east   Stream beat valid
-``m_axis_tready``                 in    1     east   Stream beat accepted
-``m_axis_tdata``                  out   256   east   Two 128-bit records
-``m_axis_tkeep``                  out   32    east   Byte enables, ``0000ffff`` on a half beat
-``m_axis_tlast``                  out   1     east   Last beat of a packet
-``s_axil_awvalid``, ``awready``   in/out 1    north  Write address handshake
-``s_axil_awaddr``                 in    12    north  Write byte address
-``s_axil_wvalid``, ``wready``     in/out 1    north  Write data handshake
-``s_axil_wdata``                  in    32    north  Write data
-``s_axil_wstrb``                  in    4     north  Write byte strobes
-``s_axil_bvalid``, ``bready``     out/in 1    north  Write response handshake
-``s_axil_bresp``                  out   2     north  Always OKAY (0)
-``s_axil_arvalid``, ``arready``   in/out 1    north  Read address handshake
-``s_axil_araddr``                 in    12    north  Read byte address
-``s_axil_rvalid``, ``rready``     out/in 1    north  Read data handshake
-``s_axil_rdata``                  out   32    north  Read data
-``s_axil_rresp``                  out   2     north  Always OKAY (0)
-``scan_en``                       in    1     north  Scan shift enable
-``scan_in``                       in    19    north  Scan chain inputs
-``scan_out``                      out   19    north  Scan chain outputs
-================================= ===== ===== ====== ========================================
+=============================== ====== ===== ===== =========================================
+Port                            Dir    Width Edge  Function
+=============================== ====== ===== ===== =========================================
+``clk``                         in     1     north Core clock
+``aclk``                        in     1     north AXI4-Lite clock
+``rst_n``                       in     1     north Core reset, active low
+``s_axil_aresetn``              in     1     north AXI4-Lite reset, active low
+``in_valid``                    in     1     west  Ingress beat valid
+``in_ready``                    out    1     west  Ingress beat accepted
+``in_data``                     in     64    west  Ingress beat (section 4.1)
+``trc_in_valid``                in     1     west  Trace bus valid
+``trc_in_data``                 in     256   west  Trace bus data
+``trc_out_valid``               out    1     east  Trace bus valid, two cycles later
+``trc_out_data``                out    256   east  Trace bus data, two cycles later
+``m_axis_tvalid``               out    1     east  Stream beat valid
+``m_axis_tready``               in     1     east  Stream beat accepted
+``m_axis_tdata``                out    256   east  Two 128-bit records
+``m_axis_tkeep``                out    32    east  Byte enables, ``0000ffff`` on a half beat
+``m_axis_tlast``                out    1     east  Last beat of a packet
+``s_axil_awvalid``, ``awready`` in/out 1     north Write address handshake
+``s_axil_awaddr``               in     12    north Write byte address
+``s_axil_wvalid``, ``wready``   in/out 1     north Write data handshake
+``s_axil_wdata``                in     32    north Write data
+``s_axil_wstrb``                in     4     north Write byte strobes
+``s_axil_bvalid``, ``bready``   out/in 1     north Write response handshake
+``s_axil_bresp``                out    2     north Always OKAY (0)
+``s_axil_arvalid``, ``arready`` in/out 1     north Read address handshake
+``s_axil_araddr``               in     12    north Read byte address
+``s_axil_rvalid``, ``rready``   out/in 1     north Read data handshake
+``s_axil_rdata``                out    32    north Read data
+``s_axil_rresp``                out    2     north Always OKAY (0)
+``scan_en``                     in     1     north Scan shift enable
+``scan_in``                     in     19    north Scan chain inputs
+``scan_out``                    out    19    north Scan chain outputs
+=============================== ====== ===== ===== =========================================
 
 Scan chains 0 to 15 are the partitions' chains (chain ``4e + c`` is chain
 ``c`` of engine ``e``), chains 16 and 17 hold the top's ``clk`` registers

@@ -2,9 +2,9 @@
 .. verification.rst: testbench runs and test case format
 .. ==========================================================================
 
-=============================
+===============================
 Verification of the read folder
-=============================
+===============================
 
 1. Testbench
 ============
