@@ -42,16 +42,16 @@ set_case_analysis 0 [get_ports scan_en]
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 
-# The top's share of each path, measured on the placed top with ideal
-# clocks and rounded up to 10 ps. The scan budgets exceed the period,
+# The top's share of each path, the larger of two placed tops with ideal
+# clocks, rounded up to 10 ps. The scan budgets exceed the period,
 # because the top's route from its north pins to a partition's pin edge
 # is not buffered yet.
 set beat_in         620
 set beat_out        660
 set record_in       280
-set record_out      500
+set record_out      540
 set config_in       370
-set event_out       120
+set event_out       150
 set reset_in        550
 set scan_in         1210
 set scan_out        1090

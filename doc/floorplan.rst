@@ -35,20 +35,20 @@ the scan flops are swapped in, at a starting utilization of 54%::
     S = sqrt((A_cells + A_SRAM) / 0.54), rounded up to 0.54 um
 
 A ring of 1.08 um between the core and the die edge holds the pins. The
-following table gives the figures of run fe-3.
+following table gives the figures of run fe-4.
 
 ============================== ============ =========================
 Item                           Value        Note
 ============================== ============ =========================
 SRAM area (8 macros)           9,163.1 um2  LEF outlines
-Cell area at the floorplan     6,297.6 um2  after scan swap
-Cell area at synthesis         6,006 um2    Liberty, with ABC buffers
-Core side ``S``                169.56 um    53.8% at the floorplan
-Die side                       171.72 um
+Cell area at the floorplan     5,970.8 um2  after scan swap
+Cell area at synthesis         5,629 um2    Liberty, with ABC buffers
+Core side ``S``                167.94 um    53.7% at the floorplan
+Die side                       170.10 um
 ============================== ============ =========================
 
 The plan's estimate of 146 um assumed 2,300 um2 of cells. The synthesized
-partition is close to three times that, which sets the side.
+partition has about two and a half times that, which sets the side.
 
 2.2 SRAMs
 ---------
@@ -57,7 +57,7 @@ All six 256x128 macros stand in one row flush with the north core edge,
 because two of them stacked (168 um) would not fit in the side. Their pin
 edges face three channels of equal width::
 
-    gap = (S - 6 x 16.72) / 3 = 23.0 um  (at least 14 + 2 x 0.54)
+    gap = (S - 6 x 16.72) / 3 = 22.5 um  (at least 14 + 2 x 0.54)
 
 The west channel holds the band array between the two traceback SRAMs.
 The two middle and east channels each hold the record accumulator logic
@@ -65,19 +65,19 @@ between a facing pair of accumulator SRAMs. SRAMs that are not paired
 across a channel abut back to back, so every gap is either closed or at
 least 14 um wide and every row gets its taps.
 
-The following table gives the placement of run fe-3, with the origin at
+The following table gives the placement of run fe-4, with the origin at
 the die's lower left corner.
 
 =================================== ================= ====== =================
 Instance                            Macro             Orient Lower left (um)
 =================================== ================= ====== =================
-``u_band.g_traceback[0]``           fakeram_256x128   MY     1.080, 86.640
-``u_band.g_traceback[1]``           fakeram_256x128   R0     40.824, 86.640
-``u_accumulator.g_bank[0]``         fakeram_256x128   MY     57.564, 86.640
-``u_accumulator.g_bank[1]``         fakeram_256x128   R0     97.308, 86.640
-``u_accumulator.g_bank[2]``         fakeram_256x128   MY     114.048, 86.640
-``u_accumulator.g_bank[3]``         fakeram_256x128   R0     153.900, 86.640
-``u_front.u_template_store``        fakeram7_128x64   MY     1.080, 65.040
+``u_band.g_traceback[0]``           fakeram_256x128   MY     1.080, 85.008
+``u_band.g_traceback[1]``           fakeram_256x128   R0     40.284, 85.008
+``u_accumulator.g_bank[0]``         fakeram_256x128   MY     57.024, 85.008
+``u_accumulator.g_bank[1]``         fakeram_256x128   R0     96.228, 85.008
+``u_accumulator.g_bank[2]``         fakeram_256x128   MY     112.968, 85.008
+``u_accumulator.g_bank[3]``         fakeram_256x128   R0     152.280, 85.008
+``u_front.u_template_store``        fakeram7_128x64   MY     1.080, 63.360
 ``u_front.u_pass_buffer``           fakeram7_256x34   R0     32.886, 1.104
 =================================== ================= ====== =================
 
@@ -147,7 +147,7 @@ placement the flops are cut into four vertical stripes of equal count.
 Each stripe is chained as a snake in 10 um rows, north along its west
 half and back south along its east half, from ``scan_in[c]`` to
 ``scan_out[c]``, so that both ends of a chain lie near the pin edge. Run
-fe-3 has 7,562 flops in chains of 1,890 and 1,891, below the limit of
+fe-4 has 7,665 flops in chains of 1,916 and 1,917, below the limit of
 about 2,000.
 
 3. Top
@@ -170,16 +170,16 @@ its cells fill well under 45% of it, and the height is set by the
 horizontal routes, about 1,170 wires (the trace bus, four beat buses, four
 record buses and the shared ``cfg_*`` bus) on M2, M4 and M6, which offer
 about 64 tracks per um. The following table gives the figures of run
-top-4.
+top-5.
 
 ====================== ================= =================================
 Item                   Value             Note
 ====================== ================= =================================
-Partition die ``D``    171.72 um         run fe-3
-Channel ``c``          10.82 um          at most 12 um
+Partition die ``D``    170.10 um         run fe-4
+Channel ``c``          10.80 um          at most 12 um
 East column ``e``      50.22 um
 Spine ``s``            40.50 um
-Die                    408.78 x 388.26   aspect 1.05
+Die                    405.54 x 385.02   aspect 1.05
 ====================== ================= =================================
 
 The plan's die of about 355 x 335 um followed from its 146 um partition.
@@ -187,17 +187,17 @@ The plan's die of about 355 x 335 um followed from its 146 um partition.
 3.2 Partitions and SRAMs
 ------------------------
 
-The following table gives the placement of run top-4.
+The following table gives the placement of run top-5.
 
 ==================== ======== ================= ==================================
 Instance             Orient   Lower left (um)   Pin edge, clock corner
 ==================== ======== ================= ==================================
-``u_eng0``           R0       2.160, 214.380    south, south-east
-``u_eng1``           MY       184.704, 214.380  south, south-west
+``u_eng0``           R0       2.160, 212.760    south, south-east
+``u_eng1``           MY       183.060, 212.760  south, south-west
 ``u_eng2``           MX       2.160, 2.160      north, north-east
-``u_eng3``           R180     184.704, 2.160    north, north-west
-``u_bank0`` (packer) MX       373.356, 302.088  west, control pins at the spine
-``u_bank1`` (packer) R0       373.356, 2.160    west, control pins at the spine
+``u_eng3``           R180     183.060, 2.160    north, north-west
+``u_bank0`` (packer) MX       370.116, 298.824  west, control pins at the spine
+``u_bank1`` (packer) R0       370.116, 2.160    west, control pins at the spine
 ==================== ======== ================= ==================================
 
 The channels between the partitions are plain channels, closed to cells by
@@ -213,8 +213,10 @@ its east pins, which leaves 409 ps from the west pins to station 1 and
 454 ps from station 2 to the east pins, less uncertainty (27 ps), setup
 and the 5% derate. Station 1 is therefore held by a region within 20 um of
 the west core edge, and station 2 by a region 20 um wide centred at 60% of
-the die width (245 um), so that the 164 um from station 2 to the east pins
-and the 225 um between the stations each take one buffered wire. The
+the die width (243 um), so that the 162 um from station 2 to the east pins
+and the 230 um between the stations each take one buffered wire. In run
+top-5 station 1 ends 3.9 um from the west edge and station 2 is centred
+at 58% of the width. The
 regions hold the stations' data registers and their clock gates, found by
 the clock gate's instance name.
 
@@ -276,31 +278,32 @@ the top in the spine and a register of the partition, across one spine
 crossing. The budget of a partition input is the latest arrival at its
 pin, and that of an output is the period less the time at which the top
 still needs the data at the pin. Both are taken over the four instances
-on the placed top of run top-3, with ideal clocks, and rounded up to
-10 ps. They stand in ``constraints/fold_engine.func.sdc`` and are to be
-given to the partition's sign-off configuration with a minimum of zero.
-They will move by the difference of clock latency between the levels once
-the trees are built.
+of a placed top with ideal clocks. The budget is the larger figure of
+runs top-3 and top-5, rounded up to 10 ps. The budgets stand in
+``constraints/fold_engine.func.sdc`` and are to be given to the
+partition's sign-off configuration with a minimum of zero. They will move
+by the difference of clock latency between the levels once the trees are
+built.
 
 The following table gives the budgets.
 
-========================================= ====== =========== ===================
-Ports                                     Dir    Budget (ps) Measured (ps)
-========================================= ====== =========== ===================
-``beat_valid``, ``beat_data``             in     620         423, 614
-``beat_ready``                            out    660         660
-``rec_ready``                             in     280         278
-``rec_valid``, ``rec_last``, ``rec_data`` out    500         495, 475, 451
-``cfg_adapter``, ``_len``, ``_limit``     in     370         364, 265, 310
-``cfg_spare``                             in     370         tied low
-``evt_*``                                 out    120         119
-``rst_n``, ``scan_en``                    in     550         549
-``scan_in``                               in     1,210       1,208
-``scan_out``                              out    1,090       1,089
-========================================= ====== =========== ===================
+========================================= ====== =========== ============ ============
+Ports                                     Dir    Budget (ps) top-3 (ps)   top-5 (ps)
+========================================= ====== =========== ============ ============
+``beat_valid``, ``beat_data``             in     620         423, 614     467, 547
+``beat_ready``                            out    660         660          620
+``rec_ready``                             in     280         278          239
+``rec_valid``, ``rec_last``, ``rec_data`` out    540         495, 475,    531, 487,
+                                                             451          483
+``cfg_adapter``, ``_len``, ``_limit``     in     370         364, 265,    350, 342,
+                                                             310          344
+``cfg_spare``                             in     370         tied low     tied low
+``evt_*``                                 out    150         119          144
+``rst_n``, ``scan_en``                    in     550         549          521
+``scan_in``                               in     1,210       1,208        1,174
+``scan_out``                              out    1,090       1,089        1,066
+========================================= ====== =========== ============ ============
 
-Two budgets cannot be met as the design stands. The scan budgets exceed
-the period, because the route from the north pins down the channel to a
-partition's pin edge (about 190 um) holds no buffer. ``beat_ready`` leaves
-the engine 318 ps after the clock, combinational from the beat queue's
-state, and with the top's 660 ps the path needs more than a cycle.
+The scan budgets exceed the period, because the route from the north
+pins down the channel to a partition's pin edge (about 190 um) holds no
+buffer, so the scan paths cannot be met as the floorplan stands.

@@ -28,6 +28,8 @@ fe-3   fold_engine c835ca1 placed       -634.7   -368.0    -12.8    not run   no
 top-f1 ccs_top     c835ca1 global place failed   failed    failed   not run   not run 155,288     n/a
 top-3  ccs_top     c835ca1 placed       -426.5   -16.9     0.0      not run   not run 155,288     17,798
 top-4  ccs_top     c835ca1 placed       -404.7   -10.2     0.0      not run   not run 155,288     17,700
+fe-4   fold_engine e3a185f placed       -412.1   -8.7      -14.5    not run   not run 28,204      44,236
+top-5  ccs_top     e3a185f placed       -553.8   -7.2      0.0      not run   not run 152,745     19,133
 ====== =========== ======= ============ ======== ========= ======== ========= ======= =========== ========
 
 Run fe-1 used the checkout as it stood, with one front-end file changed
@@ -50,13 +52,15 @@ fe-3.rst      Partition under the budgets measured on the top
 top-f1.rst    Top global placement diverged on placement regions (failed)
 top-3.rst     Top placement, partition views without insertion delay, budgets
 top-4.rst     Top placement around the partition of fe-3
+fe-4.rst      Partition at a later commit, worst paths inside and at the ports
+top-5.rst     Top at the same commit, budgets measured a second time
 ============= ==================================================================
 
 3. Pictures
 ===========
 
-``fold_engine_place.png`` shows the partition of run fe-3 and
-``ccs_top_place.png`` the top of run top-4. SRAMs are green, partitions
+``fold_engine_place.png`` shows the partition of run fe-4 and
+``ccs_top_place.png`` the top of run top-5. SRAMs are green, partitions
 blue, logic yellow, registers red, buffers violet and spare gates cyan.
 They are drawn by ``flow/lib/picture.tcl`` and ``flow/lib/picture.py``
 from the placed databases.
