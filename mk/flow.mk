@@ -43,7 +43,7 @@ endef
 FLOW_ENV = BLOCK=$(1) STAGE_DIR=$(FLOW_BUILD)/$(1) THREADS=$(FLOW_THREADS) TMPDIR=/tmp \
            EXTRA_LEFS="$(2)" EXTRA_LIBS_SS="$(3)" EXTRA_LIBS_FF="$(4)"
 
-# $(call openroad_stage,block,script,log)
+# $(call openroad_run,block,script,log,lefs,slow libs,fast libs)
 define openroad_run
 $(call FLOW_ENV,$(1),$(4),$(5),$(6)) openroad -exit -no_init -no_splash flow/lib/$(2).tcl \
     > $(FLOW_BUILD)/$(1)/logs/$(3).log 2>&1 || { tail -30 $(FLOW_BUILD)/$(1)/logs/$(3).log; exit 1; }
@@ -89,8 +89,6 @@ $(ENGINE_ABSTRACT) &: $(ENGINE_DIR)/abstract.key
 # ============================================================================
 # Top
 # ============================================================================
-
-TOP_VIEWS = $(ENGINE_DIR)/fold_engine.lef,$(ENGINE_DIR)/fold_engine_ss.lib,$(ENGINE_DIR)/fold_engine_ff.lib
 
 $(eval $(call stage_key,ccs_top,1_synth,$(TOP_RTL) flow/lib/synth.tcl flow/ccs_top/setup.tcl))
 $(eval $(call stage_key,ccs_top,2_floorplan,$(TOP_DIR)/1_synth.v $(ENGINE_ABSTRACT) $(FLOORPLAN_LIB) \

@@ -60,11 +60,7 @@ foreach corner $corners {
 
 # Fractional drives are kept out for pin access, SLVT until timing asks.
 proc apply_dont_use {} {
-    global dont_use_extra
     set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DFFASR* DHL* DLL* *_SL}
-    if {[info exists dont_use_extra]} {
-        set_dont_use $dont_use_extra
-    }
 }
 
 proc set_parasitics {} {
