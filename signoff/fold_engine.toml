@@ -56,9 +56,10 @@ reason = "scan flops are swapped in and their chains stitched after placement"
 # Port budgets
 # ============================================================================
 
-# Measured on the placed top (run top-3) as the top's share of each path
-# through a partition pin; the scan budgets exceed the period until the
-# top buffers its scan routes through the channel.
+# Measured on the placed tops of runs top-3 and top-5 as the top's share
+# of each path through a partition pin, the larger of the two; the scan
+# budgets exceed the period until the top buffers its scan routes through
+# the channel.
 
 [[timing.port]]
 name     = ["beat_valid", "beat_data*"]
@@ -78,7 +79,7 @@ input_ns = [0.0, 0.280]
 [[timing.port]]
 name      = ["rec_valid", "rec_last", "rec_data*"]
 modes     = ["func"]
-output_ns = [0.0, 0.500]
+output_ns = [0.0, 0.540]
 
 [[timing.port]]
 name     = ["cfg_*"]
@@ -88,7 +89,7 @@ input_ns = [0.0, 0.370]
 [[timing.port]]
 name      = ["evt_*"]
 modes     = ["func"]
-output_ns = [0.0, 0.120]
+output_ns = [0.0, 0.150]
 
 [[timing.port]]
 name     = ["rst_n", "scan_en"]

@@ -10,9 +10,9 @@ packer sends the consensus records east as 256-bit AXI4-Stream beats, and
 the chip's 257-wire sensor-trace bus crosses the block through two register
 stations. The block is built in ASAP7 at 1.1 GHz, with 34 SRAMs.
 
-![Top level placed, run top-4](runs/ccs_top_place.png)
+![Top level placed, run top-5](runs/ccs_top_place.png)
 
-The picture shows the top of run top-4: the four partitions (blue) in two
+The picture shows the top of run top-5: the four partitions (blue) in two
 rows around the spine, and the packer's two SRAMs (green) in the east column.
 
 ## Targets and measured results
@@ -26,21 +26,20 @@ measured so far. No level is routed or signed off yet.
 | Mutants caught                  | 26 of 30, 14 of 20 control   | met at both levels (27 of 30, 18 of 20 at the top) | signoff mutants | 82dd987 |
 | Throughput, workload            | at most 2,100 cycles per kbase | 2,364 (missed)                          | bench `workload`   | 2932471 |
 | Throughput, 400- and 2,000-base inserts | at most 2,100          | 2,148 and 2,733 (missed)                  | bench `inserts400`, `inserts2000` | 2932471 |
-| Placed setup WNS at SS, partition | no worse than -45 ps       | -634.7 ps (missed)                        | fe-3               | c835ca1 |
-| Placed setup WNS at SS, top     | no worse than -45 ps         | -404.7 ps (missed)                        | top-4              | c835ca1 |
-| Partition starting utilization  | 54%                          | 53.8%, core side 169.56 um                | fe-2               | c835ca1 |
-| Cells as placed, partition      | plan 21,000                  | 51,152 (planned size corrected to about 52,000) | fe-3         | c835ca1 |
-| Cells as placed, top's own      | plan 11,000                  | 17,700                                    | top-4              | c835ca1 |
-| SRAMs                           | 34                           | 34                                        | fe-3, top-4        | c835ca1 |
-| SLVT share                      | at most 35% of cells         | 0%                                        | fe-3               | c835ca1 |
+| Placed setup WNS at SS, partition | no worse than -45 ps       | -412.1 ps, -94.7 ps inside the partition (missed) | fe-4         | e3a185f |
+| Placed setup WNS at SS, top     | no worse than -45 ps         | -553.8 ps, -77.6 ps outside scan (missed) | top-5              | e3a185f |
+| Partition starting utilization  | 54%                          | 53.7%, core side 167.94 um                | fe-4               | e3a185f |
+| Cells as placed, partition      | plan 21,000                  | 44,236 (planned size corrected, specification 1.2) | fe-4        | e3a185f |
+| Cells as placed, top's own      | plan 11,000                  | 19,133                                    | top-5              | e3a185f |
+| SRAMs                           | 34                           | 34                                        | fe-4, top-5        | e3a185f |
+| SLVT share                      | at most 35% of cells         | 0%                                        | fe-4               | e3a185f |
 | Plain channel                   | at most 12 um                | 10.8 um                                   | top-3              | c835ca1 |
 | Static IR drop                  | 2% top, 1% partition         | not run                                   | -                  | -       |
 | Hold at FF, DRC, LVS, routing   | clean                        | not run                                   | -                  | -       |
 
-The placed figures come from runs on RTL commit c835ca1. The timing
-changes to the front end and the back end that followed it have not been
-placed yet. SRAM timing rests on the kit's typical-only views, so every
-slack is an estimate.
+The placed figures come from runs on RTL commit e3a185f, with ideal
+clocks. SRAM timing rests on the kit's typical-only views, so every slack
+is an estimate.
 
 ## Status
 
@@ -57,9 +56,11 @@ Closed:
   floorplans with scan chains stitched by location.
 
 Open:
-- Placed timing: the partition misses by 635 ps (front end's subread
-  writer, accumulator to SRAM address), the top by 405 ps (scan routes
-  through the channel, the partition's beat ready).
+- Placed timing: inside the partition the worst path misses by 95 ps (the
+  accumulator's merge into its open word, its head register into the SRAM
+  inputs), and the top misses by 78 ps outside scan (`rst_n` to station
+  2's clock gate, the packer's queue word). The scan routes between the
+  north pins and the partitions are unbuffered and miss by up to 554 ps.
 - Throughput: 2,364 cycles per kbase against 2,100 (listed in
   `signoff/pending`).
 - Clock trees, routing, GDS, sign-off runs, power and IR drop, flat timing,
