@@ -74,9 +74,11 @@ Top's own logic, synthesis     10,572       10,572
 Clock tree, hold repair at the SRAM inputs and shift hold repair were
 estimated from the first placement at about 3,500 more cells. The
 partition therefore stays near 2.4 times its estimate at either width, so
-``BAND_W`` is set to 48, the width nearest the estimate, and the planned
-size is corrected to about 52,000 cells for the partition and about
-220,000 for the block as placed. No logic was added or removed to reach a
+``BAND_W`` is set to 48, the width nearest the estimate. After the RTL's
+timing changes, run ``fe-4`` placed the partition at 44,236 cells and run
+``top-5`` the top's own logic at 19,133, so the planned size is corrected
+to about 48,000 cells for the partition (with the estimated tree and hold
+cells) and about 210,000 for the block as placed. No logic was added or removed to reach a
 count. The locked size limit of the partition (42,000 planned cells, with
 synthesis allowed 1.5 times that) holds at this width.
 
