@@ -110,7 +110,7 @@ Span              Pins        Ports
 0.00 to 0.20      66          ``beat_valid``, ``beat_ready``, ``beat_data``
 0.20 to 0.50      122         ``cfg_adapter``, ``cfg_adapter_len``,
                               ``cfg_adapter_limit``, ``cfg_spare``
-0.50 to 0.60      16          ``rst_n``, ``scan_en``, ``scan_in``, ``evt_*``,
+0.50 to 0.60      15          ``rst_n``, ``scan_en``, ``scan_in``, ``evt_*``,
                               ``scan_out``
 0.60 to 0.96      131         ``rec_valid``, ``rec_ready``, ``rec_last``,
                               ``rec_data``

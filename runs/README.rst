@@ -30,6 +30,8 @@ top-3  ccs_top     c835ca1 placed       -426.5   -16.9     0.0      not run   no
 top-4  ccs_top     c835ca1 placed       -404.7   -10.2     0.0      not run   not run 155,288     17,700
 fe-4   fold_engine e3a185f placed       -412.1   -8.7      -14.5    not run   not run 28,204      44,236
 top-5  ccs_top     e3a185f placed       -553.8   -7.2      0.0      not run   not run 152,745     19,133
+fe-5   fold_engine e3a185f placed       -467.8   -10.9     -14.9    not run   not run 28,204      44,298
+top-6  ccs_top     e3a185f placed       -401.2   -8.7      0.0      not run   not run 152,745     18,914
 ====== =========== ======= ============ ======== ========= ======== ========= ======= =========== ========
 
 Run fe-1 used the checkout as it stood, with one front-end file changed
@@ -54,6 +56,7 @@ top-3.rst     Top placement, partition views without insertion delay, budgets
 top-4.rst     Top placement around the partition of fe-3
 fe-4.rst      Partition at a later commit, worst paths inside and at the ports
 top-5.rst     Top at the same commit, budgets measured a second time
+fe-5.rst      Test pins at the partition's clock corner, with top-6 (not kept)
 ============= ==================================================================
 
 3. Pictures

@@ -2,9 +2,9 @@
 .. fe-4.rst: partition placement at commit e3a185f
 .. ==========================================================================
 
-=============================================
+===============================================
 Run fe-4: partition placement at commit e3a185f
-=============================================
+===============================================
 
 The RTL engineers shortened the paths that runs fe-1 to fe-3 reported
 (the front end's write side, the pass control and the accumulator's

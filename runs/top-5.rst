@@ -2,9 +2,9 @@
 .. top-5.rst: top placement at commit e3a185f
 .. ==========================================================================
 
-=========================================
+==========================================
 Run top-5: top placement at commit e3a185f
-=========================================
+==========================================
 
 Run top-5 placed the top of commit e3a185f around the partition of run
 fe-4. The partition is 1.62 um smaller, so the die shrank to
