@@ -34,7 +34,8 @@ fe-5   fold_engine e3a185f placed       -467.8   -10.9     -14.9    not run   no
 top-6  ccs_top     e3a185f placed       -401.2   -8.7      0.0      not run   not run 152,745     18,914
 ====== =========== ======= ============ ======== ========= ======== ========= ======= =========== ========
 
-Run fe-1 used the checkout as it stood, with one front-end file changed
+Runs fe-4 and top-5 were made twice and gave the same figures, since the
+thread count is fixed. Run fe-1 used the checkout as it stood, with one front-end file changed
 since commit 248b6d6. Later runs read an exported commit. Cell counts
 leave out taps and end caps, and the top's count leaves out its four
 partitions. The top's core holds the partitions and SRAMs.
