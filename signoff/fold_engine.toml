@@ -57,9 +57,9 @@ reason = "scan flops are swapped in and their chains stitched after placement"
 # ============================================================================
 
 # Measured on the placed tops of runs top-3 and top-5 as the top's share
-# of each path through a partition pin, the larger of the two; the scan
-# budgets exceed the period until the top buffers its scan routes through
-# the channel.
+# of each path through a partition pin, the larger of the two. The scan
+# pins meet a register stage of the top in the spine, so their budgets
+# are set at a third of the period until the top is measured with them.
 
 [[timing.port]]
 name     = ["beat_valid", "beat_data*"]
@@ -99,12 +99,12 @@ input_ns = [0.0, 0.550]
 [[timing.port]]
 name     = ["scan_in*"]
 modes    = ["func"]
-input_ns = [0.0, 1.210]
+input_ns = [0.0, 0.300]
 
 [[timing.port]]
 name      = ["scan_out*"]
 modes     = ["func"]
-output_ns = [0.0, 1.090]
+output_ns = [0.0, 0.300]
 
 # every port in scan shift, and the drivers and loads everywhere
 [[timing.port]]
