@@ -2,7 +2,7 @@
 # ============================================================================
 # run_local.sh: build the top-level testbench and run one case
 # ============================================================================
-# usage: tb/run_local.sh [CASE | all] [PLUSARG ...]
+# usage: [TB_WORK=DIR] tb/run_local.sh [CASE | all] [PLUSARG ...]
 
 set -euo pipefail
 
@@ -10,7 +10,7 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
 case_name=${1:-trace}
 shift || true
-work=build/tb_local
+work=${TB_WORK:-build/tb_local}
 mkdir -p "$work/models"
 
 # ----------------------------------------------------------------------------
