@@ -196,6 +196,26 @@ module ccs_top (
   );
 
   // --------------------------------------------------------------------------
+  // Partition scan stages
+  // --------------------------------------------------------------------------
+
+  // Chains 0 to 15 get one register each way in the spine beside the
+  // partition pins, because the routes from the north pins run over the
+  // partitions and the channel and cannot be buffered. The flow keeps these
+  // registers out of scan swap and stitching by their names, so they keep
+  // exactly these names and have no reset.
+  logic [15:0] scan_in_stage;
+  logic [15:0] scan_out_stage;
+  logic [15:0] engine_scan_out;
+
+  always_ff @(posedge clk) begin
+    scan_in_stage  <= scan_in[15:0];
+    scan_out_stage <= engine_scan_out;
+  end
+
+  assign scan_out[15:0] = scan_out_stage;
+
+  // --------------------------------------------------------------------------
   // Engines
   // --------------------------------------------------------------------------
 
@@ -223,8 +243,8 @@ module ccs_top (
     .evt_pass          (evt_pass[0]),
     .evt_well          (evt_well[0]),
     .scan_en           (scan_en),
-    .scan_in           (scan_in[3:0]),
-    .scan_out          (scan_out[3:0])
+    .scan_in           (scan_in_stage[3:0]),
+    .scan_out          (engine_scan_out[3:0])
   );
 
   fold_engine u_eng1 (
@@ -246,8 +266,8 @@ module ccs_top (
     .evt_pass          (evt_pass[1]),
     .evt_well          (evt_well[1]),
     .scan_en           (scan_en),
-    .scan_in           (scan_in[7:4]),
-    .scan_out          (scan_out[7:4])
+    .scan_in           (scan_in_stage[7:4]),
+    .scan_out          (engine_scan_out[7:4])
   );
 
   fold_engine u_eng2 (
@@ -269,8 +289,8 @@ module ccs_top (
     .evt_pass          (evt_pass[2]),
     .evt_well          (evt_well[2]),
     .scan_en           (scan_en),
-    .scan_in           (scan_in[11:8]),
-    .scan_out          (scan_out[11:8])
+    .scan_in           (scan_in_stage[11:8]),
+    .scan_out          (engine_scan_out[11:8])
   );
 
   fold_engine u_eng3 (
@@ -292,8 +312,8 @@ module ccs_top (
     .evt_pass          (evt_pass[3]),
     .evt_well          (evt_well[3]),
     .scan_en           (scan_en),
-    .scan_in           (scan_in[15:12]),
-    .scan_out          (scan_out[15:12])
+    .scan_in           (scan_in_stage[15:12]),
+    .scan_out          (engine_scan_out[15:12])
   );
 
   // The top's own chains are stitched in the flow
