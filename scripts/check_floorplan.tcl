@@ -313,19 +313,24 @@ if {$floorplan} {
     exit [expr {$failed > 0}]
 }
 
+# The partitions' chain stages at the top stay plain flops by design.
+source flow/lib/scan.tcl
 set plain 0
+set stages 0
 foreach inst [$block getInsts] {
-    if {[string match DFFHQN* [[$inst getMaster] getName]]} {
+    if {![string match DFFHQN* [[$inst getMaster] getName]]} continue
+    if {[matches_any [$inst getName] $scan_kept]} {
+        incr stages
+    } else {
         incr plain
     }
 }
-verdict scan_flops [expr {$plain == 0}] "$plain registers without scan"
+verdict scan_flops [expr {$plain == 0}] "$plain registers without scan, $stages partition chain stages"
 
 # Each chain is traced from its scan_out port back along the SI pins.
 proc clock_of {inst} {
     return [clock_root [$inst findITerm CLK]]
 }
-source flow/lib/scan.tcl
 set chained 0
 set bad {}
 foreach {clock chains} $scan_chains {

@@ -60,6 +60,11 @@ set scan_chains {
 set scan_chain_max      2000
 set scan_row_height     10.0
 
+# The stages of the partitions' chains 0 to 15 at the partition boundary
+# belong to those chains, which run port, stage, partition, stage, port.
+# They stay plain flops and off the top's own chains.
+set scan_kept           {scan_*_stage*}
+
 # ============================================================================
 # Placement
 # ============================================================================

@@ -55,6 +55,7 @@ set scan_chains {
 }
 set scan_chain_max      2000
 set scan_row_height     10.0
+set scan_kept           {}
 
 # ============================================================================
 # Placement

@@ -13,7 +13,7 @@ apply_dont_use
 
 # Synthesis buffers go, so that placement sizes the nets itself.
 remove_buffers
-swap_scan_flops
+swap_scan_flops $scan_kept
 
 source flow/$block_name/floorplan.tcl
 

@@ -25,7 +25,7 @@ global_placement -timing_driven -routability_driven -density $place_density \
 
 set chain_report {}
 foreach {clock chains} $scan_chains {
-    dict for {chain length} [stitch_chains $clock $chains $scan_row_height] {
+    dict for {chain length} [stitch_chains $clock $chains $scan_row_height $scan_kept] {
         if {$length > $scan_chain_max} {
             utl::error FLW 40 "Scan chain $chain holds $length registers."
         }

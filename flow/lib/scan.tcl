@@ -52,13 +52,23 @@ proc port_side_net {bterm} {
     return [$bterm getNet]
 }
 
+proc matches_any {name patterns} {
+    foreach pattern $patterns {
+        if {[string match $pattern $name]} {
+            return 1
+        }
+    }
+    return 0
+}
+
 # ============================================================================
 # Flop swap
 # ============================================================================
 
 # Every DFFHQN becomes the SDFH of the same drive and flavour, under the
-# same name, with its scan enable on the scan_en port.
-proc swap_scan_flops {} {
+# same name, with its scan enable on the scan_en port. Registers whose
+# names match the kept patterns stay plain flops.
+proc swap_scan_flops {kept} {
     set block [ord::get_db_block]
     set db [ord::get_db]
     set enable [[$block findBTerm scan_en] getNet]
@@ -69,6 +79,9 @@ proc swap_scan_flops {} {
             continue
         }
         set name [$inst getName]
+        if {[matches_any $name $kept]} {
+            continue
+        }
         set nets {}
         foreach pin {CLK D QN} {
             dict set nets $pin [[$inst findITerm $pin] getNet]
@@ -107,11 +120,11 @@ proc snake {flops row direction} {
 # Chains of one clock split its flops into vertical stripes of equal count.
 # Each stripe runs north along its west half and back south along its east
 # half, so that both ends of a chain lie near the south pin edge.
-proc stitch_chains {clock chains row_height} {
+proc stitch_chains {clock chains row_height kept} {
     set block [ord::get_db_block]
     set flops {}
     foreach inst [$block getInsts] {
-        if {![string match SDFH* [[$inst getMaster] getName]]} {
+        if {![string match SDFH* [[$inst getMaster] getName]] || [matches_any [$inst getName] $kept]} {
             continue
         }
         if {[clock_root [$inst findITerm CLK]] ne $clock} {
