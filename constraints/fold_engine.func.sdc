@@ -43,9 +43,9 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 
 # The top's share of each path, the larger of two placed tops with ideal
-# clocks, rounded up to 10 ps. The scan budgets exceed the period,
-# because the top's route from its north pins to a partition's pin edge
-# is not buffered yet.
+# clocks, rounded up to 10 ps. The scan pins meet a register stage of the
+# top in the spine, so their budgets stand at a third of the period until
+# the top is measured with those stages.
 set beat_in         620
 set beat_out        660
 set record_in       280
@@ -53,8 +53,8 @@ set record_out      540
 set config_in       370
 set event_out       150
 set reset_in        550
-set scan_in         1210
-set scan_out        1090
+set scan_in         300
+set scan_out        300
 
 set_input_delay  {*}$core -max $beat_in   [get_ports {beat_valid beat_data[*]}]
 set_input_delay  {*}$core -min 0          [get_ports {beat_valid beat_data[*]}]

@@ -300,10 +300,13 @@ Ports                                     Dir    Budget (ps) top-3 (ps)   top-5 
 ``cfg_spare``                             in     370         tied low     tied low
 ``evt_*``                                 out    150         119          144
 ``rst_n``, ``scan_en``                    in     550         549          521
-``scan_in``                               in     1,210       1,208        1,174
-``scan_out``                              out    1,090       1,089        1,066
+``scan_in``                               in     300         1,208        1,174
+``scan_out``                              out    300         1,089        1,066
 ========================================= ====== =========== ============ ============
 
-The scan budgets exceed the period, because the route from the north
-pins down the channel to a partition's pin edge (about 190 um) holds no
-buffer, so the scan paths cannot be met as the floorplan stands.
+The scan figures of runs top-3 and top-5 exceed the period, because the
+route from the north pins down the channel to a partition's pin edge
+(about 190 um) held no register. The top now registers each partition
+chain once on each side of the partition (``scan_in_stage`` and
+``scan_out_stage`` in the spine), so the scan budgets are set at a third
+of the period until a top with those stages is measured.
