@@ -25,6 +25,7 @@ module ccs_packer (
 
   logic         active;
   logic [1:0]   engine;
+  logic [3:0]   select;
   logic         take;
   logic [127:0] record;
   logic         record_last;
@@ -38,9 +39,19 @@ module ccs_packer (
   logic         room;
 
   assign take          = |(rec_valid & rec_ready);
-  assign record        = rec_data[engine];
-  assign record_last   = rec_last[engine];
   assign release_grant = take & record_last;
+
+  // The record multiplexer takes a one-hot select register of its own,
+  // because the decode of engine over the four record buses was too slow.
+  // select is high wherever rec_ready is, so every record taken is selected.
+  always_comb begin
+    record      = 128'b0;
+    record_last = 1'b0;
+    for (int e = 0; e < 4; e++) begin
+      record      = record | ({128{select[e]}} & rec_data[e]);
+      record_last = record_last | (select[e] & rec_last[e]);
+    end
+  end
 
   // The engine that is just releasing still shows rec_valid for its last
   // record, so it is left out until the next cycle.
@@ -72,11 +83,13 @@ module ccs_packer (
     if (!rst_n) begin
       active    <= 1'b0;
       engine    <= 2'd3;
+      select    <= 4'b0;
       rec_ready <= 4'b0;
     end else begin
       active <= active_next;
       engine <= engine_next;
       for (int e = 0; e < 4; e++) begin
+        select[e]    <= active_next & (engine_next == 2'(e));
         rec_ready[e] <= active_next & room & (engine_next == 2'(e));
       end
     end

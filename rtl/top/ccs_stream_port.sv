@@ -5,6 +5,7 @@
 module ccs_stream_port (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         core_rst_n,
   input  logic         scan_en,
 
   input  logic         beat_valid,
@@ -34,16 +35,24 @@ module ccs_stream_port (
   assign beat_ready = !spare_valid;
   assign head_free  = !m_axis_tvalid | m_axis_tready;
 
-  // rst_n is the raw core reset, so m_axis_tvalid falls on its first edge
+  // rst_n is the raw core reset, so m_axis_tvalid falls on its first edge.
+  // Everything else here takes the registered core_rst_n, to keep the load
+  // on the late reset pin small.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       m_axis_tvalid <= 1'b0;
-      spare_valid   <= 1'b0;
     end else if (head_free) begin
       m_axis_tvalid <= spare_valid | beat_valid;
-      spare_valid   <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      spare_valid <= 1'b0;
+    end else if (head_free) begin
+      spare_valid <= 1'b0;
     end else begin
-      spare_valid   <= spare_valid | beat_valid;
+      spare_valid <= spare_valid | beat_valid;
     end
   end
 
@@ -59,10 +68,10 @@ module ccs_stream_port (
     m_axis_tdata <= spare_valid ? spare_data : beat_data;
   end
 
-  // The head is free throughout a reset, so its gated clock runs and the
-  // two sideband flags leave the reset known
+  // The head is free from the first reset edge on, so its gated clock runs
+  // and the two sideband flags leave the reset known
   always_ff @(posedge head_clk) begin
-    if (!rst_n) begin
+    if (!core_rst_n) begin
       head_keep    <= 1'b1;
       m_axis_tlast <= 1'b0;
     end else begin

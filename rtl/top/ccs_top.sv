@@ -347,6 +347,7 @@ module ccs_top (
   ccs_stream_port u_stream_port (
     .clk           (clk),
     .rst_n         (rst_n),
+    .core_rst_n    (core_rst_n),
     .scan_en       (scan_en),
     .beat_valid    (packed_valid),
     .beat_ready    (packed_ready),

@@ -12,12 +12,7 @@ module ccs_trace_station (
   output logic [255:0] out_data
 );
 
-  logic load;
   logic data_clk;
-
-  // Data loads only with a valid beat that survives the reset, so out_data
-  // keeps the last value that left with out_valid high.
-  assign load = rst_n & in_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -27,9 +22,12 @@ module ccs_trace_station (
     end
   end
 
+  // The data gate leaves rst_n out, because the reset pin reaches station 2
+  // late. Data may then load during a core reset while out_valid is held
+  // low, so out_data is defined again from the first valid value after it.
   clock_gate u_data_gate (
     .clk         (clk),
-    .enable      (load),
+    .enable      (in_valid),
     .test_enable (scan_en),
     .gated_clk   (data_clk)
   );

@@ -43,6 +43,7 @@ module ccs_packer_tb;
   ccs_stream_port u_stream_port (
     .clk           (clk),
     .rst_n         (rst_n),
+    .core_rst_n    (rst_n),
     .scan_en       (1'b0),
     .beat_valid    (packed_valid),
     .beat_ready    (packed_ready),
