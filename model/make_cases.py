@@ -31,6 +31,7 @@ SHORT_SUBREADS      = (3, 4)
 CUT_INSERT          = 2300
 DIMER_PASSES        = 256
 INDEL_PASSES        = 40
+LONG_INDEL          = 50
 
 SUBSTITUTION_RATE   = 0.018
 INSERTION_RATE      = 0.016
@@ -44,6 +45,7 @@ ADAPTER_LIMIT       = 6
 ADAPTER             = "ATCTCGTAGGCATTGACCGATTGCAATCGGTCAATGCCTGATGAG"
 ADAPTER_REWRITE     = "GGATCCTTAGCACTGTACAGGTACTTGAGTCATCGCTAACCATG"
 ADAPTER_48          = "TTGACAGCTAGTCCGATACGGATCGTAAGCTTGCGATCCAGTTACGAC"
+SHORT_ADAPTERS      = (("GATTACAG", 6), ("TTGCA", 3), ("ACGGT", 1), ("CATG", 0))
 
 BASES = "ACGT"
 
@@ -718,6 +720,24 @@ def case_limits(seed):
                   maker.noisy(insert) + maker.noisy(complement(insert)), maker.noisy(insert)]
         add(engine, exact_well(case, copies), lambda p, n, s: s.get("capped_passes") == 1 and n == 3)
 
+    # Long indels in every later pass carry the path to an edge of the band,
+    # where the shift order after a restart decides which cells stay in it.
+    edge_maker = ReadMaker(seed + 2)
+    for engine in range(model.ENGINES):
+        for kind in ("insertion at the end", "insertion inside", "deletion inside"):
+            insert = edge_maker.bases(300)
+            copies = [insert]
+            for index, spot in ((1, 60), (2, 150), (3, 240)):
+                copy = list(insert if index % 2 == 0 else complement(insert))
+                if kind == "insertion at the end":
+                    copy += edge_maker.bases(LONG_INDEL)
+                elif kind == "insertion inside":
+                    copy[spot:spot] = edge_maker.bases(LONG_INDEL)
+                else:
+                    del copy[spot:spot + LONG_INDEL]
+                copies.append(copy)
+            add(engine, exact_well(case, copies))
+
     # ------------------------------------------------------------------------
     # Other wells, spread over the engines
     # ------------------------------------------------------------------------
@@ -773,6 +793,15 @@ def case_limits(seed):
     engines = {packet.tag: packet.engine for packet in case.folder.packets}
     for tag, engine in placed.items():
         expect(engines.get(tag) == engine, "limits: well %07x is not on engine %d" % (tag, engine))
+
+    # Short adapters with limits close to their length. Their hits are
+    # decided while the first adapter call is still held back, which the
+    # 45-base adapter never allows. Four wells at once, one per engine.
+    case.settle()
+    for adapter, limit in SHORT_ADAPTERS:
+        case.configure(adapter, limit=limit)
+        case.beats(interleave(case.traffic(4, (100, 200), adapter)))
+        case.settle()
     case.finish()
     return case
 

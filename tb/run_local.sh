@@ -2,7 +2,7 @@
 # ============================================================================
 # run_local.sh: build the top-level testbench and run one case
 # ============================================================================
-# usage: [TB_WORK=DIR] tb/run_local.sh [CASE | all] [PLUSARG ...]
+# usage: [TB_WORK=DIR] [TB_JOBS=N] tb/run_local.sh [CASE | all] [PLUSARG ...]
 
 set -euo pipefail
 
@@ -45,7 +45,7 @@ mapfile -t cases < <(python3 -c 'import json, sys; print("\n".join(run.split("="
 verilator --binary --timing --timescale 1ns/1ps \
   -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY \
   -DFUNCTIONAL -DUNIT_DELAY= --x-initial unique --x-assign unique \
-  --top-module ccs_tb -o bench --Mdir "$work/obj" -j 4 -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
+  --top-module ccs_tb -o bench --Mdir "$work/obj" -j "${TB_JOBS:-4}" -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
   "$work"/models/*.v rtl/macros/fakeram7_128x64.sv "${rtl[@]}" "${bench[@]}" > "$work/build.log" 2>&1 || {
     grep -m 5 '%Error' "$work/build.log" || tail -n 20 "$work/build.log"
     echo "run_local: the bench does not build, see $work/build.log"
