@@ -199,11 +199,10 @@ module ccs_top (
   // Partition scan stages
   // --------------------------------------------------------------------------
 
-  // Chains 0 to 15 get one register each way in the spine beside the
-  // partition pins, because the routes from the north pins run over the
-  // partitions and the channel and cannot be buffered. The flow keeps these
-  // registers out of scan swap and stitching by their names, so they keep
-  // exactly these names and have no reset.
+  // Chains 0 to 15 pass through one register each way, placed in the spine
+  // beside the partitions' scan pins, because the unbuffered routes from the
+  // north pins over the partitions take most of a cycle. The stages are
+  // plain flops without reset and stay off the top's own chains.
   logic [15:0] scan_in_stage;
   logic [15:0] scan_out_stage;
   logic [15:0] engine_scan_out;
