@@ -1,0 +1,239 @@
+# ============================================================================
+# checks.mk: scan shift, flat timing and target checks
+# ============================================================================
+
+FLOW_BUILD     ?= build
+CHECKS_DIR     ?= $(FLOW_BUILD)/checks
+CHECKS_STAGE   ?= 9_final
+CHECKS_THREADS ?= 2
+
+# Databases and chain reports of the two levels
+CHECK_ENGINE_DB     ?= $(FLOW_BUILD)/fold_engine/$(CHECKS_STAGE).odb
+CHECK_TOP_DB        ?= $(FLOW_BUILD)/ccs_top/$(CHECKS_STAGE).odb
+CHECK_ENGINE_CHAINS ?= $(FLOW_BUILD)/fold_engine/scan_chains.txt
+CHECK_TOP_CHAINS    ?= $(FLOW_BUILD)/ccs_top/scan_chains.txt
+
+# Edits applied to a database before its netlist is written (bad cases)
+CHECK_ENGINE_EDIT ?=
+CHECK_TOP_EDIT    ?=
+
+# Kit Liberty by corner. The SRAMs have a typical view only.
+KIT_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+kit_cell_libs = $(foreach flavour,LVT RVT SLVT,\
+    $(foreach group,AO OA SIMPLE,$(KIT_LIB)/asap7sc7p5t_$(group)_$(flavour)_$(1)_nldm_211120.lib.gz) \
+    $(KIT_LIB)/asap7sc7p5t_INVBUF_$(flavour)_$(1)_nldm_220122.lib.gz)
+kit_seq_libs  = $(foreach flavour,LVT RVT SLVT,$(KIT_LIB)/asap7sc7p5t_SEQ_$(flavour)_$(1)_nldm_220123.lib)
+CHECK_SRAM_LIBS := $(foreach macro,fakeram_256x128 fakeram7_256x34 fakeram7_128x64 fakeram7_256x256,\
+    $(KIT_LIB)/$(macro).lib)
+CHECK_LIBS_ss := $(call kit_cell_libs,SS) $(call kit_seq_libs,SS) $(CHECK_SRAM_LIBS)
+CHECK_LIBS_ff := $(call kit_cell_libs,FF) $(call kit_seq_libs,FF) $(CHECK_SRAM_LIBS)
+
+NETLIST_DIR := $(CHECKS_DIR)/netlist
+MODEL_DIR   := $(CHECKS_DIR)/models
+
+.PHONY: checks checks-bad scan-shift scan-shift-fold_engine scan-shift-ccs_top scan-shift-bad
+
+checks: scan-shift flat-timing targets
+checks-bad: scan-shift-bad flat-timing-bad targets-bad
+
+# ============================================================================
+# Netlists
+# ============================================================================
+
+# $(call write_netlist,level,database,edit,extra environment)
+define write_netlist
+	@mkdir -p $(NETLIST_DIR)
+	@echo "openroad: $(1) netlist and expected chains from $(2)"
+	@SCAN_LEVEL=$(1) SCAN_DB=$(2) SCAN_EDIT="$(3)" SCAN_OUT=$(NETLIST_DIR) $(4) \
+	    openroad -exit -no_init -no_splash -threads $(CHECKS_THREADS) scripts/scan_shift.tcl \
+	    > $(NETLIST_DIR)/$(1).log 2>&1 || { tail -20 $(NETLIST_DIR)/$(1).log; exit 1; }
+endef
+
+$(NETLIST_DIR)/fold_engine.v $(NETLIST_DIR)/fold_engine.expected &: \
+        $(CHECK_ENGINE_DB) $(CHECK_ENGINE_CHAINS) scripts/scan_shift.tcl $(CHECK_ENGINE_EDIT)
+	$(call write_netlist,fold_engine,$(CHECK_ENGINE_DB),$(CHECK_ENGINE_EDIT),SCAN_CHAINS=$(CHECK_ENGINE_CHAINS))
+
+$(NETLIST_DIR)/ccs_top.v $(NETLIST_DIR)/ccs_top.expected &: \
+        $(CHECK_TOP_DB) $(CHECK_TOP_CHAINS) $(CHECK_ENGINE_CHAINS) scripts/scan_shift.tcl $(CHECK_TOP_EDIT)
+	$(call write_netlist,ccs_top,$(CHECK_TOP_DB),$(CHECK_TOP_EDIT),\
+	    SCAN_CHAINS=$(CHECK_TOP_CHAINS) SCAN_ENGINE_CHAINS=$(CHECK_ENGINE_CHAINS))
+
+# ============================================================================
+# Scan shift
+# ============================================================================
+
+# Cell models from the kit's Liberty, and SRAM stubs with their ports. The
+# clock gate's model is in tb/scan_shift_cells.sv.
+$(MODEL_DIR)/cells.v $(MODEL_DIR)/srams.v &: $(call kit_cell_libs,SS) $(call kit_seq_libs,SS) $(CHECK_SRAM_LIBS)
+	@mkdir -p $(MODEL_DIR)
+	@echo "yosys: cell models and SRAM stubs in $(MODEL_DIR)"
+	@TMPDIR=/tmp yosys -q -l $(MODEL_DIR)/cells.log -p " \
+	    $(foreach lib,$(call kit_cell_libs,SS),read_liberty -overwrite $(lib);) \
+	    $(foreach lib,$(call kit_seq_libs,SS),read_liberty -overwrite -ignore_miss_func $(lib);) \
+	    write_verilog -noattr $(MODEL_DIR)/cells.v"
+	@TMPDIR=/tmp yosys -q -l $(MODEL_DIR)/srams.log -p " \
+	    $(foreach lib,$(CHECK_SRAM_LIBS),read_liberty -lib $(lib);) \
+	    write_verilog -blackboxes -noattr $(MODEL_DIR)/srams.v"
+
+SHIFT_SOURCES = $(MODEL_DIR)/cells.v $(MODEL_DIR)/srams.v tb/scan_shift_cells.sv
+SHIFT_FLAGS   = --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+                --top-module scan_shift_tb -o shift -j $(CHECKS_THREADS) -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1"
+
+# $(call build_shift,level,defines,netlists)
+define build_shift
+	@mkdir -p $(CHECKS_DIR)/scan_$(1)
+	@echo "verilator: shift testbench on the $(1) netlist"
+	@verilator $(SHIFT_FLAGS) $(2) --Mdir $(CHECKS_DIR)/scan_$(1)/obj $(SHIFT_SOURCES) $(3) tb/scan_shift_tb.sv \
+	    > $(CHECKS_DIR)/scan_$(1)/build.log 2>&1 || { tail -20 $(CHECKS_DIR)/scan_$(1)/build.log; exit 1; }
+endef
+
+$(CHECKS_DIR)/scan_fold_engine/obj/shift: $(SHIFT_SOURCES) $(NETLIST_DIR)/fold_engine.v tb/scan_shift_tb.sv
+	$(call build_shift,fold_engine,,$(NETLIST_DIR)/fold_engine.v)
+
+# The full netlist: the top with four instances of the partition's netlist.
+$(CHECKS_DIR)/scan_ccs_top/obj/shift: $(SHIFT_SOURCES) $(NETLIST_DIR)/fold_engine.v $(NETLIST_DIR)/ccs_top.v \
+        tb/scan_shift_tb.sv
+	$(call build_shift,ccs_top,-DTOP_LEVEL,$(NETLIST_DIR)/fold_engine.v $(NETLIST_DIR)/ccs_top.v)
+
+scan-shift-fold_engine scan-shift-ccs_top: scan-shift-%: $(CHECKS_DIR)/scan_%/obj/shift $(NETLIST_DIR)/%.expected
+	@set -o pipefail; $< +expected=$(NETLIST_DIR)/$*.expected | grep -v '^- ' | tee $(CHECKS_DIR)/scan_$*/shift.log
+
+scan-shift: scan-shift-fold_engine scan-shift-ccs_top
+
+# Each bad input must fail, and for the reason that it was made for: every
+# pattern (separated by '|') must appear in the run's output.
+# $(call expect_failure,name,target,variables,patterns)
+define expect_failure
+	@echo "bad case $(1): expecting $(2) to fail with '$(strip $(4))'"
+	@mkdir -p $(CHECKS_DIR)/$(1)
+	@if $(MAKE) --no-print-directory $(2) CHECKS_DIR=$(CHECKS_DIR)/$(1) $(3) > $(CHECKS_DIR)/$(1)/run.log 2>&1; then \
+	    echo "bad case $(1): $(2) passed"; exit 1; fi
+	@IFS='|'; for pattern in $$(echo '$(strip $(4))'); do \
+	    grep -q -E -- "$$pattern" $(CHECKS_DIR)/$(1)/run.log || { tail -20 $(CHECKS_DIR)/$(1)/run.log; \
+	        echo "bad case $(1): $(2) failed, but without '$$pattern'"; exit 1; }; done
+	@echo "bad case $(1): failed as expected"
+endef
+
+scan-shift-bad:
+	$(call expect_failure,scan_broken,scan-shift-fold_engine,\
+	    CHECK_ENGINE_EDIT=tests/cases/scan_broken/edit.tcl,\
+	    ^ +1 +broken .*FAIL|SCAN SHIFT FAIL: 1 of 4 chains)
+	$(call expect_failure,scan_crossed,scan-shift-ccs_top,\
+	    CHECK_TOP_EDIT=tests/cases/scan_crossed/edit.tcl,\
+	    ^ +6 +broken .*FAIL|^ +7 +broken .*FAIL|SCAN SHIFT FAIL: 2 of 19 chains)
+
+# ============================================================================
+# Flat timing
+# ============================================================================
+
+.PHONY: flat-timing flat-timing-ss flat-timing-ff flat-timing-bad
+
+# Extracted parasitics of the final databases, or placement estimates
+# written here while no level has been extracted.
+CHECKS_PARASITICS   ?= extracted
+CHECKS_CLOCKS       ?= propagated
+CHECK_ENGINE_SPEF   ?= $(FLOW_BUILD)/fold_engine/$(CHECKS_STAGE).spef
+CHECK_TOP_SPEF      ?= $(FLOW_BUILD)/ccs_top/$(CHECKS_STAGE).spef
+CHECK_ENGINE_LIB_ss ?= $(FLOW_BUILD)/fold_engine/fold_engine_ss.lib
+CHECK_ENGINE_LIB_ff ?= $(FLOW_BUILD)/fold_engine/fold_engine_ff.lib
+
+PARASITICS_DIR := $(CHECKS_DIR)/parasitics
+FLAT_DIR       := $(CHECKS_DIR)/flat
+ifeq ($(CHECKS_PARASITICS),placement)
+ENGINE_SPEF := $(PARASITICS_DIR)/fold_engine.spef
+TOP_SPEF    := $(PARASITICS_DIR)/ccs_top.spef
+else
+ENGINE_SPEF := $(CHECK_ENGINE_SPEF)
+TOP_SPEF    := $(CHECK_TOP_SPEF)
+endif
+
+# Edits of the partition's netlist and SPEF (bad cases)
+FLAT_NETLIST_EDIT ?=
+FLAT_SPEF_EDIT    ?=
+
+# $(call estimate,level,database,libraries)
+define estimate
+	@mkdir -p $(PARASITICS_DIR)
+	@echo "openroad: placement parasitics of $(1)"
+	@FLAT_STEP=estimate FLAT_OUT=$(FLAT_DIR) FLAT_DB=$(2) FLAT_SPEF=$@ FLAT_LIBS="$(3)" \
+	    openroad -exit -no_init -no_splash -threads $(CHECKS_THREADS) scripts/flat_timing.tcl \
+	    > $(PARASITICS_DIR)/$(1).log 2>&1 || { tail -20 $(PARASITICS_DIR)/$(1).log; exit 1; }
+endef
+
+$(PARASITICS_DIR)/fold_engine.spef: $(CHECK_ENGINE_DB) scripts/flat_timing.tcl
+	$(call estimate,fold_engine,$(CHECK_ENGINE_DB),$(CHECK_LIBS_ss))
+
+$(PARASITICS_DIR)/ccs_top.spef: $(CHECK_TOP_DB) $(CHECK_ENGINE_LIB_ss) scripts/flat_timing.tcl
+	$(call estimate,ccs_top,$(CHECK_TOP_DB),$(CHECK_LIBS_ss) $(CHECK_ENGINE_LIB_ss))
+
+$(FLAT_DIR)/fold_engine.v: $(NETLIST_DIR)/fold_engine.v $(FLAT_NETLIST_EDIT)
+	@mkdir -p $(@D)
+	$(if $(FLAT_NETLIST_EDIT),sed -E -f $(FLAT_NETLIST_EDIT) $< > $@,cp $< $@)
+
+$(FLAT_DIR)/fold_engine.spef: $(ENGINE_SPEF) $(FLAT_SPEF_EDIT)
+	@mkdir -p $(@D)
+	$(if $(FLAT_SPEF_EDIT),sed -E -f $(FLAT_SPEF_EDIT) $< > $@,cp $< $@)
+
+# $(call flat_session,view,corner)
+define flat_session
+	FLAT_STEP=analysis FLAT_VIEW=$(1) FLAT_CORNER=$(2) FLAT_OUT=$(FLAT_DIR) FLAT_CLOCKS=$(CHECKS_CLOCKS) \
+	    FLAT_LIBS="$(CHECK_LIBS_$(2)) $(if $(filter top,$(1)),$(CHECK_ENGINE_LIB_$(2)))" \
+	    FLAT_TOP_NETLIST=$(NETLIST_DIR)/ccs_top.v FLAT_ENGINE_NETLIST=$(FLAT_DIR)/fold_engine.v \
+	    FLAT_TOP_SPEF=$(TOP_SPEF) FLAT_ENGINE_SPEF=$(FLAT_DIR)/fold_engine.spef \
+	    FLAT_SDC=constraints/ccs_top.func.sdc \
+	    sta -no_init -exit -threads $(CHECKS_THREADS) scripts/flat_timing.tcl > $(FLAT_DIR)/$(1)_$(2).log 2>&1
+endef
+
+# SS for setup and FF for hold, one corner per session. The top alone, with
+# the partition's abstract, runs first and gives the figure to compare.
+flat-timing-ss flat-timing-ff: flat-timing-%: $(NETLIST_DIR)/ccs_top.v $(FLAT_DIR)/fold_engine.v \
+        $(FLAT_DIR)/fold_engine.spef $(filter $(PARASITICS_DIR)/%,$(TOP_SPEF)) scripts/flat_timing.tcl
+	@echo "flat timing at $*: parasitics $(CHECKS_PARASITICS), clocks $(CHECKS_CLOCKS)"
+	@$(call flat_session,top,$*) || { tail -5 $(FLAT_DIR)/top_$*.log; exit 1; }
+	@$(call flat_session,flat,$*); status=$$?; \
+	    grep -E -v '^(OpenSTA|License|This|under|$$)' $(FLAT_DIR)/flat_$*.log | tail -8; exit $$status
+
+flat-timing: flat-timing-ss flat-timing-ff
+
+flat-timing-bad:
+	$(call expect_failure,flat_unlinked,flat-timing-ss,\
+	    FLAT_NETLIST_EDIT=tests/cases/flat_unlinked/rename.sed,\
+	    FLAT TIMING FAIL: ccs_top does not link)
+	$(call expect_failure,flat_partial_spef,flat-timing-ss,\
+	    FLAT_SPEF_EDIT=tests/cases/flat_partial_spef/truncate.sed,\
+	    FLAT TIMING FAIL: [0-9]+ loaded drivers without parasitics)
+
+# ============================================================================
+# Targets
+# ============================================================================
+
+.PHONY: targets targets-bad
+
+CHECK_ENGINE_FLOORPLAN_DB ?= $(FLOW_BUILD)/fold_engine/2_floorplan.odb
+TARGETS_DIR := $(CHECKS_DIR)/targets
+
+# Edit of the top database (bad case)
+TARGETS_EDIT ?=
+
+# $(call targets_step,step,database,extra environment)
+define targets_step
+	@mkdir -p $(TARGETS_DIR)
+	@rm -f $(TARGETS_DIR)/$(1).rows
+	-@TARGETS_STEP=$(1) TARGETS_OUT=$(TARGETS_DIR) TARGETS_DB=$(2) $(3) \
+	    openroad -exit -no_init -no_splash -threads $(CHECKS_THREADS) scripts/targets.tcl \
+	    > $(TARGETS_DIR)/$(1).log 2>&1 || tail -5 $(TARGETS_DIR)/$(1).log
+endef
+
+# A step that cannot run leaves no rows, which the table counts as a miss.
+targets:
+	$(call targets_step,floorplan,$(CHECK_ENGINE_FLOORPLAN_DB))
+	$(call targets_step,partition,$(CHECK_ENGINE_DB))
+	$(call targets_step,top,$(CHECK_TOP_DB),TARGETS_EDIT="$(TARGETS_EDIT)" \
+	    TARGETS_LIBS="$(CHECK_LIBS_ss) $(CHECK_ENGINE_LIB_ss)" TARGETS_SDC=constraints/ccs_top.func.sdc \
+	    TARGETS_SPEF="$(if $(filter extracted,$(CHECKS_PARASITICS)),$(CHECK_TOP_SPEF))")
+	@TARGETS_STEP=table TARGETS_OUT=$(TARGETS_DIR) tclsh scripts/targets.tcl | tee $(TARGETS_DIR)/table.txt; \
+	    exit $${PIPESTATUS[0]}
+
+targets-bad:
+	$(call expect_failure,targets_bad,targets,TARGETS_EDIT=tests/cases/targets_bad/edit.tcl,\
+	    Channel u_eng0 to u_eng1 +1[3-9]\.[0-9]+ um .*FAIL|Trace bus latency .*FAIL|SLVT share. ccs_top .*FAIL)
