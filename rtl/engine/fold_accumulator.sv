@@ -57,8 +57,10 @@ module fold_accumulator (
   output logic         busy
 );
 
-  localparam logic [2:0] KIND_WINDOW = 3'd4;
-  localparam logic [2:0] KIND_WELL   = 3'd5;
+  localparam logic [2:0] KIND_BASE      = 3'd1;
+  localparam logic [2:0] KIND_INSERTION = 3'd2;
+  localparam logic [2:0] KIND_WINDOW    = 3'd4;
+  localparam logic [2:0] KIND_WELL      = 3'd5;
 
   // ==========================================================================
   // Update queue
@@ -152,32 +154,45 @@ module fold_accumulator (
   logic [9:0]  emit_base;
 
   // ==========================================================================
-  // Update pipeline: take, read, apply
+  // Update pipeline: take, read, fetch, apply
   // ==========================================================================
 
   logic         stage1_valid;
   update_t      stage1;
   logic         stage1_merge;
+  logic         stage1_same;
   logic         stage1_forward;
+  logic         stage1_read;
+  logic [9:0]   stage1_address;
   logic         stage2_valid;
   update_t      stage2;
   logic         stage2_merge;
-  logic [127:0] fetched;
+  logic         stage2_same;
+  logic         stage2_forward;
+  logic         stage3_valid;
+  logic [9:0]   stage3_word;
+  logic         stage3_half;
+  logic         stage3_merge;
 
   logic         open_valid;
   logic         open_dirty;
   logic [9:0]   open_word;
+  logic [9:0]   open_address;
+  logic         open_half;
   logic [127:0] open_data;
 
   logic         buffer_valid;
   logic [9:0]   buffer_word;
+  logic [9:0]   buffer_address;
   logic [127:0] buffer_data;
 
   logic [9:0]   head_word;
+  logic [9:0]   head_address;
   logic [1:0]   head_bank;
   logic         head_update;
   logic         recent_valid;
   logic [9:0]   recent_word;
+  logic         recent_half;
   logic         merge;
   logic         hazard;
   logic         forward;
@@ -189,81 +204,161 @@ module fold_accumulator (
   logic         take_window;
   logic         take_well;
 
-  logic [9:0] head_address;
+  logic         retire;
+  logic         retire_direct;
+  logic         retire_buffered;
+  logic         buffer_write;
+  logic         next_buffer_valid;
+  logic [1:0]   next_buffer_bank;
+  logic [3:0]   bank_read;
 
   assign head_word    = head.position[10:1];
   assign head_address = walk_base + head_word;
   assign head_bank    = head_address[1:0];
-  assign head_update = (head.kind != KIND_WINDOW) & (head.kind != KIND_WELL);
+  assign head_update  = (head.kind != KIND_WINDOW) & (head.kind != KIND_WELL);
 
   always_comb begin
     if (stage1_valid) begin
       recent_valid = 1'b1;
       recent_word  = stage1.position[10:1];
+      recent_half  = stage1.position[0];
     end else if (stage2_valid) begin
       recent_valid = 1'b1;
       recent_word  = stage2.position[10:1];
+      recent_half  = stage2.position[0];
+    end else if (stage3_valid) begin
+      recent_valid = 1'b1;
+      recent_word  = stage3_word;
+      recent_half  = stage3_half;
     end else begin
       recent_valid = open_valid;
       recent_word  = open_word;
+      recent_half  = open_half;
     end
   end
 
   // An update to the word of the update just ahead of it is merged in the
   // open word. A word still further up the pipeline makes the update wait,
   // and a word waiting in the write-back buffer is forwarded from there.
+  // A buffer that is written back in this cycle is read from its bank
+  // instead, because its register is reloaded at the same edge.
   assign merge        = recent_valid & (head_word == recent_word);
   assign hazard       = !merge & ((stage1_valid & (head_word == stage1.position[10:1]))
                                 | (stage2_valid & (head_word == stage2.position[10:1]))
+                                | (stage3_valid & (head_word == stage3_word))
                                 | (open_valid & (head_word == open_word)));
-  assign forward      = !merge & !hazard & buffer_valid & (head_word == buffer_word);
+  assign forward      = !merge & !hazard & buffer_valid & !retire_buffered & (head_word == buffer_word);
   assign needs_read   = !merge & !hazard & !forward;
-  assign read_blocked = needs_read & buffer_valid & (buffer_word[1:0] == head_word[1:0]);
+  assign read_blocked = needs_read & next_buffer_valid & (next_buffer_bank == head_bank);
 
   assign take     = head_valid & head_update & building & !hazard & !read_blocked;
   assign read_now = take & needs_read;
 
-  assign flushed     = !stage1_valid & !stage2_valid & !open_dirty & !buffer_valid;
+  assign flushed     = !stage1_valid & !stage2_valid & !stage3_valid & !open_dirty & !buffer_valid;
   assign take_window = head_valid & (head.kind == KIND_WINDOW) & building;
   assign take_well   = head_valid & (head.kind == KIND_WELL) & building & flushed & !done_valid;
   assign queue_pop   = take | take_window | take_well;
 
-  // apply
-  logic [127:0] base_word;
-  logic [60:0]  base_record;
-  logic [63:0]  new_record;
-  logic [127:0] new_word;
-
-  assign base_word   = stage2_merge ? open_data : fetched;
-  assign base_record = stage2.position[0] ? base_word[124:64] : base_word[60:0];
-
-  fold_accumulator_update u_update (
-    .record  (base_record),
-    .kind    (stage2.kind),
-    .base    (stage2.base),
-    .pulse   (stage2.pulse),
-    .ipd     (stage2.ipd),
-    .updated (new_record)
-  );
-
-  assign new_word = stage2.position[0] ? {new_record, base_word[63:0]} : {base_word[127:64], new_record};
+  // The read of a taken update is issued one cycle later from registers, so
+  // no bank request or write-data select depends on the take decision.
+  always_comb begin
+    for (int bank = 0; bank < 4; bank++) begin
+      bank_read[bank] = stage1_read & (stage1_address[1:0] == 2'(bank));
+    end
+  end
 
   // retire the open word when another word takes its place, or when idle
-  logic       retire;
-  logic [9:0] retire_address;
-  logic [9:0] buffer_address;
-  logic [1:0] retire_bank;
-  logic       retire_direct;
-  logic       retire_buffered;
-  logic       buffer_write;
+  assign retire            = open_valid & open_dirty & (!stage3_valid | !stage3_merge);
+  assign retire_direct     = retire & !bank_read[open_address[1:0]];
+  assign retire_buffered   = retire & !retire_direct;
+  assign buffer_write      = buffer_valid & !retire_direct;
+  assign next_buffer_valid = retire_buffered | (buffer_valid & !buffer_write);
+  assign next_buffer_bank  = retire_buffered ? open_address[1:0] : buffer_address[1:0];
 
-  assign retire          = open_valid & open_dirty & (!stage2_valid | !stage2_merge);
-  assign retire_address  = walk_base + open_word;
-  assign buffer_address  = walk_base + buffer_word;
-  assign retire_bank     = retire_address[1:0];
-  assign retire_direct   = retire & !(read_now & (head_bank == retire_bank));
-  assign retire_buffered = retire & !retire_direct;
-  assign buffer_write    = buffer_valid & !retire_direct;
+  // apply
+  logic         use_record;
+  logic         use_other;
+  logic [60:0]  fetched_record;
+  logic [63:0]  fetched_other;
+  logic [5:0]   fetched_total;
+  logic [5:0]   fetched_other_total;
+  logic         stage3_base;
+  logic         stage3_insertion;
+  logic         stage3_deletion;
+  logic [3:0]   stage3_count;
+  logic [6:0]   stage3_pulse;
+  logic [7:0]   stage3_ipd;
+
+  logic [60:0]  open_record;
+  logic [63:0]  open_other;
+  logic [5:0]   open_total;
+  logic [5:0]   open_other_total;
+
+  logic [60:0]  source_record;
+  logic [63:0]  source_other;
+  logic [5:0]   source_total;
+  logic [5:0]   source_other_total;
+  logic [60:0]  new_record;
+  logic [5:0]   new_total;
+
+  // The record being updated comes from the SRAM, from the record that the
+  // previous update wrote, or from the other record of that word. The
+  // choice and the record's base count total are registered a cycle early,
+  // to keep the merge of back-to-back updates short.
+  always_comb begin
+    if (use_record) begin
+      source_record      = open_record;
+      source_total       = open_total;
+      source_other       = open_other;
+      source_other_total = open_other_total;
+    end else if (use_other) begin
+      source_record      = open_other[60:0];
+      source_total       = open_other_total;
+      source_other       = {3'd0, open_record};
+      source_other_total = open_total;
+    end else begin
+      source_record      = fetched_record;
+      source_total       = fetched_total;
+      source_other       = fetched_other;
+      source_other_total = fetched_other_total;
+    end
+  end
+
+  // Each source's overflow tests are made before the source is chosen.
+  function automatic logic [2:0] record_full(input logic [60:0] record, input logic [5:0] total);
+    record_full = {record[33:29] == 5'd31, record[28:24] == 5'd31, total == 6'd63};
+  endfunction
+
+  logic [2:0] full;
+  logic       halve;
+
+  always_comb begin
+    if (use_record) begin
+      full = record_full(open_record, open_total);
+    end else if (use_other) begin
+      full = record_full(open_other[60:0], open_other_total);
+    end else begin
+      full = record_full(fetched_record, fetched_total);
+    end
+  end
+
+  assign halve = (stage3_base & full[0]) | (stage3_insertion & full[1]) | (stage3_deletion & full[2]);
+
+  fold_accumulator_update u_update (
+    .record    (source_record),
+    .total     (source_total),
+    .halve     (halve),
+    .base      (stage3_base),
+    .insertion (stage3_insertion),
+    .deletion  (stage3_deletion),
+    .count     (stage3_count),
+    .pulse     (stage3_pulse),
+    .ipd       (stage3_ipd),
+    .updated   (new_record),
+    .new_total (new_total)
+  );
+
+  assign open_data = open_half ? {3'd0, open_record, open_other} : {open_other, 3'd0, open_record};
 
   // ==========================================================================
   // Fill writes: initial records and cut-subread calls
@@ -315,9 +410,9 @@ module fold_accumulator (
   // ==========================================================================
 
   // At most one read and one write proceed in a cycle, so a single read-data
-  // and a single write-data multiplexer serve all four banks.
+  // multiplexer serves all four banks. Each facing pair of banks has its own
+  // write-data multiplexer, placed in its channel.
 
-  logic [3:0]  bank_read;
   logic [3:0]  bank_retire;
   logic [3:0]  bank_buffer;
   logic [3:0]  bank_taken;
@@ -326,8 +421,7 @@ module fold_accumulator (
 
   always_comb begin
     for (int bank = 0; bank < 4; bank++) begin
-      bank_read[bank]   = read_now & (head_bank == 2'(bank));
-      bank_retire[bank] = retire_direct & (retire_bank == 2'(bank));
+      bank_retire[bank] = retire_direct & (open_address[1:0] == 2'(bank));
       bank_buffer[bank] = buffer_write & (buffer_address[1:0] == 2'(bank));
     end
   end
@@ -337,7 +431,7 @@ module fold_accumulator (
 
   assign emit_address   = emit_base + emit_read_word;
   assign emit_bank      = emit_address[1:0];
-  assign emit_grant_now = emit_read_valid & !read_now & !bank_taken[emit_bank];
+  assign emit_grant_now = emit_read_valid & !stage1_read & !bank_taken[emit_bank];
   assign fill_write     = fill_valid & fill_allowed & !retire_direct & !buffer_write
                         & !bank_read[ring_tail[1:0]] & !(emit_grant_now & (emit_bank == ring_tail[1:0]));
 
@@ -350,15 +444,17 @@ module fold_accumulator (
   logic [127:0] bank_data [4];
   logic [1:0]   read_bank;
   logic [127:0] read_data;
-  logic [127:0] write_data;
+  logic [127:0] channel_data [2];
 
-  always_comb begin
-    if (retire_direct) begin
-      write_data = open_data;
-    end else if (buffer_write) begin
-      write_data = buffer_data;
-    end else begin
-      write_data = fill_data;
+  for (genvar channel = 0; channel < 2; channel++) begin : g_channel
+    always_comb begin
+      if (retire_direct & (open_address[1] == channel[0])) begin
+        channel_data[channel] = open_data;
+      end else if (buffer_valid & (buffer_address[1] == channel[0])) begin
+        channel_data[channel] = buffer_data;
+      end else begin
+        channel_data[channel] = fill_data;
+      end
     end
   end
 
@@ -372,10 +468,10 @@ module fold_accumulator (
       write   = 1'b0;
       address = emit_address[9:2];
       if (bank_read[bank]) begin
-        address = head_address[9:2];
+        address = stage1_address[9:2];
       end else if (bank_retire[bank]) begin
         write   = 1'b1;
-        address = retire_address[9:2];
+        address = open_address[9:2];
       end else if (bank_buffer[bank]) begin
         write   = 1'b1;
         address = buffer_address[9:2];
@@ -394,7 +490,7 @@ module fold_accumulator (
       .enable     (enable),
       .write      (write),
       .address    (address),
-      .write_data (write_data),
+      .write_data (channel_data[bank / 2]),
       .read_data  (bank_data[bank])
     );
 
@@ -417,7 +513,8 @@ module fold_accumulator (
   // ==========================================================================
 
   logic take_clock;
-  logic shift_clock;
+  logic read_clock;
+  logic fetch_clock;
   logic apply_clock;
   logic buffer_clock;
 
@@ -428,16 +525,23 @@ module fold_accumulator (
     .gated_clk   (take_clock)
   );
 
-  clock_gate u_shift_gate (
+  clock_gate u_read_gate (
     .clk         (clk),
     .enable      (stage1_valid),
     .test_enable (scan_en),
-    .gated_clk   (shift_clock)
+    .gated_clk   (read_clock)
+  );
+
+  clock_gate u_fetch_gate (
+    .clk         (clk),
+    .enable      (stage2_valid),
+    .test_enable (scan_en),
+    .gated_clk   (fetch_clock)
   );
 
   clock_gate u_apply_gate (
     .clk         (clk),
-    .enable      (stage2_valid),
+    .enable      (stage3_valid),
     .test_enable (scan_en),
     .gated_clk   (apply_clock)
   );
@@ -449,31 +553,78 @@ module fold_accumulator (
     .gated_clk   (buffer_clock)
   );
 
+  // take
   always_ff @(posedge take_clock) begin
     stage1         <= '{head.kind, head.position, head.base, head.pulse, head.ipd};
     stage1_merge   <= merge;
+    stage1_same    <= head.position[0] == recent_half;
     stage1_forward <= forward;
+    stage1_address <= head_address;
   end
 
-  always_ff @(posedge shift_clock) begin
-    stage2       <= stage1;
-    stage2_merge <= stage1_merge;
-    fetched      <= stage1_forward ? buffer_data : read_data;
+  // read
+  always_ff @(posedge read_clock) begin
+    stage2         <= stage1;
+    stage2_merge   <= stage1_merge;
+    stage2_same    <= stage1_same;
+    stage2_forward <= stage1_forward;
   end
 
+  // fetch
+  logic [127:0] fetched_word;
+  logic [63:0]  fetched_half;
+  logic [63:0]  fetched_rest;
+
+  assign fetched_word = stage2_forward ? buffer_data : read_data;
+  assign fetched_half = stage2.position[0] ? fetched_word[127:64] : fetched_word[63:0];
+  assign fetched_rest = stage2.position[0] ? fetched_word[63:0] : fetched_word[127:64];
+
+  // Stored records never hold more than 63 base calls, so six bits carry
+  // the total.
+  function automatic logic [5:0] count_total(input logic [63:0] record);
+    count_total = record[5:0] + record[11:6] + record[17:12] + record[23:18];
+  endfunction
+
+  always_ff @(posedge fetch_clock) begin
+    stage3_word         <= stage2.position[10:1];
+    stage3_half         <= stage2.position[0];
+    stage3_merge        <= stage2_merge;
+    use_record          <= stage2_merge & stage2_same;
+    use_other           <= stage2_merge & !stage2_same;
+    stage3_base         <= stage2.kind == KIND_BASE;
+    stage3_insertion    <= stage2.kind == KIND_INSERTION;
+    stage3_deletion     <= (stage2.kind != KIND_BASE) & (stage2.kind != KIND_INSERTION);
+    stage3_pulse        <= stage2.pulse;
+    stage3_ipd          <= stage2.ipd;
+    fetched_record      <= fetched_half[60:0];
+    fetched_other       <= fetched_rest;
+    fetched_total       <= count_total(fetched_half);
+    fetched_other_total <= count_total(fetched_rest);
+    for (int index = 0; index < 4; index++) begin
+      stage3_count[index] <= (stage2.kind == KIND_BASE) & (stage2.base == 2'(index));
+    end
+  end
+
+  // apply
   always_ff @(posedge apply_clock) begin
-    open_word <= stage2.position[10:1];
-    open_data <= new_word;
+    open_word        <= stage3_word;
+    open_address     <= walk_base + stage3_word;
+    open_half        <= stage3_half;
+    open_record      <= new_record;
+    open_total       <= new_total;
+    open_other       <= source_other;
+    open_other_total <= source_other_total;
   end
 
   always_ff @(posedge buffer_clock) begin
-    buffer_word <= open_word;
-    buffer_data <= open_data;
+    buffer_word    <= open_word;
+    buffer_address <= open_address;
+    buffer_data    <= open_data;
   end
 
   always_ff @(posedge clk) begin
-    if (read_now) begin
-      read_bank <= head_bank;
+    if (stage1_read) begin
+      read_bank <= stage1_address[1:0];
     end else if (emit_grant_now) begin
       read_bank <= emit_bank;
     end
@@ -482,14 +633,18 @@ module fold_accumulator (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       stage1_valid <= 1'b0;
+      stage1_read  <= 1'b0;
       stage2_valid <= 1'b0;
+      stage3_valid <= 1'b0;
       open_valid   <= 1'b0;
       open_dirty   <= 1'b0;
       buffer_valid <= 1'b0;
     end else begin
       stage1_valid <= take;
+      stage1_read  <= read_now;
       stage2_valid <= stage1_valid;
-      if (stage2_valid) begin
+      stage3_valid <= stage2_valid;
+      if (stage3_valid) begin
         open_valid <= 1'b1;
         open_dirty <= 1'b1;
       end else if (retire) begin
@@ -498,7 +653,7 @@ module fold_accumulator (
       if (take_well) begin
         open_valid <= 1'b0;
       end
-      buffer_valid <= retire_buffered | (buffer_valid & !buffer_write);
+      buffer_valid <= next_buffer_valid;
     end
   end
 
@@ -515,6 +670,13 @@ module fold_accumulator (
   assign done_load_folded = take_well;
   assign done_load_cut    = init_closing & !fill_valid & init_cut_pending & !done_valid & !building;
   assign distance_wide    = {1'b0, distance_sum} + {7'd0, head.distance};
+
+  // the emitter's base is data, kept off the reset net
+  always_ff @(posedge clk) begin
+    if (done_valid & done_ready) begin
+      emit_base <= done_base;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (init_take & !init_end) begin
@@ -624,7 +786,6 @@ module fold_accumulator (
         done_distance <= distance_sum;
       end else if (done_valid & done_ready) begin
         done_valid <= 1'b0;
-        emit_base  <= done_base;
       end
       outstanding <= outstanding + {1'b0, done_valid & done_ready} - {1'b0, emit_finished};
 
@@ -660,7 +821,7 @@ module fold_accumulator (
     end
   end
 
-  assign busy = head_valid | stage1_valid | stage2_valid | open_dirty | buffer_valid | building
+  assign busy = head_valid | stage1_valid | stage2_valid | stage3_valid | open_dirty | buffer_valid | building
               | staging | init_closing | pair_valid | fill_valid | done_valid | piece_valid
               | (outstanding != 2'd0);
 

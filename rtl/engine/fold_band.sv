@@ -101,7 +101,8 @@ module fold_band #(
   logic [11:0]  template_length;
   logic         rows_done;
   logic         pass_open;
-  logic [11:0]  pass_rows;
+  logic [11:0]  n_value;
+  logic [12:0]  final_diagonal;
   logic [11:0]  pass_call_base;
   logic [11:0]  call_counter;
   logic         pass_ended;
@@ -173,7 +174,6 @@ module fold_band #(
   logic        head_last;
   logic        head_open;
   logic        n_known;
-  logic [11:0] n_value;
   logic        open_tail;
   logic        next_row_beyond;
   logic        next_column_beyond;
@@ -185,13 +185,12 @@ module fold_band #(
   assign {head_open, head_last, head_base} = row_queue[0];
 
   assign n_known            = rows_done | (head_valid & head_last);
-  assign n_value            = pass_rows + {11'd0, !rows_done};
   assign open_tail          = rows_done ? pass_open : (head_valid & head_last & head_open);
   assign next_row_beyond    = rows_done;
   assign next_column_beyond = columns_left <= 13'sd0;
   assign row_known          = rows_done | head_valid;
   assign column_known       = next_column_beyond | (group_count != 5'd0);
-  assign final_step         = n_known & (anti_diagonal == {1'b0, n_value} + {1'b0, template_length} - 13'd1);
+  assign final_step         = n_known & (anti_diagonal == final_diagonal);
 
   // ==========================================================================
   // Cell update
@@ -201,9 +200,11 @@ module fold_band #(
   logic [W:0][8:0] candidate_score;
   logic [W:0][1:0] candidate_pointer;
 
+  // A window's finite scores grow by at most one a step from a seed of 0,
+  // so they stay below 384 and the two top bits alone mark INF.
   always_comb begin
     for (int k = 0; k < W; k++) begin
-      score_infinite[k] = score[k] == INF;
+      score_infinite[k] = score[k][8] & score[k][7];
     end
   end
 
@@ -735,7 +736,7 @@ module fold_band #(
       at_origin         <= 1'b0;
       rows_done         <= 1'b0;
       pass_open         <= 1'b0;
-      pass_rows         <= 12'd0;
+      n_value           <= 12'd1;
       call_counter      <= 12'd0;
       pending_valid     <= 1'b0;
       window_steps      <= 9'd0;
@@ -775,14 +776,17 @@ module fold_band #(
       // rows
       if (origin_now) begin
         rows_done      <= 1'b0;
-        pass_rows      <= 12'd0;
+        n_value        <= 12'd1;
+        final_diagonal <= {1'b0, template_length};
         pass_call_base <= call_counter;
       end else if (pop_now) begin
-        pass_rows    <= pass_rows + 12'd1;
         call_counter <= call_counter + 12'd1;
         if (head_last) begin
           rows_done <= 1'b1;
           pass_open <= head_open;
+        end else begin
+          n_value        <= n_value + 12'd1;
+          final_diagonal <= final_diagonal + 13'd1;
         end
       end
 

@@ -486,7 +486,7 @@ module accumulator_tb;
       forwarded <= forwarded + int'(u_accumulator.take & u_accumulator.forward);
       merged    <= merged + int'(u_accumulator.take & u_accumulator.merge);
       waited    <= waited + int'(u_accumulator.head_valid & u_accumulator.building & u_accumulator.hazard);
-      halved    <= halved + int'(u_accumulator.stage2_valid & u_accumulator.u_update.halve);
+      halved    <= halved + int'(u_accumulator.stage3_valid & u_accumulator.halve);
     end
   end
 
