@@ -124,8 +124,9 @@ module scan_shift_tb;
   // Chain lengths and inversion
   // --------------------------------------------------------------------------
 
-  int expected_length [CHAINS];
-  int expected_inverted [CHAINS];
+  int    expected_length [CHAINS];
+  int    expected_inverted [CHAINS];
+  string expected_line [CHAINS];
 
   task automatic read_expected();
     string path;
@@ -148,6 +149,7 @@ module scan_shift_tb;
       if ($sscanf(line, "%d %d %d", chain, length, inverted) == 3 && chain >= 0 && chain < CHAINS) begin
         expected_length[chain]   = length;
         expected_inverted[chain] = inverted;
+        expected_line[chain]     = line.substr(0, line.len() - 2);
       end
     end
     $fclose(file);
@@ -186,6 +188,9 @@ module scan_shift_tb;
       end else begin
         $display("%5d  %6d  %8d  %15d  %17d  %s", c, length, inverted, expected_length[c],
                  expected_inverted[c], good ? "pass" : "FAIL");
+      end
+      if (!good) begin
+        $display("       expected from: %s", expected_line[c]);
       end
     end
     if (misses > 0) begin
