@@ -32,6 +32,7 @@ CUT_INSERT          = 2300
 DIMER_PASSES        = 256
 INDEL_PASSES        = 40
 LONG_INDEL          = 50
+DELETION_PASSES     = 40
 
 SUBSTITUTION_RATE   = 0.018
 INSERTION_RATE      = 0.016
@@ -45,7 +46,7 @@ ADAPTER_LIMIT       = 6
 ADAPTER             = "ATCTCGTAGGCATTGACCGATTGCAATCGGTCAATGCCTGATGAG"
 ADAPTER_REWRITE     = "GGATCCTTAGCACTGTACAGGTACTTGAGTCATCGCTAACCATG"
 ADAPTER_48          = "TTGACAGCTAGTCCGATACGGATCGTAAGCTTGCGATCCAGTTACGAC"
-SHORT_ADAPTERS      = (("GATTACAG", 6), ("TTGCA", 3), ("ACGGT", 1), ("CATG", 0))
+SHORT_ADAPTERS      = (("GATTACAG", 6), ("TTGCA", 3), ("ACGGT", 1), ("CATG", 0), ("GCA", 4))
 
 BASES = "ACGT"
 
@@ -585,6 +586,12 @@ def case_registers(seed):
     case.beats(rest_of_wells(beats, 40))
     case.beats(interleave(case.wells(1500, (200, 300), ADAPTER_REWRITE)))
     case.settle()
+
+    # Single-subread wells emit one record per call, which with 90%
+    # backpressure fills the packer queue and holds the engines' outputs.
+    case.configure(length=0)
+    case.beats(interleave([(case.tag(), case.maker.calls(case.maker.bases(1500))) for _ in range(8)]))
+    case.settle()
     case.counters()
     case.write(model.REG_CONTROL, 1)
     case.read(model.REG_CONTROL)
@@ -738,6 +745,17 @@ def case_limits(seed):
                 copies.append(copy)
             add(engine, exact_well(case, copies))
 
+    # a cut-subread well that ends with an adapter, so that its last subread is empty
+    insert = edge_maker.bases(2100)
+    add(0, exact_well(case, [insert, complement(insert)[:600]], closed=True),
+        lambda p, n, s: s.get("cut_wells") == 1 and len(p) == 4)
+
+    # One-call passes over a long template book a deletion on nearly every
+    # step, so that the window distances add up past the header's 65,535.
+    insert = edge_maker.bases(2000)
+    add(1, exact_well(case, [insert] + [edge_maker.bases(1) for _ in range(DELETION_PASSES)]),
+        lambda p, n, s: header(p) >> 72 & 0xffff == 0xffff)
+
     # ------------------------------------------------------------------------
     # Other wells, spread over the engines
     # ------------------------------------------------------------------------
@@ -796,11 +814,12 @@ def case_limits(seed):
 
     # Short adapters with limits close to their length. Their hits are
     # decided while the first adapter call is still held back, which the
-    # 45-base adapter never allows. Four wells at once, one per engine.
+    # 45-base adapter never allows, and they cut reads into templates and
+    # passes of a few calls. Two rounds of four wells, one per engine.
     case.settle()
     for adapter, limit in SHORT_ADAPTERS:
         case.configure(adapter, limit=limit)
-        case.beats(interleave(case.traffic(4, (100, 200), adapter)))
+        case.beats(interleave(case.traffic(8, (100, 200), adapter)))
         case.settle()
     case.finish()
     return case
