@@ -2,7 +2,7 @@
 # ============================================================================
 # run_local.sh: build the top-level testbench and run one case
 # ============================================================================
-# usage: [TB_WORK=DIR] [TB_JOBS=N] tb/run_local.sh [CASE | all] [PLUSARG ...]
+# usage: [TB_WORK=DIR] [TB_JOBS=N] [TB_COVERAGE=1] tb/run_local.sh ["CASE ..." | all] [PLUSARG ...]
 
 set -euo pipefail
 
@@ -42,7 +42,10 @@ mapfile -t rtl < <(python3 -c 'import json, sys; print("\n".join(json.load(open(
 mapfile -t bench < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["files"]))' "$design")
 mapfile -t cases < <(python3 -c 'import json, sys; print("\n".join(run.split("=")[1].split()[0] for run in json.load(open(sys.argv[1]))["bench"]["plusargs"]))' "$design")
 
-verilator --binary --timing --timescale 1ns/1ps \
+coverage=()
+[[ -n ${TB_COVERAGE:-} ]] && coverage=(--coverage-line)
+
+verilator --binary --timing --timescale 1ns/1ps "${coverage[@]}" \
   -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY \
   -DFUNCTIONAL -DUNIT_DELAY= --x-initial unique --x-assign unique \
   --top-module ccs_tb -o bench --Mdir "$work/obj" -j "${TB_JOBS:-4}" -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
@@ -56,13 +59,14 @@ verilator --binary --timing --timescale 1ns/1ps \
 # Run
 # ----------------------------------------------------------------------------
 
-[[ $case_name == all ]] || cases=("$case_name")
+[[ $case_name == all ]] || read -ra cases <<< "$case_name"
 failed=0
 for name in "${cases[@]}"; do
   log=$work/run.$name.log
   status=0
   start=$(date +%s.%N)
-  "$work/obj/bench" +verilator+seed+1 "+test=$name" "$@" +period_ns=0.909 > "$log" 2>&1 || status=$?
+  "$work/obj/bench" +verilator+seed+1 "+verilator+coverage+file+$work/coverage.$name.dat" \
+    "+test=$name" "$@" +period_ns=0.909 > "$log" 2>&1 || status=$?
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
   grep -E '^(ERROR|FIGURE)' "$log" | head -n 20 || true
   verdict=$(grep -v -E '^(- |FIGURE |\[)|^%Error: .*\$stop|^Aborting' "$log" | grep -v '^$' | tail -n 1)
