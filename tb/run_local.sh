@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # ============================================================================
-# run_local.sh: build the top-level testbench and run one case
+# run_local.sh: build the top-level testbench and run its cases
 # ============================================================================
 # usage: [TB_WORK=DIR] [TB_JOBS=N] [TB_COVERAGE=1] tb/run_local.sh ["CASE ..." | all] [PLUSARG ...]
 
