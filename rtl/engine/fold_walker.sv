@@ -84,7 +84,7 @@ module fold_walker #(
   // path position
   logic               walking;
   logic signed [8:0]  path_step;
-  logic [5:0]         path_cell;
+  logic [W-1:0]       path_select;
   logic [11:0]        path_column;
   logic               path_odd;
   logic               path_cell_unknown;
@@ -104,31 +104,45 @@ module fold_walker #(
   // Call queue
   // ==========================================================================
 
+  // A ring with read and write pointers, so that a pop moves no data.
+
   logic [16:0] call_queue [4];
   logic [2:0]  call_count;
+  logic [1:0]  call_read_slot;
+  logic [1:0]  call_write_slot;
   logic        call_pop;
   logic        call_push;
   logic [16:0] head_call;
 
   assign call_ready = call_count != 3'd4;
   assign call_push  = call_valid & call_ready;
-  assign head_call  = call_queue[0];
+
+  always_comb begin
+    head_call = call_queue[0];
+    for (int slot = 1; slot < 4; slot++) begin
+      if (call_read_slot == 2'(slot)) begin
+        head_call = call_queue[slot];
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     for (int slot = 0; slot < 4; slot++) begin
-      if (call_push & (3'(slot) == call_count - {2'd0, call_pop})) begin
+      if (call_push & (call_write_slot == 2'(slot))) begin
         call_queue[slot] <= call_data;
-      end else if (call_pop & (slot < 3)) begin
-        call_queue[slot] <= call_queue[(slot < 3) ? slot + 1 : slot];
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      call_count <= 3'd0;
+      call_count      <= 3'd0;
+      call_read_slot  <= 2'd0;
+      call_write_slot <= 2'd0;
     end else begin
-      call_count <= call_count + {2'd0, call_push} - {2'd0, call_pop};
+      call_count      <= call_count + {2'd0, call_push} - {2'd0, call_pop};
+      call_read_slot  <= call_read_slot + {1'b0, call_pop};
+      call_write_slot <= call_write_slot + {1'b0, call_push};
     end
   end
 
@@ -137,7 +151,8 @@ module fold_walker #(
   // ==========================================================================
 
   logic [1:0]  pointer;
-  logic [5:0]  found_cell;
+  logic [1:0]  path_pointer;
+  logic [W-1:0] found_select;
   logic [1:0]  found_pointer;
   logic        here;
   logic        shift_now;
@@ -146,7 +161,7 @@ module fold_walker #(
   logic        books;
   logic [10:0] position;
   logic [2:0]  kind;
-  logic [5:0]  next_cell;
+  logic [W-1:0] next_select;
   logic signed [8:0] next_step;
   logic        origin_next;
   logic        seed_next;
@@ -154,29 +169,50 @@ module fold_walker #(
   logic        advance;
   logic        output_free;
 
-  // The end cell of a closed or capped pass is the only cell of its word that
-  // has a pointer, so its index is found by OR-ing the pointer fields.
+  // The path's cell is held one-hot, so that its pointer is an AND-OR of the
+  // word instead of a wide multiplexer behind a decoder. The end cell of a
+  // closed or capped pass is the only cell of its word that has a pointer, so
+  // the cells with a pointer select it directly. A cell that steps off the
+  // band selects nothing and reads as none, as the unused fields of a word do.
   always_comb begin
-    found_cell    = 6'd0;
+    found_select  = '0;
     found_pointer = NONE;
+    path_pointer  = NONE;
     for (int k = 0; k < W; k++) begin
-      if (word[2*k +: 2] != NONE) begin
-        found_cell = found_cell | 6'(k);
-      end
-      found_pointer = found_pointer | word[2*k +: 2];
+      found_select[k] = word[2*k +: 2] != NONE;
+      found_pointer   = found_pointer | word[2*k +: 2];
+      path_pointer    = path_pointer | (word[2*k +: 2] & {2{path_select[k]}});
     end
   end
 
-  assign pointer      = path_cell_unknown ? found_pointer : word[2*path_cell +: 2];
+  assign pointer      = path_cell_unknown ? found_pointer : path_pointer;
   assign here         = word_valid & walking & (path_step == $signed({1'b0, word_step}));
   assign shift_now    = shift_bits[255];
   assign shift_before = shift_bits[254];
 
-  logic [5:0]  cell_here;
-  logic [11:0] column_after;
+  logic [W-1:0] select_here;
+  logic [W-1:0] select_lower;
+  logic [W-1:0] select_higher;
+  logic [W-1:0] select_diagonal;
+  logic [W-1:0] select_up;
+  logic [W-1:0] select_left;
+  logic [11:0]  column_after;
 
-  assign cell_here    = path_cell_unknown ? found_cell : path_cell;
-  assign column_after = path_column - 12'd1;
+  assign select_here   = path_cell_unknown ? found_select : path_select;
+  assign select_lower  = select_here >> 1;
+  assign select_higher = select_here << 1;
+  assign column_after  = path_column - 12'd1;
+
+  // next cell for each pointer, ahead of the pointer itself
+  always_comb begin
+    case ({shift_now, shift_before})
+      2'b00:   select_diagonal = select_lower;
+      2'b11:   select_diagonal = select_higher;
+      default: select_diagonal = select_here;
+    endcase
+    select_up   = shift_now ? select_here : select_lower;
+    select_left = shift_now ? select_higher : select_here;
+  end
 
   always_comb begin
     needs_call = (pointer == DIAGONAL) | (pointer == UP);
@@ -204,11 +240,11 @@ module fold_walker #(
 
     if (pointer == DIAGONAL) begin
       next_step   = $signed({1'b0, word_step}) - 9'sd2;
-      next_cell   = cell_here - 6'd1 + {5'd0, shift_now} + {5'd0, shift_before};
+      next_select = select_diagonal;
       origin_next = end_bits[253];
     end else begin
       next_step   = $signed({1'b0, word_step}) - 9'sd1;
-      next_cell   = cell_here + {5'd0, shift_now} - ((pointer == UP) ? 6'd1 : 6'd0);
+      next_select = (pointer == UP) ? select_up : select_left;
       origin_next = end_bits[254];
     end
     // A pointer of none cannot lie on a path. It ends the walk, so that a
@@ -306,7 +342,7 @@ module fold_walker #(
         distance          <= win_distance;
         template_length   <= win_template_length;
         path_step         <= $signed({1'b0, win_start_step});
-        path_cell         <= win_start_cell;
+        path_select       <= W'(1) << win_start_cell;
         path_column       <= win_start_column;
         path_odd          <= win_start_strand;
         path_cell_unknown <= 1'b0;
@@ -353,7 +389,7 @@ module fold_walker #(
           upd_ipd      <= head_call[16:9];
         end
         path_step         <= next_step;
-        path_cell         <= next_cell;
+        path_select       <= next_select;
         path_cell_unknown <= 1'b0;
         if (pointer != UP) begin
           path_column <= column_after;
