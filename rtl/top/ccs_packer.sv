@@ -33,6 +33,7 @@ module ccs_packer (
   logic [3:0]   candidates;
   logic         found;
   logic [1:0]   pick;
+  logic [1:0]   turn;
   logic         grant;
   logic         active_next;
   logic [1:0]   engine_next;
@@ -66,9 +67,10 @@ module ccs_packer (
     found = 1'b0;
     pick  = engine;
     for (int step = 1; step <= 4; step++) begin
-      if (!found & candidates[2'(int'(engine) + step)]) begin
+      turn = engine + 2'(step);
+      if (!found & candidates[turn]) begin
         found = 1'b1;
-        pick  = 2'(int'(engine) + step);
+        pick  = turn;
       end
     end
   end

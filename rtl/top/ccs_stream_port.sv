@@ -69,12 +69,13 @@ module ccs_stream_port (
   end
 
   // The head is free from the first reset edge on, so its gated clock runs
-  // and the two sideband flags leave the reset known
+  // and the two sideband flags leave the reset known. They load only with a
+  // beat, because the queue's read register is unknown until its first read.
   always_ff @(posedge head_clk) begin
     if (!core_rst_n) begin
       head_keep    <= 1'b1;
       m_axis_tlast <= 1'b0;
-    end else begin
+    end else if (spare_valid | beat_valid) begin
       head_keep    <= spare_valid ? !spare_half : !beat_half;
       m_axis_tlast <= spare_valid ? spare_last : beat_last;
     end
