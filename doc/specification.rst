@@ -196,8 +196,17 @@ Port                            Dir    Width Edge  Function
 
 Scan chains 0 to 15 are the partitions' chains (chain ``4e + c`` is chain
 ``c`` of engine ``e``), chains 16 and 17 hold the top's ``clk`` registers
-and chain 18 its ``aclk`` registers. The scan outputs are driven low in
-the RTL and connected when the chains are stitched.
+and chain 18 its ``aclk`` registers. The scan outputs of chains 16 to 18
+are driven low in the RTL and connected when the chains are stitched.
+
+Each partition chain passes one top register on its way in
+(``scan_in_stage``) and one on its way out (``scan_out_stage``). Both are
+plain ``clk`` registers without reset, placed in the spine beside the
+partition's pins, so chains 0 to 15 are two registers longer than the
+partition's own chains. The stages exist because the scan pins lie on
+the north edge over the partitions, where no buffer can stand, and the
+scan flop's serial input is timed in the functional mode as well. The
+partition's scan pins then need only a third of the period at the top.
 
 3.2 Partition ports
 -------------------
