@@ -1,5 +1,5 @@
 # ============================================================================
-# flow.mk: synthesis through placement of both levels
+# flow.mk: both levels from synthesis to GDS and timing views
 # ============================================================================
 
 FLOW_THREADS ?= 4
@@ -17,10 +17,43 @@ PDN_LIB       := flow/lib/pdn.tcl flow/lib/kit.tcl
 GPLACE_LIB    := flow/lib/global_place.tcl flow/lib/kit.tcl flow/lib/floorplan_util.tcl flow/lib/scan.tcl \
                  flow/lib/checks.tcl
 DPLACE_LIB    := flow/lib/detail_place.tcl flow/lib/kit.tcl flow/lib/floorplan_util.tcl flow/lib/report.tcl
+CTS_LIB       := flow/lib/clock_tree.tcl flow/lib/clocking.tcl flow/lib/kit.tcl flow/lib/floorplan_util.tcl \
+                 flow/lib/report.tcl
+GROUTE_LIB    := flow/lib/global_route.tcl flow/lib/kit.tcl flow/lib/floorplan_util.tcl flow/lib/report.tcl
+DROUTE_LIB    := flow/lib/detail_route.tcl flow/lib/kit.tcl
+FINAL_LIB     := flow/lib/final.tcl flow/lib/clocking.tcl flow/lib/kit.tcl flow/lib/floorplan_util.tcl \
+                 flow/lib/report.tcl
+VIEWS_LIB     := flow/lib/views.tcl flow/lib/kit.tcl
+ECO_LIB       := flow/lib/eco.tcl flow/lib/clocking.tcl flow/lib/kit.tcl flow/lib/floorplan_util.tcl \
+                 flow/lib/report.tcl
+
+# Layouts that the GDS is merged from. The kit's SRAMs have no layout and
+# stay black boxes.
+KIT          := $(FLOW_HOME)/platforms/asap7
+KIT_LEFS     := $(KIT)/lef/asap7_tech_1x_201209.lef $(foreach flavour,L R SL,$(KIT)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+                $(sort $(wildcard $(KIT)/lef/fakeram*.lef))
+KIT_GDS      := $(foreach flavour,L R SL,$(KIT)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
 
 ENGINE_DIR := $(FLOW_BUILD)/fold_engine
 TOP_DIR    := $(FLOW_BUILD)/ccs_top
-ENGINE_ABSTRACT := $(ENGINE_DIR)/fold_engine.lef $(ENGINE_DIR)/fold_engine_ss.lib $(ENGINE_DIR)/fold_engine_ff.lib
+
+# The top is built on the routed partition's views. ENGINE_VIEWS=placed
+# takes the placed partition's instead, so that the top can be placed
+# before the partition is routed.
+ENGINE_VIEWS    ?= routed
+ENGINE_ABSTRACT := $(ENGINE_DIR)/placed/fold_engine.lef $(ENGINE_DIR)/placed/fold_engine_ss.lib \
+                   $(ENGINE_DIR)/placed/fold_engine_ff.lib
+ENGINE_ROUTED   := $(ENGINE_DIR)/fold_engine.lef $(ENGINE_DIR)/fold_engine_ss.lib \
+                   $(ENGINE_DIR)/fold_engine_tt.lib $(ENGINE_DIR)/fold_engine_ff.lib
+ifeq ($(ENGINE_VIEWS),placed)
+ENGINE_VIEW_DIR := $(ENGINE_DIR)/placed
+ENGINE_LIB_TT   :=
+else
+ENGINE_VIEW_DIR := $(ENGINE_DIR)
+ENGINE_LIB_TT   := $(ENGINE_DIR)/fold_engine_tt.lib
+endif
+ENGINE_VIEW := $(ENGINE_VIEW_DIR)/fold_engine.lef $(ENGINE_VIEW_DIR)/fold_engine_ss.lib \
+               $(ENGINE_VIEW_DIR)/fold_engine_ff.lib $(ENGINE_LIB_TT)
 
 .PHONY: FORCE flow-help ci-flow
 .DELETE_ON_ERROR:
@@ -41,13 +74,51 @@ $(FLOW_BUILD)/$(1)/$(2).key: $(3) FORCE
 endef
 
 FLOW_ENV = BLOCK=$(1) STAGE_DIR=$(FLOW_BUILD)/$(1) THREADS=$(FLOW_THREADS) TMPDIR=/tmp \
-           EXTRA_LEFS="$(2)" EXTRA_LIBS_SS="$(3)" EXTRA_LIBS_FF="$(4)"
+           EXTRA_LEFS="$(2)" EXTRA_LIBS_SS="$(3)" EXTRA_LIBS_FF="$(4)" EXTRA_LIBS_TT="$(5)"
 
-# $(call openroad_run,block,script,log,lefs,slow libs,fast libs)
+# $(call openroad_run,block,script,log,lefs,slow libs,fast libs,typical libs)
 define openroad_run
-$(call FLOW_ENV,$(1),$(4),$(5),$(6)) openroad -exit -no_init -no_splash flow/lib/$(2).tcl \
+$(call FLOW_ENV,$(1),$(4),$(5),$(6),$(7)) openroad -exit -no_init -no_splash flow/lib/$(2).tcl \
     > $(FLOW_BUILD)/$(1)/logs/$(3).log 2>&1 || { tail -30 $(FLOW_BUILD)/$(1)/logs/$(3).log; exit 1; }
 endef
+
+# $(call stream_run,block,directory,lefs,block layouts)
+define stream_run
+STREAM_LEFS="$(KIT_LEFS) $(3)" STREAM_GDS="$(KIT_GDS)" STREAM_BLOCK_GDS="$(4)" \
+    python3 flow/lib/stream.py $(KIT)/KLayout/asap7.lyt $(2)/9_final.def $(1) $(2)/9_final.gds.tmp \
+    > $(2)/logs/9_gds.log 2>&1 || { tail -30 $(2)/logs/9_gds.log; exit 1; }
+mv $(2)/9_final.gds.tmp $(2)/9_final.gds
+endef
+
+# ============================================================================
+# Stages after placement, common to both levels
+# ============================================================================
+
+# $(call routed_stages,block,directory,openroad macro,extra keys)
+define routed_stages
+$$(eval $$(call stage_key,$(1),6_cts,$(2)/5_place.odb $(CTS_LIB) flow/$(1)/setup.tcl constraints/$(1).func.sdc $(4)))
+$$(eval $$(call stage_key,$(1),7_groute,$(2)/6_cts.odb $(GROUTE_LIB) flow/$(1)/setup.tcl constraints/$(1).func.sdc $(4)))
+$$(eval $$(call stage_key,$(1),8_route,$(2)/7_groute.odb $(DROUTE_LIB) flow/$(1)/setup.tcl $(4)))
+$$(eval $$(call stage_key,$(1),9_final,$(2)/8_route.odb $(FINAL_LIB) flow/$(1)/setup.tcl constraints/$(1).func.sdc $(4)))
+$$(eval $$(call stage_key,$(1),eco,$(2)/9_final.odb $(ECO_LIB) flow/$(1)/eco.tcl flow/$(1)/setup.tcl \
+    constraints/$(1).func.sdc $(4)))
+
+$(2)/6_cts.odb: $(2)/6_cts.key
+	$$(call $(3),clock_tree,6_cts)
+
+$(2)/7_groute.odb: $(2)/7_groute.key
+	$$(call $(3),global_route,7_groute)
+
+$(2)/8_route.odb: $(2)/8_route.key
+	$$(call $(3),detail_route,8_route)
+
+$(2)/9_final.odb $(2)/9_final.def $(2)/9_final.v $(2)/9_final.spef &: $(2)/9_final.key
+	$$(call $(3),final,9_final)
+
+$(2)/eco.odb: $(2)/eco.key
+	$$(call $(3),eco,eco)
+endef
+
 
 # ============================================================================
 # Partition
@@ -86,12 +157,27 @@ $(ENGINE_ABSTRACT) &: $(ENGINE_DIR)/abstract.key
 	CORNERS=ss $(call openroad_run,fold_engine,abstract,abstract_ss)
 	CORNERS=ff $(call openroad_run,fold_engine,abstract,abstract_ff)
 
+ENGINE_OPENROAD = $(call openroad_run,fold_engine,$(1),$(2))
+$(eval $(call routed_stages,fold_engine,$(ENGINE_DIR),ENGINE_OPENROAD,))
+
+$(ENGINE_DIR)/9_final.gds: $(ENGINE_DIR)/9_final.def flow/lib/stream.py
+	$(call stream_run,fold_engine,$(ENGINE_DIR),,)
+
+# One session for each corner, because with several loaded the fast view
+# would take the slow corner's clock-to-output.
+$(eval $(call stage_key,fold_engine,views,$(ENGINE_DIR)/9_final.odb $(ENGINE_DIR)/9_final.spef $(VIEWS_LIB) \
+    flow/fold_engine/setup.tcl constraints/fold_engine.func.sdc))
+$(ENGINE_ROUTED) &: $(ENGINE_DIR)/views.key
+	CORNERS=ss $(call openroad_run,fold_engine,views,views_ss)
+	CORNERS=tt $(call openroad_run,fold_engine,views,views_tt)
+	CORNERS=ff $(call openroad_run,fold_engine,views,views_ff)
+
 # ============================================================================
 # Top
 # ============================================================================
 
 $(eval $(call stage_key,ccs_top,1_synth,$(TOP_RTL) flow/lib/synth.tcl flow/ccs_top/setup.tcl))
-$(eval $(call stage_key,ccs_top,2_floorplan,$(TOP_DIR)/1_synth.v $(ENGINE_ABSTRACT) $(FLOORPLAN_LIB) \
+$(eval $(call stage_key,ccs_top,2_floorplan,$(TOP_DIR)/1_synth.v $(ENGINE_VIEW) $(FLOORPLAN_LIB) \
     flow/ccs_top/setup.tcl flow/ccs_top/floorplan.tcl constraints/ccs_top.func.sdc))
 $(eval $(call stage_key,ccs_top,3_pdn,$(TOP_DIR)/2_floorplan.odb $(PDN_LIB) \
     flow/ccs_top/setup.tcl flow/ccs_top/pdn.tcl))
@@ -100,7 +186,8 @@ $(eval $(call stage_key,ccs_top,4_gplace,$(TOP_DIR)/3_pdn.odb $(GPLACE_LIB) \
 $(eval $(call stage_key,ccs_top,5_place,$(TOP_DIR)/4_gplace.odb $(DPLACE_LIB) \
     flow/ccs_top/setup.tcl constraints/ccs_top.func.sdc))
 
-TOP_OPENROAD = $(call openroad_run,ccs_top,$(1),$(2),$(ENGINE_DIR)/fold_engine.lef,$(ENGINE_DIR)/fold_engine_ss.lib,$(ENGINE_DIR)/fold_engine_ff.lib)
+TOP_OPENROAD = $(call openroad_run,ccs_top,$(1),$(2),$(ENGINE_VIEW_DIR)/fold_engine.lef,\
+    $(ENGINE_VIEW_DIR)/fold_engine_ss.lib,$(ENGINE_VIEW_DIR)/fold_engine_ff.lib,$(ENGINE_LIB_TT))
 
 $(TOP_DIR)/1_synth.v: $(TOP_DIR)/1_synth.key
 	BLOCK=ccs_top STAGE_DIR=$(TOP_DIR) RTL_FILES="$(TOP_RTL)" TMPDIR=/tmp \
@@ -119,17 +206,29 @@ $(TOP_DIR)/4_gplace.odb: $(TOP_DIR)/4_gplace.key
 $(TOP_DIR)/5_place.odb: $(TOP_DIR)/5_place.key
 	$(call TOP_OPENROAD,detail_place,5_place)
 
+# Every stage after placement also restarts when the partition's views
+# change.
+$(eval $(call routed_stages,ccs_top,$(TOP_DIR),TOP_OPENROAD,$(ENGINE_VIEW)))
+
+$(TOP_DIR)/9_final.gds: $(TOP_DIR)/9_final.def $(ENGINE_DIR)/9_final.gds flow/lib/stream.py
+	$(call stream_run,ccs_top,$(TOP_DIR),$(ENGINE_DIR)/fold_engine.lef,$(ENGINE_DIR)/9_final.gds)
+
 # ============================================================================
 # Entry points
 # ============================================================================
 
-STAGES := synth:1_synth.v floorplan:2_floorplan.odb pdn:3_pdn.odb gplace:4_gplace.odb place:5_place.odb
+STAGES := synth:1_synth.v floorplan:2_floorplan.odb pdn:3_pdn.odb gplace:4_gplace.odb place:5_place.odb \
+          cts:6_cts.odb groute:7_groute.odb route:8_route.odb final:9_final.odb gds:9_final.gds eco:eco.odb
 $(foreach block,fold_engine ccs_top,$(foreach stage,$(STAGES),\
     $(eval .PHONY: $(word 1,$(subst :, ,$(stage)))-$(block))\
     $(eval $(word 1,$(subst :, ,$(stage)))-$(block): $(FLOW_BUILD)/$(block)/$(word 2,$(subst :, ,$(stage))))))
 
-.PHONY: abstract-fold_engine rtl-snapshot
+.PHONY: abstract-fold_engine views-fold_engine gds rtl-snapshot
 abstract-fold_engine: $(ENGINE_ABSTRACT)
+views-fold_engine: $(ENGINE_ROUTED)
+
+# Both levels to GDS, with the partition's timing views.
+gds: $(ENGINE_DIR)/9_final.gds $(ENGINE_ROUTED) $(TOP_DIR)/9_final.gds
 
 rtl-snapshot:
 	@commit=$$(git rev-parse --short HEAD); mkdir -p $(FLOW_BUILD)/rtl/$$commit; \
@@ -164,7 +263,12 @@ ci-flow: $(ENGINE_DIR)/4_gplace.odb
 	$(MAKE) --no-print-directory check-floorplan-bad
 
 flow-help:
-	@echo "make synth-BLOCK ... place-BLOCK   stages of fold_engine or ccs_top"
-	@echo "make abstract-fold_engine          LEF and Liberty of the placed partition"
+	@echo "make synth-BLOCK ... place-BLOCK   stages of fold_engine or ccs_top through placement"
+	@echo "make cts-BLOCK groute-BLOCK route-BLOCK final-BLOCK gds-BLOCK"
+	@echo "                                   clock tree, global and detailed routing, final database, GDS"
+	@echo "make views-fold_engine             LEF and Liberty (ss, tt, ff) of the routed partition"
+	@echo "make abstract-fold_engine          LEF and Liberty of the placed partition (ENGINE_VIEWS=placed)"
+	@echo "make gds                           both levels to GDS, with the partition's views"
+	@echo "make eco-BLOCK                     scripted ECO round on the final database"
 	@echo "make check-floorplan-BLOCK         placed BLOCK against floorplan and scan targets"
 	@echo "make ci-flow                       partition through global placement, with checks"

@@ -75,3 +75,21 @@ set place_density       0.55
 set setup_margin        0
 set accumulator_srams   {}
 set spare_cells         {}
+
+# ============================================================================
+# Clock tree
+# ============================================================================
+
+set clock_buffer        BUFx12_ASAP7_75t_L
+set clock_gate_cell     ICGx3_ASAP7_75t_L
+set cluster_size        24
+set cluster_diameter    40
+set hold_margin         10
+set balanced_clocks     {aclk clk}
+
+# ============================================================================
+# Routing and fill
+# ============================================================================
+
+set route_adjustments   {M2-M7 0.25}
+set fill_cells          {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

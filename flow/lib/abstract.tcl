@@ -6,13 +6,15 @@ source flow/lib/kit.tcl
 
 load_stage 5_place
 set corner $::env(CORNERS)
+set view_dir $stage_dir/placed
+file mkdir $view_dir
 
 # write_timing_model would count the ports' driving cell into every arc,
 # so the view is written from the constraints without it.
 set channel [open $func_sdc]
 set text [regsub -all -line {^set_driving_cell .*$} [read $channel] ""]
 close $channel
-set view_sdc $stage_dir/abstract_$corner.sdc
+set view_sdc $view_dir/abstract_$corner.sdc
 set channel [open $view_sdc w]
 puts $channel $text
 close $channel
@@ -20,7 +22,7 @@ read_constraints $view_sdc
 set_parasitics
 estimate_parasitics -placement
 
-set view $stage_dir/${block_name}_$corner.lib
+set view $view_dir/${block_name}_$corner.lib
 write_timing_model -library_name ${block_name}_$corner $view
 
 # Before its clock tree exists the block's clock pin drives every register
@@ -39,5 +41,5 @@ set channel [open $view w]
 puts -nonewline $channel [string replace $text $start [expr {$end - 1}] $clock_pin]
 close $channel
 if {$corner eq "ss"} {
-    write_abstract_lef -bloat_occupied_layers $stage_dir/$block_name.lef
+    write_abstract_lef -bloat_occupied_layers $view_dir/$block_name.lef
 }

@@ -13,7 +13,9 @@ set_parasitics
 release_hold_room
 estimate_parasitics -placement
 
+use_slvt 1
 repair_timing -setup -setup_margin $setup_margin -max_utilization 70
+use_slvt 0
 detailed_placement
 
 # improve_placement moves grouped cells out of their regions, so they are

@@ -58,14 +58,38 @@ foreach corner $corners {
 # Procedures
 # ============================================================================
 
-# Fractional drives are kept out for pin access, SLVT until timing asks.
+# Fractional drives are kept out for pin access. SLVT serves setup repair
+# alone (use_slvt around repair_timing -setup), never synthesis, the tree
+# or hold repair.
 proc apply_dont_use {} {
     set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DFFASR* DHL* DLL* *_SL}
 }
 
+proc use_slvt {allowed} {
+    if {$allowed} {
+        unset_dont_use [get_lib_cells *_SL]
+        set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DFFASR* DHL* DLL*}
+    } else {
+        set_dont_use [get_lib_cells *_SL]
+    }
+}
+
+# The kit's HB delay cells fall under the fractional drives, and hold
+# repair needs far fewer of them than of plain buffers.
+proc use_delay_cells {allowed} {
+    if {$allowed} {
+        unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_L}]
+    } else {
+        set_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_L}]
+    }
+}
+
+# The platform estimates clock wires at 51 ohm/um, well above the M5 that
+# carries the tree, so clock nets are estimated on M5.
 proc set_parasitics {} {
     global kit signal_layers clock_layers
     source $kit/setRC.tcl
+    set_wire_rc -clock -layer M5
     set_routing_layers -signal $signal_layers -clock $clock_layers
 }
 

@@ -173,3 +173,130 @@ proc stitch_chains {clock chains row_height kept} {
     utl::info FLW 11 "Clock $clock chains (name length): $lengths"
     return $lengths
 }
+
+# ============================================================================
+# Reordering after the clock tree
+# ============================================================================
+
+# The flops of a chain from its scan input to its scan output, traced back
+# along the SI pins through any buffers.
+proc chain_flops {out_port} {
+    set block [ord::get_db_block]
+    set net [[$block findBTerm $out_port] getNet]
+    set flops {}
+    while {$net ne "NULL"} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            break
+        }
+        set master [[$driver getMaster] getName]
+        if {[string match SDFH* $master]} {
+            set flops [linsert $flops 0 $driver]
+            set net [[$driver findITerm SI] getNet]
+        } elseif {[string match BUF* $master]} {
+            set net [[$driver findITerm A] getNet]
+        } else {
+            break
+        }
+    }
+    return $flops
+}
+
+# The key of a dictionary of points nearest to a point.
+proc nearest {point points} {
+    lassign $point x0 y0
+    set best ""
+    dict for {key place} $points {
+        lassign $place x y
+        set d [expr {abs($x - $x0) + abs($y - $y0)}]
+        if {$best eq "" || $d < $distance} {
+            set best $key
+            set distance $d
+        }
+    }
+    return $best
+}
+
+# Within each chain, the flops of one leaf of the clock tree are made
+# neighbours, so that a shift path crosses between branches of the tree
+# only where the chain moves from one leaf to the next. The chains keep
+# their flops and ports.
+proc restitch_by_leaf {chains row_height} {
+    set block [ord::get_db_block]
+    set row [expr {round($row_height * [$block getDbUnitsPerMicron])}]
+    set crossings 0
+    foreach {chain in_port out_port} $chains {
+        set flops [chain_flops $out_port]
+        set groups {}
+        foreach inst $flops {
+            dict lappend groups [[[$inst findITerm CLK] getNet] getName] $inst
+        }
+
+        # The groups follow the chain's own snake, north along the west
+        # half of its stripe and back south along the east half, and the
+        # flops within a group nearest first. That keeps the SI branches
+        # on the functional QN nets short and both chain ends at the pins.
+        set xs {}
+        foreach inst $flops {
+            lappend xs [lindex [$inst getLocation] 0]
+        }
+        set middle [lindex [lsort -integer $xs] [expr {[llength $xs] / 2}]]
+        set west {}
+        set east {}
+        dict for {leaf insts} $groups {
+            set sum_x 0
+            set sum_y 0
+            foreach inst $insts {
+                lassign [$inst getLocation] x y
+                incr sum_x $x
+                incr sum_y $y
+            }
+            set centre [list [expr {$sum_x / [llength $insts]}] [expr {$sum_y / [llength $insts]}] $leaf]
+            if {[lindex $centre 0] < $middle} {
+                lappend west $centre
+            } else {
+                lappend east $centre
+            }
+        }
+        set box [[$block findBTerm $in_port] getBBox]
+        set here [list [$box xMin] [$box yMin]]
+        set order {}
+        foreach leaf [concat [snake $west $row increasing] [snake $east $row decreasing]] {
+            set left {}
+            foreach inst [dict get $groups $leaf] {
+                dict set left $inst [$inst getLocation]
+            }
+            while {[dict size $left]} {
+                set inst [nearest $here $left]
+                lappend order $inst
+                set here [dict get $left $inst]
+                dict unset left $inst
+            }
+        }
+        incr crossings [dict size $groups]
+
+        set previous [port_side_net [$block findBTerm $in_port]]
+        foreach inst $order {
+            set si [$inst findITerm SI]
+            $si disconnect
+            $si connect $previous
+            set previous [[$inst findITerm QN] getNet]
+        }
+        set port [$block findBTerm $out_port]
+        set buffer [port_buffer [$port getNet] output]
+        if {$buffer ne ""} {
+            set input [$buffer findITerm A]
+            $input disconnect
+            $input connect $previous
+        } else {
+            $port disconnect
+            $port connect $previous
+        }
+    }
+    utl::info FLW 13 "Chains reordered by clock leaf: $crossings leaf groups."
+}

@@ -1,0 +1,11 @@
+# ============================================================================
+# eco.tcl: ccs_top change round on the final database
+# ============================================================================
+
+# Repair of the last setup and hold misses on extracted parasitics.
+use_slvt 1
+repair_timing -setup -setup_margin $setup_margin -max_utilization 80
+use_slvt 0
+use_delay_cells 1
+repair_timing -hold -hold_margin $hold_margin -max_utilization 80
+use_delay_cells 0

@@ -1,0 +1,73 @@
+# ============================================================================
+# clock_tree.tcl: clock tree, SRAM clock pins and timing repair
+# ============================================================================
+
+source flow/lib/kit.tcl
+source flow/lib/floorplan_util.tcl
+source flow/lib/report.tcl
+source flow/lib/clocking.tcl
+source flow/lib/scan.tcl
+
+load_stage 5_place
+read_constraints $func_sdc
+apply_dont_use
+set_parasitics
+
+# ============================================================================
+# Tree
+# ============================================================================
+
+# The tree builder would put the SRAMs on a macro tree of their own, far
+# ahead of the registers that they exchange data with, so their clock
+# pins leave the net until the register tree exists.
+set sram_clocks [detach_sram_clocks]
+swap_clock_gates $clock_gate_cell
+
+clock_tree_synthesis -buf_list $clock_buffer -root_buf $clock_buffer \
+    -sink_clustering_enable -sink_clustering_size $cluster_size \
+    -sink_clustering_max_diameter $cluster_diameter -repair_clock_nets
+
+hang_sram_clocks $sram_clocks
+foreach {clock chains} $scan_chains {
+    restitch_by_leaf $chains $scan_row_height
+}
+
+# Clocks that meet at synchronous crossings are balanced to each other.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+foreach {clock reference} $balanced_clocks {
+    balance_clock $clock $reference ss $clock_buffer
+}
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+
+# ============================================================================
+# Repair with propagated clocks
+# ============================================================================
+
+# The constraints are read again, so that the port budgets count from the
+# mean arrival of the built tree.
+set ::clock_tree_built 1
+read_constraints $func_sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clocking $stage_dir/6_cts.clock
+report_tns
+report_wns
+
+use_slvt 1
+repair_timing -setup -setup_margin $setup_margin -max_utilization 75
+use_slvt 0
+use_delay_cells 1
+repair_timing -hold -hold_margin $hold_margin -max_utilization 75
+use_delay_cells 0
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+report_stage 6_cts
+foreach line [report_path_classes $stage_dir/6_cts.paths] {
+    utl::info FLW 51 $line
+}
+
+save_stage 6_cts

@@ -1,0 +1,149 @@
+# ============================================================================
+# clocking.tcl: SRAM clock pins on the register tree, clock reports
+# ============================================================================
+
+proc sram_instances {} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] && [string match fakeram* [$master getName]]} {
+            lappend found $inst
+        }
+    }
+    return $found
+}
+
+# The RTL's gates are the smallest RVT ICG. Each heads a subtree of its
+# own, so its drive and setup time bound every enable path behind it.
+proc swap_clock_gates {master} {
+    set replacement [[ord::get_db] findMaster $master]
+    set count 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match ICG* [[$inst getMaster] getName]] && [[$inst getMaster] getName] ne $master} {
+            $inst swapMaster $replacement
+            incr count
+        }
+    }
+    utl::info FLW 63 "Clock gates resized to $master: $count."
+}
+
+# Each SRAM clock pin with the net that it leaves.
+proc detach_sram_clocks {} {
+    set detached {}
+    foreach inst [sram_instances] {
+        set iterm [$inst findITerm clk]
+        lappend detached $iterm [$iterm getNet]
+        $iterm disconnect
+    }
+    utl::info FLW 60 "Detached [expr {[llength $detached] / 2}] SRAM clock pins."
+    return $detached
+}
+
+proc pin_centre {iterm} {
+    set box [$iterm getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# The buffers of the tree below a net, through buffers only, that drive
+# register clock pins.
+proc leaf_buffers {net} {
+    set leaves {}
+    set queue [list $net]
+    while {[llength $queue]} {
+        set queue [lassign $queue current]
+        set registers 0
+        foreach iterm [$current getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[regexp {^(BUF|CKBUF)} $master]} {
+                set output [[$inst findITerm Y] getNet]
+                if {$output ne "NULL"} {
+                    lappend queue $output
+                }
+            } elseif {[regexp {^(SDFH|DFFHQN)} $master]} {
+                incr registers
+            }
+        }
+        if {$registers} {
+            foreach iterm [$current getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    lappend leaves [$iterm getInst]
+                }
+            }
+        }
+    }
+    return $leaves
+}
+
+# Each SRAM gets a copy of the leaf buffer nearest its clock pin, fed
+# from that buffer's own input and placed beside it, so that it is clocked
+# at the depth of the registers around it without loading their branch.
+proc hang_sram_clocks {detached} {
+    set block [ord::get_db_block]
+    foreach {iterm net} $detached {
+        lassign [pin_centre $iterm] x y
+        set best ""
+        set distance 0
+        foreach leaf [leaf_buffers $net] {
+            lassign [pin_centre [$leaf findITerm Y]] lx ly
+            set d [expr {abs($lx - $x) + abs($ly - $y)}]
+            if {$best eq "" || $d < $distance} {
+                set best $leaf
+                set distance $d
+            }
+        }
+        set sram [[$iterm getInst] getName]
+        if {$best eq ""} {
+            utl::error FLW 61 "No register tree below [$net getName] for $sram."
+        }
+        set name [string map {/ _ . _ [ _ ] _} $sram]
+        set buffer [odb::dbInst_create $block [$best getMaster] sram_clock_$name]
+        set branch [odb::dbNet_create $block sram_clock_$name]
+        [$buffer findITerm A] connect [[$best findITerm A] getNet]
+        [$buffer findITerm Y] connect $branch
+        $iterm connect $branch
+        lassign [$best getLocation] leaf_x leaf_y
+        $buffer setLocation $leaf_x $leaf_y
+        $buffer setPlacementStatus PLACED
+        utl::info FLW 62 [format "%s clocked beside %s, %.1f um away" $sram [$best getName] \
+            [microns $distance]]
+    }
+    connect_supplies
+}
+
+# Latency and skew of every clock, and the SRAM clock pins against the
+# registers of the same clock.
+proc report_clocking {file} {
+    sta::redirect_file_begin $file
+    report_clock_skew -setup -digits 1
+    report_clock_skew -hold -digits 1
+    report_clock_latency -digits 1
+    sta::redirect_file_end
+}
+
+# A clock whose registers are clocked ahead of the reference clock's gets
+# buffers at its root, one at a time, until the mean arrivals at the slow
+# corner are within half a buffer of each other.
+proc balance_clock {clock reference corner master} {
+    set block [ord::get_db_block]
+    set port [$block findBTerm $clock]
+    lassign [pin_centre $port] x y
+    for {set stage 0} {$stage < 24} {incr stage} {
+        set early [expr {[mean_clock_arrival $reference $corner] - [mean_clock_arrival $clock $corner]}]
+        if {$stage == 0} {
+            set step 0
+        }
+        if {$early <= $step / 2} {
+            break
+        }
+        set before [mean_clock_arrival $clock $corner]
+        insert_buffer -buffer_cell $master -net [get_nets -of_objects [get_ports $clock]] \
+            -location [list [microns $x] [microns $y]] -buffer_name ${clock}_balance_$stage \
+            -net_name ${clock}_balance_$stage
+        estimate_parasitics -placement
+        set step [expr {[mean_clock_arrival $clock $corner] - $before}]
+    }
+    utl::info FLW 64 [format "%s balanced to %s with %d buffers, %.1f ps apart" $clock $reference $stage \
+        [expr {[mean_clock_arrival $reference $corner] - [mean_clock_arrival $clock $corner]}]]
+}

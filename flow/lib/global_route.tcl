@@ -1,0 +1,57 @@
+# ============================================================================
+# global_route.tcl: global routing, congestion and repair on its wires
+# ============================================================================
+
+source flow/lib/kit.tcl
+source flow/lib/floorplan_util.tcl
+source flow/lib/report.tcl
+
+load_stage 6_cts
+set ::clock_tree_built 1
+read_constraints $func_sdc
+set_propagated_clock [all_clocks]
+apply_dont_use
+set_parasitics
+
+# ============================================================================
+# Routing
+# ============================================================================
+
+foreach {layers adjustment} $route_adjustments {
+    set_global_routing_layer_adjustment $layers $adjustment
+}
+set congestion $stage_dir/7_groute.congestion
+pin_access
+global_route -congestion_iterations 100 -congestion_report_file $congestion -verbose
+
+# ============================================================================
+# Repair on routed wires
+# ============================================================================
+
+# Every repair moves cells, whose nets are routed again incrementally.
+set_placement_padding -global -left 1 -right 1
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design
+detailed_placement
+global_route -end_incremental -congestion_report_file $congestion
+
+estimate_parasitics -global_routing
+global_route -start_incremental
+use_slvt 1
+repair_timing -setup -setup_margin $setup_margin -max_utilization 75
+use_slvt 0
+use_delay_cells 1
+repair_timing -hold -hold_margin $hold_margin -max_utilization 75
+use_delay_cells 0
+detailed_placement
+global_route -end_incremental -congestion_report_file $congestion
+check_placement -verbose
+
+estimate_parasitics -global_routing
+report_stage 7_groute
+foreach line [report_path_classes $stage_dir/7_groute.paths] {
+    utl::info FLW 51 $line
+}
+
+save_stage 7_groute
