@@ -48,10 +48,15 @@ Run               Contents
 ``limits``        Templates of 2,048 and 2,049 calls, more than 63 passes,
                   error-free wells, deletions before a window boundary,
                   wells ending mid-pass, a missing adapter, adapters with
-                  indels. Each of these wells is opened once on every
-                  engine.
+                  indels, 50-call insertions and deletions in every later
+                  pass, short adapters with tight limits, a cut-subread
+                  well that ends on an adapter, and 40 one-call passes
+                  that saturate the header's distance sum. Each of these
+                  wells is opened once on every engine.
 ``registers``     Register map, reserved bits, byte strobes, unmapped
-                  addresses, an adapter rewrite while wells are open.
+                  addresses, an adapter rewrite while wells are open, and
+                  single-subread wells that fill the packer queue under
+                  90% stream backpressure.
 ``trace``         Trace bus latency and hold, with traffic.
 ================= ==============================================================
 
@@ -137,3 +142,39 @@ the well tag and piece number of its header, and fails on a packet that
 matches none, on a record that differs, and at the end of the case on a
 required packet that has not arrived. Packets of wells that are in
 flight at a core reset are optional.
+
+3. Other checks
+===============
+
+Line and branch coverage and the mutant bars are measured by the
+sign-off command over all ten runs (``make coverage`` runs its coverage
+check at both levels). No coverage point is excluded.
+
+``make four-state`` elaborates ``ccs_top`` through Yosys and simulates it
+in Icarus Verilog, where unknown values propagate. After both resets from
+power-up, each reset alone, and both again in mid-traffic, with a short
+stimulus of normal traffic, none of the following outputs may be unknown:
+``in_ready``, ``m_axis_tvalid``, ``m_axis_tlast``, ``m_axis_tkeep``,
+``trc_out_valid``, ``s_axil_awready``, ``s_axil_wready``,
+``s_axil_bvalid``, ``s_axil_bresp``, ``s_axil_arready``,
+``s_axil_rvalid`` and ``s_axil_rresp``. The check was seen to fail on a
+copy of the RTL without the reset of ``s_axil_bvalid``.
+
+The following mutants survive the bench. Each changes only timing or
+is unreachable from the ports, for the reason given.
+
+=========================================== ==================================================
+Mutant                                      Reason it survives
+=========================================== ==================================================
+Accumulator ``needs_read`` stuck at 1       Adds an unused SRAM read and stall cycles when an
+                                            update merges, which changes only timing.
+Band ``last_open_minimum`` loads on every   Pick and end results are minima of the same band
+result kind                                 scores as the open evaluation before them, so the
+                                            register gets the same value.
+Accumulator hazard compare inverted         Needs four updates of a pattern that walks, which
+                                            are monotone within a pass, do not produce.
+Beat queue ``blocked`` held at reset        Needs a configuration write within 256 idle cycles
+                                            of a start of read, which the model's rules of
+                                            stimulus exclude.
+=========================================== ==================================================
+
