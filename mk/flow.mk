@@ -63,13 +63,15 @@ ENGINE_VIEW := $(ENGINE_VIEW_DIR)/fold_engine.lef $(ENGINE_VIEW_DIR)/fold_engine
 # ============================================================================
 
 # A stage's key holds the hash of every file it reads, the previous stage's
-# result included, and is rewritten only when that hash changes, so a run
-# restarts from the first stage whose inputs changed by content.
+# result included, and is rewritten only when a hash changes, so a run
+# restarts from the first stage whose inputs changed by content. Paths are
+# left out, so that an RTL snapshot of other files with the same content
+# restarts nothing.
 # $(call stage_key,block,stage,inputs)
 define stage_key
 $(FLOW_BUILD)/$(1)/$(2).key: $(3) FORCE
 	@mkdir -p $$(@D)/logs
-	@sha1sum $(3) > $$@.new
+	@sha1sum $(3) | cut -d ' ' -f 1 > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 

@@ -84,4 +84,5 @@ set balanced_clocks     {}
 # ============================================================================
 
 set route_adjustments   {M2-M6 0.25}
-set fill_cells          {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+set fill_cells          {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+                         FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -97,7 +97,7 @@ proc hang_sram_clocks {detached} {
         if {$best eq ""} {
             utl::error FLW 61 "No register tree below [$net getName] for $sram."
         }
-        set name [string map {/ _ . _ [ _ ] _} $sram]
+        set name [regsub -all {[^A-Za-z0-9]+} $sram _]
         set buffer [odb::dbInst_create $block [$best getMaster] sram_clock_$name]
         set branch [odb::dbNet_create $block sram_clock_$name]
         [$buffer findITerm A] connect [[$best findITerm A] getNet]

@@ -18,6 +18,8 @@ proc instance_counts {} {
             }
         } elseif {[string match TAPCELL* $name]} {
             incr taps
+        } elseif {[string match FILLER* $name]} {
+            continue
         } else {
             incr cells
             set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
@@ -64,6 +66,10 @@ proc report_path_classes {file} {
         into_sram   [list -to $sram_inputs] \
         from_input  [list -from [all_inputs]] \
         to_output   [list -to [all_outputs]]]
+    set gates [get_cells -quiet -filter "ref_name =~ ICG*"]
+    if {[llength $gates]} {
+        lappend classes into_gate [list -to [get_pins -of_objects $gates -filter "name == ENA"]]
+    }
     set blocks [partition_names]
     if {[llength $blocks]} {
         set block_pins [get_pins -of_objects [get_cells $blocks]]

@@ -75,4 +75,7 @@ if vias == 0:
     errors += 1
 if errors:
     sys.exit(1)
-result.write(OUT)
+# The name ends in .tmp until the make rule moves it into place.
+save_options = db.SaveLayoutOptions()
+save_options.format = "GDS2"
+result.write(OUT, save_options)
