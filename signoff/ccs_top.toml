@@ -8,8 +8,8 @@ patience = 6
 
 [files]
 synth = "build/ccs_top/1_synth.v"
-odb   = "build/ccs_top/6_final.odb"
-gds   = "build/ccs_top/6_final.gds"
+odb   = "build/ccs_top/9_final.odb"
+gds   = "build/ccs_top/9_final.gds"
 
 # ============================================================================
 # Macros
@@ -32,7 +32,7 @@ model = ["rtl/macros/fakeram7_128x64.sv"]
 [[macro]]
 name = "fold_engine"
 lef  = "build/fold_engine/fold_engine.lef"
-gds  = "build/fold_engine/6_final.gds"
+gds  = "build/fold_engine/9_final.gds"
 lib  = { slow = "build/fold_engine/fold_engine_ss.lib", typical = "build/fold_engine/fold_engine_tt.lib", fast = "build/fold_engine/fold_engine_ff.lib" }
 
 # ============================================================================

@@ -8,8 +8,8 @@ patience = 4
 
 [files]
 synth = "build/fold_engine/1_synth.v"
-odb   = "build/fold_engine/6_final.odb"
-gds   = "build/fold_engine/6_final.gds"
+odb   = "build/fold_engine/9_final.odb"
+gds   = "build/fold_engine/9_final.gds"
 
 # ============================================================================
 # Macros
