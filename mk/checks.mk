@@ -49,11 +49,11 @@ define write_netlist
 	    > $(NETLIST_DIR)/$(1).log 2>&1 || { tail -20 $(NETLIST_DIR)/$(1).log; exit 1; }
 endef
 
-$(NETLIST_DIR)/fold_engine.v $(NETLIST_DIR)/fold_engine.expected &: \
+$(NETLIST_DIR)/fold_engine.v $(NETLIST_DIR)/fold_engine.shift.v $(NETLIST_DIR)/fold_engine.expected &: \
         $(CHECK_ENGINE_DB) $(CHECK_ENGINE_CHAINS) scripts/scan_shift.tcl $(CHECK_ENGINE_EDIT)
 	$(call write_netlist,fold_engine,$(CHECK_ENGINE_DB),$(CHECK_ENGINE_EDIT),SCAN_CHAINS=$(CHECK_ENGINE_CHAINS))
 
-$(NETLIST_DIR)/ccs_top.v $(NETLIST_DIR)/ccs_top.expected &: \
+$(NETLIST_DIR)/ccs_top.v $(NETLIST_DIR)/ccs_top.shift.v $(NETLIST_DIR)/ccs_top.expected &: \
         $(CHECK_TOP_DB) $(CHECK_TOP_CHAINS) $(CHECK_ENGINE_CHAINS) scripts/scan_shift.tcl $(CHECK_TOP_EDIT)
 	$(call write_netlist,ccs_top,$(CHECK_TOP_DB),$(CHECK_TOP_EDIT),\
 	    SCAN_CHAINS=$(CHECK_TOP_CHAINS) SCAN_ENGINE_CHAINS=$(CHECK_ENGINE_CHAINS))
@@ -87,13 +87,13 @@ define build_shift
 	    > $(CHECKS_DIR)/scan_$(1)/build.log 2>&1 || { tail -20 $(CHECKS_DIR)/scan_$(1)/build.log; exit 1; }
 endef
 
-$(CHECKS_DIR)/scan_fold_engine/obj/shift: $(SHIFT_SOURCES) $(NETLIST_DIR)/fold_engine.v tb/scan_shift_tb.sv
-	$(call build_shift,fold_engine,,$(NETLIST_DIR)/fold_engine.v)
+$(CHECKS_DIR)/scan_fold_engine/obj/shift: $(SHIFT_SOURCES) $(NETLIST_DIR)/fold_engine.shift.v tb/scan_shift_tb.sv
+	$(call build_shift,fold_engine,,$(NETLIST_DIR)/fold_engine.shift.v)
 
 # The full netlist: the top with four instances of the partition's netlist.
-$(CHECKS_DIR)/scan_ccs_top/obj/shift: $(SHIFT_SOURCES) $(NETLIST_DIR)/fold_engine.v $(NETLIST_DIR)/ccs_top.v \
-        tb/scan_shift_tb.sv
-	$(call build_shift,ccs_top,-DTOP_LEVEL,$(NETLIST_DIR)/fold_engine.v $(NETLIST_DIR)/ccs_top.v)
+$(CHECKS_DIR)/scan_ccs_top/obj/shift: $(SHIFT_SOURCES) $(NETLIST_DIR)/fold_engine.shift.v \
+        $(NETLIST_DIR)/ccs_top.shift.v tb/scan_shift_tb.sv
+	$(call build_shift,ccs_top,-DTOP_LEVEL,$(NETLIST_DIR)/fold_engine.shift.v $(NETLIST_DIR)/ccs_top.shift.v)
 
 scan-shift-fold_engine scan-shift-ccs_top: scan-shift-%: $(CHECKS_DIR)/scan_%/obj/shift $(NETLIST_DIR)/%.expected
 	@set -o pipefail; $< +expected=$(NETLIST_DIR)/$*.expected | grep -v '^- ' | tee $(CHECKS_DIR)/scan_$*/shift.log

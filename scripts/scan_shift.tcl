@@ -36,6 +36,19 @@ foreach inst [$block getInsts] {
 write_verilog $out_dir/$level.v
 puts "Wrote $out_dir/$level.v without $physical physical-only cells."
 
+# Verilator rejects a net that has the name of an instance, which Verilog
+# allows, so the simulation's copy renames such nets.
+set renamed 0
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$block findInst $name] ne "NULL"} {
+        $net rename ${name}_net
+        incr renamed
+    }
+}
+write_verilog $out_dir/$level.shift.v
+puts "Wrote $out_dir/$level.shift.v with $renamed nets renamed."
+
 # ============================================================================
 # Chain reports
 # ============================================================================
@@ -82,7 +95,11 @@ proc walk {net} {
             }
         }
         if {[llength $sinks] != 1} {
-            error "[$net getName] has [llength $sinks] loads on a scan path"
+            set loads {}
+            foreach sink $sinks {
+                lappend loads "[[$sink getInst] getName]/[[$sink getMTerm] getName]"
+            }
+            error "[$net getName] feeds [join $loads {, }] on a scan path"
         }
         set sink [lindex $sinks 0]
         set inst [$sink getInst]
@@ -114,12 +131,14 @@ if {$level eq "ccs_top"} {
         }
         lassign [dict get $engine_chains $pin] length inverted
 
+        set segment "scan_in\[$chain\] to $engine"
         set route [catch {
             set into [walk [[$block findBTerm "scan_in\[$chain\]"] getNet]]
             lassign $into in_registers in_inversions end pin_name
             if {$end ne $engine || $pin_name ne "scan_in\[$pin\]"} {
                 error "scan_in\[$chain\] reaches $end/$pin_name"
             }
+            set segment "$engine/scan_out\[$pin\] to scan_out\[$chain\]"
             set source [[$block findInst $engine] findITerm "scan_out\[$pin\]"]
             set out_of [walk [$source getNet]]
             lassign $out_of out_registers out_inversions end pin_name
@@ -130,8 +149,8 @@ if {$level eq "ccs_top"} {
 
         # A chain whose top route is wrong has no expected length, and fails.
         if {$route} {
-            puts "Chain $chain: $reason"
-            dict set chains $chain [list -1 0 $reason]
+            puts "Chain $chain, $segment: $reason"
+            dict set chains $chain [list -1 0 "$segment: $reason"]
             continue
         }
         set total [expr {$length + $in_registers + $out_registers}]
