@@ -5,6 +5,7 @@
 module ccs_dispatcher (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        in_valid,
   input  logic [63:0] in_data,
@@ -125,10 +126,20 @@ module ccs_dispatcher (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (head_free) begin
-      beat_data <= stage_ready ? in_data : spare_data;
-    end
+  // The data register takes head_free through a clock gate rather than a
+  // multiplexer on every bit, because beat_ready arrives late from the far
+  // engines and head_free would otherwise fan out to all 64 bits.
+  logic beat_clk;
+
+  clock_gate u_beat_gate (
+    .clk         (clk),
+    .enable      (head_free),
+    .test_enable (scan_en),
+    .gated_clk   (beat_clk)
+  );
+
+  always_ff @(posedge beat_clk) begin
+    beat_data <= stage_ready ? in_data : spare_data;
   end
 
   always_ff @(posedge clk) begin

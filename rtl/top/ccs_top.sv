@@ -93,6 +93,7 @@ module ccs_top (
   ccs_dispatcher u_dispatcher (
     .clk                  (clk),
     .rst_n                (core_rst_n),
+    .scan_en              (scan_en),
     .in_valid             (head_valid),
     .in_data              (head_data),
     .in_pop               (head_pop),

@@ -40,6 +40,7 @@ module ccs_dispatcher_tb;
   ccs_dispatcher u_dispatcher (
     .clk                  (clk),
     .rst_n                (rst_n),
+    .scan_en              (1'b0),
     .in_valid             (head_valid),
     .in_data              (head_data),
     .in_pop               (head_pop),

@@ -73,7 +73,7 @@ record run_bench ccs_packer_tb "${models[@]}" "$rtl/common/sram_256x256.sv" "$wo
   "$rtl/top/ccs_packer.sv" "$rtl/top/ccs_packer_queue.sv" "$rtl/top/ccs_stream_port.sv"
 
 record run_bench ccs_regfile_tb "$rtl/top/ccs_regfile.sv" "$rtl/top/ccs_counters.sv"
-record run_bench ccs_dispatcher_tb "$rtl/top/ccs_ingress.sv" "$rtl/top/ccs_dispatcher.sv"
+record run_bench ccs_dispatcher_tb "${models[@]}" "$rtl/top/ccs_ingress.sv" "$rtl/top/ccs_dispatcher.sv"
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
