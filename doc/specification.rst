@@ -102,6 +102,10 @@ aclk    1.818       AXI4-Lite    Register file and its handshakes
 In scan shift (mode ``shift``) both clocks run at 10 ns. No input is
 asynchronous.
 
+The ``aclk`` tree is balanced to the ``clk`` tree at the registers that
+cross between the domains. Their clock arrivals may differ by at most
+45 ps (5% of the ``clk`` period) at every corner.
+
 2.2 Resets
 ----------
 
