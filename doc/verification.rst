@@ -160,6 +160,23 @@ stimulus of normal traffic, none of the following outputs may be unknown:
 ``s_axil_rvalid`` and ``s_axil_rresp``. The check was seen to fail on a
 copy of the RTL without the reset of ``s_axil_bvalid``.
 
+Three checks of the layout complement the sign-off command, each with a
+bad input on which it must fail (``make checks-bad``):
+
+* ``make scan-shift`` writes each level's netlist from its final
+  database and shifts a 512-bit random pattern through every chain with
+  ``scan_en`` high at the 10 ns shift clock. Each chain's length and
+  inversion must match the flow's chain report. At the top, chains 0 to
+  15 run through the partitions' netlists and the top's stages.
+* ``make flat-timing`` times the top and the four partition netlists
+  together in OpenSTA with each level's extracted parasitics, SS for setup
+  and FF for hold, and compares the result with the top's own timing on
+  the partition's views.
+* ``make targets`` measures what the sign-off command does not: the
+  partition's starting utilization, the plain channel widths, the SLVT
+  share of cells at each level, the skew between ``aclk`` and ``clk`` at
+  the crossing registers and the trace bus latency of two cycles.
+
 The following mutants survive the bench. Each changes only timing or
 is unreachable from the ports, for the reason given.
 
