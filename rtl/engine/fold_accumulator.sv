@@ -97,30 +97,31 @@ module fold_accumulator (
   assign head       = queue_first;
   assign head_valid = queue_count != 2'd0;
 
-  logic  push_first;
   item_t incoming;
   logic  first_clock;
   logic  second_clock;
 
-  assign push_first = queue_push & ((queue_count == 2'd0) | ((queue_count == 2'd1) & queue_pop));
-  assign incoming   = '{upd_kind, upd_position, upd_base, upd_pulse, upd_ipd, upd_distance, upd_passes};
+  assign incoming = '{upd_kind, upd_position, upd_base, upd_pulse, upd_ipd, upd_distance, upd_passes};
+
+  // The entries' inputs are chosen by the count alone. An entry that is
+  // loaded with an item it does not need is left unused.
 
   clock_gate u_first_gate (
     .clk         (clk),
-    .enable      (queue_pop | push_first),
+    .enable      (queue_pop | (queue_push & (queue_count == 2'd0))),
     .test_enable (scan_en),
     .gated_clk   (first_clock)
   );
 
   clock_gate u_second_gate (
     .clk         (clk),
-    .enable      (queue_push & !push_first),
+    .enable      (queue_push & (queue_count != 2'd0)),
     .test_enable (scan_en),
     .gated_clk   (second_clock)
   );
 
   always_ff @(posedge first_clock) begin
-    queue_first <= push_first ? incoming : queue_second;
+    queue_first <= (queue_count != 2'd2) ? incoming : queue_second;
   end
 
   always_ff @(posedge second_clock) begin
@@ -261,9 +262,13 @@ module fold_accumulator (
 
   // The read of a taken update is issued one cycle later from registers, so
   // no bank request or write-data select depends on the take decision.
-  always_comb begin
-    for (int bank = 0; bank < 4; bank++) begin
-      bank_read[bank] = stage1_read & (stage1_address[1:0] == 2'(bank));
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bank_read <= 4'd0;
+    end else begin
+      for (int bank = 0; bank < 4; bank++) begin
+        bank_read[bank] <= read_now & (head_bank == 2'(bank));
+      end
     end
   end
 
@@ -276,12 +281,6 @@ module fold_accumulator (
   assign next_buffer_bank  = retire_buffered ? open_address[1:0] : buffer_address[1:0];
 
   // apply
-  logic         use_record;
-  logic         use_other;
-  logic [60:0]  fetched_record;
-  logic [63:0]  fetched_other;
-  logic [5:0]   fetched_total;
-  logic [5:0]   fetched_other_total;
   logic         stage3_base;
   logic         stage3_insertion;
   logic         stage3_deletion;
@@ -289,65 +288,24 @@ module fold_accumulator (
   logic [6:0]   stage3_pulse;
   logic [7:0]   stage3_ipd;
 
+  logic [60:0]  current_record;
+  logic [13:0]  current_partials;
+  logic [63:0]  current_other;
+
   logic [60:0]  open_record;
   logic [63:0]  open_other;
-  logic [5:0]   open_total;
-  logic [5:0]   open_other_total;
 
-  logic [60:0]  source_record;
-  logic [63:0]  source_other;
-  logic [5:0]   source_total;
-  logic [5:0]   source_other_total;
   logic [60:0]  new_record;
+  logic         halve;
   logic [5:0]   new_total;
 
-  // The record being updated comes from the SRAM, from the record that the
-  // previous update wrote, or from the other record of that word. The
-  // choice and the record's base count total are registered a cycle early,
-  // to keep the merge of back-to-back updates short.
-  always_comb begin
-    if (use_record) begin
-      source_record      = open_record;
-      source_total       = open_total;
-      source_other       = open_other;
-      source_other_total = open_other_total;
-    end else if (use_other) begin
-      source_record      = open_other[60:0];
-      source_total       = open_other_total;
-      source_other       = {3'd0, open_record};
-      source_other_total = open_total;
-    end else begin
-      source_record      = fetched_record;
-      source_total       = fetched_total;
-      source_other       = fetched_other;
-      source_other_total = fetched_other_total;
-    end
-  end
-
-  // Each source's overflow tests are made before the source is chosen.
-  function automatic logic [2:0] record_full(input logic [60:0] record, input logic [5:0] total);
-    record_full = {record[33:29] == 5'd31, record[28:24] == 5'd31, total == 6'd63};
-  endfunction
-
-  logic [2:0] full;
-  logic       halve;
-
-  always_comb begin
-    if (use_record) begin
-      full = record_full(open_record, open_total);
-    end else if (use_other) begin
-      full = record_full(open_other[60:0], open_other_total);
-    end else begin
-      full = record_full(fetched_record, fetched_total);
-    end
-  end
-
-  assign halve = (stage3_base & full[0]) | (stage3_insertion & full[1]) | (stage3_deletion & full[2]);
-
+  // The record is loaded into the current registers a cycle ahead of the
+  // update, so that a chain of updates to one word loops through the update
+  // logic and one multiplexer only. Its base counts come with two partial
+  // sums, which leave one short addition to the halving decision.
   fold_accumulator_update u_update (
-    .record    (source_record),
-    .total     (source_total),
-    .halve     (halve),
+    .record    (current_record),
+    .partials  (current_partials),
     .base      (stage3_base),
     .insertion (stage3_insertion),
     .deletion  (stage3_deletion),
@@ -355,6 +313,7 @@ module fold_accumulator (
     .pulse     (stage3_pulse),
     .ipd       (stage3_ipd),
     .updated   (new_record),
+    .halve     (halve),
     .new_total (new_total)
   );
 
@@ -410,8 +369,8 @@ module fold_accumulator (
   // ==========================================================================
 
   // At most one read and one write proceed in a cycle, so a single read-data
-  // multiplexer serves all four banks. Each facing pair of banks has its own
-  // write-data multiplexer, placed in its channel.
+  // multiplexer serves all four banks. Each bank has its own write-data
+  // multiplexer beside it.
 
   logic [3:0]  bank_retire;
   logic [3:0]  bank_buffer;
@@ -438,30 +397,70 @@ module fold_accumulator (
   assign emit_read_grant = emit_grant_now;
 
   // ==========================================================================
+  // Write-data selects
+  // ==========================================================================
+
+  // A bank takes the open word whenever that word retires towards it, and
+  // the buffered word whenever the buffer waits on it. A retire that is
+  // buffered instead leaves its bank to a read, so these selects need no
+  // knowledge of the read. They are registered from the next state of the
+  // open word and the buffer.
+  logic       next_retire;
+  logic [1:0] next_open_bank;
+  logic [3:0] select_open;
+  logic [3:0] select_buffer;
+  logic [9:0] stage3_address;
+
+  assign stage3_address = walk_base + stage3_word;
+  assign next_retire    = (stage3_valid | open_valid) & (stage3_valid | (open_dirty & !retire))
+                        & (!stage2_valid | !stage2_merge);
+  assign next_open_bank = stage3_valid ? stage3_address[1:0] : open_address[1:0];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      select_open   <= 4'd0;
+      select_buffer <= 4'd0;
+    end else begin
+      for (int bank = 0; bank < 4; bank++) begin
+        select_open[bank]   <= next_retire & (next_open_bank == 2'(bank));
+        select_buffer[bank] <= next_buffer_valid & (next_buffer_bank == 2'(bank));
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      for (int bank = 0; bank < 4; bank++) begin
+        assert ((select_open[bank] == (retire & (open_address[1:0] == 2'(bank))))
+                & (select_buffer[bank] == (buffer_valid & (buffer_address[1:0] == 2'(bank)))))
+          else $error("record bank %0d write-data select out of step", bank);
+      end
+    end
+  end
+
+  // ==========================================================================
   // Record SRAMs
   // ==========================================================================
 
   logic [127:0] bank_data [4];
   logic [1:0]   read_bank;
   logic [127:0] read_data;
-  logic [127:0] channel_data [2];
-
-  for (genvar channel = 0; channel < 2; channel++) begin : g_channel
-    always_comb begin
-      if (retire_direct & (open_address[1] == channel[0])) begin
-        channel_data[channel] = open_data;
-      end else if (buffer_valid & (buffer_address[1] == channel[0])) begin
-        channel_data[channel] = buffer_data;
-      end else begin
-        channel_data[channel] = fill_data;
-      end
-    end
-  end
 
   for (genvar bank = 0; bank < 4; bank++) begin : g_bank
-    logic       enable;
-    logic       write;
-    logic [7:0] address;
+    logic         enable;
+    logic         write;
+    logic [7:0]   address;
+    logic [127:0] write_data;
+
+    always_comb begin
+      if (select_open[bank]) begin
+        write_data = open_data;
+      end else if (select_buffer[bank]) begin
+        write_data = buffer_data;
+      end else begin
+        write_data = fill_data;
+      end
+    end
 
     always_comb begin
       enable  = 1'b1;
@@ -469,7 +468,7 @@ module fold_accumulator (
       address = emit_address[9:2];
       if (bank_read[bank]) begin
         address = stage1_address[9:2];
-      end else if (bank_retire[bank]) begin
+      end else if (select_open[bank]) begin
         write   = 1'b1;
         address = open_address[9:2];
       end else if (bank_buffer[bank]) begin
@@ -490,7 +489,7 @@ module fold_accumulator (
       .enable     (enable),
       .write      (write),
       .address    (address),
-      .write_data (channel_data[bank / 2]),
+      .write_data (write_data),
       .read_data  (bank_data[bank])
     );
 
@@ -572,48 +571,73 @@ module fold_accumulator (
 
   // fetch
   logic [127:0] fetched_word;
-  logic [63:0]  fetched_half;
-  logic [63:0]  fetched_rest;
 
   assign fetched_word = stage2_forward ? buffer_data : read_data;
-  assign fetched_half = stage2.position[0] ? fetched_word[127:64] : fetched_word[63:0];
-  assign fetched_rest = stage2.position[0] ? fetched_word[63:0] : fetched_word[127:64];
 
-  // Stored records never hold more than 63 base calls, so six bits carry
-  // the total.
-  function automatic logic [5:0] count_total(input logic [63:0] record);
-    count_total = record[5:0] + record[11:6] + record[17:12] + record[23:18];
+  function automatic logic [13:0] partial_totals(input logic [63:0] record);
+    partial_totals = {7'(record[17:12]) + 7'(record[23:18]), 7'(record[5:0]) + 7'(record[11:6])};
   endfunction
 
+  // The update ahead of a merged one is either being applied in this cycle
+  // or already sits in the open word.
+  logic chain;
+  logic chain_same;
+  logic chain_other;
+  logic open_same;
+  logic open_other_half;
+
+  assign chain           = stage2_merge & stage3_valid;
+  assign chain_same      = chain & stage2_same;
+  assign chain_other     = chain & !stage2_same;
+  assign open_same       = stage2_merge & !stage3_valid & stage2_same;
+  assign open_other_half = stage2_merge & !stage3_valid & !stage2_same;
+
   always_ff @(posedge fetch_clock) begin
-    stage3_word         <= stage2.position[10:1];
-    stage3_half         <= stage2.position[0];
-    stage3_merge        <= stage2_merge;
-    use_record          <= stage2_merge & stage2_same;
-    use_other           <= stage2_merge & !stage2_same;
-    stage3_base         <= stage2.kind == KIND_BASE;
-    stage3_insertion    <= stage2.kind == KIND_INSERTION;
-    stage3_deletion     <= (stage2.kind != KIND_BASE) & (stage2.kind != KIND_INSERTION);
-    stage3_pulse        <= stage2.pulse;
-    stage3_ipd          <= stage2.ipd;
-    fetched_record      <= fetched_half[60:0];
-    fetched_other       <= fetched_rest;
-    fetched_total       <= count_total(fetched_half);
-    fetched_other_total <= count_total(fetched_rest);
+    stage3_word      <= stage2.position[10:1];
+    stage3_half      <= stage2.position[0];
+    stage3_merge     <= stage2_merge;
+    stage3_base      <= stage2.kind == KIND_BASE;
+    stage3_insertion <= stage2.kind == KIND_INSERTION;
+    stage3_deletion  <= (stage2.kind != KIND_BASE) & (stage2.kind != KIND_INSERTION);
+    stage3_pulse     <= stage2.pulse;
+    stage3_ipd       <= stage2.ipd;
     for (int index = 0; index < 4; index++) begin
       stage3_count[index] <= (stage2.kind == KIND_BASE) & (stage2.base == 2'(index));
+    end
+
+    if (chain_same) begin
+      current_record   <= new_record;
+      current_partials <= {7'd0, 1'b0, new_total};
+    end else if (chain_other) begin
+      current_record   <= current_other[60:0];
+      current_partials <= partial_totals(current_other);
+      current_other    <= {3'd0, new_record};
+    end else if (open_same) begin
+      current_record   <= open_record;
+      current_partials <= partial_totals({3'd0, open_record});
+      current_other    <= open_other;
+    end else if (open_other_half) begin
+      current_record   <= open_other[60:0];
+      current_partials <= partial_totals(open_other);
+      current_other    <= {3'd0, open_record};
+    end else if (stage2.position[0]) begin
+      current_record   <= fetched_word[124:64];
+      current_partials <= partial_totals(fetched_word[127:64]);
+      current_other    <= fetched_word[63:0];
+    end else begin
+      current_record   <= fetched_word[60:0];
+      current_partials <= partial_totals(fetched_word[63:0]);
+      current_other    <= fetched_word[127:64];
     end
   end
 
   // apply
   always_ff @(posedge apply_clock) begin
     open_word        <= stage3_word;
-    open_address     <= walk_base + stage3_word;
+    open_address     <= stage3_address;
     open_half        <= stage3_half;
     open_record      <= new_record;
-    open_total       <= new_total;
-    open_other       <= source_other;
-    open_other_total <= source_other_total;
+    open_other       <= current_other;
   end
 
   always_ff @(posedge buffer_clock) begin
@@ -671,8 +695,16 @@ module fold_accumulator (
   assign done_load_cut    = init_closing & !fill_valid & init_cut_pending & !done_valid & !building;
   assign distance_wide    = {1'b0, distance_sum} + {7'd0, head.distance};
 
-  // the emitter's base is data, kept off the reset net
+  // finished well data, kept off the reset net
   always_ff @(posedge clk) begin
+    if (done_load_folded | done_load_cut) begin
+      done_cut      <= done_load_cut;
+      done_tag      <= done_load_cut ? init_tag_pending : well_tag;
+      done_length   <= done_load_cut ? init_length : well_length;
+      done_base     <= done_load_cut ? init_base : walk_base;
+      done_passes   <= head.passes;
+      done_distance <= distance_sum;
+    end
     if (done_valid & done_ready) begin
       emit_base <= done_base;
     end
@@ -777,13 +809,7 @@ module fold_accumulator (
 
       // finished wells
       if (done_load_folded | done_load_cut) begin
-        done_valid    <= 1'b1;
-        done_cut      <= done_load_cut;
-        done_tag      <= done_load_cut ? init_tag_pending : well_tag;
-        done_length   <= done_load_cut ? init_length : well_length;
-        done_base     <= done_load_cut ? init_base : walk_base;
-        done_passes   <= head.passes;
-        done_distance <= distance_sum;
+        done_valid <= 1'b1;
       end else if (done_valid & done_ready) begin
         done_valid <= 1'b0;
       end

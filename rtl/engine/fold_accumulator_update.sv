@@ -4,8 +4,7 @@
 
 module fold_accumulator_update (
   input  logic [60:0] record,
-  input  logic [5:0]  total,
-  input  logic        halve,
+  input  logic [13:0] partials,
   input  logic        base,
   input  logic        insertion,
   input  logic        deletion,
@@ -13,6 +12,7 @@ module fold_accumulator_update (
   input  logic [6:0]  pulse,
   input  logic [7:0]  ipd,
   output logic [60:0] updated,
+  output logic        halve,
   output logic [5:0]  new_total
 );
 
@@ -21,6 +21,7 @@ module fold_accumulator_update (
   logic [4:0]  deletions;
   logic [12:0] pulse_sum;
   logic [13:0] ipd_sum;
+  logic [5:0]  total;
 
   assign base_count[0] = record[5:0];
   assign base_count[1] = record[11:6];
@@ -30,6 +31,10 @@ module fold_accumulator_update (
   assign deletions     = record[33:29];
   assign pulse_sum     = record[46:34];
   assign ipd_sum       = record[60:47];
+
+  // a record never holds more than 63 base calls
+  assign total = 6'(partials[6:0] + partials[13:7]);
+  assign halve = (base & (total == 6'd63)) | (insertion & (insertions == 5'd31)) | (deletion & (deletions == 5'd31));
 
   // both the halved and the plain record are booked
   logic [5:0]  booked_count [4];
@@ -64,14 +69,6 @@ module fold_accumulator_update (
   assign booked_ipd_sum    = ipd_sum + ipd_add;
   assign halved_ipd_sum    = (ipd_sum >> 1) + ipd_add;
 
-  // halving rounds every count up, so the total gains half the odd counts
-  logic [2:0] odd_counts;
-  logic [6:0] halved_total;
-
-  assign odd_counts   = {2'd0, base_count[0][0]} + {2'd0, base_count[1][0]}
-                      + {2'd0, base_count[2][0]} + {2'd0, base_count[3][0]};
-  assign halved_total = ({1'b0, total} + {4'd0, odd_counts}) >> 1;
-
   // The select is written as AND-OR rather than a multiplexer, because
   // synthesis otherwise shares one adder between the two sums and puts the
   // halving decision ahead of its carry chain.
@@ -85,6 +82,13 @@ module fold_accumulator_update (
 
   assign updated = ({61{halve}} & halved) | ({61{!halve}} & booked);
 
-  assign new_total = (({6{halve}} & halved_total[5:0]) | ({6{!halve}} & total)) + {5'd0, base};
+  // halving rounds every count up, so the total gains half the odd counts
+  logic [2:0] odd_counts;
+  logic [6:0] halved_total;
+
+  assign odd_counts   = {2'd0, base_count[0][0]} + {2'd0, base_count[1][0]}
+                      + {2'd0, base_count[2][0]} + {2'd0, base_count[3][0]};
+  assign halved_total = ({1'b0, total} + {4'd0, odd_counts}) >> 1;
+  assign new_total    = (({6{halve}} & halved_total[5:0]) | ({6{!halve}} & total)) + {5'd0, base};
 
 endmodule

@@ -86,9 +86,12 @@ module fold_band #(
 
   // cell arrays
   logic [8:0]  score             [W];
-  logic [2:0]  diagonal_low      [W+1];
-  logic        diagonal_infinite [W+1];
-  logic [1:0]  pointer_word      [W];
+  logic [2:0]  previous_low      [W];
+  logic        previous_infinite [W];
+  logic        previous_shift;
+  logic        upper_previous_shift;
+  logic        pointer_right;
+  logic [1:0]  pointer_word      [W+1];
   logic [1:0]  read_base         [W];
   logic        row_beyond        [W];
   logic [1:0]  template_base     [W];
@@ -113,6 +116,7 @@ module fold_band #(
   logic [12:0]        anti_diagonal;
   logic               tie_parity;
   logic signed [12:0] columns_left;
+  logic               columns_done;
   logic               pending_valid;
   logic               pending_shift;
 
@@ -159,6 +163,7 @@ module fold_band #(
   logic [5:0]   pick_early_cell;
   logic [8:0]   pick_late_score;
   logic [5:0]   pick_late_cell;
+  logic         pick_late;
 
   // traceback write
   logic         write_pending;
@@ -187,7 +192,7 @@ module fold_band #(
   assign n_known            = rows_done | (head_valid & head_last);
   assign open_tail          = rows_done ? pass_open : (head_valid & head_last & head_open);
   assign next_row_beyond    = rows_done;
-  assign next_column_beyond = columns_left <= 13'sd0;
+  assign next_column_beyond = columns_done;
   assign row_known          = rows_done | head_valid;
   assign column_known       = next_column_beyond | (group_count != 5'd0);
   assign final_step         = n_known & (anti_diagonal == final_diagonal);
@@ -235,6 +240,24 @@ module fold_band #(
 
     logic [8:0] cell_score;
     logic [1:0] cell_pointer;
+    logic [2:0] diagonal_low;
+    logic       diagonal_infinite;
+
+    // diagonal source, aligned by the previous step's shift
+    logic aligned_down;
+
+    assign aligned_down = (k <= W / 2) ? previous_shift : upper_previous_shift;
+
+    if (k == 0) begin : g_first_diagonal
+      assign diagonal_low      = previous_low[0];
+      assign diagonal_infinite = !aligned_down | previous_infinite[0];
+    end else if (k == W) begin : g_last_diagonal
+      assign diagonal_low      = previous_low[W-1];
+      assign diagonal_infinite = aligned_down | previous_infinite[W-1];
+    end else begin : g_diagonal
+      assign diagonal_low      = aligned_down ? previous_low[k] : previous_low[k-1];
+      assign diagonal_infinite = aligned_down ? previous_infinite[k] : previous_infinite[k-1];
+    end
 
     assign candidate_score[k]   = cell_score;
     assign candidate_pointer[k] = cell_pointer;
@@ -244,8 +267,8 @@ module fold_band #(
       .up_infinite       ((k == 0) | score_infinite[ABOVE]),
       .left_score        ((k == W) ? INF : score[SAME]),
       .left_infinite     ((k == W) | score_infinite[SAME]),
-      .diagonal_low      (diagonal_low[k]),
-      .diagonal_infinite (diagonal_infinite[k]),
+      .diagonal_low      (diagonal_low),
+      .diagonal_infinite (diagonal_infinite),
       .mismatch          (row_base_here != column_base_here),
       .valid             (!row_out & !column_out),
       .odd_strand        (strand),
@@ -267,6 +290,17 @@ module fold_band #(
   assign right_allowed = !column_beyond[W-2];
   assign prefer_down   = (score[W-1] < score[0]) | ((score[W-1] == score[0]) & tie_parity);
   assign shift_down    = prefer_down ? down_allowed : !right_allowed;
+
+  // The end scores are also held inverted in a second pair of registers,
+  // which synthesis cannot merge with the first, so that the upper half of
+  // the band has its own shift comparator and select net.
+  logic [8:0] inverted_first;
+  logic [8:0] inverted_last;
+  logic       upper_prefer_down;
+  logic       upper_shift_down;
+
+  assign upper_prefer_down = (~inverted_last < ~inverted_first) | ((inverted_last == inverted_first) & tie_parity);
+  assign upper_shift_down  = upper_prefer_down ? down_allowed : !right_allowed;
 
   // ==========================================================================
   // Minimum search
@@ -419,32 +453,46 @@ module fold_band #(
     .gated_clk   (score_clock)
   );
 
+  // The pointers and the diagonal sources are kept as computed, with the
+  // shift beside them, so that the shift decision reaches only the score
+  // registers within the cycle. The shift is kept three times, one copy
+  // for each half of the band and an inverted one for the pointers, so that
+  // synthesis does not merge them into one net of a few hundred loads.
   for (genvar k = 0; k < W; k++) begin : g_score
-    localparam int ABOVE = (k > 0) ? k - 1 : k;
     always_ff @(posedge score_clock) begin
       if (seed_now) begin
         score[k]             <= (6'(k) == seed_cell) ? 9'd0 : INF;
-        diagonal_infinite[k] <= 1'b1;
+        previous_infinite[k] <= 1'b1;
       end else begin
-        score[k]             <= shift_down ? candidate_score[k+1] : candidate_score[k];
-        pointer_word[k]      <= shift_down ? candidate_pointer[k+1] : candidate_pointer[k];
-        if (k == 0) begin
-          diagonal_low[k]      <= score[k][2:0];
-          diagonal_infinite[k] <= !shift_down | score_infinite[k];
+        if (k < W / 2) begin
+          score[k] <= shift_down ? candidate_score[k+1] : candidate_score[k];
         end else begin
-          diagonal_low[k]      <= shift_down ? score[k][2:0] : score[ABOVE][2:0];
-          diagonal_infinite[k] <= shift_down ? score_infinite[k] : score_infinite[ABOVE];
+          score[k] <= upper_shift_down ? candidate_score[k+1] : candidate_score[k];
         end
+        previous_low[k]      <= score[k][2:0];
+        previous_infinite[k] <= score_infinite[k];
       end
     end
   end
 
   always_ff @(posedge score_clock) begin
     if (seed_now) begin
-      diagonal_infinite[W] <= 1'b1;
+      inverted_first <= (seed_cell == 6'd0) ? 9'h1ff : ~INF;
+      inverted_last  <= (seed_cell == 6'(W - 1)) ? 9'h1ff : ~INF;
     end else begin
-      diagonal_low[W]      <= score[W-1][2:0];
-      diagonal_infinite[W] <= shift_down | score_infinite[W-1];
+      inverted_first <= ~(shift_down ? candidate_score[1] : candidate_score[0]);
+      inverted_last  <= ~(upper_shift_down ? candidate_score[W] : candidate_score[W-1]);
+    end
+  end
+
+  always_ff @(posedge score_clock) begin
+    if (!seed_now) begin
+      previous_shift       <= shift_down;
+      upper_previous_shift <= upper_shift_down;
+      pointer_right        <= !shift_down;
+      for (int k = 0; k <= W; k++) begin
+        pointer_word[k] <= candidate_pointer[k];
+      end
     end
   end
 
@@ -647,7 +695,7 @@ module fold_band #(
   always_comb begin
     traceback_word = '0;
     for (int k = 0; k < W; k++) begin
-      traceback_word[2*k +: 2] = pointer_word[k];
+      traceback_word[2*k +: 2] = pointer_right ? pointer_word[k] : pointer_word[k+1];
     end
   end
 
@@ -686,19 +734,31 @@ module fold_band #(
   // Pick
   // ==========================================================================
 
-  logic               pick_late;
   logic [5:0]         pick_cell;
-  logic [8:0]         pick_score;
   logic signed [12:0] pick_top;
   logic [12:0]        pick_anti_diagonal;
   logic [12:0]        pick_row;
 
-  assign pick_late          = pick_late_score <= pick_early_score;
   assign pick_cell          = pick_late ? pick_late_cell : pick_early_cell;
-  assign pick_score         = pick_late ? pick_late_score : pick_early_score;
   assign pick_top           = pick_late ? score_top : top;
   assign pick_anti_diagonal = pick_late ? anti_diagonal : anti_diagonal - 13'd1;
   assign pick_row           = pick_top + {7'd0, pick_cell};
+
+  // registered copies of the band's own state
+  always_ff @(posedge clk) begin
+    if (rst_n & aligning) begin
+      assert ((inverted_first == ~score[0]) & (inverted_last == ~score[W-1])
+              & (columns_done == (columns_left <= 13'sd0)))
+        else $error("band state copy out of step");
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n & (state == OFFER) & offer_pick) begin
+      assert (pick_late == (pick_late_score <= pick_early_score))
+        else $error("pick choice out of step");
+    end
+  end
 
   // ==========================================================================
   // Control
@@ -706,27 +766,34 @@ module fold_band #(
 
   logic        accept_pass;
   logic        accept_well_end;
-  logic [9:0]  distance_add;
   logic [9:0]  distance_sum;
-  logic [10:0] distance_wide;
 
   assign pass_ready      = state == IDLE;
   assign accept_pass     = pass_valid & pass_ready & !pass_well_end;
   assign accept_well_end = pass_valid & pass_ready & pass_well_end;
 
+  // search results and picks are added on separate adders
+  function automatic logic [9:0] distance_plus(input logic [9:0] distance, input logic [8:0] score);
+    logic [10:0] wide;
+    wide          = {1'b0, distance} + {2'd0, score};
+    distance_plus = wide[10] ? 10'h3ff : wide[9:0];
+  endfunction
+
+  logic [9:0] result_distance;
+  logic [9:0] pick_distance;
+
+  assign result_distance = distance_plus(window_distance, result_score);
+  assign pick_distance   = distance_plus(window_distance, pick_late ? pick_late_score : pick_early_score);
+
   always_comb begin
-    distance_add = 10'd0;
-    if (result_valid & (result_kind == EVAL_END) & !end_found) begin
-      distance_add = {1'b0, result_score};
-    end else if (open_end) begin
-      distance_add = {1'b0, result_score};
+    if ((result_valid & (result_kind == EVAL_END) & !end_found) | open_end) begin
+      distance_sum = result_distance;
     end else if (drain_done & !end_found) begin
-      distance_add = {1'b0, pick_score};
+      distance_sum = pick_distance;
+    end else begin
+      distance_sum = window_distance;
     end
   end
-
-  assign distance_wide = {1'b0, window_distance} + {1'b0, distance_add};
-  assign distance_sum  = distance_wide[10] ? 10'h3ff : distance_wide[9:0];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -798,9 +865,11 @@ module fold_band #(
         if (result_kind == EVAL_PICK) begin
           if (result_step == 8'd255) begin
             pick_late_score <= result_score;
+            pick_late       <= result_score <= pick_early_score;
             pick_late_cell  <= result_cell;
           end else begin
             pick_early_score <= result_score;
+            pick_late        <= pick_late_score <= result_score;
             pick_early_cell  <= result_cell;
           end
         end
@@ -844,6 +913,7 @@ module fold_band #(
         top <= top + {12'd0, base_down};
         if (!base_down) begin
           columns_left <= columns_left - 13'sd1;
+          columns_done <= columns_left <= 13'sd1;
         end
       end
 
@@ -875,6 +945,7 @@ module fold_band #(
             at_origin     <= 1'b1;
             pending_valid <= 1'b0;
             columns_left  <= $signed({1'b0, template_length}) - ORIGIN_SPAN;
+            columns_done  <= template_length <= 12'(W - 1);
           end
         end
 

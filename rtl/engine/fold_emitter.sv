@@ -129,42 +129,14 @@ module fold_emitter (
   logic        output_free;
   logic        take_consensus;
   logic [60:0] record;
-  logic [5:0]  count [4];
   logic [5:0]  total;
-  logic [5:0]  largest;
-  logic [1:0]  majority;
-  logic [6:0]  twice_largest;
-  logic [5:0]  quality;
-  logic        insertion_flag;
-  logic        deletion_flag;
 
   assign output_free    = !rec_valid | rec_ready;
   assign advance        = output_free;
   assign take_consensus = advance & (state == BODY) & !cut & word_valid & (records_done != records);
 
-  assign record   = word_half ? word[124:64] : word[60:0];
-  assign count[0] = record[5:0];
-  assign count[1] = record[11:6];
-  assign count[2] = record[17:12];
-  assign count[3] = record[23:18];
-  assign total    = count[0] + count[1] + count[2] + count[3];
-
-  // majority base, the lowest code on a tie
-  always_comb begin
-    largest  = count[0];
-    majority = 2'd0;
-    for (int base = 1; base < 4; base++) begin
-      if (count[base] > largest) begin
-        largest  = count[base];
-        majority = 2'(base);
-      end
-    end
-  end
-
-  assign twice_largest  = {largest, 1'b0};
-  assign quality        = (twice_largest > {1'b0, total}) ? 6'(twice_largest - {1'b0, total}) : 6'd0;
-  assign insertion_flag = {record[28:24], 1'b0} > total;
-  assign deletion_flag  = {record[33:29], 1'b0} > total;
+  assign record = word_half ? word[124:64] : word[60:0];
+  assign total  = record[5:0] + record[11:6] + record[17:12] + record[23:18];
 
   // Sums never exceed the field's largest value times N, so the means need
   // only 7 and 8 quotient bits, and the dividend's bits above them are
@@ -180,11 +152,30 @@ module fold_emitter (
     end
   endfunction
 
+  // Two quotient bits at once, from parallel comparisons with N, 2N and 3N.
+  function automatic logic [7:0] divide_pair(input logic [5:0] remainder, input logic [1:0] dividend_bits,
+                                             input logic [5:0] divisor, input logic [7:0] triple);
+    logic [7:0] shifted;
+    logic [7:0] double;
+    shifted = {remainder, dividend_bits};
+    double  = {1'b0, divisor, 1'b0};
+    if (shifted >= triple) begin
+      divide_pair = {2'd3, 6'(shifted - triple)};
+    end else if (shifted >= double) begin
+      divide_pair = {2'd2, 6'(shifted - double)};
+    end else if (shifted >= {2'd0, divisor}) begin
+      divide_pair = {2'd1, 6'(shifted - {2'd0, divisor})};
+    end else begin
+      divide_pair = {2'd0, shifted[5:0]};
+    end
+  endfunction
+
   typedef struct packed {
     logic [60:0] record;
     logic [10:0] position;
     logic        last;
     logic [5:0]  total;
+    logic [7:0]  triple;
     logic [1:0]  majority;
     logic [5:0]  quality;
     logic        insertion_flag;
@@ -211,54 +202,74 @@ module fold_emitter (
     entering.position        = records_done[10:0];
     entering.last            = records_done == records - 12'd1;
     entering.total           = total;
-    entering.majority        = majority;
-    entering.quality         = quality;
-    entering.insertion_flag  = insertion_flag;
-    entering.deletion_flag   = deletion_flag;
+    entering.triple          = {2'd0, total} + {1'b0, total, 1'b0};
     entering.pulse_remainder = record[46:41];
     entering.ipd_remainder   = record[60:55];
   end
 
+  // majority base, the lowest code on a tie, as a tree of two pairs
+  logic [5:0] count [4];
+  logic       lower_pick;
+  logic       upper_pick;
+  logic       upper_wins;
+  logic [5:0] lower_largest;
+  logic [5:0] upper_largest;
+  logic [5:0] largest;
+  logic [6:0] twice_largest;
+
+  assign count[0]      = first.record[5:0];
+  assign count[1]      = first.record[11:6];
+  assign count[2]      = first.record[17:12];
+  assign count[3]      = first.record[23:18];
+  assign lower_pick    = count[1] > count[0];
+  assign upper_pick    = count[3] > count[2];
+  assign lower_largest = lower_pick ? count[1] : count[0];
+  assign upper_largest = upper_pick ? count[3] : count[2];
+  assign upper_wins    = upper_largest > lower_largest;
+  assign largest       = upper_wins ? upper_largest : lower_largest;
+  assign twice_largest = {largest, 1'b0};
+
   // three quotient bits of each mean per stage
-  logic [6:0] pulse_step [6];
-  logic [6:0] ipd_step_early [6];
+  logic [7:0] pulse_pair [2];
+  logic [6:0] pulse_step [2];
+  logic [7:0] ipd_pair [2];
+  logic [6:0] ipd_step [3];
 
   always_comb begin
-    pulse_step[0]     = divide_step(first.pulse_remainder, first.record[40], first.total);
-    pulse_step[1]     = divide_step(pulse_step[0][5:0], first.record[39], first.total);
-    pulse_step[2]     = divide_step(pulse_step[1][5:0], first.record[38], first.total);
-    ipd_step_early[0] = divide_step(first.ipd_remainder, first.record[54], first.total);
-    ipd_step_early[1] = divide_step(ipd_step_early[0][5:0], first.record[53], first.total);
-    ipd_step_early[2] = divide_step(ipd_step_early[1][5:0], first.record[52], first.total);
+    pulse_pair[0] = divide_pair(first.pulse_remainder, first.record[40:39], first.total, first.triple);
+    pulse_step[0] = divide_step(pulse_pair[0][5:0], first.record[38], first.total);
+    ipd_pair[0]   = divide_pair(first.ipd_remainder, first.record[54:53], first.total, first.triple);
+    ipd_step[0]   = divide_step(ipd_pair[0][5:0], first.record[52], first.total);
     after_first                 = first;
-    after_first.pulse_remainder = pulse_step[2][5:0];
-    after_first.pulse_quotient  = {pulse_step[0][6], pulse_step[1][6], pulse_step[2][6], 4'd0};
-    after_first.ipd_remainder   = ipd_step_early[2][5:0];
-    after_first.ipd_quotient    = {ipd_step_early[0][6], ipd_step_early[1][6], ipd_step_early[2][6], 5'd0};
+    after_first.majority        = upper_wins ? {1'b1, upper_pick} : {1'b0, lower_pick};
+    after_first.quality         = (twice_largest > {1'b0, first.total}) ? 6'(twice_largest - {1'b0, first.total}) : 6'd0;
+    after_first.insertion_flag  = {first.record[28:24], 1'b0} > first.total;
+    after_first.deletion_flag   = {first.record[33:29], 1'b0} > first.total;
+    after_first.pulse_remainder = pulse_step[0][5:0];
+    after_first.pulse_quotient  = {pulse_pair[0][7:6], pulse_step[0][6], 4'd0};
+    after_first.ipd_remainder   = ipd_step[0][5:0];
+    after_first.ipd_quotient    = {ipd_pair[0][7:6], ipd_step[0][6], 5'd0};
   end
 
   always_comb begin
-    pulse_step[3]     = divide_step(second.pulse_remainder, second.record[37], second.total);
-    pulse_step[4]     = divide_step(pulse_step[3][5:0], second.record[36], second.total);
-    pulse_step[5]     = divide_step(pulse_step[4][5:0], second.record[35], second.total);
-    ipd_step_early[3] = divide_step(second.ipd_remainder, second.record[51], second.total);
-    ipd_step_early[4] = divide_step(ipd_step_early[3][5:0], second.record[50], second.total);
-    ipd_step_early[5] = divide_step(ipd_step_early[4][5:0], second.record[49], second.total);
+    pulse_pair[1] = divide_pair(second.pulse_remainder, second.record[37:36], second.total, second.triple);
+    pulse_step[1] = divide_step(pulse_pair[1][5:0], second.record[35], second.total);
+    ipd_pair[1]   = divide_pair(second.ipd_remainder, second.record[51:50], second.total, second.triple);
+    ipd_step[1]   = divide_step(ipd_pair[1][5:0], second.record[49], second.total);
     after_second                 = second;
-    after_second.pulse_remainder = pulse_step[5][5:0];
-    after_second.pulse_quotient  = {second.pulse_quotient[6:4], pulse_step[3][6], pulse_step[4][6], pulse_step[5][6], 1'b0};
-    after_second.ipd_remainder   = ipd_step_early[5][5:0];
-    after_second.ipd_quotient    = {second.ipd_quotient[7:5], ipd_step_early[3][6], ipd_step_early[4][6], ipd_step_early[5][6], 2'd0};
+    after_second.pulse_remainder = pulse_step[1][5:0];
+    after_second.pulse_quotient  = {second.pulse_quotient[6:4], pulse_pair[1][7:6], pulse_step[1][6], 1'b0};
+    after_second.ipd_remainder   = ipd_step[1][5:0];
+    after_second.ipd_quotient    = {second.ipd_quotient[7:5], ipd_pair[1][7:6], ipd_step[1][6], 2'd0};
   end
 
   // last quotient bits
-  logic       pulse_bit;
-  logic [6:0] ipd_step;
-  logic       ipd_bit;
+  logic pulse_bit;
+  logic ipd_bit;
 
-  assign pulse_bit = {third.pulse_remainder, third.record[34]} >= {1'b0, third.total};
-  assign ipd_step  = divide_step(third.ipd_remainder, third.record[48], third.total);
-  assign ipd_bit   = {ipd_step[5:0], third.record[47]} >= {1'b0, third.total};
+  assign pulse_bit   = {third.pulse_remainder, third.record[34]} >= {1'b0, third.total};
+  assign ipd_step[2] = divide_step(third.ipd_remainder, third.record[48], third.total);
+  assign ipd_bit     = {ipd_step[2][5:0], third.record[47]} >= {1'b0, third.total};
 
   logic pipeline_clock;
   logic pipeline_valid;
@@ -283,7 +294,7 @@ module fold_emitter (
   logic [7:0]   ipd_mean;
 
   assign pulse_mean = (third.total == 6'd0) ? 7'd0 : {third.pulse_quotient[6:1], pulse_bit};
-  assign ipd_mean   = (third.total == 6'd0) ? 8'd0 : {third.ipd_quotient[7:2], ipd_step[6], ipd_bit};
+  assign ipd_mean   = (third.total == 6'd0) ? 8'd0 : {third.ipd_quotient[7:2], ipd_step[2][6], ipd_bit};
 
   assign consensus_record = {TYPE_CONSENSUS, 16'd0, 1'b0, third.position, 3'd0, third.record, 7'd0,
                              third.deletion_flag, third.insertion_flag, ipd_mean, pulse_mean,
