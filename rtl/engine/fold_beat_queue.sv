@@ -7,6 +7,7 @@ module fold_beat_queue #(
 ) (
   input  logic        clk,
   input  logic        reset_n,
+  input  logic        reset_n_next,
   input  logic        scan_en,
 
   input  logic        beat_valid,
@@ -41,6 +42,12 @@ module fold_beat_queue #(
   logic          eor_last;
   logic          blocked;
   logic          accept;
+  logic [PW:0]   count_kept;
+  logic          pending_kept;
+  logic          full_kept;
+  logic          full_taken;
+  logic          blocked_kept;
+  logic          blocked_taken;
 
   // --------------------------------------------------------------------------
   // Acceptance
@@ -49,8 +56,28 @@ module fold_beat_queue #(
   // A second start of read must not overwrite a latched configuration that
   // the matcher has not taken yet, so the queue stops after the end of read
   // of a well whose configuration is still pending.
-  assign beat_ready = reset_n & ~full & ~blocked;
-  assign accept     = beat_valid & beat_ready;
+  assign accept = beat_valid & beat_ready;
+
+  // The next full and blocked states are formed for both outcomes of the
+  // late beat_valid. beat_ready leaves from its own register, because the
+  // top's budget leaves little time behind it, and it follows the reset
+  // input so that it is low exactly while reset_n is.
+  assign count_kept    = count - (PW + 1)'(head_pop);
+  assign full_kept     = count_kept == (PW + 1)'(DEPTH);
+  assign full_taken    = count_kept == (PW + 1)'(DEPTH - 1);
+  assign pending_kept  = pending_valid & ~pending_take;
+  assign blocked_kept  = pending_kept & eor_last;
+  assign blocked_taken = (pending_kept | beat_data[35]) & beat_data[36];
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      beat_ready <= reset_n_next;
+    end else if (accept) begin
+      beat_ready <= reset_n_next & ~full_taken & ~blocked_taken;
+    end else begin
+      beat_ready <= reset_n_next & ~full_kept & ~blocked_kept;
+    end
+  end
 
   assign calls_accepted = accept ? (beat_data[34] ? 2'd2 : 2'd1) : 2'd0;
 
@@ -95,8 +122,8 @@ module fold_beat_queue #(
       if (head_pop) begin
         read_ptr <= (read_ptr == PW'(DEPTH - 1)) ? '0 : read_ptr + 1'b1;
       end
-      count <= count + (PW + 1)'(accept) - (PW + 1)'(head_pop);
-      full  <= (count + (PW + 1)'(accept) - (PW + 1)'(head_pop)) == (PW + 1)'(DEPTH);
+      count <= accept ? count_kept + 1'b1 : count_kept;
+      full  <= accept ? full_taken : full_kept;
     end
   end
 
@@ -129,8 +156,7 @@ module fold_beat_queue #(
       if (accept) begin
         eor_last <= beat_data[36];
       end
-      blocked <= ((pending_valid & ~pending_take) | (accept & beat_data[35]))
-               & (accept ? beat_data[36] : eor_last);
+      blocked <= accept ? blocked_taken : blocked_kept;
     end
   end
 

@@ -90,6 +90,7 @@ module fold_engine #(
   fold_front u_front (
     .clk                  (clk),
     .reset_n              (reset_n),
+    .reset_n_next         (rst_n),
     .scan_en              (scan_en),
     .beat_valid           (beat_valid),
     .beat_ready           (beat_ready),

@@ -5,6 +5,7 @@
 module fold_front (
   input  logic         clk,
   input  logic         reset_n,
+  input  logic         reset_n_next,
   input  logic         scan_en,
 
   input  logic         beat_valid,
@@ -74,6 +75,7 @@ module fold_front (
   fold_beat_queue u_beat_queue (
     .clk               (clk),
     .reset_n           (reset_n),
+    .reset_n_next      (reset_n_next),
     .scan_en           (scan_en),
     .beat_valid        (beat_valid),
     .beat_ready        (beat_ready),

@@ -137,6 +137,7 @@ module fold_front_control (
   logic        second_valid;
   logic        head_close;
   logic [9:0]  head_last;
+  logic [9:0]  head_after;
   logic [11:0] head_length;
   logic        head_capped;
   logic        head_open;
@@ -148,15 +149,19 @@ module fold_front_control (
   // The head and the entry behind it are read into registers. They are
   // taken as valid only after a cycle without a push or a pop, which costs
   // one cycle per subread and keeps the queue's multiplexer off the paths.
-  logic head_fresh;
-  logic second_close_q;
+  // The address after the head's last call and both valid flags are
+  // registered with it.
+  logic       head_fresh;
+  logic       second_close_q;
+  logic       head_closed;
+  logic       head_next_valid;
+  logic [9:0] subread_limit;
 
   always_ff @(posedge clk) begin
     head           <= event_entry[event_pop_ptr];
+    head_after     <= event_entry[event_pop_ptr][24:15] + 1'b1;
     second_close_q <= event_entry[event_pop_ptr + 1'b1][25];
   end
-
-  assign head_valid    = head_fresh & (event_count != '0);
 
   // calls leave only while the head register is current
   logic drain_valid;
@@ -166,7 +171,6 @@ module fold_front_control (
   assign drain_valid = drain_offer & head_fresh;
   assign rows_valid  = rows_offer & head_fresh;
   assign drain_ready = drain_pull & head_fresh;
-  assign second_valid  = head_fresh & (event_count > 4'd1);
   assign head_close    = head[25];
   assign head_last     = head[24:15];
   assign head_length   = head[14:3];
@@ -205,6 +209,10 @@ module fold_front_control (
       released_early <= '0;
       released       <= '0;
       head_fresh     <= 1'b0;
+      head_valid     <= 1'b0;
+      second_valid   <= 1'b0;
+      head_closed    <= 1'b0;
+      subread_limit  <= '0;
     end else begin
       event_push_ptr <= event_push_ptr + 3'(event_valid);
       event_pop_ptr  <= event_pop_ptr + 3'(event_pop) + 3'(event_pop_two);
@@ -213,8 +221,19 @@ module fold_front_control (
       released_early <= release_addr;
       released       <= released_early;
       head_fresh     <= ~(event_valid | event_pop | event_pop_two);
+      head_valid     <= head_next_valid;
+      second_valid   <= ~(event_valid | event_pop | event_pop_two) & (event_count > 4'd1);
+      // the streams' limit is registered from the entry that becomes the head
+      head_closed    <= head_next_valid & event_entry[event_pop_ptr][25];
+      if (head_next_valid & event_entry[event_pop_ptr][25]) begin
+        subread_limit <= event_entry[event_pop_ptr][24:15] + 1'b1;
+      end else begin
+        subread_limit <= released_early;
+      end
     end
   end
+
+  assign head_next_valid = ~(event_valid | event_pop | event_pop_two) & (event_count != '0);
 
   // --------------------------------------------------------------------------
   // Wells
@@ -295,14 +314,14 @@ module fold_front_control (
   logic        well_known_end;
   logic        well_goes_on;
 
-  assign drain_end = head_valid & head_close & (drain_addr == head_last);
-  assign rows_end  = head_valid & head_close & (rows_addr == head_last);
+  assign drain_end = head_closed & (drain_addr == head_last);
+  assign rows_end  = head_closed & (rows_addr == head_last);
 
   // a cut subread's last call waits until it is known whether the well ends
   assign well_known_end = head_well_end | (second_valid & ~second_close);
-  assign well_goes_on   = (second_valid & second_close) | newer(released, head_last + 1'b1);
+  assign well_goes_on   = (second_valid & second_close) | newer(released, head_after);
 
-  assign pass_exists = (head_valid & head_close) | newer(released, next_start);
+  assign pass_exists = head_closed | newer(released, next_start);
 
   always_comb begin
     state_next    = state;
@@ -423,7 +442,7 @@ module fold_front_control (
         half <= ~half;
       end
       if (event_pop && head_close) begin
-        next_start <= head_last + 1'b1;
+        next_start <= head_after;
       end
       owed <= owed + 2'(well_owed) - 2'(pass_take & pass_well_end);
       if (pass_take && !pass_well_end) begin
@@ -473,12 +492,12 @@ module fold_front_control (
   // Outputs to the units
   // --------------------------------------------------------------------------
 
-  assign drain_start_addr = (state == CUT) ? head_last + 1'b1 : next_start;
-  assign drain_limit      = (head_valid && head_close) ? head_last + 1'b1 : released;
+  assign drain_start_addr = (state == CUT) ? head_after : next_start;
+  assign drain_limit      = subread_limit;
   assign rows_start_addr  = next_start;
-  assign rows_limit       = (head_valid && head_close) ? head_last + 1'b1 : released;
-  assign rows_limit_final  = head_valid & head_close;
-  assign drain_limit_final = head_valid & head_close;
+  assign rows_limit       = subread_limit;
+  assign rows_limit_final  = head_closed;
+  assign drain_limit_final = head_closed;
 
   // --------------------------------------------------------------------------
   // Accumulator outputs
@@ -581,7 +600,13 @@ module fold_front_control (
   assign call_range_ready = remaining == '0;
   assign range_take       = call_range_valid & call_range_ready & (call_range_count != '0);
   assign walk_start       = range_take;
-  assign walk_start_addr  = call_range_top[9:0] + well_offset[oldest ^ use_second];
+  // both sums are formed while the well of the range is decided
+  logic [9:0] range_addr_oldest;
+  logic [9:0] range_addr_second;
+
+  assign range_addr_oldest = call_range_top[9:0] + well_offset[oldest];
+  assign range_addr_second = call_range_top[9:0] + well_offset[~oldest];
+  assign walk_start_addr   = use_second ? range_addr_second : range_addr_oldest;
 
   assign call_valid = walk_valid & (remaining != '0);
   assign walk_ready = call_ready & (remaining != '0);

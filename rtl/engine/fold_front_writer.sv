@@ -55,6 +55,8 @@ module fold_front_writer #(
   logic [11:0] push_span;
   logic        push_span_empty;
   logic [6:0]  push_reach;
+  logic        push_reach_beyond;
+  logic        push_reach_at;
 
   typedef enum logic [1:0] {
     TEMPLATE = 2'd0,
@@ -172,9 +174,16 @@ module fold_front_writer #(
     push_reach      <= reach;
   end
 
-  assign mark_now  = push_valid & push_hit & (push_reach <= 7'(count) - 7'(pop));
-  assign mark_head = push_valid & push_hit & pop & (push_reach == 7'(count));
-  assign rewind    = push_valid & push_hit & (push_reach > 7'(count));
+  // The reach is compared with the queue count a cycle early, against the
+  // count that the queue will hold when the hit is pushed.
+  always_ff @(posedge clk) begin
+    push_reach_beyond <= reach > 7'(count_next);
+    push_reach_at     <= reach == 7'(count_next);
+  end
+
+  assign mark_now  = push_valid & push_hit & !push_reach_beyond & !(pop & push_reach_at);
+  assign mark_head = push_valid & push_hit & pop & push_reach_at;
+  assign rewind    = push_valid & push_hit & push_reach_beyond;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin

@@ -46,6 +46,10 @@ module fold_pass_buffer_reader #(
   logic [1:0]  discard_next;
   logic [1:0]  stored_next;
   logic [9:0]  gap_next;
+  logic [9:0]  gap_start;
+  logic [9:0]  gap_step;
+  logic [9:0]  gap_stay;
+  logic [8:0]  word_step;
 
   // --------------------------------------------------------------------------
   // Output
@@ -87,7 +91,7 @@ module fold_pass_buffer_reader #(
       full_next[tail] = 1'b1;
     end
     if (grant) begin
-      word_next = DESCENDING ? next_word - 1'b1 : next_word + 1'b1;
+      word_next = word_step;
     end
 
     if (start) begin
@@ -98,8 +102,22 @@ module fold_pass_buffer_reader #(
     end
 
     stored_next = 2'(full_next[0]) + 2'(full_next[1]) + flight_next - discard_next;
-    gap_next    = limit - {word_next, ~limit_final};
+
+    if (start) begin
+      gap_next = gap_start;
+    end else if (grant) begin
+      gap_next = gap_step;
+    end else begin
+      gap_next = gap_stay;
+    end
   end
+
+  // The gap to the limit is formed for each next word, so that a start or a
+  // grant only selects among the results.
+  assign word_step = DESCENDING ? next_word - 1'b1 : next_word + 1'b1;
+  assign gap_start = limit - {start_addr[9:1], ~limit_final};
+  assign gap_step  = limit - {word_step, ~limit_final};
+  assign gap_stay  = limit - {next_word, ~limit_final};
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin

@@ -154,6 +154,7 @@ module fold_walker #(
   logic [1:0]  path_pointer;
   logic [W-1:0] found_select;
   logic [1:0]  found_pointer;
+  logic [1:0]  read_pointer;
   logic        here;
   logic        shift_now;
   logic        shift_before;
@@ -161,11 +162,13 @@ module fold_walker #(
   logic        books;
   logic [10:0] position;
   logic [2:0]  kind;
-  logic [W-1:0] next_select;
   logic signed [8:0] next_step;
   logic        origin_next;
   logic        seed_next;
   logic        stall;
+  logic        no_call;
+  logic        column_start;
+  logic        column_end;
   logic        advance;
   logic        output_free;
 
@@ -175,13 +178,19 @@ module fold_walker #(
   // the cells with a pointer select it directly. A cell that steps off the
   // band selects nothing and reads as none, as the unused fields of a word do.
   always_comb begin
-    found_select  = '0;
-    found_pointer = NONE;
-    path_pointer  = NONE;
+    found_select = '0;
+    path_pointer = NONE;
     for (int k = 0; k < W; k++) begin
       found_select[k] = word[2*k +: 2] != NONE;
-      found_pointer   = found_pointer | word[2*k +: 2];
       path_pointer    = path_pointer | (word[2*k +: 2] & {2{path_select[k]}});
+    end
+  end
+
+  // the OR of all pointers is formed on the read data and registered
+  always_comb begin
+    read_pointer = NONE;
+    for (int k = 0; k < W; k++) begin
+      read_pointer = read_pointer | tb_read_data[2*k +: 2];
     end
   end
 
@@ -225,9 +234,9 @@ module fold_walker #(
     end
 
     if (pointer == UP) begin
-      books = (path_column != 12'd0) & (path_column != template_length);
+      books = !column_start & !column_end;
     end else begin
-      books = path_column != 12'd0;
+      books = !column_start;
     end
 
     if (!path_odd) begin
@@ -240,11 +249,9 @@ module fold_walker #(
 
     if (pointer == DIAGONAL) begin
       next_step   = $signed({1'b0, word_step}) - 9'sd2;
-      next_select = select_diagonal;
       origin_next = end_bits[253];
     end else begin
       next_step   = $signed({1'b0, word_step}) - 9'sd1;
-      next_select = (pointer == UP) ? select_up : select_left;
       origin_next = end_bits[254];
     end
     // A pointer of none cannot lie on a path. It ends the walk, so that a
@@ -252,8 +259,38 @@ module fold_walker #(
     seed_next = (next_step < 9'sd0) | (pointer == NONE);
   end
 
-  assign output_free = !upd_valid | upd_ready;
-  assign stall   = here & ((needs_call & (call_count == 3'd0)) | (books & !output_free) | opening);
+  // stall and next cell for each pointer, so that the pointer selects last
+
+  logic         stall_diagonal;
+  logic         stall_up;
+  logic         stall_left;
+  logic [W-1:0] move_select;
+
+  assign output_free    = !upd_valid | upd_ready;
+  assign no_call        = call_count == 3'd0;
+  assign column_start   = path_column == 12'd0;
+  assign column_end     = path_column == template_length;
+  assign stall_diagonal = here & (opening | no_call | (!column_start & !output_free));
+  assign stall_up       = here & (opening | no_call | (!column_start & !column_end & !output_free));
+  assign stall_left     = here & (opening | (!column_start & !output_free));
+
+  always_comb begin
+    case (pointer)
+      DIAGONAL: begin
+        stall       = stall_diagonal;
+        move_select = stall_diagonal ? path_select : select_diagonal;
+      end
+      UP: begin
+        stall       = stall_up;
+        move_select = stall_up ? path_select : select_up;
+      end
+      default: begin
+        stall       = stall_left;
+        move_select = stall_left ? path_select : select_left;
+      end
+    endcase
+  end
+
   assign advance = word_valid & !stall;
 
   assign call_pop = here & !stall & needs_call;
@@ -295,8 +332,9 @@ module fold_walker #(
   end
 
   always_ff @(posedge word_clock) begin
-    word      <= tb_read_data;
-    word_step <= fetch_step;
+    word          <= tb_read_data;
+    found_pointer <= read_pointer;
+    word_step     <= fetch_step;
   end
 
   always_ff @(posedge history_clock) begin
@@ -379,6 +417,9 @@ module fold_walker #(
       end
 
       // move
+      if (here) begin
+        path_select <= move_select;
+      end
       if (here & !stall) begin
         if (books) begin
           upd_valid    <= 1'b1;
@@ -389,7 +430,6 @@ module fold_walker #(
           upd_ipd      <= head_call[16:9];
         end
         path_step         <= next_step;
-        path_select       <= next_select;
         path_cell_unknown <= 1'b0;
         if (pointer != UP) begin
           path_column <= column_after;

@@ -8,6 +8,7 @@ module front_tb;
 
   logic        clk = 1'b0;
   logic        reset_n;
+  logic        reset_n_next;
   logic        scan_en = 1'b0;
   logic        beat_valid;
   logic        beat_ready;
@@ -51,6 +52,11 @@ module front_tb;
   logic        busy;
 
   always #1 clk = ~clk;
+
+  // the engine registers its reset once ahead of the front end
+  always_ff @(posedge clk) begin
+    reset_n <= reset_n_next;
+  end
 
   fold_front dut (.*);
 
@@ -595,13 +601,13 @@ module front_tb;
     void'($value$plusargs("stress=%d", stress));
     void'($value$plusargs("mutate=%d", mutate));
     void'($value$plusargs("debug=%d", debug));
-    reset_n    = 1'b0;
-    beat_valid = 1'b0;
-    beat_data  = '0;
+    reset_n_next = 1'b0;
+    beat_valid   = 1'b0;
+    beat_data    = '0;
     for (int b = 0; b < 48; b++) pattern[2*b +: 2] = 2'(random_below(4));
     repeat (4) @(posedge clk);
     @(negedge clk);
-    reset_n = 1'b1;
+    reset_n_next = 1'b1;
     @(posedge clk);
 
     well(0, 300, 4, 45, 6);
