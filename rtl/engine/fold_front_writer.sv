@@ -64,6 +64,11 @@ module fold_front_writer #(
     CUT      = 2'd2
   } phase_t;
 
+  localparam logic [1:0] KEPT_SAME = 2'd0;
+  localparam logic [1:0] KEPT_ZERO = 2'd1;
+  localparam logic [1:0] KEPT_ONE  = 2'd2;
+  localparam logic [1:0] KEPT_STEP = 2'd3;
+
   // --------------------------------------------------------------------------
   // Delay queue
   // --------------------------------------------------------------------------
@@ -296,6 +301,10 @@ module fold_front_writer #(
   logic        discarding_next;
   logic [11:0] kept_next;
   logic [11:0] cap_next;
+  logic [1:0]  kept_change;
+  logic [11:0] kept_step;
+  logic        cap_reached;
+  logic        cap_reached_next;
   logic [9:0]  start_next;
   logic [9:0]  addr_next;
   logic [16:0] pack_next;
@@ -318,6 +327,7 @@ module fold_front_writer #(
     phase_next      = phase;
     discarding_next = discarding;
     kept_next       = kept_positions;
+    kept_change     = KEPT_SAME;
     cap_next        = cap;
     start_next      = start_addr;
     addr_next       = write_addr;
@@ -360,6 +370,7 @@ module fold_front_writer #(
         phase_next      = TEMPLATE;
         discarding_next = 1'b0;
         kept_next       = '0;
+        kept_change     = KEPT_ZERO;
         start_next      = write_addr;
       end
 
@@ -378,10 +389,11 @@ module fold_front_writer #(
         if (head_hit) begin
           discarding_next = 1'b0;
           kept_next       = '0;
+          kept_change     = KEPT_ZERO;
           start_next      = addr_next;
         end
       end else begin
-        if (!(phase_now == PASS && kept_next >= cap)) begin
+        if (!(phase_now == PASS && (head_first ? cap == '0 : cap_reached))) begin
           advanced  = 1'b1;
           addr_next = write_addr + 1'b1;
           if (write_addr[0]) begin
@@ -391,7 +403,8 @@ module fold_front_writer #(
             pack_next = head_call;
           end
         end
-        kept_next = (kept_next == 12'hfff) ? kept_next : kept_next + 1'b1;
+        kept_next   = (kept_next == 12'hfff) ? kept_next : kept_next + 1'b1;
+        kept_change = (kept_change == KEPT_ZERO) ? KEPT_ONE : KEPT_STEP;
       end
 
       if (head_last) begin
@@ -479,8 +492,22 @@ module fold_front_writer #(
     write_data    <= write_data_next;
   end
 
+  // Whether the kept count has reached the cap is registered, formed for
+  // each way the count can change, so that the pass cap needs no compare.
+  assign kept_step = (kept_positions == 12'hfff) ? kept_positions : kept_positions + 1'b1;
+
+  always_comb begin
+    case (kept_change)
+      KEPT_ZERO: cap_reached_next = cap_next == '0;
+      KEPT_ONE:  cap_reached_next = cap_next <= 12'd1;
+      KEPT_STEP: cap_reached_next = kept_step >= cap_next;
+      default:   cap_reached_next = kept_positions >= cap_next;
+    endcase
+  end
+
   always_ff @(posedge clk) begin
-    cap <= cap_next;
+    cap         <= cap_next;
+    cap_reached <= reset_n ? cap_reached_next : (cap_next == '0);
     if (fix_return && fix_wait) begin
       pack_even <= fix_data;
     end else begin
