@@ -200,28 +200,10 @@ module fold_walker #(
   assign shift_before = shift_bits[254];
 
   logic [W-1:0] select_here;
-  logic [W-1:0] select_lower;
-  logic [W-1:0] select_higher;
-  logic [W-1:0] select_diagonal;
-  logic [W-1:0] select_up;
-  logic [W-1:0] select_left;
   logic [11:0]  column_after;
 
-  assign select_here   = path_cell_unknown ? found_select : path_select;
-  assign select_lower  = select_here >> 1;
-  assign select_higher = select_here << 1;
-  assign column_after  = path_column - 12'd1;
-
-  // next cell for each pointer, ahead of the pointer itself
-  always_comb begin
-    case ({shift_now, shift_before})
-      2'b00:   select_diagonal = select_lower;
-      2'b11:   select_diagonal = select_higher;
-      default: select_diagonal = select_here;
-    endcase
-    select_up   = shift_now ? select_here : select_lower;
-    select_left = shift_now ? select_higher : select_here;
-  end
+  assign select_here  = path_cell_unknown ? found_select : path_select;
+  assign column_after = path_column - 12'd1;
 
   always_comb begin
     needs_call = (pointer == DIAGONAL) | (pointer == UP);
@@ -259,12 +241,11 @@ module fold_walker #(
     seed_next = (next_step < 9'sd0) | (pointer == NONE);
   end
 
-  // stall and next cell for each pointer, so that the pointer selects last
+  // stall for each pointer, so that the pointer selects last
 
   logic         stall_diagonal;
   logic         stall_up;
   logic         stall_left;
-  logic [W-1:0] move_select;
 
   assign output_free    = !upd_valid | upd_ready;
   assign no_call        = call_count == 3'd0;
@@ -276,20 +257,55 @@ module fold_walker #(
 
   always_comb begin
     case (pointer)
-      DIAGONAL: begin
-        stall       = stall_diagonal;
-        move_select = stall_diagonal ? path_select : select_diagonal;
-      end
-      UP: begin
-        stall       = stall_up;
-        move_select = stall_up ? path_select : select_up;
-      end
-      default: begin
-        stall       = stall_left;
-        move_select = stall_left ? path_select : select_left;
-      end
+      DIAGONAL: stall = stall_diagonal;
+      UP:       stall = stall_up;
+      default:  stall = stall_left;
     endcase
   end
+
+  // Each cell moves by its own pointer field, which equals the path's
+  // pointer on the selected cell, so that the pointer does not fan out to
+  // every bit of the next cell. A stalled move keeps the current cell.
+
+  logic         diagonal_lower;
+  logic         diagonal_higher;
+  logic         up_lower;
+  logic         left_higher;
+  logic [W-1:0] moves_lower;
+  logic [W-1:0] moves_same;
+  logic [W-1:0] moves_higher;
+  logic [W-1:0] move_select;
+
+  assign diagonal_lower  = !stall_diagonal & !shift_now & !shift_before;
+  assign diagonal_higher = !stall_diagonal & shift_now & shift_before;
+  assign up_lower        = !stall_up & !shift_now;
+  assign left_higher     = !stall_left & shift_now;
+
+  always_comb begin
+    for (int k = 0; k < W; k++) begin
+      logic [1:0] field;
+      field = path_cell_unknown ? found_pointer : word[2*k +: 2];
+      case (field)
+        DIAGONAL: begin
+          moves_lower[k]  = select_here[k] & diagonal_lower;
+          moves_same[k]   = select_here[k] & !diagonal_lower & !diagonal_higher;
+          moves_higher[k] = select_here[k] & diagonal_higher;
+        end
+        UP: begin
+          moves_lower[k]  = select_here[k] & up_lower;
+          moves_same[k]   = select_here[k] & !up_lower;
+          moves_higher[k] = 1'b0;
+        end
+        default: begin
+          moves_lower[k]  = 1'b0;
+          moves_same[k]   = select_here[k] & !left_higher;
+          moves_higher[k] = select_here[k] & left_higher;
+        end
+      endcase
+    end
+  end
+
+  assign move_select = (moves_lower >> 1) | moves_same | (moves_higher << 1);
 
   assign advance = word_valid & !stall;
 
