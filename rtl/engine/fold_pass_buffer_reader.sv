@@ -154,9 +154,16 @@ module fold_pass_buffer_reader #(
     assign word_data[i] = value;
   end
 
+  // The word pointer is reset as well, because the request is formed from
+  // it before the first start.
   always_ff @(posedge clk) begin
-    next_word    <= word_next;
-    request_word <= word_next[7:0];
+    if (!reset_n) begin
+      next_word    <= '0;
+      request_word <= '0;
+    end else begin
+      next_word    <= word_next;
+      request_word <= word_next[7:0];
+    end
   end
 
   always_ff @(posedge clk) begin
