@@ -47,13 +47,15 @@ for script in tests/unit/*/run.sh; do
 done
 
 # ----------------------------------------------------------------------------
-# Function: lock, design, bench and mutants at each level
+# Function: lock, design, bench, coverage and mutants at each level
 # ----------------------------------------------------------------------------
 
 for level in fold_engine ccs_top; do
   step "signoff function ${level}" signoff_partial "build/ci/${level}.function.log" \
-    "signoff/${level}.toml" --only lock,design,bench,mutants --out "build/ci/${level}.function"
+    "signoff/${level}.toml" --only lock,design,bench,coverage,mutants --out "build/ci/${level}.function"
 done
+
+step "four-state simulation" make --no-print-directory four-state
 
 # ----------------------------------------------------------------------------
 # Flow through global placement, floorplan targets, early sign-off
