@@ -219,21 +219,25 @@ rests on them is an estimate.
 9. Scan
 =======
 
-Every register is scanned. The scan flop has only an inverted output, so
-each chain inverts, and a chain holds the registers of one clock. The
-following table gives the chains.
+Every register is on a chain. The scan flop has only an inverted output,
+so each scan flop inverts, and a chain holds the registers of one clock.
+Chains 0 to 15 also pass one plain ``clk`` register of the top on the way
+into the partition and one on the way out (``scan_in_stage`` and
+``scan_out_stage``), which do not invert. The following table gives the
+chains.
 
 ============= ================================= =================
 Chains        Registers                         Length
 ============= ================================= =================
-0 to 15       Engine e, chain c is ``4e + c``   at most 2,000
+0 to 15       Engine e, chain c is ``4e + c``,  at most 2,002
+              and the top's two stages
 16, 17        Top, ``clk`` domain               at most 2,000
 18            Top, ``aclk`` domain              at most 2,000
 ============= ================================= =================
 
 The lengths are targets. ``scan_en`` also drives the test enable of every
-clock gate. The scan outputs are driven low until the chains are stitched
-in the flow.
+clock gate. The scan outputs of chains 16 to 18 are driven low in the RTL
+until the chains are stitched in the flow.
 
 10. Late change
 ===============

@@ -207,7 +207,7 @@ Each partition chain passes one top register on its way in
 (``scan_in_stage``) and one on its way out (``scan_out_stage``). Both are
 plain ``clk`` registers without reset, placed in the spine beside the
 partition's pins, so chains 0 to 15 are two registers longer than the
-partition's own chains. The stages exist because the scan pins lie on
+partition's own chains. Unlike the scan flops, the stages do not invert. The stages exist because the scan pins lie on
 the north edge over the partitions, where no buffer can stand, and the
 scan flop's serial input is timed in the functional mode as well. The
 partition's scan pins then need only a third of the period at the top.
@@ -390,8 +390,9 @@ that the downstream receiver captures it two cycles after it was
 captured here. The data registers load only when their valid input is set
 (through a clock gate), so ``trc_out_data`` holds the last valid value
 while ``trc_out_valid`` is low. A core reset clears both valid stages.
-The data registers are not reset and may load during a core reset, so
-``trc_out_data`` is defined again from the first valid value after it.
+The data registers are not reset and may load during a core reset,
+including its first cycle, so ``trc_out_data`` is defined again from the
+first valid value after it.
 
 6. Registers
 ============
