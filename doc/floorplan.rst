@@ -257,18 +257,70 @@ points spaced as the chip's bumps, which the flow does not analyse yet.
 4. Clocking
 ===========
 
+4.1 Top
+-------
+
 ``clk`` enters at the north edge above the channel and runs down the
 channel to the centre of the die, where the four partition clock pins
-meet, and on to the spine's registers. ``aclk`` enters beside it and
-serves the register file. The two clocks are edge-aligned at the chip and
-every crossing is timed as a synchronous path, so the ``aclk`` tree is to
-be balanced to the ``clk`` tree's latency at the crossing registers.
+meet, and on to the spine's registers. The tree builder takes each
+partition's insertion delay from the ``min_clock_tree_path`` and
+``max_clock_tree_path`` arcs of its routed Liberty view, so the top's
+registers are balanced to the partitions' own. ``aclk`` enters beside
+``clk`` and serves the register file. The two clocks are edge-aligned at
+the chip and every crossing is timed as a synchronous path, so once both
+trees are built, buffers are added at the root of ``aclk`` until its mean
+arrival at SS is within half a buffer of that of ``clk``.
 
-Inside the partition the tree starts at the south-east corner. The SRAM
-clock pins are to be disconnected before clock-tree synthesis and hung on
-the register tree after it, which keeps the SRAMs' hold buffers few. The
-clock nets are to be estimated on M5 (``set_wire_rc -clock``). Clock-tree
-synthesis is the next stage of the flow and has not been run.
+4.2 Partition and common steps
+------------------------------
+
+Inside the partition the tree starts at the south-east corner. Both
+levels build their trees with the same steps, which the following table
+lists in order.
+
+==== ===================================================================
+Step Action
+==== ===================================================================
+1    The SRAM clock pins are disconnected, so that the tree builder does
+     not put them on a macro tree of their own.
+2    Every clock gate is resized to ``ICGx3_ASAP7_75t_L``.
+3    The tree is built of ``BUFx12_ASAP7_75t_L``, in clusters of up to 24
+     sinks and 40 um, with clock wires estimated on M5 (19 ohm/um) rather
+     than the platform's 51 ohm/um.
+4    Each SRAM gets a copy of the leaf buffer nearest its clock pin,
+     placed beside it and fed from the same net, so that it is clocked at
+     the depth of the registers around it.
+5    Each scan chain is reordered so that the flops of one clock leaf
+     follow each other (section 4.3).
+6    ``aclk`` is balanced to ``clk`` (top only).
+7    The constraints are read again, so that the port budgets count from
+     the mean arrival of the built tree, and setup and then hold are
+     repaired with propagated clocks.
+==== ===================================================================
+
+Each of the 81 clock gates of the partition heads a subtree of its own,
+so a gate is clocked about 180 to 240 ps ahead of its registers, and its
+enable has that much less time. ``ICGx1_ASAP7_75t_R``, the cell behind
+the RTL's wrapper, also takes 90 ps of setup at SS. The larger LVT gate
+gained 65 ps on the worst enable path and halved the hold failures after
+the tree (run fe-6). The wrapper's function is unchanged.
+
+Setup repair may use SLVT cells. Synthesis, the tree and hold repair use
+LVT and RVT cells only, and hold repair also uses the kit's HB delay
+cells. Hold is repaired with a margin of 10 ps over the constraints' 8 ps
+of uncertainty, at SS and FF.
+
+4.3 Scan chains after the tree
+------------------------------
+
+A shift path joins neighbouring flops whatever their branch of the tree,
+and the skew between branches made half of the hold failures of run fe-6.
+After the tree, each chain keeps its flops and ports, and its flops are
+ordered by clock leaf: the leaf groups follow the chain's snake (north
+along the west half of its stripe and back along the east half) by their
+centres, and the flops within a group follow each other nearest first.
+This cut the hold-failing endpoints from 2,654 to 1,485 before repair,
+at a cost of about 10 ns of setup TNS that repair recovers.
 
 5. Partition port budgets
 =========================

@@ -96,13 +96,18 @@ endef
 # Stages after placement, common to both levels
 # ============================================================================
 
+# Stages after placement read the settings of both files. kit.tcl sources
+# both in every stage, but no stage through placement uses a setting of
+# route_setup.tcl, so those stages are not keyed on it.
+settings = flow/$(1)/setup.tcl flow/$(1)/route_setup.tcl
+
 # $(call routed_stages,block,directory,openroad macro,extra keys)
 define routed_stages
-$$(eval $$(call stage_key,$(1),6_cts,$(2)/5_place.odb $(CTS_LIB) flow/$(1)/setup.tcl constraints/$(1).func.sdc $(4)))
-$$(eval $$(call stage_key,$(1),7_groute,$(2)/6_cts.odb $(GROUTE_LIB) flow/$(1)/setup.tcl constraints/$(1).func.sdc $(4)))
-$$(eval $$(call stage_key,$(1),8_route,$(2)/7_groute.odb $(DROUTE_LIB) flow/$(1)/setup.tcl $(4)))
-$$(eval $$(call stage_key,$(1),9_final,$(2)/8_route.odb $(FINAL_LIB) flow/$(1)/setup.tcl constraints/$(1).func.sdc $(4)))
-$$(eval $$(call stage_key,$(1),eco,$(2)/9_final.odb $(ECO_LIB) flow/$(1)/eco.tcl flow/$(1)/setup.tcl \
+$$(eval $$(call stage_key,$(1),6_cts,$(2)/5_place.odb $(CTS_LIB) $(call settings,$(1)) constraints/$(1).func.sdc $(4)))
+$$(eval $$(call stage_key,$(1),7_groute,$(2)/6_cts.odb $(GROUTE_LIB) $(call settings,$(1)) constraints/$(1).func.sdc $(4)))
+$$(eval $$(call stage_key,$(1),8_route,$(2)/7_groute.odb $(DROUTE_LIB) $(call settings,$(1)) $(4)))
+$$(eval $$(call stage_key,$(1),9_final,$(2)/8_route.odb $(FINAL_LIB) $(call settings,$(1)) constraints/$(1).func.sdc $(4)))
+$$(eval $$(call stage_key,$(1),eco,$(2)/9_final.odb $(ECO_LIB) flow/$(1)/eco.tcl $(call settings,$(1)) \
     constraints/$(1).func.sdc $(4)))
 
 $(2)/6_cts.odb: $(2)/6_cts.key
@@ -168,7 +173,7 @@ $(ENGINE_DIR)/9_final.gds: $(ENGINE_DIR)/9_final.def flow/lib/stream.py
 # One session for each corner, because with several loaded the fast view
 # would take the slow corner's clock-to-output.
 $(eval $(call stage_key,fold_engine,views,$(ENGINE_DIR)/9_final.odb $(ENGINE_DIR)/9_final.spef $(VIEWS_LIB) \
-    flow/fold_engine/setup.tcl constraints/fold_engine.func.sdc))
+    $(call settings,fold_engine) constraints/fold_engine.func.sdc))
 $(ENGINE_ROUTED) &: $(ENGINE_DIR)/views.key
 	CORNERS=ss $(call openroad_run,fold_engine,views,views_ss)
 	CORNERS=tt $(call openroad_run,fold_engine,views,views_tt)

@@ -9,13 +9,14 @@ Read folder implementation runs
 1. Runs
 =======
 
-Each run is made with ``make place-fold_engine`` or ``make place-ccs_top``
-at four threads, on the RTL commit named, and stops at the stage given.
-Slack is setup slack at SS (0.63 V, 100 C) with 5% derates, 27 ps of
-uncertainty and ideal clocks, on placement parasitics. Hold is taken at FF
-with ideal clocks. Global routing and detailed routing have not been run,
-so overflow and DRC counts do not exist yet. SRAM timing rests on
-typical-only views, so every slack is an estimate. The following table
+Runs through placement are made with ``make place-fold_engine`` or
+``make place-ccs_top`` at four threads, and routed runs with ``make gds``
+or the stage targets at eight, on the RTL commit named. Setup slack is
+taken at SS (0.63 V, 100 C) with 5% derates and 27 ps of uncertainty, and
+hold at SS and FF with 8 ps. Placed runs use ideal clocks and placement
+parasitics, later stages propagated clocks, and routed runs OpenRCX
+parasitics. The DRC count is the detailed router's own. SRAM timing rests
+on typical-only views, so every slack is an estimate. The following table
 lists the runs that decided something, with a record of each.
 
 ====== =========== ======= ============ ======== ========= ======== ========= ======= =========== ========
@@ -32,6 +33,9 @@ fe-4   fold_engine e3a185f placed       -412.1   -8.7      -14.5    not run   no
 top-5  ccs_top     e3a185f placed       -553.8   -7.2      0.0      not run   not run 152,745     19,133
 fe-5   fold_engine e3a185f placed       -467.8   -10.9     -14.9    not run   not run 28,204      44,298
 top-6  ccs_top     e3a185f placed       -401.2   -8.7      0.0      not run   not run 152,745     18,914
+fe-6   fold_engine e3a185f tree         failed   failed    -43.6    not run   not run 28,204      n/a
+fe-7   fold_engine e3a185f routed       -27.8    -0.1      0.0      0         0       28,204      50,082
+fe-8   fold_engine d6d6b33 routed       -25.1    -0.1      -4.8     0         0       28,386      52,850
 ====== =========== ======= ============ ======== ========= ======== ========= ======= =========== ========
 
 Runs fe-4 and top-5 were made twice and gave the same figures, since the
@@ -58,6 +62,9 @@ top-4.rst     Top placement around the partition of fe-3
 fe-4.rst      Partition at a later commit, worst paths inside and at the ports
 top-5.rst     Top at the same commit, budgets measured a second time
 fe-5.rst      Test pins at the partition's clock corner, with top-6 (not kept)
+fe-6.rst      First clock tree, hold repair out of buffers (failed)
+fe-7.rst      First routed partition, routing time and congestion
+fe-8.rst      Routed partition under sign-off, three faults of the flow
 ============= ==================================================================
 
 3. Pictures

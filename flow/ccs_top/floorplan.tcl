@@ -66,6 +66,12 @@ reserve_hold_room $packer $hold_room $hold_room_density
 # Trace stations
 # ============================================================================
 
+# The partitions' chain stages sit in the spine below the channel, which
+# brings the scan pins down from the north edge.
+set spine_middle [expr {($spine_bottom + $spine_top) / 2}]
+mark_area scan_stages [list [expr {$west + $side - 6}] [expr {$spine_middle - 6}] \
+    [expr {$channel_east + 6}] [expr {$spine_middle + 6}]]
+
 set station_two_x [expr {$station_two_at * ($east + $core_margin)}]
 mark_area station_one [list [expr {$west + 1.08}] $spine_bottom [expr {$west + $station_reach}] $spine_top]
 mark_area station_two [list [expr {$station_two_x - $station_reach / 2}] $spine_bottom \

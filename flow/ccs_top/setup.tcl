@@ -41,6 +41,8 @@ set partitions          {u_eng0 R0 u_eng1 MY u_eng2 MX u_eng3 R180}
 set packer_srams        {*u_bank*}
 # Trace stations by the name of their clock gates
 set packed_groups       {station_one u_station1.* station_two u_station2.*}
+# Partition chain stages at the foot of the channel that brings the scan pins
+set packed_registers    {scan_stages {scan_*_stage* scan_out*_reg}}
 
 # ============================================================================
 # Power grid
@@ -62,8 +64,9 @@ set scan_row_height     10.0
 
 # The stages of the partitions' chains 0 to 15 at the partition boundary
 # belong to those chains, which run port, stage, partition, stage, port.
-# They stay plain flops and off the top's own chains.
-set scan_kept           {scan_*_stage*}
+# They stay plain flops and off the top's own chains. Synthesis names the
+# output stages after the scan_out ports that they drive.
+set scan_kept           {scan_*_stage* scan_out*_reg}
 
 # ============================================================================
 # Placement
@@ -73,24 +76,7 @@ set signal_layers       M2-M7
 set clock_layers        M4-M7
 set place_density       0.55
 set setup_margin        0
+# Of the core, with the partitions and SRAMs that fill most of it
+set max_utilization     92
 set accumulator_srams   {}
 set spare_cells         {}
-
-# ============================================================================
-# Clock tree
-# ============================================================================
-
-set clock_buffer        BUFx12_ASAP7_75t_L
-set clock_gate_cell     ICGx3_ASAP7_75t_L
-set cluster_size        24
-set cluster_diameter    40
-set hold_margin         10
-set balanced_clocks     {aclk clk}
-
-# ============================================================================
-# Routing and fill
-# ============================================================================
-
-set route_adjustments   {M2-M7 0.25}
-set fill_cells          {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
-                         FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -36,6 +36,7 @@ set accumulator_srams   {*accumulator*}
 set template_sram       {*template*}
 set pass_buffer_sram    {*pass_buffer*}
 set packed_groups       {}
+set packed_registers    {}
 
 # ============================================================================
 # Power grid
@@ -65,24 +66,6 @@ set signal_layers       M2-M6
 set clock_layers        M4-M6
 set place_density       0.60
 set setup_margin        0
+set max_utilization     75
 set spare_cells         {NAND2x1_ASAP7_75t_L 6 NOR2x1_ASAP7_75t_L 6 INVx2_ASAP7_75t_L 4 AOI21x1_ASAP7_75t_L 4
                          OAI21x1_ASAP7_75t_L 4 XNOR2x1_ASAP7_75t_L 4 AND2x2_ASAP7_75t_L 2}
-
-# ============================================================================
-# Clock tree
-# ============================================================================
-
-set clock_buffer        BUFx12_ASAP7_75t_L
-set clock_gate_cell     ICGx3_ASAP7_75t_L
-set cluster_size        24
-set cluster_diameter    40
-set hold_margin         10
-set balanced_clocks     {}
-
-# ============================================================================
-# Routing and fill
-# ============================================================================
-
-set route_adjustments   {M2-M6 0.25}
-set fill_cells          {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
-                         FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -27,7 +27,7 @@ clock_tree_synthesis -buf_list $clock_buffer -root_buf $clock_buffer \
     -sink_clustering_enable -sink_clustering_size $cluster_size \
     -sink_clustering_max_diameter $cluster_diameter -repair_clock_nets
 
-hang_sram_clocks $sram_clocks
+hang_sram_clocks $sram_clocks clk ss $clock_buffer
 foreach {clock chains} $scan_chains {
     restitch_by_leaf $chains $scan_row_height
 }
@@ -36,9 +36,8 @@ foreach {clock chains} $scan_chains {
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 foreach {clock reference} $balanced_clocks {
-    balance_clock $clock $reference ss $clock_buffer
+    balance_clock $clock $reference ss $delay_cell
 }
-set_placement_padding -global -left 1 -right 1
 detailed_placement
 
 # ============================================================================
@@ -56,10 +55,10 @@ report_tns
 report_wns
 
 use_slvt 1
-repair_timing -setup -setup_margin $setup_margin -max_utilization 75
+repair_timing -setup -skip_buffer_removal -setup_margin $setup_margin -max_utilization $max_utilization
 use_slvt 0
 use_delay_cells 1
-repair_timing -hold -hold_margin $hold_margin -max_utilization 75
+repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
 use_delay_cells 0
 detailed_placement
 check_placement -verbose

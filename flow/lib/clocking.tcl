@@ -76,11 +76,26 @@ proc leaf_buffers {net} {
     return $leaves
 }
 
-# Each SRAM gets a copy of the leaf buffer nearest its clock pin, fed
-# from that buffer's own input and placed beside it, so that it is clocked
-# at the depth of the registers around it without loading their branch.
-proc hang_sram_clocks {detached} {
+# The buffer that drives a net, if any.
+proc net_buffer {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [regexp {^(BUF|CKBUF)} [[[$iterm getInst] getMaster] getName]]} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+
+# Each SRAM gets a buffer of its own beside its clock pin. The buffer is
+# fed from the leaf net nearest the pin or from one of the nets above that
+# leaf, whichever brings the SRAM nearest the mean arrival of the
+# registers at the slow corner. An SRAM far from any leaf would otherwise
+# be clocked up to 250 ps after its registers.
+proc hang_sram_clocks {detached clock corner master} {
     set block [ord::get_db_block]
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -placement
+    set target [mean_clock_arrival $clock $corner]
     foreach {iterm net} $detached {
         lassign [pin_centre $iterm] x y
         set best ""
@@ -97,19 +112,45 @@ proc hang_sram_clocks {detached} {
         if {$best eq ""} {
             utl::error FLW 61 "No register tree below [$net getName] for $sram."
         }
+
         set name [regsub -all {[^A-Za-z0-9]+} $sram _]
-        set buffer [odb::dbInst_create $block [$best getMaster] sram_clock_$name]
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] sram_clock_buffer_$name]
         set branch [odb::dbNet_create $block sram_clock_$name]
-        [$buffer findITerm A] connect [[$best findITerm A] getNet]
         [$buffer findITerm Y] connect $branch
         $iterm connect $branch
-        lassign [$best getLocation] leaf_x leaf_y
-        $buffer setLocation $leaf_x $leaf_y
+        set side [expr {[lindex [pin_edge [$iterm getInst]] 0] eq "west" ? -1 : 1}]
+        $buffer setLocation [expr {$x + $side * round(3.0 * [$block getDbUnitsPerMicron])}] $y
         $buffer setPlacementStatus PLACED
-        utl::info FLW 62 [format "%s clocked beside %s, %.1f um away" $sram [$best getName] \
-            [microns $distance]]
+        connect_supplies
+
+        # Candidates from the leaf upwards, each timed with the buffer on it.
+        set pin [get_pins "$sram/clk"]
+        set choice ""
+        set candidate [[$best findITerm A] getNet]
+        set level 0
+        while {$candidate ne "NULL" && $level < 8} {
+            [$buffer findITerm A] disconnect
+            [$buffer findITerm A] connect $candidate
+            estimate_parasitics -placement
+            set arrival [get_property $pin arrival_max_rise]
+            set miss [expr {abs($arrival - $target)}]
+            if {$choice eq "" || $miss < [lindex $choice 1]} {
+                set choice [list $candidate $miss $arrival]
+            }
+            set above [net_buffer $candidate]
+            if {$above eq "" || $arrival < $target} {
+                break
+            }
+            set candidate [[$above findITerm A] getNet]
+            incr level
+        }
+        lassign $choice candidate miss arrival
+        [$buffer findITerm A] disconnect
+        [$buffer findITerm A] connect $candidate
+        utl::info FLW 62 [format "%s clocked from %s at %.1f ps, registers' mean %.1f ps" $sram \
+            [$candidate getName] $arrival $target]
     }
-    connect_supplies
+    estimate_parasitics -placement
 }
 
 # Latency and skew of every clock, and the SRAM clock pins against the
@@ -128,8 +169,13 @@ proc report_clocking {file} {
 proc balance_clock {clock reference corner master} {
     set block [ord::get_db_block]
     set port [$block findBTerm $clock]
-    lassign [pin_centre $port] x y
-    for {set stage 0} {$stage < 24} {incr stage} {
+
+    # The buffers stand at the tree's root buffer, because a clock pin can
+    # lie over the channel or a partition, where no cell can be placed.
+    foreach iterm [[$port getNet] getITerms] {
+        lassign [[$iterm getInst] getLocation] x y
+    }
+    for {set stage 0} {$stage < 40} {incr stage} {
         set early [expr {[mean_clock_arrival $reference $corner] - [mean_clock_arrival $clock $corner]}]
         if {$stage == 0} {
             set step 0
@@ -138,7 +184,7 @@ proc balance_clock {clock reference corner master} {
             break
         }
         set before [mean_clock_arrival $clock $corner]
-        insert_buffer -buffer_cell $master -net [get_nets -of_objects [get_ports $clock]] \
+        insert_buffer -buffer_cell $master -net [get_nets [[$port getNet] getName]] \
             -location [list [microns $x] [microns $y]] -buffer_name ${clock}_balance_$stage \
             -net_name ${clock}_balance_$stage
         estimate_parasitics -placement

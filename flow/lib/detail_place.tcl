@@ -11,10 +11,15 @@ read_constraints $func_sdc
 apply_dont_use
 set_parasitics
 release_hold_room
+
+# Cells that global placement left on blocked sites, such as port buffers
+# at pins over the channel, are legalized before repair, so that repair
+# sees the wires that they will drive.
+detailed_placement
 estimate_parasitics -placement
 
 use_slvt 1
-repair_timing -setup -setup_margin $setup_margin -max_utilization 70
+repair_timing -setup -skip_buffer_removal -setup_margin $setup_margin -max_utilization $max_utilization
 use_slvt 0
 detailed_placement
 

@@ -49,7 +49,6 @@ foreach inst [[ord::get_db_block] getInsts] {
         lappend held $inst
     }
 }
-set_placement_padding -global -left 1 -right 1
 detailed_placement
 foreach inst $held {
     $inst setPlacementStatus PLACED

@@ -20,6 +20,7 @@ proc netlist_area {} {
     set macros 0.0
     foreach inst [[ord::get_db_block] getInsts] {
         set master [$inst getMaster]
+        if {[string match FILLER* [$master getName]]} continue
         set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
         if {[$master isBlock]} {
             set macros [expr {$macros + $area}]
@@ -199,6 +200,21 @@ proc gated_registers {pattern} {
         foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
             if {[$iterm isInputSignal]} {
                 lappend found [$iterm getInst]
+            }
+        }
+    }
+    return $found
+}
+
+# The flops whose instance names match one of the patterns.
+proc named_registers {patterns} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![regexp {^(SDFH|DFFHQN)} [[$inst getMaster] getName]]} continue
+        foreach pattern $patterns {
+            if {[string match $pattern [$inst getName]]} {
+                lappend found $inst
+                break
             }
         }
     }

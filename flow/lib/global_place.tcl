@@ -41,13 +41,20 @@ close $file
 foreach {area pattern} $packed_groups {
     pack_group $area [gated_registers $pattern]
 }
+foreach {area pattern} $packed_registers {
+    pack_group $area [named_registers $pattern]
+}
 
 # ============================================================================
 # Repair
 # ============================================================================
 
+# The scan enable is held by case analysis, which hides its slew from
+# repair, so the case is lifted while the nets are buffered.
 estimate_parasitics -placement
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 
 place_spares $accumulator_srams $spare_cells
 

@@ -29,7 +29,6 @@ global_route -congestion_iterations 100 -congestion_report_file $congestion -ver
 # ============================================================================
 
 # Every repair moves cells, whose nets are routed again incrementally.
-set_placement_padding -global -left 1 -right 1
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
@@ -39,10 +38,10 @@ global_route -end_incremental -congestion_report_file $congestion
 estimate_parasitics -global_routing
 global_route -start_incremental
 use_slvt 1
-repair_timing -setup -setup_margin $setup_margin -max_utilization 75
+repair_timing -setup -skip_buffer_removal -setup_margin $setup_margin -max_utilization $max_utilization
 use_slvt 0
 use_delay_cells 1
-repair_timing -hold -hold_margin $hold_margin -max_utilization 75
+repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
 use_delay_cells 0
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion

@@ -13,6 +13,7 @@ suppress_message STA 1111
 suppress_message STA 1212
 
 source flow/$block_name/setup.tcl
+source flow/$block_name/route_setup.tcl
 
 # ============================================================================
 # Physical views

@@ -1,0 +1,23 @@
+# ============================================================================
+# route_setup.tcl: ccs_top settings after placement, by flow stage
+# ============================================================================
+
+# ============================================================================
+# Clock tree
+# ============================================================================
+
+set clock_buffer        BUFx12_ASAP7_75t_L
+set clock_gate_cell     ICGx3_ASAP7_75t_L
+set delay_cell          HB4xp67_ASAP7_75t_L
+set cluster_size        24
+set cluster_diameter    40
+set hold_margin         10
+set balanced_clocks     {aclk clk}
+
+# ============================================================================
+# Routing and fill
+# ============================================================================
+
+set route_adjustments   {M2-M7 0.25}
+set fill_cells          {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+                         FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
