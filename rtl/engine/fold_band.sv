@@ -89,8 +89,9 @@ module fold_band #(
   logic [2:0]  previous_low      [W];
   logic        previous_infinite [W];
   logic        previous_shift;
+  logic        previous_right;
   logic        upper_previous_shift;
-  logic        pointer_right;
+  logic        upper_previous_right;
   logic [1:0]  pointer_word      [W+1];
   logic [1:0]  read_base         [W];
   logic        row_beyond        [W];
@@ -202,6 +203,20 @@ module fold_band #(
   // ==========================================================================
 
   logic            score_infinite [W];
+
+  logic            aligned [W+1];
+
+  for (genvar k = 0; k <= W; k++) begin : g_aligned
+    if (4 * k / (W + 1) == 0) begin : g_first
+      assign aligned[k] = previous_shift;
+    end else if (4 * k / (W + 1) == 1) begin : g_second
+      assign aligned[k] = !previous_right;
+    end else if (4 * k / (W + 1) == 2) begin : g_third
+      assign aligned[k] = upper_previous_shift;
+    end else begin : g_fourth
+      assign aligned[k] = !upper_previous_right;
+    end
+  end
   logic [W:0][8:0] candidate_score;
   logic [W:0][1:0] candidate_pointer;
 
@@ -246,7 +261,7 @@ module fold_band #(
     // diagonal source, aligned by the previous step's shift
     logic aligned_down;
 
-    assign aligned_down = (k <= W / 2) ? previous_shift : upper_previous_shift;
+    assign aligned_down = aligned[k];
 
     if (k == 0) begin : g_first_diagonal
       assign diagonal_low      = previous_low[0];
@@ -455,9 +470,10 @@ module fold_band #(
 
   // The pointers and the diagonal sources are kept as computed, with the
   // shift beside them, so that the shift decision reaches only the score
-  // registers within the cycle. The shift is kept three times, one copy
-  // for each half of the band and an inverted one for the pointers, so that
-  // synthesis does not merge them into one net of a few hundred loads.
+  // registers within the cycle. The shift is kept four times, plain and
+  // inverted from each half's decision, one copy for each quarter of the
+  // band, so that synthesis does not merge them into one net of a few
+  // hundred loads.
   for (genvar k = 0; k < W; k++) begin : g_score
     always_ff @(posedge score_clock) begin
       if (seed_now) begin
@@ -486,10 +502,11 @@ module fold_band #(
   end
 
   always_ff @(posedge score_clock) begin
+    previous_shift       <= shift_down;
+    previous_right       <= !shift_down;
+    upper_previous_shift <= upper_shift_down;
+    upper_previous_right <= !upper_shift_down;
     if (!seed_now) begin
-      previous_shift       <= shift_down;
-      upper_previous_shift <= upper_shift_down;
-      pointer_right        <= !shift_down;
       for (int k = 0; k <= W; k++) begin
         pointer_word[k] <= candidate_pointer[k];
       end
@@ -695,7 +712,7 @@ module fold_band #(
   always_comb begin
     traceback_word = '0;
     for (int k = 0; k < W; k++) begin
-      traceback_word[2*k +: 2] = pointer_right ? pointer_word[k] : pointer_word[k+1];
+      traceback_word[2*k +: 2] = aligned[k] ? pointer_word[k+1] : pointer_word[k];
     end
   end
 
@@ -748,7 +765,9 @@ module fold_band #(
   always_ff @(posedge clk) begin
     if (rst_n & aligning) begin
       assert ((inverted_first == ~score[0]) & (inverted_last == ~score[W-1])
-              & (columns_done == (columns_left <= 13'sd0)))
+              & (columns_done == (columns_left <= 13'sd0))
+              & (previous_right == !previous_shift) & (upper_previous_shift == previous_shift)
+              & (upper_previous_right == !previous_shift))
         else $error("band state copy out of step");
     end
   end

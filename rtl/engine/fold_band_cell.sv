@@ -32,7 +32,8 @@ module fold_band_cell (
   logic       take_up;
   logic [8:0] nearest;
   logic       nearest_infinite;
-  logic [2:0] diagonal_minus_nearest;
+  logic [2:0] step_from_up;
+  logic [2:0] step_from_left;
   logic [2:0] diagonal_step;
   logic       take_diagonal;
   logic [2:0] step;
@@ -46,20 +47,20 @@ module fold_band_cell (
   assign nearest          = take_up ? up_score : left_score;
   assign nearest_infinite = take_up ? up_infinite : left_infinite;
 
-  // diagonal against the nearer neighbour plus one
-  assign diagonal_minus_nearest = diagonal_low - nearest[2:0];
-  assign diagonal_step          = diagonal_minus_nearest + {2'd0, mismatch};
+  // The diagonal is set against both neighbours at once, and the nearer
+  // one's difference is chosen after, so that the comparison of the two
+  // neighbours does not lie ahead of it.
+  assign step_from_up   = diagonal_low - up_score[2:0] + {2'd0, mismatch};
+  assign step_from_left = diagonal_low - left_score[2:0] + {2'd0, mismatch};
+  assign diagonal_step  = take_up ? step_from_up : step_from_left;
 
   // a finite diagonal source always leaves one of the others finite
-  always_comb begin
-    if (diagonal_infinite) begin
-      take_diagonal = 1'b0;
-    end else if (odd_strand) begin
-      take_diagonal = $signed(diagonal_step) <= 3'sd1;
-    end else begin
-      take_diagonal = $signed(diagonal_step) <= 3'sd0;
-    end
-  end
+  function automatic logic diagonal_wins(input logic [2:0] difference, input logic odd);
+    diagonal_wins = odd ? ($signed(difference) <= 3'sd1) : ($signed(difference) <= 3'sd0);
+  endfunction
+
+  assign take_diagonal = !diagonal_infinite & (take_up ? diagonal_wins(step_from_up, odd_strand)
+                                                       : diagonal_wins(step_from_left, odd_strand));
 
   assign step     = take_diagonal ? diagonal_step : 3'd1;
   assign sum      = nearest + {{6{step[2]}}, step};

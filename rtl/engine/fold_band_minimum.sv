@@ -35,10 +35,17 @@ module fold_band_minimum #(
 
   logic [31:0][8:0] leaf_score;
 
+  // Half of the leaves take their select from a second, inverted copy of
+  // the sampling register, which synthesis keeps apart, so that neither
+  // copy drives more than a few dozen multiplexers.
+  logic reading_lower;
+
   always_comb begin
     for (int leaf = 0; leaf < 32; leaf++) begin
-      int index;
-      index = sampling ? leaf + 32 : leaf;
+      int   index;
+      logic upper;
+      upper = (leaf % 16 < 8) ? sampling : !reading_lower;
+      index = upper ? leaf + 32 : leaf;
       leaf_score[leaf] = (index < CELLS) ? scores[index*9 +: 9] : INF;
     end
   end
@@ -205,13 +212,15 @@ module fold_band_minimum #(
   // stage valid bits
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      sampling     <= 1'b0;
+      sampling      <= 1'b0;
+      reading_lower <= 1'b1;
       stage1_valid <= 1'b0;
       stage2_valid <= 1'b0;
       stage3_valid <= 1'b0;
       result_valid <= 1'b0;
     end else begin
-      sampling     <= issue_valid & !sampling;
+      sampling      <= issue_valid & !sampling;
+      reading_lower <= !(issue_valid & !sampling);
       stage1_valid <= issue_valid | sampling;
       stage1_upper <= sampling;
       stage2_valid <= stage1_valid;
@@ -219,6 +228,13 @@ module fold_band_minimum #(
       stage3_valid <= stage2_valid;
       stage3_upper <= stage2_upper;
       result_valid <= stage3_valid & stage3_upper;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (reading_lower == !sampling)
+        else $error("minimum sampling copy out of step");
     end
   end
 
