@@ -861,15 +861,21 @@ module ccs_tb;
   // ==========================================================================
 
   function automatic void finish_run();
-    int total;
-    bit figure_run;
+    int     total;
+    string  figure_name;
+    longint figure;
     total = error_count + stream_errors + trace_errors;
-    figure_run = test_name == "workload" || test_name == "inserts400" || test_name == "inserts2000";
+    figure_name = "";
+    if (test_name == "workload" || test_name == "inserts400" || test_name == "inserts2000")
+      figure_name = "cycles_per_kbase";
+    else if (test_name == "drain")
+      figure_name = "drain_cycles_per_kbase";
     $display("ccs_tb: %0d clk cycles, %0d beats in, %0d stream beats, %0d trace words, %0d AXI4-Lite transfers (%0d cut by a reset)",
              cycle, beats_accepted, stream_beats, trace_words, axi_transfers, axi_abandoned);
-    if (figure_run && measured_calls > 0)
-      $display("FIGURE cycles_per_kbase %0d",
-               (4000 * (last_beat_cycle - first_beat_cycle + 1) + measured_calls / 2) / measured_calls);
+    if (figure_name != "" && measured_calls > 0) begin
+      figure = (4000 * (last_beat_cycle - first_beat_cycle + 1) + measured_calls / 2) / measured_calls;
+      $display("FIGURE %s %0d", figure_name, figure);
+    end
     if (total == 0) begin
       $display("BENCH PASS");
       $finish;
