@@ -4,6 +4,7 @@
 # ============================================================================
 
 import argparse
+import math
 import os
 import random
 import sys
@@ -21,9 +22,10 @@ from ccs_model import make_call, make_beat
 
 BAND_WIDTH          = 48
 
-WORKLOAD_CALLS      = 112000
-INSERTS400_CALLS    = 60000
-INSERTS2000_CALLS   = 60000
+WORKLOAD_CALLS      = 120000
+DRAIN_CALLS         = 112000
+INSERTS400_CALLS    = 64000
+INSERTS2000_CALLS   = 68000
 TRACE_CALLS         = 5000
 TRAFFIC_INSERT      = (500, 1800)
 TRAFFIC_SUBREADS    = (3, 8)
@@ -38,6 +40,9 @@ SUBSTITUTION_RATE   = 0.018
 INSERTION_RATE      = 0.016
 DELETION_RATE       = 0.016
 OPEN_WELL_SHARE     = 0.8
+OPEN_FRACTION       = (0.05, 0.95)
+LANE_STAGGER        = 0.002
+TAIL_LIMIT          = 0.02
 BACKPRESSURE        = 10
 SETTLE              = 256
 CONFIG_QUIET        = 1024
@@ -107,8 +112,43 @@ class ReadMaker:
         subreads = self.random.randint(*subreads)
         open_fraction = None
         if self.random.random() < OPEN_WELL_SHARE:
-            open_fraction = self.random.uniform(0.05, 0.95)
+            open_fraction = self.random.uniform(*OPEN_FRACTION)
         return self.calls(self.molecule(self.bases(insert_length), subreads, adapter, open_fraction))
+
+    def closing_well(self, insert_range, length, adapter, subreads=TRAFFIC_SUBREADS):
+        # Pick the insert and pass count that put the end of the well inside
+        # its last subread, then cut there. An end that noise moves into an
+        # adapter drops that adapter instead, so the well comes out short.
+        low, high = insert_range
+        choices = []
+        for count in range(subreads[0], subreads[1] + 1):
+            size = min(high, max(low, round((length - (count - 1) * len(adapter)) / (count - 0.5))))
+            fraction = (length - (count - 1) * (size + len(adapter))) / size
+            if OPEN_FRACTION[0] <= fraction <= OPEN_FRACTION[1]:
+                choices.append(size)
+        if not choices:
+            choices.append((low + high) // 2)
+        insert = self.bases(self.random.choice(choices))
+
+        bases = []
+        spacer = []
+        index = 0
+        while True:
+            copy = self.noisy(insert if index % 2 == 0 else complement(insert))
+            piece = length - len(bases)
+            if piece <= len(copy):
+                if piece >= OPEN_FRACTION[0] * len(copy):
+                    bases += copy[:piece]
+                else:
+                    del bases[len(bases) - len(spacer):]
+                break
+            bases += copy
+            spacer = self.noisy(adapter)
+            if len(bases) + len(spacer) >= length:
+                break
+            bases += spacer
+            index += 1
+        return self.calls(bases)
 
 
 def interleave(wells, slots=4):
@@ -126,6 +166,34 @@ def interleave(wells, slots=4):
     return beats
 
 
+def interleave_lanes(lanes):
+    # one lane per open well, round robin, each lane's wells back to back
+    queues = [[data for tag, calls in lane for data in model.well_beats(tag, calls)] for lane in lanes]
+    beats = []
+    for index in range(max(len(queue) for queue in queues)):
+        for queue in queues:
+            if index < len(queue):
+                beats.append(queue[index])
+    return beats
+
+
+def tail_share(beats):
+    # share of the calls that arrive after the last beat with four wells open
+    open_wells = set()
+    sizes = []
+    last_full = -1
+    for index, data in enumerate(beats):
+        tag, calls, start, end = model.beat_fields(data)
+        if start:
+            open_wells.add(tag)
+        if len(open_wells) == model.ENGINES:
+            last_full = index
+        if end:
+            open_wells.discard(tag)
+        sizes.append(len(calls))
+    return sum(sizes[last_full + 1:]) / sum(sizes)
+
+
 # ============================================================================
 # Case builder
 # ============================================================================
@@ -138,6 +206,7 @@ class Case:
         self.folder = model.Folder(BAND_WIDTH)
         self.words = []
         self.tags = set()
+        self.tail = None
         self.started = time.time()
 
     def command(self, operation, argument=0, data=0):
@@ -211,6 +280,50 @@ class Case:
             total += len(calls)
         return wells
 
+    def lanes(self, calls_wanted, insert_range, long_well=None, adapter=ADAPTER):
+        # Fill four lanes in the order in which their wells would end, and
+        # close each lane with a well cut to its target. The targets differ by
+        # a small stagger, so the last wells end a few hundred beats apart.
+        step = calls_wanted * LANE_STAGGER
+        targets = [round(calls_wanted / 4 + (1.5 - lane) * step) for lane in range(4)]
+        shortest = 2.5 * (insert_range[0] + len(adapter))
+        longest = 7.5 * (insert_range[1] + len(adapter))
+        lanes = [[] for _ in range(4)]
+        filled = [0] * 4
+        closed = [False] * 4
+        spare = None
+        while not all(closed):
+            lane = min(range(4), key=lambda index: (closed[index], filled[index], index))
+            if long_well is not None and sum(filled) >= calls_wanted // 3:
+                well = long_well
+            else:
+                well = spare or (self.tag(), self.maker.traffic_well(self.random.randint(*insert_range),
+                                                                     encode(adapter)))
+            if targets[lane] - filled[lane] - len(well[1]) >= shortest:
+                lanes[lane].append(well)
+                filled[lane] += len(well[1])
+                if well is long_well:
+                    long_well = None
+                else:
+                    spare = None
+                continue
+            if well is not long_well:
+                spare = well
+
+            # closing wells
+            remaining = targets[lane] - filled[lane]
+            count = math.ceil(remaining / longest)
+            for index in range(count):
+                length = remaining if index == count - 1 else remaining // (count - index)
+                calls = self.maker.closing_well(insert_range, length, encode(adapter))
+                expect(len(calls) > 2 * insert_range[0], "%s: a closing well has one pass" % self.name)
+                lanes[lane].append((self.tag(), calls))
+                filled[lane] += len(calls)
+                remaining -= len(calls)
+            closed[lane] = True
+        expect(long_well is None, "%s: the long well found no lane" % self.name)
+        return lanes
+
     def traffic(self, count, insert_range, adapter=ADAPTER, subreads=SHORT_SUBREADS):
         return [(self.tag(), self.maker.traffic_well(self.random.randint(*insert_range), encode(adapter), subreads))
                 for _ in range(count)]
@@ -237,6 +350,7 @@ class Case:
             "packets": len(packets),
             "optional": sum(1 for packet in packets if packet.optional),
             "records": sum(len(packet.records) for packet in packets),
+            "tail": self.tail,
             "seconds": time.time() - self.started,
             "stats": self.folder.stats,
         }
@@ -256,13 +370,12 @@ def case_workload(seed):
     case.ready()
     case.configure()
 
-    wells = case.wells(WORKLOAD_CALLS, TRAFFIC_INSERT)
     cut = case.maker.calls(case.maker.molecule(case.maker.bases(CUT_INSERT), 3, encode(ADAPTER)))
     _, _, stats = case.fold(cut)
     expect(stats.get("cut_wells") == 1, "workload: the long well is not cut")
-    wells.insert(len(wells) // 3, (case.tag(), cut))
+    lanes = case.lanes(WORKLOAD_CALLS, TRAFFIC_INSERT, (case.tag(), cut))
 
-    case.beats(interleave(wells))
+    sustain(case, lanes)
     case.finish()
     return case
 
@@ -271,11 +384,39 @@ def case_inserts(name, length, calls, seed):
     case = Case(name, seed)
     case.ready()
     case.configure()
-    wells = case.wells(calls, (length, length))
-    for _, read in wells:
-        _, _, stats = case.fold(read)
-        expect("cut_wells" not in stats, "%s: a template exceeds 2,048 calls" % name)
-    case.beats(interleave(wells))
+    lanes = case.lanes(calls, (length, length))
+    for lane in lanes:
+        for _, read in lane:
+            _, _, stats = case.fold(read)
+            expect("cut_wells" not in stats, "%s: a template exceeds 2,048 calls" % name)
+    sustain(case, lanes)
+    case.finish()
+    return case
+
+
+def sustain(case, lanes):
+    beats = interleave_lanes(lanes)
+    case.tail = tail_share(beats)
+    expect(case.tail <= TAIL_LIMIT, "%s: %.1f%% of the calls arrive with fewer than four wells open"
+           % (case.name, 100 * case.tail))
+    case.beats(beats)
+
+
+# The workload as first written, whose last long well ends alone.
+def case_drain(seed):
+    case = Case("drain", seed)
+    case.ready()
+    case.configure()
+
+    wells = case.wells(DRAIN_CALLS, TRAFFIC_INSERT)
+    cut = case.maker.calls(case.maker.molecule(case.maker.bases(CUT_INSERT), 3, encode(ADAPTER)))
+    _, _, stats = case.fold(cut)
+    expect(stats.get("cut_wells") == 1, "drain: the long well is not cut")
+    wells.insert(len(wells) // 3, (case.tag(), cut))
+
+    beats = interleave(wells)
+    case.tail = tail_share(beats)
+    case.beats(beats)
     case.finish()
     return case
 
@@ -840,6 +981,7 @@ CASES = {
     "limits":       (case_limits, 808),
     "registers":    (case_registers, 909),
     "trace":        (case_trace, 1010),
+    "drain":        (case_drain, 101),
 }
 
 
@@ -857,15 +999,23 @@ fixed seeds, with the reference model ``model/ccs_model.py`` giving every
 expected packet and register value. Do not edit them by hand. They are
 rebuilt with ``make cases`` and hold for a band width of {width} cells.
 
-The following table gives the size of each case.
+The following table gives the size of each case. The tail is the share
+of the calls that arrive after the last beat with four wells open, given
+for the sustained cases (Verification of the read folder, section 1.2).
 
-================ ======== ====== ======== ========= ========
-Case             Commands Calls  Wells    Packets   Records
-================ ======== ====== ======== ========= ========
+================ ======== ====== ======== ========= ======== ========
+Case             Commands Calls  Wells    Packets   Records  Tail (%)
+================ ======== ====== ======== ========= ======== ========
 {rows}
-================ ======== ====== ======== ========= ========
+================ ======== ====== ======== ========= ======== ========
 
 Packets marked optional belong to wells in flight at a core reset.
+
+The folders ``floorplan_bad``, ``scan_broken``, ``scan_crossed``,
+``flat_unlinked``, ``flat_partial_spef`` and ``targets_bad`` are bad
+inputs of the project's own physical checks. They are written by hand,
+not by the generator, and each check must fail on its own folder
+(``make checks-bad``, ``make check-floorplan-bad``).
 """
 
 
@@ -884,6 +1034,8 @@ def main():
         print("%-12s %6d commands %7d calls %4d wells %4d packets (%d optional) %7d records  %6.1f s"
               % (result["name"], result["commands"], result["calls"], result["wells"], result["packets"],
                  result["optional"], result["records"], result["seconds"]))
+        if result["tail"] is not None:
+            print("             %.2f%% of the calls after the last beat with four wells open" % (100 * result["tail"]))
         print("             " + " ".join("%s=%d" % item for item in sorted(result["stats"].items())))
 
     if not arguments.only:
@@ -892,8 +1044,9 @@ def main():
             packets = "%d" % result["packets"]
             if result["optional"]:
                 packets += " (%d)" % result["optional"]
-            rows.append("%-16s %8d %6d %8d %-9s %8d" % (result["name"], result["commands"], result["calls"],
-                                                       result["wells"], packets, result["records"]))
+            tail = "-" if result["tail"] is None else "%.1f" % (100 * result["tail"])
+            rows.append("%-16s %8d %6d %8d %-9s %8d %8s" % (result["name"], result["commands"], result["calls"],
+                                                            result["wells"], packets, result["records"], tail))
         with open(os.path.join(arguments.output, "README.rst"), "w") as handle:
             handle.write(README.format(width=BAND_WIDTH, rows="\n".join(rows)))
     return 0
