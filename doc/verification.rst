@@ -28,12 +28,13 @@ The following table lists the runs.
 Run               Contents
 ================= ==============================================================
 ``workload``      Sustained traffic with ``in_valid`` held high, four wells open
-                  at all times, several passes per well, alternating strands,
-                  adapters with substitutions and indels, one cut-subread well
-                  and random stream backpressure. Prints ``FIGURE
+                  from the first beat until the last wells end, several passes
+                  per well, alternating strands, adapters with substitutions
+                  and indels, one long cut-subread well interleaved with the
+                  others and random stream backpressure. Prints ``FIGURE
                   cycles_per_kbase``. It is also the power workload.
-``inserts400``    Sustained traffic of 400-base inserts. Prints the figure.
-``inserts2000``   Sustained traffic of 2,000-base inserts. Prints the figure.
+``inserts400``    The same traffic with 400-base inserts. Prints the figure.
+``inserts2000``   The same traffic with 2,000-base inserts. Prints the figure.
 ``errors``        Fifth well, repeated start of read, beats of wells not
                   open, ten back-to-back errors, counters read back.
 ``core_reset``    ``rst_n`` alone in mid-traffic, an ingress beat offered in
@@ -58,6 +59,9 @@ Run               Contents
                   single-subread wells that fill the packer queue under
                   90% stream backpressure.
 ``trace``         Trace bus latency and hold, with traffic.
+``drain``         Sustained traffic like the workload's, in which the last
+                  long well is left alone on the link for its final 3,072
+                  beats. Prints ``FIGURE drain_cycles_per_kbase``.
 ================= ==============================================================
 
 1.2 Throughput figure
@@ -67,7 +71,39 @@ Run               Contents
 number of ``clk`` cycles from the first to the last ingress beat
 accepted and K the number of calls accepted in that interval. The
 workload is long enough that the engines' buffers hold under 2% of its
-calls.
+calls. The target is at most 2,100 for each of the three sustained
+runs.
+
+Each well is folded by one engine, so while fewer than four wells are
+open the link cannot run faster than that share of its rate, whatever
+the design does. The sustained cases therefore keep four wells open
+until near their end. The generator fills four lanes of wells to nearly
+equal lengths and cuts the last well of each lane inside its last
+subread. The lanes' targets are staggered by 0.2% of the case's calls,
+so the last four wells end a few hundred beats apart. At most 2% of the
+calls may arrive after the last beat with four wells open, and the
+generator fails on a case that exceeds this.
+
+The ``drain`` run keeps the workload as it was first generated. Its
+wells are queued without regard to their length, and 9.4% of its calls
+arrive after the last beat with four wells open. It shows the cost of a
+long well that finishes alone, and its figure is printed under its own
+name, so that it is not taken for the workload's. The following table
+gives the figures measured on the current RTL.
+
+=============== ======== ========= ========
+Run             Calls    Tail (%)  Figure
+=============== ======== ========= ========
+``workload``    120,000  1.2       2,036
+``inserts400``  64,000   1.2       2,004
+``inserts2000`` 68,000   1.2       2,114
+``drain``       119,758  9.4       2,364
+=============== ======== ========= ========
+
+The figure of ``inserts2000`` misses the target. Its link stalls for
+1,610 cycles within about 1,100 beats after an engine takes its second
+well (two of the engines change wells 135 beats apart), and for about
+320 cycles after the last beat with four wells open.
 
 2. Test case format
 ===================
