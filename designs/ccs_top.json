@@ -80,7 +80,8 @@
       "+test=resets",
       "+test=limits",
       "+test=registers",
-      "+test=trace"
+      "+test=trace",
+      "+test=drain"
     ]
   },
   "spec": "doc/specification.rst",

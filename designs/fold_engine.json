@@ -68,7 +68,8 @@
       "+test=resets",
       "+test=limits",
       "+test=registers",
-      "+test=trace"
+      "+test=trace",
+      "+test=drain"
     ],
     "instance": "dut.u_eng0"
   },

@@ -18,11 +18,12 @@ top_only = [path for path in common if "256x256" in path]
 common = [path for path in common if path not in top_only]
 engine = sources("rtl/engine")
 top = sources("rtl/top")
-bench = sources("tb")
+# The four-state and scan shift benches have their own scripts.
+bench = [path for path in sources("tb") if "/ccs_tb" in path]
 bench = [path for path in bench if path.endswith("ccs_tb.sv")] + [path for path in bench if not path.endswith("ccs_tb.sv")]
 
 runs = ["workload", "inserts400", "inserts2000", "errors", "core_reset", "axi_reset",
-        "resets", "limits", "registers", "trace"]
+        "resets", "limits", "registers", "trace", "drain"]
 plusargs = [f"+test={run}" for run in runs]
 
 lineage = {"kind": "own", "documents": []}
