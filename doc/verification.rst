@@ -183,7 +183,7 @@ flight at a core reset are optional.
 ===============
 
 Line and branch coverage and the mutant bars are measured by the
-sign-off command over all ten runs (``make coverage`` runs its coverage
+sign-off command over all eleven runs (``make coverage`` runs its coverage
 check at both levels). No coverage point is excluded.
 
 ``make four-state`` elaborates ``ccs_top`` through Yosys and simulates it
