@@ -57,23 +57,24 @@ module fold_band_minimum #(
   logic                stage1_higher;
   logic [TAG_BITS-1:0] stage1_tag;
   logic [15:0][8:0]    level1_score;
-  logic [15:0]         level1_index;
-  logic                mode;
+  logic [15:0]         level1_less;
+  logic [15:0]         level1_tie;
 
-  assign mode = sampling ? stage1_higher : issue_higher;
-
+  // Equal scores leave the first level's score unchanged, so its tie is
+  // only recorded here and resolved by the registered tie rule in stage 2.
   always_comb begin
     for (int node = 0; node < 16; node++) begin
-      logic high;
-      high = take_high(leaf_score[2*node], leaf_score[2*node+1], mode);
-      level1_score[node] = high ? leaf_score[2*node+1] : leaf_score[2*node];
-      level1_index[node] = high;
+      level1_less[node]  = leaf_score[2*node+1] < leaf_score[2*node];
+      level1_tie[node]   = leaf_score[2*node+1] == leaf_score[2*node];
+      level1_score[node] = level1_less[node] ? leaf_score[2*node+1] : leaf_score[2*node];
     end
   end
 
   logic       stage1_valid;
   logic       stage1_upper;
   logic [15:0][8:0] stage1_score;
+  logic [15:0]      stage1_less;
+  logic [15:0]      stage1_tie;
   logic [15:0]      stage1_index;
   logic       stage1_clock;
 
@@ -86,7 +87,8 @@ module fold_band_minimum #(
 
   always_ff @(posedge stage1_clock) begin
     stage1_score <= level1_score;
-    stage1_index <= level1_index;
+    stage1_less  <= level1_less;
+    stage1_tie   <= level1_tie;
     if (!sampling) begin
       stage1_higher <= issue_higher;
       stage1_tag    <= issue_tag;
@@ -96,6 +98,8 @@ module fold_band_minimum #(
   // ==========================================================================
   // Stage 2: 16 to 4
   // ==========================================================================
+
+  assign stage1_index = stage1_less | (stage1_tie & {16{stage1_higher}});
 
   logic [7:0][8:0] level2_score;
   logic [7:0][1:0] level2_index;
