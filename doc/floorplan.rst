@@ -264,12 +264,19 @@ points spaced as the chip's bumps, which the flow does not analyse yet.
 channel to the centre of the die, where the four partition clock pins
 meet, and on to the spine's registers. The tree builder takes each
 partition's insertion delay from the ``min_clock_tree_path`` and
-``max_clock_tree_path`` arcs of its routed Liberty view, so the top's
-registers are balanced to the partitions' own. ``aclk`` enters beside
-``clk`` and serves the register file. The two clocks are edge-aligned at
-the chip and every crossing is timed as a synchronous path, so once both
-trees are built, buffers are added at the root of ``aclk`` until its mean
-arrival at SS is within half a buffer of that of ``clk``.
+``max_clock_tree_path`` arcs of its routed Liberty view, but only
+roughly. Once the tree is built, buffers are therefore added ahead of
+each partition's clock pin until the pin's arrival plus the mean of those
+two arcs is within half a buffer of the mean arrival at the top's own
+registers. ``aclk`` enters beside ``clk`` and serves the register file.
+The two clocks are edge-aligned at the chip and every crossing is timed
+as a synchronous path, so HB4 delay cells are then added at the root of
+``aclk`` until its mean arrival at SS is within half a cell of that of
+``clk``.
+
+The top's register tree runs the length of the spine, and its leaves
+spread over about 200 ps. Hold repair at the top may therefore add
+buffers up to half the instance count, against a fifth in the partition.
 
 4.2 Partition and common steps
 ------------------------------
@@ -287,12 +294,13 @@ Step Action
 3    The tree is built of ``BUFx12_ASAP7_75t_L``, in clusters of up to 24
      sinks and 40 um, with clock wires estimated on M5 (19 ohm/um) rather
      than the platform's 51 ohm/um.
-4    Each SRAM gets a copy of the leaf buffer nearest its clock pin,
-     placed beside it and fed from the same net, so that it is clocked at
-     the depth of the registers around it.
+4    Each SRAM gets a buffer of its own beside its clock pin, fed from the
+     leaf net nearest the pin or from a net above it, whichever brings the
+     SRAM nearest the mean arrival of the registers.
 5    Each scan chain is reordered so that the flops of one clock leaf
      follow each other (section 4.3).
-6    ``aclk`` is balanced to ``clk`` (top only).
+6    The partitions' clock pins are balanced to the top's registers, and
+     ``aclk`` to ``clk`` (top only).
 7    The constraints are read again, so that the port budgets count from
      the mean arrival of the built tree, and setup and then hold are
      repaired with propagated clocks.
@@ -362,3 +370,85 @@ route from the north pins down the channel to a partition's pin edge
 chain once on each side of the partition (``scan_in_stage`` and
 ``scan_out_stage`` in the spine), so the scan budgets are set at a third
 of the period until a top with those stages is measured.
+
+6. Routing and hand-off views
+=============================
+
+6.1 Stages
+----------
+
+Both levels run the same stages after placement, each in an OpenROAD
+session of its own that saves a database. A stage restarts only when the
+content of a file that it reads has changed. The following table lists
+the stages and their results under ``build/BLOCK/``.
+
+============ ======================= ============================================
+Stage        Script                  Result
+============ ======================= ============================================
+6_cts        ``clock_tree.tcl``      Tree, SRAM clocks, chains, setup and hold
+                                     repair (section 4)
+7_groute     ``global_route.tcl``    Global routes, congestion report, repair on
+                                     routed wires
+8_route      ``detail_route.tcl``    Detailed routes, the router's violations
+9_final      ``final.tcl``           Fillers, database, DEF, netlist, SPEF and
+                                     timing on extracted parasitics
+9_final.gds  ``stream.py``           GDS of the routed DEF with the cell layouts
+views        ``views.tcl``           Partition LEF and Liberty (ss, tt, ff)
+eco          ``eco.tcl``             One scripted change round (section 6.5)
+============ ======================= ============================================
+
+6.2 Routing
+-----------
+
+The partition routes signals on M2 to M6 and its clock on M4 to M6. The
+top adds M7 to both. Every routing layer is derated by 25% for global
+routing. Global routing must end without overflow, because the stage
+stops otherwise. Repair on the routed wires then moves cells, and their
+nets are routed again incrementally. The detailed router works from the
+global routes of the database. ASAP7 has no antenna rules, so no antenna
+repair is run.
+
+6.3 Final database
+------------------
+
+Every row is filled with the kit's filler cells of all three threshold
+flavours, because a filler must match the implant of its neighbours. No
+metal fill is added. The database and DEF are written before extraction.
+OpenRCX extracts the parasitics with the platform's rules, the kit's only
+set, which serve every corner. Timing is then reported with the SPEF read
+for each corner.
+
+The GDS is streamed from the DEF by KLayout with the kit's layer map, and
+merged with the kit's cell layouts (LVT, RVT and SLVT). Every LEF is given
+by its full path, because the technology file's own paths count from the
+DEF's folder and a miss only drops the vias with a warning. The kit ships
+no layout for its fakeram SRAMs, which stay empty cells. The top merges
+the partition's GDS as well.
+
+6.4 Partition views
+-------------------
+
+The partition's LEF is written by ``write_abstract_lef`` with every used
+layer blocked. Its signal pins are on M5 along the south edge and its
+supply pins on M6, both reached by the top. Its Liberty is written once
+for each corner (ss, tt and ff), each in an OpenROAD session that loads
+only that corner, because with several loaded the fast view takes the
+slow corner's clock-to-output. The constraints for the views leave out
+``set_driving_cell``, which ``write_timing_model`` would count into every
+arc. The clock pin carries the partition's insertion delay in its
+``min_clock_tree_path`` and ``max_clock_tree_path`` arcs.
+
+6.5 Changes after sign-off
+--------------------------
+
+A change is made as one scripted round on the final database
+(``make eco-BLOCK``). The round reads the extracted parasitics, removes
+the fillers, opens incremental global routing and sources
+``flow/BLOCK/eco.tcl``, which holds the change itself. As committed, that
+file repairs the last setup and hold misses. Cells that the change did not
+touch are locked while the new and resized cells are legalized. The
+wires of every net whose pins changed or moved are removed and routed
+again. If the router stops on a pin without an access point (DRT-1231) on
+a net that the change did not touch, that net is routed again as well.
+The round ends with fillers, extraction and timing, in ``eco.odb``,
+``eco.def`` and ``eco.spef``.

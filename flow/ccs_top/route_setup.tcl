@@ -12,6 +12,10 @@ set delay_cell          HB4xp67_ASAP7_75t_L
 set cluster_size        24
 set cluster_diameter    40
 set hold_margin         10
+# The top's register tree spans the whole spine, and the partitions' outputs
+# reach registers clocked up to 200 ps after them, so hold repair may add
+# buffers up to half the instance count.
+set hold_buffer_percent 50
 set balanced_clocks     {aclk clk}
 
 # ============================================================================

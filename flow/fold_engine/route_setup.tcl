@@ -12,6 +12,7 @@ set delay_cell          HB4xp67_ASAP7_75t_L
 set cluster_size        24
 set cluster_diameter    40
 set hold_margin         10
+set hold_buffer_percent 20
 set balanced_clocks     {}
 
 # ============================================================================

@@ -32,9 +32,11 @@ foreach {clock chains} $scan_chains {
     restitch_by_leaf $chains $scan_row_height
 }
 
-# Clocks that meet at synchronous crossings are balanced to each other.
+# Hardened blocks are balanced to the top's registers, and clocks that
+# meet at synchronous crossings to each other.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+balance_blocks clk ss $clock_buffer
 foreach {clock reference} $balanced_clocks {
     balance_clock $clock $reference ss $delay_cell
 }
@@ -58,7 +60,8 @@ use_slvt 1
 repair_timing -setup -skip_buffer_removal -setup_margin $setup_margin -max_utilization $max_utilization
 use_slvt 0
 use_delay_cells 1
-repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent \
+    -max_utilization $max_utilization
 use_delay_cells 0
 detailed_placement
 check_placement -verbose

@@ -193,3 +193,50 @@ proc balance_clock {clock reference corner master} {
     utl::info FLW 64 [format "%s balanced to %s with %d buffers, %.1f ps apart" $clock $reference $stage \
         [expr {[mean_clock_arrival $reference $corner] - [mean_clock_arrival $clock $corner]}]]
 }
+
+# The mean insertion delay of a hardened block at the slow corner, from
+# the clock tree path arcs of its own Liberty view.
+proc block_insertion {master} {
+    foreach lib $::env(EXTRA_LIBS_SS) {
+        set channel [open $lib]
+        set text [read $channel]
+        close $channel
+        if {![string match "*cell (\"$master\")*" $text] && ![string match "*cell(\"$master\")*" $text]} continue
+        set start [string first {pin("clk")} $text]
+        set section [string range $text $start [string first {pin(} $text [expr {$start + 5}]]]
+        set values {}
+        foreach type {min_clock_tree_path max_clock_tree_path} {
+            regexp "$type;\\s*cell_rise\\(scalar\\)\\s*.\\s*values\\(\"(\[-0-9.\]+)\"\\)" $section -> value
+            lappend values $value
+        }
+        return [expr {([lindex $values 0] + [lindex $values 1]) / 2.0}]
+    }
+    utl::error FLW 66 "No slow Liberty view of $master."
+}
+
+# The tree builder allows for a hardened block's insertion delay only
+# roughly. Each block whose registers would be clocked ahead of the top's
+# mean gets buffers ahead of its clock pin, one at a time, until its pin
+# arrival plus its insertion delay is within half a buffer of that mean.
+proc balance_blocks {clock corner master} {
+    set target [mean_clock_arrival $clock $corner]
+    foreach inst [[ord::get_db_block] getInsts] {
+        set block_master [$inst getMaster]
+        if {![$block_master isBlock] || [string match fakeram* [$block_master getName]]} continue
+        set insertion [block_insertion [$block_master getName]]
+        set pin [get_pins "[$inst getName]/clk"]
+        lassign [pin_centre [$inst findITerm clk]] x y
+        set step 0.0
+        for {set stage 0} {$stage < 24} {incr stage} {
+            set before [get_property $pin arrival_max_rise]
+            if {$target - $before - $insertion <= $step / 2} break
+            set name [$inst getName]_clock_delay_$stage
+            insert_buffer -buffer_cell $master -load_pins $pin -location [list [microns $x] [microns $y]] \
+                -buffer_name $name -net_name ${name}_net
+            estimate_parasitics -placement
+            set step [expr {[get_property $pin arrival_max_rise] - $before}]
+        }
+        utl::info FLW 66 [format "%s clocked with %d buffers, registers at %.1f ps against %.1f ps" \
+            [$inst getName] $stage [expr {[get_property $pin arrival_max_rise] + $insertion}] $target]
+    }
+}

@@ -31,7 +31,7 @@ global_route -congestion_iterations 100 -congestion_report_file $congestion -ver
 # Every repair moves cells, whose nets are routed again incrementally.
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design
+repair_design -slew_margin 10 -cap_margin 10
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion
 
@@ -41,7 +41,8 @@ use_slvt 1
 repair_timing -setup -skip_buffer_removal -setup_margin $setup_margin -max_utilization $max_utilization
 use_slvt 0
 use_delay_cells 1
-repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent \
+    -max_utilization $max_utilization
 use_delay_cells 0
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion

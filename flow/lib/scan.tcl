@@ -61,6 +61,39 @@ proc matches_any {name patterns} {
     return 0
 }
 
+# A chain's last flop drives its scan output through the port's buffer.
+# A port that the RTL ties low has no buffer, so it gets one beside it.
+proc connect_chain_output {port net} {
+    set buffer [port_buffer [$port getNet] output]
+    if {$buffer eq ""} {
+        set block [ord::get_db_block]
+        set name [regsub -all {[^A-Za-z0-9]+} [$port getName] _]
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] ${name}_buffer]
+        set output [odb::dbNet_create $block ${name}_net]
+        [$buffer findITerm Y] connect $output
+        set old [$port getNet]
+        $port disconnect
+        $port connect $output
+
+        # The tie cell that held the port low goes with its net.
+        if {$old ne "NULL" && [llength [$old getBTerms]] == 0} {
+            set iterms [$old getITerms]
+            if {[llength $iterms] == 1 && [string match TIE* [[[lindex $iterms 0] getInst] getMaster] getName]]} {
+                odb::dbInst_destroy [[lindex $iterms 0] getInst]
+            }
+            if {[llength [$old getITerms]] == 0} {
+                odb::dbNet_destroy $old
+            }
+        }
+        set box [$port getBBox]
+        $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+        $buffer setPlacementStatus PLACED
+    }
+    set input [$buffer findITerm A]
+    $input disconnect
+    $input connect $net
+}
+
 # ============================================================================
 # Flop swap
 # ============================================================================
@@ -158,16 +191,7 @@ proc stitch_chains {clock chains row_height kept} {
                 $output connect $previous
             }
         }
-        set port [$block findBTerm $out_port]
-        set buffer [port_buffer [$port getNet] output]
-        if {$buffer ne ""} {
-            set input [$buffer findITerm A]
-            $input disconnect
-            $input connect $previous
-        } else {
-            $port disconnect
-            $port connect $previous
-        }
+        connect_chain_output [$block findBTerm $out_port] $previous
         lappend lengths $chain [llength $order]
     }
     utl::info FLW 11 "Clock $clock chains (name length): $lengths"
@@ -287,16 +311,7 @@ proc restitch_by_leaf {chains row_height} {
             $si connect $previous
             set previous [[$inst findITerm QN] getNet]
         }
-        set port [$block findBTerm $out_port]
-        set buffer [port_buffer [$port getNet] output]
-        if {$buffer ne ""} {
-            set input [$buffer findITerm A]
-            $input disconnect
-            $input connect $previous
-        } else {
-            $port disconnect
-            $port connect $previous
-        }
+        connect_chain_output [$block findBTerm $out_port] $previous
     }
     utl::info FLW 13 "Chains reordered by clock leaf: $crossings leaf groups."
 }
