@@ -82,6 +82,32 @@ cells) and about 210,000 for the block as placed. No logic was added or removed 
 count. The locked size limit of the partition (42,000 planned cells, with
 synthesis allowed 1.5 times that) holds at this width.
 
+The RTL was frozen at commit ``a9d0d98``. The routed partition of run
+``fe-20`` holds 51,293 cells, with its clock tree and hold buffers. Later
+RTL changes need a reason from a report, a review or a failing test.
+
+1.3 Outline
+-----------
+
+Each level's outline is derived from the frozen RTL at 54% starting
+utilization of the partition (run ``fe-20``). The partition's cells take
+6,375.3 um2 at synthesis and its eight SRAMs 9,163.1 um2, so its core
+needs 28,774 um2, a side of 169.6 um. On the placement grid this gives a
+core side of 170.10 um (53.7% starting utilization) and, with a margin of
+1.08 um, a partition of 172.26 um square.
+
+The top holds two rows of two partitions with a 10.80 um channel between
+them, a 40.50 um spine between the rows and a 50.22 um east column for the
+packer SRAMs, inside a margin of 2.16 um. The following table gives the
+outline of each level.
+
+============ ============ ============= =============
+Level        Width (um)   Height (um)   Area (um2)
+============ ============ ============= =============
+fold_engine  172.26       172.26        29,673
+ccs_top      409.86       389.34        159,575
+============ ============ ============= =============
+
 2. Clocks and resets
 ====================
 
