@@ -36,6 +36,7 @@ top-6  ccs_top     e3a185f placed       -401.2   -8.7      0.0      not run   no
 fe-6   fold_engine e3a185f tree         failed   failed    -43.6    not run   not run 28,204      n/a
 fe-7   fold_engine e3a185f routed       -27.8    -0.1      0.0      0         0       28,204      50,082
 fe-8   fold_engine d6d6b33 routed       -25.1    -0.1      -4.8     0         0       28,386      52,850
+fe-9   fold_engine bcea3ab routed       -12.9    -0.1      -3.8     0         0       28,751      50,324
 ====== =========== ======= ============ ======== ========= ======== ========= ======= =========== ========
 
 Runs fe-4 and top-5 were made twice and gave the same figures, since the
@@ -65,6 +66,7 @@ fe-5.rst      Test pins at the partition's clock corner, with top-6 (not kept)
 fe-6.rst      First clock tree, hold repair out of buffers (failed)
 fe-7.rst      First routed partition, routing time and congestion
 fe-8.rst      Routed partition under sign-off, three faults of the flow
+fe-9.rst      Routed partition at the RTL's timing changes, hand-off views
 ============= ==================================================================
 
 3. Pictures

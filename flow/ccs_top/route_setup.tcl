@@ -22,6 +22,9 @@ set balanced_clocks     {aclk clk}
 # Routing and fill
 # ============================================================================
 
+# Repair would buffer long wires over the partitions and the channel,
+# where no cell can stand, so long wires are left to the drivers.
+set max_wire_length     1000
 set route_adjustments   {M2-M7 0.25}
 set fill_cells          {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
                          FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -62,7 +62,7 @@ proc matches_any {name patterns} {
 }
 
 # A chain's last flop drives its scan output through the port's buffer.
-# A port that the RTL ties low has no buffer, so it gets one beside it.
+# A port that the RTL ties low has no buffer, so it gets one.
 proc connect_chain_output {port net} {
     set buffer [port_buffer [$port getNet] output]
     if {$buffer eq ""} {
@@ -78,15 +78,22 @@ proc connect_chain_output {port net} {
         # The tie cell that held the port low goes with its net.
         if {$old ne "NULL" && [llength [$old getBTerms]] == 0} {
             set iterms [$old getITerms]
-            if {[llength $iterms] == 1 && [string match TIE* [[[lindex $iterms 0] getInst] getMaster] getName]]} {
+            if {[llength $iterms] == 1 && [string match TIE* [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
                 odb::dbInst_destroy [[lindex $iterms 0] getInst]
             }
             if {[llength [$old getITerms]] == 0} {
                 odb::dbNet_destroy $old
             }
         }
-        set box [$port getBBox]
-        $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+
+        # The buffer starts beside the chain's last flop, because the port
+        # may lie where no cell can stand.
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                lassign [[$iterm getInst] getLocation] x y
+                $buffer setLocation $x $y
+            }
+        }
         $buffer setPlacementStatus PLACED
     }
     set input [$buffer findITerm A]
