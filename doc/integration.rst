@@ -166,7 +166,11 @@ because their drops add. The top is allowed 2%, computed from supply
 points spaced as the chip's bumps over the block, and each partition 1%,
 computed from supply points at the via stacks where the top joins it. The
 chip must therefore place its bumps over the block at the spacing that the
-analysis assumes.
+analysis assumes. The analysis takes power bumps in a checkerboard of
+43.2 um pitch (two M9 strap pitches), each with a 16 um pad centred on an
+M9 strap of its own rail, starting 21.6 um inside the block's core. The
+partition's drop was 0.97% on VDD in run ``fe-20`` with 62.5 mW per
+partition at TT.
 
 The following table gives the SRAM power used in the analysis, at full
 rate. These are estimates.
