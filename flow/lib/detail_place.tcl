@@ -14,7 +14,57 @@ release_hold_room
 
 # Cells that global placement left on blocked sites, such as port buffers
 # at pins over the channel, are legalized before repair, so that repair
-# sees the wires that they will drive.
+# sees the wires that they will drive. Cells that global placement left
+# over a partition or in the channel above or below the spine, such as
+# the buffers of the north pins, are first moved to the spine's edge,
+# because the legalizer searches only a few rows.
+set block [ord::get_db_block]
+set partition_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && ![string match fakeram* [[$inst getMaster] getName]]} {
+        lappend partition_boxes [$inst getBBox]
+    }
+}
+if {[llength $partition_boxes] > 0} {
+    set lows {}
+    set highs {}
+    set wests {}
+    set easts {}
+    foreach box $partition_boxes {
+        lappend lows [$box yMin]
+        lappend highs [$box yMax]
+        lappend wests [$box xMin]
+        lappend easts [$box xMax]
+    }
+    set middle [expr {([tcl::mathfunc::min {*}$lows] + [tcl::mathfunc::max {*}$highs]) / 2}]
+    set spine_bottom 0
+    set spine_top [tcl::mathfunc::max {*}$highs]
+    foreach box $partition_boxes {
+        if {[$box yMax] <= $middle} {
+            set spine_bottom [expr {max($spine_bottom, [$box yMax])}]
+        } else {
+            set spine_top [expr {min($spine_top, [$box yMin])}]
+        }
+    }
+    set partitions_west [tcl::mathfunc::min {*}$wests]
+    set partitions_east [tcl::mathfunc::max {*}$easts]
+    set moved 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] ne "PLACED"} continue
+        set box [$inst getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        if {$x < $partitions_west || $x > $partitions_east || ($y > $spine_bottom && $y < $spine_top)} continue
+        set height [expr {[$box yMax] - [$box yMin]}]
+        if {$y >= $spine_top} {
+            $inst setLocation [$box xMin] [expr {$spine_top - 2 * $height}]
+        } else {
+            $inst setLocation [$box xMin] [expr {$spine_bottom + $height}]
+        }
+        incr moved
+    }
+    utl::info FLW 52 "Moved $moved cells from over the partitions to the spine."
+}
 detailed_placement
 estimate_parasitics -placement
 
