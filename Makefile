@@ -26,3 +26,11 @@ test: ci
 
 ci:
 	bash scripts/ci_checks.sh
+
+# Both levels are built first, then each gets its full sign-off run, the
+# partition first, because the top's check of levels reads its run.
+signoff: gds
+	@status=0; \
+	signoff run signoff/fold_engine.toml || status=1; \
+	signoff run signoff/ccs_top.toml || status=1; \
+	exit $$status
