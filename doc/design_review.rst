@@ -88,9 +88,10 @@ R15  A single logic budget of 830 ps ignores  serious   Budgets per path class w
      the scan flop, derates and the SRAMs'              729, 573 and 500 ps.                   class at both levels, and the
      typical-only views.                                                                       SLVT share.
 R16  M8 runs parallel to M6, so a strap over  moderate  M9 straps join the partitions' M6 pins Sign-off grid and drop checks of
-     one row misses the mirrored row's pins             through via stacks, and the            both levels. Not run yet.
-     by about 0.9 um.                                   partition's drop is taken from those
-                                                        joins.
+     one row misses the mirrored row's pins             through via stacks, and the            both levels. Partition, run
+     by about 0.9 um.                                   partition's drop is taken from those   fe-20: grid passes, drop 0.97%
+                                                        joins.                                 from the via stacks. Top: not
+                                                                                               run yet.
 ==== ======================================== ========= ====================================== ================================
 
 3. Findings on the specification
