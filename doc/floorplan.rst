@@ -367,9 +367,12 @@ Ports                                     Dir    Budget (ps) top-3 (ps)   top-5 
 The scan figures of runs top-3 and top-5 exceed the period, because the
 route from the north pins down the channel to a partition's pin edge
 (about 190 um) held no register. The top now registers each partition
-chain once on each side of the partition (``scan_in_stage`` and
-``scan_out_stage`` in the spine), so the scan budgets are set at a third
-of the period until a top with those stages is measured.
+chain once on each side of the partition, in the spine at the foot of the
+channel, so the scan budgets are set at a third of the period (300 ps).
+A placed top with those stages measured 269 ps on ``scan_in`` and 173 ps
+on ``scan_out``. The stages keep their registers' names
+(``scan_in_stage[N]_reg``), except that synthesis names the output stages
+after the ports that they drive (``scan_out[N]_reg``).
 
 6. Routing and hand-off views
 =============================

@@ -25,6 +25,9 @@ set balanced_clocks     {aclk clk}
 # Repair would buffer long wires over the partitions and the channel,
 # where no cell can stand, so long wires are left to the drivers.
 set max_wire_length     1000
+# Cells resized in the packed stations and scan stages may have to move
+# far to find a site, so legalization reaches 200 by 100 um.
+set legal_displacement  {200 100}
 set route_adjustments   {M2-M7 0.25}
 set fill_cells          {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
                          FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -21,6 +21,8 @@ set balanced_clocks     {}
 
 # Longest wire before repair buffers it, in um (empty: the tool's own)
 set max_wire_length     {}
+# Legalization reach in um after global routing (0: the placer's own)
+set legal_displacement  {0 0}
 set route_adjustments   {M2-M6 0.25}
 set fill_cells          {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
                          FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

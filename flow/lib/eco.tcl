@@ -84,21 +84,27 @@ global_route -end_incremental
 
 set report $stage_dir/eco.drc
 
-# The router can stop on a pin without an access point (DRT-1231) on a
-# net that the round did not touch. That net loses its wires too and the
+# The router can stop on pins without an access point (DRT-1231) on nets
+# that the round did not touch. Those nets lose their wires too and the
 # router runs again.
 for {set attempt 1} {1} {incr attempt} {
-    if {![catch {detailed_route -output_drc $report -verbose 1} message]} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $report -verbose 1} message]
+    set messages [utl::teeStringEnd]
+    if {!$failed} {
         break
     }
-    if {$attempt == 3 || ![regexp {No access point for ([^/ ]+)/(\S+)} $message -> inst_name pin_name]} {
+    set pins [regexp -all -inline -line {Pin (\S+)/(\S+) does not have access point} $messages]
+    if {$attempt == 3 || ![llength $pins]} {
         error $message
     }
-    set net [[[ord::get_db_block] findInst $inst_name] findITerm $pin_name]
-    set net [$net getNet]
-    utl::warn FLW 81 "Rerouting [$net getName] after: $message"
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
+    foreach {match inst_name pin_name} $pins {
+        set inst [[ord::get_db_block] findInst $inst_name]
+        set net [[$inst findITerm $pin_name] getNet]
+        utl::warn FLW 81 "Rerouting [$net getName], whose pin $inst_name/$pin_name had no access point."
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
     }
 }
 

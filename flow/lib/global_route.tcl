@@ -33,7 +33,7 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 set wire_limit [expr {$max_wire_length eq "" ? {} : [list -max_wire_length $max_wire_length]}]
 repair_design -slew_margin 10 -cap_margin 10 {*}$wire_limit
-detailed_placement
+detailed_placement -max_displacement $legal_displacement
 global_route -end_incremental -congestion_report_file $congestion
 
 estimate_parasitics -global_routing
@@ -45,7 +45,7 @@ use_delay_cells 1
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent \
     -max_utilization $max_utilization
 use_delay_cells 0
-detailed_placement
+detailed_placement -max_displacement $legal_displacement
 global_route -end_incremental -congestion_report_file $congestion
 check_placement -verbose
 
