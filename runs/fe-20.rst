@@ -42,14 +42,16 @@ Detailed routing took 34 minutes and ended with no violation.
 ===========
 
 ``signoff run signoff/fold_engine.toml`` on the result ended in SIGNOFF
-FAIL with 21 checks passed. The following table lists what failed and
-why.
+FAIL with 21 checks passed. A second full run, with the unused record
+bits and spare pins allowed and with ``--record``, ended with 22 passed
+and the misses below, which ``signoff/pending`` lists. The following
+table lists what failed in the first run and why.
 
 ================= ===============================================================
 Check             Result and cause
 ================= ===============================================================
 structure         21 unused record bits and the 16 spare configuration pins were
-                  not yet listed as allowed. Listed since, the check passes.
+                  not yet listed as allowed. The second run passes.
 rtl               63 registers and 16 traceback write-data inputs unmatched,
                   because synthesis named the band's score registers after
                   the net they drive (``flat_scores``). Equivalence passes.
@@ -58,13 +60,15 @@ slack             Setup -1.5 ps at SS on one endpoint
 clocks            Clock-pin slew 81.5 ps at TT on 15 pins behind one gate,
                   against 60 ps.
 electrical        ``scan_out[3:0]`` leave the last scan flop without a buffer.
-record            No recorded figures yet (a run with ``--record`` follows).
+record            No recorded figures yet. The second run recorded them.
 ================= ===============================================================
 
 Passed: design, bench (eleven runs), coverage (lines 99.8%, branches
 99.7%), mutants (97% of all, 85% of control), gatesim, size, equiv,
 crossings, placement, macros, grid, lvs, drc, parasitics, corners, sdc,
-constrained, exceptions, power and ir. Hold slack is +4.5 ps at FF and
+constrained, exceptions, routing, power and ir. The project's scan
+shift check passes on this database (four chains of 1,962 and 1,963, a
+512-bit pattern intact). Hold slack is +4.5 ps at FF and
 +20.3 ps at SS. Power at TT on the workload is 62.5 mW, of which 45.8 mW
 are the SRAMs' estimates. The static drop is 0.97% on VDD and 0.87% on
 VSS against 1%, fed at the via stacks of the top's M9 straps.
