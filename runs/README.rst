@@ -38,6 +38,7 @@ fe-7   fold_engine e3a185f routed       -27.8    -0.1      0.0      0         0 
 fe-8   fold_engine d6d6b33 routed       -25.1    -0.1      -4.8     0         0       28,386      52,850
 fe-9   fold_engine bcea3ab routed       -12.9    -0.1      -3.8     0         0       28,751      50,324
 fe-20  fold_engine a9d0d98 routed       -1.5     -0.0      4.5      0         0       28,934      51,293
+top-20 ccs_top     a9d0d98 tree         -112.9   -0.3      -4.9     0         not run 156,141     23,210
 ====== =========== ======= ============ ======== ========= ======== ========= ======= =========== ========
 
 Runs fe-4 and top-5 were made twice and gave the same figures, since the
@@ -69,6 +70,7 @@ fe-7.rst      First routed partition, routing time and congestion
 fe-8.rst      Routed partition under sign-off, three faults of the flow
 fe-9.rst      Routed partition at the RTL's timing changes, hand-off views
 fe-20.rst     Partition of the frozen RTL, routed, with its full sign-off run
+top-20.rst    Top of the frozen RTL on the routed partition, to the tree
 ============= ==================================================================
 
 3. Pictures
