@@ -13,6 +13,32 @@ set_propagated_clock [all_clocks]
 apply_dont_use
 set_parasitics
 
+# Repair can resize a buffer where the packed stations and scan stages
+# leave it no site within reach. Such buffers are removed, their nets
+# joined again, and legalization runs once more.
+proc legalize {reach} {
+    utl::teeStringBegin
+    set failed [catch {detailed_placement -max_displacement $reach} message]
+    set messages [utl::teeStringEnd]
+    if {!$failed} {
+        return
+    }
+    set stranded [regexp -all -inline -line {DPL-0035\]\s+(\S+)$} $messages]
+    set buffers {}
+    foreach {match name} $stranded {
+        if {![string match BUF* [get_property [get_cells $name] ref_name]]} {
+            error $message
+        }
+        lappend buffers [get_cells $name]
+    }
+    if {![llength $buffers]} {
+        error $message
+    }
+    utl::warn FLW 71 "Removing [llength $buffers] buffers without a legal site: [join [lmap cell $buffers {get_name $cell}]]"
+    remove_buffers $buffers
+    detailed_placement -max_displacement $reach
+}
+
 # ============================================================================
 # Routing
 # ============================================================================
@@ -33,7 +59,7 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 set wire_limit [expr {$max_wire_length eq "" ? {} : [list -max_wire_length $max_wire_length]}]
 repair_design -slew_margin 10 -cap_margin 10 {*}$wire_limit
-detailed_placement -max_displacement $legal_displacement
+legalize $legal_displacement
 global_route -end_incremental -congestion_report_file $congestion
 
 estimate_parasitics -global_routing
@@ -45,7 +71,7 @@ use_delay_cells 1
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent \
     -max_utilization $max_utilization
 use_delay_cells 0
-detailed_placement -max_displacement $legal_displacement
+legalize $legal_displacement
 global_route -end_incremental -congestion_report_file $congestion
 check_placement -verbose
 
