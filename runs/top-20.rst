@@ -50,8 +50,10 @@ paths by class were::
 After the tree the worst path is ``rec_ready[2]`` into ``u_eng2`` at
 -112.9 ps, where the partition's clock pin and the top's registers are
 balanced apart. The end of top chain 17 lies in the east, far from its
-north pin. Global routing left no overflow, and repair at global routing
-was still running when this record was written. Detailed routing, GDS
-and the top's sign-off run have not been run.
+north pin. Global routing left no overflow, but the stage then stopped
+in legalization after its repair (DPL-0036 on three repair buffers, such
+as ``wire18087``, in the packed trace station regions). The flow removes
+such buffers and legalizes again from commit ``5e41b29``, made after this
+run. Detailed routing, GDS and the top's sign-off run have not been run.
 
 .. image:: ccs_top_top-20_place.png
