@@ -22,7 +22,9 @@ The following table gives the specification's targets against the figures
 measured so far. The RTL is frozen at commit `a9d0d98`. The partition is
 routed and has had its full sign-off run (SIGNOFF FAIL, misses listed in
 `signoff/pending`). The top is placed on the routed partition's views and
-is being taken through routing.
+has its clock tree (run top-20). Its global routing stage stopped in
+legalization after repair, which the flow handles from commit `5e41b29`,
+so the top is not routed yet.
 
 | Target                          | Limit                        | Measured                                  | Run                | Commit  |
 |---------------------------------|------------------------------|-------------------------------------------|--------------------|---------|
