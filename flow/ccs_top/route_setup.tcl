@@ -22,9 +22,10 @@ set balanced_clocks     {aclk clk}
 # Routing and fill
 # ============================================================================
 
-# Repair would buffer long wires over the partitions and the channel,
-# where no cell can stand, so long wires are left to the drivers.
-set max_wire_length     1000
+# Slew and load repair on the global routes buffers the long wires over the
+# partitions and the channel, and its own legalization then finds no site
+# for them (DPL-0036), so the top keeps the repair of the tree stage.
+set repair_on_routes    0
 # Cells resized in the packed stations and scan stages may have to move
 # far to find a site, so legalization reaches 200 by 100 um.
 set legal_displacement  {200 100}

@@ -19,8 +19,7 @@ set balanced_clocks     {}
 # Routing and fill
 # ============================================================================
 
-# Longest wire before repair buffers it, in um (empty: the tool's own)
-set max_wire_length     {}
+set repair_on_routes    1
 # Legalization reach in um after global routing (0: the placer's own)
 set legal_displacement  {0 0}
 set route_adjustments   {M2-M6 0.25}

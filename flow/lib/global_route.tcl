@@ -57,8 +57,9 @@ global_route -congestion_iterations 100 -congestion_report_file $congestion -ver
 # Every repair moves cells, whose nets are routed again incrementally.
 estimate_parasitics -global_routing
 global_route -start_incremental
-set wire_limit [expr {$max_wire_length eq "" ? {} : [list -max_wire_length $max_wire_length]}]
-repair_design -slew_margin 10 -cap_margin 10 {*}$wire_limit
+if {$repair_on_routes} {
+    repair_design -slew_margin 10 -cap_margin 10
+}
 legalize $legal_displacement
 global_route -end_incremental -congestion_report_file $congestion
 
