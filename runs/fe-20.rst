@@ -10,7 +10,10 @@ Run fe-20 took the partition of the frozen RTL (commit ``a9d0d98``) from
 synthesis to GDS and timing views with the flow of commit ``55c14b0``, at
 eight threads, by ``make gds`` on an exported copy of that commit. The
 full sign-off run followed on the result. Its figures are the ones the
-specification and the README quote for the partition.
+specification and the README quote for the partition. The flow has since
+changed its clock tree, scan output buffers and routing stages (from
+commit ``d134b3e``), so a rebuild from a later commit gives a different
+partition, which has not been run.
 
 The stage reports read::
 
