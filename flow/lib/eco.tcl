@@ -127,3 +127,12 @@ foreach corner $corners {
 report_stage eco
 report_tns
 report_wns
+
+# A round that leaves router markers is not done: its database is kept for
+# a look, and the stage fails.
+set channel [open $report]
+set markers [regexp -all -line {^\s*violation type:} [read $channel]]
+close $channel
+if {$markers > 0} {
+    utl::error FLW 82 "The ECO round left $markers routing violations (see $report)."
+}
