@@ -37,6 +37,9 @@ fe-6   fold_engine e3a185f tree         failed   failed    -43.6    not run   no
 fe-7   fold_engine e3a185f routed       -27.8    -0.1      0.0      0         0       28,204      50,082
 fe-8   fold_engine d6d6b33 routed       -25.1    -0.1      -4.8     0         0       28,386      52,850
 fe-9   fold_engine bcea3ab routed       -12.9    -0.1      -3.8     0         0       28,751      50,324
+eco-1  fold_engine bcea3ab eco          0.0      0.0       0.0      0         513     28,751      50,372
+top-7  ccs_top     bcea3ab tree         -131.7   -1.2      -13.0    not run   not run 155,288     22,807
+top-8  ccs_top     bcea3ab global route -1004.0  -20.4     -2.6     0         not run 155,288     26,454
 fe-20  fold_engine a9d0d98 routed       -1.5     -0.0      4.5      0         0       28,934      51,293
 top-20 ccs_top     a9d0d98 tree         -112.9   -0.3      -4.9     0         not run 156,141     23,210
 ====== =========== ======= ============ ======== ========= ======== ========= ======= =========== ========
@@ -69,6 +72,9 @@ fe-6.rst      First clock tree, hold repair out of buffers (failed)
 fe-7.rst      First routed partition, routing time and congestion
 fe-8.rst      Routed partition under sign-off, three faults of the flow
 fe-9.rst      Routed partition at the RTL's timing changes, hand-off views
+top-7.rst     First top trees on routed partitions, run stage by stage
+top-8.rst     Top to GDS on the partition of fe-9, hold repair on long nets
+eco-1.rst     First ECO round on fe-9: timing met, router markers left
 fe-20.rst     Partition of the frozen RTL, routed, with its full sign-off run
 top-20.rst    Top of the frozen RTL on the routed partition, to the tree
 ============= ==================================================================
@@ -77,7 +83,10 @@ top-20.rst    Top of the frozen RTL on the routed partition, to the tree
 ===========
 
 ``fold_engine_place.png`` shows the partition of run fe-4 and
-``ccs_top_place.png`` the top of run top-5. SRAMs are green, partitions
-blue, logic yellow, registers red, buffers violet and spare gates cyan.
-They are drawn by ``flow/lib/picture.tcl`` and ``flow/lib/picture.py``
-from the placed databases.
+``ccs_top_place.png`` the top of run top-5, drawn by ``flow/lib/picture.tcl``
+and ``flow/lib/picture.py`` from the placed databases. SRAMs are green,
+partitions blue, logic yellow, registers red, buffers violet and spare
+gates cyan. ``fold_engine_route.png`` (run fe-9) and ``ccs_top_route.png``
+(run top-8) show the routed GDS on M2 to M7, drawn by
+``flow/lib/layout_picture.py``: M2 blue, M3 green, M4 yellow, M5 red,
+M6 violet and M7 cyan. The M5 and M6 grids are the supply straps.
