@@ -455,3 +455,28 @@ again. If the router stops on a pin without an access point (DRT-1231) on
 a net that the change did not touch, that net is routed again as well.
 The round ends with fillers, extraction and timing, in ``eco.odb``,
 ``eco.def`` and ``eco.spef``.
+
+6.6 Results
+-----------
+
+The following table gives the routed figures of each level, from the
+runs named, on OpenRCX parasitics at SS for setup and at SS and FF for
+hold. SRAM timing rests on typical-only views, so every slack is an
+estimate.
+
+=============================== =============== ===================
+Item                            fold_engine     ccs_top
+=============================== =============== ===================
+Run                             fe-20           top-8
+Global routing overflow         0               0
+Detailed routing (8 threads)    34 min, 0 DRC   60 markers left
+                                                after 40 min
+Setup WNS at SS (ps)            -1.5            -1,004 (global)
+Hold (ps)                       0.0             -2.6 (global)
+Cells                           51,293          26,454 (global)
+=============================== =============== ===================
+
+The top's slack at global routing is set by hold buffers that repair on
+the global routes placed at the driver end of long nets across the
+channel and the partitions. Their cause is the spread of about 200 ps of
+the top's register tree along the spine (section 4.1).

@@ -8,8 +8,7 @@ Run top-8: top routed on the partition of fe-9
 
 Run top-8 took the top of commit bcea3ab from synthesis into detailed
 routing with ``make gds``, on the routed views of run fe-9, at eight
-threads. It
-stopped three times at global routing on faults of the flow, each fixed
+threads. It stopped three times at global routing on faults of the flow, each fixed
 before the next start: repair on the routed wires resized wire buffers in
 the packed station and scan-stage regions where no site was left, and its
 own legalization failed (DPL-0036, twice), so the top now keeps the slew
