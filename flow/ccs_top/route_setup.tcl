@@ -24,7 +24,9 @@ set balanced_clocks     {aclk clk}
 
 # Slew and load repair on the global routes buffers the long wires over the
 # partitions and the channel, and its own legalization then finds no site
-# for them (DPL-0036), so the top keeps the repair of the tree stage.
+# for them (DPL-0036). Hold repair there put buffers at the driver end of
+# those wires and took setup from -114 to -1,004 ps (run top-8). The top
+# therefore keeps the tree stage's repair of both.
 set repair_on_routes    0
 # Cells resized in the packed stations and scan stages may have to move
 # far to find a site, so legalization reaches 200 by 100 um.

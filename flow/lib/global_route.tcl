@@ -68,10 +68,12 @@ global_route -start_incremental
 use_slvt 1
 repair_timing -setup -skip_buffer_removal -setup_margin $setup_margin -max_utilization $max_utilization
 use_slvt 0
-use_delay_cells 1
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent \
-    -max_utilization $max_utilization
-use_delay_cells 0
+if {$repair_on_routes} {
+    use_delay_cells 1
+    repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent \
+        -max_utilization $max_utilization
+    use_delay_cells 0
+}
 legalize $legal_displacement
 global_route -end_incremental -congestion_report_file $congestion
 check_placement -verbose
