@@ -406,8 +406,12 @@ eco          ``eco.tcl``             One scripted change round (section 6.5)
 The partition routes signals on M2 to M6 and its clock on M4 to M6. The
 top adds M7 to both. Every routing layer is derated by 25% for global
 routing. Global routing must end without overflow, because the stage
-stops otherwise. Repair on the routed wires then moves cells, and their
-nets are routed again incrementally. The detailed router works from the
+stops otherwise. In the partition, slew, load, setup and hold are then
+repaired on the routed wires, and the nets of the cells that move are
+routed again incrementally. The top repairs only setup there, because its
+long nets over the channel and the partitions leave no site for the
+buffers that slew and hold repair put on them (run top-8), and it keeps
+the hold repair of its tree stage. The detailed router works from the
 global routes of the database. ASAP7 has no antenna rules, so no antenna
 repair is run.
 
