@@ -473,14 +473,13 @@ Item                            fold_engine     ccs_top
 =============================== =============== ===================
 Run                             fe-20           top-8
 Global routing overflow         0               0
-Detailed routing (8 threads)    34 min, 0 DRC   60 markers left
-                                                after 40 min
-Setup WNS at SS (ps)            -1.5            -1,004 (global)
-Hold (ps)                       0.0             -2.6 (global)
-Cells                           51,293          26,454 (global)
+Detailed routing (8 threads)    34 min, 0 DRC   53 min, 0 DRC
+Setup WNS at SS (ps)            -1.5            -1,067.5
+Hold (ps)                       0.0             -11.3
+Cells                           51,293          26,454
 =============================== =============== ===================
 
-The top's slack at global routing is set by hold buffers that repair on
+The top's slack is set by hold buffers that repair on
 the global routes placed at the driver end of long nets across the
 channel and the partitions. Their cause is the spread of about 200 ps of
 the top's register tree along the spine (section 4.1).

@@ -39,7 +39,7 @@ fe-8   fold_engine d6d6b33 routed       -25.1    -0.1      -4.8     0         0 
 fe-9   fold_engine bcea3ab routed       -12.9    -0.1      -3.8     0         0       28,751      50,324
 eco-1  fold_engine bcea3ab eco          0.0      0.0       0.0      0         513     28,751      50,372
 top-7  ccs_top     bcea3ab tree         -131.7   -1.2      -13.0    not run   not run 155,288     22,807
-top-8  ccs_top     bcea3ab global route -1004.0  -20.4     -2.6     0         not run 155,288     26,454
+top-8  ccs_top     bcea3ab routed       -1067.5  -91.6     -11.3    0         0       155,288     26,454
 fe-20  fold_engine a9d0d98 routed       -1.5     -0.0      4.5      0         0       28,934      51,293
 top-20 ccs_top     a9d0d98 tree         -112.9   -0.3      -4.9     0         not run 156,141     23,210
 ====== =========== ======= ============ ======== ========= ======== ========= ======= =========== ========

@@ -1,13 +1,13 @@
 .. ==========================================================================
-.. top-8.rst: top routed on the partition of run fe-9
+.. top-8.rst: top to GDS on the partition of run fe-9
 .. ==========================================================================
 
 ===============================================
-Run top-8: top routed on the partition of fe-9
+Run top-8: top to GDS on the partition of fe-9
 ===============================================
 
-Run top-8 took the top of commit bcea3ab from synthesis into detailed
-routing with ``make gds``, on the routed views of run fe-9, at eight
+Run top-8 took the top of commit bcea3ab from synthesis to GDS with
+``make gds``, on the routed views of run fe-9, at eight
 threads. It stopped three times at global routing on faults of the flow, each fixed
 before the next start: repair on the routed wires resized wire buffers in
 the packed station and scan-stage regions where no site was left, and its
@@ -45,29 +45,36 @@ spread comes down to the leaf clusters.
 
 The following table follows the top through the stages.
 
-=========================== ========== ========== ==========
-Item                        placed     tree       global
-=========================== ========== ========== ==========
-Setup WNS at SS (ps)        -132.3     -113.5     -1,004.0
-Setup TNS at SS (ns)        -0.14      -1.23      -20.38
-Hold (ps)                   0.0        0.0        -2.6
-Overflow                    not run    not run    0
-Cells                       18,353     22,528     26,454
-SLVT share (%)              0.1        0.5        0.7
-=========================== ========== ========== ==========
+=========================== ========== ========== ========== ==========
+Item                        placed     tree       global     routed
+=========================== ========== ========== ========== ==========
+Setup WNS at SS (ps)        -132.3     -113.5     -1,004.0   -1,067.5
+Setup TNS at SS (ns)        -0.14      -1.23      -20.38     -91.62
+Hold (ps)                   0.0        0.0        -2.6       -11.3
+Overflow                    not run    not run    0          0
+DRC markers                 not run    not run    not run    0
+Cells                       18,353     22,528     26,454     26,454
+SLVT share (%)              0.1        0.5        0.7        0.7
+=========================== ========== ========== ========== ==========
 
 Detailed routing at eight threads brought the router's markers from 9,838
-after its first pass to 60 after 40 minutes, after which each further
-pass ran on one thread for about four minutes without gain::
+after its first pass to 60 after 40 minutes, and to none after 53 (peak
+14.9 GB), the last passes running on one thread. The GDS holds the top's
+routing, the kit's cells and the partition's GDS in all four orientations
+(191 cells, 27 via cells), with the SRAMs as empty cells::
 
     [INFO DRT-0199]   Number of violations = 9838.
-    [INFO DRT-0199]   Number of violations = 377.
     [INFO DRT-0199]   Number of violations = 60.
+    [INFO FLW-0070] Detailed routing left 0 violations.
+    [INFO FLW-0051] into_sram      -410.0  u_packer.u_queue.stage_valid_reg/QN -> u_packer.u_queue.u_bank1.u_macro/wd_in[60]
+    [INFO FLW-0051] from_input     -353.2  scan_in[9] -> scan_in_stage[9]_reg/D
 
 Cells leave out the four partitions, the SRAMs, taps and fillers.
-Placement slack is taken with ideal clocks. The top is timed with the
-partitions' Liberty views, so paths inside a partition are left out, and
-no flat timing of both levels was run.
+Placement slack is taken with ideal clocks, the routed slack on OpenRCX
+parasitics. The top is timed with the partitions' Liberty views, so paths
+inside a partition are left out, and no flat timing of both levels was
+run. After this run the top leaves out hold repair on the global routes
+too, which has not been run yet.
 
 This run's tree stage descends from a placement made before commit
 d676888 changed the placement script. Its 5_place database was rebuilt
@@ -75,7 +82,7 @@ with that script afterwards, and the stage keys were written again over
 it, so this run cannot be rebuilt from the committed flow as it stands.
 Run top-20 is the reference for the top.
 
-Not run: the final stage and GDS (detailed routing had not ended when
-this record was written), the sign-off command on the top, IR drop, flat
-timing, and the skew between ``aclk`` and ``clk`` at the crossing
-registers themselves.
+Not run: the sign-off command on the top, IR drop, flat timing, and the
+skew between ``aclk`` and ``clk`` at the crossing registers themselves.
+
+.. image:: ccs_top_route.png
