@@ -24,7 +24,10 @@ routed and has had its full sign-off run (SIGNOFF FAIL, misses listed in
 `signoff/pending`). The top is placed on the routed partition's views and
 has its clock tree (run top-20). Its global routing stage stopped in
 legalization after repair, which the flow handles from commit `5e41b29`,
-so the top is not routed yet.
+so the top of the frozen RTL is not routed yet. An earlier top (run top-8,
+on the partition of run fe-9 at commit `bcea3ab`) routed to GDS with no
+overflow or DRC, but missed setup by 1,067 ps, because hold buffers on the
+long nets across the channel and partitions stand at the drivers.
 
 | Target                          | Limit                        | Measured                                  | Run                | Commit  |
 |---------------------------------|------------------------------|-------------------------------------------|--------------------|---------|
