@@ -103,7 +103,7 @@ settings = flow/$(1)/setup.tcl flow/$(1)/route_setup.tcl
 
 # $(call routed_stages,block,directory,openroad macro,extra keys)
 define routed_stages
-$$(eval $$(call stage_key,$(1),6_cts,$(2)/5_place.odb $(CTS_LIB) $(call settings,$(1)) constraints/$(1).func.sdc $(4)))
+$$(eval $$(call stage_key,$(1),6_cts,$(2)/5_place.odb $(CTS_LIB) flow/$(1)/clock.tcl $(call settings,$(1)) constraints/$(1).func.sdc $(4)))
 $$(eval $$(call stage_key,$(1),7_groute,$(2)/6_cts.odb $(GROUTE_LIB) $(call settings,$(1)) constraints/$(1).func.sdc $(4)))
 $$(eval $$(call stage_key,$(1),8_route,$(2)/7_groute.odb $(DROUTE_LIB) $(call settings,$(1)) $(4)))
 $$(eval $$(call stage_key,$(1),9_final,$(2)/8_route.odb $(FINAL_LIB) $(call settings,$(1)) constraints/$(1).func.sdc $(4)))
