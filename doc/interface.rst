@@ -237,11 +237,13 @@ input other than ``rec_ready``. ``rec_valid`` may drop between records of a
 packet.
 
 The ``cfg_*`` inputs are static. The engine latches them at the ``clk``
-edge at which it accepts a start-of-read beat, and keeps them for that
-well. ``evt_busy`` is a level and ``evt_calls`` a count per cycle.
+edge at which it accepts a start-of-read beat, and the well keeps them
+until its last record has been emitted, while the engine takes later
+wells. ``evt_busy`` is a level and ``evt_calls`` a count per cycle.
 ``evt_pass`` and ``evt_well`` are high for one cycle per event, because
 the counters add one for every cycle in which they are high. A capped pass
-gives one ``evt_pass``.
+gives one ``evt_pass``, and a pass 1 that makes its well restart
+(*specification 7.1*) gives none.
 
 4. Resets
 =========
@@ -404,7 +406,8 @@ New well while its engine still finishes    The link stalls until the engine acc
 the previous well                           beat.
 Beat for a well whose engine is stalled     The link stalls. Later beats, errors included,
                                             wait behind it.
-AXI4-Lite reset with wells open             Open wells keep their configuration. Wells
+AXI4-Lite reset with wells open             Open wells, and wells that an engine is still
+                                            finishing, keep their configuration. Wells
                                             opened from the reset on take the reset values.
 Core reset during an AXI4-Lite transfer     The transfer completes. A counter read returns
                                             zero.

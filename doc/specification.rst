@@ -168,9 +168,10 @@ returns zero.
 
 An AXI4-Lite reset alone returns every register to its reset value and
 abandons any transfer in progress. The core continues. Each engine
-latches the configuration when it takes a well, so wells that are open
-keep the configuration that they started with, and wells that open during
-or after the reset take the reset values. With the reset value of
+latches the configuration when it takes a well (section 7.1), so wells
+that are open or still being finished keep the configuration that they
+started with, and wells that open during or after the reset take the
+reset values. With the reset value of
 ``ADAPTER_LEN`` (zero) no adapter is found, so every well opened then is
 a single subread.
 
@@ -493,7 +494,14 @@ after that edge may latch either the old or the new value.
 An engine takes one well at a time at its input. It takes the next well
 as soon as the previous well's end-of-read beat is in, so that its front
 end fills the pass buffer while its back end finishes the previous well.
-The engine latches ``cfg_*`` when it accepts a well's start-of-read beat.
+The engine latches ``cfg_*`` when it accepts a well's start-of-read beat,
+and the well keeps that configuration until its last record has been
+emitted. The front end takes its copy when it starts the well, after the
+previous well has left the adapter matcher. The back end takes its own
+copy when it starts the well, so that a later well's latch never changes
+a well that the back end is still finishing. In the frozen design the back
+end reads no configuration field, so its copy will hold only the limit of
+the late change (section 8).
 
 The calls of a well, in order, form its read. The adapter matcher (section
 7.2) finds adapter hits in the read. Each hit at read position ``h``
@@ -516,21 +524,43 @@ than 2,048 the well is a cut-subread well (section 7.8). Otherwise each
 later subread is a pass, and is aligned to the template (sections 7.3 to
 7.6). Pass numbers q count from 0 for the template. A pass is aligned to
 the template as read forward when q is even, and to its reverse
-complement when q is odd. Each pass adds 1 to q, except a capped pass,
-which adds 2.
+complement when q is odd. Each pass adds 1 to q, except a capped pass
+(below). Only the parity of q selects the strand.
 
 ======== ======================================================================
 Pass     Rule
 ======== ======================================================================
 Closed   Ended by an adapter hit. Aligned end to end: from (0, 0) to (n, m).
-Capped   More than ``floor(3m/2)`` calls. Only its first ``n = floor(3m/2)``
-         calls are aligned, as a closed pass, and the rest is dropped. It
-         counts as two passes for the strand order, and as one pass folded
-         in the header and on ``evt_pass``.
+Capped   More than ``floor(3m/2)`` calls. Only its first ``floor(3m/2)``
+         calls are aligned, as a closed pass, and the rest is dropped. With
+         c the calls of the whole subread, the dropped rest included, it
+         adds ``k = max(2, floor((2c + 3L + m) / (2(m + L))))`` to q, the
+         nearest whole number of inserts with their adapters that it holds
+         (halves rounded up). It counts as one pass folded in the header
+         and on ``evt_pass``.
 Open     Ended by the end of read, with at most ``floor(3m/2)`` calls. Its
          alignment ends at its last call with a free template end
          (section 7.4).
 ======== ======================================================================
+
+A capped pass holds adapters that the matcher missed. For example, with m
+= 400 and L = 45, a subread of 1,290 calls holds three inserts and adds 3
+to q, so the next pass is aligned forward.
+
+**Restart.** A template that holds a missed adapter is about twice as long
+as the insert, and its first full pass is then much shorter than the
+template. If pass 1 is closed and has fewer than ``floor(2m/3)`` calls, the
+well restarts its fold. The template and pass 1 are dropped, with every
+record update that pass 1 has made, and the fold continues as if the read
+began with the next subread that has calls. That subread becomes the
+template (q = 0), and if it has more than 2,048 calls only its first 2,048
+are kept, the rest being dropped like the rest of a capped pass, so a
+restart never makes a cut-subread well. The header's template length,
+pass count and distance sum count only what is folded after the restart,
+and pass 1 gives no ``evt_pass``. The rule applies again to the new
+template and its own pass 1, so a well can restart more than once. If no
+subread with calls follows pass 1, the well is emitted as a well with no
+subread that has calls (section 7.7).
 
 Each template position j (0 to m-1) has a 64-bit record. The template's
 own call at j gives the record's initial value.
@@ -767,11 +797,12 @@ well leaves free, before they are emitted.
 =========================
 
 ``ENGINE_CFG[31:16]`` is reserved and ``cfg_spare[15:0]`` is tied low, for
-a later limit on the window edit distance. The window edit distance of
-section 7.5 is computed for every window before its walk, beside the
-record accumulator. A limit of zero will mean no limit, so the design
-with ``cfg_spare`` tied low will behave as the changed design with the
-limit at zero.
+a later limit on the window edit distance. The limit will be latched with
+the well and copied to the back end like every other field (section 7.1).
+The window edit distance of section 7.5 is computed for every window
+before its walk, beside the record accumulator. A limit of zero will mean
+no limit, so the design with ``cfg_spare`` tied low will behave as the
+changed design with the limit at zero.
 
 9. Known limits
 ===============
@@ -788,7 +819,8 @@ Wells with a single subread       One record per call leaves the engine, and
                                   or more passes.
 A partial first subread           The template is shorter than the insert, so
                                   full passes exceed ``floor(3m/2)`` and are
-                                  capped, which also shifts their strand order.
+                                  capped, and each adds at least 2 to q, which
+                                  shifts their strand order.
 Adapter copies with indels        The subread ends ``L`` calls before the hit,
                                   so an adapter that lost or gained a base moves
                                   the subread's end by one call.

@@ -18,6 +18,7 @@ MAX_ADAPTER     = 48
 ENGINES         = 4
 DEFAULT_WIDTH   = 64
 SETTLE_CYCLES   = 256
+LATCH_BEATS     = 8
 
 # traceback pointers
 NONE            = 0
@@ -65,6 +66,7 @@ OP_READY        = 0x08
 OP_BOTH_RESET   = 0x09
 OP_READ_RESET   = 0x0a
 OP_RANDOM       = 0x0b
+OP_MEASURE      = 0x0c
 
 MASK32          = 0xffffffff
 
@@ -539,14 +541,41 @@ def split_read(calls, config):
     return cut_subreads(calls, hits, length)
 
 
+def restart_point(subreads, stats=None):
+    # A closed pass 1 shorter than two thirds of its template drops both, and
+    # the next subread becomes the template. This can happen again.
+    start = 0
+    if len(subreads[0][0]) > MAX_TEMPLATE:
+        return start
+    while start + 1 < len(subreads):
+        m = len(subreads[start][0]) if start == 0 else min(len(subreads[start][0]), MAX_TEMPLATE)
+        part, closed = subreads[start + 1]
+        if not closed or len(part) >= 2 * m // 3:
+            break
+        start += 2
+        tally(stats, "restarts")
+    return start
+
+
+def strand_advance(n, m, length):
+    # nearest whole number of inserts in a capped pass, halves up, at least 2
+    span = m + length
+    return max(2, (2 * n + 2 * length + span) // (2 * span))
+
+
 def fold_well(tag, calls, config, width=DEFAULT_WIDTH, stats=None):
     if stats is None:
         stats = {}
     subreads = split_read(calls, config)
+    if subreads:
+        tally(stats, "subreads", len(subreads))
+        start = restart_point(subreads, stats)
+        if start > 0:
+            subreads = [(subreads[start][0][:MAX_TEMPLATE], subreads[start][1])] + subreads[start + 1:] \
+                if start < len(subreads) else []
     if not subreads:
         tally(stats, "empty_wells")
         return [Packet(tag, 0, [header_record(tag, 0, 1, 0, 0, 0, 0, 0)])], 0
-    tally(stats, "subreads", len(subreads))
     template = subreads[0][0]
     m = len(template)
 
@@ -573,7 +602,7 @@ def fold_well(tag, calls, config, width=DEFAULT_WIDTH, stats=None):
         odd = number & 1 == 1
         if len(part) > cap:
             passes.append((part[:cap], odd, True))
-            number += 2
+            number += strand_advance(len(part), m, config.length)
             tally(stats, "capped_passes")
         else:
             passes.append((part, odd, closed))
@@ -624,6 +653,7 @@ class Folder:
         self.open = {}
         self.unknown = False
         self.idle_cycles = SETTLE_CYCLES
+        self.beats_since_start = LATCH_BEATS
         self.clear_counters()
 
     def clear_counters(self):
@@ -648,6 +678,15 @@ class Folder:
         if packets and self.drained != len(self.packets):
             raise ModelError("%s before a drain" % what)
 
+    # A start of read can wait in the four beat registers between the link
+    # and its engine, so a configuration change needs eight beats after it,
+    # or a settled link, to leave its latch alone.
+    def require_latched(self, what):
+        if self.unknown:
+            return
+        if self.beats_since_start < LATCH_BEATS and self.idle_cycles < SETTLE_CYCLES:
+            raise ModelError("%s less than %d beats after a start of read" % (what, LATCH_BEATS))
+
     # ------------------------------------------------------------------------
     # Ingress and dispatch
     # ------------------------------------------------------------------------
@@ -657,6 +696,7 @@ class Folder:
             raise ModelError("beat while the core state is unknown")
         self.idle_cycles = 0
         tag, calls, start, end = beat_fields(data)
+        self.beats_since_start = 0 if start else self.beats_since_start + 1
         if start:
             if tag in self.open:
                 self.errors[REG_ERR_REPEAT] += 1
@@ -700,11 +740,11 @@ class Folder:
                 byte_mask |= 0xff << (8 * lane)
 
         if address == REG_ENGINE_CFG:
-            self.require_settled("configuration write", packets=False)
+            self.require_latched("configuration write")
             kept = byte_mask & 0x0f3f
             self.engine_cfg = (self.engine_cfg & ~kept | value & kept) & 0x0f3f
         elif REG_ADAPTER0 <= address <= REG_ADAPTER2:
-            self.require_settled("configuration write", packets=False)
+            self.require_latched("configuration write")
             index = (address - REG_ADAPTER0) >> 2
             self.adapter[index] = (self.adapter[index] & ~byte_mask | value & byte_mask) & MASK32
         elif address == REG_CONTROL:
@@ -765,7 +805,7 @@ class Folder:
         elif operation == OP_CORE_RESET:
             self.core_reset()
         elif operation == OP_AXI_RESET:
-            self.require_settled("AXI4-Lite reset", packets=False)
+            self.require_latched("AXI4-Lite reset")
             self.axi_reset()
         elif operation == OP_DRAIN:
             self.drained = len(self.packets)
@@ -775,13 +815,13 @@ class Folder:
         elif operation == OP_READ_RESET:
             resets = data & 3
             if resets & 2:
-                self.require_settled("AXI4-Lite reset", packets=False)
+                self.require_latched("AXI4-Lite reset")
                 self.axi_reset()
             if resets & 1:
                 self.core_reset()
         elif operation == OP_RANDOM:
             self.unknown = True
-        elif operation in (OP_READY, OP_END):
+        elif operation in (OP_READY, OP_MEASURE, OP_END):
             pass
         else:
             raise ModelError("unknown operation 0x%02x" % operation)

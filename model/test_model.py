@@ -388,6 +388,122 @@ class WellTest(unittest.TestCase):
 
 
 # ============================================================================
+# Missed adapters: capped passes and restarts
+# ============================================================================
+
+MISSED = [base ^ 1 if index % 4 == 0 else base for index, base in enumerate(ADAPTER)]
+
+
+def joined_well(*subreads, closed=False):
+    # subreads given as base lists, joined by the 45-base adapter
+    bases = []
+    for index, part in enumerate(subreads):
+        bases += part
+        if index < len(subreads) - 1 or closed:
+            bases += ADAPTER
+    return bases_to_calls(bases)
+
+
+def header_fields(packets):
+    header = packets[0].records[0]
+    return header >> 52 & 0xfff, header >> 64 & 0xff, header >> 72 & 0xffff
+
+
+class MissedAdapterTest(unittest.TestCase):
+
+    def setUp(self):
+        generator = random.Random(41)
+        self.forward = [generator.randrange(4) for _ in range(400)]
+        self.reverse = [3 - base for base in reversed(self.forward)]
+
+    def fold(self, calls):
+        stats = {}
+        packets, passes = model.fold_well(1, calls, config_45(), 48, stats)
+        return packets, passes, stats
+
+    def test_strand_advance_rounds_to_nearest(self):
+        # (c + 45) / 445 inserts: 3.0, 4.0, 2.501, 2.499, below 1.5
+        self.assertEqual(model.strand_advance(1290, 400, 45), 3)
+        self.assertEqual(model.strand_advance(1735, 400, 45), 4)
+        self.assertEqual(model.strand_advance(1068, 400, 45), 3)
+        self.assertEqual(model.strand_advance(1067, 400, 45), 2)
+        self.assertEqual(model.strand_advance(601, 400, 45), 2)
+
+    def test_pass_after_three_inserts_is_forward(self):
+        # the forward pass after the merged subread adds no distance, so it is
+        # aligned to the forward template
+        merged = self.reverse + MISSED + self.forward + MISSED + self.reverse
+        self.assertEqual(len(merged), 1290)
+        before, passes, stats = self.fold(joined_well(self.forward, merged, closed=True))
+        after, passes, stats = self.fold(joined_well(self.forward, merged, self.forward, closed=True))
+        self.assertEqual((stats["capped_passes"], passes), (1, 2))
+        self.assertEqual(header_fields(after)[2], header_fields(before)[2])
+        self.assertGreater(header_fields(before)[2], 0)
+
+    def test_pass_after_two_and_a_half_inserts_is_forward(self):
+        merged = (self.reverse + MISSED + self.forward + MISSED + self.reverse)[:1068]
+        before, _, _ = self.fold(joined_well(self.forward, merged, closed=True))
+        after, _, _ = self.fold(joined_well(self.forward, merged, self.forward, closed=True))
+        self.assertEqual(header_fields(after)[2], header_fields(before)[2])
+
+    def test_restart_on_a_double_template(self):
+        # template F + adapter + R, pass 1 F: the fold restarts with R as template
+        double = self.forward + MISSED + self.reverse
+        packets, passes, stats = self.fold(joined_well(double, self.forward, self.reverse, self.forward,
+                                                       closed=True))
+        self.assertEqual(stats["restarts"], 1)
+        self.assertEqual(passes, 1)
+        self.assertEqual(header_fields(packets), (400, 1, 0))
+        counts = [record >> 32 & 0xffffff for record in packets[0].records[1:]]
+        self.assertEqual(counts, [2 << (6 * base) for base in self.reverse])
+
+    def test_restart_threshold(self):
+        # a 600-call template: floor(1200 / 3) = 400
+        template = self.forward + MISSED + self.reverse[:155]
+        for size, restarts in ((399, 1), (400, 0)):
+            packets, passes, stats = self.fold(joined_well(template, self.reverse[:size], self.forward,
+                                                           closed=True))
+            self.assertEqual(stats.get("restarts", 0), restarts)
+            self.assertEqual(header_fields(packets)[0], 400 if restarts else 600)
+
+    def test_restart_without_a_template(self):
+        packets, passes, stats = self.fold(joined_well(self.forward + MISSED + self.reverse, self.forward,
+                                                       closed=True))
+        self.assertEqual(stats["restarts"], 1)
+        self.assertEqual(passes, 0)
+        self.assertEqual(packets[0].records, [1 | 1 << 28 | 0xa << 124])
+
+    def test_restart_repeats(self):
+        double = self.forward + MISSED + self.reverse
+        packets, passes, stats = self.fold(joined_well(double, self.forward, self.reverse + MISSED + self.forward,
+                                                       self.reverse, self.forward, self.reverse))
+        self.assertEqual(stats["restarts"], 2)
+        self.assertEqual(header_fields(packets), (400, 1, 0))
+
+    def test_restart_keeps_2048_calls(self):
+        generator = random.Random(43)
+        insert = [generator.randrange(4) for _ in range(1000)]
+        reverse = [3 - base for base in reversed(insert)]
+        long_subread = reverse + MISSED + insert + MISSED + reverse
+        packets, passes, stats = self.fold(joined_well(insert + MISSED + reverse, insert, long_subread,
+                                                       insert + MISSED + reverse))
+        self.assertEqual(stats["restarts"], 1)
+        self.assertEqual(header_fields(packets)[0], 2048)
+        self.assertEqual(len(packets[0].records), 2049)
+
+    def test_no_restart_for_open_pass_or_cut_well(self):
+        double = self.forward + MISSED + self.reverse
+        packets, passes, stats = self.fold(joined_well(double, self.forward[:300]))
+        self.assertNotIn("restarts", stats)
+        self.assertEqual(header_fields(packets)[0], len(double))
+        generator = random.Random(47)
+        first = [generator.randrange(4) for _ in range(2100)]
+        packets, passes, stats = self.fold(joined_well(first, first[:100], first[:50]))
+        self.assertEqual(stats.get("cut_wells"), 1)
+        self.assertNotIn("restarts", stats)
+
+
+# ============================================================================
 # Dispatcher, registers and resets
 # ============================================================================
 
@@ -466,6 +582,29 @@ class FolderTest(unittest.TestCase):
         header = folder.packets[0].records[0]
         self.assertEqual(header >> 52 & 0xfff, 100)
         self.assertEqual(header >> 64 & 0xff, 1)
+
+    def test_configuration_change_after_a_start_of_read(self):
+        # a change needs eight beats after the last start of read; the open
+        # well keeps its adapter and the next well has none
+        folder = model.Folder()
+        adapter = config_45().adapter
+        for index in range(3):
+            folder.execute(model.OP_WRITE, model.REG_ADAPTER0 + 4 * index, adapter >> (32 * index) & 0xffffffff | 0xf << 32)
+        folder.execute(model.OP_WRITE, model.REG_ENGINE_CFG, 45 | 6 << 8 | 0xf << 32)
+        insert = random_calls(30, 33)
+        read = insert + bases_to_calls(ADAPTER) + reverse_complement(insert)
+        beats = model.well_beats(1, read)
+        for beat in beats[:8]:
+            folder.execute(model.OP_BEAT, 0, beat)
+        with self.assertRaises(model.ModelError):
+            folder.execute(model.OP_WRITE, model.REG_ENGINE_CFG, 0 | 0xf << 32)
+        for beat in beats[8:]:
+            folder.execute(model.OP_BEAT, 0, beat)
+        folder.execute(model.OP_WRITE, model.REG_ENGINE_CFG, 0 | 0xf << 32)
+        for beat in model.well_beats(2, read):
+            folder.execute(model.OP_BEAT, 0, beat)
+        self.assertEqual([packet.records[0] >> 64 & 0xff for packet in folder.packets], [1, 0])
+        self.assertEqual([packet.engine for packet in folder.packets], [0, 0])
 
     def test_core_reset_marks_in_flight(self):
         folder = model.Folder()
