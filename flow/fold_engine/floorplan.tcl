@@ -8,9 +8,8 @@ set block [ord::get_db_block]
 # Outline
 # ============================================================================
 
-# The side comes from the netlist's own area at the starting utilization.
 lassign [netlist_area] cell_area macro_area
-set side [snap_up [expr {sqrt(($cell_area + $macro_area) / $utilization)}] $grid_step]
+set side $core_side
 set die  [expr {$side + 2 * $core_margin}]
 set west $core_margin
 set east [expr {$core_margin + $side}]
@@ -18,7 +17,8 @@ set north $east
 initialize_floorplan -site asap7sc7p5t -die_area [list 0 0 $die $die] \
     -core_area [list $west $west $east $north]
 source $kit/openRoad/make_tracks.tcl
-utl::info FLW 20 [format "Cells %.1f um2, SRAMs %.1f um2, core side %.2f um" $cell_area $macro_area $side]
+utl::info FLW 20 [format "Cells %.1f um2, SRAMs %.1f um2, core side %.2f um, %.1f%% utilization" \
+    $cell_area $macro_area $side [expr {100 * ($cell_area + $macro_area) / ($side * $side)}]]
 
 # ============================================================================
 # SRAMs

@@ -44,7 +44,7 @@ set logic_dont_use {-dont_use *x*p*_ASAP7*}
 # Elaboration
 # ============================================================================
 
-set slang_args [list -D SYNTHESIS --ignore-assertions --top $block]
+set slang_args [list -D SYNTHESIS --ignore-assertions --keep-hierarchy --top $block]
 foreach {name value} $synth_parameters {
     lappend slang_args -G $name=$value
 }
@@ -59,9 +59,22 @@ hierarchy -check -top $block
 # Generic synthesis
 # ============================================================================
 
-synth -flatten -noabc -top $block
-opt -purge
+# Register arrays are mapped to flops in the same steps, and on the same
+# hierarchy, as the sign-off command reads the RTL, so that their words
+# are packed alike and each flop carries the name of its RTL register.
+yosys proc
+flatten
+synth -run coarse:fine
+opt -fast -full
+memory_map
+opt -full
+techmap
+opt -fast
+
+# Flops are named before any purge, which would hand a register's output
+# net to an alias (u_band.flat_scores for the band's scores).
 yosys rename -wire -suffix _reg {t:$_*DFF*}
+opt -purge
 
 # ============================================================================
 # Mapping
