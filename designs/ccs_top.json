@@ -81,7 +81,8 @@
       "+test=limits",
       "+test=registers",
       "+test=trace",
-      "+test=drain"
+      "+test=drain",
+      "+test=hazards"
     ]
   },
   "spec": "doc/specification.rst",

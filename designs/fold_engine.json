@@ -69,7 +69,8 @@
       "+test=limits",
       "+test=registers",
       "+test=trace",
-      "+test=drain"
+      "+test=drain",
+      "+test=hazards"
     ],
     "instance": "dut.u_eng0"
   },

@@ -51,9 +51,9 @@ Run               Contents
                   wells ending mid-pass, a missing adapter, adapters with
                   indels, 50-call insertions and deletions in every later
                   pass, short adapters with tight limits, a cut-subread
-                  well that ends on an adapter, and 40 one-call passes
-                  that saturate the header's distance sum. Each of these
-                  wells is opened once on every engine.
+                  well that ends on an adapter, and a full pass followed
+                  by 40 one-call passes that saturate the header's distance
+                  sum. Each of these wells is opened once on every engine.
 ``registers``     Register map, reserved bits, byte strobes, unmapped
                   addresses, an adapter rewrite while wells are open, and
                   single-subread wells that fill the packer queue under
@@ -62,6 +62,20 @@ Run               Contents
 ``drain``         Sustained traffic like the workload's, in which the last
                   long well is left alone on the link for its final 3,072
                   beats. Prints ``FIGURE drain_cycles_per_kbase``.
+``hazards``       Four rounds of four equal wells, each of five 2,000-base
+                  subreads, that end on the same beat (prints ``FIGURE
+                  equal_ends_cycles_per_kbase`` over these alone). A
+                  configuration write and an AXI4-Lite reset that land
+                  while the previous well's last adapter is matched, with
+                  the next well's start of read at once. A noisy pass end
+                  and a clean pass in one window. Subreads that hold
+                  two or three missed adapters, cut at the rounding points
+                  of the strand advance. Missed first adapters: a restart,
+                  two restarts in turn, a restart with no subread left, a
+                  new template of more than 2,048 calls, pass 1 one call
+                  under and at two thirds of the template, and an open
+                  pass 1. Wells with 4- to 18-base inserts on all four
+                  engines at once, then one beside three ordinary wells.
 ================= ==============================================================
 
 1.2 Throughput figure
@@ -88,8 +102,12 @@ The ``drain`` run keeps the workload as it was first generated. Its
 wells are queued without regard to their length, and 9.4% of its calls
 arrive after the last beat with four wells open. It shows the cost of a
 long well that finishes alone, and its figure is printed under its own
-name, so that it is not taken for the workload's. The following table
-gives the figures measured on the current RTL.
+name, so that it is not taken for the workload's.
+
+The ``hazards`` run measures its equal wells alone, from the first to the
+last of their beats (``MEASURE``, section 2.1). Its four wells end on the
+same beat in every round, so their tail is nil. The following table
+gives the figures measured on the frozen RTL.
 
 =============== ======== ========= ========
 Run             Calls    Tail (%)  Figure
@@ -98,12 +116,20 @@ Run             Calls    Tail (%)  Figure
 ``inserts400``  64,000   1.2       2,004
 ``inserts2000`` 68,000   1.2       2,114
 ``drain``       119,758  9.4       2,364
+``hazards``     162,588  0         2,427
 =============== ======== ========= ========
 
 The figure of ``inserts2000`` misses the target. Its link stalls for
 1,610 cycles within about 1,100 beats after an engine takes its second
 well (two of the engines change wells 135 beats apart), and for about
 320 cycles after the last beat with four wells open.
+
+The equal wells of ``hazards`` miss it further. Their packets of 2,001
+records are ready within about 800 cycles of the common end of read, and
+the packer serves them one after the other at one record per cycle. An
+engine whose packet waits cannot fold the next well's passes, so its
+pass buffer fills and ``in_ready`` falls. The link stalls for 17,331 of
+the 98,630 cycles, at most 5,626 cycles at a time.
 
 2. Test case format
 ===================
@@ -151,6 +177,8 @@ Code Name             Action
                       checked
 0x0b ``RANDOM``       ``arg`` cycles of unchecked random beats, protocol errors
                       and register reads from seed ``data[31:0]``
+0x0c ``MEASURE``      ``arg`` 1 restarts the figure's interval at the next
+                      beat, 0 ends it at the last beat accepted
 0x00 ``END``          End of the case
 ==== ================ ==========================================================
 
@@ -183,7 +211,7 @@ flight at a core reset are optional.
 ===============
 
 Line and branch coverage and the mutant bars are measured by the
-sign-off command over all eleven runs (``make coverage`` runs its coverage
+sign-off command over all twelve runs (``make coverage`` runs its coverage
 check at both levels). No coverage point is excluded.
 
 ``make four-state`` elaborates ``ccs_top`` through Yosys and simulates it
@@ -226,8 +254,45 @@ result kind                                 scores as the open evaluation before
                                             register gets the same value.
 Accumulator hazard compare inverted         Needs four updates of a pattern that walks, which
                                             are monotone within a pass, do not produce.
-Beat queue ``blocked`` held at reset        Needs a configuration write within 256 idle cycles
-                                            of a start of read, which the model's rules of
-                                            stimulus exclude.
+Beat queue ``blocked`` held at reset        Needs a configuration write between the start
+                                            and the end of read of a well of at most four
+                                            beats, which the model's rules of stimulus
+                                            exclude, because a change must come at least
+                                            eight beats after a start of read.
 =========================================== ==================================================
 
+4. Late change
+==============
+
+The late change (specification 8) is built as a patch on the frozen
+design and verified on the changed design. Its cases are planned as
+follows, each against the model with the same limit.
+
+=============================== ===============================================
+Case                            Check
+=============================== ===============================================
+Limit zero                      Every run gives the frozen design's stream.
+One noisy window                A 16-window pass whose window 9 exceeds the
+                                limit: that window writes no records, and the
+                                others accumulate.
+Two passes in one window        Limit 30, 400-base inserts. Pass 3 ends inside
+                                a window after about 60 edits, and pass 4
+                                fills the rest of the window with 2. The
+                                window's distance is 62, so neither part
+                                accumulates. The same with the two parts
+                                exchanged, and with a pass that lies wholly
+                                inside one window.
+Limit of a well being finished  The limit is lowered from 100 to 10 between
+                                two wells on one engine while the first
+                                well's last windows, at distance 20, are still
+                                to be walked. They accumulate, because the
+                                first well keeps its own limit. The same with
+                                an AXI4-Lite reset in place of the write.
+=============================== ===============================================
+
+The frozen design keeps the window's sum alone. The band adds every
+segment's end score into one 10-bit window distance, and the walker hands
+it to the accumulator once per window for the header. A gate on each
+segment's own score therefore needs the scores carried with their
+segments. On the frozen design, the ``hazards`` run checks that a noisy
+pass end and a clean pass in one window both count in the header's sum.

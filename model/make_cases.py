@@ -35,6 +35,12 @@ DIMER_PASSES        = 256
 INDEL_PASSES        = 40
 LONG_INDEL          = 50
 DELETION_PASSES     = 40
+EQUAL_INSERT        = 2000
+EQUAL_SUBREADS      = 5
+EQUAL_ROUNDS        = 4
+TINY_INSERTS        = ((4, 200), (10, 100), (14, 100), (18, 100))
+MISSED_INSERT       = 800
+CAPPED_TEMPLATE     = 400
 
 SUBSTITUTION_RATE   = 0.018
 INSERTION_RATE      = 0.016
@@ -51,11 +57,13 @@ ADAPTER_LIMIT       = 6
 ADAPTER             = "ATCTCGTAGGCATTGACCGATTGCAATCGGTCAATGCCTGATGAG"
 ADAPTER_REWRITE     = "GGATCCTTAGCACTGTACAGGTACTTGAGTCATCGCTAACCATG"
 ADAPTER_48          = "TTGACAGCTAGTCCGATACGGATCGTAAGCTTGCGATCCAGTTACGAC"
+# the adapter with every fourth base changed, far beyond any limit
+ADAPTER_MISSED      = "CTCTGGTATGCAATGAGCGAATGCCATCTGTCCATGGCTGCTGAT"
 SHORT_ADAPTERS      = (("GATTACAG", 6), ("TTGCA", 3), ("ACGGT", 1), ("CATG", 0), ("GCA", 4))
 
 BASES = "ACGT"
 
-assert len(ADAPTER) == 45 and len(ADAPTER_48) == 48
+assert len(ADAPTER) == 45 and len(ADAPTER_48) == 48 and len(ADAPTER_MISSED) == 45
 
 # ============================================================================
 # Reads
@@ -893,8 +901,11 @@ def case_limits(seed):
 
     # One-call passes over a long template book a deletion on nearly every
     # step, so that the window distances add up past the header's 65,535.
+    # A full pass comes first, because a short pass 1 would restart the fold.
     insert = edge_maker.bases(2000)
-    add(1, exact_well(case, [insert] + [edge_maker.bases(1) for _ in range(DELETION_PASSES)]),
+    calls = exact_well(case, [insert] + [edge_maker.bases(1) for _ in range(DELETION_PASSES)])
+    first_pass = edge_maker.calls(complement(insert) + adapter)
+    add(1, calls[:len(insert) + len(adapter)] + first_pass + calls[len(insert) + len(adapter):],
         lambda p, n, s: header(p) >> 72 & 0xffff == 0xffff)
 
     # ------------------------------------------------------------------------
@@ -967,6 +978,170 @@ def case_limits(seed):
 
 
 # ============================================================================
+# Hazards of the folding rules
+# ============================================================================
+
+def joined(parts):
+    bases = []
+    for part in parts:
+        bases += encode(part) if isinstance(part, str) else part
+    return bases
+
+
+def fold_check(case, calls, condition, what):
+    packets, passes, stats = case.fold(calls)
+    expect(condition(packets[0].records[0], passes, stats), "hazards: %s is not as built" % what)
+    return (case.tag(), calls)
+
+
+def template_length(header):
+    return header >> 52 & 0xfff
+
+
+# Four wells of five 2,000-base subreads, cut to one length so that they end
+# on the same beat, round after round. The figure covers these alone.
+def equal_ends(case):
+    maker = case.maker
+    adapter = encode(ADAPTER)
+    wells = []
+    for _ in range(EQUAL_ROUNDS):
+        reads = [maker.molecule(maker.bases(EQUAL_INSERT), EQUAL_SUBREADS, adapter) for _ in range(4)]
+        size = min(len(read) for read in reads)
+        for read in reads:
+            wells.append(fold_check(case, maker.calls(read[:size]), lambda h, n, s: n == EQUAL_SUBREADS - 1,
+                                    "an equal well"))
+    case.command(model.OP_MEASURE, 1)
+    case.beats(interleave(wells))
+    case.command(model.OP_MEASURE, 0)
+
+
+# Each well runs alone and ends in an adapter, so its engine is still matching
+# the adapter's last calls when the change lands, and the next well's start of
+# read follows at once. The length and limit are written first.
+def configuration_changes(case):
+    maker = case.maker
+    adapter = encode(ADAPTER)
+    rewrite = encode(ADAPTER_REWRITE)
+    first = maker.calls(maker.molecule(maker.bases(400), 4, adapter) + adapter + maker.bases(3))
+    case.beats(model.well_beats(case.tag(), first))
+    case.write(model.REG_ENGINE_CFG, 44 | 5 << 8)
+    case.configure(ADAPTER_REWRITE, length=44, limit=5)
+    second = maker.calls(maker.molecule(maker.bases(300), 4, rewrite) + rewrite + maker.bases(3))
+    case.beats(model.well_beats(case.tag(), second))
+    case.command(model.OP_AXI_RESET, 4)
+    third = maker.calls(maker.molecule(maker.bases(300), 3, rewrite))
+    case.beats(model.well_beats(case.tag(), third))
+    case.configure()
+
+
+def missed_first_adapters(case):
+    maker = case.maker
+    noisy = maker.noisy
+    missed = encode(ADAPTER_MISSED)
+    forward = maker.bases(MISSED_INSERT)
+    reverse = complement(forward)
+    wells = []
+
+    # double template, restart from the third subread
+    wells.append(fold_check(case, exact_well(case, [noisy(forward) + missed + noisy(reverse), noisy(forward),
+                                                    noisy(reverse), noisy(forward), noisy(reverse),
+                                                    noisy(forward)[:500]]),
+                            lambda h, n, s: s.get("restarts") == 1 and n == 3, "a restart"))
+
+    # the short pass 1 ends the read, so nothing is left to fold
+    wells.append(fold_check(case, exact_well(case, [noisy(forward) + missed + noisy(reverse), noisy(forward)],
+                                             closed=True),
+                            lambda h, n, s: s.get("restarts") == 1 and template_length(h) == 0,
+                            "a restart without a template"))
+
+    # two missed first adapters in turn
+    wells.append(fold_check(case, exact_well(case, [noisy(forward) + missed + noisy(reverse), noisy(forward),
+                                                    noisy(reverse) + missed + noisy(forward), noisy(reverse),
+                                                    noisy(forward), noisy(reverse), noisy(forward)]),
+                            lambda h, n, s: s.get("restarts") == 2 and n == 2, "a second restart"))
+
+    # a new template past 2,048 calls keeps its first 2,048
+    wells.append(fold_check(case, exact_well(case, [noisy(forward) + missed + noisy(reverse), noisy(forward),
+                                                    reverse + missed + forward + missed + reverse,
+                                                    forward + missed + reverse, forward]),
+                            lambda h, n, s: s.get("restarts") == 1 and template_length(h) == 2048 and n == 2,
+                            "a restart on a long subread"))
+
+    # pass 1 just under and at two thirds of a 600-call template
+    short = maker.bases(400)
+    template = short + missed + complement(short)[:155]
+    for size, restarts in ((399, 1), (400, None)):
+        wells.append(fold_check(case, exact_well(case, [template, complement(short)[:size], short,
+                                                        complement(short), short]),
+                                (lambda count: lambda h, n, s: s.get("restarts") == count)(restarts),
+                                "pass 1 of %d calls" % size))
+
+    # a short pass 1 that the read ends is folded as it is
+    wells.append(fold_check(case, exact_well(case, [noisy(forward) + missed + noisy(reverse),
+                                                    noisy(forward)[:600]]),
+                            lambda h, n, s: "restarts" not in s and template_length(h) > 1600 and n == 1,
+                            "an open pass 1"))
+    case.beats(interleave(wells))
+
+
+def missed_adapters(case):
+    maker = case.maker
+    noisy = maker.noisy
+    missed = encode(ADAPTER_MISSED)
+    forward = maker.bases(CAPPED_TEMPLATE)
+    reverse = complement(forward)
+    triple = reverse + missed + forward + missed + reverse
+    quadruple = triple + missed + forward
+    wells = []
+    for merged, strands in ((triple, 3), (quadruple, 4), (triple[:1068], 3), (triple[:1067], 2), (triple[:601], 2)):
+        later = [noisy(forward) if (1 + strands + index) % 2 == 0 else noisy(reverse) for index in range(3)]
+        wells.append(fold_check(case, exact_well(case, [forward, merged] + later),
+                                lambda h, n, s: s.get("capped_passes") == 1 and n == 4, "a capped pass"))
+    case.beats(interleave(wells))
+
+
+# Each pass takes a few steps of the band but a full adapter of calls, first
+# on all four engines at once, then beside three ordinary wells.
+def short_inserts(case):
+    maker = case.maker
+    adapter = encode(ADAPTER)
+    wells = [(case.tag(), maker.calls(maker.molecule(maker.bases(size), passes, adapter)))
+             for size, passes in TINY_INSERTS]
+    case.beats(interleave(wells))
+    wells = [(case.tag(), maker.calls(maker.molecule(maker.bases(10), 60, adapter)))]
+    wells += case.traffic(3, (400, 400), subreads=(4, 6))
+    case.beats(interleave(wells))
+
+
+# A noisy pass end and a clean pass share a window: the window's distance
+# is the sum of both segments' end scores, not the pick's alone.
+def shared_windows(case):
+    maker = case.maker
+    forward = maker.bases(400)
+    reverse = complement(forward)
+    noisy_end = list(reverse)
+    for index in range(200, 400, 3):
+        noisy_end[index] ^= 1
+    wells = [fold_check(case, exact_well(case, [forward, reverse, forward, noisy_end, forward, reverse]),
+                        lambda h, n, s: h >> 72 & 0xffff >= 60 and n == 5, "a noisy pass end")]
+    case.beats(interleave(wells))
+
+
+HAZARDS = (equal_ends, configuration_changes, short_inserts, shared_windows, missed_adapters,
+           missed_first_adapters)
+
+
+def case_hazards(seed, name="hazards", parts=HAZARDS):
+    case = Case(name, seed)
+    case.ready()
+    case.configure()
+    for part in parts:
+        part(case)
+    case.finish()
+    return case
+
+
+# ============================================================================
 # Main
 # ============================================================================
 
@@ -982,6 +1157,7 @@ CASES = {
     "registers":    (case_registers, 909),
     "trace":        (case_trace, 1010),
     "drain":        (case_drain, 101),
+    "hazards":      (case_hazards, 1111),
 }
 
 

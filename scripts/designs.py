@@ -23,7 +23,7 @@ bench = [path for path in sources("tb") if "/ccs_tb" in path]
 bench = [path for path in bench if path.endswith("ccs_tb.sv")] + [path for path in bench if not path.endswith("ccs_tb.sv")]
 
 runs = ["workload", "inserts400", "inserts2000", "errors", "core_reset", "axi_reset",
-        "resets", "limits", "registers", "trace", "drain"]
+        "resets", "limits", "registers", "trace", "drain", "hazards"]
 plusargs = [f"+test={run}" for run in runs]
 
 lineage = {"kind": "own", "documents": []}

@@ -31,6 +31,7 @@ module ccs_tb;
   localparam logic [7:0] OpBothReset = 8'h09;
   localparam logic [7:0] OpReadReset = 8'h0a;
   localparam logic [7:0] OpRandom    = 8'h0b;
+  localparam logic [7:0] OpMeasure   = 8'h0c;
 
   // ==========================================================================
   // Design under test
@@ -328,6 +329,7 @@ module ccs_tb;
   longint       first_beat_cycle = -1;
   longint       last_beat_cycle  = -1;
   longint       measured_calls   = 0;
+  bit           measuring        = 1'b1;
   longint       beats_accepted   = 0;
 
   function automatic void check_ingress();
@@ -560,6 +562,8 @@ module ccs_tb;
   endfunction
 
   function automatic void count_beat();
+    if (!measuring)
+      return;
     if (first_beat_cycle < 0)
       first_beat_cycle = cycle;
     last_beat_cycle = cycle;
@@ -778,6 +782,17 @@ module ccs_tb;
         return !axi_busy;
       end
 
+      // The figure's interval restarts at the next beat, or ends.
+      OpMeasure: begin
+        measuring = argument[0];
+        if (measuring) begin
+          first_beat_cycle = -1;
+          last_beat_cycle  = -1;
+          measured_calls   = 0;
+        end
+        return 1'b1;
+      end
+
       OpEnd: begin
         if (phase == 0) begin
           if (stream_required_left != 0 || stream_quiet_cycles < QuietCycles)
@@ -870,6 +885,8 @@ module ccs_tb;
       figure_name = "cycles_per_kbase";
     else if (test_name == "drain")
       figure_name = "drain_cycles_per_kbase";
+    else if (test_name == "hazards")
+      figure_name = "equal_ends_cycles_per_kbase";
     $display("ccs_tb: %0d clk cycles, %0d beats in, %0d stream beats, %0d trace words, %0d AXI4-Lite transfers (%0d cut by a reset)",
              cycle, beats_accepted, stream_beats, trace_words, axi_transfers, axi_abandoned);
     if (figure_name != "" && measured_calls > 0) begin
