@@ -11,12 +11,13 @@ Monsaraz-CCS circular-consensus read folder
 
 The read folder ``ccs_top`` takes polymerase reads from the basecaller,
 cuts each read at its hairpin adapters, aligns every later pass of a well
-to the well's first pass and emits one consensus record per template
-position. It contains four instances (``u_eng0`` to ``u_eng3``) of the
-hardened partition ``fold_engine`` and the top-level units around them:
-ingress port, dispatcher, register file, performance counters, packer with
-its two-bank SRAM queue, stream port and the two stations of the
-sensor-trace bus that crosses the block from west to east.
+to the well's first pass and emits the consensus of each template
+position, four positions to a record. It contains four instances
+(``u_eng0`` to ``u_eng3``) of the hardened partition ``fold_engine`` and
+the top-level units around them: ingress port, dispatcher, register file,
+performance counters, packer with its two-bank SRAM queue, stream port and
+the two stations of the sensor-trace bus that crosses the block from west
+to east.
 
 The block is built in ASAP7 and runs at 1.1 GHz (909 ps) at the slow
 corner (SS, 0.63 V, 100 C). One folder is placed on each chip.
@@ -332,7 +333,22 @@ Bits     Width Field
 127:124  4     Type ``a``
 ======== ===== ============================================================
 
-A consensus record gives one template position.
+A consensus record gives up to four consecutive template positions, from
+position j on. Slot s (0 to 3) holds position j + s in bits ``25s+24:25s``.
+
+======== ===== ============================================================
+Bits     Width Field
+======== ===== ============================================================
+24:0     25    Slot 0, position j
+49:25    25    Slot 1, position j + 1, or zero
+74:50    25    Slot 2, position j + 2, or zero
+99:75    25    Slot 3, position j + 3, or zero
+111:100  12    First template position j, a multiple of 4
+114:112  3     Number of positions, 1 to 4
+127:124  4     Type ``1``
+======== ===== ============================================================
+
+Each slot holds the following fields, at bit offsets within the slot.
 
 ======== ===== ============================================================
 Bits     Width Field
@@ -343,9 +359,6 @@ Bits     Width Field
 22:15    8     Mean interpulse duration
 23       1     Insertion flag
 24       1     Deletion flag
-95:32    64    The accumulated record of the position (section 7.1)
-107:96   12    Template position j, from 0
-127:124  4     Type ``1``
 ======== ===== ============================================================
 
 A call record carries up to four calls of a cut subread, in read order.
@@ -754,8 +767,9 @@ value times N, and the means stay within their fields.
 -----------
 
 After the last walk of a folded well, the emitter sends one packet: the
-header and then the consensus records of positions 0 to m-1 in order. For
-each record, with base counts ``c_A .. c_T``, ``N`` their sum and ``c_max``
+header and then ``ceil(m/4)`` consensus records, which give positions 0 to
+m-1 in order, four to a record, the last record holding the rest. For each
+position, with base counts ``c_A .. c_T``, ``N`` their sum and ``c_max``
 the largest count:
 
 ============== =================================================================
@@ -770,13 +784,13 @@ Insertion flag ``2 x insertions > N``
 Deletion flag  ``2 x deletions > N``
 ============== =================================================================
 
-The header of a folded well has cut 0, last 1, piece 0, m records, the
-template length m, the number of passes aligned (template excluded) and
-the sum of the window edit distances of the well.
+The header of a folded well has cut 0, last 1, piece 0, ``ceil(m/4)``
+records, the template length m, the number of passes aligned (template
+excluded) and the sum of the window edit distances of the well.
 
-A well whose template is the only subread emits its initial records. A well
-with no subread that has calls (every call lies in adapters) emits a
-header with m equal to zero and no consensus records.
+A well whose template is the only subread emits the consensus of its
+initial records. A well with no subread that has calls (every call lies in
+adapters) emits a header with m equal to zero and no consensus records.
 
 7.8 Cut-subread wells
 ---------------------
@@ -812,11 +826,6 @@ The following limits of the folding rules are accepted as they stand.
 ================================= ==============================================
 Case                              Outcome
 ================================= ==============================================
-Wells with a single subread       One record per call leaves the engine, and
-                                  the packer takes one record per cycle, so such
-                                  wells pass at about half the link's rate.
-                                  The throughput target applies to wells of two
-                                  or more passes.
 A partial first subread           The template is shorter than the insert, so
                                   full passes exceed ``floor(3m/2)`` and are
                                   capped, and each adds at least 2 to q, which
