@@ -124,8 +124,9 @@ records ends with a half beat whose ``m_axis_tkeep`` is ``0000ffff`` and
 whose bits 255:128 are zero. Every other beat has ``m_axis_tkeep`` all
 ones. The record formats are those of specification 4.3.
 
-A folded well leaves as one packet of m + 1 records, a bare header when
-no subread has calls (m is then zero). A cut-subread well
+A folded well leaves as one packet of ``ceil(m/4) + 1`` records, its
+consensus records giving four template positions each, or as a bare
+header when no subread has calls (m is then zero). A cut-subread well
 leaves as pieces of at most 1,024 calls, each a packet of at most 257
 records. Packets of one engine leave in the order in which that engine
 finished its wells, and the order of packets from different engines is

@@ -17,6 +17,8 @@ PIECE_CALLS     = 1024
 MAX_ADAPTER     = 48
 ENGINES         = 4
 DEFAULT_WIDTH   = 64
+SLOTS           = 4
+SLOT_BITS       = 25
 SETTLE_CYCLES   = 256
 LATCH_BEATS     = 8
 
@@ -214,12 +216,7 @@ def halve(record, stats, cause):
     tally(stats, cause)
 
 
-def pack_record(record):
-    return (record[0] | record[1] << 6 | record[2] << 12 | record[3] << 18
-            | record[4] << 24 | record[5] << 29 | record[6] << 34 | record[7] << 47)
-
-
-def consensus_record(position, record):
+def consensus_slot(record):
     counts = record[0:4]
     total = sum(counts)
     largest = max(counts)
@@ -231,9 +228,18 @@ def consensus_record(position, record):
         raise ModelError("a mean kinetic value overflows its field")
     insertion = int(2 * record[INSERTIONS] > total)
     deletion = int(2 * record[DELETIONS] > total)
-    return (base | quality << 2 | mean_pulse << 8 | mean_ipd << 15
-            | insertion << 23 | deletion << 24 | pack_record(record) << 32
-            | position << 96 | TYPE_CONSENSUS << 124)
+    return base | quality << 2 | mean_pulse << 8 | mean_ipd << 15 | insertion << 23 | deletion << 24
+
+
+def consensus_records(records):
+    words = []
+    for first in range(0, len(records), SLOTS):
+        group = records[first:first + SLOTS]
+        word = first << 100 | len(group) << 112 | TYPE_CONSENSUS << 124
+        for slot, record in enumerate(group):
+            word |= consensus_slot(record) << (SLOT_BITS * slot)
+        words.append(word)
+    return words
 
 
 def header_record(tag, cut, last, piece, records, length, passes, distance):
@@ -612,8 +618,8 @@ def fold_well(tag, calls, config, width=DEFAULT_WIDTH, stats=None):
     tally(stats, "passes", len(passes))
 
     records, distance = fold_passes(template, passes, width, stats)
-    header = header_record(tag, 0, 1, 0, m, m, len(passes), distance)
-    body = [consensus_record(position, record) for position, record in enumerate(records)]
+    body = consensus_records(records)
+    header = header_record(tag, 0, 1, 0, len(body), m, len(passes), distance)
     return [Packet(tag, 0, [header] + body)], len(passes)
 
 

@@ -269,8 +269,8 @@ class FoldTest(unittest.TestCase):
         header = packets[0].records[0]
         self.assertEqual(header >> 64 & 0xff, 2)
         self.assertEqual(header >> 72 & 0xffff, 50)
-        counts = [record >> 32 & 0xffffffff for record in packets[0].records[1:]]
-        self.assertEqual(counts, [3 << (6 * (call & 3)) for call in template])
+        slots = [record >> (25 * slot) & 0xff for record in packets[0].records[1:] for slot in range(4)]
+        self.assertEqual(slots, [call & 3 | 3 << 2 for call in template])
 
     def test_saturation_of_bases(self):
         # 70 error-free passes: 63, then 32 + 1 (counts round up), then 7 more gives 40
@@ -285,8 +285,7 @@ class FoldTest(unittest.TestCase):
             counts = [40 if base == (template[position] & 3) else 0 for base in range(4)]
             self.assertEqual(record, counts + [0, 0, 395, 790])
         self.assertEqual(stats["halve_bases"], 12)
-        consensus = model.consensus_record(0, records[0])
-        self.assertEqual(consensus & 0x1ffffff, 0 | 40 << 2 | 9 << 8 | 19 << 15)
+        self.assertEqual(model.consensus_slot(records[0]), 0 | 40 << 2 | 9 << 8 | 19 << 15)
 
     def test_saturation_of_indels(self):
         record = [40, 3, 20, 0, 31, 7, 5001, 9999]
@@ -307,12 +306,19 @@ class FoldTest(unittest.TestCase):
 class WellTest(unittest.TestCase):
 
     def test_consensus_fields(self):
+        # C and G tie at 5 of 13: C, quality 0, means 76 and 153, insertions over half
         record = [3, 5, 5, 0, 7, 6, 1000, 2000]
-        word = model.consensus_record(17, record)
-        packed = 3 | 5 << 6 | 5 << 12 | 7 << 24 | 6 << 29 | 1000 << 34 | 2000 << 47
-        self.assertEqual(word, 1 | 0 << 2 | 76 << 8 | 153 << 15 | 1 << 23 | 0 << 24
-                         | packed << 32 | 17 << 96 | 1 << 124)
-        self.assertEqual(model.consensus_record(0, [0] * 8), 1 << 124)
+        slot = 1 | 0 << 2 | 76 << 8 | 153 << 15 | 1 << 23 | 0 << 24
+        self.assertEqual(model.consensus_slot(record), slot)
+        self.assertEqual(model.consensus_slot([0] * 8), 0)
+        self.assertEqual(model.consensus_slot([0, 0, 0, 9, 1, 5, 90, 180]), 3 | 9 << 2 | 10 << 8 | 20 << 15 | 1 << 24)
+
+    def test_four_positions_to_a_record(self):
+        # six positions: a full record and one of two, slots past the end zero
+        records = [[0, 0, 0, 0, 0, 0, 0, 0]] * 5 + [[0, 0, 1, 0, 0, 0, 3, 4]]
+        last = 2 | 1 << 2 | 3 << 8 | 4 << 15
+        self.assertEqual(model.consensus_records(records),
+                         [4 << 112 | 1 << 124, 4 << 100 | last << 25 | 2 << 112 | 1 << 124])
 
     def test_header_saturates(self):
         header = model.header_record(5, 0, 1, 0, 4, 4, 300, 70000)
@@ -340,9 +346,11 @@ class WellTest(unittest.TestCase):
         records = packets[0].records
         self.assertEqual(records[0] >> 64 & 0xff, 255)
         # 300 bookings after the first: 62 reach 63, the 63rd gives 32 + 1, then a
-        # halving every 31 bookings leaves 7 cycles and 20 more, so 33 + 20
-        self.assertEqual([record >> 32 & 0xffffff for record in records[1:]],
-                         [53 << (6 * base) for base in insert])
+        # halving every 31 bookings leaves 7 cycles and 20 more, so 33 + 20 of
+        # one base, which is also the quality
+        self.assertEqual(len(records), 2)
+        self.assertEqual([records[1] >> (25 * slot) & 0xff for slot in range(4)],
+                         [base | 53 << 2 for base in insert])
 
     def test_template_of_2048_folds(self):
         template = random_calls(2048, 21)
@@ -350,9 +358,9 @@ class WellTest(unittest.TestCase):
         self.assertEqual(len(packets), 1)
         header = packets[0].records[0]
         self.assertEqual(header >> 27 & 1, 0)
-        self.assertEqual(header >> 40 & 0xfff, 2048)
+        self.assertEqual(header >> 40 & 0xfff, 512)
         self.assertEqual(header >> 52 & 0xfff, 2048)
-        self.assertEqual(len(packets[0].records), 2049)
+        self.assertEqual(len(packets[0].records), 513)
 
     def test_cut_subread_pieces(self):
         first = random_calls(2049, 22)
@@ -377,13 +385,14 @@ class WellTest(unittest.TestCase):
         read = random_calls(50, 25)
         packets, passes = model.fold_well(3, read, model.WellConfig())
         self.assertEqual(passes, 0)
-        self.assertEqual(packets[0].records[0], 3 | 1 << 28 | 50 << 40 | 50 << 52 | 0xa << 124)
+        self.assertEqual(packets[0].records[0], 3 | 1 << 28 | 13 << 40 | 50 << 52 | 0xa << 124)
         expected = []
-        for position, call in enumerate(read):
-            base, pulse_width, ipd = call & 3, call >> 2 & 0x7f, call >> 9
-            packed = 1 << (6 * base) | pulse_width << 34 | ipd << 47
-            expected.append(base | 1 << 2 | pulse_width << 8 | ipd << 15 | packed << 32
-                            | position << 96 | 1 << 124)
+        for first in range(0, 50, 4):
+            word = first << 100 | min(4, 50 - first) << 112 | 1 << 124
+            for slot, call in enumerate(read[first:first + 4]):
+                base, pulse_width, ipd = call & 3, call >> 2 & 0x7f, call >> 9
+                word |= (base | 1 << 2 | pulse_width << 8 | ipd << 15) << (25 * slot)
+            expected.append(word)
         self.assertEqual(packets[0].records[1:], expected)
 
 
@@ -454,8 +463,8 @@ class MissedAdapterTest(unittest.TestCase):
         self.assertEqual(stats["restarts"], 1)
         self.assertEqual(passes, 1)
         self.assertEqual(header_fields(packets), (400, 1, 0))
-        counts = [record >> 32 & 0xffffff for record in packets[0].records[1:]]
-        self.assertEqual(counts, [2 << (6 * base) for base in self.reverse])
+        slots = [record >> (25 * slot) & 0xff for record in packets[0].records[1:] for slot in range(4)]
+        self.assertEqual(slots, [base | 2 << 2 for base in self.reverse])
 
     def test_restart_threshold(self):
         # a 600-call template: floor(1200 / 3) = 400
@@ -489,7 +498,7 @@ class MissedAdapterTest(unittest.TestCase):
                                                        insert + MISSED + reverse))
         self.assertEqual(stats["restarts"], 1)
         self.assertEqual(header_fields(packets)[0], 2048)
-        self.assertEqual(len(packets[0].records), 2049)
+        self.assertEqual(len(packets[0].records), 513)
 
     def test_no_restart_for_open_pass_or_cut_well(self):
         double = self.forward + MISSED + self.reverse
