@@ -719,10 +719,12 @@ from the pick (section 7.3). If the pick lies on step 254, the band of step
 began on step 255, the window has no pick: step 255 is dropped, and the
 next window starts that pass again from its origin.
 
-The window's edit distance is the sum of the end scores of the path
-segments that its walk follows (section 7.6): the pick's score and the
-score of each pass end cell in the window. Every score is counted from
-its segment's start at 0.
+A segment is the part of one pass's path inside one window. It runs
+back from the window's pick, or from a pass end cell in the window, to the
+window's seed or to its pass's origin, and its score is the score of the
+cell that it starts from, counted from the segment's own start at 0. The
+window's edit distance is the sum of its segments' scores. It never
+exceeds 256, because a score grows by at most one per step.
 
 7.6 Walker
 ----------
@@ -811,12 +813,21 @@ well leaves free, before they are emitted.
 =========================
 
 ``ENGINE_CFG[31:16]`` is reserved and ``cfg_spare[15:0]`` is tied low, for
-a later limit on the window edit distance. The limit will be latched with
-the well and copied to the back end like every other field (section 7.1).
-The window edit distance of section 7.5 is computed for every window
-before its walk, beside the record accumulator. A limit of zero will mean
-no limit, so the design with ``cfg_spare`` tied low will behave as the
-changed design with the limit at zero.
+a later limit on the edit distance. After the change, a segment (section
+7.5) whose score exceeds the limit books no record updates, and the other
+segments of its window book as before. Each segment is judged by its own
+score, so a noisy pass end never drops the clean start of the next pass in
+the same window, nor the reverse. The header's distance sum still counts
+every segment. A limit of zero will mean no limit, so the design with
+``cfg_spare`` tied low will behave as the changed design with the limit at
+zero.
+
+The frozen design carries each segment's score to the record accumulator
+with the segment, before its first update, and the header's sum is formed
+there from these scores. The limit will be latched with the well at its
+start-of-read beat, carried with it, and loaded into the back end's copy
+when the walker takes the well's first window, so that a later well's
+latch never changes it (section 7.1).
 
 9. Known limits
 ===============

@@ -265,34 +265,36 @@ Beat queue ``blocked`` held at reset        Needs a configuration write between 
 ==============
 
 The late change (specification 8) is built as a patch on the frozen
-design and verified on the changed design. Its cases are planned as
-follows, each against the model with the same limit.
+design and verified on the changed design, against the model run with
+``--late-change``, in which ``ENGINE_CFG[31:16]`` holds the limit. Its
+cases are planned as follows.
 
 =============================== ===============================================
 Case                            Check
 =============================== ===============================================
 Limit zero                      Every run gives the frozen design's stream.
 One noisy window                A 16-window pass whose window 9 exceeds the
-                                limit: that window writes no records, and the
-                                others accumulate.
+                                limit: that window's part of the pass books
+                                nothing, and the others accumulate.
 Two passes in one window        Limit 30, 400-base inserts. Pass 3 ends inside
                                 a window after about 60 edits, and pass 4
-                                fills the rest of the window with 2. The
-                                window's distance is 62, so neither part
+                                fills the rest of the window with 2. Pass 3's
+                                part books nothing, and pass 4's part
                                 accumulates. The same with the two parts
                                 exchanged, and with a pass that lies wholly
-                                inside one window.
+                                inside one window and exceeds the limit
+                                between two clean passes.
 Limit of a well being finished  The limit is lowered from 100 to 10 between
                                 two wells on one engine while the first
-                                well's last windows, at distance 20, are still
-                                to be walked. They accumulate, because the
-                                first well keeps its own limit. The same with
-                                an AXI4-Lite reset in place of the write.
+                                well's last windows, with segments of 20,
+                                are still to be walked. They accumulate,
+                                because the first well keeps its own limit.
+                                The same with an AXI4-Lite reset in place of
+                                the write.
 =============================== ===============================================
 
-The frozen design keeps the window's sum alone. The band adds every
-segment's end score into one 10-bit window distance, and the walker hands
-it to the accumulator once per window for the header. A gate on each
-segment's own score therefore needs the scores carried with their
-segments. On the frozen design, the ``hazards`` run checks that a noisy
-pass end and a clean pass in one window both count in the header's sum.
+The model's own tests already hold the per-segment rule: three passes in
+one window of which only the middle one exceeds the limit, and a pass
+whose noisy first window alone is dropped. On the frozen design, the
+``hazards`` run checks that a noisy pass end and a clean pass in one
+window both count in the header's sum.

@@ -413,7 +413,7 @@ class PassBand:
 # Windows and walker
 # ============================================================================
 
-def walk(band, history, seed, start, records, stats):
+def walk(band, history, seed, start, records, stats, booking=True):
     row, column = start
     m = band.m
     seed_diagonal = seed[0]
@@ -421,7 +421,7 @@ def walk(band, history, seed, start, records, stats):
         move = band.pointer(row, column, history)
         if move == NONE:
             raise ModelError("walk reached an unreachable cell")
-        if 1 <= column <= m:
+        if booking and 1 <= column <= m:
             position = m - column if band.odd else column - 1
             if move == DIAGONAL:
                 book(records[position], DIAGONAL, band.calls[row - 1], band.odd, stats)
@@ -439,8 +439,9 @@ def walk(band, history, seed, start, records, stats):
         raise ModelError("walk missed its seed")
 
 
-def fold_passes(template_calls, passes, width=DEFAULT_WIDTH, stats=None):
-    # passes: (calls, odd, closed) in read order
+def fold_passes(template_calls, passes, width=DEFAULT_WIDTH, stats=None, limit=0):
+    # passes: (calls, odd, closed) in read order; a segment that scores
+    # above a nonzero limit books nothing (the late change)
     if stats is None:
         stats = {}
     records = [initial_record(call) for call in template_calls]
@@ -466,7 +467,7 @@ def fold_passes(template_calls, passes, width=DEFAULT_WIDTH, stats=None):
             last_step_ended = end is not None
             if end is None:
                 continue
-            segments.append((band, band.history, band.seed, (end[0], end[1])))
+            segments.append((band, band.history, band.seed, (end[0], end[1]), end[2]))
             distance += end[2]
             if index == len(passes) - 1:
                 finished = True
@@ -496,9 +497,12 @@ def fold_passes(template_calls, passes, width=DEFAULT_WIDTH, stats=None):
         # walks, latest segment first
         if pick is not None:
             diagonal, top, cell = pick
-            walk(band, band.history, band.seed, (top + cell, diagonal - top - cell), records, stats)
-        for segment_band, history, seed, end in reversed(segments):
-            walk(segment_band, history, seed, end, records, stats)
+            segments.append((band, band.history, band.seed, (top + cell, diagonal - top - cell), best))
+        for segment_band, history, seed, end, score in reversed(segments):
+            booking = limit == 0 or score <= limit
+            if not booking:
+                tally(stats, "segments_dropped")
+            walk(segment_band, history, seed, end, records, stats, booking)
 
         if pick is not None:
             band.restart(*pick)
@@ -515,10 +519,11 @@ def fold_passes(template_calls, passes, width=DEFAULT_WIDTH, stats=None):
 # ============================================================================
 
 class WellConfig:
-    def __init__(self, adapter=0, adapter_len=0, adapter_limit=0):
+    def __init__(self, adapter=0, adapter_len=0, adapter_limit=0, distance_limit=0):
         self.adapter = adapter
         self.adapter_len = adapter_len
         self.adapter_limit = adapter_limit
+        self.distance_limit = distance_limit
 
     @property
     def length(self):
@@ -617,7 +622,7 @@ def fold_well(tag, calls, config, width=DEFAULT_WIDTH, stats=None):
                 tally(stats, "open_passes")
     tally(stats, "passes", len(passes))
 
-    records, distance = fold_passes(template, passes, width, stats)
+    records, distance = fold_passes(template, passes, width, stats, config.distance_limit)
     body = consensus_records(records)
     header = header_record(tag, 0, 1, 0, len(body), m, len(passes), distance)
     return [Packet(tag, 0, [header] + body)], len(passes)
@@ -635,8 +640,9 @@ class OpenWell:
 
 
 class Folder:
-    def __init__(self, width=DEFAULT_WIDTH):
+    def __init__(self, width=DEFAULT_WIDTH, late_change=False):
         self.width = width
+        self.config_bits = 0xffff0f3f if late_change else 0x0f3f
         self.stats = {}
         self.packets = []
         self.drained = 0
@@ -674,7 +680,7 @@ class Folder:
 
     def config(self):
         adapter = self.adapter[0] | self.adapter[1] << 32 | self.adapter[2] << 64
-        return WellConfig(adapter, self.engine_cfg & 0x3f, self.engine_cfg >> 8 & 0xf)
+        return WellConfig(adapter, self.engine_cfg & 0x3f, self.engine_cfg >> 8 & 0xf, self.engine_cfg >> 16)
 
     def require_settled(self, what, packets=True):
         if self.unknown:
@@ -747,8 +753,8 @@ class Folder:
 
         if address == REG_ENGINE_CFG:
             self.require_latched("configuration write")
-            kept = byte_mask & 0x0f3f
-            self.engine_cfg = (self.engine_cfg & ~kept | value & kept) & 0x0f3f
+            kept = byte_mask & self.config_bits
+            self.engine_cfg = (self.engine_cfg & ~kept | value & kept) & self.config_bits
         elif REG_ADAPTER0 <= address <= REG_ADAPTER2:
             self.require_latched("configuration write")
             index = (address - REG_ADAPTER0) >> 2
@@ -866,8 +872,8 @@ def write_hex(path, words, digits):
             handle.write("%0*x\n" % (digits, word))
 
 
-def run_stimulus(words, width=DEFAULT_WIDTH):
-    folder = Folder(width)
+def run_stimulus(words, width=DEFAULT_WIDTH, late_change=False):
+    folder = Folder(width, late_change)
     mismatches = []
     for number, word in enumerate(words):
         operation = word >> 88 & 0xff
@@ -893,9 +899,11 @@ def main():
     parser.add_argument("stimulus", help="stim.hex of a test case")
     parser.add_argument("--expect", help="write the expected packets to this file")
     parser.add_argument("--band-width", type=int, default=DEFAULT_WIDTH)
+    parser.add_argument("--late-change", action="store_true",
+                        help="ENGINE_CFG[31:16] holds the window edit distance limit")
     arguments = parser.parse_args()
 
-    folder, mismatches = run_stimulus(read_hex(arguments.stimulus), arguments.band_width)
+    folder, mismatches = run_stimulus(read_hex(arguments.stimulus), arguments.band_width, arguments.late_change)
     for line in mismatches:
         print(line)
     if arguments.expect:

@@ -397,6 +397,59 @@ class WellTest(unittest.TestCase):
 
 
 # ============================================================================
+# Late change: segments gated by their own scores
+# ============================================================================
+
+class SegmentLimitTest(unittest.TestCase):
+
+    def setUp(self):
+        generator = random.Random(51)
+        self.template = random_calls(40, 52)
+        self.reverse = reverse_complement(self.template)
+        self.forward = [make_call(call & 3, 4, 3) for call in self.template]
+        self.noisy = list(self.forward)
+        for position in range(0, 40, 2):
+            self.noisy[position] = make_call((self.forward[position] & 3) ^ 1, 4, 3)
+
+    def fold(self, passes, limit):
+        stats = {}
+        records, distance = model.fold_passes(self.template, passes, 64, stats, limit)
+        return records, distance, stats
+
+    def test_noisy_pass_between_clean_passes_in_one_window(self):
+        # three passes of 80 steps share window 0; only the middle one, at
+        # 20 substitutions, is over a limit of 10
+        passes = [(self.reverse, True, True), (self.noisy, False, True), (self.reverse, True, True)]
+        records, distance, stats = self.fold(passes, 10)
+        self.assertEqual((distance, stats["windows"], stats["segments_dropped"]), (20, 1, 1))
+        self.assertEqual([record[:6] for record in records], expected_counts(self.template, 3))
+        records, distance, stats = self.fold(passes, 20)
+        self.assertNotIn("segments_dropped", stats)
+        self.assertEqual(sum(record[0] + record[1] + record[2] + record[3] for record in records), 160)
+        self.assertEqual(self.fold(passes, 0)[0], records)
+
+    def test_pass_across_windows_is_gated_per_window(self):
+        # 30 substitutions in the first 100 columns of a 300-column pass fall
+        # in window 0; windows 1 and 2 score 0 and accumulate
+        template = random_calls(300, 53)
+        noisy = list(template)
+        for position in range(10, 100, 3):
+            noisy[position] = make_call((template[position] & 3) ^ 2, 4, 3)
+        stats = {}
+        records, distance = model.fold_passes(template, [(noisy, False, True)], 64, stats, 10)
+        self.assertEqual((distance, stats["windows"], stats["segments_dropped"]), (30, 3, 1))
+        counts = [sum(record[:4]) for record in records]
+        self.assertEqual(set(counts[:120]), {1})
+        self.assertEqual(set(counts[140:]), {2})
+
+    def test_limit_register_only_with_the_late_change(self):
+        for late_change, limit in ((False, 0), (True, 0x1e)):
+            folder = model.Folder(late_change=late_change)
+            folder.execute(model.OP_WRITE, model.REG_ENGINE_CFG, 0x001e0000 | 0xf << 32)
+            self.assertEqual(folder.config().distance_limit, limit)
+
+
+# ============================================================================
 # Missed adapters: capped passes and restarts
 # ============================================================================
 
