@@ -981,13 +981,6 @@ def case_limits(seed):
 # Hazards of the folding rules
 # ============================================================================
 
-def joined(parts):
-    bases = []
-    for part in parts:
-        bases += encode(part) if isinstance(part, str) else part
-    return bases
-
-
 def fold_check(case, calls, condition, what):
     packets, passes, stats = case.fold(calls)
     expect(condition(packets[0].records[0], passes, stats), "hazards: %s is not as built" % what)
@@ -1131,11 +1124,11 @@ HAZARDS = (equal_ends, configuration_changes, short_inserts, shared_windows, mis
            missed_first_adapters)
 
 
-def case_hazards(seed, name="hazards", parts=HAZARDS):
-    case = Case(name, seed)
+def case_hazards(seed):
+    case = Case("hazards", seed)
     case.ready()
     case.configure()
-    for part in parts:
+    for part in HAZARDS:
         part(case)
     case.finish()
     return case
