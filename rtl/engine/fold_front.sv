@@ -183,7 +183,7 @@ module fold_front (
   logic        event_close;
   logic [9:0]  event_last;
   logic [11:0] event_length;
-  logic        event_capped;
+  logic        event_flip;
   logic        event_open;
   logic        event_well_end;
   logic [9:0]  release_addr;
@@ -214,7 +214,7 @@ module fold_front (
     .event_close    (event_close),
     .event_last     (event_last),
     .event_length   (event_length),
-    .event_capped   (event_capped),
+    .event_flip     (event_flip),
     .event_open     (event_open),
     .event_well_end (event_well_end),
     .release_addr   (release_addr),
@@ -339,7 +339,7 @@ module fold_front (
     .event_close          (event_close),
     .event_last           (event_last),
     .event_length         (event_length),
-    .event_capped         (event_capped),
+    .event_flip           (event_flip),
     .event_open           (event_open),
     .event_well_end       (event_well_end),
     .release_addr         (release_addr),

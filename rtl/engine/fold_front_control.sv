@@ -12,7 +12,7 @@ module fold_front_control (
   input  logic        event_close,
   input  logic [9:0]  event_last,
   input  logic [11:0] event_length,
-  input  logic        event_capped,
+  input  logic        event_flip,
   input  logic        event_open,
   input  logic        event_well_end,
   input  logic [9:0]  release_addr,
@@ -139,7 +139,7 @@ module fold_front_control (
   logic [9:0]  head_last;
   logic [9:0]  head_after;
   logic [11:0] head_length;
-  logic        head_capped;
+  logic        head_flip;
   logic        head_open;
   logic        head_well_end;
   logic        second_close;
@@ -174,7 +174,7 @@ module fold_front_control (
   assign head_close    = head[25];
   assign head_last     = head[24:15];
   assign head_length   = head[14:3];
-  assign head_capped   = head[2];
+  assign head_flip     = head[2];
   assign head_open     = head[1];
   assign head_well_end = head[0];
   assign second_close  = second_close_q;
@@ -195,7 +195,7 @@ module fold_front_control (
     logic [25:0] value;
 
     always_ff @(posedge entry_clock) begin
-      value <= {event_close, event_last, event_length, event_capped, event_open, event_well_end};
+      value <= {event_close, event_last, event_length, event_flip, event_open, event_well_end};
     end
 
     assign event_entry[i] = value;
@@ -483,7 +483,7 @@ module fold_front_control (
     if (state == TEMPLATE && head_valid && head_close && position == head_length) begin
       length <= head_length;
     end
-    if (state == PASS_ROWS && rows_take && rows_end && !head_capped) begin
+    if (state == PASS_ROWS && rows_take && rows_end && head_flip) begin
       strand <= ~strand;
     end
   end

@@ -33,7 +33,7 @@ module fold_front_writer #(
   output logic        event_close,
   output logic [9:0]  event_last,
   output logic [11:0] event_length,
-  output logic        event_capped,
+  output logic        event_flip,
   output logic        event_open,
   output logic        event_well_end,
 
@@ -137,12 +137,16 @@ module fold_front_writer #(
   logic        closed_well_end;
   logic        closed_clock;
   logic        closed_capped;
+  logic [11:0] closed_count;
+  logic [1:0]  closed_periods;
+  logic        closed_odd;
   logic        fix_start;
   logic        rewind_apply;
   logic        rewind_pass;
   logic [11:0] rewind_length;
   logic [9:0]  rewind_kept;
   logic [9:0]  rewind_other;
+  logic [6:0]  rewind_spill;
   logic [11:0] span_length;
 
   // positions of the current subread up to the call being pushed, saturating
@@ -532,6 +536,98 @@ module fold_front_writer #(
       rewind_length <= span_length;
       rewind_kept   <= (span_length > cap) ? cap[9:0] : span_length[9:0];
       rewind_other  <= write_addr - 10'(push_reach - 7'(count));
+      rewind_spill  <= push_reach - 7'(count);
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Strand order of capped passes
+  // --------------------------------------------------------------------------
+
+  // A capped pass of n calls advances the pass number by the nearest whole
+  // number of periods (template plus adapter) in n + L, at least 2. Only
+  // its parity is kept: the calls of each subread are counted modulo the
+  // period as they leave the queue, and the rounding offset
+  // L + floor(period / 2) is added at the close as a carry against a
+  // threshold, because the period is known only after the first call of
+  // pass 1 may have been counted.
+  logic [11:0] template_calls;
+  logic [11:0] period;
+  logic        derive;
+  logic [11:0] round_limit;
+  logic        round_extra;
+  logic [11:0] period_count;
+  logic [1:0]  periods;
+  logic        periods_odd;
+  logic [11:0] period_count_next;
+  logic [1:0]  periods_next;
+  logic        periods_odd_next;
+  logic        period_start;
+  logic        period_step;
+  logic        step_wraps;
+  logic [11:0] step_count;
+  logic [12:0] spill_difference;
+  logic        spill_borrow;
+  logic [11:0] spill_count;
+  logic [11:0] period_half;
+
+  assign period_start = (kept_change == KEPT_ZERO) | (kept_change == KEPT_ONE);
+  assign period_step  = (kept_change == KEPT_ONE) | (kept_change == KEPT_STEP);
+  assign step_count   = period_start ? 12'd0 : period_count;
+  assign step_wraps   = period_start ? (period == 12'd1) : (period_count + 1'b1 == period);
+
+  always_comb begin
+    period_count_next = step_count;
+    periods_next      = period_start ? 2'd0 : periods;
+    periods_odd_next  = period_start ? 1'b0 : periods_odd;
+    if (period_step) begin
+      if (step_wraps) begin
+        period_count_next = '0;
+        periods_next      = (periods_next == 2'd3) ? 2'd3 : periods_next + 1'b1;
+        periods_odd_next  = !periods_odd_next;
+      end else begin
+        period_count_next = step_count + 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    period_count <= period_count_next;
+    periods      <= periods_next;
+    periods_odd  <= periods_odd_next;
+  end
+
+  // The adapter calls that left the queue before a rewind were counted, and
+  // are fewer than one period, so taking them back borrows at most once.
+  assign spill_difference = {1'b0, period_count} - 13'(rewind_spill);
+  assign spill_borrow     = spill_difference[12];
+  assign spill_count      = spill_borrow ? spill_difference[11:0] + period : spill_difference[11:0];
+
+  assign period_half = period >> 1;
+
+  always_ff @(posedge clk) begin
+    if (pop && !rewind && head_first) begin
+      period <= 12'hfff;
+    end else if (closed_valid && closed && phase == TEMPLATE && !(pop && head_first)) begin
+      template_calls <= closed_length;
+      period         <= closed_length + 12'(length);
+    end
+    if (!reset_n) begin
+      derive <= 1'b0;
+    end else begin
+      derive <= closed_valid && closed && phase == TEMPLATE && !(pop && head_first);
+    end
+    if (derive) begin
+      round_extra <= period_half >= template_calls;
+      round_limit <= (period_half >= template_calls) ? period + template_calls - period_half
+                                                      : template_calls - period_half;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_n & rewind & (phase == PASS) & !push_span_empty & (kept_positions != 12'hfff)) begin
+      assert (7'(kept_positions - span_length) == push_reach - 7'(count))
+        else $error("adapter calls counted before a rewind out of step");
     end
   end
 
@@ -616,13 +712,35 @@ module fold_front_writer #(
     closed_length   <= close_length;
     closed_by_end   <= close_by_end;
     closed_well_end <= well_end;
+    if (close_by_end) begin
+      closed_count   <= period_count_next;
+      closed_periods <= periods_next;
+      closed_odd     <= periods_odd_next;
+    end else if (rewind_apply) begin
+      closed_count   <= spill_count;
+      closed_periods <= periods - 2'(spill_borrow);
+      closed_odd     <= periods_odd ^ spill_borrow;
+    end else begin
+      closed_count   <= period_count;
+      closed_periods <= periods;
+      closed_odd     <= periods_odd;
+    end
   end
+
+  // whole periods in n + L + floor(period / 2)
+  logic       round_carry;
+  logic [2:0] round_periods;
+  logic       closed_flip;
+
+  assign round_carry   = closed_count >= round_limit;
+  assign round_periods = 3'(closed_periods) + 3'(round_extra) + 3'(round_carry);
+  assign closed_flip   = !closed_capped | ((closed_odd ^ round_extra ^ round_carry) & (round_periods >= 3'd2));
 
   always_ff @(posedge classify_clock) begin
     event_close    <= closed;
     event_last     <= closed_last;
     event_length   <= closed_length;
-    event_capped   <= closed_capped;
+    event_flip     <= closed_flip;
     event_open     <= closed_by_end && !closed_capped;
     event_well_end <= closed_well_end;
   end

@@ -218,10 +218,16 @@ module front_tb;
     strand = (mutate == 1) ? 1'b0 : 1'b1;
     for (int r = 1; r < starts.size(); r++) begin
       int n;
+      int advance;
       bit capped;
       n = ends[r] - starts[r] + 1;
       capped = n > cap;
-      if (capped) n = cap;
+      advance = 1;
+      if (capped) begin
+        advance = (2 * n + 2 * length + m + length) / (2 * (m + length));
+        if (advance < 2) advance = 2;
+        n = cap;
+      end
       expect_pass.push_back({1'b0, strand, 12'(m)});
       expect_template_length.push_back(12'(m));
       for (int j = 1; j <= m; j++) begin
@@ -234,7 +240,7 @@ module front_tb;
                               i == n - 1 && !capped && closed[r] == 0});
         row_calls.push_back(read_call[starts[r] + i]);
       end
-      if (!capped) strand = ~strand;
+      if (advance % 2 == 1) strand = ~strand;
     end
     expect_pass.push_back({1'b1, 1'b0, 12'd0});
   endfunction
@@ -293,7 +299,8 @@ module front_tb;
   endfunction
 
   // kind: 0 ordinary, 1 missed adapter, 2 adapter first and last,
-  // 3 adapter only, 4 long template, 5 short insert, 6 no matching
+  // 3 adapter only, 4 long template, 5 short insert, 6 no matching,
+  // 7 two adapters missed in a row, 8 partial first subread
   function automatic void build_read(int kind, int insert_length, int passes);
     logic [1:0] insert [$];
     for (int i = 0; i < insert_length; i++) insert.push_back(2'(random_below(4)));
@@ -303,7 +310,11 @@ module front_tb;
     for (int p = 0; p < passes; p++) begin
       bit partial;
       partial = (p == passes - 1) && (kind == 0) && random_below(2) == 0;
-      if (partial) begin
+      if (kind == 8 && p == 0) begin
+        logic [1:0] tail [$];
+        for (int i = random_below(insert_length); i < insert_length; i++) tail.push_back(insert[i]);
+        add_insert(tail, 1'b0, 0);
+      end else if (partial) begin
         logic [1:0] head [$];
         for (int i = 0; i < 1 + random_below(insert_length); i++) head.push_back(insert[i]);
         add_insert(head, 1'b0, 3);
@@ -311,7 +322,7 @@ module front_tb;
         add_insert(insert, p[0], (kind == 4 || p == 0) ? 0 : 4);
       end
       if (p != passes - 1 || kind == 2) begin
-        if (!(kind == 1 && p == 1)) add_adapter(random_below(4));
+        if (!((kind == 1 || kind == 7) && p == 1) && !(kind == 7 && p == 2)) add_adapter(random_below(4));
       end
     end
   endfunction
@@ -328,18 +339,22 @@ module front_tb;
   int repairs = 0;
   int marks = 0;
   int capped = 0;
+  int capped_odd = 0;
   int stalls = 0;
 
   always @(posedge clk) begin
     if (dut.u_writer.rewind) rewinds++;
     if (dut.u_writer.fix_start) repairs++;
     if (dut.u_writer.mark_now || dut.u_writer.mark_head) marks++;
-    if (dut.u_writer.event_valid && dut.u_writer.event_capped) capped++;
+    if (dut.u_writer.closed_valid && dut.u_writer.closed && dut.u_writer.closed_capped) begin
+      capped++;
+      if (dut.u_writer.closed_flip) capped_odd++;
+    end
     if (beat_valid && !beat_ready) stalls++;
     if (debug && dut.u_writer.event_valid) begin
-      $display("event close %b last %0d length %0d capped %b open %b end %b, matched hits so far",
+      $display("event close %b last %0d length %0d flip %b open %b end %b, matched hits so far",
                dut.u_writer.event_close, dut.u_writer.event_last, dut.u_writer.event_length,
-               dut.u_writer.event_capped, dut.u_writer.event_open, dut.u_writer.event_well_end);
+               dut.u_writer.event_flip, dut.u_writer.event_open, dut.u_writer.event_well_end);
     end
     if (debug > 1 && dut.u_writer.pop) begin
       $display("%0t pop first %b last %b discard %b hit %b kept %0d addr %0d discarding %b phase %0d count %0d",
@@ -627,6 +642,12 @@ module front_tb;
     well(0, 100, 5, 3, 15);
     well(1, 1000, 4, 45, 6);
     well(0, 4, 40, 45, 6);
+    well(7, 400, 6, 45, 6);
+    well(7, 20, 9, 45, 6);
+    well(7, 700, 5, 30, 4);
+    well(8, 13, 8, 45, 6);
+    well(8, 300, 5, 45, 6);
+    well(8, 60, 7, 20, 3);
 
     begin
       begin
@@ -639,8 +660,8 @@ module front_tb;
 
     $display("front: %0d wells, %0d rows, %0d template bases left", wells_sent, row_count,
              expect_template.size());
-    $display("front: %0d rewinds, %0d word repairs, %0d marked cuts, %0d capped passes, %0d stalled beats",
-             rewinds, repairs, marks, capped, stalls);
+    $display("front: %0d rewinds, %0d word repairs, %0d marked cuts, %0d capped passes (%0d odd), %0d stalled beats",
+             rewinds, repairs, marks, capped, capped_odd, stalls);
     if (errors == 0 && expect_template.size() == 0) begin
       $display("PASS front_tb");
     end else begin

@@ -45,7 +45,7 @@ build() {
   local top=$1
   shift
   mkdir -p "$work/$top"
-  verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -j 4 \
+  verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -j 4 \
     --Mdir "$work/$top/obj_dir" --top-module "$top" -o "$top" "$@" > "$work/$top/build.log" 2>&1 \
     || { echo "FAIL $top: build, see $work/$top/build.log"; exit 1; }
 }
