@@ -17,6 +17,7 @@ module fold_accumulator (
   input  logic [7:0]   upd_ipd,
   input  logic [9:0]   upd_distance,
   input  logic [7:0]   upd_passes,
+  input  logic         upd_drop,
 
   // initial records
   input  logic         init_valid,
@@ -41,6 +42,7 @@ module fold_accumulator (
   output logic         done_cut,
   output logic [7:0]   done_passes,
   output logic [15:0]  done_distance,
+  output logic         done_drop,
   output logic         piece_valid,
   input  logic         piece_ready,
   output logic [10:0]  piece_calls,
@@ -74,6 +76,7 @@ module fold_accumulator (
     logic [7:0]  ipd;
     logic [9:0]  distance;
     logic [7:0]  passes;
+    logic        drop;
   } item_t;
 
   typedef struct packed {
@@ -101,7 +104,7 @@ module fold_accumulator (
   logic  first_clock;
   logic  second_clock;
 
-  assign incoming = '{upd_kind, upd_position, upd_base, upd_pulse, upd_ipd, upd_distance, upd_passes};
+  assign incoming = '{upd_kind, upd_position, upd_base, upd_pulse, upd_ipd, upd_distance, upd_passes, upd_drop};
 
   // The entries' inputs are chosen by the count alone. An entry that is
   // loaded with an item it does not need is left unused.
@@ -686,11 +689,17 @@ module fold_accumulator (
   // ==========================================================================
 
   logic piece_push;
+  logic drop_free;
+  logic [10:0] done_words;
   logic done_load_folded;
   logic done_load_cut;
   logic [16:0] distance_wide;
 
   assign piece_push       = fill_write & fill_piece_end;
+
+  // A dropped well's words are freed when the emitter passes over it, after
+  // every older well has been read, so the ring stays in order.
+  assign drop_free        = done_valid & done_ready & done_drop;
   assign done_load_folded = take_well;
   assign done_load_cut    = init_closing & !fill_valid & init_cut_pending & !done_valid & !building;
   assign distance_wide    = {1'b0, distance_sum} + {7'd0, head.distance};
@@ -704,6 +713,8 @@ module fold_accumulator (
       done_base     <= done_load_cut ? init_base : walk_base;
       done_passes   <= head.passes;
       done_distance <= distance_sum;
+      done_drop     <= done_load_folded & head.drop;
+      done_words    <= 11'((well_length + 12'd1) >> 1);
     end
     if (done_valid & done_ready) begin
       emit_base <= done_base;
@@ -780,7 +791,7 @@ module fold_accumulator (
         fill_piece_end <= 1'b0;
         ring_tail      <= ring_tail + 10'd1;
       end
-      ring_used <= ring_used + {10'd0, fill_write} - {10'd0, emit_grant_now};
+      ring_used <= ring_used + {10'd0, fill_write} - {10'd0, emit_grant_now} - (drop_free ? done_words : 11'd0);
 
       // template complete
       if (init_closing & !fill_valid & !init_cut_pending & !building) begin
@@ -813,7 +824,7 @@ module fold_accumulator (
       end else if (done_valid & done_ready) begin
         done_valid <= 1'b0;
       end
-      outstanding <= outstanding + {1'b0, done_valid & done_ready} - {1'b0, emit_finished};
+      outstanding <= outstanding + {1'b0, done_valid & done_ready & !done_drop} - {1'b0, emit_finished};
 
       // staged calls
       if (stage_take) begin

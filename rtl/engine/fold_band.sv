@@ -28,6 +28,7 @@ module fold_band #(
   input  logic [1:0]   row_base,
   input  logic         row_last,
   input  logic         row_open,
+  input  logic         row_drop,
 
   // finished window
   output logic         win_valid,
@@ -40,6 +41,7 @@ module fold_band #(
   output logic         win_start_pass_end,
   output logic [11:0]  win_template_length,
   output logic         win_final,
+  output logic         win_drop,
   output logic [11:0]  win_call_top,
   output logic [8:0]   win_call_count,
   output logic [9:0]   win_distance,
@@ -838,6 +840,7 @@ module fold_band #(
       win_valid         <= 1'b0;
       tpl_restart       <= 1'b0;
       offer_pick        <= 1'b0;
+      win_drop          <= 1'b0;
     end else begin
       tpl_restart <= 1'b0;
 
@@ -857,6 +860,15 @@ module fold_band #(
         if (issue_kind == EVAL_END) begin
           score_end_needed <= 1'b0;
         end
+      end
+
+      // A well whose fold restarts is dropped from the arrival of its last
+      // row on, so that its pass end and its final window count nothing.
+      // The flag is taken on the row's arrival, off the band's step logic.
+      if (row_push & row_last & row_drop) begin
+        win_drop <= 1'b1;
+      end else if (offer_accept & win_final) begin
+        win_drop <= 1'b0;
       end
 
       // rows

@@ -15,6 +15,7 @@ module fold_emitter (
   input  logic         done_cut,
   input  logic [7:0]   done_passes,
   input  logic [15:0]  done_distance,
+  input  logic         done_drop,
   input  logic         piece_valid,
   output logic         piece_ready,
   input  logic [10:0]  piece_calls,
@@ -452,7 +453,7 @@ module fold_emitter (
 
       case (state)
         IDLE: begin
-          if (done_valid) begin
+          if (done_valid & !done_drop) begin
             state        <= HEADER;
             read_count   <= 10'd0;
             tag          <= done_tag;

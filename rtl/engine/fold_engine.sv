@@ -66,6 +66,7 @@ module fold_engine #(
   logic [1:0]   row_base;
   logic         row_last;
   logic         row_open;
+  logic         row_drop;
   logic         call_range_valid;
   logic         call_range_ready;
   logic [11:0]  call_range_top;
@@ -112,6 +113,7 @@ module fold_engine #(
     .row_base             (row_base),
     .row_last             (row_last),
     .row_open             (row_open),
+    .row_drop             (row_drop),
     .call_range_valid     (call_range_valid),
     .call_range_ready     (call_range_ready),
     .call_range_top       (call_range_top),
@@ -148,6 +150,7 @@ module fold_engine #(
   logic         win_start_pass_end;
   logic [11:0]  win_template_length;
   logic         win_final;
+  logic         win_drop;
   logic [11:0]  win_call_top;
   logic [8:0]   win_call_count;
   logic [9:0]   win_distance;
@@ -176,6 +179,7 @@ module fold_engine #(
     .row_base             (row_base),
     .row_last             (row_last),
     .row_open             (row_open),
+    .row_drop             (row_drop),
     .win_valid            (win_valid),
     .win_ready            (win_ready),
     .win_steps            (win_steps),
@@ -186,6 +190,7 @@ module fold_engine #(
     .win_start_pass_end   (win_start_pass_end),
     .win_template_length  (win_template_length),
     .win_final            (win_final),
+    .win_drop             (win_drop),
     .win_call_top         (win_call_top),
     .win_call_count       (win_call_count),
     .win_distance         (win_distance),
@@ -206,6 +211,7 @@ module fold_engine #(
   logic [7:0]   upd_ipd;
   logic [9:0]   upd_distance;
   logic [7:0]   upd_passes;
+  logic         upd_drop;
   logic         pass_done;
   logic         walker_busy;
 
@@ -223,6 +229,7 @@ module fold_engine #(
     .win_start_pass_end  (win_start_pass_end),
     .win_template_length (win_template_length),
     .win_final           (win_final),
+    .win_drop            (win_drop),
     .win_call_top        (win_call_top),
     .win_call_count      (win_call_count),
     .win_distance        (win_distance),
@@ -247,6 +254,7 @@ module fold_engine #(
     .upd_ipd             (upd_ipd),
     .upd_distance        (upd_distance),
     .upd_passes          (upd_passes),
+    .upd_drop            (upd_drop),
     .evt_pass            (pass_done),
     .busy                (walker_busy)
   );
@@ -262,6 +270,7 @@ module fold_engine #(
   logic         done_cut;
   logic [7:0]   done_passes;
   logic [15:0]  done_distance;
+  logic         done_drop;
   logic         piece_valid;
   logic         piece_ready;
   logic [10:0]  piece_calls;
@@ -289,6 +298,7 @@ module fold_engine #(
     .upd_ipd           (upd_ipd),
     .upd_distance      (upd_distance),
     .upd_passes        (upd_passes),
+    .upd_drop          (upd_drop),
     .init_valid        (init_valid),
     .init_ready        (init_ready),
     .init_end          (init_end),
@@ -307,6 +317,7 @@ module fold_engine #(
     .done_cut          (done_cut),
     .done_passes       (done_passes),
     .done_distance     (done_distance),
+    .done_drop         (done_drop),
     .piece_valid       (piece_valid),
     .piece_ready       (piece_ready),
     .piece_calls       (piece_calls),
@@ -331,6 +342,7 @@ module fold_engine #(
     .done_cut        (done_cut),
     .done_passes     (done_passes),
     .done_distance   (done_distance),
+    .done_drop       (done_drop),
     .piece_valid     (piece_valid),
     .piece_ready     (piece_ready),
     .piece_calls     (piece_calls),

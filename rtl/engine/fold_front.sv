@@ -31,6 +31,7 @@ module fold_front (
   output logic [1:0]   row_base,
   output logic         row_last,
   output logic         row_open,
+  output logic         row_drop,
 
   // walker
   input  logic         call_range_valid,
@@ -186,6 +187,7 @@ module fold_front (
   logic        event_flip;
   logic        event_open;
   logic        event_well_end;
+  logic        event_restart;
   logic [9:0]  release_addr;
   logic [2:0]  closes_pending;
   logic        writer_idle;
@@ -217,6 +219,7 @@ module fold_front (
     .event_flip     (event_flip),
     .event_open     (event_open),
     .event_well_end (event_well_end),
+    .event_restart  (event_restart),
     .release_addr   (release_addr),
     .next_addr      (next_addr),
     .popped         (popped),
@@ -342,6 +345,7 @@ module fold_front (
     .event_flip           (event_flip),
     .event_open           (event_open),
     .event_well_end       (event_well_end),
+    .event_restart        (event_restart),
     .release_addr         (release_addr),
     .closes_pending       (closes_pending),
     .event_room           (event_room),
@@ -391,6 +395,7 @@ module fold_front (
     .row_base             (row_base),
     .row_last             (row_last),
     .row_open             (row_open),
+    .row_drop             (row_drop),
     .call_range_valid     (call_range_valid),
     .call_range_ready     (call_range_ready),
     .call_range_top       (call_range_top),

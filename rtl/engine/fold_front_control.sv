@@ -15,6 +15,7 @@ module fold_front_control (
   input  logic        event_flip,
   input  logic        event_open,
   input  logic        event_well_end,
+  input  logic        event_restart,
   input  logic [9:0]  release_addr,
   input  logic [2:0]  closes_pending,
   output logic        event_room,
@@ -75,6 +76,7 @@ module fold_front_control (
   output logic [1:0]  row_base,
   output logic        row_last,
   output logic        row_open,
+  output logic        row_drop,
 
   // walker
   input  logic        call_range_valid,
@@ -107,7 +109,9 @@ module fold_front_control (
     TEMPLATE_END = 3'd2,
     PASS_START   = 3'd3,
     PASS_ROWS    = 3'd4,
-    CUT          = 3'd6
+    RESTART      = 3'd5,
+    CUT          = 3'd6,
+    EMPTY        = 3'd7
   } state_t;
 
   localparam int EVENTS = 8;
@@ -126,13 +130,13 @@ module fold_front_control (
   // Event queue
   // --------------------------------------------------------------------------
 
-  logic [25:0] event_entry [EVENTS];
+  logic [26:0] event_entry [EVENTS];
   logic [2:0]  event_push_ptr;
   logic [2:0]  event_pop_ptr;
   logic [3:0]  event_count;
   logic        event_pop;
   logic        event_pop_two;
-  logic [25:0] head;
+  logic [26:0] head;
   logic        head_valid;
   logic        second_valid;
   logic        head_close;
@@ -142,6 +146,7 @@ module fold_front_control (
   logic        head_flip;
   logic        head_open;
   logic        head_well_end;
+  logic        head_restart;
   logic        second_close;
   logic [9:0]  released;
   logic [9:0]  released_early;
@@ -177,6 +182,7 @@ module fold_front_control (
   assign head_flip     = head[2];
   assign head_open     = head[1];
   assign head_well_end = head[0];
+  assign head_restart  = head[26];
   assign second_close  = second_close_q;
 
   // Events from calls still between issue and the queue must always fit.
@@ -192,10 +198,10 @@ module fold_front_control (
       .gated_clk   (entry_clock)
     );
 
-    logic [25:0] value;
+    logic [26:0] value;
 
     always_ff @(posedge entry_clock) begin
-      value <= {event_close, event_last, event_length, event_flip, event_open, event_well_end};
+      value <= {event_restart, event_close, event_last, event_length, event_flip, event_open, event_well_end};
     end
 
     assign event_entry[i] = value;
@@ -313,6 +319,8 @@ module fold_front_control (
   logic        pass_exists;
   logic        well_known_end;
   logic        well_goes_on;
+  logic        restart_take;
+  logic        fold_start;
 
   assign drain_end = head_closed & (drain_addr == head_last);
   assign rows_end  = head_closed & (rows_addr == head_last);
@@ -322,6 +330,9 @@ module fold_front_control (
   assign well_goes_on   = (second_valid & second_close) | newer(released, head_after);
 
   assign pass_exists = head_closed | newer(released, next_start);
+
+  assign restart_take = (state == PASS_ROWS) & rows_take & rows_end & head_restart;
+  assign fold_start   = tag_take | restart_take;
 
   always_comb begin
     state_next    = state;
@@ -394,9 +405,30 @@ module fold_front_control (
 
       PASS_ROWS: begin
         if (rows_take && rows_end) begin
-          event_pop  = 1'b1;
-          well_owed  = head_well_end;
-          state_next = head_well_end ? IDLE : PASS_START;
+          event_pop = 1'b1;
+          if (head_restart) begin
+            well_owed  = 1'b1;
+            state_next = head_well_end ? EMPTY : RESTART;
+          end else begin
+            well_owed  = head_well_end;
+            state_next = head_well_end ? IDLE : PASS_START;
+          end
+        end
+      end
+
+      // The fold restarts from the next subread, as a new well with the
+      // same tag, after the dropped one.
+      RESTART: begin
+        drain_start = 1'b1;
+        state_next  = TEMPLATE;
+      end
+
+      EMPTY: begin
+        init_offer     = 1'b1;
+        init_end_offer = 1'b1;
+        if (init_accept) begin
+          well_owed  = 1'b1;
+          state_next = IDLE;
         end
       end
 
@@ -438,7 +470,7 @@ module fold_front_control (
       half             <= 1'b0;
     end else begin
       state <= state_next;
-      if (tag_take) begin
+      if (fold_start) begin
         half <= ~half;
       end
       if (event_pop && head_close) begin
@@ -470,10 +502,9 @@ module fold_front_control (
   end
 
   always_ff @(posedge clk) begin
-    if (tag_take) begin
+    if (fold_start) begin
       position <= '0;
       cut      <= 1'b0;
-      strand   <= 1'b1;
     end else if (drain_take && state == TEMPLATE) begin
       position <= position + 1'b1;
     end
@@ -483,7 +514,9 @@ module fold_front_control (
     if (state == TEMPLATE && head_valid && head_close && position == head_length) begin
       length <= head_length;
     end
-    if (state == PASS_ROWS && rows_take && rows_end && head_flip) begin
+    if (fold_start) begin
+      strand <= 1'b1;
+    end else if (state == PASS_ROWS && rows_take && rows_end && head_flip) begin
       strand <= ~strand;
     end
   end
@@ -567,6 +600,7 @@ module fold_front_control (
   assign row_base   = rows_base;
   assign row_last   = rows_end;
   assign row_open   = head_open & rows_end;
+  assign row_drop   = head_restart & rows_end;
 
   // --------------------------------------------------------------------------
   // Walker calls
@@ -613,7 +647,7 @@ module fold_front_control (
   assign call_data  = walk_call;
 
   always_ff @(posedge clk) begin
-    if (tag_take) begin
+    if (fold_start) begin
       first_pass <= 1'b1;
     end else if (pass_take && !pass_well_end) begin
       first_pass <= 1'b0;
@@ -671,9 +705,9 @@ module fold_front_control (
 
   always_comb begin
     case (state)
-      IDLE, PASS_START:           front_oldest = next_start;
-      PASS_ROWS:                  front_oldest = rows_addr;
-      default:                    front_oldest = drain_addr;
+      IDLE, PASS_START, RESTART, EMPTY: front_oldest = next_start;
+      PASS_ROWS:                        front_oldest = rows_addr;
+      default:                          front_oldest = drain_addr;
     endcase
   end
 

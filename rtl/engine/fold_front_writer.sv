@@ -36,6 +36,7 @@ module fold_front_writer #(
   output logic        event_flip,
   output logic        event_open,
   output logic        event_well_end,
+  output logic        event_restart,
 
   output logic [9:0]  release_addr,
   output logic [9:0]  next_addr,
@@ -291,6 +292,12 @@ module fold_front_writer #(
   // --------------------------------------------------------------------------
 
   phase_t      phase;
+  logic        first_pass;
+  logic        truncating;
+  logic        restart;
+  logic        restart_apply;
+  logic [11:0] template_kept;
+  logic [11:0] template_calls;
   logic        discarding;
   logic [11:0] kept_positions;
   logic [11:0] cap;
@@ -397,7 +404,8 @@ module fold_front_writer #(
           start_next      = addr_next;
         end
       end else begin
-        if (!(phase_now == PASS && (head_first ? cap == '0 : cap_reached))) begin
+        if (!(phase_now == PASS && (head_first ? cap == '0 : cap_reached))
+            && !(phase_now == TEMPLATE && truncating && !head_first && cap_reached)) begin
           advanced  = 1'b1;
           addr_next = write_addr + 1'b1;
           if (write_addr[0]) begin
@@ -440,18 +448,35 @@ module fold_front_writer #(
     // phase and the cap one cycle later, before any call of a pass can
     // reach the cap.
     if (closed_valid && closed && phase == TEMPLATE && !(pop && head_first)) begin
-      if (closed_length > 12'd2048) begin
+      if (closed_length > 12'd2048 && !truncating) begin
         phase_next = CUT;
       end else begin
         phase_next = PASS;
-        cap_next   = closed_length + (closed_length >> 1);
+        cap_next   = template_kept + (template_kept >> 1);
       end
     end
+
+    // A short pass 1 closed by an adapter makes the next subread the
+    // template, of which at most 2,048 calls are written. This takes effect
+    // a cycle after the close is classified, off the cap's own path, while
+    // the first calls of the next subread are still below any cap.
+    if (restart_apply && !(pop && head_first)) begin
+      phase_next = TEMPLATE;
+      cap_next   = 12'd2048;
+    end
   end
+
+  // a template after a restart is cut to 2,048 calls, not made a cut well
+  assign template_kept = (truncating && closed_length[11]) ? 12'd2048 : closed_length;
+
+  assign restart = closed_valid && closed && phase == PASS && first_pass && !closed_by_end
+                && ({closed_length, 1'b0} + {1'b0, closed_length} + 14'd3 <= {1'b0, template_calls, 1'b0});
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       phase          <= TEMPLATE;
+      first_pass     <= 1'b0;
+      truncating     <= 1'b0;
       discarding     <= 1'b0;
       kept_positions <= '0;
       start_addr     <= '0;
@@ -460,6 +485,17 @@ module fold_front_writer #(
     end else begin
       phase          <= phase_next;
       discarding     <= discarding_next;
+      if (pop && !rewind && head_first) begin
+        first_pass <= 1'b0;
+        truncating <= 1'b0;
+      end else if (closed_valid && closed && phase == TEMPLATE) begin
+        first_pass <= 1'b1;
+        truncating <= 1'b0;
+      end else if (restart_apply) begin
+        truncating <= 1'b1;
+      end else if (closed_valid && closed && phase == PASS) begin
+        first_pass <= 1'b0;
+      end
       kept_positions <= kept_next;
       start_addr     <= start_next;
       write_addr     <= addr_next;
@@ -524,15 +560,17 @@ module fold_front_writer #(
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      rewind_apply <= 1'b0;
+      rewind_apply  <= 1'b0;
+      restart_apply <= 1'b0;
     end else begin
-      rewind_apply <= rewind;
+      rewind_apply  <= rewind;
+      restart_apply <= restart;
     end
   end
 
   always_ff @(posedge clk) begin
     if (rewind) begin
-      rewind_pass   <= phase == PASS;
+      rewind_pass   <= (phase == PASS) | truncating;
       rewind_length <= span_length;
       rewind_kept   <= (span_length > cap) ? cap[9:0] : span_length[9:0];
       rewind_other  <= write_addr - 10'(push_reach - 7'(count));
@@ -551,7 +589,6 @@ module fold_front_writer #(
   // L + floor(period / 2) is added at the close as a carry against a
   // threshold, because the period is known only after the first call of
   // pass 1 may have been counted.
-  logic [11:0] template_calls;
   logic [11:0] period;
   logic        derive;
   logic [11:0] round_limit;
@@ -609,8 +646,8 @@ module fold_front_writer #(
     if (pop && !rewind && head_first) begin
       period <= 12'hfff;
     end else if (closed_valid && closed && phase == TEMPLATE && !(pop && head_first)) begin
-      template_calls <= closed_length;
-      period         <= closed_length + 12'(length);
+      template_calls <= template_kept;
+      period         <= template_kept + 12'(length);
     end
     if (!reset_n) begin
       derive <= 1'b0;
@@ -739,10 +776,11 @@ module fold_front_writer #(
   always_ff @(posedge classify_clock) begin
     event_close    <= closed;
     event_last     <= closed_last;
-    event_length   <= closed_length;
+    event_length   <= (phase == TEMPLATE) ? template_kept : closed_length;
     event_flip     <= closed_flip;
     event_open     <= closed_by_end && !closed_capped;
     event_well_end <= closed_well_end;
+    event_restart  <= restart;
   end
 
   always_ff @(posedge clk) begin

@@ -20,6 +20,7 @@ module fold_walker #(
   input  logic         win_start_pass_end,
   input  logic [11:0]  win_template_length,
   input  logic         win_final,
+  input  logic         win_drop,
   input  logic [11:0]  win_call_top,
   input  logic [8:0]   win_call_count,
   input  logic [9:0]   win_distance,
@@ -50,6 +51,7 @@ module fold_walker #(
   output logic [7:0]   upd_ipd,
   output logic [9:0]   upd_distance,
   output logic [7:0]   upd_passes,
+  output logic         upd_drop,
 
   output logic         evt_pass,
   output logic         busy
@@ -73,6 +75,7 @@ module fold_walker #(
 
   logic         active;
   logic         final_window;
+  logic         window_drop;
   logic         opening;
   logic         closing;
   logic [9:0]   distance;
@@ -393,6 +396,7 @@ module fold_walker #(
       if (win_valid & win_ready) begin
         active            <= 1'b1;
         final_window      <= win_final;
+        window_drop       <= win_drop;
         distance          <= win_distance;
         template_length   <= win_template_length;
         path_step         <= $signed({1'b0, win_start_step});
@@ -452,7 +456,7 @@ module fold_walker #(
         end
 
         if (seed_next | origin_next) begin
-          evt_pass <= segment_pass_end;
+          evt_pass <= segment_pass_end & !window_drop;
           if (segment_pass_end & (passes != 8'hff)) begin
             passes <= passes + 8'd1;
           end
@@ -478,6 +482,7 @@ module fold_walker #(
           upd_valid  <= 1'b1;
           upd_kind   <= KIND_WELL;
           upd_passes <= passes;
+          upd_drop   <= window_drop;
           passes     <= 8'd0;
         end
       end

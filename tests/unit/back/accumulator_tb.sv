@@ -25,6 +25,7 @@ module accumulator_tb;
   logic [7:0]   upd_ipd;
   logic [9:0]   upd_distance;
   logic [7:0]   upd_passes;
+  logic         upd_drop;
   logic         init_valid;
   logic         init_ready;
   logic         init_end;
@@ -43,6 +44,7 @@ module accumulator_tb;
   logic         done_cut;
   logic [7:0]   done_passes;
   logic [15:0]  done_distance;
+  logic         done_drop;
   logic         piece_valid;
   logic         piece_ready;
   logic [10:0]  piece_calls;
@@ -280,6 +282,7 @@ module accumulator_tb;
   assign init_tag  = well_tags[init_well];
 
   assign {upd_kind, upd_position, upd_base, upd_pulse, upd_ipd, upd_distance, upd_passes} = items[item_index];
+  assign upd_drop = 1'b0;
 
   assign stage_call        = staged_calls[stage_index];
   assign stage_subread_end = staged_subread_end[stage_index];

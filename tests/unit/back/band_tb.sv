@@ -59,6 +59,7 @@ module band_tb;
   logic [1:0]   row_base;
   logic         row_last;
   logic         row_open;
+  logic         row_drop;
   logic         win_valid;
   logic         win_ready;
   logic [8:0]   win_steps;
@@ -69,6 +70,7 @@ module band_tb;
   logic         win_start_pass_end;
   logic [11:0]  win_template_length;
   logic         win_final;
+  logic         win_drop;
   logic [11:0]  win_call_top;
   logic [8:0]   win_call_count;
   logic [9:0]   win_distance;
@@ -102,6 +104,7 @@ module band_tb;
   assign {pass_well_end, pass_strand, pass_template_length} = {pass_memory[pass_index + 1][13:12], pass_memory[pass_index + 1][11:0]};
   assign tpl_bases = group_memory[template_first + template_group + 1];
   assign {row_open, row_last, row_base} = row_memory[row_index + 1][3:0];
+  assign row_drop = 1'b0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -25,6 +25,7 @@ module emitter_tb;
   logic [7:0]   upd_ipd;
   logic [9:0]   upd_distance;
   logic [7:0]   upd_passes;
+  logic         upd_drop;
   logic         init_valid;
   logic         init_ready;
   logic         init_end;
@@ -43,6 +44,7 @@ module emitter_tb;
   logic         done_cut;
   logic [7:0]   done_passes;
   logic [15:0]  done_distance;
+  logic         done_drop;
   logic         piece_valid;
   logic         piece_ready;
   logic [10:0]  piece_calls;
@@ -135,13 +137,15 @@ module emitter_tb;
     logic [7:0]  ipd;
     logic [9:0]  distance;
     logic [7:0]  passes;
+    logic        drop;
   } item_t;
 
   // per well: template calls, updates, expected records
-  localparam int WELLS = 4;
+  localparam int WELLS = 6;
 
   int          well_length  [WELLS];
   logic        well_cut     [WELLS];
+  logic        well_drop    [WELLS];
   logic [26:0] well_tags    [WELLS];
   logic [16:0] template_calls [WELLS][$];
   item_t       items        [$];
@@ -175,18 +179,19 @@ module emitter_tb;
     far = 2 * far + 1;
     steps = '{back, back, back, far, far, far + 1, back, back};
     foreach (steps[index]) begin
-      items.push_back('{3'd3, 11'(steps[index]), 2'd0, 7'd0, 8'd0, 10'd0, 8'd0});
+      items.push_back('{3'd3, 11'(steps[index]), 2'd0, 7'd0, 8'd0, 10'd0, 8'd0, 1'b0});
       expected[well][steps[index]] = book(expected[well][steps[index]], 3, 0, 0, 0);
     end
   endtask
 
-  task automatic make_folded(input int well, input int length);
+  task automatic make_folded(input int well, input int length, input logic drop);
     int position;
     int direction;
     int windows;
     int distance_total;
     well_length[well] = length;
     well_cut[well]    = 1'b0;
+    well_drop[well]   = drop;
     well_tags[well]   = 27'($urandom);
     for (int j = 0; j < length; j++) begin
       logic [16:0] call;
@@ -203,7 +208,7 @@ module emitter_tb;
       int moves;
       distance = $urandom_range(1023);
       distance_total += distance;
-      items.push_back('{3'd4, 11'd0, 2'd0, 7'd0, 8'd0, 10'(distance), 8'd0});
+      items.push_back('{3'd4, 11'd0, 2'd0, 7'd0, 8'd0, 10'(distance), 8'd0, 1'b0});
       // jumps by multiples of 8 positions land on the bank just written
       if (window % 3 == 0) begin
         position = (position + 8 * $urandom_range(1, 20)) % length;
@@ -226,7 +231,7 @@ module emitter_tb;
         end
         for (int repeat_index = 0; repeat_index < burst; repeat_index++) begin
           call = random_call();
-          items.push_back('{3'(kind), 11'(position), call[1:0], call[8:2], call[16:9], 10'd0, 8'd0});
+          items.push_back('{3'(kind), 11'(position), call[1:0], call[8:2], call[16:9], 10'd0, 8'd0, 1'b0});
           expected[well][position] = book(expected[well][position], kind, call[1:0], call[8:2], call[16:9]);
         end
         if ($urandom_range(99) < 5) begin
@@ -247,13 +252,14 @@ module emitter_tb;
     end
     expected_passes[well]   = $urandom_range(255);
     expected_distance[well] = (distance_total > 65535) ? 65535 : distance_total;
-    items.push_back('{3'd5, 11'd0, 2'd0, 7'd0, 8'd0, 10'd0, 8'(expected_passes[well])});
+    items.push_back('{3'd5, 11'd0, 2'd0, 7'd0, 8'd0, 10'd0, 8'(expected_passes[well]), drop});
   endtask
 
   task automatic make_cut(input int well);
     int subreads;
     well_length[well] = 2048;
     well_cut[well]    = 1'b1;
+    well_drop[well]   = 1'b0;
     well_tags[well]   = 27'($urandom);
     for (int j = 0; j < 2048; j++) begin
       template_calls[well].push_back(random_call());
@@ -292,7 +298,7 @@ module emitter_tb;
   assign init_cut  = well_cut[init_well];
   assign init_tag  = well_tags[init_well];
 
-  assign {upd_kind, upd_position, upd_base, upd_pulse, upd_ipd, upd_distance, upd_passes} = items[item_index];
+  assign {upd_kind, upd_position, upd_base, upd_pulse, upd_ipd, upd_distance, upd_passes, upd_drop} = items[item_index];
 
   assign stage_call        = staged_calls[stage_index];
   assign stage_subread_end = staged_subread_end[stage_index];
@@ -386,6 +392,9 @@ module emitter_tb;
     int staged;
     int piece;
     for (int well = 0; well < WELLS; well++) begin
+      if (well_drop[well]) begin
+        continue;
+      end
       if (!well_cut[well]) begin
         packets.push_back({well_length[well] == 0, header(well_tags[well], 1'b0, 1'b1, 0, well_length[well],
                                                           well_length[well], expected_passes[well], expected_distance[well])});
@@ -457,29 +466,34 @@ module emitter_tb;
       stall_percent = 20;
     end
     void'($urandom(seed));
-    make_folded(0, 700);
-    make_folded(1, 333);
-    make_cut(2);
-    well_length[3]       = 0;
-    well_cut[3]          = 1'b0;
-    well_tags[3]         = 27'($urandom);
-    expected_passes[3]   = 0;
-    expected_distance[3] = 0;
-    items.push_back('{3'd5, 11'd0, 2'd0, 7'd0, 8'd0, 10'd0, 8'd0});
+    // A dropped well emits nothing, and its words must be free again
+    // before the cut-subread well can fill the whole ring.
+    make_folded(0, 700, 1'b0);
+    make_folded(1, 900, 1'b1);
+    make_folded(2, 333, 1'b0);
+    make_cut(3);
+    well_length[4]       = 0;
+    well_cut[4]          = 1'b0;
+    well_drop[4]         = 1'b0;
+    well_tags[4]         = 27'($urandom);
+    expected_passes[4]   = 0;
+    expected_distance[4] = 0;
+    items.push_back('{3'd5, 11'd0, 2'd0, 7'd0, 8'd0, 10'd0, 8'd0, 1'b0});
+    make_folded(5, 500, 1'b1);
     make_expected();
     rst_n = 1'b0;
     repeat (4) @(posedge clk);
     rst_n = 1'b1;
     fork
       begin
-        wait (record_index == packets.size());
+        wait (record_index == packets.size() && item_index == items.size());
         repeat (50) @(posedge clk);
         if (rec_valid | accumulator_busy | emitter_busy) begin
           $display("MISMATCH: work left after the last record");
           errors = errors + 1;
         end
-        if (wells_seen != WELLS) begin
-          $display("MISMATCH: %0d well events, expected %0d", wells_seen, WELLS);
+        if (wells_seen != WELLS - 2) begin
+          $display("MISMATCH: %0d well events, expected %0d", wells_seen, WELLS - 2);
           errors = errors + 1;
         end
       end

@@ -30,6 +30,7 @@ module front_tb;
   logic [1:0]  row_base;
   logic        row_last;
   logic        row_open;
+  logic        row_drop;
   logic        call_range_valid;
   logic        call_range_ready;
   logic [11:0] call_range_top;
@@ -88,6 +89,7 @@ module front_tb;
     logic [1:0] base;
     logic       last;
     logic       open;
+    logic       drop;
   } row_item_t;
 
   typedef struct packed {
@@ -168,6 +170,7 @@ module front_tb;
     int s;
     int m;
     int cap;
+    int first;
     bit strand;
     golden_hits();
     s = 0;
@@ -210,39 +213,60 @@ module front_tb;
       return;
     end
 
-    for (int k = 0; k < m; k++) begin
-      expect_init.push_back({1'b0, read_call[starts[0] + k], 1'b0, 27'd0});
+    // A closed pass 1 shorter than two thirds of the template restarts the
+    // fold from the next subread, cut to 2,048 calls. The dropped fold still
+    // goes through the front end, and its last row is marked.
+    first = 0;
+    forever begin
+      bit restart;
+      if (first >= starts.size()) begin
+        expect_init.push_back({1'b1, 17'd0, 1'b0, tag});
+        expect_pass.push_back({1'b1, 1'b0, 12'd0});
+        well_row_limit.push_back(row_calls.size());
+        return;
+      end
+      m = ends[first] - starts[first] + 1;
+      if (m > 2048) m = 2048;
+      restart = first + 1 < starts.size() && closed[first + 1] == 1
+                && ends[first + 1] - starts[first + 1] + 1 < 2 * m / 3;
+      for (int k = 0; k < m; k++) begin
+        expect_init.push_back({1'b0, read_call[starts[first] + k], 1'b0, 27'd0});
+      end
+      expect_init.push_back({1'b1, 17'd0, 1'b0, tag});
+      cap = m + m / 2;
+      strand = (mutate == 1) ? 1'b0 : 1'b1;
+      for (int r = first + 1; r < (restart ? first + 2 : starts.size()); r++) begin
+        int n;
+        int advance;
+        bit capped;
+        n = ends[r] - starts[r] + 1;
+        capped = n > cap;
+        advance = 1;
+        if (capped) begin
+          advance = (2 * n + 2 * length + m + length) / (2 * (m + length));
+          if (advance < 2) advance = 2;
+          n = cap;
+        end
+        expect_pass.push_back({1'b0, strand, 12'(m)});
+        expect_template_length.push_back(12'(m));
+        for (int j = 1; j <= m; j++) begin
+          logic [1:0] base;
+          base = strand ? ~read_call[starts[first] + m - j][1:0] : read_call[starts[first] + j - 1][1:0];
+          expect_template.push_back(base);
+        end
+        for (int i = 0; i < n; i++) begin
+          expect_row.push_back({read_call[starts[r] + i][1:0], i == n - 1,
+                                i == n - 1 && !capped && closed[r] == 0, i == n - 1 && restart});
+          row_calls.push_back(read_call[starts[r] + i]);
+        end
+        if (advance % 2 == 1) strand = ~strand;
+      end
+      expect_pass.push_back({1'b1, 1'b0, 12'd0});
+      well_row_limit.push_back(row_calls.size());
+      if (!restart) return;
+      restarts++;
+      first += 2;
     end
-    expect_init.push_back({1'b1, 17'd0, 1'b0, tag});
-    cap = m + m / 2;
-    strand = (mutate == 1) ? 1'b0 : 1'b1;
-    for (int r = 1; r < starts.size(); r++) begin
-      int n;
-      int advance;
-      bit capped;
-      n = ends[r] - starts[r] + 1;
-      capped = n > cap;
-      advance = 1;
-      if (capped) begin
-        advance = (2 * n + 2 * length + m + length) / (2 * (m + length));
-        if (advance < 2) advance = 2;
-        n = cap;
-      end
-      expect_pass.push_back({1'b0, strand, 12'(m)});
-      expect_template_length.push_back(12'(m));
-      for (int j = 1; j <= m; j++) begin
-        logic [1:0] base;
-        base = strand ? ~read_call[starts[0] + m - j][1:0] : read_call[starts[0] + j - 1][1:0];
-        expect_template.push_back(base);
-      end
-      for (int i = 0; i < n; i++) begin
-        expect_row.push_back({read_call[starts[r] + i][1:0], i == n - 1,
-                              i == n - 1 && !capped && closed[r] == 0});
-        row_calls.push_back(read_call[starts[r] + i]);
-      end
-      if (advance % 2 == 1) strand = ~strand;
-    end
-    expect_pass.push_back({1'b1, 1'b0, 12'd0});
   endfunction
 
   // --------------------------------------------------------------------------
@@ -300,11 +324,22 @@ module front_tb;
 
   // kind: 0 ordinary, 1 missed adapter, 2 adapter first and last,
   // 3 adapter only, 4 long template, 5 short insert, 6 no matching,
-  // 7 two adapters missed in a row, 8 partial first subread
+  // 7 two adapters missed in a row, 8 partial first subread,
+  // 9 first adapter missed, 10 first adapter missed and the read ending
+  // on the next adapter, 11 restart to a long template, 12 two restarts
   function automatic void build_read(int kind, int insert_length, int passes);
     logic [1:0] insert [$];
     for (int i = 0; i < insert_length; i++) insert.push_back(2'(random_below(4)));
     read_length = 0;
+    if (kind == 11 || kind == 12) begin
+      int sizes [$];
+      sizes = (kind == 11) ? '{900, 300, 2500, 2500} : '{900, 200, 600, 100, 600, 600};
+      foreach (sizes[k]) begin
+        add_random(sizes[k]);
+        if (k != sizes.size() - 1) add_adapter(random_below(3));
+      end
+      return;
+    end
     if (kind == 2 || kind == 3) add_adapter(0);
     if (kind == 3) return;
     for (int p = 0; p < passes; p++) begin
@@ -321,8 +356,10 @@ module front_tb;
       end else begin
         add_insert(insert, p[0], (kind == 4 || p == 0) ? 0 : 4);
       end
-      if (p != passes - 1 || kind == 2) begin
-        if (!((kind == 1 || kind == 7) && p == 1) && !(kind == 7 && p == 2)) add_adapter(random_below(4));
+      if (p != passes - 1 || kind == 2 || kind == 10) begin
+        if (!((kind == 1 || kind == 7) && p == 1) && !(kind == 7 && p == 2) && !((kind == 9 || kind == 10) && p == 0)) begin
+          add_adapter(random_below(4));
+        end
       end
     end
   endfunction
@@ -340,6 +377,7 @@ module front_tb;
   int marks = 0;
   int capped = 0;
   int capped_odd = 0;
+  int restarts = 0;
   int stalls = 0;
 
   always @(posedge clk) begin
@@ -464,9 +502,9 @@ module front_tb;
                        dut.u_control.rows_addr, dut.u_control.head_valid, dut.u_control.head_close,
                        dut.u_control.head_last, dut.u_control.released);
             end
-            if ({row_base, row_last, row_open} != expected) begin
-              $display("ERROR row %0d: base %0d last %b open %b, expected %p", row_count, row_base,
-                       row_last, row_open, expected);
+            if ({row_base, row_last, row_open, row_drop} != expected) begin
+              $display("ERROR row %0d: base %0d last %b open %b drop %b, expected %p", row_count, row_base,
+                       row_last, row_open, row_drop, expected);
               errors++;
             end
             row_count++;
@@ -648,6 +686,11 @@ module front_tb;
     well(8, 13, 8, 45, 6);
     well(8, 300, 5, 45, 6);
     well(8, 60, 7, 20, 3);
+    well(9, 400, 5, 45, 6);
+    well(10, 300, 3, 45, 6);
+    well(11, 0, 0, 45, 6);
+    well(12, 0, 0, 45, 6);
+    well(9, 30, 8, 45, 6);
 
     begin
       begin
@@ -660,8 +703,8 @@ module front_tb;
 
     $display("front: %0d wells, %0d rows, %0d template bases left", wells_sent, row_count,
              expect_template.size());
-    $display("front: %0d rewinds, %0d word repairs, %0d marked cuts, %0d capped passes (%0d odd), %0d stalled beats",
-             rewinds, repairs, marks, capped, capped_odd, stalls);
+    $display("front: %0d rewinds, %0d word repairs, %0d marked cuts, %0d capped passes (%0d odd), %0d restarts, %0d stalled beats",
+             rewinds, repairs, marks, capped, capped_odd, restarts, stalls);
     if (errors == 0 && expect_template.size() == 0) begin
       $display("PASS front_tb");
     end else begin
