@@ -44,7 +44,7 @@ set logic_dont_use {-dont_use *x*p*_ASAP7*}
 # Elaboration
 # ============================================================================
 
-set slang_args [list -D SYNTHESIS --ignore-assertions --keep-hierarchy --top $block]
+set slang_args [list -D SYNTHESIS --ignore-assertions --top $block]
 foreach {name value} $synth_parameters {
     lappend slang_args -G $name=$value
 }
@@ -59,17 +59,13 @@ hierarchy -check -top $block
 # Generic synthesis
 # ============================================================================
 
-# Register arrays are mapped to flops in the same steps, and on the same
-# hierarchy, as the sign-off command reads the RTL, so that their words
-# are packed alike and each flop carries the name of its RTL register.
+# Register arrays become flops one word each, as the RTL writes them,
+# before synthesis can pack their words into wider ones.
 yosys proc
-flatten
-synth -run coarse:fine
-opt -fast -full
+memory_collect
 memory_map
-opt -full
-techmap
-opt -fast
+opt_clean
+synth -flatten -noabc -top $block
 
 # Flops are named before any purge, which would hand a register's output
 # net to an alias (u_band.flat_scores for the band's scores).
