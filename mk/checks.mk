@@ -13,9 +13,11 @@ CHECK_TOP_DB        ?= $(FLOW_BUILD)/ccs_top/$(CHECKS_STAGE).odb
 CHECK_ENGINE_CHAINS ?= $(FLOW_BUILD)/fold_engine/scan_chains.txt
 CHECK_TOP_CHAINS    ?= $(FLOW_BUILD)/ccs_top/scan_chains.txt
 
-# Edits applied to a database before its netlist is written (bad cases)
+# Edits applied to a database before its netlist is written, and to the
+# partition's chain report (bad cases)
 CHECK_ENGINE_EDIT ?=
 CHECK_TOP_EDIT    ?=
+CHECK_CHAINS_EDIT ?=
 
 # Kit Liberty by corner. The SRAMs have a typical view only.
 KIT_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
@@ -31,9 +33,11 @@ CHECK_LIBS_ff := $(call kit_cell_libs,FF) $(call kit_seq_libs,FF) $(CHECK_SRAM_L
 NETLIST_DIR := $(CHECKS_DIR)/netlist
 MODEL_DIR   := $(CHECKS_DIR)/models
 
-.PHONY: checks checks-bad scan-shift scan-shift-fold_engine scan-shift-ccs_top scan-shift-bad
+.PHONY: checks checks-fold_engine checks-ccs_top checks-bad scan-shift scan-shift-fold_engine scan-shift-ccs_top scan-shift-bad
 
 checks: scan-shift flat-timing targets
+checks-fold_engine: scan-shift-fold_engine targets-fold_engine
+checks-ccs_top: scan-shift-ccs_top flat-timing targets-ccs_top
 checks-bad: scan-shift-bad flat-timing-bad targets-bad
 
 # ============================================================================
@@ -49,14 +53,25 @@ define write_netlist
 	    > $(NETLIST_DIR)/$(1).log 2>&1 || { tail -20 $(NETLIST_DIR)/$(1).log; exit 1; }
 endef
 
+# The chain reports are kept beside the netlists that they describe.
+$(NETLIST_DIR)/fold_engine.chains: $(CHECK_ENGINE_CHAINS) $(CHECK_CHAINS_EDIT)
+	@mkdir -p $(@D)
+	$(if $(CHECK_CHAINS_EDIT),sed -E -f $(CHECK_CHAINS_EDIT) $< > $@,cp $< $@)
+
+$(NETLIST_DIR)/ccs_top.chains: $(CHECK_TOP_CHAINS)
+	@mkdir -p $(@D)
+	cp $< $@
+
 $(NETLIST_DIR)/fold_engine.v $(NETLIST_DIR)/fold_engine.shift.v $(NETLIST_DIR)/fold_engine.expected &: \
-        $(CHECK_ENGINE_DB) $(CHECK_ENGINE_CHAINS) scripts/scan_shift.tcl $(CHECK_ENGINE_EDIT)
-	$(call write_netlist,fold_engine,$(CHECK_ENGINE_DB),$(CHECK_ENGINE_EDIT),SCAN_CHAINS=$(CHECK_ENGINE_CHAINS))
+        $(CHECK_ENGINE_DB) $(NETLIST_DIR)/fold_engine.chains scripts/scan_shift.tcl $(CHECK_ENGINE_EDIT)
+	$(call write_netlist,fold_engine,$(CHECK_ENGINE_DB),$(CHECK_ENGINE_EDIT),\
+	    SCAN_CHAINS=$(NETLIST_DIR)/fold_engine.chains)
 
 $(NETLIST_DIR)/ccs_top.v $(NETLIST_DIR)/ccs_top.shift.v $(NETLIST_DIR)/ccs_top.expected &: \
-        $(CHECK_TOP_DB) $(CHECK_TOP_CHAINS) $(CHECK_ENGINE_CHAINS) scripts/scan_shift.tcl $(CHECK_TOP_EDIT)
+        $(CHECK_TOP_DB) $(NETLIST_DIR)/ccs_top.chains $(NETLIST_DIR)/fold_engine.chains scripts/scan_shift.tcl \
+        $(CHECK_TOP_EDIT)
 	$(call write_netlist,ccs_top,$(CHECK_TOP_DB),$(CHECK_TOP_EDIT),\
-	    SCAN_CHAINS=$(CHECK_TOP_CHAINS) SCAN_ENGINE_CHAINS=$(CHECK_ENGINE_CHAINS))
+	    SCAN_CHAINS=$(NETLIST_DIR)/ccs_top.chains SCAN_ENGINE_CHAINS=$(NETLIST_DIR)/fold_engine.chains)
 
 # ============================================================================
 # Scan shift
@@ -121,6 +136,12 @@ scan-shift-bad:
 	$(call expect_failure,scan_crossed,scan-shift-ccs_top,\
 	    CHECK_TOP_EDIT=tests/cases/scan_crossed/edit.tcl,\
 	    ^ +6 +broken .*FAIL|^ +7 +broken .*FAIL|SCAN SHIFT FAIL: 2 of 19 chains)
+	$(call expect_failure,scan_unparsed,scan-shift-fold_engine,\
+	    CHECK_CHAINS_EDIT=tests/cases/scan_unparsed/edit.sed,\
+	    SCAN SHIFT FAIL: line 3 of .* does not parse: .clk +2 +1.[0-9]{3}.)
+	$(call expect_failure,scan_missing,scan-shift-fold_engine,\
+	    CHECK_ENGINE_CHAINS=$(CHECKS_DIR)/absent/scan_chains.txt,\
+	    No rule to make target .*absent/scan_chains.txt)
 
 # ============================================================================
 # Flat timing
@@ -174,24 +195,29 @@ $(FLAT_DIR)/fold_engine.spef: $(ENGINE_SPEF) $(FLAT_SPEF_EDIT)
 	@mkdir -p $(@D)
 	$(if $(FLAT_SPEF_EDIT),sed -E -f $(FLAT_SPEF_EDIT) $< > $@,cp $< $@)
 
-# $(call flat_session,view,corner)
+# $(call flat_session,view,corner). The partition alone reads the files
+# as written, without the edits of a bad case.
 define flat_session
 	FLAT_STEP=analysis FLAT_VIEW=$(1) FLAT_CORNER=$(2) FLAT_OUT=$(FLAT_DIR) FLAT_CLOCKS=$(CHECKS_CLOCKS) \
 	    FLAT_LIBS="$(CHECK_LIBS_$(2)) $(if $(filter top,$(1)),$(CHECK_ENGINE_LIB_$(2)))" \
-	    FLAT_TOP_NETLIST=$(NETLIST_DIR)/ccs_top.v FLAT_ENGINE_NETLIST=$(FLAT_DIR)/fold_engine.v \
-	    FLAT_TOP_SPEF=$(TOP_SPEF) FLAT_ENGINE_SPEF=$(FLAT_DIR)/fold_engine.spef \
-	    FLAT_SDC=constraints/ccs_top.func.sdc \
+	    FLAT_TOP_NETLIST=$(NETLIST_DIR)/ccs_top.v FLAT_TOP_SPEF=$(TOP_SPEF) \
+	    FLAT_ENGINE_NETLIST=$(if $(filter partition,$(1)),$(NETLIST_DIR)/fold_engine.v,$(FLAT_DIR)/fold_engine.v) \
+	    FLAT_ENGINE_SPEF=$(if $(filter partition,$(1)),$(ENGINE_SPEF),$(FLAT_DIR)/fold_engine.spef) \
+	    FLAT_SDC=constraints/ccs_top.func.sdc FLAT_ENGINE_SDC=constraints/fold_engine.func.sdc \
 	    sta -no_init -exit -threads $(CHECKS_THREADS) scripts/flat_timing.tcl > $(FLAT_DIR)/$(1)_$(2).log 2>&1
 endef
 
-# SS for setup and FF for hold, one corner per session. The top alone, with
-# the partition's abstract, runs first and gives the figure to compare.
+# SS for setup and FF for hold, one corner per session. The top with the
+# partition's abstract and the partition alone run first and give the
+# figures to compare.
 flat-timing-ss flat-timing-ff: flat-timing-%: $(NETLIST_DIR)/ccs_top.v $(FLAT_DIR)/fold_engine.v \
         $(FLAT_DIR)/fold_engine.spef $(filter $(PARASITICS_DIR)/%,$(TOP_SPEF)) scripts/flat_timing.tcl
 	@echo "flat timing at $*: parasitics $(CHECKS_PARASITICS), clocks $(CHECKS_CLOCKS)"
+	@rm -f $(FLAT_DIR)/*_$*.figures
 	@$(call flat_session,top,$*) || { tail -5 $(FLAT_DIR)/top_$*.log; exit 1; }
+	@$(call flat_session,partition,$*) || { tail -5 $(FLAT_DIR)/partition_$*.log; exit 1; }
 	@$(call flat_session,flat,$*); status=$$?; \
-	    grep -E -v '^(OpenSTA|License|This|under|$$)' $(FLAT_DIR)/flat_$*.log | tail -8; exit $$status
+	    grep -E -v '^(OpenSTA|License|This|under|$$)' $(FLAT_DIR)/flat_$*.log | tail -10; exit $$status
 
 flat-timing: flat-timing-ss flat-timing-ff
 
@@ -202,38 +228,82 @@ flat-timing-bad:
 	$(call expect_failure,flat_partial_spef,flat-timing-ss,\
 	    FLAT_SPEF_EDIT=tests/cases/flat_partial_spef/truncate.sed,\
 	    FLAT TIMING FAIL: [0-9]+ loaded drivers without parasitics)
+	$(call expect_failure,flat_unparsed_spef,flat-timing-ff,\
+	    FLAT_SPEF_EDIT=tests/cases/flat_unparsed_spef/garble.sed,\
+	    FLAT TIMING FAIL: cannot read .*fold_engine.spef: .*syntax error)
+	$(call expect_failure,flat_missing_spef,flat-timing-ff,\
+	    CHECK_TOP_SPEF=$(CHECKS_DIR)/absent/ccs_top.spef,\
+	    FLAT TIMING FAIL: SPEF .*absent/ccs_top.spef is missing)
 
 # ============================================================================
 # Targets
 # ============================================================================
 
-.PHONY: targets targets-bad
+.PHONY: targets targets-fold_engine targets-ccs_top targets-bad
 
 CHECK_ENGINE_FLOORPLAN_DB ?= $(FLOW_BUILD)/fold_engine/2_floorplan.odb
+CHECK_ENGINE_LIB_tt       ?= $(FLOW_BUILD)/fold_engine/fold_engine_tt.lib
+CHECK_LIBS_tt := $(call kit_cell_libs,TT) $(call kit_seq_libs,TT) $(CHECK_SRAM_LIBS)
 TARGETS_DIR := $(CHECKS_DIR)/targets
 
 # Edit of the top database (bad case)
 TARGETS_EDIT ?=
 
-# $(call targets_step,step,database,extra environment)
+# $(call targets_step,step,database,files it writes,extra environment)
 define targets_step
 	@mkdir -p $(TARGETS_DIR)
-	@rm -f $(TARGETS_DIR)/$(1).rows
-	-@TARGETS_STEP=$(1) TARGETS_OUT=$(TARGETS_DIR) TARGETS_DB=$(2) $(3) \
+	@rm -f $(addprefix $(TARGETS_DIR)/,$(3))
+	-@TARGETS_STEP=$(1) TARGETS_OUT=$(TARGETS_DIR) TARGETS_DB=$(2) $(4) \
 	    openroad -exit -no_init -no_splash -threads $(CHECKS_THREADS) scripts/targets.tcl \
-	    > $(TARGETS_DIR)/$(1).log 2>&1 || tail -5 $(TARGETS_DIR)/$(1).log
+	    > $(TARGETS_DIR)/$(firstword $(3:.rows=)).log 2>&1 || tail -5 $(TARGETS_DIR)/$(firstword $(3:.rows=)).log
 endef
 
-# A step that cannot run leaves no rows, which the table counts as a miss.
-targets:
-	$(call targets_step,floorplan,$(CHECK_ENGINE_FLOORPLAN_DB))
-	$(call targets_step,partition,$(CHECK_ENGINE_DB))
-	$(call targets_step,top,$(CHECK_TOP_DB),TARGETS_EDIT="$(TARGETS_EDIT)" \
-	    TARGETS_LIBS="$(CHECK_LIBS_ss) $(CHECK_ENGINE_LIB_ss)" TARGETS_SDC=constraints/ccs_top.func.sdc \
+# $(call targets_table,steps)
+define targets_table
+	@TARGETS_STEP=table TARGETS_PARTS="$(1)" TARGETS_OUT=$(TARGETS_DIR) tclsh scripts/targets.tcl \
+	    | tee $(TARGETS_DIR)/table.txt; exit $${PIPESTATUS[0]}
+endef
+
+# $(call skew_step,corner)
+define skew_step
+	$(call targets_step,skew,$(CHECK_TOP_DB),skew_$(1).rows,TARGETS_CORNER=$(1) TARGETS_EDIT="$(TARGETS_EDIT)" \
+	    TARGETS_LIBS="$(CHECK_LIBS_$(1)) $(CHECK_ENGINE_LIB_$(1))" TARGETS_SDC=constraints/ccs_top.func.sdc \
 	    TARGETS_SPEF="$(if $(filter extracted,$(CHECKS_PARASITICS)),$(CHECK_TOP_SPEF))")
-	@TARGETS_STEP=table TARGETS_OUT=$(TARGETS_DIR) tclsh scripts/targets.tcl | tee $(TARGETS_DIR)/table.txt; \
-	    exit $${PIPESTATUS[0]}
+endef
+
+ENGINE_TARGETS := floorplan partition
+TOP_TARGETS    := top skew_ss skew_tt skew_ff
+
+# A step that cannot run leaves no rows, which the table counts as a miss.
+# The aclk tree is held to the clk tree at every corner.
+define engine_targets
+	$(call targets_step,floorplan,$(CHECK_ENGINE_FLOORPLAN_DB),floorplan.rows)
+	$(call targets_step,partition,$(CHECK_ENGINE_DB),partition.rows slvt_fold_engine.counts)
+endef
+define top_targets
+	$(call targets_step,top,$(CHECK_TOP_DB),top.rows slvt_ccs_top.counts partitions.counts,\
+	    TARGETS_EDIT="$(TARGETS_EDIT)")
+	$(call skew_step,ss)
+	$(call skew_step,tt)
+	$(call skew_step,ff)
+endef
+
+targets-fold_engine:
+	$(engine_targets)
+	$(call targets_table,$(ENGINE_TARGETS))
+
+targets-ccs_top:
+	$(top_targets)
+	$(call targets_table,$(TOP_TARGETS))
+
+targets:
+	$(engine_targets)
+	$(top_targets)
+	$(call targets_table,$(ENGINE_TARGETS) $(TOP_TARGETS))
 
 targets-bad:
-	$(call expect_failure,targets_bad,targets,TARGETS_EDIT=tests/cases/targets_bad/edit.tcl,\
+	$(call expect_failure,targets_bad,targets-ccs_top,TARGETS_EDIT=tests/cases/targets_bad/edit.tcl,\
 	    Channel u_eng0 to u_eng1 +1[3-9]\.[0-9]+ um .*FAIL|Trace bus latency .*FAIL|SLVT share. ccs_top .*FAIL)
+	$(call expect_failure,targets_missing,targets-fold_engine,\
+	    CHECK_ENGINE_FLOORPLAN_DB=$(CHECKS_DIR)/absent/2_floorplan.odb,\
+	    floorplan targets +- +- +FAIL +not measured|TARGETS FAIL)

@@ -46,19 +46,28 @@ foreach lib $::env(FLAT_LIBS) {
     }
 }
 
-# In the flat view every partition instance must link to the partition's
-# netlist, and in the top view to its Liberty abstract.
-read_verilog $::env(FLAT_TOP_NETLIST)
-if {$view eq "flat"} {
+# The top view links each partition instance to the partition's Liberty
+# abstract, the flat view to its netlist. The partition view times the
+# partition netlist alone, for its own figure.
+if {$view eq "partition"} {
     read_verilog $::env(FLAT_ENGINE_NETLIST)
-}
-if {[catch {link_design -no_black_boxes ccs_top; get_cells u_eng0} message]} {
-    fail "ccs_top does not link: $message"
-}
-foreach engine $engines {
-    set hierarchical [get_property [get_cells $engine] is_hierarchical]
-    if {$hierarchical != ($view eq "flat")} {
-        fail "$engine is [expr {$hierarchical ? {a netlist} : {a leaf cell}}] in the $view view"
+    if {[catch {link_design -no_black_boxes fold_engine} message]} {
+        fail "fold_engine does not link: $message"
+    }
+    set engines {}
+} else {
+    read_verilog $::env(FLAT_TOP_NETLIST)
+    if {$view eq "flat"} {
+        read_verilog $::env(FLAT_ENGINE_NETLIST)
+    }
+    if {[catch {link_design -no_black_boxes ccs_top; get_cells u_eng0} message]} {
+        fail "ccs_top does not link: $message"
+    }
+    foreach engine $engines {
+        set hierarchical [get_property [get_cells $engine] is_hierarchical]
+        if {$hierarchical != ($view eq "flat")} {
+            fail "$engine is [expr {$hierarchical ? {a netlist} : {a leaf cell}}] in the $view view"
+        }
     }
 }
 
@@ -66,7 +75,7 @@ foreach engine $engines {
 # Parasitics
 # ============================================================================
 
-set spefs [list {} $::env(FLAT_TOP_SPEF)]
+set spefs [list {} [expr {$view eq "partition" ? $::env(FLAT_ENGINE_SPEF) : $::env(FLAT_TOP_SPEF)}]]
 if {$view eq "flat"} {
     foreach engine $engines {
         lappend spefs $engine $::env(FLAT_ENGINE_SPEF)
@@ -91,9 +100,50 @@ foreach {path spef} $spefs {
 if {$::env(FLAT_CLOCKS) eq "propagated"} {
     set clock_tree_built 1
 }
-read_sdc $::env(FLAT_SDC)
+set sdc [expr {$view eq "partition" ? $::env(FLAT_ENGINE_SDC) : $::env(FLAT_SDC)}]
+
+# Sign-off counts the top's port budgets from the mean arrival at the top's
+# own registers. Flat, the mean would take in the partitions' registers
+# too, so the flat view reads a copy of the SDC that names the reference
+# register chosen in the top view.
+if {$view eq "flat"} {
+    set path $out_dir/top_$corner.reference
+    if {![file readable $path]} {
+        fail "the top view's reference registers $path are missing"
+    }
+    set channel [open $path]
+    set references [string trim [read $channel]]
+    close $channel
+    set channel [open $sdc]
+    set text [read $channel]
+    close $channel
+    foreach {clock pin} $references {
+        set pattern [string map {[ \\[ ] \\]} $pin]
+        if {[llength [get_pins -quiet $pattern]] != 1} {
+            fail "reference register pin $pin not found in the flat netlist"
+        }
+        set call "\[at_mean_arrival $clock\]"
+        if {[string first $call $text] < 0} {
+            fail "the SDC takes no reference for $clock"
+        }
+        set text [string map [list $call "\[list -clock $clock -reference_pin \[get_pins {$pattern}\]\]"] $text]
+    }
+    set sdc $out_dir/ccs_top.flat_$corner.sdc
+    set channel [open $sdc w]
+    puts -nonewline $channel $text
+    close $channel
+}
+read_sdc $sdc
 if {$::env(FLAT_CLOCKS) eq "propagated"} {
     set_propagated_clock [all_clocks]
+}
+if {$view eq "top"} {
+    set channel [open $out_dir/top_$corner.reference w]
+    foreach key [lsort [array names ::clock_arrival::chosen]] {
+        regexp {^([^,]+),(.*)$} $key -> clock pin
+        puts $channel [list $clock $pin]
+    }
+    close $channel
 }
 
 # The top's constraints derate only its own SRAM. The partitions' SRAMs
@@ -118,6 +168,9 @@ foreach line [lrange [split $annotation "\n"] 1 end] {
     if {$name eq "" || [string match Found* $name]} continue
     set driver [get_pins -quiet $name]
     set nets [expr {$driver eq "" ? [get_nets -quiet $name] : [get_nets -quiet -of_objects $driver]}]
+    if {$driver eq "" && $nets eq "" && [get_ports -quiet $name] eq ""} {
+        fail "annotation report line not understood: '$name'"
+    }
     set loads 0
     foreach net $nets {
         if {$net eq "NULL"} continue
@@ -152,6 +205,52 @@ set figures [list worst $worst total $total]
 set report [open $out_dir/${view}_$corner.rpt w]
 puts $report "View $view at $corner ([expr {$check eq "max" ? "setup" : "hold"}]), clocks $::env(FLAT_CLOCKS)"
 puts $report [format "Worst slack %.1f ps, total negative slack %.1f ps" $worst $total]
+foreach clock [get_clocks *] {
+    puts $report [format "Mean arrival of %s at its registers %.1f ps" [get_name $clock] \
+        [mean_clock_arrival [get_name $clock]]]
+}
+
+# Worst endpoints by where the path lies. A class that none of the sampled
+# endpoints falls in is reported as no worse than the last of them.
+set sample 2000
+set paths [find_timing_paths -path_delay $check -sort_by_slack -group_path_count $sample -endpoint_path_count 1]
+set classes {}
+set last INF
+foreach path $paths {
+    set from [get_full_name [get_property $path startpoint]]
+    set to [get_full_name [get_property $path endpoint]]
+    set slack [get_property $path slack]
+    set last $slack
+    set from_engine [expr {[regexp {^(u_eng[0-3])/} $from -> engine] ? $engine : ""}]
+    set to_engine [expr {[regexp {^(u_eng[0-3])/} $to -> engine] ? $engine : ""}]
+    if {$view eq "partition" || ($from_engine ne "" && $from_engine eq $to_engine)} {
+        set class inside
+    } elseif {$from_engine eq "" && $to_engine eq ""} {
+        set class own
+    } else {
+        set class crossing
+    }
+    if {![dict exists $classes $class]} {
+        dict set classes $class [list $slack $from $to]
+    }
+}
+puts $report "\nWorst endpoint of each kind among the $sample worst\n"
+set kinds [dict get {partition {inside} top {own crossing} flat {inside own crossing}} $view]
+foreach class $kinds {
+    if {[dict exists $classes $class]} {
+        lassign [dict get $classes $class] slack from to
+        lappend figures $class $slack
+        puts $report [format "%-9s %9.1f ps  %s -> %s" $class $slack $from $to]
+    } else {
+        lappend figures $class [expr {$last eq "INF" ? "INF" : [format ">%.1f" $last]}]
+    }
+}
+if {[llength $paths]} {
+    set path [lindex $paths 0]
+    set where "[get_full_name [get_property $path startpoint]] -> [get_full_name [get_property $path endpoint]]"
+} else {
+    set where "no constrained path"
+}
 
 # Paths across the partition boundary, by direction.
 foreach direction {input output} {
@@ -163,6 +262,8 @@ foreach direction {input output} {
             }
         }
     }
+    if {![llength $pins]} continue
+
     # A leaf cell's input pin is an endpoint, which -through does not match.
     set select [expr {$view eq "top" && $direction eq "input" ? "-to" : "-through"}]
     set paths [find_timing_paths -path_delay $check $select $pins -sort_by_slack \
@@ -179,16 +280,25 @@ foreach direction {input output} {
         puts $report [sta::redirect_string_end]
     }
 }
+
+puts $report "\nWorst path\n"
+sta::redirect_string_begin
+report_checks -path_delay $check -fields {slew cap input_pins} -digits 1
+puts $report [sta::redirect_string_end]
 close $report
+
+proc figure {value} {
+    return [expr {[string is double -strict $value] ? [format %.1f $value] : $value}]
+}
 
 set channel [open $out_dir/${view}_$corner.figures w]
 foreach {name value} $figures {
-    puts $channel [format "%-7s %s" $name [expr {$value eq "INF" ? "INF" : [format %.1f $value]}]]
+    puts $channel [format "%-8s %s" $name [figure $value]]
 }
 close $channel
 
 if {$view ne "flat"} {
-    puts "FLAT TIMING: top view at $corner written"
+    puts [format "FLAT TIMING: %s view at %s written, worst slack %.1f ps (%s)" $view $corner $worst $where]
     exit
 }
 
@@ -196,24 +306,38 @@ if {$view ne "flat"} {
 # Verdict
 # ============================================================================
 
-# The top's own figure comes from the session with the partition's
-# abstract, which runs first.
-set own {}
-if {[file readable $out_dir/top_$corner.figures]} {
-    set channel [open $out_dir/top_$corner.figures]
-    set own [read $channel]
+# The figures of the top and the partition alone come from the sessions
+# that run first.
+proc read_figures {path} {
+    if {![file readable $path]} {
+        fail "figures $path are missing"
+    }
+    set channel [open $path]
+    set figures {}
+    foreach line [split [string trim [read $channel]] "\n"] {
+        if {![regexp {^(\w+)\s+(\S+)$} $line -> name value]} {
+            fail "line of $path does not parse: '$line'"
+        }
+        dict set figures $name $value
+    }
     close $channel
+    return $figures
 }
-puts [format "%-34s %12s %12s" "[expr {$check eq "max" ? "Setup" : "Hold"}] at $corner (ps)" "top alone" "flat"]
-foreach {name label} {worst "worst slack" total "total negative slack" input "worst into partitions" \
+set top [read_figures $out_dir/top_$corner.figures]
+set partition [read_figures $out_dir/partition_$corner.figures]
+
+set format "%-30s %12s %12s %12s"
+puts [format $format "[expr {$check eq "max" ? "Setup" : "Hold"}] at $corner (ps)" "top alone" "partition" "flat"]
+foreach {name label} {worst "worst slack" total "total negative slack" inside "worst inside partitions" \
+                      own "worst in the top's own logic" input "worst into partitions" \
                       output "worst out of partitions"} {
-    set alone [expr {[dict exists $own $name] ? [dict get $own $name] : "-"}]
-    set flat [dict get $figures $name]
-    puts [format "%-34s %12s %12s" $label $alone [expr {$flat eq "INF" ? "INF" : [format %.1f $flat]}]]
+    set values {}
+    foreach source [list $top $partition [dict create {*}$figures]] {
+        lappend values [expr {[dict exists $source $name] ? [figure [dict get $source $name]] : "-"}]
+    }
+    puts [format $format $label {*}$values]
 }
-if {$own eq ""} {
-    fail "the top's own figure at $corner is missing"
-}
+puts "Worst path: $where"
 if {$worst < 0} {
     fail [format "worst slack %.1f ps at %s" $worst $corner]
 }

@@ -6,6 +6,11 @@ set level    $::env(SCAN_LEVEL)
 set out_dir  $::env(SCAN_OUT)
 file mkdir $out_dir
 
+proc fail {message} {
+    puts "SCAN SHIFT FAIL: $message"
+    exit 1
+}
+
 read_db $::env(SCAN_DB)
 set block [ord::get_db_block]
 
@@ -54,20 +59,31 @@ puts "Wrote $out_dir/$level.shift.v with $renamed nets renamed."
 # ============================================================================
 
 # Every scan flop is an SDFH, whose only output is QN, so a chain of the
-# report inverts once per register.
+# report inverts once per register. A line that does not parse stops the
+# check rather than dropping a chain.
 proc read_report {path} {
     if {![file readable $path]} {
-        error "chain report $path is missing"
+        fail "chain report $path is missing"
     }
     set channel [open $path]
-    set chains {}
-    foreach line [split [read $channel] "\n"] {
-        if {[llength $line] >= 3} {
-            lassign $line clock chain length
-            dict set chains $chain [list $length [expr {$length % 2}] "report, $clock"]
-        }
-    }
+    set lines [split [read $channel] "\n"]
     close $channel
+    set chains {}
+    set number 0
+    foreach line $lines {
+        incr number
+        if {[string trim $line] eq ""} continue
+        if {![regexp {^\s*(\S+)\s+(\d+)\s+(\d+)\s*$} $line -> clock chain length]} {
+            fail "line $number of $path does not parse: '[string trim $line]'"
+        }
+        if {[dict exists $chains $chain]} {
+            fail "line $number of $path repeats chain $chain"
+        }
+        dict set chains $chain [list $length [expr {$length % 2}] "report, $clock"]
+    }
+    if {![dict size $chains]} {
+        fail "chain report $path lists no chain"
+    }
     return $chains
 }
 
@@ -127,7 +143,7 @@ if {$level eq "ccs_top"} {
         set pin [expr {$chain % 4}]
         if {[dict exists $chains $chain]} continue
         if {![dict exists $engine_chains $pin]} {
-            error "the partition's report has no chain $pin"
+            fail "the partition's report has no chain $pin"
         }
         lassign [dict get $engine_chains $pin] length inverted
 

@@ -3,6 +3,7 @@
 # ============================================================================
 
 set step    $::env(TARGETS_STEP)
+set part    $step
 set out_dir $::env(TARGETS_OUT)
 file mkdir $out_dir
 
@@ -27,8 +28,8 @@ proc row {name figure limit pass note} {
 }
 
 proc write_rows {} {
-    global rows out_dir
-    set channel [open $out_dir/$::env(TARGETS_STEP).rows w]
+    global rows out_dir part
+    set channel [open $out_dir/$part.rows w]
     foreach item $rows {
         puts $channel [join $item "\t"]
     }
@@ -69,6 +70,9 @@ proc slvt_share {level} {
             incr slvt
         }
     }
+    set channel [open $::out_dir/slvt_$level.counts w]
+    puts $channel "$slvt [llength $cells]"
+    close $channel
     set share [expr {100.0 * $slvt / max(1, [llength $cells])}]
     row "SLVT share, $level" [format "%.1f%%" $share] [format "at most %.0f%%" $::slvt_max_pct] \
         [expr {[llength $cells] > 0 && $share <= $::slvt_max_pct}] "$slvt of [llength $cells] cells"
@@ -114,9 +118,6 @@ if {$step eq "partition"} {
 # ============================================================================
 
 if {$step eq "top"} {
-    foreach lib $::env(TARGETS_LIBS) {
-        read_liberty $lib
-    }
     read_db $::env(TARGETS_DB)
     set block [ord::get_db_block]
     if {[info exists ::env(TARGETS_EDIT)] && $::env(TARGETS_EDIT) ne ""} {
@@ -132,6 +133,9 @@ if {$step eq "top"} {
             lappend partitions $inst
         }
     }
+    set channel [open $out_dir/partitions.counts w]
+    puts $channel [llength $partitions]
+    close $channel
     if {[llength $partitions] != 4} {
         row "Plain channels" "-" "at most $channel_max_um um" 0 "[llength $partitions] partitions found"
     }
@@ -220,9 +224,26 @@ if {$step eq "top"} {
         "exactly $trace_cycles cycles" [expr {$bits == 257 && ![llength $wrong]}] \
         [expr {[llength $wrong] ? [lindex $wrong 0] : "$bits of 257 bits, trc_in to trc_out"}]
 
-    # ------------------------------------------------------------------------
-    # Skew at the crossing registers
-    # ------------------------------------------------------------------------
+    write_rows
+    exit
+}
+
+# ============================================================================
+# Skew at the crossing registers
+# ============================================================================
+
+# One corner per session, with the partition's abstract for that corner.
+if {$step eq "skew"} {
+    set corner $::env(TARGETS_CORNER)
+    set part skew_$corner
+    set name "Skew aclk to clk at [string toupper $corner]"
+    foreach lib $::env(TARGETS_LIBS) {
+        read_liberty $lib
+    }
+    read_db $::env(TARGETS_DB)
+    if {[info exists ::env(TARGETS_EDIT)] && $::env(TARGETS_EDIT) ne ""} {
+        source $::env(TARGETS_EDIT)
+    }
 
     # A clock net that still feeds many clock pins directly means that the
     # tree has not been built, and the skew cannot be measured.
@@ -260,60 +281,61 @@ if {$step eq "top"} {
         }
     }
     if {[llength $flat_nets]} {
-        row "Skew aclk to clk, crossings" "-" "at most $skew_max_ps ps" 0 \
-            "no clock tree: [join $flat_nets {, }]"
-    } else {
-        set spef [expr {[info exists ::env(TARGETS_SPEF)] ? $::env(TARGETS_SPEF) : ""}]
-        if {$spef ne "" && ![file readable $spef]} {
-            row "Skew aclk to clk, crossings" "-" "at most $skew_max_ps ps" 0 "SPEF $spef is missing"
-            write_rows
-            exit
-        } elseif {$spef ne ""} {
-            read_spef $spef
-            set parasitics "extracted"
-        } else {
-            source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
-            estimate_parasitics -placement
-            set parasitics "placement estimate"
-        }
-        set clock_tree_built 1
-        read_sdc $::env(TARGETS_SDC)
-        set_propagated_clock [all_clocks]
-
-        # Clock latency of every flop of the top, as sign-off measures it.
-        # The partitions and SRAMs are left out.
-        set latency {}
-        dict for {clock pins} [::clock_arrival::latencies] {
-            dict for {pin corners} $pins {
-                set cell [get_cells -of_objects $pin]
-                if {[regexp {^(DFF|SDF)} [get_property $cell ref_name]]} {
-                    dict set latency [get_full_name $cell] [lindex [dict values $corners] 0]
-                }
-            }
-        }
-
-        # The worst path into every crossing flop, both ways.
-        set worst 0.0
-        set where ""
-        set count 0
-        foreach {from to} {clk aclk aclk clk} {
-            foreach path [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] \
-                              -group_path_count 100000 -endpoint_path_count 1] {
-                set launch [get_full_name [get_cells -of_objects [get_property $path startpoint]]]
-                set capture [get_full_name [get_cells -of_objects [get_property $path endpoint]]]
-                if {![dict exists $latency $launch] || ![dict exists $latency $capture]} continue
-                set skew [expr {1e12 * ([dict get $latency $capture] - [dict get $latency $launch])}]
-                incr count
-                if {abs($skew) > abs($worst)} {
-                    set worst $skew
-                    set where "$launch to $capture"
-                }
-            }
-        }
-        row "Skew aclk to clk, crossings" [expr {$count ? [format "%.1f ps" $worst] : "-"}] \
-            "at most $skew_max_ps ps" [expr {$count > 0 && abs($worst) <= $skew_max_ps}] \
-            [expr {$count ? "$count crossing paths, $parasitics, worst $where" : "no crossing path found"}]
+        row $name "-" "at most $skew_max_ps ps" 0 "no clock tree: [join $flat_nets {, }]"
+        write_rows
+        exit
     }
+
+    set spef [expr {[info exists ::env(TARGETS_SPEF)] ? $::env(TARGETS_SPEF) : ""}]
+    if {$spef ne "" && ![file readable $spef]} {
+        row $name "-" "at most $skew_max_ps ps" 0 "SPEF $spef is missing"
+        write_rows
+        exit
+    } elseif {$spef ne ""} {
+        read_spef $spef
+        set parasitics "extracted"
+    } else {
+        source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+        estimate_parasitics -placement
+        set parasitics "placement estimate"
+    }
+    set clock_tree_built 1
+    read_sdc $::env(TARGETS_SDC)
+    set_propagated_clock [all_clocks]
+
+    # Clock latency of every flop of the top, as sign-off measures it.
+    # The partitions and SRAMs are left out.
+    set latency {}
+    dict for {clock pins} [::clock_arrival::latencies] {
+        dict for {pin corners} $pins {
+            set cell [get_cells -of_objects $pin]
+            if {[regexp {^(DFF|SDF)} [get_property $cell ref_name]]} {
+                dict set latency [get_full_name $cell] [lindex [dict values $corners] 0]
+            }
+        }
+    }
+
+    # The worst path into every crossing flop, both ways.
+    set worst 0.0
+    set where ""
+    set count 0
+    foreach {from to} {clk aclk aclk clk} {
+        foreach path [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] \
+                          -group_path_count 100000 -endpoint_path_count 1] {
+            set launch [get_full_name [get_cells -of_objects [get_property $path startpoint]]]
+            set capture [get_full_name [get_cells -of_objects [get_property $path endpoint]]]
+            if {![dict exists $latency $launch] || ![dict exists $latency $capture]} continue
+            set skew [expr {1e12 * ([dict get $latency $capture] - [dict get $latency $launch])}]
+            incr count
+            if {abs($skew) > abs($worst)} {
+                set worst $skew
+                set where "$launch to $capture"
+            }
+        }
+    }
+    row $name [expr {$count ? [format "%.1f ps" $worst] : "-"}] \
+        "at most $skew_max_ps ps" [expr {$count > 0 && abs($worst) <= $skew_max_ps}] \
+        [expr {$count ? "$count crossing paths, $parasitics, worst $where" : "no crossing path found"}]
     write_rows
     exit
 }
@@ -326,7 +348,7 @@ if {$step eq "table"} {
     set misses 0
     set format "%-36s %-18s %-18s %-7s %s"
     puts [format $format Target Figure Limit Verdict Note]
-    foreach part {floorplan partition top} {
+    foreach part $::env(TARGETS_PARTS) {
         set path $out_dir/$part.rows
         if {![file readable $path]} {
             puts [format $format "$part targets" "-" "-" FAIL "not measured"]
@@ -334,15 +356,51 @@ if {$step eq "table"} {
             continue
         }
         set channel [open $path]
-        foreach line [split [string trim [read $channel]] "\n"] {
-            lassign [split $line "\t"] name figure limit verdict note
+        set lines [split [string trim [read $channel]] "\n"]
+        close $channel
+        if {![llength $lines]} {
+            puts [format $format "$part targets" "-" "-" FAIL "no row written"]
+            incr misses
+        }
+        foreach line $lines {
+            set fields [split $line "\t"]
+            lassign $fields name figure limit verdict note
+            if {[llength $fields] != 5 || $verdict ni {pass FAIL}} {
+                puts [format $format "$part targets" "-" "-" FAIL "row does not parse: '$line'"]
+                incr misses
+                continue
+            }
             puts [format $format $name $figure $limit $verdict $note]
             if {$verdict ne "pass"} {
                 incr misses
             }
         }
-        close $channel
     }
+
+    # The whole block's share, when both levels were measured
+    set counts {}
+    foreach name {slvt_fold_engine slvt_ccs_top partitions} {
+        if {[file readable $out_dir/$name.counts]} {
+            set channel [open $out_dir/$name.counts]
+            dict set counts $name [string trim [read $channel]]
+            close $channel
+        }
+    }
+    if {[dict size $counts] == 3} {
+        lassign [dict get $counts slvt_fold_engine] engine_slvt engine_cells
+        lassign [dict get $counts slvt_ccs_top] top_slvt top_cells
+        set copies [dict get $counts partitions]
+        set slvt [expr {$top_slvt + $copies * $engine_slvt}]
+        set cells [expr {$top_cells + $copies * $engine_cells}]
+        set share [expr {100.0 * $slvt / max(1, $cells)}]
+        set verdict [expr {$cells > 0 && $share <= $slvt_max_pct ? "pass" : "FAIL"}]
+        puts [format $format "SLVT share, block" [format "%.1f%%" $share] [format "at most %.0f%%" $slvt_max_pct] \
+            $verdict "$slvt of $cells cells, top and $copies partitions"]
+        if {$verdict ne "pass"} {
+            incr misses
+        }
+    }
+
     if {$misses} {
         puts "TARGETS FAIL: $misses missed or not measured"
         exit 1

@@ -103,6 +103,7 @@ module scan_shift_tb;
   // the rising edge, so a chain of n registers shows each bit n samples
   // later.
   initial begin
+    read_expected();
     for (int t = 0; t < CYCLES; t++) begin
       for (int c = 0; c < CHAINS; c++) begin
         sent[t][c] = 1'($urandom);
@@ -135,22 +136,27 @@ module scan_shift_tb;
     int    chain;
     int    length;
     int    inverted;
+    int    number;
     for (int c = 0; c < CHAINS; c++) begin
       expected_length[c] = -1;
+      expected_line[c]   = "no line for this chain";
     end
     if (!$value$plusargs("expected=%s", path)) begin
-      $fatal(1, "no +expected=FILE given");
+      $fatal(1, "SCAN SHIFT FAIL: no +expected=FILE given");
     end
     file = $fopen(path, "r");
     if (file == 0) begin
-      $fatal(1, "cannot read %s", path);
+      $fatal(1, "SCAN SHIFT FAIL: cannot read %s", path);
     end
+    number = 0;
     while ($fgets(line, file) != 0) begin
-      if ($sscanf(line, "%d %d %d", chain, length, inverted) == 3 && chain >= 0 && chain < CHAINS) begin
-        expected_length[chain]   = length;
-        expected_inverted[chain] = inverted;
-        expected_line[chain]     = line.substr(0, line.len() - 2);
+      number++;
+      if ($sscanf(line, "%d %d %d", chain, length, inverted) != 3 || chain < 0 || chain >= CHAINS) begin
+        $fatal(1, "SCAN SHIFT FAIL: line %0d of %s does not parse: %s", number, path, line);
       end
+      expected_length[chain]   = length;
+      expected_inverted[chain] = inverted;
+      expected_line[chain]     = line.substr(0, line.len() - 2);
     end
     $fclose(file);
   endtask
@@ -167,7 +173,6 @@ module scan_shift_tb;
 
   task automatic check_chains();
     int misses = 0;
-    read_expected();
     $display("chain  length  inverted  expected length  expected inverted  verdict");
     for (int c = 0; c < CHAINS; c++) begin
       int  length   = -1;
