@@ -44,7 +44,7 @@ module fold_band #(
   output logic         win_drop,
   output logic [11:0]  win_call_top,
   output logic [8:0]   win_call_count,
-  output logic [9:0]   win_distance,
+  output logic [8:0]   win_start_score,
   output logic [255:0] win_shift,
   output logic [255:0] win_pass_end,
 
@@ -142,7 +142,6 @@ module fold_band #(
   logic         walker_bank;
   logic [255:0] shift_history;
   logic [255:0] end_history;
-  logic [9:0]   window_distance;
   logic [11:0]  previous_call_top;
   logic         offer_pick;
 
@@ -159,6 +158,7 @@ module fold_band #(
   logic [11:0]  end_column;
   logic [11:0]  end_call;
   logic         end_strand;
+  logic [8:0]   end_score;
   logic [8:0]   last_open_minimum;
 
   // pick candidates
@@ -170,6 +170,7 @@ module fold_band #(
 
   // traceback write
   logic         write_pending;
+  logic         score_write;
   logic [7:0]   write_address;
   logic         write_bank;
 
@@ -442,7 +443,7 @@ module fold_band #(
   assign preload_last         = preload_index == 3'(PRELOAD_FULL);
   assign origin_now           = preload_step_now & preload_last;
 
-  assign drain_done = (state == DRAIN) & !need_end & !need_open & !need_pick & !minimum_busy;
+  assign drain_done = (state == DRAIN) & !need_end & !need_open & !need_pick & !minimum_busy & !score_write;
 
   assign offer_accept      = (state == OFFER) & win_ready;
   assign restart_now       = offer_accept & offer_pick;
@@ -716,6 +717,8 @@ module fold_band #(
     for (int k = 0; k < W; k++) begin
       traceback_word[2*k +: 2] = aligned[k] ? pointer_word[k+1] : pointer_word[k];
     end
+    // top nine bits for a pass end's score, so the band is at most 59 cells
+    traceback_word[127:119] = score_write ? end_score : 9'd0;
   end
 
   for (genvar index = 0; index < 2; index++) begin : g_traceback
@@ -737,11 +740,17 @@ module fold_band #(
 
   assign tb_read_data = walker_bank ? traceback_read[1] : traceback_read[0];
 
+  // The end word of a closed or capped pass is written again once the end
+  // search returns, with the end cell's score in its top nine bits, so that
+  // the walker has the score when it starts that segment. No step is taken
+  // meanwhile, so the pointers and the address are still the end step's.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_pending <= 1'b0;
+      score_write   <= 1'b0;
     end else begin
-      write_pending <= step_now;
+      write_pending <= step_now | (result_valid & (result_kind == EVAL_END) & !end_found);
+      score_write   <= result_valid & (result_kind == EVAL_END) & !end_found;
     end
     if (step_now) begin
       write_address <= window_steps[7:0];
@@ -787,34 +796,10 @@ module fold_band #(
 
   logic        accept_pass;
   logic        accept_well_end;
-  logic [9:0]  distance_sum;
 
   assign pass_ready      = state == IDLE;
   assign accept_pass     = pass_valid & pass_ready & !pass_well_end;
   assign accept_well_end = pass_valid & pass_ready & pass_well_end;
-
-  // search results and picks are added on separate adders
-  function automatic logic [9:0] distance_plus(input logic [9:0] distance, input logic [8:0] score);
-    logic [10:0] wide;
-    wide          = {1'b0, distance} + {2'd0, score};
-    distance_plus = wide[10] ? 10'h3ff : wide[9:0];
-  endfunction
-
-  logic [9:0] result_distance;
-  logic [9:0] pick_distance;
-
-  assign result_distance = distance_plus(window_distance, result_score);
-  assign pick_distance   = distance_plus(window_distance, pick_late ? pick_late_score : pick_early_score);
-
-  always_comb begin
-    if ((result_valid & (result_kind == EVAL_END) & !end_found) | open_end) begin
-      distance_sum = result_distance;
-    end else if (drain_done & !end_found) begin
-      distance_sum = pick_distance;
-    end else begin
-      distance_sum = window_distance;
-    end
-  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -830,7 +815,6 @@ module fold_band #(
       window_steps      <= 9'd0;
       bank              <= 1'b0;
       walker_bank       <= 1'b0;
-      window_distance   <= 10'd0;
       previous_call_top <= 12'hfff;
       score_open_done   <= 1'b0;
       score_pick_done   <= 1'b0;
@@ -911,6 +895,7 @@ module fold_band #(
           end_column <= (result_kind == EVAL_END) ? template_length : result_column;
           end_call   <= pass_call_base + n_value - 12'd1;
           end_strand <= strand;
+          end_score  <= result_score;
         end
         if (open_end) begin
           pass_ended  <= 1'b1;
@@ -921,7 +906,6 @@ module fold_band #(
           end
         end
       end
-      window_distance <= distance_sum;
 
       // window step
       if (step_now) begin
@@ -1004,7 +988,6 @@ module fold_band #(
           if (win_ready) begin
             win_valid         <= 1'b0;
             window_steps      <= 9'd0;
-            window_distance   <= 10'd0;
             previous_call_top <= win_call_top;
             if (win_steps != 9'd0) begin
               bank        <= !bank;
@@ -1036,7 +1019,8 @@ module fold_band #(
 
   assign win_steps           = window_steps;
   assign win_template_length = template_length;
-  assign win_distance        = window_distance;
+  assign win_start_score     = offer_pick ? (pick_late ? pick_late_score : pick_early_score)
+                             : (window_steps == 9'd0) ? 9'd0 : end_score;
   assign win_call_count      = 9'(win_call_top - previous_call_top);
 
   always_comb begin

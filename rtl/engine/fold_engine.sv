@@ -153,7 +153,7 @@ module fold_engine #(
   logic         win_drop;
   logic [11:0]  win_call_top;
   logic [8:0]   win_call_count;
-  logic [9:0]   win_distance;
+  logic [8:0]   win_start_score;
   logic [255:0] win_shift;
   logic [255:0] win_pass_end;
   logic         tb_read_enable;
@@ -193,7 +193,7 @@ module fold_engine #(
     .win_drop             (win_drop),
     .win_call_top         (win_call_top),
     .win_call_count       (win_call_count),
-    .win_distance         (win_distance),
+    .win_start_score      (win_start_score),
     .win_shift            (win_shift),
     .win_pass_end         (win_pass_end),
     .tb_read_enable       (tb_read_enable),
@@ -232,7 +232,7 @@ module fold_engine #(
     .win_drop            (win_drop),
     .win_call_top        (win_call_top),
     .win_call_count      (win_call_count),
-    .win_distance        (win_distance),
+    .win_start_score     (win_start_score),
     .win_shift           (win_shift),
     .win_pass_end        (win_pass_end),
     .tb_read_enable      (tb_read_enable),

@@ -23,7 +23,7 @@ module fold_walker #(
   input  logic         win_drop,
   input  logic [11:0]  win_call_top,
   input  logic [8:0]   win_call_count,
-  input  logic [9:0]   win_distance,
+  input  logic [8:0]   win_start_score,
   input  logic [255:0] win_shift,
   input  logic [255:0] win_pass_end,
 
@@ -66,7 +66,7 @@ module fold_walker #(
   localparam logic [2:0] KIND_BASE      = 3'd1;
   localparam logic [2:0] KIND_INSERTION = 3'd2;
   localparam logic [2:0] KIND_DELETION  = 3'd3;
-  localparam logic [2:0] KIND_WINDOW    = 3'd4;
+  localparam logic [2:0] KIND_SEGMENT   = 3'd4;
   localparam logic [2:0] KIND_WELL      = 3'd5;
 
   // ==========================================================================
@@ -78,7 +78,8 @@ module fold_walker #(
   logic         window_drop;
   logic         opening;
   logic         closing;
-  logic [9:0]   distance;
+  logic         opening_word;
+  logic [8:0]   start_score;
   logic [11:0]  template_length;
   logic [255:0] shift_bits;
   logic [255:0] end_bits;
@@ -397,7 +398,8 @@ module fold_walker #(
         active            <= 1'b1;
         final_window      <= win_final;
         window_drop       <= win_drop;
-        distance          <= win_distance;
+        start_score       <= win_start_score;
+        opening_word      <= 1'b0;
         template_length   <= win_template_length;
         path_step         <= $signed({1'b0, win_start_step});
         path_select       <= W'(1) << win_start_cell;
@@ -414,12 +416,14 @@ module fold_walker #(
         call_range_count  <= win_call_count;
       end
 
-      // window start record
-      if (opening & output_free) begin
+      // Each segment's score goes to the accumulator ahead of its updates:
+      // the first from the window, each later one from the top bits of the
+      // pass end's own word, which the walk reads as the segment starts.
+      if (opening & output_free & (here | !opening_word)) begin
         opening      <= 1'b0;
         upd_valid    <= 1'b1;
-        upd_kind     <= KIND_WINDOW;
-        upd_distance <= distance;
+        upd_kind     <= KIND_SEGMENT;
+        upd_distance <= {1'b0, opening_word ? word[127:119] : start_score};
       end
 
       // word pipeline
@@ -467,6 +471,8 @@ module fold_walker #(
           fetch_valid <= 1'b0;
           word_valid  <= 1'b0;
         end else if (origin_next) begin
+          opening           <= 1'b1;
+          opening_word      <= 1'b1;
           path_cell_unknown <= 1'b1;
           path_column       <= template_length;
           path_odd          <= (pointer == DIAGONAL) ? shift_before : shift_now;

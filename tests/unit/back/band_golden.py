@@ -9,6 +9,7 @@ import random
 
 INF = 511
 WINDOW = 256
+SCORE_BIT = 119
 
 NONE, DIAGONAL, UP, LEFT = 0, 1, 2, 3
 
@@ -122,7 +123,7 @@ def fold_well(template, passes, width, state):
     windows = []
 
     def new_window():
-        return {"words": [], "shift": [], "end": [], "check": [], "distance": 0,
+        return {"words": [], "shift": [], "end": [], "check": [],
                 "history": {}, "seeds": {}, "ends": []}
 
     def close(window, start, final):
@@ -138,7 +139,7 @@ def fold_well(template, passes, width, state):
             "final": final,
             "call_top": top_call,
             "call_count": (top_call - state["previous_call"]) % 4096,
-            "distance": min(window["distance"], 1023),
+            "start_score": start["score"] if start else 0,
             "m": len(template),
             "words": window["words"],
             "shift": window["shift"],
@@ -174,9 +175,11 @@ def fold_well(template, passes, width, state):
             first = False
             if end is not None:
                 cell, column, score = end
-                window["distance"] += score
+                # an end on the pass's last anti-diagonal carries its score in the word's top bits
+                if final:
+                    window["words"][-1] |= score << SCORE_BIT
                 last_end = {"step": step, "cell": cell, "column": column,
-                            "strand": int(odd), "pass_end": 1,
+                            "strand": int(odd), "pass_end": 1, "score": score,
                             "call": (base + band.n - 1) % 4096, "band": band}
                 window["ends"].append(last_end)
                 if step >= 254:
@@ -192,10 +195,9 @@ def fold_well(template, passes, width, state):
                         if best is None or scores[k] < best[0]:
                             best = (scores[k], candidate, k, top, d)
                 score, pick_step, k, top, d = best
-                window["distance"] += score
                 row = top + k
                 start = {"step": pick_step, "cell": k, "column": d - row, "strand": int(odd),
-                         "pass_end": 0, "call": (base + row - 1) % 4096, "band": band}
+                         "pass_end": 0, "score": score, "call": (base + row - 1) % 4096, "band": band}
                 close(window, start, 0)
                 window = new_window()
                 window["seeds"][id(band)] = d
@@ -216,7 +218,6 @@ def walk_window(window, start, state):
     window["updates"] = updates
     if not window["words"]:
         return
-    updates.append(("window", min(window["distance"], 1023)))
     segments = []
     if start is not None:
         segments.append(start)
@@ -226,6 +227,7 @@ def walk_window(window, start, state):
                 continue
             segments.append(end)
     for segment in segments:
+        updates.append(("window", segment["score"]))
         band = segment["band"]
         step = segment["step"]
         _, top, d, _ = window["history"][step]
@@ -365,7 +367,7 @@ def write(directory, width, seed):
                  | window["start_column"] << 23 | window["start_strand"] << 35
                  | window["start_pass_end"] << 36 | window["final"] << 37
                  | window["call_top"] << 38 | window["call_count"] << 50
-                 | window["distance"] << 59 | window["m"] << 69)
+                 | window["start_score"] << 59 | window["m"] << 69)
         fields.append(value)
         steps = window["steps"]
         checked = window["start_step"] + 1 if steps else 0

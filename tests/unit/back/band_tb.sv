@@ -73,7 +73,7 @@ module band_tb;
   logic         win_drop;
   logic [11:0]  win_call_top;
   logic [8:0]   win_call_count;
-  logic [9:0]   win_distance;
+  logic [8:0]   win_start_score;
   logic [255:0] win_shift;
   logic [255:0] win_pass_end;
   logic         tb_read_enable;
@@ -199,9 +199,9 @@ module band_tb;
                          win_start_step, win_start_cell, win_start_column, win_start_strand, win_start_pass_end, win_final,
                          expected[16:9], expected[22:17], expected[34:23], expected[35], expected[36], expected[37]));
         end
-        if ({win_call_top, win_call_count, win_distance} != {expected[49:38], expected[58:50], expected[68:59]}) begin
-          fail($sformatf("call top %0d count %0d distance %0d, expected %0d %0d %0d",
-                         win_call_top, win_call_count, win_distance, expected[49:38], expected[58:50], expected[68:59]));
+        if ({win_call_top, win_call_count, win_start_score} != {expected[49:38], expected[58:50], expected[67:59]}) begin
+          fail($sformatf("call top %0d count %0d start score %0d, expected %0d %0d %0d",
+                         win_call_top, win_call_count, win_start_score, expected[49:38], expected[58:50], expected[67:59]));
         end
         if ((expected_steps != 0) && (win_template_length != expected[80:69])) begin
           fail("template length");

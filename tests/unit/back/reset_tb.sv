@@ -8,18 +8,18 @@ module reset_tb;
   // band
   logic pass_ready, tpl_ready, tpl_restart, row_ready, win_valid, band_busy;
   logic [8:0] win_steps; logic [7:0] win_start_step; logic [5:0] win_start_cell; logic [11:0] win_start_column, win_template_length, win_call_top;
-  logic win_start_strand, win_start_pass_end, win_final, win_drop; logic [8:0] win_call_count; logic [9:0] win_distance; logic [255:0] win_shift, win_pass_end; logic [127:0] tb_read_data;
+  logic win_start_strand, win_start_pass_end, win_final, win_drop; logic [8:0] win_call_count; logic [8:0] win_start_score; logic [255:0] win_shift, win_pass_end; logic [127:0] tb_read_data;
   fold_band u_band (.clk, .rst_n, .scan_en(1'b0), .pass_valid(1'b0), .pass_ready, .pass_well_end(1'b0), .pass_strand(1'b0), .pass_template_length(12'd0),
     .tpl_valid(1'b0), .tpl_ready, .tpl_bases(32'd0), .tpl_restart, .row_valid(1'b0), .row_ready, .row_base(2'd0), .row_last(1'b0), .row_open(1'b0), .row_drop(1'b0),
     .win_valid, .win_ready(1'b0), .win_steps, .win_start_step, .win_start_cell, .win_start_column, .win_start_strand, .win_start_pass_end, .win_template_length,
-    .win_final, .win_drop, .win_call_top, .win_call_count, .win_distance, .win_shift, .win_pass_end, .tb_read_enable(1'b0), .tb_read_address(8'd0), .tb_read_data, .busy(band_busy));
+    .win_final, .win_drop, .win_call_top, .win_call_count, .win_start_score, .win_shift, .win_pass_end, .tb_read_enable(1'b0), .tb_read_address(8'd0), .tb_read_data, .busy(band_busy));
   // walker
   logic win_ready_w, tb_read_enable, call_range_valid, call_ready, upd_valid, evt_pass, walker_busy;
   logic [7:0] tb_read_address; logic [11:0] call_range_top; logic [8:0] call_range_count;
   logic [2:0] upd_kind; logic [10:0] upd_position; logic [1:0] upd_base; logic [6:0] upd_pulse; logic [7:0] upd_ipd; logic [9:0] upd_distance; logic [7:0] upd_passes; logic upd_drop;
   fold_walker u_walker (.clk, .rst_n, .scan_en(1'b0), .win_valid(1'b0), .win_ready(win_ready_w), .win_steps(9'd0), .win_start_step(8'd0), .win_start_cell(6'd0),
     .win_start_column(12'd0), .win_start_strand(1'b0), .win_start_pass_end(1'b0), .win_template_length(12'd0), .win_final(1'b0), .win_drop(1'b0), .win_call_top(12'd0),
-    .win_call_count(9'd0), .win_distance(10'd0), .win_shift(256'd0), .win_pass_end(256'd0), .tb_read_enable, .tb_read_address, .tb_read_data(128'd0),
+    .win_call_count(9'd0), .win_start_score(9'd0), .win_shift(256'd0), .win_pass_end(256'd0), .tb_read_enable, .tb_read_address, .tb_read_data(128'd0),
     .call_range_valid, .call_range_ready(1'b0), .call_range_top, .call_range_count, .call_valid(1'b0), .call_ready, .call_data(17'd0),
     .upd_valid, .upd_ready(1'b0), .upd_kind, .upd_position, .upd_base, .upd_pulse, .upd_ipd, .upd_distance, .upd_passes, .upd_drop, .evt_pass, .busy(walker_busy));
   // accumulator and emitter

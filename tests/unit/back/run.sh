@@ -49,7 +49,7 @@ check() {
 
 # band
 band_files="tests/unit/back/band_tb.sv rtl/engine/fold_band.sv rtl/engine/fold_band_cell.sv rtl/engine/fold_band_minimum.sv rtl/common/clock_gate.sv rtl/common/sram_256x128.sv"
-for width in 64 48; do
+for width in 56 48; do
   if build band$width band_tb $width $band_files; then
     for seed in 1 2 3; do
       python3 tests/unit/back/band_golden.py $work/band$width-$seed --width $width --seed $seed > /dev/null
@@ -62,7 +62,7 @@ done
 
 # band and walker
 walker_files="tests/unit/back/walker_tb.sv rtl/engine/fold_band.sv rtl/engine/fold_band_cell.sv rtl/engine/fold_band_minimum.sv rtl/engine/fold_walker.sv rtl/common/clock_gate.sv rtl/common/sram_256x128.sv"
-for width in 64 48; do
+for width in 56 48; do
   if build walker$width walker_tb $width $walker_files; then
     for seed in 1 2 3; do
       for stall in 0 40; do

@@ -71,7 +71,7 @@ module walker_tb;
   logic         win_drop;
   logic [11:0]  win_call_top;
   logic [8:0]   win_call_count;
-  logic [9:0]   win_distance;
+  logic [8:0]   win_start_score;
   logic [255:0] win_shift;
   logic [255:0] win_pass_end;
   logic         tb_read_enable;
