@@ -14,6 +14,10 @@ set cluster_diameter    40
 set hold_margin         10
 set hold_buffer_percent 20
 set balanced_clocks     {}
+# Registers further than this from their leaf driver get a buffer of
+# their own, shared by those within the span (um)
+set clock_reach         40.0
+set clock_group_span    12.0
 
 # ============================================================================
 # Routing and fill
