@@ -29,6 +29,7 @@ CHECK_SRAM_LIBS := $(foreach macro,fakeram_256x128 fakeram7_256x34 fakeram7_128x
     $(KIT_LIB)/$(macro).lib)
 CHECK_LIBS_ss := $(call kit_cell_libs,SS) $(call kit_seq_libs,SS) $(CHECK_SRAM_LIBS)
 CHECK_LIBS_ff := $(call kit_cell_libs,FF) $(call kit_seq_libs,FF) $(CHECK_SRAM_LIBS)
+CHECK_LIBS_tt := $(call kit_cell_libs,TT) $(call kit_seq_libs,TT) $(CHECK_SRAM_LIBS)
 
 NETLIST_DIR := $(CHECKS_DIR)/netlist
 MODEL_DIR   := $(CHECKS_DIR)/models
@@ -157,6 +158,7 @@ CHECK_ENGINE_SPEF   ?= $(FLOW_BUILD)/fold_engine/$(CHECKS_STAGE).spef
 CHECK_TOP_SPEF      ?= $(FLOW_BUILD)/ccs_top/$(CHECKS_STAGE).spef
 CHECK_ENGINE_LIB_ss ?= $(FLOW_BUILD)/fold_engine/fold_engine_ss.lib
 CHECK_ENGINE_LIB_ff ?= $(FLOW_BUILD)/fold_engine/fold_engine_ff.lib
+CHECK_ENGINE_LIB_tt ?= $(FLOW_BUILD)/fold_engine/fold_engine_tt.lib
 
 PARASITICS_DIR := $(CHECKS_DIR)/parasitics
 FLAT_DIR       := $(CHECKS_DIR)/flat
@@ -242,8 +244,6 @@ flat-timing-bad:
 .PHONY: targets targets-fold_engine targets-ccs_top targets-bad
 
 CHECK_ENGINE_FLOORPLAN_DB ?= $(FLOW_BUILD)/fold_engine/2_floorplan.odb
-CHECK_ENGINE_LIB_tt       ?= $(FLOW_BUILD)/fold_engine/fold_engine_tt.lib
-CHECK_LIBS_tt := $(call kit_cell_libs,TT) $(call kit_seq_libs,TT) $(CHECK_SRAM_LIBS)
 TARGETS_DIR := $(CHECKS_DIR)/targets
 
 # Edit of the top database (bad case)
@@ -304,6 +304,9 @@ targets:
 targets-bad:
 	$(call expect_failure,targets_bad,targets-ccs_top,TARGETS_EDIT=tests/cases/targets_bad/edit.tcl,\
 	    Channel u_eng0 to u_eng1 +1[3-9]\.[0-9]+ um .*FAIL|Trace bus latency .*FAIL|SLVT share. ccs_top .*FAIL)
+	$(call expect_failure,targets_unparsed,targets-ccs_top,\
+	    CHECK_TOP_SPEF=tests/cases/targets_unparsed/ccs_top.spef,\
+	    Skew aclk to clk at SS .*FAIL .*does not read: STA-1670|Skew aclk to clk at FF .*FAIL .*does not read)
 	$(call expect_failure,targets_missing,targets-fold_engine,\
 	    CHECK_ENGINE_FLOORPLAN_DB=$(CHECKS_DIR)/absent/2_floorplan.odb,\
 	    floorplan targets +- +- +FAIL +not measured|TARGETS FAIL)

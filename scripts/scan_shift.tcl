@@ -93,8 +93,9 @@ set chains [read_report $::env(SCAN_CHAINS)]
 # Top segments of the partition chains
 # ============================================================================
 
-# From a net, follow the single scan path through buffers, inverters and
-# plain flops until it reaches a partition pin or a top-level port.
+# From a net, follow the single scan path through buffers, hold delay
+# cells, inverters and plain flops until it reaches a partition pin or a
+# top-level port.
 proc walk {net} {
     set registers 0
     set inversions 0
@@ -124,8 +125,10 @@ proc walk {net} {
             return [list $registers $inversions [$inst getName] [[$sink getMTerm] getName]]
         }
         switch -glob -- $master {
-            BUF*    { set output Y }
-            INV*    { set output Y; incr inversions }
+            BUF*    -
+            HB*     { set output Y }
+            INV*    -
+            CKINV*  { set output Y; incr inversions }
             DFFHQN* { set output QN; incr inversions; incr registers }
             SDFH*   { set output QN; incr inversions; incr registers }
             default { error "[$inst getName] ($master) lies on a scan path" }

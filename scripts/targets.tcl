@@ -24,6 +24,7 @@ set skew_max_ps         45.0
 set rows {}
 proc row {name figure limit pass note} {
     global rows
+    set note [string map {"\n" " " "\t" " "} $note]
     lappend rows [list $name $figure $limit [expr {$pass ? "pass" : "FAIL"}] $note]
 }
 
@@ -292,7 +293,11 @@ if {$step eq "skew"} {
         write_rows
         exit
     } elseif {$spef ne ""} {
-        read_spef $spef
+        if {[catch {read_spef $spef} message]} {
+            row $name "-" "at most $skew_max_ps ps" 0 "SPEF $spef does not read: $message"
+            write_rows
+            exit
+        }
         set parasitics "extracted"
     } else {
         source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
