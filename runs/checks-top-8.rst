@@ -95,9 +95,15 @@ deleted nothing                  maps to indices, so the check failed only on sl
 
 New bad inputs cover an unreadable chain report line (``scan_unparsed``), a
 missing chain report (``scan_missing``), a SPEF line that does not parse
-(``flat_unparsed_spef``), a missing top SPEF (``flat_missing_spef``) and a
+(``flat_unparsed_spef``), a missing top SPEF (``flat_missing_spef``), a
+top SPEF that does not read in the skew check (``targets_unparsed``) and a
 missing floorplan database (``targets_missing``). Every bad input of
 ``make checks-bad`` failed for the reason that it was made for.
+
+The walk of the top's scan segments also accepts hold delay cells
+(``HB*``) and clock inverters now. The flow's hold repair places such
+cells, and a segment through one would have failed as a wrong route,
+although top-8 had none on its scan segments.
 
 3. Not checked
 ==============
