@@ -34,12 +34,22 @@ CHECK_LIBS_tt := $(call kit_cell_libs,TT) $(call kit_seq_libs,TT) $(CHECK_SRAM_L
 NETLIST_DIR := $(CHECKS_DIR)/netlist
 MODEL_DIR   := $(CHECKS_DIR)/models
 
-.PHONY: checks checks-fold_engine checks-ccs_top checks-bad scan-shift scan-shift-fold_engine scan-shift-ccs_top scan-shift-bad
+.PHONY: checks checks-fold_engine checks-ccs_top checks-bad checks-bad-fold_engine checks-bad-ccs_top \
+        scan-shift scan-shift-fold_engine scan-shift-ccs_top
 
 checks: scan-shift flat-timing targets
 checks-fold_engine: scan-shift-fold_engine targets-fold_engine
 checks-ccs_top: scan-shift-ccs_top flat-timing targets-ccs_top
-checks-bad: scan-shift-bad flat-timing-bad targets-bad
+
+# Bad inputs of each level, defined with their checks below
+BAD_ENGINE := scan_broken scan_unparsed scan_missing targets_missing
+BAD_TOP    := scan_crossed flat_unlinked flat_partial_spef flat_unparsed_spef flat_missing_spef \
+              targets_bad targets_unparsed
+.PHONY: $(addprefix bad-,$(BAD_ENGINE) $(BAD_TOP))
+
+checks-bad-fold_engine: $(addprefix bad-,$(BAD_ENGINE))
+checks-bad-ccs_top: $(addprefix bad-,$(BAD_TOP))
+checks-bad: checks-bad-fold_engine checks-bad-ccs_top
 
 # ============================================================================
 # Netlists
@@ -130,16 +140,22 @@ define expect_failure
 	@echo "bad case $(1): failed as expected"
 endef
 
-scan-shift-bad:
+bad-scan_broken:
 	$(call expect_failure,scan_broken,scan-shift-fold_engine,\
 	    CHECK_ENGINE_EDIT=tests/cases/scan_broken/edit.tcl,\
 	    ^ +1 +broken .*FAIL|SCAN SHIFT FAIL: 1 of 4 chains)
+
+bad-scan_crossed:
 	$(call expect_failure,scan_crossed,scan-shift-ccs_top,\
 	    CHECK_TOP_EDIT=tests/cases/scan_crossed/edit.tcl,\
 	    ^ +6 +broken .*FAIL|^ +7 +broken .*FAIL|SCAN SHIFT FAIL: 2 of 19 chains)
+
+bad-scan_unparsed:
 	$(call expect_failure,scan_unparsed,scan-shift-fold_engine,\
 	    CHECK_CHAINS_EDIT=tests/cases/scan_unparsed/edit.sed,\
 	    SCAN SHIFT FAIL: line 3 of .* does not parse: .clk +2 +1.[0-9]{3}.)
+
+bad-scan_missing:
 	$(call expect_failure,scan_missing,scan-shift-fold_engine,\
 	    CHECK_ENGINE_CHAINS=$(CHECKS_DIR)/absent/scan_chains.txt,\
 	    No rule to make target .*absent/scan_chains.txt)
@@ -148,7 +164,7 @@ scan-shift-bad:
 # Flat timing
 # ============================================================================
 
-.PHONY: flat-timing flat-timing-ss flat-timing-ff flat-timing-bad
+.PHONY: flat-timing flat-timing-ss flat-timing-ff
 
 # Extracted parasitics of the final databases, or placement estimates
 # written here while no level has been extracted.
@@ -223,16 +239,22 @@ flat-timing-ss flat-timing-ff: flat-timing-%: $(NETLIST_DIR)/ccs_top.v $(FLAT_DI
 
 flat-timing: flat-timing-ss flat-timing-ff
 
-flat-timing-bad:
+bad-flat_unlinked:
 	$(call expect_failure,flat_unlinked,flat-timing-ss,\
 	    FLAT_NETLIST_EDIT=tests/cases/flat_unlinked/rename.sed,\
 	    FLAT TIMING FAIL: ccs_top does not link)
+
+bad-flat_partial_spef:
 	$(call expect_failure,flat_partial_spef,flat-timing-ss,\
 	    FLAT_SPEF_EDIT=tests/cases/flat_partial_spef/truncate.sed,\
 	    FLAT TIMING FAIL: [0-9]+ loaded drivers without parasitics)
+
+bad-flat_unparsed_spef:
 	$(call expect_failure,flat_unparsed_spef,flat-timing-ff,\
 	    FLAT_SPEF_EDIT=tests/cases/flat_unparsed_spef/garble.sed,\
 	    FLAT TIMING FAIL: cannot read .*fold_engine.spef: .*syntax error)
+
+bad-flat_missing_spef:
 	$(call expect_failure,flat_missing_spef,flat-timing-ff,\
 	    CHECK_TOP_SPEF=$(CHECKS_DIR)/absent/ccs_top.spef,\
 	    FLAT TIMING FAIL: SPEF .*absent/ccs_top.spef is missing)
@@ -241,7 +263,7 @@ flat-timing-bad:
 # Targets
 # ============================================================================
 
-.PHONY: targets targets-fold_engine targets-ccs_top targets-bad
+.PHONY: targets targets-fold_engine targets-ccs_top
 
 CHECK_ENGINE_FLOORPLAN_DB ?= $(FLOW_BUILD)/fold_engine/2_floorplan.odb
 TARGETS_DIR := $(CHECKS_DIR)/targets
@@ -301,12 +323,16 @@ targets:
 	$(top_targets)
 	$(call targets_table,$(ENGINE_TARGETS) $(TOP_TARGETS))
 
-targets-bad:
+bad-targets_bad:
 	$(call expect_failure,targets_bad,targets-ccs_top,TARGETS_EDIT=tests/cases/targets_bad/edit.tcl,\
 	    Channel u_eng0 to u_eng1 +1[3-9]\.[0-9]+ um .*FAIL|Trace bus latency .*FAIL|SLVT share. ccs_top .*FAIL)
+
+bad-targets_unparsed:
 	$(call expect_failure,targets_unparsed,targets-ccs_top,\
 	    CHECK_TOP_SPEF=tests/cases/targets_unparsed/ccs_top.spef,\
 	    Skew aclk to clk at SS .*FAIL .*does not read: STA-1670|Skew aclk to clk at FF .*FAIL .*does not read)
+
+bad-targets_missing:
 	$(call expect_failure,targets_missing,targets-fold_engine,\
 	    CHECK_ENGINE_FLOORPLAN_DB=$(CHECKS_DIR)/absent/2_floorplan.odb,\
 	    floorplan targets +- +- +FAIL +not measured|TARGETS FAIL)
