@@ -24,8 +24,9 @@ corner (SS, 0.63 V, 100 C). One folder is placed on each chip.
 
 The main parameter is the band width ``BAND_W`` (written W below), the
 number of cells on one anti-diagonal of the alignment band. It may be set
-between 48 and 64. The traceback word of the 256x128 SRAMs holds two bits
-for each cell, which caps W at 64.
+between 48 and 59. The traceback word of the 256x128 SRAMs holds two bits
+for each cell and a 9-bit pass end score in bits 127:119, which caps W at
+59.
 
 1.1 Units
 ---------
@@ -681,8 +682,10 @@ left         3        Deletion of template column j
 ============ ======== =============================
 
 Each step writes one traceback word: the pointer of cell k in bits
-``2k+1:2k``, the other bits zero. It also keeps the step's shift (one bit)
-for the walker.
+``2k+1:2k``, the other bits zero. The end step of a closed or capped pass
+also holds its end cell's score in bits 127:119, which the walker hands on
+as the score of the segment that starts there (section 7.5). The step also
+keeps its shift (one bit) for the walker.
 
 7.4 Pass ends
 -------------
