@@ -60,11 +60,13 @@ is ``scan_in_stage[4]_reg`` to a beat queue register's scan input in
 ``u_eng1``, and the worst hold crossing ``beat_data[6]_reg`` to the beat
 queue of ``u_eng0``.
 
-The ``aclk`` tree reaches the register file about 130 ps before the
+The ``aclk`` tree reaches the register file about 130 ps after the
 ``clk`` tree reaches the counters at SS (``u_regfile.address_held_reg`` to
-``u_counters.count[241]_reg``), over 640 crossing paths. The flow
-balanced the two clocks' mean arrivals to 21.3 ps, which says nothing of
-the registers that actually cross.
+``u_counters.count[241]_reg``), over 640 crossing paths. The skew is given
+as the capture register's latency less the launch register's. The tree
+stage balanced the two clocks' mean arrivals to 21.3 ps, but on the routed
+database with extracted parasitics the means lie 137 ps apart (697.2 ps
+for ``clk`` and 834.5 ps for ``aclk``).
 
 2. Faults of the checks and their fixes
 =======================================
