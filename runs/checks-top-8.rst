@@ -62,7 +62,7 @@ queue of ``u_eng0``.
 
 The ``aclk`` tree reaches the register file about 130 ps after the
 ``clk`` tree reaches the counters at SS (``u_regfile.address_held_reg`` to
-``u_counters.count[241]_reg``), over 640 crossing paths. The skew is given
+``u_counters.count[241]_reg``), over 9,172 pairs of crossing flops. The skew is given
 as the capture register's latency less the launch register's. The tree
 stage balanced the two clocks' mean arrivals to 21.3 ps, but on the routed
 database with extracted parasitics the means lie 137 ps apart (697.2 ps
@@ -84,7 +84,9 @@ Flat port paths counted from the The flat view names the reference register that
 mean clock arrival of every      top view chose. Hold on ``scan_in[16]`` moved from
 register, partitions included    -2.7 ps to +1.3 ps, as in the top view.
 (674.5 ps against 697.2 at SS)
-Skew measured at SS only         Measured at SS, TT and FF, each in its own session.
+Skew measured at SS only, and    Measured at SS, TT and FF, each in its own session,
+on the worst path into each      over every launch flop in the fan-in of each
+capture flop only                capture flop (640 paths, now 9,172 flop pairs).
 The partition could not be       ``make checks-fold_engine`` runs its scan shift and
 checked without a top            targets alone.
 No figure for the partition      The partition netlist is timed alone in a third

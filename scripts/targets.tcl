@@ -308,39 +308,51 @@ if {$step eq "skew"} {
     read_sdc $::env(TARGETS_SDC)
     set_propagated_clock [all_clocks]
 
-    # Clock latency of every flop of the top, as sign-off measures it.
+    # Clock and latency of every flop of the top, as sign-off measures it.
     # The partitions and SRAMs are left out.
     set latency {}
     dict for {clock pins} [::clock_arrival::latencies] {
         dict for {pin corners} $pins {
             set cell [get_cells -of_objects $pin]
             if {[regexp {^(DFF|SDF)} [get_property $cell ref_name]]} {
-                dict set latency [get_full_name $cell] [lindex [dict values $corners] 0]
+                dict set latency [get_full_name $cell] [list $clock [lindex [dict values $corners] 0]]
             }
         }
     }
 
-    # The worst path into every crossing flop, both ways.
+    # Every pair of flops that a crossing path joins, both ways. A capture
+    # flop of the register file's read data has hundreds of launch flops,
+    # so each capture flop's whole fan-in is searched, not its worst path.
     set worst 0.0
     set where ""
     set count 0
     foreach {from to} {clk aclk aclk clk} {
+        set captures {}
         foreach path [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] \
                           -group_path_count 100000 -endpoint_path_count 1] {
-            set launch [get_full_name [get_cells -of_objects [get_property $path startpoint]]]
-            set capture [get_full_name [get_cells -of_objects [get_property $path endpoint]]]
-            if {![dict exists $latency $launch] || ![dict exists $latency $capture]} continue
-            set skew [expr {1e12 * ([dict get $latency $capture] - [dict get $latency $launch])}]
-            incr count
-            if {abs($skew) > abs($worst)} {
-                set worst $skew
-                set where "$launch to $capture"
+            set endpoint [get_property $path endpoint]
+            set capture [get_full_name [get_cells -of_objects $endpoint]]
+            if {![dict exists $latency $capture]} continue
+            lassign [dict get $latency $capture] capture_clock capture_latency
+            foreach start [get_fanin -to $endpoint -startpoints_only -flat] {
+                if {![string match */CLK [get_full_name $start]]} continue
+                set launch [get_full_name [get_cells -of_objects $start]]
+                if {![dict exists $latency $launch] || [dict exists $captures "$launch $capture"]} continue
+                lassign [dict get $latency $launch] launch_clock launch_latency
+                if {$launch_clock ne $from} continue
+                dict set captures "$launch $capture" 1
+                set skew [expr {1e12 * ($capture_latency - $launch_latency)}]
+                incr count
+                if {abs($skew) > abs($worst)} {
+                    set worst $skew
+                    set where "$launch to $capture"
+                }
             }
         }
     }
     row $name [expr {$count ? [format "%.1f ps" $worst] : "-"}] \
         "at most $skew_max_ps ps" [expr {$count > 0 && abs($worst) <= $skew_max_ps}] \
-        [expr {$count ? "$count crossing paths, $parasitics, worst $where" : "no crossing path found"}]
+        [expr {$count ? "$count crossing flop pairs, $parasitics, worst $where" : "no crossing path found"}]
     write_rows
     exit
 }
