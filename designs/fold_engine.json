@@ -13,6 +13,7 @@
     "rtl/engine/fold_band_minimum.sv",
     "rtl/engine/fold_beat_queue.sv",
     "rtl/engine/fold_emitter.sv",
+    "rtl/engine/fold_emitter_lane.sv",
     "rtl/engine/fold_engine.sv",
     "rtl/engine/fold_front.sv",
     "rtl/engine/fold_front_control.sv",

@@ -42,6 +42,7 @@ module fold_accumulator (
   output logic         done_cut,
   output logic [7:0]   done_passes,
   output logic [15:0]  done_distance,
+  output logic [9:0]   done_base,
   output logic         done_drop,
   output logic         piece_valid,
   input  logic         piece_ready,
@@ -49,11 +50,11 @@ module fold_accumulator (
   output logic [7:0]   piece_subread,
   output logic         piece_last,
 
-  // emitter reads
-  input  logic         emit_read_valid,
-  input  logic [9:0]   emit_read_word,
-  output logic         emit_read_grant,
-  output logic [124:0] emit_read_data,
+  // emitter reads, port 0 on even ring addresses and port 1 on odd ones
+  input  logic [1:0]        emit_read_valid,
+  input  logic [1:0][9:0]   emit_read_address,
+  output logic [1:0]        emit_read_grant,
+  output logic [1:0][124:0] emit_read_data,
   input  logic         emit_finished,
 
   output logic         busy
@@ -154,8 +155,6 @@ module fold_accumulator (
   logic [9:0]  ring_tail;
   logic [10:0] ring_used;
   logic [9:0]  walk_base;
-  logic [9:0]  done_base;
-  logic [9:0]  emit_base;
 
   // ==========================================================================
   // Update pipeline: take, read, fetch, apply
@@ -371,15 +370,17 @@ module fold_accumulator (
   // Bank arbitration
   // ==========================================================================
 
-  // At most one read and one write proceed in a cycle, so a single read-data
-  // multiplexer serves all four banks. Each bank has its own write-data
-  // multiplexer beside it.
+  // A bank serves one request per cycle, in the order: update read, open
+  // word write-back, buffered write-back, emitter read, fill write. The
+  // update pipeline reads through one read-data multiplexer over all four
+  // banks. Each emitter port reads only the two banks of its address parity
+  // through a multiplexer of its own, so the two ports never meet on a bank.
+  // Each bank has its own write-data multiplexer beside it.
 
   logic [3:0]  bank_retire;
   logic [3:0]  bank_buffer;
   logic [3:0]  bank_taken;
-  logic        emit_grant_now;
-  logic [1:0]  emit_bank;
+  logic [3:0]  bank_emit;
 
   always_comb begin
     for (int bank = 0; bank < 4; bank++) begin
@@ -388,16 +389,18 @@ module fold_accumulator (
     end
   end
 
-  assign bank_taken     = bank_read | bank_retire | bank_buffer;
-  logic [9:0] emit_address;
+  assign bank_taken = bank_read | bank_retire | bank_buffer;
 
-  assign emit_address   = emit_base + emit_read_word;
-  assign emit_bank      = emit_address[1:0];
-  assign emit_grant_now = emit_read_valid & !stage1_read & !bank_taken[emit_bank];
-  assign fill_write     = fill_valid & fill_allowed & !retire_direct & !buffer_write
-                        & !bank_read[ring_tail[1:0]] & !(emit_grant_now & (emit_bank == ring_tail[1:0]));
+  assign bank_emit[0] = emit_read_valid[0] & !emit_read_address[0][1] & !bank_taken[0];
+  assign bank_emit[1] = emit_read_valid[1] & !emit_read_address[1][1] & !bank_taken[1];
+  assign bank_emit[2] = emit_read_valid[0] & emit_read_address[0][1] & !bank_taken[2];
+  assign bank_emit[3] = emit_read_valid[1] & emit_read_address[1][1] & !bank_taken[3];
 
-  assign emit_read_grant = emit_grant_now;
+  assign emit_read_grant[0] = bank_emit[0] | bank_emit[2];
+  assign emit_read_grant[1] = bank_emit[1] | bank_emit[3];
+
+  assign fill_write = fill_valid & fill_allowed & !retire_direct & !buffer_write
+                    & !bank_read[ring_tail[1:0]] & !bank_emit[ring_tail[1:0]];
 
   // ==========================================================================
   // Write-data selects
@@ -448,6 +451,7 @@ module fold_accumulator (
   logic [127:0] bank_data [4];
   logic [1:0]   read_bank;
   logic [127:0] read_data;
+  logic [1:0]   emit_upper;
 
   for (genvar bank = 0; bank < 4; bank++) begin : g_bank
     logic         enable;
@@ -468,7 +472,7 @@ module fold_accumulator (
     always_comb begin
       enable  = 1'b1;
       write   = 1'b0;
-      address = emit_address[9:2];
+      address = emit_read_address[bank % 2][9:2];
       if (bank_read[bank]) begin
         address = stage1_address[9:2];
       end else if (select_open[bank]) begin
@@ -477,8 +481,8 @@ module fold_accumulator (
       end else if (bank_buffer[bank]) begin
         write   = 1'b1;
         address = buffer_address[9:2];
-      end else if (emit_grant_now & (emit_bank == 2'(bank))) begin
-        address = emit_address[9:2];
+      end else if (bank_emit[bank]) begin
+        address = emit_read_address[bank % 2][9:2];
       end else if (fill_write & (ring_tail[1:0] == 2'(bank))) begin
         write   = 1'b1;
         address = ring_tail[9:2];
@@ -500,15 +504,27 @@ module fold_accumulator (
     always_ff @(posedge clk) begin
       if (rst_n) begin
         assert ({1'b0, bank_read[bank]} + {1'b0, bank_retire[bank]} + {1'b0, bank_buffer[bank]}
-                + {1'b0, emit_grant_now & (emit_bank == 2'(bank))}
+                + {1'b0, bank_emit[bank]}
                 + {1'b0, fill_write & (ring_tail[1:0] == 2'(bank))} <= 3'd1)
           else $error("record bank %0d got two requests in one cycle", bank);
       end
     end
   end
 
-  assign read_data      = bank_data[read_bank];
-  assign emit_read_data = read_data[124:0];
+  assign read_data = bank_data[read_bank];
+
+  // emitter read data, from the bank of each port's last grant
+  always_ff @(posedge clk) begin
+    if (emit_read_grant[0]) begin
+      emit_upper[0] <= emit_read_address[0][1];
+    end
+    if (emit_read_grant[1]) begin
+      emit_upper[1] <= emit_read_address[1][1];
+    end
+  end
+
+  assign emit_read_data[0] = emit_upper[0] ? bank_data[2][124:0] : bank_data[0][124:0];
+  assign emit_read_data[1] = emit_upper[1] ? bank_data[3][124:0] : bank_data[1][124:0];
 
   // ==========================================================================
   // Pipeline registers
@@ -652,8 +668,6 @@ module fold_accumulator (
   always_ff @(posedge clk) begin
     if (stage1_read) begin
       read_bank <= stage1_address[1:0];
-    end else if (emit_grant_now) begin
-      read_bank <= emit_bank;
     end
   end
 
@@ -715,9 +729,6 @@ module fold_accumulator (
       done_distance <= distance_sum;
       done_drop     <= done_load_folded & head.drop;
       done_words    <= 11'((well_length + 12'd1) >> 1);
-    end
-    if (done_valid & done_ready) begin
-      emit_base <= done_base;
     end
   end
 
@@ -791,7 +802,8 @@ module fold_accumulator (
         fill_piece_end <= 1'b0;
         ring_tail      <= ring_tail + 10'd1;
       end
-      ring_used <= ring_used + {10'd0, fill_write} - {10'd0, emit_grant_now} - (drop_free ? done_words : 11'd0);
+      ring_used <= ring_used + {10'd0, fill_write} - {10'd0, emit_read_grant[0]} - {10'd0, emit_read_grant[1]}
+                 - (drop_free ? done_words : 11'd0);
 
       // template complete
       if (init_closing & !fill_valid & !init_cut_pending & !building) begin

@@ -3,40 +3,41 @@
 // ============================================================================
 
 module fold_emitter (
-  input  logic         clk,
-  input  logic         rst_n,
-  input  logic         scan_en,
+  input  logic              clk,
+  input  logic              rst_n,
+  input  logic              scan_en,
 
   // finished wells and pieces
-  input  logic         done_valid,
-  output logic         done_ready,
-  input  logic [26:0]  done_tag,
-  input  logic [11:0]  done_length,
-  input  logic         done_cut,
-  input  logic [7:0]   done_passes,
-  input  logic [15:0]  done_distance,
-  input  logic         done_drop,
-  input  logic         piece_valid,
-  output logic         piece_ready,
-  input  logic [10:0]  piece_calls,
-  input  logic [7:0]   piece_subread,
-  input  logic         piece_last,
+  input  logic              done_valid,
+  output logic              done_ready,
+  input  logic [26:0]       done_tag,
+  input  logic [11:0]       done_length,
+  input  logic              done_cut,
+  input  logic [7:0]        done_passes,
+  input  logic [15:0]       done_distance,
+  input  logic [9:0]        done_base,
+  input  logic              done_drop,
+  input  logic              piece_valid,
+  output logic              piece_ready,
+  input  logic [10:0]       piece_calls,
+  input  logic [7:0]        piece_subread,
+  input  logic              piece_last,
 
-  // record reads
-  output logic         emit_read_valid,
-  output logic [9:0]   emit_read_word,
-  input  logic         emit_read_grant,
-  input  logic [124:0] emit_read_data,
-  output logic         emit_finished,
+  // record reads, port 0 on even ring addresses and port 1 on odd ones
+  output logic [1:0]        emit_read_valid,
+  output logic [1:0][9:0]   emit_read_address,
+  input  logic [1:0]        emit_read_grant,
+  input  logic [1:0][124:0] emit_read_data,
+  output logic              emit_finished,
 
   // record port
-  output logic         rec_valid,
-  input  logic         rec_ready,
-  output logic [127:0] rec_data,
-  output logic         rec_last,
+  output logic              rec_valid,
+  input  logic              rec_ready,
+  output logic [127:0]      rec_data,
+  output logic              rec_last,
 
-  output logic         evt_well,
-  output logic         busy
+  output logic              evt_well,
+  output logic              busy
 );
 
   localparam logic [3:0] TYPE_CONSENSUS = 4'h1;
@@ -67,306 +68,318 @@ module fold_emitter (
   logic        last_packet;
   logic [11:0] records;
   logic [11:0] records_done;
+  logic        records_open;
   logic        staged_piece;
-  logic [10:0] fetches_left;
-  logic [9:0]  read_count;
+  logic [11:0] positions_left;
+  logic        upper_needed;
+  logic        lower;
+
+  logic        advance;
+  logic        take_consensus;
+  logic        take_calls;
+  logic        two_words;
+  logic        first_valid;
+  logic        second_valid;
+  logic        pipeline_valid;
+
+  assign pipeline_valid = first_valid | second_valid;
 
   // ==========================================================================
   // Word fetch
   // ==========================================================================
 
-  logic         data_pending;
-  logic         word_valid;
-  logic [124:0] word;
-  logic         word_half;
-  logic         next_valid;
-  logic [124:0] next_word;
-  logic         word_emptying;
-  logic         fetch_start;
-  logic [1:0]   words_held;
+  // lower names the port that holds the next word in ring order. A record
+  // takes its word from that port, and its second word from the other one.
+  logic         fetching;
+  logic         well_start;
+  logic         second_half;
+  logic         piece_start;
+  logic [1:0]   take_word;
+  logic         head_valid [2];
+  logic [124:0] head_word [2];
+  logic [10:0]  start_words;
 
-  // A word arriving for an empty or emptying word register goes straight in,
-  // otherwise it waits in the next-word register, so that one word is read
-  // every two cycles.
-  assign words_held  = {1'b0, word_valid & !word_emptying} + {1'b0, next_valid} + {1'b0, data_pending}
-                     + {1'b0, emit_read_valid};
-  assign fetch_start = (state == BODY) & (fetches_left != 11'd0) & !emit_read_valid & (words_held < 2'd2);
+  assign fetching    = (state == HEADER) | (state == BODY);
+  assign well_start  = (state == IDLE) & done_valid & !done_drop;
+  assign piece_start = (state == NEXT) & piece_valid;
+  assign start_words = piece_start ? {1'b0, 10'((piece_calls + 11'd3) >> 2)} : 11'((done_length + 12'd1) >> 1);
 
-  logic word_load;
-  logic next_load;
-  logic word_clock;
-  logic next_clock;
+  assign take_word[0] = (take_consensus | take_calls) & (!lower | two_words);
+  assign take_word[1] = (take_consensus | take_calls) & (lower | two_words);
 
-  assign word_load = (!word_valid | word_emptying) & (next_valid | data_pending);
-  assign next_load = data_pending & (next_valid | (word_valid & !word_emptying));
+  for (genvar port = 0; port < 2; port++) begin : g_port
+    logic         pending;
+    logic         valid;
+    logic         next_valid;
+    logic [124:0] word;
+    logic [124:0] next_word;
+    logic [8:0]   address;
+    logic [9:0]   left;
+    logic [9:0]   start_left;
+    logic [1:0]   words_held;
+    logic         lower_here;
+    logic         head_load;
+    logic         next_load;
+    logic         head_clock;
+    logic         next_clock;
 
-  clock_gate u_word_gate (
-    .clk         (clk),
-    .enable      (word_load),
-    .test_enable (scan_en),
-    .gated_clk   (word_clock)
-  );
+    assign head_valid[port] = valid;
+    assign head_word[port]  = word;
 
-  clock_gate u_next_gate (
-    .clk         (clk),
-    .enable      (next_load),
-    .test_enable (scan_en),
-    .gated_clk   (next_clock)
-  );
+    // A request is made only while the word it brings has a register free
+    // when it arrives, counting the head word that is taken in this cycle.
+    assign words_held = {1'b0, valid} + {1'b0, next_valid} + {1'b0, pending} - {1'b0, take_word[port]};
 
-  always_ff @(posedge word_clock) begin
-    word <= next_valid ? next_word : emit_read_data;
-  end
+    assign emit_read_valid[port]   = fetching & (left != 10'd0) & (words_held <= 2'd1);
+    assign emit_read_address[port] = {address, 1'(port)};
 
-  always_ff @(posedge next_clock) begin
-    next_word <= emit_read_data;
+    assign head_load = (!valid | take_word[port]) & (next_valid | pending);
+    assign next_load = pending & valid & (next_valid == take_word[port]);
+
+    clock_gate u_head_gate (
+      .clk         (clk),
+      .enable      (head_load),
+      .test_enable (scan_en),
+      .gated_clk   (head_clock)
+    );
+
+    clock_gate u_next_gate (
+      .clk         (clk),
+      .enable      (next_load),
+      .test_enable (scan_en),
+      .gated_clk   (next_clock)
+    );
+
+    always_ff @(posedge head_clock) begin
+      word <= next_valid ? next_word : emit_read_data[port];
+    end
+
+    always_ff @(posedge next_clock) begin
+      next_word <= emit_read_data[port];
+    end
+
+    // fetch counts of a packet, split between the ports by ring order
+    assign lower_here = well_start ? (done_base[0] == 1'(port)) : (lower == 1'(port));
+    assign start_left = lower_here ? 10'((start_words + 11'd1) >> 1) : 10'(start_words >> 1);
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        pending    <= 1'b0;
+        valid      <= 1'b0;
+        next_valid <= 1'b0;
+        left       <= 10'd0;
+      end else begin
+        pending <= emit_read_grant[port];
+        valid   <= (valid & !take_word[port]) | next_valid | pending;
+        if (valid & !take_word[port]) begin
+          next_valid <= next_valid | pending;
+        end else begin
+          next_valid <= next_valid & pending;
+        end
+        if (emit_read_grant[port]) begin
+          address <= address + 9'd1;
+          left    <= left - 10'd1;
+        end
+        if (well_start) begin
+          address <= done_base[9:1] + 9'(done_base[0] & (port == 0));
+          left    <= done_cut ? 10'd256 : start_left;
+        end
+        if (second_half) begin
+          left <= 10'd256;
+        end
+        if (piece_start) begin
+          left <= start_left;
+        end
+      end
+    end
   end
 
   // ==========================================================================
-  // Consensus pipeline
+  // Consensus lanes
   // ==========================================================================
 
-  logic        advance;
-  logic        output_free;
-  logic        take_consensus;
-  logic [60:0] record;
-  logic [5:0]  total;
-
-  assign output_free    = !rec_valid | rec_ready;
-  assign advance        = output_free;
-  assign take_consensus = advance & (state == BODY) & !cut & word_valid & (records_done != records);
-
-  assign record = word_half ? word[124:64] : word[60:0];
-  assign total  = record[5:0] + record[11:6] + record[17:12] + record[23:18];
-
-  // Sums never exceed the field's largest value times N, so the means need
-  // only 7 and 8 quotient bits, and the dividend's bits above them are
-  // already a remainder below N.
-  function automatic logic [6:0] divide_step(input logic [5:0] remainder, input logic dividend_bit,
-                                             input logic [5:0] divisor);
-    logic [6:0] shifted;
-    shifted = {remainder, dividend_bit};
-    if (shifted >= {1'b0, divisor}) begin
-      divide_step = {1'b1, 6'(shifted - {1'b0, divisor})};
-    end else begin
-      divide_step = {1'b0, shifted[5:0]};
-    end
-  endfunction
-
-  // Two quotient bits at once, from parallel comparisons with N, 2N and 3N.
-  function automatic logic [7:0] divide_pair(input logic [5:0] remainder, input logic [1:0] dividend_bits,
-                                             input logic [5:0] divisor, input logic [7:0] triple);
-    logic [7:0] shifted;
-    logic [7:0] double;
-    shifted = {remainder, dividend_bits};
-    double  = {1'b0, divisor, 1'b0};
-    if (shifted >= triple) begin
-      divide_pair = {2'd3, 6'(shifted - triple)};
-    end else if (shifted >= double) begin
-      divide_pair = {2'd2, 6'(shifted - double)};
-    end else if (shifted >= {2'd0, divisor}) begin
-      divide_pair = {2'd1, 6'(shifted - {2'd0, divisor})};
-    end else begin
-      divide_pair = {2'd0, shifted[5:0]};
-    end
-  endfunction
-
+  // Lanes 0 and 1 take the two positions of the port 0 word, lanes 2 and 3
+  // those of the port 1 word. The slots are put in order at the end.
   typedef struct packed {
-    logic [60:0] record;
-    logic [10:0] position;
-    logic        last;
-    logic [5:0]  total;
-    logic [7:0]  triple;
-    logic [1:0]  majority;
-    logic [5:0]  quality;
-    logic        insertion_flag;
-    logic        deletion_flag;
-    logic [5:0]  pulse_remainder;
-    logic [6:0]  pulse_quotient;
-    logic [5:0]  ipd_remainder;
-    logic [7:0]  ipd_quotient;
-  } consensus_t;
+    logic [9:0] index;
+    logic [2:0] count;
+    logic       swap;
+    logic       last;
+  } group_t;
 
-  consensus_t first;
-  consensus_t second;
-  consensus_t third;
-  logic       first_valid;
-  logic       second_valid;
-  logic       third_valid;
-  consensus_t entering;
-  consensus_t after_first;
-  consensus_t after_second;
+  group_t      group_in;
+  group_t      first_group;
+  group_t      second_group;
+  logic [24:0] lane_consensus [4];
+  logic        first_clock;
+  logic        second_clock;
 
-  always_comb begin
-    entering                 = '0;
-    entering.record          = record;
-    entering.position        = records_done[10:0];
-    entering.last            = records_done == records - 12'd1;
-    entering.total           = total;
-    entering.triple          = {2'd0, total} + {1'b0, total, 1'b0};
-    entering.pulse_remainder = record[46:41];
-    entering.ipd_remainder   = record[60:55];
-  end
+  assign group_in.index = records_done[9:0];
+  assign group_in.count = (positions_left[11:2] != 10'd0) ? 3'd4 : {1'b0, positions_left[1:0]};
+  assign group_in.swap  = lower;
+  assign group_in.last  = records_done == records - 12'd1;
 
-  // majority base, the lowest code on a tie, as a tree of two pairs
-  logic [5:0] count [4];
-  logic       lower_pick;
-  logic       upper_pick;
-  logic       upper_wins;
-  logic [5:0] lower_largest;
-  logic [5:0] upper_largest;
-  logic [5:0] largest;
-  logic [6:0] twice_largest;
-
-  assign count[0]      = first.record[5:0];
-  assign count[1]      = first.record[11:6];
-  assign count[2]      = first.record[17:12];
-  assign count[3]      = first.record[23:18];
-  assign lower_pick    = count[1] > count[0];
-  assign upper_pick    = count[3] > count[2];
-  assign lower_largest = lower_pick ? count[1] : count[0];
-  assign upper_largest = upper_pick ? count[3] : count[2];
-  assign upper_wins    = upper_largest > lower_largest;
-  assign largest       = upper_wins ? upper_largest : lower_largest;
-  assign twice_largest = {largest, 1'b0};
-
-  // three quotient bits of each mean per stage
-  logic [7:0] pulse_pair [2];
-  logic [6:0] pulse_step [2];
-  logic [7:0] ipd_pair [2];
-  logic [6:0] ipd_step [3];
-
-  always_comb begin
-    pulse_pair[0] = divide_pair(first.pulse_remainder, first.record[40:39], first.total, first.triple);
-    pulse_step[0] = divide_step(pulse_pair[0][5:0], first.record[38], first.total);
-    ipd_pair[0]   = divide_pair(first.ipd_remainder, first.record[54:53], first.total, first.triple);
-    ipd_step[0]   = divide_step(ipd_pair[0][5:0], first.record[52], first.total);
-    after_first                 = first;
-    after_first.majority        = upper_wins ? {1'b1, upper_pick} : {1'b0, lower_pick};
-    after_first.quality         = (twice_largest > {1'b0, first.total}) ? 6'(twice_largest - {1'b0, first.total}) : 6'd0;
-    after_first.insertion_flag  = {first.record[28:24], 1'b0} > first.total;
-    after_first.deletion_flag   = {first.record[33:29], 1'b0} > first.total;
-    after_first.pulse_remainder = pulse_step[0][5:0];
-    after_first.pulse_quotient  = {pulse_pair[0][7:6], pulse_step[0][6], 4'd0};
-    after_first.ipd_remainder   = ipd_step[0][5:0];
-    after_first.ipd_quotient    = {ipd_pair[0][7:6], ipd_step[0][6], 5'd0};
-  end
-
-  always_comb begin
-    pulse_pair[1] = divide_pair(second.pulse_remainder, second.record[37:36], second.total, second.triple);
-    pulse_step[1] = divide_step(pulse_pair[1][5:0], second.record[35], second.total);
-    ipd_pair[1]   = divide_pair(second.ipd_remainder, second.record[51:50], second.total, second.triple);
-    ipd_step[1]   = divide_step(ipd_pair[1][5:0], second.record[49], second.total);
-    after_second                 = second;
-    after_second.pulse_remainder = pulse_step[1][5:0];
-    after_second.pulse_quotient  = {second.pulse_quotient[6:4], pulse_pair[1][7:6], pulse_step[1][6], 1'b0};
-    after_second.ipd_remainder   = ipd_step[1][5:0];
-    after_second.ipd_quotient    = {second.ipd_quotient[7:5], ipd_pair[1][7:6], ipd_step[1][6], 2'd0};
-  end
-
-  // last quotient bits
-  logic pulse_bit;
-  logic ipd_bit;
-
-  assign pulse_bit   = {third.pulse_remainder, third.record[34]} >= {1'b0, third.total};
-  assign ipd_step[2] = divide_step(third.ipd_remainder, third.record[48], third.total);
-  assign ipd_bit     = {ipd_step[2][5:0], third.record[47]} >= {1'b0, third.total};
-
-  logic pipeline_clock;
-  logic pipeline_valid;
-
-  assign pipeline_valid = first_valid | second_valid | third_valid;
-
-  clock_gate u_pipeline_gate (
+  clock_gate u_first_gate (
     .clk         (clk),
-    .enable      (advance & (pipeline_valid | take_consensus)),
+    .enable      (take_consensus),
     .test_enable (scan_en),
-    .gated_clk   (pipeline_clock)
+    .gated_clk   (first_clock)
   );
 
-  always_ff @(posedge pipeline_clock) begin
-    first  <= entering;
-    second <= after_first;
-    third  <= after_second;
+  clock_gate u_second_gate (
+    .clk         (clk),
+    .enable      (advance & first_valid),
+    .test_enable (scan_en),
+    .gated_clk   (second_clock)
+  );
+
+  always_ff @(posedge first_clock) begin
+    first_group <= group_in;
   end
 
+  always_ff @(posedge second_clock) begin
+    second_group <= first_group;
+  end
+
+  for (genvar lane = 0; lane < 4; lane++) begin : g_lane
+    fold_emitter_lane u_lane (
+      .first_clock  (first_clock),
+      .second_clock (second_clock),
+      .record       (head_word[lane / 2][64 * (lane % 2) +: 61]),
+      .consensus    (lane_consensus[lane])
+    );
+  end
+
+  logic [99:0]  slots;
   logic [127:0] consensus_record;
-  logic [6:0]   pulse_mean;
-  logic [7:0]   ipd_mean;
 
-  assign pulse_mean = (third.total == 6'd0) ? 7'd0 : {third.pulse_quotient[6:1], pulse_bit};
-  assign ipd_mean   = (third.total == 6'd0) ? 8'd0 : {third.ipd_quotient[7:2], ipd_step[2][6], ipd_bit};
+  always_comb begin
+    for (int slot = 0; slot < 4; slot++) begin
+      if (3'(slot) >= second_group.count) begin
+        slots[25*slot +: 25] = 25'd0;
+      end else if (second_group.swap) begin
+        slots[25*slot +: 25] = lane_consensus[slot ^ 2];
+      end else begin
+        slots[25*slot +: 25] = lane_consensus[slot];
+      end
+    end
+  end
 
-  assign consensus_record = {TYPE_CONSENSUS, 16'd0, 1'b0, third.position, 3'd0, third.record, 7'd0,
-                             third.deletion_flag, third.insertion_flag, ipd_mean, pulse_mean,
-                             third.quality, third.majority};
+  assign consensus_record = {TYPE_CONSENSUS, 9'd0, second_group.count, second_group.index, 2'd0, slots};
 
   // ==========================================================================
   // Direct records: headers and calls
   // ==========================================================================
 
+  logic [124:0] lower_word;
+  logic [124:0] upper_word;
+  logic [16:0]  lower_call [2];
+  logic [16:0]  upper_call [2];
   logic [127:0] header_record;
-  logic [33:0]  held_calls;
-  logic         held_valid;
-  logic [16:0]  word_call [2];
-  logic         direct_ready;
   logic [127:0] direct_record;
   logic         direct_last;
-  logic         direct_load;
-  logic         take_word_call;
+  logic         push_header;
+
+  assign lower_word = lower ? head_word[1] : head_word[0];
+  assign upper_word = lower ? head_word[0] : head_word[1];
 
   assign header_record = {TYPE_HEADER, 36'd0, cut ? 16'd0 : distance, cut ? subread : passes,
                           cut ? {1'b0, calls} : length, records, piece_number, last_packet, cut, tag};
 
   // a template call back from its initial record
-  for (genvar half = 0; half < 2; half++) begin : g_call
+  function automatic logic [16:0] template_call(input logic [63:0] record);
     logic [1:0] base;
-    assign base = (word[64*half + 18 +: 6] != 6'd0) ? 2'd3
-                : (word[64*half + 12 +: 6] != 6'd0) ? 2'd2
-                : (word[64*half + 6 +: 6] != 6'd0)  ? 2'd1 : 2'd0;
-    assign word_call[half] = {word[64*half + 47 +: 8], word[64*half + 34 +: 7], base};
+    if (record[23:18] != 6'd0) begin
+      base = 2'd3;
+    end else if (record[17:12] != 6'd0) begin
+      base = 2'd2;
+    end else if (record[11:6] != 6'd0) begin
+      base = 2'd1;
+    end else begin
+      base = 2'd0;
+    end
+    template_call = {record[54:47], record[40:34], base};
+  endfunction
+
+  for (genvar half = 0; half < 2; half++) begin : g_call
+    assign lower_call[half] = template_call({3'd0, lower_word[64*half +: 61]});
+    assign upper_call[half] = template_call({3'd0, upper_word[64*half +: 61]});
   end
 
   always_comb begin
-    direct_ready  = 1'b0;
-    direct_record = header_record;
-    direct_last   = records == 12'd0;
     if (state == HEADER) begin
-      direct_ready = !pipeline_valid;
-    end else if ((state == BODY) & cut & word_valid) begin
-      direct_last = records_done == records - 12'd1;
-      if (staged_piece) begin
-        direct_ready  = 1'b1;
-        direct_record = {TYPE_CALLS, 53'd0, word[70:0]};
-      end else begin
-        direct_ready  = held_valid;
-        direct_record = {TYPE_CALLS, 53'd0, 3'd4, word_call[1], word_call[0], held_calls};
-      end
+      direct_record = header_record;
+      direct_last   = records == 12'd0;
+    end else if (staged_piece) begin
+      direct_record = {TYPE_CALLS, 53'd0, lower_word[70:0]};
+      direct_last   = records_done == records - 12'd1;
+    end else begin
+      direct_record = {TYPE_CALLS, 53'd0, 3'd4, upper_call[1], upper_call[0], lower_call[1], lower_call[0]};
+      direct_last   = records_done == records - 12'd1;
     end
   end
 
-  assign take_word_call = (state == BODY) & cut & !staged_piece & word_valid & !held_valid;
-  assign direct_load    = output_free & direct_ready & !third_valid;
-  assign word_emptying  = (take_consensus & (word_half | (records_done == records - 12'd1)))
-                        | take_word_call | (direct_load & (state == BODY));
-
   // ==========================================================================
-  // Output register
+  // Takes
   // ==========================================================================
 
-  logic output_well_end;
+  logic body_open;
 
-  logic output_clock;
+  assign body_open      = advance & (state == BODY) & records_open & head_valid[lower];
+  assign two_words      = cut ? !staged_piece : upper_needed;
+  assign take_consensus = body_open & !cut & (!upper_needed | head_valid[!lower]);
+  assign take_calls     = body_open & cut & !pipeline_valid & (staged_piece | head_valid[!lower]);
+  assign push_header    = advance & (state == HEADER) & !pipeline_valid;
+
+  // ==========================================================================
+  // Output register and skid register
+  // ==========================================================================
+
+  // The pipeline moves on a registered condition, the skid register being
+  // empty, so that rec_ready reaches only the two output registers. A
+  // record that the port does not take at once waits in the skid register.
+  logic         push;
+  logic [127:0] item;
+  logic         item_last;
+  logic         item_well_end;
+  logic         output_free;
+  logic         output_well_end;
+  logic         skid_valid;
+  logic [127:0] skid_data;
+  logic         skid_last;
+  logic         skid_well_end;
+  logic         output_clock;
+  logic         skid_clock;
+
+  assign advance       = !skid_valid;
+  assign push          = (advance & second_valid) | push_header | take_calls;
+  assign item          = second_valid ? consensus_record : direct_record;
+  assign item_last     = second_valid ? second_group.last : direct_last;
+  assign item_well_end = item_last & last_packet;
+  assign output_free   = !rec_valid | rec_ready;
 
   clock_gate u_output_gate (
     .clk         (clk),
-    .enable      (output_free & (third_valid | direct_load)),
+    .enable      (output_free & (skid_valid | push)),
     .test_enable (scan_en),
     .gated_clk   (output_clock)
   );
 
+  clock_gate u_skid_gate (
+    .clk         (clk),
+    .enable      (push & !output_free),
+    .test_enable (scan_en),
+    .gated_clk   (skid_clock)
+  );
+
   always_ff @(posedge output_clock) begin
-    rec_data <= third_valid ? consensus_record : direct_record;
+    rec_data <= skid_valid ? skid_data : item;
+  end
+
+  always_ff @(posedge skid_clock) begin
+    skid_data     <= item;
+    skid_last     <= item_last;
+    skid_well_end <= item_well_end;
   end
 
   // ==========================================================================
@@ -374,107 +387,85 @@ module fold_emitter (
   // ==========================================================================
 
   logic packet_done;
-  logic body_record;
+  logic take_record;
 
   assign done_ready  = state == IDLE;
   assign piece_ready = (state == NEXT) & piece_valid;
-  assign body_record = take_consensus | (direct_load & (state == BODY));
-  assign packet_done = (state == BODY) & (records_done == records) & !pipeline_valid & output_free;
-
-  assign emit_read_word = read_count;
+  assign take_record = take_consensus | take_calls;
+  assign packet_done = (state == BODY) & (records_done == records) & !pipeline_valid;
+  assign second_half = packet_done & !last_packet & (piece_number == 11'd0);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      state           <= IDLE;
-      emit_finished   <= 1'b0;
-      emit_read_valid <= 1'b0;
-      data_pending    <= 1'b0;
-      word_valid      <= 1'b0;
-      next_valid      <= 1'b0;
-      held_valid      <= 1'b0;
-      first_valid     <= 1'b0;
-      second_valid    <= 1'b0;
-      third_valid     <= 1'b0;
-      rec_valid       <= 1'b0;
-      rec_last        <= 1'b0;
-      evt_well        <= 1'b0;
+      state         <= IDLE;
+      emit_finished <= 1'b0;
+      first_valid   <= 1'b0;
+      second_valid  <= 1'b0;
+      skid_valid    <= 1'b0;
+      rec_valid     <= 1'b0;
+      rec_last      <= 1'b0;
+      evt_well      <= 1'b0;
+      records_open  <= 1'b0;
     end else begin
       emit_finished <= 1'b0;
       evt_well      <= 1'b0;
 
-      // fetch
-      if (fetch_start) begin
-        emit_read_valid <= 1'b1;
-      end
-      if (emit_read_valid & emit_read_grant) begin
-        emit_read_valid <= 1'b0;
-        data_pending    <= 1'b1;
-        read_count      <= read_count + 10'd1;
-        fetches_left    <= fetches_left - 11'd1;
-      end
-      // words
-      if (data_pending) begin
-        data_pending <= 1'b0;
+      // records
+      if (take_record) begin
+        records_done <= records_done + 12'd1;
+        records_open <= records_done + 12'd1 != records;
       end
       if (take_consensus) begin
-        word_half <= 1'b1;
+        positions_left <= positions_left - 12'd4;
+        upper_needed   <= positions_left > 12'd6;
       end
-      if (take_word_call) begin
-        held_calls <= {word_call[1], word_call[0]};
-        held_valid <= 1'b1;
-      end
-      if (direct_load & (state == BODY)) begin
-        held_valid <= 1'b0;
-      end
-      if (!word_valid | word_emptying) begin
-        word_valid <= next_valid | data_pending;
-        word_half  <= 1'b0;
-      end
-      next_valid <= (next_valid & !(!word_valid | word_emptying))
-                  | (data_pending & (next_valid | (word_valid & !word_emptying)));
-      if (body_record) begin
-        records_done <= records_done + 12'd1;
+      if (take_calls & staged_piece) begin
+        lower <= !lower;
       end
 
       // pipeline and output
       if (advance) begin
         first_valid  <= take_consensus;
         second_valid <= first_valid;
-        third_valid  <= second_valid;
       end
       if (output_free) begin
-        rec_valid       <= third_valid | direct_load;
-        rec_last        <= third_valid ? third.last : (direct_load & direct_last);
-        output_well_end <= (third_valid ? third.last : direct_last) & last_packet;
+        rec_valid <= skid_valid | push;
       end
+      if (output_free & (skid_valid | push)) begin
+        rec_last        <= skid_valid ? skid_last : item_last;
+        output_well_end <= skid_valid ? skid_well_end : item_well_end;
+      end
+      skid_valid <= !output_free & (skid_valid | push);
       if (rec_valid & rec_ready & rec_last & output_well_end) begin
         evt_well <= 1'b1;
       end
 
       case (state)
         IDLE: begin
-          if (done_valid & !done_drop) begin
-            state        <= HEADER;
-            read_count   <= 10'd0;
-            tag          <= done_tag;
-            length       <= done_length;
-            cut          <= done_cut;
-            passes       <= done_passes;
-            distance     <= done_distance;
-            piece_number <= 11'd0;
-            subread      <= 8'd0;
-            staged_piece <= 1'b0;
-            last_packet  <= !done_cut;
-            calls        <= 11'd1024;
-            records      <= done_cut ? 12'd256 : done_length;
-            fetches_left <= done_cut ? 11'd512 : 11'((done_length + 12'd1) >> 1);
+          if (well_start) begin
+            state          <= HEADER;
+            tag            <= done_tag;
+            length         <= done_length;
+            cut            <= done_cut;
+            passes         <= done_passes;
+            distance       <= done_distance;
+            piece_number   <= 11'd0;
+            subread        <= 8'd0;
+            staged_piece   <= 1'b0;
+            last_packet    <= !done_cut;
+            calls          <= 11'd1024;
+            records        <= done_cut ? 12'd256 : 12'((done_length + 12'd3) >> 2);
+            positions_left <= done_length;
+            upper_needed   <= done_length > 12'd2;
+            lower          <= done_base[0];
           end
         end
 
         HEADER: begin
-          if (direct_load) begin
+          if (push_header) begin
             state        <= BODY;
             records_done <= 12'd0;
+            records_open <= records != 12'd0;
           end
         end
 
@@ -486,7 +477,6 @@ module fold_emitter (
             end else if (piece_number == 11'd0) begin
               state        <= HEADER;
               piece_number <= 11'd1;
-              fetches_left <= 11'd512;
             end else begin
               state <= NEXT;
             end
@@ -502,7 +492,6 @@ module fold_emitter (
             subread      <= piece_subread;
             last_packet  <= piece_last;
             records      <= {3'd0, 9'((piece_calls + 11'd3) >> 2)};
-            fetches_left <= {2'd0, 9'((piece_calls + 11'd3) >> 2)};
           end
         end
 
@@ -512,6 +501,6 @@ module fold_emitter (
     end
   end
 
-  assign busy = (state != IDLE) | rec_valid | pipeline_valid;
+  assign busy = (state != IDLE) | rec_valid | skid_valid | pipeline_valid;
 
 endmodule

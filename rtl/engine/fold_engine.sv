@@ -270,16 +270,17 @@ module fold_engine #(
   logic         done_cut;
   logic [7:0]   done_passes;
   logic [15:0]  done_distance;
+  logic [9:0]   done_base;
   logic         done_drop;
   logic         piece_valid;
   logic         piece_ready;
   logic [10:0]  piece_calls;
   logic [7:0]   piece_subread;
   logic         piece_last;
-  logic         emit_read_valid;
-  logic [9:0]   emit_read_word;
-  logic         emit_read_grant;
-  logic [124:0] emit_read_data;
+  logic [1:0]        emit_read_valid;
+  logic [1:0][9:0]   emit_read_address;
+  logic [1:0]        emit_read_grant;
+  logic [1:0][124:0] emit_read_data;
   logic         emit_finished;
   logic         accumulator_busy;
   logic         well_done;
@@ -317,6 +318,7 @@ module fold_engine #(
     .done_cut          (done_cut),
     .done_passes       (done_passes),
     .done_distance     (done_distance),
+    .done_base         (done_base),
     .done_drop         (done_drop),
     .piece_valid       (piece_valid),
     .piece_ready       (piece_ready),
@@ -324,7 +326,7 @@ module fold_engine #(
     .piece_subread     (piece_subread),
     .piece_last        (piece_last),
     .emit_read_valid   (emit_read_valid),
-    .emit_read_word    (emit_read_word),
+    .emit_read_address (emit_read_address),
     .emit_read_grant   (emit_read_grant),
     .emit_read_data    (emit_read_data),
     .emit_finished     (emit_finished),
@@ -332,33 +334,34 @@ module fold_engine #(
   );
 
   fold_emitter u_emitter (
-    .clk             (clk),
-    .rst_n           (reset_n),
-    .scan_en         (scan_en),
-    .done_valid      (done_valid),
-    .done_ready      (done_ready),
-    .done_tag        (done_tag),
-    .done_length     (done_length),
-    .done_cut        (done_cut),
-    .done_passes     (done_passes),
-    .done_distance   (done_distance),
-    .done_drop       (done_drop),
-    .piece_valid     (piece_valid),
-    .piece_ready     (piece_ready),
-    .piece_calls     (piece_calls),
-    .piece_subread   (piece_subread),
-    .piece_last      (piece_last),
-    .emit_read_valid (emit_read_valid),
-    .emit_read_word  (emit_read_word),
-    .emit_read_grant (emit_read_grant),
-    .emit_read_data  (emit_read_data),
-    .emit_finished   (emit_finished),
-    .rec_valid       (rec_valid),
-    .rec_ready       (rec_ready),
-    .rec_data        (rec_data),
-    .rec_last        (rec_last),
-    .evt_well        (well_done),
-    .busy            (emitter_busy)
+    .clk               (clk),
+    .rst_n             (reset_n),
+    .scan_en           (scan_en),
+    .done_valid        (done_valid),
+    .done_ready        (done_ready),
+    .done_tag          (done_tag),
+    .done_length       (done_length),
+    .done_cut          (done_cut),
+    .done_passes       (done_passes),
+    .done_distance     (done_distance),
+    .done_base         (done_base),
+    .done_drop         (done_drop),
+    .piece_valid       (piece_valid),
+    .piece_ready       (piece_ready),
+    .piece_calls       (piece_calls),
+    .piece_subread     (piece_subread),
+    .piece_last        (piece_last),
+    .emit_read_valid   (emit_read_valid),
+    .emit_read_address (emit_read_address),
+    .emit_read_grant   (emit_read_grant),
+    .emit_read_data    (emit_read_data),
+    .emit_finished     (emit_finished),
+    .rec_valid         (rec_valid),
+    .rec_ready         (rec_ready),
+    .rec_data          (rec_data),
+    .rec_last          (rec_last),
+    .evt_well          (well_done),
+    .busy              (emitter_busy)
   );
 
   // --------------------------------------------------------------------------

@@ -44,16 +44,17 @@ module accumulator_tb;
   logic         done_cut;
   logic [7:0]   done_passes;
   logic [15:0]  done_distance;
+  logic [9:0]   done_base;
   logic         done_drop;
   logic         piece_valid;
   logic         piece_ready;
   logic [10:0]  piece_calls;
   logic [7:0]   piece_subread;
   logic         piece_last;
-  logic         emit_read_valid;
-  logic [9:0]   emit_read_word;
-  logic         emit_read_grant;
-  logic [127:0] emit_read_data;
+  logic [1:0]        emit_read_valid;
+  logic [1:0][9:0]   emit_read_address;
+  logic [1:0]        emit_read_grant;
+  logic [1:0][124:0] emit_read_data;
   logic         emit_finished;
   logic         busy;
 
@@ -338,6 +339,8 @@ module accumulator_tb;
   int   checked;
   logic pending;
   int   pending_word;
+  int   pending_port;
+  int   base;
   int   piece_index;
   int   current_piece;
   int   piece_words;
@@ -378,7 +381,7 @@ module accumulator_tb;
       emit_well       <= 0;
       emitting     <= 1'b0;
       emit_finished   <= 1'b0;
-      emit_read_valid <= 1'b0;
+      emit_read_valid <= 2'b00;
       done_ready      <= 1'b0;
       piece_ready     <= 1'b0;
       pending         <= 1'b0;
@@ -398,6 +401,7 @@ module accumulator_tb;
         end
         done_ready  <= 1'b1;
         emitting <= 1'b1;
+        base        <= int'(done_base);
         words_total <= (well_length[emit_well] + 1) / 2;
         read_next   <= 0;
         checked     <= 0;
@@ -406,16 +410,17 @@ module accumulator_tb;
         staged_base <= 0;
       end
 
-      // reads, slowly
-      if (emit_read_valid & emit_read_grant) begin
-        emit_read_valid <= 1'b0;
+      // reads, slowly, each on the port of its address parity
+      if (|(emit_read_valid & emit_read_grant)) begin
+        emit_read_valid <= 2'b00;
         pending         <= 1'b1;
         pending_word    <= read_next;
+        pending_port    <= (base + read_next) % 2;
         read_next       <= read_next + 1;
-      end else if (emitting & !pending & !emit_read_valid & (read_next < words_total)
+      end else if (emitting & !pending & (emit_read_valid == 2'b00) & (read_next < words_total)
                    & ($urandom_range(99) >= stall_percent)) begin
-        emit_read_valid <= 1'b1;
-        emit_read_word  <= 10'(read_next);
+        emit_read_valid   <= 2'(1 << ((base + read_next) % 2));
+        emit_read_address <= {2{10'((base + read_next) % 1024)}};
       end
 
       if (pending) begin
@@ -432,16 +437,17 @@ module accumulator_tb;
               word[70:68]         = 3'(slot + 1);
             end
           end
-          if (emit_read_data != word) begin
-            fail($sformatf("staged word %0d: %h, expected %h", pending_word, emit_read_data, word));
+          if ({3'd0, emit_read_data[pending_port]} != word) begin
+            fail($sformatf("staged word %0d: %h, expected %h", pending_word, emit_read_data[pending_port], word));
           end
-        end else if (emit_read_data != expected_word(emit_well, pending_word)) begin
-          fail($sformatf("word %0d: %h, expected %h", pending_word, emit_read_data, expected_word(emit_well, pending_word)));
+        end else if ({3'd0, emit_read_data[pending_port]} != expected_word(emit_well, pending_word)) begin
+          fail($sformatf("word %0d: %h, expected %h", pending_word, emit_read_data[pending_port],
+                         expected_word(emit_well, pending_word)));
         end
       end
 
       // end of a well or of a piece
-      if (emitting & !pending & !emit_read_valid & (read_next == words_total)) begin
+      if (emitting & !pending & (emit_read_valid == 2'b00) & (read_next == words_total)) begin
         if (well_cut[emit_well] & (piece_index < piece_sizes.size())) begin
           if (piece_valid & !piece_ready) begin
             if ({piece_calls, piece_subread, piece_last}

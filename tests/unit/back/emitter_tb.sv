@@ -44,16 +44,17 @@ module emitter_tb;
   logic         done_cut;
   logic [7:0]   done_passes;
   logic [15:0]  done_distance;
+  logic [9:0]   done_base;
   logic         done_drop;
   logic         piece_valid;
   logic         piece_ready;
   logic [10:0]  piece_calls;
   logic [7:0]   piece_subread;
   logic         piece_last;
-  logic         emit_read_valid;
-  logic [9:0]   emit_read_word;
-  logic         emit_read_grant;
-  logic [124:0] emit_read_data;
+  logic [1:0]        emit_read_valid;
+  logic [1:0][9:0]   emit_read_address;
+  logic [1:0]        emit_read_grant;
+  logic [1:0][124:0] emit_read_data;
   logic         emit_finished;
   logic         rec_valid;
   logic         rec_ready;
@@ -86,11 +87,6 @@ module emitter_tb;
     int pulse_sum;
     int ipd_sum;
   } record_t;
-
-  function automatic logic [63:0] pack(input record_t record);
-    pack = {3'd0, 14'(record.ipd_sum), 13'(record.pulse_sum), 5'(record.deletions), 5'(record.insertions),
-            6'(record.count[3]), 6'(record.count[2]), 6'(record.count[1]), 6'(record.count[0])};
-  endfunction
 
   function automatic record_t halve(input record_t record);
     for (int base = 0; base < 4; base++) begin
@@ -353,7 +349,7 @@ module emitter_tb;
     header = {4'ha, 36'd0, 16'(distance), 8'(passes), 12'(length), 12'(records), 11'(piece), last, cut, tag};
   endfunction
 
-  function automatic logic [127:0] consensus(input int position, input record_t record);
+  function automatic logic [24:0] slot(input record_t record);
     int total;
     int largest;
     int majority;
@@ -368,10 +364,18 @@ module emitter_tb;
       end
     end
     quality = (2 * largest > total) ? 2 * largest - total : 0;
-    consensus = {4'h1, 16'd0, 12'(position), pack(record), 7'd0,
-                 2 * record.deletions > total, 2 * record.insertions > total,
-                 8'(total == 0 ? 0 : record.ipd_sum / total), 7'(total == 0 ? 0 : record.pulse_sum / total),
-                 6'(quality), 2'(majority)};
+    slot = {2 * record.deletions > total, 2 * record.insertions > total,
+            8'(total == 0 ? 0 : record.ipd_sum / total), 7'(total == 0 ? 0 : record.pulse_sum / total),
+            6'(quality), 2'(majority)};
+  endfunction
+
+  function automatic logic [127:0] consensus(input int well, input int first);
+    int count;
+    count     = (well_length[well] - first > 4) ? 4 : well_length[well] - first;
+    consensus = {4'h1, 9'd0, 3'(count), 12'(first), 100'd0};
+    for (int index = 0; index < count; index++) begin
+      consensus[25*index +: 25] = slot(expected[well][first + index]);
+    end
   endfunction
 
   task automatic expect_calls(input logic [16:0] source [$], input int first, input int count);
@@ -396,10 +400,10 @@ module emitter_tb;
         continue;
       end
       if (!well_cut[well]) begin
-        packets.push_back({well_length[well] == 0, header(well_tags[well], 1'b0, 1'b1, 0, well_length[well],
+        packets.push_back({well_length[well] == 0, header(well_tags[well], 1'b0, 1'b1, 0, (well_length[well] + 3) / 4,
                                                           well_length[well], expected_passes[well], expected_distance[well])});
-        for (int j = 0; j < well_length[well]; j++) begin
-          packets.push_back({j == well_length[well] - 1, consensus(j, expected[well][j])});
+        for (int j = 0; j < well_length[well]; j += 4) begin
+          packets.push_back({j + 4 >= well_length[well], consensus(well, j)});
         end
       end else begin
         for (int half = 0; half < 2; half++) begin
@@ -427,13 +431,35 @@ module emitter_tb;
   int record_index;
   int wells_seen;
 
+  // cycles of each packet's body, for the rate check
+  int cycle;
+  int packet_index;
+  int body_first [32];
+  int body_last [32];
+  int body_records [32];
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rec_ready    <= 1'b0;
       record_index <= 0;
       wells_seen   <= 0;
+      cycle        <= 0;
+      packet_index <= -1;
       errors       = 0;
     end else begin
+      cycle <= cycle + 1;
+      if (rec_valid & rec_ready) begin
+        if (rec_data[127:124] == 4'ha) begin
+          packet_index                   <= packet_index + 1;
+          body_records[packet_index + 1] <= 0;
+        end else begin
+          if (body_records[packet_index] == 0) begin
+            body_first[packet_index] <= cycle;
+          end
+          body_last[packet_index]    <= cycle;
+          body_records[packet_index] <= body_records[packet_index] + 1;
+        end
+      end
       rec_ready <= $urandom_range(99) >= stall_percent;
       if (evt_well) begin
         wells_seen <= wells_seen + 1;
@@ -467,10 +493,12 @@ module emitter_tb;
     end
     void'($urandom(seed));
     // A dropped well emits nothing, and its words must be free again
-    // before the cut-subread well can fill the whole ring.
-    make_folded(0, 700, 1'b0);
+    // before the cut-subread well can fill the whole ring. Well 0 takes an
+    // odd number of words, so well 2 and the cut-subread well start on odd
+    // ring addresses, where each record's first word is on port 1.
+    make_folded(0, 701, 1'b0);
     make_folded(1, 900, 1'b1);
-    make_folded(2, 333, 1'b0);
+    make_folded(2, 335, 1'b0);
     make_cut(3);
     well_length[4]       = 0;
     well_cut[4]          = 1'b0;
@@ -494,6 +522,14 @@ module emitter_tb;
         end
         if (wells_seen != WELLS - 2) begin
           $display("MISMATCH: %0d well events, expected %0d", wells_seen, WELLS - 2);
+          errors = errors + 1;
+        end
+        // Well 2 (the second packet) is emitted while only fill writes,
+        // which yield to the emitter, use the banks, so with the port always
+        // ready its body must leave at one record per cycle.
+        $display("well 2: %0d records in %0d cycles", body_records[1], body_last[1] - body_first[1] + 1);
+        if ((stall_percent == 0) & (body_last[1] - body_first[1] + 1 > body_records[1])) begin
+          $display("MISMATCH: well 2 left at less than one record per cycle");
           errors = errors + 1;
         end
       end

@@ -83,7 +83,7 @@ if build accumulator accumulator_tb "" $accumulator_files; then
 fi
 
 # accumulator and emitter
-emitter_files="tests/unit/back/emitter_tb.sv rtl/engine/fold_accumulator.sv rtl/engine/fold_accumulator_update.sv rtl/engine/fold_emitter.sv rtl/common/clock_gate.sv rtl/common/sram_256x128.sv"
+emitter_files="tests/unit/back/emitter_tb.sv rtl/engine/fold_accumulator.sv rtl/engine/fold_accumulator_update.sv rtl/engine/fold_emitter.sv rtl/engine/fold_emitter_lane.sv rtl/common/clock_gate.sv rtl/common/sram_256x128.sv"
 if build emitter emitter_tb "" $emitter_files; then
   for seed in 1 2 3; do
     for stall in 0 40; do
@@ -93,7 +93,7 @@ if build emitter emitter_tb "" $emitter_files; then
 fi
 
 # four-state reset check (Icarus)
-reset_files="tests/unit/back/reset_tb.sv rtl/engine/fold_band.sv rtl/engine/fold_band_cell.sv rtl/engine/fold_band_minimum.sv rtl/engine/fold_walker.sv rtl/engine/fold_accumulator.sv rtl/engine/fold_accumulator_update.sv rtl/engine/fold_emitter.sv rtl/common/clock_gate.sv rtl/common/sram_256x128.sv"
+reset_files="tests/unit/back/reset_tb.sv rtl/engine/fold_band.sv rtl/engine/fold_band_cell.sv rtl/engine/fold_band_minimum.sv rtl/engine/fold_walker.sv rtl/engine/fold_accumulator.sv rtl/engine/fold_accumulator_update.sv rtl/engine/fold_emitter.sv rtl/engine/fold_emitter_lane.sv rtl/common/clock_gate.sv rtl/common/sram_256x128.sv"
 if iverilog -g2012 -o $work/reset.vvp $reset_files $models > $work/reset.build.log 2>&1; then
   check reset vvp $work/reset.vvp
 else
