@@ -79,25 +79,35 @@ module engine_tb;
   // Expected packet
   // --------------------------------------------------------------------------
 
-  function automatic logic [127:0] expected_record(int j);
-    logic [5:0]  counts [4];
+  localparam int RECORDS = (M + 3) / 4;
+
+  // every pass matches, so each position has N = PASSES + 1 and no flag
+  function automatic logic [24:0] expected_slot(int j);
     logic [12:0] pulse_sum;
     logic [13:0] ipd_sum;
     logic [16:0] call;
-    logic [63:0] record;
-    counts    = '{default: '0};
     pulse_sum = '0;
     ipd_sum   = '0;
     for (int q = 0; q <= PASSES; q++) begin
       call = q[0] ? pass_call[q][M - 1 - j] : pass_call[q][j];
-      counts[template_call[j][1:0]]++;
       pulse_sum += 13'(call[8:2]);
       ipd_sum   += 14'(call[16:9]);
     end
-    record = {3'd0, ipd_sum, pulse_sum, 5'd0, 5'd0, counts[3], counts[2], counts[1], counts[0]};
-    return {4'h1, 16'd0, 12'(j), record, 7'd0, 1'b0, 1'b0,
-            8'(ipd_sum / (PASSES + 1)), 7'(pulse_sum / (PASSES + 1)), 6'(PASSES + 1),
+    return {1'b0, 1'b0, 8'(ipd_sum / (PASSES + 1)), 7'(pulse_sum / (PASSES + 1)), 6'(PASSES + 1),
             template_call[j][1:0]};
+  endfunction
+
+  function automatic logic [127:0] expected_record(int index);
+    logic [127:0] record;
+    int           first;
+    int           count;
+    first  = 4 * index;
+    count  = (M - first > 4) ? 4 : M - first;
+    record = {4'h1, 9'd0, 3'(count), 12'(first), 100'd0};
+    for (int slot = 0; slot < count; slot++) begin
+      record[25*slot +: 25] = expected_slot(first + slot);
+    end
+    return record;
   endfunction
 
   // --------------------------------------------------------------------------
@@ -113,11 +123,11 @@ module engine_tb;
     if (rec_valid && rec_ready) begin
       logic [127:0] expected;
       if (records == 0) begin
-        expected = {4'ha, 36'd0, 16'd0, 8'(PASSES), 12'(M), 12'(M), 11'd0, 1'b1, 1'b0, 27'h1234567};
+        expected = {4'ha, 36'd0, 16'd0, 8'(PASSES), 12'(M), 12'(RECORDS), 11'd0, 1'b1, 1'b0, 27'h1234567};
       end else begin
         expected = expected_record(records - 1);
       end
-      if (rec_data != expected || rec_last != (records == M)) begin
+      if (rec_data != expected || rec_last != (records == RECORDS)) begin
         $display("ERROR record %0d: %h last %b, expected %h", records, rec_data, rec_last, expected);
         errors++;
       end
@@ -147,13 +157,13 @@ module engine_tb;
     end
 
     fork
-      wait (records == M + 1);
+      wait (records == RECORDS + 1);
       repeat (200000) @(posedge clk);
     join_any
     repeat (20) @(posedge clk);
 
-    if (records != M + 1) begin
-      $display("ERROR %0d records of %0d arrived", records, M + 1);
+    if (records != RECORDS + 1) begin
+      $display("ERROR %0d records of %0d arrived", records, RECORDS + 1);
       errors++;
     end
     if (passes_seen != PASSES) begin

@@ -326,11 +326,25 @@ module front_tb;
   // 3 adapter only, 4 long template, 5 short insert, 6 no matching,
   // 7 two adapters missed in a row, 8 partial first subread,
   // 9 first adapter missed, 10 first adapter missed and the read ending
-  // on the next adapter, 11 restart to a long template, 12 two restarts
+  // on the next adapter, 11 restart to a long template, 12 two restarts,
+  // 13 one-base adapter closing a short pass 1 with the read's last call
   function automatic void build_read(int kind, int insert_length, int passes);
     logic [1:0] insert [$];
     for (int i = 0; i < insert_length; i++) insert.push_back(2'(random_below(4)));
     read_length = 0;
+    if (kind == 13) begin
+      int sizes [2];
+      sizes = '{insert_length, insert_length / 4};
+      foreach (sizes[k]) begin
+        for (int i = 0; i < sizes[k]; i++) begin
+          read_call[read_length] = {8'(random_below(256)), 7'(1 + random_below(127)),
+                                    pattern[1:0] ^ 2'(1 + random_below(3))};
+          read_length++;
+        end
+        add_adapter(0);
+      end
+      return;
+    end
     if (kind == 11 || kind == 12) begin
       int sizes [$];
       sizes = (kind == 11) ? '{900, 300, 2500, 2500} : '{900, 200, 600, 100, 600, 600};
@@ -691,6 +705,7 @@ module front_tb;
     well(11, 0, 0, 45, 6);
     well(12, 0, 0, 45, 6);
     well(9, 30, 8, 45, 6);
+    well(13, 40, 0, 1, 0);
 
     begin
       begin
