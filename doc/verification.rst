@@ -221,8 +221,11 @@ stimulus of normal traffic, none of the following outputs may be unknown:
 ``in_ready``, ``m_axis_tvalid``, ``m_axis_tlast``, ``m_axis_tkeep``,
 ``trc_out_valid``, ``s_axil_awready``, ``s_axil_wready``,
 ``s_axil_bvalid``, ``s_axil_bresp``, ``s_axil_arready``,
-``s_axil_rvalid`` and ``s_axil_rresp``. The check was seen to fail on a
-copy of the RTL without the reset of ``s_axil_bvalid``.
+``s_axil_rvalid`` and ``s_axil_rresp``. After each reset, three wells
+of random calls are sent whole, interleaved beat by beat, and each must
+leave as one packet. The calls have a seed of their own, so the wells do
+not depend on the design's timing. The check was seen to fail on a copy
+of the RTL without the reset of ``s_axil_bvalid``.
 
 Three checks of the layout complement the sign-off command, each with a
 bad input on which it must fail (``make checks-bad``):

@@ -120,6 +120,7 @@ module ccs_four_state_tb;
   reg     check_idle    = 1'b0;
   reg     check_all     = 1'b0;
   integer stream_beats  = 0;
+  integer packets       = 0;
   integer axi_transfers = 0;
 
   task report(input [8*64-1:0] text);
@@ -181,6 +182,8 @@ module ccs_four_state_tb;
     end
     if (m_axis_tvalid === 1'b1 && m_axis_tready === 1'b1)
       stream_beats = stream_beats + 1;
+    if (m_axis_tvalid === 1'b1 && m_axis_tready === 1'b1 && m_axis_tlast === 1'b1)
+      packets = packets + 1;
     if (cycle >= RunCycles) begin
       report("watchdog: the run is still going");
       finish_run;
@@ -239,6 +242,10 @@ module ccs_four_state_tb;
   // Ingress
   // ==========================================================================
 
+  // Calls have a seed of their own, so that the wells do not depend on the
+  // design's timing.
+  integer call_seed = 32'h0ca11ed5;
+
   function [16:0] random_call(input integer draw);
     random_call = {draw[15:8], 7'd1 + draw[22:16] % 7'd120, draw[1:0]};
   endfunction
@@ -263,19 +270,39 @@ module ccs_four_state_tb;
     end
   endtask
 
-  // a well of random calls that a four-base adapter cuts into short passes
-  task send_well(input [26:0] tag, input integer calls);
-    integer sent;
+  function [63:0] call_beat(input [26:0] tag, input integer sent, input integer calls);
     reg [16:0] first;
     reg [16:0] second;
     begin
-      sent = 0;
-      while (sent < calls) begin
-        first  = random_call($random(seed));
-        second = random_call($random(seed));
-        send_beat({tag, sent + 2 >= calls, sent == 0, 1'b1, second, first});
-        sent = sent + 2;
-      end
+      first     = random_call($random(call_seed));
+      second    = sent + 1 < calls ? random_call($random(call_seed)) : 17'd0;
+      call_beat = {tag, sent + 2 >= calls, sent == 0, sent + 1 < calls, second, first};
+    end
+  endfunction
+
+  // a well of random calls that a four-base adapter cuts into short passes
+  task send_well(input [26:0] tag, input integer calls);
+    integer sent;
+    begin
+      for (sent = 0; sent < calls; sent = sent + 2)
+        send_beat(call_beat(tag, sent, calls));
+    end
+  endtask
+
+  // three such wells of 40, 31 and 24 calls, interleaved beat by beat
+  task send_wells(input [26:0] tag_base);
+    integer sent;
+    integer well;
+    integer calls;
+    reg [26:0] tag;
+    begin
+      for (sent = 0; sent < 40; sent = sent + 2)
+        for (well = 0; well < 3; well = well + 1) begin
+          calls = well == 0 ? 40 : well == 1 ? 31 : 24;
+          tag   = tag_base + well;
+          if (sent < calls)
+            send_beat(call_beat(tag, sent, calls));
+        end
     end
   endtask
 
@@ -370,37 +397,34 @@ module ccs_four_state_tb;
   // ==========================================================================
 
   integer beats_before;
+  integer packets_before;
   integer transfers_before;
   integer phase = 0;
 
+  // Each of the three wells, sent whole, leaves as one packet.
   task traffic(input [26:0] tag_base);
     integer waited;
     begin
       beats_before     = stream_beats;
+      packets_before   = packets;
       transfers_before = axi_transfers;
       configure;
-      fork
-        send_well(tag_base + 0, 40);
-        begin
-          repeat (3) @(posedge clk);
-          send_well(tag_base + 1, 31);
-        end
-      join
-      send_well(tag_base + 2, 24);
+      send_wells(tag_base);
       axi_read(12'h008);
       axi_read(12'h104);
       waited = 0;
-      while (stream_beats < beats_before + 8 && waited < WaitCycles && m_axis_tvalid !== 1'bx) begin
+      while (packets < packets_before + 3 && waited < WaitCycles && m_axis_tvalid !== 1'bx) begin
         @(negedge clk);
         waited = waited + 1;
       end
       phase = phase + 1;
-      if (stream_beats < beats_before + 8)
-        report("too few stream beats after the reset");
+      if (packets < packets_before + 3)
+        report("too few packets after the reset");
       if (axi_transfers < transfers_before + 6)
         report("too few AXI4-Lite transfers after the reset");
-      $display("four_state: phase %0d, %0d stream beats, %0d AXI4-Lite transfers, cycle %0d",
-               phase, stream_beats - beats_before, axi_transfers - transfers_before, cycle);
+      $display("four_state: phase %0d, %0d packets in %0d stream beats, %0d AXI4-Lite transfers, cycle %0d",
+               phase, packets - packets_before, stream_beats - beats_before, axi_transfers - transfers_before,
+               cycle);
     end
   endtask
 
