@@ -73,8 +73,9 @@ Run               Contents
                   of the strand advance. Missed first adapters: a restart,
                   two restarts in turn, a restart with no subread left, a
                   new template of more than 2,048 calls, pass 1 one call
-                  under and at two thirds of the template, and an open
-                  pass 1. Wells with 4- to 18-base inserts on all four
+                  under and at two thirds of the template, an open pass 1,
+                  and reads that end inside pass 1's adapter or on a
+                  one-base adapter. Wells with 4- to 18-base inserts on all four
                   engines at once, then one beside three ordinary wells.
 ================= ==============================================================
 
@@ -107,29 +108,27 @@ name, so that it is not taken for the workload's.
 The ``hazards`` run measures its equal wells alone, from the first to the
 last of their beats (``MEASURE``, section 2.1). Its four wells end on the
 same beat in every round, so their tail is nil. The following table
-gives the figures measured on the frozen RTL.
+gives the figures measured on the frozen RTL, with one template position
+per consensus record, and on the RTL of commit ``f4c6cc8``, with four.
 
-=============== ======== ========= ========
-Run             Calls    Tail (%)  Figure
-=============== ======== ========= ========
-``workload``    120,000  1.2       2,036
-``inserts400``  64,000   1.2       2,004
-``inserts2000`` 68,000   1.2       2,114
-``drain``       119,758  9.4       2,364
-``hazards``     162,588  0         2,427
-=============== ======== ========= ========
+=============== ======== ========= ============ ============
+Run             Calls    Tail (%)  One position Four
+=============== ======== ========= ============ ============
+``workload``    120,000  1.2       2,036        2,021
+``inserts400``  64,000   1.2       2,004        2,004
+``inserts2000`` 68,000   1.2       2,114        2,021
+``drain``       119,758  9.4       2,364        2,345
+``hazards``     162,588  0         2,427        2,092
+=============== ======== ========= ============ ============
 
-The figure of ``inserts2000`` misses the target. Its link stalls for
-1,610 cycles within about 1,100 beats after an engine takes its second
-well (two of the engines change wells 135 beats apart), and for about
-320 cycles after the last beat with four wells open.
-
-The equal wells of ``hazards`` miss it further. Their packets of 2,001
-records are ready within about 800 cycles of the common end of read, and
-the packer serves them one after the other at one record per cycle. An
-engine whose packet waits cannot fold the next well's passes, so its
-pass buffer fills and ``in_ready`` falls. The link stalls for 17,331 of
-the 98,630 cycles, at most 5,626 cycles at a time.
+With one position per record, ``inserts2000`` and the equal wells of
+``hazards`` missed the target. Packets of 2,001 records were ready within
+about 800 cycles of the common end of read, and the packer served them
+one after the other at one record per cycle. An engine whose packet
+waited could not fold the next well's passes, so its pass buffer filled
+and ``in_ready`` fell. In ``hazards`` the link stalled for 17,331 of the
+98,630 cycles, at most 5,626 cycles at a time. Four positions per record
+cut each packet to 501 records.
 
 2. Test case format
 ===================

@@ -981,8 +981,8 @@ def case_limits(seed):
 # Hazards of the folding rules
 # ============================================================================
 
-def fold_check(case, calls, condition, what):
-    packets, passes, stats = case.fold(calls)
+def fold_check(case, calls, condition, what, adapter=ADAPTER, limit=ADAPTER_LIMIT):
+    packets, passes, stats = case.fold(calls, adapter, limit=limit)
     expect(condition(packets[0].records[0], passes, stats), "hazards: %s is not as built" % what)
     return (case.tag(), calls)
 
@@ -1074,7 +1074,25 @@ def missed_first_adapters(case):
                                                     noisy(forward)[:600]]),
                             lambda h, n, s: "restarts" not in s and template_length(h) > 1600 and n == 1,
                             "an open pass 1"))
+
+    # The read ends inside pass 1's adapter.
+    adapter = encode(ADAPTER)
+    for kept in (42, 44):
+        bases = noisy(forward) + missed + noisy(reverse) + adapter + noisy(forward) + adapter[:kept]
+        wells.append(fold_check(case, maker.calls(bases),
+                                lambda h, n, s: s.get("restarts") == 1 and template_length(h) == 0,
+                                "a restart at the end of the read"))
     case.beats(interleave(wells))
+
+    # A one-base adapter as the read's last call closes a short pass 1, so
+    # that the hit, the restart and the end of the well are decided at once.
+    case.configure("A", limit=0)
+    template = [case.random.randrange(1, 4) for _ in range(200)]
+    short = [case.random.randrange(1, 4) for _ in range(50)]
+    well = fold_check(case, maker.calls(template + [0] + short + [0]),
+                      lambda h, n, s: s.get("restarts") == 1 and template_length(h) == 0,
+                      "a restart on the last call", "A", 0)
+    case.beats(model.well_beats(*well))
 
 
 def missed_adapters(case):
