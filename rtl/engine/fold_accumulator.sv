@@ -55,6 +55,7 @@ module fold_accumulator (
   input  logic [1:0][9:0]   emit_read_address,
   output logic [1:0]        emit_read_grant,
   output logic [1:0][124:0] emit_read_data,
+  input  logic [1:0]        emit_read_done,
   input  logic         emit_finished,
 
   output logic         busy
@@ -353,8 +354,9 @@ module fold_accumulator (
 
   // The record words form a ring. Each well takes the words after the
   // previous well's, in the order written, and a word is free again once the
-  // emitter has read it, so a new template goes in while older wells are
-  // still being folded or emitted.
+  // emitter has taken it, so a new template goes in while older wells are
+  // still being folded or emitted. The emitter takes words in ring order,
+  // so the free words always follow the tail.
   assign fill_allowed = !ring_used[10];
 
   // initial records
@@ -802,7 +804,7 @@ module fold_accumulator (
         fill_piece_end <= 1'b0;
         ring_tail      <= ring_tail + 10'd1;
       end
-      ring_used <= ring_used + {10'd0, fill_write} - {10'd0, emit_read_grant[0]} - {10'd0, emit_read_grant[1]}
+      ring_used <= ring_used + {10'd0, fill_write} - {10'd0, emit_read_done[0]} - {10'd0, emit_read_done[1]}
                  - (drop_free ? done_words : 11'd0);
 
       // template complete

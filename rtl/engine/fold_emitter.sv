@@ -7,7 +7,7 @@ module fold_emitter (
   input  logic              rst_n,
   input  logic              scan_en,
 
-  // finished wells and pieces
+  // finished wells and pieces, taken when their header leaves
   input  logic              done_valid,
   output logic              done_ready,
   input  logic [26:0]       done_tag,
@@ -28,6 +28,7 @@ module fold_emitter (
   output logic [1:0][9:0]   emit_read_address,
   input  logic [1:0]        emit_read_grant,
   input  logic [1:0][124:0] emit_read_data,
+  output logic [1:0]        emit_read_done,
   output logic              emit_finished,
 
   // record port
@@ -57,22 +58,21 @@ module fold_emitter (
   // Well and packet
   // ==========================================================================
 
+  // size holds the template length m of a folded well, or the calls of the
+  // current piece of a cut-subread well.
   logic [26:0] tag;
-  logic [11:0] length;
+  logic [11:0] size;
   logic        cut;
-  logic [7:0]  passes;
-  logic [15:0] distance;
   logic [10:0] piece_number;
-  logic [10:0] calls;
-  logic [7:0]  subread;
   logic        last_packet;
-  logic [11:0] records;
-  logic [11:0] records_done;
-  logic        records_open;
   logic        staged_piece;
-  logic [11:0] positions_left;
+  logic [11:0] records;
+  logic [9:0]  records_done;
+  logic        records_open;
   logic        upper_needed;
   logic        lower;
+
+  assign records = (cut & !staged_piece) ? 12'd256 : 12'((size + 12'd3) >> 2);
 
   logic        advance;
   logic        take_consensus;
@@ -82,6 +82,7 @@ module fold_emitter (
   logic        second_valid;
   logic        pipeline_valid;
 
+  assign advance        = !rec_valid | rec_ready;
   assign pipeline_valid = first_valid | second_valid;
 
   // ==========================================================================
@@ -109,53 +110,44 @@ module fold_emitter (
 
   for (genvar port = 0; port < 2; port++) begin : g_port
     logic         pending;
+    logic         discard;
     logic         valid;
-    logic         next_valid;
+    logic         held;
     logic [124:0] word;
-    logic [124:0] next_word;
     logic [8:0]   address;
     logic [9:0]   left;
     logic [9:0]   start_left;
-    logic [1:0]   words_held;
     logic         lower_here;
-    logic         head_load;
-    logic         next_load;
-    logic         head_clock;
-    logic         next_clock;
+    logic         arriving;
+    logic         keep;
+    logic         drop;
+    logic         word_clock;
 
     assign head_valid[port] = valid;
     assign head_word[port]  = word;
 
-    // A request is made only while the word it brings has a register free
-    // when it arrives, counting the head word that is taken in this cycle.
-    assign words_held = {1'b0, valid} + {1'b0, next_valid} + {1'b0, pending} - {1'b0, take_word[port]};
+    // Each port holds one word. A word that arrives while the word before
+    // it is still held is dropped and read again, and so is the word read
+    // in the same cycle. A port whose word was held in the last cycle makes
+    // no request, so that a stall costs few reads. A word goes back to the
+    // ring when it is taken, which is in ring order.
+    assign arriving = pending & !discard;
+    assign keep     = arriving & (!valid | take_word[port]);
+    assign drop     = arriving & valid & !take_word[port];
 
-    assign emit_read_valid[port]   = fetching & (left != 10'd0) & (words_held <= 2'd1);
+    assign emit_read_valid[port]   = fetching & (left != 10'd0) & !(valid & held);
     assign emit_read_address[port] = {address, 1'(port)};
+    assign emit_read_done[port]    = take_word[port];
 
-    assign head_load = (!valid | take_word[port]) & (next_valid | pending);
-    assign next_load = pending & valid & (next_valid == take_word[port]);
-
-    clock_gate u_head_gate (
+    clock_gate u_word_gate (
       .clk         (clk),
-      .enable      (head_load),
+      .enable      (keep),
       .test_enable (scan_en),
-      .gated_clk   (head_clock)
+      .gated_clk   (word_clock)
     );
 
-    clock_gate u_next_gate (
-      .clk         (clk),
-      .enable      (next_load),
-      .test_enable (scan_en),
-      .gated_clk   (next_clock)
-    );
-
-    always_ff @(posedge head_clock) begin
-      word <= next_valid ? next_word : emit_read_data[port];
-    end
-
-    always_ff @(posedge next_clock) begin
-      next_word <= emit_read_data[port];
+    always_ff @(posedge word_clock) begin
+      word <= emit_read_data[port];
     end
 
     // fetch counts of a packet, split between the ports by ring order
@@ -164,19 +156,20 @@ module fold_emitter (
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        pending    <= 1'b0;
-        valid      <= 1'b0;
-        next_valid <= 1'b0;
-        left       <= 10'd0;
+        pending <= 1'b0;
+        discard <= 1'b0;
+        valid   <= 1'b0;
+        held    <= 1'b0;
+        left    <= 10'd0;
       end else begin
         pending <= emit_read_grant[port];
-        valid   <= (valid & !take_word[port]) | next_valid | pending;
-        if (valid & !take_word[port]) begin
-          next_valid <= next_valid | pending;
-        end else begin
-          next_valid <= next_valid & pending;
-        end
-        if (emit_read_grant[port]) begin
+        discard <= drop & emit_read_grant[port];
+        valid   <= (valid & !take_word[port]) | keep;
+        held    <= valid & !take_word[port];
+        if (drop) begin
+          address <= address - 9'd1;
+          left    <= left + 10'd1;
+        end else if (emit_read_grant[port]) begin
           address <= address + 9'd1;
           left    <= left - 10'd1;
         end
@@ -199,25 +192,11 @@ module fold_emitter (
   // ==========================================================================
 
   // Lanes 0 and 1 take the two positions of the port 0 word, lanes 2 and 3
-  // those of the port 1 word. The slots are put in order at the end.
-  typedef struct packed {
-    logic [9:0] index;
-    logic [2:0] count;
-    logic       swap;
-    logic       last;
-  } group_t;
-
-  group_t      group_in;
-  group_t      first_group;
-  group_t      second_group;
+  // those of the port 1 word. The slots are put in order at the end, where
+  // the record's first position is found from the records taken so far.
   logic [24:0] lane_consensus [4];
   logic        first_clock;
   logic        second_clock;
-
-  assign group_in.index = records_done[9:0];
-  assign group_in.count = (positions_left[11:2] != 10'd0) ? 3'd4 : {1'b0, positions_left[1:0]};
-  assign group_in.swap  = lower;
-  assign group_in.last  = records_done == records - 12'd1;
 
   clock_gate u_first_gate (
     .clk         (clk),
@@ -233,14 +212,6 @@ module fold_emitter (
     .gated_clk   (second_clock)
   );
 
-  always_ff @(posedge first_clock) begin
-    first_group <= group_in;
-  end
-
-  always_ff @(posedge second_clock) begin
-    second_group <= first_group;
-  end
-
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane
     fold_emitter_lane u_lane (
       .first_clock  (first_clock),
@@ -250,14 +221,23 @@ module fold_emitter (
     );
   end
 
+  logic [9:0]   group;
+  logic [11:0]  group_left;
+  logic [2:0]   group_count;
+  logic         group_last;
   logic [99:0]  slots;
   logic [127:0] consensus_record;
 
+  assign group       = records_done - 10'(first_valid) - 10'd1;
+  assign group_left  = size - {group, 2'd0};
+  assign group_count = (group_left[11:2] != 10'd0) ? 3'd4 : {1'b0, group_left[1:0]};
+  assign group_last  = {2'd0, group} == records - 12'd1;
+
   always_comb begin
     for (int slot = 0; slot < 4; slot++) begin
-      if (3'(slot) >= second_group.count) begin
+      if (3'(slot) >= group_count) begin
         slots[25*slot +: 25] = 25'd0;
-      end else if (second_group.swap) begin
+      end else if (lower) begin
         slots[25*slot +: 25] = lane_consensus[slot ^ 2];
       end else begin
         slots[25*slot +: 25] = lane_consensus[slot];
@@ -265,7 +245,7 @@ module fold_emitter (
     end
   end
 
-  assign consensus_record = {TYPE_CONSENSUS, 9'd0, second_group.count, second_group.index, 2'd0, slots};
+  assign consensus_record = {TYPE_CONSENSUS, 9'd0, group_count, group, 2'd0, slots};
 
   // ==========================================================================
   // Direct records: headers and calls
@@ -275,6 +255,8 @@ module fold_emitter (
   logic [124:0] upper_word;
   logic [16:0]  lower_call [2];
   logic [16:0]  upper_call [2];
+  logic [7:0]   header_count;
+  logic [15:0]  header_distance;
   logic [127:0] header_record;
   logic [127:0] direct_record;
   logic         direct_last;
@@ -283,11 +265,25 @@ module fold_emitter (
   assign lower_word = lower ? head_word[1] : head_word[0];
   assign upper_word = lower ? head_word[0] : head_word[1];
 
-  assign header_record = {TYPE_HEADER, 36'd0, cut ? 16'd0 : distance, cut ? subread : passes,
-                          cut ? {1'b0, calls} : length, records, piece_number, last_packet, cut, tag};
+  // The header's counts come straight from the accumulator, whose done and
+  // piece items are held until the header leaves.
+  always_comb begin
+    header_count    = done_passes;
+    header_distance = done_distance;
+    if (staged_piece) begin
+      header_count    = piece_subread;
+      header_distance = 16'd0;
+    end else if (cut) begin
+      header_count    = 8'd0;
+      header_distance = 16'd0;
+    end
+  end
+
+  assign header_record = {TYPE_HEADER, 36'd0, header_distance, header_count, size, records, piece_number,
+                          last_packet, cut, tag};
 
   // a template call back from its initial record
-  function automatic logic [16:0] template_call(input logic [63:0] record);
+  function automatic logic [16:0] template_call(input logic [60:0] record);
     logic [1:0] base;
     if (record[23:18] != 6'd0) begin
       base = 2'd3;
@@ -302,8 +298,8 @@ module fold_emitter (
   endfunction
 
   for (genvar half = 0; half < 2; half++) begin : g_call
-    assign lower_call[half] = template_call({3'd0, lower_word[64*half +: 61]});
-    assign upper_call[half] = template_call({3'd0, upper_word[64*half +: 61]});
+    assign lower_call[half] = template_call(lower_word[64*half +: 61]);
+    assign upper_call[half] = template_call(upper_word[64*half +: 61]);
   end
 
   always_comb begin
@@ -312,10 +308,10 @@ module fold_emitter (
       direct_last   = records == 12'd0;
     end else if (staged_piece) begin
       direct_record = {TYPE_CALLS, 53'd0, lower_word[70:0]};
-      direct_last   = records_done == records - 12'd1;
+      direct_last   = {2'd0, records_done} == records - 12'd1;
     end else begin
       direct_record = {TYPE_CALLS, 53'd0, 3'd4, upper_call[1], upper_call[0], lower_call[1], lower_call[0]};
-      direct_last   = records_done == records - 12'd1;
+      direct_last   = {2'd0, records_done} == records - 12'd1;
     end
   end
 
@@ -332,68 +328,42 @@ module fold_emitter (
   assign push_header    = advance & (state == HEADER) & !pipeline_valid;
 
   // ==========================================================================
-  // Output register and skid register
+  // Output register
   // ==========================================================================
 
-  // The pipeline moves on a registered condition, the skid register being
-  // empty, so that rec_ready reaches only the two output registers. A
-  // record that the port does not take at once waits in the skid register.
   logic         push;
-  logic [127:0] item;
   logic         item_last;
-  logic         item_well_end;
-  logic         output_free;
   logic         output_well_end;
-  logic         skid_valid;
-  logic [127:0] skid_data;
-  logic         skid_last;
-  logic         skid_well_end;
   logic         output_clock;
-  logic         skid_clock;
 
-  assign advance       = !skid_valid;
-  assign push          = (advance & second_valid) | push_header | take_calls;
-  assign item          = second_valid ? consensus_record : direct_record;
-  assign item_last     = second_valid ? second_group.last : direct_last;
-  assign item_well_end = item_last & last_packet;
-  assign output_free   = !rec_valid | rec_ready;
+  assign push      = (advance & second_valid) | push_header | take_calls;
+  assign item_last = second_valid ? group_last : direct_last;
 
   clock_gate u_output_gate (
     .clk         (clk),
-    .enable      (output_free & (skid_valid | push)),
+    .enable      (push),
     .test_enable (scan_en),
     .gated_clk   (output_clock)
   );
 
-  clock_gate u_skid_gate (
-    .clk         (clk),
-    .enable      (push & !output_free),
-    .test_enable (scan_en),
-    .gated_clk   (skid_clock)
-  );
-
   always_ff @(posedge output_clock) begin
-    rec_data <= skid_valid ? skid_data : item;
-  end
-
-  always_ff @(posedge skid_clock) begin
-    skid_data     <= item;
-    skid_last     <= item_last;
-    skid_well_end <= item_well_end;
+    rec_data <= second_valid ? consensus_record : direct_record;
   end
 
   // ==========================================================================
   // Control
   // ==========================================================================
 
-  logic packet_done;
-  logic take_record;
+  logic        packet_done;
+  logic        take_record;
+  logic [11:0] positions_left;
 
-  assign done_ready  = state == IDLE;
-  assign piece_ready = (state == NEXT) & piece_valid;
-  assign take_record = take_consensus | take_calls;
-  assign packet_done = (state == BODY) & (records_done == records) & !pipeline_valid;
-  assign second_half = packet_done & !last_packet & (piece_number == 11'd0);
+  assign done_ready     = ((state == IDLE) & done_valid & done_drop) | (push_header & (piece_number == 11'd0));
+  assign piece_ready    = push_header & staged_piece;
+  assign take_record    = take_consensus | take_calls;
+  assign packet_done    = (state == BODY) & !records_open & !pipeline_valid;
+  assign second_half    = packet_done & !last_packet & (piece_number == 11'd0);
+  assign positions_left = size - {records_done, 2'd0};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -401,7 +371,6 @@ module fold_emitter (
       emit_finished <= 1'b0;
       first_valid   <= 1'b0;
       second_valid  <= 1'b0;
-      skid_valid    <= 1'b0;
       rec_valid     <= 1'b0;
       rec_last      <= 1'b0;
       evt_well      <= 1'b0;
@@ -412,12 +381,11 @@ module fold_emitter (
 
       // records
       if (take_record) begin
-        records_done <= records_done + 12'd1;
-        records_open <= records_done + 12'd1 != records;
+        records_done <= records_done + 10'd1;
+        records_open <= {2'd0, records_done} + 12'd1 != records;
       end
       if (take_consensus) begin
-        positions_left <= positions_left - 12'd4;
-        upper_needed   <= positions_left > 12'd6;
+        upper_needed <= positions_left > 12'd6;
       end
       if (take_calls & staged_piece) begin
         lower <= !lower;
@@ -427,15 +395,12 @@ module fold_emitter (
       if (advance) begin
         first_valid  <= take_consensus;
         second_valid <= first_valid;
+        rec_valid    <= push;
       end
-      if (output_free) begin
-        rec_valid <= skid_valid | push;
+      if (push) begin
+        rec_last        <= item_last;
+        output_well_end <= item_last & last_packet;
       end
-      if (output_free & (skid_valid | push)) begin
-        rec_last        <= skid_valid ? skid_last : item_last;
-        output_well_end <= skid_valid ? skid_well_end : item_well_end;
-      end
-      skid_valid <= !output_free & (skid_valid | push);
       if (rec_valid & rec_ready & rec_last & output_well_end) begin
         evt_well <= 1'b1;
       end
@@ -443,28 +408,22 @@ module fold_emitter (
       case (state)
         IDLE: begin
           if (well_start) begin
-            state          <= HEADER;
-            tag            <= done_tag;
-            length         <= done_length;
-            cut            <= done_cut;
-            passes         <= done_passes;
-            distance       <= done_distance;
-            piece_number   <= 11'd0;
-            subread        <= 8'd0;
-            staged_piece   <= 1'b0;
-            last_packet    <= !done_cut;
-            calls          <= 11'd1024;
-            records        <= done_cut ? 12'd256 : 12'((done_length + 12'd3) >> 2);
-            positions_left <= done_length;
-            upper_needed   <= done_length > 12'd2;
-            lower          <= done_base[0];
+            state        <= HEADER;
+            tag          <= done_tag;
+            size         <= done_cut ? 12'd1024 : done_length;
+            cut          <= done_cut;
+            piece_number <= 11'd0;
+            staged_piece <= 1'b0;
+            last_packet  <= !done_cut;
+            upper_needed <= done_length > 12'd2;
+            lower        <= done_base[0];
           end
         end
 
         HEADER: begin
           if (push_header) begin
             state        <= BODY;
-            records_done <= 12'd0;
+            records_done <= 10'd0;
             records_open <= records != 12'd0;
           end
         end
@@ -488,10 +447,8 @@ module fold_emitter (
             state        <= HEADER;
             piece_number <= piece_number + 11'd1;
             staged_piece <= 1'b1;
-            calls        <= piece_calls;
-            subread      <= piece_subread;
+            size         <= {1'b0, piece_calls};
             last_packet  <= piece_last;
-            records      <= {3'd0, 9'((piece_calls + 11'd3) >> 2)};
           end
         end
 
@@ -501,6 +458,6 @@ module fold_emitter (
     end
   end
 
-  assign busy = (state != IDLE) | rec_valid | skid_valid | pipeline_valid;
+  assign busy = (state != IDLE) | rec_valid | pipeline_valid;
 
 endmodule

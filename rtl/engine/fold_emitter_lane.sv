@@ -41,16 +41,6 @@ module fold_emitter_lane (
     end
   endfunction
 
-  typedef struct packed {
-    logic [5:0] total;
-    logic [7:0] triple;
-    logic       nonzero;
-    logic [1:0] majority;
-    logic [5:0] quality;
-    logic       insertion_flag;
-    logic       deletion_flag;
-  } common_t;
-
   // ==========================================================================
   // First stage: counts, flags and the first quotient bit of each mean
   // ==========================================================================
@@ -66,7 +56,6 @@ module fold_emitter_lane (
   logic [6:0] twice_largest;
   logic [6:0] pulse_first;
   logic [6:0] ipd_first;
-  common_t    common_in;
 
   assign count[0] = record[5:0];
   assign count[1] = record[11:6];
@@ -86,17 +75,12 @@ module fold_emitter_lane (
   assign pulse_first = divide_step(record[46:41], record[40], total);
   assign ipd_first   = divide_step(record[60:55], record[54], total);
 
-  always_comb begin
-    common_in.total          = total;
-    common_in.triple         = {2'd0, total} + {1'b0, total, 1'b0};
-    common_in.nonzero        = total != 6'd0;
-    common_in.majority       = upper_wins ? {1'b1, upper_pick} : {1'b0, lower_pick};
-    common_in.quality        = (twice_largest > {1'b0, total}) ? 6'(twice_largest - {1'b0, total}) : 6'd0;
-    common_in.insertion_flag = {record[28:24], 1'b0} > total;
-    common_in.deletion_flag  = {record[33:29], 1'b0} > total;
-  end
-
-  common_t    first;
+  logic [5:0] first_total;
+  logic [7:0] first_triple;
+  logic [1:0] first_majority;
+  logic [5:0] first_quality;
+  logic       first_insertion;
+  logic       first_deletion;
   logic       first_pulse_quotient;
   logic [5:0] first_pulse_remainder;
   logic [5:0] first_pulse_bits;
@@ -105,7 +89,12 @@ module fold_emitter_lane (
   logic [6:0] first_ipd_bits;
 
   always_ff @(posedge first_clock) begin
-    first                 <= common_in;
+    first_total           <= total;
+    first_triple          <= {2'd0, total} + {1'b0, total, 1'b0};
+    first_majority        <= upper_wins ? {1'b1, upper_pick} : {1'b0, lower_pick};
+    first_quality         <= (twice_largest > {1'b0, total}) ? 6'(twice_largest - {1'b0, total}) : 6'd0;
+    first_insertion       <= {record[28:24], 1'b0} > total;
+    first_deletion        <= {record[33:29], 1'b0} > total;
     first_pulse_quotient  <= pulse_first[6];
     first_pulse_remainder <= pulse_first[5:0];
     first_pulse_bits      <= record[39:34];
@@ -123,12 +112,16 @@ module fold_emitter_lane (
   logic [7:0] ipd_upper;
   logic [7:0] ipd_lower;
 
-  assign pulse_upper = divide_pair(first_pulse_remainder, first_pulse_bits[5:4], first.total, first.triple);
-  assign pulse_lower = divide_pair(pulse_upper[5:0], first_pulse_bits[3:2], first.total, first.triple);
-  assign ipd_upper   = divide_pair(first_ipd_remainder, first_ipd_bits[6:5], first.total, first.triple);
-  assign ipd_lower   = divide_pair(ipd_upper[5:0], first_ipd_bits[4:3], first.total, first.triple);
+  assign pulse_upper = divide_pair(first_pulse_remainder, first_pulse_bits[5:4], first_total, first_triple);
+  assign pulse_lower = divide_pair(pulse_upper[5:0], first_pulse_bits[3:2], first_total, first_triple);
+  assign ipd_upper   = divide_pair(first_ipd_remainder, first_ipd_bits[6:5], first_total, first_triple);
+  assign ipd_lower   = divide_pair(ipd_upper[5:0], first_ipd_bits[4:3], first_total, first_triple);
 
-  common_t    second;
+  logic [5:0] second_total;
+  logic [1:0] second_majority;
+  logic [5:0] second_quality;
+  logic       second_insertion;
+  logic       second_deletion;
   logic [4:0] second_pulse_quotient;
   logic [5:0] second_pulse_remainder;
   logic [1:0] second_pulse_bits;
@@ -137,7 +130,11 @@ module fold_emitter_lane (
   logic [2:0] second_ipd_bits;
 
   always_ff @(posedge second_clock) begin
-    second                 <= first;
+    second_total           <= first_total;
+    second_majority        <= first_majority;
+    second_quality         <= first_quality;
+    second_insertion       <= first_insertion;
+    second_deletion        <= first_deletion;
     second_pulse_quotient  <= {first_pulse_quotient, pulse_upper[7:6], pulse_lower[7:6]};
     second_pulse_remainder <= pulse_lower[5:0];
     second_pulse_bits      <= first_pulse_bits[1:0];
@@ -150,21 +147,26 @@ module fold_emitter_lane (
   // Last quotient bits
   // ==========================================================================
 
-  logic [7:0] pulse_last;
+  // 3N is formed again here, beside the first single step, rather than
+  // carried in eight more flops per lane.
+  logic [7:0] second_triple;
+  logic [6:0] pulse_next;
+  logic [6:0] pulse_last;
+  logic [6:0] ipd_next;
   logic [7:0] ipd_last;
-  logic [6:0] ipd_final;
   logic [6:0] pulse_mean;
   logic [7:0] ipd_mean;
 
-  assign pulse_last = divide_pair(second_pulse_remainder, second_pulse_bits, second.total, second.triple);
-  assign ipd_last   = divide_pair(second_ipd_remainder, second_ipd_bits[2:1], second.total, second.triple);
-  assign ipd_final  = divide_step(ipd_last[5:0], second_ipd_bits[0], second.total);
+  assign second_triple = {2'd0, second_total} + {1'b0, second_total, 1'b0};
+  assign pulse_next    = divide_step(second_pulse_remainder, second_pulse_bits[1], second_total);
+  assign pulse_last    = divide_step(pulse_next[5:0], second_pulse_bits[0], second_total);
+  assign ipd_next      = divide_step(second_ipd_remainder, second_ipd_bits[2], second_total);
+  assign ipd_last      = divide_pair(ipd_next[5:0], second_ipd_bits[1:0], second_total, second_triple);
 
   // the means are zero when N is zero
-  assign pulse_mean = second.nonzero ? {second_pulse_quotient, pulse_last[7:6]} : 7'd0;
-  assign ipd_mean   = second.nonzero ? {second_ipd_quotient, ipd_last[7:6], ipd_final[6]} : 8'd0;
+  assign pulse_mean = (second_total != 6'd0) ? {second_pulse_quotient, pulse_next[6], pulse_last[6]} : 7'd0;
+  assign ipd_mean   = (second_total != 6'd0) ? {second_ipd_quotient, ipd_next[6], ipd_last[7:6]} : 8'd0;
 
-  assign consensus = {second.deletion_flag, second.insertion_flag, ipd_mean, pulse_mean, second.quality,
-                      second.majority};
+  assign consensus = {second_deletion, second_insertion, ipd_mean, pulse_mean, second_quality, second_majority};
 
 endmodule

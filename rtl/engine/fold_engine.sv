@@ -281,6 +281,7 @@ module fold_engine #(
   logic [1:0][9:0]   emit_read_address;
   logic [1:0]        emit_read_grant;
   logic [1:0][124:0] emit_read_data;
+  logic [1:0]        emit_read_done;
   logic         emit_finished;
   logic         accumulator_busy;
   logic         well_done;
@@ -329,6 +330,7 @@ module fold_engine #(
     .emit_read_address (emit_read_address),
     .emit_read_grant   (emit_read_grant),
     .emit_read_data    (emit_read_data),
+    .emit_read_done    (emit_read_done),
     .emit_finished     (emit_finished),
     .busy              (accumulator_busy)
   );
@@ -355,6 +357,7 @@ module fold_engine #(
     .emit_read_address (emit_read_address),
     .emit_read_grant   (emit_read_grant),
     .emit_read_data    (emit_read_data),
+    .emit_read_done    (emit_read_done),
     .emit_finished     (emit_finished),
     .rec_valid         (rec_valid),
     .rec_ready         (rec_ready),

@@ -55,6 +55,7 @@ module accumulator_tb;
   logic [1:0][9:0]   emit_read_address;
   logic [1:0]        emit_read_grant;
   logic [1:0][124:0] emit_read_data;
+  logic [1:0]        emit_read_done;
   logic         emit_finished;
   logic         busy;
 
@@ -382,6 +383,7 @@ module accumulator_tb;
       emitting     <= 1'b0;
       emit_finished   <= 1'b0;
       emit_read_valid <= 2'b00;
+      emit_read_done  <= 2'b00;
       done_ready      <= 1'b0;
       piece_ready     <= 1'b0;
       pending         <= 1'b0;
@@ -423,8 +425,10 @@ module accumulator_tb;
         emit_read_address <= {2{10'((base + read_next) % 1024)}};
       end
 
+      emit_read_done <= 2'b00;
       if (pending) begin
-        pending <= 1'b0;
+        pending                      <= 1'b0;
+        emit_read_done[pending_port] <= 1'b1;
         checked <= checked + 1;
         if (in_pieces) begin
           logic [127:0] word;

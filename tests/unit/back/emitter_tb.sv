@@ -55,6 +55,7 @@ module emitter_tb;
   logic [1:0][9:0]   emit_read_address;
   logic [1:0]        emit_read_grant;
   logic [1:0][124:0] emit_read_data;
+  logic [1:0]        emit_read_done;
   logic         emit_finished;
   logic         rec_valid;
   logic         rec_ready;

@@ -25,16 +25,16 @@ module reset_tb;
   // accumulator and emitter
   logic upd_ready, init_ready, stage_ready, done_valid, piece_valid, acc_busy; logic [1:0] emit_read_grant;
   logic [26:0] done_tag; logic [11:0] done_length; logic done_cut; logic [7:0] done_passes; logic [15:0] done_distance; logic [9:0] done_base; logic done_drop;
-  logic [10:0] piece_calls; logic [7:0] piece_subread; logic piece_last; logic [1:0][124:0] emit_read_data;
+  logic [10:0] piece_calls; logic [7:0] piece_subread; logic piece_last; logic [1:0][124:0] emit_read_data; logic [1:0] emit_read_done;
   logic done_ready, piece_ready, emit_finished, rec_valid, rec_last, evt_well, emit_busy; logic [1:0] emit_read_valid; logic [1:0][9:0] emit_read_address; logic [127:0] rec_data;
   fold_accumulator u_acc (.clk, .rst_n, .scan_en(1'b0), .upd_valid(1'b0), .upd_ready, .upd_kind(3'd0), .upd_position(11'd0), .upd_base(2'd0), .upd_pulse(7'd0),
     .upd_ipd(8'd0), .upd_distance(10'd0), .upd_passes(8'd0), .upd_drop(1'b0), .init_valid(1'b0), .init_ready, .init_end(1'b0), .init_call(17'd0), .init_cut(1'b0), .init_tag(27'd0),
     .stage_valid(1'b0), .stage_ready, .stage_call(17'd0), .stage_subread_end(1'b0), .stage_well_end(1'b0),
     .done_valid, .done_ready, .done_tag, .done_length, .done_cut, .done_passes, .done_distance, .done_base, .done_drop, .piece_valid, .piece_ready, .piece_calls, .piece_subread, .piece_last,
-    .emit_read_valid, .emit_read_address, .emit_read_grant, .emit_read_data, .emit_finished, .busy(acc_busy));
+    .emit_read_valid, .emit_read_address, .emit_read_grant, .emit_read_data, .emit_read_done, .emit_finished, .busy(acc_busy));
   fold_emitter u_emit (.clk, .rst_n, .scan_en(1'b0), .done_valid, .done_ready, .done_tag, .done_length, .done_cut, .done_passes, .done_distance, .done_base, .done_drop,
     .piece_valid, .piece_ready, .piece_calls, .piece_subread, .piece_last, .emit_read_valid, .emit_read_address, .emit_read_grant, .emit_read_data,
-    .emit_finished, .rec_valid, .rec_ready(1'b1), .rec_data, .rec_last, .evt_well, .busy(emit_busy));
+    .emit_read_done, .emit_finished, .rec_valid, .rec_ready(1'b1), .rec_data, .rec_last, .evt_well, .busy(emit_busy));
   initial begin
     repeat (3) @(posedge clk);
     rst_n = 1;
