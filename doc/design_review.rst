@@ -15,7 +15,8 @@ its budgets and reported only faults that they could show with a failing
 case. Findings R1 to R16 were fixed in the plan and carried into the
 specification *Monsaraz-CCS circular-consensus read folder*. The
 specification was then reviewed in the same way, which gave findings P1
-to P8.
+to P8. A second review of the plan after the RTL freeze gave cases S1 to
+S6.
 
 A finding is serious when it gives wrong results, a hang or a missed
 target in ordinary traffic, moderate when it does so in rarer traffic or
@@ -128,10 +129,11 @@ P4   A record with one count (pulse width     moderate  Proposed and taken: halv
      gives a mean of 150 in a 7-bit field.                                                     every engine.
      From counts 1, 1, 1, 1 the pulse-width
      sum later reaches 8,255 in 13 bits.
-P5   Wells whose template is the only subread moderate  None. Accepted as a known limit, and   None. No run has single-subread
-     give one 128-bit record per call, and              the throughput target applies to wells wells.
-     the packer takes one record per cycle,             of two or more passes (specification
-     so the link runs at half rate.                     9).
+P5   Wells whose template is the only subread moderate  Accepted as a known limit at first,    ``registers``: single-subread
+     give one 128-bit record per call, and              then fixed with S5: a consensus record wells that fill the packer queue
+     the packer takes one record per cycle,             holds four template positions, so such under 90% stream backpressure.
+     so the link runs at half rate.                     a well gives one record per four
+                                                        calls (specification 4.3).
 P6   A read that starts 600 bases into a      moderate  None. Accepted as a known limit,       None.
      1,000-base insert gives m = 400. Every             because the requirements make the
      full pass is capped and counts as two,             first pass the template (specification
@@ -159,7 +161,56 @@ indel cost the same (template TGTGGC, pass GATGG). This is a residue of
 any tie rule, and a flag needs a majority of the passes, so it is not
 counted as a fault.
 
-4. Budgets
+4. Second review of the plan
+============================
+
+The plan was reviewed a second time, by reading only, after the RTL freeze.
+Each case was then given a directed test in the ``hazards`` run (or, for
+the late change, in its test plan) and run on the design as it stood. The
+following table gives each case, what the run showed and the fix. The RTL
+changes were made after the freeze for these cases.
+
+==== ======================================== ========= ====================================== ================================
+Id   Failing case                             Severity  Outcome and fix                        Covered by
+==== ======================================== ========= ====================================== ================================
+S1   Inserts of 10 bases with a 45-base       serious   Already handled. The writer stores no  ``hazards``: 4- to 18-base
+     adapter. Each pass holds 55 calls of the           adapter call (P8), so a window of 256  inserts on all four engines at
+     pass buffer if adapter calls are kept,             steps needs at most 382 calls. The run once, then one beside three
+     a window spans about 700 calls, the                passed on the frozen RTL, and a copy   ordinary wells.
+     buffer fills before the window ends and            with the ingress credit cut to 160
+     the link stops for good.                           calls hung on the watchdog.
+S2   A window holds the end of a noisy pass   serious   Fixed in the frozen design as a        The late change's test plan
+     (60 edits) and the start of a clean one            provision, the gate itself being the   (verification 4): a noisy pass
+     (2 edits). A gate on the window's                  late change. Each closed or capped     end and a clean pass in one
+     distance drops or keeps both parts                 pass end's score is kept in its        window, judged per segment.
+     together, and a pass inside one window             traceback word, and the walker sends   ``hazards`` checks the segment
+     is never judged by its own score.                  one item per segment with its own      sums in the header.
+                                                        score, so the change can gate each
+                                                        segment (specification 7.5, 8).
+S3   The first adapter is missed, so the      serious   Fixed. A closed pass 1 shorter than    ``hazards``: restarts, two
+     template is insert, adapter and reverse            two thirds of the template restarts    restarts in turn, a restart with
+     complement (1,645 bases for 800). Later            the fold from the next subread         no subread left, pass 1 one call
+     passes match half of it, and the well              (specification 7.1).                   under and at the bound.
+     leaves a corrupted consensus.
+S4   Two adapters missed in a row give one    serious   Fixed. A capped pass advances the      ``hazards``: subreads with two
+     subread of three inserts, which counts             strand order by the nearest whole      or three missed adapters, cut at
+     as two passes, so every later pass is              number of inserts that it holds, at    the rounding points. ``limits``:
+     aligned to the wrong strand.                       least two (specification 7.1).         563 capped passes.
+S5   Four equal wells end together. Their     serious   Fixed. A consensus record holds four   ``hazards``: four rounds of four
+     packets of 2,000 records wait for the              template positions and the emitter     equal wells that end on one
+     packer one after another, the engines              sends one per cycle, so a packet takes beat, 2,427 cycles per kbase
+     cannot start their next wells, and the             a quarter of the packer's time         before the fix and 2,096 after.
+     link stalls (2,427 cycles per kbase).              (specification 4.3, 7.7).
+S6   The next well latches ``cfg_*`` while    moderate  Already handled in the frozen design,  ``hazards``: a configuration
+     the previous well is still being                   where only the front end reads the     write and an AXI4-Lite reset
+     finished, so a limit written for the               configuration and keeps it per well.   while the previous well's last
+     next well would act on the previous                The late change latches its limit with adapter is matched. A copy fed
+     one.                                               the well and copies it to the back end from the live ``cfg_*`` failed.
+                                                        at the well's first window
+                                                        (specification 8).
+==== ======================================== ========= ====================================== ================================
+
+5. Budgets
 ==========
 
 The following table gives the budgets that were recomputed. The band
