@@ -221,17 +221,18 @@ module fold_emitter (
     );
   end
 
+  // Only the last record of a packet, the one in the second stage once
+  // every record is taken and the first stage is empty, holds fewer than
+  // four positions.
   logic [9:0]   group;
-  logic [11:0]  group_left;
   logic [2:0]   group_count;
   logic         group_last;
   logic [99:0]  slots;
   logic [127:0] consensus_record;
 
   assign group       = records_done - 10'(first_valid) - 10'd1;
-  assign group_left  = size - {group, 2'd0};
-  assign group_count = (group_left[11:2] != 10'd0) ? 3'd4 : {1'b0, group_left[1:0]};
-  assign group_last  = {2'd0, group} == records - 12'd1;
+  assign group_last  = !records_open & !first_valid;
+  assign group_count = (group_last & (size[1:0] != 2'd0)) ? {1'b0, size[1:0]} : 3'd4;
 
   always_comb begin
     for (int slot = 0; slot < 4; slot++) begin
