@@ -24,8 +24,8 @@ DROUTE_LIB    := flow/lib/detail_route.tcl flow/lib/kit.tcl
 FINAL_LIB     := flow/lib/final.tcl flow/lib/clocking.tcl flow/lib/kit.tcl flow/lib/floorplan_util.tcl \
                  flow/lib/report.tcl
 VIEWS_LIB     := flow/lib/views.tcl flow/lib/kit.tcl
-ECO_LIB       := flow/lib/eco.tcl flow/lib/clocking.tcl flow/lib/kit.tcl flow/lib/floorplan_util.tcl \
-                 flow/lib/report.tcl
+ECO_LIB       := flow/lib/eco.tcl flow/lib/extract.tcl flow/lib/clocking.tcl flow/lib/kit.tcl \
+                 flow/lib/floorplan_util.tcl flow/lib/report.tcl
 
 # Layouts that the GDS is merged from. The kit's SRAMs have no layout and
 # stay black boxes.
@@ -101,14 +101,17 @@ endef
 # route_setup.tcl, so those stages are not keyed on it.
 settings = flow/$(1)/setup.tcl flow/$(1)/route_setup.tcl
 
-# $(call routed_stages,block,directory,openroad macro,extra keys)
+# The ECO round repairs the routed database on its extracted parasitics
+# and routes it again. The final stage reads the database that the fifth
+# argument names, 8_eco or 8_route.
+# $(call routed_stages,block,directory,openroad macro,extra keys,routed stage)
 define routed_stages
 $$(eval $$(call stage_key,$(1),6_cts,$(2)/5_place.odb $(CTS_LIB) flow/$(1)/clock.tcl $(call settings,$(1)) constraints/$(1).func.sdc $(4)))
 $$(eval $$(call stage_key,$(1),7_groute,$(2)/6_cts.odb $(GROUTE_LIB) $(call settings,$(1)) constraints/$(1).func.sdc $(4)))
 $$(eval $$(call stage_key,$(1),8_route,$(2)/7_groute.odb $(DROUTE_LIB) $(call settings,$(1)) $(4)))
-$$(eval $$(call stage_key,$(1),9_final,$(2)/8_route.odb $(FINAL_LIB) $(call settings,$(1)) constraints/$(1).func.sdc $(4)))
-$$(eval $$(call stage_key,$(1),eco,$(2)/9_final.odb $(ECO_LIB) flow/$(1)/eco.tcl $(call settings,$(1)) \
+$$(eval $$(call stage_key,$(1),8_eco,$(2)/8_route.odb $(ECO_LIB) flow/$(1)/eco.tcl $(call settings,$(1)) \
     constraints/$(1).func.sdc $(4)))
+$$(eval $$(call stage_key,$(1),9_final,$(2)/$(5).odb $(FINAL_LIB) $(call settings,$(1)) constraints/$(1).func.sdc $(4)))
 
 $(2)/6_cts.odb: $(2)/6_cts.key
 	$$(call $(3),clock_tree,6_cts)
@@ -119,11 +122,12 @@ $(2)/7_groute.odb: $(2)/7_groute.key
 $(2)/8_route.odb: $(2)/8_route.key
 	$$(call $(3),detail_route,8_route)
 
-$(2)/9_final.odb $(2)/9_final.def $(2)/9_final.v $(2)/9_final.spef &: $(2)/9_final.key
-	$$(call $(3),final,9_final)
+$(2)/8_eco.odb: $(2)/8_eco.key
+	$$(call $(3),extract,8_extract)
+	$$(call $(3),eco,8_eco)
 
-$(2)/eco.odb: $(2)/eco.key
-	$$(call $(3),eco,eco)
+$(2)/9_final.odb $(2)/9_final.def $(2)/9_final.v $(2)/9_final.spef &: $(2)/9_final.key
+	ROUTED_STAGE=$(5) $$(call $(3),final,9_final)
 endef
 
 
@@ -165,7 +169,7 @@ $(ENGINE_ABSTRACT) &: $(ENGINE_DIR)/abstract.key
 	CORNERS=ff $(call openroad_run,fold_engine,abstract,abstract_ff)
 
 ENGINE_OPENROAD = $(call openroad_run,fold_engine,$(1),$(2))
-$(eval $(call routed_stages,fold_engine,$(ENGINE_DIR),ENGINE_OPENROAD,))
+$(eval $(call routed_stages,fold_engine,$(ENGINE_DIR),ENGINE_OPENROAD,,8_eco))
 
 $(ENGINE_DIR)/9_final.gds: $(ENGINE_DIR)/9_final.def flow/lib/stream.py
 	$(call stream_run,fold_engine,$(ENGINE_DIR),,)
@@ -215,7 +219,7 @@ $(TOP_DIR)/5_place.odb: $(TOP_DIR)/5_place.key
 
 # Every stage after placement also restarts when the partition's views
 # change.
-$(eval $(call routed_stages,ccs_top,$(TOP_DIR),TOP_OPENROAD,$(ENGINE_VIEW)))
+$(eval $(call routed_stages,ccs_top,$(TOP_DIR),TOP_OPENROAD,$(ENGINE_VIEW),8_route))
 
 $(TOP_DIR)/9_final.gds: $(TOP_DIR)/9_final.def $(ENGINE_DIR)/9_final.gds flow/lib/stream.py
 	$(call stream_run,ccs_top,$(TOP_DIR),$(ENGINE_DIR)/fold_engine.lef,$(ENGINE_DIR)/9_final.gds)
@@ -225,7 +229,7 @@ $(TOP_DIR)/9_final.gds: $(TOP_DIR)/9_final.def $(ENGINE_DIR)/9_final.gds flow/li
 # ============================================================================
 
 STAGES := synth:1_synth.v floorplan:2_floorplan.odb pdn:3_pdn.odb gplace:4_gplace.odb place:5_place.odb \
-          cts:6_cts.odb groute:7_groute.odb route:8_route.odb final:9_final.odb gds:9_final.gds eco:eco.odb
+          cts:6_cts.odb groute:7_groute.odb route:8_route.odb eco:8_eco.odb final:9_final.odb gds:9_final.gds
 $(foreach block,fold_engine ccs_top,$(foreach stage,$(STAGES),\
     $(eval .PHONY: $(word 1,$(subst :, ,$(stage)))-$(block))\
     $(eval $(word 1,$(subst :, ,$(stage)))-$(block): $(FLOW_BUILD)/$(block)/$(word 2,$(subst :, ,$(stage))))))
@@ -276,6 +280,6 @@ flow-help:
 	@echo "make views-fold_engine             LEF and Liberty (ss, tt, ff) of the routed partition"
 	@echo "make abstract-fold_engine          LEF and Liberty of the placed partition (ENGINE_VIEWS=placed)"
 	@echo "make gds                           both levels to GDS, with the partition's views"
-	@echo "make eco-BLOCK                     scripted ECO round on the final database"
+	@echo "make eco-BLOCK                     ECO round on the routed database (ahead of final-fold_engine)"
 	@echo "make check-floorplan-BLOCK         placed BLOCK against floorplan and scan targets"
 	@echo "make ci-flow                       partition through global placement, with checks"

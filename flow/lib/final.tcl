@@ -7,7 +7,8 @@ source flow/lib/floorplan_util.tcl
 source flow/lib/report.tcl
 source flow/lib/clocking.tcl
 
-load_stage 8_route
+# The partition's final stage reads the database of its ECO round.
+load_stage [expr {[info exists ::env(ROUTED_STAGE)] ? $::env(ROUTED_STAGE) : "8_route"}]
 
 # ============================================================================
 # Fill and supplies
