@@ -109,7 +109,7 @@ The ``hazards`` run measures its equal wells alone, from the first to the
 last of their beats (``MEASURE``, section 2.1). Its four wells end on the
 same beat in every round, so their tail is nil. The following table
 gives the figures measured on the frozen RTL, with one template position
-per consensus record, and on the RTL of commit ``f4c6cc8``, with four.
+per consensus record, and on the RTL of commit ``e46be32``, with four.
 
 =============== ======== ========= ============ ============
 Run             Calls    Tail (%)  One position Four
@@ -118,7 +118,7 @@ Run             Calls    Tail (%)  One position Four
 ``inserts400``  64,000   1.2       2,004        2,004
 ``inserts2000`` 68,000   1.2       2,114        2,021
 ``drain``       119,758  9.4       2,364        2,345
-``hazards``     162,588  0         2,427        2,092
+``hazards``     162,588  0         2,427        2,096
 =============== ======== ========= ============ ============
 
 With one position per record, ``inserts2000`` and the equal wells of
@@ -128,7 +128,9 @@ one after the other at one record per cycle. An engine whose packet
 waited could not fold the next well's passes, so its pass buffer filled
 and ``in_ready`` fell. In ``hazards`` the link stalled for 17,331 of the
 98,630 cycles, at most 5,626 cycles at a time. Four positions per record
-cut each packet to 501 records.
+cut each packet to 501 records, and the link then stalls for 3,882 of
+85,181 cycles, at most 1,135 at a time, so the equal wells meet the
+target with 4 cycles per kilobase to spare.
 
 2. Test case format
 ===================
