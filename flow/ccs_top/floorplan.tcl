@@ -98,10 +98,14 @@ place_pin_edge [concat $stream_low m_axis_tvalid m_axis_tready m_axis_tlast] eas
 
 set channel_middle [expr {$west + $side + $channel_width / 2}]
 place_pin_edge clk north [expr {$channel_middle - 0.5}] [expr {$channel_middle + 0.5}] M7
-set control [concat aclk rst_n s_axil_aresetn s_axil_awvalid s_axil_awready [bus s_axil_awaddr 12] \
+
+# aclk and rst_n run down the channel beside clk, so that the wires of the
+# two clocks match and the reset reaches the spine's port registers early.
+place_pin_edge {aclk rst_n} north [expr {$channel_middle - 3.5}] [expr {$channel_middle - 0.5}] M7
+set control [concat s_axil_aresetn s_axil_awvalid s_axil_awready [bus s_axil_awaddr 12] \
     s_axil_wvalid s_axil_wready [bus s_axil_wdata 32] [bus s_axil_wstrb 4] s_axil_bvalid s_axil_bready \
     [bus s_axil_bresp 2] s_axil_arvalid s_axil_arready [bus s_axil_araddr 12] s_axil_rvalid s_axil_rready \
     [bus s_axil_rdata 32] [bus s_axil_rresp 2]]
-place_pin_edge $control north [expr {$channel_middle - 60}] [expr {$channel_middle - 2}] M7
+place_pin_edge $control north [expr {$channel_middle - 60}] [expr {$channel_middle - 4}] M7
 place_pin_edge [concat scan_en [bus scan_in 19] [bus scan_out 19]] north \
     [expr {$channel_middle + 2}] [expr {$channel_middle + 30}] M7

@@ -17,6 +17,14 @@ set hold_margin         10
 # buffers up to half the instance count.
 set hold_buffer_percent 50
 set balanced_clocks     {aclk clk}
+set tap_pitch           40.0
+set arm_pitch           100.0
+set pad_cell            BUFx4_ASAP7_75t_L
+set pad_step            23.0
+# The stages that capture the north scan pins are clocked later than the
+# other registers by this much (ps), because the route from the pins down
+# the channel takes most of their budget.
+set late_registers      {scan_in_stage* 40}
 
 # ============================================================================
 # Routing and fill
