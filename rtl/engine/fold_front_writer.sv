@@ -749,11 +749,10 @@ module fold_front_writer #(
     closed_length   <= close_length;
     closed_by_end   <= close_by_end;
     closed_well_end <= well_end;
-    if (close_by_end) begin
-      closed_count   <= period_count_next;
-      closed_periods <= periods_next;
-      closed_odd     <= periods_odd_next;
-    end else if (rewind_apply) begin
+    // The count of a subread closed by the end of read leaves out its last
+    // call, to keep the pop decision off this path. No pass follows it, so
+    // its strand turn is never used.
+    if (rewind_apply) begin
       closed_count   <= spill_count;
       closed_periods <= periods - 2'(spill_borrow);
       closed_odd     <= periods_odd ^ spill_borrow;
