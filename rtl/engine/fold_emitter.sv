@@ -111,6 +111,7 @@ module fold_emitter (
   for (genvar port = 0; port < 2; port++) begin : g_port
     logic         pending;
     logic         discard;
+    logic         given;
     logic         valid;
     logic         held;
     logic [124:0] word;
@@ -130,14 +131,16 @@ module fold_emitter (
     // it is still held is dropped and read again, and so is the word read
     // in the same cycle. A port whose word was held in the last cycle makes
     // no request, so that a stall costs few reads. A word goes back to the
-    // ring when it is taken, which is in ring order.
+    // ring in the cycle after it is taken, which is in ring order. The take
+    // depends on rec_ready, so it is registered before it reaches the ring
+    // count.
     assign arriving = pending & !discard;
     assign keep     = arriving & (!valid | take_word[port]);
     assign drop     = arriving & valid & !take_word[port];
 
     assign emit_read_valid[port]   = fetching & (left != 10'd0) & !(valid & held);
     assign emit_read_address[port] = {address, 1'(port)};
-    assign emit_read_done[port]    = take_word[port];
+    assign emit_read_done[port]    = given;
 
     clock_gate u_word_gate (
       .clk         (clk),
@@ -158,12 +161,14 @@ module fold_emitter (
       if (!rst_n) begin
         pending <= 1'b0;
         discard <= 1'b0;
+        given   <= 1'b0;
         valid   <= 1'b0;
         held    <= 1'b0;
         left    <= 10'd0;
       end else begin
         pending <= emit_read_grant[port];
         discard <= drop & emit_read_grant[port];
+        given   <= take_word[port];
         valid   <= (valid & !take_word[port]) | keep;
         held    <= valid & !take_word[port];
         if (drop) begin
