@@ -16,8 +16,13 @@ if {[info exists ::env(SYNTH_PARAMETERS)]} {
 # Libraries
 # ============================================================================
 
+# ABC reads the logic libraries one by one and merges each into the ones
+# before. It refuses a library of only two cell classes on its own, so the
+# inverters and buffers come last, where they merge into the rest; read
+# first, they were dropped, and ABC's &nf then crashed for want of a
+# buffer (status B on this machine's Yosys 0.69).
 set cell_libs {}
-foreach group {INVBUF_LVT_SS_nldm_220122 SIMPLE_LVT_SS_nldm_211120 AO_LVT_SS_nldm_211120 OA_LVT_SS_nldm_211120} {
+foreach group {SIMPLE_LVT_SS_nldm_211120 AO_LVT_SS_nldm_211120 OA_LVT_SS_nldm_211120 INVBUF_LVT_SS_nldm_220122} {
     lappend cell_libs $kit/lib/NLDM/asap7sc7p5t_$group.lib.gz
 }
 set flop_lib    $kit/lib/NLDM/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
@@ -89,6 +94,9 @@ set abc_libs {}
 foreach lib $cell_libs {
     lappend abc_libs -liberty $lib
 }
+# Yosys's cache of merged libraries reads each file alone, which again
+# drops the inverters and buffers: it is turned off where Yosys has it.
+catch {yosys libcache -scl -disable}
 abc -script $::env(FLOW_HOME)/scripts/abc_speed.script {*}$abc_libs {*}$logic_dont_use \
     -constr $constraints -D $clock_period
 
