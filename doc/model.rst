@@ -26,9 +26,10 @@ walker recomputes each pointer from the stored scores of the two
 previous anti-diagonals with the strand's tie order, which gives the
 pointer that the band would have written.
 
-The band width is a parameter (64 by default, ``--band-width``). The
-committed cases hold for a band of 64 cells and must be regenerated if
-``BAND_W`` is set to another value.
+The band width is a parameter (64 by default, ``--band-width``). The case
+generator runs the model at 48 cells, the width of the design, so the
+committed cases must be regenerated if ``BAND_W`` is set to another
+value.
 
 2. Use
 ======
@@ -56,29 +57,36 @@ seen to fail on at least one of 51 deliberately wrong models.
 3. Timing rules for the cases
 =============================
 
-Register values depend on timing that the model does not have, so the
-generator keeps to the following rules. The model stops with an error
-when a command list breaks one of them, or reports a ``READ`` that
-checks bits that it cannot predict.
+Register values and the configuration that a well latches depend on
+timing that the model does not have, so the generator keeps to the
+following rules. The model stops with an error when a command list breaks
+one of them, or reports a ``READ`` that checks bits that it cannot
+predict.
 
+* A configuration write (``ENGINE_CFG`` or ``ADAPTER0`` to ``ADAPTER2``)
+  and an AXI4-Lite reset (``AXI_RESET``, or ``READ_RESET`` with bit 1 of
+  its resets set) come at least eight beats after the last beat with
+  start of read, or at least 256 idle cycles after the last beat. A
+  start-of-read beat can wait in the beat registers between the link and
+  its engine, and its well latches the configuration only when the engine
+  accepts it. ``BOTH_RESET`` is exempt, because its core reset drops every
+  well.
 * Counters are read, and ``CONTROL`` clears them, only after a ``DRAIN``
-  that follows the last well close and at least 256 idle cycles after
-  the last beat.
-* ``ENGINE_CFG``, the adapter registers and an AXI4-Lite reset change
-  only after at least 256 idle cycles. A case that changes them while
-  wells are open leaves 1,024 idle cycles, after light traffic, so that
-  every open well's start of read has reached its engine.
+  that follows the last well close and at least 256 idle cycles after the
+  last beat.
+* ``STATUS`` is read only after at least 256 idle cycles. Its bits 3:0
+  are checked only with no well open and every packet drained, and
+  ``ENGn_BUSY`` is never checked.
 * No well tag is used twice within a case, because the testbench matches
   packets by tag and piece number.
-* ``ENGn_BUSY`` is never checked. ``STATUS[3:0]`` is checked only with no
-  well open and the stream drained.
-* Every ``RANDOM`` is followed by a core reset before checked traffic.
-  Counters and ``STATUS`` are not checked in between.
+* A ``RANDOM`` leaves the core state unknown. No beat may follow until a
+  core reset, and counters and ``STATUS`` are not checked in between.
 
-At a core reset, the packets of wells that closed after the last
-``DRAIN`` are marked optional, and wells still open are dropped. No
-cut-subread well is open at a core reset, because its early pieces may
-already have left.
+Idle cycles are counted from ``IDLE`` commands only, and a core reset
+counts as a settled link. At a core reset, the packets of wells that
+closed after the last ``DRAIN`` are marked optional, and wells still open
+are dropped. No cut-subread well is open at a core reset, because its
+early pieces may already have left.
 
 4. Interpretations
 ==================
