@@ -24,9 +24,15 @@ corner (SS, 0.63 V, 100 C). One folder is placed on each chip.
 
 The main parameter is the band width ``BAND_W`` (written W below), the
 number of cells on one anti-diagonal of the alignment band. It may be set
-between 48 and 59. The traceback word of the 256x128 SRAMs holds two bits
-for each cell and a 9-bit pass end score in bits 127:119, which caps W at
-59.
+between 48 and 59, and the design uses 48. The traceback word of the
+256x128 SRAMs holds two pointer bits for each cell in bits ``2W-1:0`` and
+a 9-bit pass end score in bits 127:119 (section 7.3), so ``2W`` may not
+exceed 119.
+
+Widths of 60 to 96 cells, which the requirements accept, are therefore not
+supported by the frozen traceback format. This is a known limitation. A
+wider band would need a wider traceback word, and so other traceback
+SRAMs, or a separate store for the pass end scores.
 
 1.1 Units
 ---------
