@@ -246,21 +246,38 @@ until the chains are stitched in the flow.
 10. Late change
 ===============
 
-After sign-off, a window whose edit distance exceeds a programmable limit
-will no longer accumulate. The following table gives what is in place for
-it.
+After sign-off, the record updates of a segment (the part of one pass's
+path inside one window) whose edit distance exceeds a programmable limit
+will no longer accumulate. Each segment is judged by its own score, and
+the header's distance sum still counts every segment. The following table
+gives what the frozen design holds for the change and what the change
+will add.
 
-============================ ===============================================
-Provision                    Where
-============================ ===============================================
-Limit register               ``ENGINE_CFG[31:16]``, reserved, reads zero
-Path to the engines          ``cfg_spare[15:0]``, partition pins present and
-                             tied low at the top
-Window edit distance         Computed before each walk, beside the record
-                             accumulator
-Gate                         Spare cells and free sites beside the
-                             accumulator's write enable in every instance
-============================ ===============================================
+===================== =================================== ====================================
+Item                  Frozen design                       Added by the late change
+===================== =================================== ====================================
+Limit register        ``ENGINE_CFG[31:16]``, reserved,    The field is stored and read back
+                      reads zero
+Path to the engines   ``cfg_spare[15:0]``, partition      The register file drives the pins
+                      pins present, tied low at the top
+                      and unread
+Limit of a well       None                                Latched with the well at its
+                                                          start-of-read beat, carried with
+                                                          it, and copied to the back end when
+                                                          the walker takes its first window
+Segment score         Each closed or capped pass end's    Nothing
+                      score is kept in bits 127:119 of
+                      its traceback word. The walker
+                      sends one item per segment, with
+                      its own score, ahead of the
+                      segment's updates, and the record
+                      accumulator sums these scores for
+                      the header
+Gate                  Spare cells and free sites beside   Compares each segment item's score
+                      the accumulator SRAMs' write        with the well's limit and drops the
+                      enables in every instance           segment's updates where the
+                                                          accumulator takes them
+===================== =================================== ====================================
 
 A limit of zero means no limit, so the frozen design behaves as the
 changed design with the limit at zero. The change keeps the outline, the
