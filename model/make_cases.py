@@ -8,6 +8,7 @@ import math
 import os
 import random
 import sys
+import textwrap
 import time
 from concurrent.futures import ProcessPoolExecutor
 
@@ -1198,12 +1199,32 @@ Case             Commands Calls  Wells    Packets   Records  Tail (%)
 
 Packets marked optional belong to wells in flight at a core reset.
 
-The folders ``floorplan_bad``, ``scan_broken``, ``scan_crossed``,
-``flat_unlinked``, ``flat_partial_spef`` and ``targets_bad`` are bad
-inputs of the project's own physical checks. They are written by hand,
-not by the generator, and each check must fail on its own folder
-(``make checks-bad``, ``make check-floorplan-bad``).
+The other folders are bad inputs of the project's own checks of the
+layout. They are written by hand, not by the generator, and each check
+must fail on its own folder because of that fault (``make checks-bad``,
+and ``make check-floorplan-bad`` for ``floorplan_bad``). The following
+table lists them.
+
+==================== ==================== ==================================================
+Folder               Check                Fault
+==================== ==================== ==================================================
+{bad_rows}
+==================== ==================== ==================================================
 """
+
+# Bad inputs of the layout checks, written by hand and kept beside the cases
+BAD_INPUTS = (
+    ("floorplan_bad",      "Floorplan, scan",  "Partition settings with routes above M6, short chains and a wide "
+                                               "hold strip"),
+    ("scan_broken",        "Scan shift",       "Partition chain 1 cut 900 registers from its end"),
+    ("scan_unparsed",      "Scan shift",       "Chain report length with a thousands separator"),
+    ("scan_crossed",       "Scan shift, top",  "Scan inputs of chains 6 and 7 crossed"),
+    ("flat_unlinked",      "Flat timing",      "Partition netlist under another module name"),
+    ("flat_partial_spef",  "Flat timing",      "Partition SPEF without its first hundred nets"),
+    ("flat_unparsed_spef", "Flat timing",      "Partition SPEF with a capacitance that does not parse in every net"),
+    ("targets_bad",        "Targets, top",     "Wide channel, a trace bit around the stations and an SLVT-heavy top"),
+    ("targets_unparsed",   "Targets, top",     "Top SPEF that does not parse"),
+)
 
 
 def main():
@@ -1212,6 +1233,13 @@ def main():
     parser.add_argument("--only", nargs="*", choices=sorted(CASES))
     parser.add_argument("--jobs", type=int, default=4)
     arguments = parser.parse_args()
+
+    # every folder is a case or a listed bad input
+    if not arguments.only and os.path.isdir(arguments.output):
+        folders = {entry.name for entry in os.scandir(arguments.output) if entry.is_dir()}
+        unlisted = folders - set(CASES) - {name for name, _, _ in BAD_INPUTS}
+        expect(not unlisted, "%s holds folders that the README does not list: %s"
+               % (arguments.output, " ".join(sorted(unlisted))))
 
     names = arguments.only or list(CASES)
     with ProcessPoolExecutor(max_workers=arguments.jobs) as pool:
@@ -1235,7 +1263,12 @@ def main():
             rows.append("%-16s %8d %6d %8d %-9s %8d %8s" % (result["name"], result["commands"], result["calls"],
                                                             result["wells"], packets, result["records"], tail))
         with open(os.path.join(arguments.output, "README.rst"), "w") as handle:
-            handle.write(README.format(width=BAND_WIDTH, rows="\n".join(rows)))
+            bad_rows = []
+            for name, check, fault in BAD_INPUTS:
+                for line in textwrap.wrap(fault, 50):
+                    bad_rows.append(("%-20s %-20s %s" % (name, check, line)).rstrip())
+                    name = check = ""
+            handle.write(README.format(width=BAND_WIDTH, rows="\n".join(rows), bad_rows="\n".join(bad_rows)))
     return 0
 
 
