@@ -18,6 +18,7 @@ module ccs_tb;
   localparam int QuietCycles  = 1000;
   localparam int ErrorLimit   = 20;
   localparam int ReportLimit  = 10;
+  localparam int FigureLimit  = 2100;
 
   localparam logic [7:0] OpEnd       = 8'h00;
   localparam logic [7:0] OpBeat      = 8'h01;
@@ -875,16 +876,21 @@ module ccs_tb;
   // Start, watchdog and verdict
   // ==========================================================================
 
+  // The drain run's figure shows the cost of a lone last well and has no
+  // target, so only the sustained runs and the equal wells are held to it.
   function automatic void finish_run();
     int     total;
     string  figure_name;
+    bit     figure_held;
     longint figure;
-    total = error_count + stream_errors + trace_errors;
     figure_name = "";
+    figure_held = 1'b1;
     if (test_name == "workload" || test_name == "inserts400" || test_name == "inserts2000")
       figure_name = "cycles_per_kbase";
-    else if (test_name == "drain")
+    else if (test_name == "drain") begin
       figure_name = "drain_cycles_per_kbase";
+      figure_held = 1'b0;
+    end
     else if (test_name == "hazards")
       figure_name = "equal_ends_cycles_per_kbase";
     $display("ccs_tb: %0d clk cycles, %0d beats in, %0d stream beats, %0d trace words, %0d AXI4-Lite transfers (%0d cut by a reset)",
@@ -892,7 +898,10 @@ module ccs_tb;
     if (figure_name != "" && measured_calls > 0) begin
       figure = (4000 * (last_beat_cycle - first_beat_cycle + 1) + measured_calls / 2) / measured_calls;
       $display("FIGURE %s %0d", figure_name, figure);
+      if (figure_held && figure > FigureLimit)
+        report($sformatf("%s is %0d, above the target of %0d", figure_name, figure, FigureLimit));
     end
+    total = error_count + stream_errors + trace_errors;
     if (total == 0) begin
       $display("BENCH PASS");
       $finish;
