@@ -22,10 +22,11 @@ set func_sdc            constraints/fold_engine.func.sdc
 # ============================================================================
 
 set utilization         0.54
-# Frozen with the RTL: 6,375.3 um2 of cells and 9,163.1 um2 of SRAMs at
-# 54%, snapped up to the placement grid. A later netlist of other area
-# keeps this side, so that the top's floorplan stays valid.
-set core_side           170.10
+# Frozen with the RTL: 6,920.0 um2 of cells (scan flops swapped) and
+# 9,163.1 um2 of SRAMs at 54%, snapped up to the grid step (53.9%). A
+# later netlist of other area keeps this side, so that the top's
+# floorplan stays valid.
+set core_side           172.80
 set core_margin         1.08
 set grid_step           0.54
 set sram_gap_min        14.0
