@@ -332,9 +332,22 @@ module ccs_tb;
   longint       measured_calls   = 0;
   bit           measuring        = 1'b1;
   longint       beats_accepted   = 0;
+  longint       stalled_cycles   = 0;
+  longint       stalled_run      = 0;
+  longint       stalled_longest  = 0;
 
   function automatic void check_ingress();
     beat_accepted = in_valid && in_ready;
+
+    // link stalls inside the figure's interval
+    if (measuring && first_beat_cycle >= 0 && in_valid && !in_ready) begin
+      stalled_cycles++;
+      stalled_run++;
+      if (stalled_run > stalled_longest)
+        stalled_longest = stalled_run;
+    end
+    else
+      stalled_run = 0;
 
     if (!reset_previous && in_ready)
       report("in_ready high after a clk edge that sampled rst_n low");
@@ -790,6 +803,9 @@ module ccs_tb;
           first_beat_cycle = -1;
           last_beat_cycle  = -1;
           measured_calls   = 0;
+          stalled_cycles   = 0;
+          stalled_run      = 0;
+          stalled_longest  = 0;
         end
         return 1'b1;
       end
@@ -897,6 +913,8 @@ module ccs_tb;
              cycle, beats_accepted, stream_beats, trace_words, axi_transfers, axi_abandoned);
     if (figure_name != "" && measured_calls > 0) begin
       figure = (4000 * (last_beat_cycle - first_beat_cycle + 1) + measured_calls / 2) / measured_calls;
+      $display("ccs_tb: link stalled in %0d of %0d cycles of the figure's interval, at most %0d in a row",
+               stalled_cycles, last_beat_cycle - first_beat_cycle + 1, stalled_longest);
       $display("FIGURE %s %0d", figure_name, figure);
       if (figure_held && figure > FigureLimit)
         report($sformatf("%s is %0d, above the target of %0d", figure_name, figure, FigureLimit));
