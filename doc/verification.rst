@@ -87,7 +87,9 @@ number of ``clk`` cycles from the first to the last ingress beat
 accepted and K the number of calls accepted in that interval. The
 workload is long enough that the engines' buffers hold under 2% of its
 calls. The target is at most 2,100 for each of the three sustained
-runs.
+runs and for the equal wells of the ``hazards`` run, and the testbench
+fails any of these runs whose figure exceeds it. The ``drain`` figure has
+no target.
 
 Each well is folded by one engine, so while fewer than four wells are
 open the link cannot run faster than that share of its rate, whatever
@@ -109,7 +111,8 @@ The ``hazards`` run measures its equal wells alone, from the first to the
 last of their beats (``MEASURE``, section 2.1). Its four wells end on the
 same beat in every round, so their tail is nil. The following table
 gives the figures measured on the frozen RTL, with one template position
-per consensus record, and on the RTL of commit ``e46be32``, with four.
+per consensus record, and in the bench run of commit ``ed30c92``, with
+four.
 
 =============== ======== ========= ============ ============
 Run             Calls    Tail (%)  One position Four
@@ -128,9 +131,10 @@ one after the other at one record per cycle. An engine whose packet
 waited could not fold the next well's passes, so its pass buffer filled
 and ``in_ready`` fell. In ``hazards`` the link stalled for 17,331 of the
 98,630 cycles, at most 5,626 cycles at a time. Four positions per record
-cut each packet to 501 records, and the link then stalls for 3,882 of
-85,181 cycles, at most 1,135 at a time, so the equal wells meet the
-target with 4 cycles per kilobase to spare.
+cut each packet to 501 records, and the link then stalls for 3,888 of
+85,188 cycles, at most 1,137 at a time (the testbench prints both counts
+for every run with a figure), so the equal wells meet the target with 4
+cycles per kilobase to spare.
 
 2. Test case format
 ===================
@@ -245,25 +249,41 @@ bad input on which it must fail (``make checks-bad``):
   share of cells at each level, the skew between ``aclk`` and ``clk`` at
   the crossing registers and the trace bus latency of two cycles.
 
-The following mutants survive the bench. Each changes only timing or
-is unreachable from the ports, for the reason given.
+The mutant run of commit ``cf51fff`` caught 29 of 30 mutants over all
+modules and 18 of 20 in control logic at the partition, and 28 of 30 and
+20 of 20 at the top. In the run of commit ``9ce9429`` the top also kept a
+survivor in the emitter (``held`` stuck at 1 for port 1 of engine 0, so
+that the port asks for a word only when it holds none). It leaves every
+record intact but raises the equal-ends figure to 2,145, and the check of
+the figures against their target (section 1.2) now catches it in the
+``hazards`` run. The following table gives the mutants that survive.
+Each changes only timing or no output, for the reason given, and none
+moves the figures of ``workload``, ``inserts400``, ``inserts2000`` or
+``hazards``.
 
-=========================================== ==================================================
-Mutant                                      Reason it survives
-=========================================== ==================================================
-Accumulator ``needs_read`` stuck at 1       Adds an unused SRAM read and stall cycles when an
-                                            update merges, which changes only timing.
-Band ``last_open_minimum`` loads on every   Pick and end results are minima of the same band
-result kind                                 scores as the open evaluation before them, so the
-                                            register gets the same value.
-Accumulator hazard compare inverted         Needs four updates of a pattern that walks, which
-                                            are monotone within a pass, do not produce.
-Beat queue ``blocked`` held at reset        Needs a configuration write between the start
-                                            and the end of read of a well of at most four
-                                            beats, which the model's rules of stimulus
-                                            exclude, because a change must come at least
-                                            eight beats after a start of read.
-=========================================== ==================================================
+========= =================================== ==================================================
+Level     Mutant                              Reason it survives
+========= =================================== ==================================================
+partition Accumulator write-back buffer kept  The buffer writes its word again in each cycle
+          valid after its write               until the next direct retire, which every walk
+          (``!buffer_write`` inverted in      reaches when its updates stop, and reads of its
+          ``next_buffer_valid``)              bank wait meanwhile. The word it holds stays
+                                              equal to the bank's, so only timing changes.
+partition Accumulator ``!merge`` stuck at 1   A merged update also reads its word, whose data
+          in ``needs_read``                   is not used, and can wait for the write-back
+                                              buffer's bank, which changes only timing.
+partition Band ``end_strand`` loads while     ``end_strand`` is read only for a window that
+          ``rst_n`` is low                    starts at a pass end, whose result loads it
+                                              first. After a reset every well starts from
+                                              step 0, so no stale value is ever read.
+top       Band ``result_kind == EVAL_END``    At a closed or capped pass end the row-n cell
+          never true in the select of         lies in column m, so both inputs of the select
+          ``end_column`` (engine 1)           hold the template length.
+top       Pass buffer ``read_user[0]`` stuck  A drain grant is recorded as a row grant, so the
+          at 0 into ``last`` (engine 0)       drain stream keeps its turn in the round robin.
+                                              It serves only the rest of a cut subread, and
+                                              the other streams wait a few cycles longer.
+========= =================================== ==================================================
 
 4. Late change
 ==============
