@@ -8,6 +8,9 @@ partition: the via stacks where the top's M9 straps meet the partition's M6
 supply pins, in the partition's own coordinates (instance u_eng0, R0).
 top: the chip's power bumps over the block, as points on the M9 straps
 under each bump's pad.
+
+The straps are read from the top's routed DEF, because pdngen's order of
+the two nets within a pitch is not the order of the domain's nets.
 """
 
 import argparse
@@ -19,27 +22,40 @@ BUMP_PAD = 16.0
 PAD_POINTS = 5
 
 
-def m9_straps(pdn_tcl):
-    """Offset, width, spacing and pitch of the top's M9 straps."""
-    text = open(pdn_tcl).read()
-    match = re.search(r"add_pdn_stripe -grid core -layer M9 -width ([0-9.]+) +-spacing ([0-9.]+) +"
-                      r"-pitch ([0-9.]+) -offset ([0-9.]+)", text)
+def def_straps(def_file, layer):
+    """Centres of each supply net's upright straps on a layer, in um."""
+    text = open(def_file).read()
+    units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    start = text.find("\nSPECIALNETS")
+    if start < 0:
+        sys.exit(f"{def_file}: no SPECIALNETS")
+    section = text[start:text.index("END SPECIALNETS", start)]
+    straps = {}
+    net = None
+    for line in section.splitlines():
+        words = line.split()
+        if words[:1] == ["-"]:
+            net = words[1]
+        match = re.search(rf"\b{layer} (\d+) \+ SHAPE STRIPE \( (\d+) (\d+) \) \( (\d+) (\d+) \)", line)
+        if match and match.group(2) == match.group(4):
+            straps.setdefault(net, set()).add(int(match.group(2)) / units)
+    for name in ("VDD", "VSS"):
+        if name not in straps:
+            sys.exit(f"{def_file}: no {layer} strap of {name}")
+    return {name: sorted(centres) for name, centres in straps.items()}
+
+
+def instance_origin(def_file, instance):
+    """Lower-left corner of a placed instance, in um."""
+    text = open(def_file).read()
+    units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    match = re.search(rf"^\s*- {re.escape(instance)} \S+ \+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \) (\S+)",
+                      text, re.M)
     if not match:
-        sys.exit(f"{pdn_tcl}: no M9 stripe found")
-    width, spacing, pitch, offset = (float(value) for value in match.groups())
-    return offset, width, spacing, pitch
-
-
-def strap_centres(start, end, offset, width, spacing, pitch, net):
-    """Centres of the straps of one net between start and end (VDD first)."""
-    first = offset + width / 2 + (0 if net == "VDD" else width + spacing)
-    centres = []
-    x = first
-    while x < end:
-        if x >= start:
-            centres.append(round(x, 3))
-        x += pitch
-    return centres
+        sys.exit(f"{def_file}: no placed instance {instance}")
+    if match.group(3) != "N":
+        sys.exit(f"{def_file}: {instance} is not in orientation R0")
+    return int(match.group(1)) / units, int(match.group(2)) / units
 
 
 def lef_pins(lef, net):
@@ -83,26 +99,28 @@ layer_of = {}
 
 
 def partition(args):
-    offset, width, spacing, pitch = m9_straps(args.pdn)
+    straps = def_straps(args.def_file, "M9")
+    origin_x, _ = instance_origin(args.def_file, "u_eng0")
     for net in ("VDD", "VSS"):
         layer_of[net] = "M6"
         points = []
         for x0, y0, x1, y1 in lef_pins(args.lef, net):
-            for x in strap_centres(x0, x1, offset, width, spacing, pitch, net):
-                points.append((x, (y0 + y1) / 2))
+            for centre in straps[net]:
+                x = round(centre - origin_x, 3)
+                if x0 <= x <= x1:
+                    points.append((x, (y0 + y1) / 2))
         print_points(net, sorted(points, key=lambda point: (point[1], point[0])))
 
 
 def top(args):
-    offset, width, spacing, pitch = m9_straps(args.pdn)
-    if args.die:
-        die_width, die_height = args.die
-        die = (0.0, 0.0, die_width, die_height)
-        core = (args.core_margin, args.core_margin, die_width - args.core_margin, die_height - args.core_margin)
-    else:
-        die, core = die_and_core(args.def_file, args.core_margin)
-    columns = [core[0] + x for x in strap_centres(0, core[2] - core[0], offset, width, spacing,
-                                                   BUMP_PITCH, "VDD")]
+    die, core = die_and_core(args.def_file, args.core_margin)
+    straps = def_straps(args.def_file, "M9")
+
+    # A bump column on every second VDD strap, with the VSS strap beside it
+    columns = []
+    for vdd in straps["VDD"][::round(BUMP_PITCH / strap_pitch(straps["VDD"]))]:
+        vss = min(straps["VSS"], key=lambda x: abs(x - vdd))
+        columns.append((vdd, vss))
     rows = []
     y = core[1] + BUMP_PITCH / 2
     while y + BUMP_PAD / 2 <= core[3]:
@@ -113,23 +131,27 @@ def top(args):
         layer_of[net] = "M9"
         points = []
         for row, yc in enumerate(rows):
-            for column, xc in enumerate(columns):
+            for column, (vdd, vss) in enumerate(columns):
                 if (row + column) % 2 != (0 if net == "VDD" else 1):
                     continue
-                x = xc if net == "VDD" else xc + width + spacing
+                x = vdd if net == "VDD" else vss
                 for index in range(PAD_POINTS):
                     points.append((x, yc + (index - (PAD_POINTS - 1) / 2) * step))
         print_points(net, points)
 
 
+def strap_pitch(centres):
+    """Pitch of one net's straps."""
+    if len(centres) < 2:
+        sys.exit("fewer than two straps of a net")
+    return round(centres[1] - centres[0], 3)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("level", choices=["partition", "top"])
-    parser.add_argument("--pdn", default="flow/ccs_top/pdn.tcl")
     parser.add_argument("--lef", default="build/fold_engine/fold_engine.lef")
     parser.add_argument("--def-file", default="build/ccs_top/9_final.def")
-    parser.add_argument("--die", type=float, nargs=2, metavar=("WIDTH", "HEIGHT"),
-                        help="die size in um, in place of the DEF")
     parser.add_argument("--core-margin", type=float, default=2.16)
     args = parser.parse_args()
     print("# generated by scripts/power_sources.py")
