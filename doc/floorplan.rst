@@ -261,22 +261,28 @@ points spaced as the chip's bumps, which the flow does not analyse yet.
 -------
 
 ``clk`` enters at the north edge above the channel and runs down the
-channel to the centre of the die, where the four partition clock pins
-meet, and on to the spine's registers. The tree builder takes each
-partition's insertion delay from the ``min_clock_tree_path`` and
-``max_clock_tree_path`` arcs of its routed Liberty view, but only
-roughly. Once the tree is built, buffers are therefore added ahead of
-each partition's clock pin until the pin's arrival plus the mean of those
-two arcs is within half a buffer of the mean arrival at the top's own
-registers. ``aclk`` enters beside ``clk`` and serves the register file.
-The two clocks are edge-aligned at the chip and every crossing is timed
-as a synchronous path, so HB4 delay cells are then added at the root of
-``aclk`` until its mean arrival at SS is within half a cell of that of
-``clk``.
+channel to a root buffer in the spine. The top builds its own trunk from
+there: arms of buffers run west and east along the middle of the spine,
+and north and south through the east column between the packer SRAMs.
+The top's registers are grouped in squares of one tap pitch, apart for
+the root and for each clock gate, and each group, each partition's clock
+pin and each SRAM gets a tap buffer of its own on the trunk. The tree
+builder then works below the taps only. Each leaf buffer is moved to the
+centre of the clock pins that it drives.
 
-The top's register tree runs the length of the spine, and its leaves
-spread over about 200 ps. Hold repair at the top may therefore add
-buffers up to half the instance count, against a fifth in the partition.
+Every branch is then delayed to the latest one, or to the partitions'
+registers if those come later, with the partitions' insertion delay
+taken from the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs
+of their routed Liberty views. ``aclk`` enters beside ``clk`` and serves
+the register file. The two clocks are edge-aligned at the chip and every
+crossing is timed as a synchronous path, so ``aclk`` is delayed to the
+arrival of ``clk`` at the registers of each crossing, the capture
+register and every register of the other clock in its fan-in.
+
+The top's chains 16 to 18 run as loops through their clock leaves from
+the foot of the channel, so that both ends lie near their north pins.
+Hold repair at the top may add buffers up to half the instance count,
+against a fifth in the partition.
 
 4.2 Partition and common steps
 ------------------------------
@@ -312,6 +318,13 @@ enable has that much less time. ``ICGx1_ASAP7_75t_R``, the cell behind
 the RTL's wrapper, also takes 90 ps of setup at SS. The larger LVT gate
 gained 65 ps on the worst enable path and halved the hold failures after
 the tree (run fe-6). The wrapper's function is unchanged.
+
+The beat queue's gates take their enable from ``beat_valid``, whose
+budget counts from the mean register arrival, and after routing the five
+gates missed by up to 33 ps (run fe-23). The repair round on the routed
+database puts buffers on each of their clock pins until the enable
+meets with 10 ps (section 6.5). Their registers arrive later by the same
+amount, which their outgoing paths afford.
 
 Setup repair may use SLVT cells. Synthesis, the tree and hold repair use
 LVT and RVT cells only, and hold repair also uses the kit's HB delay
@@ -393,12 +406,16 @@ Stage        Script                  Result
 7_groute     ``global_route.tcl``    Global routes, congestion report, repair on
                                      routed wires
 8_route      ``detail_route.tcl``    Detailed routes, the router's violations
+8_eco        ``extract.tcl``,        Extraction, then the scripted repair round
+             ``eco.tcl``             on the routed database (section 6.5)
 9_final      ``final.tcl``           Fillers, database, DEF, netlist, SPEF and
                                      timing on extracted parasitics
 9_final.gds  ``stream.py``           GDS of the routed DEF with the cell layouts
 views        ``views.tcl``           Partition LEF and Liberty (ss, tt, ff)
-eco          ``eco.tcl``             One scripted change round (section 6.5)
 ============ ======================= ============================================
+
+The partition's final stage reads ``8_eco``. The top's reads ``8_route``,
+and ``make eco-ccs_top`` builds its round apart.
 
 6.2 Routing
 -----------
@@ -445,20 +462,24 @@ slow corner's clock-to-output. The constraints for the views leave out
 arc. The clock pin carries the partition's insertion delay in its
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs.
 
-6.5 Changes after sign-off
---------------------------
+6.5 Repair round on the routed database
+---------------------------------------
 
-A change is made as one scripted round on the final database
-(``make eco-BLOCK``). The round reads the extracted parasitics, removes
-the fillers, opens incremental global routing and sources
-``flow/BLOCK/eco.tcl``, which holds the change itself. As committed, that
-file repairs the last setup and hold misses. Cells that the change did not
-touch are locked while the new and resized cells are legalized. The
-wires of every net whose pins changed or moved are removed and routed
-again. If the router stops on a pin without an access point (DRT-1231) on
-a net that the change did not touch, that net is routed again as well.
-The round ends with fillers, extraction and timing, in ``eco.odb``,
-``eco.def`` and ``eco.spef``.
+The last timing misses are repaired in one scripted round on the routed
+database, stage ``8_eco``. OpenRCX extracts the routed database in a
+session of its own. The round then reads that SPEF for each corner,
+opens incremental global routing and sources ``flow/BLOCK/eco.tcl``,
+which holds the change itself. In the partition that file first delays
+the beat queue's clock gates, whose enables come from ``beat_valid``
+(section 4), then repairs setup with SLVT cells and hold with delay
+cells. Cells that the change did not touch are locked while the new and
+resized cells are legalized.
+
+Rerouting only the nets whose pins changed left hundreds of spacing
+markers beside the clock nets with non-default rules (run eco-1), so
+every signal wire is removed and the detailed router starts again on the
+kept guides. The stage fails if the router leaves any marker. A later
+change after sign-off is made the same way, as a new round.
 
 6.6 Results
 -----------
