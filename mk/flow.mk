@@ -219,7 +219,7 @@ $(TOP_DIR)/5_place.odb: $(TOP_DIR)/5_place.key
 
 # Every stage after placement also restarts when the partition's views
 # change.
-$(eval $(call routed_stages,ccs_top,$(TOP_DIR),TOP_OPENROAD,$(ENGINE_VIEW),8_route))
+$(eval $(call routed_stages,ccs_top,$(TOP_DIR),TOP_OPENROAD,$(ENGINE_VIEW),8_eco))
 
 $(TOP_DIR)/9_final.gds: $(TOP_DIR)/9_final.def $(ENGINE_DIR)/9_final.gds flow/lib/stream.py
 	$(call stream_run,ccs_top,$(TOP_DIR),$(ENGINE_DIR)/fold_engine.lef,$(ENGINE_DIR)/9_final.gds)
@@ -280,6 +280,6 @@ flow-help:
 	@echo "make views-fold_engine             LEF and Liberty (ss, tt, ff) of the routed partition"
 	@echo "make abstract-fold_engine          LEF and Liberty of the placed partition (ENGINE_VIEWS=placed)"
 	@echo "make gds                           both levels to GDS, with the partition's views"
-	@echo "make eco-BLOCK                     ECO round on the routed database (ahead of final-fold_engine)"
+	@echo "make eco-BLOCK                     ECO round on the routed database (ahead of final-BLOCK)"
 	@echo "make check-floorplan-BLOCK         placed BLOCK against floorplan and scan targets"
 	@echo "make ci-flow                       partition through global placement, with checks"
