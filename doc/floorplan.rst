@@ -35,20 +35,21 @@ the scan flops are swapped in, at a starting utilization of 54%::
     S = sqrt((A_cells + A_SRAM) / 0.54), rounded up to 0.54 um
 
 A ring of 1.08 um between the core and the die edge holds the pins. The
-following table gives the figures of run fe-4.
+side is set once, from the netlist of the frozen RTL, and held in
+``flow/fold_engine/setup.tcl``, so that the top's floorplan stays valid
+for a later netlist. The following table gives the figures of run fe-24.
 
 ============================== ============ =========================
 Item                           Value        Note
 ============================== ============ =========================
 SRAM area (8 macros)           9,163.1 um2  LEF outlines
-Cell area at the floorplan     5,970.8 um2  after scan swap
-Cell area at synthesis         5,629 um2    Liberty, with ABC buffers
-Core side ``S``                167.94 um    53.7% at the floorplan
-Die side                       170.10 um
+Cell area at the floorplan     6,920.0 um2  after scan swap
+Core side ``S``                172.80 um    53.9% at the floorplan
+Die side                       174.96 um
 ============================== ============ =========================
 
 The plan's estimate of 146 um assumed 2,300 um2 of cells. The synthesized
-partition has about two and a half times that, which sets the side.
+partition has about three times that, which sets the side.
 
 2.2 SRAMs
 ---------
@@ -170,16 +171,16 @@ its cells fill well under 45% of it, and the height is set by the
 horizontal routes, about 1,170 wires (the trace bus, four beat buses, four
 record buses and the shared ``cfg_*`` bus) on M2, M4 and M6, which offer
 about 64 tracks per um. The following table gives the figures of run
-top-5.
+top-24.
 
 ====================== ================= =================================
 Item                   Value             Note
 ====================== ================= =================================
-Partition die ``D``    170.10 um         run fe-4
+Partition die ``D``    174.96 um         run fe-24
 Channel ``c``          10.80 um          at most 12 um
 East column ``e``      50.22 um
 Spine ``s``            40.50 um
-Die                    405.54 x 385.02   aspect 1.05
+Die                    415.26 x 394.74   aspect 1.05
 ====================== ================= =================================
 
 The plan's die of about 355 x 335 um followed from its 146 um partition.
@@ -187,17 +188,17 @@ The plan's die of about 355 x 335 um followed from its 146 um partition.
 3.2 Partitions and SRAMs
 ------------------------
 
-The following table gives the placement of run top-5.
+The following table gives the placement of run top-24.
 
 ==================== ======== ================= ==================================
 Instance             Orient   Lower left (um)   Pin edge, clock corner
 ==================== ======== ================= ==================================
-``u_eng0``           R0       2.160, 212.760    south, south-east
-``u_eng1``           MY       183.060, 212.760  south, south-west
+``u_eng0``           R0       2.160, 217.620    south, south-east
+``u_eng1``           MY       187.944, 217.620  south, south-west
 ``u_eng2``           MX       2.160, 2.160      north, north-east
-``u_eng3``           R180     183.060, 2.160    north, north-west
-``u_bank0`` (packer) MX       370.116, 298.824  west, control pins at the spine
-``u_bank1`` (packer) R0       370.116, 2.160    west, control pins at the spine
+``u_eng3``           R180     187.944, 2.160    north, north-west
+``u_bank0`` (packer) MX       379.836, 308.568  west, control pins at the spine
+``u_bank1`` (packer) R0       379.836, 2.160    west, control pins at the spine
 ==================== ======== ================= ==================================
 
 The channels between the partitions are plain channels, closed to cells by

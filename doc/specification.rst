@@ -90,19 +90,24 @@ cells) and about 210,000 for the block as placed. No logic was added or removed 
 count. The locked size limit of the partition (42,000 planned cells, with
 synthesis allowed 1.5 times that) holds at this width.
 
-The RTL was frozen at commit ``a9d0d98``. The routed partition of run
-``fe-20`` holds 51,293 cells, with its clock tree and hold buffers. Later
-RTL changes need a reason from a report, a review or a failing test.
+The RTL was first frozen at commit ``a9d0d98``. The second review of the
+plan changed it after that freeze (cases 2 to 5 of that review, with two
+timing changes that followed), and it is frozen again at commit
+``6d7fe2b``. The routed partition of that RTL (run ``fe-24``) holds
+58,708 cells, with its clock tree and hold buffers. Later RTL changes
+need a reason from a report, a review or a failing test.
 
 1.3 Outline
 -----------
 
 Each level's outline is derived from the frozen RTL at 54% starting
-utilization of the partition (run ``fe-20``). The partition's cells take
-6,375.3 um2 at synthesis and its eight SRAMs 9,163.1 um2, so its core
-needs 28,774 um2, a side of 169.6 um. On the placement grid this gives a
-core side of 170.10 um (53.7% starting utilization) and, with a margin of
-1.08 um, a partition of 172.26 um square.
+utilization of the partition (run ``fe-24``). With its scan flops swapped
+in, the partition's cells take 6,920.0 um2 at the floorplan and its eight
+SRAMs 9,163.1 um2, so its core needs 29,784 um2, a side of 172.58 um. On
+the 0.54 um grid step this gives a core side of 172.80 um (53.9% starting
+utilization) and, with a margin of 1.08 um, a partition of 174.96 um
+square. The first freeze gave 172.26 um, because the four-lane emitter of
+the second review added 8.7% of cell area.
 
 The top holds two rows of two partitions with a 10.80 um channel between
 them, a 40.50 um spine between the rows and a 50.22 um east column for the
@@ -112,8 +117,8 @@ outline of each level.
 ============ ============ ============= =============
 Level        Width (um)   Height (um)   Area (um2)
 ============ ============ ============= =============
-fold_engine  172.26       172.26        29,673
-ccs_top      409.86       389.34        159,575
+fold_engine  174.96       174.96        30,611
+ccs_top      415.26       394.74        163,920
 ============ ============ ============= =============
 
 2. Clocks and resets
