@@ -19,33 +19,42 @@ parasitics. The DRC count is the detailed router's own. SRAM timing rests
 on typical-only views, so every slack is an estimate. The following table
 lists the runs that decided something, with a record of each.
 
-====== =========== ======= ============ ======== ========= ======== ========= ======= =========== ========
-Run    Level       RTL     Stage        WNS (ps) TNS (ns)  Hold(ps) Overflow  DRC     Core (um2)  Cells
-====== =========== ======= ============ ======== ========= ======== ========= ======= =========== ========
-fe-1   fold_engine 248b6d6 placed       -449.6   -190.2    n/a      not run   not run 28,934      51,257
-fe-f1  fold_engine 248b6d6 floorplan    failed   failed    failed   not run   not run 28,934      n/a
-fe-2   fold_engine c835ca1 placed       -574.9   -306.4    -12.5    not run   not run 28,751      51,252
-fe-3   fold_engine c835ca1 placed       -634.7   -368.0    -12.8    not run   not run 28,751      51,152
-top-f1 ccs_top     c835ca1 global place failed   failed    failed   not run   not run 155,288     n/a
-top-3  ccs_top     c835ca1 placed       -426.5   -16.9     0.0      not run   not run 155,288     17,798
-top-4  ccs_top     c835ca1 placed       -404.7   -10.2     0.0      not run   not run 155,288     17,700
-fe-4   fold_engine e3a185f placed       -412.1   -8.7      -14.5    not run   not run 28,204      44,236
-top-5  ccs_top     e3a185f placed       -553.8   -7.2      0.0      not run   not run 152,745     19,133
-fe-5   fold_engine e3a185f placed       -467.8   -10.9     -14.9    not run   not run 28,204      44,298
-top-6  ccs_top     e3a185f placed       -401.2   -8.7      0.0      not run   not run 152,745     18,914
-fe-6   fold_engine e3a185f tree         failed   failed    -43.6    not run   not run 28,204      n/a
-fe-7   fold_engine e3a185f routed       -27.8    -0.1      0.0      0         0       28,204      50,082
-fe-8   fold_engine d6d6b33 routed       -25.1    -0.1      -4.8     0         0       28,386      52,850
-fe-9   fold_engine bcea3ab routed       -12.9    -0.1      -3.8     0         0       28,751      50,324
-eco-1  fold_engine bcea3ab eco          0.0      0.0       0.0      0         513     28,751      50,372
-top-7  ccs_top     bcea3ab tree         -131.7   -1.2      -13.0    not run   not run 155,288     22,807
-top-8  ccs_top     bcea3ab routed       -1067.5  -91.6     -11.3    0         0       155,288     26,454
-fe-20  fold_engine a9d0d98 routed       -1.5     -0.0      4.5      0         0       28,934      51,293
-top-20 ccs_top     a9d0d98 tree         -112.9   -0.3      -4.9     0         not run 156,141     23,210
-====== =========== ======= ============ ======== ========= ======== ========= ======= =========== ========
+======= =========== ======= ============ ======== ========= ======== ========= ======= =========== ========
+Run     Level       RTL     Stage        WNS (ps) TNS (ns)  Hold(ps) Overflow  DRC     Core (um2)  Cells
+======= =========== ======= ============ ======== ========= ======== ========= ======= =========== ========
+fe-1    fold_engine 248b6d6 placed       -449.6   -190.2    n/a      not run   not run 28,934      51,257
+fe-f1   fold_engine 248b6d6 floorplan    failed   failed    failed   not run   not run 28,934      n/a
+fe-2    fold_engine c835ca1 placed       -574.9   -306.4    -12.5    not run   not run 28,751      51,252
+fe-3    fold_engine c835ca1 placed       -634.7   -368.0    -12.8    not run   not run 28,751      51,152
+top-f1  ccs_top     c835ca1 global place failed   failed    failed   not run   not run 155,288     n/a
+top-3   ccs_top     c835ca1 placed       -426.5   -16.9     0.0      not run   not run 155,288     17,798
+top-4   ccs_top     c835ca1 placed       -404.7   -10.2     0.0      not run   not run 155,288     17,700
+fe-4    fold_engine e3a185f placed       -412.1   -8.7      -14.5    not run   not run 28,204      44,236
+top-5   ccs_top     e3a185f placed       -553.8   -7.2      0.0      not run   not run 152,745     19,133
+fe-5    fold_engine e3a185f placed       -467.8   -10.9     -14.9    not run   not run 28,204      44,298
+top-6   ccs_top     e3a185f placed       -401.2   -8.7      0.0      not run   not run 152,745     18,914
+fe-6    fold_engine e3a185f tree         failed   failed    -43.6    not run   not run 28,204      n/a
+fe-7    fold_engine e3a185f routed       -27.8    -0.1      0.0      0         0       28,204      50,082
+fe-8    fold_engine d6d6b33 routed       -25.1    -0.1      -4.8     0         0       28,386      52,850
+fe-9    fold_engine bcea3ab routed       -12.9    -0.1      -3.8     0         0       28,751      50,324
+eco-1   fold_engine bcea3ab eco          0.0      0.0       0.0      0         513     28,751      50,372
+top-7   ccs_top     bcea3ab tree         -131.7   -1.2      -13.0    not run   not run 155,288     22,807
+top-8   ccs_top     bcea3ab routed       -1067.5  -91.6     -11.3    0         0       155,288     26,454
+fe-20   fold_engine a9d0d98 routed       -1.5     -0.0      4.5      0         0       28,934      51,293
+top-20  ccs_top     a9d0d98 tree         -112.9   -0.3      -4.9     0         not run 156,141     23,210
+fe-21   fold_engine 1c5d928 routed       -2.4     -0.0      n/a      0         0       28,934      52,771
+top-21b ccs_top     a9d0d98 routed       0.0      0.0       0.0      0         0       156,141     n/a
+fe-23   fold_engine 6d7fe2b global route -28.1    -0.1      0.0      0         not run 28,934      56,185
+fe-24   fold_engine 6d7fe2b final        0.0      0.0       -17.1    0         0       29,860      58,708
+top-24  ccs_top     6d7fe2b @TOPROW@
+======= =========== ======= ============ ======== ========= ======== ========= ======= =========== ========
 
 Runs fe-4 and top-5 were made twice and gave the same figures, since the
-thread count is fixed. Run fe-1 used the checkout as it stood, with one front-end file changed
+thread count is fixed. Runs fe-22 and top-21 were stopped before any
+result, when the machine was replaced, and are not listed. Run top-21b
+had no final stage for the same reason, so its cell count is not known.
+The final rows of fe-24 and top-24 give the flow's own figures on its
+OpenRCX parasitics, and their sign-off runs are given in the records. Run fe-1 used the checkout as it stood, with one front-end file changed
 since commit 248b6d6. Later runs read an exported commit. Cell counts
 leave out taps and end caps, and the top's count leaves out its four
 partitions. The top's core holds the partitions and SRAMs.
@@ -55,29 +64,35 @@ partitions. The top's core holds the partitions and SRAMs.
 
 The following table lists the records.
 
-============= ==================================================================
-Record        Subject
-============= ==================================================================
-fe-1.rst      First full partition placement, cell counts and band width
-fe-f1.rst     SRAMs pushed out of the core by track snapping (failed)
-fe-2.rst      Partition on a committed snapshot, worst paths by class
-fe-3.rst      Partition under the budgets measured on the top
-top-f1.rst    Top global placement diverged on placement regions (failed)
-top-3.rst     Top placement, partition views without insertion delay, budgets
-top-4.rst     Top placement around the partition of fe-3
-fe-4.rst      Partition at a later commit, worst paths inside and at the ports
-top-5.rst     Top at the same commit, budgets measured a second time
-fe-5.rst      Test pins at the partition's clock corner, with top-6 (not kept)
-fe-6.rst      First clock tree, hold repair out of buffers (failed)
-fe-7.rst      First routed partition, routing time and congestion
-fe-8.rst      Routed partition under sign-off, three faults of the flow
-fe-9.rst      Routed partition at the RTL's timing changes, hand-off views
-top-7.rst     First top trees on routed partitions, run stage by stage
-top-8.rst     Top to GDS on the partition of fe-9, hold repair on long nets
-eco-1.rst     First ECO round on fe-9: timing met, router markers left
-fe-20.rst     Partition of the frozen RTL, routed, with its full sign-off run
-top-20.rst    Top of the frozen RTL on the routed partition, to the tree
-============= ==================================================================
+================== ==================================================================
+Record             Subject
+================== ==================================================================
+fe-1.rst           First full partition placement, cell counts and band width
+fe-f1.rst          SRAMs pushed out of the core by track snapping (failed)
+fe-2.rst           Partition on a committed snapshot, worst paths by class
+fe-3.rst           Partition under the budgets measured on the top
+top-f1.rst         Top global placement diverged on placement regions (failed)
+top-3.rst          Top placement, partition views without insertion delay, budgets
+top-4.rst          Top placement around the partition of fe-3
+fe-4.rst           Partition at a later commit, worst paths inside and at the ports
+top-5.rst          Top at the same commit, budgets measured a second time
+fe-5.rst           Test pins at the partition's clock corner, with top-6 (not kept)
+fe-6.rst           First clock tree, hold repair out of buffers (failed)
+fe-7.rst           First routed partition, routing time and congestion
+fe-8.rst           Routed partition under sign-off, three faults of the flow
+fe-9.rst           Routed partition at the RTL's timing changes, hand-off views
+top-7.rst          First top trees on routed partitions, run stage by stage
+top-8.rst          Top to GDS on the partition of fe-9, hold repair on long nets
+eco-1.rst          First ECO round on fe-9: timing met, router markers left
+fe-20.rst          Partition of the frozen RTL, routed, with its full sign-off run
+top-20.rst         Top of the frozen RTL on the routed partition, to the tree
+fe-21.rst          Partition with register names kept, routed, stopped in its ECO round
+top-21b.rst        Top clock trunk on the partition of fe-20, routed
+fe-23.rst          Partition of the final RTL: synthesis crash, outline, clock gates
+fe-24.rst          Partition of the RTL frozen at 6d7fe2b, to GDS, with sign-off run
+top-24.rst         Top of the RTL frozen at 6d7fe2b, to GDS, with sign-off run
+checks-top-24.rst  Scan shift, flat timing and targets on fe-24 and top-24
+================== ==================================================================
 
 3. Pictures
 ===========
@@ -90,3 +105,6 @@ gates cyan. ``fold_engine_route.png`` (run fe-9) and ``ccs_top_route.png``
 (run top-8) show the routed GDS on M2 to M7, drawn by
 ``flow/lib/layout_picture.py``: M2 blue, M3 green, M4 yellow, M5 red,
 M6 violet and M7 cyan. The M5 and M6 grids are the supply straps.
+``fold_engine_fe-24.png`` and ``ccs_top_top-24.png`` show the final GDS of
+runs fe-24 and top-24, drawn by ``scripts/layout_picture.py`` with M8 and
+M9 in grey.

@@ -50,7 +50,9 @@ removed. The structure check found the constant outputs changed by the
 four-position record: ``rec_data[101:100]`` are now constant, since a
 consensus record's first position is a multiple of four, and bits
 107:93 are no longer. The allowed list now names exactly the twelve
-constant bits. The remaining misses are real and stand in
+constant bits. The run on the configuration of commit
+``9cfa0df`` then ended ``SIGNOFF OPEN``, with 24 checks passed and slack
+and clocks open. The remaining misses are real and stand in
 ``signoff/pending``::
 
     fail setup/func/SS: -0.012564 ns (at least 0), beat_valid to u_front.u_beat_queue.count[2]_reg/D; 5 of 16888 endpoints miss
@@ -79,6 +81,7 @@ Static IR drop                 0.95% (6.7 mV)     1%
 Power at TT, workload          63.3 mW            -
 Clock skew, latency at SS      144.3 ps, 340.3 ps -
 DRC, LVS, router               pass, pass, 0      clean
+Workload on netlists           2,021 cycles/kbase 2,100 cycles/kbase
 Lines, branches covered        99.8%, 99.7%       90%
 Mutants caught                 29 of 30, 18 of 20 26 of 30, 14 of 20
 ============================== ================== =====================

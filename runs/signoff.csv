@@ -1,15 +1,31 @@
 name,figure,value
-fold_engine,bench_cycles_per_kbase,2036
-fold_engine,bench_drain_cycles_per_kbase,2364
-fold_engine,cell_area_um2,7154.58
-fold_engine,core_area_um2,28934
-fold_engine,die_area_um2,29673.5
+ccs_top,bench_cycles_per_kbase,2021
+ccs_top,bench_drain_cycles_per_kbase,2345
+ccs_top,bench_equal_ends_cycles_per_kbase,2096
+ccs_top,cell_area_um2,2919.44
+ccs_top,core_area_um2,160439
+ccs_top,die_area_um2,163920
+ccs_top,excepted_endpoints,0
+ccs_top,exceptions,2
+ccs_top,hold_slack_ns,0.00031
+ccs_top,period_ns,0.909
+ccs_top,power_mw,281.38
+ccs_top,setup_slack_ns,-0.025854
+ccs_top,synth_cells,12242
+ccs_top,timed_endpoints,16474
+ccs_top,wire_length_um,541978
+fold_engine,bench_cycles_per_kbase,2021
+fold_engine,bench_drain_cycles_per_kbase,2345
+fold_engine,bench_equal_ends_cycles_per_kbase,2096
+fold_engine,cell_area_um2,7915.09
+fold_engine,core_area_um2,29859.8
+fold_engine,die_area_um2,30611
 fold_engine,excepted_endpoints,0
 fold_engine,exceptions,2
-fold_engine,hold_slack_ns,0.00445
+fold_engine,hold_slack_ns,-0.002672
 fold_engine,period_ns,0.909
-fold_engine,power_mw,62.5227
-fold_engine,setup_slack_ns,-0.001494
-fold_engine,synth_cells,47727
-fold_engine,timed_endpoints,33564
-fold_engine,wire_length_um,323238
+fold_engine,power_mw,63.3367
+fold_engine,setup_slack_ns,-0.012564
+fold_engine,synth_cells,52978
+fold_engine,timed_endpoints,34032
+fold_engine,wire_length_um,368467
