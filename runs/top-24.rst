@@ -77,8 +77,11 @@ the wires over the partitions). Flat timing shows their cost (record
 checks-top-24). The DRC markers lie along the partitions' north edges,
 where the top's grid meets their pins: pdngen's via arrays between M6
 and M7 need a cut pitch at the top as in the partition. The static drop
-of 7.1% is worst in the middle of ``u_eng1``; the joins from the top's
-grid down to the partitions' M6 pins were not examined. Every gate-level
+of 7.1% is worst at the node where the analysis feeds each partition's
+current, in the middle of ``u_eng1``. The top's own cells reach 3.5% on
+VSS, in the row beside ``u_eng0``'s south edge, and 1.7% on VDD, read
+from the check's voltage file. The joins from the top's grid down to the
+partitions' M6 pins were not examined. Every gate-level
 run stops at 0 ns on an assertion inside the partition's RTL, checked
 whenever ``rst_n`` is high, because the top's reset register starts high
 under random and all-ones start values and the partitions see one edge
