@@ -92,3 +92,13 @@ load_ff    = 10.0
 [[goal]]
 figure = "bench_cycles_per_kbase"
 max    = 2100
+
+# ============================================================================
+# Outline
+# ============================================================================
+
+# 415.26 x 394.74 um: two rows of two partitions around the spine, the
+# plain channel and the east column of the packer SRAMs
+[[goal]]
+figure = "die_area_um2"
+max    = 163921

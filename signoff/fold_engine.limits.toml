@@ -39,3 +39,13 @@ name           = "*"
 modes          = ["shift"]
 period_ns      = 10.0
 uncertainty_ns = [0.008, 0.027]
+
+# ============================================================================
+# Outline
+# ============================================================================
+
+# 174.96 um square: the frozen RTL's cells and SRAMs at 54% starting
+# utilization, with the core margin
+[[goal]]
+figure = "die_area_um2"
+max    = 30612
