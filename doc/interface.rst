@@ -238,8 +238,8 @@ input other than ``rec_ready``. ``rec_valid`` may drop between records of a
 packet.
 
 The ``cfg_*`` inputs are static. The engine latches them at the ``clk``
-edge at which it accepts a start-of-read beat, and the well keeps them
-until its last record has been emitted, while the engine takes later
+edge that follows the one at which it accepts a start-of-read beat, and
+the well keeps them until its last record has been emitted, while the engine takes later
 wells. ``evt_busy`` is a level and ``evt_calls`` a count per cycle.
 ``evt_pass`` and ``evt_well`` are high for one cycle per event, because
 the counters add one for every cycle in which they are high. A capped pass

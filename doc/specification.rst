@@ -439,9 +439,11 @@ The trace bus passes through two register stations. A value present on
 ``trc_in_valid`` and ``trc_in_data`` at a rising edge of ``clk`` is driven
 on ``trc_out_valid`` and ``trc_out_data`` after the next rising edge, so
 that the downstream receiver captures it two cycles after it was
-captured here. The data registers load only when their valid input is set
-(through a clock gate), so ``trc_out_data`` holds the last valid value
-while ``trc_out_valid`` is low. A core reset clears both valid stages.
+captured here. The first station's data registers load every cycle, so
+that no clock gate takes its enable from a port. The second station's
+load only when the first station's valid register is set (through a
+clock gate), so ``trc_out_data`` holds the last valid value while
+``trc_out_valid`` is low. A core reset clears both valid stages.
 The data registers are not reset and may load during a core reset,
 including its first cycle, so ``trc_out_data`` is defined again from the
 first valid value after it.
@@ -519,8 +521,8 @@ after that edge may latch either the old or the new value.
 An engine takes one well at a time at its input. It takes the next well
 as soon as the previous well's end-of-read beat is in, so that its front
 end fills the pass buffer while its back end finishes the previous well.
-The engine latches ``cfg_*`` when it accepts a well's start-of-read beat,
-and the well keeps that configuration until its last record has been
+The engine latches ``cfg_*`` one cycle after it accepts a well's
+start-of-read beat, and the well keeps that configuration until its last record has been
 emitted. The front end takes its copy when it starts the well, after the
 previous well has left the adapter matcher. The back end takes its own
 copy when it starts the well, so that a later well's latch never changes

@@ -39,10 +39,12 @@ set station_two_at      0.60
 
 set partitions          {u_eng0 R0 u_eng1 MY u_eng2 MX u_eng3 R180}
 set packer_srams        {*u_bank*}
-# Trace stations by the name of their clock gates
-set packed_groups       {station_one u_station1.* station_two u_station2.*}
-# Partition chain stages at the foot of the channel that brings the scan pins
-set packed_registers    {scan_stages {scan_*_stage* scan_out*_reg}}
+# Trace station 2 by the name of its clock gate
+set packed_groups       {station_two u_station2.*}
+# Trace station 1, which has no clock gate, by its registers' names, and
+# the partition chain stages at the foot of the channel that brings the
+# scan pins
+set packed_registers    {station_one {u_station1.*} scan_stages {scan_*_stage* scan_out*_reg}}
 
 # ============================================================================
 # Power grid

@@ -436,8 +436,22 @@ module fold_accumulator (
     end
   end
 
+  // The assertions are checked from the end of the first reset on, since
+  // the state that they compare is undefined before it (gate-level runs
+  // start with every register unknown).
+  logic reset_seen = 1'b0;
+  logic checked;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assign checked = reset_seen & rst_n;
+
+  always_ff @(posedge clk) begin
+    if (checked) begin
       for (int bank = 0; bank < 4; bank++) begin
         assert ((select_open[bank] == (retire & (open_address[1:0] == 2'(bank))))
                 & (select_buffer[bank] == (buffer_valid & (buffer_address[1:0] == 2'(bank)))))
@@ -504,7 +518,7 @@ module fold_accumulator (
 
     // no bank serves two requests in one cycle
     always_ff @(posedge clk) begin
-      if (rst_n) begin
+      if (checked) begin
         assert ({1'b0, bank_read[bank]} + {1'b0, bank_retire[bank]} + {1'b0, bank_buffer[bank]}
                 + {1'b0, bank_emit[bank]}
                 + {1'b0, fill_write & (ring_tail[1:0] == 2'(bank))} <= 3'd1)

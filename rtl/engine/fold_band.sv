@@ -773,8 +773,22 @@ module fold_band #(
   assign pick_row           = pick_top + {7'd0, pick_cell};
 
   // registered copies of the band's own state
+  // The assertions are checked from the end of the first reset on, since
+  // the state that they compare is undefined before it (gate-level runs
+  // start with every register unknown).
+  logic reset_seen = 1'b0;
+  logic checked;
+
   always_ff @(posedge clk) begin
-    if (rst_n & aligning) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assign checked = reset_seen & rst_n;
+
+  always_ff @(posedge clk) begin
+    if (checked & aligning) begin
       assert ((inverted_first == ~score[0]) & (inverted_last == ~score[W-1])
               & (columns_done == (columns_left <= 13'sd0))
               & (previous_right == !previous_shift) & (upper_previous_shift == previous_shift)
@@ -784,7 +798,7 @@ module fold_band #(
   end
 
   always_ff @(posedge clk) begin
-    if (rst_n & (state == OFFER) & offer_pick) begin
+    if (checked & (state == OFFER) & offer_pick) begin
       assert (pick_late == (pick_late_score <= pick_early_score))
         else $error("pick choice out of step");
     end

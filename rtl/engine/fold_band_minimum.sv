@@ -235,8 +235,22 @@ module fold_band_minimum #(
     end
   end
 
+  // The assertions are checked from the end of the first reset on, since
+  // the state that they compare is undefined before it (gate-level runs
+  // start with every register unknown).
+  logic reset_seen = 1'b0;
+  logic checked;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assign checked = reset_seen & rst_n;
+
+  always_ff @(posedge clk) begin
+    if (checked) begin
       assert (reading_lower == !sampling)
         else $error("minimum sampling copy out of step");
     end

@@ -48,6 +48,10 @@ module fold_beat_queue #(
   logic          full_taken;
   logic          blocked_kept;
   logic          blocked_taken;
+  logic [63:0]   stage_data;
+  logic          stage_write;
+  logic [PW-1:0] stage_ptr;
+  logic          stage_start;
 
   // --------------------------------------------------------------------------
   // Acceptance
@@ -65,7 +69,8 @@ module fold_beat_queue #(
   assign count_kept    = count - (PW + 1)'(head_pop);
   assign full_kept     = count_kept == (PW + 1)'(DEPTH);
   assign full_taken    = count_kept == (PW + 1)'(DEPTH - 1);
-  assign pending_kept  = pending_valid & ~pending_take;
+  // A start of read that is still in the port stage counts as pending.
+  assign pending_kept  = (pending_valid & ~pending_take) | stage_start;
   assign blocked_kept  = pending_kept & eor_last;
   assign blocked_taken = (pending_kept | beat_data[35]) & beat_data[36];
 
@@ -81,13 +86,34 @@ module fold_beat_queue #(
 
   assign calls_accepted = accept ? (beat_data[34] ? 2'd2 : 2'd1) : 2'd0;
 
+  // The beat accepted in the previous cycle is still in the port stage,
+  // and is read from there if it is already the head.
   assign head_valid = (count != '0);
-  assign head_data  = entry[read_ptr];
+  assign head_data  = (stage_write && stage_ptr == read_ptr) ? stage_data : entry[read_ptr];
   assign busy       = head_valid | pending_valid;
 
   // --------------------------------------------------------------------------
   // Queue
   // --------------------------------------------------------------------------
+
+  // The port stage loads every cycle on the ungated clock, so that the
+  // registers behind beat_data are clocked with the partition's other
+  // port registers, and the entries' clock gates take their enables from
+  // its registers rather than from beat_valid.
+  always_ff @(posedge clk) begin
+    stage_data <= beat_data;
+    stage_ptr  <= write_ptr;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      stage_write <= 1'b0;
+      stage_start <= 1'b0;
+    end else begin
+      stage_write <= accept;
+      stage_start <= accept & beat_data[35];
+    end
+  end
 
   // wide registers load through clock gates rather than hold multiplexers
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
@@ -95,7 +121,7 @@ module fold_beat_queue #(
 
     clock_gate u_gate (
       .clk         (clk),
-      .enable      (accept && write_ptr == PW'(i)),
+      .enable      (stage_write && stage_ptr == PW'(i)),
       .test_enable (scan_en),
       .gated_clk   (entry_clock)
     );
@@ -103,7 +129,7 @@ module fold_beat_queue #(
     logic [63:0] value;
 
     always_ff @(posedge entry_clock) begin
-      value <= beat_data;
+      value <= stage_data;
     end
 
     assign entry[i] = value;
@@ -131,11 +157,14 @@ module fold_beat_queue #(
   // Configuration latch
   // --------------------------------------------------------------------------
 
+  // The configuration is latched at the edge after the one that accepts
+  // the start of read, with the enable from the port stage, and the
+  // configuration turns pending at the same edge.
   logic latch_clock;
 
   clock_gate u_latch_gate (
     .clk         (clk),
-    .enable      (accept & beat_data[35]),
+    .enable      (stage_start),
     .test_enable (scan_en),
     .gated_clk   (latch_clock)
   );
@@ -152,7 +181,7 @@ module fold_beat_queue #(
       eor_last      <= 1'b0;
       blocked       <= 1'b0;
     end else begin
-      pending_valid <= (pending_valid & ~pending_take) | (accept & beat_data[35]);
+      pending_valid <= (pending_valid & ~pending_take) | stage_start;
       if (accept) begin
         eor_last <= beat_data[36];
       end

@@ -661,8 +661,22 @@ module fold_front_writer #(
     end
   end
 
+  // The assertions are checked from the end of the first reset on, since
+  // the state that they compare is undefined before it (gate-level runs
+  // start with every register unknown).
+  logic reset_seen = 1'b0;
+  logic checked;
+
   always_ff @(posedge clk) begin
-    if (reset_n & rewind & (phase == PASS) & !push_span_empty & (kept_positions != 12'hfff)) begin
+    if (!reset_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assign checked = reset_seen & reset_n;
+
+  always_ff @(posedge clk) begin
+    if (checked & rewind & (phase == PASS) & !push_span_empty & (kept_positions != 12'hfff)) begin
       assert (7'(kept_positions - span_length) == push_reach - 7'(count))
         else $error("adapter calls counted before a rewind out of step");
     end

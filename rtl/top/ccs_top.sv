@@ -113,7 +113,10 @@ module ccs_top (
   logic         trace_valid;
   logic [255:0] trace_data;
 
-  ccs_trace_station u_station1 (
+  // Station 1 faces the input pins and loads every cycle. Station 2 loads
+  // only valid words, through a clock gate enabled from station 1's
+  // register, so the output pins hold the last valid word.
+  ccs_trace_station #(.GATED(1'b0)) u_station1 (
     .clk       (clk),
     .rst_n     (rst_n),
     .scan_en   (scan_en),
