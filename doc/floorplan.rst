@@ -505,3 +505,163 @@ The top's slack is set by hold buffers that repair on
 the global routes placed at the driver end of long nets across the
 channel and the partitions. Their cause is the spread of about 200 ps of
 the top's register tree along the spine (section 4.1).
+
+7. Changes for closure
+======================
+
+This section states the changes that take both levels from the misses of
+runs fe-24 and top-24 to sign-off. Items 7.1 to 7.4 change the plan of
+sections 2 to 6. Each item names the figures that call for it, what is
+changed and the figure that shows it. Until the runs named in each item
+exist, the item is a plan.
+
+7.1 Clock gates enabled from registers
+--------------------------------------
+
+*Figures.* Partition, run fe-24: setup -12.6 ps at the beat queue's count
+register, hold -2.7 ps at FF on 7 entry registers, port skew 70.8 ps
+against 45.45 ps on 44 port registers. Top, run top-24: setup -12.7 ps at
+the enable of trace station 1's clock gate, from ``trc_in_valid``.
+
+*Cause.* A gate's enable came combinationally from an input port. The
+port's budget counts from the mean register arrival, while the gate is
+clocked ahead of its registers (section 4.2), by 125 to 240 ps. Delaying
+the gate (the repair round of section 6.5) traded that setup for port
+skew at the delayed registers and for hold on their data inputs.
+
+*Change.* No clock gate takes its enable from a port at either level.
+
+- Beat queue: a port stage of 64 data bits, the write pointer, the accept
+  and the start-of-read flag loads every cycle on the ungated clock. The
+  four entry gates take their enables from the stage's registers one
+  cycle later. A beat still in the stage is read from there when it is
+  already the head, so the queue's occupancy, ``beat_ready`` and the head
+  are unchanged cycle for cycle. The configuration latch's gate takes the
+  stage's start-of-read flag, so ``cfg_*`` is latched one ``clk`` edge
+  after the start of read is accepted, and the configuration turns
+  pending at that edge. The top's rule for a configuration write near a
+  start of read (two ``clk`` cycles either side) still holds.
+- Trace station 1 loads every cycle on the ungated clock. Station 2 keeps
+  its gate, enabled from station 1's valid register. The bus keeps exactly
+  two cycles from pin to pin, and ``trc_out_data`` still holds the last
+  valid word.
+- The repair round no longer delays the beat queue's gates.
+
+The cost is 64 + 4 flops and a 64-bit 2:1 multiplexer in each partition,
+and 256 flops of station 1 clocked every cycle (their clock pins draw
+about 0.1 mW at 1.1 GHz).
+
+*Shown by.* Unit benches (back 37, front 11, top 3) and the bench (15 of
+15 and 16 of 16 items) pass with the cycle figures unchanged (2,021,
+2,345 and 2,096 cycles per kbase, commit 4e10b62). Equivalence and the
+mutant run are in the sign-off runs of fe-25 and top-25.
+
+7.2 North pins over the channel, repeaters in the channel
+---------------------------------------------------------
+
+*Figures.* Run top-24: 197 pins over the 320 ps slew limit (worst 970 ps
+at the first buffer of a north input), -25.9 ps at ``scan_out[5]`` and two
+other scan outputs, and 54.8 ps of port skew at the scan stages.
+
+*Cause.* The 149 north pins (``clk``, ``aclk``, ``rst_n``, the AXI4-Lite
+port of 107 pins and 39 scan pins) stood over the northern partitions, up
+to 60 um west and 30 um east of the channel. Their wires reach the spine
+over about 175 um of M7 with no buffer, since the partitions block M1 to
+M6 and the channel takes no cells. The scan input stages were clocked 40
+ps late to make up for that wire, which is the port skew.
+
+*Change.*
+
+- All 149 pins stand at the north end of the channel, whose 10.8 um
+  offer 225 M5 tracks (pitch 0.048 um) and 168 M7 tracks (pitch 0.064
+  um). Pins alternate between M5 and M7 at a step of 0.145 um, that is
+  75 pins on every third M5 track and 74 on every second or third M7
+  track. ``clk`` stands at the channel's centre and ``aclk`` beside it.
+  The pins stand in the core margin, where the grid has no straps; in the
+  channel the grid takes four M5 straps of 0.12 um and two M7 straps of
+  0.544 um, about 20 M5 and 24 M7 tracks.
+- The channel takes its standard-cell rows back for repeaters only. It
+  stays 10.8 um wide (at most 12 um). It is closed to the placer during
+  global placement, and opened before electrical repair, so that only
+  port buffers and repeaters land there. Its rows, 10.8 um wide beside
+  two partitions, get tap cells placed by the flow, since the tap command
+  skips rows under 14 um.
+- Every north input gets its first buffer at the channel's top and every
+  north output its last one there. The route down the channel to the
+  spine is 175 um of M5 or M7 (12.5 to 19.3 ohm and 0.15 to 0.17 fF per
+  um, so about 3.4 kohm and 30 fF unbuffered on M5). Repair inserts
+  repeaters at most 60 um apart, three per wire at most, which keeps each
+  segment's slew under 100 ps with ``BUFx4``. At 149 wires that is at
+  most 447 repeaters of 0.13 um2, under 4% of the channel's rows.
+- The scan stages stay in the spine at the foot of the channel, and the
+  scan input stages are no longer clocked late.
+
+*Shown by.* The placed and globally routed top (run top-25): slew misses
+and the scan outputs' slack at the global route, then the sign-off of
+top-25.
+
+7.3 Electrical repair and long nets at the top
+----------------------------------------------
+
+*Figures.* Run top-24: flat timing -68.1 ps at SS from
+``u_dispatcher.beat_data[52]_reg`` to ``u_eng1``, with 1,033 ps of slew at
+the partition's pin, which the partition's timing view does not carry.
+
+*Cause.* The top repaired slew and capacitance only after placement, and
+not after the tree or on the global routes, because the legalizer found no
+site for buffers over the partitions and the channel (run top-8).
+
+*Change.* Slew and capacitance are repaired after placement, after the
+tree and on the global routes, with buffers in the spine, the east column
+and the channel's rows. Hold is repaired at the tree stage and in the
+repair round only. The partition's port budgets are derived again on the
+routed top (section 5), and the partition is closed to them. Flat timing
+runs at SS and FF on both levels' final netlists and parasitics.
+
+Hold inside a partition reads 4 to 6 ps worse in flat timing than alone,
+so the partition's hold repair keeps its margin of 10 ps over the 8 ps of
+uncertainty, and flat hold at FF is held to at least 0 ps.
+
+7.4 Top grid and its join to the partitions
+-------------------------------------------
+
+*Figures.* Run top-24: IR drop 7.09% on VSS and 6.29% on VDD against 2%,
+and 9,027 DRC markers (8,685 V6 spacing, M7 maximum width, M8 minimum
+length) along the partitions' edges.
+
+*Cause.* The partitions were joined from the M9 straps to their M6 pins by
+bare M6 to M9 via stacks with no cut pitch, and no M7 or M8 strap crosses a
+partition.
+
+*Change.* The partitions' macro grid gets straps of its own:
+
+====== ========= ========= ======== ==================================================
+Layer  Width um  Pitch um  Dir      Use
+====== ========= ========= ======== ==================================================
+M7     0.544     10.8      V        straps over each partition, crossing every M6 pin
+                                    in every orientation, V6 arrays at a cut pitch of
+                                    0.34 x 0.08 um
+M8     1.6       21.6      H        straps over each partition, joined to M7 and to the
+                                    core grid's M9 (cut pitch 0.114 um)
+====== ========= ========= ======== ==================================================
+
+A VDD and a VSS strap of M7 take 2 x (0.544 + 0.192) um of each 10.8 um,
+that is 14% of the M7 tracks over the partitions, which after 7.2 carry
+hardly any signal. Each partition's M6 pins (one VDD and one VSS strap
+every 5.4 um) are then joined at every crossing with an M7 strap of their
+net, about 32 columns by 16 rows per net, instead of the M9 crossings
+alone. The spine and east column keep the core grid of section 3.5, with
+their own M5, M6 and M7 straps.
+
+The chip's supplies are modelled as bump pads: a checkerboard of 43.2 um,
+each pad 16 um square over an M9 strap of its rail, fed at points along the
+strap segment under the pad (``scripts/power_sources.py``).
+
+*Shown by.* Sign-off's grid, ir and drc checks on run top-25. The
+currents that sign-off assigns to each partition are read from its
+``ir/VSS.current.csv`` and ``ir/VSS.voltage.csv``. Where it feeds a
+partition's whole current at one node while the layout joins it at
+hundreds of via arrays, that part stays open as a tool item and an own
+check with each partition's current spread over its joins stands in. The
+top's own cells must meet 2% in any case, and the partition's 0.95%
+(run fe-24) is analysed again on the new supply points.
