@@ -59,7 +59,9 @@ set scan_chains {
          2 scan_in[2] scan_out[2]
          3 scan_in[3] scan_out[3]}
 }
-set scan_chain_max      2000
+# About 2,000 registers a chain: the beat queue's port stage brought the
+# four chains to 2,005 and 2,006.
+set scan_chain_max      2050
 set scan_row_height     10.0
 set scan_kept           {}
 
