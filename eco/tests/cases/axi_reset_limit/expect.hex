@@ -1,0 +1,1342 @@
+000000000000000000000000000000053d
+02a00000000000c5042900a4001171119b
+0010040001d648b915143886702b52160e
+00100400419120b0eb28388c862841bf15
+001004008235f0a8e7505c55722a2ad116
+00100400c14568b102c05885822e1f4f14
+00100401019618b8f14450b5a02a384d17
+0010040141b2a0a0c2985c5c9c2c222e11
+0010040181e228b08750557eb42c2a4514
+00100401c1e150a13f383458762a5a5616
+0010040202daa0a94f3c30956e2e232914
+00100402427e80a8a3185c96622a32250d
+00100402816dd8b11b3c5085542a25ce14
+00100402c15930a0df00509aa028264b14
+0010040301e15898a12c44904622390e12
+001004034131f8999ae448566e24423f12
+001004038209c059a10c48ad78203e4f08
+00100403c1f188909f2048877026425210
+0010040402867898aec4447c481166600a
+00100404427e4098cd3c445f362630bd12
+0010040481ee809110dc46a6020e35170f
+00100404c205f0893ae04c496022233d11
+00100405011e70491cc0487cc6203b3811
+0010040542a9a09154f04897a0182dac13
+00100405822258998170385d8c244abd12
+00100405c201b888ccec48708026505111
+0010040601d218891b64487bb22666b610
+0010040640920080e690403350205e3710
+001004068250f090d8e440886a263a4313
+00100406c2e140912f0c489a8e24474b10
+00100407022ab86144ec3ca3521e6e420d
+0010040742164878b518347384182f240c
+001004078202307151d80079b81c3fe407
+00100407cbabf820ba7c3061a81828470f
+00100408015e787988983c288e1e44e60e
+00100408436380694ec03c8ab4183db40d
+0010040881121879145c30776c1a19b30f
+00100408c25a105902c430865e182dd20c
+0010040901ad4848ae6024949812571e0a
+001004094273a85042b42cc79a14393701
+00100409808d9048753028bd32121a200b
+00100409c316005120f02090581040eb09
+0010040a02a17851d0d824727016246e0a
+0010040a4162b04959602c684016704e0a
+0010040a819218596938208b440245f00b
+0010040ac17f10492adc04ec92123f980a
+0010040b019600788cec3046981e414e0c
+0010040b426ed8784d0c34487e1a374d0c
+0010040b81e1e870fea03c90c61847430e
+0010040bc10638719f6c3833621825ec0f
+0010040c0096b8610144307b681844a30d
+0010040c425ed070c080305fb01c5bbd08
+0010040c8289c071a4603c7d9e1c312e0c
+0010040cc2329021cb083497841a10320f
+0010040d01fa886982d8346b2e1c45b20f
+0010040d41d2687b6c88385c40185bc50c
+0010040d8166506150ec3c4a721e45b40f
+0010040dc32e30712d3c349190183ae40c
+0010040e01368868f4c8388e98183aa30f
+0010040e42fa58696e84344b601c2daf04
+0010040e825ad0690d203482821a45740d
+0010040ec1bea029158038a3ae1848560d
+0010040f01f27898bce04c6f6a1247a812
+0010040f4116c080e330487f7a243b4210
+0010040f824220610d34444b82223d3410
+0010040fc29a98913d904c938a20223213
+001004100196788077b44c989a2644cf13
+001004104299f090cafc4881b624463613
+0010041081424890b47444b0c02654ab10
+00100410c250e071007434af6e1e3d2f0f
+001004110286f87928e43893801a49ba0e
+0010041142d5e06138583ccea41c51df0c
+0010041181d1a0789a743c665e1c59320f
+00100411c1d20068d9703c65d41e38a10f
+0010041202b6f8798b583879b8184bb405
+0010041241ca18789360345bd816299404
+00100412814c9070fab83c9c6a0a1d5e0c
+00100412c162f8616abc305e501a26c70e
+00100413006a3878e50c3096be18231706
+001004134250c0715ee43cbc9a1842d70d
+00100413821ee860d6f03c4e881859220c
+00100413c2b17078d3083873c4185a3b07
+0010041401fd087963343cc2aa183ad50d
+0010041440a91828fd203865ac0823b70f
+0010041482ad483115443097841850a70f
+00100414c226e07150fc38569e18cdd90f
+0010041501f2207076dc30a7a61e2c4d0d
+00100415427df828a91c3070761c6ebe0d
+0010041582da6061a0e83482461e3c360e
+00100415c1127078f4fc30c8761824bb05
+0010041601d9a861bcc830787e1e41c40e
+00100416418de8612644306464185d370c
+00100416819e7070db38307b7a1e4b3e0e
+00100416c136b0789948389e701a2c750f
+001004170249f070e52030761e1e4ea205
+0010041741fa38712bc4307b900e5ec70f
+0010041781c0d87105503855341a75ba0d
+00100417c31e20387ea83c949a1c41980e
+0010041800a5e068a1143c8f9a1c30520d
+0010041840828879088034a7881e4db50e
+0010041880c330795cb834857a1c3aea0d
+00100418c289d0911d3448bf6c224a3d0d
+0010041902a5d098eee444989e2767fa04
+00100419425aa08130e84896a82411ad10
+0010041981913090f778445a7422352a11
+00100419c235b0813e70446c4024624210
+0010041a022a088160944c6c402446b911
+0010041a4129f09958f4486e742067d110
+0010041a827a189940d44c7d7e2044d013
+0010041ac202c8811078486f622646bf12
+0010041b02797050bed04cbf682461290c
+0010041b417a109948dc4462902036ba13
+0010041b819d889146f0447e62244dd612
+0010041bc23d208902fc44afbe24503710
+0010041c01a07890e6b440846220a43313
+0010041c429e7868992c44a7b222464912
+0010041c81e54880c740446b762638dc12
+0010041cc19c48892ad84c885e2639b812
+0010041d01c57080af204c709a24481a11
+0010041d410e50991a8c446b8422224610
+0010041d8299108145284a5778084eb409
+0010041dc1b65890c3844453762445c113
+0010041e022520812b3c3c8c5626433012
+0010041e41a9d88892f044506a224da213
+0010041e815e2888ff44485680205cd411
+0010041ec1a1e088ed40209876204b5412
+0010041f024cf09910c844afc222383110
+0010041f4290f888e36044aa48221b3613
+0010041f816540998f004ca95824483913
+0010041fc1c90898c2cc30a37a26566313
+0010042002e980819560448876224b5410
+0010042041f58080e2d04c70862037c710
+0010042081322080b6bc4c598e24384210
+00100420c2830878d2ac387ba4122b4013
+0010042102afc8711f183891921c4c1d04
+001004214269a07984e030818c0c32400c
+001004218189c060666830aa181c43220f
+00100421c1aa0868e508347bc01655c40c
+00100422026a1870f9bc3875c0183baa0e
+0010042242a31070e8ac3c707e1824cd07
+001004228064e06104d830c16e1824c90f
+00100422c1517038def408878a1a20c70e
+0010042301e53078e51834b3321c523f0e
+001004234154b06032a83c9b501c4ecf0f
+00100423826df0699748007a9c1a10d00d
+00100423c165786905603c59a01a38b70c
+00100424029ce060ccec3c96c41456af0c
+001004244262a8797ef83462821e13a40e
+0010042480bb5060cac03496621e298e0d
+00100424c209a07150d83cab4018455a0d
+0010042501f278609354347f6a1837bf05
+0010042541ad48309ad03c745c184a2e0d
+0010042580e50048f7343059ca1837ea0c
+00100425c59a787110643067c61c3dde0c
+0010042602256070ad383c53541a2b470e
+0010042642e258789964387d5e0a4fc001
+0010042680d61869211c305b661c2fc40d
+00100426c3011861074434477018443d0d
+0010042702cd8060fd58343282022d300e
+00100427485968298f04348c4e1a484e0d
+0010042782b9f07176ac30be821a27bf0c
+00100427c171f068bed430a2bc1839cd0c
+00100428019278794d98346172184fa10f
+001004284211e070ecbc34788e1c61280c
+0010042881f610490c7c30a09a0028cf0e
+01100428c1fdc878f78438a7cc1a27250c
+02a00000000000260213b04f0010fec2f7
+0010040002b2a860f90c3c8d901e5f420c
+0010040041b9886112483cb29a1a53e10f
+00100400823700388ee03c90921c2fab0d
+00100400c1f1386938e83cd4561a38260d
+00100401029af06090d034daac1c39d10c
+00100401420ec86131383063761c5be30f
+0010040182193069393c3020a41e36510d
+00100401c15a80395534104b881e59510c
+0010040202d9204081202c89a216424708
+0010040243256058928820527416437608
+00100402825aa8490e9c205cc81241cb09
+00100402c0d2405144f4207980103acd0b
+00100403002e38598bb42c5e7a10672a0b
+0010040343ca905876b420b2b21614ad0a
+0010040381b0b821b4b8182ed20e28a704
+00100403c3e1782858f41ce6160e314a06
+0010040402411020c0c41479fe0e7e4605
+0010040440ac68315af41ce7300805e906
+0010040482b5f830333414ddf00e5ac706
+00100404c0d678381364100bf80e2e6c05
+0010040502af40292b7418ad24085b2004
+0010040542c2a029865c1840e00e770504
+0010040582a310309dfc1cd24a0a28ea04
+00100405c29088398dac14e7d40c6fc805
+001004060147d821d418102a420c5e9f07
+00100406437a20387c801431fc08556305
+0010040683d6a820d93c1cc23e0e5ade07
+00100406c14ee8307b9414a24c0e555f05
+001004070075e820581818d8640e029f05
+00100407431b883189d018a3400a746705
+0010040781a690302a841c22780a0d6d05
+00100407c18630293b441806a60a77d505
+00100408014ee028f84c1ce50e0a154a05
+00100408430dc03164c018af9e0c56f905
+001004088056d039882810d88c0a757f07
+00100408c1e988308da81cf4f4086d6704
+0010040901c6f0388e081cdd5c0a7af504
+0010040940455821c0741c95ce087a8a05
+0010040983964831fb3c10be2c08193306
+00100409c3bcc829c19c10ba640830aa07
+0010040a03958038877410654608606204
+0010040a4252003062b418e7800c378604
+0010040a82517828f2b01c427e0a2cc006
+0010040ac0cb5820504c14ca860c3b1407
+0010040b00b82021ae7810af5e08297005
+0010040b414f7831f7cc1009d80c62db05
+0010040b81f20038c360183eb60c19ff05
+0010040bc3b700309b401088820e214405
+0010040c01243830e700141bc80c444105
+0010040c405ac829050c1425f60864ed07
+0010040c81fdc0391f3c14b0b40814e804
+0010040cc0520829628c100f720a655105
+0010040d00c5b031b5341c721c0a364f07
+0010040d43e4b028afb0103db80c629405
+0010040d8077603134341095480a7e7405
+0010040dc01f7838f2181c5b0c0a11e006
+0010040e010e88284dcc1085de0e764d04
+0010040e41252830e1a818d7d00c26a704
+0010040e829528303bb0186f340c629a07
+0010040ec3c3a03833581c7f5208409f05
+0010040f038a0820a16010d7880e1dd104
+0010040f4204c8396c401813ec0e54ed05
+0010040f81fbb038f2e8143bda0c66bf05
+0010040fc216182938c81c013e0e34b405
+00100410025a98209de0104c6a0e6ad306
+001004104162f030f2a418e28e0e4c9106
+001004108047d0287b0c10fdba0c71e305
+00100410c0c11021ab58188ee208098d07
+0010041101fbd039498c1c737e0a01a207
+0010041140cfb0303e8010613808054106
+00100411839570311f3c141a220e308b06
+00100411c017f02005341498360a340607
+001004120268b8207c28108f6e0a1e1606
+0010041242276838c1ac144f140e75e306
+001004128193b03066e4108aae0c4e7205
+00100412c185a838f7c81866c60c18c107
+0010041303ba18385d7c18b3500c3e5b07
+00100413411fc838ae881c19dc0e609d04
+011003138000000164281c742208189804
+02a000000000002b021540550014e41347
+001004000271d0689d0030954c1e495e0e
+0010040043012068eac438a96a1c1bb90d
+00100400816d2870ad3c34561c184cdb0e
+00100400c0ea3071291c30a85a1ed9cd0e
+0010040109d628392bac30a5a00e4d1d0f
+0010040141719868a7383c63be1c19d00c
+0010040181c928687ec830e2701851c90d
+00100401c255e871070c3033301e57540c
+0010040201beb8792ce83824b21c3d510c
+00100402427ee070fcf834743c1e62430c
+00100402810540713158348ba81e2f400f
+00100402c2e2c0615b1430c3961a62d50d
+0010040301fd6070fec4380cd00a47d80d
+0010040346d780608b403c85681a483d0e
+0010040382a9c86910903cc4801842c30f
+00100403c189706196c838828a1c64aa0c
+0010040404a24868fba03ce49c1a30c50f
+0010040441e60068930c3ca5981a46100c
+001004048145605103a02050a41a311c0e
+00100404c1b518414ebc2887c01076d908
+00100405019f9030e50c245a161226c20a
+0010040540245031b71c181a8a0e7b6106
+001004058336602156f81018ce0864e905
+00100405c0f0402874401031980804c006
+00100406028c5028c7641c55080a798607
+00100406417150389b9c14b87e0e208f06
+00100406803d78212cac183f6a08166007
+00100406c0be682007d810acba0e655505
+0010040703af302151f41059c40a349106
+001004074378d821106c187d1a0e5f3307
+0010040783d18831bca4104f3e0e5caa05
+00100407c298c8289c101811f60a79f505
+00100408015f282017b0144fd60c52b607
+0010040841eaa8313e3c1421f20e2dc607
+00100408813188302aa01459d20c20e404
+00100408c07f1030c2a014d8f20a349f07
+00100409005b283049341c68da0a109606
+001004094339b829bc1414c5a80c753806
+001004098155a020f4ac1452e8082e6205
+00100409c11ef82828141071dc0a19ea06
+0010040a03863820bc8418c8640c1e0b06
+0010040a410d1039ee7814cc2008035604
+0010040a8350a8299ce0141eae0e5cee06
+0010040ac0507828290810b8760a682904
+0010040b00eb3831f7b01010160e401406
+0010040b40679038cf801c5d7e08591d05
+0010040b82233029e1e818c64608218807
+0010040bc2b970301878189cc40e77bf04
+0010040c01cea829d3641803140c1c3e06
+0010040c41ad68206124186d480e7fce04
+0010040c811670394b141c4efc0c28b704
+0010040cc3e96831156c1c790e08274105
+0010040d0091e038fd8410a82a0c095a04
+0010040d41e5e800b5a82060ec16634b08
+0010040d813178411ae028898612623f0b
+0010040dc20d7840f6d82c48a4162e3209
+0010040e0199d85978e82c96441039b00b
+0010040e418a5848fad420edc4164f5e08
+0010040e822e485939ac24a3b0164dc409
+0010040ec1dd9840dc882eccfe086a220b
+0010040f03acf05084ec20a77c1460a709
+0010040f414ec85128bc28484c12314d0b
+0010040f8236f050f7c02c9f8a16573508
+0010040fc20268511ba0286b7c16415409
+00100410084bf0313b78285aa8144e570b
+0010041040c4e858e18820654212363e08
+00100410814f484835542440c01645ae0a
+00100410c2116848de9020865a161fc10a
+0010041100c990594b782cac84164dd40a
+0010041141faa85999982074bc123b3a09
+00100411827cd850fea024428c163c3808
+00100411c0e5e05933d4205890144b420a
+001004120169384150dc2060921651480a
+001004124282f050cc8c2eb7380a178b0a
+001004128120c85062782c6abe1236d900
+00100412c2e240412d2c20a238143fa00b
+00100413022d70507c58207daa106bc109
+0010041340d5585904fc2457501043ac0b
+001004138212504159242c667e10234509
+00100413c1824840950c28566a123ebb0a
+00100414028130511338288f2410594908
+001004144198f85cc2dc1490ce163e540a
+0010041481b1f848b8f0289988102bc208
+00100414c2d08040feb02cc0a6125d8e0b
+01100415027d5840e390007b1e1030e10a
+02a00000000000300216605a00145bc7fa
+0010040001c978798ae834ad640c60dd09
+001004004246a060bafc2c85a21c12c40e
+00100400829e3878cd00306dc21823ba0c
+00100400c0adf078c6bc30a5941c2a2f0e
+0010040101f248611fa43cb07e1c1fa00c
+0010040141a9287100c4347caa1f149504
+001004018329f8415f04282e581231b90d
+00100401c125a05db7ec1481a4104a5802
+0010040202a0d059242420b2c01229200b
+0010040243e14848175820993810453c0b
+001004028206a041cb302c7b6410582f09
+00100402c15a5041c1ec208cc6122aa70a
+001004030269f850eea82eff440848a30a
+00100403418b0050a2d42c3a4c1459360a
+00100403829a1040f0dc2c4d961213ab0a
+00100403c37eb0513a3c2c778412192a0a
+001004040225885110642855a01453b80b
+0010040441a100510adc281c7c10163509
+0010040481621841716028a4901038c30a
+00100404c245e8405b1824b114105a430b
+0010040501e2a800925c28c2b4144fd608
+0010040541c89840aa702063b81031c908
+001004058225f040db6c2c989c102b3408
+00100405c1389849854028d288104f6a0b
+0010040601fe38417b302894c00032590a
+0010040641c1f0597304241a3a102d230b
+00100406817a8859d15028499e1421120a
+00100406c21e70511ccc2ca05c126fc60a
+0010040702be404904582862d612426a0b
+00100407413d285134e0206fa816203e0b
+0010040781cb2040f8742c7450146c5c08
+00100407c101b840d3700028aa1057bb09
+0010040801be4050ea5c2486b8103c3e0a
+00100408411558495708203c5c1256eb09
+0010040882138850fb1c209358163c4a09
+00100408c0adb8502abc2877721460da0a
+00100409024f3001ab1020cce01273a30b
+0010040941f4b848ad74286c5814412b0a
+00100409809e186896b03882a81a18510f
+00100409c228e860f8e834aab61e53600e
+0010040a0155f060e7043c99761e35c808
+0010040a4176287942ec30656e0c37cb0f
+0010040a8219a060f0c838b78a1e4f510d
+0010040ac171f868ee7c3c68701c69ae0c
+0010040b00c55070d12038904c1a271d0d
+0010040b42b9c860576c386e9e185aab0e
+0010040b833a78714f1c389e9018643a0f
+0010040bc1f688712f28381646180a520d
+0010040c0359b87124d0387f5c1c67be0e
+0010040c4244b068c774386d9c1825470f
+0010040c820a60792f7c30669818252b0e
+0010040cc3253868cd843c5a501e49480d
+0010040d01fab86125383897ae0c39560e
+0010040d422a8858cd14247c741814b80f
+0010040d80f63848abcc2c86821475ce08
+0010040dc31cc85123e82ca3ac1327f807
+0010040e018a585103202c9e3c1045e20b
+0010040e404de841629c204d94123c9d0b
+0010040e82b3a040a14020564610644309
+0010040ec24a18491f782cbe7c1445bb0b
+0010040f0154b85138c028ba9e144b920b
+0010040f419e78597ccc2836ac12638c0a
+0010040f81797049b34c245b32146abd08
+0010040fc3123840df5c28de84103ae00a
+001004100250a04030b8247ca4144ea10b
+0010041041949050a53c20c5b0102bd30b
+00100410815a205128e82870aa1639c308
+00100410c3ba80482d3824b2b214458d0b
+0010041101d2b040cae024d9b2164f280a
+0010041143aec8484cc82495a4124d2908
+001004118291f84846f4285cd61432be08
+00100411c04b78518af024a7540022a209
+0010041202b5684934982026861634d90a
+001004124356085976ac2854541432a608
+001004128322704956542cc2aa102f5e0a
+00100412c1e1585116ec245dc81236a90a
+0010041301feb059373024ef5c11733e07
+00100413423b48513a702c825616193208
+0010041381a28859c6b42cb15214481b0a
+00100413c0dd38518ac02c553a162bc609
+0010041401eb0051b308202330104dbb08
+001004144807983084a42c536e1456b00b
+001004148280e85018ec2433da12117008
+00100414c1d11040528c28b090101cbf08
+0010041502831051638c2c9786121f930a
+00100415431d885866f8287350143e1f08
+001004158265d040db7428bbe81447ee09
+00100415c1666849f0d4249c9e12562909
+0010041602e3104121142ceb8a12234809
+01100216400000000000025ea80f08ab04
+02a00000000000710316805a00179a8715
+001004000255087912e83cb0941e4c2a0c
+00100400421dd06906743858b01c3ca60c
+001004008154d87945543ca2ac1e34c60d
+00100400c111587afcec34987e1e2a1f0d
+0010040102a628687cd030905a180dce0f
+001004014146207986ec34b38e1c37bf0e
+0010040181af1040fb403c586c185bd90e
+00100401c1262058996c2c621a14426f09
+0010040200f3c0508440288164142acf08
+00100402426a28411d4c20624a1668e50a
+00100402829718406a98247d8c1063d60a
+00100402c13aa048c0f8207b861249690b
+0010040300937020702418feea08058c04
+0010040342bd1020a55414c8cc0a345206
+00100403837978381de01ccd740a4d1307
+00100403c34128284d0418a0fa0e08ac05
+00100404020a7031c0e41407be0e509f04
+0010040442d91830e3bc187a2c0a4be105
+0010040482c12028cf141463f80c734e06
+00100404c14710317a541c2ab40c5cb404
+0010040502e840205e9414794008747807
+001004054276e8316d1c1c241a08378a04
+00100405833c2820347c142e6a0c35c907
+00100405c04b3020a65810a36e0e4cf104
+0010040603ed603888f010e14c087a7006
+0010040640446031ef2410496e08285b05
+0010040680f530205fdc1cf2f808336405
+00100406c05d90306a5814f5c20e4ddb06
+00100407001e6830fb4c1c1fa80a10fc04
+0010040742156029e9b010be88082fb405
+001004078239383082e010773c0c53fc05
+00100407c0f0a0291f241ce0e60a76fa06
+001004080051e82975501423200e3edc06
+0010040841bec820483010fb2a0c5d3f07
+001004088330d02945bc14a6e20c26ed04
+00100408c07d08215fcc1848240a0fcc06
+0010040901e41031443414aba40e069205
+0010040941109828a34c142f2e0a644907
+001004098032083989fc14b44a0e4b1b04
+00100409c147182946581816a80a333406
+0010040a022af028d9f41887420a75d004
+0010040a40e0a838473c1077560e33f306
+0010040a816b7831cc48180e780e44e005
+0010040ac0b9d829807c149b880e61f905
+0010040b01eb78506d88243a361433d00a
+0010040b41363841649420325610312b0a
+0010040b8195580948b82cb1b21432cb08
+0010040bc1cd9848fa5c2c4c9a12321c0b
+0010040c026b5045323c1c1866163fbb0a
+0010040c4314485060c42088a21648be0b
+0010040c81dd4041a8a42827b61449c808
+0010040cc24a50540c94102348162cac09
+0010040d03aea05513201cb34e1609ed08
+0010040d428df0417ae020e86c16479c09
+0010040d81165045694c14816a1229b009
+0010040dc1c8a051e3d82861a8003f290b
+0010040e0336605960e8249f9a101d8e0b
+0010040e419a80711ed834c5741462f10b
+0010040e817088788d183864741c41b10c
+0010040ec1df884900ec305592183f200c
+0010040f014f504158a4386f721225b808
+0010040f42e68079172438c5681a55c10f
+0010040f82f1882905183893321e395a0c
+0010040fc129e87165b034765c183a460e
+00100410020de06132fc3075a21c4d550c
+0010041042c2f86134b43066a81e32550e
+00100410815388692e8c38696c1c4a4b0c
+00100410c0a5e068f0e03084921c40580c
+001004110110806957143c8d6c1e2fca0c
+0010041141ea087926b83c3bd01e48600d
+001004118235f8610ca4341a560e39e70c
+00100411c1970084d0cc24b182222e1811
+0010041202223088976c44936c1e2d4e11
+0010041242068888c38c406c9e223a5411
+00100412819dc0893d004ca27e24464213
+00100412c1c9e080d0f834d0b42232d911
+001004130271b8490af840666a242ac710
+00100413424e28892eb048a1ba26405613
+0010041382335890f5584c703c2044b913
+00100413c21f1890d6fc4821562042bb09
+00100414014998919b144c96a22037cd11
+0010041442520880b0b440dca4122e5013
+0010041482552898acec4cbc42203c4b12
+00100414c2e228896f584094a21e35cf12
+00100415030ad08902e044e57a202e3d12
+0010041541fda888e4f84c82a02637c610
+0010041582e6a898f48444ae7a2441b413
+00100415c21df888c74040a8aa22501410
+001004160271e090d8f0407e74223a6410
+011004164be8d8217ca840af9c1a36b011
+02a00000000000420219e0680014703789
+0010040001fe6068b4d834aa74166a4a08
+00100400424f8868f51c38c55c1a48290c
+00100400828290612518385f921e4b2e0f
+00100400c215487917003079b21c312a0c
+00100401026a3068caac30903e1c365b0c
+00100401422d6072cd58347a781c47ba0d
+001004018245906098f8307d2a186e2c0c
+00100401c239e8793eb038d1281e4c370e
+0010040201be6860a928385a7e1e524a0c
+0010040241c1986129a830bd22184f280e
+0010040282c58079391c3854841e1bc504
+00100402c2a9685131283c82981a48b50f
+0010040302517868fb8830776c1c45540f
+001004034119186102e83484461c4ff30c
+0010040382373850d29c10788e1a43a30c
+00100403c27d58710b0438af7c1033750d
+001004040231706894a43c2b6a1c435f0e
+00100404426a0861033c38769e1c47a80c
+0010040481d9d0690d2430b8ca16424907
+00100404c10ac060aef834b1da1c56320f
+00100405017d6848dd38346e541a25bd0d
+00100405418cd0693d2834a4a21c41e90c
+0010040580a59860e47c3c834a18403c0f
+00100405c285c87097383856361a3b550f
+001004060139b86090a83c74de1843cf06
+0010040642f988704b08188fac1e59c20d
+00100406822978790b7434a89e1e364c0c
+00100406c1dd6878da6c3462a21a55480d
+0010040701ce60607774307d981e46c00c
+001004074341a078f6d41c7a821e20ca0c
+0010040781aa9860b90c346e981e5b2c0c
+00100407c1110078bc8418ba941c3e9e0e
+001004080265a86189303c988c1449550e
+00100408419af0688f0034867e183bb30d
+0010040880e24878a0f8305492184caa0f
+00100408c096402900fc30b1be1440a405
+0010040901c268607cbc389ca61c3cca0e
+00100409417f1060935c3074961a275408
+0010040982aab0690ed83c7ed01e1c4b0d
+00100409c216986902e038a36a180a310a
+0010040a02022060997c3036c41c2dc90e
+0010040a41e1206984a43096ae1a299d0c
+0010040a81d9b061256034bbe81e3a4f0e
+0010040ac36d5860dc843419a4182b3d0c
+0010040b023e3870f85038c2761c45590c
+0010040b41e200790da834719419390a06
+0010040b827990794128346a721e4fda0e
+0010040bc109b0710ae034857e185cd70e
+0010040c02a2e0785f2c3cca2a1e3d3905
+0010040c411668713aec34d6b41c2f2e09
+0010040c82c6c0689ad0383b6e1e56c70c
+0010040cc229483996f03c99541a263a0e
+0010040d02bef86851443caab41c6ba20d
+0010040d4249c071413032481e0c38c60e
+0010040d8119f86124dc3c47981c2cba0e
+0010040dc2aab870d19c344b921854b80d
+0010040e0252e870acbc34c17c1a3e320d
+0010040e412e407144c4107ba4185cb70c
+0010040e8269a869356c3055a01866410d
+0010040ec1c588711cb01463a41a62d50e
+0010040f01d8a070bd143c9c701e2f3006
+0010040f4279706131843076921e4ad00c
+0010040f81130061c8c03c71581a2ced0e
+0010040fc1be506117003cd6781439460c
+0010041000f6c87138d43c886e1853500f
+00100410431db07150e43c94721e4aa40d
+001004108221d07925883cb7901a3db80d
+00100410c24eb0688efc3091761857440f
+0010041102b728613720388aa818415e0c
+001004114126b878e104344f321c33350f
+0010041182b1d8608870344c541c5b500e
+00100411c1fd503188d834af5a1a484c0c
+00100412018a5841872434756e1e4bd90c
+0010041240618870bd4c38a9b61c455b0e
+00100412821508712b1c38a7861c405c0f
+00100412c17d506909501c272e1e67180e
+00100413028df82918a43455281a36340e
+00100413426a587925603c725e1c37d50c
+0010041382ad006152ec309a920c52450c
+00100413c34f48707acc3859681c26b205
+00100414022220792f2c3073880820bb0e
+0010041441013068b37434a4ac1cb0b70d
+00100414814e786149303464721c6ab60e
+00100414c25558717448303d841e5e4c0c
+0010041501fa0078a6c834b98e1829c10e
+0010041542231040549820a3ba142f5304
+001004158286d850f79020248a14693009
+00100415c30a9050c4d4208b4810359a09
+0010041602de3848717c28ac801073c50b
+0010041641d15048f7c8288e8c165cc209
+0010041680d74850b41c24ab7c12391b0a
+00100416c0c5e858f4fc2cd1481016cc08
+0010041701cdc8013f942c5d321051e009
+0010041741dab849b0340022ec0049220b
+0010041781838848f38c245cd4003a320b
+00100417c1c0b850a8a820a478100cb208
+001004180345f8510f1424a2da1062dc0a
+0010041841e0e849054824bd74122a950a
+0010041882af00493b102c3860160a580a
+00100418c31b20412ab02cd98e162ab00b
+0010041900e648590cd028c8881470e409
+00100419433ae8410d8424612416265e08
+0010041982476041896020199212413c08
+01100219c000000000000204f20860980a
+02a0000000000057021d307500139d6f7a
+0010040002a9a060dd202463901a4d9f0c
+0010040041c6d060213434a29a1a4dd406
+0010040081d73878d50430ca3a1c57a60c
+00100400c1615060e1343485761c2fc90c
+0010040102c170714938389bbe1c43550d
+00100401417a7078798830a8881a1db90d
+001004018215087122f4383ca01c61ad0c
+00100401c329f8708d483c5f901e3bbe0f
+0010040201c7186939183c8f741a482a0d
+0010040241d13069975c3444821c38530e
+0010040282098860c34c303d9c1c3c400c
+00100402c23ab8704b38301f961830d80c
+0010040300fa0079673c38bd6a1e48390e
+00100403423ee868dd40304ab41c41da05
+0010040382a2f0709ccc1049821e51ec0c
+00100403c196d078d490389c461c4e2f0e
+0010040401cf5060ccc03886901844b40d
+00100404416ed071086034527e1c44180f
+0010040481932068987430cf981a20ca0c
+00100404c267007933a834ad920a46cc0c
+0010040501f5d078d540348a6c180a3e0e
+0010040541d2e82016e43c6e7810506f0f
+00100405826ba85109203097b61c46cd07
+00100405c2b8907934c03c97881a42c70d
+0010040601a47068f8bc3059a81c35d80c
+0010040642c110610b2830c4ca1e5ab30d
+0010040681327870de6c3898641c51b30e
+00100406c1360878bd143d4f601a45b80f
+0010040701de6078f6b838687c1c39af0f
+00100407419ed86102d830aa861c496707
+0010040783717828d8d030a3161e4ed50e
+00100407c100b850db3038ae7a1c4cda0c
+00100408012d88788d10307e7c1c2aca0d
+00100408433a1069250c3464821e25b30e
+0010040882a28871b19c388b98183f9e0c
+00100408c139e87159381873640046550c
+0010040903134868e7443063a41850c40f
+0010040941fbb02945443c857a1c4bbe0d
+00100409827e006866bc1464781a341f0d
+00100409c25a1060b950385b9c18423905
+0010040a02ef3878dc60343c34185cb30c
+0010040a405d80694cd834307e183f300d
+0010040a81dcf878ec8c3cb9be1e1fc70e
+0010040ac27df87121283099721842a60d
+0010040b021a20794284348a3e18425a0e
+0010040b40aa50795c743c45581c465a0c
+0010040b81b6c86084b83c945a18741b0d
+0010040bc0ee9068a14834ba101a3f580f
+0010040c0231b060b3903c92721e24420f
+0010040c4349e07920f0306f801e63ba0d
+0010040c83222078e4e830919a1e0d4d0f
+0010040cc21740415284308f961c23cc0b
+0010040d010dc8694dac3056741c4a520f
+0010040d42027878ff0c3cad721a256f0f
+0010040d8169b078b2783076680a28580e
+0010040dc2c58870e2f83464ac1866ca0c
+0010040e01edf060b5283861b61a432c0d
+0010040e422aa84158483885741865d10f
+0010040e82097878b518309aaa1c5db40f
+0010040ec33620694abc34605e1e55b60f
+0010040f016e7870fd10341574181b240d
+0010040f4215e8614ad4304e801e11590e
+0010040f81556860930c3c374a182c5e0d
+0010040fc2cab061bad83c678a1e42360c
+001004100271d87d1dac147b761a37290d
+0010041043a588614ef83cb17a1c20520e
+001004108249b031694034959c1c2f6308
+00100410c1a68060f4a43cc4740845b10f
+0010041102d6d8694f8438858c1e5c240e
+0010041141e588695d403c676e1c3e350e
+0010041181bab870e174385ee21c45510c
+00100411c24130713d0c348e5a1828c80c
+00100412016d606146dc3473941c372d0d
+001004124226c078f35430a086122a260c
+001004128171a0688c58086dd40e37c70e
+00100412c1ced070d4c83cc4541a42570c
+0010041300e1e070e6fc307f8e1a2ea10e
+00100413418e68795a9c3067921a4fb20e
+00100413816e30695538348d4a1c45a80d
+00100413c0c2b8712b6c3871881e42260d
+0010041401088869586c3ae8960e1ee60e
+00100414426ed0797ae03483421c38cf0f
+00100414817320796d3828938c1c1e480c
+00100414c1fdf829b48038b97c184d570e
+001004150186b8688eec388c8a1e2b340c
+0010041541620061235c14a3a81a3dd205
+001004158148886069443044841e1cd00d
+00100415c1260060fd3c1472701e2dd00c
+0010041601956878753c307d7e1a4b960d
+001004164292e071d90034ada61c49d60c
+0010041680f9e878b6e41429601a415b0e
+00100416c2d930708130385a6c0c4e330f
+0010041700b5d868a13034b6c41c2db70e
+0010041742b280613718383e661a43350d
+0010041781a62878dcc830445e1c273f0e
+00100417c254d0694518346ebc1e295709
+0010041801cf5060b0a0348f661a3c670f
+0010041840638060d150307ea60a55570d
+00100418816ad86138ac3464be1a2c310c
+00100418c23c9870f9241866a01a222e0d
+00100419027f30610cc8382f881a2b5e0c
+0010041942c290695704304b921c60ae0e
+00100419822a686853783c74400a4a200e
+00100419c1c25878e7403c6b8c1c45d80f
+0010041a01961078b33034324e1a3d400d
+0010041a41e568416714303ba81a6f350f
+0010041a82ed9878e09c3c606c1829390d
+0010041ac20a20689b1434a4441a50970c
+0010041b017ab0391d20387e7c1a3d300e
+0010041b4149d021427c38604418553c0e
+0010041b82a24068b0e418626c1c58d50d
+0010041bc2ca2870b10c3434be0a245d0c
+0010041c010cb860ced03560701c3e9f0f
+0010041c427d6861130834cc5c1e47560d
+0010041c831570793d8c100d52004d240c
+0010041cc2de88714878004c621e16480e
+0110031d000000049b38107d3e1e4bd60c
+02a000000000004a0317505e001443d08c
+0010040001c61069649834b2801a40d807
+00100400413d70390d18387e8a1c67e60b
+0010040082119070af443092bc1856680f
+00100400c252807106d43c8e8e1c51a80f
+0010040102a6887981901c27621a41e90a
+0010040140da807866b838a0781a2a4e0f
+00100401825108592f1c3c535c1c382b0e
+00100401c2fde8794294305bc418460f0c
+00100402021af8390ad038b3721845440d
+0010040241b2f070d7643c86a21843640f
+0010040282db006864c43096601e30c40e
+00100402c1c18068dd143069bc19735a05
+001004030261a071306c304b981842490f
+001004034bb54830e888387c581833e10e
+00100403821dc870b07c30b9681a22c70f
+00100403c0a5287477f4108eb21843ad0c
+001004040247b061409c3c49841e4fbc0c
+0010040442c53878bf0c38bb861a49aa0f
+0010040482f2b84119c4343d6e1837ab07
+00100404c20d589124a84c2d821857c508
+0010040500e17088c2c44468762022c313
+00100405431a5890d9844864b22636c610
+0010040581adb090d4884c9ba81a24a113
+00100405c1f1b89930d444b99a22463a13
+00100406023a3888e8cc489a522045af13
+0010040643568080e6d444206e26365e13
+0010040682f1b081395c4cc58c20345e12
+00100406c29cf898dcac445782203cd313
+0010040700f12058d0c84c874a26544810
+0010040742b99088acc840b3882237d011
+0010040782265080e29c44654a2465c212
+00100407c2697089715c40b7a026613511
+0010040801c2e890cebc44924420423a10
+0010040842168890690040b4a8203a2713
+00100408826e6890eb04449462223c5b11
+00100408c17658887f6c4c819c2442360a
+00100409012ab8993c98409378163e2a10
+001004094296b889334444918c26533213
+0010040981fa3088e4d44c556c12302f12
+00100409c1b98890e8f4499a5e103a4e11
+0010040a02556098a52c44827e20433213
+0010040a4261805110c44c625c2035bc12
+0010040a80b1b898e8d840765c222d3611
+0010040ac3620080f2dc4072882057c210
+0010040b0285789156e84486842045a411
+0010040b41be1088fd04448f8a24394911
+0010040b81e628493ebc4c3c922434ad10
+0010040bc14ea091973c447d4020493b12
+0010040c00f1b880eb1c40665824544010
+0010040c4195c080d72848a476242ec113
+0010040c81926888c0c840525624535109
+0010040cc1e5f898cef4446aaa2627a911
+0010040d02b618990f2848999e2035bb10
+0010040d4226c080a4d04c4f60206c2913
+0010040d8172388102b04453ae1e4b7413
+0010040dc2665080f4a438c85024305311
+0010040e01ee28912b9040b4482029c710
+0010040e41f5d891213040666a264bb610
+0010040e81426090e6d444925a203ed010
+0010040ec231e85127584837a8200fdb10
+0010040f0191109866d028218e24594313
+0010040f42d9e89145302c61a6224e4c0d
+0010040f8336107102b440838a26413213
+0010040fc214505072e4407f7a20402713
+0010041003155098c91442c99a003ab308
+001004104299d898df5042e32c0c433b10
+00100410822900916ccc44afb21c3ec312
+00100410c2add8911108486b8c2448cc13
+00100411029168813b60408c7020504811
+0010041142ca70812cf440507c262ebe11
+0010041181aa18917a9848df48264bce10
+00100411c1c9b890f0a844995e224ac610
+001004120275f099477844a5b422464f08
+0010041241e55890ef784ca77626383910
+001004128236a890e6944cd6ac24535412
+00100412c1a9e898d11c44969a204bba0a
+0010041302805089733c446f5a243dc813
+001004134289f89100f840389624405711
+00100413817db890c6fc20b9562437b011
+00100413c0de8088f2f04888522649d111
+00100414023a1898fadc487396203bcb10
+0010041440c1c898e5104c775824273911
+0010041482958898bc9048754220442913
+00100414c149e8812cf448485c1e4b5e13
+0010041502624089130044afb8243ec912
+00100415427e7088c8b0448e8214541f10
+0010041582568898c4c84cbe7c2449ce13
+00100415c27d08895b9c48b2902649c411
+00100416017908808d0048475e164e4111
+00100416422250897154447478243bdf12
+001004168116e898ef3044608c201ed309
+00100416c1d92881453440726620263410
+001004170161b08137a4489880263f3513
+0110011740000000000000000000254a10
+02a00000000000730318b0630015485505
+0010040001e5f880a31024685e2420ce10
+0010040040ed388128f448aa902446b410
+0010040081ad6881533c444da22025c711
+00100400c22e4048ff48447a7e201bbc12
+0010040102fa5890a508487e8c26326513
+0010040140d980996b2c4062aa26443b11
+001004018229e83092303c97be243c4713
+00100401c1670878d8f44c6b7426335e13
+0010040201de3881578848a03a242dc611
+001004024255d08110cc4c26ae243dd410
+00100402816e18990af44874a42618170a
+00100402c2b610894088488f642440d511
+00100403032a9041130c489a8c24384912
+00100403429d889060541474701636bb12
+001004038245e881436848458e24255613
+00100403c1472888a020487d70203f2113
+0010040401fa8090f940407c662442b510
+001004044195888918bc4c77822441d710
+00100404815e88893968485d86264fb012
+00100404c131a081313444ae7620384c12
+00100405019e188948ac44834e12443212
+00100405412688855888188b7e203f280a
+001004058935d00936c83c7cb8264cb511
+00100405c1ed88818ee844ac842235560c
+00100406025a4091594020a380243e5411
+001004064169c090d93c446368224db713
+0010040680f62850af1c48995e223f2a11
+00100406c265b0999330485a902656eb10
+0010040702b5004923044899822427c913
+0010040741319898bf384078aa204b4713
+0010040781e630998988306b822658ca09
+00100407c1b69090e4fc4068502264d413
+00100408012e50888ca448a3b6206b4f12
+00100408417df89937084c8d3e1c696c13
+0010040881a1c8817cdc4e9178024a2b09
+00100408c1f5b8887fc4407c74203f3f12
+001004090205a890f8a84cbc8a201b2e12
+00100409427d90808b104856722238cd10
+00100409894a08095d5c4c914224494e12
+00100409c137209123804c38de1838c710
+0010040a006e58486b4c44748814584110
+0010040a41a5a8812d58404d882231cd10
+0010040a818d58894b18408a9e2223bc12
+0010040ac2957080fd3c48c790180d3510
+0010040b02eee080971c488f9e1a273312
+0010040b48e1d838b12440a78626472e11
+0010040b830ca88183144875b22641c111
+0010040bc1d298994ee4488c722262be10
+0010040c01962048c53c44e478224ba111
+0010040c41a158890f30446b6a242cc012
+0010040c823d289142fc485840263c3a0b
+0010040cc1fa0090f0a848c16c264d5012
+0010040d01ae2888af50449b78243d3513
+0010040d4099d890ba504886702655b012
+0010040d82857881090c44979026294f13
+0010040dc1f55089236c4478742643cb0b
+0010040e03291090db2448a57c24224b10
+0010040e42420880f4984885682629c010
+0010040e81e9c880f300489972264c4d11
+0010040ec24218988b204c9272242fae12
+0010040f019e5069473c40697e202c480e
+0010040f41f2d8914ed04c734a20553b13
+0010040f82a910809944489eb82240b612
+0010040fc265a89136c44eceae0c3bc712
+0010041001c638895140447f222244b211
+001004104201d89899002cc7562049c912
+001004108395c878cb282c7c6c245faf08
+00100410c1b64080cd1444577e2231a411
+0010041109d77838dcd840498820335a08
+001004114236288142544c48c0224b4411
+00100411829e0070d13c4498842051cf12
+00100411c11de898e8a44868902428bb10
+0010041201a248989488207bbe20384810
+001004124211e089211c407fb8242c3213
+00100412829a90889f1840b4842230d410
+00100412c1aa404112e44c547c2444be0d
+00100413024368917d58447074244dd712
+00100413427698812cd048aea02029b910
+00100413825e6898f980497c7c26294d10
+00100413c1857898fb94406c96263a5311
+00100414023738893d0840cb920e4d5113
+0010041441ed9880cac038b35420312d09
+00100414825d70890b10489ab2204b5e13
+00100414c2553090b3504cca5c22356112
+0010041502da1898fec8408c7c2427bb10
+0010041542162888c178245fa8202d2911
+0010041580e290814f38485bc418214e10
+00100415c2b1008b48ec48301e22724112
+0010041606d25080eca844348c201b4910
+0010041641bd8098812c4c75bc24133e12
+0010041681123080bec0443a9c203ac510
+00100416c24ea090deb84c8848222f3d10
+0010041701b9008136bc40659425345004
+0010041741f9a089210c4c85a02639a612
+001004178165a8888984488096242bae13
+00100417c2aa10992eac4480682035c913
+00100418024ab0889abc2c6f9e103b4d09
+001004184211d8888f0440cab4244da011
+0110031880000001337040a4742222bc10
+02a00000000000350213604e00137056b3
+00100400026dd8792f3c3c7e981e195a0c
+0010040041cae87921083cb5801e310b0e
+0010040081c6b07096e4344daa1866510d
+00100400c0d19879850c3c7c740c2dc00e
+00100401016e0861c8dc34b32c18312c0c
+001004014146f06114b01c5d8c1827430e
+0010040181b9d8614a783883a41e1bb80c
+00100401c3009079a14c04788c1a4ac50c
+00100402012cd8710ad031834c1a27be0e
+0010040242c9887c831010d26a183ab60d
+00100402813e006131083c588c186cbf0f
+00100402c27a4869118434759a1a624a0d
+0010040301caf87122843899b00a183d0c
+00100403423a2049823824a776101e0408
+00100403822ad04863682cc82016353a0b
+00100403c26930404e2424ce54105cc608
+00100404032938541a9c1c7c86145ec109
+001004044094f010c144201d8e143cc709
+00100404811ab040ff04286eb6101b610b
+00100404c22d9040f94424be8210344c09
+00100405024a3850fcec2611300803bd0b
+0010040542665848f0302897be1030340a
+0010040580ea5051566c2cbc46103d6e0a
+00100405c1f16858cec0286a9410277108
+0010040600a5b058a79020a09c143dab02
+0010040641ad985177382c35aa122ec009
+00100406837218506ac42c7e34121ab808
+00100406c346d859b5d02c929e02493d0a
+001004070903f82990c82c658c14174b09
+0010040742579850e34c28aeb81662e60a
+0010040781b0d051da5c20759a165ad409
+00100407c15a9058e034285ec41441c00a
+00100408017370487c5824526e14315808
+001004084166905912f8242d3a1246260a
+00100408838ae058f1542046a8144dd10b
+00100408c20f20595ed42c947a16323e0a
+0010040900462048f1382064d0125c1e0a
+0010040942123841790c28b8921055ba08
+001004098beb9831831c2050681437100b
+00100409c206d850a8782431cc1422f708
+0010040a00f4785081742094bc1251b709
+0010040a428610517eb42c7cec142f5609
+0010040a81bf385911d0204fa01244310b
+0010040ac1be304142e0245c68122dcc08
+0010040b094b9028fc88201fa212562509
+0010040b41dde8711cb03c6878105dd108
+0010040b822ee87097542c29301e434d0d
+0010040bc180e070e6d8389f8c184fa30d
+0010040c02a5c86128bc30cb801a4a490d
+0010040c42b55069e8c430a4ba1a53b60c
+0010040c81e9086938a8383bbc1e29920a
+0010040cc18e18689b8c34a3581c5ea80e
+0010040d019280794f5c3eccde0864b40f
+0010040d413e4860c4b4343a781e44e80d
+0010040d81bc6878c8603041541c473705
+0010040dc1ca1068eac43040661c144a0f
+0010040e0166a07906b830a396184b3a0c
+0010040e4109c0711a903033721a1c940f
+0010040e81d69078aae034564a1e35d40e
+0010040ec132587958b0386d92162ac70f
+0010040f02290068c76c3c6b481837510c
+0010040f42a660606d1c3ca5a01c2cc30f
+0010040f81a68879775834775a1845eb0d
+0010040fc1e5806146b03058821c14290e
+00100410023a9048e0582c79401c255106
+001004104394e84953d4208da8126a4502
+001004108208b8508cd020882c1218a00a
+00100410c1fdf048c300240b8e160d5308
+0010041101972050f16428848c1643e308
+0010041142ca60517fe4243a1010254d0a
+0010041182ae085076782066861049ca0a
+00100411c15260412a9800a8cc102ae90b
+00100412022f685964dc00724a103ab708
+00100412415e904930902c946e1247620a
+001004128a22e82144bc288d4a1432780b
+00100412c139c84838742c998e14473009
+0010041300d5f050a72820929410279c0b
+01100213400000000000005948143f2c09
+02a0000000000060031a30690015ba73bb
+001004000249e8611d0830838e1a312f0e
+001004004226307922f82082e81e4d4b0e
+0010040082f25070d3003049621c333e0f
+00100400c1b54078dec030595c1e61b90c
+0010040101a258697cec34736c1848410e
+001004014226386070b830ce9618732e04
+00100401820f7860a2e43046661a32c00e
+00100401c1723860cd3c3860ba1837390e
+0010040202b278795ab830c5641ad7300e
+001004024bb2b828609820915c1a37400d
+0010040282714858fedc20be581614620b
+00100402c2910041b2dc248750104ec209
+0010040302e2a0418ab42cb8961019560a
+0010040341e2e85968f02614e00c149b0a
+00100403824a60513d2020863c1653ec09
+00100403c1f5d048784c2c56c61028a509
+0010040402df285832ac24a084124d660b
+00100404429a28480f542067f2137d3807
+0010040481c6c84931042c621c1066b80a
+00100404c599b8418a602c5172164fbe0a
+00100405022490506c942c735c1252cc09
+00100405429d7841bd582c7876146bba0b
+00100405817d6828994010d54e1453c609
+00100405c3dfd838d72c185a1608290704
+00100406034e0038b4dc1ca0a008110305
+0010040642e4d021e6e814b5ae0e0d5907
+0010040682b368213134183df20e2e9407
+00100406c3df8030bb18103d720a6dbf07
+00100407019d38219a441cced808090205
+0010040742cf402985b014a1940a239104
+0010040781660038a384181aa80804e804
+00100407c1d018207948141d2e0a52a607
+0010040800df682093c418ff8e0a1ad104
+00100408402eb0289b1018253c0e485b04
+00100408822bd03016f814e90e0a7e9607
+00100408c022803150b418c9be0a2a2c06
+0010040903131031e568184cce0c48af06
+001004094017a02005dc10838c0a49ee07
+0010040982532821f46c18a98a0c547b05
+00100409c348b831ffe81c25280876e105
+0010040a03a928392020146f7c0a198306
+0010040a426408299a9414938a081dcb05
+0010040a806d38291fd8140a12086a5a06
+0010040ac3bf60397b3410a8be08355806
+0010040b01ddc03837a410da1008481005
+0010040b41f89830ebf81c6d400815aa06
+0010040b80359028b604188c6a0e0a6306
+0010040bc14058219bf818e5c40e042a07
+0010040c02a810318ffc1818200a622204
+0010040c422e0838638c10778a0c651304
+0010040c80ed08285040101eba0a537b06
+0010040cc0722029f6fc1cd22a0c732704
+0010040d03bbe020de6c186e0c08773005
+0010040d4059e83884641c64780c336b06
+0010040d830f50284850142c0c0854be05
+0010040dc06e28311c041898e00e1b2105
+0010040e009cd029e0ec1048020c50d604
+0010040e43be28208094145f100a4cef04
+0010040e83445031023814f9120861c807
+0010040ec2cfb0398f3c14ae380e08ba04
+0010040f009e2820f5581462b8082b2e07
+0010040f4167603159c4108fb00a14e405
+0010040f82bfd03018f41c3aac0a623305
+0010040fc061c8301e30141f1a0c7a9e07
+0010041003a2202109201ccc5c0c38cf05
+0010041042adb83956bc14d65c0a0a7e06
+0010041081fc382880d010f24e0a516404
+00100410c164202195041c141a08237c04
+00100411004ca021ef9018b4d40c59e605
+001004114210c028a6301c0b760c3d4205
+0010041182dba0380180181a4c0e43ae06
+00100411c3e4282184801cd7680c65c604
+0010041202cf6038869c10f850082bc106
+0010041240479830d01418122e0e223a04
+00100412811fb03894fc1c282a0e4b8a04
+00100412c3ff9020dedc1013a40e51b904
+00100413003a182992d01cea680c713406
+0010041341c30831f0a010458808635307
+00100413801e682965101860e20e2e3d04
+00100413c027b02907fc1892360c5f8b04
+0010041403c3c020a4301c27a00a67a705
+0010041442a0c821fc301400dc0e12d804
+0010041483665039759418cc58082f0c05
+00100414c001a02191e41c9d900a03d804
+0010041500517821d77c141f4c0a733604
+001004154256a8594a4c1809880c231204
+00100415812f90413228245c9c1438dc0a
+00100415c305d84923202892e8125a4209
+001004160299e048bf742c2c8a1602cc0a
+00100416423ef85172e02ce53c142cc00b
+00100416821d2059a52820beb8102d370b
+00100416c2031840bc502484ba102c8602
+0010041700f1e85988cc20a0de146c550a
+0010041740293008c8102c896a124c180a
+00100417828db84d96301cba7e16235b0a
+00100417c294d850d4c424a67210492708
+00100418003a20587e3428e2ca164ad50b
+0010041841959848dca82865c21603d30a
+001004188281d870a1283cb49c0828980a
+00100418c19f18615f983089e21a54c50f
+00100419028ee870d0a43ca46e1c51310e
+0010041941860068b4a83c688c0c48e70f
+0010041982364061bb1434b2981a392f0f
+00100419c1597078d098306eb21c531b0f
+0110031a00000004cd2010877c1c28d20c
+02a000000000005b0318606200118a072c
+0010040002e18070e13430ccb41e4f450d
+001004004115b87098c03469860a3eae0e
+0010040082d530796f383489900c29de0e
+00100400c0af786953303c7c681c4ca00d
+0010040101029060ab34302ca01e16a70f
+00100401417de060baf8385b7e1c4e2b0c
+0010040181ced8708f6c1c4f34186f2a0d
+00100401c2fdd07962d03469c21a29dd0e
+001004020212286162cc387e741c50b30c
+001004024171807142cc349b8a1a245b0d
+0010040281d5607030d430b9aa183cc70c
+00100402c1c5f8689ad42c5f7e1a39b30c
+0010040300e91078d330304a501a4bbd0e
+001004034258587901b8306686165f3d0d
+0010040381573070f1b83482601a3a360e
+00100403c1a9687119383064b01c49460c
+00100404029ec060d50034bd8e0a531b0d
+0010040441a9706100e03823700c3c360c
+0010040482d96870cb0034a35a183fda0d
+00100404c1a1d06159103469881a47b00f
+001004050342d068ec2030806e1e47500c
+001004054335f0712f1830ad7e185d440e
+00100405827e30799318342fae1e3e330d
+00100405c292f070c51c344e8e1839c70d
+0010040601965821452830a86c1b776404
+00100406419e206137541496481e4ee40f
+00100406812588792bc8304a661850530e
+00100406c2c26079014430ac2c1e43b80c
+0010040701574868f1203476641823260d
+0010040741f94870dcdc34db521c3cb70d
+001004078348e05913502487481468cb0d
+00100407c2ae1040dcdc2a171808129c0b
+001004080018e850bb7c2474441223a909
+0010040841ae8038cc6c2c6e96122a520a
+0010040882b3c0381a9810e6480c054905
+00100408c3e598207bc4185b520c7e7105
+00100409023fc83185cc143246086ea704
+0010040942a7e021e4fc14df980a0fec07
+001004098374e021cbd81c1a5408618a06
+00100409c3c1f8315c141491aa0a37ac04
+0010040a02e1c0213bf41024580e69da05
+0010040a417f28390e74140f1c0e012807
+0010040a82662028d9d0101e4c0c675c05
+0010040ac3a17821c6f0188f040a681c04
+0010040b01bd9850c27020ee320864dd07
+0010040b4209f8593b082c9f4c103eb108
+0010040b82e10048e35028a67814463609
+0010040bc1776840c5f028848a14223509
+0010040c0151d841130c28700a1213ef0a
+0010040c422888419f6c2059581467ae08
+0010040c81d54050f0d400297810264d0b
+0010040cc205b048da702c833a1215bc0b
+0010040d01be1058fc8c280a66104fbd0b
+0010040d42571048e72c2470b0004ca90b
+0010040d8365c049ab54048052101b820b
+0010040dc2e5a0597bdc203a8816230f0a
+0010040e09a6e028a3e82ca15c04522208
+0010040e4208b858950828438a105ea80a
+0010040e80e5b0594f342c3b681045c30a
+0010040ec1a30848695c246076006d9309
+0010040f020ea8493b9028b49c166f2d09
+0010040f411ce058c4f42cb7d2124c480b
+0010040f828b387940ec3c63941a422e0d
+0010040fc1b5686920b83478481e3ad80e
+0010041002ae58708d4438a7761a3b4d0c
+001004104229a080fcc84c5f621c254a0d
+0010041082a1c89928c8445f842447ce13
+00100410c165f890fed0409e5e2223cc11
+00100411019d7880f4fc406736244c5010
+001004114299b050c6dc4c5d4c14503310
+0010041182b61840a8704882a8224ebf12
+00100411c23e30891acc44839824325c10
+001004120102989100d84c5552223de112
+00100412426dd88891604475881838b212
+0010041281ea60891f1c4c77ac20463912
+00100412c1ddb08900b44472542267dc12
+001004130319684924dc40b896225c310b
+00100413420a00895b64447c482648e604
+001004138242a08158e0486d4a2045540d
+00100413c1f6884c96bc0489a820533a10
+0010041401b6509182ec4497a02465b813
+00100414428d3890cadc4c8f922212c611
+001004148180f89883104c668826483611
+00100414c24a6080831c4839a42451450a
+001004150a67c0310b34448568243fc30f
+0010041541f2289914e44c427e2625e211
+00100415820a50907d443c8abc2631bb11
+00100415c1e26050ba9444ac9c264a3112
+0010041601ce788115304864b2225e3d10
+0010041642c290890b18387994264bcd12
+0010041681c5e848c4a848698424495410
+00100416c1a58090f6e0301c40204daa11
+0010041701da308918ec447c68206fc412
+00100417429ee8810d584caa6e244b3211
+00100417820d5088889448a38a2232c810
+00100417c1525888d6c848916c26404612
+0010041800f59098d4ec4cb6aa264ed20e
+011002184000000000000065a81031af11
+02a0000000000062021f107d0013d47e2b
+00100400028df068eac830a09e184a2309
+00100400427db078f9403ca0601c4c360f
+001004008139b07932ac3c9b16124dc10d
+00100400c20a3868d2a03069961a57c50f
+0010040101ea507146c8305ad41a37c50c
+0010040141ada0691790387464182f400c
+0010040181c49068fce810424c1a16580e
+00100401c1c2c078ecc02098781825b80d
+001004020385406946e43876a0184f450e
+0010040240d50070872c348562183c110d
+00100402827a1870e2a0346e541e391a0f
+00100402c2b5f8608ce83843761e34a30d
+0010040301a0f8708e74185f961862360f
+001004034135c870eb2c3c52961832430c
+001004038265c070cad0389a881626280c
+00100403c315d0713d2430497c1c67f90d
+00100404024e7060bcec3885120a6a4f0e
+001004044241a868db3c3c39ce1824d10e
+0010040481e4b061a70c30774a1e50390c
+00100404c2661868dcb838ce521e4d150f
+00100405015a387910c43c76721a3cd40f
+00100405429a20794eb0345a8e1a60630d
+001004058198c060e8e03ca29c1a3e3a0e
+00100405c12df079118834949c1a51510f
+0010040602d52061187030909a1a0a3c0c
+00100406430270711f403861521e35d10f
+0010040682fae878b7783892781c40320d
+00100406c21f202176dc345f8e1c5f4f04
+001004070111d840607c24667a12365508
+001004074345d0504c8820746012112809
+00100407831ba850bee02448701038c80b
+00100407c099c0489fc400a3c81639c00a
+0010040802c7404089ec209b5613027604
+00100408411d78403c98284d66126f2e0b
+00100408821e304148f82066de006ecd09
+00100408c141c0507d9c20a3a010561b0b
+0010040901a9d84914842895341043c20a
+001004094b66383152d024b67e164fd70a
+00100409809638590a402832701635370b
+00100409c1da8841487c245a74143eaf0a
+0010040a0136a0417b6020746c1443dd0a
+0010040a41425840ab2c2c14681620ac0b
+0010040a8116c0594cf424d46012295508
+0010040ac119b84070682c9778162dcf0b
+0010040b02b4c858bd382c55f2122c2309
+0010040b41d9a051cb5c246e681635b809
+0010040b8032785848dc287ba61639440a
+0010040bc094c04944ec2cb79a1669c708
+0010040c027ad050d1382876d2146e330b
+0010040c4171a808efc028555e121fa108
+0010040c8246a048451c24907e120ec70a
+0010040cc145d858b1202893d4102fdb08
+0010040d01aa1850e02c28957e1063520b
+0010040d411b005903682c66461628ab0b
+0010040d80f6b85176f028546216464108
+0010040dc16950500c7c26d5aa08583c0b
+0010040e02e5e058a700242b7a1237c609
+0010040e418bc8508f242427d0162ce102
+0010040e81fcc051aef42c8d92164c990a
+0010040ec259a0519b082473ac1228b90a
+0010040f01c25859ad04208636120fd20b
+0010040f411a48489ad420cdd2121a980b
+0010040f81c6d84063f02486c212496409
+0010040fc2c6480969b4247ed210099b0a
+001004100195d848dd10208e90104b490a
+001004104285a048ed78244a5e001c350a
+0010041080f25851a93024bc8e14581f01
+00100410c36630515a9820ce3212750d0b
+0010041101adb0511f4c28d9741623620b
+0010041142232041506c28214e12715109
+001004118235384159282843a415725107
+00100411c3953050bb2c20ee9e144b4209
+0010041202d6e0493b4c2c8e80105b510b
+0010041242520040fd142814ce126bca09
+0010041282c2c0592f7c28229c1419b808
+00100412c1e2d84196e024676a1638320b
+00100413018d7848bc64202a5a142f3c0b
+0010041348cca8311efc246a7e00143f08
+00100413833588412b68241e4e1258cb09
+00100413c26dd0512d5020b55e126fb50a
+0010041400ddc04890c000b0ca1653b309
+0010041441d62050a2cc24313c103aa108
+0010041482136040cadc2c7b881642ac09
+00100414c1dc58409844208d7014343c0b
+0010041501acd050c8ec2883181230340a
+00100415419a7041530020ae76103bdc0a
+0010041582853048f6c0243f7c105cd709
+00100415c2185848a12020945c143de20a
+00100416026218495560207d521646440a
+0010041642de304150ec20bc6416499d0a
+0010041680d99849b4f020246616254808
+00100416c1cdb05871702c658c16135d0a
+001004170201205903602880341029160b
+00100417422ab04144dc20e92c10096a0b
+0010041780ec404074b02c8d6e1650be09
+00100417c24de050b12c2832ee146e180b
+001004180193a84937082035da1221b00b
+00100418437a084138e8200f921668d108
+001004188031605139302cba9e122ea308
+00100418c3ff9831f26418999a0c7a4307
+0010041900b44838c7a818e9360c087505
+0010041943c2b020840414ed4e0a104406
+00100419811300293854182e680c758605
+00100419c2356830ad001496120a5cc707
+0010041a01210020365418c8b80a3f1306
+0010041a43bd1838a6e814a49008434404
+0010041a8236d82162f410d75e0839d504
+0010041ac3d050318b6818886c0a5a2c07
+0010041b0208182914881c6a6e0a648107
+0010041b413fa828f85c181f6a0e11c604
+0010041b823fe831ae341443520e3fd705
+0010041bc1f25038043818187a0e0d1b05
+0010041c0034b039624c14f2760e7ffe04
+0010041c4232d8215b04148fe80c572805
+0010041c8393703008101c6d2a0a7bf307
+0010041cc35a4839475418183c0e4e5906
+0010041d0019c028c07018bc0a0e395905
+0010041d4084603026241800fe0c010d07
+0010041d827f702942381085f60c70d605
+0010041dc061d0294c50189ccc0a6a6405
+0010041e03547838d7841813760e31cb06
+0010041e40f25020c3cc1057900c187105
+0010041e81b2c83801441495460e6f1805
+0010041ec372c8294618185d420e40bf05
+0110011f00000000000000000000388d07

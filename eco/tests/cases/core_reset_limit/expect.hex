@@ -1,0 +1,1113 @@
+0000000000000000000000000000000458
+02a000000000003d0215a05700126cb2dc
+0010040002328871474c307e9a1c4e300f
+00100400430300797af430968e1e49b40d
+0010040081c5a06162d438495e1a46980c
+00100400c27e2070b6f03c9eac1a67d80f
+0010040100dda870e88030696c18203f0c
+0010040141cdb0795908385e841840cc0d
+0010040181a21860ea7838b798164f2709
+00100401c1862020cee83c97621e1bec0e
+0010040201cd80790a983c8ebe184bae0e
+001004024202a868b97034647a1a4dcc0f
+001004028251d07b313c309c541c2f400f
+00100402c275506874f030975e1a5a520e
+0010040302deb078daec3877ce1a2a1e0e
+0010040341533065248c183da01c2ba30e
+00100403822e906115403c63d21e2eb30f
+00100403c2d510610984149aa61830b305
+00100404026de070d8a43875961e559c0d
+0010040441f71868cb143458761a3cb80f
+00100404818a406936e0346d9a1a369b0e
+00100404c22e50685d44387968183d430d
+00100405021d5870db00307b721d662707
+0010040541f7386138c41837541e5d600e
+0010040582fa4048df18288d361648650b
+00100405c249b05979842c8b5e1056380a
+001004060ac738214b5c2479d810502f09
+00100406420a3850eab020b38c16663c0a
+00100406817978402ce02c3a5c1408cd08
+00100406c365084131a42e2c8a0c65b908
+001004070145a858ca7c20779813453204
+0010040742a20858831c24846a141b3409
+00100407835e9058d36820bf50166e430b
+00100407c1be38519ef82cf6801062460a
+001004080096f058991c2c66ae1067b908
+001004084209204910b0206b78103dca0b
+0010040889aee8294c7c246d84124bbd00
+00100408c1db384905a82488ae1435dd0a
+0010040901422041d3dc2c39621439130b
+0010040943350040d78c204a9812514909
+001004098101e850cd3c28977a102f5109
+00100409c16d784902dc2c3f9a1060f609
+0010040a01ad904127782cc068143f0c09
+0010040a4339c048a9302c348c161d6309
+0010040a8b05c029497c2483c20225b108
+0010040ac19fb0518e9828a1581036540a
+0010040b02eec05174d420e76e104a4e09
+0010040b42a668404d00245518146fc208
+0010040b82aab8458650144d7e1259a80a
+0010040bc1753848b11c047b441043550b
+0010040c0321d80138c8209aa0163d290a
+0010040c41918840f2f420359012332909
+0010040c8079f85169682c24aa12338c09
+0010040cc1e098518568206876102fdb0b
+0010040d02633850d2b0245ea41460920a
+0010040d426db0410af02c9ba810585308
+0010040d8246c0408fe024c9701766b605
+0010040dc27938591a44206870123b3c08
+0010040e038e3058d5282437ba1243d009
+0010040e421da859390c206f781253af08
+0010040e8195a850a3e42c644a145ed508
+0010040ec2f69820d35c18a8980044a308
+0010040f00913821f85414438a081f9706
+0010040f42dc883861ac1c25ce0a659707
+0010040f838e3828f214182e2c0c77c605
+0010040fc081d8209d701076ee0869ee05
+0010041000f198310d0c18c5820c69ea07
+00100410436dc02916741434340a717c04
+001004108367702120f41cd1d008731f07
+00100410c3235031d5e81cdf700c6b1705
+0010041100371830aadc1c46f60a023c05
+0010041143ba7028b2041055280e075106
+001004118310a821214c1c2efe0a326b04
+00100411c2892020fbe01458ce0a14ed05
+0010041203e6c028a45410e5580a75af07
+00100412431b7030939414fdec0a4ea007
+001004128350b0281ca8185e220a262c05
+00100412c2f4e8302c741028ae0c467904
+0010041301a540306d5018fe060e008704
+001004134011a83984181823740811a105
+0010041382c2902869c4105e840e43ab04
+00100413c2679021982c14a9b00a478605
+0010041403cad83831bc1843e20a53e304
+0010041441358031aea010fe660e48b204
+0010041483e8382154041412e00c3ebb06
+00100414c1308030ff3c1caf700e275704
+001004150318a828a0ec10d0560c2a9806
+00100415407498205c1418dd6c0e6a3706
+01100215800000000000003e480a19f907
+02a00000000000480314d0540012fbd090
+0010040002124870f308249dae1a30a40a
+0010040042b6a8796c7c3894581a48950d
+0010040082c36070fb403c57881c507009
+00100400c1d96870ab543c57601e32270d
+0010040102ccd068a690389b6e1a7a480f
+00100401427e0070e30c1c8a741e5d2e0c
+0010040181324070e6783487d01835bc0f
+00100401c1a61860dcd43ca1bc1a30360c
+001004020109e071309830cf3e1a321208
+00100402417da860f4dc38c5780c45c20d
+001004028179f06134d83cc1321e5bba0f
+00100402c13b1878eef43463381a33c50c
+001004030184c050e92024ab8c1a533c0f
+001004034259f849c51c2ca84a107b6a0b
+001004038201405952f02207200a29ba09
+00100403c26cf84970a42cc4741024c409
+00100404029280413584285e801646a308
+00100404410288492f0028c9b8164ebd0a
+0010040482ba4040cb5428884c12364b0a
+00100404c1c1c849c52c286384142cab08
+00100405025c30409eac208d86104c5209
+0010040540b6b858ed102cd17c1056bd0b
+00100405819538099340243cc21462c60a
+00100405c1e9685954e420d2341459c108
+00100406027e4848c67c282b72142e2d0a
+001004064086b050ef5c208e96163c6801
+001004068110c059590024079814102e09
+00100406c20d8045f1d01c367616519f08
+0010040702af20589e8c2851a2124bad0a
+0010040742daf85055282874b81062bd09
+0010040782239040743424c39014384a0a
+00100407c167204085402c96601653ae0b
+0010040800da28500b282848b81047dc0a
+0010040848020820ad6820b3a810641d0b
+0010040881b840494c902c105c10129b0b
+00100408c0ded058cd3c28cf8e1654b209
+00100409016b30515b10002282164c4b09
+0010040941dd0859b4b42098681223410a
+001004098056d050950c20467c10219308
+00100409c1397858fff02009881213550b
+0010040a02a67058fac8287eb21419e00b
+0010040a40f6784900102461bc1424a40a
+0010040a82d68048909020a5e416622a09
+0010040ac1b32840943420c99c163bd80a
+0010040b01637850fcb020823c1233900b
+0010040b41f270410c88201f701024c408
+0010040b8177985906f8240f5612384209
+0010040bc2a8e05193442477521227c60b
+0010040c01060858732c2480aa143dc008
+0010040c411810580eac24a892002acb0b
+0010040c82658048ce502437661070b40a
+0010040cc16e2841e0dc207a861261250b
+0010040d029378488f68287e7c142e7209
+0010040d41caf84126f824e14e124e4d09
+0010040d82aa5850d15828408414693409
+0010040dc226904886e42219ec0c50ab0a
+0010040e01e8b040b944248a9e1040420a
+0010040e43595058d7a824786c12334708
+0010040e81995040d710285c80146dfc0a
+0010040ec1a5d0491c8c246d7a1135c106
+0010040f01e1e8697ecc3c5c681034bb08
+0010040f42bdf061c6d43c4cc212474c0c
+0010040f80e238717c7c307d7e1c4abb0d
+0010040fc2460031093c3844261835c50b
+00100410018e9070cb1030aaa41e44a80d
+0010041042722878732c30a77c1e5abf0e
+0010041081125868f71434714c185d420c
+00100410c17ed078cb1834508e1836b30c
+001004110689d869291438dabc0c34630d
+001004114104e870f8a434487a1a4cc90e
+00100411819a9060f1683090a6182f3f0d
+00100411c26b7869468c2092b21c2b3e0c
+001004120142e07900dc383dba1869e10f
+0010041242ed78693f24109dac1c52970e
+00100412813a60717e94382d7a1aa52d0e
+00100412c191407107203c89861c114e0d
+001004130292d0887b3c40537c1c4e6e0e
+001004134182586488a814af9024324911
+0010041382818080f2fc4c38742638ce13
+00100413c2aaf098eb4040a2aa242c2b11
+0010041401f5f0905b044469ce2439b611
+0010041441d86081214c465b3e0c305b12
+0010041481bdc0811940489170246d4311
+01100114c000000000000000000041b10c
+02a00000000000490317e0600016f232d0
+00100400017a0858bfb4245fe41246e60f
+001004004332e040a0f024d8861263af08
+00100400826ab851ad44284b6e121f3b0b
+00100400c0f490512f48209c0c1639270a
+001004010294c85028602cab9612193f0a
+001004014289a85878e0009152144d2808
+00100401823558419ce82881921069b709
+00100401c118d0492aec2853621446260b
+0010040203557051c56024b9681050e608
+00100402438990590540242032105ca608
+001004028256f84153cc2826661269df0b
+00100402c226684112482870721620cb0b
+00100403025af85989c424cb9c12555f0a
+001004034339784114b8284d601250a108
+0010040382496850e3b02c7a921038a80a
+00100403c2597040c8f82824c812426209
+00100404027300509e7020dd6c145b6300
+0010040442492058df3028338610414b0b
+0010040480d8c0515f8420c60a14502308
+00100404c0c34058cb24202e7a162cac08
+0010040501b20850ca982cdf78105d2008
+001004054225d859bb68086a3a16673d09
+00100405815940414ecc2076961076a30a
+00100405c2c64041216828ba9e104e6b0b
+001004060251c85944b4286a7617436305
+0010040640b460410128209486142bbe09
+0010040682bdc858b2e024b556000e4309
+00100406c299985136702079be121ac609
+00100407020f8058d21c24b66a1240d90b
+0010040740fd9049a7442c9f4816609f0a
+0010040780ff88518340207f601243d009
+00100407c28e4858c53c206ba6165cb608
+0010040801c988505cf824acd4123a5c0b
+001004084195b0594fa8207e8010457409
+001004088ab7d82918bc2c1abc166b4509
+00100408c185c0589a7424a25c103c590b
+001004090224685190c4202a82122b460b
+00100409433a604983902cafac124c8e09
+0010040982667858d54824952e145d4709
+00100409c08a604975b02c1e6e000ac30a
+0010040a02cbe0402ac424c35e143b360a
+0010040a406ae858b0ac2468d21231d608
+0010040a81a31051d8642838ce04334408
+0010040ac3b97850c31c24177e10645d08
+0010040b01e770506270288bc81263d309
+0010040b4137285133142c22bc1224a60b
+0010040b8248a851514424429210365709
+0010040bc244d05892c8286eae101a2609
+0010040c032f0859953028976e1448d60b
+0010040c432a0850fc542a3fec086de00a
+0010040c827eb850a6542c42361623c90a
+0010040cc3597840f4b824a6e612434f0b
+0010040d02ca5840e33420b9a014689c0b
+0010040d41de30411f542c2a7c1641d20b
+0010040d8153d850a0d828dbb61269b608
+0010040dc180b05104782c828c120e450a
+0010040e032ad841688c2e6f340c38580a
+0010040e4222a859407c249e8a12253509
+0010040e80a6a0514b5024db2c16233201
+0010040ec05680511fb02872b6126f4c08
+0010040f02f9d041805c2476cc104cb708
+0010040f42e19050ed6024395412362c0a
+0010040f828dd8586b2024b58012451c09
+0010040fc14a3870a9383c58b21c50bf09
+00100410013a20603c5c30715a18302b0e
+001004104566e070bae03825ac1a45bd0f
+0010041080d1f068c388309aa8183fbb0c
+00100410c2464869413c38637e1c2b310e
+00100411086288391d283ca28a1e683b0e
+0010041140d30868cf843c76be1c1cb80d
+001004118295c069c8883883ac183fc00c
+00100411c332907912d83477741e35270e
+0010041202da70793984344f321a40e30e
+00100412411ea878e0f4306d681a29560d
+0010041280aed0995754447cd01c4ab60f
+00100412c2228090f51c449e4622473911
+00100413019ed07118fc48615a24253d12
+0010041341ae3080cc6440ae862446c313
+00100413824d48911b984877461445e612
+00100413c1d5584089744c869612419c12
+0010041401ee0850bf344082a622455c11
+0010041441c2b880ab4c44885c20334113
+0010041481f6208134cc4c79b024384212
+00100414c236d0890af04489722023a413
+001004150239a098e6e034618e20304910
+00100415417ac88912bc2c7a7020324213
+0010041582762088ac9c449e842622d113
+00100415c1424898ab1c4c858426435710
+0010041602d2d89176a44c6e782247c512
+0010041642864088eb3c4077c420123e12
+0010041681de309927284058a2242d1210
+00100416c1b168991380468c48082dbb13
+00100417027578896edc48a69e215b6905
+001004174216a091166c449174203d4f10
+001004178219609100e444b55224333112
+01100217c0000000000002226e0f536f04
+02a0000000000067031c4071001251cc90
+0010040001d88061952c2487801835340e
+00100400420a98689cdc30896c1a39300f
+00100400824aa870b53c3066a01a4dd40f
+00100400c15e4068f5043085d61c5e4f0d
+0010040102bf18090aa030b68e1834470f
+001004014236d0710ed4385b761c242a0d
+00100401831df871232030a7c21a18c10a
+00100401c2320878cb3c307a641a36560f
+001004020b23182923e03ca8c81c51b00f
+00100402418d50617558348fba1c20bf0c
+0010040281c6c071625c345c421834cd0d
+00100402c2f9287933643069601a280a0a
+001004030341c871391434c6901c463d0c
+0010040341f20030813c3c803a1e49a60e
+0010040380d4f071cb3c3467881843a70f
+00100403c211e8706d68308866084c290c
+0010040400d1b8686150306fae1e211f0d
+0010040440f5187160c8308b9a1a3b540d
+00100404815d9879453c3c54581e2fbe0d
+00100404c17b40794a78308d2c184c610d
+0010040501b19870e6e430a0d61a55c50c
+001004054136b87144943077501a46560f
+00100405826df0690144346e5c1e2e290e
+00100405c2be2078d11c1c8d421859280d
+0010040601cdb860d884347b3e1a60b20c
+001004064096c861115c303a301a45a30c
+001004068201d06926a43e485a0820300c
+00100406c045c879047830a6a80c4dbd0c
+0010040700f6f860f2d034a3741c48a60e
+0010040741e8b06c5c24107064182fb50e
+0010040782f58879167c3060621c5a4c0d
+00100407c299d0711070348c981c59330f
+00100408015dc07922e03899b618794f0f
+0010040841ba106111343446a61e44cf0f
+001004088091f068c11c3cb7841a523e0e
+00100408c28f40794b5030776a1a4a4c0c
+001004090212a078f0d838d5b01c44e40f
+0010040941ee4878d8543c54661c35630f
+001004098215c8612538308b7c1a5ab80d
+00100409c1759068e9243c577e1e51670d
+0010040a021e2870f1903c594c1c3f2d0f
+0010040a42c12062c4f01049621c313c0f
+0010040a826b0071735c387a981c2b480e
+0010040ac1659060cad43c4f661a3cc10f
+0010040b018d8078ec90348d881a57bc0c
+0010040b411ec078d75c3c5e5c1e44b60a
+0010040b8bbac020d3603895d41c15d108
+0010040bcb326028c8e828b650103d730b
+0010040c026d284924b420c244101c2508
+0010040c411c3839fdec14c1fa0c395709
+0010040c81e5902959041475720e296107
+0010040cc1e89031d3081444f20a5bbf06
+0010040d03ef402869bc182d4a0c657007
+0010040d40fe80399e3018c3a80c2e1204
+0010040d807e502971b0146a7c084ec407
+0010040dc30ba82005001cce100c6a2507
+0010040e025da03825681460d408165f04
+0010040e41546038b9e014d0460a3f3404
+0010040e83e8e83849781ce9ce0a789b06
+0010040ec13aa0205dec10b11408707407
+0010040f03821829af881cc3f60e7e8206
+0010040f4390e820aae418c8400c25ae07
+0010040f808488385e6818fd5c086bdf07
+0010040fc2a08030d75c10e91c0e536607
+0010041003cab029d3dc14a7300875c204
+00100410419eb82959d01438f808345206
+0010041080e6b839bd7818fc2a0a792205
+00100410c1e0883002dc1015940a34f404
+0010041102434028fbd01c85860c3d2406
+00100411413e883086601086ee0e413506
+001004118024382030a818f6880802ee06
+00100411c0f608380d9410dc940a21c406
+0010041201207039440c102bf20c2f8a04
+0010041243aed0283de81423cc0a583c06
+001004128171b0313c6c14263a0c73b605
+00100412c2378038be581cfde80a20df06
+00100413007f8029d1d0101e880c133506
+00100413404b1020bfe010acbc0e3c9807
+00100413815600213448182dd00e2aea05
+00100413c3df3021b43414911e0e2e9707
+0010041403308828c718180be60c7dc804
+0010041441db4830c88814d4480e1e5e05
+001004148240c83838841c5aaa0a457205
+00100414c1b608301d4c10a2980c530f07
+001004150210883944701c9fbc0a1ca904
+0010041543ef0830f44018e7e6082bbc06
+0010041580092039a198146c5c0813ea05
+00100415c31ee83930b4189cbe084c4306
+001004160331b839f3cc18fb9008733d05
+0010041643c1d0207cb414bb2e0a632c05
+00100416816bf8282f741c3c2c0e14bf07
+00100416c2592020424c180f540a3edb05
+00100417025a8029cdd010bf9a0a6ba807
+0010041743e1703022a0104f240e30dd05
+001004178108b02901b41008580c1aa305
+00100417c37148211bc81c6a880e1ca504
+0010041802442828871418482c0a4afe04
+001004184369805894a028a20c0e195804
+0010041881f3304106f024bcc0164eb70a
+00100418c3356810f420008dbc164bcb0a
+0010041901eb2051164c206ed21461c608
+0010041941e610489d5020848c12371c0a
+00100419829b4050c1b82c7c8614283508
+00100419c25cb0486ed82ca5b4166d1b09
+0010041a02621058fb342ea73008641709
+0010041a41f72858f5142cf6881207cc08
+0010041a81db505128dc208a1a162ade08
+0010041ac13ee058a3a424769c1056c309
+0010041b0247104992bc245df41221a609
+0010041b42c6d848f2b8289676103f330b
+0010041b81962048b8fc2c5778177e9805
+0010041bc1d1286b30ac3495861e27c209
+0110041c0bff50206fd4207e701e58630f
+0aa00000000000300217c05f0011358921
+0810040001ab0849024428347a10292908
+0810040042f27850ccd42c5686124fe301
+081004008147104944f0244f9216621009
+08100400c2051051445c2470ca14301b08
+081004010199a858d0c82c5c7800254909
+0810040140ee0848a3542415741053bf0b
+08100401823dd840ac0c2c786e151c8f05
+08100401c371d0519eb8287106143a310b
+0810040201d2e851d5c0248390141dc308
+08100402437ad85096bc0426e200454a0a
+08100402822f00514f54285e48163f4808
+08100402c3b8603110d018b8500c5b9006
+08100403033140319138142e660a413204
+081004034126e039971c10f9560a742c06
+0810040380070039b6e410e1e00a0aa105
+08100403c25ae02920ec18228008591c04
+08100404002e8839c37c18b756082f5907
+081004044370f828a9281899f80c09f804
+0810040483df483932c018f3120866c704
+08100404c2e21031d49c18d1f00a2a2206
+0810040502f70021cd84185b240e334204
+081004054012e020dfb81c7238086a8207
+0810040581b81820be0c14163e085fad06
+08100405c05ab020c4881406900a17b107
+0810040602f7382112d414cbae0e463507
+0810040643afd038922410ca060e2c4406
+0810040681618031d90018cf060853fd04
+08100406c1215021330814a6840a65ed04
+0810040702584038edd0149c420e6dd605
+08100407402c2829a500101eac08381406
+08100407819d8048950024eee00e508706
+08100407c34d8808f8a02c8d9614396809
+08100408020df8413c2c207008102dc008
+08100408424ab0417d0420993e1016b70b
+081004088a270028f0d82c43441037d70b
+08100408c21dc841156428596a1015b608
+08100409002b9040f9c42cd4321230df08
+081004094bc02829af4428c4ce14423209
+081004098285d859092c2895d6105ea40a
+08100409c1895058ed6824888a1230a408
+0810040a002b6059313c24cb661456b208
+0810040a424220515e9c247454105dc609
+0810040a82e15051992820c4c414562e0a
+0810040ac25c68483eec2c632a141f9209
+0810040b011c88496b042c434410484708
+0810040b41b0e8581624246ff6163f460a
+0810040b830ba050d3d4209b1e1432b30b
+0810040bc1e60848fa982cab78103bc009
+0810040c01a758514124249f80103d620b
+0810040c42248000ade420d6761223390a
+0810040c818e28489d6820ec401445390a
+0810040cc27640416b6428a1441062ee0a
+0810040d0131704886e028525e02325a0b
+0810040d40edb0410ae428728e1620940b
+0810040d82b9d0482cc42a37340e39bb0b
+0810040dcb5e6820df0c2475bc123fb909
+0810040e01e9a849690c28af88142abb0a
+0810040e414df058faac2efb820a33b409
+0810040e82b8f858d5582242480a36bf09
+0810040ec3de70508a6820d86a10267309
+0810040f0391884045442878881220e608
+0810040f4170e859bd8828e24e1444af0a
+0810040f8297a82910dc2892c61247cc0a
+0810040fc0187821d6a41c43560e5b7c06
+0810041001baf83004f818e2dc087b0a04
+0810041043899839f99014fc920a7b4205
+08100410836a203992c01051e60a228104
+08100410c3db48204d641c90a80a6bd307
+08100411005db0389cb418830a0e3c4f05
+08100411436c28301a901c99c4082eb404
+0810041182bd28394c081c33aa0e218204
+08100411c1d53821875c10dcac08690607
+0810041200ad40315c901837d40c43f706
+0810041240fee821432018bb880e77ec07
+08100412800d7020f0581c645a084ca707
+08100412c28b48397a141c5d940c054b04
+0810041300ee782080a810d9640a3d7d07
+0810041342571030bc941cc2f80a699604
+0810041382010839e92014871c0a683e04
+08100413c155702968081cafa80c064306
+0810041403b96828da981825440e617805
+08100414403f4021b590148fea0862b306
+081004148028f8300a341885b80c64ef06
+08100414c187e039785c144cfa0e411705
+0810041500d4402073d01c58fc0a4ed006
+081004154200c828f1a418a11a0e144f06
+08100415816b70285f7c14a7bc0e689f04
+08100415c0f6203137c414fca40a128f07
+08100416001288315c7c10a85c0c7cc606
+0810041641cfa82873641892ec0a2c0204
+081004168002403156dc18be720e439c05
+08100416c3949029143c1c10540a2e7206
+0810041701d9502087281034080c711a07
+0810041741ded8318d0410579e086ee606
+09100417818d2021cabc1c1e260c5b0f05
+02a0000000000053021d807600145f6cd1
+0010040001d1707114881866741c323d0e
+001004004306c870b4e83068581c4f6204
+0010040081dcc860bb50349d641e213a0c
+00100400c2e61800c8cc309d7e0a4bc90f
+0010040101da48613f3030a4881c50b40d
+0010040141253079112438a7561e60e60f
+0010040181dde060e8bc34e28e1c37d30f
+00100401c180987870b830969a1a61bb0c
+0010040200a26068b918386c841c3c340e
+0010040241467048f6ac205b78143c6709
+00100402818d2058e3a8203dc010538d0a
+00100402c28a2840e09c287f7e1056130b
+0010040302ecf8589d382866681651ae0b
+0010040342848058a2a8246c5410348f09
+0010040381fd68503f8c286e6e1225cf09
+00100403c1ed28596b34287d44101b0e0b
+0010040401d0f051566c2ca7ec10566708
+0010040441e2b0517ec02c458a1440370a
+0010040483b64840e864046e3610334b0b
+00100404c28ad059b9582c6dc0120d2c0a
+0010040501f11850de8c28a19c162fd001
+00100405419e3058aebc28a564145c2309
+00100405822de85952a82cbc861058b80a
+00100405c2ad78514180244d5e1649670b
+001004060341d858da7424b3cc145a620a
+0010040642664849dc980481a4163f200a
+00100406821678493120244baa141f250a
+00100406c219d84068ec24aa34106acd0a
+0010040701cd804990b02874c616233909
+0010040743564850c33424527e14372909
+00100407816b00409184249260144eb80a
+00100407c162804088d420b58a121fd208
+00100408009d10517ad0241796101a3e08
+00100408416e985123c02882a01018c308
+0010040883a94050fd082cf83e1447ca09
+00100408c15e2858d3602c838c122a6800
+0010040901c580508fb0286b680253b109
+001004094bee60290598248f64044d9708
+001004098152205066cc20875410328f0b
+00100409c2898049676c2ca6da161b0a09
+0010040a021d6859132428ae8212416309
+0010040a41571048c4fc28147016202008
+0010040a83687040ec24007a801027d509
+0010040ac1ce40419e58048b9e16410b0b
+0010040b0245705ce79c106d1e122b9e0b
+0010040b421ad0513054288c3e122cb409
+0010040b82d6285146c428236816232a08
+0010040bc1761858fa3c20777616273809
+0010040c02e2c85908c8205a80162be70b
+0010040c4329b0516cc0206f2a127c240b
+0010040c80b1d050a49c2896d01046b80a
+0010040cc30d385068c8209b181656af0a
+0010040d028d78591e582058b2141ec808
+0010040d42266040a3d02c765812382a0b
+0010040d8153b031a984105bbc0c565308
+0010040dc0d20828786c14d442087d6307
+0010040e0241a028ba4c1858ac0c573904
+0010040e41fdb8294ef4108e720c254306
+0010040e81d7e83160c8149fbc0874fa06
+0010040ec030b031b55818f13a0e5d1c07
+0010040f01219829024018c2c00e027f05
+0010040f42812820659818c61408230305
+0010040f83f52028b6d81475a60c778306
+0010040fc3c05039e6141843980c005e06
+0010041003105831eeb418be080e4fca04
+00100410407f4030af9810805a08445c04
+0010041083f75830c7a4185d2c0c30a104
+00100410c0f6582102741c548e0e7f6905
+0010041101c0c8393f80142a5e0845bf06
+001004114259402180ec10a2ce0862fd06
+0010041180884028419818852c0e2f2004
+00100411c0516820d5341435780e01e807
+0010041200d53039fb041cb0900c72aa05
+0010041241d25058a578206b4a10532406
+0010041282ae4050c498284c741654d00b
+00100412c0c68050aaec0075aa10224609
+001004130176b840f29424577a163fa10b
+001004134042685159342c4e8a143c970a
+0010041381d2c0487b102868881414940b
+00100413c2b8d03090401c339a0a04ce08
+0010041402b958291ec4105bb40c4ced04
+0010041442b91031ada8146d8c08790b07
+0010041483a6b03044b01428de0c5c8107
+00100414c0715821b54c1cab5c0804c304
+0010041500060821a15c14b1380e085a04
+0010041541ed082952b018135e0a08e207
+00100415824da03975c814e0680c636f06
+00100415c09df039a29c14de860c50b505
+0010041601b7e03924581429780e2f0b06
+00100416407ea029eb5c18034e084f7506
+00100416830498386e4814554c0c755306
+00100416c0df6830395418d4480803da05
+0010041703091020e2e814dbde0a3eff05
+00100417439c88318bf01cea080c668605
+001004178122d028ca0c1cca560836e704
+00100417c10ae03943401056060c6a0304
+0010041801db4039dba4182ec80c4a3804
+0010041841c0982952e01c895a081fed06
+0010041882ae20396d0018bd7e0a2f3505
+00100418c2eba830d1541055ea0a40c804
+001004190256c8307b9c18ec4e0e71eb04
+0010041941a598391ccc1440700a4f9805
+00100419819e30384dc81086e20c222406
+00100419c1241028605814fbfc087e2304
+0010041a013f003942d81072500e201b07
+0010041a4009f029f3a01cf2080e147905
+0010041a83ab80319f401c8d6a0a7b5906
+0010041ac1de6028f8f81c19fa0c074a06
+0010041b008318280ea818de900c467205
+0010041b43eb803132dc14f59608639a06
+0010041b811df821ab5c105ddc0e628806
+0010041bc3372039650818f0c4086e0704
+0010041c01e8082950e81c68620a108907
+0010041c4028a020c36c1462800c03de07
+0010041c8017a029cf7810164e08171907
+0010041cc37f2839f6441476be0a1d7c05
+0010041d0345403861b81449ae0c6bc106
+0110041d414af838e0e41c36760a646004
+02a0000000000055031bb06f0014b48c0e
+0010040000dcb071197038d23a1a53290d
+001004004192e868a140385860186b2d0c
+00100400822e6068805c3490721e72590f
+00100400c2c6004930dc34b0621a69b00f
+00100401035e48716a50387f9e1a422c0f
+00100401410ec8717cf03ca2ae1e23b70f
+0010040182a10879012030a4a41a58d50e
+00100401c27108613960148a42184fba0e
+00100402019938699b30389f8c1e38de0d
+0010040241f68860ff683c7d541a59440d
+00100402820ad86948c43868481a3da90d
+00100402c281386952fc3c748a1e3f480c
+0010040305c6b868cf9c38b3620821e507
+001004034281c820f294344c5e1a38c00e
+0010040381de2878d5783c81781a4b510f
+00100403c1a2407a6974305c5a1a434f0c
+00100404021cf079b38428e3921c4cd90d
+001004044341d878e6f83097961c36bb0c
+0010040482628878da5c3c64381c596e0e
+00100404c1cdd008d16030b5a81c33c50c
+001004050049f0682eb83498540a3b290d
+0010040543395860a9543098ac1c41370e
+00100405812a6878a8c038758a1c52b10e
+00100405c0e1d07c5644188b841a28c50e
+0010040601662878616c38b4a01a4e320d
+00100406418e2060876038a86a1c5f340d
+0010040682f1a068d7b838766a1c4ec90f
+00100406c18f00608cc4383ec2124f520c
+0010040701ce9860c4a03832621c332605
+0010040742470860faa0346f981c47550c
+0010040780ce3870f540384c861c21cf0e
+00100407c30d28693704349db8183e2b0f
+00100408020d886881483c688a1c61b10f
+0010040842023060b4f83c64b01e3b650d
+00100408828d7060cd1c1c78521e43230e
+00100408c1bab8690cc03077801a5c4f0f
+00100409011a186927203cdf5c080f670f
+0010040942412869627c3457540e5d350e
+00100409826a10715cd03086881c63450c
+00100409c282d861e2d83873661832ce0e
+0010040a01ce3070dd183067681e55bc0d
+0010040a415d287136d434876a1cb45a0e
+0010040a815e00317ee4349d501c4dda0d
+0010040ac2b6887936883c728c1440290e
+0010040b02a630696d60387e92185ab30f
+0010040b41253068deec305d981825d20e
+0010040b82ea3851753c2c8876123a4a09
+0010040bc2b28041bb30249178122db409
+0010040c0281884050d0286c541445c60a
+0010040c4b2ef8307eec208464163eab00
+0010040c8290d0509ea428805c10595e09
+0010040cc02df05c595818ce3810212308
+0010040d038ab0554fa81eb4280834930a
+0010040d41b550540ce010a7d6141bc40b
+0010040d81f74050b8d0285f3a102be709
+0010040dc1de885996c82c86821260270a
+0010040e01c66050de5c247644142ecd0a
+0010040e416f9040fd6c2c175e144bc30a
+0010040e82b2805c2ff814407e142d5908
+0010040ec20a884080f42486ae144e9b08
+0010040f00791850dd582c742a1255520b
+0010040f419a2848c4542045c414445f0b
+0010040f81e9e850d9742af1300e47bb08
+0010040fc1d9304124f8047a941646ce0a
+00100410029e50599ce428856e14624b08
+0010041041f6104950f0284e52164a350b
+0010041080621050fcd024b61610644308
+00100410c253e0595184285b761252ad08
+0010041103094850b110288c92160a0e09
+00100411420368407b002089901614d80a
+00100411824a885196a42c97781257300b
+00100411c3d6c04180f420a28e16393200
+0010041201da204908f4245d7a106fa60b
+0010041240bf0041b0b4243b94124f3b0a
+001004128211f85109142c967e1624e50b
+00100412c22ac048991c2883ea162fb008
+00100413028df850c500289f7e14413609
+001004134239b0583b342c43b8142e480b
+0010041380e5f068f53c3448421e19ba0b
+00100413c21150692f243485781c3e410e
+00100414027dd06942903498541c38450f
+00100414424e1879534c3472ac1c41aa0c
+001004148ab81028eeb83431c41a3a470e
+00100414c145a8691f9c38aa601a60b20c
+00100415021dd06976e43c98681a4c5506
+0010041540967864c9b418e6bc1c18d90d
+001004158101c869b3143c9b8e1e4c2f0e
+00100415c2a62060c54030a5d81a203f0c
+00100416012d7060dce83cc1ac1a4cab0d
+0010041641c9a070b8ec34759e1c42b80e
+0010041681ca807914e0344a421e39ab0c
+00100416c269a860910c30cc9a02361d06
+0010041702b6187936e03c9abe183cb60f
+0010041741baa068ae983089901816ba0d
+0010041782ba8878c510349098185fed0f
+00100417c20a28695588147f761a51950c
+0010041802666089093c487a4a202e4313
+00100418421dc88186e84c5a842453cd12
+00100418816cf860bb0440bc8e102e540e
+00100418c2f28088d4984ca2442440e211
+0010041901b6189924f04c8e2e262b3411
+00100419429e7089448c44822626405113
+00100419825dd088df4c4c97a22430d211
+00100419c27568808cc04c67642250c710
+0010041a0115e08116904052a42624a610
+0010041a41f1f8816ed04076622659c910
+0010041a85fb088845644cae7426254e10
+0010041ac228c0892f1444a5b424539312
+0010041b01ee2899667844476e223f4710
+0010041b41fdb090b2d84869ba2021bd11
+0110031b800000056a0c109e441c311b11
+02a0000000000043021800600015bda9c4
+0010040003af302812f018aa440c7cb204
+0010040042fde820719810d9200c20ea06
+0010040081f300287b1c1cebdc0e779d04
+00100400c04a7038c1f8187dda0e087107
+0010040100d6d8315b441c863e0a252b07
+00100401406ba828c4d81025a80e1ce907
+00100401800d9021138010fe4e0a44c404
+00100401c292382069f0147d640c636904
+0010040201cf783054bc10e87e0c46c906
+0010040241ea2830bb9414b8840e681206
+00100402829e8820d744185562086e6905
+00100402c37ba021e7bc180f5a0c65a005
+001004030191d831639c14fc780c5fa005
+0010040340829031fe6014f7a20e649c07
+0010040383cc902079d4104f300e5d6b06
+00100403c37f782045181066bc08351405
+0010040403da483057701c09580c4c1e04
+0010040441538831679818ceec0e343e06
+0010040480c22821b77018ff0e0a530706
+00100404c224702087a81cad020870ad04
+00100405013bf821b0c010052a0e127b07
+0010040541e64838256c1008b20a0fce06
+0010040581126029c37c1c3f540a6d2406
+00100405c0e9d8295e4414d0c8087bed06
+00100406027198294dc810884c0a727f04
+001004064146003836d818ab0e0c7cf705
+001004068273e828359c1c12060c072005
+00100406c327e820f2b010fb820a1d1f06
+00100407026ec0311d9014a0500a57a405
+00100407419fe0305ff414c6be0e434504
+0010040783c43828ce0c10c0c00a465107
+00100407c0dce0315f641467b60c43f305
+001004080155a0596324387484183de50b
+001004084239406155483499561c465b0e
+0010040881aa68705d6c304b940a29d80e
+00100408c225807948d4387580185ee30a
+00100409016dc060192024e8741a41f20d
+0010040941c1907147043499841833ed0d
+0010040983863840dd782c8a661822af0c
+00100409c23c806938e030698e1a682f0d
+0010040a021e1068fd4c3c85261a64c60d
+0010040a420628698b0c30871c16582806
+0010040a81c54068faa830c0521e2cd20d
+0010040ac111a86156983c74861e3fc10e
+0010040b0139f060bb9030737c1a48c00f
+0010040b4230d878f0b03c9ca01a27470c
+0010040b8271b820ceec34793618373f0e
+0010040bc2661060491c349c421c4a070b
+0010040c0315f0715f38309ca21c28520f
+0010040c41d660613e703477901844500e
+0010040c8309e87126f43c785a1e52ba0c
+0010040cc37a5060e4e034b0601a374a0f
+0010040d05962070a83c309dda1a37dd0d
+0010040d429678790ccc3c7992183c5e0f
+0010040d8236b8689edc30cfce08423b0f
+0010040dc101c0687ea8347d701454530f
+0010040e018dc8611570384f5a1a3a5405
+0010040e418270712cac34529c1a39300c
+0010040e81b9587137643c4d841e48510e
+0010040ec1fa0072ef9430aaac1833480f
+0010040f02c1a8585ecc389c861c174b0e
+0010040f41273851298024512e145b5708
+0010040f815fb8416774247986103fd60b
+0010040fc3b0c0305d202081501629c30a
+0010041003e5402976801457f6083d4c04
+00100410400fd0396e20185e1c087e2707
+0010041083f9a038e4a0102d80084b0207
+00100410c05a782117cc1c4b820c388304
+0010041100285820c8481c32e20c119f06
+0010041140e69021b9a41861540e6c3007
+0010041183e3b028f93c1c6c920c2b8e05
+00100411c045202883ec105a440c018406
+0010041203f3b821f9981cb0f808259206
+0010041241a20839faac146b4c0a459a07
+00100412818ba020eab414b4740c5bef06
+00100412c112c038d3901480bc0a77e007
+001004130148a831093014738c0e3caf07
+0010041340be6820c3b01401bc0c61b704
+0010041383e3b02875c81853360a1a6e07
+00100413c09320284a9410c458083a2405
+0010041402a6c02013101c44b40e19e704
+0010041442d0f0394c50187ada0e597405
+00100414832df021a4fc14994e0e1efd04
+00100414c061f03101601853300a232e06
+001004150377a020ba1818930e0a33cd04
+00100415423bf031da541cb47c0a397d04
+001004158274182092501c68260831a604
+00100415c3899821598c1800a40c6fd307
+0010041602767028d3c410044808328107
+00100416425c2020027010e3a0084ef907
+00100416807a6039a58010d2fe0a11cb04
+00100416c20b9029a28c10d5500a4a6a05
+001004170285b0210aac18454208043206
+001004174276d031cb68140e2c0c617606
+00100417802b2030dbc4187b6c08318607
+01100417c17d0020ae1414ba440e606304
+02a0000000000045021b606e0014c944d0
+0010040001d58079372c303e9e1e445f09
+0010040042b2086176d41070701a3c270d
+0010040081722868864c3c3b641825be07
+00100400c1924828df083c745a1832e80e
+001004010136387150d83c67b01c41e30d
+0010040141e1e8710cd8385f441e3cc50f
+001004018232b07838f430c1561c30da0e
+00100401c24a20710f1034cc7c18386e0e
+00100402018d5069612c38aa82122f370e
+001004024305f060bcb03c64ac1a29c80c
+0010040282ea08788928345f701838d10e
+00100402c1da0860c4c03c869a1a6f290c
+0010040301ae0868709c3852980c642f0e
+00100403425a5870ef043c7bb61a38da0e
+00100403817590605cf03059541c674c0c
+00100403c288c060d3183070500e51500d
+00100404011a70614b2038889a1a372105
+0010040441994078a29430b8cc1c394f0d
+0010040480f63869aadc2ca462181d610d
+00100404c2f940689d682067441834ce0f
+0010040501e97060b30834583e1854b90c
+0010040541c690611b44387c1c1c601c0c
+00100405819ac87c97f0148086182aad0d
+00100405c2b1b87911103c6d321a434f0d
+0010040601b6c070d6883456de1824440e
+00100406434d9878c668346ca41a3c3f0e
+001004068181307118e83c40701c4a460d
+00100406c281a860c2b43c4ec41c2dbd0f
+0010040702360070ee9c32e9820e47230f
+0010040741de10798f38384fa41a143e0c
+0010040781e948613cb4389c841a46200c
+00100407c251e068b5103cae3a1e55ba0e
+0010040801ed806938943076861e2d5f0c
+0010040841e210787cb838387a1e4eb40a
+0010040881c9d0791edc385c861e531906
+00100408c1f5b871672c30a9b618585b0c
+00100409027630697d443144781c31e50f
+0010040941bdd07169583885d018504d0d
+00100409823f606952f030aa7c1a2d320c
+00100409c216786150e4348a8e182b370e
+0010040a02095865b918182fc61c21bb0d
+0010040a4302b8792ae83482701c413d0d
+0010040a8255107946f43438a81c34be0d
+0010040ac1fa506140b03c67721841270f
+0010040b01edc869c79834ca501c27410f
+0010040b422ea8508d203c8c701e2c320e
+0010040b82d59050c4b0283f8810134a0a
+0010040bc2b62848449c246e9c14382108
+0010040c0356284157982c9c861239d009
+0010040c41d5604091200057521653610b
+0010040c836a20596498241e6e1017d10b
+0010040cc226984168d82450381043100a
+0010040d01a730413e9c2082981066d80a
+0010040d419da04cf8e41cc49c1635620a
+0010040d82e3185931482c5d76122e6308
+0010040dc03790590aec08aaa0104b5609
+0010040e022368507f04245a54123d9509
+0010040e41df2851212c2890d0122eee08
+0010040e82d8c858a27820cba8121be808
+0010040ec2616040fb2c20867012682009
+0010040f01e0d850f3342c62841213370b
+0010040f42c57050bb60288ed6023acc09
+0010040f82496048a8d420b646142f280a
+0010040fc18d904115d8209fbc144a460a
+0010041000fdf0411ae42c8b3610529c09
+00100410422ed0407e4824178c10323208
+0010041080b6105930c8242e9e1661cf08
+00100410c0a9c009bce82473cc1444b209
+001004110249f848d52c2035d81635360b
+00100411426e88481cfc247f9412343809
+001004118239b0491cf000e47e0438510a
+00100411c0ee18597c8c24c1e6106aa508
+0010041203063850f76828a71c101e6608
+0010041240c6e8407aac20655e1017300a
+0010041281c5d051730c28889e16126809
+00100412c1dca84175682cc68a16622f0a
+0010041302229859c13828cd4e1043110b
+0010041341d92079631030aa741845be0c
+00100413823dc8309af0307362184f390f
+00100413c206306080ac3c6610144db80e
+00100414019900695320307d4e1a57ab0f
+00100414413cb878db103827ac1859060e
+00100414817d786866bc38a7461c51430f
+00100414c34df8615a9c385a881a33c30d
+00100415019e1070cd083c79941e06d00d
+0010041541c940696460387e961e0e300e
+00100415828e006150b03c5354183c200d
+00100415c1fd086931a034ab72181b4d05
+0010041601c63068fba034557e1e50bc0e
+001004164219a0690ca830a2761e3d3b0e
+0010041680d5d060fcc034ab961a26430c
+00100416c085a8785a9830757e1644ab0e
+00100417033950617a48389952182e410e
+001004174311d8690da43887861a28470d
+0010041781ca0069191038845a1c2a260b
+00100417c231e0787efc3ca4941e37430f
+001004180299b061317834b75618224209
+0010041841993068bea03c37be1e45b80c
+0010041881d2d06916a03c75860a30a00c
+00100418c18ac0612318247be61a368b0e
+0010041902cf2068c7683075461e2fca0e
+001004194261f07104c43c66481851410d
+00100419824ac870caac3c62761c3d460c
+00100419c179b870c2b43c4f4818588f0e
+0010041a019a2868553c34917c1a59610b
+0010041a42898078f7243886821e31cb0e
+0010041a823270619150389e94184b340d
+0010041ac0c50870890434b1a01a3ac50c
+0010041b020118689e5c38a68c1c23110e
+0110021b4000000000000236700832c60e
+02a0000000000068031450520011e047a2
+001004000236a858dc7020788620685712
+001004004259f0917f30442cd62641c112
+00100400819dd8291afc445b4c14585113
+00100400c179c889371048b982242f9e13
+0010040101e9b0890b30408b6424481913
+0010040142695880aaec4ca65c205cbc12
+00100401822f4080d100448c5220424611
+00100401c1cd109136a0486a68203e2812
+0010040201d97088751030626220442e13
+001004024256488078dc408d6c20513912
+00100402825a009932904c97901c4b9910
+00100402c3168080f0a8422b900c3bb612
+0010040302f63858aaa44c878e2433c00b
+0010040340e16098ed084c4a5e204f5211
+00100403811e40887330488176202d3b11
+00100403c1d538710b943033d01c2ae70c
+00100404022a4871de9438b1401e38b10c
+0010040448e41838a2f42c552c163dbb0b
+0010040480c358281588141e5a0f3b3907
+00100404c017d8290fc818c048080bfe05
+00100405021bf038017c146e020c039607
+00100405402d98313d9418299e08312307
+00100405838ba03831841456640a727e04
+00100405c2789039f70014b5aa0c4cd907
+001004060315d028d2b018f2c20a441704
+0010040641134821b180145aac0a210e05
+0010040683527820394014841e0c1ae506
+00100406c31e3020e8a4143fec0e20e904
+00100407018cb838810c1ca62a0c69e007
+0010040742d1d0392d6418822c0c13f106
+0010040782ee2039a6c418a44408182a07
+00100407c3d10829c76418cbd80e4a5d04
+0010040800c958217bb014aaac0e4c6f06
+001004084194d0280b58148ef80a62c807
+0010040882bde838061010905e0a362f07
+00100408c3b3e039db281001620a73e006
+00100409003ca039d3dc1cb4a6082fb707
+001004094199582081cc1028ba0e511206
+00100409808e1038d64c1ccb500e6de805
+00100409c2e53028e92810b40e087e0d07
+0010040a01d0403830fc1088960c1f8906
+0010040a42be0029b4e01c6c3a0a563c05
+0010040a8079b838317014183608505305
+0010040ac2454021d9dc1448b20a4cf804
+0010040b02136821ea301c0ab00c0f5205
+0010040b4365a0311c301c87300e10b206
+0010040b82dff831c30c1c56f0083d6406
+0010040bc2110058f99824f26c0c414904
+0010040c00f220490b0028edac0063a70b
+0010040c42dcf058c55020637e1447b90b
+0010040c81485848d678242f9616375908
+0010040cc29ae078850c38c14e0e3ad10d
+0010040d027cf068e8b038698c1c3b4a0c
+0010040d46c9407117383cad901c367005
+0010040d822a587142b81c687e1a5ada0f
+0010040dc2b9d8710bb4387a481a21380c
+0010040e02cda860952c306e581c68920c
+0010040e425170688f6c307a801a4b470c
+0010040e81b610719e9c34bbc21847c507
+0010040ec219e070c2f8388aa61e40410f
+0010040f0085486900ec38677c1e54d00c
+0010040f41f63070bec03079661c692f0f
+0010040f81e5c860fc88108a901a44a80e
+0010040fc24d1078f71c3ca27a1875250f
+0010041001ebb068cd003480901c31c40e
+001004104231e068b89820814a1842ba0c
+001004108255e86912e834cb5c1e59c30e
+00100410c365e86092e41c87641c31c70f
+0010041102e1b07368e4383fd41c3c3b0f
+001004114208c868dda038729418323b0e
+00100411828730614f1414ada81e3ecb0d
+00100411c29d80687918347d9a1a15370f
+0010041202d2386938903c44781c11c509
+00100412423b7878f7703c74301a379b0d
+0010041282be3871a8543842641a4f4b0e
+00100412c1b1b0798c7038c9600812bb0f
+00100413028900291d043c5c841844bd0e
+001004134092607100b430d36a1e4b4e0c
+001004138210e878fd5438c1961644d40c
+00100413c24da079471434b0e8185fa40f
+00100414034ee8793a7c3c42561c2db00f
+01100114400000000000000000014fea04
+02a000000000005b031b306d00115757ff
+0010040002d62844d97c1c2a821720ad06
+0010040042e93048e88c2465be1245b50b
+0010040082d21050f23804b646143e4a0a
+00100400c189e0406b48285a841632bb0a
+0010040101b9f00900e820a22610689a09
+001004014be1103096d424cab8125b5201
+001004018181a859bef8243466004fdf08
+00100401c139e049695c20c584102db308
+0010040201c5004908d82c44e01649bb0a
+001004024291e8494ae02898181462cc08
+0010040282c17849b6d42884161679d708
+00100402c9f31031170c2879741032b908
+0010040301ab384102c02220ee0c33b608
+001004034146c8408d702ab4ae08294e0a
+0010040381a4a8412ccc2887c6103bde0b
+00100403c18af050e5ac28b882122b5200
+001004040171e8493e9c20558202244e08
+001004044152b840978c28c5c400475708
+00100404833e80095f542c6a78126ada09
+00100404c1ca405130fc20225a1419160a
+0010040501755829c5103072b01a3a3a09
+0010040541fe606874fc3813a81a33a80f
+0010040581a2307977c03c739a1e42d30f
+00100405c2acf070a5483c88a41c3dac0d
+00100406014e006085183c807a1a294d0c
+00100406421a70714cc434ae4c1a1bb80f
+00100406835b2040d0943c9d6a1c2fb10c
+00100406c1e6c87139a030c1c41e11ba0f
+001004070121a070f8bc34d372182ce70d
+0010040741b6f870ecf8389b461e2e4e0e
+0010040782fdf070ab78345c4c1c4cc60f
+00100407c2ba387124ec345d98183d630f
+00100408027dd8691b183497861a2c5d0c
+00100408431168615a7834b8b41a2b130d
+0010040882b47060cf44304b801a1f1c0d
+00100408c27dd06918cc386450185a4b0c
+00100409033cd87928f834708a1a41c10e
+0010040941bd706171883886381868c40d
+0010040980d2607944c0305d6c1c27b00d
+00100409c1eeb8791efc30c7ae1c39ca0e
+0010040a0219b060c794393cae1e313a0e
+0010040a4121a06132b834bda81c3ba70e
+0010040a82b62868829034362c185ea80c
+0010040ac2b658686fa838638e1e34bb0e
+0010040b02cac8733ed83041c01cc1140f
+0010040b42f0d879047030690a1a1cbf0c
+0010040b8262a04961343856a21c46b00f
+0010040bc2b1d0711ab03062e61c33d10e
+0010040c0174807091043c3ae01a3ddf0c
+0010040c4214c07972cc3c95681e41200d
+0010040c829a0868f2cc307258184ec40c
+0010040cc19978618ec038cc4c1e59b40f
+0010040d011e88711ad83878521a2ad20c
+0010040d41f958796b683c91bc184ada0f
+0010040d82a648798350346a2e1a4aac02
+0010040dc18a80689ae43ca64a184a200c
+0010040e02ad6860872c3084781a45480c
+0010040e40d1a060f4c034398e1854bd05
+0010040e82864070a7383490d618533f0e
+0010040ec25a4070d37034adc21c50d20d
+0010040f017d8878cb343c8b860847e00c
+0010040f420dd07870e83877aa183d2d0d
+0010040f8325c070cf103490ae1c55ab0f
+0010040fc2af4070cef83c8e74023bba0f
+001004100176e078fb143488401c28e60d
+0010041041957868eeac3c8fcc1c44a20e
+0010041081b5d8790af838de8e184a5d0f
+00100410c1e190613ac03cc2a20a4dc70d
+00100411034680616d343873581a39e308
+0010041141b94878ab44386b461f2e2506
+00100411804b2068f2c830aec212603a0d
+00100411c1a9986907003499641a46c40e
+00100412015da0685f283c659c1e631809
+001004124185d864d7f81456861a44ab0e
+00100412822e00317d4c3c59bc1849c80e
+00100412c17668691e5834885818386f0c
+0010041302126870c150342aa81e34590c
+0010041342822878cf303481a618458f0e
+001004138245b068c6b4384dba1c355c0c
+00100413c21588697ed0301e801e37bc0c
+0010041402e5a87089b038a0ba1e4de50d
+0010041442eaf860ad443478621a36b00f
+00100414813260786f343c6a701c4d160d
+00100414c251607896a034585c1a44b90c
+001004150229b07179643455821a46b20e
+0010041541f63820a27c304a701b3c8707
+0010041581526078e2c03c7e6c084cbf0c
+00100415c1da58990b6440719a2641e00e
+001004160225f8792f0c4c49a2242c5f10
+0010041641fe7888cf40486888242e5312
+0010041683160088bf0844a99c222b2b13
+00100416c169a888bf004c7546225e5313
+00100417010a4088b2fc389eba24334808
+001004174291d09908c04c7b8c26205410
+001004178279a078b1204897c022343b13
+00100417c219d8915f444de438243b4511
+0010041801a258615068404f802039bf10
+0010041841d68068d6f04c5896203f2a11
+0010041881eae8889aec48ac7026323610
+00100418c22910808b004082b424269911
+0010041901d2209062bc40496a1a354910
+00100419411f0088f160408aba20273913
+001004198171a89160dc44927220384611
+00100419c27e80992cd04869822030bd09
+0010041a01d2a891a550407ba42242b711
+0010041a4215e080db1c20408e22324812
+0010041a81b50888b958488d7422564d11
+0010041ac27998510118447780203fab11
+0110031b00000005a2601ebdc6082ef40c

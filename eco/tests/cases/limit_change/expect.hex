@@ -1,0 +1,915 @@
+0000000000000000000000000000000392
+02a00000000000a5033200c80016cdafcd
+00100400021658297cc4304e7408404f0f
+0010040042734061133430af841c31e30f
+00100400829080794958387d5c1837be0e
+00100400c27d3079048430888e1e53d00e
+0010040100e6a0718d383044601856300f
+00100401425a5060dee0347f4e1829ad0f
+001004018094d86139383830881c3bc00f
+00100401c205d078f68c3443ac181db30f
+0010040202499068e8cc384f6c1a2ed00e
+00100402413f1078e5443c7f6a1a50d10d
+00100402819e0060dae83839c61874c10e
+00100402c2deb06095703c61561e66ca0e
+001004030191606992b83c647c1828bf0e
+00100403423a2879418834845e1e68360f
+0010040382a65079798c3cb7961837320f
+00100403c191d870f05834626e1c2e320f
+0010040402ba106869303874b21e28cb0c
+00100404413300695314309cbc1a20340e
+00100404827d606946c030d1741c68b60f
+00100404c1556078c93438723e0e30c10d
+00100405018a6078e52030995018c1cd0c
+0010040542597830c2a838745c1a458a0e
+001004058203c0790fb83096941845ba05
+00100405c2a38000d5283891be1e47440e
+001004060305a06d778c109b461a61410d
+0010040641d2586892d0388d461c45d70c
+0010040681522070c0d03062401854660f
+00100406c33610612f0c3466721824c40e
+0010040700da0078cb883838900877cc0c
+0010040740f8f861077c3456921e43400c
+0010040781d19878fb143878b81e67c005
+00100407c201306921303c604c1c415f09
+00100408028e1878f4b8387a961a429e0c
+0010040841cb10693abc3092981a60c60f
+0010040882d19870bd4430caba1c3dc009
+00100408c20e60790b34184990184bc60c
+00100409029160789b1430989e1a4fd80d
+0010040941c910612ce03cb0581c41d70c
+001004098135a060e340383c9810559c0c
+00100409c29370597918389f9c1a69330f
+0010040a031518113b60387b821a29c90e
+0010040a42661068e1843c449c1a37ba0c
+0010040a81ada070eb1c389a821b29c506
+0010040ac1f1a8506b183050901c565e0d
+0010040b0275e068d13c345368192f7106
+0010040b4193206918e83875d61e4cae0c
+0010040b80a8686926c83063901e36c10c
+0010040bc29f0041117810a73c1a44850e
+0010040c033d687992e814b07a1842e70e
+0010040c41a16070c72c38a04c1a4ba80e
+0010040c81a1e8617ac83420341a49350f
+0010040cc2693078dcec2875901a59230d
+0010040d02826071309814716e1c3b320d
+0010040d4b34c8313b4438dd861a20df0e
+0010040d829ec06094dc384f701e45cf0f
+0010040dc2bd6868c4d03c4b241e572404
+0010040e02586860eeec386e541852a60a
+0010040e409a4868c520343cd21e4b5e0f
+0010040e8190f87124c4388aa61833450e
+0010040ec116f859114c346d8218573f0d
+0010040f013120711f30308f941b0c0e04
+0010040f411928684d2030ac5c185d570e
+0010040f828358683964320b9a0c205b0f
+0010040fc1a62068ccd03cdfc418464707
+00100410025180611b70189c420c523b0e
+00100410423e587938d03497481c534a0e
+00100410810de05890f0388a781c46410e
+00100410c26d00793b003473661a30310e
+00100411027f10791144106b981e49ae0e
+00100411430d586125002a1b160a34d90f
+00100411813eb0693d2020d5761840d10e
+00100411c1c7b0717ad03c45241a3dc20e
+001004120275b0717894347f3c1a3eba0f
+0010041242e9787156a434ae521a21ac0d
+00100412818a6078e3343c98c61a35dd0e
+00100412c1e1e8611ee4386d86182dcf0f
+0010041306b2587152c838cb741852250c
+0010041344d38860faac3072501e53360d
+0010041381862870dd4c3864a61e353d0d
+00100413c265686954ac305f801823d60f
+0010041401e6f06134e83c9b4e1a40520b
+0010041441ee1868fcd4307e6a1c058508
+0010041482333860f7843473961c3ad00f
+00100414c2a25061a904387668103c340e
+0010041501ae9879175c30329c1a145b0f
+001004154285a868a0c4208d5a1c56230f
+00100415805390693954385d5c1e41e30c
+00100415c135d068d8943856861845480f
+00100416035a2060e4fc3079ba182d9f0c
+0010041640bda0694d3c3875401c53320d
+0010041681d8b068eac43066781e22bd0f
+00100416c15928794ef4381d461c251a0c
+0010041702569060aae83484761831da0f
+001004174215407918d83c81b018222905
+0010041788d0c838a35034a7321c18d50c
+00100417c1c6c860a8d01ca8201a62c50e
+00100418030a4860f2e4309d82184ab206
+001004184219c87943243435c81858360d
+0010041882456068999c34ae641c52440e
+00100418c0664868f0ac34314e0e54490f
+00100419013dc0293ec03c645c1e245c0f
+001004194223087066d030bbb81c4d2a0c
+00100419814e3861468030c3321a3ca60c
+00100419c08658295b0038552a183c400f
+0010041a00c6c060fef83c79441c4e3e0d
+0010041a423660608d2038889c1e25c10d
+0010041a82d9e8691b64343a8e1e21a50e
+0010041ac1f16061090838a3961a33cc0c
+0010041b018eb078c8bc3065581c07a009
+0010041b41c6f829afa03072701a2d9a0a
+0010041b825960711db0246d9c1869b50e
+0010041bc2826068c8603c3e8c1e50d00f
+0010041c0146a068992c3a8be60a14250d
+0010041c417f1871ad1c3c7d601e2fe60d
+0010041c88c62831774c309c42185a600d
+0010041cc13e30694f60388f921a2dba0f
+0010041d01a580793f403060801e36310f
+0010041d41a6307cefbc187ace1c15b90e
+0010041d826ac0706144349b481844370c
+0010041dc1cb28614b903049761a43cc0e
+0010041e028cd070c3743455b01c4c370f
+0010041e42a2206928703cbb901828260c
+0010041e816cf040e5003c2d44183f420d
+0010041ec1a50860cc4424b360184de80d
+0010041f01d5b820a888108cc2181e2b0c
+0010041f4261e070b0c420544418452a0c
+0010041f8135586187a0343a801e441e0d
+0010041fc275382158d83893621c45c30e
+001004200256b0613ab82c3e781e1d5107
+0010042041790878d54800c5921a2da40e
+001004208169509168e848637a26492412
+00100420c2563891a9644ca7561a47ce11
+0010042101b618815a644896962438c910
+0010042141e560985aa8406f9c22273012
+0010042181c9806d215c2c727c23540806
+00100421c0b98080c3a04cc166244a5c0f
+0010042201ea1098ad7c447f54224ea313
+0010042241ae08896ea444aaba202cb308
+0010042282ca2890968c4c8886263ad112
+00100422c2922099858c4897aa261bb610
+001004230249a048fad8448a7a262e5413
+0010042341760891332c44366427263e09
+0010042382065888fb54447d542463d812
+00100423c1715090f304405bb8205d8f11
+00100424022538986ac44c95941c223612
+0010042441ee0098d1304887661e552613
+0010042481e93840eecc486c662047bc12
+00100424c18680890cf448625c24314410
+0010042502f93890bb04444348222eb112
+00100425426750989050486c8a1e18b910
+0010042581b65880eee848c2421039a512
+00100425c1c6e0911da04c8a52243cdc13
+001004260189f08cd7dc18b794224a2512
+0010042641e708717cc84cab50265e5a11
+0010042682716098d2fc4270541364ae02
+00100426c23d588147844c637e2638a913
+0010042701453898f71800806e2253c30a
+001004274241d098ad84442fa824344712
+0010042780d2a8813ec04c695822533511
+00100427c2427880bf7c44a89c2642bb13
+001004280219a8993d4428913624404913
+0010042842628089290c446c2c243e5811
+0010042882aa2098fd00447988243ac511
+00100428c1c5d080fd4044549c2717ad04
+001004290141c0819f64345d3020253112
+0010042941de7888b1644c67bc244a4412
+0010042981a240813cd040afb620523910
+00100429c260c080d7244c7c9e20454c0f
+0010042a0289988118cc4095582239d513
+0010042a426f589917284471a8224ed013
+0010042a818af888c5644c74a424415011
+0010042ac2ea28911f744cad90264f3212
+0010042b026e68911518445d9e24593510
+0010042b42213840ece8449784263db210
+0010042b81fdd090c4a440958422149e10
+0010042bc25da89940d440ad582243bd11
+0010042c020ca08962b030c47c225ab212
+0010042c4241a0810098486cc02643cc12
+0010042c81fa008140a8405a9420384513
+0010042cc1e5c0815b1048b0be2665c212
+0010042d0232a080f154485778244ec511
+0010042d41865889395c4885c6221eb313
+0010042d82414088b4b4486d6c263eae13
+0010042dc26e3890d8d44c62c4263f2f11
+0010042e025e2041474848715c24369c11
+0010042e4175d898c6a448a2b62221b40a
+0010042e81cae090f6f44099b426362112
+0010042ec1be7868dcbc48867826294b10
+0010042f0212c89134fc24445824503d12
+0010042f416de088b12444579a244d3912
+0010042f8261b0898154449a7c244a8f12
+0010042fc1c15089536c488aa42031d913
+0010043001b62091d14448496a20334712
+001004304131d8993aa84849802638ca13
+0010043083831090e0dc406cae22439f13
+00100430c2ad308906cc403ea624203612
+001004310335f890f6f4408e8820334c13
+001004314189d898f51c44b16620624411
+0010043182fa50589b144c6cba222fd810
+01100431c1622080a77c40968c261fc511
+02a000000000010a042af0ac0017b70226
+00100400024508a0d1405878902832b20f
+001004004279f0a94af45c4c9a2a54c414
+00100400824a70b0b8e850cca82c454a10
+00100400c196d0b893205445522835cb15
+0010040101a6b898cd74245daa243d3b12
+0010040142a1b880f718486ca224412111
+001004018226788127b040aeb0203f4c13
+00100401c1de1088d6bc40817c2043b913
+001004020131388936e448803c243fcb11
+00100402423e00910f10486a76264b3a00
+00100402819ee0819cf44cbc5c20265210
+00100402c2b56891086848949020203011
+00100403034198711a343895a0184c3b0c
+001004034251f0714b743c3d741a673c0d
+001004038132c0712930348c900c259f0e
+00100403c245d860814030615c1e634c0e
+00100404015dd071918c30578c1820dc0c
+0010040441c2886060643cadb01c29320c
+00100404820a9878ddbc34676a1c57ac07
+00100404c151f049624824a0561444b00e
+0010040501ca1001b690205f38125bc109
+001004054232d058faa0203b3a143ca40b
+0010040580f96858e43820c3661449390a
+00100405c3215848fc5c2c8d7610322d09
+0010040601fa2058f75c244dcc1051c108
+0010040643557050c57c289b921062870b
+001004068241d05131342ce2281623710a
+00100406c11bf8304c601c907e10354200
+00100407025aa838035410a9f80e10f506
+00100407418fb838da90143dac084fa804
+00100407827998280d081881020a388205
+00100407c2eb002171f018cbfa0e0b8904
+0010040803d2d828b7301c2d7408284a07
+001004084073202920ac1c43740e5bc107
+0010040880812039921c180e920e404607
+00100408c1e35828e1c810bfa80c4e5206
+0010040903b44839e6a010e5ce0a7c6606
+0010040943b88028dad8103b760c4d5305
+00100409821cc0299eec10e35e0a40c604
+00100409c32fe82979a81c3e020845f306
+0010040a01f6203100ac18711c0e619905
+0010040a40e230302b5418e3600c372c05
+0010040a8370b83080ec1cbfda082f0b06
+0010040ac3f17831cd7c100fc00a282705
+0010040b02db3051b67424dcc0145ca309
+0010040b43ad705071c02c639c1041b609
+0010040b82e59848153c286ca21421600b
+0010040bc1f67049c2882c923a1234ca08
+0010040c02eda840ea6424735412315908
+0010040c42c19851968800939212264b0b
+0010040c826dd8012d682c2976100a3a0b
+0010040cc3b570493d2c20bd361435570a
+0010040d02852859bfc82c6dac12472208
+0010040d41c2b851e10828486e13108e06
+0010040d8291e841ab3028a22610112b0a
+0010040dc161a048bb0424441c0246a409
+0010040e00d6e8415b202c69c0103cdf08
+0010040e430f585116a0202b46102db10b
+0010040e81be1848c2c02cc154100dce08
+0010040ec0f94841371c20a9381621bd09
+0010040f023d704995c4249d3e1623b508
+0010040f4230c848eb0c20ec361648ab08
+0010040f81ede0592b042856a2122e680b
+0010040fc22df048acd0208078164a380b
+0010041001ce4850992c2c91ce164bd70a
+0010041042aa50417f6820712e1255d90a
+001004108109f058cee824456412597008
+00100410c2c22848ff0020c96e146bc50b
+00100411016df84116b8207672162db409
+00100411416e080114f0289a3616461608
+0010041180e47040ab4828d3b4120e570b
+00100411c139a8589b0c20405610635e09
+00100412028210498c94286fb4103db90a
+001004124255e050dad42c9d9e125bfd0b
+001004128287284976b82c7d8612604d02
+00100412c07588297574106da412364c0a
+00100413029ca0387f681815240c621d04
+0010041342be402931dc10bd620a560b06
+0010041383b49831cc0814982a0e565105
+00100413c3a8883810141c59d808290504
+00100414039620305174107e540c628a07
+0010041443b02829d95c18740608270104
+00100414835a80417e5c2ce0760e76f606
+00100414c3391840bef4282c6e1639ac09
+0010041501b23059b0e420494e161c470a
+0010041540fee850fd74207e3a1646d508
+0010041580f150490068247c961633ce0b
+00100415c215f05154fc28308416651e0a
+001004160366b84940b02c2a6412581209
+0010041640f3d841335424a15a1673ce0a
+00100416801b285869bc2c1c6a1634610b
+00100416c2493848fd342c58341072d90b
+001004170141905940c024767c10189f09
+0010041742b9f048978c2c7b3e13540606
+001004178158485846dc2069bc1401b70b
+00100417c169d85062f8209da410425208
+001004180249a84102d82406d21466ae0b
+0010041840e73051469c2c684c10526008
+001004188195c8512290287a5e1216cc08
+00100418c25d7850738c00b33c13741706
+001004190180904111782c454a123c5f0a
+0010041940aee058cd142c98921251580b
+0010041981a2a840e2d000e07a10199e0a
+00100419c23ef84096a0288fbc1003c609
+0010041a00e19051504c24568614543d0b
+0010041a434a905934702cb28a145ea40b
+0010041a836648489f782cce84102d160b
+0010041ac26ad050b8a0243dc61263560b
+0010041b01b18050894c203b121250da08
+0010041b428d6040dd6820b390144a270a
+0010041b8b5ac83937cc2c176016662b08
+0010041bc1e5385124a8205e6012179a08
+0010041c036dc0411bd820af90102dab0a
+0010041c40eaa851b124246a3c16565508
+0010041c8110a82171fc18a52408315c0b
+0010041cc13b1021c1e8182a840a570e04
+0010041d0187b828ccd0148c960e7d0805
+0010041d41f0a0295c9818119a084d8205
+0010041d8264d021985014a96e0c6ae406
+0010041dc0818831f3ec1042300e604e04
+0010041e02eb0031cbb41434740a3eda07
+0010041e418bc8214c181428200c602e07
+0010041e80b26839aa9c142da40c18a805
+0010041ec33f3031da281ca2e80c553407
+0010041f0086d8206e0c14c43e0844c907
+0010041f40707031578014cdce0e607906
+0010041f81a46829f1341ceb760a481507
+0010041fc1956039f6141019b00a588f06
+00100420037bc838a54418e6b60a650204
+0010042040372838b988140dde083a4306
+00100420826ef829ae6010e03c0c6c4b04
+00100420c103782071c41cd13c0a696005
+0010042101d60049ac6c2c4b9612442e07
+0010042141f37040d1ac286e361424cd08
+0010042182d24048e874205d801433a708
+00100421c175c85088c4203d82124d4208
+00100422019a20408310209b90103bbe0a
+001004224386b85859c0209cb6104adc08
+00100422820c60589d0028c2801040e909
+00100422c125c848d4982e54440c12a101
+0010042301bde0510f2020a354126b3b0b
+001004234178284116f828797c143e4909
+00100423809a4050f70824ec50123c470b
+00100423c1bf4841870404674e045fc409
+0010042402e690590938209580121f3d0b
+001004244102d040f29c2cac8a166e410b
+0010042482503858f0b024249a102eb908
+00100424c1f50040776c243e66163ece0b
+0010042502b91058a0402cb58c1768ae05
+0010042541a6a0581f3820bc3610464108
+00100425820a5059a60c247b601007f00a
+00100425c2331840d3082462641061b40b
+0010042602ed4848e75c20996a143ea70a
+00100426426da850c928208dca16505202
+001004268319e85908bc2050a4145ec108
+00100426c3b8f0411848241fe01461250a
+0010042700de2060d13c3883701e23260e
+0010042740866079089c3c1f7a1a5e3e0c
+0010042780f9d068de8c3c82641a23bd0e
+00100427c2d2a0708ab03068701c293a0e
+0010042802a1f860a51c3c85dc183e4d0e
+0010042842c56069091030d1aa1a23680f
+0010042881756863617830ca941c35400d
+00100428c1f66071527c3477601c4d9c0f
+0010042900d20070de803c3f5a1a53b20f
+0010042942513860f12c30c7940a282e0c
+0010042981359860fee438ab701a45aa0d
+00100429c1a9e86914b034a19a0c1a680f
+0010042a024d2878bb283c4f2a1834940c
+0010042a4148f8710ac83863581e17bd0e
+0010042a81eae860a58c34c3541a21ac0e
+0110032ac0000005756c1673100f533704
+02a00000000000da042e30b90010a3e650
+00100400027250b0b91454848e1e4eda0d
+001004004171d8a0bcc83483662a435616
+00100400823628a14f1c507398282ade17
+00100400c1c628a07f2c50ab882a3b4b16
+001004010231a8311ec854b2a0285b4114
+00100401417670a98720587b722e49ac15
+001004018209c0a8cb4850b6822a325513
+00100401c1e16068fea8548b82283f3b0e
+0010040202fdf8b8f5585c42ae201bc506
+00100402435250b8e9685caa782e4dc717
+0010040282d1a0b12f0450535a2e30da13
+00100402c14d68a8e6e810936a2846ac15
+0010040301dad0a1250c5078b42c546210
+00100403416dd8a9410854a38c2e4d3315
+0010040381ae40b914fc507aac2a53c816
+00100403c23200b93ad454a5881e424817
+00100404012a90b91f185c727428443317
+00100404422a40a931383854962c40b715
+0010040482ce60a90ec058888e2b35c507
+00100404c19ec8a8e2ac5ccd60284bcc14
+00100405019ac8b90f585865922a3e5816
+0010040541a64068ec5c50608624354117
+001004058279b0a11f5050826e2c4e4817
+00100405c1e260a10a58446b782c50b817
+00100406013a30812e7842b02c0e3b4917
+001004064229f8890e90408da626094313
+001004068321788197244c73ae205bbc13
+00100406c2b1f898efb44060622616ca11
+001004070211f0982ac44ca85626254010
+001004074169309162e44075942028d213
+0010040782c17840f74c4480a42630a80a
+00100407c1edc838a7584c7384264fba13
+001004080295c88860dc48738426512c10
+001004084195a0491b084cc174163f6b12
+00100408832a8098a3144c583c2048280b
+00100408c1cdd050d4e4405092264cd711
+001004090239b080f6f448926c2253bf13
+0010040941e9b8813510446d561647b910
+001004098245b08920f044c79a144c3709
+00100409c275c890df10408ec81e153f12
+0010040a0131e880c0dc34b1ac20401c12
+0010040a4199189af448406eae22464112
+0010040a827e5889aec4444a8620445e11
+0010040ac374a8913060406f5e204cbb09
+0010040b0176889110c04843b02655d10a
+0010040b41f6a09936f41c908a26522511
+0010040b81c9a89135104076a02231c610
+0010040bc13e90890d1848619826252e11
+0010040c0199c09919442c35a2224b4011
+0010040c42ea3869391448a7ac14613311
+0010040c826d5080e66044a994202ad310
+0010040cc195e8809c60404b9622324110
+0010040d01e1e098f31c40b9ae2634ce12
+0010040d415ab858b3704c835a26143910
+0010040d81ad4089a2dc4872722047bc12
+0010040dc2460099235024828a10344c12
+0010040e01418888e8b4483ea0264dca11
+0010040e42019090aed048719224452211
+0010040e82d6907886c048849a223b9e11
+0010040ec1527888b33448825e2021b511
+0010040f012cc880f0f440ac8824354012
+0010040f42365884df7c2c624426463b13
+0010040f8185c040df14408d261c40c211
+0010040fc20e68412d804c5598102c6b11
+0010041002c36881294444d958263f4610
+00100410425b1081455040798e2553c900
+00100410821da88108bc40586420444a12
+00100410c20e1098eae8487eac224fc610
+0010041102ca0081057440477020583e10
+0010041141055080c940385324205b4210
+0010041182066080d16c407aa62645af12
+00100411c2599890d2d8407a8226486c11
+0010041201de3080c0b0443eb0223e3d12
+0010041241cda0490a4c483b802443e710
+001004128312d09918c84045682639620a
+00100412c1ae7098d48448792a22553710
+0010041301e4f88180b8403d92224bb913
+00100413416d18910f4844a05e20444410
+00100413886e003930b4447fac243eb811
+00100413c171c898e71440a2922022c511
+0010041402593881650c40853622554408
+00100414427ed098af0440833824534e11
+0010041482dd9088dae44c7684242df00d
+00100414c17de88082a44ccd6026443f0e
+00100415027b00986ab8248386263d5f13
+001004154172e89102b030649a103e4a12
+00100415829e7858ecbc48c46616445e10
+00100415c11ef89103804c967e26361d11
+00100416022ac890fd1c4c5370262ebd13
+0010041641aa90995ecc406c7e26413c13
+00100416820dd0915340406f80224a3813
+00100416c1ba7881111c406d6a26273f12
+0010041702b6789178fc14639422429c10
+0010041741960898e71048649e205fe310
+00100417815ac080f09c44788626473e11
+00100417c2b60091634440887c26452f10
+001004180201f8990570486a822433d110
+0010041840da4890c9284cc0b024323513
+001004188b7b184144fc14a4d2164d9e08
+00100418c285f8813f2c48a6702053c20e
+0010041902499890e5284ac81408326d0f
+00100419419548990d1440a36a243a3d11
+0010041982360098ced44072a42049ae10
+00100419c2269098c994385f7c244f5712
+0010041a02fde0917984406266203b9b13
+0010041a4241d8993318446d9e244c4010
+0010041a81ea18811f20403c60244eb910
+0010041ac0d9d8815ee04851c0125cbe13
+0010041b022b0098dcfc44bf6c24484613
+0010041b41dda8895b602ca6b4263aae0d
+0010041b827ad8896f082ca6ac264b4611
+0010041bc1ba3080ac50408fb62041c811
+0010041c01dd6081069840bf7222313310
+0010041c41b9289931204c685a2448cd10
+0010041c8285e8911b54405c4e265fb913
+0010041cc0eaa04920bc40b5682646c010
+0010041d01f25081149844a78022383f12
+0010041d4125809128e84c337614479410
+0010041d821e9890fd6c409572222d4710
+0010041dc26d289916c82c8e742443be13
+0010041e023de08915184cad4a2039bb13
+0010041e430698591f984c9c6822414013
+0010041e81c6c090ed6848b69a2435c510
+0010041ec294b09d8dd01471742418d410
+0010041f02ae9098d4fc44b5942038cc10
+0010041f4249d0891cf0405ba4204ebc10
+0010041f81751098976c48b06e263faf13
+0010041fc17d7890def8445f702429d810
+001004200136408121184c7b68222d4311
+00100420419718990d604c5f6a2045c513
+00100420823e4088e35c40ab961225b313
+00100420c17aa0804f1c449758264f4213
+00100421014e28896cd84045582231d511
+0010042140e55090af18445c5e244f3a13
+0010042181fa5098f868448596241e5713
+00100421c3320098dc404c973e121dbc09
+00100422023638954ffc106f9e204c4312
+00100422426e3870cf6440558a2066e910
+0010042281bab888c8dc4092721073ae10
+00100422c2c54888c5304cad8624484c0a
+0010042301956098a944207b5610415213
+0010042342b9a058931c2c405626334412
+001004238272a88126d840aea620312b13
+00100423c1f690590f844050ce204ce813
+00100424023a888ce7542c5f58163dbc11
+0010042441bf4888bce0287e8c223eb40a
+00100424820b4080b51840bc722251c013
+00100424c1dea08060e440832a22404e12
+0010042501f60888a93440549424373c13
+00100425417da8990908487b6020465410
+001004258122608143804064a0222a4f11
+00100425c23a18891c74446d2c26534c13
+0010042601ed0888f11048d5622248bf13
+00100426414ec8898118209a4c204b9811
+00100426825e18898ae04c5e7a1841aa13
+00100426c211a89078d044727a2447a710
+0010042701eb48812f20403a88262fc211
+00100427437a30915084409ebe2627e812
+001004278339188992bc4ce34c24413f13
+00100427c14e088144dc449c6822523a12
+00100428029aa0391cc84c8252263eea08
+0010042841c5a8814d30405fca144a4b10
+00100428820d58810ef04c806424415911
+00100428c1eb0088fb2844927e2034ba12
+00100429017e2098f2f048687e265cc512
+0010042941be008964704061b420294010
+0010042981e21058cec0406e7e224b4312
+00100429c131c0909ecc34968e002b4a13
+0010042a015dc0994b4440636026464c13
+0010042a4315a899135444489a2027d610
+0010042a81d9a89948ec44528e20712712
+0010042ac21a20805f443860662643b613
+0010042b01f1f8912f54403eb226484f11
+0010042b42c95890df5048837c2436c613
+0010042b8316d87160bc486686243a5b11
+0010042bc10298813914407e962638ca11
+0010042c02d148992f644cd1922251d513
+0010042c42513091354840aea62252bb10
+0010042c827678997cb840916e223d2d11
+0010042cc231b890badc4437902641ae11
+0010042d022ac090e8684c4a942244d010
+0010042d414a108149284ccfa02267c313
+0010042d81f63098c57440698c22335812
+0010042dc25ea880eeb04c8a6c223daf12
+0110032e000000012cd44472b21037bc10
+02a00000000000c6032cf0b40014a88f9b
+00100400000da828ce1c141b9c0c2a0607
+001004004241a039889c1421c40a7e1307
+0010040080020830e32818e8a008187d04
+00100400c0272821e368146b5e0c4ae405
+0010040101d008215a301c85c60a5ea406
+0010040143ba28212954183e5e0c394c06
+0010040182603031b1a81874620c5f8206
+00100401c3daa8281ae8147f1a0e728e07
+001004020085503145641808140877c904
+00100402436a98286520100616080bb507
+0010040280739831f984185c120850f907
+00100402c0ecc02962441ccdd60c2b8d05
+0010040303e9503111481461100c534407
+00100403413b803132b0188c4e0a1cfb04
+00100403829880398d601cd2f20c656a07
+00100403c199b8212c1414c5900e160704
+0010040402f730300cc814efb60c42e205
+0010040442e9e02828e81c55a2085eb705
+0010040481b7e8288a3814695a0a58a207
+00100404c0cd20391a981078a00c528a04
+001004050141d8294db01c29360c28aa07
+001004054344a82015e0183b7a0e741306
+0010040583294828273814a6540e2b7007
+00100405c2b3003082cc1874160a4d4607
+0010040601ab8029511010757a0a5d0304
+001004064214702817d418636008224d05
+001004068257e8204e2418f5760c132706
+00100406c134b031cf441430f40a051406
+00100407005fa028f9681011040a5d8604
+0010040743fc30208d3c1038ac080b2905
+0010040783610029d25818c05a0c295b05
+00100407c3bce83824d014444c0c18b905
+00100408019d98200e9c1801100a562d07
+001004084102582154c8148d9a08712604
+0010040881294028b2f81019820e28bf06
+00100408c1b688295f34107aac0a6c7b06
+0010040902cb28280ad01c184a0c468a04
+0010040940bb3830341810511c086e9004
+001004098121783065ac1cb1900a201f04
+00100409c16d78388be0141c5c0a433805
+0010040a01cad831637818e1f4083adf05
+0010040a438a8829d1a41c54240a57e606
+0010040a83808030671c1ca1b40e41e404
+0010040ac007f828e9a810115e0e0ade07
+0010040b02d4983109581cbc780e022d05
+0010040b42bc2029e2c81cfffa0e081704
+0010040b83a070385b6818b0580822c004
+0010040bc1ac0831ab981492600a051307
+0010040c0110b030f9841c024e082acf07
+0010040c41a91038697818ca940c2e0b06
+0010040c81dc3029613c109ec20811c506
+0010040cc3e3783095ac18b86e0c0d0707
+0010040d01ab4829863c149a9c0e463607
+0010040d42d7083808741074600e28e506
+0010040d831238205e1c1ce96e082e1105
+0010040dc031b838870c186aac0a5e6506
+0010040e02fed828b24c14c1640c248b04
+0010040e4034b02819c81075d80c556906
+0010040e82f5f039164c1470e6083ce805
+0010040ec38c4031f38c18424e0c2acf04
+0010040f0005702031f01c97200e1d4804
+0010040f42a8b82819e010daec0a2b7d05
+0010040f80d3282151d0182a0a08279a04
+0010040fc381182185ac1c6e5e0e729e07
+0010041000030020d6501476dc0e06a007
+0010041040917029ef94187888087f1106
+00100410818c18319c7018aba20a7ab204
+00100410c17b40383a0c10d4ca0811bc07
+00100411014a6039dff41843ba084c6707
+001004114094602144d41006a008718f04
+0010041182161031d7681c918c0c766006
+00100411c2df9021c06018ee2a0c70a604
+0010041203d14031bf20186e8a0e234c06
+0010041242611821292c18ab2e08345104
+0010041281b6b0216d481c2f900a6e3604
+00100412c138783996fc1416c40a0f0c05
+0010041301aef838390810544c0c0d6306
+00100413433dc82998dc18df7c0c75cd04
+00100413836be8281ac81876f60c31a606
+00100413c329d828c2541c0bd60e053504
+0010041403031039586c1cb6c4086bfe04
+0010041443b03828fa981858aa0c44e207
+0010041482e9f8205fa810216c0a6dcc04
+00100414c0a7503060881092dc0a40b604
+0010041502c26021b35018b3420e666f07
+0010041540a9d020804c189a2e0e09ae05
+001004158211b838f59018c2a40c335004
+00100415c22e8838d2681022ea08650606
+00100416004dd020161c1404fc0e39a805
+0010041641c200296a581c5d120e4e7005
+00100416805388301548180f500c790607
+00100416c276f82128d41cff280c5cc507
+00100417037f0039e04014a4e00803f307
+00100417410c2828a7241c5eb40a53f807
+00100417813ae038112018fe0c08231807
+00100417c39ae831097c1c54c6082fd004
+001004180072f8296d001007260a0ca505
+0010041841e1d838b7e014b7ec082c5806
+00100418828f282815801c3f600e451607
+00100418c2cb4839cd301cdf780a696606
+00100419033ff82885441442660e0e4b06
+00100419433780303ee01828d60c5a7d04
+0010041980923020b32c14d6540c56d504
+00100419c038d83155701c04a20e6ff605
+0010041a0176c839f86018eda00e50aa05
+0010041a42c0a02876241cb84c08002a05
+0010041a80e2302019141040a20c54ee06
+0010041ac1b77028eee01857fa0806a204
+0010041b035a9820ed08106bac0815b804
+0010041b437e5820112814b1380e2b3806
+0010041b8301002827681c70d80876f706
+0010041bc2023039236014fb9c087dbf06
+0010041c001ec02842441097320e209a05
+0010041c41a300306d1818706c0c62ee05
+0010041c839be029a27414e7060e7eba04
+0010041cc0fda8389d0c1c701e08186505
+0010041d0182a0281c941425880e6d4a06
+0010041d41da98385e901815b40c690c04
+0010041d82d83821b7dc14a51c0a77c104
+0010041dc365a039bc7014c3e208222004
+0010041e00d52829dde81cf40608423305
+0010041e4392b021e50c1c7466086d2f05
+0010041e816a902007701c64140c3fd506
+0010041ec224f8315bec181e5e0a0a2904
+0010041f01c860384b0410b2480a1e9f06
+0010041f434de03026501807fa0a7bc105
+0010041f83c700387da414cde00e277504
+0010041fc189c828dad41401400c4c3804
+001004200356d82159b41c116c0c010404
+001004204016d030a9e8108d4408540806
+001004208264f828ac441c5ed40c2b9407
+00100420c3b170299a941433a40e1f1c04
+00100421018bf02052441c6d280e171a04
+0010042141aac03005d414c16e0c5f9505
+001004218191f821f33010e54a0a5e1104
+00100421c1fd78385b8818d1d4086e5e05
+0010042203331038613010c110084d8907
+0010042242f8c838059018208a087f3804
+001004228152b828189c1c4d380a1d0205
+00100422c0abb83980841c8fe40c368104
+0010042300830038c5641871ac0e3c2404
+001004234094383973b0106eba0c708404
+0010042382628839b65810baf00862fe04
+00100423c30ad820f1d41800020c51ec06
+0010042400460028df0018ce2a0a711804
+0010042443e040388dec1818e40a172305
+0010042483a910388b281c719c0c00c005
+00100424c18e8031ccc0143f340a732f06
+00100425027bf0284bf8141b56083dc906
+0010042541d3c020422c10736e0807ed06
+0010042583d8603105201014e60a223407
+00100425c07bc829a27c1807f40e2dc807
+00100426017718202f2818d35e08556d06
+0010042640466029bbfc10db2a0a14e505
+00100426802d90388f90100c74083b6104
+00100426c165c049834c2c53ae10762b09
+00100427026cf850948c244b6612292808
+001004274276c040f8e82c84561059290a
+00100427826dc051ac682465b4106a5808
+00100427c21c7858fd6828b1521015c509
+001004280219e04886dc247e5e164cc40a
+001004284216485838d820a45e1439d40b
+001004288119a8411c982ca3741413ba0b
+00100428c1f23858b51c24dd9c104c4b09
+0010042900a8c841090c2897c61419c409
+0010042942fb68598f4820b96010297a0a
+0010042983865858bbb028da3212784209
+00100429c1a6c05915142895c0122d4c09
+0010042a0257e841018c28e5c2125ab908
+0010042a40edc059a28824997012305408
+0010042a80fe3848f044081db0144fac0a
+0010042ac232285084702a1d520a282d09
+0010042b01ff585884cc3c380c1a47340c
+0010042b407ed86910a834925a1c49290e
+0010042b819a28691ad43845881827300f
+0010042bc124f06989143c67881e27ba0c
+0010042c029a387114fc3c5f581c3ed50f
+0010042c4339a0391918384e661658ae0c
+0010042c89a2d02966e4384d601a433a0d
+0110032cc00000015ea020a7721841c80c
+02a0000000000095032ad0ac00150f9b4d
+001004000271d061947c386c681c3d490c
+001004004189f8711178301dd818481d0c
+0010040081fda0788f00287d621c65150e
+00100400c3158078f4a03096ac18463b0e
+001004010226206881843093661b60ba07
+0010040141c25028e5843464461c3aa00f
+0010040182a91862a584345e821c51490e
+00100401c272307936d8308c9e18373e0e
+001004020264b8613b343c6950183f340e
+00100402411188797e9824ad821a2aac0c
+00100402817e5860bb7c34c0e21847c10c
+00100402c279486086b430bb740a21b00e
+001004030286f8795f203ca34a103f9a0c
+0010040341f29828d92c3c5c6c186d4504
+0010040384bab078f0f43c725e184ccd0e
+00100403c276906146c43895c81841af0f
+0010040402a19860ab303497421844d70f
+001004044329a868a7443c52641a4c470c
+0010040482a99070bc743c73521e4c4f04
+00100404c352286110cc3ca9b618253d0f
+00100405029ea060d1643460781c4ddc0d
+00100405418980713ac0309a661e40340c
+0010040580dd9861b130346f8e1e2b6c0d
+00100405c0de20712f10307a721a449e0f
+0010040602169060bf003085a2185ec70e
+001004064146f868e4e418879e1a42c00d
+0010040681c288713b1038a672123ebe04
+00100406c1973860df583492bc1e46440d
+0010040702c13861af0c38d8b01851ba0d
+0010040741cd9868e0b830814a1c2d540e
+0010040780d2f048cccc38985e1a24b00e
+00100407c126586972a8305f681c42c40c
+001004080189607833301ca68a1c52250e
+0010040841cab0211e7c30a3a41c3b470f
+001004088a4ba8393b7030a7681e29590f
+00100408c14da870e5743863bc1253590c
+0010040900cda069087838a57e1c56b50f
+001004094196206068e83c4b7a1a54610d
+0010040981fa28795f14348cc81c296a0d
+00100409c1c68830f8b83440980863300e
+0010040a01f6a070af3c306d82183b570f
+0010040a4276509128744c8d882252da0d
+0010040a81fe609159484c7e80222bbf11
+0010040ac1e598999f1040b6762257b312
+0010040b01fe30892288487eae2043bb11
+0010040b42b1589930bc407e6a2410b612
+0010040b813cf898b108406a8222419b13
+0010040bc18230890af04ca87c26383412
+0010040c01e27080b8e048755624383a11
+0010040c42e1b880ab3c4cb2721c6ac113
+0010040c81d628916eb0446ba426ab4412
+0010040cc1d9d0993680486d3a26304010
+0010040d022a2080c730444a6026126812
+0010040d42b4e09968584cab4c201d4011
+0010040d82422080dd5c488a7820464d12
+0010040dc1fe20805f9c44616a26b2d413
+0010040e00fa2888dc78488376202a5c12
+0010040e426e20813fa84c889a243cab12
+0010040e85961088d88c40b576224db110
+0010040ec2521880c11840827c24332e13
+0010040f0352188931684c9d742048a713
+0010040f42cd4088de4038a9922228be12
+0010040f82863098bb104087962063440a
+0010040fc21538912b584894c02221c111
+00100410020cc890a52044c19a243dac12
+0010041041edc09184dc448f642240c308
+00100410809948914338342fa624446511
+00100410c1bd7890aacc3046b224442413
+0010041101d9e0891d2c4a298c083fc113
+0010041141c20868e8e84cb9a6263fbd13
+00100411819720886d4c448856244e2813
+00100411c22e0088e89c44747422365d10
+001004120226c880b2844cac9a205ac613
+0010041241793898a89c449cb022533510
+00100412817e788123382c6e8a2228c113
+00100412c29968894d104c55642227ad11
+0010041301fdb080ffa44c846a2034b712
+0010041341bd508964bc4c81b020604813
+00100413813d7860e69844698e142a280b
+00100413c13a6090e96440b26422413613
+0010041402f27080eb204076b8224aa613
+00100414426dd890a9104876782451b113
+00100414825cf890db304494942464ba12
+00100414c22e40810edc403d76205abd10
+001004150249f89122c0409952204dd010
+001004154225a08990e048918422504713
+0010041581f70890a8b0448490245bd613
+00100415c309a0911a884c3a7a164a5908
+0010041601364080bd24449296164f3413
+00100416418e4070a5143c6098242ddc12
+001004168236808902b0388fa61c64d410
+00100416c25e50992f18485b4826455a10
+0010041701e0d8799d104cbcaa26524813
+001004174339a890bcf82ca332264e2511
+001004178261e889691444535c2428cc0a
+00100417c16a6099732c44519e20634210
+00100418025620809ecc449b9a222d4b12
+001004184139b080dfa044b77e242da511
+0010041888fdc03920bc4049882265ad13
+00100418c245e098f8b440767822293512
+0010041901f9b081289844a180264dc013
+00100419432dc8813700244fb02433a00b
+0010041981acb080e4a440a88c202e2d13
+00100419c206589130f8484b7220314f10
+0010041a023e60891514448c8a202daf13
+0010041a425aa068c2984cae7e20cd5313
+0010041a8229a098cad4407ba6264f4212
+0010041ac3594899570c2c9c8624421f12
+0010041b02ae189090b444a86c26143c13
+0010041b430e00611488444f9222494b13
+0010041b81f2e088970c404f5020339112
+0010041bc119f880eedc403f722439c213
+0010041c022948815b1840b17624403a11
+0010041c41a2809895184c57be244c4610
+0010041c82fec89152e4407e3e264b2b13
+0010041cc1e58898d1344c7ae6221fbb12
+0010041d0195e09106fc408f8c24524c13
+0010041d4209409100e0407fb214304a10
+0010041d8131e04930e04c583e2267b412
+0010041dc2d5f04900f040966026403e10
+0010041e01830899068444a1b2222e5212
+0010041e427198897ef84c807e20343f11
+0010041e81d2909935404c6c982640c212
+0010041ec23d7080c57844a24424314c11
+0010041f01ce989146bc406ea2242e3f13
+0010041f418f0888f9984c6366243c2813
+0010041f80b5f080b0904089b8225c3d10
+0010041fc18a5881216c4c89622627c813
+001004200666509940cc488570224db113
+00100420425d808108f84c755624582f12
+001004208226b0994e7844487c20375608
+00100420c282b08926e8443b6a2421c313
+001004210276c0892b1c40888622453e08
+0010042141c25888a6d84e8aa60c4a4212
+001004218186909907404096a424443d12
+00100421c2f94888ec804c7b62163b3710
+0010042201d67860bd08403c52203ad010
+001004224206904942a040688e2442ca12
+0010042282322898b50444817a263a6413
+00100422c153308922cc487f72264eb310
+0010042302859089410c486c80204db812
+001004234245e08121ac4c966a20363912
+00100423815d9868fac44ccd7a223dbe12
+00100423c28930891d6048ce58223f4e13
+0010042400ba788973244859742452c510
+001004244278c898c6bc4c767a2248bd13
+00100424821ea0886d344c6d8422419c10
+00100424c1f9e090d4b848718c225a1610
+00100425023e1048fb20484d38222bc911
+0010042541fe0899090c405818223e2911
+0010042581e358897cfc44526226313411
+00100425c23a90816cd448828c16334313
+001004260259e08156e844aa6e2439c810
+00100426412988595728488a801254ad11
+0010042681c658909d04446f6620314113
+00100426c2d5b8813d0c407a64264c5a09
+0010042702199090fb24406796272a5400
+0010042741de2890ecc8288f701253cd13
+00100427824e20993110481394245d2c0b
+00100427c175d090ff38449b8c26454810
+00100428024928493b2c405482164b3313
+00100428425df8597b204893b222abe612
+001004288221d888f534445fae204cc411
+00100428c0b5b88962b4447c4a262ba711
+001004290121e881696c40708c2634a608
+001004294188e880e45440e1a82253260a
+00100429833de890db4840906c22343210
+00100429c1ae0898b2fc485ec02239cc10
+0010042a0236b08128e0447fac245d4012
+0010042a425d6890d8dc48bcba103f5912
+0010042a8136188936c840975024395611
+0110012ac000000000000000000050c313

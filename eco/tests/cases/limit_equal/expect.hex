@@ -1,0 +1,304 @@
+000000000000000000000000000000012f
+02a000000000001002190064001673a9a2
+00100400036648314fac3424720c31330f
+0010040042649030c6b43c83740a52c30d
+001004008046082102d03c4f960a35c40d
+00100400c2e5b03934d03070880a2ec00d
+00100401023180701b38387a1e1a3e6d0d
+001004014162986887ac3c89621e5aad0d
+00100401809e206906dc3075761843ad0d
+00100401c28160794ef03cb4c8180c500f
+001004020245f06102d43c8f621866500f
+00100402420d9861417c38bcb61c2ecc0c
+0010040282a680612f6430953c1c3c910e
+00100402c2b47060a56c389f561a33520d
+0010040301bd6868c734388a941a5fb30d
+001004034246f078acf4306e921843e40f
+001004038239b0712d183c8c6c1a245d0c
+00100403c1c1f0717e483c86941856280e
+0010040401035078c4c83c8f841c33d70c
+001004044305a071812c3c71941827a80c
+00100404810a3868610834ba201c4b6f0f
+00100404c0b6d87881183858421a59c50f
+001004050246a060beec38cfa41c303e0d
+0010040541f528610b2438a852184b440d
+001004058112707902a8348a9818655b0d
+00100405c243c07983103081761c184b0e
+001004060258e071934c38dfa61a4b4b0e
+0010040641967879347838763c1e69390d
+00100406819a1870d3303835ec1e433d0c
+00100406c10cd870e50838d3b41e3ed10e
+00100407014d587904e834aa7a1e48270d
+001004074153606099543c57a81e56ae0f
+0010040782f94070b3083847be1a23240d
+00100407c34dd87143703893821c4e590f
+001004080159a87164d0388e741a5b360d
+00100408431da079052038775a1e57450c
+0010040881d64878445c3473aa185a510f
+00100408c21e4869c11c30a5661853b00c
+00100409029f18696cb030636c1e333f0e
+0010040941a9f078e50430a89e1e252b0e
+0010040982157870cb54348f4c1844d50f
+00100409c251f8789f7c34757c1e33b40e
+0010040a0222b86986d03857921c21cc0c
+0010040a429e4869531c345d601e3bd30f
+0010040a82227870fd143047601a3c5d0c
+0010040ac0d2087080f83c748a1e6a4a0e
+0010040b026530694b1c349a90183f210d
+0010040b41a5406904e030e97a1c39d80f
+0010040b807b087835703c8e781839c20d
+0010040bc16960710cd43c7fae0a61ca0e
+0010040c026e4868ece03046741e4e290f
+0010040c41bd4830d984349c921c4ad20c
+0010040c821d00787ab0348aa81a14d50d
+0010040cc0e17870f0b438507e1845450e
+0010040d008e6060f3143456b20830c20d
+0010040d438d387160c83037821c499d0f
+0010040d811d28287ec0387cc41e384f0f
+0010040dc356306924c034b79a1a3cc80e
+0010040e024648615058309774182fba0c
+0010040e41be18710e9c344c9208475e0d
+0010040e81eec871910c3c7f541a345b0d
+0010040ec1a2203124d8347bca185d4d0e
+0010040f026b4070d32c3c48621a244d0e
+0010040f41bec070deac309e241a15c70d
+0010040f81da287080c8383a560a3c320c
+0010040fc241f0611ce03085a41a32d80f
+001004100265c8313b583896a21e0fc00d
+001004104249186094f83486961e43b00c
+00100410819a4879132c3c96ce1e3c3e0d
+00100410c129a868d548302fd01c5a550f
+0010041103261078c6683c8eae1e49540d
+0010041141b9a8708fa43055161c5a880f
+001004118359587888b0305d9e1a44300d
+00100411c1724070b7c838b12a1a3ac90c
+0010041201ed686064a0347d761849c60c
+0010041242a8f860b5c030d1b01a54d30f
+00100412817570706cf0349f8c1c4dcb0c
+00100412c0baf06102e83492b41e53530c
+001004130139207155303c7b881e2ab80e
+0010041341f1706948e83871b41e19990f
+0010041381d608792f2038953c1a34610f
+00100413c126387148a43078541e513e0f
+0010041402127870e2f4306c741c47a60f
+00100414424e5871306c3c8b7a1c36bf0f
+0010041481328878891834366a1c40a70f
+00100414c171986967283891861a30e30e
+0010041501d53068f0b03c574a1e41360c
+00100415430d887931383451aa1c45250f
+0010041581ea6060f0443483981e364a0f
+00100415c2e6d878b92830b6861830d10d
+0010041601e2506146d0306c461834540d
+0010041641fe50695d9c3cabac1e43510c
+001004168149d0610684349d90184fd10c
+00100416c39d38693684384a8a1c36d00f
+0010041700be6871055830a4a81a20b00c
+001004174355086155943cc1801a44b90f
+0010041781ade069270830bf941a4b500f
+00100417c2ea0060a6b030ad7e1c385a0e
+0010041802830079027c3497941c3bc80e
+00100418420220605a4c38838c1845a00d
+0010041880e5806096cc34b89c1e39b40c
+01100418c139c07969203085a61e3f370f
+02a000000000001002190064001105a04e
+00100400034b28514988242f701430c40b
+00100400424470503d0c2c5188124c5509
+00100400805e1840ff0c2c4584123abf09
+00100400c2ad185932e020518e1235ad09
+00100401023180701b38387a1e1a3e6d0d
+001004014162986887ac3c89621e5aad0d
+00100401809e206906dc3075761843ad0d
+00100401c28160794ef03cb4c8180c500f
+001004020245f06102d43c8f621866500f
+00100402420d9861417c38bcb61c2ecc0c
+0010040282a680612f6430953c1c3c910e
+00100402c2b47060a56c389f561a33520d
+0010040301bd6868c734388a941a5fb30d
+001004034246f078acf4306e921843e40f
+001004038239b0712d183c8c6c1a245d0c
+00100403c1c1f0717e483c86941856280e
+0010040401035078c4c83c8f841c33d70c
+001004044305a071812c3c71941827a80c
+00100404810a3868610834ba201c4b6f0f
+00100404c0b6d87881183858421a59c50f
+001004050246a060beec38cfa41c303e0d
+0010040541f528610b2438a852184b440d
+001004058112707902a8348a9818655b0d
+00100405c243c07983103081761c184b0e
+001004060258e071934c38dfa61a4b4b0e
+0010040641967879347838763c1e69390d
+00100406819a1870d3303835ec1e433d0c
+00100406c10cd870e50838d3b41e3ed10e
+00100407014d587904e834aa7a1e48270d
+001004074153606099543c57a81e56ae0f
+0010040782f94070b3083847be1a23240d
+00100407c34dd87143703893821c4e590f
+001004080159a87164d0388e741a5b360d
+00100408431da079052038775a1e57450c
+0010040881d64878445c3473aa185a510f
+00100408c21e4869c11c30a5661853b00c
+00100409039ac8496cf4208f9c164ccb0a
+0010040941b638586904209588162a380a
+0010040981f990511d4424aa701040750b
+00100409c24ea058a16824806016392d0a
+0010040a021ae049e8e8287fbe14257208
+0010040a439df8498b6c24477a1649640b
+0010040a81fa68509530205a2a1252f508
+0010040ac102a050890c2c568616765a0a
+0010040b02812849332c247f9210472909
+0010040b423c504930d020f864141b4b0b
+0010040b8082a05813442cb45c10274509
+0010040bc211385146a02c93c41255500a
+0010040c03397848ae882028a81664b70b
+0010040c41390050e1702494d014503f08
+0010040c815d3058926024a78212186309
+0010040cc12dc050c4b028765a1049400a
+0010040d0052d840c2c82477981043b209
+0010040d437598511b28201d821432160b
+0010040d819d58487d142887c81621c40b
+0010040dc3327048cd0424c58812473c0a
+0010040e03669841de6820ba881039a308
+0010040e420a88514064246a80102e6a09
+0010040e8122805195142c866e1234e809
+0010040ec091885136b02495d0104db80a
+0010040f01ebc8511b042c53681229b50a
+0010040f429ed85122c020711e121bc109
+0010040f813dd850689028514a123fbb08
+0010040fc26a90415f4c20a0821227590b
+0010041002b18051833428bda216043c09
+0010041042b10840ccc8248490163ab408
+0010041081698858db142ca3bc16544f09
+00100410c0dd7048af202043c81457750b
+0010041103261078c6683c8eae1e49540d
+0010041141b9a8708fa43055161c5a880f
+001004118359587888b0305d9e1a44300d
+00100411c1724070b7c838b12a1a3ac90c
+0010041201ed686064a0347d761849c60c
+0010041242a8f860b5c030d1b01a54d30f
+00100412817570706cf0349f8c1c4dcb0c
+00100412c0baf06102e83492b41e53530c
+001004130139207155303c7b881e2ab80e
+0010041341f1706948e83871b41e19990f
+0010041381d608792f2038953c1a34610f
+00100413c126387148a43078541e513e0f
+0010041402127870e2f4306c741c47a60f
+00100414424e5871306c3c8b7a1c36bf0f
+0010041481328878891834366a1c40a70f
+00100414c171986967283891861a30e30e
+0010041501d53068f0b03c574a1e41360c
+00100415430d887931383451aa1c45250f
+0010041581ea6060f0443483981e364a0f
+00100415c2e6d878b92830b6861830d10d
+0010041601e2506146d0306c461834540d
+0010041641fe50695d9c3cabac1e43510c
+001004168149d0610684349d90184fd10c
+00100416c39d38693684384a8a1c36d00f
+0010041700be6871055830a4a81a20b00c
+001004174355086155943cc1801a44b90f
+0010041781ade069270830bf941a4b500f
+00100417c2ea0060a6b030ad7e1c385a0e
+0010041802830079027c3497941c3bc80e
+00100418420220605a4c38838c1845a00d
+0010041880e5806096cc34b89c1e39b40c
+01100418c139c07969203085a61e3f370f
+02a000000000001002190064001573d475
+00100400036648314fac3424720c31330f
+0010040042649030c6b43c83740a52c30d
+001004008046082102d03c4f960a35c40d
+00100400c2e5b03934d03070880a2ec00d
+00100401023180701b38387a1e1a3e6d0d
+001004014162986887ac3c89621e5aad0d
+00100401809e206906dc3075761843ad0d
+00100401c28160794ef03cb4c8180c500f
+001004020245f06102d43c8f621866500f
+00100402420d9861417c38bcb61c2ecc0c
+0010040282a680612f6430953c1c3c910e
+00100402c2b47060a56c389f561a33520d
+0010040301bd6868c734388a941a5fb30d
+001004034246f078acf4306e921843e40f
+001004038239b0712d183c8c6c1a245d0c
+00100403c1c1f0717e483c86941856280e
+0010040401035078c4c83c8f841c33d70c
+001004044305a071812c3c71941827a80c
+00100404810a3868610834ba201c4b6f0f
+00100404c0b6d87881183858421a59c50f
+001004050246a060beec38cfa41c303e0d
+0010040541f528610b2438a852184b440d
+001004058112707902a8348a9818655b0d
+00100405c243c07983103081761c184b0e
+001004060258e071934c38dfa61a4b4b0e
+0010040641967879347838763c1e69390d
+00100406819a1870d3303835ec1e433d0c
+00100406c10cd870e50838d3b41e3ed10e
+00100407014d587904e834aa7a1e48270d
+001004074153606099543c57a81e56ae0f
+0010040782f94070b3083847be1a23240d
+00100407c34dd87143703893821c4e590f
+001004080159a87164d0388e741a5b360d
+00100408431da079052038775a1e57450c
+0010040881d64878445c3473aa185a510f
+00100408c21e4869c11c30a5661853b00c
+00100409029f18696cb030636c1e333f0e
+0010040941a9f078e50430a89e1e252b0e
+0010040982157870cb54348f4c1844d50f
+00100409c251f8789f7c34757c1e33b40e
+0010040a0222b86986d03857921c21cc0c
+0010040a429e4869531c345d601e3bd30f
+0010040a82227870fd143047601a3c5d0c
+0010040ac0d2087080f83c748a1e6a4a0e
+0010040b026530694b1c349a90183f210d
+0010040b41a5406904e030e97a1c39d80f
+0010040b807b087835703c8e781839c20d
+0010040bc16960710cd43c7fae0a61ca0e
+0010040c026e4868ece03046741e4e290f
+0010040c41bd4830d984349c921c4ad20c
+0010040c821d00787ab0348aa81a14d50d
+0010040cc0e17870f0b438507e1845450e
+0010040d008e6060f3143456b20830c20d
+0010040d438d387160c83037821c499d0f
+0010040d811d28287ec0387cc41e384f0f
+0010040dc356306924c034b79a1a3cc80e
+0010040e024648615058309774182fba0c
+0010040e41be18710e9c344c9208475e0d
+0010040e81eec871910c3c7f541a345b0d
+0010040ec1a2203124d8347bca185d4d0e
+0010040f026b4070d32c3c48621a244d0e
+0010040f41bec070deac309e241a15c70d
+0010040f81da287080c8383a560a3c320c
+0010040fc241f0611ce03085a41a32d80f
+001004100265c8313b583896a21e0fc00d
+001004104249186094f83486961e43b00c
+00100410819a4879132c3c96ce1e3c3e0d
+00100410c129a868d548302fd01c5a550f
+0010041103261078c6683c8eae1e49540d
+0010041141b9a8708fa43055161c5a880f
+001004118359587888b0305d9e1a44300d
+00100411c1724070b7c838b12a1a3ac90c
+0010041201ed686064a0347d761849c60c
+0010041242a8f860b5c030d1b01a54d30f
+00100412817570706cf0349f8c1c4dcb0c
+00100412c0baf06102e83492b41e53530c
+001004130139207155303c7b881e2ab80e
+0010041341f1706948e83871b41e19990f
+0010041381d608792f2038953c1a34610f
+00100413c126387148a43078541e513e0f
+0010041402127870e2f4306c741c47a60f
+00100414424e5871306c3c8b7a1c36bf0f
+0010041481328878891834366a1c40a70f
+00100414c171986967283891861a30e30e
+0010041501d53068f0b03c574a1e41360c
+00100415430d887931383451aa1c45250f
+0010041581ea6060f0443483981e364a0f
+00100415c2e6d878b92830b6861830d10d
+0010041601e2506146d0306c461834540d
+0010041641fe50695d9c3cabac1e43510c
+001004168149d0610684349d90184fd10c
+00100416c39d38693684384a8a1c36d00f
+0010041700be6871055830a4a81a20b00c
+001004174355086155943cc1801a44b90f
+0010041781ade069270830bf941a4b500f
+00100417c2ea0060a6b030ad7e1c385a0e
+0010041802830079027c3497941c3bc80e
+00100418420220605a4c38838c1845a00d
+0010041880e5806096cc34b89c1e39b40c
+01100418c139c07969203085a61e3f370f

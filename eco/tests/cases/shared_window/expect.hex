@@ -1,0 +1,229 @@
+00000000000000000000000000000000e4
+02a0000000000031080640190016cce025
+0010040002a5e119a0c08c53604029b020
+001004004281a91124d88cad644037d722
+00100400821229092eb48479a844324220
+00100400c1d56119452884a780462bc222
+0010040101e24908e73c886b82463ac222
+0010040142a9c91918f48063b6403f3621
+001004018181e110c9308c82a2423eaf20
+00100401c2597910a318847a9a4240c720
+0010040202099908d75884889e462e4523
+0010040241ae89190ec880689442485a20
+00100402823a390906d8808c564031c521
+00100402c2f57108b6ec8c71884446c523
+00100403025a8110d334846a8040374321
+0010040342ce71095ec48873984035bb23
+001004038236610130fc84737a40313422
+00100403c261b9192b3088928240304023
+0010040401518900feb48c4aae44304c23
+0010040442e60918c6ec8c7c7a42444d22
+0010040481bdf1112b5480909044383a23
+00100404c1f2d90902f48485aa4030b521
+00100405014a3908cb0c809f864045b123
+001004054231d118c8e0849372464fb721
+00100405815e311140e48c69b04446ac23
+00100405c2e28918df3c8c86ac40363e23
+0110040601ce2908a14c8466a84435bf21
+02a00000000000310419006400137a7000
+0010040002318898cad44c36982026c213
+00100400417270815ca84459a820294c09
+00100400822178515ad4486c622048bf13
+00100400c1a6608884cc40694a2051be13
+0010040101b6908113304cbbba2635bc13
+00100401425e588109404c8e98221f2810
+00100401819ea08107304c6042263ba611
+00100401c20e209908fc4099aa20105612
+0010040201f5b080f5484060a4223faf12
+0010040242aef899134c44a97e26363713
+00100402815b48814248444cd222223b10
+00100402c288e09882744855a024422e12
+0010040301b26898fb04441eaa22314c13
+0010040342bd808916bc40ba70244d5610
+0010040381598898ed044c947026471b11
+00100403c232008128f4483b72203ebf11
+001004040249f08923384c7486224aa712
+0010040441b608997ea4408d62203aa611
+0010040481990898b518445b6e244ab913
+00100404c17dc8811104444eb2223fa111
+00100405024108914f004c466e26495513
+001004054306888948d44cb67e22304610
+0010040580b6988122904c91982038c111
+00100405c1a1d08098e440b5aa20384112
+001004060252489158d048af8024254511
+0010040642c12088dadc44c04c26145013
+001004068246288900a44084ca264b4511
+00100406c1755880a8ec4456c22037cb11
+001004070139e8b14b305849922e2b3116
+00100407419678b0fec05c9f642c5eb815
+0010040781e290b93ed858baa62a40d815
+00100407c136b0b10d085073b228223d16
+0010040801d658b8c6fc54a7a6283fa215
+00100408414e18a91ee45c5f582e322617
+0010040881c670a95b1c509aa428474417
+00100408c229c8a11d0850759c2e3d5715
+00100409036148b0c5545491722e46ce14
+0010040941ce90a8d49858787e2839c814
+001004098165d0a0fcf854c8842c36a916
+00100409c25140a8eb5c509b802c345217
+0010040a019920a8f8e45c65ca2e4dbe17
+0010040a428240a0c6e850b0942841d016
+0010040a825168a9151454b9a22c27ca16
+0010040ac2b6b0a920c854837c2e312f16
+0010040b016688a93f1c50b07e2a4db914
+0010040b4192a8a916ec5ca6742a5a3f15
+0010040b825588a0bedc5046702a3a4916
+0010040bc201e8a0fae45ca17e28223714
+0010040c025590a0eacc5c777428454814
+0010040c417560b0df5c5852702e3e4a14
+0010040c8119a0b0f7005cae602c393d14
+0010040cc22a68a10108507d9a2e22d216
+0010040d027998b120f45085762a4eb714
+0010040d4232a8a89728589ac22824d814
+0010040d821a88a8b8e45077a82a45ad15
+0010040dc0e118b94b2c547c902c5c1f17
+0010040e022ec0b93d3454737e2a403b15
+0010040e4105f8b940b05c955a284dd816
+0010040e824e88b89ab454688e283db417
+0010040ec31590b108dc5c508e2a26cc16
+0010040f023270a0832050ada82a21a915
+0010040f421da0a0cd285080b62e45b516
+0010040f824518b112e0589e902c253816
+0010040fc209a0b904f85c42782e33b515
+00100410025558a138e45c8e7028484716
+00100410420aa8b1356c545ea42e431817
+0010041081d0f0b121405084a02a34d616
+00100410c1bdd8a8e9405498382c37be14
+0010041102deb8b93d005499682e385415
+0010041141fe78b9192c5c68842a543815
+00100411820a48b8b49058bb8c2a404215
+00100411c1d2f8a888985094722c1cc716
+00100412027e28b0ab205477482e253e16
+001004124255d8b922dc507d602a4a3c15
+0010041281e288b92cc85056a828253915
+00100412c17a88a93304548388283e4314
+0010041301f1d8b139745c72902e48d317
+0010041341be70b1192050b18e284bc216
+00100413821b08b8fae85c81742e36cd15
+00100413c27570a1276058994c2c573e16
+00100414029e30b8ae9c5471942e35bd15
+00100414426e00a0fa9c585c842c3d4516
+0010041482a1c8b8feb85498582a3a4217
+00100414c16df0a0d11c589b9828554516
+0010041501f648b926ac589da42e4b4b15
+00100415427200a0dd3058473e2e34bf16
+0010041581a1a8b13cbc5872862e4fb314
+00100415c24240a9a7385065922c583716
+0010041600e588a90a7c585978283bd117
+00100416426540a0b8dc587cd02e4c3814
+0010041681f260a1792858688e2a394416
+00100416c299a8a944d05494842845bc14
+00100417026660b8d5145482622a2ebc17
+00100417422240b0b530588e60283b3315
+0010041781dde0b0e0ac5085ba2a39bf15
+00100417c2aa00a082dc54628c284e5515
+001004180201d0a8faa854b26e28463715
+00100418423680b93114549f8a2e374e17
+00100418817f08a981205865a22a473e17
+01100418c2dde0b8fd2c5c748c2a354516
+02a00000000000300719006400133ecfcf
+00100400022648f8e7287c6994382c491f
+00100400427a50e0d970748b823837d51d
+00100400826e38f068f0588da63836ae1f
+00100400c1e5a8e94ae4704888385aca1f
+0010040101f600e11f507c7bae3e16b21f
+00100401424e10e105007c66843a39361c
+001004018242d0e138bc7c3c8c3e2f2b1d
+00100401c0d658f8f6a4507d583848c71e
+0010040201e210e107787066683a47451e
+00100402415508f93308746c903e2f4c1f
+00100402824590e138d07490803a45dd1c
+00100402c11270f8d30078538e3c46bb1e
+00100403026270f8f3287479983a3dda1f
+00100403421e80e8f720705e723c34b11c
+0010040381d588f90ad87c4c563e42c01d
+00100403c23dd0e110f07887923843b01d
+00100404023628e8f7007c82a63a41491e
+0010040441be70f98340706c8c384ae01d
+00100404831ef8f8f31074b07e3c332e1f
+00100404c1d298e0c9647456903a4c321d
+0010040501f601114d0c8c66a84628d223
+001004054215a10908fc8c96984243b420
+001004058201d1011ee08c88844055a621
+00100405c291410141388092b240393122
+001004060200d110d15088a272444c4121
+0010040641167108e8ec847b544642c723
+00100406818a69091cdc80687a4648cc21
+00100406c2465100c670846080402bc221
+001004070219a9116b0c88a06c4634b122
+0010040742316110f5448c784e44464a21
+0010040781c9f1191f18887194425bde21
+00100407c1f1791136e8806a644044b222
+001004080115e9192cd084687e404ebe21
+00100408423e0908bce48c6978464b3623
+0010040881a6090950f08094424050b023
+00100408c22a0100dcbc80879446422f21
+0010040901a2591166c0848ba4464ada20
+0010040941c91108d29c888ea440332c20
+001004098151790133408495904440c422
+00100409c1fd6108d0ec80856e444bbc23
+0010040a02623108c79c8c7a8046404623
+0010040a41ad7100f52c809e9a4039c622
+0010040a822e810914a4847b824445c822
+0010040ac20df9090720848a9a46404722
+0010040b01a30909232480955842354120
+0010040b41e54908e93c8c6a76423db421
+0010040b821e1900ced880967a425bcf22
+0010040bc1924101209c8c7e784046bf20
+0010040c021ec10148f08c968e4036ca20
+0010040c41d63910cf2088407c46393020
+0010040c81c61910f0808c906844444020
+0010040cc212c90118a4805b5a4641c022
+0010040d02059110d6d480b46842353e20
+0010040d422a0908d100888036403a4420
+0010040d829e8108e4b480865a42424021
+0010040dc1c62118f8f884708a444d4123
+0010040e0271b918fce484728e42434421
+0010040e4206591926d88c9b9e4043b922
+0010040e81e21118eadc84834e404a4a23
+0010040ec2359911167c8c833e42384522
+0010040f01861100ff2c80696442524d21
+0010040f41ba51009170808b9846402d22
+0010040f81b1d110951c88897444453d22
+0010040fc1de2918e4b88ca3aa4643a821
+00100410022e11012ce08c88644051b522
+001004104295d910fb0884b08e4629b623
+0010041081a24910c8d480985c4252bf22
+00100410c21d99091f388474a24434b620
+001004110256b9191d0884808e46515021
+0010041142020918e5108c819a42324a21
+0010041182316918eee4888a7c42475921
+00100411c1e5f909136c806676442bba22
+001004120195f910e8b484745846302722
+00100412424e7118d8f480aa8a4250c421
+0010041282917118c0bc806376404f4821
+00100412c29251090ef084889e4049a920
+0010041301d53110d9408c545246303523
+00100413424179113cf8805d824042bc22
+0010041380969118a1348c4f82463e3821
+00100413c21e790140b088727444355e22
+001004140209c91942a8844a984620cb21
+0010041441ba8900f4dc88867a4438b822
+0010041482056918c34c848b6a42372c23
+00100414c1e621009af8888b6a40374a22
+001004150119d118d098889e9a4641c921
+0010041541a27100e0e88864bc4644cc22
+001004158211d91120e088ab864646c520
+00100415c21dd908ef508083684444c522
+00100416029b0909770c88a98c4039bc23
+00100416420a59009cf488bd98463f4b20
+00100416825a090106e0889c6c423dc722
+00100416c171e108faf0845e8240302c20
+001004170266191944cc847986422fb323
+00100417420629110ae8889250404bb621
+001004178105111118ec80503e42354221
+00100417c21a0100fd74849ba240534221
+0010041801cdc9091370845b9a40444021
+0010041841f24118ecd4846444464d3223
+00100418820651091aac88568442313d23
+01100418c141b91936c48c996c423f3122
