@@ -44,7 +44,7 @@ checks-ccs_top: scan-shift-ccs_top flat-timing targets-ccs_top
 # Bad inputs of each level, defined with their checks below
 BAD_ENGINE := scan_broken scan_unparsed scan_missing targets_missing
 BAD_TOP    := scan_crossed flat_unlinked flat_partial_spef flat_unparsed_spef flat_missing_spef \
-              targets_bad targets_unparsed
+              targets_bad targets_trace targets_unparsed
 .PHONY: $(addprefix bad-,$(BAD_ENGINE) $(BAD_TOP))
 
 checks-bad-fold_engine: $(addprefix bad-,$(BAD_ENGINE))
@@ -326,6 +326,10 @@ targets:
 bad-targets_bad:
 	$(call expect_failure,targets_bad,targets-ccs_top,TARGETS_EDIT=tests/cases/targets_bad/edit.tcl,\
 	    Channel u_eng0 to u_eng1 +1[3-9]\.[0-9]+ um .*FAIL|Trace bus latency .*FAIL|SLVT share. ccs_top .*FAIL)
+
+bad-targets_trace:
+	$(call expect_failure,targets_trace,targets-ccs_top,TARGETS_EDIT=tests/cases/targets_trace/edit.tcl,\
+	    Trace bus latency +2 of 257 bits off .*FAIL|trc_out_data.40. after 1 cycle|trc_out_data.197. after 3 cycles)
 
 bad-targets_unparsed:
 	$(call expect_failure,targets_unparsed,targets-ccs_top,\

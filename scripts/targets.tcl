@@ -164,20 +164,22 @@ if {$step eq "top"} {
     # Trace bus latency
     # ------------------------------------------------------------------------
 
-    # Register stages on every path from each trace input to the outputs,
-    # in functional mode: flops are entered by D only, and the clock gates'
-    # enables end a path.
+    # Register stages from each trace input to the outputs that it reaches
+    # with scan_en low. A flop is entered by D alone, the pin that scan_en
+    # low selects, and a clock gate ends a path, so the count does not rest
+    # on a station having a gate. The scan outputs are left out, because
+    # the last flop of a chain drives one beside its functional load.
     proc stages_from {bterm} {
         set reached {}
-        set queue [list [list [$bterm getNet] 0]]
+        set queue [list [list [$bterm getNet] 0 {}]]
         set seen {}
         while {[llength $queue]} {
             set queue [lassign $queue item]
-            lassign $item net stages
+            lassign $item net stages registers
             if {[dict exists $seen "$net $stages"] || $stages > 4} continue
             dict set seen "$net $stages" 1
             foreach port [$net getBTerms] {
-                if {[$port getIoType] eq "OUTPUT"} {
+                if {[$port getIoType] eq "OUTPUT" && ![string match scan_* [$port getName]]} {
                     dict lappend reached [$port getName] $stages
                 }
             }
@@ -192,13 +194,19 @@ if {$step eq "top"} {
                 }
                 if {[string match ICG* $master]} continue
                 set next $stages
+                set path $registers
+
+                # A flop whose own output returns to its D through a
+                # multiplexer is a load enable in place of a gate. That loop
+                # holds the value and adds no stage, so it is dropped.
                 if {[regexp {^(DFF|SDF)} $master]} {
-                    if {$pin ne "D"} continue
+                    if {$pin ne "D" || $inst in $registers} continue
                     incr next
+                    lappend path $inst
                 }
                 foreach output [$inst getITerms] {
                     if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                        lappend queue [list [$output getNet] $next]
+                        lappend queue [list [$output getNet] $next $path]
                     }
                 }
             }
@@ -216,14 +224,18 @@ if {$step eq "top"} {
         if {[dict keys $reached] ne [list $expected] || [lsort -unique [dict get $reached $expected]] ne $trace_cycles} {
             set ends {}
             dict for {end cycles} $reached {
-                lappend ends "$end after [join [lsort -unique $cycles] { or }] cycles"
+                set cycles [lsort -integer -unique $cycles]
+                lappend ends "$end after [join $cycles { or }] cycle[expr {$cycles eq 1 ? "" : "s"}]"
+            }
+            if {![llength $ends]} {
+                lappend ends "no output"
             }
             lappend wrong "$name reaches [join $ends {, }]"
         }
     }
     row "Trace bus latency" [expr {$bits && ![llength $wrong] ? "$trace_cycles cycles" : "[llength $wrong] of $bits bits off"}] \
         "exactly $trace_cycles cycles" [expr {$bits == 257 && ![llength $wrong]}] \
-        [expr {[llength $wrong] ? [lindex $wrong 0] : "$bits of 257 bits, trc_in to trc_out"}]
+        [expr {[llength $wrong] ? [join [lrange $wrong 0 2] {; }] : "$bits of 257 bits, trc_in to trc_out, scan ports left out"}]
 
     write_rows
     exit
