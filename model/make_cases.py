@@ -1224,6 +1224,7 @@ BAD_INPUTS = (
     ("flat_unparsed_spef", "Flat timing",      "Partition SPEF with a capacitance that does not parse in every net"),
     ("targets_bad",        "Targets, top",     "Wide channel, a trace bit around the stations and an SLVT-heavy top"),
     ("targets_unparsed",   "Targets, top",     "Top SPEF that does not parse"),
+    ("targets_trace",      "Targets, top",     "Trace bit 40 past station 1 and bit 197 through three stages"),
 )
 
 
