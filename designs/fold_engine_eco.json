@@ -1,0 +1,100 @@
+{
+  "top": "fold_engine",
+  "files": [
+    "build/eco/rtl/common/clock_gate.sv",
+    "build/eco/rtl/common/sram_128x64.sv",
+    "build/eco/rtl/common/sram_256x128.sv",
+    "build/eco/rtl/common/sram_256x34.sv",
+    "build/eco/rtl/engine/fold_accumulator.sv",
+    "build/eco/rtl/engine/fold_accumulator_update.sv",
+    "build/eco/rtl/engine/fold_adapter_matcher.sv",
+    "build/eco/rtl/engine/fold_band.sv",
+    "build/eco/rtl/engine/fold_band_cell.sv",
+    "build/eco/rtl/engine/fold_band_minimum.sv",
+    "build/eco/rtl/engine/fold_beat_queue.sv",
+    "build/eco/rtl/engine/fold_emitter.sv",
+    "build/eco/rtl/engine/fold_emitter_lane.sv",
+    "build/eco/rtl/engine/fold_engine.sv",
+    "build/eco/rtl/engine/fold_front.sv",
+    "build/eco/rtl/engine/fold_front_control.sv",
+    "build/eco/rtl/engine/fold_front_ingress.sv",
+    "build/eco/rtl/engine/fold_front_writer.sv",
+    "build/eco/rtl/engine/fold_pass_buffer.sv",
+    "build/eco/rtl/engine/fold_pass_buffer_reader.sv",
+    "build/eco/rtl/engine/fold_template_store.sv",
+    "build/eco/rtl/engine/fold_walker.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.909,
+      "target_ns": 0.909
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "ccs_tb",
+    "files": [
+      "build/eco/rtl/common/sram_256x256.sv",
+      "build/eco/rtl/top/ccs_counters.sv",
+      "build/eco/rtl/top/ccs_dispatcher.sv",
+      "build/eco/rtl/top/ccs_ingress.sv",
+      "build/eco/rtl/top/ccs_packer.sv",
+      "build/eco/rtl/top/ccs_packer_queue.sv",
+      "build/eco/rtl/top/ccs_regfile.sv",
+      "build/eco/rtl/top/ccs_stream_port.sv",
+      "build/eco/rtl/top/ccs_top.sv",
+      "build/eco/rtl/top/ccs_trace_station.sv",
+      "tb/ccs_tb.sv",
+      "tb/ccs_tb_stream.sv",
+      "tb/ccs_tb_trace.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=inserts400",
+      "+test=inserts2000",
+      "+test=errors",
+      "+test=core_reset",
+      "+test=axi_reset",
+      "+test=resets",
+      "+test=limits",
+      "+test=registers",
+      "+test=trace",
+      "+test=drain",
+      "+test=hazards"
+    ],
+    "instance": "dut.u_eng0"
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/ccs_model.py",
+  "macros": [
+    "fakeram_256x128",
+    "fakeram7_256x34",
+    "fakeram7_128x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/fold_engine/setup.tcl",
+    "sdc": [
+      "constraints/fold_engine.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
