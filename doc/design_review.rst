@@ -16,7 +16,8 @@ case. Findings R1 to R16 were fixed in the plan and carried into the
 specification *Monsaraz-CCS circular-consensus read folder*. The
 specification was then reviewed in the same way, which gave findings P1
 to P8. A second review of the plan after the RTL freeze gave cases S1 to
-S6.
+S6, and a review of the plan of changes for closure gave findings C1 to
+C10 (section 6).
 
 A finding is serious when it gives wrong results, a hang or a missed
 target in ordinary traffic, moderate when it does so in rarer traffic or
@@ -240,3 +241,154 @@ the band down by at most one row. The walker of the previous window may
 still hold its own rows, so the band can wait for it, but it cannot wait
 for its own walk. The bound therefore needs the pass buffer to hold no
 adapter or dropped call between the rows of one window (P8).
+
+6. Review of the closure plan
+=============================
+
+The plan of changes for closure (*Monsaraz-CCS read folder floorplan and
+clocking*, section 7) was checked against the specification's limits by
+working concrete cases through it. The cases use the routed databases,
+parasitics, partition views and sign-off results of runs fe-24 and top-24,
+which were read and not changed. Section numbers in the table refer to
+that document. No flow stage or sign-off run was made for this review,
+and none of the fixes below is built.
+
+A finding is high when the plan as written cannot be built or misses a
+locked limit, medium when it would mislead a check or a record, and low
+when the plan holds and only a figure or a detail changes.
+
+The following table gives each finding with its proposed fix and the run
+that is to cover it.
+
+==== ======================================== ========= ====================================== ================================
+Id   Failing case                             Severity  Proposed fix                           Covered by
+==== ======================================== ========= ====================================== ================================
+C1   Run top-24 has no row in either channel. high      The top keeps its channel rows before  Row and end cap counts in the
+     The tap command's minimum row width of             the grid is built, with a minimum row  pdn stage's log (2,742 rows and
+     14 um removes every channel row (10.82             width below 9.7 um for the tap         5,484 end caps), and sign-off's
+     um less two 0.54 um halos, 9.74 um). The           command, so that each of the 1,296     placement check on top-25.
+     pdn log counts 1,446 rows before and               channel rows gets two end caps and
+     after the cut and 2,892 end caps, and              rails joined to the channel's four M5
+     the DEF has no row between the                     straps. The blockage stays until
+     partitions. No M1 or M2 rail is built              repair. At 0.10 um2 a BUFx4, the 447
+     there either, so opening the blockage              repeaters fill 2.7% of the north
+     before repair finds no site for the                channel's 1,705 um2 of rows.
+     repeaters of section 7.2.
+C2   Pins at the channel's north end. The     low       None needed for the counts. ``clk``    Sign-off's routing check on
+     channel holds 226 M5 and 169 M7 tracks,            and ``aclk`` take M5 tracks clear of   top-25, and the pin positions in
+     of which the straps block 19 and 22. The           the M5 straps (x 180.60 to 180.91 and  the floorplan stage's log.
+     flow's pin procedure puts the 75 M5 pins           186.00 to 186.31), so that their wires
+     0.144 or 0.192 um apart and the 74 M7              need no step.
+     pins 0.128 or 0.192 um apart, each on a
+     track of its own. 16 pins (6 on M5, 10
+     on M7) stand over a strap and must step
+     aside in the 2.5 um between the straps'
+     ends (y 392.00) and the pins. One is
+     ``clk``, because the channel's VDD M7
+     strap stands at its centre (x 182.27 to
+     182.82). In run top-24 the clock came
+     down 176.8 um of M5.
+C3   Repeater spacing on the extracted RC. In low       None needed. The wire figures of       Sign-off's electrical check on
+     run top-24 the router took the north               section 7.2 name M3 as the worst       the routed top-25 (slew at SS).
+     wires down on M3. ``scan_in[5]`` ran               layer.
+     175.5 of 184.6 um on M3 with 5,744 ohm
+     and 26.8 fF (31 ohm/um), against 19.4
+     ohm/um for ``clk`` on M5 and 13.2 for
+     ``rst_n`` on M7. Unbuffered, that wire
+     reached 346 ps at its first cell
+     (``hold14495/A``) for an Elmore delay of
+     120 ps. A 60 um segment of M3 is 1.9
+     kohm and 12 fF, an Elmore delay of 12
+     ps, and at the worst ratio of run top-24
+     (970 ps for 222 ps at ``input174/A``)
+     its slew stays below 60 ps.
+C4   Budgets of the north ports. Scan and     low       None needed. Note that the AXI4-Lite   Sign-off's setup, output_setup
+     reset inputs keep 909 - 364 - 27 = 518             inputs pass logic before their first   and port_skew items on top-25.
+     ps less setup, and a port buffer, three            register, so their slack follows the
+     repeaters and 175 um of M3 take about              port wire.
+     180 ps. The worst AXI4-Lite path of run
+     top-24 (``s_axil_araddr[9]`` through the
+     read decode into
+     ``u_regfile.s_axil_rdata[6]_reg``) met
+     by 21.1 ps with 339 ps in its unbuffered
+     port wire and first buffer, which
+     repeaters bring to about 180 ps. The
+     scan input stages then need no late
+     clock, which takes 40 ps off the 54.8 ps
+     port skew.
+C5   Static drop of the top's share with the  high      Denser top straps, derived in the      Sign-off's ir check on top-25,
+     grid of section 7.4. A resistive model             floorplan document before the run. In  and the partition's own drop on
+     of the VSS net (partition M6 pins, M7,             the same model, M8 and M9 at a pitch   its new supply points (1%).
+     M8 and M9 straps and their vias at                 of 10.8 um a net give 15.1 mV at 1.6
+     sign-off's sheet and cut resistances,              um and 12.7 mV (1.8%) at 2.0 um, the
+     63.3 mW a partition spread along its               widest that the rules allow.
+     pins, 28 mW on the spine and east
+     column, the configuration's 225 bump
+     points) gives 27.8 mV (4.0%) at the
+     worst M6 to M7 join and 21.3 mV (3.0%)
+     on M9, against 14 mV for 2%. The same
+     model gives 33.6 mV for the grid of run
+     top-24, where sign-off measured 49.7 mV,
+     so it reads about a third low.
+C6   The spine's two outermost VSS rails (y   high      Both rails are joined to every spine   Sign-off's ir check on top-25,
+     177.66 and 217.08) reach M5 at 13 places           M5 strap, for example by ending the    with the cells of rows 177.66
+     only (x 2.46, 180.66, 186.06 and the               VSS straps on the rails instead of at  and 217.08 read from its voltage
+     east column), because the spine's VSS M5           the halo, or their rows are left       file.
+     straps stop short of them (y 178.18 to             empty.
+     216.56). In run top-24 a cell on the
+     upper rail 54 um from its nearest join
+     (``input177`` at 126.8, 217.1) dropped
+     24.6 mV (3.5%). The lower rail's row
+     reached 9.6 mV and the other spine rows
+     at most 5.8 mV. Section 7.4 keeps the
+     spine's grid, so the miss stays.
+C7   Section 7.4 lets an own drop check stand medium    The stand-in is dropped. Sign-off's ir Sign-off's ir check on top-25.
+     in where sign-off feeds a partition's              check gives the only drop figure of
+     whole current at one node. It does not.            the top, and a miss stays listed with
+     In run top-24 the 90 mA of ``u_eng1`` on           its figure.
+     VSS enter through 1,280 M6 to M7 via
+     resistors, none above 1.63 mA, and its
+     M6 pin segments carry at most 3.2 mA. An
+     own drop check would also copy
+     sign-off's ir check, which the project
+     may not do.
+C8   The M7 straps and joins over the         low       None needed, apart from the count of   Sign-off's drc and grid checks
+     partitions. The partition's M6 pins run            columns and rows. The partition grid   on top-25.
+     from x 1.08 to 173.88 in its own frame,            keeps no direct M6 to M9 join, whose
+     so every M7 strap over it crosses all 64           bar cuts 34 nm apart gave the V6 and
+     pins in each orientation. That gives 16            M7 width markers of run top-24.
+     columns by 32 rows, 512 joins a net (the
+     section gives 32 columns by 16 rows). A
+     join of 0.544 by 0.288 um takes 3 by 2
+     cuts at 0.34 by 0.08 um, 48 nm apart
+     against 45 nm, and 0.544 um is below the
+     640 nm M7 maximum and an odd multiple of
+     32 nm. The straps block 22 of 169 M7
+     tracks in 10.8 um (13%).
+C9   The drc check of run top-24 ran on 336   medium    The top's drc also runs with further   Sign-off's drc on top-25 with
+     of the die's 1,680 windows, so its 8,685           seeds, its record gives the number of  further seeds.
+     V6 markers stand for about five times as           windows checked, and the open item
+     many. They lie over all four partitions            states where the markers lie.
+     (y 7.6 to 391.6), not only along their
+     north edges as the open item states. One
+     sample does not show every strap end,
+     such as the 22 M8 length markers at x
+     176.65, where a VSS M9 strap straddles
+     the east edge of ``u_eng0``.
+C10  ``clk`` and ``aclk`` run 175 um down the low       Both clock wires get a non-default     None. The spacing can be read
+     channel between signal wires at the                rule of double spacing from their pins from the routed DEF of top-25,
+     minimum spacing of their layer, with a             to their root buffers.                 and the coupling stays
+     mean pin pitch of 0.0725 um. OpenSTA                                                      unanalysed.
+     does not analyse crosstalk, so no check
+     of sign-off sees the coupling on the two
+     clock wires.
+==== ======================================== ========= ====================================== ================================
+
+The figures of C2 and C8 were counted from the technology LEF, the
+partition's LEF and the routed DEF of run top-24, with the pin positions
+of C2 computed by the flow's own pin procedure and the kit's track
+offsets. The wire figures of C3 and C4 are Elmore delays computed from
+the parasitics of run top-24, not timing runs. The drop figures of C5
+come from a resistive model of the VSS net alone, solved outside the
+flow, and are estimates. They leave out the M1 to M5 grid and the
+spine's rails, so C6 rests on sign-off's own voltage file of run top-24.
