@@ -499,7 +499,9 @@ Case               Limit Wells Packets Dropped Changed Check
 ================== ===== ===== ======= ======= ======= ==================================================
 
 *Limit* is the limit of the case's first wells. Packets marked optional
-in brackets belong to wells in flight at a core reset.
+in brackets belong to wells in flight at a core reset. The runs of these
+cases on both designs are recorded in *Testbench runs of the
+edit-distance limit*.
 
 2. Frozen cases
 ===============
