@@ -17,7 +17,7 @@ sys.path.insert(0, os.path.join(ROOT, "model"))
 
 import ccs_model as model
 import make_cases as frozen
-from make_cases import ADAPTER, ADAPTER_LIMIT, BAND_WIDTH, complement, encode, exact_well, expect
+from make_cases import ADAPTER, ADAPTER_LIMIT, BAND_WIDTH, complement, exact_well, expect
 
 # ============================================================================
 # Settings
