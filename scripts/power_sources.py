@@ -4,10 +4,10 @@
 # ============================================================================
 """Print the [power] sources of a level's sign-off configuration.
 
-partition: the via stacks where the top's M9 straps meet the partition's M6
-supply pins, in the partition's own coordinates (instance u_eng0, R0).
-top: the chip's power bumps over the block, as points on the M9 straps
-under each bump's pad.
+partition: the via arrays where the top's M7 straps cross the partition's
+M6 supply pins, in the partition's own coordinates (instance u_eng0, R0).
+top: the chip's power bumps over the block, as points along every M9 strap
+of the bump's net under its pad.
 
 The straps are read from the top's routed DEF, because pdngen's order of
 the two nets within a pitch is not the order of the domain's nets.
@@ -99,7 +99,7 @@ layer_of = {}
 
 
 def partition(args):
-    straps = def_straps(args.def_file, "M9")
+    straps = def_straps(args.def_file, "M7")
     origin_x, _ = instance_origin(args.def_file, "u_eng0")
     for net in ("VDD", "VSS"):
         layer_of[net] = "M6"
@@ -109,6 +109,8 @@ def partition(args):
                 x = round(centre - origin_x, 3)
                 if x0 <= x <= x1:
                     points.append((x, (y0 + y1) / 2))
+        if not points:
+            sys.exit(f"{args.def_file}: no M7 strap of {net} crosses the partition's pins")
         print_points(net, sorted(points, key=lambda point: (point[1], point[0])))
 
 
@@ -116,11 +118,9 @@ def top(args):
     die, core = die_and_core(args.def_file, args.core_margin)
     straps = def_straps(args.def_file, "M9")
 
-    # A bump column on every second VDD strap, with the VSS strap beside it
-    columns = []
-    for vdd in straps["VDD"][::round(BUMP_PITCH / strap_pitch(straps["VDD"]))]:
-        vss = min(straps["VSS"], key=lambda x: abs(x - vdd))
-        columns.append((vdd, vss))
+    # Bump columns every bump pitch, on the VDD straps
+    every = round(BUMP_PITCH / strap_pitch(straps["VDD"]))
+    columns = straps["VDD"][every // 2::every]
     rows = []
     y = core[1] + BUMP_PITCH / 2
     while y + BUMP_PAD / 2 <= core[3]:
@@ -131,12 +131,15 @@ def top(args):
         layer_of[net] = "M9"
         points = []
         for row, yc in enumerate(rows):
-            for column, (vdd, vss) in enumerate(columns):
+            for column, xc in enumerate(columns):
                 if (row + column) % 2 != (0 if net == "VDD" else 1):
                     continue
-                x = vdd if net == "VDD" else vss
-                for index in range(PAD_POINTS):
-                    points.append((x, yc + (index - (PAD_POINTS - 1) / 2) * step))
+                under = [x for x in straps[net] if abs(x - xc) <= BUMP_PAD / 2]
+                if not under:
+                    sys.exit(f"no {net} strap under the bump at {xc:.3f}, {yc:.3f}")
+                for x in under:
+                    for index in range(PAD_POINTS):
+                        points.append((x, yc + (index - (PAD_POINTS - 1) / 2) * step))
         print_points(net, points)
 
 

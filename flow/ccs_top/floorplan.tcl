@@ -47,10 +47,14 @@ foreach {name orientation} $partitions {x y} $corners {
     [$block findInst $name] setPlacementStatus FIRM
 }
 
-# The channels between the partitions carry routes only.
+# The channels between the partitions take repeaters and port buffers
+# only. They are closed during global placement and opened before repair.
 set channel_east [expr {$west + $side + $channel_width}]
-create_blockage -region [list [expr {$west + $side}] $south $channel_east $spine_bottom]
-create_blockage -region [list [expr {$west + $side}] $spine_top $channel_east $north]
+foreach {name bottom top} [list channel_south $south $spine_bottom channel_north $spine_top $north] {
+    set box [list [expr {$west + $side}] $bottom $channel_east $top]
+    create_blockage -region $box
+    mark_area $name $box
+}
 
 # ============================================================================
 # Packer SRAMs
@@ -96,16 +100,15 @@ place_pin_edge [concat trc_out_valid [bus trc_out_data 256]] east $spine_bottom 
 place_pin_edge [concat $stream_low m_axis_tvalid m_axis_tready m_axis_tlast] east \
     [expr {$spine_bottom - 60}] $spine_bottom M6
 
-set channel_middle [expr {$west + $side + $channel_width / 2}]
-place_pin_edge clk north [expr {$channel_middle - 0.5}] [expr {$channel_middle + 0.5}] M7
-
-# aclk and rst_n run down the channel beside clk, so that the wires of the
-# two clocks match and the reset reaches the spine's port registers early.
-place_pin_edge {aclk rst_n} north [expr {$channel_middle - 3.5}] [expr {$channel_middle - 0.5}] M7
+# Every north pin stands over the channel's north end, alternating between
+# M5 and M7, so that every north wire runs down the channel to the spine.
+# clk at the channel's centre and aclk beside it fall on M5, clear of the
+# grid's M7 straps, and their wires match.
 set control [concat s_axil_aresetn s_axil_awvalid s_axil_awready [bus s_axil_awaddr 12] \
     s_axil_wvalid s_axil_wready [bus s_axil_wdata 32] [bus s_axil_wstrb 4] s_axil_bvalid s_axil_bready \
     [bus s_axil_bresp 2] s_axil_arvalid s_axil_arready [bus s_axil_araddr 12] s_axil_rvalid s_axil_rready \
     [bus s_axil_rdata 32] [bus s_axil_rresp 2]]
-place_pin_edge $control north [expr {$channel_middle - 60}] [expr {$channel_middle - 4}] M7
-place_pin_edge [concat scan_en [bus scan_in 19] [bus scan_out 19]] north \
-    [expr {$channel_middle + 2}] [expr {$channel_middle + 30}] M7
+set scan [concat scan_en [bus scan_in 19] [bus scan_out 19]]
+set north_pins [concat [lrange $control 0 71] aclk rst_n clk [lrange $control 72 end] $scan]
+place_pin_edge $north_pins north [expr {$west + $side + $channel_pin_margin}] \
+    [expr {$channel_east - $channel_pin_margin}] {M5 M7}

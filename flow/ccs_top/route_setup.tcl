@@ -21,21 +21,21 @@ set tap_pitch           40.0
 set arm_pitch           100.0
 set pad_cell            BUFx4_ASAP7_75t_L
 set pad_step            23.0
-# The stages that capture the north scan pins are clocked later than the
-# other registers by this much (ps), because the route from the pins down
-# the channel takes most of their budget.
-set late_registers      {scan_in_stage* 40}
+# The scan pins' wires down the channel are repeated, so no register is
+# clocked late for them.
+set late_registers      {}
 
 # ============================================================================
 # Routing and fill
 # ============================================================================
 
-# Slew and load repair on the global routes buffers the long wires over the
-# partitions and the channel, and its own legalization then finds no site
-# for them (DPL-0036). Hold repair there put buffers at the driver end of
-# those wires and took setup from -114 to -1,004 ps (run top-8). The top
-# therefore keeps the tree stage's repair of both.
+# Slew and load are repaired on the global routes, with repeaters in the
+# spine, the east column and the channels. Hold repair there put buffers
+# at the driver end of long wires over the partitions and took setup from
+# -114 to -1,004 ps (run top-8), so the top keeps the tree stage's hold
+# repair and the repair round's.
 set repair_on_routes    0
+set repair_design_on_routes 1
 # Cells resized in the packed stations and scan stages may have to move
 # far to find a site, so legalization reaches 200 by 100 um.
 set legal_displacement  {200 100}

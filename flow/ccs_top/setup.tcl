@@ -26,10 +26,14 @@ set func_sdc            constraints/ccs_top.func.sdc
 set core_margin         2.16
 set grid_step           0.54
 set channel_width       10.8
+# The north pins keep clear of the partitions' halos over the channel.
+set channel_pin_margin  0.6
 set spine_height_min    40.0
 set spine_density       0.45
 set east_column_min     50.0
-set partition_halo      0.54
+# The grid's halo around the partitions stays inside the first row beside
+# them, so that the spine's outer rails meet the M5 straps.
+set partition_halo      0.27
 set sram_gap_min        14.0
 set sram_halo           0.54
 set hold_room           5.4
@@ -51,6 +55,8 @@ set packed_registers    {station_one {u_station1.*} scan_stages {scan_*_stage* s
 # ============================================================================
 
 set supply_pin_layer    M9
+# The channel's rows (9.72 um between the partitions' halos) get taps too.
+set tap_row_min_width   5.0
 
 # ============================================================================
 # Scan
@@ -77,6 +83,8 @@ set scan_kept           {scan_*_stage* scan_out*_reg}
 set signal_layers       M2-M7
 set clock_layers        M4-M7
 set place_density       0.55
+# Opened to repeaters and port buffers after global placement
+set repeater_channels   {channel_north channel_south}
 set setup_margin        0
 # Of the core, with the partitions and SRAMs that fill most of it
 set max_utilization     92

@@ -139,6 +139,48 @@ proc place_spares {pattern cells} {
     utl::info FLW 12 "Placed $group spare clusters."
 }
 
+# A channel closed to the global placer opens for repeaters. The buffers
+# of the pins beyond its end move to that end, so that each pin's wire is
+# driven or received there and repair repeats the rest down the channel.
+proc open_repeater_channel {name} {
+    set block [ord::get_db_block]
+    set scale [$block getDbUnitsPerMicron]
+    lassign [lmap value [[odb::dbStringProperty_find $block area_$name] getValue] {expr {round($value * $scale)}}] \
+        x0 y0 x1 y1
+    foreach blockage [$block getBlockages] {
+        set box [$blockage getBBox]
+        if {[$box xMin] >= $x0 && [$box xMax] <= $x1 && [$box yMin] >= $y0 && [$box yMax] <= $y1} {
+            odb::dbBlockage_destroy $blockage
+        }
+    }
+
+    set row [expr {round(0.27 * $scale)}]
+    set reach [expr {round(5 * $scale)}]
+    set moved 0
+    foreach bterm [$block getBTerms] {
+        set pin [$bterm getBBox]
+        set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+        set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+        if {$x < $x0 || $x > $x1} continue
+        if {$y >= $y1 && $y - $y1 <= $reach} {
+            set end [expr {$y1 - 2 * $row}]
+        } elseif {$y <= $y0 && $y0 - $y <= $reach} {
+            set end [expr {$y0 + $row}]
+        } else {
+            continue
+        }
+        set x [expr {min(max($x, $x0 + $scale), $x1 - $scale)}]
+        foreach iterm [[$bterm getNet] getITerms] {
+            set inst [$iterm getInst]
+            if {![string match BUF* [[$inst getMaster] getName]]} continue
+            $inst setLocation $x $end
+            $inst setPlacementStatus PLACED
+            incr moved
+        }
+    }
+    utl::info FLW 24 "Opened $name to repeaters, with $moved port buffers at its end."
+}
+
 # The detailed placer treats any blockage as hard, so the hold-room strips
 # are released once global placement has left them sparse.
 proc release_hold_room {} {

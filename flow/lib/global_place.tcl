@@ -49,6 +49,12 @@ foreach {area pattern} $packed_registers {
 # Repair
 # ============================================================================
 
+if {[info exists repeater_channels]} {
+    foreach channel $repeater_channels {
+        open_repeater_channel $channel
+    }
+}
+
 # The scan enable is held by case analysis, which hides its slew from
 # repair, so the case is lifted while the nets are buffered.
 estimate_parasitics -placement

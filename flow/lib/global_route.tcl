@@ -57,8 +57,11 @@ global_route -congestion_iterations 100 -congestion_report_file $congestion -ver
 # Every repair moves cells, whose nets are routed again incrementally.
 estimate_parasitics -global_routing
 global_route -start_incremental
-if {$repair_on_routes} {
+# scan_en's case is lifted here too, so that its nets are repaired.
+if {$repair_on_routes || ([info exists repair_design_on_routes] && $repair_design_on_routes)} {
+    unset_case_analysis [get_ports scan_en]
     repair_design -slew_margin 10 -cap_margin 10
+    set_case_analysis 0 [get_ports scan_en]
 }
 legalize $legal_displacement
 global_route -end_incremental -congestion_report_file $congestion
