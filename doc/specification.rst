@@ -825,25 +825,87 @@ The first 2,048 calls of the first subread are emitted from the records
 that hold them. The rest are staged in the record SRAMs, which such a
 well leaves free, before they are emitted.
 
-8. Late change provisions
-=========================
+8. Late change
+==============
 
-``ENGINE_CFG[31:16]`` is reserved and ``cfg_spare[15:0]`` is tied low, for
-a later limit on the edit distance. After the change, a segment (section
-7.5) whose score exceeds the limit books no record updates, and the other
-segments of its window book as before. Each segment is judged by its own
-score, so a noisy pass end never drops the clean start of the next pass in
-the same window, nor the reverse. The header's distance sum still counts
-every segment. A limit of zero will mean no limit, so the design with
-``cfg_spare`` tied low will behave as the changed design with the limit at
-zero.
+The late change adds a limit on the edit distance of a segment (section
+7.5). A segment whose score exceeds the limit books no record updates, and
+the other segments of its window book as before. Each segment is judged by
+its own score, so a noisy pass end never drops the clean start of the next
+pass in the same window, nor the reverse. The dropped segment's score is
+still added to the header's distance sum, and its pass still counts in the
+header and on ``evt_pass``.
 
-The frozen design carries each segment's score to the record accumulator
-with the segment, before its first update, and the header's sum is formed
-there from these scores. The limit will be latched with the well at its
-start-of-read beat, carried with it, and loaded into the back end's copy
-when the walker takes the well's first window, so that a later well's
-latch never changes it (section 7.1).
+The limit is the field ``DISTANCE_LIMIT`` in ``ENGINE_CFG[31:16]``. A
+limit of zero means no limit. A segment scores at most 256 (section 7.5),
+so a limit of 256 or more drops nothing either.
+
+In the frozen design the field is reserved and ``cfg_spare`` is tied low
+(section 6.1), so the frozen design behaves exactly as the changed design
+with the limit at zero. The frozen design already carries each segment's
+score to the record accumulator in an item ahead of the segment's first
+update, and forms the header's sum there. The change is applied to a copy
+of the frozen RTL by ``make eco-rtl``.
+
+8.1 Limit of a well
+-------------------
+
+The limit travels with its well from the configuration latch to the
+record accumulator. The following table gives the registers that hold it
+in the changed design.
+
+================ ================= ======= ===========================================
+Copy             Unit              Bits    Loaded
+================ ================= ======= ===========================================
+Field            Register file     16      By an AXI4-Lite write, on ``cfg_spare`` at
+                                           the next ``aclk`` edge
+Well latch       Beat queue        8       At the ``clk`` edge after the one that
+                                           accepts the well's start of read, with the
+                                           rest of ``cfg_*``
+Well queue       Front control     2 x 8   With the well's tag, one edge after the
+                                           front end takes the latched configuration
+Fold             Front control     8       When the control starts to fold the well
+Pass             Band              8       When the band accepts each pass
+Window           Walker            8       When the walker takes each window
+================ ================= ======= ===========================================
+
+The latch keeps the limit in eight bits, and a field value of 256 or more
+is kept as zero, which gives the same result. The beat queue accepts no
+start of read until the front end has taken the latched configuration, so
+the next well's latch comes at least two edges after the well queue has
+read it. The control offers a well's end while it may already fold the
+next well, so the band takes the limit with passes only. The walker's copy
+therefore changes at the first window of each well, and a later well's
+latch never changes the limit of a well that is still being walked.
+
+8.2 Gate
+--------
+
+The accumulator compares each segment item's score with the walker's
+copy in the cycle in which it accepts the item, and keeps the outcome in
+one flag. While the flag is set, each update of the segment is accepted
+from the walker in the cycle in which it is offered, as in the frozen
+design, and is discarded before the accumulator's update queue, so it
+reads and writes no record. The segment item itself enters the queue and
+adds its score to the header's sum. The walker's timing does not change,
+and the change adds no cycle to a window.
+
+A write of ``ENGINE_CFG`` reaches the engines at the ``aclk`` edge that
+follows its acceptance, as the other fields do, and the rule of section
+6.2 for a start of read near that edge applies to the limit too. A well
+keeps the limit that it latched until its last segment is walked.
+
+8.3 Reset
+---------
+
+``DISTANCE_LIMIT`` resets to zero with ``s_axil_aresetn``. An AXI4-Lite
+reset alone leaves the limit of every well that has already latched it,
+and wells that open from the reset on have no limit. The engine's copies
+are data registers without a reset, like the other configuration copies.
+A core reset drops every well that holds them, and each copy is loaded
+before a segment of a new well uses it. The gate's flag has no reset
+either, because every window's first item is a segment item, which sets
+the flag before any update is judged.
 
 9. Known limits
 ===============
