@@ -332,7 +332,14 @@ Register        Bits    Field
 ``ENGINE_CFG``  11:8    ``ADAPTER_LIMIT``, drives ``cfg_adapter_limit``
 ``ENGINE_CFG``  7:6     Unused, reads as zero, writes ignored
 ``ENGINE_CFG``  15:12   Unused, reads as zero, writes ignored
-``ENGINE_CFG``  31:16   Reserved, reads as zero, writes ignored
+``ENGINE_CFG``  31:16   Reserved in the frozen design, reads as zero,
+                        writes ignored
+``ENGINE_CFG``  31:16   ``DISTANCE_LIMIT`` in the late change, drives
+                        ``cfg_spare``. Resets to zero and reads back as
+                        written, with ``s_axil_wstrb[3:2]`` honoured. Zero
+                        means no limit. A write reaches only the wells that
+                        latch their configuration after it, so a well that
+                        is open or still being finished keeps its limit
 ``ADAPTER0..2`` 31:0    Adapter bases, drive ``cfg_adapter``
 =============== ======= ====================================================
 
