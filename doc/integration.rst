@@ -246,25 +246,29 @@ until the chains are stitched in the flow.
 10. Late change
 ===============
 
-After sign-off, the record updates of a segment (the part of one pass's
-path inside one window) whose edit distance exceeds a programmable limit
-will no longer accumulate. Each segment is judged by its own score, and
-the header's distance sum still counts every segment. The following table
-gives what the frozen design holds for the change and what the change
-will add.
+With the late change, the record updates of a segment (the part of one
+pass's path inside one window) whose edit distance exceeds the limit in
+``ENGINE_CFG[31:16]`` are dropped. Each segment is judged by its own score,
+the header's distance sum still counts every segment, and a limit of zero
+means no limit. The change is built from the frozen RTL with patches, which
+``make eco-rtl`` applies to a copy. The following table gives what the
+frozen design holds for the change and what the change adds.
 
 ===================== =================================== ====================================
 Item                  Frozen design                       Added by the late change
 ===================== =================================== ====================================
-Limit register        ``ENGINE_CFG[31:16]``, reserved,    The field is stored and read back
-                      reads zero
+Limit register        ``ENGINE_CFG[31:16]``, reserved,    ``DISTANCE_LIMIT``, 16 ``aclk``
+                      reads zero                          flops in the register file, read
+                                                          back as written
 Path to the engines   ``cfg_spare[15:0]``, partition      The register file drives the pins
-                      pins present, tied low at the top
+                      pins present, tied low at the top   of all four engines
                       and unread
-Limit of a well       None                                Latched with the well at its
-                                                          start-of-read beat, carried with
-                                                          it, and copied to the back end when
-                                                          the walker takes its first window
+Limit of a well       None                                Latched in 8 bits with the well at
+                                                          its start-of-read beat, queued with
+                                                          its tag in the front control,
+                                                          handed to the band with each pass
+                                                          and to the walker with each window
+                                                          (48 flops in each engine)
 Segment score         Each closed or capped pass end's    Nothing
                       score is kept in bits 127:119 of
                       its traceback word. The walker
@@ -274,14 +278,19 @@ Segment score         Each closed or capped pass end's    Nothing
                       accumulator sums these scores for
                       the header
 Gate                  Spare cells and free sites beside   Compares each segment item's score
-                      the accumulator SRAMs' write        with the well's limit and drops the
-                      enables in every instance           segment's updates where the
-                                                          accumulator takes them
+                      the accumulator SRAMs' write        with the walker's copy as the
+                      enables in every instance           accumulator takes the item, and
+                                                          discards the segment's updates at
+                                                          the accumulator's input (one flop
+                                                          in each engine)
 ===================== =================================== ====================================
 
-A limit of zero means no limit, so the frozen design behaves as the
-changed design with the limit at zero. The change keeps the outline, the
-pins and the macro positions, so the LEF abstracts and the pin order stay
-as handed over. It changes all four partition instances and the top's
-register file, so the GDS, netlists, Liberty models and SPEF of both
+The frozen design behaves exactly as the changed design with the limit at
+zero. The runs made on the patched RTL are given in *Monsaraz-CCS read
+folder late change patch*. The change keeps the
+outline, the pins and the macro positions, so the LEF abstracts and the
+pin order stay as handed over. Its 49 flops in each engine lie in the beat
+queue, the front control, the band, the walker and the accumulator, so the
+partition's clock tree changes in all four instances. It also changes the
+top's register file, so the GDS, netlists, Liberty models and SPEF of both
 levels are handed over again.
