@@ -1225,6 +1225,7 @@ BAD_INPUTS = (
     ("targets_bad",        "Targets, top",     "Wide channel, a trace bit around the stations and an SLVT-heavy top"),
     ("targets_unparsed",   "Targets, top",     "Top SPEF that does not parse"),
     ("targets_trace",      "Targets, top",     "Trace bit 40 past station 1 and bit 197 through three stages"),
+    ("ir_bad",             "Drop, top",        "Top grid without u_eng2's VSS joins, and a VSS source list that is empty"),
 )
 
 
