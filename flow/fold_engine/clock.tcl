@@ -102,6 +102,12 @@ utl::info FLW 67 "Registers beyond $clock_reach um of their leaf driver: $far_bu
 connect_supplies
 estimate_parasitics -placement
 
+# ============================================================================
+# Port registers
+# ============================================================================
+
+hang_port_registers clk ss $clock_buffer {clk scan_en} $port_skew_margin $clock_group_span
+
 foreach {clock chains} $scan_chains {
     restitch_by_leaf $chains $scan_row_height
 }

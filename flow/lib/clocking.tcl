@@ -153,6 +153,144 @@ proc hang_sram_clocks {detached clock corner master} {
     estimate_parasitics -placement
 }
 
+# The registers that take an input port or drive an output port, through
+# combinational cells only. Scan enable and scan data pins are left out.
+proc port_registers {skip} {
+    set block [ord::get_db_block]
+    set found {}
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$bterm getName] in $skip || [string match scan_* [$bterm getName]]} continue
+        set queue [list $net 0]
+        set seen {}
+        while {[llength $queue]} {
+            set queue [lassign $queue current depth]
+            if {[dict exists $seen [$current getName]] || $depth > 8} continue
+            dict set seen [$current getName] 1
+            foreach iterm [$current getITerms] {
+                set inst [$iterm getInst]
+                set master [[$inst getMaster] getName]
+                set pin [[$iterm getMTerm] getName]
+                if {[regexp {^(SDFH|DFFHQN)} $master]} {
+                    if {($pin eq "D" && [$iterm isInputSignal]) || [$iterm isOutputSignal]} {
+                        dict set found [$inst getName] [$inst findITerm CLK]
+                    }
+                    continue
+                }
+                if {[regexp {^(ICG|TAP|FILL|TIE)} $master] || [[$inst getMaster] isBlock]} continue
+                if {[$bterm getIoType] eq "INPUT" && [$iterm isInputSignal]} {
+                    foreach other [$inst getITerms] {
+                        if {[$other isOutputSignal] && [$other getNet] ne "NULL"} {
+                            lappend queue [$other getNet] [expr {$depth + 1}]
+                        }
+                    }
+                } elseif {[$bterm getIoType] eq "OUTPUT" && [$iterm isOutputSignal]} {
+                    foreach other [$inst getITerms] {
+                        if {[$other isInputSignal] && [$other getNet] ne "NULL"
+                            && [$other getSigType] ni {POWER GROUND}} {
+                            lappend queue [$other getNet] [expr {$depth + 1}]
+                        }
+                    }
+                }
+            }
+        }
+    }
+    return [dict values $found]
+}
+
+# Port registers clocked well after the mean, such as those at the far end
+# of the partition from its clock pin, get a buffer of their own in groups
+# of neighbours. It is fed from their leaf net or from a net above it,
+# whichever brings the group nearest the mean arrival at the slow corner,
+# because the port budgets count from that mean.
+proc hang_port_registers {clock corner master skip margin span} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -placement
+    set target [mean_clock_arrival $clock $corner]
+    set late {}
+    foreach iterm [port_registers $skip] {
+        set pin [get_pins "[[$iterm getInst] getName]/CLK"]
+        if {[get_property $pin arrival_max_rise] > $target + $margin} {
+            lappend late $iterm
+        }
+    }
+    set groups 0
+    while {[llength $late]} {
+        set first [lindex $late 0]
+        lassign [pin_centre $first] x0 y0
+        set group {}
+        set rest {}
+        foreach iterm $late {
+            lassign [pin_centre $iterm] x y
+            if {[$iterm getNet] eq [$first getNet] && abs($x - $x0) + abs($y - $y0) <= $span * $dbu} {
+                lappend group $iterm
+            } else {
+                lappend rest $iterm
+            }
+        }
+        set late $rest
+        set leaf [[$first getNet] getName]
+        set feed [$first getNet]
+        set sum_x 0
+        set sum_y 0
+        set pins {}
+        foreach iterm $group {
+            lassign [pin_centre $iterm] x y
+            incr sum_x $x
+            incr sum_y $y
+            lappend pins [get_pins "[[$iterm getInst] getName]/CLK"]
+        }
+        set name port_clock_buffer_$groups
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+        set branch [odb::dbNet_create $block ${name}_net]
+        [$buffer findITerm Y] connect $branch
+        foreach iterm $group {
+            $iterm disconnect
+            $iterm connect $branch
+        }
+        $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+        $buffer setPlacementStatus PLACED
+        connect_supplies
+        set input [$buffer findITerm A]
+        $input connect $feed
+
+        # Candidates from the leaf upwards, each timed with the buffer on it.
+        set choice ""
+        set candidate $feed
+        set level 0
+        while {$candidate ne "NULL" && $level < 8} {
+            $input disconnect
+            $input connect $candidate
+            estimate_parasitics -placement
+            set sum 0.0
+            foreach pin $pins {
+                set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+            }
+            set arrival [expr {$sum / [llength $pins]}]
+            set miss [expr {abs($arrival - $target)}]
+            if {$choice eq "" || $miss < [lindex $choice 1]} {
+                set choice [list $candidate $miss $arrival]
+            }
+            set above [net_buffer $candidate]
+            if {$above eq "" || $arrival < $target} {
+                break
+            }
+            set candidate [[$above findITerm A] getNet]
+            incr level
+        }
+        lassign $choice candidate miss arrival
+        $input disconnect
+        $input connect $candidate
+        utl::info FLW 68 [format "%d port registers of %s clocked from %s at %.1f ps, registers' mean %.1f ps" \
+            [llength $group] $leaf [$candidate getName] $arrival $target]
+        incr groups
+    }
+    connect_supplies
+    estimate_parasitics -placement
+}
+
 # Latency and skew of every clock, and the SRAM clock pins against the
 # registers of the same clock.
 proc report_clocking {file} {
