@@ -46,7 +46,7 @@ fe-21   fold_engine 1c5d928 routed       -2.4     -0.0      n/a      0         0
 top-21b ccs_top     a9d0d98 routed       0.0      0.0       0.0      0         0       156,141     n/a
 fe-23   fold_engine 6d7fe2b global route -28.1    -0.1      0.0      0         not run 28,934      56,185
 fe-24   fold_engine 6d7fe2b final        0.0      0.0       -17.1    0         0       29,860      58,708
-top-24  ccs_top     6d7fe2b @TOPROW@
+top-24  ccs_top     6d7fe2b final        -19.4    -0.0      0.0      0         0       160,439     19,740
 ======= =========== ======= ============ ======== ========= ======== ========= ======= =========== ========
 
 Runs fe-4 and top-5 were made twice and gave the same figures, since the
