@@ -392,3 +392,28 @@ the parasitics of run top-24, not timing runs. The drop figures of C5
 come from a resistive model of the VSS net alone, solved outside the
 flow, and are estimates. They leave out the M1 to M5 grid and the
 spine's rails, so C6 rests on sign-off's own voltage file of run top-24.
+
+The findings were built as follows, in commit ``8127c97`` unless another
+is named. The runs that cover them are named in the table.
+
+- C1: the top gives the tap command a minimum row width of 5 um, and
+  the channel rows keep their rails, end caps and taps (2,600 cells in the
+  channels of the top's grid stage).
+- C2: ``clk`` and ``aclk`` stand on M5 at the channel's centre.
+- C5: M8 and M9 are 2.0 um wide on a 10.8 um pitch over the whole die,
+  and each bump pad feeds every M9 strap of its net under it.
+- C6: the grid's halo around the partitions is 0.27 um, and the spine's
+  VSS M5 straps now run from y 177.64 to 217.10 um, across both outer
+  rails.
+- C7: the finding was examined further. Sign-off's voltage file lists
+  each partition as a single node at its centre on M1, and an own model
+  that feeds each partition there reproduces sign-off's figure for run
+  top-24 (7.17% against 7.09%), while the same grid with each partition's
+  current spread over its joins gives 4.65% at the worst join. The via
+  currents that the finding read flow out of that one node through the
+  partition's M6 pins. The tool item and the own check of the top's drop
+  (``make ir-top``, commit ``8145cd2``) therefore stand.
+- C8: the floorplan document gives 16 columns by 32 rows.
+- C9 and C10 are not built. The top's drc keeps sign-off's sampling, and
+  the clock wires down the channel have no double-spacing rule, so their
+  coupling stays unanalysed.

@@ -576,16 +576,18 @@ ps late to make up for that wire, which is the port skew.
   offer 225 M5 tracks (pitch 0.048 um) and 168 M7 tracks (pitch 0.064
   um). Pins alternate between M5 and M7 at a step of 0.145 um, that is
   75 pins on every third M5 track and 74 on every second or third M7
-  track. ``clk`` stands at the channel's centre and ``aclk`` beside it.
+  track. ``clk`` stands at the channel's centre and ``aclk`` beside it,
+  both on M5, because a VDD strap of M7 runs down the channel's centre.
   The pins stand in the core margin, where the grid has no straps; in the
   channel the grid takes four M5 straps of 0.12 um and two M7 straps of
   0.544 um, about 20 M5 and 24 M7 tracks.
 - The channel takes its standard-cell rows back for repeaters only. It
   stays 10.8 um wide (at most 12 um). It is closed to the placer during
   global placement, and opened before electrical repair, so that only
-  port buffers and repeaters land there. Its rows, 10.8 um wide beside
-  two partitions, get tap cells placed by the flow, since the tap command
-  skips rows under 14 um.
+  port buffers and repeaters land there. Its rows are 9.72 um wide
+  between the partitions' keep-outs, so the top gives the tap command a
+  minimum row width of 5 um, against the partition's 14 um, and each of
+  the 1,296 channel rows keeps its rails and end caps.
 - Every north input gets its first buffer at the channel's top and every
   north output its last one there. The route down the channel to the
   spine is 175 um of M5 or M7 (12.5 to 19.3 ohm and 0.15 to 0.17 fF per
@@ -633,7 +635,9 @@ length) along the partitions' edges.
 bare M6 to M9 via stacks with no cut pitch, and no M7 or M8 strap crosses a
 partition.
 
-*Change.* The partitions' macro grid gets straps of its own:
+*Change.* The partitions' macro grid gets straps of its own, and M8 and
+M9 become twice as dense over the whole die. The following table gives
+the layers above M6.
 
 ====== ========= ========= ======== ==================================================
 Layer  Width um  Pitch um  Dir      Use
@@ -641,21 +645,26 @@ Layer  Width um  Pitch um  Dir      Use
 M7     0.544     10.8      V        straps over each partition, crossing every M6 pin
                                     in every orientation, V6 arrays at a cut pitch of
                                     0.34 x 0.08 um
-M8     1.6       21.6      H        straps over each partition, joined to M7 and to the
-                                    core grid's M9 (cut pitch 0.114 um)
+M8     2.0       10.8      H        straps over the whole die, joined to M7 and M9
+M9     2.0       10.8      V        straps over the whole die (cut pitch 0.114 um to
+                                    M8), supply pins
 ====== ========= ========= ======== ==================================================
 
 A VDD and a VSS strap of M7 take 2 x (0.544 + 0.192) um of each 10.8 um,
-that is 14% of the M7 tracks over the partitions, which after 7.2 carry
-hardly any signal. Each partition's M6 pins (one VDD and one VSS strap
-every 5.4 um) are then joined at every crossing with an M7 strap of their
-net, about 32 columns by 16 rows per net, instead of the M9 crossings
-alone. The spine and east column keep the core grid of section 3.5, with
-their own M5, M6 and M7 straps.
+that is 13% of the M7 tracks over the partitions, which after 7.2 carry
+hardly any signal. Each partition's M6 pins (32 straps a net, 5.4 um
+apart) are joined at every crossing with an M7 strap of their net, 16
+columns by 32 rows, that is 512 joins a net. M8 and M9 carry no signal,
+and 2.0 um is the widest strap that the rules allow, so the top's share
+of the drop is held by their width and pitch. The grid's halo around the
+partitions is 0.27 um, inside the first row beside them, so that the
+spine's outermost VSS rails meet every M5 strap (in run top-24 they met
+M5 at 13 places). The spine and east column keep the core grid of
+section 3.5 below M8.
 
 The chip's supplies are modelled as bump pads: a checkerboard of 43.2 um,
-each pad 16 um square over an M9 strap of its rail, fed at points along the
-strap segment under the pad (``scripts/power_sources.py``).
+each pad 16 um square, fed at five points along every M9 strap of its net
+under the pad (``scripts/power_sources.py``).
 
 *Shown by.* Sign-off's grid, ir and drc checks on run top-25. The
 currents that sign-off assigns to each partition are read from its
