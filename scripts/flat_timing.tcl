@@ -303,6 +303,106 @@ if {$view ne "flat"} {
 }
 
 # ============================================================================
+# Port budgets
+# ============================================================================
+
+# The partition is closed to the budgets of its own SDC. Flat, each budget
+# is measured from the mean clock arrival at the partition's registers: an
+# input's latest arrival at the pin, and what an output leaves of the
+# period. A budget that the top uses beyond the SDC's fails the check.
+proc sdc_budgets {path} {
+    set channel [open $path]
+    set text [read $channel]
+    close $channel
+    set values {}
+    foreach {line name value} [regexp -all -inline -line {^set (\w+)\s+(\d+)\s*$} $text] {
+        dict set values $name $value
+    }
+    set budgets {}
+    set pattern {^set_(input|output)_delay\s+\{\*\}\$core\s+-max\s+\$(\w+)\s+\[get_ports (?:\{([^\}]+)\}|(\w+))\]}
+    foreach {line direction name listed single} [regexp -all -inline -line $pattern $text] {
+        set ports [expr {$listed ne "" ? $listed : $single}]
+        if {![dict exists $values $name]} {
+            fail "budget \$$name of $path has no value"
+        }
+        foreach port $ports {
+            dict set budgets [list [regsub {\[\*\]$} $port {}] $direction] [dict get $values $name]
+        }
+    }
+    if {![dict size $budgets]} {
+        fail "no port budget found in $path"
+    }
+    return $budgets
+}
+
+if {$check eq "max"} {
+    set allowed [sdc_budgets $::env(FLAT_ENGINE_SDC)]
+    set period [expr {[get_property [get_clocks clk] period]}]
+    set latencies [dict get [::clock_arrival::latencies] clk]
+    set measured {}
+    foreach engine $engines {
+        set sum 0.0
+        set count 0
+        dict for {pin corners} $latencies {
+            if {[string match $engine/* [get_full_name $pin]]} {
+                set sum [expr {$sum + [lindex [dict values $corners] 0]}]
+                incr count
+            }
+        }
+        if {!$count} {
+            fail "no register of $engine is clocked"
+        }
+        set mean [expr {1e12 * $sum / $count}]
+        foreach pin [get_pins $engine/*] {
+            set port [get_property $pin lib_pin_name]
+            if {$port eq "clk"} continue
+            set direction [get_property $pin direction]
+            set paths [find_timing_paths -through $pin -path_delay max -group_path_count 1]
+            if {![llength $paths]} continue
+            set path [lindex $paths 0]
+            # A path lists leaf pins only: an input counts to the first
+            # pin inside the partition, an output from the last one, so
+            # the partition's own wire at the pin is counted as used.
+            set arrival ""
+            foreach point [get_property $path points] {
+                set inside [string match $engine/* [get_full_name [get_property $point pin]]]
+                if {$inside && ($direction eq "output" || $arrival eq "")} {
+                    set arrival [get_property $point arrival]
+                }
+            }
+            if {$arrival eq ""} {
+                fail "the worst path through [get_full_name $pin] has no pin inside $engine"
+            }
+            if {$direction eq "input"} {
+                set used [expr {$arrival - $mean}]
+            } else {
+                set used [expr {$period + $mean - ($arrival + [get_property $path slack])}]
+            }
+            set key [list [regsub {\[[0-9]+\]$} $port {}] $direction]
+            if {![dict exists $measured $key] || $used > [lindex [dict get $measured $key] 0]} {
+                dict set measured $key [list $used [get_full_name $pin]]
+            }
+        }
+    }
+    set over {}
+    set channel [open $out_dir/budgets_$corner.txt w]
+    puts $channel [format "%-18s %-6s %8s %8s  %s" port dir "sdc ps" "used ps" "worst pin"]
+    foreach key [lsort [dict keys $measured]] {
+        lassign [dict get $measured $key] used pin
+        if {![dict exists $allowed $key]} {
+            fail "partition port [lindex $key 0] ([lindex $key 1]) has no budget in the SDC"
+        }
+        set budget [dict get $allowed $key]
+        puts $channel [format "%-18s %-6s %8d %8.1f  %s" {*}$key $budget $used $pin]
+        if {$used > $budget} {
+            lappend over [format "%s %s %.1f ps against %d" {*}$key $used $budget]
+        }
+    }
+    close $channel
+    puts "Partition port budgets: [dict size $measured] groups measured, [llength $over] over the SDC's"
+}
+
+# ============================================================================
 # Verdict
 # ============================================================================
 
@@ -340,5 +440,8 @@ foreach {name label} {worst "worst slack" total "total negative slack" inside "w
 puts "Worst path: $where"
 if {$worst < 0} {
     fail [format "worst slack %.1f ps at %s" $worst $corner]
+}
+if {$check eq "max" && [llength $over]} {
+    fail "port budgets used beyond the partition's SDC: [join $over {, }]"
 }
 puts "FLAT TIMING PASS at $corner"
