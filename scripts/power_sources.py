@@ -22,8 +22,9 @@ BUMP_PAD = 16.0
 PAD_POINTS = 5
 
 
-def def_straps(def_file, layer):
-    """Centres of each supply net's upright straps on a layer, in um."""
+def def_straps(def_file, layer, within=None):
+    """Centres of each supply net's upright straps on a layer, in um, of
+    those that reach into the span of y given."""
     text = open(def_file).read()
     units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
     start = text.find("\nSPECIALNETS")
@@ -38,6 +39,9 @@ def def_straps(def_file, layer):
             net = words[1]
         match = re.search(rf"\b{layer} (\d+) \+ SHAPE STRIPE \( (\d+) (\d+) \) \( (\d+) (\d+) \)", line)
         if match and match.group(2) == match.group(4):
+            low, high = sorted((int(match.group(3)) / units, int(match.group(5)) / units))
+            if within and (high <= within[0] or low >= within[1]):
+                continue
             straps.setdefault(net, set()).add(int(match.group(2)) / units)
     for name in ("VDD", "VSS"):
         if name not in straps:
@@ -77,6 +81,14 @@ def lef_pins(lef, net):
     return rects
 
 
+def lef_size(lef):
+    """Height of the LEF macro, in um."""
+    match = re.search(r"^\s*SIZE\s+(\S+)\s+BY\s+(\S+)\s*;", open(lef).read(), re.M)
+    if not match:
+        sys.exit(f"{lef}: no SIZE")
+    return float(match.group(2))
+
+
 def die_and_core(def_file, core_margin):
     """Die corners from a DEF, and the core inside the margin."""
     text = open(def_file).read(200000)
@@ -99,8 +111,9 @@ layer_of = {}
 
 
 def partition(args):
-    straps = def_straps(args.def_file, "M7")
-    origin_x, _ = instance_origin(args.def_file, "u_eng0")
+    origin_x, origin_y = instance_origin(args.def_file, "u_eng0")
+    side = lef_size(args.lef)
+    straps = def_straps(args.def_file, "M7", (origin_y, origin_y + side))
     for net in ("VDD", "VSS"):
         layer_of[net] = "M6"
         points = []
@@ -134,7 +147,8 @@ def top(args):
             for column, xc in enumerate(columns):
                 if (row + column) % 2 != (0 if net == "VDD" else 1):
                     continue
-                under = [x for x in straps[net] if abs(x - xc) <= BUMP_PAD / 2]
+                centre = min(straps[net], key=lambda x: abs(x - xc))
+                under = [x for x in straps[net] if abs(x - centre) + 1.0 <= BUMP_PAD / 2]
                 if not under:
                     sys.exit(f"no {net} strap under the bump at {xc:.3f}, {yc:.3f}")
                 for x in under:
