@@ -1,5 +1,5 @@
 # ============================================================================
-# views.mk: hand-off views of both levels
+# views.mk: hand-off views and pin order of both levels
 # ============================================================================
 
 FLOW_BUILD    ?= build
@@ -23,7 +23,7 @@ VIEWS_MODES   := func shift
 VIEWS_SCRIPTS := flow/lib/views.tcl flow/lib/kit.tcl
 VIEWS_WORK    := $(VIEWS_DIR)/work
 
-.PHONY: views handoff-fold_engine handoff-ccs_top views-help
+.PHONY: views handoff-fold_engine handoff-ccs_top pin-order views-help
 
 # ============================================================================
 # Views of one level
@@ -98,7 +98,28 @@ $(eval $(call level_views,ccs_top,$(ENGINE_HANDOFF)/fold_engine.lef,$(ENGINE_HAN
 
 views: handoff-fold_engine handoff-ccs_top
 
+# ============================================================================
+# Pin order
+# ============================================================================
+
+# The tables are committed under doc/ and name the run that wrote them, so
+# the run must be given (PINS_RUN_fold_engine, PINS_RUN_ccs_top).
+PINS_DIR ?= doc
+
+# $(call pin_order,level)
+define pin_order
+$(PINS_DIR)/pins_$(1).rst: $(call views_source,$(1))/9_final.odb scripts/pin_order.tcl
+	PINS_LEVEL=$(1) PINS_DB=$$< PINS_RUN="$$(PINS_RUN_$(1))" PINS_OUT=$$@ \
+	    openroad -exit -no_init -no_splash -threads 1 scripts/pin_order.tcl
+endef
+
+$(foreach level,fold_engine ccs_top,$(eval $(call pin_order,$(level))))
+
+pin-order: $(PINS_DIR)/pins_fold_engine.rst $(PINS_DIR)/pins_ccs_top.rst
+
 views-help:
 	@echo "make views                         GDS, LEF, Liberty (ss, tt, ff), netlist, SPEF and SDC of both levels"
 	@echo "                                   in $(VIEWS_DIR); VIEWS_FROM=eco takes the late change's databases"
 	@echo "make handoff-BLOCK                 the same for one level"
+	@echo "make pin-order PINS_RUN_fold_engine=RUN PINS_RUN_ccs_top=RUN"
+	@echo "                                   pin order of both levels in $(PINS_DIR)/pins_BLOCK.rst"
