@@ -191,34 +191,70 @@ of the testbench's sustained workload on the routed netlist.
 8. Hand-off views
 =================
 
-The following table gives the views handed over to chip integration. None
-is built yet, so every row is a target.
+``make views`` writes the hand-off views of both levels into
+``build/views/LEVEL/`` from the level's final database
+(``build/LEVEL/9_final.*``). Each view depends on the files it is written
+from, so the target runs the flow first wherever a final database is out
+of date, and writes a view again only when its source has changed. The
+following table gives the files of each level, where ``LEVEL`` is
+``fold_engine`` or ``ccs_top``.
 
-=================== ============================ ===========================
-View                Levels                       Corners or modes
-=================== ============================ ===========================
-GDS                 ``fold_engine``,             frozen and late change
-                    ``ccs_top``
-LEF abstract        ``fold_engine``,             \-
-                    ``ccs_top``
-Liberty model       ``fold_engine``,             SS, TT, FF
-                    ``ccs_top``
-Netlist             ``fold_engine``,             frozen and late change
-                    ``ccs_top``
-SPEF                ``fold_engine``,             SS, TT, FF
-                    ``ccs_top``
-SDC                 ``fold_engine``,             ``func``, ``shift``
-                    ``ccs_top``
-Pin order           ``ccs_top``                  \-
-Partition budgets   ``fold_engine``              ``func``
-Flat timing report  ``ccs_top`` with partitions  SS, FF
-=================== ============================ ===========================
+=============================== ============================ ===================================
+File                            View                         Written from
+=============================== ============================ ===================================
+``LEVEL.gds``                   Layout, merged with the      ``9_final.gds``, copied
+                                kit's cells and, at the
+                                top, with the partition
+``LEVEL.lef``                   Abstract, every layer that   ``9_final.odb``,
+                                the level uses blocked       ``write_abstract_lef``
+``LEVEL_ss.lib``,               Timing model, ``func``       ``9_final.odb`` and
+``LEVEL_tt.lib``,               mode                         ``9_final.spef``,
+``LEVEL_ff.lib``                                             ``write_timing_model``
+``LEVEL.v``                     Netlist without fillers      ``9_final.v``, copied
+                                and taps
+``LEVEL_ss.spef``,              Parasitics                   ``9_final.spef``, copied
+``LEVEL_tt.spef``,
+``LEVEL_ff.spef``
+``LEVEL.func.sdc``,             Constraints of each mode     ``constraints/``, copied
+``LEVEL.shift.sdc``
+=============================== ============================ ===================================
 
-Each Liberty model is written from an SDC without a driving cell on the
-clock ports, one corner per run, because the model would otherwise add
-the clock driver's delay to every arc and take the slow clock-to-output
-for every corner. The SRAMs have typical views only, so every figure that
-rests on them is an estimate.
+The LEF and the timing models are written by ``flow/lib/views.tcl``, the
+script that writes the partition's views for the top's own flow, in one
+OpenROAD session for each corner. With several corners loaded, the fast
+model would take the slow corner's clock-to-output. The models are written
+from the ``func`` constraints without ``set_driving_cell``, which
+``write_timing_model`` would otherwise add to every arc. The clock pins
+carry the level's insertion delay in their ``min_clock_tree_path`` and
+``max_clock_tree_path`` arcs. The top's models are timed on the
+partition's models from the same ``make views``. The models should be
+read one corner to a session, because OpenSTA with all three loaded took
+the slow corner's insertion delay for hold at FF.
+
+The kit has one set of extraction rules, so the three SPEF files of a
+level hold one extraction and are hard links to one file. The SRAMs have
+typical views only, so every figure that rests on them is an estimate.
+
+The pin order of each level is written by ``make pin-order``, which reads
+the final databases and must be given the run that made each
+(``PINS_RUN_fold_engine`` and ``PINS_RUN_ccs_top``). It writes
+``doc/pins_fold_engine.rst`` and ``doc/pins_ccs_top.rst``, with a table for
+each edge that gives every signal pin's order, layer and offset from the
+edge's start, and a table of the supply pins' straps. The partition port
+budgets (``budgets_ss.txt``) and the flat timing reports at SS and FF are
+written by ``make flat-timing`` under ``build/checks/flat/``.
+
+The late change is handed over the same way. ``make views VIEWS_FROM=eco``
+reads the databases of its round under ``build/LEVEL/eco/`` and writes
+``build/views_eco/LEVEL/``. Its LEF and pin order must equal those of the
+frozen design.
+
+``make views`` and ``make pin-order`` were run on copies of the final
+databases of runs fe-24 and top-24. Every view was written, and the
+partition's LEF and models were equal, byte for byte, to those that run
+fe-24 wrote for the top. Neither those views nor those pin tables are
+handed over, and ``VIEWS_FROM=eco`` has not been run, because the late
+change's round does not exist yet.
 
 9. Scan
 =======
