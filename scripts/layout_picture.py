@@ -18,6 +18,10 @@ LAYERS = {
 gds, picture = sys.argv[1], sys.argv[2]
 size = int(sys.argv[3]) if len(sys.argv) > 3 else 800
 
+# The top's M8 and M9 grid covers the die, so its picture can stop at M7
+highest = sys.argv[4] if len(sys.argv) > 4 else "M9"
+LAYERS = {name: layer for name, layer in LAYERS.items() if int(name[1:]) <= int(highest[1:])}
+
 view = lay.LayoutView()
 view.load_layout(gds, True)
 view.max_hier()

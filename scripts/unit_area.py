@@ -256,13 +256,15 @@ def main():
         known = {name: found[index] for index, (master, name, pins) in enumerate(synthesized)}
     unit, rule = attribute(cells, masters, units, known)
 
+    # Instances by unit in the table's order, which sets the picture's colours
+    order = [name for prefix, name in units if name] + [SPARE, TAPS, UNATTRIBUTED]
     if options.units_out:
+        rank = {name: position for position, name in enumerate(order)}
         with open(options.units_out, "w") as out:
-            for index, (master, name, pins) in enumerate(cells):
-                out.write(f"{name}\t{unit[index] or master}\n")
+            for index in sorted(range(len(cells)), key=lambda index: rank.get(unit[index], len(order))):
+                out.write(f"{cells[index][1]}\t{unit[index] or cells[index][0]}\n")
 
     # Figures by unit
-    order = [name for prefix, name in units if name] + [SPARE, TAPS, UNATTRIBUTED]
     figures = {name: collections.Counter() for name in order}
     left_out = collections.Counter()
     for index, (master, name, pins) in enumerate(cells):
