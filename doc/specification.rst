@@ -97,6 +97,90 @@ timing changes that followed), and it is frozen again at commit
 58,708 cells, with its clock tree and hold buffers. Later RTL changes
 need a reason from a report, a review or a failing test.
 
+1.2.1 Size by unit
+~~~~~~~~~~~~~~~~~~
+
+The following table gives the partition's cells, flops and area by unit in
+the synthesized netlist of the RTL at commit ``4e10b62``, as counted by
+``scripts/unit_area.py`` (``make unit-area``). The figures are taken before
+the scan swap, repair and the clock tree. Area is the LEF size of each
+master in the kit.
+
+=================== ======================== ====== ===== ========== ===== ===============
+Unit                Instance                  Cells Flops Area (um2) SRAMs SRAM area (um2)
+=================== ======================== ====== ===== ========== ===== ===============
+Beat queue          u_front.u_beat_queue        582   440      138.7     -               -
+Call issue          u_front.u_ingress           643   161       90.9     -               -
+Adapter matcher     u_front.u_matcher         1,571   303      206.5     -               -
+Subread writer      u_front.u_writer          4,693   828      619.6     -               -
+Pass buffer         u_front.u_pass_buffer     1,119   259      160.0     1           375.1
+Template store      u_front.u_template_store  1,745   269      210.9     1           361.2
+Front-end control   u_front.u_control         2,360   596      342.1     -               -
+Front end, own      u_front                     615     0       45.2     -               -
+Traceback store     u_band.g_traceback          339     0       29.4     2         2,809.0
+Band minimum search u_band.u_minimum          3,301   399      395.8     -               -
+Band array          u_band                   14,143 1,898    1,733.1     -               -
+Walker              u_walker                  5,010   901      665.4     -               -
+Record accumulator  u_accumulator             9,178 1,100    1,059.8     4         5,617.9
+Emitter             u_emitter                 7,620   861      933.4     -               -
+Partition, own      top level                    34     6        4.2     -               -
+Total                                        52,953 8,021    6,635.1     8         9,163.1
+=================== ======================== ====== ===== ========== ===== ===============
+
+Cells that keep a name from the RTL (registers, clock gates and SRAMs) are
+counted in the unit of their instance prefix. A cell that Yosys names
+itself (``_12345_``) takes the unit of the named net that it drives. Where
+it drives none, it takes the unit that most of its loads belong to, settled
+from the registers back, and last the unit of its drivers. In the partition
+8,112 cells are counted by name, 3,274 by the net they drive, 41,436 by
+their loads and 139 by their drivers. The band takes three rows: the array,
+its minimum search (the window pick) and the write path of the two
+traceback SRAMs.
+
+The band with its minimum search and traceback path holds 17,783 cells, a
+third of the partition and about 370 for each of the 48 band cells. It
+alone comes near the plan's estimate of 21,000 cells for the whole
+partition. The record accumulator (9,178), the front end (13,328 in its
+eight rows), the emitter (7,620) and the walker (5,010) hold the rest.
+
+Synthesis leaves out the scan swap, which replaces each flop in place, the
+clock tree, hold and repair buffers, spare cells, taps and fill. At this
+commit synthesis alone gives 52,953 cells, above the corrected planned
+size of about 48,000, which was derived from run ``fe-4`` (commit
+``e3a185f``). The RTL changes after that run (timing changes and the
+second review's cases) make up the difference. No netlist of ``e3a185f``
+was counted, so the growth is not split by unit. The same script counts
+52,978 cells in the synthesized netlist of run ``fe-24`` (commit
+``6d7fe2b``) and 55,680 in its placed database, of which 3,841 are taps
+and 62 spare cells. Its routed partition holds 58,708.
+
+The top's own logic, counted in the same way in the synthesized top of
+commit ``4e10b62``, is given in the following table. The four partitions
+are black boxes in that netlist and are left out. The unattributed cells
+are two tie cells and the 25 buffers that drive constant outputs from them.
+
+=============== ================ ====== ===== ========== ===== ===============
+Unit            Instance          Cells Flops Area (um2) SRAMs SRAM area (um2)
+=============== ================ ====== ===== ========== ===== ===============
+Ingress port    u_ingress           443   131       66.0     -               -
+Dispatcher      u_dispatcher        979   251      142.8     -               -
+Trace station 1 u_station1          258   257       75.0     -               -
+Trace station 2 u_station2          773   257       97.8     -               -
+Register file   u_regfile         1,885   192      214.9     -               -
+Counters        u_counters        2,550   628      370.0     -               -
+Packer queue    u_packer.u_queue  2,196   547      298.3     2         5,586.0
+Packer          u_packer          1,405   405      221.8     -               -
+Stream port     u_stream_port     1,626   514      227.7     -               -
+Top, own        top level            68    35       11.6     -               -
+Unattributed    -                    27     0        1.9     -               -
+Total                            12,210 3,217    1,728.0     2         5,586.0
+=============== ================ ====== ===== ========== ===== ===============
+
+The top's placement adds repeaters along the trace bus and the spine. In
+the placed database of run ``top-24`` the script counts 1,468 cells in
+trace station 1 and 2,977 in trace station 2, against 259 and 773 in that
+run's synthesized netlist.
+
 1.3 Outline
 -----------
 

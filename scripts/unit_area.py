@@ -222,12 +222,11 @@ def table(rows, headings):
     rule = " ".join("=" * width for width in widths)
 
     def line(row):
-        cells = [str(value).ljust(width) if column == 0 else str(value).rjust(width)
+        cells = [str(value).ljust(width) if column < 2 else str(value).rjust(width)
                  for column, (value, width) in enumerate(zip(row, widths))]
         return " ".join(cells).rstrip()
 
-    body = [line(row) for row in rows[:-1]]
-    return "\n".join([rule, line(headings), rule] + body + [rule, line(rows[-1]), rule])
+    return "\n".join([rule, line(headings), rule] + [line(row) for row in rows] + [rule])
 
 
 def main():
@@ -280,6 +279,7 @@ def main():
         figure["area"] += masters[master]["area"]
         figure["flops"] += bool(FLOP.match(master))
 
+    prefixes = {name: prefix or "top level" for prefix, name in units if name}
     rows = []
     total = collections.Counter()
     for name in order:
@@ -287,11 +287,12 @@ def main():
         if not figure:
             continue
         total.update(figure)
-        rows.append((name, f"{figure['cells']:,}", f"{figure['flops']:,}", f"{figure['area']:,.1f}",
-                     figure["srams"] or "", f"{figure['sram_area']:,.1f}" if figure["srams"] else ""))
-    rows.append(("Total", f"{total['cells']:,}", f"{total['flops']:,}", f"{total['area']:,.1f}",
+        rows.append((name, prefixes.get(name, "-"), f"{figure['cells']:,}", f"{figure['flops']:,}",
+                     f"{figure['area']:,.1f}", figure["srams"] or "-",
+                     f"{figure['sram_area']:,.1f}" if figure["srams"] else "-"))
+    rows.append(("Total", "", f"{total['cells']:,}", f"{total['flops']:,}", f"{total['area']:,.1f}",
                  total["srams"], f"{total['sram_area']:,.1f}"))
-    print(table(rows, ("Unit", "Cells", "Flops", "Area (um2)", "SRAMs", "SRAM area (um2)")))
+    print(table(rows, ("Unit", "Instance", "Cells", "Flops", "Area (um2)", "SRAMs", "SRAM area (um2)")))
 
     # Rules
     counted = [index for index in range(len(cells)) if unit[index] is not None]
