@@ -54,8 +54,8 @@ TAPS         = "Taps"
 UNATTRIBUTED = "Unattributed"
 RULES        = ("name", "synthesis", "net", "fanout", "fanin", "none")
 
-FLOP     = re.compile(r"^(DFF|SDF|DHL|DLL|ASYNC_DFF)")
-PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
+FLOP      = re.compile(r"^(DFF|SDF|DHL|DLL|ASYNC_DFF)")
+PHYSICAL  = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 ANONYMOUS = re.compile(r"_\d+_")
 
 
