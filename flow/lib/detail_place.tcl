@@ -12,12 +12,10 @@ apply_dont_use
 set_parasitics
 release_hold_room
 
-# Cells that global placement left on blocked sites, such as port buffers
-# at pins over the channel, are legalized before repair, so that repair
-# sees the wires that they will drive. Cells that global placement left
-# over a partition or in the channel above or below the spine, such as
-# the buffers of the north pins, are first moved to the spine's edge,
-# because the legalizer searches only a few rows.
+# Cells that global placement or repair left over a partition are first
+# moved to the spine's edge, because the legalizer searches only a few
+# rows. Port buffers and repeaters in the open channels stay where they
+# are.
 set block [ord::get_db_block]
 set partition_boxes {}
 foreach inst [$block getInsts] {
@@ -28,13 +26,9 @@ foreach inst [$block getInsts] {
 if {[llength $partition_boxes] > 0} {
     set lows {}
     set highs {}
-    set wests {}
-    set easts {}
     foreach box $partition_boxes {
         lappend lows [$box yMin]
         lappend highs [$box yMax]
-        lappend wests [$box xMin]
-        lappend easts [$box xMax]
     }
     set middle [expr {([tcl::mathfunc::min {*}$lows] + [tcl::mathfunc::max {*}$highs]) / 2}]
     set spine_bottom 0
@@ -46,15 +40,19 @@ if {[llength $partition_boxes] > 0} {
             set spine_top [expr {min($spine_top, [$box yMin])}]
         }
     }
-    set partitions_west [tcl::mathfunc::min {*}$wests]
-    set partitions_east [tcl::mathfunc::max {*}$easts]
     set moved 0
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] ne "PLACED"} continue
         set box [$inst getBBox]
         set x [expr {([$box xMin] + [$box xMax]) / 2}]
         set y [expr {([$box yMin] + [$box yMax]) / 2}]
-        if {$x < $partitions_west || $x > $partitions_east || ($y > $spine_bottom && $y < $spine_top)} continue
+        set over 0
+        foreach partition $partition_boxes {
+            if {$x >= [$partition xMin] && $x <= [$partition xMax] && $y >= [$partition yMin] && $y <= [$partition yMax]} {
+                set over 1
+            }
+        }
+        if {!$over} continue
         set height [expr {[$box yMax] - [$box yMin]}]
         if {$y >= $spine_top} {
             $inst setLocation [$box xMin] [expr {$spine_top - 2 * $height}]
