@@ -47,6 +47,8 @@ top-21b ccs_top     a9d0d98 routed       0.0      0.0       0.0      0         0
 fe-23   fold_engine 6d7fe2b global route -28.1    -0.1      0.0      0         not run 28,934      56,185
 fe-24   fold_engine 6d7fe2b final        0.0      0.0       -17.1    0         0       29,860      58,708
 top-24  ccs_top     6d7fe2b final        -19.4    -0.0      0.0      0         0       160,439     19,740
+fe-25   fold_engine 4e10b62 global route -12.8    -0.1      -27.0    0         not run 29,860      58,323
+top-25  ccs_top     4e10b62 final        0.0      0.0       0.0      0         0       160,439     21,115
 ======= =========== ======= ============ ======== ========= ======== ========= ======= =========== ========
 
 Runs fe-4 and top-5 were made twice and gave the same figures, since the
@@ -54,7 +56,10 @@ thread count is fixed. Runs fe-22 and top-21 were stopped before any
 result, when the machine was replaced, and are not listed. Run top-21b
 had no final stage for the same reason, so its cell count is not known.
 The final rows of fe-24 and top-24 give the flow's own figures on its
-OpenRCX parasitics, and their sign-off runs are given in the records. Run fe-1 used the checkout as it stood, with one front-end file changed
+OpenRCX parasitics, and their sign-off runs are given in the records.
+Run top-25 was built on the views of run fe-24 to try the top's closure
+floorplan while the partition was built again, so its figures rest on
+the previous partition. Run fe-1 used the checkout as it stood, with one front-end file changed
 since commit 248b6d6. Later runs read an exported commit. Cell counts
 leave out taps and end caps, and the top's count leaves out its four
 partitions. The top's core holds the partitions and SRAMs.
