@@ -388,6 +388,30 @@ on ``scan_out``. The stages keep their registers' names
 (``scan_in_stage[N]_reg``), except that synthesis names the output stages
 after the ports that they drive (``scan_out[N]_reg``).
 
+The flat timing check at SS measures the budgets again on the final
+databases of both levels (``scripts/flat_timing.tcl``), from the mean
+clock arrival at each partition's registers, and fails where the top uses
+more than the partition's SDC gives. An input counts to the first cell
+pin inside the partition and an output from the last one, so the
+partition's own wire at the pin is counted as the top's. The following
+table gives the groups over their budget on the final databases of runs
+fe-24 and top-24, the floorplan before section 7. The other eight
+groups were within their budgets there.
+
+====================== ====== =========== ==========
+Ports                  Dir    Budget (ps) Used (ps)
+====================== ====== =========== ==========
+``cfg_adapter``        in     370         457.1
+``cfg_adapter_len``    in     370         437.5
+``cfg_adapter_limit``  in     370         427.0
+``rst_n``              in     550         623.5
+``rec_ready``          in     280         325.8
+``scan_in``            in     300         336.3
+``rec_valid``          out    540         589.8
+``evt_busy``           out    150         163.0
+``evt_calls``          out    150         162.4
+====================== ====== =========== ==========
+
 6. Routing and hand-off views
 =============================
 
