@@ -37,9 +37,11 @@ MODEL_DIR   := $(CHECKS_DIR)/models
 .PHONY: checks checks-fold_engine checks-ccs_top checks-bad checks-bad-fold_engine checks-bad-ccs_top \
         scan-shift scan-shift-fold_engine scan-shift-ccs_top
 
-checks: scan-shift flat-timing targets
+# The top's own drop check reads the power report of the top's sign-off
+# run, so it runs after that run (make signoff).
+checks: scan-shift flat-timing targets ir-top
 checks-fold_engine: scan-shift-fold_engine targets-fold_engine
-checks-ccs_top: scan-shift-ccs_top flat-timing targets-ccs_top
+checks-ccs_top: scan-shift-ccs_top flat-timing targets-ccs_top ir-top
 
 # Bad inputs of each level, defined with their checks below
 BAD_ENGINE := scan_broken scan_unparsed scan_missing targets_missing
@@ -49,7 +51,7 @@ BAD_TOP    := scan_crossed flat_unlinked flat_partial_spef flat_unparsed_spef fl
 
 checks-bad-fold_engine: $(addprefix bad-,$(BAD_ENGINE))
 checks-bad-ccs_top: $(addprefix bad-,$(BAD_TOP))
-checks-bad: checks-bad-fold_engine checks-bad-ccs_top
+checks-bad: checks-bad-fold_engine checks-bad-ccs_top ir-bad
 
 # ============================================================================
 # Netlists
