@@ -49,6 +49,8 @@ fe-24   fold_engine 6d7fe2b final        0.0      0.0       -17.1    0         0
 top-24  ccs_top     6d7fe2b final        -19.4    -0.0      0.0      0         0       160,439     19,740
 fe-25   fold_engine 4e10b62 global route -12.8    -0.1      -27.0    0         not run 29,860      58,323
 top-25  ccs_top     4e10b62 final        0.0      0.0       0.0      0         0       160,439     21,115
+fe-26   fold_engine 4e10b62 final        0.0      0.0       -8.6     0         0       29,860      62,217
+top-26  ccs_top     4e10b62 final        0.0      0.0       0.0      0         0       160,439     20,779
 ======= =========== ======= ============ ======== ========= ======== ========= ======= =========== ========
 
 Runs fe-4 and top-5 were made twice and gave the same figures, since the
@@ -57,7 +59,8 @@ result, when the machine was replaced, and are not listed. Run top-21b
 had no final stage for the same reason, so its cell count is not known.
 The final rows of fe-24 and top-24 give the flow's own figures on its
 OpenRCX parasitics, and their sign-off runs are given in the records.
-Run top-25 was built on the views of run fe-24 to try the top's closure
+Run fe-26 ran its detailed routing and later stages at twelve threads,
+after the first attempt at eight was killed for memory. Run top-25 was built on the views of run fe-24 to try the top's closure
 floorplan while the partition was built again, so its figures rest on
 the previous partition. Run fe-1 used the checkout as it stood, with one front-end file changed
 since commit 248b6d6. Later runs read an exported commit. Cell counts
