@@ -450,10 +450,9 @@ top adds M7 to both. Every routing layer is derated by 25% for global
 routing. Global routing must end without overflow, because the stage
 stops otherwise. In the partition, slew, load, setup and hold are then
 repaired on the routed wires, and the nets of the cells that move are
-routed again incrementally. The top repairs only setup there, because its
-long nets over the channel and the partitions leave no site for the
-buffers that slew and hold repair put on them (run top-8), and it keeps
-the hold repair of its tree stage. The detailed router works from the
+routed again incrementally. The top repairs slew, load and setup there, with repeaters in the spine,
+the east column and the channels, and keeps the hold repair of its tree
+stage (section 7.3). The detailed router works from the
 global routes of the database. ASAP7 has no antenna rules, so no antenna
 repair is run.
 
@@ -517,18 +516,16 @@ estimate.
 =============================== =============== ===================
 Item                            fold_engine     ccs_top
 =============================== =============== ===================
-Run                             fe-20           top-8
+Run                             fe-26           top-26
 Global routing overflow         0               0
-Detailed routing (8 threads)    34 min, 0 DRC   53 min, 0 DRC
-Setup WNS at SS (ps)            -1.5            -1,067.5
-Hold (ps)                       0.0             -11.3
-Cells                           51,293          26,454
+Router violations               0               0
+Setup WNS at SS (ps)            0.0             0.0
+Hold (ps)                       -8.6            0.0
+Cells                           62,217          20,779
 =============================== =============== ===================
 
-The top's slack is set by hold buffers that repair on
-the global routes placed at the driver end of long nets across the
-channel and the partitions. Their cause is the spread of about 200 ps of
-the top's register tree along the spine (section 4.1).
+These are the flow's own figures. Sign-off reads the partition's setup
+at -32.6 ps and its hold at +8.9 ps at FF (record of run fe-26).
 
 7. Changes for closure
 ======================
