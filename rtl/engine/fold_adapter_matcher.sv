@@ -42,7 +42,10 @@ module fold_adapter_matcher #(
   logic               s0_first;
   logic               s0_last;
   logic [PAYLOAD-1:0] s0_payload;
-  logic [ROWS-1:0]    s0_match;
+  // The last row matches every base, so it is not stored: a register with
+  // a constant input would start undefined in the RTL and be removed by
+  // synthesis.
+  logic [ROWS-2:0]    s0_match;
 
   always_comb begin
     for (int b = 0; b < ROWS - 1; b++) begin
@@ -72,7 +75,7 @@ module fold_adapter_matcher #(
     s0_first   <= in_first;
     s0_last    <= in_last;
     s0_payload <= in_payload;
-    s0_match   <= match;
+    s0_match   <= match[ROWS-2:0];
   end
 
   // --------------------------------------------------------------------------
@@ -98,7 +101,8 @@ module fold_adapter_matcher #(
   logic               low_first;
   logic               low_last;
   logic [PAYLOAD-1:0] low_payload;
-  logic [HIGH-1:0]    low_match_high;
+  logic [HIGH-2:0]    low_match_high;
+  logic [HIGH-1:0]    high_match;
   logic               low_carry;
   logic               low_edge_plus;
   logic               low_edge_minus;
@@ -128,7 +132,7 @@ module fold_adapter_matcher #(
     low_first      <= s0_first;
     low_last       <= s0_last;
     low_payload    <= s0_payload;
-    low_match_high <= s0_match[ROWS-1:LOW];
+    low_match_high <= s0_match[ROWS-2:LOW];
     low_carry      <= low_sum[LOW];
     low_edge_plus  <= low_horizontal_plus[LOW-1];
     low_edge_minus <= low_horizontal_minus[LOW-1];
@@ -163,9 +167,10 @@ module fold_adapter_matcher #(
 
   assign high_plus_in          = low_first ? '1 : high_plus;
   assign high_minus_in         = low_first ? '0 : high_minus;
-  assign high_sum              = (low_match_high & high_plus_in) + high_plus_in + HIGH'(low_carry);
-  assign high_cross_vertical   = low_match_high | high_minus_in;
-  assign high_cross_horizontal = (high_sum ^ high_plus_in) | low_match_high;
+  assign high_match            = {1'b1, low_match_high};
+  assign high_sum              = (high_match & high_plus_in) + high_plus_in + HIGH'(low_carry);
+  assign high_cross_vertical   = high_match | high_minus_in;
+  assign high_cross_horizontal = (high_sum ^ high_plus_in) | high_match;
   assign high_horizontal_plus  = high_minus_in | ~(high_cross_horizontal | high_plus_in);
   assign high_horizontal_minus = high_plus_in & high_cross_horizontal;
 

@@ -504,11 +504,15 @@ module fold_band #(
     end
   end
 
+  // At a seed the upper copies take the lower half's decision: the end
+  // scores' inverted copies are not yet loaded then (their start values
+  // are undefined before the first alignment), so the upper comparator
+  // could decide otherwise and leave the four copies out of step.
   always_ff @(posedge score_clock) begin
     previous_shift       <= shift_down;
     previous_right       <= !shift_down;
-    upper_previous_shift <= upper_shift_down;
-    upper_previous_right <= !upper_shift_down;
+    upper_previous_shift <= seed_now ? shift_down : upper_shift_down;
+    upper_previous_right <= seed_now ? !shift_down : !upper_shift_down;
     if (!seed_now) begin
       for (int k = 0; k <= W; k++) begin
         pointer_word[k] <= candidate_pointer[k];
