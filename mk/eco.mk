@@ -28,3 +28,111 @@ eco-designs:
 	for name in ccs_top fold_engine; do \
 	  sed 's#"rtl/#"build/eco/rtl/#' designs/$$name.json > designs/$${name}_eco.json; \
 	done
+
+# ============================================================================
+# Physical change on the final databases
+# ============================================================================
+
+# The change is patched into each level's final database, never built
+# again from synthesis. The patched RTL is synthesized by the flow's own
+# script only to give the logic to copy, and the register names to match.
+ENGINE_ECO   := $(FLOW_BUILD)/fold_engine/eco
+TOP_ECO      := $(FLOW_BUILD)/ccs_top/eco
+ECO_SCRIPTS  := flow/lib/eco_late.tcl flow/lib/kit.tcl flow/lib/report.tcl flow/lib/floorplan_util.tcl
+ECO_KIT_LEFS  = $(KIT)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(KIT)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+                $(KIT)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(sort $(wildcard $(KIT)/lef/fakeram*.lef))
+
+ECO_ENGINE_RTL = $(sort $(wildcard $(ECO_RTL)/engine/*.sv)) $(sort $(wildcard $(ECO_RTL)/common/*.sv))
+ECO_TOP_RTL    = $(sort $(wildcard $(ECO_RTL)/top/*.sv)) $(ECO_ENGINE_RTL)
+
+ECO_ENGINE_VIEWS := $(ENGINE_ECO)/fold_engine.lef $(ENGINE_ECO)/fold_engine_ss.lib \
+                    $(ENGINE_ECO)/fold_engine_tt.lib $(ENGINE_ECO)/fold_engine_ff.lib
+
+.PHONY: eco eco-late-fold_engine eco-late-ccs_top eco-clean
+
+# $(call eco_run,block,directory,step,lefs,slow libs,fast libs,typical libs)
+define eco_run
+BLOCK=$(1) STAGE_DIR=$(2) ECO_STEP=$(3) THREADS=$(FLOW_THREADS) TMPDIR=/tmp \
+    ECO_START=$(FLOW_BUILD)/$(1)/9_final.odb ECO_START_SPEF=$(FLOW_BUILD)/$(1)/9_final.spef ECO_PATCH=$(2)/eco.patch \
+    ECO_STAGE=$(4) EXTRA_LEFS="$(5)" EXTRA_LIBS_SS="$(6)" EXTRA_LIBS_FF="$(7)" EXTRA_LIBS_TT="$(8)" \
+    openroad -exit -no_init -no_splash flow/lib/eco_late.tcl > $(2)/logs/eco_$(3)$(4).log 2>&1 \
+    || { tail -30 $(2)/logs/eco_$(3)$(4).log; exit 1; }
+endef
+
+# The frozen final database, parasitics and netlist are the start. They
+# are keyed by content but never rebuilt from here: a missing one stops
+# the run.
+# $(call eco_start_key,block)
+define eco_start_key
+$(FLOW_BUILD)/$(1)/eco/start.key: FORCE
+	@for file in 9_final.odb 9_final.spef 9_final.v; do \
+	    test -f $(FLOW_BUILD)/$(1)/$$$$file || { echo "$(FLOW_BUILD)/$(1)/$$$$file is missing"; exit 1; }; \
+	done
+	@mkdir -p $$(@D)/logs
+	@sha1sum $(addprefix $(FLOW_BUILD)/$(1)/,9_final.odb 9_final.spef 9_final.v) | cut -d ' ' -f 1 > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+# $(call eco_level,block,directory,name of the rtl list,lefs,slow libs,fast libs,typical libs)
+define eco_level
+$(2)/1_synth.v: $(ECO_PATCHES) flow/lib/synth.tcl flow/$(1)/setup.tcl
+	$(MAKE) --no-print-directory eco-rtl
+	@mkdir -p $(2)/logs
+	BLOCK=$(1) STAGE_DIR=$(2) RTL_FILES="$$(strip $$($(3)))" TMPDIR=/tmp \
+	    yosys -c flow/lib/synth.tcl > $(2)/logs/1_synth.log 2>&1 || { tail -30 $(2)/logs/1_synth.log; exit 1; }
+
+$(2)/eco.patch: $(2)/1_synth.v $(2)/start.key scripts/eco_patch.py $(4)
+	python3 scripts/eco_patch.py --top $(1) --patched $(2)/1_synth.v --frozen $(FLOW_BUILD)/$(1)/9_final.v \
+	    --lef $$(ECO_KIT_LEFS) $(4) --clocks clk aclk --output $$@.tmp > $(2)/eco_patch.txt
+	mv $$@.tmp $$@
+
+$(2)/1_patch.odb: $(2)/eco.patch $(ECO_SCRIPTS) flow/$(1)/setup.tcl flow/$(1)/route_setup.tcl \
+        constraints/$(1).func.sdc $(5) $(6) $(7)
+	$$(call eco_run,$(1),$(2),patch,,$(4),$(5),$(6),$(7))
+
+$(2)/1_patch.spef: $(2)/1_patch.odb
+	$$(call eco_run,$(1),$(2),extract,1_patch,$(4),$(5),$(6),$(7))
+
+$(2)/2_repair.odb: $(2)/1_patch.spef
+	$$(call eco_run,$(1),$(2),repair,,$(4),$(5),$(6),$(7))
+
+$(2)/9_final.odb $(2)/9_final.def $(2)/9_final.v $(2)/9_final.spef $(2)/eco.figures &: $(2)/2_repair.odb
+	$$(call eco_run,$(1),$(2),final,,$(4),$(5),$(6),$(7))
+	@cat $(2)/eco.figures
+endef
+
+$(eval $(call eco_start_key,fold_engine))
+$(eval $(call eco_start_key,ccs_top))
+$(eval $(call eco_level,fold_engine,$(ENGINE_ECO),ECO_ENGINE_RTL,,,,))
+$(eval $(call eco_level,ccs_top,$(TOP_ECO),ECO_TOP_RTL,$(ENGINE_ECO)/fold_engine.lef,$(strip \
+    )$(ENGINE_ECO)/fold_engine_ss.lib,$(ENGINE_ECO)/fold_engine_ff.lib,$(ENGINE_ECO)/fold_engine_tt.lib))
+
+# Timing views of the changed partition, one session for each corner as
+# the frozen flow writes them
+# $(call eco_views,corner)
+define eco_views
+CORNERS=$(1) BLOCK=fold_engine STAGE_DIR=$(ENGINE_ECO) THREADS=$(FLOW_THREADS) TMPDIR=/tmp EXTRA_LEFS= \
+    EXTRA_LIBS_SS= EXTRA_LIBS_FF= EXTRA_LIBS_TT= openroad -exit -no_init -no_splash flow/lib/views.tcl \
+    > $(ENGINE_ECO)/logs/views_$(1).log 2>&1 || { tail -30 $(ENGINE_ECO)/logs/views_$(1).log; exit 1; }
+endef
+
+$(ECO_ENGINE_VIEWS) &: $(ENGINE_ECO)/9_final.odb $(ENGINE_ECO)/9_final.spef flow/lib/views.tcl flow/lib/kit.tcl \
+        flow/fold_engine/setup.tcl flow/fold_engine/route_setup.tcl constraints/fold_engine.func.sdc
+	$(call eco_views,ss)
+	$(call eco_views,tt)
+	$(call eco_views,ff)
+
+$(ENGINE_ECO)/9_final.gds: $(ENGINE_ECO)/9_final.def flow/lib/stream.py
+	$(call stream_run,fold_engine,$(ENGINE_ECO),,)
+
+$(TOP_ECO)/9_final.gds: $(TOP_ECO)/9_final.def $(ENGINE_ECO)/9_final.gds flow/lib/stream.py
+	$(call stream_run,ccs_top,$(TOP_ECO),$(ENGINE_ECO)/fold_engine.lef,$(ENGINE_ECO)/9_final.gds)
+
+eco-late-fold_engine: $(ENGINE_ECO)/9_final.gds $(ECO_ENGINE_VIEWS)
+eco-late-ccs_top: $(TOP_ECO)/9_final.gds
+
+# Both levels, the partition first, since the top is timed on its views
+eco: eco-late-fold_engine eco-late-ccs_top
+
+eco-clean:
+	rm -rf $(ENGINE_ECO) $(TOP_ECO)

@@ -1,0 +1,614 @@
+# ============================================================================
+# eco_late.tcl: late change on a level's final database
+# ============================================================================
+
+source flow/lib/kit.tcl
+source flow/lib/floorplan_util.tcl
+source flow/lib/report.tcl
+
+set step $::env(ECO_STEP)
+
+# ============================================================================
+# Procedures
+# ============================================================================
+
+proc read_timing {spef} {
+    global func_sdc corners
+    set ::clock_tree_built 1
+    # The parasitics come first, since the register that stands for the
+    # mean arrival is chosen when the constraints are read, and again after
+    # them, since a load that the constraints set is timed wrongly until then.
+    foreach corner $corners {
+        read_spef -corner $corner $spef
+    }
+    read_constraints $func_sdc
+    set_propagated_clock [all_clocks]
+    foreach corner $corners {
+        read_spef -corner $corner $spef
+    }
+}
+
+proc slack_figures {prefix} {
+    set figures [list \
+        ${prefix}_setup_ps [format %.1f [expr {[sta::worst_slack_cmd max] * 1e12}]] \
+        ${prefix}_tns_ps   [format %.1f [expr {[sta::total_negative_slack_cmd max] * 1e12}]] \
+        ${prefix}_hold_ps  [format %.1f [expr {[sta::worst_slack_cmd min] * 1e12}]]]
+    foreach {key value} $figures {
+        utl::info FLW 300 [format "%-20s %s" $key $value]
+    }
+    return $figures
+}
+
+proc write_figures {file figures} {
+    set channel [open $file w]
+    foreach {key value} $figures {
+        puts $channel [format "%-20s %s" $key $value]
+    }
+    close $channel
+}
+
+proc read_figures {file} {
+    set figures {}
+    set channel [open $file]
+    while {[gets $channel line] >= 0} {
+        if {[llength $line] == 2} {
+            dict set figures {*}$line
+        }
+    }
+    close $channel
+    return $figures
+}
+
+proc physical_only {master} {
+    return [regexp {^(FILLER|TAPCELL|DECAP)} $master]
+}
+
+# Master and place of every cell, and the pins of every signal net, so
+# that a step can tell which cells it changed and which nets it touched.
+proc cell_states {} {
+    set states {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [[$inst getMaster] getName]
+        if {![physical_only $master]} {
+            dict set states [$inst getName] [list $master {*}[$inst getLocation] [$inst getOrient]]
+        }
+    }
+    return $states
+}
+
+proc net_pins {} {
+    set pins {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial]} continue
+        set names [lmap iterm [$net getITerms] {
+            string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]
+        }]
+        dict set pins [$net getName] [lsort $names]
+    }
+    return $pins
+}
+
+# Nets whose pins changed, and nets on cells that are new, resized or moved
+proc touched_nets {cells_before pins_before} {
+    set block [ord::get_db_block]
+    set touched {}
+    dict for {name pins} [net_pins] {
+        if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
+            dict set touched $name 1
+        }
+    }
+    dict for {name state} [cell_states] {
+        if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq $state} continue
+        foreach iterm [[$block findInst $name] getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set touched [$net getName] 1
+            }
+        }
+    }
+    return [dict keys $touched]
+}
+
+# Only new and resized cells may move. The others are locked while the
+# placer legalizes and released after it.
+proc legalize_new {cells_before} {
+    set held {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {[dict exists $cells_before $name]
+            && [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]
+            && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend held $inst
+        }
+    }
+    detailed_placement
+    foreach inst $held {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+}
+
+# Wires of the touched nets are removed and the router fills them in
+# again. The rest of the routing stays as it is.
+proc route_touched {nets report} {
+    set block [ord::get_db_block]
+    set rerouted 0
+    foreach name $nets {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} continue
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        incr rerouted
+    }
+    utl::info FLW 301 "$rerouted nets are routed again."
+    detailed_route -output_drc $report -verbose 1
+    set channel [open $report]
+    set markers [regexp -all -line {^\s*violation type:} [read $channel]]
+    close $channel
+    return $markers
+}
+
+proc write_names {file names} {
+    set channel [open $file w]
+    puts $channel [join $names \n]
+    close $channel
+}
+
+proc read_names {file} {
+    set channel [open $file]
+    set names [split [string trim [read $channel]] \n]
+    close $channel
+    return $names
+}
+
+# ============================================================================
+# Patch: the changed logic into the final database
+# ============================================================================
+
+proc clock_leaf_nets {net} {
+    set leaves {}
+    set queue [list $net]
+    while {[llength $queue]} {
+        set queue [lassign $queue current]
+        set sinks 0
+        foreach iterm [$current getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[regexp {^(BUF|CKBUF|INV|CKINV)} $master]} {
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend queue [$output getNet]
+                    }
+                }
+            } elseif {[regexp {^(SDFH|DFFHQN)} $master]} {
+                incr sinks
+            }
+        }
+        if {$sinks} {
+            lappend leaves $current
+        }
+    }
+    return $leaves
+}
+
+proc clock_leaf_centre {net} {
+    set x 0.0
+    set y 0.0
+    set count 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [regexp {^(SDFH|DFFHQN)} [[[$iterm getInst] getMaster] getName]]} {
+            lassign [[$iterm getInst] getLocation] px py
+            set x [expr {$x + $px}]
+            set y [expr {$y + $py}]
+            incr count
+        }
+    }
+    return [list [expr {$x / $count}] [expr {$y / $count}]]
+}
+
+# The database keeps the brackets of a flat name escaped, as its Verilog
+# reader stores them, but not those of a port's bit.
+proc db_name {name} {
+    return [string map {[ \\[ ] \\]} $name]
+}
+
+proc reference_net {reference} {
+    set block [ord::get_db_block]
+    lassign $reference kind name pin
+    switch $kind {
+        net {
+            set net [$block findNet [db_name $name]]
+            if {$net eq "NULL"} {
+                set net [$block findNet $name]
+            }
+        }
+        port {
+            set bterm [$block findBTerm $name]
+            if {$bterm eq "NULL"} {
+                utl::error FLW 310 "No port $name in the database."
+            }
+            set net [$bterm getNet]
+        }
+        pin {
+            set inst [$block findInst [db_name $name]]
+            if {$inst eq "NULL"} {
+                utl::error FLW 311 "No cell $name in the database."
+            }
+            set iterm [$inst findITerm $pin]
+            set net [$iterm getNet]
+            if {$net eq "NULL"} {
+                set net [odb::dbNet_create $block [db_name eco_${name}_$pin]]
+                $iterm connect $net
+            }
+        }
+    }
+    if {$net eq "NULL"} {
+        utl::error FLW 312 "No net for $reference."
+    }
+    return $net
+}
+
+if {$step eq "patch"} {
+    read_db $::env(ECO_START)
+    set block [ord::get_db_block]
+    apply_dont_use
+    set_parasitics
+    read_timing $::env(ECO_START_SPEF)
+    set before [slack_figures before]
+
+    set cells_before [cell_states]
+    set channel [open $stage_dir/eco_start.cells w]
+    dict for {name state} $cells_before {
+        puts $channel [list $name {*}$state]
+    }
+    close $channel
+    set pins_before [net_pins]
+
+    remove_fillers
+    foreach {layers adjustment} $route_adjustments {
+        set_global_routing_layer_adjustment $layers $adjustment
+    }
+    global_route -start_incremental
+
+    # Netlist edits
+    set added {}
+    set clocked {}
+    set old_nets {}
+    set channel [open $::env(ECO_PATCH)]
+    while {[gets $channel line] >= 0} {
+        set arguments [lassign $line command]
+        switch $command {
+            net {
+                set name [db_name [lindex $arguments 0]]
+                if {[$block findNet $name] ne "NULL"} {
+                    utl::error FLW 313 "Net $name is in the database already."
+                }
+                odb::dbNet_create $block $name
+            }
+            cell {
+                lassign $arguments name master
+                set name [db_name $name]
+                if {[$block findInst $name] ne "NULL"} {
+                    utl::error FLW 314 "Cell $name is in the database already."
+                }
+                lappend added [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+            }
+            connect {
+                set reference [lassign $arguments name pin]
+                set name [db_name $name]
+                set iterm [[$block findInst $name] findITerm $pin]
+                if {[lindex $reference 0] eq "clock"} {
+                    dict set clocked $name [lrange $reference 1 end]
+                    continue
+                }
+                $iterm connect [reference_net $reference]
+            }
+            endpoint {
+                set reference [lassign $arguments name pin]
+                set inst [$block findInst [db_name $name]]
+                if {$inst eq "NULL"} {
+                    utl::error FLW 315 "No cell $name in the database."
+                }
+                set iterm [$inst findITerm $pin]
+                set old [$iterm getNet]
+                $iterm disconnect
+                if {$old ne "NULL"} {
+                    lappend old_nets $old
+                }
+                $iterm connect [reference_net $reference]
+            }
+        }
+    }
+    close $channel
+
+    # Cells that only fed the old logic of the changed endpoints are
+    # removed, back to the first cell that still drives a load.
+    set removed 0
+    while {[llength $old_nets]} {
+        set old_nets [lassign $old_nets net]
+        if {[$net isSpecial] || [llength [$net getBTerms]]} continue
+        set loads 0
+        set drivers {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                lappend drivers [$iterm getInst]
+            } else {
+                incr loads
+            }
+        }
+        if {$loads} continue
+        foreach inst $drivers {
+            set master [$inst getMaster]
+            if {[$master isBlock] || [$master isSequential] || [physical_only [$master getName]]} continue
+            foreach iterm [$inst getITerms] {
+                set input [$iterm getNet]
+                if {$input ne "NULL" && [$iterm isInputSignal]} {
+                    lappend old_nets $input
+                }
+            }
+            odb::dbInst_destroy $inst
+            incr removed
+        }
+        if {![llength [$net getITerms]]} {
+            odb::dbNet_destroy $net
+        }
+    }
+    utl::info FLW 302 "[llength $added] cells added, $removed cells of the old logic removed."
+
+    # Each new cell starts at the mean of the placed cells and ports it
+    # connects to, and then at the mean of its neighbours, new ones too.
+    set core [$block getCoreArea]
+    set places {}
+    foreach inst $added {
+        dict set places [$inst getName] [list [expr {([$core xMin] + [$core xMax]) / 2}] \
+                                             [expr {([$core yMin] + [$core yMax]) / 2}]]
+    }
+    for {set round 0} {$round < 30} {incr round} {
+        foreach inst $added {
+            set x 0.0
+            set y 0.0
+            set count 0
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} continue
+                foreach other [$net getITerms] {
+                    set neighbour [$other getInst]
+                    if {$neighbour eq $inst} continue
+                    set name [$neighbour getName]
+                    if {[dict exists $places $name]} {
+                        if {$round == 0} continue
+                        lassign [dict get $places $name] px py
+                    } else {
+                        lassign [$neighbour getLocation] px py
+                    }
+                    set x [expr {$x + $px}]
+                    set y [expr {$y + $py}]
+                    incr count
+                }
+                foreach bterm [$net getBTerms] {
+                    set box [$bterm getBBox]
+                    set x [expr {$x + [$box xMin]}]
+                    set y [expr {$y + [$box yMin]}]
+                    incr count
+                }
+            }
+            if {$count} {
+                dict set places [$inst getName] [list [expr {$x / $count}] [expr {$y / $count}]]
+            }
+        }
+    }
+    foreach inst $added {
+        lassign [dict get $places [$inst getName]] x y
+        $inst setLocation [expr {round($x)}] [expr {round($y)}]
+        $inst setPlacementStatus PLACED
+    }
+
+    # A new register's clock comes from the leaf net of its clock gate or
+    # clock root that is nearest to it.
+    dict for {name source} $clocked {
+        lassign $source kind root
+        if {$kind eq "gate"} {
+            set gate [$block findInst [db_name $root]]
+            if {$gate eq "NULL"} {
+                utl::error FLW 316 "No clock gate $root in the database."
+            }
+            set net [[$gate findITerm GCLK] getNet]
+        } else {
+            set net [[$block findBTerm $root] getNet]
+        }
+        set inst [$block findInst $name]
+        lassign [$inst getLocation] x y
+        set best ""
+        set distance 0
+        foreach leaf [clock_leaf_nets $net] {
+            lassign [clock_leaf_centre $leaf] lx ly
+            set span [expr {abs($lx - $x) + abs($ly - $y)}]
+            if {$best eq "" || $span < $distance} {
+                set best $leaf
+                set distance $span
+            }
+        }
+        if {$best eq ""} {
+            utl::error FLW 317 "No leaf net below $root for $name."
+        }
+        [$inst findITerm CLK] connect $best
+        utl::info FLW 303 "$name clocked from [$best getName], [format %.1f [microns $distance]] um away."
+    }
+
+    legalize_new $cells_before
+    connect_supplies
+    global_route -end_incremental
+
+    set touched [touched_nets $cells_before $pins_before]
+    write_names $stage_dir/1_patch.nets $touched
+    set markers [route_touched $touched $stage_dir/1_patch.drc]
+    write_figures $stage_dir/1_patch.figures [concat $before [list \
+        patch_cells_added [llength $added] patch_cells_removed $removed patch_drc $markers]]
+    write_db $stage_dir/1_patch.odb
+}
+
+# ============================================================================
+# Extraction
+# ============================================================================
+
+# Extraction runs in a session of its own, because it drops the router's
+# patches from the database, which is therefore not written.
+if {$step eq "extract"} {
+    read_db $stage_dir/$::env(ECO_STAGE).odb
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $kit/rcx_patterns.rules
+    write_spef $stage_dir/$::env(ECO_STAGE).spef
+}
+
+# ============================================================================
+# Repair on extracted parasitics
+# ============================================================================
+
+if {$step eq "repair"} {
+    read_db $stage_dir/1_patch.odb
+    set block [ord::get_db_block]
+    apply_dont_use
+    set_parasitics
+    read_timing $stage_dir/1_patch.spef
+    set patched [slack_figures patched]
+
+    set cells_before [cell_states]
+    set pins_before [net_pins]
+    foreach {layers adjustment} $route_adjustments {
+        set_global_routing_layer_adjustment $layers $adjustment
+    }
+    global_route -start_incremental
+
+    # Repair is held to the change. Every cell of the frozen database, and
+    # every net that the patch did not touch, is dont_touch meanwhile, so
+    # that the round neither resizes nor moves frozen cells nor takes up
+    # the frozen design's own misses.
+    set start_cells {}
+    set channel [open $stage_dir/eco_start.cells]
+    while {[gets $channel line] >= 0} {
+        dict set start_cells [lindex $line 0] 1
+    }
+    close $channel
+    set patch_nets {}
+    foreach name [read_names $stage_dir/1_patch.nets] {
+        dict set patch_nets $name 1
+    }
+    set held_cells {}
+    foreach inst [$block getInsts] {
+        if {[dict exists $start_cells [$inst getName]]} {
+            $inst setDoNotTouch 1
+            lappend held_cells $inst
+        }
+    }
+    set held_nets {}
+    foreach net [$block getNets] {
+        if {![$net isSpecial] && ![dict exists $patch_nets [$net getName]]} {
+            $net setDoNotTouch 1
+            lappend held_nets $net
+        }
+    }
+
+    # scan_en's case is lifted for the electrical repair, so that its nets
+    # are repaired too, as the frozen flow does on its global routes.
+    unset_case_analysis [get_ports scan_en]
+    repair_design -slew_margin 10 -cap_margin 10
+    set_case_analysis 0 [get_ports scan_en]
+    use_slvt 1
+    repair_timing -setup -skip_buffer_removal -setup_margin $setup_margin -max_utilization $max_utilization
+    use_slvt 0
+    use_delay_cells 1
+    repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
+    use_delay_cells 0
+    foreach inst $held_cells {
+        $inst setDoNotTouch 0
+    }
+    foreach net $held_nets {
+        $net setDoNotTouch 0
+    }
+
+    legalize_new $cells_before
+    connect_supplies
+    global_route -end_incremental
+
+    set touched [touched_nets $cells_before $pins_before]
+    write_names $stage_dir/2_repair.nets $touched
+    set markers [dict get [read_figures $stage_dir/1_patch.figures] patch_drc]
+    if {[llength $touched]} {
+        set markers [route_touched $touched $stage_dir/2_repair.drc]
+    }
+    write_figures $stage_dir/2_repair.figures [concat $patched [list repair_drc $markers]]
+    write_db $stage_dir/2_repair.odb
+}
+
+# ============================================================================
+# Final database, netlist, parasitics and figures
+# ============================================================================
+
+if {$step eq "final"} {
+    read_db $stage_dir/2_repair.odb
+    set block [ord::get_db_block]
+    filler_placement $fill_cells
+    check_placement -verbose
+    connect_supplies
+
+    # The database and the DEF are written ahead of extraction, which drops
+    # the router's patches from the database.
+    write_db $stage_dir/9_final.odb
+    write_def $stage_dir/9_final.def
+    write_verilog -remove_cells [concat $fill_cells TAPCELL_ASAP7_75t_L] $stage_dir/9_final.v
+
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $kit/rcx_patterns.rules
+    write_spef $stage_dir/9_final.spef
+    read_timing $stage_dir/9_final.spef
+    report_stage 9_final
+    set after [slack_figures after]
+
+    # Cells against the frozen database
+    set start {}
+    set channel [open $stage_dir/eco_start.cells]
+    while {[gets $channel line] >= 0} {
+        dict set start [lindex $line 0] [lrange $line 1 end]
+    }
+    close $channel
+    set final [cell_states]
+    set added 0
+    set moved 0
+    set resized 0
+    dict for {name state} $final {
+        if {![dict exists $start $name]} {
+            incr added
+            continue
+        }
+        set old [dict get $start $name]
+        if {[lindex $old 0] ne [lindex $state 0]} {
+            incr resized
+        }
+        if {[lrange $old 1 end] ne [lrange $state 1 end]} {
+            incr moved
+        }
+    }
+    set removed 0
+    dict for {name state} $start {
+        if {![dict exists $final $name]} {
+            incr removed
+        }
+    }
+    set rerouted [lsort -unique [concat [read_names $stage_dir/1_patch.nets] [read_names $stage_dir/2_repair.nets]]]
+
+    set figures [dict merge [read_figures $stage_dir/1_patch.figures] [read_figures $stage_dir/2_repair.figures]]
+    set summary [list \
+        cells_added   $added \
+        cells_removed $removed \
+        cells_resized $resized \
+        cells_moved   $moved \
+        nets_rerouted [llength $rerouted] \
+        router_drc    [dict get $figures repair_drc]]
+    foreach key {before_setup_ps before_tns_ps before_hold_ps patched_setup_ps patched_hold_ps} {
+        lappend summary $key [dict get $figures $key]
+    }
+    write_figures $stage_dir/eco.figures [concat $summary $after]
+}

@@ -1,0 +1,409 @@
+#!/usr/bin/env python3
+# ============================================================================
+# eco_patch.py: netlist patch of the late change for a routed database
+# ============================================================================
+
+import argparse
+import re
+import sys
+from collections import defaultdict
+
+SEQUENTIAL = re.compile(r"^(DFF|SDF|ICG|DHL|DLL|ASYNC_DFF)")
+CLOCK_GATE = re.compile(r"^ICG")
+COPY_PREFIX = "eco_"
+BUFFER = re.compile(r"^BUFx")
+ANONYMOUS = re.compile(r"^(_\d+_|1'b[01])$")
+
+# ============================================================================
+# Cell views
+# ============================================================================
+
+
+def read_lefs(paths):
+    masters = {}
+    for path in paths:
+        master = None
+        pin = None
+        with open(path) as handle:
+            for line in handle:
+                words = line.split()
+                if not words:
+                    continue
+                if words[0] == "MACRO":
+                    master = {"pins": {}, "block": False}
+                    masters[words[1]] = master
+                elif master is None:
+                    continue
+                elif words[0] == "CLASS" and words[1] == "BLOCK" and pin is None:
+                    master["block"] = True
+                elif words[0] == "PIN":
+                    pin = words[1]
+                elif words[0] == "DIRECTION" and pin is not None:
+                    master["pins"][pin] = words[1].lower()
+                elif words[0] == "END" and len(words) > 1:
+                    if pin is not None and words[1] == pin:
+                        pin = None
+                    elif words[1] in masters:
+                        master = None
+    return masters
+
+
+# ============================================================================
+# Verilog netlist
+# ============================================================================
+
+TOKEN = re.compile(r"\\\S+|\d+'[bhdoBHDO][0-9a-fA-FxXzZ_]+|\d+|[A-Za-z_$][\w$]*|\S")
+
+
+def tokens(text):
+    text = re.sub(r"/\*.*?\*/", " ", text, flags=re.S)
+    text = re.sub(r"\(\*.*?\*\)", " ", text, flags=re.S)
+    text = re.sub(r"//[^\n]*", " ", text)
+    for token in TOKEN.findall(text):
+        yield token[1:] if token.startswith("\\") else token
+
+
+def constant_bits(token):
+    width, rest = token.split("'", 1)
+    base, digits = rest[0].lower(), rest[1:].replace("_", "")
+    value = int(digits, {"b": 2, "h": 16, "d": 10, "o": 8}[base])
+    return ["1'b%d" % ((value >> bit) & 1) for bit in range(int(width) - 1, -1, -1)]
+
+
+class Netlist:
+    def __init__(self, path, top):
+        self.ranges = {}
+        self.ports = {}
+        self.instances = {}
+        self.aliases = {}
+        self.parse(list(tokens(open(path).read())), top)
+
+    def parse(self, words, top):
+        position = 0
+        inside = False
+        while position < len(words):
+            word = words[position]
+            if word == "module":
+                inside = words[position + 1] == top
+                position = words.index(";", position) + 1
+            elif word == "endmodule":
+                inside = False
+                position += 1
+            elif not inside:
+                position += 1
+            elif word in ("input", "output", "inout", "wire", "reg"):
+                end = words.index(";", position)
+                self.declare(word, words[position + 1:end])
+                position = end + 1
+            elif word == "assign":
+                end = words.index(";", position)
+                equal = words.index("=", position)
+                left = self.expression(words[position + 1:equal])
+                right = self.expression(words[equal + 1:end])
+                for target, source in zip(left, right):
+                    self.aliases[target] = source
+                position = end + 1
+            else:
+                end = words.index(";", position)
+                self.instance(words[position:end])
+                position = end + 1
+        if not self.instances:
+            sys.exit("eco_patch: no module %s in the netlist" % top)
+
+    def declare(self, kind, words):
+        low = high = None
+        if words and words[0] == "[":
+            high, low = int(words[1]), int(words[3])
+            words = words[5:]
+        for name in words:
+            if name == ",":
+                continue
+            if high is not None:
+                self.ranges[name] = (high, low)
+            if kind in ("input", "output", "inout"):
+                for bit in self.bits(name):
+                    self.ports[bit] = kind
+
+    def bits(self, name):
+        if name not in self.ranges:
+            return [name]
+        high, low = self.ranges[name]
+        step = -1 if high >= low else 1
+        return ["%s[%d]" % (name, index) for index in range(high, low + step, step)]
+
+    def expression(self, words):
+        result = []
+        position = 0
+        while position < len(words):
+            word = words[position]
+            if word in ("{", "}", ","):
+                position += 1
+            elif "'" in word:
+                result += constant_bits(word)
+                position += 1
+            elif position + 1 < len(words) and words[position + 1] == "[":
+                if words[position + 3] == ":":
+                    high, low = int(words[position + 2]), int(words[position + 4])
+                    step = -1 if high >= low else 1
+                    result += ["%s[%d]" % (word, index) for index in range(high, low + step, step)]
+                    position += 6
+                else:
+                    result.append("%s[%s]" % (word, words[position + 2]))
+                    position += 4
+            else:
+                result += self.bits(word)
+                position += 1
+        return result
+
+    def instance(self, words):
+        master, name = words[0], words[1]
+        pins = {}
+        position = 3
+        while position < len(words) - 1:
+            if words[position] == ".":
+                pin = words[position + 1]
+                depth = 0
+                start = position + 3
+                cursor = start
+                while True:
+                    if words[cursor] == "(":
+                        depth += 1
+                    elif words[cursor] == ")":
+                        if depth == 0:
+                            break
+                        depth -= 1
+                    cursor += 1
+                nets = self.expression(words[start:cursor])
+                if len(nets) == 1:
+                    pins[pin] = nets[0]
+                else:
+                    for index, net in enumerate(nets):
+                        pins["%s[%d]" % (pin, len(nets) - 1 - index)] = net
+                position = cursor + 1
+            else:
+                position += 1
+        self.instances[name] = (master, pins)
+
+    def resolve(self, net):
+        seen = 0
+        while net in self.aliases and seen < 1000:
+            net = self.aliases[net]
+            seen += 1
+        return net
+
+
+# ============================================================================
+# Patch
+# ============================================================================
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--patched", required=True, help="netlist of the patched RTL")
+    parser.add_argument("--frozen", required=True, help="netlist of the frozen final database")
+    parser.add_argument("--top", required=True)
+    parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--clocks", nargs="+", default=["clk"])
+    parser.add_argument("--output", required=True)
+    arguments = parser.parse_args()
+
+    masters = read_lefs(arguments.lef)
+    patched = Netlist(arguments.patched, arguments.top)
+    frozen = Netlist(arguments.frozen, arguments.top)
+
+    for name, (master, pins) in patched.instances.items():
+        if master not in masters:
+            sys.exit("eco_patch: no LEF for %s (%s)" % (master, name))
+
+    def kind(master):
+        if masters[master]["block"]:
+            return "macro"
+        if SEQUENTIAL.match(master):
+            return "register"
+        return "gate"
+
+    def direction(master, pin):
+        base = pin.split("[")[0] if pin not in masters[master]["pins"] else pin
+        return masters[master]["pins"].get(pin, masters[master]["pins"].get(base, "input"))
+
+    # Drivers and loads of the patched netlist
+    driver = {}
+    loads = defaultdict(list)
+    for bit, way in patched.ports.items():
+        if way == "input":
+            driver[bit] = ("port", bit)
+        else:
+            loads[patched.resolve(bit)].append(("port", bit))
+    for name, (master, pins) in patched.instances.items():
+        for pin, net in pins.items():
+            net = patched.resolve(net)
+            if direction(master, pin) == "output":
+                driver[net] = (name, pin)
+            else:
+                loads[net].append((name, pin))
+
+    # Nets of the frozen netlist's input ports that something reads
+    frozen_read = set()
+    for name, (master, pins) in frozen.instances.items():
+        for pin, net in pins.items():
+            frozen_read.add(frozen.resolve(net))
+    for bit in patched.ports:
+        if bit not in frozen.ports:
+            sys.exit("eco_patch: port %s is not in the frozen netlist" % bit)
+
+    # New registers and new leaves
+    new_registers = {name for name, (master, pins) in patched.instances.items()
+                     if kind(master) != "gate" and name not in frozen.instances}
+    for name in new_registers:
+        master = patched.instances[name][0]
+        if kind(master) == "macro" or CLOCK_GATE.match(master):
+            sys.exit("eco_patch: new %s %s needs a tree or a macro site" % (master, name))
+    gone = sorted(name for name, (master, pins) in frozen.instances.items()
+                  if SEQUENTIAL.match(master) and not CLOCK_GATE.match(master) and name not in patched.instances)
+
+    clock_nets = {patched.resolve(clock) for clock in arguments.clocks}
+    for name, (master, pins) in patched.instances.items():
+        if CLOCK_GATE.match(master):
+            clock_nets.add(patched.resolve(pins["GCLK"]))
+
+    tainted = {}
+
+    def is_tainted(net):
+        stack = [net]
+        while stack:
+            current = stack.pop()
+            if current in tainted:
+                continue
+            source = driver.get(current)
+            if source is None or current.startswith("1'b"):
+                tainted[current] = False
+            elif source[0] == "port":
+                tainted[current] = current not in frozen_read and source[1] not in arguments.clocks
+            elif kind(patched.instances[source[0]][0]) != "gate":
+                tainted[current] = source[0] in new_registers
+            else:
+                master, pins = patched.instances[source[0]]
+                inputs = [patched.resolve(net) for pin, net in pins.items() if direction(master, pin) != "output"]
+                pending = [net for net in inputs if net not in tainted]
+                if pending:
+                    stack.append(current)
+                    stack.extend(pending)
+                    continue
+                tainted[current] = any(tainted[net] for net in inputs)
+        return tainted[net]
+
+    # Endpoints whose cone reads a new leaf, and every input of a new register
+    endpoints = []
+    for name, (master, pins) in sorted(patched.instances.items()):
+        if kind(master) == "gate":
+            continue
+        for pin, net in sorted(pins.items()):
+            net = patched.resolve(net)
+            if direction(master, pin) == "output" or net in clock_nets:
+                continue
+            if name in new_registers or is_tainted(net):
+                endpoints.append((name, pin, net))
+    for bit, way in sorted(patched.ports.items()):
+        if way == "output" and is_tainted(patched.resolve(bit)):
+            sys.exit("eco_patch: output %s changes, which the patch does not handle" % bit)
+
+    # Buffers that synthesis put between aliased nets are not copied: their
+    # loads take the buffer's input net.
+    def through_buffers(net):
+        source = driver.get(net)
+        while source is not None and source[0] != "port" and BUFFER.match(patched.instances[source[0]][0]) \
+                and not reused(net):
+            net = patched.resolve(patched.instances[source[0]][1]["A"])
+            source = driver.get(net)
+        return net
+
+    # A named net that the frozen netlist has too, and whose cone reads no
+    # new leaf, carries the same function in both, so the cones stop there.
+    frozen_nets = {frozen.resolve(net) for name, (master, pins) in frozen.instances.items() for net in pins.values()}
+
+    def reused(net):
+        return not ANONYMOUS.match(net) and net in frozen_nets and not is_tainted(net)
+
+    # Cones back to registers, macros, ports and reused nets
+    copied = set()
+    stack = [net for name, pin, net in endpoints]
+    while stack:
+        net = through_buffers(stack.pop())
+        source = driver.get(net)
+        if source is None or source[0] == "port" or source[0] in copied or reused(net):
+            continue
+        master, pins = patched.instances[source[0]]
+        if kind(master) != "gate":
+            continue
+        copied.add(source[0])
+        stack.extend(patched.resolve(net) for pin, net in pins.items() if direction(master, pin) != "output")
+
+    def reference(net):
+        net = through_buffers(net)
+        if net.startswith("1'b"):
+            sys.exit("eco_patch: constant %s in a cone, which the netlist should tie" % net)
+        source = driver.get(net)
+        if source is None:
+            sys.exit("eco_patch: net %s has no driver" % net)
+        if source[0] == "port":
+            return "port %s" % source[1]
+        if reused(net):
+            return "net %s" % net
+        if source[0] in copied or source[0] in new_registers:
+            return "net %s%s" % (COPY_PREFIX, net)
+        return "pin %s %s" % source
+
+    # Clock of each new register: the clock gate or clock port behind it
+    def clock_source(net):
+        source = driver.get(net)
+        if source is None:
+            sys.exit("eco_patch: clock net %s has no driver" % net)
+        if source[0] == "port":
+            return "port %s" % source[1]
+        if CLOCK_GATE.match(patched.instances[source[0]][0]):
+            if source[0] not in frozen.instances:
+                sys.exit("eco_patch: clock gate %s is not in the frozen netlist" % source[0])
+            return "gate %s" % source[0]
+        sys.exit("eco_patch: clock net %s is driven by %s" % (net, source[0]))
+
+    lines = []
+    new_nets = set()
+    for name in sorted(copied | new_registers):
+        master, pins = patched.instances[name]
+        lines.append("cell {%s} %s" % (name if name in new_registers else COPY_PREFIX + name, master))
+    for name in sorted(copied | new_registers):
+        master, pins = patched.instances[name]
+        cell = name if name in new_registers else COPY_PREFIX + name
+        for pin, net in sorted(pins.items()):
+            net = patched.resolve(net)
+            if direction(master, pin) == "output":
+                new_nets.add(COPY_PREFIX + net)
+                lines.append("connect {%s} %s net {%s%s}" % (cell, pin, COPY_PREFIX, net))
+            elif net in clock_nets:
+                lines.append("connect {%s} %s clock %s" % (cell, pin, clock_source(net)))
+            else:
+                lines.append("connect {%s} %s %s" % (cell, pin, "{" + reference(net).replace(" ", "} {") + "}"))
+    for name, pin, net in endpoints:
+        if name in new_registers:
+            continue
+        lines.append("endpoint {%s} %s %s" % (name, pin, "{" + reference(net).replace(" ", "} {") + "}"))
+    lines = ["net {%s}" % net for net in sorted(new_nets)] + lines
+
+    with open(arguments.output, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+
+    changed = sorted({name for name, pin, net in endpoints if name not in new_registers})
+    print("new registers     %d" % len(new_registers))
+    print("changed endpoints %d on %d instances" % (sum(1 for e in endpoints if e[0] not in new_registers), len(changed)))
+    print("copied gates      %d" % len(copied))
+    print("registers dropped %d" % len(gone))
+    for name in sorted(new_registers):
+        print("  new      %s" % name)
+    for name in changed:
+        print("  changed  %s" % name)
+    for name in gone:
+        print("  dropped  %s" % name)
+
+
+if __name__ == "__main__":
+    main()
