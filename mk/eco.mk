@@ -41,6 +41,9 @@ TOP_ECO      := $(FLOW_BUILD)/ccs_top/eco
 ECO_SCRIPTS  := flow/lib/eco_late.tcl flow/lib/kit.tcl flow/lib/report.tcl flow/lib/floorplan_util.tcl
 ECO_KIT_LEFS  = $(KIT)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(KIT)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
                 $(KIT)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(sort $(wildcard $(KIT)/lef/fakeram*.lef))
+ECO_KIT_LIBS  = $(foreach flavour,LVT RVT SLVT,$(foreach group,AO OA SIMPLE,\
+                    $(KIT)/lib/NLDM/asap7sc7p5t_$(group)_$(flavour)_SS_nldm_211120.lib.gz) \
+                    $(KIT)/lib/NLDM/asap7sc7p5t_INVBUF_$(flavour)_SS_nldm_220122.lib.gz)
 
 ECO_ENGINE_RTL = $(sort $(wildcard $(ECO_RTL)/engine/*.sv)) $(sort $(wildcard $(ECO_RTL)/common/*.sv))
 ECO_TOP_RTL    = $(sort $(wildcard $(ECO_RTL)/top/*.sv)) $(ECO_ENGINE_RTL)
@@ -83,7 +86,7 @@ $(2)/1_synth.v: $(ECO_PATCHES) flow/lib/synth.tcl flow/$(1)/setup.tcl
 
 $(2)/eco.patch: $(2)/1_synth.v $(2)/start.key scripts/eco_patch.py $(4)
 	python3 scripts/eco_patch.py --top $(1) --patched $(2)/1_synth.v --frozen $(FLOW_BUILD)/$(1)/9_final.v \
-	    --lef $$(ECO_KIT_LEFS) $(4) --clocks clk aclk --output $$@.tmp > $(2)/eco_patch.txt
+	    --lef $$(ECO_KIT_LEFS) $(4) --liberty $$(ECO_KIT_LIBS) --clocks clk aclk --output $$@.tmp > $(2)/eco_patch.txt
 	mv $$@.tmp $$@
 
 $(2)/1_patch.odb: $(2)/eco.patch $(ECO_SCRIPTS) flow/$(1)/setup.tcl flow/$(1)/route_setup.tcl \

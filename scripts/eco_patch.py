@@ -4,6 +4,8 @@
 # ============================================================================
 
 import argparse
+import gzip
+import random
 import re
 import sys
 from collections import defaultdict
@@ -193,6 +195,142 @@ class Netlist:
 
 
 # ============================================================================
+# Cell functions
+# ============================================================================
+
+WIDTH = 256
+MASK = (1 << WIDTH) - 1
+EXPRESSION = re.compile(r"[A-Za-z_][\w\[\]]*|[01]|\S")
+
+
+def compile_function(text):
+    words = EXPRESSION.findall(text)
+    position = [0]
+
+    def peek():
+        return words[position[0]] if position[0] < len(words) else None
+
+    def take():
+        position[0] += 1
+        return words[position[0] - 1]
+
+    def primary():
+        word = take()
+        if word == "(":
+            code = disjunction()
+            take()
+        elif word == "!":
+            code = "(MASK ^ %s)" % primary()
+        elif word == "0":
+            code = "0"
+        elif word == "1":
+            code = "MASK"
+        else:
+            code = "v[%r]" % word
+        while peek() == "'":
+            take()
+            code = "(MASK ^ %s)" % code
+        return code
+
+    def exclusive():
+        code = primary()
+        while peek() == "^":
+            take()
+            code = "(%s ^ %s)" % (code, primary())
+        return code
+
+    def conjunction():
+        code = exclusive()
+        while peek() not in (None, "+", "|", ")"):
+            if peek() in ("*", "&"):
+                take()
+            code = "(%s & %s)" % (code, exclusive())
+        return code
+
+    def disjunction():
+        code = conjunction()
+        while peek() in ("+", "|"):
+            take()
+            code = "(%s | %s)" % (code, conjunction())
+        return code
+
+    return eval("lambda v: " + disjunction(), {"MASK": MASK})
+
+
+def read_functions(paths):
+    functions = defaultdict(dict)
+    for path in paths:
+        opener = gzip.open if path.endswith(".gz") else open
+        cell = pin = None
+        with opener(path, "rt") as handle:
+            for line in handle:
+                match = re.match(r"\s*cell\s*\(\s*\"?([\w]+)\"?\s*\)", line)
+                if match:
+                    cell = match.group(1)
+                    continue
+                match = re.match(r"\s*pin\s*\(\s*\"?([\w\[\]]+)\"?\s*\)", line)
+                if match:
+                    pin = match.group(1)
+                    continue
+                match = re.match(r'\s*function\s*:\s*"([^"]*)"', line)
+                if match and cell and pin:
+                    functions[cell][pin] = compile_function(match.group(1))
+    return functions
+
+
+# Random words on registers, macros and ports by name, the same in both
+# netlists, so that nets with equal words almost surely carry one
+# function. The changed design's equivalence check proves it afterwards.
+def simulate(netlist, direction, functions):
+    driver = {}
+    for bit, way in netlist.ports.items():
+        if way == "input":
+            driver[netlist.resolve(bit)] = ("port", bit)
+    for name, (master, pins) in netlist.instances.items():
+        for pin, net in pins.items():
+            if direction(master, pin) == "output":
+                driver[netlist.resolve(net)] = (name, pin)
+
+    def leaf(key):
+        return random.Random(key).getrandbits(WIDTH)
+
+    values = {}
+    for start in driver:
+        stack = [start]
+        while stack:
+            net = stack[-1]
+            if net in values:
+                stack.pop()
+                continue
+            source = driver.get(net)
+            if net == "1'b0":
+                values[net] = 0
+            elif net == "1'b1":
+                values[net] = MASK
+            elif source is None:
+                values[net] = leaf("open " + net)
+            elif source[0] == "port":
+                values[net] = leaf("port " + source[1])
+            else:
+                master, pins = netlist.instances[source[0]]
+                if source[1] not in functions.get(master, {}):
+                    values[net] = leaf("pin %s %s" % source)
+                else:
+                    inputs = {pin: netlist.resolve(net) for pin, net in pins.items()
+                              if direction(master, pin) != "output"}
+                    pending = [net for net in inputs.values() if net not in values]
+                    if pending:
+                        stack.extend(pending)
+                        continue
+                    words = {pin: values[net] for pin, net in inputs.items()}
+                    for pin, net in pins.items():
+                        if direction(master, pin) == "output":
+                            values[netlist.resolve(net)] = functions[master][pin](words)
+            stack.pop()
+    return values, driver
+
+
+# ============================================================================
 # Patch
 # ============================================================================
 
@@ -201,6 +339,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--patched", required=True, help="netlist of the patched RTL")
     parser.add_argument("--frozen", required=True, help="netlist of the frozen final database")
+    parser.add_argument("--liberty", nargs="+", required=True, help="cell functions")
     parser.add_argument("--top", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--clocks", nargs="+", default=["clk"])
@@ -317,12 +456,37 @@ def main():
             source = driver.get(net)
         return net
 
-    # A named net that the frozen netlist has too, and whose cone reads no
-    # new leaf, carries the same function in both, so the cones stop there.
+    # Nets are matched by their logic in the frozen netlist, so that the
+    # cones stop where that logic exists already. Of equal nets, one that a
+    # buffer or delay cell drives is taken last, to keep hold buffers off
+    # the new paths.
+    for name, (master, pins) in frozen.instances.items():
+        if master not in masters:
+            sys.exit("eco_patch: no LEF for %s (%s)" % (master, name))
+    functions = read_functions(arguments.liberty)
+    for name, (master, pins) in patched.instances.items():
+        if kind(master) == "gate" and not functions.get(master):
+            sys.exit("eco_patch: no function for %s (%s)" % (master, name))
+    patched_values = simulate(patched, direction, functions)[0]
+    frozen_values, frozen_driver = simulate(frozen, direction, functions)
     frozen_nets = {frozen.resolve(net) for name, (master, pins) in frozen.instances.items() for net in pins.values()}
 
+    def buffered(net):
+        source = frozen_driver.get(net)
+        return source is not None and source[0] != "port" and re.match(r"^(BUF|HB)", frozen.instances[source[0]][0])
+
+    frozen_by_value = {}
+    for net, value in frozen_values.items():
+        if value in (0, MASK) or net not in frozen_nets:
+            continue
+        if value not in frozen_by_value or (buffered(frozen_by_value[value]) and not buffered(net)):
+            frozen_by_value[value] = net
+
     def reused(net):
-        return not ANONYMOUS.match(net) and net in frozen_nets and not is_tainted(net)
+        return not is_tainted(net) and patched_values.get(net) in frozen_by_value
+
+    def frozen_name(net):
+        return frozen_by_value[patched_values[net]]
 
     # Cones back to registers, macros, ports and reused nets
     copied = set()
@@ -348,7 +512,7 @@ def main():
         if source[0] == "port":
             return "port %s" % source[1]
         if reused(net):
-            return "net %s" % net
+            return "net %s" % frozen_name(net)
         if source[0] in copied or source[0] in new_registers:
             return "net %s%s" % (COPY_PREFIX, net)
         return "pin %s %s" % source

@@ -130,24 +130,73 @@ proc legalize_new {cells_before} {
 }
 
 # Wires of the touched nets are removed and the router fills them in
-# again. The rest of the routing stays as it is.
+# again, while the rest of the routing stays. Where the router leaves
+# markers, or finds a pin without access (DRT-1231) on a net that was not
+# touched, the wires of the nets at fault are removed too and it runs again.
 proc route_touched {nets report} {
     set block [ord::get_db_block]
-    set rerouted 0
-    foreach name $nets {
-        set net [$block findNet $name]
-        if {$net eq "NULL"} continue
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
+    set rerouted {}
+    set markers ""
+    set pending $nets
+    for {set round 1} {$round <= 3} {incr round} {
+        foreach name $pending {
+            set net [$block findNet $name]
+            if {$net eq "NULL" || [$net isSpecial]} continue
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+            lappend rerouted $name
         }
-        incr rerouted
+        utl::info FLW 301 "Routing round $round: [llength $pending] nets are routed again."
+        utl::teeStringBegin
+        set failed [catch {detailed_route -output_drc $report -verbose 1} message]
+        set messages [utl::teeStringEnd]
+        set pending {}
+        if {$failed} {
+            foreach {match name pin} [regexp -all -inline {No access point for ([^/\s]+)/(\S+)} "$messages $message"] {
+                set inst [$block findInst $name]
+                if {$inst eq "NULL"} continue
+                foreach iterm [$inst getITerms] {
+                    if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+                        lappend pending [[$iterm getNet] getName]
+                    }
+                }
+            }
+            if {![llength $pending]} {
+                error $message
+            }
+            continue
+        }
+        set channel [open $report]
+        set text [read $channel]
+        close $channel
+        set markers [regexp -all -line {^\s*violation type:} $text]
+        if {$markers == 0} break
+        foreach {match sources} [regexp -all -inline -line {^\s*srcs:(.*)$} $text] {
+            foreach source $sources {
+                set name [regsub {^net:} $source ""]
+                if {[$block findNet $name] ne "NULL"} {
+                    lappend pending $name
+                }
+            }
+        }
+        set pending [lsort -unique $pending]
+        if {![llength $pending]} break
     }
-    utl::info FLW 301 "$rerouted nets are routed again."
-    detailed_route -output_drc $report -verbose 1
-    set channel [open $report]
-    set markers [regexp -all -line {^\s*violation type:} [read $channel]]
-    close $channel
-    return $markers
+    if {$markers eq ""} {
+        utl::error FLW 304 "Detailed routing stopped in every round."
+    }
+    return [list $markers [lsort -unique $rerouted]]
+}
+
+# A step that leaves router markers is not done: its database is kept
+# under another name for a look, and the step fails.
+proc check_markers {markers stage} {
+    global stage_dir
+    if {$markers > 0} {
+        write_db $stage_dir/$stage.failed.odb
+        utl::error FLW 305 "$stage left $markers routing violations (see $stage_dir/$stage.drc)."
+    }
 }
 
 proc write_names {file names} {
@@ -442,11 +491,11 @@ if {$step eq "patch"} {
     connect_supplies
     global_route -end_incremental
 
-    set touched [touched_nets $cells_before $pins_before]
-    write_names $stage_dir/1_patch.nets $touched
-    set markers [route_touched $touched $stage_dir/1_patch.drc]
+    lassign [route_touched [touched_nets $cells_before $pins_before] $stage_dir/1_patch.drc] markers rerouted
+    write_names $stage_dir/1_patch.nets $rerouted
     write_figures $stage_dir/1_patch.figures [concat $before [list \
         patch_cells_added [llength $added] patch_cells_removed $removed patch_drc $markers]]
+    check_markers $markers 1_patch
     write_db $stage_dir/1_patch.odb
 }
 
@@ -534,12 +583,14 @@ if {$step eq "repair"} {
     global_route -end_incremental
 
     set touched [touched_nets $cells_before $pins_before]
-    write_names $stage_dir/2_repair.nets $touched
     set markers [dict get [read_figures $stage_dir/1_patch.figures] patch_drc]
+    set rerouted {}
     if {[llength $touched]} {
-        set markers [route_touched $touched $stage_dir/2_repair.drc]
+        lassign [route_touched $touched $stage_dir/2_repair.drc] markers rerouted
     }
+    write_names $stage_dir/2_repair.nets $rerouted
     write_figures $stage_dir/2_repair.figures [concat $patched [list repair_drc $markers]]
+    check_markers $markers 2_repair
     write_db $stage_dir/2_repair.odb
 }
 
@@ -591,18 +642,19 @@ if {$step eq "final"} {
             incr moved
         }
     }
-    set removed 0
+    set removed {}
     dict for {name state} $start {
         if {![dict exists $final $name]} {
-            incr removed
+            lappend removed [string map {\\[ [ \\] ]} $name]
         }
     }
+    write_names $stage_dir/eco_removed.txt $removed
     set rerouted [lsort -unique [concat [read_names $stage_dir/1_patch.nets] [read_names $stage_dir/2_repair.nets]]]
 
     set figures [dict merge [read_figures $stage_dir/1_patch.figures] [read_figures $stage_dir/2_repair.figures]]
     set summary [list \
         cells_added   $added \
-        cells_removed $removed \
+        cells_removed [llength $removed] \
         cells_resized $resized \
         cells_moved   $moved \
         nets_rerouted [llength $rerouted] \
