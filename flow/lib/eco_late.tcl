@@ -618,6 +618,22 @@ if {$step eq "final"} {
     report_stage 9_final
     set after [slack_figures after]
 
+    # Worst slack at the new registers and the changed endpoints
+    set endpoints {}
+    set channel [open $::env(ECO_PATCH)]
+    while {[gets $channel line] >= 0} {
+        lassign $line command name detail
+        if {$command eq "endpoint"} {
+            lappend endpoints [get_pins [db_name $name]/$detail]
+        } elseif {$command eq "cell" && [string match DFF* $detail]} {
+            lappend endpoints [get_pins [db_name $name]/D]
+        }
+    }
+    close $channel
+    set setup_slack [::tcl::mathfunc::min {*}[lmap pin $endpoints {get_property $pin slack_max}]]
+    set hold_slack [::tcl::mathfunc::min {*}[lmap pin $endpoints {get_property $pin slack_min}]]
+    lappend after changed_setup_ps [format %.1f $setup_slack] changed_hold_ps [format %.1f $hold_slack]
+
     # Cells against the frozen database
     set start {}
     set channel [open $stage_dir/eco_start.cells]
