@@ -106,11 +106,17 @@ estimate_parasitics -placement
 # Port registers
 # ============================================================================
 
-hang_port_registers clk ss $clock_buffer {clk scan_en} $port_skew_margin $clock_group_span
+hang_port_registers clk ss $clock_buffer {clk scan_en} $port_skew_margin $clock_group_span $port_input_lead
 
 foreach {clock chains} $scan_chains {
     restitch_by_leaf $chains $scan_row_height
 }
+
+# The chains' first and last registers are port registers too, through
+# the scan ports, and the chains were stitched again above. On the
+# placed database of commit 059c485 the timer finds 383 functional port
+# registers, and 388 with the scan ports.
+hang_port_registers clk ss $clock_buffer {clk scan_en} $port_skew_margin $clock_group_span $port_input_lead 1
 
 # Hardened blocks are balanced to the top's registers, and clocks that
 # meet at synchronous crossings to each other.

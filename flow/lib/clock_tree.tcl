@@ -24,8 +24,10 @@ source flow/$block_name/clock.tcl
 # ============================================================================
 
 # The constraints are read again, so that the port budgets count from the
-# mean arrival of the built tree.
+# mean arrival of the built tree. The register that stands for the mean is
+# chosen when they are read, so the wires are estimated first.
 set ::clock_tree_built 1
+estimate_parasitics -placement
 read_constraints $func_sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement

@@ -9,10 +9,16 @@ source flow/lib/clocking.tcl
 
 load_stage 8_route
 set ::clock_tree_built 1
-read_constraints $func_sdc
-set_propagated_clock [all_clocks]
 apply_dont_use
 set_parasitics
+# The parasitics come first, since the register that stands for the mean
+# arrival is chosen when the constraints are read, and again after them,
+# since a load that the constraints set is timed wrongly until then.
+foreach corner $corners {
+    read_spef -corner $corner $stage_dir/8_route.spef
+}
+read_constraints $func_sdc
+set_propagated_clock [all_clocks]
 foreach corner $corners {
     read_spef -corner $corner $stage_dir/8_route.spef
 }

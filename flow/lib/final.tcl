@@ -41,7 +41,13 @@ write_spef $stage_dir/9_final.spef
 # Timing
 # ============================================================================
 
+# The parasitics come first, since the register that stands for the mean
+# arrival is chosen when the constraints are read, and again after them,
+# since a load that the constraints set is timed wrongly until then.
 set ::clock_tree_built 1
+foreach corner $corners {
+    read_spef -corner $corner $stage_dir/9_final.spef
+}
 read_constraints $func_sdc
 set_propagated_clock [all_clocks]
 foreach corner $corners {

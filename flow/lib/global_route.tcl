@@ -8,8 +8,6 @@ source flow/lib/report.tcl
 
 load_stage 6_cts
 set ::clock_tree_built 1
-read_constraints $func_sdc
-set_propagated_clock [all_clocks]
 apply_dont_use
 set_parasitics
 
@@ -53,6 +51,14 @@ global_route -congestion_iterations 100 -congestion_report_file $congestion -ver
 # ============================================================================
 # Repair on routed wires
 # ============================================================================
+
+# The constraints are read once the routes' wires are estimated: the
+# register that stands for the mean arrival, from which the port budgets
+# count, is chosen when they are read. Read before any wire, it stood up
+# to tens of ps from the mean of the routed tree.
+estimate_parasitics -global_routing
+read_constraints $func_sdc
+set_propagated_clock [all_clocks]
 
 # Every repair moves cells, whose nets are routed again incrementally.
 estimate_parasitics -global_routing

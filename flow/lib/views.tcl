@@ -20,6 +20,7 @@ puts $channel $text
 close $channel
 
 set ::clock_tree_built 1
+read_spef $stage_dir/9_final.spef
 read_constraints $view_sdc
 set_propagated_clock [all_clocks]
 read_spef $stage_dir/9_final.spef
