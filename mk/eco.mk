@@ -53,7 +53,12 @@ ECO_ENGINE_VIEWS := $(ENGINE_ECO)/fold_engine.lef $(ENGINE_ECO)/fold_engine_ss.l
 
 .PHONY: eco eco-late-fold_engine eco-late-ccs_top eco-clean
 
-# $(call eco_run,block,directory,step,lefs,slow libs,fast libs,typical libs)
+# The patched copy is made once for both levels.
+$(ECO_BUILD)/rtl.stamp: $(ECO_PATCHES) $(sort $(wildcard rtl/*/*.sv))
+	$(MAKE) --no-print-directory eco-rtl
+	touch $@
+
+# $(call eco_run,block,directory,step,stage,lefs,slow libs,fast libs,typical libs)
 define eco_run
 BLOCK=$(1) STAGE_DIR=$(2) ECO_STEP=$(3) THREADS=$(FLOW_THREADS) TMPDIR=/tmp \
     ECO_START=$(FLOW_BUILD)/$(1)/9_final.odb ECO_START_SPEF=$(FLOW_BUILD)/$(1)/9_final.spef ECO_PATCH=$(2)/eco.patch \
@@ -78,8 +83,7 @@ endef
 
 # $(call eco_level,block,directory,name of the rtl list,lefs,slow libs,fast libs,typical libs)
 define eco_level
-$(2)/1_synth.v: $(ECO_PATCHES) flow/lib/synth.tcl flow/$(1)/setup.tcl
-	$(MAKE) --no-print-directory eco-rtl
+$(2)/1_synth.v: $(ECO_BUILD)/rtl.stamp flow/lib/synth.tcl flow/$(1)/setup.tcl
 	@mkdir -p $(2)/logs
 	BLOCK=$(1) STAGE_DIR=$(2) RTL_FILES="$$(strip $$($(3)))" TMPDIR=/tmp \
 	    yosys -c flow/lib/synth.tcl > $(2)/logs/1_synth.log 2>&1 || { tail -30 $(2)/logs/1_synth.log; exit 1; }
