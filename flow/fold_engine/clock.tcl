@@ -118,6 +118,10 @@ foreach {clock chains} $scan_chains {
 # registers, and 388 with the scan ports.
 hang_port_registers clk ss $clock_buffer {clk scan_en} $port_skew_margin $clock_group_span $port_input_lead 1
 
+# The buffers above load the upper nets of the tree and move one another's
+# arrivals, which left 7 registers 55 ps early on a trial database.
+hang_port_registers clk ss $clock_buffer {clk scan_en} $port_skew_margin $clock_group_span $port_input_lead 1
+
 # Hardened blocks are balanced to the top's registers, and clocks that
 # meet at synchronous crossings to each other.
 set_propagated_clock [all_clocks]

@@ -234,7 +234,8 @@ proc hang_port_registers {clock corner master skip margin span {lead 0.0} {scan 
 
     # groups of neighbours on one leaf net
     set groups {}
-    set prefix port_clock_buffer_[expr {$scan ? "scan_" : ""}]
+    set pass [incr ::port_register_passes]
+    set prefix port_clock_buffer_${pass}_
     while {[llength $away]} {
         lassign $away first first_side
         lassign [pin_centre $first] x0 y0
