@@ -106,7 +106,7 @@ estimate_parasitics -placement
 # Port registers
 # ============================================================================
 
-hang_port_registers clk ss $clock_buffer {clk scan_en} $port_skew_margin $clock_group_span $port_input_lead
+hang_port_registers clk ss $clock_buffer {clk scan_en} $port_skew_margin $clock_group_span
 
 foreach {clock chains} $scan_chains {
     restitch_by_leaf $chains $scan_row_height
@@ -116,11 +116,7 @@ foreach {clock chains} $scan_chains {
 # the scan ports, and the chains were stitched again above. On the
 # placed database of commit 059c485 the timer finds 383 functional port
 # registers, and 388 with the scan ports.
-hang_port_registers clk ss $clock_buffer {clk scan_en} $port_skew_margin $clock_group_span $port_input_lead 1
-
-# The buffers above load the upper nets of the tree and move one another's
-# arrivals, which left 7 registers 55 ps early on a trial database.
-hang_port_registers clk ss $clock_buffer {clk scan_en} $port_skew_margin $clock_group_span $port_input_lead 1
+hang_port_registers clk ss $clock_buffer {clk scan_en} $port_skew_margin $clock_group_span 1
 
 # Hardened blocks are balanced to the top's registers, and clocks that
 # meet at synchronous crossings to each other.

@@ -18,11 +18,9 @@ set balanced_clocks     {}
 # their own, shared by those within the span (um)
 set clock_reach         40.0
 set clock_group_span    12.0
-# Port registers clocked more than this from their target (ps) get their
-# own buffer, against the specification's port skew of 45.45 ps.
-# Registers that only capture from inputs aim this far ahead of the mean.
-set port_skew_margin    20.0
-set port_input_lead     8.0
+# Port registers clocked more than this after the mean (ps) get their own
+# buffer, against the specification's port skew of 45.45 ps.
+set port_skew_margin    25.0
 
 # ============================================================================
 # Routing and fill

@@ -196,61 +196,41 @@ proc port_registers {skip {scan 0}} {
     return $sides
 }
 
-# Port registers clocked away from the mean, such as those at the far end
+# Port registers clocked well after the mean, such as those at the far end
 # of the partition from its clock pin, get a buffer of their own in groups
-# of neighbours on one leaf net. It is fed from their leaf net, which
-# clocks them a buffer later, or from a net above it, which clocks them
-# earlier, whichever brings the group nearest its target at the slow
-# corner, because the port budgets count from the mean arrival. Registers
-# that only capture from inputs aim lead ps ahead of the mean: their hold
-# budget then needs fewer delay cells on the input, which would cost the
-# setup budget about twice as much at the slow corner as they give at the
-# fast one. A register within margin of its target stays, and so does a
-# group that no candidate brings at least 5 ps nearer. Each level of the
-# tree is tried with one buffer and with two in series, since a level
-# apart the arrivals differ by up to 60 ps. Every group is timed on the
-# same candidate at once, one candidate after another, because timing each
-# group alone took most of an hour.
-proc hang_port_registers {clock corner master skip margin span {lead 0.0} {scan 0}} {
+# of neighbours. It is fed from their leaf net or from a net above it,
+# whichever brings the group nearest the mean arrival at the slow corner,
+# because the port budgets count from that mean.
+proc hang_port_registers {clock corner master skip margin span {scan 0}} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set_propagated_clock [all_clocks]
     estimate_parasitics -placement
-    set mean [mean_clock_arrival $clock $corner]
-    set registers [port_registers $skip $scan]
-    set away {}
-    set kept 0
-    dict for {iterm side} $registers {
-        set target [expr {$side eq "in" ? $mean - $lead : $mean}]
+    set target [mean_clock_arrival $clock $corner]
+    set pass [incr ::port_register_passes]
+    set late {}
+    foreach iterm [dict keys [port_registers $skip $scan]] {
         set pin [get_pins "[[$iterm getInst] getName]/CLK"]
-        if {abs([get_property $pin arrival_max_rise] - $target) > $margin} {
-            lappend away $iterm $side
-        } else {
-            incr kept
+        if {[get_property $pin arrival_max_rise] > $target + $margin} {
+            lappend late $iterm
         }
     }
-    utl::info FLW 70 [format "%d port registers, %d within %.1f ps of their target, mean %.1f ps" \
-        [dict size $registers] $kept $margin $mean]
-
-    # groups of neighbours on one leaf net
-    set groups {}
-    set pass [incr ::port_register_passes]
-    set prefix port_clock_buffer_${pass}_
-    while {[llength $away]} {
-        lassign $away first first_side
+    set groups 0
+    while {[llength $late]} {
+        set first [lindex $late 0]
         lassign [pin_centre $first] x0 y0
         set group {}
         set rest {}
-        foreach {iterm side} $away {
+        foreach iterm $late {
             lassign [pin_centre $iterm] x y
-            if {$side eq $first_side && [$iterm getNet] eq [$first getNet]
-                && abs($x - $x0) + abs($y - $y0) <= $span * $dbu} {
+            if {[$iterm getNet] eq [$first getNet] && abs($x - $x0) + abs($y - $y0) <= $span * $dbu} {
                 lappend group $iterm
             } else {
-                lappend rest $iterm $side
+                lappend rest $iterm
             }
         }
-        set away $rest
+        set late $rest
+        set leaf [[$first getNet] getName]
         set feed [$first getNet]
         set sum_x 0
         set sum_y 0
@@ -264,16 +244,8 @@ proc hang_port_registers {clock corner master skip margin span {lead 0.0} {scan 
             lappend pins $pin
             set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
         }
-        set candidates [list $feed]
-        set net $feed
-        while {[llength $candidates] < 8} {
-            set above [net_buffer $net]
-            if {$above eq ""} break
-            set net [[$above findITerm A] getNet]
-            if {$net eq "NULL"} break
-            lappend candidates $net
-        }
-        set name $prefix[llength $groups]
+        set before [expr {$sum / [llength $pins]}]
+        set name port_clock_buffer_${pass}_$groups
         set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
         set branch [odb::dbNet_create $block ${name}_net]
         [$buffer findITerm Y] connect $branch
@@ -281,107 +253,55 @@ proc hang_port_registers {clock corner master skip margin span {lead 0.0} {scan 
             $iterm disconnect
             $iterm connect $branch
         }
-        set x [expr {$sum_x / [llength $group]}]
-        set y [expr {$sum_y / [llength $group]}]
-        $buffer setLocation $x $y
+        $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
         $buffer setPlacementStatus PLACED
-        set extra [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${name}_extra]
-        set extra_net [odb::dbNet_create $block ${name}_extra_net]
-        [$extra findITerm Y] connect $extra_net
-        $extra setLocation $x $y
-        $extra setPlacementStatus PLACED
-        lappend groups [dict create buffer $buffer branch $branch extra $extra extra_net $extra_net \
-            group $group pins $pins feed $feed \
-            side $first_side target [expr {$first_side eq "in" ? $mean - $lead : $mean}] \
-            before [expr {$sum / [llength $pins]}] candidates $candidates arrivals {}]
-    }
-    connect_supplies
+        connect_supplies
+        set input [$buffer findITerm A]
+        $input connect $feed
 
-    # every group on each candidate in turn: a level, with one or two buffers
-    set levels 0
-    foreach entry $groups {
-        set levels [expr {max($levels, [llength [dict get $entry candidates]])}]
-    }
-    for {set choice 0} {$choice < 2 * $levels} {incr choice} {
-        set level [expr {$choice / 2}]
-        foreach entry $groups {
-            set candidates [dict get $entry candidates]
-            set net [lindex $candidates [expr {min($level, [llength $candidates] - 1)}]]
-            set input [[dict get $entry buffer] findITerm A]
-            set extra_input [[dict get $entry extra] findITerm A]
+        # Candidates from the leaf upwards, each timed with the buffer on it.
+        set choice ""
+        set candidate $feed
+        set level 0
+        while {$candidate ne "NULL" && $level < 8} {
             $input disconnect
-            $extra_input disconnect
-            if {$choice % 2} {
-                $extra_input connect $net
-                $input connect [dict get $entry extra_net]
-            } else {
-                $input connect $net
-            }
-        }
-        estimate_parasitics -placement
-        set timed {}
-        foreach entry $groups {
+            $input connect $candidate
+            estimate_parasitics -placement
             set sum 0.0
-            foreach pin [dict get $entry pins] {
+            foreach pin $pins {
                 set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
             }
-            dict lappend entry arrivals [expr {$sum / [llength [dict get $entry pins]]}]
-            lappend timed $entry
-        }
-        set groups $timed
-    }
-
-    # best level of each group, or its leaf as it was
-    set moved 0
-    foreach entry $groups {
-        set target [dict get $entry target]
-        set before [dict get $entry before]
-        set candidates [dict get $entry candidates]
-        set best -1
-        set best_miss [expr {abs($before - $target) - 5.0}]
-        set choice 0
-        foreach arrival [dict get $entry arrivals] {
-            if {$choice / 2 < [llength $candidates] && abs($arrival - $target) < $best_miss} {
-                set best $choice
-                set best_miss [expr {abs($arrival - $target)}]
+            set arrival [expr {$sum / [llength $pins]}]
+            set miss [expr {abs($arrival - $target)}]
+            if {$choice eq "" || $miss < [lindex $choice 1]} {
+                set choice [list $candidate $miss $arrival]
             }
-            incr choice
+            set above [net_buffer $candidate]
+            if {$above eq "" || $arrival < $target} {
+                break
+            }
+            set candidate [[$above findITerm A] getNet]
+            incr level
         }
-        set buffer [dict get $entry buffer]
-        set extra [dict get $entry extra]
-        set input [$buffer findITerm A]
+        # A group that no candidate brings 5 ps nearer stays on its leaf.
+        lassign $choice candidate miss arrival
         $input disconnect
-        [$extra findITerm A] disconnect
-        set leaf [[dict get $entry feed] getName]
-        set count [llength [dict get $entry group]]
-        if {$best < 0} {
-            foreach iterm [dict get $entry group] {
+        if {$miss > abs($before - $target) - 5.0} {
+            foreach iterm $group {
                 $iterm disconnect
-                $iterm connect [dict get $entry feed]
+                $iterm connect $feed
             }
             odb::dbInst_destroy $buffer
-            odb::dbNet_destroy [dict get $entry branch]
-            odb::dbInst_destroy $extra
-            odb::dbNet_destroy [dict get $entry extra_net]
-            utl::info FLW 68 [format "%d port registers (%s) of %s stay at %.1f ps, target %.1f ps" \
-                $count [dict get $entry side] $leaf $before $target]
+            odb::dbNet_destroy $branch
+            utl::info FLW 68 [format "%d port registers of %s stay at %.1f ps, registers' mean %.1f ps" \
+                [llength $group] $leaf $before $target]
             continue
         }
-        set candidate [lindex $candidates [expr {$best / 2}]]
-        if {$best % 2} {
-            [$extra findITerm A] connect $candidate
-            $input connect [dict get $entry extra_net]
-        } else {
-            $input connect $candidate
-            odb::dbInst_destroy $extra
-            odb::dbNet_destroy [dict get $entry extra_net]
-        }
-        utl::info FLW 68 [format "%d port registers (%s) of %s clocked from %s through %d buffers at %.1f ps (was %.1f), target %.1f ps" \
-            $count [dict get $entry side] $leaf [$candidate getName] [expr {$best % 2 + 1}] \
-            [lindex [dict get $entry arrivals] $best] $before $target]
-        incr moved
+        $input connect $candidate
+        utl::info FLW 68 [format "%d port registers of %s clocked from %s at %.1f ps, registers' mean %.1f ps" \
+            [llength $group] $leaf [$candidate getName] $arrival $target]
+        incr groups
     }
-    utl::info FLW 74 "Port register groups: [llength $groups], moved $moved."
     connect_supplies
     estimate_parasitics -placement
 }
