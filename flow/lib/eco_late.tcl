@@ -199,6 +199,52 @@ proc check_markers {markers stage} {
     }
 }
 
+# Repair is held to the change. Every cell of the frozen database, and
+# every net that the change did not touch, is dont_touch meanwhile, so that
+# repair neither resizes nor moves frozen cells nor takes up the frozen
+# design's own misses.
+proc hold_frozen {start_cells open_nets} {
+    set open {}
+    foreach name $open_nets {
+        dict set open $name 1
+    }
+    set held {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[dict exists $start_cells [$inst getName]]} {
+            $inst setDoNotTouch 1
+            lappend held $inst
+        }
+    }
+    foreach net [[ord::get_db_block] getNets] {
+        if {![$net isSpecial] && ![dict exists $open [$net getName]]} {
+            $net setDoNotTouch 1
+            lappend held $net
+        }
+    }
+    return $held
+}
+
+proc release_frozen {held} {
+    foreach object $held {
+        $object setDoNotTouch 0
+    }
+}
+
+# scan_en's case is lifted for the electrical repair, so that its nets are
+# repaired too, as the frozen flow does on its global routes.
+proc repair_change {} {
+    global setup_margin max_utilization hold_margin
+    unset_case_analysis [get_ports scan_en]
+    repair_design -slew_margin 10 -cap_margin 10
+    set_case_analysis 0 [get_ports scan_en]
+    use_slvt 1
+    repair_timing -setup -skip_buffer_removal -setup_margin $setup_margin -max_utilization $max_utilization
+    use_slvt 0
+    use_delay_cells 1
+    repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
+    use_delay_cells 0
+}
+
 proc write_names {file names} {
     set channel [open $file w]
     puts $channel [join $names \n]
@@ -491,9 +537,21 @@ if {$step eq "patch"} {
     connect_supplies
     global_route -end_incremental
 
+    # A first repair on the new nets' global routes, so that the change is
+    # routed once where the repair on extracted parasitics finds nothing.
+    estimate_parasitics -global_routing
+    global_route -start_incremental
+    set held [hold_frozen $cells_before [touched_nets $cells_before $pins_before]]
+    repair_change
+    release_frozen $held
+    legalize_new $cells_before
+    connect_supplies
+    global_route -end_incremental
+    set groute [slack_figures groute]
+
     lassign [route_touched [touched_nets $cells_before $pins_before] $stage_dir/1_patch.drc] markers rerouted
     write_names $stage_dir/1_patch.nets $rerouted
-    write_figures $stage_dir/1_patch.figures [concat $before [list \
+    write_figures $stage_dir/1_patch.figures [concat $before $groute [list \
         patch_cells_added [llength $added] patch_cells_removed $removed patch_drc $markers]]
     check_markers $markers 1_patch
     write_db $stage_dir/1_patch.odb
@@ -531,52 +589,15 @@ if {$step eq "repair"} {
     }
     global_route -start_incremental
 
-    # Repair is held to the change. Every cell of the frozen database, and
-    # every net that the patch did not touch, is dont_touch meanwhile, so
-    # that the round neither resizes nor moves frozen cells nor takes up
-    # the frozen design's own misses.
     set start_cells {}
     set channel [open $stage_dir/eco_start.cells]
     while {[gets $channel line] >= 0} {
         dict set start_cells [lindex $line 0] 1
     }
     close $channel
-    set patch_nets {}
-    foreach name [read_names $stage_dir/1_patch.nets] {
-        dict set patch_nets $name 1
-    }
-    set held_cells {}
-    foreach inst [$block getInsts] {
-        if {[dict exists $start_cells [$inst getName]]} {
-            $inst setDoNotTouch 1
-            lappend held_cells $inst
-        }
-    }
-    set held_nets {}
-    foreach net [$block getNets] {
-        if {![$net isSpecial] && ![dict exists $patch_nets [$net getName]]} {
-            $net setDoNotTouch 1
-            lappend held_nets $net
-        }
-    }
-
-    # scan_en's case is lifted for the electrical repair, so that its nets
-    # are repaired too, as the frozen flow does on its global routes.
-    unset_case_analysis [get_ports scan_en]
-    repair_design -slew_margin 10 -cap_margin 10
-    set_case_analysis 0 [get_ports scan_en]
-    use_slvt 1
-    repair_timing -setup -skip_buffer_removal -setup_margin $setup_margin -max_utilization $max_utilization
-    use_slvt 0
-    use_delay_cells 1
-    repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
-    use_delay_cells 0
-    foreach inst $held_cells {
-        $inst setDoNotTouch 0
-    }
-    foreach net $held_nets {
-        $net setDoNotTouch 0
-    }
+    set held [hold_frozen $start_cells [read_names $stage_dir/1_patch.nets]]
+    repair_change
+    release_frozen $held
 
     legalize_new $cells_before
     connect_supplies
