@@ -93,9 +93,12 @@ $(2)/eco.patch: $(2)/1_synth.v $(2)/start.key scripts/eco_patch.py $(4)
 	    --lef $$(ECO_KIT_LEFS) $(4) --liberty $$(ECO_KIT_LIBS) --clocks clk aclk --output $$@.tmp > $(2)/eco_patch.txt
 	mv $$@.tmp $$@
 
-$(2)/1_patch.odb: $(2)/eco.patch $(ECO_SCRIPTS) flow/$(1)/setup.tcl flow/$(1)/route_setup.tcl \
+$(2)/1_place.odb: $(2)/eco.patch $(ECO_SCRIPTS) flow/$(1)/setup.tcl flow/$(1)/route_setup.tcl \
         constraints/$(1).func.sdc $(5) $(6) $(7)
 	$$(call eco_run,$(1),$(2),patch,,$(4),$(5),$(6),$(7))
+
+$(2)/1_patch.odb: $(2)/1_place.odb
+	$$(call eco_run,$(1),$(2),route,,$(4),$(5),$(6),$(7))
 
 $(2)/1_patch.spef: $(2)/1_patch.odb
 	$$(call eco_run,$(1),$(2),extract,1_patch,$(4),$(5),$(6),$(7))

@@ -549,10 +549,25 @@ if {$step eq "patch"} {
     global_route -end_incremental
     set groute [slack_figures groute]
 
-    lassign [route_touched [touched_nets $cells_before $pins_before] $stage_dir/1_patch.drc] markers rerouted
+    write_names $stage_dir/1_place.nets [touched_nets $cells_before $pins_before]
+    write_figures $stage_dir/1_place.figures [concat $before $groute [list \
+        patch_cells_added [llength $added] patch_cells_removed $removed]]
+    write_db $stage_dir/1_place.odb
+}
+
+# ============================================================================
+# Detailed routing of the touched nets
+# ============================================================================
+
+# The router runs in a session of its own, since its first pass over the
+# die takes about as much memory as a full route of the partition (22 GB).
+if {$step eq "route"} {
+    read_db $stage_dir/1_place.odb
+    set_routing_layers -signal $signal_layers -clock $clock_layers
+    lassign [route_touched [read_names $stage_dir/1_place.nets] $stage_dir/1_patch.drc] markers rerouted
     write_names $stage_dir/1_patch.nets $rerouted
-    write_figures $stage_dir/1_patch.figures [concat $before $groute [list \
-        patch_cells_added [llength $added] patch_cells_removed $removed patch_drc $markers]]
+    write_figures $stage_dir/1_patch.figures [dict merge [read_figures $stage_dir/1_place.figures] \
+        [list patch_drc $markers]]
     check_markers $markers 1_patch
     write_db $stage_dir/1_patch.odb
 }
