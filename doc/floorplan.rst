@@ -695,3 +695,37 @@ hundreds of via arrays, that part stays open as a tool item and an own
 check with each partition's current spread over its joins stands in. The
 top's own cells must meet 2% in any case, and the partition's 0.95%
 (run fe-24) is analysed again on the new supply points.
+
+7.5 Port registers and the mean arrival
+---------------------------------------
+
+*Figures.* Run fe-26: setup -32.6 ps at SS on 77 endpoints of the beat
+queue's port stage, where the flow had 0.0 ps, and 60 of 387 port
+registers up to 78.4 ps from the mean arrival.
+
+*Cause.* The port budgets count from a register that the constraints pick
+as nearest the mean arrival when they are read. The flow read them before
+any wire was estimated or extracted, so that register stood tens of ps
+from the mean of the routed tree, and the flow repaired the input paths
+against the wrong edge. The tree step for port registers followed ports
+through eight cells at most, left out the chains' end registers, and
+wired each group's buffer from the group up to a net near the root. With
+25 groups on one net of the tree's first level, that net was 10 ps slower
+and its groups up to 50 ps late.
+
+*Change.*
+
+- Every stage from the tree on reads the parasitics before the
+  constraints, and the extracted parasitics again after them.
+- The port registers are the timer's fan-out of the inputs and fan-in of
+  the outputs (383 registers, 389 with the scan ports).
+- A late group's buffer stands beside the driver of the net that it is
+  hung from, so the long wire loads the buffer and not the tree.
+- A group that no candidate brings 5 ps nearer the mean stays on its leaf.
+- After the chains are stitched again, their end registers are treated
+  in the same way.
+
+*Shown by.* The port registers' arrivals at SS after the tree: 76 of 389
+beyond 45.45 ps with the buffers beside their groups (run fe-28), none
+with the buffers beside the drivers (run fe-29, worst 36.2 ps). Both
+runs' sign-off.
