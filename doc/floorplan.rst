@@ -708,10 +708,7 @@ as nearest the mean arrival when they are read. The flow read them before
 any wire was estimated or extracted, so that register stood tens of ps
 from the mean of the routed tree, and the flow repaired the input paths
 against the wrong edge. The tree step for port registers followed ports
-through eight cells at most, left out the chains' end registers, and
-wired each group's buffer from the group up to a net near the root. With
-25 groups on one net of the tree's first level, that net was 10 ps slower
-and its groups up to 50 ps late.
+through eight cells at most and left out the chains' end registers.
 
 *Change.*
 
@@ -719,13 +716,21 @@ and its groups up to 50 ps late.
   constraints, and the extracted parasitics again after them.
 - The port registers are the timer's fan-out of the inputs and fan-in of
   the outputs (383 registers, 389 with the scan ports).
-- A late group's buffer stands beside the driver of the net that it is
-  hung from, so the long wire loads the buffer and not the tree.
 - A group that no candidate brings 5 ps nearer the mean stays on its leaf.
 - After the chains are stitched again, their end registers are treated
   in the same way.
+- The repair round on the routed database clocks a port register that is
+  more than 40 ps ahead of the mean through a buffer of its own, repairs
+  setup with 5 ps of margin, and puts delay cells in front of the data
+  pins whose hold repair left a miss.
 
-*Shown by.* The port registers' arrivals at SS after the tree: 76 of 389
-beyond 45.45 ps with the buffers beside their groups (run fe-28), none
-with the buffers beside the drivers (run fe-29, worst 36.2 ps). Both
-runs' sign-off.
+Two other ways to place the port registers' buffers were tried on the
+tree of run fe-28 and dropped: timing every group on one level of the
+tree at once, which loaded the upper nets unlike the final choice, and
+buffers beside the upper net's driver (run fe-29, stopped after its
+tree).
+
+*Shown by.* Sign-off of run fe-28 before the repair round's new steps:
+setup -1.2 ps on 2 endpoints, 2 of 389 port registers over the limit
+(worst 60.7 ps early), hold -21.1 ps at FF on 6 port stage registers.
+Sign-off of the same run after them (run record fe-28).

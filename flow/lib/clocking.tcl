@@ -253,33 +253,19 @@ proc hang_port_registers {clock corner master skip margin span {scan 0}} {
             $iterm disconnect
             $iterm connect $branch
         }
-        set centre [list [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]]
-        $buffer setLocation {*}$centre
+        $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
         $buffer setPlacementStatus PLACED
         connect_supplies
         set input [$buffer findITerm A]
         $input connect $feed
 
         # Candidates from the leaf upwards, each timed with the buffer on it.
-        # Above the leaf the buffer stands beside the net's driver, so that
-        # the long wire to the group hangs on the buffer and not on the
-        # upper net: in run fe-28's tree, 25 groups wired from the first
-        # level down slowed it by 10 ps and themselves by up to 50.
         set choice ""
         set candidate $feed
         set level 0
         while {$candidate ne "NULL" && $level < 8} {
             $input disconnect
             $input connect $candidate
-            set place $centre
-            if {$level > 0} {
-                foreach iterm [$candidate getITerms] {
-                    if {[$iterm isOutputSignal]} {
-                        set place [[$iterm getInst] getLocation]
-                    }
-                }
-            }
-            $buffer setLocation {*}$place
             estimate_parasitics -placement
             set sum 0.0
             foreach pin $pins {
@@ -288,7 +274,7 @@ proc hang_port_registers {clock corner master skip margin span {scan 0}} {
             set arrival [expr {$sum / [llength $pins]}]
             set miss [expr {abs($arrival - $target)}]
             if {$choice eq "" || $miss < [lindex $choice 1]} {
-                set choice [list $candidate $miss $arrival $place]
+                set choice [list $candidate $miss $arrival]
             }
             set above [net_buffer $candidate]
             if {$above eq "" || $arrival < $target} {
@@ -298,9 +284,8 @@ proc hang_port_registers {clock corner master skip margin span {scan 0}} {
             incr level
         }
         # A group that no candidate brings 5 ps nearer stays on its leaf.
-        lassign $choice candidate miss arrival place
+        lassign $choice candidate miss arrival
         $input disconnect
-        $buffer setLocation {*}$place
         if {$miss > abs($before - $target) - 5.0} {
             foreach iterm $group {
                 $iterm disconnect
