@@ -83,7 +83,7 @@ endef
 
 # $(call eco_level,block,directory,name of the rtl list,lefs,slow libs,fast libs,typical libs)
 define eco_level
-$(2)/1_synth.v: $(ECO_BUILD)/rtl.stamp flow/lib/synth.tcl flow/$(1)/setup.tcl
+$(2)/1_synth.v: $(ECO_BUILD)/rtl.stamp flow/lib/synth.tcl flow/$(1)/setup.tcl | $(2)/start.key
 	@mkdir -p $(2)/logs
 	BLOCK=$(1) STAGE_DIR=$(2) RTL_FILES="$$(strip $$($(3)))" TMPDIR=/tmp \
 	    yosys -c flow/lib/synth.tcl > $(2)/logs/1_synth.log 2>&1 || { tail -30 $(2)/logs/1_synth.log; exit 1; }
