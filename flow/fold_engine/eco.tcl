@@ -15,7 +15,7 @@ foreach iterm [dict keys [port_registers {clk scan_en} 1]] {
     set name [[$iterm getInst] getName]
     set pin [get_pins "$name/CLK"]
     for {set step 0} {$step < 4 && [get_property $pin arrival_max_rise] < $mean - 40.0} {incr step} {
-        set label [string map {/ _ . _ [ _ ] _} $name]
+        set label [string map {\\ {} / _ . _ [ _ ] _} $name]
         lassign [[$iterm getInst] getLocation] x y
         set dbu [[ord::get_db_block] getDbUnitsPerMicron]
         insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $pin \
@@ -61,7 +61,7 @@ for {set round 0} {$round < 4} {incr round} {
         set pin [get_pins $pin_name]
         set setup [get_property $pin slack_max]
         if {$setup eq "" || $setup < 40.0} continue
-        set name [string map {/ _ . _ [ _ ] _} [get_full_name $pin]]
+        set name [string map {\\ {} / _ . _ [ _ ] _} [get_full_name $pin]]
         set cell [get_cells -of_objects $pin]
         set location [[sta::sta_to_db_inst $cell] getLocation]
         set dbu [[ord::get_db_block] getDbUnitsPerMicron]
