@@ -51,6 +51,10 @@ fe-25   fold_engine 4e10b62 global route -12.8    -0.1      -27.0    0         n
 top-25  ccs_top     4e10b62 final        0.0      0.0       0.0      0         0       160,439     21,115
 fe-26   fold_engine 4e10b62 final        0.0      0.0       -8.6     0         0       29,860      62,217
 top-26  ccs_top     4e10b62 final        0.0      0.0       0.0      0         0       160,439     20,779
+fe-28   fold_engine acf3b01 final        0.0      0.0       -20.4    0         0       29,860      60,965
+fe-29   fold_engine acf3b01 tree         -24.5    -0.1      -26.0    not run   not run 29,860      57,158
+fe-28   fold_engine acf3b01 repair       -14.5    -0.0      -5.3     0         0       29,860      60,970
+top-28  ccs_top     acf3b01 final        0.0      0.0       0.0      0         0       160,439     21,375
 ======= =========== ======= ============ ======== ========= ======== ========= ======= =========== ========
 
 Runs fe-4 and top-5 were made twice and gave the same figures, since the
@@ -62,7 +66,12 @@ OpenRCX parasitics, and their sign-off runs are given in the records.
 Run fe-26 ran its detailed routing and later stages at twelve threads,
 after the first attempt at eight was killed for memory. Run top-25 was built on the views of run fe-24 to try the top's closure
 floorplan while the partition was built again, so its figures rest on
-the previous partition. Run fe-1 used the checkout as it stood, with one front-end file changed
+the previous partition. Run fe-28 was signed off at its final stage and then taken through a
+second repair round on its routed database (the row marked repair),
+which the flow of commit ``ea6d58e`` runs in place of the first. Run
+fe-29 branched from fe-28's placement to try another tree and was
+stopped after it. Run top-28 was built on fe-28's views from before the
+second round. Run fe-1 used the checkout as it stood, with one front-end file changed
 since commit 248b6d6. Later runs read an exported commit. Cell counts
 leave out taps and end caps, and the top's count leaves out its four
 partitions. The top's core holds the partitions and SRAMs.
@@ -100,6 +109,12 @@ fe-23.rst          Partition of the final RTL: synthesis crash, outline, clock g
 fe-24.rst          Partition of the RTL frozen at 6d7fe2b, to GDS, with sign-off run
 top-24.rst         Top of the RTL frozen at 6d7fe2b, to GDS, with sign-off run
 checks-top-24.rst  Scan shift, flat timing and targets on fe-24 and top-24
+fe-25.rst          Partition with port stage registers, stopped at global route
+top-25.rst         Top closure floorplan and grid on fe-24's views, to GDS
+fe-26.rst          Partition with port registers hung near the mean, with sign-off
+top-26.rst         Top with the closure floorplan on fe-26, with sign-off
+fe-28.rst          Partition with the mean read on wires, two sign-offs, and fe-29
+top-28.rst         Top on fe-28, slew repair on extracted wires, with sign-off
 ================== ==================================================================
 
 3. Pictures
@@ -115,4 +130,5 @@ gates cyan. ``fold_engine_route.png`` (run fe-9) and ``ccs_top_route.png``
 M6 violet and M7 cyan. The M5 and M6 grids are the supply straps.
 ``fold_engine_fe-24.png`` and ``ccs_top_top-24.png`` show the final GDS of
 runs fe-24 and top-24, drawn by ``scripts/layout_picture.py`` with M8 and
-M9 in grey.
+M9 in grey, and so do ``fold_engine_fe-26.png``, ``ccs_top_top-26.png``,
+``fold_engine_fe-28.png`` and ``ccs_top_top-28.png`` for the runs named.

@@ -11,9 +11,9 @@ packer sends the consensus records east as 256-bit AXI4-Stream beats, and
 the chip's 257-wire sensor-trace bus crosses the block through two register
 stations. The block is built in ASAP7 at 1.1 GHz, with 34 SRAMs.
 
-![Top routed, run top-26](runs/ccs_top_top-26.png)
+![Top routed, run top-28](runs/ccs_top_top-28.png)
 
-The picture shows the routed top of run top-26 (M1 to M7, as drawn by
+The picture shows the routed top of run top-28 (M1 to M7, as drawn by
 `scripts/layout_picture.py`): the four partitions in two rows around the
 spine, the channel between the west and east columns with the north pins
 at its top, and the packer SRAMs in the east column.
@@ -21,25 +21,30 @@ at its top, and the packer SRAMs in the east column.
 ## State
 
 The RTL was frozen at commit `6d7fe2b`. After the freeze, the changes
-that sign-off lines call for were made at `4e10b62`: the beat queue's
-port stage and trace station 1 load on the ungated clock, so that no
-clock gate takes its enable from a port, and the RTL's assertions are
-checked from the end of the first reset. The outline stays at a
-partition of 174.96 um square and a die of 415.26 x 394.74 um, which the
-locked limits now hold as goals.
+that sign-off lines call for were made at `4e10b62` (the beat queue's port
+stage and trace station 1 on the ungated clock, assertions checked from
+the end of the first reset) and at `acf3b01` (the adapter matcher's last
+match row a constant, the band's upper shift copies loaded from the lower
+half's decision at a seed). The outline stays at a partition of 174.96 um
+square and a die of 415.26 x 394.74 um, which the locked limits hold as
+goals.
 
-The top was given a new floorplan and grid for closure (*floorplan and
-clocking*, section 7): the 149 north pins over the channel's north end,
-the channel open to port buffers and repeaters, slew repair on the global
-routes, and M7 straps over the partitions joined to their M6 pins through
-V6 arrays, with M8 and M9 at 2.0 um on a 10.8 um pitch. The partition's
-port registers get clock buffers of their own near the mean arrival.
+The top has the closure floorplan and grid of *floorplan and clocking*,
+section 7: the 149 north pins over the channel's north end, port buffers
+and repeaters in the channel, slew repair on the global routes and on the
+extracted wires, and M7 straps over the partitions joined to their M6
+pins. Every stage from the tree on reads the parasitics before the
+constraints, so the port budgets count from the mean clock arrival of the
+wires at hand, and the repair round on the routed partition mends the
+port registers, setup and hold endpoints that the flow leaves (section
+7.5).
 
-Both levels are built by `make gds` from the committed files: the
-partition as run fe-26 (commit `7c3ee65`) and the top on its views as run
-top-26 (commit `7ddc726`). Neither level is signed off. The figures below
-come from the runs named, on the commits named; the records in `runs/`
-give the rest.
+Both levels are built by `make gds` from the committed files. The
+partition of record is run fe-28 with its second repair round (flow of
+commit `ea6d58e`), and the top is run top-28 (commit `0a04679`), built on
+fe-28's views from before that round. Neither level is signed off. The
+figures below come from the runs named, on the commits named, and the
+records in `runs/` give the rest.
 
 ## Targets and measured results
 
@@ -48,27 +53,32 @@ measured figures.
 
 | Target                          | Limit                          | Measured                                         | Run                       | Commit  |
 |---------------------------------|--------------------------------|--------------------------------------------------|---------------------------|---------|
-| Testbench against the model     | every run passes               | 12 of 12 runs pass at both levels                | fe-26, top-26 sign-off    | 7ddc726 |
-| Mutants caught, partition       | 26 of 30, 14 of 20 control     | passes (survivors listed in the record)          | fe-26 sign-off            | 7ddc726 |
-| Coverage, lines and branches    | at least 90% each              | passes at both levels                            | fe-26, top-26 sign-off    | 7ddc726 |
-| Throughput, workload            | at most 2,100 cycles per kbase | 2,021 (RTL and the partition's 24 gate-level runs) | fe-26 sign-off          | 7ddc726 |
-| Throughput, four equal wells ending together | at most 2,100     | 2,096                                            | fe-26 sign-off            | 7ddc726 |
-| Throughput, drain               | -                              | 2,345                                            | fe-26 sign-off            | 7ddc726 |
-| Routed setup at SS, partition   | 0 ps or better                 | -32.6 ps on 77 endpoints at the beat queue's port stage (missed) | fe-26 sign-off | 7ddc726 |
-| Routed hold, partition          | 0 ps or better                 | +8.9 ps at FF                                    | fe-26 sign-off            | 7ddc726 |
-| Port register skew, partition   | at most 45.45 ps               | 78.4 ps at SS, 60 of 387 (missed)                | fe-26 sign-off            | 7ddc726 |
-| RTL register check, partition   | every register as the RTL      | 2 of 8,216 differ (missed)                       | fe-26 sign-off            | 7ddc726 |
-| DRC, LVS, router, partition     | clean                          | pass, router 0 violations                        | fe-26 sign-off            | 7ddc726 |
-| Static IR drop, partition       | at most 1%                     | 0.71%                                            | fe-26 sign-off            | 7ddc726 |
-| Power, partition at TT          | -                              | 64.3 mW on the workload                          | fe-26 sign-off            | 7ddc726 |
-| Cells, partition routed         | planned 48,000 (corrected)     | 62,217 placed and routed, 52,953 synthesized     | fe-26                     | 7c3ee65 |
-| Routed setup and hold, top (flow) | 0 ps or better               | 0.0 ps setup, 0.0 ps hold, router 0 violations   | top-26                    | 7ddc726 |
-| Top sign-off                    | SIGNOFF PASS                   | SIGNOFF FAIL, 24 checks pass: setup +7.2 ps, hold +1.8 ps, port skew 31.1 ps, DRC, LVS, drop 1.20% pass; gate-level runs stop on a partition assertion, 61 pins over the slew limit, levels open | top-26 sign-off | 7ddc726 |
-| DRC at the top                  | clean                          | no judged marker on 336 of 1,680 windows (was 9,027 in top-24) | top-25 partial sign-off | 8127c97 |
-| Outline                         | 174.96 um partition, 415.26 x 394.74 um die | as locked                           | fe-26, top-26             | 7ddc726 |
-| SRAMs                           | 34                             | 34                                               | fe-26, top-26             | 7ddc726 |
+| Testbench against the model     | every run passes               | 15 of 15 and 16 of 16 items at the two levels    | fe-28, top-28 sign-off    | acf3b01 |
+| Mutants caught                  | 26 of 30, 14 of 20 control     | passes at both levels (survivors in the logs)    | function runs at acf3b01  | acf3b01 |
+| Coverage, lines and branches    | at least 90% each              | 99.9% and 99.7% (partition), passes at the top   | fe-28 sign-off            | acf3b01 |
+| Throughput, workload            | at most 2,100 cycles per kbase | 2,021 (RTL, partition and top gate-level runs)   | fe-28, top-28 sign-off    | acf3b01 |
+| Throughput, four equal wells ending together | at most 2,100     | 2,096                                            | fe-28 sign-off            | acf3b01 |
+| Throughput, drain               | -                              | 2,345                                            | fe-28 sign-off            | acf3b01 |
+| Routed setup at SS, partition   | 0 ps or better                 | -13.7 ps on 3 endpoints at the beat queue's port stage (missed); -1.2 ps on 2 before the second repair round | fe-28 sign-off | ea6d58e |
+| Routed hold, partition          | 0 ps or better                 | -5.4 ps at FF on 3 endpoints (missed); -21.1 ps on 6 before the second repair round | fe-28 sign-off | ea6d58e |
+| Port register skew, partition   | at most 45.45 ps               | passes (389 port registers); 2 over before the second repair round | fe-28 sign-off | ea6d58e |
+| RTL register check, partition   | every register as the RTL      | passes (was 2 of 8,216 in fe-26)                 | fe-28 sign-off            | acf3b01 |
+| DRC, LVS, router, partition     | clean                          | FE_DRC                                           | fe-28 sign-off            | ea6d58e |
+| Static IR drop, partition       | at most 1%                     | FE_IR                                            | fe-28 sign-off            | ea6d58e |
+| Power, partition at TT          | -                              | FE_POWER mW on the workload                      | fe-28 sign-off            | ea6d58e |
+| Cells, partition routed         | planned 48,000 (corrected)     | 60,970 placed and routed, 53,056 synthesized     | fe-28                     | ea6d58e |
+| Cells, block at all levels      | about 95,000 (requirements), corrected in specification section 1.2.1 | 208,123 logic cells: four partitions at 49,187 and the top's 11,375 | top-28 sign-off | 0a04679 |
+| Routed setup and hold, top      | 0 ps or better                 | +18.0 ps setup, +0.3 ps hold at sign-off         | top-28 sign-off           | 0a04679 |
+| Port register skew, top         | at most 45.45 ps               | passes                                           | top-28 sign-off           | 0a04679 |
+| Slew, top                       | at most 320 ps                 | 19 pins over at SS, worst 416 ps (missed; 61 in top-26) | top-28 sign-off    | 0a04679 |
+| Gate-level runs, top            | every run passes               | 24 of 24 (all stopped on an assertion in top-26) | top-28 sign-off           | 0a04679 |
+| Static IR drop, top             | at most 2% (3% shared out)     | 2.88% by sign-off with each partition at 16 points (missed, open as a tool item); 1.38% VSS and 1.03% VDD at the partitions' joins and 1.56% at the top's cells by the own check | top-28 sign-off, `make ir-top` | 0a04679 |
+| Power, block at TT              | -                              | 287.7 mW (four partitions at 64.2 mW each)       | top-28 sign-off           | 0a04679 |
+| DRC at the top                  | clean                          | no judged marker on 336 of 1,680 windows (top-25); not run on top-28 | top-25 partial sign-off | 8127c97 |
+| Outline                         | 174.96 um partition, 415.26 x 394.74 um die | as locked                           | fe-28, top-28             | 0a04679 |
+| SRAMs                           | 34                             | 34                                               | fe-28, top-28             | 0a04679 |
 | Trace bus latency               | exactly two cycles             | 257 of 257 bits at two cycles, scan ports left out | own check on top-24     | 8db736b |
-| No control output unknown after reset | four-state simulation    | pass                                             | `make four-state` in CI   | 7ddc726 |
+| No control output unknown after reset | four-state simulation    | pass                                             | `make four-state` in CI   | acf3b01 |
 
 SRAM timing rests on the kit's typical-only views, so every slack that
 touches an SRAM is an estimate. ASAP7 has no LVS deck, so LVS traced the
@@ -84,32 +94,40 @@ Closed:
   testbench run.
 - Complete RTL of both levels at `BAND_W` 48, with unit benches, and the
   changes after the freeze that sign-off lines called for.
-- Top-level testbench: all twelve runs pass against the model and hold
-  the throughput figures to 2,100 cycles per kbase; mutants and coverage
-  meet their bars, and the four-state simulation passes.
+- Top-level testbench: all twelve runs pass against the model, also from
+  random start values, and hold the throughput figures to 2,100 cycles
+  per kbase; mutants and coverage meet their bars, and the four-state
+  simulation passes.
 - Constraints by mode for both levels and a Tcl flow that takes both
   levels from synthesis through routing, a repair round on the routed
   database, GDS and timing views, with scan chains stitched by location.
-- The top's closure floorplan and grid (north pins over the channel,
-  repeaters, the partitions' M7 and M8 straps), with no judged DRC marker
-  on the sampled windows (run top-25).
-- The partition's hold, drop (0.71%), DRC, LVS, electrical and
-  gate-level runs pass in its sign-off run (fe-26).
+- The top's closure floorplan and grid, with no judged DRC marker on the
+  sampled windows (run top-25).
+- Partition, run fe-28: port register skew, the rtl check, DRC, LVS,
+  electrical and the other checks listed in its record pass.
+- Top, run top-28: setup, hold, port skew and every gate-level run pass.
 - The own trace latency check follows the functional path only.
 
 Open (each in `signoff/pending` or listed here):
-- Partition, run fe-26: setup -32.6 ps at the beat queue's port stage,
-  60 port registers up to 78.4 ps from the mean arrival (adapter
-  matcher), and 2 registers of the adapter matcher whose next states
-  differ from the RTL.
-- Top, run top-26: every gate-level run of the top stops on the partition's assertion that its band state copies agree (after the first reset, under random start values), so the top's cycles per kbase on its netlists are not measured; 61 pins over the slew limit at SS (worst 566 ps, output port buffers; 197 in top-24); the power figure of 30.9 mW comes from that run's stopped activity and seems to leave the partitions out, so the drop of 1.20% that passes rests on it and is not taken as closed; flat timing -22.4 ps at SS with 5 port budget groups over the partition's; levels open while the partition fails. The own drop check (`make ir-top`) was not run on top-26.
-- The partition's port budgets were measured on the final databases of
-  fe-24 and top-24 by the flat timing check (9 groups over); they are to
-  be measured again on fe-26 and top-26 and the partition closed to them.
+- Partition, run fe-28: setup -13.7 ps at SS and hold -5.4 ps at FF on
+  three endpoints each at the beat queue's port stage and the event
+  counters, after the second repair round, whose delay cells cost the
+  port stage more setup than its check allowed for.
+- Top, run top-28: 19 pins over the slew limit at SS at the east column's
+  output port buffers; the drop check of sign-off (2.88%) with the
+  partitions' current at 16 points each, for which the own check stands
+  in; levels open while the partition fails; the drc check not run on
+  this database; the top built on the partition's views from before its
+  second repair round.
+- Flat timing was not run on fe-28 and top-28, and the partition was not
+  closed to port budgets derived on the final top (5 groups over in
+  fe-26 and top-26).
 - The late change (specification section 8): its RTL patch, cases and
-  documents exist in `eco/` (`make eco-rtl`, `make eco-tb`, `make
-  eco-cases`); the physical ECO, its sign-off configurations and the
-  hand-off views of the ECO level are not built.
+  documents exist in `eco/`, and `make eco` brings the change into the
+  frozen routed databases; on a copy of run fe-28's final partition its
+  patch step passes equiv and frozen, but its detailed routing, later
+  steps, the top level, the sign-off of the ECO level and the hand-off
+  views of the ECO level have not run.
 
 ## Repository
 
