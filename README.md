@@ -61,11 +61,11 @@ measured figures.
 | Throughput, drain               | -                              | 2,345                                            | fe-28 sign-off            | acf3b01 |
 | Routed setup at SS, partition   | 0 ps or better                 | -13.7 ps on 3 endpoints at the beat queue's port stage (missed); -1.2 ps on 2 before the second repair round | fe-28 sign-off | ea6d58e |
 | Routed hold, partition          | 0 ps or better                 | -5.4 ps at FF on 3 endpoints (missed); -21.1 ps on 6 before the second repair round | fe-28 sign-off | ea6d58e |
-| Port register skew, partition   | at most 45.45 ps               | passes (389 port registers); 2 over before the second repair round | fe-28 sign-off | ea6d58e |
+| Port register skew, partition   | at most 45.45 ps               | 44.7 ps, 389 port registers; 2 over (60.7 ps) before the second repair round | fe-28 sign-off | ea6d58e |
 | RTL register check, partition   | every register as the RTL      | passes (was 2 of 8,216 in fe-26)                 | fe-28 sign-off            | acf3b01 |
-| DRC, LVS, router, partition     | clean                          | FE_DRC                                           | fe-28 sign-off            | ea6d58e |
-| Static IR drop, partition       | at most 1%                     | FE_IR                                            | fe-28 sign-off            | ea6d58e |
-| Power, partition at TT          | -                              | FE_POWER mW on the workload                      | fe-28 sign-off            | ea6d58e |
+| DRC, LVS, router, partition     | clean                          | pass, no judged DRC marker on 65 of 324 windows, router 0 violations | fe-28 sign-off            | ea6d58e |
+| Static IR drop, partition       | at most 1%                     | 0.71%                                            | fe-28 sign-off            | ea6d58e |
+| Power, partition at TT          | -                              | 64.2 mW on the workload                          | fe-28 sign-off            | ea6d58e |
 | Cells, partition routed         | planned 48,000 (corrected)     | 60,970 placed and routed, 53,056 synthesized     | fe-28                     | ea6d58e |
 | Cells, block at all levels      | about 95,000 (requirements), corrected in specification section 1.2.1 | 208,123 logic cells: four partitions at 49,187 and the top's 11,375 | top-28 sign-off | 0a04679 |
 | Routed setup and hold, top      | 0 ps or better                 | +18.0 ps setup, +0.3 ps hold at sign-off         | top-28 sign-off           | 0a04679 |
