@@ -56,25 +56,40 @@ set reset_in        550
 set scan_in         300
 set scan_out        300
 
+# Hold budgets of the inputs: the earliest arrival at the partition's pin,
+# from the mean register arrival at FF. Each is about half the least that
+# the flat timing at FF measured on runs fe-28 and top-28 (beat_data
+# 34.3 ps, beat_valid 69.3, rec_ready 63.4, cfg_adapter 79.0, rst_n
+# 121.3, scan_in 51.9), rounded down to 10 ps; that check measures them
+# again on every final top. A minimum of zero put four hold buffers on
+# each beat input in run fe-28.
+set beat_data_min   20
+set beat_valid_min  40
+set record_in_min   30
+set config_in_min   40
+set reset_in_min    60
+set scan_in_min     20
+
 set_input_delay  {*}$core -max $beat_in   [get_ports {beat_valid beat_data[*]}]
-set_input_delay  {*}$core -min 0          [get_ports {beat_valid beat_data[*]}]
+set_input_delay  {*}$core -min $beat_valid_min [get_ports beat_valid]
+set_input_delay  {*}$core -min $beat_data_min  [get_ports {beat_data[*]}]
 set_output_delay {*}$core -max $beat_out  [get_ports beat_ready]
 set_output_delay {*}$core -min 0          [get_ports beat_ready]
 
 set_input_delay  {*}$core -max $record_in  [get_ports rec_ready]
-set_input_delay  {*}$core -min 0           [get_ports rec_ready]
+set_input_delay  {*}$core -min $record_in_min [get_ports rec_ready]
 set_output_delay {*}$core -max $record_out [get_ports {rec_valid rec_last rec_data[*]}]
 set_output_delay {*}$core -min 0           [get_ports {rec_valid rec_last rec_data[*]}]
 
 set_input_delay  {*}$core -max $config_in [get_ports {cfg_adapter[*] cfg_adapter_len[*] cfg_adapter_limit[*] cfg_spare[*]}]
-set_input_delay  {*}$core -min 0          [get_ports {cfg_adapter[*] cfg_adapter_len[*] cfg_adapter_limit[*] cfg_spare[*]}]
+set_input_delay  {*}$core -min $config_in_min [get_ports {cfg_adapter[*] cfg_adapter_len[*] cfg_adapter_limit[*] cfg_spare[*]}]
 
 set_output_delay {*}$core -max $event_out [get_ports {evt_busy evt_calls[*] evt_pass evt_well}]
 set_output_delay {*}$core -min 0          [get_ports {evt_busy evt_calls[*] evt_pass evt_well}]
 
 set_input_delay  {*}$core -max $reset_in [get_ports {rst_n scan_en}]
-set_input_delay  {*}$core -min 0         [get_ports {rst_n scan_en}]
+set_input_delay  {*}$core -min $reset_in_min [get_ports {rst_n scan_en}]
 set_input_delay  {*}$core -max $scan_in  [get_ports {scan_in[*]}]
-set_input_delay  {*}$core -min 0         [get_ports {scan_in[*]}]
+set_input_delay  {*}$core -min $scan_in_min [get_ports {scan_in[*]}]
 set_output_delay {*}$core -max $scan_out [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0         [get_ports {scan_out[*]}]

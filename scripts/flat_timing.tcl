@@ -310,7 +310,7 @@ if {$view ne "flat"} {
 # is measured from the mean clock arrival at the partition's registers: an
 # input's latest arrival at the pin, and what an output leaves of the
 # period. A budget that the top uses beyond the SDC's fails the check.
-proc sdc_budgets {path} {
+proc sdc_budgets {path {bound max}} {
     set channel [open $path]
     set text [read $channel]
     close $channel
@@ -319,7 +319,7 @@ proc sdc_budgets {path} {
         dict set values $name $value
     }
     set budgets {}
-    set pattern {^set_(input|output)_delay\s+\{\*\}\$core\s+-max\s+\$(\w+)\s+\[get_ports (?:\{([^\}]+)\}|(\w+))\]}
+    set pattern [string map [list @BOUND@ $bound] {^set_(input|output)_delay\s+\{\*\}\$core\s+-@BOUND@\s+\$(\w+)\s+\[get_ports (?:\{([^\}]+)\}|(\w+))\]}]
     foreach {line direction name listed single} [regexp -all -inline -line $pattern $text] {
         set ports [expr {$listed ne "" ? $listed : $single}]
         if {![dict exists $values $name]} {
@@ -402,6 +402,66 @@ if {$check eq "max"} {
     puts "Partition port budgets: [dict size $measured] groups measured, [llength $over] over the SDC's"
 }
 
+# Hold budgets of the inputs: flat, an input's earliest arrival at the
+# first pin inside the partition, from the mean clock arrival at the
+# partition's registers at this corner. The SDC's -min input delay may not
+# exceed it.
+if {$check eq "min"} {
+    set allowed [sdc_budgets $::env(FLAT_ENGINE_SDC) min]
+    set latencies [dict get [::clock_arrival::latencies] clk]
+    set measured {}
+    foreach engine $engines {
+        set sum 0.0
+        set count 0
+        dict for {pin corners} $latencies {
+            if {[string match $engine/* [get_full_name $pin]]} {
+                set sum [expr {$sum + [lindex [dict values $corners] 0]}]
+                incr count
+            }
+        }
+        if {!$count} {
+            fail "no register of $engine is clocked"
+        }
+        set mean [expr {1e12 * $sum / $count}]
+        foreach pin [get_pins $engine/*] {
+            set port [get_property $pin lib_pin_name]
+            if {$port eq "clk" || [get_property $pin direction] ne "input"} continue
+            set paths [find_timing_paths -through $pin -path_delay min -group_path_count 1]
+            if {![llength $paths]} continue
+            set arrival ""
+            foreach point [get_property [lindex $paths 0] points] {
+                if {$arrival eq "" && [string match $engine/* [get_full_name [get_property $point pin]]]} {
+                    set arrival [get_property $point arrival]
+                }
+            }
+            if {$arrival eq ""} {
+                fail "the earliest path through [get_full_name $pin] has no pin inside $engine"
+            }
+            set used [expr {$arrival - $mean}]
+            set key [list [regsub {\[[0-9]+\]$} $port {}] input]
+            if {![dict exists $measured $key] || $used < [lindex [dict get $measured $key] 0]} {
+                dict set measured $key [list $used [get_full_name $pin]]
+            }
+        }
+    }
+    set over {}
+    set channel [open $out_dir/budgets_$corner.txt w]
+    puts $channel [format "%-18s %-6s %8s %8s  %s" port dir "sdc ps" "min ps" "earliest pin"]
+    foreach key [lsort [dict keys $measured]] {
+        lassign [dict get $measured $key] used pin
+        if {![dict exists $allowed $key]} {
+            fail "partition port [lindex $key 0] ([lindex $key 1]) has no hold budget in the SDC"
+        }
+        set budget [dict get $allowed $key]
+        puts $channel [format "%-18s %-6s %8d %8.1f  %s" {*}$key $budget $used $pin]
+        if {$used < $budget} {
+            lappend over [format "%s %s %.1f ps against %d" {*}$key $used $budget]
+        }
+    }
+    close $channel
+    puts "Partition hold budgets: [dict size $measured] input groups measured, [llength $over] earlier than the SDC's"
+}
+
 # ============================================================================
 # Verdict
 # ============================================================================
@@ -443,5 +503,8 @@ if {$worst < 0} {
 }
 if {$check eq "max" && [llength $over]} {
     fail "port budgets used beyond the partition's SDC: [join $over {, }]"
+}
+if {$check eq "min" && [llength $over]} {
+    fail "inputs that arrive earlier than the partition's hold budgets: [join $over {, }]"
 }
 puts "FLAT TIMING PASS at $corner"

@@ -7,6 +7,96 @@
 # at an output port buffer's input, 566 ps). The scan enable's case is
 # lifted, as at global routing, so that its nets are repaired too.
 unset_case_analysis [get_ports scan_en]
+# repair_design judges a net on its own estimate of the wire, so it left
+# long nets up the channel that the routes then made worse: in run top-28
+# output784/A stood at 316 ps on the routed wires before the round and at
+# 416 ps after it, driven over 151 um by a BUFx2 repeater (wire15604),
+# and output786/A at 336 ps was not repaired at all. So first, while every
+# net still has its extracted wires, each pin over 85% of the 320 ps limit
+# has its net's driver made a step stronger, when the driver is a buffer or
+# an inverter, up to four steps. A resized driver keeps its net and wires,
+# so each step is timed on the same wires. repair_design follows for the
+# rest.
+set slew_target 272
+set ladders {
+    {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12f BUFx16f BUFx24}
+    {INVx2 INVx3 INVx4 INVx5 INVx6 INVx8 INVx11 INVx13}
+}
+proc slew_pins {target} {
+    set_max_transition $target [current_design]
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators
+    set text [sta::redirect_string_end]
+    set_max_transition 320 [current_design]
+    set pins {}
+    foreach line [split $text \n] {
+        if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name] && $name ni $pins} {
+            # The partitions' and SRAMs' views set no slew limit on their
+            # pins, so the design's limit would reach them here alone.
+            set pin [get_pins -quiet $name]
+            if {$pin ne "" && [string match *_ASAP7_75t_* [get_property [get_cells -of_objects $pin] ref_name]]} {
+                lappend pins $name
+            }
+        }
+    }
+    return $pins
+}
+proc stronger {master ladders} {
+    if {![regexp {^([A-Z]+x[0-9]+f?)(_ASAP7_75t_[A-Z]+)$} $master -> base flavour]} {
+        return ""
+    }
+    foreach ladder $ladders {
+        set index [lsearch -exact $ladder $base]
+        if {$index >= 0 && $index + 1 < [llength $ladder]} {
+            return [lindex $ladder [expr {$index + 1}]]$flavour
+        }
+    }
+    return ""
+}
+set strengthened 0
+for {set round 0} {$round < 4} {incr round} {
+    set pins [slew_pins $slew_target]
+    utl::info FLW 90 "Slew round $round: [llength $pins] pins over $slew_target ps on the extracted wires."
+    set done {}
+    foreach name $pins {
+        set pin [get_pins -quiet $name]
+        if {$pin eq ""} continue
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net eq "" || [get_full_name $net] in $done} continue
+        lappend done [get_full_name $net]
+        set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+        if {[llength $driver] != 1} continue
+        set cell [get_cells -of_objects $driver]
+        set master [get_property $cell ref_name]
+        set next [stronger $master $ladders]
+        if {$next eq ""} continue
+        set slew [get_property $pin slew_max]
+        replace_cell $cell $next
+        utl::info FLW 91 [format "%s: %s from %s to %s (%.0f ps at %s)" [get_full_name $net] \
+            [get_full_name $cell] $master $next $slew $name]
+        incr strengthened
+    }
+}
+# A pin still over the limit sits at the end of a wire whose resistance the
+# driver cannot overcome (run top-28's dry run of this round: output772/A
+# at 442 ps behind a BUFx6f), so it gets a repeater half-way along.
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set repeated 0
+foreach name [slew_pins 320] {
+    set pin [get_pins $name]
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+    if {[llength $driver] != 1} continue
+    lassign [[sta::sta_to_db_inst [get_cells -of_objects $driver]] getLocation] x0 y0
+    lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x1 y1
+    set label [string map {\\ {} / _ . _ [ _ ] _} $name]
+    insert_buffer -buffer_cell BUFx6f_ASAP7_75t_R -load_pins $pin \
+        -location [list [expr {($x0 + $x1) / 2.0 / $dbu}] [expr {($y0 + $y1) / 2.0 / $dbu}]] \
+        -buffer_name slew_repeater_$label -net_name slew_repeater_${label}_net
+    utl::info FLW 91 [format "%s: repeater at (%.1f, %.1f)" $name [expr {($x0 + $x1) / 2.0 / $dbu}] \
+        [expr {($y0 + $y1) / 2.0 / $dbu}]]
+    incr repeated
+}
+utl::info FLW 92 "Slew: $strengthened drivers made stronger and $repeated repeaters added on the extracted wires."
 repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports scan_en]
 

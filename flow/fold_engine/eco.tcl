@@ -45,29 +45,74 @@ use_delay_cells 0
 # Hold endpoints left by repair
 # ============================================================================
 
-# repair_timing stops on a few endpoints (RSZ-0064): in run fe-28 six port
-# stage registers of the beat queue kept -21 ps at FF. Each gets delay
-# cells in front of its data pin, one a round, while its setup slack
-# allows.
+# repair_timing stops on a few endpoints (RSZ-0064). In run fe-28 six port
+# stage registers of the beat queue kept -21 ps at FF; the round then put
+# an HB4 delay cell at each data pin, whose 78 ps at SS left setup at
+# -13.7 ps. The port registers' branch is early at SS and late at FF,
+# since its long wire's delay does not scale with the corner, so their
+# input paths have narrow windows (evt_calls[0]_reg: +13.3 ps setup,
+# -5.3 ps hold). Each endpoint now gets one delay cell a round on the pin
+# of its worst hold path that has the most setup slack through it (on a
+# branch that the setup-critical path does not share, where there is
+# one), the smallest of the kit's four delay cells that meets the hold
+# margin without taking that pin's setup slack below 5 ps.
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+set setup_floor 5.0
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 for {set round 0} {$round < 4} {incr round} {
-    set added 0
-    set names {}
+    # Names first: a path object is not read again once slacks are asked.
+    set cases {}
     foreach path [find_timing_paths -path_delay min -slack_max [expr {$hold_margin / 2.0}] \
                       -group_path_count 200 -endpoint_path_count 1] {
-        lappend names [get_full_name [$path pin]]
+        set names {}
+        foreach point [get_property $path points] {
+            lappend names [get_full_name [get_property $point pin]]
+        }
+        lappend cases $names
     }
-    foreach pin_name $names {
-        if {![string match */D $pin_name]} continue
-        set pin [get_pins $pin_name]
-        set setup [get_property $pin slack_max]
-        if {$setup eq "" || $setup < 40.0} continue
-        set name [string map {\\ {} / _ . _ [ _ ] _} [get_full_name $pin]]
-        set cell [get_cells -of_objects $pin]
-        set location [[sta::sta_to_db_inst $cell] getLocation]
-        set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-        insert_buffer -buffer_cell $delay_cell -load_pins $pin \
+    set added 0
+    foreach names $cases {
+        set endpoint [lindex $names end]
+        if {![string match */D $endpoint]} continue
+        if {[get_property [get_pins $endpoint] slack_min] >= $hold_margin / 2.0} continue
+        set choice ""
+        set most -1e9
+        foreach name [lrange $names 1 end] {
+            set pin [get_pins -quiet $name]
+            if {$pin eq "" || [get_property $pin direction] ne "input"} continue
+            set setup [get_property $pin slack_max]
+            if {$setup ne "" && $setup > $most} {
+                set most $setup
+                set choice $name
+            }
+        }
+        if {$choice eq "" || $most < $setup_floor} continue
+        set pin [get_pins $choice]
+        set label [string map {\\ {} / _ . _ [ _ ] _} $choice]
+        set location [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation]
+        insert_buffer -buffer_cell [lindex $hold_cells 0] -load_pins $pin \
             -location [list [expr {[lindex $location 0] / double($dbu)}] [expr {[lindex $location 1] / double($dbu)}]] \
-            -buffer_name hold_eco_${round}_$name -net_name hold_eco_${round}_${name}_net
+            -buffer_name hold_eco_${round}_$label -net_name hold_eco_${round}_${label}_net
+        # The buffer's name gets a number appended, so it is found as the
+        # pin's new driver.
+        set cell [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]]
+        if {[get_property $pin slack_max] < $setup_floor} {
+            remove_buffers $cell
+            utl::info FLW 75 [format "%s: no delay cell fits at %s (%.1f ps of setup slack)" $endpoint $choice $most]
+            continue
+        }
+        set kept [lindex $hold_cells 0]
+        foreach master [lrange $hold_cells 1 end] {
+            if {[get_property [get_pins $endpoint] slack_min] >= $hold_margin} break
+            replace_cell $cell $master
+            if {[get_property $pin slack_max] < $setup_floor} {
+                replace_cell $cell $kept
+                break
+            }
+            set kept $master
+        }
+        utl::info FLW 75 [format "%s: %s at %s, hold %.1f ps, setup there %.1f ps (was %.1f ps)" $endpoint $kept \
+            $choice [get_property [get_pins $endpoint] slack_min] [get_property $pin slack_max] $most]
         incr added
     }
     utl::info FLW 75 "Hold round $round: $added delay cells."
