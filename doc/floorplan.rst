@@ -412,6 +412,40 @@ Ports                  Dir    Budget (ps) Used (ps)
 ``evt_calls``          out    150         162.4
 ====================== ====== =========== ==========
 
+5.1 Hold budgets
+----------------
+
+The inputs' hold budgets (the ``-min`` input delays) stood at zero until
+run fe-28: the earliest data from the top was taken to reach the pin at
+the partition's mean register arrival. At FF the port registers' branch
+is clocked about 45 ps after that mean (its long wire does not scale with
+the corner as the cells of the main tree do), so repair put four hold
+buffers on every beat input, and the beat queue's port stage kept a
+window narrower than a delay cell: ``evt_calls[0]_reg`` had +13.3 ps of
+setup against -5.3 ps of hold, and the round's HB4 cells at the stage's
+data pins left setup at -13.7 ps.
+
+The flat timing check at FF now measures each input group's earliest
+arrival at the first cell pin inside the partition, from the mean clock
+arrival at the partition's registers at FF, and fails where the SDC's
+hold budget is larger. Each budget is about half of the least that it
+measured on the final databases of runs fe-28 and top-28, rounded down to
+10 ps. The following table gives them.
+
+====================== =========== ================
+Ports                  Budget (ps) Measured (ps)
+====================== =========== ================
+``beat_data``          20          34.3
+``beat_valid``         40          69.3
+``rec_ready``          30          63.4
+``cfg_adapter*``       40          79.0
+``rst_n``, ``scan_en`` 60          121.3
+``scan_in``            20          51.9
+====================== =========== ================
+
+``scan_en`` is held at zero in the functional mode and has no path there;
+it keeps the reset's budget. The outputs keep a hold budget of zero.
+
 6. Routing and hand-off views
 =============================
 

@@ -12,12 +12,14 @@ unset_case_analysis [get_ports scan_en]
 # output784/A stood at 316 ps on the routed wires before the round and at
 # 416 ps after it, driven over 151 um by a BUFx2 repeater (wire15604),
 # and output786/A at 336 ps was not repaired at all. So first, while every
-# net still has its extracted wires, each pin over 85% of the 320 ps limit
+# net still has its extracted wires, each pin over 70% of the 320 ps limit
 # has its net's driver made a step stronger, when the driver is a buffer or
-# an inverter, up to four steps. A resized driver keeps its net and wires,
+# an inverter, up to six steps. A resized driver keeps its net and wires,
 # so each step is timed on the same wires. repair_design follows for the
-# rest.
-set slew_target 272
+# rest. The round routes every net again, which raised the slew of the
+# channel's long nets by up to 37% in run top-32 (_15010_/B from 267 ps
+# to 366 ps), so the target is 70% and not 85% as there.
+set slew_target 224
 set ladders {
     {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12f BUFx16f BUFx24}
     {INVx2 INVx3 INVx4 INVx5 INVx6 INVx8 INVx11 INVx13}
@@ -54,7 +56,7 @@ proc stronger {master ladders} {
     return ""
 }
 set strengthened 0
-for {set round 0} {$round < 4} {incr round} {
+for {set round 0} {$round < 6} {incr round} {
     set pins [slew_pins $slew_target]
     utl::info FLW 90 "Slew round $round: [llength $pins] pins over $slew_target ps on the extracted wires."
     set done {}
@@ -77,12 +79,14 @@ for {set round 0} {$round < 4} {incr round} {
         incr strengthened
     }
 }
-# A pin still over the limit sits at the end of a wire whose resistance the
-# driver cannot overcome (run top-28's dry run of this round: output772/A
-# at 442 ps behind a BUFx6f), so it gets a repeater half-way along.
+# A pin still over 85% of the limit sits at the end of a wire whose
+# resistance the driver cannot overcome (run top-28's dry run of this
+# round: output772/A at 442 ps behind a BUFx6f; run top-32: output782/A at
+# 319 ps behind a BUFx6f, 347 ps after the round), so it gets a repeater
+# half-way along.
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 set repeated 0
-foreach name [slew_pins 320] {
+foreach name [slew_pins 272] {
     set pin [get_pins $name]
     set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
     if {[llength $driver] != 1} continue
