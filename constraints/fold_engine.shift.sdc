@@ -45,5 +45,23 @@ set core [at_mean_arrival clk]
 set inputs  [all_inputs -no_clocks]
 set_input_delay  {*}$core -max 4000 $inputs
 set_input_delay  {*}$core -min 0    $inputs
+
+# The hold budgets are the functional mode's (fold_engine.func.sdc): the
+# earliest arrival at the pin from the mean register arrival at FF, which
+# the top's registers, tree and wires set, whatever the period. Run fe-31,
+# built with them, missed hold here by 24.4 ps at cfg_adapter[78] while
+# this mode kept a minimum of zero.
+set beat_data_min   20
+set beat_valid_min  40
+set record_in_min   30
+set config_in_min   40
+set reset_in_min    60
+set scan_in_min     20
+set_input_delay  {*}$core -min $beat_valid_min [get_ports beat_valid]
+set_input_delay  {*}$core -min $beat_data_min  [get_ports {beat_data[*]}]
+set_input_delay  {*}$core -min $record_in_min  [get_ports rec_ready]
+set_input_delay  {*}$core -min $config_in_min  [get_ports {cfg_adapter[*] cfg_adapter_len[*] cfg_adapter_limit[*] cfg_spare[*]}]
+set_input_delay  {*}$core -min $reset_in_min   [get_ports rst_n]
+set_input_delay  {*}$core -min $scan_in_min    [get_ports {scan_in[*]}]
 set_output_delay {*}$core -max 4000 [all_outputs]
 set_output_delay {*}$core -min 0    [all_outputs]

@@ -17,15 +17,15 @@ ccs_top,wire_length_um,541825
 fold_engine,bench_cycles_per_kbase,2021
 fold_engine,bench_drain_cycles_per_kbase,2345
 fold_engine,bench_equal_ends_cycles_per_kbase,2096
-fold_engine,cell_area_um2,8108.2
+fold_engine,cell_area_um2,8083
 fold_engine,core_area_um2,29859.8
 fold_engine,die_area_um2,30611
 fold_engine,excepted_endpoints,0
 fold_engine,exceptions,2
-fold_engine,hold_slack_ns,-0.005395
+fold_engine,hold_slack_ns,0.007096
 fold_engine,period_ns,0.909
-fold_engine,power_mw,64.1962
-fold_engine,setup_slack_ns,-0.013682
+fold_engine,power_mw,64.188
+fold_engine,setup_slack_ns,0.006109
 fold_engine,synth_cells,53056
 fold_engine,timed_endpoints,34304
-fold_engine,wire_length_um,369635
+fold_engine,wire_length_um,369300

@@ -84,10 +84,21 @@ reason = "record bits that no record type sets: the two low bits of a consensus 
 # pins meet a register stage of the top in the spine, so their budgets
 # are set at a third of the period until the top is measured with them.
 
+# The hold budgets (the first figure of an input) are about half the
+# earliest arrival that the flat timing at FF measured on runs fe-28 and
+# top-28, from the partition's mean register arrival (floorplan section
+# 5.1). They hold in scan shift too, where the same registers and wires
+# drive the pins.
+
 [[timing.port]]
-name     = ["beat_valid", "beat_data*"]
+name     = ["beat_valid"]
 modes    = ["func"]
-input_ns = [0.0, 0.620]
+input_ns = [0.040, 0.620]
+
+[[timing.port]]
+name     = ["beat_data*"]
+modes    = ["func"]
+input_ns = [0.020, 0.620]
 
 [[timing.port]]
 name      = ["beat_ready"]
@@ -97,7 +108,7 @@ output_ns = [0.0, 0.660]
 [[timing.port]]
 name     = ["rec_ready"]
 modes    = ["func"]
-input_ns = [0.0, 0.280]
+input_ns = [0.030, 0.280]
 
 [[timing.port]]
 name      = ["rec_valid", "rec_last", "rec_data*"]
@@ -107,7 +118,7 @@ output_ns = [0.0, 0.540]
 [[timing.port]]
 name     = ["cfg_*"]
 modes    = ["func"]
-input_ns = [0.0, 0.370]
+input_ns = [0.040, 0.370]
 
 [[timing.port]]
 name      = ["evt_*"]
@@ -117,17 +128,38 @@ output_ns = [0.0, 0.150]
 [[timing.port]]
 name     = ["rst_n", "scan_en"]
 modes    = ["func"]
-input_ns = [0.0, 0.550]
+input_ns = [0.060, 0.550]
 
 [[timing.port]]
 name     = ["scan_in*"]
 modes    = ["func"]
-input_ns = [0.0, 0.300]
+input_ns = [0.020, 0.300]
 
 [[timing.port]]
 name      = ["scan_out*"]
 modes     = ["func"]
 output_ns = [0.0, 0.300]
+
+# the hold budgets in scan shift, in percent of its 10 ns period
+[[timing.port]]
+name      = ["beat_valid", "cfg_*"]
+modes     = ["shift"]
+input_pct = [0.4, 40.0]
+
+[[timing.port]]
+name      = ["beat_data*", "scan_in*"]
+modes     = ["shift"]
+input_pct = [0.2, 40.0]
+
+[[timing.port]]
+name      = ["rec_ready"]
+modes     = ["shift"]
+input_pct = [0.3, 40.0]
+
+[[timing.port]]
+name      = ["rst_n"]
+modes     = ["shift"]
+input_pct = [0.6, 40.0]
 
 # every port in scan shift, and the drivers and loads everywhere
 [[timing.port]]
