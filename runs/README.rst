@@ -55,6 +55,9 @@ fe-28   fold_engine acf3b01 final        0.0      0.0       -20.4    0         0
 fe-29   fold_engine acf3b01 tree         -24.5    -0.1      -26.0    not run   not run 29,860      57,158
 fe-28   fold_engine acf3b01 repair       -14.5    -0.0      -5.3     0         0       29,860      60,970
 top-28  ccs_top     acf3b01 final        0.0      0.0       0.0      0         0       160,439     21,375
+fe-31   fold_engine acf3b01 final        0.0      0.0       0.0      0         0       29,860      60,626
+top-32  ccs_top     acf3b01 final        0.0      0.0       0.0      0         0       160,439     21,495
+top-31  ccs_top     acf3b01 final        -16.7    -0.0      0.0      0         0       160,439     21,095
 ======= =========== ======= ============ ======== ========= ======== ========= ======= =========== ========
 
 Runs fe-4 and top-5 were made twice and gave the same figures, since the
@@ -71,7 +74,12 @@ second repair round on its routed database (the row marked repair),
 which the flow of commit ``ea6d58e`` runs in place of the first. Run
 fe-29 branched from fe-28's placement to try another tree and was
 stopped after it. Run top-28 was built on fe-28's views from before the
-second round. Run fe-1 used the checkout as it stood, with one front-end file changed
+second round. Run fe-31 (flow of ``1ee170f``) is the partition that
+sign-off passes. Run top-32 (flow of ``1ee170f``) was built on fe-28's
+views from after its second round and top-31 (flow of ``3395b00``) on
+fe-31's; neither had a full sign-off. Run fe-30, the graded delay cells
+alone on fe-28's routed database, was stopped in its final routing and
+is described in record fe-31. Run fe-1 used the checkout as it stood, with one front-end file changed
 since commit 248b6d6. Later runs read an exported commit. Cell counts
 leave out taps and end caps, and the top's count leaves out its four
 partitions. The top's core holds the partitions and SRAMs.
@@ -115,6 +123,8 @@ fe-26.rst          Partition with port registers hung near the mean, with sign-o
 top-26.rst         Top with the closure floorplan on fe-26, with sign-off
 fe-28.rst          Partition with the mean read on wires, two sign-offs, and fe-29
 top-28.rst         Top on fe-28, slew repair on extracted wires, with sign-off
+fe-31.rst          Partition with hold budgets from the flat run, SIGNOFF PASS
+top-31.rst         Tops on fe-31 and fe-28 with stronger drivers before the reroute
 ================== ==================================================================
 
 3. Pictures
@@ -131,4 +141,5 @@ M6 violet and M7 cyan. The M5 and M6 grids are the supply straps.
 ``fold_engine_fe-24.png`` and ``ccs_top_top-24.png`` show the final GDS of
 runs fe-24 and top-24, drawn by ``scripts/layout_picture.py`` with M8 and
 M9 in grey, and so do ``fold_engine_fe-26.png``, ``ccs_top_top-26.png``,
-``fold_engine_fe-28.png`` and ``ccs_top_top-28.png`` for the runs named.
+``fold_engine_fe-28.png``, ``ccs_top_top-28.png`` and
+``fold_engine_fe-31.png`` for the runs named.

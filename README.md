@@ -40,11 +40,18 @@ port registers, setup and hold endpoints that the flow leaves (section
 7.5).
 
 Both levels are built by `make gds` from the committed files. The
-partition of record is run fe-28 with its second repair round (flow of
-commit `ea6d58e`), and the top is run top-28 (commit `0a04679`), built on
-fe-28's views from before that round. Neither level is signed off. The
-figures below come from the runs named, on the commits named, and the
+partition of record is run fe-31 (flow of commit `1ee170f`, sign-off files
+of `7d93351`), which sign-off passes: `SIGNOFF PASS fold_engine`, 28
+checks. The top of record for its sign-off figures is still run top-28
+(commit `0a04679`, on fe-28's views); the tops built since, top-32 (on
+fe-28's views) and top-31 (commit `3395b00`, on fe-31's views), had only
+sign-off's electrical, slack and clocks checks. The top is not signed off.
+The figures below come from the runs named, on the commits named, and the
 records in `runs/` give the rest.
+
+The inputs' hold budgets of the partition come from the flat timing at FF
+of runs fe-28 and top-28 (*floorplan and clocking*, section 5.1), and the
+flat check fails where a budget exceeds the measured arrival.
 
 ## Targets and measured results
 
@@ -59,18 +66,18 @@ measured figures.
 | Throughput, workload            | at most 2,100 cycles per kbase | 2,021 (RTL, partition and top gate-level runs)   | fe-28, top-28 sign-off    | acf3b01 |
 | Throughput, four equal wells ending together | at most 2,100     | 2,096                                            | fe-28 sign-off            | acf3b01 |
 | Throughput, drain               | -                              | 2,345                                            | fe-28 sign-off            | acf3b01 |
-| Routed setup at SS, partition   | 0 ps or better                 | -13.7 ps on 3 endpoints at the beat queue's port stage (missed); -1.2 ps on 2 before the second repair round | fe-28 sign-off | ea6d58e |
-| Routed hold, partition          | 0 ps or better                 | -5.4 ps at FF on 3 endpoints (missed); -21.1 ps on 6 before the second repair round | fe-28 sign-off | ea6d58e |
-| Port register skew, partition   | at most 45.45 ps               | 44.7 ps, 389 port registers; 2 over (60.7 ps) before the second repair round | fe-28 sign-off | ea6d58e |
-| RTL register check, partition   | every register as the RTL      | passes (was 2 of 8,216 in fe-26)                 | fe-28 sign-off            | acf3b01 |
-| DRC, LVS, router, partition     | clean                          | pass, no judged DRC marker on 65 of 324 windows, router 0 violations | fe-28 sign-off            | ea6d58e |
-| Static IR drop, partition       | at most 1%                     | 0.71%                                            | fe-28 sign-off            | ea6d58e |
-| Power, partition at TT          | -                              | 64.2 mW on the workload                          | fe-28 sign-off            | ea6d58e |
-| Cells, partition routed         | planned 48,000 (corrected)     | 60,970 placed and routed, 53,056 synthesized     | fe-28                     | ea6d58e |
+| Routed setup at SS, partition   | 0 ps or better                 | +6.1 ps (-13.7 ps in fe-28)                      | fe-31 sign-off            | 7d93351 |
+| Routed hold, partition          | 0 ps or better                 | +7.1 ps, worst mode (-5.4 ps at FF in fe-28)     | fe-31 sign-off            | 7d93351 |
+| Port register skew, partition   | at most 45.45 ps               | 44.8 ps, 389 port registers                      | fe-31 sign-off            | 7d93351 |
+| RTL register check, partition   | every register as the RTL      | passes                                           | fe-31 sign-off            | 7d93351 |
+| DRC, LVS, router, partition     | clean                          | pass, no judged DRC marker on 65 of 324 windows, router 0 violations | fe-31 sign-off            | 7d93351 |
+| Static IR drop, partition       | at most 1%                     | 0.71%                                            | fe-31 sign-off            | 7d93351 |
+| Power, partition at TT          | -                              | 64.2 mW on the workload                          | fe-31 sign-off            | 7d93351 |
+| Cells, partition routed         | planned 48,000 (corrected)     | 60,626 placed and routed, 53,056 synthesized     | fe-31                     | 1ee170f |
 | Cells, block at all levels      | about 95,000 (requirements), corrected in specification section 1.2.1 | 208,123 logic cells: four partitions at 49,187 and the top's 11,375 | top-28 sign-off | 0a04679 |
-| Routed setup and hold, top      | 0 ps or better                 | +18.0 ps setup, +0.3 ps hold at sign-off         | top-28 sign-off           | 0a04679 |
+| Routed setup and hold, top      | 0 ps or better                 | +18.0 ps setup, +0.3 ps hold (top-28); -16.7 ps setup, +6.1 ps hold in top-31 (missed) | top-28 sign-off, top-31 slack check | 0a04679, 3395b00 |
 | Port register skew, top         | at most 45.45 ps               | passes                                           | top-28 sign-off           | 0a04679 |
-| Slew, top                       | at most 320 ps                 | 19 pins over at SS, worst 416 ps (missed; 61 in top-26) | top-28 sign-off    | 0a04679 |
+| Slew, top                       | at most 320 ps                 | 3 pins over at SS, worst 366 ps (missed; 19 in top-28, 9 in top-31) | top-32 electrical check | 1ee170f |
 | Gate-level runs, top            | every run passes               | 24 of 24 (all stopped on an assertion in top-26) | top-28 sign-off           | 0a04679 |
 | Static IR drop, top             | at most 2% (3% shared out)     | 2.88% by sign-off with each partition at 16 points (missed, open as a tool item); 1.38% VSS and 1.03% VDD at the partitions' joins and 1.56% at the top's cells by the own check | top-28 sign-off, `make ir-top` | 0a04679 |
 | Power, block at TT              | -                              | 287.7 mW (four partitions at 64.2 mW each)       | top-28 sign-off           | 0a04679 |
@@ -103,29 +110,33 @@ Closed:
   database, GDS and timing views, with scan chains stitched by location.
 - The top's closure floorplan and grid, with no judged DRC marker on the
   sampled windows (run top-25).
-- Partition, run fe-28: port register skew, the rtl check, DRC, LVS,
-  electrical and the other checks listed in its record pass.
+- Partition, run fe-31: `SIGNOFF PASS fold_engine`, every check (28),
+  with the inputs' hold budgets derived from the flat timing at FF.
 - Top, run top-28: setup, hold, port skew and every gate-level run pass.
 - The own trace latency check follows the functional path only.
 
 Open (each in `signoff/pending` or listed here):
-- Partition, run fe-28: setup -13.7 ps at SS and hold -5.4 ps at FF on
-  three endpoints each at the beat queue's port stage and the event
-  counters, after the second repair round, whose delay cells cost the
-  port stage more setup than its check allowed for.
-- Top, run top-28: 19 pins over the slew limit at SS at the east column's
-  output port buffers; the drop check of sign-off (2.88%) with the
-  partitions' current at 16 points each, for which the own check stands
-  in; levels open while the partition fails; the drc check not run on
-  this database; the top built on the partition's views from before its
-  second repair round.
-- Flat timing was not run on fe-28 and top-28, and the partition was not
-  closed to port budgets derived on the final top (5 groups over in
-  fe-26 and top-26).
+- Top: no top on fe-31's views is signed off. Run top-31 misses setup by
+  16.7 ps through a slew repeater that its repair round put half-way to
+  one load of a 96-load net, and has 9 pins over the slew limit at SS;
+  run top-32 (on fe-28's views, the round's earlier thresholds) met setup
+  and left 3 pins over (worst 366 ps). Still open from top-28: the drop
+  check of sign-off (2.88%) with the partitions' current at 16 points
+  each, for which the own check stands in (the tool item was not tried
+  again); levels; the drc check on the final top.
+- Flat timing at FF passes on fe-28 and top-28 (+0.3 ps) and gave the
+  hold budgets; flat timing at SS, scan shift and targets were not run on
+  fe-31 or any top built on it, and the setup budgets were not derived
+  again on a final top (5 groups over in fe-26 and top-26). The flat
+  check's hold budget test ran once, passing, on fe-28 and top-28; its bad
+  case (`make bad-flat_hold_budget`) has not been run, so the test is not
+  yet seen to fail.
 - The late change (specification section 8): its RTL patch, cases and
   documents exist in `eco/`, and `make eco` brings the change into the
   frozen routed databases; on a copy of run fe-28's final partition its
-  patch step passes equiv and frozen, but its detailed routing, later
+  patch step passes equiv and frozen; on fe-31's final partition its
+  repair step's router stopped on a pin without access (DRT-1231); its
+  detailed routing, later
   steps, the top level, the sign-off of the ECO level and the hand-off
   views of the ECO level have not run.
 
