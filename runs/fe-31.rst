@@ -44,8 +44,11 @@ The changes:
   case ``flat_hold_budget``). The repair round's hold delay cells are
   graded (HB1 to HB4) and placed on the hold path's pin with the most
   setup slack through it.
-  The measurement ran once, passing, on runs fe-28 and top-28; the bad
-  case has not been run.
+  The measurement passes on runs fe-28 and top-28, and fails on the bad
+  case's SDC (``beat_data`` budget 500 ps) with "inputs that arrive
+  earlier than the partition's hold budgets: beat_data input 34.3 ps
+  against 500", run as ``make flat-timing-ff`` with the case's settings;
+  the ``bad-flat_hold_budget`` target itself was not run.
 - ``7d93351``: the same budgets in the shift mode's SDC and in the
   sign-off configurations' port entries, after the first sign-off.
 

@@ -128,9 +128,17 @@ Open (each in `signoff/pending` or listed here):
   hold budgets; flat timing at SS, scan shift and targets were not run on
   fe-31 or any top built on it, and the setup budgets were not derived
   again on a final top (5 groups over in fe-26 and top-26). The flat
-  check's hold budget test ran once, passing, on fe-28 and top-28; its bad
-  case (`make bad-flat_hold_budget`) has not been run, so the test is not
-  yet seen to fail.
+  check's hold budget test passes on fe-28 and top-28 and fails on its bad
+  case (`beat_data` budget 500 ps: "inputs that arrive earlier than the
+  partition's hold budgets: beat_data input 34.3 ps against 500"), run as
+  `make flat-timing-ff` with the case's settings on those databases; the
+  `bad-flat_hold_budget` target itself, which runs it through a make of
+  its own, was not run.
+- The partition's Liberty views set no slew limit on its pins, so neither
+  the top's repair nor sign-off sees the slew at a partition input (up to
+  877 ps at `u_eng3/beat_data[17]` in top-28, read by the flow's timer);
+  only the flat timing times those pins with the partition's real cells.
+- Port register skew of the partition passes by 0.65 ps (fe-31).
 - The late change (specification section 8): its RTL patch, cases and
   documents exist in `eco/`, and `make eco` brings the change into the
   frozen routed databases; on a copy of run fe-28's final partition its
