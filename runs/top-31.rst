@@ -57,6 +57,22 @@ passes (+6.1 ps) and so do the clocks (16 of 16).
 The next attempt keeps top-32's thresholds and adds a repeater only on a
 net with a single load; it has not run.
 
+Both runs' netlists are broken, which none of the checks that ran on
+them could see (sign-off's equivalence and LVS were not run). The
+repeater step took every pin over its threshold, driver outputs too, and
+``insert_buffer -load_pins`` given a driver's output pin moved that driver
+onto the new net beside the repeater's output and left the repeater's
+input undriven: in top-31's final netlist, ``_13326_/Y`` and
+``slew_repeater__13326__Y15480`` both drive
+``slew_repeater__13326__Y_net15465``, while ``_05934_`` feeds two
+repeaters and has no driver. The check of every signal net's drivers
+that the repair round now makes, run on its own in a session on each
+database, finds no fault on top-31's routed database before the round
+and 26 nets with no driver or with several on its final database. 33 of top-31's 89 repeaters and 13 of top-32's 23
+stand on driver outputs. The setup, hold and slew figures above are
+those of the broken netlists. The repair round now takes load pins only
+and stops when any net has no driver or several.
+
 3. Stages of top-31
 ===================
 

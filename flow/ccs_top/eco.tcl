@@ -12,14 +12,13 @@ unset_case_analysis [get_ports scan_en]
 # output784/A stood at 316 ps on the routed wires before the round and at
 # 416 ps after it, driven over 151 um by a BUFx2 repeater (wire15604),
 # and output786/A at 336 ps was not repaired at all. So first, while every
-# net still has its extracted wires, each pin over 70% of the 320 ps limit
+# net still has its extracted wires, each pin over 85% of the 320 ps limit
 # has its net's driver made a step stronger, when the driver is a buffer or
-# an inverter, up to six steps. A resized driver keeps its net and wires,
+# an inverter, up to four steps. A resized driver keeps its net and wires,
 # so each step is timed on the same wires. repair_design follows for the
-# rest. The round routes every net again, which raised the slew of the
-# channel's long nets by up to 37% in run top-32 (_15010_/B from 267 ps
-# to 366 ps), so the target is 70% and not 85% as there.
-set slew_target 224
+# rest. A target of 70% over six steps (run top-31) resized twice as many
+# drivers and gave more misses, not fewer.
+set slew_target 272
 set ladders {
     {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12f BUFx16f BUFx24}
     {INVx2 INVx3 INVx4 INVx5 INVx6 INVx8 INVx11 INVx13}
@@ -56,7 +55,7 @@ proc stronger {master ladders} {
     return ""
 }
 set strengthened 0
-for {set round 0} {$round < 6} {incr round} {
+for {set round 0} {$round < 4} {incr round} {
     set pins [slew_pins $slew_target]
     utl::info FLW 90 "Slew round $round: [llength $pins] pins over $slew_target ps on the extracted wires."
     set done {}
@@ -79,14 +78,44 @@ for {set round 0} {$round < 6} {incr round} {
         incr strengthened
     }
 }
-# A pin still over 85% of the limit sits at the end of a wire whose
-# resistance the driver cannot overcome (run top-28's dry run of this
-# round: output772/A at 442 ps behind a BUFx6f; run top-32: output782/A at
-# 319 ps behind a BUFx6f, 347 ps after the round), so it gets a repeater
-# half-way along.
+# A pin still over the limit sits at the end of a wire whose resistance
+# the driver cannot overcome (run top-28's dry run of this round:
+# output772/A at 442 ps behind a BUFx6f), so it gets a repeater half-way
+# along. The round then routes every net again, which raised the slew of
+# the channel's long single-load nets by up to 37% in run top-32: the
+# input buffers input204 and input182 (BUFx2) and the repeater place9136
+# (BUFx6f) each drive one load about 150 um down the channel, and their
+# loads went from 267, 271 and 319 ps to 366, 337 and 347 ps. So a pin
+# that is its net's only load gets the repeater from 75% of the limit.
+# A net with several loads gets one only over the limit: in run top-31, a
+# threshold of 85% put repeaters half-way to one load of 96-load nets
+# (slew_repeater__13671__B215553 of place8723), and the repeater's input
+# wire cost 183 ps of setup and broke the limit itself at FF.
+# Only a load pin takes a repeater. A driver's own output pin over the
+# limit is left to the stronger drivers above and to repair_design: given
+# an output pin, insert_buffer moved the driver onto the new net beside
+# the repeater's output and left the repeater's input undriven (runs
+# top-31 and top-32, 33 and 13 such pins, for example _13326_/Y).
+proc repeater_pins {} {
+    set pins {}
+    foreach name [slew_pins 320] {
+        if {[get_property [get_pins $name] direction] eq "input"} {
+            lappend pins $name
+        }
+    }
+    foreach name [slew_pins 240] {
+        set pin [get_pins $name]
+        if {[get_property $pin direction] ne "input" || $name in $pins} continue
+        set loads [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==input"]
+        if {[llength $loads] == 1} {
+            lappend pins $name
+        }
+    }
+    return $pins
+}
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 set repeated 0
-foreach name [slew_pins 272] {
+foreach name [repeater_pins] {
     set pin [get_pins $name]
     set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
     if {[llength $driver] != 1} continue
@@ -101,6 +130,22 @@ foreach name [slew_pins 272] {
     incr repeated
 }
 utl::info FLW 92 "Slew: $strengthened drivers made stronger and $repeated repeaters added on the extracted wires."
+# Every signal net keeps one driver and a driven net keeps its driver.
+set broken 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} continue
+    set drivers [llength [lsearch -all -inline [lmap iterm [$net getITerms] {$iterm isOutputSignal}] 1]]
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "INPUT"} { incr drivers }
+    }
+    if {$drivers > 1 || ($drivers == 0 && [llength [$net getITerms]] > 0)} {
+        utl::warn FLW 93 "Net [$net getName] has $drivers drivers."
+        incr broken
+    }
+}
+if {$broken} {
+    utl::error FLW 94 "The slew repair left $broken nets with no driver or with several."
+}
 repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports scan_en]
 

@@ -153,9 +153,22 @@ proc route_touched {nets report} {
         set messages [utl::teeStringEnd]
         set pending {}
         if {$failed} {
-            foreach {match name pin} [regexp -all -inline {No access point for ([^/\s]+)/(\S+)} "$messages $message"] {
+            # The router words it either way: "No access point for
+            # INST/PIN" or "Pin INST/PIN does not have access point", with
+            # the instance's brackets escaped in the second.
+            set found [concat \
+                [regexp -all -inline {No access point for (\S+)/([^/\s]+)} "$messages $message"] \
+                [regexp -all -inline {Pin (\S+)/([^/\s]+) does not have access point} "$messages $message"]]
+            foreach {match name pin} $found {
                 set inst [$block findInst $name]
-                if {$inst eq "NULL"} continue
+                if {$inst eq "NULL"} {
+                    set inst [$block findInst [string map {\\ {}} $name]]
+                }
+                if {$inst eq "NULL"} {
+                    utl::warn FLW 306 "No instance $name for the pin without access."
+                    continue
+                }
+                utl::info FLW 307 "Pin $name/$pin has no access point: the nets of $name are routed again."
                 foreach iterm [$inst getITerms] {
                     if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
                         lappend pending [[$iterm getNet] getName]
