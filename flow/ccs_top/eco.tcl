@@ -21,7 +21,7 @@ unset_case_analysis [get_ports scan_en]
 set slew_target 272
 set ladders {
     {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12f BUFx16f BUFx24}
-    {INVx2 INVx3 INVx4 INVx5 INVx6 INVx8 INVx11 INVx13}
+    {INVx1 INVx2 INVx3 INVx4 INVx5 INVx6 INVx8 INVx11 INVx13}
 }
 proc slew_pins {target} {
     set_max_transition $target [current_design]
@@ -87,6 +87,9 @@ for {set round 0} {$round < 4} {incr round} {
 # (BUFx6f) each drive one load about 150 um down the channel, and their
 # loads went from 267, 271 and 319 ps to 366, 337 and 347 ps. So a pin
 # that is its net's only load gets the repeater from 75% of the limit.
+# In run top-33 the reroute took output768/A, 153 um from its BUFx3
+# driver, from 206 ps to 375 ps, with the whole net on M3 after it, so a
+# single load 100 um or more from its driver gets the repeater from 50%.
 # A net with several loads gets one only over the limit: in run top-31, a
 # threshold of 85% put repeaters half-way to one load of 96-load nets
 # (slew_repeater__13671__B215553 of place8723), and the repeater's input
@@ -103,11 +106,27 @@ proc repeater_pins {} {
             lappend pins $name
         }
     }
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set long [slew_pins 160]
     foreach name [slew_pins 240] {
         set pin [get_pins $name]
         if {[get_property $pin direction] ne "input" || $name in $pins} continue
-        set loads [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==input"]
+        set net [get_nets -of_objects $pin]
+        set loads [get_pins -quiet -of_objects $net -filter "direction==input"]
         if {[llength $loads] == 1} {
+            lappend pins $name
+        }
+    }
+    foreach name $long {
+        set pin [get_pins $name]
+        if {[get_property $pin direction] ne "input" || $name in $pins} continue
+        set net [get_nets -of_objects $pin]
+        set loads [get_pins -quiet -of_objects $net -filter "direction==input"]
+        set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+        if {[llength $loads] != 1 || [llength $driver] != 1} continue
+        lassign [[sta::sta_to_db_inst [get_cells -of_objects $driver]] getLocation] x0 y0
+        lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x1 y1
+        if {abs($x1 - $x0) + abs($y1 - $y0) >= 100 * $dbu} {
             lappend pins $name
         }
     }
