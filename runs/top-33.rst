@@ -81,3 +81,59 @@ feeds each partition's current at 16 points on M1 (``u_eng0_1`` to
 ``u_eng0_16`` in ``ir/VSS.voltage.csv``), and reads 2.81% on VSS and
 2.88% on VDD at ``u_eng0`` (89.64, 302.91), as in run top-28. The row
 stays open as a tool item, with the own check standing in.
+
+5. Run top-34
+=============
+
+Run top-34 took the same routed database through the repair round of
+commit ``1109cb2``: INVx1 added at the foot of the ladder of stronger
+drivers, and a repeater for a single load 100 um or more from its driver
+from 50% of the limit. It ran at eight threads, and sign-off ran only its
+electrical and slack checks (``--only electrical,slack``).
+
+=================================== ====================================
+Item                                top-34
+=================================== ====================================
+Drivers made stronger               156
+Repeaters                           220
+Cells                               21,309
+Slew misses                         none at any corner or mode
+Setup at SS, sign-off (ps)          -28.2, 1 of 7,650 endpoints
+Hold, sign-off (ps)                 +6.4
+=================================== ====================================
+
+Both slew misses of top-33 are gone, and no other pin is over. The setup
+miss runs from ``u_eng2/rec_valid`` through the new repeater
+``slew_repeater_place9443_A15569`` (BUFx6f, 117 ps) to
+``u_packer.occupancy[9]_reg``: ``place9443/A`` had 107.5 ps of slack on
+the wires before the round. The round's reroute took 30 minutes at a peak
+of 14.1 GB.
+
+6. Run top-35
+=============
+
+Run top-35 took the same routed database through the round with a setup
+guard: a load under the limit got its repeater only with 200 ps of setup
+slack or more on the wires before the round. It ran at eight threads;
+its full sign-off was stopped after its first checks, for want of memory
+beside the late change's routing.
+
+=================================== ====================================
+Item                                top-35
+=================================== ====================================
+Drivers made stronger               156
+Repeaters                           187
+Cells                               21,284
+Setup, hold (sign-off)              slack check passes (36 of 36)
+Slew misses SS / TT / FF            2 / 0 / 0 (func and shift)
+Worst slew at SS                    323.7 ps at ``place7891/A``,
+                                    320.3 ps at ``_13468_/Y``
+=================================== ====================================
+
+Checks that passed before the stop: equivalence, structure, RTL, bench,
+coverage, the 24 gate-level runs, placement, parasitics, grid, slack,
+crossings and corners. ``place7891/A`` had a repeater in top-33 (over
+75% as a single load) and lost it to the guard; ``_13468_/Y``, the output
+of a logic gate that the ladder does not resize, was under the limit in
+top-33 and top-34. The next run keeps the guard for the long loads under
+75% only.

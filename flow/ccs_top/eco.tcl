@@ -90,11 +90,13 @@ for {set round 0} {$round < 4} {incr round} {
 # In run top-33 the reroute took output768/A, 153 um from its BUFx3
 # driver, from 206 ps to 375 ps, with the whole net on M3 after it, so a
 # single load 100 um or more from its driver gets the repeater from 50%.
-# Under the limit, a repeater goes only where the pin has 200 ps of setup
-# slack or more: in run top-34, without that guard, the repeater on the
-# 31 fF wire from u_eng2/rec_valid to place9443/A, which had 107.5 ps of
-# slack on the wires before the round, took the path to
-# u_packer.occupancy[9]_reg to -28.2 ps.
+# Those long loads under 75% get the repeater only where the pin has
+# 200 ps of setup slack or more: in run top-34, without that guard, the
+# repeater on the 31 fF wire from u_eng2/rec_valid to place9443/A, which
+# had 107.5 ps of slack on the wires before the round, took the path to
+# u_packer.occupancy[9]_reg to -28.2 ps. The same guard on the loads over
+# 75% (run top-35) left place7891/A at 323.7 ps after the reroute, whose
+# repeater top-33 had placed without a setup miss.
 # A net with several loads gets one only over the limit: in run top-31, a
 # threshold of 85% put repeaters half-way to one load of 96-load nets
 # (slew_repeater__13671__B215553 of place8723), and the repeater's input
@@ -116,7 +118,6 @@ proc repeater_pins {} {
     foreach name [slew_pins 240] {
         set pin [get_pins $name]
         if {[get_property $pin direction] ne "input" || $name in $pins} continue
-        if {[get_property $pin slack_max] < 200} continue
         set net [get_nets -of_objects $pin]
         set loads [get_pins -quiet -of_objects $net -filter "direction==input"]
         if {[llength $loads] == 1} {
