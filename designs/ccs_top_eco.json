@@ -62,13 +62,14 @@
   "bench": {
     "top": "ccs_tb",
     "files": [
-      "tb/ccs_tb.sv",
-      "tb/ccs_tb_stream.sv",
-      "tb/ccs_tb_trace.sv"
+      "build/eco/tb/ccs_tb.sv",
+      "build/eco/tb/ccs_tb_stream.sv",
+      "build/eco/tb/ccs_tb_trace.sv"
     ],
     "inc": [],
     "data": [
-      "tests/cases"
+      "tests/cases",
+      "eco/tests/cases"
     ],
     "seconds": 40,
     "plusargs": [
@@ -80,10 +81,19 @@
       "+test=axi_reset",
       "+test=resets",
       "+test=limits",
-      "+test=registers",
       "+test=trace",
       "+test=drain",
-      "+test=hazards"
+      "+test=hazards",
+      "+test=limit_zero +cases=eco/tests/cases",
+      "+test=limit_some +cases=eco/tests/cases",
+      "+test=shared_window +cases=eco/tests/cases",
+      "+test=limit_equal +cases=eco/tests/cases",
+      "+test=limit_change +cases=eco/tests/cases",
+      "+test=core_reset_limit +cases=eco/tests/cases",
+      "+test=axi_reset_limit +cases=eco/tests/cases",
+      "+test=registers +cases=eco/tests/cases",
+      "+test=workload +cases=eco/tests/cases",
+      "+test=hazards +cases=eco/tests/cases"
     ]
   },
   "spec": "doc/specification.rst",

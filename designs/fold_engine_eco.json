@@ -50,13 +50,14 @@
       "build/eco/rtl/top/ccs_stream_port.sv",
       "build/eco/rtl/top/ccs_top.sv",
       "build/eco/rtl/top/ccs_trace_station.sv",
-      "tb/ccs_tb.sv",
-      "tb/ccs_tb_stream.sv",
-      "tb/ccs_tb_trace.sv"
+      "build/eco/tb/ccs_tb.sv",
+      "build/eco/tb/ccs_tb_stream.sv",
+      "build/eco/tb/ccs_tb_trace.sv"
     ],
     "inc": [],
     "data": [
-      "tests/cases"
+      "tests/cases",
+      "eco/tests/cases"
     ],
     "seconds": 40,
     "plusargs": [
@@ -68,10 +69,19 @@
       "+test=axi_reset",
       "+test=resets",
       "+test=limits",
-      "+test=registers",
       "+test=trace",
       "+test=drain",
-      "+test=hazards"
+      "+test=hazards",
+      "+test=limit_zero +cases=eco/tests/cases",
+      "+test=limit_some +cases=eco/tests/cases",
+      "+test=shared_window +cases=eco/tests/cases",
+      "+test=limit_equal +cases=eco/tests/cases",
+      "+test=limit_change +cases=eco/tests/cases",
+      "+test=core_reset_limit +cases=eco/tests/cases",
+      "+test=axi_reset_limit +cases=eco/tests/cases",
+      "+test=registers +cases=eco/tests/cases",
+      "+test=workload +cases=eco/tests/cases",
+      "+test=hazards +cases=eco/tests/cases"
     ],
     "instance": "dut.u_eng0"
   },

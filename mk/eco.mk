@@ -22,12 +22,11 @@ eco-rtl:
 	    -d $(ECO_BUILD) -i $(CURDIR)/$$diff || exit 1; \
 	done
 
-# Design descriptions of the patched copy, written from the frozen ones
-# with every RTL path moved to build/eco/rtl.
+# Design descriptions of the patched copy, written with the frozen ones by
+# scripts/designs.py: RTL under build/eco/rtl, the patched testbench under
+# build/eco/tb (make eco-tb) and the change's own cases.
 eco-designs:
-	for name in ccs_top fold_engine; do \
-	  sed 's#"rtl/#"build/eco/rtl/#' designs/$$name.json > designs/$${name}_eco.json; \
-	done
+	python3 scripts/designs.py
 
 # ============================================================================
 # Physical change on the final databases
@@ -141,8 +140,9 @@ $(TOP_ECO)/9_final.gds: $(TOP_ECO)/9_final.def $(ENGINE_ECO)/9_final.gds flow/li
 eco-late-fold_engine: $(ENGINE_ECO)/9_final.gds $(ECO_ENGINE_VIEWS)
 eco-late-ccs_top: $(TOP_ECO)/9_final.gds
 
-# Both levels, the partition first, since the top is timed on its views
-eco: eco-late-fold_engine eco-late-ccs_top
+# Both levels, the partition first, since the top is timed on its views,
+# and the patched testbench that their sign-off runs read
+eco: eco-late-fold_engine eco-late-ccs_top eco-tb
 
 eco-clean:
 	rm -rf $(ENGINE_ECO) $(TOP_ECO)

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 # ============================================================================
-# designs.py: writes designs/ccs_top.json and designs/fold_engine.json
+# designs.py: writes designs/ccs_top.json and designs/fold_engine.json, and
+# the late change's designs/ccs_top_eco.json and designs/fold_engine_eco.json
 # ============================================================================
 
 import json
@@ -68,7 +69,36 @@ engine_design = {
     "lineage": lineage,
 }
 
-for name, design in (("ccs_top", top_design), ("fold_engine", engine_design)):
+# The late change: RTL of the patched copy (make eco-rtl) and the patched
+# testbench (make eco-tb), which runs the frozen cases but "registers",
+# whose reads of ENGINE_CFG[31:16] the change alters, and the change's own
+# cases in eco/tests/cases.
+eco_cases = ["limit_zero", "limit_some", "shared_window", "limit_equal", "limit_change",
+             "core_reset_limit", "axi_reset_limit", "registers", "workload", "hazards"]
+eco_plusargs = [f"+test={run}" for run in runs if run != "registers"] + \
+               [f"+test={case} +cases=eco/tests/cases" for case in eco_cases]
+
+
+def eco_path(path):
+    if path.startswith("rtl/"):
+        return "build/eco/" + path
+    if path.startswith("tb/"):
+        return "build/eco/" + path
+    return path
+
+
+def eco_design(design):
+    changed = json.loads(json.dumps(design))
+    changed["files"] = [eco_path(path) for path in changed["files"]]
+    changed["bench"]["files"] = [eco_path(path) for path in changed["bench"]["files"]]
+    changed["bench"]["data"] = ["tests/cases", "eco/tests/cases"]
+    changed["bench"]["plusargs"] = eco_plusargs
+    return changed
+
+
+designs = (("ccs_top", top_design), ("fold_engine", engine_design),
+           ("ccs_top_eco", eco_design(top_design)), ("fold_engine_eco", eco_design(engine_design)))
+for name, design in designs:
     path = root / "designs" / f"{name}.json"
     path.write_text(json.dumps(design, indent=2) + "\n")
     print(f"wrote {path.relative_to(root)}")

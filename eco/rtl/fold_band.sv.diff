@@ -16,17 +16,33 @@
    output logic         win_final,
    output logic         win_drop,
    output logic [11:0]  win_call_top,
-@@ -1031,8 +1033,19 @@
+@@ -1035,8 +1037,35 @@
    // Window hand-over
    // ==========================================================================
  
 +  // The control offers a well's end while it already folds the next well,
-+  // so the limit is taken with the passes alone.
++  // so the limit is taken with the passes alone. It is taken one cycle
++  // after the pass, from a copy of the offer made in the pass's cycle, so
++  // that the late pass_valid reaches one flop and not the limit's enable.
++  // A pass leads to PRELOAD, and a window is offered no earlier than the
++  // OFFER state after it, so the walker never reads the limit in that
++  // cycle.
 +  logic [7:0] distance_limit;
++  logic [7:0] offered_limit;
++  logic       take_limit;
 +
 +  always_ff @(posedge clk) begin
-+    if (accept_pass) begin
-+      distance_limit <= pass_distance_limit;
++    if (!rst_n) begin
++      take_limit <= 1'b0;
++    end else begin
++      take_limit <= accept_pass;
++    end
++  end
++
++  always_ff @(posedge clk) begin
++    offered_limit <= pass_distance_limit;
++    if (take_limit) begin
++      distance_limit <= offered_limit;
 +    end
 +  end
 +

@@ -63,7 +63,21 @@ segment also fails on the packets of those wells, for example::
 
 in ``limit_equal``, which is the well at limit 7.
 
-3. Not run
+3. Band taking the limit a cycle late
+=====================================
+
+The band's diff was changed afterwards, so that the band takes the limit
+one cycle after the pass, from a copy of the offer (*Monsaraz-CCS read
+folder late change patch*,
+section 2). The ten cases were run again on the changed copy with that
+diff, through the same bench group and a design description that runs
+only them. Every run passes (``bench`` 14 of 14 items, 38 s), with the
+same figures: ``cycles_per_kbase`` 2,021 and
+``equal_ends_cycles_per_kbase`` 2,096. The twelve frozen cases were not
+run again on that copy by themselves; the sign-off configurations of the
+changed design run them (all but ``registers``) with the ten cases.
+
+4. Not run
 ==========
 
 Gate-level runs, line and branch coverage and mutants of the changed
