@@ -245,6 +245,15 @@ flat-timing-ss flat-timing-ff: flat-timing-%: $(NETLIST_DIR)/ccs_top.v $(FLAT_DI
 
 flat-timing: flat-timing-ss flat-timing-ff
 
+# The same flat timing on the late change's databases and the changed
+# partition's views, in a folder of its own.
+.PHONY: flat-timing-eco
+flat-timing-eco:
+	$(MAKE) --no-print-directory flat-timing CHECKS_DIR=$(FLOW_BUILD)/checks_eco \
+	    CHECK_ENGINE_DB=$(FLOW_BUILD)/fold_engine/eco/9_final.odb CHECK_TOP_DB=$(FLOW_BUILD)/ccs_top/eco/9_final.odb \
+	    CHECK_ENGINE_SPEF=$(FLOW_BUILD)/fold_engine/eco/9_final.spef CHECK_TOP_SPEF=$(FLOW_BUILD)/ccs_top/eco/9_final.spef \
+	    $(foreach corner,ss ff tt,CHECK_ENGINE_LIB_$(corner)=$(FLOW_BUILD)/fold_engine/eco/fold_engine_$(corner).lib)
+
 bad-flat_unlinked:
 	$(call expect_failure,flat_unlinked,flat-timing-ss,\
 	    FLAT_NETLIST_EDIT=tests/cases/flat_unlinked/rename.sed,\
