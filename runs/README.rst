@@ -58,6 +58,10 @@ top-28  ccs_top     acf3b01 final        0.0      0.0       0.0      0         0
 fe-31   fold_engine acf3b01 final        0.0      0.0       0.0      0         0       29,860      60,626
 top-32  ccs_top     acf3b01 final        0.0      0.0       0.0      0         0       160,439     21,495
 top-31  ccs_top     acf3b01 final        -16.7    -0.0      0.0      0         0       160,439     21,095
+top-33  ccs_top     acf3b01 final        0.0      0.0       0.0      0         0       160,439     21,160
+top-34  ccs_top     acf3b01 final        -28.2    -0.0      0.0      0         0       160,439     21,309
+top-35  ccs_top     acf3b01 final        0.0      0.0       0.0      0         0       160,439     21,284
+top-36  ccs_top     acf3b01 final        0.0      0.0       0.0      0         0       160,439     21,300
 ======= =========== ======= ============ ======== ========= ======== ========= ======= =========== ========
 
 Runs fe-4 and top-5 were made twice and gave the same figures, since the
@@ -79,7 +83,10 @@ sign-off passes. Run top-32 (flow of ``1ee170f``) was built on fe-28's
 views from after its second round and top-31 (flow of ``3395b00``) on
 fe-31's; neither had a full sign-off. Run fe-30, the graded delay cells
 alone on fe-28's routed database, was stopped in its final routing and
-is described in record fe-31. Run fe-1 used the checkout as it stood, with one front-end file changed
+is described in record fe-31. Runs top-33 to top-36 took top-31's
+routed database through the repair round of commits ``34fe390``,
+``1109cb2``, ``a0f5733`` and ``601ee6a`` in turn; top-31's and top-32's
+netlists are broken (record top-31). Run fe-1 used the checkout as it stood, with one front-end file changed
 since commit 248b6d6. Later runs read an exported commit. Cell counts
 leave out taps and end caps, and the top's count leaves out its four
 partitions. The top's core holds the partitions and SRAMs.
@@ -125,6 +132,7 @@ fe-28.rst          Partition with the mean read on wires, two sign-offs, and fe-
 top-28.rst         Top on fe-28, slew repair on extracted wires, with sign-off
 fe-31.rst          Partition with hold budgets from the flat run, SIGNOFF PASS
 top-31.rst         Tops on fe-31 and fe-28 with stronger drivers before the reroute
+top-33.rst         Tops top-33 to top-36: repeaters on load pins, the last slew misses
 ================== ==================================================================
 
 3. Pictures

@@ -112,8 +112,8 @@ of 14.1 GB.
 6. Run top-35
 =============
 
-Run top-35 took the same routed database through the round with a setup
-guard: a load under the limit got its repeater only with 200 ps of setup
+Run top-35 took the same routed database through the round of commit
+``a0f5733``, with a setup guard: a load under the limit got its repeater only with 200 ps of setup
 slack or more on the wires before the round. It ran at eight threads;
 its full sign-off was stopped after its first checks, for want of memory
 beside the late change's routing.
@@ -137,3 +137,38 @@ crossings and corners. ``place7891/A`` had a repeater in top-33 (over
 of a logic gate that the ladder does not resize, was under the limit in
 top-33 and top-34. The next run keeps the guard for the long loads under
 75% only.
+
+7. Run top-36
+=============
+
+Run top-36 took the same routed database through the round of commit
+``601ee6a``, with the setup guard on the long loads under 75% only. Its
+full sign-off ran at four jobs (``-j 4``).
+
+=================================== ====================================
+Item                                top-36
+=================================== ====================================
+Drivers made stronger               156
+Repeaters                           211
+Cells                               21,300
+Setup, hold (sign-off)              slack check passes (36 of 36)
+Slew misses SS / TT / FF            2 / 1 / 1 (func and shift)
+Worst slew at SS                    356.3 ps at ``_13067_/B1``, 328.7 ps
+                                    at the input of
+                                    ``slew_repeater_place9466_A15606``
+=================================== ====================================
+
+Equivalence, LVS, the gate-level runs, bench, coverage, clocks, routing,
+power and the other checks that had finished passed; the drop check read
+2.81% and 2.88% again.
+
+Both misses come from a fault of the round: it aimed a repeater half-way
+between the driver's cell origin and the load's, and for a partition's
+output pin that origin is the partition's corner. ``u_eng2``'s origin
+(2.2, 2.2) stood for ``u_eng2/rec_data[115]`` at (114.3, 177.0), so the
+repeater of ``_13067_/B1`` was aimed at (132.4, 91.3), inside the
+partition, and legalized to (177.8, 91.3), beside it, with the whole wire
+to the load still behind it. The same fault measured the 100 um of the
+long-load rule from the corner. Every repeater that these runs put on a
+partition's output net carries the fault, in top-33 to top-36 alike. The
+round now takes both ends from the pins' own shapes.

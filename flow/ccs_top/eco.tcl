@@ -106,6 +106,19 @@ for {set round 0} {$round < 4} {incr round} {
 # an output pin, insert_buffer moved the driver onto the new net beside
 # the repeater's output and left the repeater's input undriven (runs
 # top-31 and top-32, 33 and 13 such pins, for example _13326_/Y).
+# Where a pin is, from its own shapes. A cell's origin would do for a
+# standard cell but not for a partition's pin: in run top-36 the origin
+# of u_eng2 (2.2, 2.2) stood for u_eng2/rec_data[115] at (114.3, 177.0),
+# so the repeater of _13067_/B1 was aimed inside the partition, legalized
+# 45 um away beside it, and left 356 ps at its load.
+proc pin_xy {pin} {
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    if {!$found} {
+        utl::error FLW 95 "Pin [get_full_name $pin] has no shapes."
+    }
+    return [list $x $y]
+}
+
 proc repeater_pins {} {
     set pins {}
     foreach name [slew_pins 320] {
@@ -132,8 +145,8 @@ proc repeater_pins {} {
         set loads [get_pins -quiet -of_objects $net -filter "direction==input"]
         set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
         if {[llength $loads] != 1 || [llength $driver] != 1} continue
-        lassign [[sta::sta_to_db_inst [get_cells -of_objects $driver]] getLocation] x0 y0
-        lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x1 y1
+        lassign [pin_xy $driver] x0 y0
+        lassign [pin_xy $pin] x1 y1
         if {abs($x1 - $x0) + abs($y1 - $y0) >= 100 * $dbu} {
             lappend pins $name
         }
@@ -146,8 +159,8 @@ foreach name [repeater_pins] {
     set pin [get_pins $name]
     set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
     if {[llength $driver] != 1} continue
-    lassign [[sta::sta_to_db_inst [get_cells -of_objects $driver]] getLocation] x0 y0
-    lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x1 y1
+    lassign [pin_xy $driver] x0 y0
+    lassign [pin_xy $pin] x1 y1
     set label [string map {\\ {} / _ . _ [ _ ] _} $name]
     insert_buffer -buffer_cell BUFx6f_ASAP7_75t_R -load_pins $pin \
         -location [list [expr {($x0 + $x1) / 2.0 / $dbu}] [expr {($y0 + $y1) / 2.0 / $dbu}]] \
