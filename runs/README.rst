@@ -62,6 +62,8 @@ top-33  ccs_top     acf3b01 final        0.0      0.0       0.0      0         0
 top-34  ccs_top     acf3b01 final        -28.2    -0.0      0.0      0         0       160,439     21,309
 top-35  ccs_top     acf3b01 final        0.0      0.0       0.0      0         0       160,439     21,284
 top-36  ccs_top     acf3b01 final        0.0      0.0       0.0      0         0       160,439     21,300
+top-37  ccs_top     acf3b01 final        0.0      0.0       0.0      0         0       160,439     21,298
+eco-2   fold_engine acf3b01 ECO repair   +3.5     0.0       -21.0    0         338     29,860      n/a
 ======= =========== ======= ============ ======== ========= ======== ========= ======= =========== ========
 
 Runs fe-4 and top-5 were made twice and gave the same figures, since the
@@ -132,7 +134,8 @@ fe-28.rst          Partition with the mean read on wires, two sign-offs, and fe-
 top-28.rst         Top on fe-28, slew repair on extracted wires, with sign-off
 fe-31.rst          Partition with hold budgets from the flat run, SIGNOFF PASS
 top-31.rst         Tops on fe-31 and fe-28 with stronger drivers before the reroute
-top-33.rst         Tops top-33 to top-36: repeaters on load pins, the last slew misses
+top-33.rst         Tops top-33 to top-37: repeaters on load pins, top-37 OPEN on drop only
+eco-2.rst          Late change on fe-31: patch routed, repair step left router markers
 ================== ==================================================================
 
 3. Pictures

@@ -2,18 +2,18 @@ name,figure,value
 ccs_top,bench_cycles_per_kbase,2021
 ccs_top,bench_drain_cycles_per_kbase,2345
 ccs_top,bench_equal_ends_cycles_per_kbase,2096
-ccs_top,cell_area_um2,3126.13
+ccs_top,cell_area_um2,3128.88
 ccs_top,core_area_um2,160439
 ccs_top,die_area_um2,163920
 ccs_top,excepted_endpoints,0
 ccs_top,exceptions,2
-ccs_top,hold_slack_ns,0.000343
+ccs_top,hold_slack_ns,0.005498
 ccs_top,period_ns,0.909
-ccs_top,power_mw,287.677
-ccs_top,setup_slack_ns,0.01802
+ccs_top,power_mw,287.706
+ccs_top,setup_slack_ns,0.009522
 ccs_top,synth_cells,12210
 ccs_top,timed_endpoints,16472
-ccs_top,wire_length_um,541825
+ccs_top,wire_length_um,539360
 fold_engine,bench_cycles_per_kbase,2021
 fold_engine,bench_drain_cycles_per_kbase,2345
 fold_engine,bench_equal_ends_cycles_per_kbase,2096

@@ -172,3 +172,57 @@ to the load still behind it. The same fault measured the 100 um of the
 long-load rule from the corner. Every repeater that these runs put on a
 partition's output net carries the fault, in top-33 to top-36 alike. The
 round now takes both ends from the pins' own shapes.
+
+8. Run top-37
+=============
+
+Run top-37 took the same routed database through the round of commit
+``5198163``, with repeaters aimed between the pins' own shapes, at eight
+threads. Its full sign-off ran with signoff 1.6d in the run's folder,
+beside run fe-31's passing report::
+
+    OPEN  ir           0 of 2 items passed, 785 s
+            fail drop/VSS: 2.8144 % (at most 2), 19.7 mV at u_eng0 (89.64, 302.913) [open: tool: ...]
+            fail drop/VDD: 2.8829 % (at most 2), 20.2 mV at u_eng0 (89.64, 303.297) [open: tool: ...]
+    PASS  drc          3 of 3 items passed, 1460 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF OPEN ccs_top (not signed off): 28 passed; open: ir; not applicable: lock, frozen, antenna, rebuilt, faults
+
+=================================== ====================================
+Item                                top-37
+=================================== ====================================
+Drivers made stronger               156
+Repeaters                           208
+Cells                               21,298
+Setup at SS, sign-off (ps)          +9.5
+Hold, sign-off (ps)                 +5.5
+Port skew (ps)                      43.1 (at most 45.45)
+Slew                                passes at every corner and mode
+IR drop, sign-off                   2.81% VSS, 2.88% VDD (tool item)
+DRC                                 0 judged markers on 336 of 1,680
+                                    windows
+Power at TT                         287.7 mW
+Verdict                             OPEN: 28 passed, ir open
+=================================== ====================================
+
+The round's reroute took about 30 minutes (peak about 14 GB). With the
+same database and round, runs top-33 to top-36 each left two slew misses
+at places that moved from run to run, since the full reroute changes the
+layers of long nets; top-37 has none, and how close its worst pin is to
+the limit was not read.
+
+9. Own checks on fe-31 and top-37
+=================================
+
+``make scan-shift flat-timing targets`` ran in the run's folder:
+
+- Scan shift passes on the partition (4 chains) and on the top with its
+  four partitions (19 chains), each with a pattern of 512 bits.
+- Flat timing at SS reads -1.8 ps (2 endpoints, -2.6 ps in all) from
+  ``u_dispatcher.beat_data[59]_reg`` to ``u_eng1`` and ``u_eng3``
+  ``u_front.u_beat_queue.stage_data[59]_reg``, where the top alone on the
+  partition's views reads +10.1 ps and the partition alone +6.1 ps.
+- Flat timing at FF passes at +6.3 ps (a second make after the SS
+  failure stopped the first), and the targets script passes
+  (``TARGETS PASS``).

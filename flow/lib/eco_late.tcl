@@ -168,12 +168,18 @@ proc route_touched {nets report} {
                     utl::warn FLW 306 "No instance $name for the pin without access."
                     continue
                 }
-                utl::info FLW 307 "Pin $name/$pin has no access point: the nets of $name are routed again."
-                foreach iterm [$inst getITerms] {
-                    if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
-                        lappend pending [[$iterm getNet] getName]
-                    }
+                # Only the net on that pin: routing all of the cell's nets
+                # again took its clock net, with its non-default rule, and
+                # left 338 spacing markers against the rails that 64
+                # passes did not clear (the late change's repair step on
+                # run fe-31's partition).
+                set iterm [$inst findITerm $pin]
+                if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] isSpecial]} {
+                    utl::warn FLW 308 "Pin $name/$pin has no signal net to route again."
+                    continue
                 }
+                utl::info FLW 307 "Pin $name/$pin has no access point: its net [[$iterm getNet] getName] is routed again."
+                lappend pending [[$iterm getNet] getName]
             }
             if {![llength $pending]} {
                 error $message

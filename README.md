@@ -11,9 +11,9 @@ packer sends the consensus records east as 256-bit AXI4-Stream beats, and
 the chip's 257-wire sensor-trace bus crosses the block through two register
 stations. The block is built in ASAP7 at 1.1 GHz, with 34 SRAMs.
 
-![Top routed, run top-28](runs/ccs_top_top-28.png)
+![Top routed, run top-37](runs/ccs_top_top-37.png)
 
-The picture shows the routed top of run top-28 (M1 to M7, as drawn by
+The picture shows the routed top of run top-37 (M1 to M7, as drawn by
 `scripts/layout_picture.py`): the four partitions in two rows around the
 spine, the channel between the west and east columns with the north pins
 at its top, and the packer SRAMs in the east column.
@@ -42,12 +42,13 @@ port registers, setup and hold endpoints that the flow leaves (section
 Both levels are built by `make gds` from the committed files. The
 partition of record is run fe-31 (flow of commit `1ee170f`, sign-off files
 of `7d93351`), which sign-off passes: `SIGNOFF PASS fold_engine`, 28
-checks. The top of record for its sign-off figures is still run top-28
-(commit `0a04679`, on fe-28's views); the tops built since, top-32 (on
-fe-28's views) and top-31 (commit `3395b00`, on fe-31's views), had only
-sign-off's electrical, slack and clocks checks. The top is not signed off.
-The figures below come from the runs named, on the commits named, and the
-records in `runs/` give the rest.
+checks. The top of record is run top-37 (repair round of commit
+`5198163`, every earlier stage as in run top-31 of commit `3395b00`, on
+fe-31's views). Its full sign-off leaves one item open, the drop check,
+which is a tool item (sign-off feeds each partition's current at 16
+points, see Status), so the top's verdict is OPEN and not PASS: the top is
+not signed off. The figures below come from the runs named, on the commits
+named, and the records in `runs/` give the rest.
 
 The inputs' hold budgets of the partition come from the flat timing at FF
 of runs fe-28 and top-28 (*floorplan and clocking*, section 5.1), and the
@@ -60,10 +61,10 @@ measured figures.
 
 | Target                          | Limit                          | Measured                                         | Run                       | Commit  |
 |---------------------------------|--------------------------------|--------------------------------------------------|---------------------------|---------|
-| Testbench against the model     | every run passes               | 15 of 15 and 16 of 16 items at the two levels    | fe-28, top-28 sign-off    | acf3b01 |
+| Testbench against the model     | every run passes               | 15 of 15 and 16 of 16 items at the two levels    | fe-31, top-37 sign-off    | 5198163 |
 | Mutants caught                  | 26 of 30, 14 of 20 control     | passes at both levels (survivors in the logs)    | function runs at acf3b01  | acf3b01 |
 | Coverage, lines and branches    | at least 90% each              | 99.9% and 99.7% (partition), passes at the top   | fe-28 sign-off            | acf3b01 |
-| Throughput, workload            | at most 2,100 cycles per kbase | 2,021 (RTL, partition and top gate-level runs)   | fe-28, top-28 sign-off    | acf3b01 |
+| Throughput, workload            | at most 2,100 cycles per kbase | 2,021 (RTL, partition and top gate-level runs)   | fe-31, top-37 sign-off    | 5198163 |
 | Throughput, four equal wells ending together | at most 2,100     | 2,096                                            | fe-28 sign-off            | acf3b01 |
 | Throughput, drain               | -                              | 2,345                                            | fe-28 sign-off            | acf3b01 |
 | Routed setup at SS, partition   | 0 ps or better                 | +6.1 ps (-13.7 ps in fe-28)                      | fe-31 sign-off            | 7d93351 |
@@ -74,16 +75,16 @@ measured figures.
 | Static IR drop, partition       | at most 1%                     | 0.71%                                            | fe-31 sign-off            | 7d93351 |
 | Power, partition at TT          | -                              | 64.2 mW on the workload                          | fe-31 sign-off            | 7d93351 |
 | Cells, partition routed         | planned 48,000 (corrected)     | 60,626 placed and routed, 53,056 synthesized     | fe-31                     | 1ee170f |
-| Cells, block at all levels      | about 95,000 (requirements), corrected in specification section 1.2.1 | 208,123 logic cells: four partitions at 49,187 and the top's 11,375 | top-28 sign-off | 0a04679 |
-| Routed setup and hold, top      | 0 ps or better                 | +18.0 ps setup, +0.3 ps hold (top-28); -16.7 ps setup, +6.1 ps hold in top-31 (missed) | top-28 sign-off, top-31 slack check | 0a04679, 3395b00 |
-| Port register skew, top         | at most 45.45 ps               | passes                                           | top-28 sign-off           | 0a04679 |
-| Slew, top                       | at most 320 ps                 | 3 pins over at SS, worst 366 ps (missed; 19 in top-28, 9 in top-31) | top-32 electrical check | 1ee170f |
-| Gate-level runs, top            | every run passes               | 24 of 24 (all stopped on an assertion in top-26) | top-28 sign-off           | 0a04679 |
-| Static IR drop, top             | at most 2% (3% shared out)     | 2.88% by sign-off with each partition at 16 points (missed, open as a tool item); 1.38% VSS and 1.03% VDD at the partitions' joins and 1.56% at the top's cells by the own check | top-28 sign-off, `make ir-top` | 0a04679 |
-| Power, block at TT              | -                              | 287.7 mW (four partitions at 64.2 mW each)       | top-28 sign-off           | 0a04679 |
-| DRC at the top                  | clean                          | no judged marker on 336 of 1,680 windows (top-25); not run on top-28 | top-25 partial sign-off | 8127c97 |
-| Outline                         | 174.96 um partition, 415.26 x 394.74 um die | as locked                           | fe-28, top-28             | 0a04679 |
-| SRAMs                           | 34                             | 34                                               | fe-28, top-28             | 0a04679 |
+| Cells, block at all levels      | about 95,000 (requirements), corrected in specification section 1.2.1 | 208,123 logic cells: four partitions at 49,187 and the top's 11,375 | top-37 sign-off | 5198163 |
+| Routed setup and hold, top      | 0 ps or better                 | +9.5 ps setup, +5.5 ps hold                     | top-37 sign-off           | 5198163 |
+| Port register skew, top         | at most 45.45 ps               | 43.1 ps                                          | top-37 sign-off           | 5198163 |
+| Slew, top                       | at most 320 ps                 | passes at every corner and mode (2 pins over in top-36 and top-35, 19 in top-28) | top-37 sign-off | 5198163 |
+| Gate-level runs, top            | every run passes               | 24 of 24                                         | top-37 sign-off           | 5198163 |
+| Static IR drop, top             | at most 2% (3% shared out)     | 2.88% by sign-off with each partition at 16 points (open as a tool item, tried again in top-33 to top-37); 1.38% VSS and 1.03% VDD at the partitions' joins and 1.56% at the top's cells by the own check on top-28 | top-37 sign-off, `make ir-top` on top-28 | 5198163, 0a04679 |
+| Power, block at TT              | -                              | 287.7 mW (four partitions at 64.2 mW each)       | top-37 sign-off           | 5198163 |
+| DRC, LVS, equivalence, top      | clean                          | pass: no judged DRC marker on 336 of 1,680 windows, LVS and equivalence pass, router 0 violations | top-37 sign-off           | 5198163 |
+| Outline                         | 174.96 um partition, 415.26 x 394.74 um die | as locked                           | fe-31, top-37             | 5198163 |
+| SRAMs                           | 34                             | 34                                               | fe-31, top-37             | 5198163 |
 | Trace bus latency               | exactly two cycles             | 257 of 257 bits at two cycles, scan ports left out | own check on top-24     | 8db736b |
 | No control output unknown after reset | four-state simulation    | pass                                             | `make four-state` in CI   | acf3b01 |
 
@@ -112,22 +113,33 @@ Closed:
   sampled windows (run top-25).
 - Partition, run fe-31: `SIGNOFF PASS fold_engine`, every check (28),
   with the inputs' hold budgets derived from the flat timing at FF.
-- Top, run top-28: setup, hold, port skew and every gate-level run pass.
+- Top, run top-37: every check of sign-off but the drop check passes
+  (setup, hold, slew, port skew, equivalence, LVS, DRC on the sampled
+  windows, the 24 gate-level runs, levels); the drop check stays open as
+  a tool item (below). Scan shift passes on fe-31 (4 chains) and
+  on top-37 with its four partitions (19 chains), 512 bits each.
 - The own trace latency check follows the functional path only.
 
 Open (each in `signoff/pending` or listed here):
-- Top: no top on fe-31's views is signed off. Run top-31 misses setup by
-  16.7 ps through a slew repeater that its repair round put half-way to
-  one load of a 96-load net, and has 9 pins over the slew limit at SS;
-  run top-32 (on fe-28's views, the round's earlier thresholds) met setup
-  and left 3 pins over (worst 366 ps). Still open from top-28: the drop
-  check of sign-off (2.88%) with the partitions' current at 16 points
-  each, for which the own check stands in (the tool item was not tried
-  again); levels; the drc check on the final top.
-- Flat timing at FF passes on fe-28 and top-28 (+0.3 ps) and gave the
-  hold budgets; flat timing at SS, scan shift and targets were not run on
-  fe-31 or any top built on it, and the setup budgets were not derived
-  again on a final top (5 groups over in fe-26 and top-26). The flat
+- Top: sign-off's drop check reads 2.81% on VSS and 2.88% on VDD
+  against 2% (top-33 to top-37, signoff 1.6d). It feeds each partition's
+  current at 16 points on M1, where the layout joins each partition at
+  512 V6 arrays a net, so the item is open as a tool item and the own
+  check (`make ir-top`) stands in; that own check last ran on top-28
+  (1.38% and 1.03% at the joins, 1.56% at the top's own cells), not on
+  top-37. The top's verdict is therefore OPEN, not PASS.
+- Runs top-31 and top-32 had broken netlists (repeaters on driver
+  outputs); the repair round now checks that every net keeps one driver.
+  The top's repair round left slew misses at random in runs top-33 to
+  top-36 (2 pins each), because its full reroute moves long nets between
+  layers; top-37 has none, but the margin is not known.
+- Flat timing at SS on fe-31 and top-37 misses by 1.8 ps (2 endpoints,
+  `u_dispatcher.beat_data[59]_reg` into `u_eng1` and `u_eng3`), where
+  each level alone passes (top +10.1 ps on the partition's views,
+  partition +6.1 ps); the setup budgets were not derived again on a final
+  top. Flat timing at FF passes on fe-28 and top-28 (+0.3 ps) and gave
+  the hold budgets; on fe-31 and top-37 it passes at +6.3 ps, and the
+  targets script passes. The flat
   check's hold budget test passes on fe-28 and top-28 and fails on its bad
   case (`beat_data` budget 500 ps: "inputs that arrive earlier than the
   partition's hold budgets: beat_data input 34.3 ps against 500"), run as
@@ -141,12 +153,15 @@ Open (each in `signoff/pending` or listed here):
 - Port register skew of the partition passes by 0.65 ps (fe-31).
 - The late change (specification section 8): its RTL patch, cases and
   documents exist in `eco/`, and `make eco` brings the change into the
-  frozen routed databases; on a copy of run fe-28's final partition its
-  patch step passes equiv and frozen; on fe-31's final partition its
-  repair step's router stopped on a pin without access (DRT-1231); its
-  detailed routing, later
-  steps, the top level, the sign-off of the ECO level and the hand-off
-  views of the ECO level have not run.
+  frozen routed databases. On fe-31's final partition (run eco-2) the
+  patch and its routing pass (setup +3.5 ps, hold -21.0 ps before
+  repair), but the repair step's router left 338 markers after a retry
+  for a pin without access routed a gated clock net again; the retry now
+  routes only the pin's own net, untried. The ECO partition's final
+  database, views and sign-off, the top's ECO, its sign-off and the
+  release have not run. The band now takes the limit a cycle after the
+  pass (the ten cases pass on that copy). `signoff/fold_engine_eco.toml`
+  still lists fe-28's removed gates under `[frozen]`.
 
 ## Repository
 
