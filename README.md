@@ -151,6 +151,10 @@ Open (each in `signoff/pending` or listed here):
   877 ps at `u_eng3/beat_data[17]` in top-28, read by the flow's timer);
   only the flat timing times those pins with the partition's real cells.
 - Port register skew of the partition passes by 0.65 ps (fe-31).
+- `make signoff` now takes the late change, its sign-offs and the views
+  as well; it has not been run in full. Its recipe calls make for its
+  steps, so `make -n signoff` runs the sign-off commands rather than
+  only listing them.
 - The late change (specification section 8): its RTL patch, cases and
   documents exist in `eco/`, and `make eco` brings the change into the
   frozen routed databases. On fe-31's final partition (run eco-2) the
