@@ -18,22 +18,29 @@ stations that the block owns. The ports and registers are described in
 *Monsaraz-CCS read folder interfaces*, and the function in *Monsaraz-CCS
 circular-consensus read folder*.
 
-The following table gives the main physical figures. Figures that are not
-measured yet are marked as targets.
+The following table gives the main physical figures, from the final
+databases of runs fe-31 (partition) and top-37 (top).
 
-=========================== ======================= ==========
-Item                        Value                   Status
-=========================== ======================= ==========
-Outline                     about 355 x 335 um      target
-Cells as placed             about 95,000            target
-SRAMs                       34                      fixed
-Partition outline           about 146 x 146 um      target
-Signal layers, top          M1 to M7                fixed
-Signal layers, partition    M1 to M6                fixed
-Power layers, top           M8 and M9               fixed
-=========================== ======================= ==========
+=========================== ========================== ==================
+Item                        Value                      Source
+=========================== ========================== ==================
+Outline                     415.26 x 394.74 um         locked limit
+Logic cells at all levels   208,123                    top-37 sign-off
+Logic cells, partition      49,187 (60,626 instances   fe-31, top-37
+                            in the flow's own count)   sign-off
+Logic cells, top's own      11,375                     top-37 sign-off
+SRAMs                       34                         fixed
+Partition outline           174.96 x 174.96 um         locked limit
+Signal layers, top          M1 to M7                   fixed
+Signal layers, partition    M1 to M6                   fixed
+Power layers, top           M7 over the partitions,    fixed
+                            M8 and M9 over the die
+=========================== ========================== ==================
 
-The outline is fixed at RTL freeze and then stays through the late change.
+The requirements estimate about 95,000 cells as placed; the corrected
+planned size and its reasons are in *Monsaraz-CCS circular-consensus read
+folder*, section 1.2.1. The outline is fixed at RTL freeze and stays
+through the late change.
 
 2. Pins by edge
 ===============
@@ -54,11 +61,14 @@ north    Scan                     ``scan_en``, ``scan_in``, ``scan_out``       3
 ======== ======================== ============================================ =====
 
 The west edge carries 323 pins, the east edge 548 and the north edge 149,
-1,020 in all. The south edge has no signal pins. The order of the pins
-along each edge is set by the pin placement and handed over as the pin
-order view (section 8). The ``clk`` pin is placed above the channel
-between the two partition columns, so that the top clock tree reaches all
-four partition clock pins near the die centre.
+1,020 in all. The south edge has no signal pins. The 149 north pins lie
+over the north end of the channel between the two partition columns, on
+M5 and M7, so that their first buffers stand at the channel's top and
+the ``clk`` pin reaches the four partition clock pins near the die
+centre. The order, layer and offset of every pin of both levels are
+given in *ccs_top pin order* and *fold_engine pin order*, which are
+written from the final databases of runs top-37 and fe-31 (section 8).
+The late change keeps both pin orders.
 
 3. Clocks
 =========
@@ -122,14 +132,58 @@ Resets              own    40% of period   \-
 Scan, in shift      both   4,000           4,000
 =================== ====== =============== ================
 
-The 40% of a reset input is 364 ps on ``clk`` and 727 ps on ``aclk``. The
-slack at the ports is not measured yet.
+The 40% of a reset input is 364 ps on ``clk`` and 727 ps on ``aclk``.
+Sign-off times every port with these delays. On run top-37 the worst
+setup slack of the top, ports included, is +9.5 ps at SS and the worst
+hold slack +5.5 ps, and the port registers' skew is 43.1 ps against
+45.45 ps.
 
 Every partition port is registered inside the partition and at the top,
 so each path between the top and a partition is a register-to-register
-path with at most one crossing of the spine. The partition budgets are
-derived from the placed top and handed over with the partition (section
-8). They are targets until that placement exists.
+path with at most one crossing of the spine. The partition is closed to
+the budgets of its own constraints (the ``-max`` and ``-min`` delays of
+the partition's ``func`` mode), which were derived from placed tops
+(*Monsaraz-CCS read folder floorplan and clocking*, section 5). The flat
+timing check measures on the final databases of both levels how much of
+the period the top uses at each group of partition pins, counted from the
+mean clock arrival at the partition's registers. The following table
+gives the budgets and what the final databases of runs fe-31 and top-37
+use, at SS for setup and at FF for hold. A setup figure over its budget
+is marked with a star, and a hold figure must be at least its budget.
+
+====================== ====== =========== ========== =========== ==========
+Ports                  Dir    Setup       Used at SS Hold        Earliest
+                              budget (ps) (ps)       budget (ps) at FF (ps)
+====================== ====== =========== ========== =========== ==========
+``beat_data``          in     620         669.8 *    20          28.5
+``beat_valid``         in     620         601.5      40          65.0
+``beat_ready``         out    660         590.3      \-          \-
+``rec_ready``          in     280         325.2 *    30          54.5
+``rec_valid``          out    540         632.1 *    \-          \-
+``rec_last``           out    540         570.2 *    \-          \-
+``rec_data``           out    540         506.0      \-          \-
+``cfg_adapter``        in     370         415.5 *    40          85.9
+``cfg_adapter_len``    in     370         352.4      40          96.9
+``cfg_adapter_limit``  in     370         328.3      40          96.7
+``cfg_spare``          in     370         tied low   40          tied low
+``evt_*``              out    150         126.9      \-          \-
+``rst_n``              in     550         587.8 *    60          161.2
+``scan_in``            in     300         379.1 *    20          49.6
+``scan_out``           out    300         152.0      \-          \-
+====================== ====== =========== ========== =========== ==========
+
+Every hold budget holds. Seven setup groups use more than their budget
+on the final top, so the partition was not closed to budgets derived on
+the final top, and the flat check is the measure of those paths. Across
+both levels at SS it misses by 1.8 ps, on two endpoints of
+``beat_data[59]`` (``u_dispatcher.beat_data[59]_reg`` into ``u_eng1``
+and ``u_eng3``), while each level alone passes (the top on the
+partition's timing views +10.1 ps, the partition alone +6.1 ps). Those
+two paths run through five hold buffers inside the partition, which hold
+repair added for the input's hold budget. Flat timing at FF passes at
++6.3 ps. A partition closed again for the late change or a later release
+should take the "Used at SS" column, rounded up to 10 ps, as its setup
+budgets.
 
 6. Trace bus
 ============
@@ -157,20 +211,50 @@ partition has a feedthrough.
 ========
 
 The block has one supply (``VDD`` and ``VSS``). The partition grid uses M1
-and M2 rails and M5 and M6 straps, with its supply pins on M6. The top
-adds M8 and M9 over the whole die, and joins each partition's M6 pins from
-the M9 straps through via stacks, which serves all four orientations.
+and M2 rails and M5 and M6 straps, with its supply pins on M6 (32 straps
+a net, 5.4 um apart). The top adds M8 and M9 straps of 2.0 um at a pitch
+of 10.8 um over the whole die, and M7 straps of 0.544 um over each
+partition that cross every M6 pin of their net, in every orientation.
+Each partition is joined at every crossing by a V6 array at a cut pitch
+of 0.34 x 0.08 um, 512 joins a net (*Monsaraz-CCS read folder floorplan
+and clocking*, section 7.4). The spine and the east column keep the core
+grid below M8.
 
 The static IR-drop limit of 3% per rail is shared between the levels,
 because their drops add. The top is allowed 2%, computed from supply
 points spaced as the chip's bumps over the block, and each partition 1%,
-computed from supply points at the via stacks where the top joins it. The
-chip must therefore place its bumps over the block at the spacing that the
-analysis assumes. The analysis takes power bumps in a checkerboard of
-43.2 um pitch (two M9 strap pitches), each with a 16 um pad centred on an
-M9 strap of its own rail, starting 21.6 um inside the block's core. The
-partition's drop was 0.97% on VDD in run ``fe-20`` with 62.5 mW per
-partition at TT.
+computed from supply points at the joins. The chip must therefore place
+its bumps over the block at the spacing that the analysis assumes: power
+bumps in a checkerboard of 43.2 um pitch (four M9 strap pitches), each
+with a 16 um pad centred on an M9 strap of its own rail and fed at five
+points along every M9 strap of its net under the pad, starting 21.6 um
+inside the block's core.
+
+The following table gives the measured drop and power. Power is at TT on
+the testbench's sustained workload.
+
+=============================== ================= ==============================
+Item                            Value             Run
+=============================== ================= ==============================
+Drop inside a partition         0.71%             fe-31 sign-off
+Drop at the partitions' joins   1.38% VSS,        own check (``make ir-top``)
+                                1.02% VDD         on top-37
+Drop at the top's own cells     1.56% VSS,        own check on top-37
+                                1.18% VDD
+Drop by sign-off's check        2.81% VSS,        top-37 sign-off, open
+                                2.88% VDD
+Power of a partition            64.2 mW           fe-31 sign-off
+Power of the top's own logic    31.0 mW           own check on top-37, SRAMs
+                                                  as sign-off counts them
+Power of the block              287.7 mW          top-37 sign-off
+=============================== ================= ==============================
+
+Sign-off's drop check feeds each partition's current at 16 points on M1,
+where the layout joins each partition at 512 arrays a net, so its figure
+at the top stays open as a tool item, and the own check, which spreads
+each partition's current over its joins, stands in for it. A partition's
+own drop (0.71%) adds to the drop at its joins, which gives at most
+2.09% on VSS against the shared 3%.
 
 The following table gives the SRAM power used in the analysis, at full
 rate. These are estimates.
@@ -185,8 +269,9 @@ SRAM                   Count   Each (mW)     Total (mW)
 ====================== ======= ============= ==========
 
 The SRAMs take 94 mW in all, 21 mW in each partition and 10 mW in the
-top. The logic power is not measured yet. It will come from the activity
-of the testbench's sustained workload on the routed netlist.
+top, and the power figures above include them. The logic's share comes
+from the activity of the testbench's sustained workload on the routed
+netlist.
 
 8. Hand-off views
 =================
@@ -302,9 +387,10 @@ Path to the engines   ``cfg_spare[15:0]``, partition      The register file driv
 Limit of a well       None                                Latched in 8 bits with the well at
                                                           its start-of-read beat, queued with
                                                           its tag in the front control,
-                                                          handed to the band with each pass
-                                                          and to the walker with each window
-                                                          (48 flops in each engine)
+                                                          offered to the band with each pass
+                                                          and taken a cycle later, handed to
+                                                          the walker with each window (57
+                                                          flops in each engine)
 Segment score         Each closed or capped pass end's    Nothing
                       score is kept in bits 127:119 of
                       its traceback word. The walker
@@ -325,7 +411,7 @@ The frozen design behaves exactly as the changed design with the limit at
 zero. The runs made on the patched RTL are given in *Monsaraz-CCS read
 folder late change patch*. The change keeps the
 outline, the pins and the macro positions, so the LEF abstracts and the
-pin order stay as handed over. Its 49 flops in each engine lie in the beat
+pin order stay as handed over. Its 58 flops in each engine lie in the beat
 queue, the front control, the band, the walker and the accumulator, so the
 partition's clock tree changes in all four instances. It also changes the
 top's register file, so the GDS, netlists, Liberty models and SPEF of both

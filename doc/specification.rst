@@ -101,7 +101,7 @@ need a reason from a report, a review or a failing test.
 ~~~~~~~~~~~~~~~~~~
 
 The following table gives the partition's cells, flops and area by unit in
-the synthesized netlist of the RTL at commit ``4e10b62``, as counted by
+the synthesized netlist of the final RTL (commit ``acf3b01``, run fe-31), as counted by
 ``scripts/unit_area.py`` (``make unit-area``). The figures are taken before
 the scan swap, repair and the clock tree. Area is the LEF size of each
 master in the kit.
@@ -109,22 +109,22 @@ master in the kit.
 =================== ======================== ====== ===== ========== ===== ===============
 Unit                Instance                  Cells Flops Area (um2) SRAMs SRAM area (um2)
 =================== ======================== ====== ===== ========== ===== ===============
-Beat queue          u_front.u_beat_queue        582   440      138.7     -               -
-Call issue          u_front.u_ingress           643   161       90.9     -               -
-Adapter matcher     u_front.u_matcher         1,571   303      206.5     -               -
-Subread writer      u_front.u_writer          4,693   828      619.6     -               -
-Pass buffer         u_front.u_pass_buffer     1,119   259      160.0     1           375.1
-Template store      u_front.u_template_store  1,745   269      210.9     1           361.2
-Front-end control   u_front.u_control         2,360   596      342.1     -               -
-Front end, own      u_front                     615     0       45.2     -               -
-Traceback store     u_band.g_traceback          339     0       29.4     2         2,809.0
-Band minimum search u_band.u_minimum          3,301   399      395.8     -               -
-Band array          u_band                   14,143 1,898    1,733.1     -               -
-Walker              u_walker                  5,010   901      665.4     -               -
-Record accumulator  u_accumulator             9,178 1,100    1,059.8     4         5,617.9
-Emitter             u_emitter                 7,620   861      933.4     -               -
-Partition, own      top level                    34     6        4.2     -               -
-Total                                        52,953 8,021    6,635.1     8         9,163.1
+Beat queue          u_front.u_beat_queue        583   440      138.8     -               -
+Call issue          u_front.u_ingress           643   161       91.0     -               -
+Adapter matcher     u_front.u_matcher         1,571   303      205.9     -               -
+Subread writer      u_front.u_writer          4,774   828      625.7     -               -
+Pass buffer         u_front.u_pass_buffer     1,128   259      162.3     1           375.1
+Template store      u_front.u_template_store  1,742   269      211.4     1           361.2
+Front-end control   u_front.u_control         2,381   596      345.4     -               -
+Front end, own      u_front                     605     0       44.6     -               -
+Traceback store     u_band.g_traceback          337     0       29.3     2         2,809.0
+Band minimum search u_band.u_minimum          3,314   399      400.1     -               -
+Band array          u_band                   14,160 1,898    1,736.3     -               -
+Walker              u_walker                  4,979   901      663.3     -               -
+Record accumulator  u_accumulator             9,221 1,100    1,063.6     4         5,617.9
+Emitter             u_emitter                 7,583   861      927.9     -               -
+Partition, own      top level                    35     6        4.3     -               -
+Total                                        53,056 8,021    6,650.0     8         9,163.1
 =================== ======================== ====== ===== ========== ===== ===============
 
 Cells that keep a name from the RTL (registers, clock gates and SRAMs) are
@@ -132,20 +132,20 @@ counted in the unit of their instance prefix. A cell that Yosys names
 itself (``_12345_``) takes the unit of the named net that it drives. Where
 it drives none, it takes the unit that most of its loads belong to, settled
 from the registers back, and last the unit of its drivers. In the partition
-8,112 cells are counted by name, 3,274 by the net they drive, 41,436 by
-their loads and 139 by their drivers. The band takes three rows: the array,
+8,112 cells are counted by name, 3,273 by the net they drive, 41,541 by
+their loads and 138 by their drivers. The band takes three rows: the array,
 its minimum search (the window pick) and the write path of the two
 traceback SRAMs.
 
-The band with its minimum search and traceback path holds 17,783 cells, a
+The band with its minimum search and traceback path holds 17,811 cells, a
 third of the partition and about 370 for each of the 48 band cells. It
 alone comes near the plan's estimate of 21,000 cells for the whole
-partition. The record accumulator (9,178), the front end (13,328 in its
-eight rows), the emitter (7,620) and the walker (5,010) hold the rest.
+partition. The record accumulator (9,221), the front end (13,427 in its
+eight rows), the emitter (7,583) and the walker (4,979) hold the rest.
 
 Synthesis leaves out the scan swap, which replaces each flop in place, the
 clock tree, hold and repair buffers, spare cells, taps and fill. At this
-commit synthesis alone gives 52,953 cells, above the corrected planned
+commit synthesis alone gives 53,056 cells, above the corrected planned
 size of about 48,000, which was derived from run ``fe-4`` (commit
 ``e3a185f``). The RTL changes after that run (timing changes and the
 second review's cases) make up the difference. No netlist of ``e3a185f``
@@ -155,7 +155,7 @@ was counted, so the growth is not split by unit. The same script counts
 and 62 spare cells. Its routed partition holds 58,708.
 
 The top's own logic, counted in the same way in the synthesized top of
-commit ``4e10b62``, is given in the following table. The four partitions
+commit ``acf3b01`` (run top-31, whose synthesis top-37 keeps), is given in the following table. The four partitions
 are black boxes in that netlist and are left out. The unattributed cells
 are two tie cells and the 25 buffers that drive constant outputs from them.
 

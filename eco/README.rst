@@ -41,8 +41,8 @@ Diff                                 Unit           Change
 ``fold_beat_queue.sv.diff``          Beat queue     Limit latched with the well in 8 bits
 ``fold_front_control.sv.diff``       Front control  Limit queued with the well's tag and held for
                                                     the fold
-``fold_band.sv.diff``                Band           Limit taken with each pass, handed on with
-                                                    each window
+``fold_band.sv.diff``                Band           Limit offered with each pass, taken a cycle
+                                                    later, handed on with each window
 ``fold_walker.sv.diff``              Walker         Limit taken with each window
 ``fold_accumulator.sv.diff``         Accumulator    Compare and drop at the update input
 ==================================== ============== ==============================================

@@ -153,4 +153,12 @@ M6 violet and M7 cyan. The M5 and M6 grids are the supply straps.
 runs fe-24 and top-24, drawn by ``scripts/layout_picture.py`` with M8 and
 M9 in grey, and so do ``fold_engine_fe-26.png``, ``ccs_top_top-26.png``,
 ``fold_engine_fe-28.png``, ``ccs_top_top-28.png`` and
-``fold_engine_fe-31.png`` for the runs named.
+``fold_engine_fe-31.png`` for the runs named, and ``ccs_top_top-37.png``
+the final GDS of run top-37.
+
+``fold_engine_fe-31_placed.png`` and ``ccs_top_top-37_placed.png`` show
+the placed databases of the runs of record (top-37 keeps the placement of
+top-31), drawn by ``make pictures``: every cell in the colour of its unit,
+with the units taken from the synthesized netlist by
+``scripts/unit_area.py``, SRAMs and partitions as labelled boxes, and the
+legend beside. They stand beside the routed pictures of the same runs.
