@@ -226,3 +226,15 @@ the limit was not read.
 - Flat timing at FF passes at +6.3 ps (a second make after the SS
   failure stopped the first), and the targets script passes
   (``TARGETS PASS``).
+- The top's own drop check (``make ir-top``) passes on top-37 with each
+  partition's 64.2 mW of run fe-31 spread over its 512 joins a net and
+  the top's own cells at 31.0 mW::
+
+    IR drop VDD, top cells               1.18%      at most 2.00%  pass
+    IR drop VDD, partition joins         1.02%      at most 2.00%  pass  u_eng2 join 480 at 4.90, 175.14 um
+    IR drop VSS, top cells               1.56%      at most 2.00%  pass
+    IR drop VSS, partition joins         1.38%      at most 2.00%  pass  u_eng0 join 480 at 4.16, 386.61 um
+    IR TOP PASS
+
+- ``make pictures unit-area`` drew ``fold_engine_fe-31_placed.png`` and
+  ``ccs_top_top-37_placed.png`` and counted the units again.

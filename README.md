@@ -80,7 +80,7 @@ measured figures.
 | Port register skew, top         | at most 45.45 ps               | 43.1 ps                                          | top-37 sign-off           | 5198163 |
 | Slew, top                       | at most 320 ps                 | passes at every corner and mode (2 pins over in top-36 and top-35, 19 in top-28) | top-37 sign-off | 5198163 |
 | Gate-level runs, top            | every run passes               | 24 of 24                                         | top-37 sign-off           | 5198163 |
-| Static IR drop, top             | at most 2% (3% shared out)     | 2.88% by sign-off with each partition at 16 points (open as a tool item, tried again in top-33 to top-37); 1.38% VSS and 1.03% VDD at the partitions' joins and 1.56% at the top's cells by the own check on top-28 | top-37 sign-off, `make ir-top` on top-28 | 5198163, 0a04679 |
+| Static IR drop, top             | at most 2% (3% shared out)     | 2.88% by sign-off with each partition at 16 points (open as a tool item, tried again in top-33 to top-37); 1.38% VSS and 1.02% VDD at the partitions' joins and 1.56% at the top's cells by the own check on top-37 | top-37 sign-off, `make ir-top` on top-37 | 5198163 |
 | Power, block at TT              | -                              | 287.7 mW (four partitions at 64.2 mW each)       | top-37 sign-off           | 5198163 |
 | DRC, LVS, equivalence, top      | clean                          | pass: no judged DRC marker on 336 of 1,680 windows, LVS and equivalence pass, router 0 violations | top-37 sign-off           | 5198163 |
 | Outline                         | 174.96 um partition, 415.26 x 394.74 um die | as locked                           | fe-31, top-37             | 5198163 |
@@ -125,9 +125,9 @@ Open (each in `signoff/pending` or listed here):
   against 2% (top-33 to top-37, signoff 1.6d). It feeds each partition's
   current at 16 points on M1, where the layout joins each partition at
   512 V6 arrays a net, so the item is open as a tool item and the own
-  check (`make ir-top`) stands in; that own check last ran on top-28
-  (1.38% and 1.03% at the joins, 1.56% at the top's own cells), not on
-  top-37. The top's verdict is therefore OPEN, not PASS.
+  check (`make ir-top`) stands in; on top-37 it passes with 1.38% on VSS
+  and 1.02% on VDD at the joins and 1.56% at the top's own cells. The
+  top's verdict is therefore OPEN, not PASS.
 - Runs top-31 and top-32 had broken netlists (repeaters on driver
   outputs); the repair round now checks that every net keeps one driver.
   The top's repair round left slew misses at random in runs top-33 to
