@@ -80,6 +80,19 @@ $(FLOW_BUILD)/$(1)/eco/start.key: FORCE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
+# Each step has a key that holds the hash of every file it reads, the
+# previous step's result included, as the frozen flow's stages have, so a
+# round restarts from the first step whose inputs changed by content, not
+# by date. Every step runs flow/lib/eco_late.tcl, so an edit of the ECO
+# scripts restarts the round at the patch step.
+# $(call eco_key,directory,step,inputs)
+define eco_key
+$(1)/$(2).key: $(3) FORCE
+	@mkdir -p $$(@D)/logs
+	@sha1sum $(3) | cut -d ' ' -f 1 > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
 # $(call eco_level,block,directory,name of the rtl list,lefs,slow libs,fast libs,typical libs)
 define eco_level
 $(2)/1_synth.v: $(ECO_BUILD)/rtl.stamp flow/lib/synth.tcl flow/$(1)/setup.tcl | $(2)/start.key
@@ -87,25 +100,31 @@ $(2)/1_synth.v: $(ECO_BUILD)/rtl.stamp flow/lib/synth.tcl flow/$(1)/setup.tcl | 
 	BLOCK=$(1) STAGE_DIR=$(2) RTL_FILES="$$(strip $$($(3)))" TMPDIR=/tmp \
 	    yosys -c flow/lib/synth.tcl > $(2)/logs/1_synth.log 2>&1 || { tail -30 $(2)/logs/1_synth.log; exit 1; }
 
-$(2)/eco.patch: $(2)/1_synth.v $(2)/start.key scripts/eco_patch.py $(4)
+$(eval $(call eco_key,$(2),eco_patch,$(2)/1_synth.v $(2)/start.key scripts/eco_patch.py $(4)))
+$(2)/eco.patch: $(2)/eco_patch.key
 	python3 scripts/eco_patch.py --top $(1) --patched $(2)/1_synth.v --frozen $(FLOW_BUILD)/$(1)/9_final.v \
 	    --lef $$(ECO_KIT_LEFS) $(4) --liberty $$(ECO_KIT_LIBS) --clocks clk aclk --output $$@.tmp > $(2)/eco_patch.txt
 	mv $$@.tmp $$@
 
-$(2)/1_place.odb: $(2)/eco.patch $(ECO_SCRIPTS) flow/$(1)/setup.tcl flow/$(1)/route_setup.tcl \
-        constraints/$(1).func.sdc $(5) $(6) $(7)
+$(eval $(call eco_key,$(2),1_place,$(2)/eco.patch $(ECO_SCRIPTS) flow/$(1)/setup.tcl flow/$(1)/route_setup.tcl \
+    constraints/$(1).func.sdc $(5) $(6) $(7)))
+$(2)/1_place.odb: $(2)/1_place.key
 	$$(call eco_run,$(1),$(2),patch,,$(4),$(5),$(6),$(7))
 
-$(2)/1_patch.odb: $(2)/1_place.odb
+$(eval $(call eco_key,$(2),1_patch,$(2)/1_place.odb $(ECO_SCRIPTS)))
+$(2)/1_patch.odb: $(2)/1_patch.key
 	$$(call eco_run,$(1),$(2),route,,$(4),$(5),$(6),$(7))
 
-$(2)/1_patch.spef: $(2)/1_patch.odb
+$(eval $(call eco_key,$(2),1_patch_spef,$(2)/1_patch.odb $(ECO_SCRIPTS)))
+$(2)/1_patch.spef: $(2)/1_patch_spef.key
 	$$(call eco_run,$(1),$(2),extract,1_patch,$(4),$(5),$(6),$(7))
 
-$(2)/2_repair.odb: $(2)/1_patch.spef
+$(eval $(call eco_key,$(2),2_repair,$(2)/1_patch.odb $(2)/1_patch.spef $(ECO_SCRIPTS)))
+$(2)/2_repair.odb: $(2)/2_repair.key
 	$$(call eco_run,$(1),$(2),repair,,$(4),$(5),$(6),$(7))
 
-$(2)/9_final.odb $(2)/9_final.def $(2)/9_final.v $(2)/9_final.spef $(2)/eco.figures &: $(2)/2_repair.odb
+$(eval $(call eco_key,$(2),9_final,$(2)/2_repair.odb $(ECO_SCRIPTS)))
+$(2)/9_final.odb $(2)/9_final.def $(2)/9_final.v $(2)/9_final.spef $(2)/eco.figures &: $(2)/9_final.key
 	$$(call eco_run,$(1),$(2),final,,$(4),$(5),$(6),$(7))
 	@cat $(2)/eco.figures
 endef
@@ -125,16 +144,19 @@ CORNERS=$(1) BLOCK=fold_engine STAGE_DIR=$(ENGINE_ECO) THREADS=$(FLOW_THREADS) T
     > $(ENGINE_ECO)/logs/views_$(1).log 2>&1 || { tail -30 $(ENGINE_ECO)/logs/views_$(1).log; exit 1; }
 endef
 
-$(ECO_ENGINE_VIEWS) &: $(ENGINE_ECO)/9_final.odb $(ENGINE_ECO)/9_final.spef flow/lib/views.tcl flow/lib/kit.tcl \
-        flow/fold_engine/setup.tcl flow/fold_engine/route_setup.tcl constraints/fold_engine.func.sdc
+$(eval $(call eco_key,$(ENGINE_ECO),views,$(ENGINE_ECO)/9_final.odb $(ENGINE_ECO)/9_final.spef flow/lib/views.tcl \
+    flow/lib/kit.tcl flow/fold_engine/setup.tcl flow/fold_engine/route_setup.tcl constraints/fold_engine.func.sdc))
+$(ECO_ENGINE_VIEWS) &: $(ENGINE_ECO)/views.key
 	$(call eco_views,ss)
 	$(call eco_views,tt)
 	$(call eco_views,ff)
 
-$(ENGINE_ECO)/9_final.gds: $(ENGINE_ECO)/9_final.def flow/lib/stream.py
+$(eval $(call eco_key,$(ENGINE_ECO),gds,$(ENGINE_ECO)/9_final.def flow/lib/stream.py))
+$(ENGINE_ECO)/9_final.gds: $(ENGINE_ECO)/gds.key
 	$(call stream_run,fold_engine,$(ENGINE_ECO),,)
 
-$(TOP_ECO)/9_final.gds: $(TOP_ECO)/9_final.def $(ENGINE_ECO)/9_final.gds flow/lib/stream.py
+$(eval $(call eco_key,$(TOP_ECO),gds,$(TOP_ECO)/9_final.def $(ENGINE_ECO)/9_final.gds flow/lib/stream.py))
+$(TOP_ECO)/9_final.gds: $(TOP_ECO)/gds.key
 	$(call stream_run,ccs_top,$(TOP_ECO),$(ENGINE_ECO)/fold_engine.lef,$(ENGINE_ECO)/9_final.gds)
 
 eco-late-fold_engine: $(ENGINE_ECO)/9_final.gds $(ECO_ENGINE_VIEWS)

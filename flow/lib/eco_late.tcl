@@ -130,80 +130,94 @@ proc legalize_new {cells_before} {
 }
 
 # Wires of the touched nets are removed and the router fills them in
-# again, while the rest of the routing stays. Where the router leaves
-# markers, or finds a pin without access (DRT-1231) on a net that was not
-# touched, the wires of the nets at fault are removed too and it runs again.
-proc route_touched {nets report} {
+# again, while the rest of the routing stays. Where the router then stops
+# on a pin without access (DRT-1231) or leaves markers, every signal wire
+# is removed and the router runs once more on the kept guides, as the
+# frozen flow's repair round routes. Rerouting only the nets at fault did
+# not serve: on run fe-31's partition the late change's repair step
+# stopped on first_majority[0]_reg/SE of an emitter lane, and the next
+# round, on that pin's net alone, left 338 spacing markers between gated
+# clock nets with their non-default rule and the rails, which rose again
+# during the router's passes and had stood through 64 passes in the round
+# before.
+proc destroy_wires {names} {
     set block [ord::get_db_block]
-    set rerouted {}
-    set markers ""
-    set pending $nets
-    for {set round 1} {$round <= 3} {incr round} {
-        foreach name $pending {
-            set net [$block findNet $name]
-            if {$net eq "NULL" || [$net isSpecial]} continue
-            if {[$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
-            }
-            lappend rerouted $name
+    set destroyed {}
+    foreach name $names {
+        set net [$block findNet $name]
+        if {$net eq "NULL" || [$net isSpecial]} continue
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
         }
-        utl::info FLW 301 "Routing round $round: [llength $pending] nets are routed again."
-        utl::teeStringBegin
-        set failed [catch {detailed_route -output_drc $report -verbose 1} message]
-        set messages [utl::teeStringEnd]
-        set pending {}
-        if {$failed} {
-            # The router words it either way: "No access point for
-            # INST/PIN" or "Pin INST/PIN does not have access point", with
-            # the instance's brackets escaped in the second.
-            set found [concat \
-                [regexp -all -inline {No access point for (\S+)/([^/\s]+)} "$messages $message"] \
-                [regexp -all -inline {Pin (\S+)/([^/\s]+) does not have access point} "$messages $message"]]
-            foreach {match name pin} $found {
-                set inst [$block findInst $name]
-                if {$inst eq "NULL"} {
-                    set inst [$block findInst [string map {\\ {}} $name]]
-                }
-                if {$inst eq "NULL"} {
-                    utl::warn FLW 306 "No instance $name for the pin without access."
-                    continue
-                }
-                # Only the net on that pin: routing all of the cell's nets
-                # again took its clock net, with its non-default rule, and
-                # left 338 spacing markers against the rails that 64
-                # passes did not clear (the late change's repair step on
-                # run fe-31's partition).
-                set iterm [$inst findITerm $pin]
-                if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] isSpecial]} {
-                    utl::warn FLW 308 "Pin $name/$pin has no signal net to route again."
-                    continue
-                }
-                utl::info FLW 307 "Pin $name/$pin has no access point: its net [[$iterm getNet] getName] is routed again."
-                lappend pending [[$iterm getNet] getName]
-            }
-            if {![llength $pending]} {
-                error $message
-            }
-            continue
-        }
-        set channel [open $report]
-        set text [read $channel]
-        close $channel
-        set markers [regexp -all -line {^\s*violation type:} $text]
-        if {$markers == 0} break
-        foreach {match sources} [regexp -all -inline -line {^\s*srcs:(.*)$} $text] {
-            foreach source $sources {
-                set name [regsub {^net:} $source ""]
-                if {[$block findNet $name] ne "NULL"} {
-                    lappend pending $name
-                }
-            }
-        }
-        set pending [lsort -unique $pending]
-        if {![llength $pending]} break
+        lappend destroyed $name
     }
-    if {$markers eq ""} {
-        utl::error FLW 304 "Detailed routing stopped in every round."
+    return $destroyed
+}
+
+# The first round has 16 passes: the patch step's routing was clean after
+# three, and a round that has not converged by then is routed again in full.
+proc route_round {round report {passes ""}} {
+    set options [list -output_drc $report -verbose 1]
+    if {$passes ne ""} {
+        lappend options -droute_end_iter $passes
+    }
+    utl::teeStringBegin
+    set failed [catch {detailed_route {*}$options} message]
+    set messages [utl::teeStringEnd]
+    if {$failed} {
+        if {[regexp {does not have access point|No access point for} "$messages $message"]} {
+            utl::warn FLW 307 "Routing round $round stopped on a pin without access: $message"
+            return ""
+        }
+        error $message
+    }
+    set channel [open $report]
+    set text [read $channel]
+    close $channel
+    return [regexp -all -line {^\s*violation type:} $text]
+}
+
+# A database read back from disk shows the router markers that the
+# session which routed it did not: on the patch step's clean result of run
+# fe-31's partition, a fresh session's router found 330 spacing markers in
+# its first pass, all at the gated clocks' nets that carry the clock tree's
+# non-default rules (double spacing), against the rails and the cells'
+# pins, and no pass cleared them; it then ripped up nearby nets and
+# stopped on a pin without access. With the rules taken off, the same
+# database read back with none. The ECO's router therefore runs without
+# the non-default rules: the clock wires already drawn keep their spacing,
+# and only clock nets that the change touches are drawn with the default
+# rule.
+proc take_off_ndr {} {
+    set count 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getNonDefaultRule] ne "NULL"} {
+            $net setNonDefaultRule NULL
+            incr count
+        }
+    }
+    utl::info FLW 309 "Non-default rules taken off $count nets for the ECO's routing."
+}
+
+proc route_touched {nets report} {
+    take_off_ndr
+    set rerouted [destroy_wires $nets]
+    utl::info FLW 301 "Routing round 1: [llength $rerouted] touched nets are routed again."
+    set markers [route_round 1 $report 16]
+    if {$markers eq "" || $markers > 0} {
+        set all {}
+        foreach net [[ord::get_db_block] getNets] {
+            if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+                lappend all [$net getName]
+            }
+        }
+        set rerouted [lsort -unique [concat $rerouted [destroy_wires $all]]]
+        utl::info FLW 302 "Routing round 2: round 1 left [expr {$markers eq "" ? "a pin without access" : "$markers markers"}];\
+            every signal net ([llength $rerouted]) is routed again on the kept guides."
+        set markers [route_round 2 $report 64]
+        if {$markers eq ""} {
+            utl::error FLW 304 "Detailed routing stopped on a pin without access in both rounds."
+        }
     }
     return [list $markers [lsort -unique $rerouted]]
 }
