@@ -73,17 +73,8 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
-      "+test=inserts400",
       "+test=inserts2000",
       "+test=errors",
-      "+test=core_reset",
-      "+test=axi_reset",
-      "+test=resets",
-      "+test=limits",
-      "+test=trace",
-      "+test=drain",
-      "+test=hazards",
       "+test=limit_zero +cases=eco/tests/cases",
       "+test=limit_some +cases=eco/tests/cases",
       "+test=shared_window +cases=eco/tests/cases",

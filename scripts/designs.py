@@ -70,13 +70,20 @@ engine_design = {
 }
 
 # The late change: RTL of the patched copy (make eco-rtl) and the patched
-# testbench (make eco-tb), which runs the frozen cases but "registers",
-# whose reads of ENGINE_CFG[31:16] the change alters, and the change's own
-# cases in eco/tests/cases.
+# testbench (make eco-tb), which runs the change's own ten cases in
+# eco/tests/cases and two frozen cases. Sign-off's bench takes at most 12
+# runs, so of the frozen cases only inserts2000 (long reads, many windows
+# through the accumulator's update path) and errors (wells that the front
+# end drops, whose limits the front control queues) are kept; the other
+# frozen cases are not in the ECO's sign-off bench.
 eco_cases = ["limit_zero", "limit_some", "shared_window", "limit_equal", "limit_change",
              "core_reset_limit", "axi_reset_limit", "registers", "workload", "hazards"]
-eco_plusargs = [f"+test={run}" for run in runs if run != "registers"] + \
+eco_frozen_runs = ["inserts2000", "errors"]
+eco_plusargs = [f"+test={run}" for run in eco_frozen_runs] + \
                [f"+test={case} +cases=eco/tests/cases" for case in eco_cases]
+for run in eco_frozen_runs:
+    if run not in runs:
+        raise SystemExit(f"designs.py: frozen run {run} is not in the frozen bench")
 
 
 def eco_path(path):

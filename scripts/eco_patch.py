@@ -198,8 +198,16 @@ class Netlist:
 # Cell functions
 # ============================================================================
 
-WIDTH = 256
+WIDTH = 16384
 MASK = (1 << WIDTH) - 1
+# A net is matched by its simulated word only where the word holds at
+# least this many ones and zeros. On fe-31's partition, with 256 patterns
+# (now 16,384), the new take_limit register's enable (pass_valid and pass_ready and not
+# pass_well_end, with the reset) was rebuilt from frozen nets that a rare
+# word had matched wrongly, and the equivalence check found the register's
+# next state different from the synthesized netlist's. A rarer net is
+# copied instead.
+MATCH_BITS = 256
 EXPRESSION = re.compile(r"[A-Za-z_][\w\[\]]*|[01]|\S")
 
 
@@ -475,9 +483,13 @@ def main():
         source = frozen_driver.get(net)
         return source is not None and source[0] != "port" and re.match(r"^(BUF|HB)", frozen.instances[source[0]][0])
 
+    def matchable(value):
+        ones = bin(value).count("1")
+        return MATCH_BITS <= ones <= WIDTH - MATCH_BITS
+
     frozen_by_value = {}
     for net, value in frozen_values.items():
-        if value in (0, MASK) or net not in frozen_nets:
+        if not matchable(value) or net not in frozen_nets:
             continue
         if value not in frozen_by_value or (buffered(frozen_by_value[value]) and not buffered(net)):
             frozen_by_value[value] = net

@@ -265,17 +265,66 @@ proc release_frozen {held} {
 
 # scan_en's case is lifted for the electrical repair, so that its nets are
 # repaired too, as the frozen flow does on its global routes.
+#
+# A repair that would put a buffer ahead of a frozen cell's pin stops with
+# RSZ-3006, since that cell is dont_touch (the top's patch step, on net
+# _07032_ at _16113_/A1), and one on a port's net with RSZ-3009
+# (s_axil_aresetn). That net is then held as well, and the repair runs
+# again on what is left; each net so held is logged.
+proc held_repair {args} {
+    set block [ord::get_db_block]
+    for {set attempt 1} {$attempt <= 50} {incr attempt} {
+        utl::teeStringBegin
+        set failed [catch {{*}$args} message]
+        set messages [utl::teeStringEnd]
+        if {!$failed} {
+            return
+        }
+        set net "NULL"
+        if {[regexp {Failed to insert buffer before loads for net (\S+)} "$messages $message" match name]} {
+            set net [$block findNet $name]
+            if {$net eq "NULL"} {
+                set net [$block findNet [string map {\\ {}} $name]]
+            }
+        } elseif {[regexp {insert_buffer failed on drvr_pin '([^']+)'} "$messages $message" match name]} {
+            # A port, or an instance's pin
+            set bterm [$block findBTerm $name]
+            if {$bterm ne "NULL"} {
+                set net [$bterm getNet]
+            } elseif {[regexp {^(.*)/([^/]+)$} $name match inst_name pin]} {
+                set inst [$block findInst $inst_name]
+                if {$inst ne "NULL" && [$inst findITerm $pin] ne "NULL"} {
+                    set net [[$inst findITerm $pin] getNet]
+                }
+            }
+        } else {
+            error $message
+        }
+        if {$net eq "NULL" || [$net isDoNotTouch]} {
+            error $message
+        }
+        $net setDoNotTouch 1
+        lappend ::held_nets $net
+        utl::warn FLW 318 "[lindex $args 0] would buffer ahead of a frozen pin on net $name: the net is held, and the repair runs again."
+    }
+    utl::error FLW 319 "[lindex $args 0] stopped on frozen pins 50 times."
+}
+
 proc repair_change {} {
     global setup_margin max_utilization hold_margin
+    set ::held_nets {}
     unset_case_analysis [get_ports scan_en]
-    repair_design -slew_margin 10 -cap_margin 10
+    held_repair repair_design -slew_margin 10 -cap_margin 10
     set_case_analysis 0 [get_ports scan_en]
     use_slvt 1
-    repair_timing -setup -skip_buffer_removal -setup_margin $setup_margin -max_utilization $max_utilization
+    held_repair repair_timing -setup -skip_buffer_removal -setup_margin $setup_margin -max_utilization $max_utilization
     use_slvt 0
     use_delay_cells 1
-    repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
+    held_repair repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
     use_delay_cells 0
+    foreach net $::held_nets {
+        $net setDoNotTouch 0
+    }
 }
 
 proc write_names {file names} {
@@ -566,16 +615,67 @@ if {$step eq "patch"} {
         utl::info FLW 303 "$name clocked from [$best getName], [format %.1f [microns $distance]] um away."
     }
 
+    # An input that the change reads reaches its new loads through a
+    # buffer, as the frozen flow buffers every input port: where the port
+    # already has a buffer, the new loads take its output, and where it had
+    # none (a port that the frozen logic left unread, such as cfg_spare),
+    # a buffer is put at the port. Sign-off's port_buffers item failed on
+    # eight cfg_spare bits of fe-31's partition without it.
+    set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getIoType] ne "INPUT"} continue
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} continue
+        set new_loads {}
+        set port_buffer ""
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![dict exists $cells_before [$inst getName]]} {
+                lappend new_loads $iterm
+            } elseif {[regexp {^BUF} [[$inst getMaster] getName]] && $port_buffer eq ""} {
+                set port_buffer $inst
+            }
+        }
+        if {![llength $new_loads]} continue
+        if {$port_buffer ne ""} {
+            set output [[$port_buffer findITerm Y] getNet]
+        } else {
+            set label [string map {[ _ ] _} [$bterm getName]]
+            set port_buffer [odb::dbInst_create $block $buffer_master eco_port_$label]
+            set output [odb::dbNet_create $block eco_port_${label}_net]
+            [$port_buffer findITerm A] connect $net
+            [$port_buffer findITerm Y] connect $output
+            set box [$bterm getBBox]
+            $port_buffer setLocation [$box xMin] [$box yMin]
+            $port_buffer setPlacementStatus PLACED
+            lappend added $port_buffer
+        }
+        foreach iterm $new_loads {
+            $iterm disconnect
+            $iterm connect $output
+        }
+        utl::info FLW 320 "[$bterm getName]: [llength $new_loads] new loads through [$port_buffer getName]."
+    }
+
     legalize_new $cells_before
     connect_supplies
     global_route -end_incremental
 
-    # A first repair on the new nets' global routes, so that the change is
-    # routed once where the repair on extracted parasitics finds nothing.
+    # A first electrical repair on the new nets' global routes. Timing is
+    # repaired only on extracted parasitics (step repair): the global-route
+    # estimate times the frozen clock trees from estimated wires, which at
+    # the top read 1,125 hold endpoints at up to -83.6 ps that the frozen
+    # top's extracted timing does not have.
     estimate_parasitics -global_routing
     global_route -start_incremental
     set held [hold_frozen $cells_before [touched_nets $cells_before $pins_before]]
-    repair_change
+    set ::held_nets {}
+    unset_case_analysis [get_ports scan_en]
+    held_repair repair_design -slew_margin 10 -cap_margin 10
+    set_case_analysis 0 [get_ports scan_en]
+    foreach net $::held_nets {
+        $net setDoNotTouch 0
+    }
     release_frozen $held
     legalize_new $cells_before
     connect_supplies
