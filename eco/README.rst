@@ -51,9 +51,10 @@ Diff                                 Unit           Change
 written by ``scripts/designs.py`` (``make eco-designs``) with the frozen
 design descriptions, with every RTL path moved to ``build/eco/rtl`` and
 the bench moved to the patched testbench of ``make eco-tb`` under
-``build/eco/tb``. Their bench runs the frozen cases except ``registers``,
-whose reads of ``ENGINE_CFG[31:16]`` the change alters, and the ten cases
-of ``eco/tests/cases``.
+``build/eco/tb``. Their bench runs the ten cases of ``eco/tests/cases``
+and two frozen cases, ``inserts2000`` and ``errors``, since sign-off's
+bench takes at most 12 runs; the other frozen cases are not in the ECO's
+sign-off bench.
 
 The band's diff takes the limit one cycle after the pass that carries it,
 from a copy of the offer made in the pass's cycle. Taken in the pass's own
@@ -191,9 +192,15 @@ endpoint (a register or clock gate input, a macro input) changes where its
 logic reads a new register or a port that the frozen design left unread.
 The fan-in cones of these endpoints are copied, back to registers, macros,
 ports and every net whose logic the frozen netlist already has. Such nets
-are found by simulating both netlists with equal random words on
-registers, macros and ports, through the kit's Liberty functions, and the
-equivalence check proves the result afterwards.
+are found by simulating both netlists with equal random words of 16,384
+patterns on registers, macros and ports, through the kit's Liberty
+functions. A net is matched only where its word holds at least 256 ones
+and 256 zeros; a rarer net is copied instead, since with 256 patterns a
+rare word once matched the band's new ``take_limit`` enable to a wrong
+frozen net. The equivalence check proves the result afterwards. An input
+port that the change reads reaches its new loads through the port's
+buffer, or through a new ``BUFx2_ASAP7_75t_L`` at the port where the
+frozen design left the port unread (``cfg_spare`` in the partition).
 
 A new register is clocked as in the patched RTL, from the leaf net of its
 clock gate (or of the clock root) whose registers lie nearest to it. The
@@ -211,7 +218,8 @@ Step       Output                    Work
 patch      ``1_place.odb``           Fillers out, patch applied, cells left dead by it
                                      removed, new cells placed at the mean of their
                                      neighbours and legalized with every frozen cell
-                                     locked, a first repair on the global routes
+                                     locked, slew and load repair on the global
+                                     routes
 route      ``1_patch.odb``           Detailed routing of the touched nets
 extract    ``1_patch.spef``          OpenRCX extraction
 repair     ``2_repair.odb``          Slew, load, setup and hold repair on the extracted
@@ -220,13 +228,20 @@ final      ``9_final.odb``,          Fill, DEF, netlist, extraction, timing and 
            ``eco.figures``           figures of section 6.3
 ========== ========================= ==================================================
 
+Timing is repaired only on extracted parasitics, since the global-route
+estimate times the frozen clock trees from estimated wires (at the top it
+read 1,125 hold endpoints that the extracted frozen top does not have).
 Both repairs hold every frozen cell, and every net that the change did
 not touch, dont_touch, so that they neither resize nor move frozen cells
-nor take up the frozen design's own misses. Only the wires of nets whose
-pins changed or moved are removed before detailed routing
-(``odb::dbWire_destroy``). Where the router leaves markers, or finds a pin
-without access, the nets at fault are routed again, in up to three
-rounds, and a step that still leaves markers fails. The
+nor take up the frozen design's own misses; a repair that would buffer
+ahead of a frozen pin holds that net as well and runs again. Only the
+wires of nets whose pins changed or moved are removed before detailed
+routing (``odb::dbWire_destroy``), and the router runs with the clock
+tree's non-default rules taken off, since a routed database read back
+shows spacing markers at those nets that no pass clears (record eco-3 in
+``runs/``). Where the router stops on a pin without access or leaves
+markers after 16 passes, every signal net is routed again on the kept
+guides, and a step that still leaves markers fails. The
 partition's timing views are then written one corner to a session by
 ``flow/lib/views.tcl``, and each level's GDS by ``flow/lib/stream.py``.
 ``signoff/fold_engine_eco.toml`` and ``signoff/ccs_top_eco.toml`` judge
