@@ -64,6 +64,7 @@ top-35  ccs_top     acf3b01 final        0.0      0.0       0.0      0         0
 top-36  ccs_top     acf3b01 final        0.0      0.0       0.0      0         0       160,439     21,300
 top-37  ccs_top     acf3b01 final        0.0      0.0       0.0      0         0       160,439     21,298
 eco-2   fold_engine acf3b01 ECO repair   +3.5     0.0       -21.0    0         338     29,860      n/a
+eco-3   fold_engine acf3b01 ECO final    +3.7     0.0       +5.5     0         0       29,860      60,855
 ======= =========== ======= ============ ======== ========= ======== ========= ======= =========== ========
 
 Runs fe-4 and top-5 were made twice and gave the same figures, since the
@@ -136,6 +137,7 @@ fe-31.rst          Partition with hold budgets from the flat run, SIGNOFF PASS
 top-31.rst         Tops on fe-31 and fe-28 with stronger drivers before the reroute
 top-33.rst         Tops top-33 to top-37: repeaters on load pins, top-37 OPEN on drop only
 eco-2.rst          Late change on fe-31: patch routed, repair step left router markers
+eco-3.rst          Late change on fe-31: routed clean without clock NDRs, sign-off FAIL (3 causes)
 ================== ==================================================================
 
 3. Pictures
