@@ -334,12 +334,16 @@ reads the databases of its round under ``build/LEVEL/eco/`` and writes
 ``build/views_eco/LEVEL/``. Its LEF and pin order must equal those of the
 frozen design.
 
-``make views`` and ``make pin-order`` were run on copies of the final
-databases of runs fe-24 and top-24. Every view was written, and the
-partition's LEF and models were equal, byte for byte, to those that run
-fe-24 wrote for the top. Neither those views nor those pin tables are
-handed over, and ``VIEWS_FROM=eco`` has not been run, because the late
-change's round does not exist yet.
+``make views`` was run on copies of the final databases of runs fe-24 and
+top-24; every view was written, and the partition's LEF and models were
+equal, byte for byte, to those that run fe-24 wrote for the top. It has
+not been run on the databases of record (fe-31, top-37), so no view set
+is handed over yet. The pin tables of both levels were written by ``make
+pin-order`` from the final databases of runs fe-31 and top-37. The late
+change's partition (run eco-4) has its final database, LEF and timing
+models from its own round, and its LEF equals the frozen one byte for
+byte; the top's late change has no final database (its routing left
+markers), so ``VIEWS_FROM=eco`` has not been run.
 
 9. Scan
 =======
@@ -412,7 +416,10 @@ zero. The runs made on the patched RTL are given in *Monsaraz-CCS read
 folder late change patch*. The change keeps the
 outline, the pins and the macro positions, so the LEF abstracts and the
 pin order stay as handed over. Its 58 flops in each engine lie in the beat
-queue, the front control, the band, the walker and the accumulator, so the
-partition's clock tree changes in all four instances. It also changes the
+queue, the front control, the band, the walker and the accumulator. They
+are plain flops that the ECO adds without scan, so they are on no chain
+and the chains of section 9 keep their lengths: the change's registers
+are not covered by scan test. They hang on the partition's clock tree in
+all four instances. The change also alters the
 top's register file, so the GDS, netlists, Liberty models and SPEF of both
 levels are handed over again.

@@ -29,3 +29,17 @@ fold_engine,setup_slack_ns,0.006109
 fold_engine,synth_cells,53056
 fold_engine,timed_endpoints,34304
 fold_engine,wire_length_um,369300
+fold_engine_eco,bench_cycles_per_kbase,2021
+fold_engine_eco,bench_equal_ends_cycles_per_kbase,2096
+fold_engine_eco,cell_area_um2,8118.51
+fold_engine_eco,core_area_um2,29859.8
+fold_engine_eco,die_area_um2,30611
+fold_engine_eco,excepted_endpoints,0
+fold_engine_eco,exceptions,2
+fold_engine_eco,hold_slack_ns,0.004902
+fold_engine_eco,period_ns,0.909
+fold_engine_eco,power_mw,64.0529
+fold_engine_eco,setup_slack_ns,0.004035
+fold_engine_eco,synth_cells,52679
+fold_engine_eco,timed_endpoints,34420
+fold_engine_eco,wire_length_um,371560

@@ -50,6 +50,16 @@ points, see Status), so the top's verdict is OPEN and not PASS: the top is
 not signed off. The figures below come from the runs named, on the commits
 named, and the records in `runs/` give the rest.
 
+The late change of specification section 8 (the edit-distance limit) is
+built as an ECO on the frozen final databases (`make eco`). On the
+partition it signs off: run eco-4 (flow of commit `08573ae`) adds 290
+cells to fe-31's final database, removes 11, moves none and routes 381
+nets, and `SIGNOFF PASS fold_engine_eco` with 28 checks, pins, pin order,
+outline and placement held to fe-31's. The top's change has not routed
+(run eco-4t: 1,227 router markers left), so the top's late change, its
+sign-off, the hand-off views of the late change and release 1.0 do not
+exist yet.
+
 The inputs' hold budgets of the partition come from the flat timing at FF
 of runs fe-28 and top-28 (*floorplan and clocking*, section 5.1), and the
 flat check fails where a budget exceeds the measured arrival.
@@ -83,6 +93,8 @@ measured figures.
 | Static IR drop, top             | at most 2% (3% shared out)     | 2.88% by sign-off with each partition at 16 points (open as a tool item, tried again in top-33 to top-37); 1.38% VSS and 1.02% VDD at the partitions' joins and 1.56% at the top's cells by the own check on top-37 | top-37 sign-off, `make ir-top` on top-37 | 5198163 |
 | Power, block at TT              | -                              | 287.7 mW (four partitions at 64.2 mW each)       | top-37 sign-off           | 5198163 |
 | DRC, LVS, equivalence, top      | clean                          | pass: no judged DRC marker on 336 of 1,680 windows, LVS and equivalence pass, router 0 violations | top-37 sign-off           | 5198163 |
+| Late change, partition          | sign-off at the frozen limits  | SIGNOFF PASS fold_engine_eco, 28 checks: setup +4.0 ps, hold +4.9 ps, 290 cells added, 11 removed, 0 moved, 381 nets rerouted, frozen pins, pin order, outline and placement | eco-4 sign-off | 08573ae |
+| Late change, top                | sign-off at the frozen limits  | not built: the route step left 1,227 markers | eco-4t | 08573ae |
 | Outline                         | 174.96 um partition, 415.26 x 394.74 um die | as locked                           | fe-31, top-37             | 5198163 |
 | SRAMs                           | 34                             | 34                                               | fe-31, top-37             | 5198163 |
 | Trace bus latency               | exactly two cycles             | 257 of 257 bits at two cycles, scan ports left out | own check on top-24     | 8db736b |
@@ -119,6 +131,11 @@ Closed:
   a tool item (below). Scan shift passes on fe-31 (4 chains) and
   on top-37 with its four partitions (19 chains), 512 bits each.
 - The own trace latency check follows the functional path only.
+- Late change on the partition, run eco-4: `SIGNOFF PASS fold_engine_eco`
+  (28 checks; `lock` compared nothing, since the run's folder is not the
+  repository's place), with the change's ten cases and two frozen cases
+  in its bench, 24 gate-level runs, equivalence with the patched RTL's
+  synthesis, and [frozen] pins, pin order, outline and placement.
 
 Open (each in `signoff/pending` or listed here):
 - Top: sign-off's drop check reads 2.81% on VSS and 2.88% on VDD
@@ -151,21 +168,29 @@ Open (each in `signoff/pending` or listed here):
   877 ps at `u_eng3/beat_data[17]` in top-28, read by the flow's timer);
   only the flat timing times those pins with the partition's real cells.
 - Port register skew of the partition passes by 0.65 ps (fe-31).
-- `make signoff` now takes the late change, its sign-offs and the views
-  as well; it has not been run in full. Its recipe calls make for its
-  steps, so `make -n signoff` runs the sign-off commands rather than
-  only listing them.
-- The late change (specification section 8): its RTL patch, cases and
-  documents exist in `eco/`, and `make eco` brings the change into the
-  frozen routed databases. On fe-31's final partition (run eco-2) the
-  patch and its routing pass (setup +3.5 ps, hold -21.0 ps before
-  repair), but the repair step's router left 338 markers after a retry
-  for a pin without access routed a gated clock net again; the retry now
-  routes only the pin's own net, untried. The ECO partition's final
-  database, views and sign-off, the top's ECO, its sign-off and the
-  release have not run. The band now takes the limit a cycle after the
-  pass (the ten cases pass on that copy). `signoff/fold_engine_eco.toml`
-  still lists fe-28's removed gates under `[frozen]`.
+- `make signoff` takes the late change, its sign-offs and the views as
+  well; it has not been run in full, so release 1.0 is not made. Its
+  recipe calls make for its steps, so `make -n signoff` runs the
+  sign-off commands rather than only listing them.
+- The top's late change (run eco-4t, on the views of eco-3's partition,
+  whose LEF equals eco-4's): the patch step rebuilds the register file's
+  read path (514 cells added, 471 removed); the route step stopped on a
+  pin without access (`u_regfile.cfg_adapter_len[1]_reg/SE`) in the round
+  of the touched nets, and its full reroute stood at 1,227 markers from
+  its 15th pass. The top's ECO database, its sign-off
+  (`ccs_top_eco:frozen`, `ccs_top_eco:equiv` in `signoff/pending`), the
+  flat timing of the ECO databases and the late change's hand-off views
+  have not been made. `make views VIEWS_FROM=eco` has not run.
+- Three mutants survive in the ECO partition's sign-off (29 of 30, 18 of
+  20 in control logic, both above their bars), all in frozen logic of the
+  accumulator and the band's minimum search; the better tests that each
+  needs are not written (record eco-4).
+- The 58 registers that the late change adds to each partition (and the
+  16 of the register file) are plain flops on no scan chain.
+- The ECO's router runs with the clock tree's non-default rules taken
+  off, since a routed database read back shows spacing markers at those
+  nets that the session which drew them did not (record eco-3); wires
+  already drawn keep their spacing.
 
 ## Repository
 
