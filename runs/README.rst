@@ -66,7 +66,7 @@ top-37  ccs_top     acf3b01 final        0.0      0.0       0.0      0         0
 eco-2   fold_engine acf3b01 ECO repair   +3.5     0.0       -21.0    0         338     29,860      n/a
 eco-3   fold_engine acf3b01 ECO final    +3.7     0.0       +5.5     0         0       29,860      60,855
 eco-4   fold_engine acf3b01 ECO final    +4.0     0.0       +4.9     0         0       29,860      60,905
-eco-4t  ccs_top     acf3b01 ECO route    n/a      n/a       n/a      0         1,227   160,439     n/a
+eco-4t  ccs_top     acf3b01 ECO route    n/a      n/a       n/a      0         1,226   160,439     n/a
 ======= =========== ======= ============ ======== ========= ======== ========= ======= =========== ========
 
 Runs fe-4 and top-5 were made twice and gave the same figures, since the
@@ -140,7 +140,7 @@ top-31.rst         Tops on fe-31 and fe-28 with stronger drivers before the rero
 top-33.rst         Tops top-33 to top-37: repeaters on load pins, top-37 OPEN on drop only
 eco-2.rst          Late change on fe-31: patch routed, repair step left router markers
 eco-3.rst          Late change on fe-31: routed clean without clock NDRs, sign-off FAIL (3 causes)
-eco-4.rst          Late change: partition SIGNOFF PASS (eco-4), top's route left 1,227 markers (eco-4t)
+eco-4.rst          Late change: partition SIGNOFF PASS (eco-4), top's route left 1,226 markers (eco-4t)
 ================== ==================================================================
 
 3. Pictures

@@ -123,13 +123,23 @@ not.
       [ERROR DRT-1231] Pin u_regfile.cfg_adapter_len\[1\]_reg/SE does not have access point
 
   The full reroute of 22,671 nets went 8,411, 2,791, 2,548, 1,686 and
-  then fell slowly to 1,227 by its 15th pass, where it stood (1,226 at the
-  last pass read, still running when this record was written). The frozen top's own full reroute (top-37)
-  ended clean. The markers' kinds were not read, since the report is
-  written only at the end.
+  then fell slowly to 1,227 by its 15th pass, where it stood, and ended
+  with 1,226 (``FLW-0305``). The frozen top's own full reroute (top-37)
+  ended clean.
+
+The marker report (``1_patch.drc``) holds 501 end-of-line keep-out, 457
+shorts, 110 metal spacing, 103 end-of-line spacing, 47 cut spacing and 8
+cut shorts, 766 of them on M2 and 277 on M3. 1,190 of the 1,226 lie in
+one 40 x 40 um square of the spine (x 160 to 200 um, y 180 to 220 um),
+934 of them in its 20 um square at x 180 to 200, y 200 to 220, on nets of
+the new logic (``eco__07195_``, ``eco__07198_``) and of the frozen read
+path (``_07019_``, 50 markers). The router cannot fit the register
+file's rebuilt read path into that part of the spine: the 514 new cells
+were placed at their neighbours' mean and legalized up to 23.8 um away
+into the spine's rows there; the local utilization was not read.
 
 The top's change therefore has no final database, views or sign-off, and
-neither has the release. The likely cause to test first is crowding of
-the 514 new cells in the register file's part of the spine (legalized up
-to 23.8 um from where they were put), read from the route step's marker
-report and the global-route congestion before a next attempt.
+neither has the release. The next attempt has to spread the new cells or
+shrink the patch (the read path of bits 31:16 alone, not the whole read
+multiplexer), judged at global route from the congestion map of that
+square before detailed routing.

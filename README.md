@@ -56,7 +56,7 @@ partition it signs off: run eco-4 (flow of commit `08573ae`) adds 290
 cells to fe-31's final database, removes 11, moves none and routes 381
 nets, and `SIGNOFF PASS fold_engine_eco` with 28 checks, pins, pin order,
 outline and placement held to fe-31's. The top's change has not routed
-(run eco-4t: 1,227 router markers left), so the top's late change, its
+(run eco-4t: 1,226 router markers left), so the top's late change, its
 sign-off, the hand-off views of the late change and release 1.0 do not
 exist yet.
 
@@ -94,7 +94,7 @@ measured figures.
 | Power, block at TT              | -                              | 287.7 mW (four partitions at 64.2 mW each)       | top-37 sign-off           | 5198163 |
 | DRC, LVS, equivalence, top      | clean                          | pass: no judged DRC marker on 336 of 1,680 windows, LVS and equivalence pass, router 0 violations | top-37 sign-off           | 5198163 |
 | Late change, partition          | sign-off at the frozen limits  | SIGNOFF PASS fold_engine_eco, 28 checks: setup +4.0 ps, hold +4.9 ps, 290 cells added, 11 removed, 0 moved, 381 nets rerouted, frozen pins, pin order, outline and placement | eco-4 sign-off | 08573ae |
-| Late change, top                | sign-off at the frozen limits  | not built: the route step left 1,227 markers | eco-4t | 08573ae |
+| Late change, top                | sign-off at the frozen limits  | not built: the route step left 1,226 markers | eco-4t | 08573ae |
 | Outline                         | 174.96 um partition, 415.26 x 394.74 um die | as locked                           | fe-31, top-37             | 5198163 |
 | SRAMs                           | 34                             | 34                                               | fe-31, top-37             | 5198163 |
 | Trace bus latency               | exactly two cycles             | 257 of 257 bits at two cycles, scan ports left out | own check on top-24     | 8db736b |
@@ -176,8 +176,9 @@ Open (each in `signoff/pending` or listed here):
   whose LEF equals eco-4's): the patch step rebuilds the register file's
   read path (514 cells added, 471 removed); the route step stopped on a
   pin without access (`u_regfile.cfg_adapter_len[1]_reg/SE`) in the round
-  of the touched nets, and its full reroute stood at 1,227 markers from
-  its 15th pass. The top's ECO database, its sign-off
+  of the touched nets, and its full reroute ended with 1,226 markers,
+  1,190 of them in one 40 um square of the spine where the new read path
+  was placed. The top's ECO database, its sign-off
   (`ccs_top_eco:frozen`, `ccs_top_eco:equiv` in `signoff/pending`), the
   flat timing of the ECO databases and the late change's hand-off views
   have not been made. `make views VIEWS_FROM=eco` has not run.
