@@ -250,30 +250,32 @@ the results with the frozen limits.
 6.3 Results
 -----------
 
-The patch step was run on a copy of run fe-28's final partition database
+This section gives the first trial of the steps, on run fe-28; the runs
+of record on fe-31 are eco-2 to eco-4 in ``runs/`` (run eco-4 signs off
+the partition). The patch step was run on a copy of run fe-28's final partition database
 (``build/fold_engine/9_final.odb`` of that run), with ``FLOW_BUILD`` set
 to a scratch folder. The following table gives the step's figures, the
 counts as the sign-off command's ``frozen`` check gives them and the slack
 of the whole block, both corners loaded in one session.
 
-============================== =============== ==========================================
-Figure                         Value           Note
-============================== =============== ==========================================
-New registers                  49              As section 4 counts them
-Changed endpoints              4               ``queue_count[1:0]`` and the two queue
-                                               entries' clock gates of the accumulator
-Gates copied                   137             Cones cut at 66 nets of the frozen
-                                               netlist, register outputs among them, and
-                                               at the 16 ``cfg_spare`` ports
-Repair cells                   56              Hold and slew repair on the global routes
+============================== ================ ==========================================
+Figure                         Value            Note
+============================== ================ ==========================================
+New registers                  49               As section 4 counts them
+Changed endpoints              4                ``queue_count[1:0]`` and the two queue
+                                                entries' clock gates of the accumulator
+Gates copied                   137              Cones cut at 66 nets of the frozen
+                                                netlist, register outputs among them, and
+                                                at the 16 ``cfg_spare`` ports
+Repair cells                   56               Hold and slew repair on the global routes
 ``cells_added``                242
-``cells_removed``              11              Gates of the old logic, listed under
-                                               ``[frozen]`` ``except``
+``cells_removed``              11               Gates of the old logic, listed under
+                                                ``[frozen]`` ``except``
 ``cells_moved``                0
 ``cells_resized``              0
-Setup slack before and after   +0.2 / +10.6 ps After on global-route estimates
-Hold slack before and after    -20.4 / -24.5 ps After on global-route estimates
-============================== =============== ==========================================
+Setup slack before and after   +0.2 / +10.6 ps  After on global-route estimates
+Hold slack before and after    -20.4 / -24.5 ps  After on global-route estimates
+============================== ================ ==========================================
 
 On this database the sign-off command's ``equiv`` check passes against the
 patched synthesis, and ``frozen`` passes pins, pin order, outline and

@@ -2,9 +2,9 @@
 .. eco-4.rst: late change on run fe-31's final partition, from the patch
 .. ==========================================================================
 
-===============================================================
+================================================================
 Run eco-4: late change on the partition of run fe-31, full round
-===============================================================
+================================================================
 
 Run eco-4 ran ``make eco-late-fold_engine`` at eight threads from a clean
 ECO folder on run fe-31's final database, with the flow of commit
