@@ -37,6 +37,8 @@ LONG_INSERT         = 2000
 SHARED_INSERT       = 400
 SHORT_INSERT        = 100
 NOISY_WINDOW        = 9
+FAR_TEMPLATES       = (19, 35, 51)
+CAPPED_TAIL         = 4
 
 # ============================================================================
 # Case builder with the limit
@@ -165,6 +167,58 @@ def dropped_in(listed):
     return [(window, number) for window, number, _, booked in listed if not booked]
 
 
+def far_joins(calls, distance):
+    # Positions (last two, next) where a segment books its last two cells one
+    # step apart, the second moving into its pass's origin, and the next
+    # segment of the window books its start cell; also the final records
+    walks = []
+    finals = []
+    walk = model.walk
+    consensus = model.consensus_records
+
+    def logged_consensus(records):
+        finals.append([list(record) for record in records])
+        return consensus(records)
+
+    def logged_walk(band, history, seed, start, records, stats, booking=True):
+        row, column = start
+        moves = []
+        while row + column > seed[0]:
+            move = band.pointer(row, column, history)
+            position = None
+            if booking and 1 <= column <= band.m and (move != model.UP or column < band.m):
+                position = band.m - column if band.odd else column - 1
+                if move == model.UP and band.odd:
+                    position -= 1
+            moves.append((row + column, position))
+            if move == model.DIAGONAL:
+                row, column = row - 1, column - 1
+            elif move == model.UP:
+                row -= 1
+            else:
+                column -= 1
+        walks.append((stats.get("windows", 0), (row, column), moves))
+        return walk(band, history, seed, start, records, stats, booking)
+
+    model.walk = logged_walk
+    model.consensus_records = logged_consensus
+    try:
+        config = model.WellConfig(frozen.adapter_word(ADAPTER), len(ADAPTER), ADAPTER_LIMIT, distance)
+        model.fold_well(0, calls, config, BAND_WIDTH, {})
+    finally:
+        model.walk = walk
+        model.consensus_records = consensus
+
+    joins = []
+    for (window, end, moves), (next_window, _, next_moves) in zip(walks, walks[1:]):
+        if window != next_window or end != (0, 0) or len(moves) < 2 or not next_moves:
+            continue
+        (first_step, first), (last_step, last) = moves[-2:]
+        if first is not None and last is not None and first_step == last_step + 1 and next_moves[0][1] is not None:
+            joins.append((first, last, next_moves[0][1]))
+    return joins, finals[0]
+
+
 # ============================================================================
 # Limit zero
 # ============================================================================
@@ -270,7 +324,36 @@ def case_shared_window(seed):
     expect(window == [(4, True), (5, False), (6, True)],
            "shared_window: the short noisy pass is not alone in window 3 between clean passes")
     wells.append((case.tag(), calls))
+    case.beats(frozen.interleave(wells))
 
+    # Pass 1 doubles every other base, so it is capped and counts two
+    # strands, and pass 2 runs on its strand. Pass 2 lacks its first two
+    # bases, so its walk ends with two deletions at positions m-2 and m-1,
+    # and pass 1's end books position 0 two cycles later. With m = 8k + 3
+    # the words of positions m-2 and 0 share a record bank, so the word of
+    # m-2 retires into the write-back buffer and the word of m-1 retires
+    # straight to its bank in the next cycle. Pass 3 drops the same two
+    # bases, so the deletion flag of position m-2 rests on pass 2's deletion.
+    wells = []
+    for length in FAR_TEMPLATES:
+        forward = maker.bases(length)
+        reverse = complement(forward)
+        extra = 3 * length // 2 - length
+        doubled = []
+        for index, base in enumerate(reverse):
+            doubled.append(base)
+            if index % 2 == 0 and len(doubled) - index - 1 < extra:
+                doubled.append(base)
+        capped = doubled + maker.bases(CAPPED_TAIL)
+        calls = exact_well(case, [forward, capped, reverse[2:], forward[:-2]], closed=True)
+        joins, records = far_joins(calls, SHARED_LIMIT)
+        expect((length - 2, length - 1, 0) in joins,
+               "shared_window: pass 2 of a %d-base template does not meet pass 1's end in one window" % length)
+        total = sum(records[length - 2][:4])
+        deletions = records[length - 2][model.DELETIONS]
+        expect(2 * (deletions - 1) <= total < 2 * deletions,
+               "shared_window: one deletion less at position %d keeps its flag" % (length - 2))
+        wells.append((case.tag(), calls))
     case.beats(frozen.interleave(wells))
     case.finish()
     return case
@@ -410,8 +493,9 @@ CASES = {
                          "A 16-window pass of which only window 9 exceeds the limit, then ordinary noise "
                          "at limit %d" % TRAFFIC_LIMIT),
     "shared_window":    (case_shared_window, 1313, SHARED_LIMIT,
-                         "A noisy pass end beside a clean pass start in one window, the reverse, and a "
-                         "noisy pass between two clean ones in one window"),
+                         "A noisy pass end beside a clean pass start in one window, the reverse, a "
+                         "noisy pass between two clean ones in one window, and three capped pass ends "
+                         "met by the next pass at the far template end"),
     "limit_equal":      (case_limit_equal, 1414, EQUAL_LIMIT,
                          "A pick segment and a pass end segment that each score %d, at limits %d, %d and %d"
                          % (EQUAL_LIMIT, EQUAL_LIMIT, EQUAL_LIMIT - 1, EQUAL_LIMIT + 1)),
@@ -503,6 +587,15 @@ in brackets belong to wells in flight at a core reset. The runs of these
 cases on both designs are recorded in *Testbench runs of the
 edit-distance limit*.
 
+The capped wells of ``shared_window`` have templates of {far}
+bases (8k + 3). In each, the walk books position m-1 at pass 2's origin
+and position 0 at pass 1's end two cycles later, and the words of
+positions m-2 and 0 lie in one record bank. The read of position 0
+therefore sends the word of m-2 to the accumulator's write-back buffer,
+and the buffer must hold it while the word of m-1 retires in the next
+cycle. The deletion flag of position m-2 shows whether that write is
+lost.
+
 2. Frozen cases
 ===============
 
@@ -550,7 +643,8 @@ def main():
                                                          result["dropped"], result["changed_packets"], lines[0]))
             rows += [" " * 55 + line for line in lines[1:]]
         with open(os.path.join(os.path.dirname(arguments.output), "README.rst"), "w") as handle:
-            handle.write(README.format(width=BAND_WIDTH, rows="\n".join(rows),
+            far = ", ".join(str(length) for length in FAR_TEMPLATES[:-1]) + " and %d" % FAR_TEMPLATES[-1]
+            handle.write(README.format(width=BAND_WIDTH, rows="\n".join(rows), far=far,
                                        frozen=len(frozen_results)))
     return 0
 

@@ -77,9 +77,109 @@ same figures: ``cycles_per_kbase`` 2,021 and
 run again on that copy by themselves; the sign-off configurations of the
 changed design run them (all but ``registers``) with the ten cases.
 
-4. Not run
+4. Mutants of the changed design
+================================
+
+Sign-off's mutant check of the changed partition (``signoff run
+signoff/fold_engine_eco.toml --only design,bench,mutants``, signoff 1.6d)
+draws its mutants on the patched copy and runs them through the twelve
+runs of ``designs/fold_engine_eco.json``. With the earlier
+``shared_window`` case both bars passed, and three mutants survived (line
+numbers of the patched copy)::
+
+    note: survivor 8 (all): build/eco/rtl/engine/fold_accumulator.sv:302: '!buffer_write' inverted in 'buffer_valid & !buffer_write', in the logic of u_accumulator.next_buffer_valid
+    note: survivor 99 (control): build/eco/rtl/engine/fold_accumulator.sv:274: '!merge' stuck at 1, in the logic of u_accumulator.needs_read
+    note: survivor 106 (control): build/eco/rtl/engine/fold_band.sv:825: u_band.u_minimum.rst_n stuck at 1 as the condition of 'if (!rst_n) begin', in the logic of u_band.end_strand
+
+4.1 Write-back buffer
+---------------------
+
+Mutant 8 drops the accumulator's write-back word unwritten when the next
+retire goes straight to its bank in the cycle after the word was
+buffered. A retire is buffered only when it meets a read of its own bank.
+Within a segment the walk moves from one record word to the next, which
+lies in the next bank, so this happens only where the walk jumps between
+two segments of one window by a multiple of four words. That needs two
+neighbouring passes on one strand, which only a capped pass gives. A copy
+of the patched RTL with event counters in the accumulator (not committed)
+counted one buffered retire in all twelve runs, and no direct retire
+after it.
+
+Three wells were therefore added to ``shared_window`` (*Test cases of the
+edit-distance limit*, section 1). Each has a template of 8k + 3 bases
+(19, 35 and 51), a capped pass 1 that counts two strands, a pass 2 on the
+same strand without its first two bases and a closed pass 3 without the
+template's last two. The walk books pass 2's deletions at positions m-2
+and m-1 on consecutive cycles and pass 1's end at position 0 two cycles
+later, in the bank of position m-2. The counters showed a buffered retire
+followed by a direct one in each of engines 0 to 2. The deletion flag of
+position m-2 rests on pass 2's deletion, so a lost write changes the
+packet. With mutant 8 on, the run fails on all three wells::
+
+    ERROR [ 6817.045 ns] stream: packet tag 348cbab piece 0 record 9: model 1003020000000458bc2a75961638c211, received 1003020000000458bc2875961638c211
+    ERROR [ 6826.135 ns] stream: packet tag 36e4a4f piece 0 record 5: model 100301000000050330276dac16603b13, received 100301000000050330256dac16603b13
+    ERROR [ 6843.406 ns] stream: packet tag 794f48c piece 0 record 13: model 1003030000000525082627a81035a512, received 1003030000000525082427a81035a512
+    BENCH FAIL
+
+The case's first three wells are unchanged and are sent first, so its
+stimulus up to them is that of the earlier case. The new wells drop no
+segment at the limit of 30, and the case still runs for 8 us of
+simulated time.
+
+4.2 Survivors
+-------------
+
+Mutant 99 makes a merged update read its bank as well. The data of that
+read is never used, so only timing changes. A merged update can wait
+behind a write-back word held for its bank, and fill writes and emitter
+reads find a bank taken more often. Every record, packet and
+counter stays the same. With the mutant on, the frozen cases
+``inserts400``, ``inserts2000``, ``drain``, ``hazards``, ``workload``,
+``limits``, ``core_reset`` and ``resets`` pass, and their figures and
+link stalls equal those of the unmutated design (2,004 cycles per kbase
+for ``inserts400``, 2,021 for ``inserts2000`` and ``workload``, 2,345 for
+``drain`` and 2,096 for ``hazards``). The testbench holds no output to a
+cycle beyond these figures, so no case can fail on this mutant.
+
+Mutant 106 lets ``end_strand`` load in the first cycle of a core reset,
+from a search result that arrives in that cycle. After a reset the band
+reads ``end_strand`` only for a window that starts at a pass end, and
+only once a pass of the new well has ended, which loads it again. A copy
+of the patched RTL that inverts ``end_strand`` in every reset cycle (not
+committed) passes the ten cases of ``eco/tests/cases`` and the frozen
+``core_reset``, ``resets``, ``axi_reset``, ``drain``, ``inserts2000``
+and ``errors`` cases, so no output changes after a reset. Both mutants
+stay as survivors within the bars.
+
+4.3 Result
+----------
+
+The following table gives the mutant check before and after the change
+of ``shared_window``. The simulation time is sign-off's
+``rtl_simulation_s`` for the twelve unmutated runs, which varies with
+the machine's load, against the bench's limit of 40 s.
+
+=========================== ============== ==============
+Figure                      Before         After
+=========================== ============== ==============
+Caught, all modules         29 of 30       30 of 30
+Caught, control logic       18 of 20       18 of 20
+Survivors                   8, 99, 106     99, 106
+Bench runs                  12             12
+Simulation time             26.8 s         24.8 s
+=========================== ============== ==============
+
+Every unmutated run ends with ``BENCH PASS`` (``bench`` 15 of 15 items),
+with ``cycles_per_kbase`` 2,021 and ``equal_ends_cycles_per_kbase``
+2,096. The bench group of ``signoff/ccs_top_eco.toml`` (``--only
+design,bench``) also passes with the new case, 16 of 16 items in 26.7 s
+of simulation.
+
+5. Not run
 ==========
 
-Gate-level runs, line and branch coverage and mutants of the changed
-design were not run with these cases, and neither was the ``drain``,
-``inserts400`` or ``inserts2000`` traffic with a limit set.
+Gate-level runs and line and branch coverage of the changed design were
+not run with these cases, and neither was the mutant check of
+``ccs_top_eco`` or the ``drain``, ``inserts400`` or ``inserts2000``
+traffic with a limit set. The frozen design's sign-off was not run again,
+since its testbench and cases are unchanged.

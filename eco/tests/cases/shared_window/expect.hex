@@ -1,4 +1,4 @@
-00000000000000000000000000000000e4
+0000000000000000000000000000000102
 02a0000000000031080640190016cce025
 0010040002a5e119a0c08c53604029b020
 001004004281a91124d88cad644037d722
@@ -227,3 +227,33 @@
 0010041841f24118ecd4846444464d3223
 00100418820651091aac88568442313d23
 01100418c141b91936c48c996c423f3122
+02a000000000000d0301300500136e4a4f
+0010040001e79088b0b4487fbc263fbf12
+00100400419ab08950a84c56862020a311
+00100400824e089912fc4c7a7426262b11
+00100400c1b9f898dedc4c9c9226475410
+01100301000000050330276dac16603b13
+02a000000000001503023009001348cbab
+0010040001820091932448649c24424813
+0010040046163091511048ec8e242e4912
+0010040080e240992cec48686a264cb911
+00100400c195788938bc486c7a2240be10
+0010040101e59898baf4408550262dcd11
+001004014135e899111c4cd3a220363c11
+00100401821d90990d384c9e5822423413
+00100401c1a31088e0f4485390244e3c10
+011003020000000458bc2a75961638c211
+02a000000000001d0303300d001794f48c
+00100400034e50817cb44c3d7620542711
+00100400428a8090f4e44078b824443910
+00100400827e4890f53c48627020353312
+00100400c2ce108088c8485f5620552412
+0010040102da508948f448868a203f3812
+0010040141251081236848a07624484310
+001004018111988924e844825a2450cc10
+00100401c2f4508932a44cd8522253ad12
+0010040201552890eca04ca2622621b611
+001004024221b0995918446db6204f4513
+00100402817dc09138f044787824284110
+00100402c315f891367c4c7acc2652d610
+011003030000000525082627a81035a512
