@@ -93,17 +93,17 @@ $(1)/$(2).key: $(3) FORCE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
-# $(call eco_level,block,directory,name of the rtl list,lefs,slow libs,fast libs,typical libs)
+# $(call eco_level,block,directory,name of the rtl list,lefs,slow libs,fast libs,typical libs,patch options)
 define eco_level
 $(2)/1_synth.v: $(ECO_BUILD)/rtl.stamp flow/lib/synth.tcl flow/$(1)/setup.tcl | $(2)/start.key
 	@mkdir -p $(2)/logs
 	BLOCK=$(1) STAGE_DIR=$(2) RTL_FILES="$$(strip $$($(3)))" TMPDIR=/tmp \
 	    yosys -c flow/lib/synth.tcl > $(2)/logs/1_synth.log 2>&1 || { tail -30 $(2)/logs/1_synth.log; exit 1; }
 
-$(eval $(call eco_key,$(2),eco_patch,$(2)/1_synth.v $(2)/start.key scripts/eco_patch.py $(4)))
+$(eval $(call eco_key,$(2),eco_patch,$(2)/1_synth.v $(2)/start.key scripts/eco_patch.py mk/eco.mk $(4)))
 $(2)/eco.patch: $(2)/eco_patch.key
 	python3 scripts/eco_patch.py --top $(1) --patched $(2)/1_synth.v --frozen $(FLOW_BUILD)/$(1)/9_final.v \
-	    --lef $$(ECO_KIT_LEFS) $(4) --liberty $$(ECO_KIT_LIBS) --clocks clk aclk --output $$@.tmp > $(2)/eco_patch.txt
+	    --lef $$(ECO_KIT_LEFS) $(4) --liberty $$(ECO_KIT_LIBS) --clocks clk aclk $(8) --output $$@.tmp > $(2)/eco_patch.txt
 	mv $$@.tmp $$@
 
 $(eval $(call eco_key,$(2),1_place,$(2)/eco.patch $(ECO_SCRIPTS) flow/$(1)/setup.tcl flow/$(1)/route_setup.tcl \
@@ -132,8 +132,12 @@ endef
 $(eval $(call eco_start_key,fold_engine))
 $(eval $(call eco_start_key,ccs_top))
 $(eval $(call eco_level,fold_engine,$(ENGINE_ECO),ECO_ENGINE_RTL,,,,))
+# The top's register file takes its read-back as one gate ahead of each
+# read data register (eco_patch.py --rectify); the partition's patch is
+# made without it, and came out the same with and without the option's
+# code in the script.
 $(eval $(call eco_level,ccs_top,$(TOP_ECO),ECO_TOP_RTL,$(ENGINE_ECO)/fold_engine.lef,$(strip \
-    )$(ENGINE_ECO)/fold_engine_ss.lib,$(ENGINE_ECO)/fold_engine_ff.lib,$(ENGINE_ECO)/fold_engine_tt.lib))
+    )$(ENGINE_ECO)/fold_engine_ss.lib,$(ENGINE_ECO)/fold_engine_ff.lib,$(ENGINE_ECO)/fold_engine_tt.lib,--rectify))
 
 # Timing views of the changed partition, one session for each corner as
 # the frozen flow writes them

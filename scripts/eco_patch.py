@@ -289,7 +289,7 @@ def read_functions(paths):
 # Random words on registers, macros and ports by name, the same in both
 # netlists, so that nets with equal words almost surely carry one
 # function. The changed design's equivalence check proves it afterwards.
-def simulate(netlist, direction, functions):
+def simulate(netlist, direction, functions, overrides=None, starts=None):
     driver = {}
     for bit, way in netlist.ports.items():
         if way == "input":
@@ -300,10 +300,12 @@ def simulate(netlist, direction, functions):
                 driver[netlist.resolve(net)] = (name, pin)
 
     def leaf(key):
+        if overrides and key in overrides:
+            return overrides[key]
         return random.Random(key).getrandbits(WIDTH)
 
     values = {}
-    for start in driver:
+    for start in (driver if starts is None else starts):
         stack = [start]
         while stack:
             net = stack[-1]
@@ -352,6 +354,8 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--clocks", nargs="+", default=["clk"])
     parser.add_argument("--output", required=True)
+    parser.add_argument("--rectify", action="store_true",
+                        help="patch a changed register input as its frozen net ORed with one new term")
     arguments = parser.parse_args()
 
     masters = read_lefs(arguments.lef)
@@ -500,9 +504,176 @@ def main():
     def frozen_name(net):
         return frozen_by_value[patched_values[net]]
 
+    # Rectification (--rectify). A register input whose new logic is its
+    # frozen logic ORed with one term of a new leaf L and an unchanged
+    # select S (P = F | S & L) keeps its frozen net F and takes one AO21
+    # ahead of the register, so that the change does not rebuild logic
+    # that synthesis of the patched RTL mapped again. On the top's register
+    # file the read data's upper half was rebuilt from 498 copied gates
+    # without it (run eco-4t), and their placement in the spine left 1,226
+    # router markers.
+    #
+    # The select is a named net of the endpoint's patched cone that reads
+    # no new leaf and at most 16 leaves; the patched RTL names it by a kept
+    # wire where synthesis would merge it. A select such as an address
+    # decode is rarely true in random words (once in 16,384 for the
+    # register file's ENGINE_CFG read), so the form is tested twice: on the
+    # random words, where P must equal F wherever S is false, and on words
+    # in which S's leaves take only values that make S true, from an
+    # exhaustive table of S, where P must equal F | L. The equivalence
+    # check of the ECO's sign-off proves the result.
+    def cone_size(net):
+        seen = set()
+        stack = [net]
+        while stack:
+            current = through_buffers(stack.pop())
+            source = driver.get(current)
+            if source is None or source[0] == "port" or source[0] in seen or reused(current):
+                continue
+            master, pins = patched.instances[source[0]]
+            if kind(master) != "gate":
+                continue
+            seen.add(source[0])
+            stack.extend(patched.resolve(n) for p, n in pins.items() if direction(master, p) != "output")
+        return len(seen)
+
+    rectified = {}
+    if arguments.rectify:
+        def support(net):
+            leaves = {}
+            seen = set()
+            gates = []
+            stack = [net]
+            while stack:
+                current = stack.pop()
+                if current in seen:
+                    continue
+                seen.add(current)
+                source = driver.get(current)
+                if current.startswith("1'b"):
+                    continue
+                if source is None:
+                    return None
+                if source[0] == "port":
+                    leaves[current] = "port " + source[1]
+                elif kind(patched.instances[source[0]][0]) != "gate":
+                    leaves[current] = "pin %s %s" % source
+                else:
+                    master, pins = patched.instances[source[0]]
+                    gates.append(source[0])
+                    stack.extend(patched.resolve(n) for p, n in pins.items() if direction(master, p) != "output")
+            return leaves
+
+        def cone_nets(net):
+            nets = set()
+            stack = [net]
+            while stack:
+                current = stack.pop()
+                if current in nets:
+                    continue
+                nets.add(current)
+                source = driver.get(current)
+                if source is None or source[0] == "port" or kind(patched.instances[source[0]][0]) != "gate":
+                    continue
+                master, pins = patched.instances[source[0]]
+                stack.extend(patched.resolve(n) for p, n in pins.items() if direction(master, p) != "output")
+            return nets
+
+        conditioned = {}
+
+        def condition(select):
+            # Words in which every pattern makes the select true, or None
+            if select in conditioned:
+                return conditioned[select]
+            conditioned[select] = None
+            leaves = support(select)
+            if not leaves or len(leaves) > 16:
+                return None
+            order = sorted(leaves)
+            size = 1 << len(order)
+            table = {}
+            for index, net in enumerate(order):
+                word = 0
+                for pattern in range(size):
+                    if (pattern >> index) & 1:
+                        word |= 1 << pattern
+                table[leaves[net]] = word
+            truth = simulate(patched, direction, functions, table, [select])[0][select] & ((1 << size) - 1)
+            true_patterns = [pattern for pattern in range(size) if (truth >> pattern) & 1]
+            if not true_patterns or len(true_patterns) == size:
+                return None
+            chooser = random.Random("condition " + select)
+            picks = [chooser.choice(true_patterns) for bit in range(WIDTH)]
+            overrides = {}
+            for index, net in enumerate(order):
+                word = 0
+                for bit, pattern in enumerate(picks):
+                    if (pattern >> index) & 1:
+                        word |= 1 << bit
+                overrides[leaves[net]] = word
+            if simulate(patched, direction, functions, overrides, [select])[0][select] != MASK:
+                return None
+            conditioned[select] = overrides
+            return overrides
+
+        def named_select(candidate):
+            source = driver.get(candidate)
+            return (source is not None and source[0] != "port"
+                    and kind(patched.instances[source[0]][0]) == "gate"
+                    and not ANONYMOUS.match(candidate.split(".")[-1]) and not is_tainted(candidate))
+
+        small_leaves = {}
+        for candidate in sorted(patched_values):
+            if candidate in driver and is_tainted(candidate) and cone_size(candidate) <= 1:
+                small_leaves.setdefault(patched_values[candidate], candidate)
+
+        # Named nets that no cell reads: the patched RTL's kept wires
+        meeting = sorted(n for n in driver if named_select(n) and not loads.get(n))
+
+        for name, pin, net in endpoints:
+            if name in new_registers or kind(patched.instances[name][0]) != "register":
+                continue
+            frozen_net = frozen.resolve(frozen.instances.get(name, (None, {}))[1].get(pin, "1'b0"))
+            source = frozen_driver.get(frozen_net)
+            if source is None or source[0] == "port" or frozen_net not in frozen_values:
+                continue
+            frozen_value = frozen_values[frozen_net]
+            patched_value = patched_values[net]
+            nets = cone_nets(net)
+            leaf_nets = {candidate for candidate in nets if is_tainted(candidate) and cone_size(candidate) <= 1}
+            # A new register's output of either sense: synthesis may read
+            # its QN in the cone and keep the true sense elsewhere
+            leaf_nets |= {small_leaves[MASK ^ patched_values[candidate]] for candidate in leaf_nets
+                          if MASK ^ patched_values[candidate] in small_leaves}
+            selects = meeting + sorted(candidate for candidate in nets
+                                               if named_select(candidate) and candidate not in meeting)
+            for select in selects:
+                select_value = patched_values[select]
+                if (patched_value ^ frozen_value) & ~select_value & MASK:
+                    continue
+                overrides = condition(select)
+                if overrides is None:
+                    continue
+                for leaf_net in sorted(leaf_nets):
+                    if patched_value != frozen_value | (select_value & patched_values[leaf_net]):
+                        continue
+                    patched_forced = simulate(patched, direction, functions, overrides, [net, leaf_net])[0]
+                    frozen_forced = simulate(frozen, direction, functions, overrides, [frozen_net])[0]
+                    if patched_forced[net] != frozen_forced[frozen_net] | patched_forced[leaf_net]:
+                        continue
+                    rectified[(name, pin)] = (select, leaf_net, frozen_net)
+                    break
+                if (name, pin) in rectified:
+                    break
+
     # Cones back to registers, macros, ports and reused nets
     copied = set()
-    stack = [net for name, pin, net in endpoints]
+    stack = []
+    for name, pin, net in endpoints:
+        if (name, pin) in rectified:
+            stack.extend(rectified[(name, pin)][:2])
+        else:
+            stack.append(net)
     while stack:
         net = through_buffers(stack.pop())
         source = driver.get(net)
@@ -559,8 +730,21 @@ def main():
                 lines.append("connect {%s} %s clock %s" % (cell, pin, clock_source(net)))
             else:
                 lines.append("connect {%s} %s %s" % (cell, pin, "{" + reference(net).replace(" ", "} {") + "}"))
+    for index, ((name, pin), (select, leaf_net, frozen_net)) in enumerate(sorted(rectified.items())):
+        cell = "%srectify_%d" % (COPY_PREFIX, index)
+        output = "%s_y" % cell
+        new_nets.add(output)
+        lines.append("cell {%s} AO21x1_ASAP7_75t_L" % cell)
+        lines.append("connect {%s} A1 %s" % (cell, "{" + reference(select).replace(" ", "} {") + "}"))
+        lines.append("connect {%s} A2 %s" % (cell, "{" + reference(leaf_net).replace(" ", "} {") + "}"))
+        lines.append("connect {%s} B {net} {%s}" % (cell, frozen_net))
+        lines.append("connect {%s} Y net {%s}" % (cell, output))
     for name, pin, net in endpoints:
         if name in new_registers:
+            continue
+        if (name, pin) in rectified:
+            lines.append("endpoint {%s} %s {net} {%srectify_%d_y}" % (
+                name, pin, COPY_PREFIX, sorted(rectified).index((name, pin))))
             continue
         lines.append("endpoint {%s} %s %s" % (name, pin, "{" + reference(net).replace(" ", "} {") + "}"))
     lines = ["net {%s}" % net for net in sorted(new_nets)] + lines
@@ -572,6 +756,7 @@ def main():
     print("new registers     %d" % len(new_registers))
     print("changed endpoints %d on %d instances" % (sum(1 for e in endpoints if e[0] not in new_registers), len(changed)))
     print("copied gates      %d" % len(copied))
+    print("rectified inputs  %d" % len(rectified))
     print("registers dropped %d" % len(gone))
     for name in sorted(new_registers):
         print("  new      %s" % name)

@@ -37,12 +37,38 @@
      end
    end
  
-@@ -191,7 +199,7 @@
-     case (read_word)
-       ID_WORD:         read_value = ID_VALUE;
-       STATUS_WORD:     read_value = status;
--      ENGINE_CFG_WORD: read_value = {20'b0, cfg_adapter_limit, 2'b0, cfg_adapter_len};
-+      ENGINE_CFG_WORD: read_value = {cfg_distance_limit, 4'b0, cfg_adapter_limit, 2'b0, cfg_adapter_len};
-       ADAPTER0_WORD:   read_value = cfg_adapter[31:0];
-       ADAPTER1_WORD:   read_value = cfg_adapter[63:32];
-       ADAPTER2_WORD:   read_value = cfg_adapter[95:64];
+@@ -203,14 +211,31 @@
+   // samples rst_n low, because the counters clear only after the reset has
+   // passed its two register stages. The registered copy keeps the pin off
+   // the read data path.
+-  always_ff @(posedge aclk) begin
++  //
++  // The distance limit reads back in bits 31:16 of ENGINE_CFG, whose read
++  // value above has those bits at zero. It is ORed in at the registers'
++  // inputs, after the read multiplexer, so that the late change adds one
++  // gate ahead of each of the sixteen registers and leaves the
++  // multiplexer's logic as it was. The select is kept as a wire of its own,
++  // which the netlist patch reads.
++  logic [31:0] read_next;
++  (* keep *) logic distance_limit_read;
++
++  always_comb begin
++    read_next = s_axil_rdata;
+     if (read_take) begin
+       if (!core_rst_n & (counter_selected | (read_word == STATUS_WORD))) begin
+-        s_axil_rdata <= 32'b0;
++        read_next = 32'b0;
+       end else begin
+-        s_axil_rdata <= read_value;
++        read_next = read_value;
+       end
+     end
+   end
+ 
++  assign distance_limit_read = read_take & (read_word == ENGINE_CFG_WORD);
++
++  always_ff @(posedge aclk) begin
++    s_axil_rdata <= {read_next[31:16] | ({16{distance_limit_read}} & cfg_distance_limit), read_next[15:0]};
++  end
++
+ endmodule
