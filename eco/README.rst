@@ -202,6 +202,26 @@ port that the change reads reaches its new loads through the port's
 buffer, or through a new ``BUFx2_ASAP7_75t_L`` at the port where the
 frozen design left the port unread (``cfg_spare`` in the partition).
 
+At the top, the register file's read data bits 31:16 read the limit as
+well. Synthesis of the patched RTL maps the whole read multiplexer of
+those bits again, so that copying their cones rebuilt it (498 gates in
+run eco-4t, whose placement in the spine the router could not clear).
+``eco_patch.py --rectify``, which ``make`` gives the top only, therefore
+tries first to keep a changed register input's frozen net F and to put
+one ``AO21x1_ASAP7_75t_L`` ahead of the register, which ORs a select S
+and a new register's output L into F. The form P = F | (S & L) of the
+patched input P is tested on the random words, where P must equal F
+wherever S is false, and again on words in which S's leaves take only
+values that make S true, drawn from an exhaustive table of S over its
+leaves (at most 16). The second test is needed because the select, a read
+of one register address, is true in only one of the 16,384 random
+patterns. The select is a named net of the patched netlist that reads no
+new register. The register file's diff names it as a kept wire
+(``distance_limit_read``) and ORs the field in after the multiplexer,
+since synthesis otherwise merges the select into the multiplexer. The
+partition's patch is made without the option, and came out byte for byte
+the same from the script with it.
+
 A new register is clocked as in the patched RTL, from the leaf net of its
 clock gate (or of the clock root) whose registers lie nearest to it. The
 new registers are plain ``DFFHQNx1`` flops and are not on a scan chain.
@@ -239,9 +259,12 @@ wires of nets whose pins changed or moved are removed before detailed
 routing (``odb::dbWire_destroy``), and the router runs with the clock
 tree's non-default rules taken off, since a routed database read back
 shows spacing markers at those nets that no pass clears (record eco-3 in
-``runs/``). Where the router stops on a pin without access or leaves
-markers after 16 passes, every signal net is routed again on the kept
-guides, and a step that still leaves markers fails. The
+``runs/``). Where the router stops on a pin without access, that pin's
+net loses its wires too and the round runs again, up to three times,
+since the pin is most often on a net beside the new cells that the change
+did not touch. Where it still stops, or leaves markers after 16 passes,
+every signal net is routed again on the kept guides, and a step that
+still leaves markers fails. The
 partition's timing views are then written one corner to a session by
 ``flow/lib/views.tcl``, and each level's GDS by ``flow/lib/stream.py``.
 ``signoff/fold_engine_eco.toml`` and ``signoff/ccs_top_eco.toml`` judge
@@ -305,4 +328,8 @@ of ``cfg_distance_limit`` and changes 80 endpoints on 20 instances (the
 four partitions' ``cfg_spare`` pins and read data bits 31:16 of the
 register file), with 433 gates copied. Most of them rebuild the read
 multiplexer of those bits, whose logic synthesis mapped differently in
-the patched netlist.
+the patched netlist. On run top-37's final netlist, with the register
+file's diff of section 6.1 and ``--rectify``, the 16 read data inputs
+keep their frozen nets behind one ``AO21x1_ASAP7_75t_L`` each, and 56
+gates are copied (the limit's write enables and data, its inverters and
+the select).

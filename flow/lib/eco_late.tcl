@@ -167,6 +167,8 @@ proc route_round {round report {passes ""}} {
     if {$failed} {
         if {[regexp {does not have access point|No access point for} "$messages $message"]} {
             utl::warn FLW 307 "Routing round $round stopped on a pin without access: $message"
+            set ::access_pin ""
+            regexp {Pin (\S+) does not have access point} "$messages $message" match ::access_pin
             return ""
         }
         error $message
@@ -199,11 +201,64 @@ proc take_off_ndr {} {
     utl::info FLW 309 "Non-default rules taken off $count nets for the ECO's routing."
 }
 
+# Nets named in a router report, the rails left out
+proc marker_nets {report} {
+    set channel [open $report]
+    set text [read $channel]
+    close $channel
+    set nets {}
+    foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
+        if {$name ni {VDD VSS} && $name ni $nets} {
+            lappend nets $name
+        }
+    }
+    return $nets
+}
+
+# A net of the pin at which the router stopped
+proc access_net {pin} {
+    set block [ord::get_db_block]
+    if {![regexp {^(.*)/([^/]+)$} $pin match inst_name term]} {
+        return ""
+    }
+    foreach name [list $inst_name [string map {\\ {}} $inst_name]] {
+        set inst [$block findInst $name]
+        if {$inst ne "NULL" && [$inst findITerm $term] ne "NULL"} {
+            set net [[$inst findITerm $term] getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                return [$net getName]
+            }
+        }
+    }
+    return ""
+}
+
+# Where the first round stops on a pin without access, or leaves markers,
+# the nets at fault lose their wires as well and the round runs again, up
+# to four times, before every net is rerouted. Most are frozen nets beside
+# the new cells that the change did not touch: at the top's register file
+# (runs eco-4t and eco-5) the router stopped at
+# u_regfile.cfg_adapter_len[1]_reg/SE, and then left 53 markers, among them
+# frozen M2 wires over new flops, through 16 passes. A full reroute of the
+# top's spine left over a thousand markers there in eco-4t.
 proc route_touched {nets report} {
     take_off_ndr
     set rerouted [destroy_wires $nets]
     utl::info FLW 301 "Routing round 1: [llength $rerouted] touched nets are routed again."
     set markers [route_round 1 $report 16]
+    for {set attempt 1} {($markers eq "" || $markers > 0) && $attempt <= 4} {incr attempt} {
+        if {$markers eq ""} {
+            set faults [list [access_net $::access_pin]]
+        } else {
+            set faults [marker_nets $report]
+        }
+        set faults [lsearch -all -inline -not -exact $faults ""]
+        if {![llength $faults]} break
+        set rerouted [lsort -unique [concat $rerouted [destroy_wires $faults]]]
+        utl::info FLW 308 "Routing round 1 again: [llength $faults] nets at fault lose their wires too\
+            ([expr {$markers eq "" ? "pin without access $::access_pin" : "$markers markers"}])."
+        set markers [route_round 1 $report 16]
+    }
     if {$markers eq "" || $markers > 0} {
         set all {}
         foreach net [[ord::get_db_block] getNets] {
