@@ -166,9 +166,10 @@ the patched copy, with the frozen design's throughput figures. A copy of
 the frozen design's packets. These cases and the bench copies are not
 committed.
 
-Not run: the test cases of the late change, the sign-off command's
-coverage, mutant, gate-level and equivalence checks on the patched copy,
-and any placement or timing of it. The ``[[allow]]`` for the unread
+Not run at that commit: the test cases of the late change, the sign-off
+command's coverage, mutant, gate-level and equivalence checks on the
+patched copy, and any placement or timing of it. The sign-off runs of the
+changed partition in records eco-4 and eco-5 (``runs/``) ran them later. The ``[[allow]]`` for the unread
 ``cfg_spare`` in the partition's sign-off configuration no longer applies
 to the patched copy.
 
@@ -259,12 +260,14 @@ wires of nets whose pins changed or moved are removed before detailed
 routing (``odb::dbWire_destroy``), and the router runs with the clock
 tree's non-default rules taken off, since a routed database read back
 shows spacing markers at those nets that no pass clears (record eco-3 in
-``runs/``). Where the router stops on a pin without access, that pin's
-net loses its wires too and the round runs again, up to three times,
-since the pin is most often on a net beside the new cells that the change
-did not touch. Where it still stops, or leaves markers after 16 passes,
-every signal net is routed again on the kept guides, and a step that
-still leaves markers fails. The
+``runs/``). Where the router stops on a pin without access, or leaves
+markers after 16 passes, the nets at fault (the pin's net, or every net
+that a marker names) get new global routes, lose their wires, and the
+round runs again, up to four times. Such nets are most often frozen nets
+beside the new cells, such as M2 wires over a new flop's M2 obstruction,
+whose old guides hold them on M2 there (record eco-5). Where the round
+still fails, every signal net is routed again on the kept guides, and a
+step that still leaves markers fails. The
 partition's timing views are then written one corner to a session by
 ``flow/lib/views.tcl``, and each level's GDS by ``flow/lib/stream.py``.
 ``signoff/fold_engine_eco.toml`` and ``signoff/ccs_top_eco.toml`` judge

@@ -57,12 +57,15 @@ $(ECO_BUILD)/rtl.stamp: $(ECO_PATCHES) $(sort $(wildcard rtl/*/*.sv))
 	$(MAKE) --no-print-directory eco-rtl
 	touch $@
 
-# $(call eco_run,block,directory,step,stage,lefs,slow libs,fast libs,typical libs)
-define eco_run
-BLOCK=$(1) STAGE_DIR=$(2) ECO_STEP=$(3) THREADS=$(FLOW_THREADS) TMPDIR=/tmp \
+# $(call eco_session,block,directory,step,stage,lefs,slow libs,fast libs,typical libs,attempt)
+eco_session = BLOCK=$(1) STAGE_DIR=$(2) ECO_STEP=$(3) ECO_ATTEMPT=$(9) THREADS=$(FLOW_THREADS) TMPDIR=/tmp \
     ECO_START=$(FLOW_BUILD)/$(1)/9_final.odb ECO_START_SPEF=$(FLOW_BUILD)/$(1)/9_final.spef ECO_PATCH=$(2)/eco.patch \
     ECO_STAGE=$(4) EXTRA_LEFS="$(5)" EXTRA_LIBS_SS="$(6)" EXTRA_LIBS_FF="$(7)" EXTRA_LIBS_TT="$(8)" \
-    openroad -exit -no_init -no_splash flow/lib/eco_late.tcl > $(2)/logs/eco_$(3)$(4).log 2>&1 \
+    openroad -exit -no_init -no_splash flow/lib/eco_late.tcl
+
+# $(call eco_run,block,directory,step,stage,lefs,slow libs,fast libs,typical libs)
+define eco_run
+$(call eco_session,$(1),$(2),$(3),$(4),$(5),$(6),$(7),$(8),1) > $(2)/logs/eco_$(3)$(4).log 2>&1 \
     || { tail -30 $(2)/logs/eco_$(3)$(4).log; exit 1; }
 endef
 
@@ -111,9 +114,18 @@ $(eval $(call eco_key,$(2),1_place,$(2)/eco.patch $(ECO_SCRIPTS) flow/$(1)/setup
 $(2)/1_place.odb: $(2)/1_place.key
 	$$(call eco_run,$(1),$(2),patch,,$(4),$(5),$(6),$(7))
 
+# The route step runs again in a new session while its round leaves
+# faults (FLW-0306), at most four times, the nets at fault so far in
+# 1_patch.faults.
 $(eval $(call eco_key,$(2),1_patch,$(2)/1_place.odb $(ECO_SCRIPTS)))
 $(2)/1_patch.odb: $(2)/1_patch.key
-	$$(call eco_run,$(1),$(2),route,,$(4),$(5),$(6),$(7))
+	rm -f $(2)/1_patch.faults
+	@for attempt in 1 2 3 4; do \
+	    echo "route step, attempt $$$$attempt"; \
+	    if $$(call eco_session,$(1),$(2),route,,$(4),$(5),$(6),$(7),$$$$attempt) \
+	        > $(2)/logs/eco_route$$$$attempt.log 2>&1; then exit 0; fi; \
+	    grep -q "FLW-0306" $(2)/logs/eco_route$$$$attempt.log || { tail -30 $(2)/logs/eco_route$$$$attempt.log; exit 1; }; \
+	done; exit 1
 
 $(eval $(call eco_key,$(2),1_patch_spef,$(2)/1_patch.odb $(ECO_SCRIPTS)))
 $(2)/1_patch.spef: $(2)/1_patch_spef.key

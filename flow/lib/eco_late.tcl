@@ -233,48 +233,74 @@ proc access_net {pin} {
     return ""
 }
 
+# New global routes for nets at fault. The global router's incremental
+# mode routes again the nets whose pins change, so one pin of each is
+# disconnected and connected again between its start and its end.
+proc reguide {names} {
+    global route_adjustments
+    set block [ord::get_db_block]
+    foreach {layers adjustment} $route_adjustments {
+        set_global_routing_layer_adjustment $layers $adjustment
+    }
+    global_route -start_incremental
+    foreach name $names {
+        set net [$block findNet $name]
+        if {$net eq "NULL" || [$net isSpecial] || ![llength [$net getITerms]]} continue
+        set iterm [lindex [$net getITerms] 0]
+        $iterm disconnect
+        $iterm connect $net
+    }
+    global_route -end_incremental
+}
+
 # Where the first round stops on a pin without access, or leaves markers,
-# the nets at fault lose their wires as well and the round runs again, up
-# to four times, before every net is rerouted. Most are frozen nets beside
-# the new cells that the change did not touch: at the top's register file
-# (runs eco-4t and eco-5) the router stopped at
-# u_regfile.cfg_adapter_len[1]_reg/SE, and then left 53 markers, among them
-# frozen M2 wires over new flops, through 16 passes. A full reroute of the
-# top's spine left over a thousand markers there in eco-4t.
-proc route_touched {nets report} {
+# the route step ends and runs again in a new session (up to four times,
+# ECO_ATTEMPT), in which the nets at fault so far get new global routes
+# and lose their wires before the round. Such nets are most often frozen
+# nets beside the new cells. At the top's register file (run eco-5) the
+# router stopped at u_regfile.cfg_adapter_len[1]_reg/SE, and then left 41
+# markers through four rounds in one session, with or without new guides
+# for the nets at fault: frozen M2 wires over new flops' M2 obstructions,
+# and cut spacing on the new limit nets. A fresh session that gave those 22
+# nets new guides first routed clean in three passes. The repair step,
+# and the last attempt, reroute every signal net on the kept guides
+# instead, which on the top's spine left over a thousand markers in
+# eco-4t.
+proc route_touched {nets report {faults {}} {last 1}} {
     take_off_ndr
-    set rerouted [destroy_wires $nets]
-    utl::info FLW 301 "Routing round 1: [llength $rerouted] touched nets are routed again."
+    if {[llength $faults]} {
+        reguide $faults
+    }
+    set rerouted [destroy_wires [lsort -unique [concat $nets $faults]]]
+    utl::info FLW 301 "Routing round 1: [llength $rerouted] nets are routed again, [llength $faults] of them at fault\
+        in an earlier session."
     set markers [route_round 1 $report 16]
-    for {set attempt 1} {($markers eq "" || $markers > 0) && $attempt <= 4} {incr attempt} {
-        if {$markers eq ""} {
-            set faults [list [access_net $::access_pin]]
-        } else {
-            set faults [marker_nets $report]
-        }
-        set faults [lsearch -all -inline -not -exact $faults ""]
-        if {![llength $faults]} break
-        set rerouted [lsort -unique [concat $rerouted [destroy_wires $faults]]]
-        utl::info FLW 308 "Routing round 1 again: [llength $faults] nets at fault lose their wires too\
-            ([expr {$markers eq "" ? "pin without access $::access_pin" : "$markers markers"}])."
-        set markers [route_round 1 $report 16]
+    if {$markers ne "" && $markers == 0} {
+        return [list $markers [lsort -unique $rerouted] {}]
     }
-    if {$markers eq "" || $markers > 0} {
-        set all {}
-        foreach net [[ord::get_db_block] getNets] {
-            if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-                lappend all [$net getName]
-            }
-        }
-        set rerouted [lsort -unique [concat $rerouted [destroy_wires $all]]]
-        utl::info FLW 302 "Routing round 2: round 1 left [expr {$markers eq "" ? "a pin without access" : "$markers markers"}];\
-            every signal net ([llength $rerouted]) is routed again on the kept guides."
-        set markers [route_round 2 $report 64]
-        if {$markers eq ""} {
-            utl::error FLW 304 "Detailed routing stopped on a pin without access in both rounds."
+    if {$markers eq ""} {
+        set found [list [access_net $::access_pin]]
+    } else {
+        set found [marker_nets $report]
+    }
+    set found [lsearch -all -inline -not -exact $found ""]
+    if {!$last && [llength $found]} {
+        return [list $markers [lsort -unique $rerouted] $found]
+    }
+    set all {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+            lappend all [$net getName]
         }
     }
-    return [list $markers [lsort -unique $rerouted]]
+    set rerouted [lsort -unique [concat $rerouted [destroy_wires $all]]]
+    utl::info FLW 302 "Routing round 2: round 1 left [expr {$markers eq "" ? "a pin without access" : "$markers markers"}];\
+        every signal net ([llength $rerouted]) is routed again on the kept guides."
+    set markers [route_round 2 $report 64]
+    if {$markers eq ""} {
+        utl::error FLW 304 "Detailed routing stopped on a pin without access in both rounds."
+    }
+    return [list $markers [lsort -unique $rerouted] {}]
 }
 
 # A step that leaves router markers is not done: its database is kept
@@ -291,14 +317,20 @@ proc check_markers {markers stage} {
 # every net that the change did not touch, is dont_touch meanwhile, so that
 # repair neither resizes nor moves frozen cells nor takes up the frozen
 # design's own misses.
+#
+# A hardened partition stays free. The resizer can neither move nor
+# resize it, and a new net into its pins must be buffered there: at the
+# top, held partitions left the 16 limit nets into the four engines'
+# cfg_spare pins unrepaired, each driven by one INVx1 (run eco-5).
 proc hold_frozen {start_cells open_nets} {
+    global synth_blackboxes
     set open {}
     foreach name $open_nets {
         dict set open $name 1
     }
     set held {}
     foreach inst [[ord::get_db_block] getInsts] {
-        if {[dict exists $start_cells [$inst getName]]} {
+        if {[dict exists $start_cells [$inst getName]] && [[$inst getMaster] getName] ni $synth_blackboxes} {
             $inst setDoNotTouch 1
             lappend held $inst
         }
@@ -752,7 +784,18 @@ if {$step eq "patch"} {
 if {$step eq "route"} {
     read_db $stage_dir/1_place.odb
     set_routing_layers -signal $signal_layers -clock $clock_layers
-    lassign [route_touched [read_names $stage_dir/1_place.nets] $stage_dir/1_patch.drc] markers rerouted
+    set faults_file $stage_dir/1_patch.faults
+    set faults [expr {[file exists $faults_file] ? [read_names $faults_file] : {}}]
+    set last [expr {$::env(ECO_ATTEMPT) >= 4}]
+    lassign [route_touched [read_names $stage_dir/1_place.nets] $stage_dir/1_patch.drc $faults $last] \
+        markers rerouted found
+    if {[llength $found]} {
+        set faults [lsort -unique [concat $faults $found]]
+        write_names $faults_file $faults
+        utl::error FLW 306 "Routing round 1 of attempt $::env(ECO_ATTEMPT) left\
+            [expr {$markers eq "" ? "a pin without access" : "$markers markers"}]; the step runs again with\
+            [llength $faults] nets at fault."
+    }
     write_names $stage_dir/1_patch.nets $rerouted
     write_figures $stage_dir/1_patch.figures [dict merge [read_figures $stage_dir/1_place.figures] \
         [list patch_drc $markers]]

@@ -182,10 +182,15 @@ Open (each in `signoff/pending` or listed here):
   (`ccs_top_eco:frozen`, `ccs_top_eco:equiv` in `signoff/pending`), the
   flat timing of the ECO databases and the late change's hand-off views
   have not been made. `make views VIEWS_FROM=eco` has not run.
-- Three mutants survive in the ECO partition's sign-off (29 of 30, 18 of
-  20 in control logic, both above their bars), all in frozen logic of the
-  accumulator and the band's minimum search; the better tests that each
-  needs are not written (record eco-4).
+- Two mutants survive in the ECO partition's sign-off (30 of 30, 18 of
+  20 in control logic, both above their bars; record eco-5):
+  `fold_accumulator.sv:274` (`!merge` stuck at 1, a bank read whose data
+  is never used, so only timing changes) and `fold_band.sv:825` (the
+  band's minimum search without its reset, a register that is loaded
+  again before any output reads it). No test on the testbench was found
+  that catches either. The third survivor of eco-4, the accumulator's
+  write-back buffer (`fold_accumulator.sv:302`), is caught by the three
+  capped wells added to the `shared_window` case.
 - The 58 registers that the late change adds to each partition (and the
   16 of the register file) are plain flops on no scan chain.
 - The ECO's router runs with the clock tree's non-default rules taken
