@@ -67,6 +67,8 @@ eco-2   fold_engine acf3b01 ECO repair   +3.5     0.0       -21.0    0         3
 eco-3   fold_engine acf3b01 ECO final    +3.7     0.0       +5.5     0         0       29,860      60,855
 eco-4   fold_engine acf3b01 ECO final    +4.0     0.0       +4.9     0         0       29,860      60,905
 eco-4t  ccs_top     acf3b01 ECO route    n/a      n/a       n/a      0         1,226   160,439     n/a
+eco-5   ccs_top     acf3b01 ECO final    -120.7   -0.9      +6.3     0         0       160,439     n/a
+eco-6   ccs_top     acf3b01 ECO final    +9.9     0.0       +5.8     0         0       160,439     n/a
 ======= =========== ======= ============ ======== ========= ======== ========= ======= =========== ========
 
 Runs fe-4 and top-5 were made twice and gave the same figures, since the
@@ -141,6 +143,8 @@ top-33.rst         Tops top-33 to top-37: repeaters on load pins, top-37 OPEN on
 eco-2.rst          Late change on fe-31: patch routed, repair step left router markers
 eco-3.rst          Late change on fe-31: routed clean without clock NDRs, sign-off FAIL (3 causes)
 eco-4.rst          Late change: partition SIGNOFF PASS (eco-4), top's route left 1,226 markers (eco-4t)
+eco-5.rst          Top's late change as 16 AO21: routing in new sessions, setup -120.7 ps
+eco-6.rst          Top's late change with new cells off partition pins, with sign-off
 ================== ==================================================================
 
 3. Pictures

@@ -24,7 +24,16 @@ gds   = "build/ccs_top/eco/9_final.gds"
 [frozen]
 start  = "build/ccs_top/9_final.odb"
 keep   = ["pins", "pin_order", "outline", "placement"]
-except = []
+except = ["u_eng0_9", "u_eng0_10", "u_eng0_11", "u_eng0_12", "u_eng0_13", "u_eng0_14", "u_eng0_15",
+          "u_eng0_16", "u_eng0_17", "u_eng0_18", "u_eng0_19", "u_eng0_20", "u_eng0_21", "u_eng0_22",
+          "u_eng0_23", "u_eng0_24", "u_eng1_25", "u_eng1_26", "u_eng1_27", "u_eng1_28", "u_eng1_29",
+          "u_eng1_30", "u_eng1_31", "u_eng1_32", "u_eng1_33", "u_eng1_34", "u_eng1_35", "u_eng1_36",
+          "u_eng1_37", "u_eng1_38", "u_eng1_39", "u_eng1_40", "u_eng2_41", "u_eng2_42", "u_eng2_43",
+          "u_eng2_44", "u_eng2_45", "u_eng2_46", "u_eng2_47", "u_eng2_48", "u_eng2_49", "u_eng2_50",
+          "u_eng2_51", "u_eng2_52", "u_eng2_53", "u_eng2_54", "u_eng2_55", "u_eng2_56", "u_eng3_57",
+          "u_eng3_58", "u_eng3_59", "u_eng3_60", "u_eng3_61", "u_eng3_62", "u_eng3_63", "u_eng3_64",
+          "u_eng3_65", "u_eng3_66", "u_eng3_67", "u_eng3_68", "u_eng3_69", "u_eng3_70", "u_eng3_71",
+          "u_eng3_72"]
 reason = "the tie cells of the four partitions' cfg_spare pins, which the late change drives from the register file's new limit registers, removed by the ECO round"
 
 # ============================================================================

@@ -624,6 +624,10 @@ if {$step eq "patch"} {
 
     # Each new cell starts at the mean of the placed cells and ports it
     # connects to, and then at the mean of its neighbours, new ones too.
+    # A hardened partition's pins are left out. The top's limit nets reach
+    # the pins of all four partitions, which drew the read data's AO21
+    # cells 70 um from their registers, to -189.1 ps after routing (run
+    # eco-5); repair buffers those nets instead.
     set core [$block getCoreArea]
     set places {}
     foreach inst $added {
@@ -640,7 +644,7 @@ if {$step eq "patch"} {
                 if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} continue
                 foreach other [$net getITerms] {
                     set neighbour [$other getInst]
-                    if {$neighbour eq $inst} continue
+                    if {$neighbour eq $inst || [[$neighbour getMaster] getName] in $synth_blackboxes} continue
                     set name [$neighbour getName]
                     if {[dict exists $places $name]} {
                         if {$round == 0} continue

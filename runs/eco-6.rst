@@ -1,0 +1,80 @@
+.. ==========================================================================
+.. eco-6.rst: top's late change, new cells away from partition pins
+.. ==========================================================================
+
+==============================================================
+Run eco-6: late change on the top of run top-37, full round
+==============================================================
+
+Run eco-6 ran ``make eco-late-ccs_top`` at eight threads from a clean ECO
+folder on run top-37's final database and eco-4's partition views, with
+the flow of record eco-5 and one change: the placement of new cells
+leaves the hardened partitions' pins out of the neighbours' mean. The
+round took 18 minutes. The
+patch is eco-5's (16 registers, 56 copied gates, 16 ``AO21`` at the read
+data registers, 64 tie cells removed).
+
+1. Steps
+========
+
+=========== ======== ==========================================================
+Step        Minutes  Result
+=========== ======== ==========================================================
+synthesis   1        patched RTL by the flow's own script
+patch       2        88 cells added, 64 removed, legalized at most 5.2 um
+                     from their target (32.5 um in eco-5), slew and load
+                     repair on global routes
+route       14       one session: 186 nets, 849, 34, 15, 1, 1, 0 markers
+extract     1        setup +9.9 ps, hold +5.8 ps
+repair      1        no setup endpoint, no hold buffer; router 0 markers
+final, GDS  2        fill, netlist, DEF, SPEF, figures, stream
+=========== ======== ==========================================================
+
+2. Figures
+==========
+
+The following table gives ``build/ccs_top/eco/eco.figures``, from the
+flow's own timing with both corners in one session.
+
+=============================== =============== ==========================================
+Figure                          Value           Note
+=============================== =============== ==========================================
+``cells_added``                 137             88 by the patch, the rest repair buffers
+``cells_removed``               64              tie cells of the partitions' ``cfg_spare``
+                                                pins
+``cells_moved``                 0
+``cells_resized``               0
+``nets_rerouted``               186
+Router markers                  0
+Setup, hold before              +10.0 / +5.8 ps top-37's final database
+Setup, hold after               +9.9 / +5.8 ps  whole top
+Setup, hold of the change       +13.4 / +27.1 ps new registers and changed endpoints
+=============================== =============== ==========================================
+
+Against eco-5 (-120.7 ps at the same read data registers), the 16
+``AO21`` cells now stand beside their registers. The 16 new registers are
+plain ``DFFHQNx1`` flops on no scan chain.
+
+3. Sign-off
+===========
+
+``signoff run signoff/ccs_top_eco.toml --record -j 8`` in the run's
+folder, with eco-5's partition sign-off report beside it. A first run
+failed only on the two open rows of the top's change, which nothing
+failed under any more (``equiv`` and ``frozen`` passed), and was stopped;
+the rows were removed and the run was started again::
+
+    PASS  equiv        6 of 6 items passed
+    PASS  frozen       6 of 6 items passed
+            note: placement: frozen.except allows 64 changes
+    PASS  slack, electrical, corners, gatesim, lvs, macros, routing
+    FAIL  ir           0 of 2 items passed, 656 s
+            fail drop/VSS: 2.8086 % (at most 2), 19.7 mV at u_eng0 (89.64, 302.913)
+            fail drop/VDD: 2.8769 % (at most 2), 20.1 mV at u_eng0 (89.64, 303.297)
+
+The drop is the frozen top's (top-37: 2.81% and 2.88%, at the same
+place), so the item is open as a tool row (``ccs_top_eco:ir:drop/*``),
+for the cause given under ``ccs_top:ir:drop/*``. The ``[frozen]``
+except list was written by ``scripts/frozen_except.py`` from the round's
+``eco_removed.txt``. DRC, mutants and levels had not finished when this
+record was written.

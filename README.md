@@ -52,13 +52,17 @@ named, and the records in `runs/` give the rest.
 
 The late change of specification section 8 (the edit-distance limit) is
 built as an ECO on the frozen final databases (`make eco`). On the
-partition it signs off: run eco-4 (flow of commit `08573ae`) adds 290
-cells to fe-31's final database, removes 11, moves none and routes 381
-nets, and `SIGNOFF PASS fold_engine_eco` with 28 checks, pins, pin order,
-outline and placement held to fe-31's. The top's change has not routed
-(run eco-4t: 1,226 router markers left), so the top's late change, its
-sign-off, the hand-off views of the late change and release 1.0 do not
-exist yet.
+partition it signs off: run eco-4 (flow of commit `08573ae`, made again
+byte for byte by the flow of this commit) adds 290 cells to fe-31's final
+database, removes 11, moves none and routes 381 nets, and
+`SIGNOFF PASS fold_engine_eco` with 28 checks, pins, pin order, outline
+and placement held to fe-31's; with the stronger ECO bench it passes
+again (record eco-5). On the top, run eco-6 adds 137 cells to top-37's
+final database (the 16 limit registers, one `AO21` ahead of each upper
+read data register, and repair buffers), removes the 64 tie cells of the
+partitions' `cfg_spare` pins, moves none and routes 186 nets with no
+router marker, at +9.9 ps setup and +5.8 ps hold (record eco-6). Its sign-off passes equivalence with the patched RTL, pins, pin order, outline and placement against top-37, timing and the gate-level runs, and fails the drop check at the frozen top's own 2.81% and 2.88%, open as the same tool item. The
+hand-off views of the late change and release 1.0 do not exist yet.
 
 The inputs' hold budgets of the partition come from the flat timing at FF
 of runs fe-28 and top-28 (*floorplan and clocking*, section 5.1), and the
@@ -94,7 +98,7 @@ measured figures.
 | Power, block at TT              | -                              | 287.7 mW (four partitions at 64.2 mW each)       | top-37 sign-off           | 5198163 |
 | DRC, LVS, equivalence, top      | clean                          | pass: no judged DRC marker on 336 of 1,680 windows, LVS and equivalence pass, router 0 violations | top-37 sign-off           | 5198163 |
 | Late change, partition          | sign-off at the frozen limits  | SIGNOFF PASS fold_engine_eco, 28 checks: setup +4.0 ps, hold +4.9 ps, 290 cells added, 11 removed, 0 moved, 381 nets rerouted, frozen pins, pin order, outline and placement | eco-4 sign-off | 08573ae |
-| Late change, top                | sign-off at the frozen limits  | not built: the route step left 1,226 markers | eco-4t | 08573ae |
+| Late change, top                | sign-off at the frozen limits  | router 0, setup +9.9 ps, hold +5.8 ps (flow), 137 cells added, 64 removed, 0 moved, 186 nets rerouted; sign-off passes all but the drop (tool item, as top-37); DRC and mutants not finished at this commit | eco-6 sign-off | this |
 | Outline                         | 174.96 um partition, 415.26 x 394.74 um die | as locked                           | fe-31, top-37             | 5198163 |
 | SRAMs                           | 34                             | 34                                               | fe-31, top-37             | 5198163 |
 | Trace bus latency               | exactly two cycles             | 257 of 257 bits at two cycles, scan ports left out | own check on top-24     | 8db736b |
@@ -172,16 +176,10 @@ Open (each in `signoff/pending` or listed here):
   well; it has not been run in full, so release 1.0 is not made. Its
   recipe calls make for its steps, so `make -n signoff` runs the
   sign-off commands rather than only listing them.
-- The top's late change (run eco-4t, on the views of eco-3's partition,
-  whose LEF equals eco-4's): the patch step rebuilds the register file's
-  read path (514 cells added, 471 removed); the route step stopped on a
-  pin without access (`u_regfile.cfg_adapter_len[1]_reg/SE`) in the round
-  of the touched nets, and its full reroute ended with 1,226 markers,
-  1,190 of them in one 40 um square of the spine where the new read path
-  was placed. The top's ECO database, its sign-off
-  (`ccs_top_eco:frozen`, `ccs_top_eco:equiv` in `signoff/pending`), the
-  flat timing of the ECO databases and the late change's hand-off views
-  have not been made. `make views VIEWS_FROM=eco` has not run.
+- The flat timing of the ECO databases (`make flat-timing-eco`), the
+  late change's hand-off views (`make views VIEWS_FROM=eco`) and the
+  partition's ECO round under this commit's flow as one `make signoff`
+  have not run.
 - Two mutants survive in the ECO partition's sign-off (30 of 30, 18 of
   20 in control logic, both above their bars; record eco-5):
   `fold_accumulator.sv:274` (`!merge` stuck at 1, a bank read whose data
