@@ -62,19 +62,35 @@ plain ``DFFHQNx1`` flops on no scan chain.
 folder, with eco-5's partition sign-off report beside it. A first run
 failed only on the two open rows of the top's change, which nothing
 failed under any more (``equiv`` and ``frozen`` passed), and was stopped;
-the rows were removed and the run was started again::
+the rows were removed and the run was started again. It passed 28
+checks and failed one::
 
     PASS  equiv        6 of 6 items passed
     PASS  frozen       6 of 6 items passed
             note: placement: frozen.except allows 64 changes
-    PASS  slack, electrical, corners, gatesim, lvs, macros, routing
+    PASS  slack        36 of 36 items passed, 327 s
+    PASS  gatesim, electrical, corners, lvs, macros, routing, levels
     FAIL  ir           0 of 2 items passed, 656 s
             fail drop/VSS: 2.8086 % (at most 2), 19.7 mV at u_eng0 (89.64, 302.913)
             fail drop/VDD: 2.8769 % (at most 2), 20.1 mV at u_eng0 (89.64, 303.297)
+    PASS  drc          3 of 3 items passed, 1700 s
+            note: the deck ran on 336 of the die's 1680 windows; --seed draws others
+    PASS  mutants      2 of 2 items passed, 1198 s
+    SIGNOFF FAIL ccs_top_eco (not signed off): 28 passed; failed: ir; not applicable: lock, antenna, rebuilt, faults, record
 
-The drop is the frozen top's (top-37: 2.81% and 2.88%, at the same
-place), so the item is open as a tool row (``ccs_top_eco:ir:drop/*``),
-for the cause given under ``ccs_top:ir:drop/*``. The ``[frozen]``
-except list was written by ``scripts/frozen_except.py`` from the round's
-``eco_removed.txt``. DRC, mutants and levels had not finished when this
-record was written.
+Setup +9.5 ps and hold +5.5 ps by sign-off, 287.2 mW at TT. The drop is
+the frozen top's (top-37: 2.81% and 2.88%, at the same place), so it is
+open as a tool row (``ccs_top_eco:ir:drop/*``), for the cause given
+under ``ccs_top:ir:drop/*``. That row was added while the run went on,
+after the command had read the open rows, so its verdict is FAIL and not
+OPEN. The ``[frozen]`` except list was written by
+``scripts/frozen_except.py`` from the round's ``eco_removed.txt``, and
+``record`` wrote the level's first rows to ``runs/signoff.csv``.
+
+Three mutants drawn at this level survive, all in the partition's frozen
+logic, and have no better test yet: ``fold_band.sv:915``
+(``result_kind[0]`` inverted in ``result_kind == EVAL_END``),
+``fold_adapter_matcher.sv:319`` (the matcher's reset stuck off) and
+``fold_pass_buffer.sv:109`` (``read_user[0]`` stuck at 0). The bars
+pass. The 29 set aside by rule change only a RAM's idle pins, unused
+reads, the order of words or scan mode.
