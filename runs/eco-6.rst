@@ -94,3 +94,27 @@ logic, and have no better test yet: ``fold_band.sv:915``
 ``fold_pass_buffer.sv:109`` (``read_user[0]`` stuck at 0). The bars
 pass. The 29 set aside by rule change only a RAM's idle pins, unused
 reads, the order of words or scan mode.
+
+4. Flat timing
+==============
+
+``make flat-timing`` on eco-4's partition and eco-6's top (the
+variables of ``make flat-timing-eco``, with the ECO databases taken as
+made) at SS::
+
+    Setup at ss (ps)                  top alone    partition         flat
+    worst slack                            10.0          3.2         -1.0
+    total negative slack                    0.0          0.0         -1.2
+    worst into partitions                  61.0            -         -1.0
+    Worst path: u_dispatcher.beat_data[59]_reg/QN -> u_eng1/u_front.u_beat_queue.stage_data[59]_reg/D
+    FLAT TIMING FAIL: worst slack -1.0 ps at ss
+
+It misses on the frozen design's own path (``flat_timing_ss``, -1.8 ps
+on fe-31 and top-37), which the change does not touch, and stays open as
+``flat_timing_eco_ss``. ``make flat-timing-ff`` with the same
+variables passes::
+
+    Hold at ff (ps)                   top alone    partition         flat
+    worst slack                             5.8          4.9          4.9
+    Partition hold budgets: 9 input groups measured, 0 earlier than the SDC's
+    FLAT TIMING PASS at ff

@@ -176,10 +176,14 @@ Open (each in `signoff/pending` or listed here):
   well; it has not been run in full, so release 1.0 is not made. Its
   recipe calls make for its steps, so `make -n signoff` runs the
   sign-off commands rather than only listing them.
-- The flat timing of the ECO databases (`make flat-timing-eco`), the
-  late change's hand-off views (`make views VIEWS_FROM=eco`) and the
-  partition's ECO round under this commit's flow as one `make signoff`
-  have not run.
+- Flat timing of the late change's databases (eco-4 and eco-6) misses
+  at SS by 1.0 ps on the frozen design's own path
+  (`u_dispatcher.beat_data[59]_reg` into `u_eng1`, record eco-6,
+  `flat_timing_eco_ss` in `signoff/pending`); at FF it passes at +4.9
+  ps. The late change's
+  hand-off views (`make views VIEWS_FROM=eco`) and one `make signoff`
+  over every level with this commit's flow have not run, so release 1.0
+  is not made.
 - Three mutants drawn in the top's late-change sign-off survive, all in
   the partition's frozen logic (`fold_band.sv:915`,
   `fold_adapter_matcher.sv:319`, `fold_pass_buffer.sv:109`; record
