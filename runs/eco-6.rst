@@ -83,7 +83,13 @@ the frozen top's (top-37: 2.81% and 2.88%, at the same place), so it is
 open as a tool row (``ccs_top_eco:ir:drop/*``), for the cause given
 under ``ccs_top:ir:drop/*``. That row was added while the run went on,
 after the command had read the open rows, so its verdict is FAIL and not
-OPEN. The ``[frozen]`` except list was written by
+OPEN. A third run (``signoff run signoff/ccs_top_eco.toml -j 8``, without
+``--record``) with the row in place gave the same items and figures, and
+``record`` compared them with the committed rows::
+
+    SIGNOFF OPEN ccs_top_eco (not signed off): 29 passed; open: ir; not applicable: lock, antenna, rebuilt, faults
+
+The ``[frozen]`` except list was written by
 ``scripts/frozen_except.py`` from the round's ``eco_removed.txt``, and
 ``record`` wrote the level's first rows to ``runs/signoff.csv``.
 
