@@ -51,6 +51,9 @@ Setup, hold after               +9.9 / +5.8 ps  whole top
 Setup, hold of the change       +13.4 / +27.1 ps new registers and changed endpoints
 =============================== =============== ==========================================
 
+``ccs_top_eco-6.png`` shows the round's GDS (M1 to M7, drawn by
+``scripts/layout_picture.py``).
+
 Against eco-5 (-120.7 ps at the same read data registers), the 16
 ``AO21`` cells now stand beside their registers. The 16 new registers are
 plain ``DFFHQNx1`` flops on no scan chain.
