@@ -334,16 +334,15 @@ reads the databases of its round under ``build/LEVEL/eco/`` and writes
 ``build/views_eco/LEVEL/``. Its LEF and pin order must equal those of the
 frozen design.
 
-``make views`` was run on copies of the final databases of runs fe-24 and
-top-24; every view was written, and the partition's LEF and models were
-equal, byte for byte, to those that run fe-24 wrote for the top. It has
-not been run on the databases of record (fe-31, top-37), so no view set
-is handed over yet. The pin tables of both levels were written by ``make
-pin-order`` from the final databases of runs fe-31 and top-37. The late
-change's partition (run eco-4) has its final database, LEF and timing
-models from its own round, and its LEF equals the frozen one byte for
-byte; the top's late change has no final database (its routing left
-markers), so ``VIEWS_FROM=eco`` has not been run.
+Release 1.0 ran ``make views`` and ``make views VIEWS_FROM=eco`` on the
+final databases of runs fe-31 and top-37 and of the late change's runs
+eco-4 and eco-6. Every view was written. The partition's LEF and models
+equal, byte for byte, those that its flow wrote for the top, and the late
+change's LEF abstracts of both levels equal the frozen ones, so the late
+change is handed over with the frozen abstracts and pin order and new
+GDS, netlists, Liberty models and SPEF. The pin tables of both levels
+were written by ``make pin-order`` from the final databases of runs fe-31
+and top-37.
 
 9. Scan
 =======
@@ -423,3 +422,9 @@ are not covered by scan test. They hang on the partition's clock tree in
 all four instances. The change also alters the
 top's register file, so the GDS, netlists, Liberty models and SPEF of both
 levels are handed over again.
+
+In the register file the limit is ORed into the upper half of
+``ENGINE_CFG``'s read data behind the frozen read multiplexer, which reads
+zero there. The top's ECO therefore keeps the frozen read path and adds
+one ``AO21`` ahead of each of the 16 upper read data registers (run
+eco-6).

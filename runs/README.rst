@@ -98,6 +98,11 @@ since commit 248b6d6. Later runs read an exported commit. Cell counts
 leave out taps and end caps, and the top's count leaves out its four
 partitions. The top's core holds the partitions and SRAMs.
 
+Release 1.0's ``make signoff`` (record release-1.0) ran on the databases
+of fe-31, top-37, eco-4 and eco-6 and built none of them again, so it has
+no row of its own. ``excerpts/signoff.txt`` and ``excerpts/flat_timing.txt``
+hold its verdicts and flat timing summaries.
+
 2. Records
 ==========
 
@@ -145,6 +150,7 @@ eco-3.rst          Late change on fe-31: routed clean without clock NDRs, sign-o
 eco-4.rst          Late change: partition SIGNOFF PASS (eco-4), top's route left 1,226 markers (eco-4t)
 eco-5.rst          Top's late change as 16 AO21: routing in new sessions, setup -120.7 ps
 eco-6.rst          Top's late change with new cells off partition pins, with sign-off
+release-1.0.rst    make signoff of release 1.0 on fe-31, top-37, eco-4 and eco-6
 ================== ==================================================================
 
 3. Pictures

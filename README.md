@@ -11,6 +11,63 @@ packer sends the consensus records east as 256-bit AXI4-Stream beats, and
 the chip's 257-wire sensor-trace bus crosses the block through two register
 stations. The block is built in ASAP7 at 1.1 GHz, with 34 SRAMs.
 
+## Release 1.0
+
+Release 1.0 is the commit whose message reads "Release 1.0". Its design,
+scripts, tests and sign-off files are those of commit `6b69223`, on which
+one `make signoff` ran at eight threads on 2026-12-25 (123 minutes), and
+every figure below comes from that run unless its row names another. The
+release commit adds only documents, records and `signoff/pending`.
+
+The run did not start from an empty build folder. It found the stages of
+both levels and of the late change built by `make` in earlier runs (fe-31,
+top-37, eco-4 and eco-6), and the stages' keys, which hash the files that
+each stage reads, matched this commit's files, so it rebuilt no stage. It then ran the four sign-off runs, the own checks, the hand-off
+views of both designs and the pin order. A `make signoff` from an empty
+build folder, which also builds every database again, was not run for
+this release. The partition's late change was built again from its
+inputs in an earlier run of the same flow and gave eco-4's database,
+netlist, LEF and timing views byte for byte.
+
+| Level             | Verdict of `make signoff` (signoff 1.6d)                     | Databases     |
+|-------------------|--------------------------------------------------------------|---------------|
+| `fold_engine`     | `SIGNOFF PASS`, 29 checks, with the release bars             | fe-31         |
+| `ccs_top`         | `SIGNOFF OPEN`, 29 checks pass, open: `ir` (a tool item)     | top-37        |
+| `fold_engine_eco` | `SIGNOFF PASS`, 30 checks, with the release bars             | eco-4         |
+| `ccs_top_eco`     | `SIGNOFF OPEN`, 30 checks pass, open: `ir` (a tool item)     | eco-6         |
+
+The partition is signed off, frozen and with the late change. The top is
+not signed off, frozen or with the late change: sign-off's drop check
+reads 2.81% on VSS and 2.88% on VDD against 2%, because sign-off feeds
+each partition's whole current at 16 points while the layout joins each
+partition at 512 via arrays a net (see Status). The flat timing across
+both levels misses by 1.8 ps at SS on the frozen databases and by 1.0 ps
+on the late change's, on one path into a partition. Both are open items
+in `signoff/pending`.
+
+The own checks of the run are given in the following table. The
+`checks` step of `make signoff` stops at its first failing target, so
+after the flat check at SS failed, the remaining checks were run on the
+same build with `make -k flat-timing-ff targets ir-top`, and the late
+change's flat check at FF and its own drop check with `make flat-timing-ff`
+and `make ir-top` given the late change's files (record release-1.0).
+
+| Check                               | Frozen (fe-31, top-37)                | Late change (eco-4, eco-6)            |
+|-------------------------------------|---------------------------------------|---------------------------------------|
+| Scan shift, 512-bit pattern         | pass, 4 chains and 19 chains          | not run (chains unchanged)            |
+| Flat timing at SS                   | fail, -1.8 ps (TNS -2.6 ps)           | fail, -1.0 ps (TNS -1.2 ps)           |
+| Flat timing at FF, hold budgets     | pass, +6.3 ps, every budget held      | pass, +4.9 ps, every budget held      |
+| Targets (utilization, SLVT, channels, trace latency, clock skew) | pass | not run                     |
+| Top's drop, partitions at their joins | pass, 1.38% VSS, 1.02% VDD at the joins, 1.56% at the top's cells | pass, 1.38% VSS, 1.02% VDD at the joins, 1.56% at the top's cells |
+
+`make views` wrote the GDS, LEF, Liberty at SS, TT and FF (one session
+for each corner, from constraints without a driving cell), netlist, SPEF
+and SDC of each mode for both levels into `build/views/`, and
+`make views VIEWS_FROM=eco` did the same for the late change into
+`build/views_eco/`. The late change's LEF abstracts equal the frozen ones
+byte for byte, and the pin order written by the run equals the tables in
+`doc/` line for line apart from the run's name.
+
 ![Top routed, run top-37](runs/ccs_top_top-37.png)
 
 The picture shows the routed top of run top-37 (M1 to M7, as drawn by
@@ -18,7 +75,7 @@ The picture shows the routed top of run top-37 (M1 to M7, as drawn by
 spine, the channel between the west and east columns with the north pins
 at its top, and the packer SRAMs in the east column.
 
-## State
+## Design state
 
 The RTL was frozen at commit `6d7fe2b`. After the freeze, the changes
 that sign-off lines call for were made at `4e10b62` (the beat queue's port
@@ -39,30 +96,16 @@ wires at hand, and the repair round on the routed partition mends the
 port registers, setup and hold endpoints that the flow leaves (section
 7.5).
 
-Both levels are built by `make gds` from the committed files. The
-partition of record is run fe-31 (flow of commit `1ee170f`, sign-off files
-of `7d93351`), which sign-off passes: `SIGNOFF PASS fold_engine`, 28
-checks. The top of record is run top-37 (repair round of commit
-`5198163`, every earlier stage as in run top-31 of commit `3395b00`, on
-fe-31's views). Its full sign-off leaves one item open, the drop check,
-which is a tool item (sign-off feeds each partition's current at 16
-points, see Status), so the top's verdict is OPEN and not PASS: the top is
-not signed off. The figures below come from the runs named, on the commits
-named, and the records in `runs/` give the rest.
-
-The late change of specification section 8 (the edit-distance limit) is
-built as an ECO on the frozen final databases (`make eco`). On the
-partition it signs off: run eco-4 (flow of commit `08573ae`, made again
-byte for byte by the flow of this commit) adds 290 cells to fe-31's final
-database, removes 11, moves none and routes 381 nets, and
-`SIGNOFF PASS fold_engine_eco` with 28 checks, pins, pin order, outline
-and placement held to fe-31's; with the stronger ECO bench it passes
-again (record eco-5). On the top, run eco-6 adds 137 cells to top-37's
-final database (the 16 limit registers, one `AO21` ahead of each upper
-read data register, and repair buffers), removes the 64 tie cells of the
+The partition of record is run fe-31 and the top of record is run top-37
+(on fe-31's views). The late change of specification section 8 (the
+edit-distance limit) is built as an ECO on those final databases
+(`make eco`): run eco-4 adds 290 cells to fe-31's final database,
+removes 11, moves none and routes 381 nets; run eco-6 adds 137 cells to
+top-37's (the 16 limit registers, one `AO21` ahead of each upper read
+data register, and repair buffers), removes the 64 tie cells of the
 partitions' `cfg_spare` pins, moves none and routes 186 nets with no
-router marker, at +9.9 ps setup and +5.8 ps hold (record eco-6). Its sign-off (`signoff/ccs_top_eco.toml`) passes 28 checks, among them equivalence with the patched RTL's synthesis, pins, pin order, outline and placement against top-37, setup +9.5 ps and hold +5.5 ps, the gate-level runs, DRC on the sampled windows, LVS and levels, and fails only the drop check at the frozen top's own 2.81% and 2.88%, open as the same tool item (`ccs_top_eco:ir:drop/*`): `SIGNOFF OPEN ccs_top_eco`, 29 checks passed, so the top's late change is not signed off. The
-hand-off views of the late change and release 1.0 do not exist yet.
+router marker. Pins, pin order, outline and placement of both ECO levels
+are held to the frozen databases by sign-off's `frozen` check.
 
 The inputs' hold budgets of the partition come from the flat timing at FF
 of runs fe-28 and top-28 (*floorplan and clocking*, section 5.1), and the
@@ -71,42 +114,41 @@ flat check fails where a budget exceeds the measured arrival.
 ## Targets and measured results
 
 The following table gives the specification's targets against the
-measured figures.
+measured figures. "Release" means the `make signoff` of commit `6b69223`
+described above.
 
 | Target                          | Limit                          | Measured                                         | Run                       | Commit  |
 |---------------------------------|--------------------------------|--------------------------------------------------|---------------------------|---------|
-| Testbench against the model     | every run passes               | 15 of 15 and 16 of 16 items at the two levels    | fe-31, top-37 sign-off    | 5198163 |
-| Mutants caught                  | 26 of 30, 14 of 20 control     | passes at both levels (survivors in the logs)    | function runs at acf3b01  | acf3b01 |
-| Coverage, lines and branches    | at least 90% each              | 99.9% and 99.7% (partition), passes at the top   | fe-28 sign-off            | acf3b01 |
-| Throughput, workload            | at most 2,100 cycles per kbase | 2,021 (RTL, partition and top gate-level runs)   | fe-31, top-37 sign-off    | 5198163 |
-| Throughput, four equal wells ending together | at most 2,100     | 2,096                                            | fe-28 sign-off            | acf3b01 |
-| Throughput, drain               | -                              | 2,345                                            | fe-28 sign-off            | acf3b01 |
-| Routed setup at SS, partition   | 0 ps or better                 | +6.1 ps (-13.7 ps in fe-28)                      | fe-31 sign-off            | 7d93351 |
-| Routed hold, partition          | 0 ps or better                 | +7.1 ps, worst mode (-5.4 ps at FF in fe-28)     | fe-31 sign-off            | 7d93351 |
-| Port register skew, partition   | at most 45.45 ps               | 44.8 ps, 389 port registers                      | fe-31 sign-off            | 7d93351 |
-| RTL register check, partition   | every register as the RTL      | passes                                           | fe-31 sign-off            | 7d93351 |
-| DRC, LVS, router, partition     | clean                          | pass, no judged DRC marker on 65 of 324 windows, router 0 violations | fe-31 sign-off            | 7d93351 |
-| Static IR drop, partition       | at most 1%                     | 0.71%                                            | fe-31 sign-off            | 7d93351 |
-| Power, partition at TT          | -                              | 64.2 mW on the workload                          | fe-31 sign-off            | 7d93351 |
-| Cells, partition routed         | planned 48,000 (corrected)     | 60,626 placed and routed, 53,056 synthesized     | fe-31                     | 1ee170f |
-| Cells, block at all levels      | about 95,000 (requirements), corrected in specification section 1.2.1 | 208,123 logic cells: four partitions at 49,187 and the top's 11,375 | top-37 sign-off | 5198163 |
-| Routed setup and hold, top      | 0 ps or better                 | +9.5 ps setup, +5.5 ps hold                     | top-37 sign-off           | 5198163 |
-| Port register skew, top         | at most 45.45 ps               | 43.1 ps                                          | top-37 sign-off           | 5198163 |
-| Slew, top                       | at most 320 ps                 | passes at every corner and mode (2 pins over in top-36 and top-35, 19 in top-28) | top-37 sign-off | 5198163 |
-| Gate-level runs, top            | every run passes               | 24 of 24                                         | top-37 sign-off           | 5198163 |
-| Static IR drop, top             | at most 2% (3% shared out)     | 2.88% by sign-off with each partition at 16 points (open as a tool item, tried again in top-33 to top-37); 1.38% VSS and 1.02% VDD at the partitions' joins and 1.56% at the top's cells by the own check on top-37 | top-37 sign-off, `make ir-top` on top-37 | 5198163 |
-| Power, block at TT              | -                              | 287.7 mW (four partitions at 64.2 mW each)       | top-37 sign-off           | 5198163 |
-| DRC, LVS, equivalence, top      | clean                          | pass: no judged DRC marker on 336 of 1,680 windows, LVS and equivalence pass, router 0 violations | top-37 sign-off           | 5198163 |
-| Late change, partition          | sign-off at the frozen limits  | SIGNOFF PASS fold_engine_eco, 28 checks: setup +4.0 ps, hold +4.9 ps, 290 cells added, 11 removed, 0 moved, 381 nets rerouted, frozen pins, pin order, outline and placement | eco-4 sign-off | 08573ae |
-| Late change, top                | sign-off at the frozen limits  | SIGNOFF OPEN ccs_top_eco, 29 checks pass, drop open as a tool item (2.81%/2.88%, as top-37): setup +9.5 ps, hold +5.5 ps, 137 cells added, 64 removed, 0 moved, 186 nets rerouted, router 0, frozen pins, pin order, outline and placement | eco-6 sign-off | 8c4119a |
-| Outline                         | 174.96 um partition, 415.26 x 394.74 um die | as locked                           | fe-31, top-37             | 5198163 |
-| SRAMs                           | 34                             | 34                                               | fe-31, top-37             | 5198163 |
-| Trace bus latency               | exactly two cycles             | 257 of 257 bits at two cycles, scan ports left out | own check on top-24     | 8db736b |
-| No control output unknown after reset | four-state simulation    | pass                                             | `make four-state` in CI   | acf3b01 |
+| Testbench against the model     | every run passes               | 15 of 15 and 16 of 16 items at the two levels, also with the late change | release | 6b69223 |
+| Mutants caught                  | 26 of 30, 14 of 20 control     | partition 29 of 30 and 18 of 20, top 27 of 30 and 20 of 20; late change 30 of 30 and 18 of 20, top 27 of 30 and 20 of 20 | release | 6b69223 |
+| Coverage, lines and branches    | at least 90% each              | 99.9% and 99.7% (partition), 99.9% and 99.7% (top) | release                 | 6b69223 |
+| Throughput, workload            | at most 2,100 cycles per kbase | 2,021 (RTL, partition and top gate-level runs)   | release                   | 6b69223 |
+| Throughput, four equal wells ending together | at most 2,100     | 2,096                                            | release                   | 6b69223 |
+| Throughput, drain               | -                              | 2,345                                            | release                   | 6b69223 |
+| Routed setup at SS, partition   | 0 ps or better                 | +6.1 ps (late change +4.0 ps)                    | release, fe-31 and eco-4  | 6b69223 |
+| Routed hold, partition          | 0 ps or better                 | +7.1 ps, worst mode (late change +4.9 ps)        | release, fe-31 and eco-4  | 6b69223 |
+| Port register skew, partition   | at most 45.45 ps               | 44.8 ps, 389 port registers                      | release, fe-31            | 6b69223 |
+| DRC, LVS, router, partition     | clean                          | pass, no judged DRC marker on 65 of 324 windows, router 0 violations (both) | release | 6b69223 |
+| Static IR drop, partition       | at most 1%                     | 0.71%                                            | release, fe-31            | 6b69223 |
+| Power, partition at TT          | -                              | 64.2 mW on the workload (late change 64.1 mW)    | release                   | 6b69223 |
+| Cells, partition routed         | planned 48,000 (corrected)     | 60,626 placed and routed, 53,056 synthesized     | release, fe-31            | 6b69223 |
+| Cells, block at all levels      | about 95,000 (requirements), corrected in specification section 1.2.1 | 208,123 logic cells: four partitions at 49,187 and the top's 11,375 | release, top-37 | 6b69223 |
+| Routed setup and hold, top      | 0 ps or better                 | +9.5 ps setup, +5.5 ps hold (late change the same to 0.1 ps) | release, top-37 and eco-6 | 6b69223 |
+| Port register skew, top         | at most 45.45 ps               | 43.1 ps                                          | release, top-37           | 6b69223 |
+| Slew, capacitance, fanout, top  | at most 320 ps slew            | pass at every corner and mode (both)             | release                   | 6b69223 |
+| Gate-level runs                 | every run passes               | 24 of 24 at each of the four levels              | release                   | 6b69223 |
+| Static IR drop, top             | at most 2% (3% shared out)     | 2.88% by sign-off with each partition at 16 points (open as a tool item); 1.38% VSS and 1.02% VDD at the partitions' joins and 1.56% at the top's cells by the own check | release, top-37 | 6b69223 |
+| Power, block at TT              | -                              | 287.7 mW (late change 287.2 mW)                  | release                   | 6b69223 |
+| DRC, LVS, equivalence, top      | clean                          | pass: no judged DRC marker on 336 of 1,680 windows, LVS and equivalence pass, router 0 violations (both) | release | 6b69223 |
+| Flat timing, both levels        | 0 ps or better                 | SS -1.8 ps (late change -1.0 ps), FF +6.3 ps (+4.9 ps) | release           | 6b69223 |
+| Outline, pins, SRAMs            | 174.96 um partition, 415.26 x 394.74 um die, 34 SRAMs | as locked; the late change keeps pins, pin order, outline and placement | release | 6b69223 |
+| Trace bus latency               | exactly two cycles             | 257 of 257 bits at two cycles, scan ports left out | release, top-37         | 6b69223 |
+| No control output unknown after reset | four-state simulation    | pass                                             | `make four-state` in CI   | 6b69223 |
 
 SRAM timing rests on the kit's typical-only views, so every slack that
-touches an SRAM is an estimate. ASAP7 has no LVS deck, so LVS traced the
-GDS's metal to the cells' pins and extracted no device.
+touches an SRAM is an estimate, and so are power and drop. ASAP7 has no
+LVS deck, so LVS traced the GDS's metal to the cells' pins and extracted
+no device.
 
 ## Status
 
@@ -125,80 +167,62 @@ Closed:
 - Constraints by mode for both levels and a Tcl flow that takes both
   levels from synthesis through routing, a repair round on the routed
   database, GDS and timing views, with scan chains stitched by location.
-- The top's closure floorplan and grid, with no judged DRC marker on the
-  sampled windows (run top-25).
-- Partition, run fe-31: `SIGNOFF PASS fold_engine`, every check (28),
-  with the inputs' hold budgets derived from the flat timing at FF.
-- Top, run top-37: every check of sign-off but the drop check passes
-  (setup, hold, slew, port skew, equivalence, LVS, DRC on the sampled
-  windows, the 24 gate-level runs, levels); the drop check stays open as
-  a tool item (below). Scan shift passes on fe-31 (4 chains) and
-  on top-37 with its four partitions (19 chains), 512 bits each.
-- The own trace latency check follows the functional path only.
+- Partition, run fe-31: `SIGNOFF PASS fold_engine` with the release bars.
 - Late change on the partition, run eco-4: `SIGNOFF PASS fold_engine_eco`
-  (28 checks; `lock` compared nothing, since the run's folder is not the
-  repository's place), with the change's ten cases and two frozen cases
-  in its bench, 24 gate-level runs, equivalence with the patched RTL's
-  synthesis, and [frozen] pins, pin order, outline and placement.
+  with the release bars, pins, pin order, outline and placement held to
+  fe-31.
+- Top, run top-37, and its late change, run eco-6: every check of
+  sign-off but the drop check passes (setup, hold, slew, port skew,
+  equivalence, LVS, DRC on the sampled windows, the 24 gate-level runs,
+  levels, and for eco-6 the frozen pins, pin order, outline and
+  placement).
+- Hand-off views of both levels, frozen and with the late change, and the
+  pin order of both levels (`doc/pins_fold_engine.rst`,
+  `doc/pins_ccs_top.rst`).
 
 Open (each in `signoff/pending` or listed here):
-- Top: sign-off's drop check reads 2.81% on VSS and 2.88% on VDD
-  against 2% (top-33 to top-37, signoff 1.6d). It feeds each partition's
-  current at 16 points on M1, where the layout joins each partition at
-  512 V6 arrays a net, so the item is open as a tool item and the own
-  check (`make ir-top`) stands in; on top-37 it passes with 1.38% on VSS
-  and 1.02% on VDD at the joins and 1.56% at the top's own cells. The
-  top's verdict is therefore OPEN, not PASS.
-- Runs top-31 and top-32 had broken netlists (repeaters on driver
-  outputs); the repair round now checks that every net keeps one driver.
-  The top's repair round left slew misses at random in runs top-33 to
-  top-36 (2 pins each), because its full reroute moves long nets between
-  layers; top-37 has none, but the margin is not known.
-- Flat timing at SS on fe-31 and top-37 misses by 1.8 ps (2 endpoints,
-  `u_dispatcher.beat_data[59]_reg` into `u_eng1` and `u_eng3`), where
-  each level alone passes (top +10.1 ps on the partition's views,
-  partition +6.1 ps); the setup budgets were not derived again on a final
-  top. Flat timing at FF passes on fe-28 and top-28 (+0.3 ps) and gave
-  the hold budgets; on fe-31 and top-37 it passes at +6.3 ps, and the
-  targets script passes. The flat
-  check's hold budget test passes on fe-28 and top-28 and fails on its bad
-  case (`beat_data` budget 500 ps: "inputs that arrive earlier than the
-  partition's hold budgets: beat_data input 34.3 ps against 500"), run as
-  `make flat-timing-ff` with the case's settings on those databases; the
-  `bad-flat_hold_budget` target itself, which runs it through a make of
-  its own, was not run.
+- Top and its late change: sign-off's drop check reads 2.81% on VSS and
+  2.88% on VDD against 2% (signoff 1.6d, tried again in the release run).
+  It feeds each partition's current at 16 points on M1, where the layout
+  joins each partition at 512 V6 arrays a net, so the item is open as a
+  tool item and the own check (`make ir-top`) stands in; it passes on
+  top-37 with 1.38% on VSS and 1.02% on VDD at the joins and 1.56% at the
+  top's own cells, and on eco-6 with the same figures. The top's verdict is
+  therefore OPEN, not PASS, and the top is not signed off.
+- Flat timing at SS misses by 1.8 ps on fe-31 and top-37 (2 endpoints,
+  `u_dispatcher.beat_data[59]_reg` into `u_eng1` and `u_eng3`) and by
+  1.0 ps on eco-4 and eco-6 (into `u_eng1`), where each level alone
+  passes (top +10.1 ps on the partition's views, partition +6.1 ps). The
+  paths run through five hold buffers inside the partition, and the
+  partition's setup budgets were not derived again on the final top
+  (seven groups over). Flat timing at FF passes (+6.3 ps and +4.9 ps),
+  with every hold budget met.
+- The `checks` step of `make signoff` stops at the first failing own
+  check, so the release run's flat timing at FF, targets and drop check,
+  and the late change's flat timing at FF and drop check, were run after
+  it by hand on the same build.
+- The late change's scan shift and targets were not run; the change adds
+  its registers on no chain, so the chains are those of the frozen
+  design.
+- Three mutants drawn at the top survive in both top sign-offs, all in
+  the partition's frozen logic: `fold_band.sv:913` (the end column's
+  select), `fold_adapter_matcher.sv:319` (the matcher's reset of its
+  candidate) and `fold_pass_buffer.sv:109` (the pass buffer's turn). The
+  partition's sign-off leaves `fold_accumulator.sv:283` (the write-back
+  buffer), `fold_accumulator.sv:255` (`!merge` stuck at 1, a bank read
+  whose data is never used) and `fold_band.sv:823` (the band's minimum
+  search without its reset); the late change's bench catches the first
+  with its capped wells, and the other two survive there too. Every bar
+  is met; no better test was written for this release.
 - The partition's Liberty views set no slew limit on its pins, so neither
-  the top's repair nor sign-off sees the slew at a partition input (up to
-  877 ps at `u_eng3/beat_data[17]` in top-28, read by the flow's timer);
-  only the flat timing times those pins with the partition's real cells.
+  the top's repair nor sign-off sees the slew at a partition input; only
+  the flat timing times those pins with the partition's real cells.
 - Port register skew of the partition passes by 0.65 ps (fe-31).
-- `make signoff` takes the late change, its sign-offs and the views as
-  well; it has not been run in full, so release 1.0 is not made. Its
-  recipe calls make for its steps, so `make -n signoff` runs the
-  sign-off commands rather than only listing them.
-- Flat timing of the late change's databases (eco-4 and eco-6) misses
-  at SS by 1.0 ps on the frozen design's own path
-  (`u_dispatcher.beat_data[59]_reg` into `u_eng1`, record eco-6,
-  `flat_timing_eco_ss` in `signoff/pending`); at FF it passes at +4.9
-  ps. The late change's
-  hand-off views (`make views VIEWS_FROM=eco`) and one `make signoff`
-  over every level with this commit's flow have not run, so release 1.0
-  is not made.
-- Three mutants drawn in the top's late-change sign-off survive, all in
-  the partition's frozen logic (`fold_band.sv:915`,
-  `fold_adapter_matcher.sv:319`, `fold_pass_buffer.sv:109`; record
-  eco-6), with the bars met; their better tests are not written.
-- Two mutants survive in the ECO partition's sign-off (30 of 30, 18 of
-  20 in control logic, both above their bars; record eco-5):
-  `fold_accumulator.sv:274` (`!merge` stuck at 1, a bank read whose data
-  is never used, so only timing changes) and `fold_band.sv:825` (the
-  band's minimum search without its reset, a register that is loaded
-  again before any output reads it). No test on the testbench was found
-  that catches either. The third survivor of eco-4, the accumulator's
-  write-back buffer (`fold_accumulator.sv:302`), is caught by the three
-  capped wells added to the `shared_window` case.
 - The 58 registers that the late change adds to each partition (and the
   16 of the register file) are plain flops on no scan chain.
+- The top's repair round left slew misses at random in runs top-33 to
+  top-36 (2 pins each), because its full reroute moves long nets between
+  layers; top-37 has none, but the margin is not known.
 - The ECO's router runs with the clock tree's non-default rules taken
   off, since a routed database read back shows spacing markers at those
   nets that the session which drew them did not (record eco-3); wires
