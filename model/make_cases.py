@@ -1222,6 +1222,8 @@ BAD_INPUTS = (
     ("flat_unlinked",      "Flat timing",      "Partition netlist under another module name"),
     ("flat_partial_spef",  "Flat timing",      "Partition SPEF without its first hundred nets"),
     ("flat_unparsed_spef", "Flat timing",      "Partition SPEF with a capacitance that does not parse in every net"),
+    ("flat_hold_budget",   "Flat timing, FF",  "Partition hold budget of the beat data inputs at 500 ps, above any "
+                                               "arrival that the top gives"),
     ("targets_bad",        "Targets, top",     "Wide channel, a trace bit around the stations and an SLVT-heavy top"),
     ("targets_unparsed",   "Targets, top",     "Top SPEF that does not parse"),
     ("targets_trace",      "Targets, top",     "Trace bit 40 past station 1 and bit 197 through three stages"),
