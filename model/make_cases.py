@@ -42,6 +42,8 @@ EQUAL_ROUNDS        = 4
 TINY_INSERTS        = ((4, 200), (10, 100), (14, 100), (18, 100))
 MISSED_INSERT       = 800
 CAPPED_TEMPLATE     = 400
+FAR_TEMPLATES       = (19, 35, 51)
+CAPPED_TAIL         = 4
 
 SUBSTITUTION_RATE   = 0.018
 INSERTION_RATE      = 0.016
@@ -1139,8 +1141,98 @@ def shared_windows(case):
     case.beats(interleave(wells))
 
 
+# Positions (last two, next) where a segment books its last two cells one
+# step apart, the second moving into its pass's origin, and the next
+# segment of the window books its start cell; also the final records
+def far_joins(calls, distance=0):
+    walks = []
+    finals = []
+    walk = model.walk
+    consensus = model.consensus_records
+
+    def logged_consensus(records):
+        finals.append([list(record) for record in records])
+        return consensus(records)
+
+    def logged_walk(band, history, seed, start, records, stats, booking=True):
+        row, column = start
+        moves = []
+        while row + column > seed[0]:
+            move = band.pointer(row, column, history)
+            position = None
+            if booking and 1 <= column <= band.m and (move != model.UP or column < band.m):
+                position = band.m - column if band.odd else column - 1
+                if move == model.UP and band.odd:
+                    position -= 1
+            moves.append((row + column, position))
+            if move == model.DIAGONAL:
+                row, column = row - 1, column - 1
+            elif move == model.UP:
+                row -= 1
+            else:
+                column -= 1
+        walks.append((stats.get("windows", 0), (row, column), moves))
+        return walk(band, history, seed, start, records, stats, booking)
+
+    model.walk = logged_walk
+    model.consensus_records = logged_consensus
+    try:
+        config = model.WellConfig(adapter_word(ADAPTER), len(ADAPTER), ADAPTER_LIMIT, distance)
+        model.fold_well(0, calls, config, BAND_WIDTH, {})
+    finally:
+        model.walk = walk
+        model.consensus_records = consensus
+
+    joins = []
+    for (window, end, moves), (next_window, _, next_moves) in zip(walks, walks[1:]):
+        if window != next_window or end != (0, 0) or len(moves) < 2 or not next_moves:
+            continue
+        (first_step, first), (last_step, last) = moves[-2:]
+        if first is not None and last is not None and first_step == last_step + 1 and next_moves[0][1] is not None:
+            joins.append((first, last, next_moves[0][1]))
+    return joins, finals[0]
+
+
+# Pass 1 doubles every other base, so it is capped and counts two strands,
+# and pass 2 runs on its strand. Pass 2 lacks its first two bases, so its
+# walk ends with two deletions at positions m-2 and m-1, and pass 1's end
+# books position 0 two cycles later. With m = 8k + 3 the words of positions
+# m-2 and 0 share a record bank, so the word of m-2 retires into the
+# write-back buffer and the word of m-1 retires straight to its bank in the
+# next cycle. Pass 3 drops the same two bases, so the deletion flag of
+# position m-2 rests on pass 2's deletion.
+def capped_far_wells(case, distance=0):
+    maker = case.maker
+    wells = []
+    for length in FAR_TEMPLATES:
+        forward = maker.bases(length)
+        reverse = complement(forward)
+        extra = 3 * length // 2 - length
+        doubled = []
+        for index, base in enumerate(reverse):
+            doubled.append(base)
+            if index % 2 == 0 and len(doubled) - index - 1 < extra:
+                doubled.append(base)
+        capped = doubled + maker.bases(CAPPED_TAIL)
+        calls = exact_well(case, [forward, capped, reverse[2:], forward[:-2]], closed=True)
+        joins, records = far_joins(calls, distance)
+        expect((length - 2, length - 1, 0) in joins,
+               "%s: pass 2 of a %d-base template does not meet pass 1's end in one window" % (case.name, length))
+        total = sum(records[length - 2][:4])
+        deletions = records[length - 2][model.DELETIONS]
+        expect(2 * (deletions - 1) <= total < 2 * deletions,
+               "%s: one deletion less at position %d keeps its flag" % (case.name, length - 2))
+        wells.append((case.tag(), calls))
+    return wells
+
+
+def capped_far_ends(case):
+    case.configure()
+    case.beats(interleave(capped_far_wells(case)))
+
+
 HAZARDS = (equal_ends, configuration_changes, short_inserts, shared_windows, missed_adapters,
-           missed_first_adapters)
+           missed_first_adapters, capped_far_ends)
 
 
 def case_hazards(seed):
