@@ -77,6 +77,10 @@ Run               Contents
                   and reads that end inside pass 1's adapter or on a
                   one-base adapter. Wells with 4- to 18-base inserts on all four
                   engines at once, then one beside three ordinary wells.
+                  Three capped wells of 19, 35 and 51 bases whose pass 2 meets
+                  pass 1's end at the far end of the template, so that the
+                  record accumulator must hold a word in its write-back
+                  buffer while the next word retires straight to its bank.
 ================= ==============================================================
 
 1.2 Throughput figure
@@ -256,19 +260,31 @@ survivor in the emitter (``held`` stuck at 1 for port 1 of engine 0, so
 that the port asks for a word only when it holds none). It leaves every
 record intact but raises the equal-ends figure to 2,145, and the check of
 the figures against their target (section 1.2) now catches it in the
-``hazards`` run. The following table gives the mutants that survive.
-Each changes only timing or no output, for the reason given, and none
-moves the figures of ``workload``, ``inserts400``, ``inserts2000`` or
-``hazards``.
+``hazards`` run.
+
+The partition also kept a survivor in the record accumulator's write-back
+buffer (``!buffer_write`` inverted in ``next_buffer_valid``). The buffer
+then stays valid after it writes its word, and drops the word unwritten
+when the next word retires straight to its bank in the cycle after the
+word was buffered. A walk meets that case only where it jumps between two
+segments of one window by a multiple of four words, which none of the
+earlier cases does. The three capped wells at the end of ``hazards``
+(section 1.1) meet it on each engine, and with the mutant in engine 0 the
+run fails on that engine's well::
+
+    ERROR [136936.759 ns] stream: packet tag 2965135 piece 0 record 5: model 100301000000058e302a6f7c12403d13, received 100301000000058e30286f7c12403d13
+    BENCH FAIL
+
+In the mutant runs of commit ``c8cbcaf`` the partition's bench caught 30
+of 30 mutants over all modules and 18 of 20 in control logic, and the
+top's bench 27 of 30 and 20 of 20. The following table gives the mutants
+that survive. Each changes only timing or no output, for the reason
+given, and none moves the figures of ``workload``, ``inserts400``,
+``inserts2000`` or ``hazards``.
 
 ========= =================================== ==================================================
 Level     Mutant                              Reason it survives
 ========= =================================== ==================================================
-partition Accumulator write-back buffer kept  The buffer writes its word again in each cycle
-          valid after its write               until the next direct retire, which every walk
-          (``!buffer_write`` inverted in      reaches when its updates stop, and reads of its
-          ``next_buffer_valid``)              bank wait meanwhile. The word it holds stays
-                                              equal to the bank's, so only timing changes.
 partition Accumulator ``!merge`` stuck at 1   A merged update also reads its word, whose data
           in ``needs_read``                   is not used, and can wait for the write-back
                                               buffer's bank, which changes only timing.
@@ -276,14 +292,31 @@ partition Band ``end_strand`` loads while     ``end_strand`` is read only for a 
           ``rst_n`` is low                    starts at a pass end, whose result loads it
                                               first. After a reset every well starts from
                                               step 0, so no stale value is ever read.
-top       Band ``result_kind == EVAL_END``    At a closed or capped pass end the row-n cell
-          never true in the select of         lies in column m, so both inputs of the select
-          ``end_column`` (engine 1)           hold the template length.
+top       Band ``result_kind == EVAL_END``    The end search of a closed or capped pass is
+          never true in the select of         issued after the step that computes
+          ``end_column`` (engine 1)           anti-diagonal n + m. Row n is then in the band,
+                                              so the column in the search's tag is m, and both
+                                              inputs of the select hold the template length.
+top       Adapter matcher ``candidate`` and   The first call of a well clears both registers
+          ``suppress`` without reset          before they are used. A core reset empties the
+          (engine 1)                          dispatcher's table, so the first call that an
+                                              engine takes after it is the first call of a
+                                              start-of-read beat.
 top       Pass buffer ``read_user[0]`` stuck  A drain grant is recorded as a row grant, so the
           at 0 into ``last`` (engine 0)       drain stream keeps its turn in the round robin.
-                                              It serves only the rest of a cut subread, and
-                                              the other streams wait a few cycles longer.
+                                              It holds at most two words, so it takes at most
+                                              two grants in a row, and the row and walk
+                                              streams wait a cycle longer.
 ========= =================================== ==================================================
+
+The last three were also run on copies of the RTL (not committed) with
+the mutant in all four engines. With a report of every load of
+``end_column`` whose two inputs differ, the twelve runs reported none.
+With a report of the matcher's first call after each reset, all 87 such
+calls in the twelve runs were the first call of a well. With the pass
+buffer mutant every run passed with the figures of section 1.2, and each
+ended within 40 cycles of its unmutated run. The testbench holds no port
+to a cycle at that grain, since the specification leaves it free.
 
 4. Late change
 ==============
