@@ -175,11 +175,54 @@ with ``cycles_per_kbase`` 2,021 and ``equal_ends_cycles_per_kbase``
 design,bench``) also passes with the new case, 16 of 16 items in 26.7 s
 of simulation.
 
-5. Not run
+5. Mutants of the changed top level
+===================================
+
+The three capped wells of section 4.1 now also end the frozen
+``hazards`` case, where they catch the frozen partition's write-back
+mutant (*Verification of the read folder*, section 3). Their builder
+moved to the frozen case generator, and ``shared_window`` is generated
+from it byte for byte. The late change's ``hazards`` case is the frozen
+one run with the limit, so it gains the wells too. At the limit of 16 it
+then has 46 wells, drops 127 segments and changes 30 packets (43, 125
+and 28 before).
+
+The changed design's function checks were then run at both levels from
+commit ``c8cbcaf``, one at a time (``signoff run CONFIG --only
+design,bench,mutants -j 4``, signoff 1.6d). The following table gives
+the results.
+
+=========================== ================= =================
+Figure                      fold_engine_eco   ccs_top_eco
+=========================== ================= =================
+Caught, all modules         30 of 30          27 of 30
+Caught, control logic       18 of 20          20 of 20
+Survivors                   99, 106           2, 15, 23
+Bench items passed          15 of 15          16 of 16
+Simulation time             28.4 s            23.8 s
+=========================== ================= =================
+
+Survivors 99 and 106 are those of section 4.2. The changed top level
+keeps three survivors (line numbers of the patched copy)::
+
+    note: survivor 2 (all): build/eco/rtl/engine/fold_band.sv:915: u_eng1.u_band.result_kind[0] inverted in 'result_kind == EVAL_END', in the logic of u_eng1.u_band.end_column (Yosys's $eq, pin A, bit 0 of 2)
+    note: survivor 15 (all): build/eco/rtl/engine/fold_adapter_matcher.sv:319: u_eng1.reset_n stuck at 1 in 'if (!reset_n) begin', in the logic of u_eng1.u_front.u_matcher.candidate
+    note: survivor 23 (all): build/eco/rtl/engine/fold_pass_buffer.sv:109: u_eng0.u_front.u_pass_buffer.read_user[0] stuck at 0 in 'last <= read_user;', in the logic of u_eng0.u_front.u_pass_buffer.last (Yosys's $mux, pin B, bit 0 of 2)
+
+They are the frozen top level's three survivors, in logic that the late
+change does not touch, and survive for the reasons given in
+*Verification of the read folder*, section 3. The first two change no
+output. A copy of the patched RTL with both in all four engines (not
+committed) ran the twelve runs of ``designs/ccs_top_eco.json`` and
+passed. It reported no load of ``end_column`` with two different inputs,
+and each of the 45 first calls that a matcher took after a reset was the
+first call of a well, which clears ``candidate`` and ``suppress``
+before they are read. The third changes only the order in which the pass
+buffer serves its streams, by a cycle at a time.
+
+6. Not run
 ==========
 
 Gate-level runs and line and branch coverage of the changed design were
-not run with these cases, and neither was the mutant check of
-``ccs_top_eco`` or the ``drain``, ``inserts400`` or ``inserts2000``
-traffic with a limit set. The frozen design's sign-off was not run again,
-since its testbench and cases are unchanged.
+not run with these cases, and neither was the ``drain``, ``inserts400``
+or ``inserts2000`` traffic with a limit set.
