@@ -31,10 +31,11 @@ ci:
 # partition first, because the top's check of levels reads its run. The
 # project's own checks (scan shift, flat timing, targets) follow on the
 # same databases. Then the late change is taken into both final databases
-# as an ECO (partition first), each ECO level gets its own sign-off run and
-# flat timing, and the hand-off views of both designs are written, with
-# the pin order beside them (the tables under doc/ are copies). A level
-# with no row in signoff/pending is run with the release bars.
+# as an ECO (partition first), each ECO level gets its own sign-off run,
+# scan shift, flat timing and drop check, and the hand-off views of both
+# designs are written, with the pin order beside them (the tables under
+# doc/ are copies). A level with no row in signoff/pending is run with the
+# release bars. The own checks keep going past a miss.
 signoff_run = if grep -Eq '^$(1):' signoff/pending; then signoff run signoff/$(1).toml; \
     else signoff run signoff/$(1).toml --release; fi
 
@@ -42,11 +43,11 @@ signoff: gds
 	@status=0; \
 	$(call signoff_run,fold_engine) || status=1; \
 	$(call signoff_run,ccs_top) || status=1; \
-	$(MAKE) --no-print-directory checks || status=1; \
+	$(MAKE) --no-print-directory -k checks || status=1; \
 	if $(MAKE) --no-print-directory eco; then \
 	    $(call signoff_run,fold_engine_eco) || status=1; \
 	    $(call signoff_run,ccs_top_eco) || status=1; \
-	    $(MAKE) --no-print-directory flat-timing-eco || status=1; \
+	    $(MAKE) --no-print-directory checks-eco || status=1; \
 	else status=1; fi; \
 	$(MAKE) --no-print-directory views || status=1; \
 	$(MAKE) --no-print-directory pin-order PINS_DIR=$(FLOW_BUILD)/views \

@@ -245,14 +245,24 @@ flat-timing-ss flat-timing-ff: flat-timing-%: $(NETLIST_DIR)/ccs_top.v $(FLAT_DI
 
 flat-timing: flat-timing-ss flat-timing-ff
 
-# The same flat timing on the late change's databases and the changed
-# partition's views, in a folder of its own.
-.PHONY: flat-timing-eco
+# The same checks on the late change's databases, views and sign-off
+# reports, in a folder of their own. The targets are not run again, since
+# the late change moves no cell and adds no register to a chain.
+ECO_CHECK_VARS = CHECKS_DIR=$(FLOW_BUILD)/checks_eco \
+    CHECK_ENGINE_DB=$(FLOW_BUILD)/fold_engine/eco/9_final.odb CHECK_TOP_DB=$(FLOW_BUILD)/ccs_top/eco/9_final.odb \
+    CHECK_ENGINE_SPEF=$(FLOW_BUILD)/fold_engine/eco/9_final.spef CHECK_TOP_SPEF=$(FLOW_BUILD)/ccs_top/eco/9_final.spef \
+    $(foreach corner,ss ff tt,CHECK_ENGINE_LIB_$(corner)=$(FLOW_BUILD)/fold_engine/eco/fold_engine_$(corner).lib) \
+    IR_TOP_DB=$(FLOW_BUILD)/ccs_top/eco/9_final.odb IR_POWER=$(FLOW_BUILD)/signoff/ccs_top_eco/power/instances.tsv \
+    IR_ENGINE_REPORT=$(FLOW_BUILD)/signoff/fold_engine_eco/report.json IR_CONFIG=signoff/ccs_top_eco.toml
+
+# Each keeps going past a failing check, so that one miss does not hide
+# the others.
+.PHONY: flat-timing-eco checks-eco
 flat-timing-eco:
-	$(MAKE) --no-print-directory flat-timing CHECKS_DIR=$(FLOW_BUILD)/checks_eco \
-	    CHECK_ENGINE_DB=$(FLOW_BUILD)/fold_engine/eco/9_final.odb CHECK_TOP_DB=$(FLOW_BUILD)/ccs_top/eco/9_final.odb \
-	    CHECK_ENGINE_SPEF=$(FLOW_BUILD)/fold_engine/eco/9_final.spef CHECK_TOP_SPEF=$(FLOW_BUILD)/ccs_top/eco/9_final.spef \
-	    $(foreach corner,ss ff tt,CHECK_ENGINE_LIB_$(corner)=$(FLOW_BUILD)/fold_engine/eco/fold_engine_$(corner).lib)
+	$(MAKE) --no-print-directory -k flat-timing $(ECO_CHECK_VARS)
+
+checks-eco:
+	$(MAKE) --no-print-directory -k scan-shift flat-timing ir-top $(ECO_CHECK_VARS)
 
 bad-flat_unlinked:
 	$(call expect_failure,flat_unlinked,flat-timing-ss,\

@@ -68,6 +68,29 @@ and SDC of each mode for both levels into `build/views/`, and
 byte for byte, and the pin order written by the run equals the tables in
 `doc/` line for line apart from the run's name.
 
+## After release 1.0
+
+Two changes followed the release, neither of which touches a design,
+constraint or flow stage:
+
+- The frozen `hazards` case now ends with three capped wells (19, 35 and
+  51 bases), taken over from the late change's cases, whose record words
+  must wait in the accumulator's write-back buffer while the next word
+  retires to its bank. The partition's bench then catches the write-back
+  buffer mutant (`fold_accumulator.sv:283`). Sign-off's mutant check at
+  commit `c8cbcaf` (`--only design,bench,mutants`) caught 30 of 30 and 18
+  of 20 at the partition and 27 of 30 and 20 of 20 at the top, with the
+  late change the same. The bench, gate-level runs (24 of 24) and
+  coverage pass at all four configurations on commit `2eb8645`
+  (`--only design,bench,gatesim,coverage`). The five remaining survivors
+  are explained in *Verification of the read folder*, sections 3 and 4.
+- The own checks of `make signoff` keep going past a miss, and the late
+  change now gets the scan shift, the flat timing and the top's own drop
+  check (`make checks-eco`). On eco-4 and eco-6 the scan shift passes (4
+  and 19 chains), flat timing misses at SS by 1.0 ps and passes at FF at
+  +4.9 ps, and the drop check passes with 1.38% on VSS and 1.02% on VDD at the
+  partitions' joins and 1.56% at the top's cells.
+
 ![Top routed, run top-37](runs/ccs_top_top-37.png)
 
 The picture shows the routed top of run top-37 (M1 to M7, as drawn by
@@ -197,23 +220,27 @@ Open (each in `signoff/pending` or listed here):
   partition's setup budgets were not derived again on the final top
   (seven groups over). Flat timing at FF passes (+6.3 ps and +4.9 ps),
   with every hold budget met.
-- The `checks` step of `make signoff` stops at the first failing own
-  check, so the release run's flat timing at FF, targets and drop check,
-  and the late change's flat timing at FF and drop check, were run after
-  it by hand on the same build.
-- The late change's scan shift and targets were not run; the change adds
-  its registers on no chain, so the chains are those of the frozen
-  design.
+- In the release run the `checks` step stopped at the first failing own
+  check, so its flat timing at FF, targets and drop check, and the late
+  change's flat timing at FF and drop check, were run after it by hand on
+  the same build. `make signoff` now keeps going past a miss (after the
+  release).
+- The late change's targets are not run, since it moves no cell and adds
+  no register to a chain.
 - Three mutants drawn at the top survive in both top sign-offs, all in
   the partition's frozen logic: `fold_band.sv:913` (the end column's
-  select), `fold_adapter_matcher.sv:319` (the matcher's reset of its
-  candidate) and `fold_pass_buffer.sv:109` (the pass buffer's turn). The
-  partition's sign-off leaves `fold_accumulator.sv:283` (the write-back
-  buffer), `fold_accumulator.sv:255` (`!merge` stuck at 1, a bank read
-  whose data is never used) and `fold_band.sv:823` (the band's minimum
-  search without its reset); the late change's bench catches the first
-  with its capped wells, and the other two survive there too. Every bar
-  is met; no better test was written for this release.
+  select, whose two inputs are equal whenever it is loaded),
+  `fold_adapter_matcher.sv:319` (the matcher's reset of its candidate,
+  which the first call of every well clears) and `fold_pass_buffer.sv:109`
+  (the pass buffer's turn, which changes only a cycle of order). The
+  partition's sign-off in the release run also left
+  `fold_accumulator.sv:283` (the write-back buffer), caught after the
+  release by the `hazards` case, and it and the late change's leave
+  `fold_accumulator.sv:255` (`!merge` stuck at 1, a bank read whose data
+  is never used) and `fold_band.sv:823` (the band's minimum search
+  without its reset). Every bar is met. No test was found for the five
+  that remain; runs on mutated copies that show why are described in
+  *Verification of the read folder*, section 3.
 - The partition's Liberty views set no slew limit on its pins, so neither
   the top's repair nor sign-off sees the slew at a partition input; only
   the flat timing times those pins with the partition's real cells.
@@ -261,6 +288,7 @@ the sign-off command `signoff`, which is the project's sign-off. Only
     make gds                 # both levels from synthesis to GDS and timing views
     make checks              # scan shift, flat timing, targets and the top's own drop check on the final databases
     make checks-bad          # the own checks on their bad inputs, each of which must fail
+    make checks-eco          # scan shift, flat timing and the top's own drop check on the late change's databases
     make views               # hand-off views of both levels (GDS, LEF, Liberty, netlist, SPEF, SDC)
     make pin-order           # pin order of both levels from their final databases
     make unit-area           # cells and area by unit from the synthesized netlists
