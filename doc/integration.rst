@@ -428,3 +428,37 @@ In the register file the limit is ORed into the upper half of
 zero there. The top's ECO therefore keeps the frozen read path and adds
 one ``AO21`` ahead of each of the 16 upper read data registers (run
 eco-6).
+
+11. Known limits
+================
+
+The following table gives the limits of the handed-over design that an
+integrator must know, with the figure of the run that shows each.
+
+=============================== ============================================ =====================================
+Limit                           Effect                                       Figure and run
+=============================== ============================================ =====================================
+Partition timing views at the   Timed on the views, the top reads +60.9 ps   Flat timing at SS of release 1.0:
+partition's inputs              into the partitions, and timed flat across   -1.8 ps on fe-31 and top-37,
+                                both levels -1.8 ps on ``beat_data[59]``     -1.0 ps on eco-4 and eco-6
+                                into ``u_eng1``, so the views are optimistic
+                                there. The flat run is the measure.
+No slew limit on partition pins The views carry no ``max_transition``, so    Flat timing only
+                                neither the top's repair nor sign-off judges
+                                the slew at a partition input.
+Sign-off's drop at the top      Sign-off feeds each partition at 16 points   2.81% VSS, 2.88% VDD by sign-off;
+                                and reads over 2%. The own check, with the   1.38% and 1.02% at the joins by
+                                current spread over the joins, reads under   ``make ir-top`` (top-37, eco-6)
+                                2%.
+SRAM views                      Typical-only timing, and power from Liberty  Every slack, power and drop figure
+                                and the stated macro power, so the figures   that touches an SRAM
+                                are estimates.
+Scan                            The late change's 58 registers in each       Scan shift passes on the frozen
+                                partition and 16 in the register file are    chains (eco-4, eco-6)
+                                on no chain.
+LVS and DRC                     ASAP7 has no LVS deck, so LVS traced metal   Release 1.0 sign-off runs
+                                to cell pins and extracted no device. DRC
+                                ran on sampled windows (65 of 324 in the
+                                partition, 336 of 1,680 at the top).
+Partition port register skew    Passes by 0.65 ps against 45.45 ps.          44.8 ps, fe-31 sign-off
+=============================== ============================================ =====================================

@@ -2,9 +2,9 @@
 .. release-1.0.rst: make signoff of release 1.0
 .. ==========================================================================
 
-==========================================
+===========================================
 Release 1.0: make signoff on commit 6b69223
-==========================================
+===========================================
 
 ``make signoff FLOW_THREADS=8`` ran on a clean working tree of commit
 ``6b69223`` on 2026-12-25 and took 123 minutes. The build folder held the

@@ -86,10 +86,11 @@ constraint or flow stage:
   are explained in *Verification of the read folder*, sections 3 and 4.
 - The own checks of `make signoff` keep going past a miss, and the late
   change now gets the scan shift, the flat timing and the top's own drop
-  check (`make checks-eco`). On eco-4 and eco-6 the scan shift passes (4
-  and 19 chains), flat timing misses at SS by 1.0 ps and passes at FF at
-  +4.9 ps, and the drop check passes with 1.38% on VSS and 1.02% on VDD at the
-  partitions' joins and 1.56% at the top's cells.
+  check (`make checks-eco`, run on commit `0dff736`). On eco-4 and eco-6
+  the scan shift passes (4 and 19 chains), flat timing misses at SS by
+  1.0 ps and passes at FF at +4.9 ps, and the drop check passes with
+  1.38% on VSS and 1.02% on VDD at the partitions' joins and 1.56% at the
+  top's cells.
 
 ![Top routed, run top-37](runs/ccs_top_top-37.png)
 
