@@ -438,11 +438,14 @@ integrator must know, with the figure of the run that shows each.
 =============================== ============================================ =====================================
 Limit                           Effect                                       Figure and run
 =============================== ============================================ =====================================
-Partition timing views at the   Timed on the views, the top reads +60.9 ps   Flat timing at SS of release 1.0:
-partition's inputs              into the partitions, and timed flat across   -1.8 ps on fe-31 and top-37,
-                                both levels -1.8 ps on ``beat_data[59]``     -1.0 ps on eco-4 and eco-6
-                                into ``u_eng1``, so the views are optimistic
-                                there. The flat run is the measure.
+Partition timing views at the   Each input has one setup and one hold value, Flat timing at SS of release 1.0:
+partition's inputs              taken for an ideal edge. The top's repeaters -1.8 ps on fe-31 and top-37,
+                                bring 183 ps of slew to ``u_eng1``'s         -1.0 ps on eco-4 and eco-6, where
+                                ``beat_data[59]``, where the first buffer    the top on the views reads +62.6 ps
+                                inside then takes 62.9 ps, so the views are
+                                optimistic at slow inputs. A top must keep
+                                the slew at partition inputs low, and the
+                                flat run is the measure.
 No slew limit on partition pins The views carry no ``max_transition``, so    Flat timing only
                                 neither the top's repair nor sign-off judges
                                 the slew at a partition input.

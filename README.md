@@ -217,10 +217,15 @@ Open (each in `signoff/pending` or listed here):
   `u_dispatcher.beat_data[59]_reg` into `u_eng1` and `u_eng3`) and by
   1.0 ps on eco-4 and eco-6 (into `u_eng1`), where each level alone
   passes (top +10.1 ps on the partition's views, partition +6.1 ps). The
-  paths run through five hold buffers inside the partition, and the
+  partition's timing view gives each input one setup value for an ideal
+  edge, while the top's `BUFx2` repeaters bring 183 ps of slew to
+  `u_eng1/beat_data[59]`, and the first of five hold buffers inside then
+  takes 62.9 ps; the top on the views reads +62.6 ps on that path. The
   partition's setup budgets were not derived again on the final top
-  (seven groups over). Flat timing at FF passes (+6.3 ps and +4.9 ps),
-  with every hold budget met.
+  (seven groups over). A fix would hold the slew at the partition's
+  inputs low in the top's constraints, which rebuilds the top, and was
+  not made for this release. Flat timing at FF passes (+6.3 ps and +4.9
+  ps), with every hold budget met.
 - In the release run the `checks` step stopped at the first failing own
   check, so its flat timing at FF, targets and drop check, and the late
   change's flat timing at FF and drop check, were run after it by hand on
