@@ -13,7 +13,7 @@ stations. The block is built in ASAP7 at 1.1 GHz, with 34 SRAMs.
 
 ## Release 1.0
 
-Release 1.0 is the commit whose message reads "Release 1.0". Its design,
+Release 1.0 is commit `c3f4374`, whose message reads "Release 1.0". Its design,
 scripts, tests and sign-off files are those of commit `6b69223`, on which
 one `make signoff` ran at eight threads on 2026-12-25 (123 minutes), and
 every figure below comes from that run unless its row names another. The
