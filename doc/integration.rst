@@ -441,9 +441,9 @@ Limit                           Effect                                       Fig
 Partition timing views at the   Each input has one setup and one hold value, Flat timing at SS of release 1.0:
 partition's inputs              taken for an ideal edge. The top's repeaters -1.8 ps on fe-31 and top-37,
                                 bring 183 ps of slew to ``u_eng1``'s         -1.0 ps on eco-4 and eco-6, where
-                                ``beat_data[59]``, where the first buffer    the top on the views reads +62.6 ps
-                                inside then takes 62.9 ps, so the views are
-                                optimistic at slow inputs. A top must keep
+                                ``beat_data[59]``, where the first buffer    the top on the views reads +62.6 ps;
+                                inside then takes 62.9 ps, so the views are  +5.8 ps on eco-4 and eco-7, whose
+                                optimistic at slow inputs. A top must keep   two spine repeaters are ``BUFx4``
                                 the slew at partition inputs low, and the
                                 flat run is the measure.
 No slew limit on partition pins The views carry no ``max_transition``, so    Flat timing only

@@ -270,6 +270,17 @@ still fails, every signal net is routed again on the kept guides, and a
 step that still leaves markers fails. The
 partition's timing views are then written one corner to a session by
 ``flow/lib/views.tcl``, and each level's GDS by ``flow/lib/stream.py``.
+
+Because the repairs hold every frozen cell, a frozen path that only the
+flat timing across both levels sees as late is not repaired by them. The
+patch step therefore also gives the frozen cells listed in
+``eco/ccs_top.resize`` the master named beside each, before the new cells
+are legalized, and their nets are routed again with the change's own.
+The list holds the two ``BUFx2`` repeaters of
+``u_dispatcher.beat_data[59]`` on the spine, which became ``BUFx4`` (run
+eco-7), since the partition's timing views charge no input slew to the
+partition and the flat run missed by 1.0 ps on that path. The
+partition's round reads no such list.
 ``signoff/fold_engine_eco.toml`` and ``signoff/ccs_top_eco.toml`` judge
 the results with the frozen limits.
 

@@ -59,6 +59,7 @@ $(ECO_BUILD)/rtl.stamp: $(ECO_PATCHES) $(sort $(wildcard rtl/*/*.sv))
 
 # $(call eco_session,block,directory,step,stage,lefs,slow libs,fast libs,typical libs,attempt)
 eco_session = BLOCK=$(1) STAGE_DIR=$(2) ECO_STEP=$(3) ECO_ATTEMPT=$(9) THREADS=$(FLOW_THREADS) TMPDIR=/tmp \
+    ECO_RESIZE=$(ECO_RESIZE_$(1)) \
     ECO_START=$(FLOW_BUILD)/$(1)/9_final.odb ECO_START_SPEF=$(FLOW_BUILD)/$(1)/9_final.spef ECO_PATCH=$(2)/eco.patch \
     ECO_STAGE=$(4) EXTRA_LEFS="$(5)" EXTRA_LIBS_SS="$(6)" EXTRA_LIBS_FF="$(7)" EXTRA_LIBS_TT="$(8)" \
     openroad -exit -no_init -no_splash flow/lib/eco_late.tcl
@@ -110,7 +111,7 @@ $(2)/eco.patch: $(2)/eco_patch.key
 	mv $$@.tmp $$@
 
 $(eval $(call eco_key,$(2),1_place,$(2)/eco.patch $(ECO_SCRIPTS) flow/$(1)/setup.tcl flow/$(1)/route_setup.tcl \
-    constraints/$(1).func.sdc $(5) $(6) $(7)))
+    constraints/$(1).func.sdc $(5) $(6) $(7) $(ECO_RESIZE_$(1))))
 $(2)/1_place.odb: $(2)/1_place.key
 	$$(call eco_run,$(1),$(2),patch,,$(4),$(5),$(6),$(7))
 
@@ -140,6 +141,11 @@ $(2)/9_final.odb $(2)/9_final.def $(2)/9_final.v $(2)/9_final.spef $(2)/eco.figu
 	$$(call eco_run,$(1),$(2),final,,$(4),$(5),$(6),$(7))
 	@cat $(2)/eco.figures
 endef
+
+# Frozen cells that the round gives a stronger master, with the reason in
+# the file (the top only)
+ECO_RESIZE_fold_engine :=
+ECO_RESIZE_ccs_top     := eco/ccs_top.resize
 
 $(eval $(call eco_start_key,fold_engine))
 $(eval $(call eco_start_key,ccs_top))

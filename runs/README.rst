@@ -69,6 +69,7 @@ eco-4   fold_engine acf3b01 ECO final    +4.0     0.0       +4.9     0         0
 eco-4t  ccs_top     acf3b01 ECO route    n/a      n/a       n/a      0         1,226   160,439     n/a
 eco-5   ccs_top     acf3b01 ECO final    -120.7   -0.9      +6.3     0         0       160,439     n/a
 eco-6   ccs_top     acf3b01 ECO final    +9.9     0.0       +5.8     0         0       160,439     n/a
+eco-7   ccs_top     acf3b01 ECO final    +10.0    0.0       +5.8     0         0       160,439     n/a
 ======= =========== ======= ============ ======== ========= ======== ========= ======= =========== ========
 
 Runs fe-4 and top-5 were made twice and gave the same figures, since the
@@ -151,6 +152,7 @@ eco-4.rst          Late change: partition SIGNOFF PASS (eco-4), top's route left
 eco-5.rst          Top's late change as 16 AO21: routing in new sessions, setup -120.7 ps
 eco-6.rst          Top's late change with new cells off partition pins, with sign-off
 release-1.0.rst    make signoff of release 1.0 on fe-31, top-37, eco-4 and eco-6
+eco-7.rst          Top's late change with two spine repeaters resized, flat SS met
 ================== ==================================================================
 
 3. Pictures

@@ -748,6 +748,26 @@ if {$step eq "patch"} {
         utl::info FLW 320 "[$bterm getName]: [llength $new_loads] new loads through [$port_buffer getName]."
     }
 
+    # Frozen cells given a stronger master, where the flat timing across
+    # both levels needs it and the partition's timing views hide it
+    if {[info exists ::env(ECO_RESIZE)] && $::env(ECO_RESIZE) ne ""} {
+        set channel [open $::env(ECO_RESIZE)]
+        while {[gets $channel line] >= 0} {
+            set line [string trim [regsub {#.*$} $line ""]]
+            if {$line eq ""} continue
+            lassign $line name master
+            set inst [$block findInst $name]
+            set new_master [[ord::get_db] findMaster $master]
+            if {$inst eq "NULL" || $new_master eq "NULL"} {
+                utl::error FLW 321 "Cannot resize $name to $master."
+            }
+            set old_master [[$inst getMaster] getName]
+            $inst swapMaster $new_master
+            utl::info FLW 322 "$name resized from $old_master to $master."
+        }
+        close $channel
+    }
+
     legalize_new $cells_before
     connect_supplies
     global_route -end_incremental

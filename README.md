@@ -70,8 +70,8 @@ byte for byte, and the pin order written by the run equals the tables in
 
 ## After release 1.0
 
-Two changes followed the release, neither of which touches a design,
-constraint or flow stage:
+Three changes followed the release. The first two touch no design,
+constraint or flow stage, and the third changes the late change's top:
 
 - The frozen `hazards` case now ends with three capped wells (19, 35 and
   51 bases), taken over from the late change's cases, whose record words
@@ -91,6 +91,21 @@ constraint or flow stage:
   1.0 ps and passes at FF at +4.9 ps, and the drop check passes with
   1.38% on VSS and 1.02% on VDD at the partitions' joins and 1.56% at the
   top's cells.
+- The late change's round now also resizes frozen top cells named in
+  `eco/ccs_top.resize`: the two `BUFx2` repeaters of
+  `u_dispatcher.beat_data[59]` on the spine became `BUFx4` (run eco-7,
+  on the flow of the commit that adds that file, record eco-7). On eco-4
+  and eco-7 the flat
+  timing's worst slack at SS is +5.8 ps (-1.0 ps on eco-6) and at FF
+  +4.9 ps; the flat check still fails, on its rule that seven groups of
+  partition ports use more than the partition's constraints allow.
+  `signoff run signoff/ccs_top_eco.toml` on eco-7 gives `SIGNOFF OPEN
+  ccs_top_eco` with only the drop check open (setup +9.5 ps, hold
+  +5.5 ps, 137 cells added, 64 removed, 2 resized, 0 moved, frozen pins,
+  pin order, outline and placement), the scan shift and the own drop
+  check pass with the same figures, and `make views VIEWS_FROM=eco` gives
+  LEF abstracts equal to the frozen ones. The release's late-change top
+  is eco-6; eco-7 is the database that the committed flow now builds.
 
 ![Top routed, run top-37](runs/ccs_top_top-37.png)
 
@@ -215,17 +230,19 @@ Open (each in `signoff/pending` or listed here):
   therefore OPEN, not PASS, and the top is not signed off.
 - Flat timing at SS misses by 1.8 ps on fe-31 and top-37 (2 endpoints,
   `u_dispatcher.beat_data[59]_reg` into `u_eng1` and `u_eng3`) and by
-  1.0 ps on eco-4 and eco-6 (into `u_eng1`), where each level alone
+  1.0 ps on eco-4 and eco-6 (into `u_eng1`, now +5.8 ps on eco-7, see
+  above), where each level alone
   passes (top +10.1 ps on the partition's views, partition +6.1 ps). The
   partition's timing view gives each input one setup value for an ideal
   edge, while the top's `BUFx2` repeaters bring 183 ps of slew to
   `u_eng1/beat_data[59]`, and the first of five hold buffers inside then
   takes 62.9 ps; the top on the views reads +62.6 ps on that path. The
   partition's setup budgets were not derived again on the final top
-  (seven groups over). A fix would hold the slew at the partition's
-  inputs low in the top's constraints, which rebuilds the top, and was
-  not made for this release. Flat timing at FF passes (+6.3 ps and +4.9
-  ps), with every hold budget met.
+  (seven groups over), which the flat check also fails on. A fix of the
+  frozen top would hold the slew at the partition's inputs low in its
+  constraints, which rebuilds the top, and was not made; the late change
+  resizes the two repeaters instead (run eco-7). Flat timing at FF
+  passes (+6.3 ps and +4.9 ps), with every hold budget met.
 - In the release run the `checks` step stopped at the first failing own
   check, so its flat timing at FF, targets and drop check, and the late
   change's flat timing at FF and drop check, were run after it by hand on
