@@ -226,9 +226,10 @@ Open (each in `signoff/pending` or listed here):
   joins each partition at 512 V6 arrays a net, so the item is open as a
   tool item and the own check (`make ir-top`) stands in; it passes on
   top-37 with 1.38% on VSS and 1.02% on VDD at the joins and 1.56% at the
-  top's own cells, and on eco-6 with the same figures. The top's verdict is
-  therefore OPEN, not PASS, and the top is not signed off.
-- Flat timing at SS misses by 1.8 ps on fe-31 and top-37 (2 endpoints,
+  top's own cells, and on eco-6 and eco-7 with the same figures. The
+  top's verdict is therefore OPEN, not PASS, and the top is not signed
+  off.
+- Flat timing at SS fails on fe-31 and top-37, by 1.8 ps (2 endpoints,
   `u_dispatcher.beat_data[59]_reg` into `u_eng1` and `u_eng3`) and by
   1.0 ps on eco-4 and eco-6 (into `u_eng1`, now +5.8 ps on eco-7, see
   above), where each level alone
