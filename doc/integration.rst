@@ -181,7 +181,11 @@ and ``u_eng3``), while each level alone passes (the top on the
 partition's timing views +10.1 ps, the partition alone +6.1 ps). Those
 two paths run through five hold buffers inside the partition, which hold
 repair added for the input's hold budget. Flat timing at FF passes at
-+6.3 ps. A partition closed again for the late change or a later release
++6.3 ps. Flat, 15 pins inside the partitions stand over their 320 ps
+slew limit at SS (worst ``u_eng2/input201/A`` at 370.4 ps, the input
+buffer behind ``cfg_adapter[77]``), since the partition's views set no
+slew limit on its inputs and the top's repair does not see them (runs
+top-38 and top-39 tried two cures; see section 11). A partition closed again for the late change or a later release
 should take the "Used at SS" column, rounded up to 10 ps, as its setup
 budgets.
 
@@ -446,9 +450,13 @@ partition's inputs              taken for an ideal edge. The top's repeaters -1.
                                 optimistic at slow inputs. A top must keep   two spine repeaters are ``BUFx4``
                                 the slew at partition inputs low, and the
                                 flat run is the measure.
-No slew limit on partition pins The views carry no ``max_transition``, so    Flat timing only
-                                neither the top's repair nor sign-off judges
-                                the slew at a partition input.
+No slew limit on partition pins The views carry no ``max_transition``, so    Flat timing at SS: 15 pins inside
+                                neither the top's repair nor sign-off judges the partitions over 320 ps on fe-31
+                                the slew at a partition input. A limit in    and top-37 (worst 370.4 ps), 17 on
+                                the views alone (run top-39) cured the slew  eco-4 and eco-7; top-39: 1 input
+                                but left the paths into the partitions short over 160 ps, flat slack -17.0 ps
+                                by the slow edge that the view does not
+                                charge.
 Sign-off's drop at the top      Sign-off feeds each partition at 16 points   2.81% VSS, 2.88% VDD by sign-off;
                                 and reads over 2%. The own check, with the   1.38% and 1.02% at the joins by
                                 current spread over the joins, reads under   ``make ir-top`` (top-37, eco-6)

@@ -46,6 +46,7 @@ checks-ccs_top: scan-shift-ccs_top flat-timing targets-ccs_top ir-top
 # Bad inputs of each level, defined with their checks below
 BAD_ENGINE := scan_broken scan_unparsed scan_missing targets_missing
 BAD_TOP    := scan_crossed flat_unlinked flat_partial_spef flat_unparsed_spef flat_missing_spef flat_hold_budget \
+              flat_budget flat_slew \
               targets_bad targets_trace targets_unparsed
 .PHONY: $(addprefix bad-,$(BAD_ENGINE) $(BAD_TOP))
 
@@ -215,9 +216,11 @@ $(FLAT_DIR)/fold_engine.spef: $(ENGINE_SPEF) $(FLAT_SPEF_EDIT)
 	@mkdir -p $(@D)
 	$(if $(FLAT_SPEF_EDIT),sed -E -f $(FLAT_SPEF_EDIT) $< > $@,cp $< $@)
 
-# The partition's SDC, whose budgets the flat run measures (bad case: an
-# edited copy).
+# The partition's constraints, whose budgets the flat run measures, one
+# file or several read in order (bad cases: edited copies). The top's SDC
+# alike.
 CHECK_ENGINE_SDC ?= constraints/fold_engine.func.sdc
+CHECK_TOP_SDC    ?= constraints/ccs_top.func.sdc
 
 # $(call flat_session,view,corner). The partition alone reads the files
 # as written, without the edits of a bad case.
@@ -227,7 +230,7 @@ define flat_session
 	    FLAT_TOP_NETLIST=$(NETLIST_DIR)/ccs_top.v FLAT_TOP_SPEF=$(TOP_SPEF) \
 	    FLAT_ENGINE_NETLIST=$(if $(filter partition,$(1)),$(NETLIST_DIR)/fold_engine.v,$(FLAT_DIR)/fold_engine.v) \
 	    FLAT_ENGINE_SPEF=$(if $(filter partition,$(1)),$(ENGINE_SPEF),$(FLAT_DIR)/fold_engine.spef) \
-	    FLAT_SDC=constraints/ccs_top.func.sdc FLAT_ENGINE_SDC=$(CHECK_ENGINE_SDC) \
+	    FLAT_SDC=$(CHECK_TOP_SDC) FLAT_ENGINE_SDC="$(CHECK_ENGINE_SDC)" \
 	    sta -no_init -exit -threads $(CHECKS_THREADS) scripts/flat_timing.tcl > $(FLAT_DIR)/$(1)_$(2).log 2>&1
 endef
 
@@ -285,7 +288,22 @@ bad-flat_hold_budget:
 	    > $(CHECKS_DIR)/flat_hold_budget/fold_engine.func.sdc
 	$(call expect_failure,flat_hold_budget,flat-timing-ff,\
 	    CHECK_ENGINE_SDC=$(CHECKS_DIR)/flat_hold_budget/fold_engine.func.sdc,\
-	    FLAT TIMING FAIL: inputs that arrive earlier than the partition's hold budgets: beat_data input)
+	    FLAT TIMING FAIL: .*inputs that arrive earlier than the partition.s hold budgets: beat_data input)
+
+bad-flat_budget:
+	@mkdir -p $(CHECKS_DIR)/flat_budget
+	sed -E -f tests/cases/flat_budget/lower.sed constraints/fold_engine.func.sdc \
+	    > $(CHECKS_DIR)/flat_budget/fold_engine.func.sdc
+	$(call expect_failure,flat_budget,flat-timing-ss,\
+	    CHECK_ENGINE_SDC=$(CHECKS_DIR)/flat_budget/fold_engine.func.sdc,\
+	    FLAT TIMING FAIL: .*port budgets used beyond the partition.s SDC: .*rec_data output)
+
+bad-flat_slew:
+	@mkdir -p $(CHECKS_DIR)/flat_slew
+	sed -E -f tests/cases/flat_slew/limit.sed constraints/ccs_top.func.sdc > $(CHECKS_DIR)/flat_slew/ccs_top.func.sdc
+	$(call expect_failure,flat_slew,flat-timing-ss,\
+	    CHECK_TOP_SDC=$(CHECKS_DIR)/flat_slew/ccs_top.func.sdc,\
+	    FLAT TIMING FAIL: .*pins over their slew limit, worst .* against 40\.0)
 
 bad-flat_missing_spef:
 	$(call expect_failure,flat_missing_spef,flat-timing-ff,\

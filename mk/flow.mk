@@ -192,10 +192,12 @@ $(eval $(call stage_key,ccs_top,2_floorplan,$(TOP_DIR)/1_synth.v $(ENGINE_VIEW) 
     flow/ccs_top/setup.tcl flow/ccs_top/floorplan.tcl constraints/ccs_top.func.sdc))
 $(eval $(call stage_key,ccs_top,3_pdn,$(TOP_DIR)/2_floorplan.odb $(PDN_LIB) \
     flow/ccs_top/setup.tcl flow/ccs_top/pdn.tcl))
+# Placement repairs and times against the partition's views, so its
+# stages restart when the views change, as every later stage does.
 $(eval $(call stage_key,ccs_top,4_gplace,$(TOP_DIR)/3_pdn.odb $(GPLACE_LIB) \
-    flow/ccs_top/setup.tcl constraints/ccs_top.func.sdc))
+    flow/ccs_top/setup.tcl constraints/ccs_top.func.sdc $(ENGINE_VIEW)))
 $(eval $(call stage_key,ccs_top,5_place,$(TOP_DIR)/4_gplace.odb $(DPLACE_LIB) \
-    flow/ccs_top/setup.tcl constraints/ccs_top.func.sdc))
+    flow/ccs_top/setup.tcl constraints/ccs_top.func.sdc $(ENGINE_VIEW)))
 
 TOP_OPENROAD = $(call openroad_run,ccs_top,$(1),$(2),$(ENGINE_VIEW_DIR)/fold_engine.lef,\
     $(ENGINE_VIEW_DIR)/fold_engine_ss.lib,$(ENGINE_VIEW_DIR)/fold_engine_ff.lib,$(ENGINE_LIB_TT))
@@ -217,8 +219,7 @@ $(TOP_DIR)/4_gplace.odb: $(TOP_DIR)/4_gplace.key
 $(TOP_DIR)/5_place.odb: $(TOP_DIR)/5_place.key
 	$(call TOP_OPENROAD,detail_place,5_place)
 
-# Every stage after placement also restarts when the partition's views
-# change.
+# Every later stage also restarts when the partition's views change.
 $(eval $(call routed_stages,ccs_top,$(TOP_DIR),TOP_OPENROAD,$(ENGINE_VIEW),8_eco))
 
 $(TOP_DIR)/9_final.gds: $(TOP_DIR)/9_final.def $(ENGINE_DIR)/9_final.gds flow/lib/stream.py

@@ -70,6 +70,8 @@ eco-4t  ccs_top     acf3b01 ECO route    n/a      n/a       n/a      0         1
 eco-5   ccs_top     acf3b01 ECO final    -120.7   -0.9      +6.3     0         0       160,439     n/a
 eco-6   ccs_top     acf3b01 ECO final    +9.9     0.0       +5.8     0         0       160,439     n/a
 eco-7   ccs_top     acf3b01 ECO final    +10.0    0.0       +5.8     0         0       160,439     n/a
+top-38  ccs_top     acf3b01 final        0.0      0.0       0.0      0         0       160,439     21,192
+top-39  ccs_top     acf3b01 final        0.0      0.0       0.0      0         0       160,439     22,286
 ======= =========== ======= ============ ======== ========= ======== ========= ======= =========== ========
 
 Runs fe-4 and top-5 were made twice and gave the same figures, since the
@@ -98,6 +100,12 @@ netlists are broken (record top-31). Run fe-1 used the checkout as it stood, wit
 since commit 248b6d6. Later runs read an exported commit. Cell counts
 leave out taps and end caps, and the top's count leaves out its four
 partitions. The top's core holds the partitions and SRAMs.
+
+Runs top-38 and top-39 tried to hold the slew at the partition inputs,
+top-38 in the top's change round on top-37's routed database and top-39
+through a slew limit in the partition's timing views (flow of commit
+``263bdae`` on the branch ``attempt/views-slew-limit``); neither was
+kept, and top-37 stays the top of record.
 
 Release 1.0's ``make signoff`` (record release-1.0) ran on the databases
 of fe-31, top-37, eco-4 and eco-6 and built none of them again, so it has
@@ -153,6 +161,8 @@ eco-5.rst          Top's late change as 16 AO21: routing in new sessions, setup 
 eco-6.rst          Top's late change with new cells off partition pins, with sign-off
 release-1.0.rst    make signoff of release 1.0 on fe-31, top-37, eco-4 and eco-6
 eco-7.rst          Top's late change with two spine repeaters resized, flat SS met
+top-38.rst         Partition inputs held to 120 ps in the top's round (not kept)
+top-39.rst         Partition views with a 160 ps slew limit on their inputs (not kept)
 ================== ==================================================================
 
 3. Pictures

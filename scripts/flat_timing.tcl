@@ -100,7 +100,9 @@ foreach {path spef} $spefs {
 if {$::env(FLAT_CLOCKS) eq "propagated"} {
     set clock_tree_built 1
 }
-set sdc [expr {$view eq "partition" ? $::env(FLAT_ENGINE_SDC) : $::env(FLAT_SDC)}]
+# The partition's constraints may come in several files, read in order:
+# its flow's SDC, then the budgets it is signed off to.
+set sdc [expr {$view eq "partition" ? $::env(FLAT_ENGINE_SDC) : [list $::env(FLAT_SDC)]}]
 
 # Sign-off counts the top's port budgets from the mean arrival at the top's
 # own registers. Flat, the mean would take in the partitions' registers
@@ -114,7 +116,7 @@ if {$view eq "flat"} {
     set channel [open $path]
     set references [string trim [read $channel]]
     close $channel
-    set channel [open $sdc]
+    set channel [open [lindex $sdc 0]]
     set text [read $channel]
     close $channel
     foreach {clock pin} $references {
@@ -133,7 +135,12 @@ if {$view eq "flat"} {
     puts -nonewline $channel $text
     close $channel
 }
-read_sdc $sdc
+foreach path $sdc {
+    if {![file readable $path]} {
+        fail "SDC $path is missing"
+    }
+    read_sdc $path
+}
 if {$::env(FLAT_CLOCKS) eq "propagated"} {
     set_propagated_clock [all_clocks]
 }
@@ -310,7 +317,17 @@ if {$view ne "flat"} {
 # is measured from the mean clock arrival at the partition's registers: an
 # input's latest arrival at the pin, and what an output leaves of the
 # period. A budget that the top uses beyond the SDC's fails the check.
-proc sdc_budgets {path {bound max}} {
+proc sdc_budgets {paths {bound max}} {
+    set budgets {}
+    foreach path $paths {
+        set budgets [dict merge $budgets [sdc_file_budgets $path $bound]]
+    }
+    if {![dict size $budgets]} {
+        fail "no port budget found in $paths"
+    }
+    return $budgets
+}
+proc sdc_file_budgets {path bound} {
     set channel [open $path]
     set text [read $channel]
     close $channel
@@ -328,9 +345,6 @@ proc sdc_budgets {path {bound max}} {
         foreach port $ports {
             dict set budgets [list [regsub {\[\*\]$} $port {}] $direction] [dict get $values $name]
         }
-    }
-    if {![dict size $budgets]} {
-        fail "no port budget found in $path"
     }
     return $budgets
 }
@@ -463,6 +477,38 @@ if {$check eq "min"} {
 }
 
 # ============================================================================
+# Slew
+# ============================================================================
+
+# The partition's timing views set no slew limit on its pins, so neither
+# the top's sign-off nor its repair judges the edge that reaches the first
+# cell inside a partition. Flat, at SS, every pin is held to its own
+# Liberty limit and to the SDC's.
+set slew_misses {}
+if {$view eq "flat" && $check eq "max"} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators
+    set text [sta::redirect_string_end]
+    set channel [open $out_dir/slew_$corner.txt w]
+    puts $channel "pin limit_ps slew_ps slack_ps"
+    foreach line [split $text "\n"] {
+        if {[regexp {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s+\(VIOLATED\)$} [string trim $line] \
+                -> pin limit slew slack]} {
+            lappend slew_misses [list $pin $slew $limit]
+            puts $channel [list $pin $limit $slew $slack]
+        } elseif {[string match *VIOLATED* $line]} {
+            fail "slew report line not understood: '$line'"
+        }
+    }
+    close $channel
+    set counted [sta::max_slew_violation_count]
+    if {$counted != [llength $slew_misses]} {
+        fail "the slew report lists [llength $slew_misses] pins over their limit, the timer counts $counted"
+    }
+    puts "Slew: [llength $slew_misses] pins over their limit at $corner"
+}
+
+# ============================================================================
 # Verdict
 # ============================================================================
 
@@ -498,13 +544,23 @@ foreach {name label} {worst "worst slack" total "total negative slack" inside "w
     puts [format $format $label {*}$values]
 }
 puts "Worst path: $where"
+# Every reason is named, not only the first.
+set reasons {}
 if {$worst < 0} {
-    fail [format "worst slack %.1f ps at %s" $worst $corner]
+    lappend reasons [format "worst slack %.1f ps at %s" $worst $corner]
 }
 if {$check eq "max" && [llength $over]} {
-    fail "port budgets used beyond the partition's SDC: [join $over {, }]"
+    lappend reasons "port budgets used beyond the partition's SDC: [join $over {, }]"
 }
 if {$check eq "min" && [llength $over]} {
-    fail "inputs that arrive earlier than the partition's hold budgets: [join $over {, }]"
+    lappend reasons "inputs that arrive earlier than the partition's hold budgets: [join $over {, }]"
+}
+if {[llength $slew_misses]} {
+    set worst_slew [lindex [lsort -real -decreasing -index 1 $slew_misses] 0]
+    lappend reasons [format "%d pins over their slew limit, worst %s at %.1f ps against %.1f" \
+        [llength $slew_misses] {*}$worst_slew]
+}
+if {[llength $reasons]} {
+    fail [join $reasons "; "]
 }
 puts "FLAT TIMING PASS at $corner"

@@ -107,6 +107,37 @@ constraint or flow stage, and the third changes the late change's top:
   LEF abstracts equal to the frozen ones. The release's late-change top
   is eco-6; eco-7 is the database that the committed flow now builds.
 
+After those, the flat timing check gained a rule, and two attempts at
+the frozen top's miss were run and not kept (records top-38 and
+top-39):
+
+- The flat timing check (`make flat-timing`) now also holds every pin of
+  the flat design to its Liberty limit at SS, which neither level's
+  sign-off can do at a partition's inputs, since the partition's timing
+  views set no slew limit there; it names every reason it fails on, not
+  only the first. Run again on the databases of record, it fails at SS
+  on three counts on fe-31 and top-37: worst slack -1.8 ps, seven groups
+  of partition pins over their setup budgets, and 15 pins over 320 ps,
+  all first cells inside a partition behind a slow input (worst
+  `u_eng2/input201/A` at 370.4 ps, behind `cfg_adapter[77]`); on eco-4
+  and eco-7 on two (seven groups, 17 pins, worst 370.7 ps) with the slack
+  at +5.8 ps. At FF both pass (+6.3 ps and +4.9 ps). Two new bad inputs,
+  a record budget of 300 ps and a top slew limit of 40 ps, make it fail
+  on purpose (`make bad-flat_budget bad-flat_slew`).
+- Run top-38 held the partition inputs to 120 ps in the top's change
+  round on top-37's routed database: the inputs' slews follow their long
+  wires, not their drivers, and the check still found 8 pins over 320 ps
+  (slack +7.5 ps). Run top-39 set a 160 ps limit on the data inputs of
+  the partition's timing views, which the top then repairs from
+  placement on: 1 input over 160 ps instead of 412, but sign-off's slew
+  check failed on two channel pins (337.4 ps) and one input (163.0 ps),
+  and flat timing at SS read -17.0 ps, since the view still charges an
+  ideal edge to each input. Run top-40, on views whose setup value is
+  taken at the limit's slew, was not finished. Its flow is on the branch
+  `attempt/views-slew-limit`, not merged. The top's placement stages are
+  now keyed on the partition's views too, which top-39 showed they were
+  not.
+
 ![Top routed, run top-37](runs/ccs_top_top-37.png)
 
 The picture shows the routed top of run top-37 (M1 to M7, as drawn by
@@ -229,7 +260,9 @@ Open (each in `signoff/pending` or listed here):
   top's own cells, and on eco-6 and eco-7 with the same figures. The
   top's verdict is therefore OPEN, not PASS, and the top is not signed
   off.
-- Flat timing at SS fails on fe-31 and top-37, by 1.8 ps (2 endpoints,
+- Flat timing at SS fails on fe-31 and top-37 on three counts (slack,
+  budgets, and 15 pins over their slew limit inside the partitions, see
+  above), and on eco-4 and eco-7 on two. The slack misses by 1.8 ps (2 endpoints,
   `u_dispatcher.beat_data[59]_reg` into `u_eng1` and `u_eng3`) and by
   1.0 ps on eco-4 and eco-6 (into `u_eng1`, now +5.8 ps on eco-7, see
   above), where each level alone
@@ -239,10 +272,10 @@ Open (each in `signoff/pending` or listed here):
   `u_eng1/beat_data[59]`, and the first of five hold buffers inside then
   takes 62.9 ps; the top on the views reads +62.6 ps on that path. The
   partition's setup budgets were not derived again on the final top
-  (seven groups over), which the flat check also fails on. A fix of the
-  frozen top would hold the slew at the partition's inputs low in its
-  constraints, which rebuilds the top, and was not made; the late change
-  resizes the two repeaters instead (run eco-7). Flat timing at FF
+  (seven groups over), which the flat check also fails on. The late change
+  resizes the two repeaters (run eco-7); runs top-38 and top-39 tried to
+  hold the slew at the partition's inputs in the frozen top and were not
+  kept (see above). Flat timing at FF
   passes (+6.3 ps and +4.9 ps), with every hold budget met.
 - In the release run the `checks` step stopped at the first failing own
   check, so its flat timing at FF, targets and drop check, and the late
@@ -267,7 +300,9 @@ Open (each in `signoff/pending` or listed here):
   *Verification of the read folder*, section 3.
 - The partition's Liberty views set no slew limit on its pins, so neither
   the top's repair nor sign-off sees the slew at a partition input; only
-  the flat timing times those pins with the partition's real cells.
+  the flat timing times those pins with the partition's real cells, and
+  it finds 15 of them over 320 ps on top-37 (17 on eco-7). Runs top-38
+  and top-39 tried two cures; neither was kept.
 - Port register skew of the partition passes by 0.65 ps (fe-31).
 - The 58 registers that the late change adds to each partition (and the
   16 of the register file) are plain flops on no scan chain.
