@@ -72,6 +72,7 @@ eco-6   ccs_top     acf3b01 ECO final    +9.9     0.0       +5.8     0         0
 eco-7   ccs_top     acf3b01 ECO final    +10.0    0.0       +5.8     0         0       160,439     n/a
 top-38  ccs_top     acf3b01 final        0.0      0.0       0.0      0         0       160,439     21,192
 top-39  ccs_top     acf3b01 final        0.0      0.0       0.0      0         0       160,439     22,286
+top-40  ccs_top     acf3b01 final        0.0      0.0       -2.1     0         0       160,439     22,566
 ======= =========== ======= ============ ======== ========= ======== ========= ======= =========== ========
 
 Runs fe-4 and top-5 were made twice and gave the same figures, since the
@@ -105,7 +106,9 @@ Runs top-38 and top-39 tried to hold the slew at the partition inputs,
 top-38 in the top's change round on top-37's routed database and top-39
 through a slew limit in the partition's timing views (flow of commit
 ``263bdae`` on the branch ``attempt/views-slew-limit``); neither was
-kept, and top-37 stays the top of record.
+kept. Run top-40 (``c6a1564`` on the same branch) also took the views'
+setup at that limit's slew; it was checked on the branch only, and
+top-37 stays the top of record.
 
 Release 1.0's ``make signoff`` (record release-1.0) ran on the databases
 of fe-31, top-37, eco-4 and eco-6 and built none of them again, so it has
@@ -163,6 +166,7 @@ release-1.0.rst    make signoff of release 1.0 on fe-31, top-37, eco-4 and eco-6
 eco-7.rst          Top's late change with two spine repeaters resized, flat SS met
 top-38.rst         Partition inputs held to 120 ps in the top's round (not kept)
 top-39.rst         Partition views with a 160 ps slew limit on their inputs (not kept)
+top-40.rst         Partition views with setup at their slew limit: flat met, hold -2.1 ps
 ================== ==================================================================
 
 3. Pictures

@@ -13,7 +13,7 @@ fe-31's views, with the files of commit ``263bdae`` (branch
 views, and the top's placement stages are keyed on those views, so that
 ``repair_design`` holds the partition inputs from placement on; the
 top's change round takes partition inputs over their limit like a cell's
-pins. The run took 84 minutes to GDS. It was not kept, for the two misses
+pins. The run took 78 minutes to GDS. It was not kept, for the two misses
 in section 2.
 
 1. Cause
@@ -69,5 +69,5 @@ view should give each input's setup at the slew that its limit allows,
 and hold at an ideal edge; a session of ``views.tcl`` with
 ``set_input_transition -max 160`` and ``-min 0`` moved the setup value of
 ``beat_data[59]`` from -160.4 ps to -119.9 ps and left hold unchanged.
-Run top-40 builds the top on such views, with one repeater for a knot of
+Run top-40 built the top on such views, with one repeater for a knot of
 loads at the end of a long wire (the channel net above).

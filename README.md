@@ -132,9 +132,15 @@ top-39):
   placement on: 1 input over 160 ps instead of 412, but sign-off's slew
   check failed on two channel pins (337.4 ps) and one input (163.0 ps),
   and flat timing at SS read -17.0 ps, since the view still charges an
-  ideal edge to each input. Run top-40, on views whose setup value is
-  taken at the limit's slew, was not finished. Its flow is on the branch
-  `attempt/views-slew-limit`, not merged. The top's placement stages are
+  ideal edge to each input. Run top-40 took each input's setup
+  value in the views at the limit's slew and gave one repeater to a knot
+  of loads at the end of a long wire: sign-off's slew check passes, and
+  flat timing at SS passes on slack (+7.1 ps) and slew, but hold at FF
+  misses by 2.1 ps on the top's own register read path, and the
+  partition alone cannot take the budgets that this top uses (`beat_data`
+  670.3 ps, where fe-31 has room for about 659 ps), so the partition
+  must be closed again to them (record top-40). These flows are on the
+  branch `attempt/views-slew-limit`, not merged. The top's placement stages are
   now keyed on the partition's views too, which top-39 showed they were
   not.
 
