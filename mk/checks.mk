@@ -46,7 +46,7 @@ checks-ccs_top: scan-shift-ccs_top flat-timing targets-ccs_top ir-top
 # Bad inputs of each level, defined with their checks below
 BAD_ENGINE := scan_broken scan_unparsed scan_missing targets_missing
 BAD_TOP    := scan_crossed flat_unlinked flat_partial_spef flat_unparsed_spef flat_missing_spef flat_hold_budget \
-              flat_budget flat_slew \
+              flat_budget flat_budget_unparsed flat_slew \
               targets_bad targets_trace targets_unparsed
 .PHONY: $(addprefix bad-,$(BAD_ENGINE) $(BAD_TOP))
 
@@ -248,6 +248,16 @@ flat-timing-ss flat-timing-ff: flat-timing-%: $(NETLIST_DIR)/ccs_top.v $(FLAT_DI
 
 flat-timing: flat-timing-ss flat-timing-ff
 
+# Each partition pin's room at SS (its budget plus the partition's own
+# setup slack there) beside the top's use from the flat run at SS: a
+# report for budgeting, which fails only when it cannot be made.
+.PHONY: port-room
+port-room: $(FLAT_DIR)/budgets_pins_ss.txt $(NETLIST_DIR)/fold_engine.v $(ENGINE_SPEF) scripts/port_room.tcl
+	@ROOM_LIBS="$(CHECK_LIBS_ss)" ROOM_NETLIST=$(NETLIST_DIR)/fold_engine.v ROOM_SPEF=$(ENGINE_SPEF) \
+	    ROOM_SDC="$(CHECK_ENGINE_SDC)" ROOM_USE=$(FLAT_DIR)/budgets_pins_ss.txt ROOM_OUT=$(FLAT_DIR)/room_ss.txt \
+	    sta -no_init -exit -threads $(CHECKS_THREADS) scripts/port_room.tcl > $(FLAT_DIR)/room_ss.log 2>&1; \
+	    status=$$?; tail -1 $(FLAT_DIR)/room_ss.log; exit $$status
+
 # The same checks on the late change's databases, views and sign-off
 # reports, in a folder of their own. The targets are not run again, since
 # the late change moves no cell and adds no register to a chain.
@@ -297,6 +307,14 @@ bad-flat_budget:
 	$(call expect_failure,flat_budget,flat-timing-ss,\
 	    CHECK_ENGINE_SDC=$(CHECKS_DIR)/flat_budget/fold_engine.func.sdc,\
 	    FLAT TIMING FAIL: .*port budgets used beyond the partition.s SDC: .*rec_data output)
+
+bad-flat_budget_unparsed:
+	@mkdir -p $(CHECKS_DIR)/flat_budget_unparsed
+	sed -E -f tests/cases/flat_budget_unparsed/fraction.sed constraints/fold_engine.func.sdc \
+	    > $(CHECKS_DIR)/flat_budget_unparsed/fold_engine.func.sdc
+	$(call expect_failure,flat_budget_unparsed,flat-timing-ss,\
+	    CHECK_ENGINE_SDC=$(CHECKS_DIR)/flat_budget_unparsed/fold_engine.func.sdc,\
+	    FLAT TIMING FAIL: budget line of .*fold_engine.func.sdc not understood: .set_input_delay .*-max 620.5 )
 
 bad-flat_slew:
 	@mkdir -p $(CHECKS_DIR)/flat_slew

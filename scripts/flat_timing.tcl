@@ -317,6 +317,9 @@ if {$view ne "flat"} {
 # is measured from the mean clock arrival at the partition's registers: an
 # input's latest arrival at the pin, and what an output leaves of the
 # period. A budget that the top uses beyond the SDC's fails the check.
+# A budget may name a group of pins (beat_data[*]) or one pin
+# (beat_data[59]); the later file and the later line win, and a pin's own
+# budget wins over its group's. Each pin is held to its own budget.
 proc sdc_budgets {paths {bound max}} {
     set budgets {}
     foreach path $paths {
@@ -336,17 +339,76 @@ proc sdc_file_budgets {path bound} {
         dict set values $name $value
     }
     set budgets {}
-    set pattern [string map [list @BOUND@ $bound] {^set_(input|output)_delay\s+\{\*\}\$core\s+-@BOUND@\s+\$(\w+)\s+\[get_ports (?:\{([^\}]+)\}|(\w+))\]}]
-    foreach {line direction name listed single} [regexp -all -inline -line $pattern $text] {
+    set pattern [string map [list @BOUND@ $bound] {^set_(input|output)_delay\s+\{\*\}\$core\s+-@BOUND@\s+(?:\$(\w+)|(\d+))\s+\[get_ports (?:\{([^\}]+)\}|([\w\[\]]+))\]\s*$}]
+    foreach {line direction name number listed single} [regexp -all -inline -line $pattern $text] {
         set ports [expr {$listed ne "" ? $listed : $single}]
-        if {![dict exists $values $name]} {
-            fail "budget \$$name of $path has no value"
+        if {$name ne ""} {
+            if {![dict exists $values $name]} {
+                fail "budget \$$name of $path has no value"
+            }
+            set value [dict get $values $name]
+        } else {
+            set value $number
         }
         foreach port $ports {
-            dict set budgets [list [regsub {\[\*\]$} $port {}] $direction] [dict get $values $name]
+            dict set budgets [list [regsub {\[\*\]$} $port {}] $direction] $value
+        }
+    }
+    # A delay line of this bound that the pattern above does not read would
+    # be a budget left out of the check.
+    foreach line [regexp -all -inline -line "^set_(?:input|output)_delay\\s.*-$bound\\s.*$" $text] {
+        if {![regexp -line $pattern $line]} {
+            fail "budget line of $path not understood: '$line'"
         }
     }
     return $budgets
+}
+# The budget of one pin: its own, else its group's.
+proc pin_budget {allowed port direction} {
+    if {[dict exists $allowed [list $port $direction]]} {
+        return [dict get $allowed [list $port $direction]]
+    }
+    set group [list [regsub {\[[0-9]+\]$} $port {}] $direction]
+    if {[dict exists $allowed $group]} {
+        return [dict get $allowed $group]
+    }
+    fail "partition port $port ($direction) has no budget in the SDC"
+}
+# Each group's row shows its pin with the least room left, and every pin
+# is written to budgets_pins_CORNER.txt.
+proc budget_tables {measured corner out_dir check} {
+    set over {}
+    set groups {}
+    set channel [open $out_dir/budgets_pins_$corner.txt w]
+    puts $channel [format "%-22s %-6s %8s %8s  %s" port dir "sdc ps" [expr {$check eq "max" ? "used ps" : "min ps"}] pin]
+    foreach row [lsort -index 4 $measured] {
+        lassign $row port direction budget used pin
+        puts $channel [format "%-22s %-6s %8d %8.1f  %s" $port $direction $budget $used $pin]
+        set room [expr {$check eq "max" ? $budget - $used : $used - $budget}]
+        set key [list [regsub {\[[0-9]+\]$} $port {}] $direction]
+        if {![dict exists $groups $key] || $room < [lindex [dict get $groups $key] 0]} {
+            dict set groups $key [list $room $budget $used $pin]
+        }
+        if {$room < 0} {
+            dict lappend over $key [list $room $budget $used $pin]
+        }
+    }
+    close $channel
+    set channel [open $out_dir/budgets_$corner.txt w]
+    puts $channel [format "%-18s %-6s %8s %8s  %s" port dir "sdc ps" [expr {$check eq "max" ? "used ps" : "min ps"}] \
+        [expr {$check eq "max" ? "pin with least room" : "pin with least room"}]]
+    foreach key [lsort [dict keys $groups]] {
+        lassign [dict get $groups $key] room budget used pin
+        puts $channel [format "%-18s %-6s %8d %8.1f  %s" {*}$key $budget $used $pin]
+    }
+    close $channel
+    set reasons {}
+    foreach key [lsort [dict keys $over]] {
+        set pins [dict get $over $key]
+        lassign [lindex [lsort -real -index 0 $pins] 0] room budget used pin
+        lappend reasons [format "%s %s %.1f ps against %d (%s; %d pins)" {*}$key $used $budget $pin [llength $pins]]
+    }
+    return [list [dict size $groups] [llength $measured] $reasons]
 }
 
 if {$check eq "max"} {
@@ -392,28 +454,12 @@ if {$check eq "max"} {
             } else {
                 set used [expr {$period + $mean - ($arrival + [get_property $path slack])}]
             }
-            set key [list [regsub {\[[0-9]+\]$} $port {}] $direction]
-            if {![dict exists $measured $key] || $used > [lindex [dict get $measured $key] 0]} {
-                dict set measured $key [list $used [get_full_name $pin]]
-            }
+            lappend measured [list $port $direction [pin_budget $allowed $port $direction] $used \
+                [get_full_name $pin]]
         }
     }
-    set over {}
-    set channel [open $out_dir/budgets_$corner.txt w]
-    puts $channel [format "%-18s %-6s %8s %8s  %s" port dir "sdc ps" "used ps" "worst pin"]
-    foreach key [lsort [dict keys $measured]] {
-        lassign [dict get $measured $key] used pin
-        if {![dict exists $allowed $key]} {
-            fail "partition port [lindex $key 0] ([lindex $key 1]) has no budget in the SDC"
-        }
-        set budget [dict get $allowed $key]
-        puts $channel [format "%-18s %-6s %8d %8.1f  %s" {*}$key $budget $used $pin]
-        if {$used > $budget} {
-            lappend over [format "%s %s %.1f ps against %d" {*}$key $used $budget]
-        }
-    }
-    close $channel
-    puts "Partition port budgets: [dict size $measured] groups measured, [llength $over] over the SDC's"
+    lassign [budget_tables $measured $corner $out_dir max] groups pins over
+    puts "Partition port budgets: $pins pins in $groups groups measured, [llength $over] groups with pins over the SDC's"
 }
 
 # Hold budgets of the inputs: flat, an input's earliest arrival at the
@@ -452,28 +498,11 @@ if {$check eq "min"} {
                 fail "the earliest path through [get_full_name $pin] has no pin inside $engine"
             }
             set used [expr {$arrival - $mean}]
-            set key [list [regsub {\[[0-9]+\]$} $port {}] input]
-            if {![dict exists $measured $key] || $used < [lindex [dict get $measured $key] 0]} {
-                dict set measured $key [list $used [get_full_name $pin]]
-            }
+            lappend measured [list $port input [pin_budget $allowed $port input] $used [get_full_name $pin]]
         }
     }
-    set over {}
-    set channel [open $out_dir/budgets_$corner.txt w]
-    puts $channel [format "%-18s %-6s %8s %8s  %s" port dir "sdc ps" "min ps" "earliest pin"]
-    foreach key [lsort [dict keys $measured]] {
-        lassign [dict get $measured $key] used pin
-        if {![dict exists $allowed $key]} {
-            fail "partition port [lindex $key 0] ([lindex $key 1]) has no hold budget in the SDC"
-        }
-        set budget [dict get $allowed $key]
-        puts $channel [format "%-18s %-6s %8d %8.1f  %s" {*}$key $budget $used $pin]
-        if {$used < $budget} {
-            lappend over [format "%s %s %.1f ps against %d" {*}$key $used $budget]
-        }
-    }
-    close $channel
-    puts "Partition hold budgets: [dict size $measured] input groups measured, [llength $over] earlier than the SDC's"
+    lassign [budget_tables $measured $corner $out_dir min] groups pins over
+    puts "Partition hold budgets: $pins input pins in $groups groups measured, [llength $over] groups with pins earlier than the SDC's"
 }
 
 # ============================================================================

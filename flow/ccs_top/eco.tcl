@@ -32,10 +32,13 @@ proc slew_pins {target} {
     set pins {}
     foreach line [split $text \n] {
         if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name] && $name ni $pins} {
-            # The partitions' and SRAMs' views set no slew limit on their
-            # pins, so the design's limit would reach them here alone.
+            # The SRAMs' views set no slew limit on their pins, so the
+            # design's limit would reach them here alone. The partitions'
+            # views set one on their data inputs (160 ps), which binds here
+            # below the design's, and those pins are taken like a cell's.
             set pin [get_pins -quiet $name]
-            if {$pin ne "" && [string match *_ASAP7_75t_* [get_property [get_cells -of_objects $pin] ref_name]]} {
+            set master [expr {$pin eq "" ? "" : [get_property [get_cells -of_objects $pin] ref_name]}]
+            if {[string match *_ASAP7_75t_* $master] || $master eq "fold_engine"} {
                 lappend pins $name
             }
         }
@@ -119,6 +122,37 @@ proc pin_xy {pin} {
     return [list $x $y]
 }
 
+# A load that lies alone at the far end of a net with a few loads, 80 um
+# or more from the driver and 50 um or more from every other load, sits at
+# the end of a long wire of its own as a single load does, and the reroute
+# raises its slew alike: in run top-41, _10233_/A, 98 um from its driver
+# u_regfile.s_axil_awready_reg and 113 um from the net's other load
+# (write_word[9]_reg/SI, beside the driver), read 348 ps at sign-off after
+# the reroute. Such a load is taken like a single load. Nets with more
+# loads are left to the limit, for the reason given below.
+proc far_alone {pin} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set net [get_nets -of_objects $pin]
+    set loads [get_pins -quiet -of_objects $net -filter "direction==input"]
+    set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+    if {[llength $loads] < 2 || [llength $loads] > 4 || [llength $driver] != 1} {
+        return 0
+    }
+    lassign [pin_xy $driver] x0 y0
+    lassign [pin_xy $pin] x1 y1
+    if {abs($x1 - $x0) + abs($y1 - $y0) < 80 * $dbu} {
+        return 0
+    }
+    foreach load $loads {
+        if {[get_full_name $load] eq [get_full_name $pin]} continue
+        lassign [pin_xy $load] x y
+        if {abs($x1 - $x) + abs($y1 - $y) < 50 * $dbu} {
+            return 0
+        }
+    }
+    return 1
+}
+
 proc repeater_pins {} {
     set pins {}
     foreach name [slew_pins 320] {
@@ -133,7 +167,7 @@ proc repeater_pins {} {
         if {[get_property $pin direction] ne "input" || $name in $pins} continue
         set net [get_nets -of_objects $pin]
         set loads [get_pins -quiet -of_objects $net -filter "direction==input"]
-        if {[llength $loads] == 1} {
+        if {[llength $loads] == 1 || [far_alone $pin]} {
             lappend pins $name
         }
     }
@@ -144,7 +178,13 @@ proc repeater_pins {} {
         set net [get_nets -of_objects $pin]
         set loads [get_pins -quiet -of_objects $net -filter "direction==input"]
         set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
-        if {[llength $loads] != 1 || [llength $driver] != 1} continue
+        if {[llength $driver] != 1} continue
+        if {[llength $loads] != 1} {
+            if {[far_alone $pin]} {
+                lappend pins $name
+            }
+            continue
+        }
         lassign [pin_xy $driver] x0 y0
         lassign [pin_xy $pin] x1 y1
         if {abs($x1 - $x0) + abs($y1 - $y0) >= 100 * $dbu} {
@@ -169,7 +209,47 @@ foreach name [repeater_pins] {
         [expr {($y0 + $y1) / 2.0 / $dbu}]]
     incr repeated
 }
-utl::info FLW 92 "Slew: $strengthened drivers made stronger and $repeated repeaters added on the extracted wires."
+# A net whose loads lie within 20 um of each other, 100 um or more from
+# its driver, is one long wire with a knot of loads at its end, and the
+# reroute raises its slew as much as a single load's: in run top-39,
+# wire8802 (BUFx12) drove _15482_/A and place11012/A, 7 um apart and
+# 155 um down the channel, which read 337 ps at sign-off after the
+# reroute. Such a net gets one repeater half-way, which drives the whole
+# knot, from 75% of the limit as a single load does.
+set knots 0
+set done {}
+foreach name [slew_pins 240] {
+    set pin [get_pins -quiet $name]
+    if {$pin eq "" || [get_property $pin direction] ne "input"} continue
+    set net [get_nets -of_objects $pin]
+    if {[get_full_name $net] in $done} continue
+    lappend done [get_full_name $net]
+    set loads [get_pins -quiet -of_objects $net -filter "direction==input"]
+    set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+    if {[llength $loads] < 2 || [llength $driver] != 1} continue
+    set xs {}
+    set ys {}
+    foreach load $loads {
+        lassign [pin_xy $load] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    set xs [lsort -integer $xs]
+    set ys [lsort -integer $ys]
+    set span [expr {[lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]}]
+    set x1 [expr {([lindex $xs 0] + [lindex $xs end]) / 2.0}]
+    set y1 [expr {([lindex $ys 0] + [lindex $ys end]) / 2.0}]
+    lassign [pin_xy $driver] x0 y0
+    if {$span > 20 * $dbu || abs($x1 - $x0) + abs($y1 - $y0) < 100 * $dbu} continue
+    set label [string map {\\ {} / _ . _ [ _ ] _} [get_full_name $net]]
+    insert_buffer -buffer_cell BUFx6f_ASAP7_75t_R -load_pins $loads \
+        -location [list [expr {($x0 + $x1) / 2.0 / $dbu}] [expr {($y0 + $y1) / 2.0 / $dbu}]] \
+        -buffer_name knot_repeater_$label -net_name knot_repeater_${label}_net
+    utl::info FLW 91 [format "%s: repeater for %d loads at (%.1f, %.1f)" [get_full_name $net] [llength $loads] \
+        [expr {($x0 + $x1) / 2.0 / $dbu}] [expr {($y0 + $y1) / 2.0 / $dbu}]]
+    incr knots
+}
+utl::info FLW 92 "Slew: $strengthened drivers made stronger, $repeated repeaters and $knots knot repeaters added on the extracted wires."
 # Every signal net keeps one driver and a driven net keeps its driver.
 set broken 0
 foreach net [[ord::get_db_block] getNets] {
@@ -193,6 +273,24 @@ set_case_analysis 0 [get_ports scan_en]
 use_slvt 1
 repair_timing -setup -skip_buffer_removal -setup_margin $setup_margin -max_utilization $max_utilization
 use_slvt 0
+# The round routes every net again after it, and the clock nets with them.
+# In run top-40 hold repair here reached +10.0 ps at its margin of 10 ps,
+# and sign-off read -2.1 ps at FF on the routed result (u_counters.count
+# [516]_reg to u_regfile.s_axil_rdata[4]_reg, clk to aclk): the two
+# clocks' trees are separate, and their new wires moved the skew between
+# them by 12 ps. Both misses were such crossings. Run top-42 doubled the
+# margin for every path: 2,238 hold buffers, three of them (97 ps at SS)
+# on the register file's read data ahead of s_axil_rdata[18]_reg, which
+# the late change's gate there then took to -16.7 ps of setup (run
+# eco-8). So only the crossings between clk and aclk get 10 ps more, as
+# hold uncertainty between the two clocks for this repair alone.
+# The SDC's hold uncertainty, which the two lines below raise
+set hold_uncertainty    8
+set crossing_hold_extra 10
+set_clock_uncertainty -hold [expr {$hold_uncertainty + $crossing_hold_extra}] -from [get_clocks clk] -to [get_clocks aclk]
+set_clock_uncertainty -hold [expr {$hold_uncertainty + $crossing_hold_extra}] -from [get_clocks aclk] -to [get_clocks clk]
 use_delay_cells 1
 repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
 use_delay_cells 0
+unset_clock_uncertainty -hold -from [get_clocks clk] -to [get_clocks aclk]
+unset_clock_uncertainty -hold -from [get_clocks aclk] -to [get_clocks clk]
