@@ -133,10 +133,10 @@ Scan, in shift      both   4,000           4,000
 =================== ====== =============== ================
 
 The 40% of a reset input is 364 ps on ``clk`` and 727 ps on ``aclk``.
-Sign-off times every port with these delays. On run top-37 the worst
-setup slack of the top, ports included, is +9.5 ps at SS and the worst
-hold slack +5.5 ps, and the port registers' skew is 43.1 ps against
-45.45 ps.
+Sign-off times every port with these delays. On run top-43 the worst
+setup slack of the top, ports included, is +9.3 ps at SS and the worst
+hold slack +5.8 ps, and the port registers' skew is 24.4 ps against
+45.45 ps (release 1.0, run top-37: +9.5 ps, +5.5 ps and 43.1 ps).
 
 Every partition port is registered inside the partition and at the top,
 so each path between the top and a partition is a register-to-register
@@ -145,49 +145,54 @@ the budgets of its own constraints (the ``-max`` and ``-min`` delays of
 the partition's ``func`` mode), which were derived from placed tops
 (*Monsaraz-CCS read folder floorplan and clocking*, section 5). The flat
 timing check measures on the final databases of both levels how much of
-the period the top uses at each group of partition pins, counted from the
-mean clock arrival at the partition's registers. The following table
-gives the budgets and what the final databases of runs fe-31 and top-37
-use, at SS for setup and at FF for hold. A setup figure over its budget
-is marked with a star, and a hold figure must be at least its budget.
+the period the top uses at each partition pin, counted from the mean
+clock arrival at the partition's registers, and holds each pin to its
+own budget (a budget may name a group of pins or one pin). The following
+table gives the budgets and, for each group, the pin with the least room
+on the final databases of runs fe-31 and top-43, at SS for setup and at
+FF for hold. A setup figure over its budget is marked with a star, and a
+hold figure must be at least its budget.
 
 ====================== ====== =========== ========== =========== ==========
 Ports                  Dir    Setup       Used at SS Hold        Earliest
                               budget (ps) (ps)       budget (ps) at FF (ps)
 ====================== ====== =========== ========== =========== ==========
-``beat_data``          in     620         669.8 *    20          28.5
-``beat_valid``         in     620         601.5      40          65.0
-``beat_ready``         out    660         590.3      \-          \-
-``rec_ready``          in     280         325.2 *    30          54.5
-``rec_valid``          out    540         632.1 *    \-          \-
-``rec_last``           out    540         570.2 *    \-          \-
-``rec_data``           out    540         506.0      \-          \-
-``cfg_adapter``        in     370         415.5 *    40          85.9
-``cfg_adapter_len``    in     370         352.4      40          96.9
-``cfg_adapter_limit``  in     370         328.3      40          96.7
+``beat_data``          in     620         663.1 *    20          43.7
+``beat_valid``         in     620         615.5      40          71.3
+``beat_ready``         out    660         603.6      \-          \-
+``rec_ready``          in     280         338.6 *    30          64.9
+``rec_valid``          out    540         489.7      \-          \-
+``rec_last``           out    540         553.8 *    \-          \-
+``rec_data``           out    540         535.5      \-          \-
+``cfg_adapter``        in     370         545.8 *    40          111.3
+``cfg_adapter_len``    in     370         472.8 *    40          126.7
+``cfg_adapter_limit``  in     370         524.7 *    40          124.1
 ``cfg_spare``          in     370         tied low   40          tied low
-``evt_*``              out    150         126.9      \-          \-
-``rst_n``              in     550         587.8 *    60          161.2
-``scan_in``            in     300         379.1 *    20          49.6
-``scan_out``           out    300         152.0      \-          \-
+``evt_*``              out    150         167.6 *    \-          \-
+``rst_n``              in     550         571.3 *    60          196.0
+``scan_in``            in     300         475.7 *    20          65.7
+``scan_out``           out    300         145.0      \-          \-
 ====================== ====== =========== ========== =========== ==========
 
-Every hold budget holds. Seven setup groups use more than their budget
-on the final top, so the partition was not closed to budgets derived on
-the final top, and the flat check is the measure of those paths. Across
-both levels at SS it misses by 1.8 ps, on two endpoints of
-``beat_data[59]`` (``u_dispatcher.beat_data[59]_reg`` into ``u_eng1``
-and ``u_eng3``), while each level alone passes (the top on the
-partition's timing views +10.1 ps, the partition alone +6.1 ps). Those
-two paths run through five hold buffers inside the partition, which hold
-repair added for the input's hold budget. Flat timing at FF passes at
-+6.3 ps. Flat, 15 pins inside the partitions stand over their 320 ps
-slew limit at SS (worst ``u_eng2/input201/A`` at 370.4 ps, the input
-buffer behind ``cfg_adapter[77]``), since the partition's views set no
-slew limit on its inputs and the top's repair does not see them (runs
-top-38 and top-39 tried two cures; see section 11). A partition closed again for the late change or a later release
-should take the "Used at SS" column, rounded up to 10 ps, as its setup
-budgets.
+Every hold budget holds. Nine setup groups use more than their budget on
+the final top, so the partition was not closed again to budgets derived
+on it, and the flat check is the measure of those paths: across both
+levels at SS it passes on slack (+7.5 ps) and no pin stands over its
+slew limit; at FF it passes at +0.4 ps. ``make port-room`` gives each
+pin its room in fe-31 alone (its budget plus the partition's own setup
+slack there): 303 of the 305 pins have room for what top-43 uses, and
+``rec_ready`` (41.1 ps short) and ``beat_data[39]`` (8.0 ps short) do
+not. Both are captured on the partition's port register branch, whose
+long wire does not scale with the corner, so those registers are clocked
+41 to 60 ps before the mean at SS and about 55 ps after it at FF; the
+beat inputs' hold buffers then cost about 180 ps at SS. A partition
+closed again for a later release should take each pin's use at SS as its
+setup budget, after its port register branch is built from buffers.
+
+On release 1.0's databases (fe-31 and top-37) the top used 669.8 ps of
+``beat_data``, the flat check missed by 1.8 ps at SS, and 15 pins inside
+the partitions stood over their 320 ps slew limit, since the views of
+that release set no slew limit on the partition's inputs (section 11).
 
 6. Trace bus
 ============
@@ -442,24 +447,24 @@ integrator must know, with the figure of the run that shows each.
 =============================== ============================================ =====================================
 Limit                           Effect                                       Figure and run
 =============================== ============================================ =====================================
-Partition timing views at the   Each input has one setup and one hold value, Flat timing at SS of release 1.0:
-partition's inputs              taken for an ideal edge. The top's repeaters -1.8 ps on fe-31 and top-37,
-                                bring 183 ps of slew to ``u_eng1``'s         -1.0 ps on eco-4 and eco-6, where
-                                ``beat_data[59]``, where the first buffer    the top on the views reads +62.6 ps;
-                                inside then takes 62.9 ps, so the views are  +5.8 ps on eco-4 and eco-7, whose
-                                optimistic at slow inputs. A top must keep   two spine repeaters are ``BUFx4``
-                                the slew at partition inputs low, and the
-                                flat run is the measure.
-No slew limit on partition pins The views carry no ``max_transition``, so    Flat timing at SS: 15 pins inside
-                                neither the top's repair nor sign-off judges the partitions over 320 ps on fe-31
-                                the slew at a partition input. A limit in    and top-37 (worst 370.4 ps), 17 on
-                                the views alone (run top-39) cured the slew  eco-4 and eco-7; top-39: 1 input
-                                but left the paths into the partitions short over 160 ps, flat slack -17.0 ps
-                                by the slow edge that the view does not
-                                charge.
-Sign-off's drop at the top      Sign-off feeds each partition at 16 points   2.81% VSS, 2.88% VDD by sign-off;
+Partition timing views at the   Each data input carries a 160 ps slew limit  Flat timing at SS on fe-31 and
+partition's inputs              and a setup value taken at that slew (hold   top-43: +7.5 ps, no pin over its
+                                at an ideal edge), so a top on the views     limit. Release 1.0's views had
+                                repairs and charges the slow edges. A top    neither: -1.8 ps and 15 pins over
+                                that drives an input more slowly than 160 ps 320 ps on fe-31 and top-37
+                                breaks sign-off's slew check at that pin.
+Partition port budgets          The partition is closed to the plan's        Flat timing at SS on fe-31 and
+                                budgets, which the final top exceeds at nine top-43: 9 groups over; room by
+                                groups; two pins have no room for the top's  pin: ``rec_ready`` 41.1 ps and
+                                use, since the port register branch is early ``beat_data[39]`` 8.0 ps short
+                                at SS and late at FF.
+Crossing skew                   The skew at the crossing registers between   Targets on top-43: -53.9 ps at SS,
+                                ``aclk`` and ``clk`` exceeds the own bar of  -45.5 ps at TT; sign-off's setup
+                                45 ps; sign-off times the crossings as       and hold pass
+                                synchronous paths and they meet.
+Sign-off's drop at the top      Sign-off feeds each partition at 16 points   2.82% VSS, 2.88% VDD by sign-off;
                                 and reads over 2%. The own check, with the   1.38% and 1.02% at the joins by
-                                current spread over the joins, reads under   ``make ir-top`` (top-37, eco-6)
+                                current spread over the joins, reads under   ``make ir-top`` (top-37, top-43)
                                 2%.
 SRAM views                      Typical-only timing, and power from Liberty  Every slack, power and drop figure
                                 and the stated macro power, so the figures   that touches an SRAM

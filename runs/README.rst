@@ -73,6 +73,12 @@ eco-7   ccs_top     acf3b01 ECO final    +10.0    0.0       +5.8     0         0
 top-38  ccs_top     acf3b01 final        0.0      0.0       0.0      0         0       160,439     21,192
 top-39  ccs_top     acf3b01 final        0.0      0.0       0.0      0         0       160,439     22,286
 top-40  ccs_top     acf3b01 final        0.0      0.0       -2.1     0         0       160,439     22,566
+top-41  ccs_top     acf3b01 final        0.0      0.0       0.0      0         0       160,439     24,588
+top-42  ccs_top     acf3b01 final        0.0      0.0       0.0      0         0       160,439     24,599
+eco-8   ccs_top     acf3b01 ECO final    -16.8    -0.0      +9.8     0         0       160,439     n/a
+top-43  ccs_top     acf3b01 final        0.0      0.0       0.0      0         0       160,439     22,634
+eco-9   ccs_top     acf3b01 ECO final    -4.9     -0.0      +5.9     0         0       160,439     n/a
+eco-10  ccs_top     acf3b01 ECO final    +11.1    0.0       +5.9     0         0       160,439     n/a
 ======= =========== ======= ============ ======== ========= ======== ========= ======= =========== ========
 
 Runs fe-4 and top-5 were made twice and gave the same figures, since the
@@ -107,8 +113,18 @@ top-38 in the top's change round on top-37's routed database and top-39
 through a slew limit in the partition's timing views (flow of commit
 ``263bdae`` on the branch ``attempt/views-slew-limit``); neither was
 kept. Run top-40 (``c6a1564`` on the same branch) also took the views'
-setup at that limit's slew; it was checked on the branch only, and
-top-37 stays the top of record.
+setup at that limit's slew; it was checked on the branch only. Runs
+top-41, top-42 and top-43 took top-40's routed database through the
+top's change round and the final stages again with the round's hold
+margin and repeater rules changed (records top-42 and top-43), and runs
+eco-8 to eco-10 took the late change into top-42 and top-43 (records
+top-42 and eco-10). Top-43 and eco-10 are the top and its late change of
+record from then on, on fe-31 and eco-4, whose timing views were written
+again with top-43's views script.
+Run fe-32 (branch ``attempt/fe-32-budgets``), the partition built again
+from its floorplan with setup budgets derived on top-40 rounded up with
+10 ps to spare, read -70.0 ps of setup after its tree and was stopped
+with the session in global routing; it has no row.
 
 Release 1.0's ``make signoff`` (record release-1.0) ran on the databases
 of fe-31, top-37, eco-4 and eco-6 and built none of them again, so it has
@@ -167,6 +183,10 @@ eco-7.rst          Top's late change with two spine repeaters resized, flat SS m
 top-38.rst         Partition inputs held to 120 ps in the top's round (not kept)
 top-39.rst         Partition views with a 160 ps slew limit on their inputs (not kept)
 top-40.rst         Partition views with setup at their slew limit: flat met, hold -2.1 ps
+top-42.rst         Runs top-41, top-42 and eco-8: hold margin and lone far loads in the round
+top-43.rst         Top of record on the new views: OPEN on drop only, flat SS met, room by pin
+eco-10.rst         Runs eco-9 and eco-10: the late change on top-43, five decode cells resized
+excerpts/          Short report excerpts of the runs named in them
 ================== ==================================================================
 
 3. Pictures
@@ -185,7 +205,8 @@ runs fe-24 and top-24, drawn by ``scripts/layout_picture.py`` with M8 and
 M9 in grey, and so do ``fold_engine_fe-26.png``, ``ccs_top_top-26.png``,
 ``fold_engine_fe-28.png``, ``ccs_top_top-28.png`` and
 ``fold_engine_fe-31.png`` for the runs named, and ``ccs_top_top-37.png``
-the final GDS of run top-37.
+the final GDS of run top-37, and ``ccs_top_top-43.png`` that of run
+top-43.
 
 ``fold_engine_fe-31_placed.png`` and ``ccs_top_top-37_placed.png`` show
 the placed databases of the runs of record (top-37 keeps the placement of

@@ -2,32 +2,32 @@ name,figure,value
 ccs_top,bench_cycles_per_kbase,2021
 ccs_top,bench_drain_cycles_per_kbase,2345
 ccs_top,bench_equal_ends_cycles_per_kbase,2096
-ccs_top,cell_area_um2,3128.88
+ccs_top,cell_area_um2,3281.35
 ccs_top,core_area_um2,160439
 ccs_top,die_area_um2,163920
 ccs_top,excepted_endpoints,0
 ccs_top,exceptions,2
-ccs_top,hold_slack_ns,0.005498
+ccs_top,hold_slack_ns,0.005779
 ccs_top,period_ns,0.909
-ccs_top,power_mw,287.706
-ccs_top,setup_slack_ns,0.009522
+ccs_top,power_mw,288.139
+ccs_top,setup_slack_ns,0.009329
 ccs_top,synth_cells,12210
 ccs_top,timed_endpoints,16472
-ccs_top,wire_length_um,539360
+ccs_top,wire_length_um,549393
 ccs_top_eco,bench_cycles_per_kbase,2021
 ccs_top_eco,bench_equal_ends_cycles_per_kbase,2096
-ccs_top_eco,cell_area_um2,3148.87
+ccs_top_eco,cell_area_um2,3302.22
 ccs_top_eco,core_area_um2,160439
 ccs_top_eco,die_area_um2,163920
 ccs_top_eco,excepted_endpoints,0
 ccs_top_eco,exceptions,2
-ccs_top_eco,hold_slack_ns,0.005523
+ccs_top_eco,hold_slack_ns,0.005908
 ccs_top_eco,period_ns,0.909
-ccs_top_eco,power_mw,287.19
-ccs_top_eco,setup_slack_ns,0.009451
+ccs_top_eco,power_mw,287.623
+ccs_top_eco,setup_slack_ns,0.009396
 ccs_top_eco,synth_cells,12331
 ccs_top_eco,timed_endpoints,16632
-ccs_top_eco,wire_length_um,545021
+ccs_top_eco,wire_length_um,555279
 fold_engine,bench_cycles_per_kbase,2021
 fold_engine,bench_drain_cycles_per_kbase,2345
 fold_engine,bench_equal_ends_cycles_per_kbase,2096

@@ -78,9 +78,12 @@ the paths into the partitions with the margin that the slow edge needs,
 and flat timing and the slew rule pass. Two things remain before such a
 top can replace top-37. The hold miss of 2.1 ps on the top's own read
 path is left by the round's reroute. And the partition alone cannot be
-held to budgets derived on this top: fe-31 has +39.5 ps of setup slack
-on ``beat_data`` at its 620 ps budget and +72.0 ps on ``rec_ready`` at
-280 ps, so held to 670 ps on ``beat_data`` it misses by 10.5 ps, and on
-``rec_ready`` it keeps 2 ps at 350 ps and misses by 8 ps at 360 ps. The
-partition must be closed again to budgets derived on this top, and the
-top built again on its views.
+held to budgets derived on this top.
+
+This record first gave fe-31 +39.5 ps of setup slack on ``beat_data`` at
+its 620 ps budget and +72.0 ps on ``rec_ready`` at 280 ps. Those figures
+do not agree with sign-off's own report of fe-31 (``setup.rpt`` at SS:
+``beat_data[14]`` to ``u_front.u_beat_queue.stage_data[14]_reg`` at
++6.2 ps), and how they were taken is not recorded, so they are
+withdrawn. Record top-42 gives each partition pin's room, measured on
+fe-31 alone with the flow's SDC, against the top's use.

@@ -139,14 +139,70 @@ top-39):
   misses by 2.1 ps on the top's own register read path, and the
   partition alone cannot take the budgets that this top uses (`beat_data`
   670.3 ps, where fe-31 has room for about 659 ps), so the partition
-  must be closed again to them (record top-40). These flows are on the
-  branch `attempt/views-slew-limit`, not merged. The top's placement stages are
-  now keyed on the partition's views too, which top-39 showed they were
-  not.
+  must be closed again to them (record top-40; its figures for fe-31's
+  room were wrong and are replaced in record top-43). The top's placement
+  stages are now keyed on the partition's views too, which top-39 showed
+  they were not.
 
-![Top routed, run top-37](runs/ccs_top_top-37.png)
+## Top of record after release 1.0: top-43 and eco-10
 
-The picture shows the routed top of run top-37 (M1 to M7, as drawn by
+The flow of run top-40 is now on main, with two more changes to the top's
+change round, and the top was built again on it (records top-42, top-43
+and eco-10). The partition stays fe-31 and its late change eco-4; their
+timing views were written again with the new views script. The figures
+below come from the build of the commit that adds this section.
+
+- The partition's timing views set a 160 ps slew limit on every data
+  input and take each input's setup value at that slew, so the top
+  repairs the slow edges into the partitions from placement on.
+- The round gives a repeater to a knot of loads at the end of a long wire
+  and to a lone far load of a net with two to four loads (run top-41 left
+  one such load at 348 ps after the round's reroute).
+- The round's hold repair takes 10 ps more on the crossings between `clk`
+  and `aclk` only, whose skew the reroute moves (top-40: -2.1 ps at FF);
+  a 20 ps margin on every path (top-42) put 2,238 hold buffers in and left
+  the late change 16.8 ps short on the register file's read data.
+- The late change's round resizes five frozen decode cells of the
+  register file's read path, each within its own free sites
+  (`eco/ccs_top.resize`, run eco-10), which took the read data from
+  -4.9 ps (run eco-9) to +11.1 ps in the flow.
+- The flat timing check now holds each partition pin to its own budget (a
+  budget may name one pin), writes every pin's use
+  (`budgets_pins_ss.txt`), and refuses a budget line that it cannot read
+  (bad input `flat_budget_unparsed`). `make port-room` sets each pin's
+  room in the partition beside the top's use.
+
+| Check                               | top-43 on fe-31                       | eco-10 on eco-4                       |
+|-------------------------------------|---------------------------------------|---------------------------------------|
+| `signoff run` (signoff 1.6d)        | `SIGNOFF OPEN ccs_top`: 28 pass, open: `ir` (tool row, 2.82% VSS, 2.88% VDD); setup +9.3 ps, hold +5.8 ps | `SIGNOFF OPEN ccs_top_eco`: 29 pass (frozen pins, pin order, outline and placement among them), open: `ir` (2.81% VSS, 2.88% VDD); setup +9.4 ps, hold +5.9 ps; 149 cells added, 64 removed, 5 resized, 0 moved |
+| Flat timing at SS                   | fail on budgets only: slack +7.5 ps, no pin over its slew limit, 9 groups over the plan's budgets | fail on budgets only: slack +4.5 ps, no pin over its slew limit, 10 groups over |
+| Flat timing at FF, hold budgets     | pass, +0.4 ps, every budget held      | pass, +0.5 ps, every budget held     |
+| Scan shift                          | pass, 19 chains                       | pass, 4 and 19 chains                 |
+| Top's own drop check                | pass, 1.38% VSS, 1.02% VDD at the joins, 1.54% at the top's cells | pass, the same figures               |
+| Targets                             | fail: `aclk` to `clk` skew at the crossing registers -53.9 ps at SS, -45.5 ps at TT against 45 ps | not run (the late change moves no cell) |
+
+Against top-37, the flat check's slack (-1.8 ps) and slew (15 pins over
+320 ps) misses are gone. Its budget miss remains: the partition was not
+closed again to budgets derived on this top, and by `make port-room` 303
+of its 305 pins have room for what top-43 uses, while `rec_ready` is
+41.1 ps short and `beat_data[39]` 8.0 ps. Both capture registers hang on
+the partition's port register branch, whose long wire does not scale
+with the corner (41 to 60 ps before the mean at SS, about 55 ps after it
+at FF), so the beat inputs carry hold buffers that cost three times as
+much at SS. The crossing skew target, met by top-37, is missed by top-43,
+whose tree was built again when the views changed; its cause was not
+looked into.
+
+Not run on top-43 and eco-10: `make views` and `make pin-order` (the
+hand-off views and pin tables in `doc/` are release 1.0's, of top-37),
+a `make signoff` from an empty build folder, and the partition's
+sign-off runs, whose databases are unchanged (fe-31 and eco-4 keep their
+release verdicts). The sign-off runs above were made one by one with
+`signoff run`, in the build folder where these databases were built.
+
+![Top routed, run top-43](runs/ccs_top_top-43.png)
+
+The picture shows the routed top of run top-43 (M1 to M7, as drawn by
 `scripts/layout_picture.py`): the four partitions in two rows around the
 spine, the channel between the west and east columns with the north pins
 at its top, and the packer SRAMs in the east column.
@@ -172,8 +228,9 @@ wires at hand, and the repair round on the routed partition mends the
 port registers, setup and hold endpoints that the flow leaves (section
 7.5).
 
-The partition of record is run fe-31 and the top of record is run top-37
-(on fe-31's views). The late change of specification section 8 (the
+The partition of record is run fe-31 and the top of record is run top-43
+(on fe-31's views), with the late change as eco-4 and eco-10; release
+1.0 was made on top-37 and eco-6, as described below. The late change of specification section 8 (the
 edit-distance limit) is built as an ECO on those final databases
 (`make eco`): run eco-4 adds 290 cells to fe-31's final database,
 removes 11, moves none and routes 381 nets; run eco-6 adds 137 cells to
@@ -247,42 +304,43 @@ Closed:
 - Late change on the partition, run eco-4: `SIGNOFF PASS fold_engine_eco`
   with the release bars, pins, pin order, outline and placement held to
   fe-31.
-- Top, run top-37, and its late change, run eco-6: every check of
-  sign-off but the drop check passes (setup, hold, slew, port skew,
-  equivalence, LVS, DRC on the sampled windows, the 24 gate-level runs,
-  levels, and for eco-6 the frozen pins, pin order, outline and
-  placement).
+- Top, run top-43, and its late change, run eco-10 (as top-37 and eco-6
+  in the release): every check of sign-off but the drop check passes
+  (setup, hold, slew, port skew, equivalence, LVS, DRC on the sampled
+  windows, the 24 gate-level runs, levels, and for the late change the
+  frozen pins, pin order, outline and placement).
 - Hand-off views of both levels, frozen and with the late change, and the
   pin order of both levels (`doc/pins_fold_engine.rst`,
   `doc/pins_ccs_top.rst`).
 
 Open (each in `signoff/pending` or listed here):
 - Top and its late change: sign-off's drop check reads 2.81% on VSS and
-  2.88% on VDD against 2% (signoff 1.6d, tried again in the release run).
+  2.88% on VDD against 2% (signoff 1.6d, tried again in the release run
+  and on top-43).
   It feeds each partition's current at 16 points on M1, where the layout
   joins each partition at 512 V6 arrays a net, so the item is open as a
   tool item and the own check (`make ir-top`) stands in; it passes on
   top-37 with 1.38% on VSS and 1.02% on VDD at the joins and 1.56% at the
-  top's own cells, and on eco-6 and eco-7 with the same figures. The
+  top's own cells, and on eco-6 and eco-7 with the same figures, and on
+  top-43 with 1.38%, 1.02% and 1.54%. The
   top's verdict is therefore OPEN, not PASS, and the top is not signed
   off.
-- Flat timing at SS fails on fe-31 and top-37 on three counts (slack,
-  budgets, and 15 pins over their slew limit inside the partitions, see
-  above), and on eco-4 and eco-7 on two. The slack misses by 1.8 ps (2 endpoints,
-  `u_dispatcher.beat_data[59]_reg` into `u_eng1` and `u_eng3`) and by
-  1.0 ps on eco-4 and eco-6 (into `u_eng1`, now +5.8 ps on eco-7, see
-  above), where each level alone
-  passes (top +10.1 ps on the partition's views, partition +6.1 ps). The
-  partition's timing view gives each input one setup value for an ideal
-  edge, while the top's `BUFx2` repeaters bring 183 ps of slew to
-  `u_eng1/beat_data[59]`, and the first of five hold buffers inside then
-  takes 62.9 ps; the top on the views reads +62.6 ps on that path. The
-  partition's setup budgets were not derived again on the final top
-  (seven groups over), which the flat check also fails on. The late change
-  resizes the two repeaters (run eco-7); runs top-38 and top-39 tried to
-  hold the slew at the partition's inputs in the frozen top and were not
-  kept (see above). Flat timing at FF
-  passes (+6.3 ps and +4.9 ps), with every hold budget met.
+- Flat timing at SS fails on fe-31 and top-43, and on eco-4 and eco-10,
+  on one count: the partition's pins use more of the period on the final
+  top than its SDC's budgets give (nine groups on top-43, the largest
+  `cfg_adapter` at 545.8 ps of 370), since the partition was not closed
+  again to budgets derived on the final top. The slack (+7.5 ps) and the
+  slew rule pass. Two pins could not be served by any budget on fe-31
+  (`rec_ready` 41.1 ps and `beat_data[39]` 8.0 ps short of room, see
+  above); the port register branch of the partition is the cause. On the
+  release's databases (top-37, eco-7) the check also failed on slack and
+  on 15 and 17 pins over their slew limit.
+- Flat timing at FF passes on top-43 by 0.4 ps (`u_eng2/evt_well_reg` to
+  `u_counters.engine_well[2]_reg`), a thin margin.
+- Targets: the skew between `aclk` and `clk` at the crossing registers is
+  -53.9 ps at SS and -45.5 ps at TT on top-43 against the own bar of
+  45 ps (passed on top-37); every crossing meets setup and hold at
+  sign-off.
 - In the release run the `checks` step stopped at the first failing own
   check, so its flat timing at FF, targets and drop check, and the late
   change's flat timing at FF and drop check, were run after it by hand on
@@ -304,17 +362,16 @@ Open (each in `signoff/pending` or listed here):
   without its reset). Every bar is met. No test was found for the five
   that remain; runs on mutated copies that show why are described in
   *Verification of the read folder*, section 3.
-- The partition's Liberty views set no slew limit on its pins, so neither
-  the top's repair nor sign-off sees the slew at a partition input; only
-  the flat timing times those pins with the partition's real cells, and
-  it finds 15 of them over 320 ps on top-37 (17 on eco-7). Runs top-38
-  and top-39 tried two cures; neither was kept.
+- The partition's Liberty views now set a 160 ps slew limit on its data
+  inputs (top-43); the release's views did not, and on top-37 the flat
+  timing found 15 pins inside the partitions over 320 ps (17 on eco-7).
 - Port register skew of the partition passes by 0.65 ps (fe-31).
 - The 58 registers that the late change adds to each partition (and the
   16 of the register file) are plain flops on no scan chain.
 - The top's repair round left slew misses at random in runs top-33 to
-  top-36 (2 pins each), because its full reroute moves long nets between
-  layers; top-37 has none, but the margin is not known.
+  top-36 (2 pins each), and top-41 one (a lone far load), because its
+  full reroute moves long nets between layers; top-37 and top-43 have
+  none, but the margin is not known.
 - The ECO's router runs with the clock tree's non-default rules taken
   off, since a routed database read back shows spacing markers at those
   nets that the session which drew them did not (record eco-3); wires
