@@ -79,7 +79,9 @@ change's files (the targets of ``make checks-eco``):
   limit; it fails on ten groups of partition pins over the partition's
   budgets (``beat_data`` 661.1 of 620 ps, ``cfg_adapter`` 562.6 of 370,
   ``cfg_spare`` 473.2 of 370, ``rec_ready`` 340.9 of 280 and six more),
-  for the cause given in record top-43.
+  for the cause given in record top-43. ``make port-room`` with the
+  late change's files finds room in eco-4 for 319 of its 321 used pins;
+  ``rec_ready`` is 46.6 ps short and ``beat_data[39]`` 9.3 ps.
 - Flat timing at FF passes: +0.5 ps, every hold budget held.
 - The own drop check passes: 1.38% VSS and 1.02% VDD at the partitions'
   joins, 1.54% VSS and 1.17% VDD at the top's own cells.
