@@ -193,11 +193,13 @@ much at SS. The crossing skew target, met by top-37, is missed by top-43,
 whose tree was built again when the views changed; its cause was not
 looked into.
 
-Not run on top-43 and eco-10: `make views` and `make pin-order` (the
-hand-off views and pin tables in `doc/` are release 1.0's, of top-37),
-a `make signoff` from an empty build folder, and the partition's
-sign-off runs, whose databases are unchanged (fe-31 and eco-4 keep their
-release verdicts). The sign-off runs above were made one by one with
+`make views` and `make views VIEWS_FROM=eco` wrote the hand-off views of
+top-43 and eco-10 (the late change's LEF abstract equals the frozen one
+byte for byte), and `make pin-order` gave top-43's pin order equal to
+top-37's line for line apart from the run's name (`doc/pins_ccs_top.rst`
+now names top-43). Not run on top-43 and eco-10: a `make signoff` from an
+empty build folder, and the partition's sign-off runs, whose databases
+are unchanged (fe-31 and eco-4 keep their release verdicts). The sign-off runs above were made one by one with
 `signoff run`, in the build folder where these databases were built.
 
 ![Top routed, run top-43](runs/ccs_top_top-43.png)
