@@ -219,7 +219,8 @@ $(FLAT_DIR)/fold_engine.spef: $(ENGINE_SPEF) $(FLAT_SPEF_EDIT)
 # The partition's constraints, whose budgets the flat run measures, one
 # file or several read in order (bad cases: edited copies). The top's SDC
 # alike.
-CHECK_ENGINE_SDC ?= constraints/fold_engine.func.sdc
+# The partition's functional SDC and the budgets derived on the final tops
+CHECK_ENGINE_SDC ?= constraints/fold_engine.func.sdc constraints/fold_engine.budgets.sdc
 CHECK_TOP_SDC    ?= constraints/ccs_top.func.sdc
 
 # $(call flat_session,view,corner). The partition alone reads the files
