@@ -446,6 +446,43 @@ Ports                  Budget (ps) Measured (ps)
 ``scan_en`` is held at zero in the functional mode and has no path there;
 it keeps the reset's budget. The outputs keep a hold budget of zero.
 
+5.2 Budgets of single pins derived on the final tops
+----------------------------------------------------
+
+The plan's budgets come from placed tops with ideal clocks. On the final
+tops the top uses more than its group's budget at 123 pins on top-43
+(flat timing at SS), most of them configuration pins,
+whose paths inside the partition are short: by ``make port-room`` the
+partition has 770 ps of room at ``cfg_adapter`` against a budget of
+370 ps. The partition's flow still builds to the plan's budgets, which
+are the tighter, and a second file, ``constraints/fold_engine.budgets.sdc``,
+raises the setup budget of each such pin. Sign-off, the flat timing check
+and ``make port-room`` read it after the functional SDC; the flow and the
+timing views do not, so the partition's databases stay as they were
+built. ``scripts/derive_budgets.py`` writes it from the use tables of the
+final tops (``budgets_pins_ss.txt``) and the room tables of the final
+partitions (``room_ss.txt``): a pin that a top uses beyond its group's
+budget gets half-way between its largest use and its least room, and at
+most that room, so that the spare time is shared and the partition as
+built meets every budget. A pin whose use exceeds its room gets its room,
+and the top must come within it.
+
+Building the partition again to the tops' use plus 10 ps (run fe-33)
+failed at ``rec_ready`` (-53.6 ps at global routing): that input enters
+the ring count's update, 18 cells and 482 ps inside on fe-31 at SS, to a
+register that the port register branch clocks 60 ps before the mean
+(record top-43), so its room there is 297.5 ps. Derived within the room on
+top-43 and eco-10, 140 pins are raised. Two pins stay short of their
+use: ``rec_ready`` (room 294.3 ps, used 338.6 to 340.9 ps, from the
+packer's register in the east column to the western partitions) and
+``beat_data[39]`` (room 624.3 ps, used 635.4 ps at ``u_eng3``, the
+dispatcher's beat stage standing in the west half). Run top-44 placed
+the beat stage at the spine's centre and each partition's ``rec_ready``
+register beside its pin; each such register also takes all four
+partitions' ``rec_valid`` and ``rec_last``, and the flat check read
+-20.5 ps with five groups over (record top-44), so the top's placement
+of those registers stays as on top-43.
+
 6. Routing and hand-off views
 =============================
 

@@ -174,20 +174,31 @@ Ports                  Dir    Setup       Used at SS Hold        Earliest
 ``scan_out``           out    300         145.0      \-          \-
 ====================== ====== =========== ========== =========== ==========
 
-Every hold budget holds. Nine setup groups use more than their budget on
-the final top, so the partition was not closed again to budgets derived
-on it, and the flat check is the measure of those paths: across both
-levels at SS it passes on slack (+7.5 ps) and no pin stands over its
-slew limit; at FF it passes at +0.4 ps. ``make port-room`` gives each
-pin its room in fe-31 alone (its budget plus the partition's own setup
-slack there): 303 of the 305 pins have room for what top-43 uses, and
-``rec_ready`` (41.1 ps short) and ``beat_data[39]`` (8.0 ps short) do
-not. Both are captured on the partition's port register branch, whose
-long wire does not scale with the corner, so those registers are clocked
-41 to 60 ps before the mean at SS and about 55 ps after it at FF; the
-beat inputs' hold buffers then cost about 180 ps at SS. A partition
-closed again for a later release should take each pin's use at SS as its
-setup budget, after its port register branch is built from buffers.
+Every hold budget holds. Nine setup groups use more than the plan's
+budget on the final top. The partition is still built to the plan's
+budgets, and its sign-off, the flat check and ``make port-room`` also
+read ``constraints/fold_engine.budgets.sdc``, which
+``scripts/derive_budgets.py`` writes from the use tables of runs top-43
+and eco-10 and the room tables of fe-31 and eco-4 (the room is a pin's
+budget plus the partition's own setup slack there): each pin used beyond
+its group's budget gets half-way between its largest use and its least
+room, at most that room. The file raises 140 pins (all 96
+``cfg_adapter`` pins, 10 ``beat_data`` pins, ``rec_ready``, ``rec_last``,
+``rst_n``, ``evt_well``, the 6 ``cfg_adapter_len``, 4
+``cfg_adapter_limit`` and 16 ``cfg_spare`` pins and the 4 ``scan_in``
+pins). With it the partition passes sign-off (fe-31: setup +3.3 ps,
+eco-4: +1.1 ps), and the flat check at SS passes on slack (+7.5 ps) and
+slew and fails only at the two pins whose use exceeds their room:
+``rec_ready`` (338.6 ps used, 294 ps of room) and ``beat_data[39]``
+(635.4 ps used, 624 ps of room). Both are captured on the partition's
+port register branch, whose long wire from ``clkbuf_0_clk_regs`` (96 fF,
+118 ps of slew) does not scale with the corner, so those registers are
+clocked 41 to 60 ps before the mean at SS and about 55 ps after it at FF;
+``rec_ready`` then meets 482 ps of logic to an early register, and the
+beat inputs' hold buffers cost about 180 ps at SS. A partition closed
+again for a later release should build its port register branch from
+buffers and take each pin's use at SS, within its room, as its setup
+budget.
 
 On release 1.0's databases (fe-31 and top-37) the top used 669.8 ps of
 ``beat_data``, the flat check missed by 1.8 ps at SS, and 15 pins inside
@@ -453,11 +464,12 @@ partition's inputs              and a setup value taken at that slew (hold   top
                                 repairs and charges the slow edges. A top    neither: -1.8 ps and 15 pins over
                                 that drives an input more slowly than 160 ps 320 ps on fe-31 and top-37
                                 breaks sign-off's slew check at that pin.
-Partition port budgets          The partition is closed to the plan's        Flat timing at SS on fe-31 and
-                                budgets, which the final top exceeds at nine top-43: 9 groups over; room by
-                                groups; two pins have no room for the top's  pin: ``rec_ready`` 41.1 ps and
-                                use, since the port register branch is early ``beat_data[39]`` 8.0 ps short
-                                at SS and late at FF.
+Partition port budgets          The partition is built to the plan's         Flat timing at SS on fe-31 and
+                                budgets and signed off with single pins      top-43 with the derived budgets:
+                                raised within its room to the final top's    ``rec_ready`` 338.6 ps of 294 ps,
+                                use (section 5); two pins have no room for   ``beat_data[39]`` 635.4 ps of
+                                that use, since the port register branch is  624 ps; every other pin within
+                                early at SS and late at FF.                  its budget
 Crossing skew                   The skew at the crossing registers between   Targets on top-43: -53.9 ps at SS,
                                 ``aclk`` and ``clk`` exceeds the own bar of  -45.5 ps at TT; sign-off's setup
                                 45 ps; sign-off times the crossings as       and hold pass

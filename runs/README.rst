@@ -79,6 +79,8 @@ eco-8   ccs_top     acf3b01 ECO final    -16.8    -0.0      +9.8     0         0
 top-43  ccs_top     acf3b01 final        0.0      0.0       0.0      0         0       160,439     22,634
 eco-9   ccs_top     acf3b01 ECO final    -4.9     -0.0      +5.9     0         0       160,439     n/a
 eco-10  ccs_top     acf3b01 ECO final    +11.1    0.0       +5.9     0         0       160,439     n/a
+fe-33   fold_engine acf3b01 global route -53.6    -0.3      n/a      n/a       not run 29,860      n/a
+top-44  ccs_top     acf3b01 final        0.0      0.0       0.0      0         0       160,439     22,826
 ======= =========== ======= ============ ======== ========= ======== ========= ======= =========== ========
 
 Runs fe-4 and top-5 were made twice and gave the same figures, since the
@@ -125,6 +127,14 @@ Run fe-32 (branch ``attempt/fe-32-budgets``), the partition built again
 from its floorplan with setup budgets derived on top-40 rounded up with
 10 ps to spare, read -70.0 ps of setup after its tree and was stopped
 with the session in global routing; it has no row.
+Run fe-33 (branch ``attempt/fe-33``) built the partition again to
+budgets of single pins at the tops' use plus 10 ps and was stopped in
+detailed routing (record fe-33). Run top-44 (same branch) moved the
+dispatcher's beat stage and each partition's ``rec_ready`` register and
+was not kept (record top-44). The stages of fe-31, eco-4, top-43 and
+eco-10 were then built again from an empty build folder at eight
+threads (eco-10 at seven), and each came out with the figures of its row
+and record.
 
 Release 1.0's ``make signoff`` (record release-1.0) ran on the databases
 of fe-31, top-37, eco-4 and eco-6 and built none of them again, so it has
@@ -186,6 +196,8 @@ top-40.rst         Partition views with setup at their slew limit: flat met, hol
 top-42.rst         Runs top-41, top-42 and eco-8: hold margin and lone far loads in the round
 top-43.rst         Top of record on the new views: OPEN on drop only, flat SS met, room by pin
 eco-10.rst         Runs eco-9 and eco-10: the late change on top-43, five decode cells resized
+fe-33.rst          Partition built to the tops' use by pin: -53.6 ps at rec_ready (stopped)
+top-44.rst         Beat stage at the centre, rec_ready beside the pins: flat -20.5 ps (not kept)
 excerpts/          Short report excerpts of the runs named in them
 ================== ==================================================================
 

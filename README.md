@@ -190,8 +190,8 @@ the partition's port register branch, whose long wire does not scale
 with the corner (41 to 60 ps before the mean at SS, about 55 ps after it
 at FF), so the beat inputs carry hold buffers that cost three times as
 much at SS. The crossing skew target, met by top-37, is missed by top-43,
-whose tree was built again when the views changed; its cause was not
-looked into.
+whose tree was built again when the views changed (its cause and a cure
+tried on top-44 are given in the next section and under Status).
 
 `make views` and `make views VIEWS_FROM=eco` wrote the hand-off views of
 top-43 and eco-10 (the late change's LEF abstract equals the frozen one
@@ -208,6 +208,59 @@ The picture shows the routed top of run top-43 (M1 to M7, as drawn by
 `scripts/layout_picture.py`): the four partitions in two rows around the
 spine, the channel between the west and east columns with the north pins
 at its top, and the packer SRAMs in the east column.
+
+## Budgets of single pins, and a build from an empty folder
+
+The partition is still built to the plan's port budgets, which the final
+top exceeds at nine groups of pins. Its sign-off, the flat timing check
+and `make port-room` now also read `constraints/fold_engine.budgets.sdc`,
+which `scripts/derive_budgets.py` writes from the flat check's use tables
+of top-43 and eco-10 and the room tables of fe-31 and eco-4 that
+`make port-room` gives (*floorplan and clocking*, section 5.2): each pin
+that a top uses beyond its group's budget gets half-way between its
+largest use and its least room, and at most that room. It raises 140
+pins, all 96 `cfg_adapter` pins among them; `rec_ready` and
+`beat_data[39]` get their room, which is less than their use. The flow
+and the timing views do not read the file, so no database changes.
+
+The figures below come from a build folder that started empty, on the
+commit that adds this section. `make gds` built both levels at eight
+threads, `make eco-late-fold_engine` the partition's late change at eight
+and `make eco-late-ccs_top` the top's at seven. The databases of fe-31,
+eco-4, top-43 and eco-10 came out with the stage figures of their records,
+and sign-off's figures equal `runs/signoff.csv` to its rounding but for
+the partition's setup slack, which the budgets file moves. The sign-off runs and own checks
+were run one by one (`signoff run ... --record`, `make -k checks`,
+`make checks-eco`, `make port-room`), not as one `make signoff`.
+
+| Check                               | fe-31 and top-43                      | eco-4 and eco-10                      |
+|-------------------------------------|---------------------------------------|---------------------------------------|
+| `signoff run`, partition            | `SIGNOFF PASS fold_engine`: 28 pass; setup +3.3 ps (+6.1 ps without the budgets file), hold +7.1 ps | `SIGNOFF PASS fold_engine_eco`: 29 pass; setup +1.1 ps (+4.0 ps without), hold +4.9 ps |
+| `signoff run`, top                  | `SIGNOFF OPEN ccs_top`: 28 pass, open: `ir` (tool row, 2.82% VSS, 2.88% VDD); setup +9.3 ps, hold +5.8 ps | `SIGNOFF OPEN ccs_top_eco`: 29 pass (frozen pins, pin order, outline and placement among them), open: `ir` (2.81% VSS, 2.88% VDD); setup +9.4 ps, hold +5.9 ps |
+| Flat timing at SS                   | fail on two pins only: slack +7.5 ps, no pin over its slew limit, `rec_ready` uses 338.6 ps of 294 ps and `beat_data[39]` 635.4 ps of 624 ps | fail on two pins only: slack +4.5 ps, no pin over its slew limit, `rec_ready` 340.9 ps of 294 ps, `beat_data[39]` 633.6 ps of 624 ps |
+| Flat timing at FF, hold budgets     | pass, +0.4 ps, every budget held | pass, +0.5 ps, every budget held |
+| Scan shift                          | pass, 4 and 19 chains                 | pass, 4 and 19 chains |
+| Top's own drop check                | pass, 1.38% VSS, 1.02% VDD at the joins, 1.54% at the top's cells | pass, 1.38% VSS, 1.02% VDD at the joins, 1.54% at the top's cells |
+| Targets                             | fail: `aclk` to `clk` skew at the crossing registers -53.9 ps at SS, -45.5 ps at TT against 45 ps; utilization, SLVT, channels and trace latency pass | not run (the late change moves no cell) |
+
+Every group of pins now meets its budget in the flat check but for those
+two pins, whose use no budget within the partition's room can serve. Both
+are captured on the partition's port register branch, which is early at
+SS (`rec_ready`'s register 60 ps before the mean) and late at FF, where
+the beat inputs then need hold buffers that cost three times as much at
+SS (`beat_data[39]`: six) (records top-43 and fe-33). Run top-44 placed
+the dispatcher's beat stage at the spine's centre and each partition's
+`rec_ready` register beside its pin, and failed the flat check on every
+count (-20.5 ps, 2 pins over their slew limit, five groups over), since
+each `rec_ready` register also takes all four partitions' `rec_valid` and
+`rec_last` (record top-44); it is not kept. Its change round, which took
+one pad buffer off `aclk`'s root, met the crossing skew target (19.8 ps
+at SS against 45 ps): the tree step balances `aclk` against `clk` on
+placement estimates, and on top-43's routed and extracted wires `aclk`'s
+46 crossing registers stand 45.3 ps after `clk`'s 617 at SS, about two
+pad buffers. Sign-off's drop check, tried again on this build's
+top-43 (signoff 1.6d), still feeds each partition at 16 points and reads
+2.82% on VSS and 2.88% on VDD.
 
 ## Design state
 
@@ -302,10 +355,12 @@ Closed:
 - Constraints by mode for both levels and a Tcl flow that takes both
   levels from synthesis through routing, a repair round on the routed
   database, GDS and timing views, with scan chains stitched by location.
-- Partition, run fe-31: `SIGNOFF PASS fold_engine` with the release bars.
+- Partition, run fe-31: `SIGNOFF PASS fold_engine` with the release bars,
+  and again with the budgets of single pins derived on the final tops
+  (setup +3.3 ps, build from an empty folder).
 - Late change on the partition, run eco-4: `SIGNOFF PASS fold_engine_eco`
   with the release bars, pins, pin order, outline and placement held to
-  fe-31.
+  fe-31, and again with the derived budgets (setup +1.1 ps).
 - Top, run top-43, and its late change, run eco-10 (as top-37 and eco-6
   in the release): every check of sign-off but the drop check passes
   (setup, hold, slew, port skew, equivalence, LVS, DRC on the sampled
@@ -317,8 +372,8 @@ Closed:
 
 Open (each in `signoff/pending` or listed here):
 - Top and its late change: sign-off's drop check reads 2.81% on VSS and
-  2.88% on VDD against 2% (signoff 1.6d, tried again in the release run
-  and on top-43).
+  2.88% on VDD against 2% (signoff 1.6d, tried again in the release run,
+  on top-43 and on top-43 built again from an empty folder).
   It feeds each partition's current at 16 points on M1, where the layout
   joins each partition at 512 V6 arrays a net, so the item is open as a
   tool item and the own check (`make ir-top`) stands in; it passes on
@@ -328,21 +383,24 @@ Open (each in `signoff/pending` or listed here):
   top's verdict is therefore OPEN, not PASS, and the top is not signed
   off.
 - Flat timing at SS fails on fe-31 and top-43, and on eco-4 and eco-10,
-  on one count: the partition's pins use more of the period on the final
-  top than its SDC's budgets give (nine groups on top-43, the largest
-  `cfg_adapter` at 545.8 ps of 370), since the partition was not closed
-  again to budgets derived on the final top. The slack (+7.5 ps) and the
-  slew rule pass. Two pins could not be served by any budget on fe-31
-  (`rec_ready` 41.1 ps and `beat_data[39]` 8.0 ps short of room, see
-  above); the port register branch of the partition is the cause. On the
-  release's databases (top-37, eco-7) the check also failed on slack and
-  on 15 and 17 pins over their slew limit.
+  on one count: two partition pins are used beyond the partition's room,
+  `rec_ready` (338.6 ps of 294 ps) and `beat_data[39]` (635.4 ps of
+  624 ps), with the budgets of single pins derived on those tops; the
+  slack (+7.5 ps) and the slew rule pass. The partition's port register
+  branch, early at SS and late at FF, is the cause (see above); run
+  top-44, which moved the top's registers of those pins, was worse and is
+  not kept. On the release's databases (top-37, eco-7) the check also
+  failed on slack and on 15 and 17 pins over their slew limit, and before
+  the derived budgets on nine groups of pins.
 - Flat timing at FF passes on top-43 by 0.4 ps (`u_eng2/evt_well_reg` to
   `u_counters.engine_well[2]_reg`), a thin margin.
 - Targets: the skew between `aclk` and `clk` at the crossing registers is
   -53.9 ps at SS and -45.5 ps at TT on top-43 against the own bar of
   45 ps (passed on top-37); every crossing meets setup and hold at
-  sign-off.
+  sign-off. The tree step balances `aclk` on placement estimates, and on
+  the extracted wires its crossing registers stand about two pad buffers
+  late. Top-44's change round took one pad off and met the bar (19.8 ps
+  at SS), on a top not kept for its flat timing.
 - In the release run the `checks` step stopped at the first failing own
   check, so its flat timing at FF, targets and drop check, and the late
   change's flat timing at FF and drop check, were run after it by hand on
