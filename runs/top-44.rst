@@ -97,9 +97,11 @@ from 663.1 ps on top-43 to 692.4 ps, which was not looked into further.
 The flow's own timing on the partition's views read all of this as met
 (+9.4 ps at ``rec_ready[0]``); why the views read 30 ps more at that pin
 than the flat check was not looked into. The round's removal of an
-``aclk`` pad did what it was for at the round (+7.3 ps at SS); the
-targets check was run on top-44 (see below), but the change is not kept
-with the rest of this flow.
+``aclk`` pad did what it was for: the targets check (``make
+targets-ccs_top`` in the branch's build folder) met the crossing skew bar
+on top-44 (19.8 ps at SS, -19.1 ps at TT, -20.2 ps at FF against 45 ps;
+top-43: -53.9, -45.5 and -40.1 ps), and every other target passed. That
+change is taken alone onto top-43's flow in run top-45.
 
 3. What was kept
 ================
