@@ -81,6 +81,7 @@ eco-9   ccs_top     acf3b01 ECO final    -4.9     -0.0      +5.9     0         0
 eco-10  ccs_top     acf3b01 ECO final    +11.1    0.0       +5.9     0         0       160,439     n/a
 fe-33   fold_engine acf3b01 global route -53.6    -0.3      n/a      n/a       not run 29,860      n/a
 top-44  ccs_top     acf3b01 final        0.0      0.0       0.0      0         0       160,439     22,826
+top-45  ccs_top     acf3b01 final        0.0      0.0       0.0      0         0       160,439     22,467
 ======= =========== ======= ============ ======== ========= ======== ========= ======= =========== ========
 
 Runs fe-4 and top-5 were made twice and gave the same figures, since the
@@ -134,7 +135,9 @@ dispatcher's beat stage and each partition's ``rec_ready`` register and
 was not kept (record top-44). The stages of fe-31, eco-4, top-43 and
 eco-10 were then built again from an empty build folder at eight
 threads (eco-10 at seven), and each came out with the figures of its row
-and record.
+and record. Run top-45 (branch ``attempt/top-45``) took top-43's routed
+database through the round with the crossing rebalance of top-44 alone,
+in a copy of that build folder (record top-45).
 
 Release 1.0's ``make signoff`` (record release-1.0) ran on the databases
 of fe-31, top-37, eco-4 and eco-6 and built none of them again, so it has
@@ -198,6 +201,7 @@ top-43.rst         Top of record on the new views: OPEN on drop only, flat SS me
 eco-10.rst         Runs eco-9 and eco-10: the late change on top-43, five decode cells resized
 fe-33.rst          Partition built to the tops' use by pin: -53.6 ps at rec_ready (stopped)
 top-44.rst         Beat stage at the centre, rec_ready beside the pins: flat -20.5 ps (not kept)
+top-45.rst         Crossing rebalance alone on top-43: crossing skew met, flat as top-43 (attempt)
 excerpts/          Short report excerpts of the runs named in them
 ================== ==================================================================
 

@@ -103,6 +103,15 @@ on top-44 (19.8 ps at SS, -19.1 ps at TT, -20.2 ps at FF against 45 ps;
 top-43: -53.9, -45.5 and -40.1 ps), and every other target passed. That
 change is taken alone onto top-43's flow in run top-45.
 
+The round's crossing code ran at the global level of the round's
+script and set a variable named ``before``, which the round's own script
+keeps for the cells' states ahead of the edits. The round then counted
+every cell as changed (29,845, against 554 on top-43) and locked none
+while it legalized, so cells that the round did not touch could move
+(on run top-45, which has the same code, 223 cells whose master did not
+change moved, by up to 1.6 um). The code is now a procedure of its own on the branch
+``attempt/top-45`` (not yet run).
+
 3. What was kept
 ================
 

@@ -258,7 +258,19 @@ one pad buffer off `aclk`'s root, met the crossing skew target (19.8 ps
 at SS against 45 ps): the tree step balances `aclk` against `clk` on
 placement estimates, and on top-43's routed and extracted wires `aclk`'s
 46 crossing registers stand 45.3 ps after `clk`'s 617 at SS, about two
-pad buffers. Sign-off's drop check, tried again on this build's
+pad buffers. Run top-45 took that round alone onto top-43's routed
+database (branch `attempt/top-45`): it took two pads off `aclk`, and the
+targets check then passes (crossing skew -25.6 ps at SS, -27.5 ps at TT,
+-28.0 ps at FF), while the flat check keeps top-43's two pins and no
+other (slack +5.0 ps at SS, +1.0 ps at FF); its sign-off run in the branch's
+build folder passed 22 checks (slack, electrical, clocks, LVS and the
+gate-level runs among them) before the machine ran out of memory and
+ended it, so drop, mutants, routing and DRC were not run. Top-45 is not
+the top of record: its late change, views and remaining checks were not
+built, and its round locked no cell while it legalized (a variable of the
+crossing code took the name that the round keeps its cells' states in;
+223 cells moved by up to 1.6 um), which the branch now fixes, not yet
+run (record top-45). Sign-off's drop check, tried again on this build's
 top-43 (signoff 1.6d), still feeds each partition at 16 points and reads
 2.82% on VSS and 2.88% on VDD.
 
@@ -400,7 +412,9 @@ Open (each in `signoff/pending` or listed here):
   sign-off. The tree step balances `aclk` on placement estimates, and on
   the extracted wires its crossing registers stand about two pad buffers
   late. Top-44's change round took one pad off and met the bar (19.8 ps
-  at SS), on a top not kept for its flat timing.
+  at SS), on a top not kept for its flat timing, and the same round alone
+  on top-43 (run top-45) took two off and met it at every corner
+  (-25.6 ps at SS); top-45 is not yet the top of record (see above).
 - In the release run the `checks` step stopped at the first failing own
   check, so its flat timing at FF, targets and drop check, and the late
   change's flat timing at FF and drop check, were run after it by hand on
