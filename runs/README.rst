@@ -82,6 +82,7 @@ eco-10  ccs_top     acf3b01 ECO final    +11.1    0.0       +5.9     0         0
 fe-33   fold_engine acf3b01 global route -53.6    -0.3      n/a      n/a       not run 29,860      n/a
 top-44  ccs_top     acf3b01 final        0.0      0.0       0.0      0         0       160,439     22,826
 top-45  ccs_top     acf3b01 final        0.0      0.0       0.0      0         0       160,439     22,467
+top-46  ccs_top     acf3b01 final        0.0      0.0       0.0      0         0       160,439     22,467
 ======= =========== ======= ============ ======== ========= ======== ========= ======= =========== ========
 
 Runs fe-4 and top-5 were made twice and gave the same figures, since the
@@ -137,7 +138,8 @@ eco-10 were then built again from an empty build folder at eight
 threads (eco-10 at seven), and each came out with the figures of its row
 and record. Run top-45 (branch ``attempt/top-45``) took top-43's routed
 database through the round with the crossing rebalance of top-44 alone,
-in a copy of that build folder (record top-45).
+in a copy of that build folder, and run top-46 the same with the round's
+fault fixed (record top-45).
 
 Release 1.0's ``make signoff`` (record release-1.0) ran on the databases
 of fe-31, top-37, eco-4 and eco-6 and built none of them again, so it has
@@ -201,7 +203,7 @@ top-43.rst         Top of record on the new views: OPEN on drop only, flat SS me
 eco-10.rst         Runs eco-9 and eco-10: the late change on top-43, five decode cells resized
 fe-33.rst          Partition built to the tops' use by pin: -53.6 ps at rec_ready (stopped)
 top-44.rst         Beat stage at the centre, rec_ready beside the pins: flat -20.5 ps (not kept)
-top-45.rst         Crossing rebalance alone on top-43: crossing skew met, flat as top-43 (attempt)
+top-45.rst         Runs top-45 and top-46: crossing rebalance alone on top-43, crossing skew met
 excerpts/          Short report excerpts of the runs named in them
 ================== ==================================================================
 

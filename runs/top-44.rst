@@ -110,7 +110,7 @@ every cell as changed (29,845, against 554 on top-43) and locked none
 while it legalized, so cells that the round did not touch could move
 (on run top-45, which has the same code, 223 cells whose master did not
 change moved, by up to 1.6 um). The code is now a procedure of its own on the branch
-``attempt/top-45`` (not yet run).
+``attempt/top-45``, which run top-46 ran (record top-45).
 
 3. What was kept
 ================

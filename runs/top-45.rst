@@ -3,7 +3,7 @@
 .. ==========================================================================
 
 ==============================================================================
-Run top-45: the round's crossing rebalance alone on top-43 (attempt)
+Runs top-45 and top-46: the round's crossing rebalance alone on top-43
 ==============================================================================
 
 Run top-45 (commit ``5fe7b9f`` on the branch ``attempt/top-45``) took run
@@ -67,8 +67,7 @@ here.
 
 Top-45 is not the top of record: its late change, hand-off views, scan
 shift and drop checks were not built or run, and its round has the fault
-below. It is the candidate for the next top of record once the fault's
-fix is run.
+below; run top-46 (section 3) ran the round with the fault fixed.
 
 2. Fault in the round
 =====================
@@ -79,5 +78,43 @@ cells' states ahead of its edits. The round therefore counted every cell
 as changed (29,486) and locked none while it legalized: 223 cells whose
 master did not change moved, by up to 1.6 um (a comparison of
 ``8_route.odb`` and ``8_eco.odb``). Run top-44 has the same fault. The
-code is now a procedure of its own (commit ``877f35d``), which has not
-been run.
+code is now a procedure of its own (commit ``877f35d``), which run
+top-46 ran.
+
+3. Run top-46: the round with the fault fixed
+=============================================
+
+Run top-46 (commit ``877f35d`` on the same branch) took top-43's routed
+database through the round again at eight threads, with the crossing
+code in a procedure of its own, in a copy of the build folder of the
+runs above. The round took the same two pads off ``aclk`` (45.3 ps,
+19.7 ps, then -4.6 ps at SS and +1.9 ps at FF), made the same 78 drivers
+stronger and added the same 209 repeaters, 2 knot repeaters and 108 hold
+buffers, and counted 389 changed cells (30 resized, 359 added; the two
+pads removed). Between ``8_route.odb`` and ``8_eco.odb`` no cell whose
+master stayed the same moved, and 10 of the 30 resized cells moved. The
+final database has 22,467 cells and meets setup and hold in the flow's
+own timing (``into_block`` +16.9 ps, ``from_block`` +110.6 ps).
+
+The own checks in that folder (``make targets-ccs_top`` and
+``make flat-timing``, with the derived budgets of single pins):
+
+=============================== ========================= =========================
+Check                           top-45                    top-46
+=============================== ========================= =========================
+Crossing skew, SS / TT / FF     -25.6 / -27.5 / -28.0 ps  -34.6 / -27.2 / -22.7 ps
+Other targets                   pass                      pass
+Flat timing at SS, slack        +5.0 ps                   +7.5 ps
+Pins over their slew limit      0                         0
+Budgets used beyond             ``rec_ready`` 342.0 of    ``rec_ready`` 339.5 of
+                                294 ps, ``beat_data[39]`` 294 ps, ``beat_data[39]``
+                                638.2 of 624 ps (2 pins)  638.0 of 624 ps (2 pins)
+Flat hold at FF                 +1.0 ps                   +0.8 ps
+Top alone, hold at FF           +2.5 ps                   +6.2 ps
+=============================== ========================= =========================
+
+On the own checks top-46 stands as top-43 does (flat slack +7.5 ps, the
+same two pins over their room) and meets the crossing skew target.
+
+Top-46 is the candidate for the next top of record. Its sign-off, late
+change, hand-off views, scan shift and drop checks were not run.

@@ -269,8 +269,11 @@ ended it, so drop, mutants, routing and DRC were not run. Top-45 is not
 the top of record: its late change, views and remaining checks were not
 built, and its round locked no cell while it legalized (a variable of the
 crossing code took the name that the round keeps its cells' states in;
-223 cells moved by up to 1.6 um), which the branch now fixes, not yet
-run (record top-45). Sign-off's drop check, tried again on this build's
+223 cells moved by up to 1.6 um). Run top-46 ran the round with that
+fixed (no unchanged cell moved): the targets check passes (-34.6 ps at
+SS, -27.2 ps at TT, -22.7 ps at FF) and the flat check stands as on top-43 (slack +7.5 ps at SS and +0.8 ps at
+FF, the same two pins over their room); its sign-off, late
+change, views and remaining checks were not run (record top-45). Sign-off's drop check, tried again on this build's
 top-43 (signoff 1.6d), still feeds each partition at 16 points and reads
 2.82% on VSS and 2.88% on VDD.
 
@@ -414,7 +417,8 @@ Open (each in `signoff/pending` or listed here):
   late. Top-44's change round took one pad off and met the bar (19.8 ps
   at SS), on a top not kept for its flat timing, and the same round alone
   on top-43 (run top-45) took two off and met it at every corner
-  (-25.6 ps at SS); top-45 is not yet the top of record (see above).
+  (-25.6 ps at SS), and with its fault fixed (run top-46) at -34.6 ps;
+  neither is yet the top of record (see above).
 - In the release run the `checks` step stopped at the first failing own
   check, so its flat timing at FF, targets and drop check, and the late
   change's flat timing at FF and drop check, were run after it by hand on
