@@ -2,6 +2,96 @@
 # eco.tcl: ccs_top change round on the final database
 # ============================================================================
 
+# ============================================================================
+# Crossing skew
+# ============================================================================
+
+# The tree step pads aclk's root to meet clk at the crossing registers on
+# placement estimates. On the extracted wires of run top-43 aclk's 46
+# crossing registers stood 45.3 ps after clk's 617 at SS, about two pads,
+# so pads come off the root again while those registers are late by more
+# than half a pad at SS and late at every corner. The proc keeps its
+# names apart from the round's globals (run top-45 lost the round's cell
+# states to a loop variable here).
+proc crossing_registers {clock reference} {
+    set own {}
+    set theirs {}
+    foreach {from to} [list $clock $reference $reference $clock] {
+        set paths [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay max \
+            -group_path_count 100000 -endpoint_path_count 1]
+        foreach capture [lmap path $paths {get_full_name [get_property $path endpoint]}] {
+            set pin [get_pins -quiet [get_full_name [get_cells -of_objects [get_pins $capture]]]/CLK]
+            if {$pin eq ""} continue
+            dict set [expr {$to eq $clock ? "own" : "theirs"}] [get_full_name $pin] 1
+            foreach launch [get_fanin -to [get_pins $capture] -startpoints_only -flat] {
+                set cell [get_cells -quiet -of_objects $launch]
+                set pin [expr {$cell eq "" ? "" : [get_pins -quiet [get_full_name $cell]/CLK]}]
+                if {$pin eq "" || [get_property [get_property $pin clocks] full_name] ne $from} continue
+                dict set [expr {$from eq $clock ? "own" : "theirs"}] [get_full_name $pin] 1
+            }
+        }
+    }
+    return [list $own $theirs]
+}
+
+# Mean latency of the clock's own crossing registers less the reference
+# clock's, in ps at each corner
+proc crossing_lateness {clock reference own theirs} {
+    set latencies [::clock_arrival::latencies]
+    set means {}
+    foreach {name pins} [list $clock $own $reference $theirs] {
+        set sums {}
+        set counts {}
+        dict for {pin corners} [dict get $latencies $name] {
+            if {![dict exists $pins [get_full_name $pin]]} continue
+            dict for {corner time} $corners {
+                if {![dict exists $sums $corner]} {
+                    dict set sums $corner 0.0
+                }
+                dict incr counts $corner
+                dict set sums $corner [expr {[dict get $sums $corner] + $time}]
+            }
+        }
+        dict for {corner sum} $sums {
+            dict set means $name $corner [expr {1e12 * $sum / [dict get $counts $corner]}]
+        }
+    }
+    set lateness {}
+    dict for {corner mean} [dict get $means $clock] {
+        dict set lateness $corner [expr {$mean - [dict get $means $reference $corner]}]
+    }
+    return $lateness
+}
+
+proc rebalance_crossings {clock reference} {
+    lassign [crossing_registers $clock $reference] own theirs
+    set root [get_pins ${clock}_root/A]
+    set removed 0
+    while {$removed < 4} {
+        set lateness [crossing_lateness $clock $reference $own $theirs]
+        set driver [get_pins -quiet -of_objects [get_nets -of_objects $root] -filter "direction == output"]
+        set pad [get_cells -quiet -of_objects $driver]
+        if {$pad eq "" || ![string match *_pad_* [get_full_name $pad]]} break
+        set step [expr {[get_property $root arrival_max_rise] - \
+            [get_property [get_pins [get_full_name $pad]/A] arrival_max_rise]}]
+        utl::info FLW 96 [format "%s crossing registers late by %s; pad step %.1f ps" $clock \
+            [join [lmap {corner late} $lateness {format "%.1f ps at %s" $late $corner}] ", "] $step]
+        if {[dict get $lateness ss] <= $step / 2 || [tcl::mathfunc::min {*}[dict values $lateness]] <= 0} break
+        remove_buffers $pad
+        incr removed
+    }
+    utl::info FLW 99 [format "%s: %d pads off the root at %d and %d crossing registers" $clock $removed \
+        [dict size $own] [dict size $theirs]]
+}
+
+foreach {clock reference} $balanced_clocks {
+    rebalance_crossings $clock $reference
+}
+
+# ============================================================================
+# Slew
+# ============================================================================
+
 # Slew and capacitance on the extracted wires first. Run top-26 left 61
 # pins over the slew limit at SS after repair on the global routes (worst
 # at an output port buffer's input, 566 ps). The scan enable's case is
