@@ -345,6 +345,7 @@ described above.
 | DRC, LVS, equivalence, top      | clean                          | pass: no judged DRC marker on 336 of 1,680 windows, LVS and equivalence pass, router 0 violations (both) | release | 6b69223 |
 | Flat timing, both levels        | 0 ps or better                 | SS -1.8 ps (late change -1.0 ps), FF +6.3 ps (+4.9 ps) | release           | 6b69223 |
 | Outline, pins, SRAMs            | 174.96 um partition, 415.26 x 394.74 um die, 34 SRAMs | as locked; the late change keeps pins, pin order, outline and placement | release | 6b69223 |
+| Crossing skew, `aclk` to `clk`  | at most 45 ps at every corner  | miss: -53.9 ps at SS, -45.5 ps at TT, 40.1 ps at FF | top-43, `make targets` | 19adfc5 |
 | Trace bus latency               | exactly two cycles             | 257 of 257 bits at two cycles, scan ports left out | release, top-37         | 6b69223 |
 | No control output unknown after reset | four-state simulation    | pass                                             | `make four-state` in CI   | 6b69223 |
 
@@ -409,10 +410,10 @@ Open (each in `signoff/pending` or listed here):
   the derived budgets on nine groups of pins.
 - Flat timing at FF passes on top-43 by 0.4 ps (`u_eng2/evt_well_reg` to
   `u_counters.engine_well[2]_reg`), a thin margin.
-- Targets: the skew between `aclk` and `clk` at the crossing registers is
-  -53.9 ps at SS and -45.5 ps at TT on top-43 against the own bar of
-  45 ps (passed on top-37); every crossing meets setup and hold at
-  sign-off. The tree step balances `aclk` on placement estimates, and on
+- Crossing skew: the skew between `aclk` and `clk` at the crossing
+  registers is -53.9 ps at SS and -45.5 ps at TT on top-43, a miss of
+  the specification's limit of 45 ps at every corner (section 2.1; met
+  on top-37); every crossing meets setup and hold at sign-off. The tree step balances `aclk` on placement estimates, and on
   the extracted wires its crossing registers stand about two pad buffers
   late. Top-44's change round took one pad off and met the bar (19.8 ps
   at SS), on a top not kept for its flat timing, and the same round alone
