@@ -222,10 +222,11 @@ Station 1 to station 2          one cycle, about 190 um   station 2 at about
 Station 2 to east pins          909 - 455 = 454 ps        \-
 =============================== ========================= ==================
 
-The data registers of each station load only when valid is set, through a
-clock gate, to avoid toggling 512 registers on idle cycles. The 257 wires
-run in the spine on M2, M4 and M6 and never enter a partition, so no
-partition has a feedthrough.
+Station 1's data registers load every cycle, so that no clock gate takes
+its enable from a port. Station 2's load only when station 1's valid
+register is set, through a clock gate, to avoid toggling 256 registers on
+idle cycles. The 257 wires run in the spine on M2, M4 and M6 and never
+enter a partition, so no partition has a feedthrough.
 
 7. Power
 ========

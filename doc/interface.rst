@@ -226,9 +226,10 @@ Port                   Dir   Width In reset Function
 ``scan_out``           out   4     \-       Scan chain outputs
 ====================== ===== ===== ======== ==================================
 
-The outputs are low from the edge at which the engine's own reset register
-is set, which is up to three cycles after ``rst_n`` falls at the top,
-because every control register of the domain is cleared by the reset.
+``beat_ready`` is low from the edge at which the engine's reset register
+is set, which is up to three cycles after ``rst_n`` falls at the top. The
+other outputs are cleared by that register and are low from the edge
+after it.
 
 The beat and record ports use the same valid and ready rule as the
 ingress. Beats of one well reach the engine in link order. The engine

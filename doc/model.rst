@@ -108,10 +108,11 @@ End of a subread at ``h - L``       The last call of the subread, so an exact
 
 The following outcomes follow from the specification as written and are
 checked as such. A deletion of the last column before a window boundary
-(column 128 of an error-free pass) is booked as a substitution on that
-column and a deletion on the next, with an edit distance of 2, because
-the pick takes the later step on a tie. An adapter copy that gained or
-lost a base moves the end of its subread by one call.
+(column 128 of an error-free pass, whose base differs from that of column
+129) is booked as a substitution on that column and a deletion on column
+129, or later in a run of equal bases that starts there, with an edit
+distance of 2, because the pick takes the later step on a tie. An adapter
+copy that gained or lost a base moves the end of its subread by one call.
 
 5. Limits
 =========

@@ -766,8 +766,11 @@ not in the band:
 The score is the smallest candidate. The cell's two-bit traceback pointer
 names the candidate that gave it, and is ``none`` when the score is INF.
 On a tie an even pass takes up, then left, then diagonal, and an odd pass
-takes diagonal, then up, then left. Both strands then place an indel in a
-run of equal bases at the same forward template position.
+takes diagonal, then up, then left. Within a window, both strands then
+place an indel in a run of equal bases at the same forward template
+position. Where a window boundary falls within a few steps of the run, the
+window's pick (section 7.5) can end the path at another cell, and the two
+strands can then book the indel at different positions.
 
 ============ ======== =============================
 Pointer      Code     Move into the cell
