@@ -269,8 +269,10 @@ the two reset registers at the top and the one in each engine have
 released, and it rises within four ``clk`` cycles after ``rst_n`` rises.
 
 A core reset alone leaves the register file and its contents alone, and
-AXI4-Lite transfers continue. A counter read during a core reset returns
-zero. SRAM contents and the trace data registers are not cleared.
+AXI4-Lite transfers continue. A counter or ``STATUS`` read returns zero
+when the ``clk`` edge before the ``aclk`` edge that accepts its address
+sampled ``rst_n`` low. SRAM contents and the trace data registers are not
+cleared.
 
 An AXI4-Lite reset alone abandons the transfer in progress without a
 response and returns every read-write register to zero. The counters run
@@ -367,12 +369,12 @@ Counter                Adds
 ``ENGe_WELLS``         1 while ``evt_well`` of engine e is high
 ====================== ======================================================
 
-A read of a counter or of ``STATUS`` returns the value at the ``aclk``
-edge on which the read address is accepted. A clear holds every counter at
-zero in the two ``clk`` cycles of the ``aclk`` cycle that follows the
-write's acceptance, and events in those two cycles are not counted. The
-beats that follow a dropped fifth well's start of read are
-counted as well-not-open errors.
+A read of a counter or of ``STATUS`` returns the value that it holds just
+before the ``aclk`` edge on which the read address is accepted. A clear
+holds every counter at zero in the two ``clk`` cycles of the ``aclk``
+cycle that follows the write's acceptance, and events in those two cycles
+are not counted. The beats that follow a dropped fifth well's start of
+read are counted as well-not-open errors.
 
 6. Concurrent requests
 ======================
@@ -390,9 +392,11 @@ Read of a register that a write updates     Old value if the read is served firs
 ``CONTROL[0]`` clear and a counted event    An event in either ``clk`` cycle of the
                                             ``aclk`` cycle after the write's acceptance is
                                             lost, and the count is zero after it.
-Counter or ``STATUS`` read and a change of  The value at the ``aclk`` edge that accepts the
-the value                                   read address.
-Counter read during a core reset            Returns zero.
+Counter or ``STATUS`` read and a change of  The value held just before the ``aclk`` edge
+the value                                   that accepts the read address.
+Counter or ``STATUS`` read during a core    Zero when the ``clk`` edge before the ``aclk``
+reset                                       edge that accepts the address sampled ``rst_n``
+                                            low.
 Configuration write and an engine accepting The engine latches the old or the new value if
 a start of read                             it accepts the beat from two ``clk`` cycles
                                             before to two after the ``aclk`` edge that
@@ -418,9 +422,13 @@ Beat for a well whose engine is stalled     The link stalls. Later beats, errors
 AXI4-Lite reset with wells open             Open wells, and wells that an engine is still
                                             finishing, keep their configuration. Wells
                                             opened from the reset on take the reset values.
-Core reset during an AXI4-Lite transfer     The transfer completes. A counter read returns
-                                            zero.
-AXI4-Lite reset during a transfer           The transfer is abandoned without a response.
+Core reset during an AXI4-Lite transfer     The transfer completes. A counter or ``STATUS``
+                                            read returns zero as above.
+AXI4-Lite reset during a transfer           The transfer is abandoned without a response. A
+                                            write whose address and data were both accepted
+                                            before the first edge that samples the reset
+                                            low is still carried out, so a ``CONTROL`` clear
+                                            then still clears the counters.
 Both resets together                        Reset state from any state, each reset at least
                                             its minimum length.
 =========================================== =================================================

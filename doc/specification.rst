@@ -260,8 +260,9 @@ stages, the packer's SRAM read pipeline and the stream port.
 A core reset alone drops every well in flight, empties the dispatcher's
 table, the engines, the packer queue and the trace stations, and clears
 the performance and error counters. The register file keeps its contents,
-and AXI4-Lite transfers continue. A counter read during a core reset
-returns zero.
+and AXI4-Lite transfers continue. A counter or ``STATUS`` read returns
+zero when the ``clk`` edge before the ``aclk`` edge that accepts its
+address sampled ``rst_n`` low.
 
 An AXI4-Lite reset alone returns every register to its reset value and
 abandons any transfer in progress. The core continues. Each engine
@@ -579,10 +580,20 @@ of ``ADAPTER0`` to ``ADAPTER2`` taken as one 96-bit value. An
 ``ADAPTER_LEN`` above 48 acts as 48.
 
 The counters are 32 bits wide, run on ``clk`` and wrap. A read of a
-counter or of ``STATUS`` returns the value at the ``aclk`` edge on which
-the read address is accepted. A clear holds every counter at zero in the
-two ``clk`` cycles of the ``aclk`` cycle that follows the write's
-acceptance, so events in those two cycles are not counted.
+counter or of ``STATUS`` returns the value that it holds just before the
+``aclk`` edge on which the read address is accepted. A clear holds every
+counter at zero in the two ``clk`` cycles of the ``aclk`` cycle that
+follows the write's acceptance, so events in those two cycles are not
+counted.
+
+``STATUS`` bits 11:4 follow the dispatcher's table, which takes a beat
+from the ingress port's two-beat buffer at the ``clk`` edge after the
+link accepts it. A read whose address is accepted at an ``aclk`` edge
+therefore reflects every beat that the link accepted at or before the
+second ``clk`` edge before that edge. A beat that waits behind a stalled
+engine stays in the buffer, so at most the last two beats that the link
+accepted can be missing from a read for as long as the stall lasts. The
+link accepts no further beat while both entries are held.
 
 6.2 Concurrent accesses
 -----------------------
@@ -705,12 +716,12 @@ included, at distance L). The matcher computes ``D(e)`` for one base per
 cycle with a bit-parallel column of L bits (Myers' method), over the
 whole read of the well.
 
-A candidate opens at the first position ``e0`` at which ``D(e0) <=
-LIMIT`` (``ADAPTER_LIMIT``) and no suppression holds. The hit ``h`` is the
+A candidate opens at the first position ``e0`` at which ``D(e0) <= LIMIT``
+(``ADAPTER_LIMIT``) and no suppression holds. The hit ``h`` is the
 position in ``e0`` to ``e0 + LIMIT`` with the smallest ``D``, the earliest
-on a tie. Positions up to ``max(h + L, e0 + LIMIT)`` are then suppressed.
-If the read ends before ``e0 + LIMIT``, the hit is chosen among the
-positions that exist.
+on a tie. Positions up to and including ``max(h + L, e0 + LIMIT)`` are
+then suppressed. If the read ends before ``e0 + LIMIT``, the hit is chosen
+among the positions that exist.
 
 A call enters an alignment only when it is more than ``L + LIMIT``
 positions behind the matcher, or when the read has ended, so that its
@@ -901,12 +912,13 @@ adapters) emits a header with m equal to zero and no consensus records.
 ---------------------
 
 A well whose first subread has more than 2,048 calls is not folded. Each
-of its subreads, the first included, leaves in pieces of at most 1,024
-calls, in read order, with the adapters removed. A piece never spans two
-subreads, and no pass is capped. Each piece is one packet: a header (cut
-1, the piece number from 0 within the well, the number of call records,
-the number of calls, the subread index and last set on the well's final
-piece) and its calls packed four to a call record.
+of its subreads, the first included, leaves in read order with the
+adapters removed, in pieces of 1,024 calls counted from the subread's
+start, the last piece holding the rest. A piece never spans two subreads,
+and no pass is capped. Each piece is one packet: a header (cut 1, the
+piece number from 0 within the well, the number of call records, the
+number of calls, the subread index and last set on the well's final piece)
+and its calls packed four to a call record.
 
 The first 2,048 calls of the first subread are emitted from the records
 that hold them. The rest are staged in the record SRAMs, which such a
