@@ -329,7 +329,9 @@ module fold_front_control (
   assign well_known_end = head_well_end | (second_valid & ~second_close);
   assign well_goes_on   = (second_valid & second_close) | newer(released, head_after);
 
-  assign pass_exists = head_closed | newer(released, next_start);
+  // The release pointer can run past a well end that is not yet in the head
+  // register, so an open pass is offered only while the head is current.
+  assign pass_exists = head_closed | (head_fresh & newer(released, next_start));
 
   assign restart_take = (state == PASS_ROWS) & rows_take & rows_end & head_restart;
   assign fold_start   = tag_take | restart_take;
