@@ -363,12 +363,16 @@ module fold_emitter (
   logic        packet_done;
   logic        take_record;
   logic [11:0] positions_left;
+  logic        first_packet;
 
-  assign done_ready     = ((state == IDLE) & done_valid & done_drop) | (push_header & (piece_number == 11'd0));
+  // Only pieces 0 and 1 of a well come from the template store, and staged
+  // pieces wrap through 0, so bit 0 alone marks the well's first packet.
+  assign first_packet   = !staged_piece & !piece_number[0];
+  assign done_ready     = ((state == IDLE) & done_valid & done_drop) | (push_header & first_packet);
   assign piece_ready    = push_header & staged_piece;
   assign take_record    = take_consensus | take_calls;
   assign packet_done    = (state == BODY) & !records_open & !pipeline_valid;
-  assign second_half    = packet_done & !last_packet & (piece_number == 11'd0);
+  assign second_half    = packet_done & !last_packet & first_packet;
   assign positions_left = size - {records_done, 2'd0};
 
   always_ff @(posedge clk) begin
@@ -439,7 +443,7 @@ module fold_emitter (
             if (last_packet) begin
               state         <= IDLE;
               emit_finished <= 1'b1;
-            end else if (piece_number == 11'd0) begin
+            end else if (first_packet) begin
               state        <= HEADER;
               piece_number <= 11'd1;
             end else begin
