@@ -189,7 +189,7 @@ module fold_front (
   logic        event_well_end;
   logic        event_restart;
   logic [9:0]  release_addr;
-  logic [2:0]  closes_pending;
+  logic [3:0]  closes_pending;
   logic        writer_idle;
 
   fold_front_writer u_writer (

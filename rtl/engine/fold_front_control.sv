@@ -17,7 +17,7 @@ module fold_front_control (
   input  logic        event_well_end,
   input  logic        event_restart,
   input  logic [9:0]  release_addr,
-  input  logic [2:0]  closes_pending,
+  input  logic [3:0]  closes_pending,
   output logic        event_room,
 
   // wells
@@ -185,8 +185,12 @@ module fold_front_control (
   assign head_restart  = head[26];
   assign second_close  = second_close_q;
 
-  // Events from calls still between issue and the queue must always fit.
-  assign event_room = (event_count + 4'(closes_pending)) <= 4'(EVENTS - 5);
+  // The count holds every event of the calls that have reached the writer.
+  // The eight calls issued since it was read bring at most five more: hits
+  // come at least two calls apart (three for an adapter of two bases or
+  // more), the last call can add one, and the end of read takes an event
+  // of its own only behind an adapter of two bases or more.
+  assign event_room = (5'(event_count) + 5'(closes_pending)) <= 5'(EVENTS - 5);
 
   for (genvar i = 0; i < EVENTS; i++) begin : g_event
     logic entry_clock;

@@ -41,7 +41,7 @@ module fold_front_writer #(
   output logic [9:0]  release_addr,
   output logic [9:0]  next_addr,
   output logic        popped,
-  output logic [2:0]  closes_pending,
+  output logic [3:0]  closes_pending,
   output logic        idle
 );
 
@@ -796,11 +796,22 @@ module fold_front_writer #(
     event_restart  <= restart;
   end
 
+  // Events on their way to the front control, counted from the writer's
+  // input. A hit counts from the cycle it arrives until the event that it
+  // closes leaves, and is taken back at the push if its span is empty. An
+  // end of read counts from its close.
+  logic report_close;
+  logic other_event;
+
+  assign report_close = close_marked | (rewind_apply & close);
+  assign other_event  = (close | well_end) & !report_close;
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       closes_pending <= '0;
     end else begin
-      closes_pending <= closes_pending + 3'((mark_now || mark_head) && !push_span_empty) - 3'(close_marked);
+      closes_pending <= closes_pending + 4'(in_valid & in_hit) - 4'(push_valid & push_hit & push_span_empty)
+                      + 4'(other_event) - 4'(event_valid);
     end
   end
 
