@@ -16,7 +16,7 @@
    input  logic        tpl_restart,
    output logic        row_valid,
    input  logic        row_ready,
-@@ -246,6 +248,7 @@
+@@ -250,6 +252,7 @@
    // --------------------------------------------------------------------------
  
    logic [26:0] tag_entry [2];
@@ -24,7 +24,7 @@
    logic        tag_write;
    logic        tag_read;
    logic [1:0]  tag_count;
-@@ -264,12 +267,18 @@
+@@ -268,12 +271,18 @@
      );
  
      logic [26:0] value;
@@ -44,7 +44,7 @@
    end
  
    always_ff @(posedge clk) begin
-@@ -298,6 +307,7 @@
+@@ -302,6 +311,7 @@
    logic        awaiting_restart;
    logic [11:0] row_number;
    logic [26:0] tag;
@@ -52,7 +52,7 @@
  
    logic        drain_take;
    logic        drain_end;
-@@ -498,7 +508,8 @@
+@@ -504,7 +514,8 @@
    );
  
    always_ff @(posedge well_clock) begin
@@ -62,7 +62,7 @@
    end
  
    always_ff @(posedge clk) begin
-@@ -588,6 +599,7 @@
+@@ -594,6 +605,7 @@
  
    assign pass_strand          = strand;
    assign pass_template_length = length;
