@@ -245,6 +245,29 @@ module fold_front_control (
 
   assign head_next_valid = ~(event_valid | event_pop | event_pop_two) & (event_count != '0);
 
+  // The assertions are checked from the end of the first reset on, since
+  // the counts are undefined before it (gate-level runs start with every
+  // register unknown). Both hold by the bound on events in flight above.
+  logic reset_seen = 1'b0;
+  logic checked;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assign checked = reset_seen & reset_n;
+
+  always_ff @(posedge clk) begin
+    if (checked) begin
+      assert ((5'(event_count) + 5'(event_valid)) <= 5'(EVENTS) + 5'(event_pop) + 5'(event_pop_two))
+        else $error("subread event queue overflow");
+      assert (closes_pending <= 4'(EVENTS))
+        else $error("subread events in flight beyond the queue's margin");
+    end
+  end
+
   // --------------------------------------------------------------------------
   // Wells
   // --------------------------------------------------------------------------
