@@ -1316,6 +1316,11 @@ BAD_INPUTS = (
     ("flat_unparsed_spef", "Flat timing",      "Partition SPEF with a capacitance that does not parse in every net"),
     ("flat_hold_budget",   "Flat timing, FF",  "Partition hold budget of the beat data inputs at 500 ps, above any "
                                                "arrival that the top gives"),
+    ("flat_budget",        "Flat timing, SS",  "Partition setup budget of the record outputs at 300 ps, below what "
+                                               "the top uses at rec_data"),
+    ("flat_budget_unparsed", "Flat timing, SS", "Partition setup budget of the beat inputs written as 620.5, a form "
+                                                "the check does not read"),
+    ("flat_slew",          "Flat timing, SS",  "Top slew limit of 40 ps, which many pins exceed"),
     ("targets_bad",        "Targets, top",     "Wide channel, a trace bit around the stations and an SLVT-heavy top"),
     ("targets_unparsed",   "Targets, top",     "Top SPEF that does not parse"),
     ("targets_trace",      "Targets, top",     "Trace bit 40 past station 1 and bit 197 through three stages"),
