@@ -44,6 +44,13 @@ MISSED_INSERT       = 800
 CAPPED_TEMPLATE     = 400
 FAR_TEMPLATES       = (19, 35, 51)
 CAPPED_TAIL         = 4
+ENDING_ADAPTER      = 20
+ENDING_LIMIT        = 2
+ENDING_WELLS        = ((300, 64, 150), (300, 5, 150))
+WRAP_PIECES         = 2056
+SHORT_PASS_WELLS    = ((1, "1313313331121121311132"),
+                       (2, "232332221111232131232212333332213322221"),
+                       (2, "32111121133313223323331311212111221132232222233331121121"))
 
 SUBSTITUTION_RATE   = 0.018
 INSERTION_RATE      = 0.016
@@ -370,6 +377,16 @@ class Case:
 def expect(condition, message):
     if not condition:
         raise SystemExit("make_cases: " + message)
+
+
+def other_bases(case, count):
+    return [case.random.randrange(1, 4) for _ in range(count)]
+
+
+# Wells sent one after the other all open on engine 0, the lowest free one.
+def on_engine_zero(case, wells, what):
+    engines = {packet.tag: packet.engine for packet in case.folder.packets}
+    expect(all(engines.get(tag) == 0 for tag, _ in wells), "%s: %s are not all on engine 0" % (case.name, what))
 
 
 # ============================================================================
@@ -976,8 +993,70 @@ def case_limits(seed):
         case.configure(adapter, limit=limit)
         case.beats(interleave(case.traffic(8, (100, 200), adapter)))
         case.settle()
+
+    wrapped_pieces(case)
+    case.settle()
+    short_passes(case)
     case.finish()
     return case
+
+
+# A cut-subread well under a one-base adapter whose piece number wraps. The
+# first subread gives pieces of 1,024, 1,024 and 1 call, and every later
+# subread is a single piece of one call, then of one or two calls in turn
+# from the wrap on, so that neighbouring pieces differ in size there. Beats
+# of one or two calls at random, the stream ready in half the cycles, and a
+# short folded well behind it on the same engine.
+def wrapped_pieces(case):
+    maker = case.maker
+    wrap = 1 << 11
+    case.configure("A", limit=0)
+    bases = other_bases(case, model.MAX_TEMPLATE + 1)
+    for piece in range(3, WRAP_PIECES):
+        bases += [0] + other_bases(case, 1 + piece % 2 if piece >= wrap else 1)
+    calls = maker.calls(bases)
+    packets, _, stats = case.fold(calls, "A", limit=0)
+    last = packets[-1].records[0]
+    expect(stats.get("cut_wells") == 1 and len(packets) == WRAP_PIECES
+           and last >> 29 & (wrap - 1) == (WRAP_PIECES - 1) % wrap,
+           "%s: the long cut-subread well does not wrap its piece number" % case.name)
+    tag = case.tag()
+    beats = []
+    position = 0
+    while position < len(calls):
+        part = calls[position:position + case.random.choice((1, 2))]
+        beats.append(make_beat(tag, part, position == 0, position + len(part) >= len(calls)))
+        position += len(part)
+
+    strand = [case.random.choice((1, 2)) for _ in range(8)]
+    behind = fold_check(case, maker.calls(strand + [0] + complement(strand) + [0] + strand),
+                        lambda h, n, s: n == 2, "the well behind the cut well", "A", 0)
+    case.ready(50)
+    case.beats(beats)
+    case.beats(model.well_beats(*behind))
+    case.ready()
+    on_engine_zero(case, [(tag, calls), behind], "the wrapping well and the one behind it")
+
+
+# Subread lengths of three wells under a one-base adapter, drawn at random
+# from templates of one to six calls and passes of one to three. Sent back
+# to back, they end subreads faster than the front control retires the
+# events, which six equal wells of one-call passes do not. Only the lengths
+# matter, so the other bases are random.
+def short_passes(case):
+    maker = case.maker
+    case.configure("A", limit=0)
+    wells = []
+    for template, passes in SHORT_PASS_WELLS:
+        bases = other_bases(case, template)
+        for length in passes:
+            bases += [0] + other_bases(case, int(length))
+        wells.append(fold_check(case, maker.calls(bases),
+                                lambda h, n, s: template_length(h) == template and n == len(passes),
+                                "a well of short passes", "A", 0))
+    for well in wells:
+        case.beats(model.well_beats(*well))
+    on_engine_zero(case, wells, "the wells of short passes")
 
 
 # ============================================================================
@@ -986,7 +1065,7 @@ def case_limits(seed):
 
 def fold_check(case, calls, condition, what, adapter=ADAPTER, limit=ADAPTER_LIMIT):
     packets, passes, stats = case.fold(calls, adapter, limit=limit)
-    expect(condition(packets[0].records[0], passes, stats), "hazards: %s is not as built" % what)
+    expect(condition(packets[0].records[0], passes, stats), "%s: %s is not as built" % (case.name, what))
     return (case.tag(), calls)
 
 
@@ -1231,8 +1310,34 @@ def capped_far_ends(case):
     case.beats(interleave(capped_far_wells(case)))
 
 
+# A template-only well whose read ends on an exact adapter, so that its last
+# subread is empty, opened while its engine still finishes a plain well and
+# followed at once by a circular read. The circular read's first calls then
+# reach the pass buffer before the template-only well is finished.
+def adapter_ended_templates(case):
+    maker = case.maker
+    adapter = ADAPTER[:ENDING_ADAPTER]
+    pattern = encode(adapter)
+    case.configure(adapter, limit=ENDING_LIMIT)
+    wells = []
+    for before, template, insert in ENDING_WELLS:
+        plain = maker.calls(maker.bases(before))
+        ended = maker.calls(maker.bases(template) + pattern)
+        circular = maker.calls(maker.molecule(maker.bases(insert), 5, pattern, noisy=False))
+        triple = [fold_check(case, plain, lambda h, n, s: s.get("subreads") == 1 and template_length(h) == before,
+                             "a plain well", adapter, ENDING_LIMIT),
+                  fold_check(case, ended, lambda h, n, s: s.get("subreads") == 1 and template_length(h) == template,
+                             "a template-only well that ends on an adapter", adapter, ENDING_LIMIT),
+                  fold_check(case, circular, lambda h, n, s: n == 4 and template_length(h) == insert,
+                             "a circular read", adapter, ENDING_LIMIT)]
+        for well in triple:
+            case.beats(model.well_beats(*well))
+        wells += triple
+    on_engine_zero(case, wells, "the adapter-ended wells")
+
+
 HAZARDS = (equal_ends, configuration_changes, short_inserts, shared_windows, missed_adapters,
-           missed_first_adapters, capped_far_ends)
+           missed_first_adapters, capped_far_ends, adapter_ended_templates)
 
 
 def case_hazards(seed):
