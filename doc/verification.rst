@@ -54,6 +54,10 @@ Run               Contents
                   well that ends on an adapter, and a full pass followed
                   by 40 one-call passes that saturate the header's distance
                   sum. Each of these wells is opened once on every engine.
+                  Then, on engine 0 with a one-base adapter, a cut-subread
+                  well of 2,056 pieces whose piece number wraps, with a
+                  folded well right behind it, and three wells of passes of
+                  one to three calls sent back to back.
 ``registers``     Register map, reserved bits, byte strobes, unmapped
                   addresses, an adapter rewrite while wells are open, and
                   single-subread wells that fill the packer queue under
@@ -81,6 +85,9 @@ Run               Contents
                   pass 1's end at the far end of the template, so that the
                   record accumulator must hold a word in its write-back
                   buffer while the next word retires straight to its bank.
+                  Two sets of three wells sent back to back on engine 0 with
+                  a 20-base adapter: a plain well, a template-only well whose
+                  read ends on an exact adapter, and a circular read.
 ================= ==============================================================
 
 1.2 Throughput figure
