@@ -4,6 +4,7 @@
 # the late change's designs/ccs_top_eco.json and designs/fold_engine_eco.json
 # ============================================================================
 
+import importlib.util
 import json
 import pathlib
 
@@ -70,20 +71,19 @@ engine_design = {
 }
 
 # The late change: RTL of the patched copy (make eco-rtl) and the patched
-# testbench (make eco-tb), which runs the change's own ten cases in
-# eco/tests/cases and two frozen cases. Sign-off's bench takes at most 12
-# runs, so of the frozen cases only inserts2000 (long reads, many windows
-# through the accumulator's update path) and errors (wells that the front
-# end drops, whose limits the front control queues) are kept; the other
-# frozen cases are not in the ECO's sign-off bench.
-eco_cases = ["limit_zero", "limit_some", "shared_window", "limit_equal", "limit_change",
-             "core_reset_limit", "axi_reset_limit", "registers", "workload", "hazards"]
-eco_frozen_runs = ["inserts2000", "errors"]
-eco_plusargs = [f"+test={run}" for run in eco_frozen_runs] + \
-               [f"+test={case} +cases=eco/tests/cases" for case in eco_cases]
-for run in eco_frozen_runs:
+# testbench (make eco-tb). The bench runs the frozen cases that the case
+# generator of the late change keeps as they are, then its own cases,
+# which carry the other frozen cases as phases.
+eco_generator = importlib.util.spec_from_file_location("eco_make_cases", root / "eco" / "tests" / "make_cases.py")
+eco_tests = importlib.util.module_from_spec(eco_generator)
+eco_generator.loader.exec_module(eco_tests)
+eco_plusargs = [f"+test={run}" for run in eco_tests.FROZEN_RUNS] + \
+               [f"+test={case} +cases=eco/tests/cases" for case in eco_tests.CASES]
+for run in eco_tests.FROZEN_RUNS:
     if run not in runs:
         raise SystemExit(f"designs.py: frozen run {run} is not in the frozen bench")
+if len(eco_plusargs) > 12:
+    raise SystemExit(f"designs.py: the changed design's bench has {len(eco_plusargs)} runs, sign-off takes 12")
 
 
 def eco_path(path):

@@ -117,6 +117,70 @@ def limit_case(function, name, seed, limit):
 
 
 # ============================================================================
+# Frozen cases as phases
+# ============================================================================
+
+# Frozen cases that follow a case of the limit in the same run, each with
+# the limit that its configuration writes. Sign-off takes at most twelve
+# runs, so these frozen cases have no run of their own on the changed
+# design.
+PHASES = {
+    "limit_some":       (("drain", FIGURE_LIMIT),),
+    "limit_equal":      (("trace", TRAFFIC_LIMIT),),
+    "limit_change":     (("inserts400", FIGURE_LIMIT),),
+    "core_reset_limit": (("core_reset", RESET_LIMIT), ("resets", RESET_LIMIT)),
+    "axi_reset_limit":  (("axi_reset", RESET_LIMIT),),
+}
+
+
+# Frozen cases that the changed design's bench runs as they are, from
+# tests/cases
+FROZEN_RUNS = ("inserts2000", "errors")
+
+
+def frozen_coverage():
+    # (frozen case, how the changed design's bench runs it, limit), for every frozen case
+    hosts = {phase: (host, limit) for host, phases in PHASES.items() for phase, limit in phases}
+    rows = []
+    for name in frozen.CASES:
+        if name in FROZEN_RUNS:
+            rows.append((name, "Run of its own, unchanged", 0))
+        elif name == "limits":
+            rows.append((name, "``limit_zero``, word for word", 0))
+        elif name in CASES:
+            rows.append((name, "``%s`` of these cases" % name, CASES[name][2]))
+        elif name in hosts:
+            rows.append((name, "Phase of ``%s``" % hosts[name][0], hosts[name][1]))
+        else:
+            expect(False, "the frozen case %s is not run on the changed design" % name)
+    return rows
+
+
+def add_phase(case, name, limit):
+    # The frozen case runs from its own seed on the host's model, words and
+    # tags, and the host's END moves behind it.
+    expect(case.words and case.words[-1] >> 88 == model.OP_END, "%s: the case does not end with END" % case.name)
+    case.words.pop()
+
+    def joined(phase_name, phase_seed):
+        phase = LimitCase(phase_name, phase_seed, limit)
+        phase.folder = case.folder
+        phase.words = case.words
+        phase.tags = case.tags
+        phase.well_drops = case.well_drops
+        return phase
+
+    function, seed = frozen.CASES[name]
+    original = frozen.Case
+    frozen.Case = joined
+    try:
+        function(seed)
+    finally:
+        frozen.Case = original
+    expect(case.words[-1] >> 88 == model.OP_END, "%s: phase %s does not end with END" % (case.name, name))
+
+
+# ============================================================================
 # Segments of one well
 # ============================================================================
 
@@ -449,6 +513,8 @@ def build(name, directory):
     else:
         function, seed, _, _ = CASES[name]
         case = function(seed)
+        for phase, limit in PHASES.get(name, ()):
+            add_phase(case, phase, limit)
         words, folder = case.words, case.folder
         figures = case.summary()
     model.write_hex(os.path.join(path, "stim.hex"), words, 24)
@@ -502,8 +568,9 @@ Case               Limit Wells Packets Dropped Changed Check
 {rows}
 ================== ===== ===== ======= ======= ======= ==================================================
 
-*Limit* is the limit of the case's first wells. Packets marked optional
-in brackets belong to wells in flight at a core reset. The runs of these
+*Limit* is the limit of the case's first wells. The counts cover the
+whole run, phases included (section 2). Packets marked optional in
+brackets belong to wells in flight at a core reset. The runs of these
 cases on both designs are recorded in *Testbench runs of the
 edit-distance limit*.
 
@@ -519,13 +586,31 @@ lost.
 2. Frozen cases
 ===============
 
+The sign-off bench of the changed design takes at most twelve runs, so
+most frozen cases run there as phases of the cases above. A phase is
+built by the frozen case generator from the frozen case's own seed,
+with the limit added to each of its configuration writes, and follows
+the host case's last counter reads in the same run. The run's ``END``
+comes after its last phase. The following table gives how the bench of
+the changed design runs each frozen case, and at which limit.
+
+============= ==================================== =====
+Frozen case   Run on the changed design            Limit
+============= ==================================== =====
+{coverage}
+============= ==================================== =====
+
+The testbench chooses a throughput figure by the run's name, so the
+``drain`` and ``inserts400`` phases print none, and the target of 2,100
+cycles per kbase is held for ``inserts400`` on the frozen design only.
+
 The generator also runs the stimulus of every frozen case through the
 model with the late change, and stops unless each gives exactly the
 packets of the frozen case ({frozen} cases). Their commands leave
 ``ENGINE_CFG[31:16]`` at zero, except those of ``registers``, whose
-reads of that field change with the late change. That case is therefore
-replaced by its own version here, and the other frozen cases run
-unchanged on the changed design.
+reads of that field change with the late change, so that case has its
+own version here. It also stops on a frozen case that the table would
+leave out.
 """
 
 
@@ -536,6 +621,7 @@ def main():
     parser.add_argument("--jobs", type=int, default=3)
     arguments = parser.parse_args()
 
+    frozen_coverage()
     names = arguments.only or list(CASES)
     frozen_names = sorted(entry.name for entry in os.scandir(FROZEN_CASES)
                           if os.path.isfile(os.path.join(entry.path, "stim.hex")))
@@ -564,8 +650,9 @@ def main():
             rows += [" " * 55 + line for line in lines[1:]]
         with open(os.path.join(os.path.dirname(arguments.output), "README.rst"), "w") as handle:
             far = ", ".join(str(length) for length in FAR_TEMPLATES[:-1]) + " and %d" % FAR_TEMPLATES[-1]
+            coverage = ["%-13s %-36s %5d" % (name, run, limit) for name, run, limit in frozen_coverage()]
             handle.write(README.format(width=BAND_WIDTH, rows="\n".join(rows), far=far,
-                                       frozen=len(frozen_results)))
+                                       frozen=len(frozen_results), coverage="\n".join(coverage)))
     return 0
 
 

@@ -1,4 +1,4 @@
-000000000000000000000000000000012f
+0000000000000000000000000000000249
 02a000000000001002190064001673a9a2
 00100400036648314fac3424720c31330f
 0010040042649030c6b43c83740a52c30d
@@ -302,3 +302,285 @@
 00100418420220605a4c38838c1845a00d
 0010041880e5806096cc34b89c1e39b40c
 01100418c139c07969203085a61e3f370f
+02a0000000000028030ac02b001359247b
+001004000281582958a43870661e3fab0e
+0010040041c5a870694838919c183f5c0f
+001004008194e068f5842862ba1617400a
+00100400c2a2787940683c707c1e4ac70d
+0010040101ca2878bf60349fb81c38c40e
+0010040141c708710528387a801a3cc30d
+0010040181c648794520385e2418255c0c
+00100401c2daf069b52820718a1037c00c
+0010040201c2d060af1030313e1c2daa0e
+00100402426918696ec43c8a421e1e380f
+001004028123b870db303839bc0c33f20b
+00100402c0ed8840b0dc246c861452b608
+001004030035c041155428b9c8162bba0a
+0010040342f4685919182ca0bc14274509
+00100403831ab058d4e82e3e3e0a2d5e0a
+00100403c1c2605829042c493c12325b0b
+0010040400c130483a50202f3a1024e90a
+00100404413e30598b702470641651bf08
+0010040482511050faf424da2812523208
+00100404c205e87887403cc7921640c400
+0010040502d72068eaac34a2441c2bb10c
+001004054239b8792b943043201c46ad0c
+00100405828a2070cc743c83821c284e0c
+00100405c172887109103032c01e3e3e0d
+00100406030e4078ef5c3c976e0a27400f
+0010040641820878d94c306f86185a3a0d
+0010040682911070cf3c38b77a1e4e1f0d
+00100406c4c110696d183c86c01853be0d
+0010040702790070fdac303bb81a3f300f
+00100407428150615b7834d5b01e2ec90c
+0010040781c9086961343884961a4d1b07
+00100407c225a8686338348c601e39ba0e
+00100408012d0061390c308d6e1e6ad60e
+0010040842bdb06855b8345e761c68310c
+00100408821b307076b43479661c4eb30c
+00100408c345a870849438c44a1a42d40f
+00100409031e4020dd303c71a21c52da0c
+001004094291486567181491a81a1fc80e
+00100409815cd868f72c3c47a418233e05
+00100409c1e0f078e2dc3c7b741e393b0c
+0010040a0212006158e03c5c721e55b10c
+0010040a415248613eac34a5861a3f410d
+0110040a815e604080dc3c68301e39480e
+02a00000000000410310004000135c258e
+00100400014e78704d3430a44c1e39ef0a
+001004004145f878d6b81c6d801c49b90e
+001004008219a8796700386a6e1e1ace0d
+00100400c1c5e0289aa0343e541a57d10c
+0010040101290868a94c3c8b401a39230c
+0010040142014079aa88354b681e335e0e
+0010040181e5a078cb303c784c1a59210f
+00100401c0e96068e6a034399210564c0c
+0010040201b9e860ed043072ac1a55460c
+001004024291a0605314385b481c46d00d
+00100402812e3078834c346c9a1e4a460e
+00100402c2b7607108701c7262143d2b0c
+001004030372e8792d3434e6321c1e1d0e
+00100403415a80606ecc3d8f581c2d240e
+0010040383017088b8704cacc222b8d610
+00100403c2713090fd1c2c537424321b13
+0010040401020081453048c5b0243b3510
+001004044225b880bb084075862443d410
+0010040482bdd0810f70409a9c24224613
+00100404c30e1880eb38447b6024254710
+00100405024dc880e73c487ec4203db408
+0010040540ddd88148b448b394184dcb13
+0010040589b6e050f6d028886a121c5210
+00100405c21d7098b9384822b426383d13
+0010040601d5b8891920448e601424ce12
+00100406423d98987cc048635824153811
+001004068245d891078048966a24454613
+00100406c1d31088d5904863ba2434c009
+001004070218f89112f848b9aa202ab113
+00100407426e489134f844bcba1c26de12
+0010040782f2c8891c904029682237bf12
+00100407c2224898d4f84846a8202bac13
+00100408013d18910954444f6a2641ce0d
+0010040840c178685ee8304d461c3bc30e
+0010040882a20071d0a4343a8e1e0d1d0f
+00100408c30df068b8c830755e1c4e4a0c
+00100409031ec06128e43430701a60410d
+0010040941bdf87912c434696008464e0c
+0010040980e500612ae8308d441c40260e
+00100409c1ce50686f143c7ea81c46f60c
+0010040a02dda0797b5c34bb901a3a4606
+0010040a422aa07922d0388f741e21e70c
+0010040a81fe7068a56430cb561a2daf0d
+0010040ac2caa068d4bc38c8c61850cc0c
+0010040b02dee02908981034881844390c
+0010040b429a20618d3c30626a183bbc06
+0010040b8132307970e43c645a1a52be0c
+0010040bc316d878b5b43c83560a3fd40c
+0010040c020db8609ae83866a21843a70f
+0010040c423ed06907003866441a42320c
+0010040c8361607946903c8e640c53d106
+0010040cc1376060a5a03899541a39580f
+0010040d0282107977203483bc1647880d
+0010040d41aa40690fbc305a3e1a52470f
+0010040d80ed986100b034cb9c183ec40c
+0010040dc1de5038f130348a921835e80f
+0010040e019eb8705e48382e20183f510c
+0010040e413ad0691db83c5f4e123cbb0c
+0010040e81bb2071492c389f981e5d100e
+0010040ec266806906d03862481e4eb90d
+0010040f02b2707945b43cab621c1e470c
+0010040f4166b878d260305d861c1cc30f
+0010040f82566071153438c1381c57300c
+0110040fc27d806bcb28347546184eb20f
+02a0000000000047040d50360014564b70
+001004000182f89122f05c875a2e44bd17
+0010040041c64090c7204c6aa82047be11
+0010040080e1c88952d848b230203d3d13
+00100400c29e1899a3604876522646cd10
+0010040101c5f880f6ac448a782638aa10
+0010040142ca508542f414a4822233b912
+001004018249c891a4dc44676e26412112
+00100401c1ea3880e1204c9db822624713
+001004020229585136a04474782649e311
+001004024276e8996b0420769e2246da12
+0010040285571868e468347ca010143a13
+00100402c219e86936e839706c1a57e70d
+00100403024a48713528384aa41a6f2e0c
+0010040342eae07112b430a56e1c622c0d
+00100403834300486318347372103ddf0f
+00100403c2626868af4c347aa21a56450e
+0010040402db0878a8c4384e821e53230f
+0010040440d18875c99010d92c1a173b0e
+0010040481f990608b643cac98185c040b
+00100404c1b94871b2cc34a5681857eb0c
+0010040502b2207107543c875a084d4d0d
+0010040542fc8850b4b8344ea81a2e270d
+00100405815168590c842477a8164a520a
+00100405c19ec8495f442c80c0165f2e09
+0010040602871008bbb828944a12149508
+0010040640be3051457c209c76122ac60b
+0010040682f11001ad5420b190142de40a
+00100406c16298409754204fe01435d80b
+0010040702af90498ea8287720141e3009
+0010040741e648598b482089bc162c2c0b
+0010040783276851671428575212df1708
+00100407c069885153002823d61242610a
+0010040801f5d8594d5c1c68a612542c09
+0010040842ae3079311434bf7a185beb0c
+001004088142607158cc3865981c4ec40f
+00100408c2b5703881141854441815a10c
+0010040902a79878d0c83cc43c1c4caf0f
+0010040941ce886172d03494981c29380d
+0010040983030068ad1038c5d81847bc0c
+00100409c19f2879357430d08c1c20d20c
+0010040a01d1a070f48c38777e1e25b40c
+0010040a41fa6850c2fc3073500845b50c
+0010040a830ab88181204c6d6824335712
+0010040ac221e098bb4048a896264e4613
+0010040b01b4f880a748486c8826412f10
+0010040b42d320989d004065ea20323011
+0010040b8139f098cd18489e6a2655e511
+0010040bc3426880af304c8d7a2034d613
+0010040c023a5889acd4385b7a203cdd11
+0010040c41bd5098a8a844788e2452bd10
+0010040c8279c0991f0049a86a12453c11
+0010040cc1d23090ab60444c6022579911
+0010040d01b690790b4c44867a24454e11
+0110010d4000000000000000000175a704
+02a0000000000078060c6032001133e35f
+001004000135d8e94340704b703a51db13
+00100400420308f130f07452b438384d1f
+001004008242b0e11730748f7e3848ad1d
+00100400c15e00f93d307475663e51591e
+00100401022678c116a47c967838494316
+0010040141b718d8bf3c58a66e3f3da401
+00100401818db8a104b470737e3a463e1c
+00100401c1f120f0d70070749c36433b1e
+001004020189f0e109407c8c602826b612
+00100402418da8f87aa87c2c6a3e41381c
+00100402821e20d8e11c7c97863e3ab91e
+00100402c1a9c8a8bae87216fc0c50411c
+001004030239f0f8e51078944c38489b16
+0010040342add8f90d1c4452603a56361c
+0010040381d138e90d187094562e5ec410
+00100403c1f268e8baec787f823c3f381c
+00100404020a48c91b00787e863a42c41f
+0010040441a5f8d8e13c4c70a43431491a
+00100404821db0b0d6d038748220392c18
+00100404c12968a19d2c506a842b5da702
+0010040501a18090f6e84467822e2d480f
+0010040540e9d04144f4405a762424c813
+001004058285e89118dc488186263fb513
+00100405c2fa104118b4444dc4222d4110
+0010040600fdc880f72040c2b024235d13
+0010040642e1a084dc941c2e8622343913
+00100406821a7091c12c409c5e24494912
+00100406c2494099309c44897622565709
+00100407032a207cb7941449681e3ebe0e
+001004074265206937343ca48a1c33290e
+001004078279b060d5703475a81e15c40e
+00100407c20c70296db81464801e2ecc0f
+0010040801c18871536034643a1833220d
+0010040842d66860ccec347d5a1876450d
+0010040881f2583169403c9c4c1e4dc50d
+00100408c16a307079583c64721c39110f
+0010040908d2f03917143079581825d40e
+00100409417690798b583c698a1c35c60d
+001004098291a068a274345f881e374d0e
+00100409c2d5d0787524305da61c3caf0e
+0010040a01c5d06903343876501e47a30f
+0010040a41b28068cec434c0781a3e5f0e
+0010040a826a5060db183063d01a1f3d0e
+0010040ac1d5b870c3083c8b2c1a26470d
+0010040b01d14048fd603453a01a46b40e
+0010040b42cab068838c14839e1a3e510e
+0010040b830df0491cd02439a01a51320d
+0010040bc3a8c06962703083561a32d30e
+0010040c012a8868869c3472341e2fbe0e
+0110020c4000000000000084900839ba0c
+02a00000000000460310804200170e77e9
+0010040000fa2040c4fc2865e61444960b
+00100400435bd8218aac288d6216692308
+0010040082c290209a401c9db208713505
+00100400c2c9d82988c810a1e6083d5604
+001004010350e8213a5010652a0c332506
+001004014038282937101c57cc0a2e6006
+00100401809bd02057ec1c5e640878f606
+00100401c269b029727414f170081cfa04
+0010040201049828a85010be080a6efd05
+00100402437b7031f02c10631c0e644805
+0010040281e25831391c1cc3d00e55b604
+00100402c09d70291efc10ca640a2f9106
+0010040302252030282410bf540c72bf04
+0010040342a78828f1d410fbaa0e3a1406
+001004038359e83071401ceb9e083d3f05
+00100403c123c039e1901c599a0e679b06
+001004040170883965181cb33a0a481f05
+0010040443a6e820c25410a6820a673006
+0010040480e2c030cf7414270a0c45db06
+00100404c0f13028fc1c18e0b60a745806
+001004050250f0316c6c1c1e260c6cbf05
+0010040543fbf02053041cc64808363f07
+001004058383a82136f818bb460a798107
+00100405c2a6d028f1141c5a480e0a7c04
+00100406004cb839e14418b3660e333004
+0010040642457838389814eb620c7e9c06
+0010040682573028173014867c083a6b07
+00100406c32b7030984c101cb20a4a7204
+0010040701e34831d0841480620e003206
+001004074054c828a0101006de08217d05
+0010040781633029adb814a76808518b06
+00100407c2ed1020ea441098240c2c1b07
+0010040803b74029f9f01829f80c798306
+0010040843e308283c44187a360a44fc05
+00100408807840398a8c10a1cc0a1f7206
+00100408c224b8207ea818ef9a0c6cef07
+0010040900edb0390bb414ad0c0a082405
+00100409434510285f1810b5120c66d505
+001004098296d8300ad010bdee083e3304
+00100409c0af582954f418458c0a79c905
+0010040a0235b8216a1c1012140e569c07
+0010040a433aa0384b501c892808176706
+0010040a82fc8830b8e410b816084a1504
+0010040ac239b039dc241875a00852ef06
+0010040b01fd38312ebc107a1e08222705
+0010040b408738309e101caf8c0e4d5304
+0010040b82486021d4e4183886082ac206
+0010040bc19b002011c818334e0a5cc706
+0010040c009358205b241424060a002504
+0010040c43dc88380d2c101a860e4a0506
+0010040c8334c838379418717808048804
+0010040cc14f9821b62818da560e4f5905
+0010040d000aa031b6241c46ba0e416004
+0010040d40cfa021505c1038960c2eae06
+0010040d83cfe029e418184010082c1805
+0010040dc3542829e6fc10f7f80e68e706
+0010040e030a903898dc18f6e00a337707
+0010040e41b08830d90010c30e083de706
+0010040e83cb98288eb41c59e20c1d1e05
+0010040ec1c73031f66410fb8e0e1ce807
+0010040f00ccc03025001805fc0c75c806
+0010040f41d9f83067f01c72d608442e05
+0010040f80e608508e341047820a169906
+0010040fc209784940a4208f5a1463e30b
+001004100870e020a2f024b92e161c3508
+0110041041e5f850b710289fb81623790b
