@@ -231,7 +231,9 @@ sign-off command over all twelve runs (``make coverage`` runs its coverage
 check at both levels). No coverage point is excluded.
 
 ``make four-state`` elaborates ``ccs_top`` through Yosys and simulates it
-in Icarus Verilog, where unknown values propagate. After both resets from
+in Icarus Verilog, where unknown values propagate, once on ``rtl/`` and
+once on the late change's patched copy (section 4), whose added
+registers have no reset. After both resets from
 power-up, each reset alone, and both again in mid-traffic, with a short
 stimulus of normal traffic, none of the following outputs may be unknown:
 ``in_ready``, ``m_axis_tvalid``, ``m_axis_tlast``, ``m_axis_tkeep``,
@@ -240,8 +242,8 @@ stimulus of normal traffic, none of the following outputs may be unknown:
 ``s_axil_rvalid`` and ``s_axil_rresp``. After each reset, three wells
 of random calls are sent whole, interleaved beat by beat, and each must
 leave as one packet. The calls have a seed of their own, so the wells do
-not depend on the design's timing. The check was seen to fail on a copy
-of the RTL without the reset of ``s_axil_bvalid``.
+not depend on the design's timing. The check was seen to fail on copies
+of both designs without the reset of ``s_axil_bvalid``.
 
 Three checks of the layout complement the sign-off command, each with a
 bad input on which it must fail (``make checks-bad``):

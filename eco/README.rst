@@ -51,10 +51,10 @@ Diff                                 Unit           Change
 written by ``scripts/designs.py`` (``make eco-designs``) with the frozen
 design descriptions, with every RTL path moved to ``build/eco/rtl`` and
 the bench moved to the patched testbench of ``make eco-tb`` under
-``build/eco/tb``. Their bench runs the ten cases of ``eco/tests/cases``
-and two frozen cases, ``inserts2000`` and ``errors``, since sign-off's
-bench takes at most 12 runs; the other frozen cases are not in the ECO's
-sign-off bench.
+``build/eco/tb``. Sign-off's bench takes at most 12 runs, so their bench
+runs the frozen ``inserts2000`` and ``errors`` cases as they are and the
+ten cases of ``eco/tests/cases``, which carry the other frozen cases
+(*Test cases of the edit-distance limit*, section 2).
 
 The band's diff takes the limit one cycle after the pass that carries it,
 from a copy of the offer made in the pass's cycle. Taken in the pass's own

@@ -15,17 +15,30 @@ mkdir -p "${logs}"
 # Thread shares
 # ----------------------------------------------------------------------------
 
-# The function runs and the flow run side by side, each on a share of the
-# cores that ends them at about the same time (CPU time 2,853 s for the top,
-# 1,425 s for the partition, 614 s for the flow and its early run, which is
-# mostly one thread). The short steps run in two more lanes of about one
-# core each and are left out of the shares.
-top_jobs=$((jobs / 2))
-engine_jobs=$((jobs * 3 / 10))
-flow_jobs=$((jobs / 5))
-((top_jobs > 0)) || top_jobs=1
-((engine_jobs > 0)) || engine_jobs=1
-((flow_jobs > 0)) || flow_jobs=1
+# Lanes run side by side. The short steps take one lane of one core, and
+# the other lanes share the remaining cores so that they end at about the
+# same time: each core in turn goes to the lane that would otherwise end
+# last, by the CPU seconds of its steps. The fold_engine lane runs both
+# partition levels, one after the other.
+declare -A cpu=(
+  [ccs_top]=2850
+  [ccs_top_eco]=1100
+  [fold_engine]=1900
+  [flow]=600
+)
+declare -A shares
+for lane in "${!cpu[@]}"; do
+  shares[${lane}]=1
+done
+spare=$((jobs - 1 - ${#cpu[@]}))
+while ((spare > 0)); do
+  last=flow
+  for lane in "${!cpu[@]}"; do
+    ((cpu[${lane}] * shares[${last}] > cpu[${last}] * shares[${lane}])) && last=${lane}
+  done
+  shares[${last}]=$((shares[${last}] + 1))
+  spare=$((spare - 1))
+done
 
 # ----------------------------------------------------------------------------
 # Steps
@@ -66,65 +79,104 @@ for script in tests/unit/*/run.sh; do
   units+=("$(basename "$(dirname "${script}")")")
 done
 
+declare_step eco_sources "patched RTL and testbench of the late change"
 declare_step model "model tests"
 for unit in "${units[@]}"; do
   declare_step "unit_${unit}" "unit bench ${unit}"
 done
 declare_step function_fold_engine "signoff function fold_engine"
+declare_step function_fold_engine_eco "signoff function fold_engine_eco"
 declare_step function_ccs_top "signoff function ccs_top"
-declare_step four_state "four-state simulation"
+declare_step function_ccs_top_eco "signoff function ccs_top_eco"
+declare_step four_state "four-state simulation ccs_top"
+declare_step four_state_eco "four-state simulation ccs_top_eco"
 declare_step flow_fold_engine "flow fold_engine to global placement, floorplan and scan targets"
 declare_step early_fold_engine "signoff early fold_engine"
 declare_step synth_ccs_top "synthesis ccs_top"
 declare_step early_ccs_top "signoff early ccs_top"
+declare_step synth_fold_engine_eco "synthesis fold_engine_eco"
+declare_step early_fold_engine_eco "signoff early fold_engine_eco"
+declare_step synth_ccs_top_eco "synthesis ccs_top_eco"
+declare_step early_ccs_top_eco "signoff early ccs_top_eco"
 
 # ----------------------------------------------------------------------------
 # Lanes
 # ----------------------------------------------------------------------------
 
-# Every lane writes its own folders (build/ci/LEVEL.*, build/fold_engine,
-# build/ccs_top, build/four_state and the unit benches' own), so no two
-# lanes share an output.
-benches_lane() {
+# Every step writes its own folders (build/ci/LEVEL.*, build/ci/eco,
+# build/fold_engine, build/ccs_top, build/four_state and the unit benches'
+# own), so no two lanes share an output. The late change's patched copy
+# under build/eco is written once, before the lanes start, and a lane
+# leaves out the steps that read it when that failed.
+eco_ready() {
+  [[ $(cut -d ' ' -f 1 "${logs}/eco_sources.status") -eq 0 ]]
+}
+
+# The late change's levels leave out mutants, which would take CI past
+# its aim. make signoff runs them.
+function_step() {
+  local level=$1
+  local cores=$2
+  local groups=lock,design,bench,coverage,mutants
+  [[ ${level} == *_eco ]] && groups=lock,design,bench,coverage
+  step "function_${level}" signoff_partial "build/ci/${level}.function.log" "${cores}" \
+    "signoff/${level}.toml" --only "${groups}" --out "build/ci/${level}.function"
+}
+
+top_lane() {
+  function_step ccs_top "${shares[ccs_top]}"
+}
+
+top_eco_lane() {
+  eco_ready && function_step ccs_top_eco "${shares[ccs_top_eco]}"
+}
+
+engine_lane() {
+  eco_ready && function_step fold_engine_eco "${shares[fold_engine]}"
+  function_step fold_engine "${shares[fold_engine]}"
+}
+
+flow_lane() {
+  step flow_fold_engine make --no-print-directory ci-flow FLOW_THREADS="${shares[flow]}"
+  step early_fold_engine signoff_partial build/ci/fold_engine.early.log "${shares[flow]}" \
+    signoff/fold_engine.toml --early build/fold_engine/4_gplace.odb --out build/ci/fold_engine.early
+}
+
+# The late change is not placed in CI, so its early runs take the
+# synthesized netlists.
+short_lane() {
+  step synth_ccs_top make --no-print-directory synth-ccs_top
+  step early_ccs_top signoff_partial build/ci/ccs_top.early.log 1 \
+    signoff/ccs_top.toml --early build/ccs_top/1_synth.v --out build/ci/ccs_top.early
+  step four_state make --no-print-directory four-state-ccs_top
+  if eco_ready; then
+    step synth_ccs_top_eco make --no-print-directory ci-synth-eco-ccs_top
+    step early_ccs_top_eco signoff_partial build/ci/ccs_top_eco.early.log 1 \
+      signoff/ccs_top_eco.toml --early build/ci/eco/ccs_top/1_synth.v --out build/ci/ccs_top_eco.early
+    step synth_fold_engine_eco make --no-print-directory ci-synth-eco-fold_engine
+    step early_fold_engine_eco signoff_partial build/ci/fold_engine_eco.early.log 1 \
+      signoff/fold_engine_eco.toml --early build/ci/eco/fold_engine/1_synth.v --out build/ci/fold_engine_eco.early
+    step four_state_eco make --no-print-directory four-state-ccs_top_eco
+  fi
   step model make --no-print-directory model
   for unit in "${units[@]}"; do
     step "unit_${unit}" bash "tests/unit/${unit}/run.sh"
   done
 }
 
-function_lane() {
-  local level=$1
-  local cores=$2
-  step "function_${level}" signoff_partial "build/ci/${level}.function.log" "${cores}" \
-    "signoff/${level}.toml" --only lock,design,bench,coverage,mutants --out "build/ci/${level}.function"
-}
+share_list=""
+for lane in ccs_top ccs_top_eco fold_engine flow; do
+  share_list+=" ${lane} ${shares[${lane}]},"
+done
+echo "CI on ${jobs} jobs: short steps 1,${share_list%,}"
 
-flow_lane() {
-  step flow_fold_engine make --no-print-directory ci-flow FLOW_THREADS="${flow_jobs}"
-  step early_fold_engine signoff_partial build/ci/fold_engine.early.log "${flow_jobs}" \
-    signoff/fold_engine.toml --early build/fold_engine/4_gplace.odb --out build/ci/fold_engine.early
-}
-
-top_lane() {
-  step synth_ccs_top make --no-print-directory synth-ccs_top
-  step early_ccs_top signoff_partial build/ci/ccs_top.early.log 2 \
-    signoff/ccs_top.toml --early build/ccs_top/1_synth.v --out build/ci/ccs_top.early
-  step four_state make --no-print-directory four-state
-}
-
-echo "CI on ${jobs} jobs: function ccs_top ${top_jobs}, function fold_engine ${engine_jobs}, flow ${flow_jobs}"
+step eco_sources make --no-print-directory eco-sources
 
 lanes=()
-function_lane ccs_top "${top_jobs}" &
-lanes+=($!)
-function_lane fold_engine "${engine_jobs}" &
-lanes+=($!)
-flow_lane &
-lanes+=($!)
-top_lane &
-lanes+=($!)
-benches_lane &
-lanes+=($!)
+for lane in top_lane top_eco_lane engine_lane flow_lane short_lane; do
+  "${lane}" &
+  lanes+=($!)
+done
 
 # ----------------------------------------------------------------------------
 # Results
@@ -144,7 +196,7 @@ report() {
   if [[ -f ${logs}/${key}.status ]]; then
     read -r status seconds cpu < "${logs}/${key}.status"
   else
-    echo "no result: its lane ended before the step did"
+    echo "no result: the step did not finish"
   fi
   if [[ ${status} -eq 0 ]]; then
     passed=$((passed + 1))

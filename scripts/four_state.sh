@@ -2,13 +2,14 @@
 # ============================================================================
 # four_state.sh: four-state simulation of ccs_top after each reset
 # ============================================================================
-# usage: scripts/four_state.sh [SOURCE_ROOT]
+# usage: scripts/four_state.sh [ccs_top | ccs_top_eco [SOURCE_ROOT]]
 
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
-source_root=$(cd "${1:-$root}" && pwd)
-work=${FOUR_STATE_WORK:-$root/build/four_state}
+name=${1:-ccs_top}
+source_root=$(cd "${2:-$root}" && pwd)
+work=${FOUR_STATE_WORK:-$root/build/four_state/$name}
 mkdir -p "$work/models"
 cd "$root"
 
@@ -61,9 +62,12 @@ MODEL
 # ----------------------------------------------------------------------------
 
 # Icarus cannot read the RTL's casts, so Yosys elaborates it to plain Verilog.
-design=$source_root/designs/ccs_top.json
+design=$source_root/designs/$name.json
 [[ -f $design ]] || fail "$design is missing"
 mapfile -t rtl < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$design")
+for file in "${rtl[@]}"; do
+  [[ -f $source_root/$file ]] || fail "$file is missing (make eco-rtl writes the patched copy)"
+done
 (cd "$source_root" && yosys -q -l "$work/yosys.log" -p "
   read_verilog -sv -lib $work/boxes.v
   read_slang --top ccs_top -j 1 --single-unit --compat vcs --ignore-timing --ignore-assertions rtl/macros/fakeram7_128x64.sv ${rtl[*]}
