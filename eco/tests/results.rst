@@ -6,58 +6,102 @@
 Testbench runs of the edit-distance limit
 ==========================================
 
-1. Changed design
-=================
+1. Bench of the changed design
+==============================
 
-The ten cases of ``eco/tests/cases`` (cases of commit ``b7fa375``) were
-run on the changed design, the copy of ``rtl/`` with the patches of
-``eco/rtl`` applied by ``make eco-rtl`` (patches of commit ``34f23b6``),
-through the testbench copy of ``make eco-tb``. The runs used the sign-off
-command's bench group (``signoff run --only design,bench``, signoff 1.6d,
-Verilator 5.046) with a design description that differs from
-``designs/ccs_top_eco.json`` only in its bench files and runs. Every run
-passes. The following table gives the verdicts.
+The sign-off configurations of the changed design
+(``signoff/fold_engine_eco.toml`` and ``signoff/ccs_top_eco.toml``) run
+twelve runs on the copy of ``rtl/`` with the patches of ``eco/rtl``
+applied (``make eco-rtl``), through the testbench copy of ``make
+eco-tb``. The frozen ``inserts2000`` and ``errors`` cases run as they
+are, and the ten cases of ``eco/tests/cases`` run with the frozen
+``drain``, ``trace``, ``inserts400``, ``core_reset``, ``resets`` and
+``axi_reset`` cases as later phases of five of them (*Test cases of the
+edit-distance limit*, section 2). The frozen ``limits`` case is
+``limit_zero`` word for word.
 
-================== ============ ===================================================
-Case               Verdict      Figure
-================== ============ ===================================================
-limit_zero         BENCH PASS   -
-limit_some         BENCH PASS   -
-shared_window      BENCH PASS   -
-limit_equal        BENCH PASS   -
-limit_change       BENCH PASS   -
-core_reset_limit   BENCH PASS   -
-axi_reset_limit    BENCH PASS   -
-registers          BENCH PASS   -
-workload           BENCH PASS   ``cycles_per_kbase`` 2,021
-hazards            BENCH PASS   ``equal_ends_cycles_per_kbase`` 2,096
-================== ============ ===================================================
+1.1 Runs
+--------
 
-The ten runs took 18.7 s of simulation. The limit of 16 drops 60
-segments of ``workload`` and 125 of ``hazards`` and leaves both figures
-where the frozen cases put them, with the same stalls of the link::
+The following table gives each run at commit ``8e47e8d`` on the partition
+level, with its ``clk`` cycles and figure. Every run ends with ``BENCH
+PASS``.
 
+================== ====================== ========= ==========================================
+Run                Phases                 Cycles    Figure
+================== ====================== ========= ==========================================
+inserts2000        -                      37,495    ``cycles_per_kbase`` 2,021
+errors             -                      6,619     -
+limit_zero         -                      207,533   -
+limit_some         drain                  89,211    -
+shared_window      -                      8,565     -
+limit_equal        trace                  17,873    -
+limit_change       inserts400             63,971    -
+core_reset_limit   core_reset, resets     67,543    -
+axi_reset_limit    axi_reset              29,937    -
+registers          -                      28,707    -
+workload           -                      62,865    ``cycles_per_kbase`` 2,021
+hazards            -                      152,063   ``equal_ends_cycles_per_kbase`` 2,096
+================== ====================== ========= ==========================================
+
+The twelve runs take 772,382 cycles, against 594,340 before the phases
+were added. The runs of ``inserts2000``, ``workload`` and ``hazards``
+print these lines::
+
+    ccs_tb: link stalled in 359 of 34360 cycles of the figure's interval, at most 138 in a row
+    FIGURE cycles_per_kbase 2021
     ccs_tb: link stalled in 611 of 60615 cycles of the figure's interval, at most 136 in a row
     FIGURE cycles_per_kbase 2021
     ccs_tb: link stalled in 3888 of 85188 cycles of the figure's interval, at most 1137 in a row
     FIGURE equal_ends_cycles_per_kbase 2096
 
-The twelve frozen cases were also run on the changed design with the
-frozen testbench. Eleven pass with their frozen figures (2,021, 2,004,
-2,021, 2,345 and 2,096). The frozen ``registers`` case fails, as it must,
-because it expects ``ENGINE_CFG[31:16]`` to read as zero::
+1.2 Function checks
+-------------------
+
+Both levels were run with ``signoff run CONFIG --only
+lock,design,bench,coverage,mutants`` (signoff 1.6d, Verilator 5.046),
+the partition with ``-j 3`` and the top with ``-j 2``. The following
+table gives the results.
+
+=========================== ================= =================
+Figure                      fold_engine_eco   ccs_top_eco
+=========================== ================= =================
+Bench items passed          15 of 15          16 of 16
+Simulation time             34.2 s            37.1 s
+Lines covered               99.85%            99.87%
+Branches covered            99.69%            99.72%
+Caught, all modules         30 of 30          27 of 30
+Caught, control logic       18 of 20          20 of 20
+Survivors                   99, 106           2, 15, 23
+=========================== ================= =================
+
+The simulation time is sign-off's ``rtl_simulation_s`` for the twelve
+unmutated runs, against its aim of 40 s. The survivors are explained in
+sections 4.2 and 5.
+
+2. Earlier runs of the ten cases
+================================
+
+The ten cases of commit ``b7fa375``, before they carried phases, were run
+on the changed design of commit ``34f23b6`` through the sign-off
+command's bench group (``signoff run --only design,bench``) with a design
+description that ran only them. Every run passed, with
+``cycles_per_kbase`` 2,021 for ``workload`` and
+``equal_ends_cycles_per_kbase`` 2,096 for ``hazards``. The limit of 16
+dropped 60 segments of ``workload`` and 125 of ``hazards`` and left both
+figures where the frozen cases put them.
+
+The twelve frozen cases were also run on that changed design with the
+frozen testbench. Eleven passed with their frozen figures (2,021, 2,004,
+2,021, 2,345 and 2,096). The frozen ``registers`` case fails there, as it
+must, because it expects ``ENGINE_CFG[31:16]`` to read as zero::
 
     ERROR [  395.869 ns] READ 0x00c returned 00090720, the model gives 00000720 in the bits ffffffff
 
-Its version in ``eco/tests/cases`` takes its place on the changed design.
-
-2. Frozen design
-================
-
 The same ten cases were run on the frozen ``rtl/`` to show that they
-separate the two designs. Only ``limit_zero`` passes. Every other case
-fails at its first read of ``ENGINE_CFG``, and every case that drops a
-segment also fails on the packets of those wells, for example::
+separate the two designs. Only ``limit_zero`` passed. Every other case
+failed at its first read of ``ENGINE_CFG``, and every case that drops a
+segment also failed on the packets of those wells, for example::
 
     ERROR [ 5432.638 ns] stream: packet tag 105a04e piece 0 differs in 36 records in all
 
@@ -71,11 +115,9 @@ one cycle after the pass, from a copy of the offer (*Monsaraz-CCS read
 folder late change patch*,
 section 2). The ten cases were run again on the changed copy with that
 diff, through the same bench group and a design description that runs
-only them. Every run passes (``bench`` 14 of 14 items, 38 s), with the
+only them. Every run passed (``bench`` 14 of 14 items, 38 s), with the
 same figures: ``cycles_per_kbase`` 2,021 and
-``equal_ends_cycles_per_kbase`` 2,096. The twelve frozen cases were not
-run again on that copy by themselves; the sign-off configurations of the
-changed design run them (all but ``registers``) with the ten cases.
+``equal_ends_cycles_per_kbase`` 2,096.
 
 4. Mutants of the changed design
 ================================
@@ -83,7 +125,8 @@ changed design run them (all but ``registers``) with the ten cases.
 Sign-off's mutant check of the changed partition (``signoff run
 signoff/fold_engine_eco.toml --only design,bench,mutants``, signoff 1.6d)
 draws its mutants on the patched copy and runs them through the twelve
-runs of ``designs/fold_engine_eco.json``. With the earlier
+runs that ``designs/fold_engine_eco.json`` then held (``inserts2000``,
+``errors`` and the ten cases, without phases). With the earlier
 ``shared_window`` case both bars passed, and three mutants survived (line
 numbers of the patched copy)::
 
@@ -213,8 +256,8 @@ They are the frozen top level's three survivors, in logic that the late
 change does not touch, and survive for the reasons given in
 *Verification of the read folder*, section 3. The first two change no
 output. A copy of the patched RTL with both in all four engines (not
-committed) ran the twelve runs of ``designs/ccs_top_eco.json`` and
-passed. It reported no load of ``end_column`` with two different inputs,
+committed) ran the twelve runs that ``designs/ccs_top_eco.json`` then
+held and passed. It reported no load of ``end_column`` with two different inputs,
 and each of the 45 first calls that a matcher took after a reset was the
 first call of a well, which clears ``candidate`` and ``suppress``
 before they are read. The third changes only the order in which the pass
@@ -223,6 +266,10 @@ buffer serves its streams, by a cycle at a time.
 6. Not run
 ==========
 
-Gate-level runs and line and branch coverage of the changed design were
-not run with these cases, and neither was the ``drain``, ``inserts400``
-or ``inserts2000`` traffic with a limit set.
+The gate-level runs of the changed design have not been run with the
+phases. Sign-off's ``gatesim`` check runs them in ``make signoff``. The
+``drain`` and ``inserts400`` phases print no throughput figure, because
+the testbench chooses the figure by the run's name, so the target of
+2,100 cycles per kbase is held for ``inserts400`` on the frozen design
+only. The stimulus of the frozen ``limits`` case runs on the changed
+design with the limit at zero only.

@@ -347,7 +347,7 @@ described above.
 | Outline, pins, SRAMs            | 174.96 um partition, 415.26 x 394.74 um die, 34 SRAMs | as locked; the late change keeps pins, pin order, outline and placement | release | 6b69223 |
 | Crossing skew, `aclk` to `clk`  | at most 45 ps at every corner  | miss: -53.9 ps at SS, -45.5 ps at TT, 40.1 ps at FF | top-43, `make targets` | 19adfc5 |
 | Trace bus latency               | exactly two cycles             | 257 of 257 bits at two cycles, scan ports left out | release, top-37         | 6b69223 |
-| No control output unknown after reset | four-state simulation    | pass                                             | `make four-state` in CI   | 6b69223 |
+| No control output unknown after reset | four-state simulation    | pass, frozen RTL and late change                 | `make four-state` in CI   | c133214 |
 
 SRAM timing rests on the kit's typical-only views, so every slack that
 touches an SRAM is an estimate, and so are power and drop. ASAP7 has no
@@ -484,7 +484,7 @@ the sign-off command `signoff`, which is the project's sign-off. Only
     make test                # the checks that CI runs
     make model               # the reference model's own tests
     make cases               # regenerate tests/cases from the model
-    make four-state          # four-state simulation of the top after reset
+    make four-state          # four-state simulation of the top after reset, frozen and late change
     make coverage            # the sign-off command's coverage check at both levels
     make gds                 # both levels from synthesis to GDS and timing views
     make checks              # scan shift, flat timing, targets and the top's own drop check on the final databases
