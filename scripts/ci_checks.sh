@@ -18,13 +18,12 @@ mkdir -p "${logs}"
 # Lanes run side by side. The short steps take one lane of one core, and
 # the other lanes share the remaining cores so that they end at about the
 # same time: each core in turn goes to the lane that would otherwise end
-# last, by the CPU seconds of its steps. The fold_engine lane runs both
-# partition levels, one after the other.
+# last, by the CPU seconds of its steps. The levels lane runs ccs_top_eco,
+# fold_engine_eco and fold_engine, one after the other.
 declare -A cpu=(
   [ccs_top]=2850
-  [ccs_top_eco]=1100
-  [fold_engine]=1900
-  [flow]=600
+  [levels]=3310
+  [flow]=680
 )
 declare -A shares
 for lane in "${!cpu[@]}"; do
@@ -112,13 +111,13 @@ eco_ready() {
   [[ $(cut -d ' ' -f 1 "${logs}/eco_sources.status") -eq 0 ]]
 }
 
-# The late change's levels leave out mutants, which would take CI past
+# ccs_top_eco leaves out mutants, whose 3,240 s of CPU would take CI past
 # its aim. make signoff runs them.
 function_step() {
   local level=$1
   local cores=$2
   local groups=lock,design,bench,coverage,mutants
-  [[ ${level} == *_eco ]] && groups=lock,design,bench,coverage
+  [[ ${level} == ccs_top_eco ]] && groups=lock,design,bench,coverage
   step "function_${level}" signoff_partial "build/ci/${level}.function.log" "${cores}" \
     "signoff/${level}.toml" --only "${groups}" --out "build/ci/${level}.function"
 }
@@ -127,13 +126,12 @@ top_lane() {
   function_step ccs_top "${shares[ccs_top]}"
 }
 
-top_eco_lane() {
-  eco_ready && function_step ccs_top_eco "${shares[ccs_top_eco]}"
-}
-
-engine_lane() {
-  eco_ready && function_step fold_engine_eco "${shares[fold_engine]}"
-  function_step fold_engine "${shares[fold_engine]}"
+levels_lane() {
+  if eco_ready; then
+    function_step ccs_top_eco "${shares[levels]}"
+    function_step fold_engine_eco "${shares[levels]}"
+  fi
+  function_step fold_engine "${shares[levels]}"
 }
 
 flow_lane() {
@@ -165,7 +163,7 @@ short_lane() {
 }
 
 share_list=""
-for lane in ccs_top ccs_top_eco fold_engine flow; do
+for lane in ccs_top levels flow; do
   share_list+=" ${lane} ${shares[${lane}]},"
 done
 echo "CI on ${jobs} jobs: short steps 1,${share_list%,}"
@@ -173,7 +171,7 @@ echo "CI on ${jobs} jobs: short steps 1,${share_list%,}"
 step eco_sources make --no-print-directory eco-sources
 
 lanes=()
-for lane in top_lane top_eco_lane engine_lane flow_lane short_lane; do
+for lane in top_lane levels_lane flow_lane short_lane; do
   "${lane}" &
   lanes+=($!)
 done
