@@ -29,7 +29,8 @@ ci:
 
 # Both levels are built first, then each gets its full sign-off run, the
 # partition first, because the top's check of levels reads its run. The
-# project's own checks (scan shift, flat timing, targets) follow on the
+# project's own checks (scan shift, flat timing, targets, and the
+# four-state simulation of both designs) follow on the
 # same databases. Then the late change is taken into both final databases
 # as an ECO (partition first), each ECO level gets its own sign-off run,
 # scan shift, flat timing and drop check, and the hand-off views of both
@@ -44,6 +45,7 @@ signoff: gds
 	$(call signoff_run,fold_engine) || status=1; \
 	$(call signoff_run,ccs_top) || status=1; \
 	$(MAKE) --no-print-directory -k checks || status=1; \
+	$(MAKE) --no-print-directory four-state || status=1; \
 	if $(MAKE) --no-print-directory eco; then \
 	    $(call signoff_run,fold_engine_eco) || status=1; \
 	    $(call signoff_run,ccs_top_eco) || status=1; \

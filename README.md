@@ -288,6 +288,26 @@ half's decision at a seed). The outline stays at a partition of 174.96 um
 square and a die of 415.26 x 394.74 um, which the locked limits hold as
 goals.
 
+Three faults of the partition's RTL were mended after the databases
+below were built. The front control offered a pass from a stale head
+register after a pop, so a template-only well whose read ended on an
+adapter hit hung its engine and the link (`34ac774`). The emitter took a
+wrapped piece number 0 for a well's first packet, so the pieces of a
+cut-subread well after the 2,048th carried stale calls (`2db2b7d`). The
+count of subread events in flight left out events on their way to the
+front control's queue, which overflowed when every second call closed a
+subread under a one-base adapter (`ee199c8`, with assertions on the queue
+in `d7485eb`). The `hazards` and `limits` runs hold a phase for each, and
+each phase fails on the RTL before its mend. The mends reach the late
+change through its patch of the front control.
+
+The databases of record named below (fe-31, top-43, eco-4 and eco-10)
+were built from the RTL of commit `acf3b01`, before these mends, and every
+figure of layout, sign-off and the own checks in this file is of that
+RTL. The layout of the mended RTL (the partition, then the top, whose
+change round now also takes the crossing rebalance of run top-46) had not
+reached its final stage at this commit.
+
 The top has the closure floorplan and grid of *floorplan and clocking*,
 section 7: the 149 north pins over the channel's north end, port buffers
 and repeaters in the channel, slew repair on the global routes and on the
@@ -368,6 +388,12 @@ Closed:
   random start values, and hold the throughput figures to 2,100 cycles
   per kbase; mutants and coverage meet their bars, and the four-state
   simulation passes.
+- The three faults of the partition's RTL named under Design state,
+  mended, each with a testbench phase that fails before the mend. CI runs
+  the bench, coverage and mutants of both levels, frozen and with the
+  late change (the late change's top without mutants, which `make
+  signoff` runs), the early runs of all four, and the four-state
+  simulation of both designs.
 - Constraints by mode for both levels and a Tcl flow that takes both
   levels from synthesis through routing, a repair round on the routed
   database, GDS and timing views, with scan chains stitched by location.
@@ -387,6 +413,9 @@ Closed:
   `doc/pins_ccs_top.rst`).
 
 Open (each in `signoff/pending` or listed here):
+- Layout of the mended RTL: not finished. The databases of record, and
+  every layout, sign-off and own-check figure here, are of the RTL before
+  the three mends.
 - Top and its late change: sign-off's drop check reads 2.81% on VSS and
   2.88% on VDD against 2% (signoff 1.6d, tried again in the release run,
   on top-43 and on top-43 built again from an empty folder).
