@@ -360,8 +360,18 @@ repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports scan_en]
 
 # Repair of the last setup and hold misses on extracted parasitics.
+# As in the partition's round, a net whose global route misses a pin
+# (RSZ-0074) ends the repair, which then goes on without rebuffering.
 use_slvt 1
-repair_timing -setup -skip_buffer_removal -setup_margin $setup_margin -max_utilization $max_utilization
+if {[catch {repair_timing -setup -skip_buffer_removal -setup_margin $setup_margin \
+        -max_utilization $max_utilization} message]} {
+    if {![string match *RSZ-0074* $message]} {
+        error $message
+    }
+    utl::warn FLW 77 "Setup repair stopped on a global route ($message), and runs again without rebuffering."
+    repair_timing -setup -skip_buffer_removal -skip_buffering -setup_margin $setup_margin \
+        -max_utilization $max_utilization
+}
 use_slvt 0
 # The round routes every net again after it, and the clock nets with them.
 # In run top-40 hold repair here reached +10.0 ps at its margin of 10 ps,

@@ -34,8 +34,18 @@ foreach iterm [dict keys [port_registers {clk scan_en} 1]] {
 # beat queue's clock gates take their enables from registers, so they are
 # no longer delayed here. Setup keeps 5 ps, because sign-off read run
 # fe-28's input paths up to 1.2 ps worse than the flow.
+# The repair can stop on a net whose global route misses one of its pins
+# (RSZ-0074, run fe-34: net _01538_ of u_front.u_writer.closed_length[10]_reg).
+# The moves made until then stay, and the repair goes on without
+# rebuffering.
 use_slvt 1
-repair_timing -setup -skip_buffer_removal -setup_margin 5 -max_utilization $max_utilization
+if {[catch {repair_timing -setup -skip_buffer_removal -setup_margin 5 -max_utilization $max_utilization} message]} {
+    if {![string match *RSZ-0074* $message]} {
+        error $message
+    }
+    utl::warn FLW 77 "Setup repair stopped on a global route ($message), and runs again without rebuffering."
+    repair_timing -setup -skip_buffer_removal -skip_buffering -setup_margin 5 -max_utilization $max_utilization
+}
 use_slvt 0
 use_delay_cells 1
 repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
