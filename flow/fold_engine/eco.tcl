@@ -6,15 +6,19 @@
 # Early port registers
 # ============================================================================
 
-# Port registers that the tree left more than 40 ps ahead of the mean at
+# Port registers that the tree left more than 30 ps ahead of the mean at
 # SS (run fe-28: u_front.u_writer.ahead[10]_reg at -60.7 ps) get clock
 # buffers in front of their clock pins until they are within it, ahead of
-# the repair below, which then mends their paths.
+# the repair below, which then mends their paths. The round's reroute
+# moves the clock wires too: in run fe-34, with a bound of 40 ps,
+# u_front.u_beat_queue.eor_last_reg ended 51.5 ps ahead and 8.2 ps short
+# of setup.
+set early_bound 30.0
 set mean [mean_clock_arrival clk ss]
 foreach iterm [dict keys [port_registers {clk scan_en} 1]] {
     set name [[$iterm getInst] getName]
     set pin [get_pins "$name/CLK"]
-    for {set step 0} {$step < 4 && [get_property $pin arrival_max_rise] < $mean - 40.0} {incr step} {
+    for {set step 0} {$step < 4 && [get_property $pin arrival_max_rise] < $mean - $early_bound} {incr step} {
         set label [string map {\\ {} / _ . _ [ _ ] _} $name]
         lassign [[$iterm getInst] getLocation] x y
         set dbu [[ord::get_db_block] getDbUnitsPerMicron]
@@ -32,19 +36,21 @@ foreach iterm [dict keys [port_registers {clk scan_en} 1]] {
 
 # Repair of the last setup and hold misses on extracted parasitics. The
 # beat queue's clock gates take their enables from registers, so they are
-# no longer delayed here. Setup keeps 5 ps, because sign-off read run
-# fe-28's input paths up to 1.2 ps worse than the flow.
+# no longer delayed here. Setup keeps 15 ps, because the reroute that
+# follows cost run fe-34 up to 14 ps (+5.7 ps in the round, -8.2 ps at
+# the final stage), and sign-off read run fe-28's input paths up to
+# 1.2 ps worse than the flow.
 # The repair can stop on a net whose global route misses one of its pins
 # (RSZ-0074, run fe-34: net _01538_ of u_front.u_writer.closed_length[10]_reg).
 # The moves made until then stay, and the repair goes on without
 # rebuffering.
 use_slvt 1
-if {[catch {repair_timing -setup -skip_buffer_removal -setup_margin 5 -max_utilization $max_utilization} message]} {
+if {[catch {repair_timing -setup -skip_buffer_removal -setup_margin 15 -max_utilization $max_utilization} message]} {
     if {![string match *RSZ-0074* $message]} {
         error $message
     }
     utl::warn FLW 77 "Setup repair stopped on a global route ($message), and runs again without rebuffering."
-    repair_timing -setup -skip_buffer_removal -skip_buffering -setup_margin 5 -max_utilization $max_utilization
+    repair_timing -setup -skip_buffer_removal -skip_buffering -setup_margin 15 -max_utilization $max_utilization
 }
 use_slvt 0
 use_delay_cells 1
