@@ -4,7 +4,8 @@
 
 # One line a cell: instance name and new master. Each new master fits the
 # free sites to the right of its cell in run top-43, so the cell keeps its
-# place. Up to run eco-7 the list named the two BUFx2 spine repeaters of
+# place. The names belong to top-43, and the flow reads this file up to
+# commit c37edf8 (run eco-10). Up to run eco-7 the list named the two BUFx2 spine repeaters of
 # u_dispatcher.beat_data[59] (wire15823, wire15822 of run top-37), which
 # the top now repairs itself (partition views with a 160 ps slew limit).
 #

@@ -143,9 +143,10 @@ $(2)/9_final.odb $(2)/9_final.def $(2)/9_final.v $(2)/9_final.spef $(2)/eco.figu
 endef
 
 # Frozen cells that the round gives a stronger master, with the reason in
-# the file (the top only)
+# a file of its own. eco/ccs_top.resize names cells of run top-43, and the
+# flow reads it up to commit c37edf8 (run eco-10).
 ECO_RESIZE_fold_engine :=
-ECO_RESIZE_ccs_top     := eco/ccs_top.resize
+ECO_RESIZE_ccs_top     :=
 
 $(eval $(call eco_start_key,fold_engine))
 $(eval $(call eco_start_key,ccs_top))
