@@ -83,6 +83,7 @@ fe-33   fold_engine acf3b01 global route -53.6    -0.3      n/a      n/a       n
 top-44  ccs_top     acf3b01 final        0.0      0.0       0.0      0         0       160,439     22,826
 top-45  ccs_top     acf3b01 final        0.0      0.0       0.0      0         0       160,439     22,467
 top-46  ccs_top     acf3b01 final        0.0      0.0       0.0      0         0       160,439     22,467
+fe-34   fold_engine d7485eb final        0.0      0.0       0.0      0         0       29,860      63,039
 ======= =========== ======= ============ ======== ========= ======== ========= ======= =========== ========
 
 Runs fe-4 and top-5 were made twice and gave the same figures, since the
@@ -139,7 +140,12 @@ threads (eco-10 at seven), and each came out with the figures of its row
 and record. Run top-45 (branch ``attempt/top-45``) took top-43's routed
 database through the round with the crossing rebalance of top-44 alone,
 in a copy of that build folder, and run top-46 the same with the round's
-fault fixed (record top-45).
+fault fixed (record top-45). The branches of runs fe-32 to top-46 were
+not kept. Run fe-34 built the partition again from synthesis on the RTL
+with the three mends of the front control, the writer and the emitter
+(flow of commit ``3652987``), whose change round was started three times
+(record fe-34). Record layout-acf3b01 keeps the figures of top-43 and
+eco-10, the layout of record before fe-34.
 
 Release 1.0's ``make signoff`` (record release-1.0) ran on the databases
 of fe-31, top-37, eco-4 and eco-6 and built none of them again, so it has
@@ -204,6 +210,8 @@ eco-10.rst         Runs eco-9 and eco-10: the late change on top-43, five decode
 fe-33.rst          Partition built to the tops' use by pin: -53.6 ps at rec_ready (stopped)
 top-44.rst         Beat stage at the centre, rec_ready beside the pins: flat -20.5 ps (not kept)
 top-45.rst         Runs top-45 and top-46: crossing rebalance alone on top-43, crossing skew met
+layout-acf3b01.rst Last layout of the RTL before the mends: top-43 and eco-10 built again
+fe-34.rst          Partition of the mended RTL, repair round started three times
 excerpts/          Short report excerpts of the runs named in them
 ================== ==================================================================
 

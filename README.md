@@ -304,9 +304,12 @@ change through its patch of the front control.
 The databases of record named below (fe-31, top-43, eco-4 and eco-10)
 were built from the RTL of commit `acf3b01`, before these mends, and every
 figure of layout, sign-off and the own checks in this file is of that
-RTL. The layout of the mended RTL (the partition, then the top, whose
-change round now also takes the crossing rebalance of run top-46) had not
-reached its final stage at this commit.
+RTL (record layout-acf3b01). Of the layout of the mended RTL, at this
+commit, the partition's run fe-34 is routed and meets setup and hold in
+the flow's own timing (record fe-34), and the top on its views (whose
+change round now also takes the crossing rebalance of run top-46) and the
+late change of both levels were being built. No sign-off run or own check
+had been made on them.
 
 The top has the closure floorplan and grid of *floorplan and clocking*,
 section 7: the 149 north pins over the channel's north end, port buffers
@@ -413,9 +416,10 @@ Closed:
   `doc/pins_ccs_top.rst`).
 
 Open (each in `signoff/pending` or listed here):
-- Layout of the mended RTL: not finished. The databases of record, and
-  every layout, sign-off and own-check figure here, are of the RTL before
-  the three mends.
+- Layout of the mended RTL: the partition is routed (run fe-34), the
+  top and the late change are not, and none has had a sign-off run. The
+  databases of record, and every layout, sign-off and own-check figure
+  here, are of the RTL before the three mends.
 - Top and its late change: sign-off's drop check reads 2.81% on VSS and
   2.88% on VDD against 2% (signoff 1.6d, tried again in the release run,
   on top-43 and on top-43 built again from an empty folder).
