@@ -471,11 +471,11 @@ Partition port budgets          The partition is built to the plan's         Fla
                                 use (section 5); two pins have no room for   ``beat_data[39]`` 635.4 ps of
                                 that use, since the port register branch is  624 ps; every other pin within
                                 early at SS and late at FF.                  its budget
-Crossing skew                   The skew at the crossing registers between   Targets on top-43: -53.9 ps at SS,
-                                ``aclk`` and ``clk`` misses the              -45.5 ps at TT; sign-off's setup
-                                specification's limit of 45 ps; sign-off     and hold pass
-                                times the crossings as synchronous paths
-                                and they meet.
+Crossing skew                   The tree step balances ``aclk`` on           Targets on top-47: -20.4 ps at SS
+                                placement estimates, so the top's change     against 45 ps (top-43, before the
+                                round takes pads off its root on the         rebalance: -53.9 ps, a miss)
+                                extracted wires while its crossing
+                                registers are late.
 Sign-off's drop at the top      Sign-off feeds each partition at 16 points   2.82% VSS, 2.88% VDD by sign-off;
                                 and reads over 2%. The own check, with the   1.38% and 1.02% at the joins by
                                 current spread over the joins, reads under   ``make ir-top`` (top-37, top-43)

@@ -84,6 +84,7 @@ top-44  ccs_top     acf3b01 final        0.0      0.0       0.0      0         0
 top-45  ccs_top     acf3b01 final        0.0      0.0       0.0      0         0       160,439     22,467
 top-46  ccs_top     acf3b01 final        0.0      0.0       0.0      0         0       160,439     22,467
 fe-34   fold_engine d7485eb final        0.0      0.0       0.0      0         0       29,860      63,039
+top-47  ccs_top     d7485eb final        0.0      0.0       0.0      0         0       160,439     22,401
 ======= =========== ======= ============ ======== ========= ======== ========= ======= =========== ========
 
 Runs fe-4 and top-5 were made twice and gave the same figures, since the
@@ -144,8 +145,10 @@ fault fixed (record top-45). The branches of runs fe-32 to top-46 were
 not kept. Run fe-34 built the partition again from synthesis on the RTL
 with the three mends of the front control, the writer and the emitter
 (flow of commit ``3652987``), whose change round was started three times
-(record fe-34). Record layout-acf3b01 keeps the figures of top-43 and
-eco-10, the layout of record before fe-34.
+(record fe-34), and run top-47 the top on its views with the crossing
+rebalance in its change round (record top-47). Record layout-acf3b01
+keeps the figures of top-43 and eco-10, the layout of record before
+fe-34.
 
 Release 1.0's ``make signoff`` (record release-1.0) ran on the databases
 of fe-31, top-37, eco-4 and eco-6 and built none of them again, so it has
@@ -212,6 +215,7 @@ top-44.rst         Beat stage at the centre, rec_ready beside the pins: flat -20
 top-45.rst         Runs top-45 and top-46: crossing rebalance alone on top-43, crossing skew met
 layout-acf3b01.rst Last layout of the RTL before the mends: top-43 and eco-10 built again
 fe-34.rst          Partition of the mended RTL, repair round started three times
+top-47.rst         Top on fe-34: crossing skew met, sign-off drop check passes
 excerpts/          Short report excerpts of the runs named in them
 ================== ==================================================================
 
@@ -231,8 +235,9 @@ runs fe-24 and top-24, drawn by ``scripts/layout_picture.py`` with M8 and
 M9 in grey, and so do ``fold_engine_fe-26.png``, ``ccs_top_top-26.png``,
 ``fold_engine_fe-28.png``, ``ccs_top_top-28.png`` and
 ``fold_engine_fe-31.png`` for the runs named, and ``ccs_top_top-37.png``
-the final GDS of run top-37, and ``ccs_top_top-43.png`` that of run
-top-43.
+the final GDS of run top-37, ``ccs_top_top-43.png`` that of run
+top-43, and ``fold_engine_fe-34.png`` and ``ccs_top_top-47.png`` those of
+runs fe-34 and top-47.
 
 ``fold_engine_fe-31_placed.png`` and ``ccs_top_top-37_placed.png`` show
 the placed databases of the runs of record (top-37 keeps the placement of

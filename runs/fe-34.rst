@@ -85,3 +85,45 @@ Synthesis gave 52,418 cells (fe-31: 53,056). Detailed routing took
 minutes), with no violation left. The tree step found -92.1 ps of hold
 against fe-31's -55.6 ps. The final stage has 2,413 cells more than
 fe-31's; they were not sorted by kind.
+
+4. Sign-off
+===========
+
+``signoff run signoff/fold_engine.toml --record`` (signoff 1.6d, two
+cores, beside the top's run) read the final database with the budgets of
+single pins that ``scripts/derive_budgets.py`` had derived on fe-31 and
+top-43, and failed on three checks. Of the others, lock, size,
+structure, placement, design, equivalence, LVS, crossings, grid,
+parasitics, corners, power, routing, macros, exceptions, constraints,
+SDC, bench, drop (``ir``), RTL, coverage, the gate-level runs and DRC
+passed; mutants, levels, goals and the record had not reported when this
+record was written, and the run had written no report, so
+``runs/signoff.csv`` keeps fe-31's figures::
+
+    FAIL  electrical   11 of 13 items passed
+            fail slew/func/SS: 3 pins over; worst port_clock_buffer_1_32/A
+            0.328 ns (at most 0.32), port_clock_buffer_2_1/A 0.3277 ns
+    FAIL  slack        35 of 36 items passed
+            fail setup/func/SS: -0.041777 ns (at least 0), beat_data[60] to
+            u_front.u_beat_queue.stage_data[60]_reg/D; 7 of 17026 endpoints miss
+    FAIL  clocks       9 of 10 items passed
+            fail port_skew/func/FF/clk: 0.048773 ns (at most 0.04545),
+            evt_busy_reg/CLK at 0.2613, mean 0.2125; 4 of 388 port registers over
+
+The slew and skew misses are on the port register branch of the tree,
+whose long wires reach the inputs of its clock buffers at 328 ps at SS
+and whose registers stand up to 48.8 ps after the mean at FF (fe-31's
+branch passed both, the skew by 0.65 ps). The setup miss comes from the budgets file: it gives
+``beat_data[60]`` 675 ps (top-43's use of 663.1 ps against fe-31's room
+of 687.1 ps), more than fe-34 has room for, since the pin's path carries
+six hold buffers for the inputs' 20 ps hold budget at FF (about 150 ps at
+SS). The budgets were not derived again on fe-34 and its top, because
+the late change's levels, whose use tables the derivation also reads,
+were not built: the partition's late change was ended by the kernel for
+memory in its routing step (21.7 GB, beside the top's run and this
+sign-off run) and was not started again.
+
+fe-34 is therefore not signed off. Its next steps are the port register
+branch's slew (the branch built from buffers that follow the tree, the
+item already open for the flat timing) and the budgets derived again on
+this partition and its top.
