@@ -95,10 +95,10 @@ single pins that ``scripts/derive_budgets.py`` had derived on fe-31 and
 top-43, and failed on three checks. Of the others, lock, size,
 structure, placement, design, equivalence, LVS, crossings, grid,
 parasitics, corners, power, routing, macros, exceptions, constraints,
-SDC, bench, drop (``ir``), RTL, coverage, the gate-level runs and DRC
-passed; mutants, levels, goals and the record had not reported when this
-record was written, and the run had written no report, so
-``runs/signoff.csv`` keeps fe-31's figures::
+SDC, bench, drop (``ir``), RTL, coverage, the gate-level runs, DRC,
+mutants and goals passed (``SIGNOFF FAIL fold_engine: 25 passed; failed:
+slack, clocks, electrical``), with hold at +8.2 ps. The run wrote its
+figures to ``runs/signoff.csv``::
 
     FAIL  electrical   11 of 13 items passed
             fail slew/func/SS: 3 pins over; worst port_clock_buffer_1_32/A

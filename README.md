@@ -50,7 +50,7 @@ step, beside the top's run and a sign-off run, and was not started again.
 
 | Check                               | fe-34 and top-47 |
 |-------------------------------------|------------------|
-| `signoff run`, partition (fe-34)   | fail on three counts: slew at the port register branch's clock buffers 328.0 ps against 320 ps (3 pins), setup at SS -41.8 ps at `beat_data[60]` against the budgets derived on fe-31 and top-43, port register skew at FF 48.8 ps against 45.45 ps; lock, size, structure, placement, design, equivalence, LVS, crossings, grid, parasitics, corners, power, routing, macros, exceptions, constraints, SDC, bench, drop (`ir`), RTL, coverage, the gate-level runs and DRC pass; mutants, levels, goals and the record had not reported when this file was written |
+| `signoff run`, partition (fe-34)   | fail on three counts: slew at the port register branch's clock buffers 328.0 ps against 320 ps (3 pins), setup at SS -41.8 ps at `beat_data[60]` against the budgets derived on fe-31 and top-43, port register skew at FF 48.8 ps against 45.45 ps; lock, size, structure, placement, design, equivalence, LVS, crossings, grid, parasitics, corners, power, routing, macros, exceptions, constraints, SDC, bench, drop (`ir`), RTL, coverage, the gate-level runs, DRC, mutants and goals pass (`SIGNOFF FAIL fold_engine`, 25 passed); hold +8.2 ps |
 | `signoff run`, top (top-47)        | had not finished when this file was written: 26 checks passed, slack (setup and hold in every mode and corner), electrical, clocks, crossings, equivalence, LVS, drop (`ir`), mutants, placement, routing, the gate-level runs, bench and coverage among them; DRC, levels, goals, faults and the record had not reported |
 | Flat timing at SS                  | fail: slack +0.6 ps, but 19 partition pins used beyond their budgets (worst `beat_data[39]` 653.3 ps of 624 ps, `rec_ready` 345.4 ps of 294 ps) and 12 pins over their slew limit (the port clock buffers above, 328.0 ps, in each partition) |
 | Flat timing at FF, hold budgets    | pass, +6.1 ps, every hold budget held |
