@@ -2,18 +2,18 @@ name,figure,value
 ccs_top,bench_cycles_per_kbase,2021
 ccs_top,bench_drain_cycles_per_kbase,2345
 ccs_top,bench_equal_ends_cycles_per_kbase,2096
-ccs_top,cell_area_um2,3281.35
+ccs_top,cell_area_um2,3255.32
 ccs_top,core_area_um2,160439
 ccs_top,die_area_um2,163920
 ccs_top,excepted_endpoints,0
 ccs_top,exceptions,2
-ccs_top,hold_slack_ns,0.005779
+ccs_top,hold_slack_ns,0.006085
 ccs_top,period_ns,0.909
-ccs_top,power_mw,288.139
-ccs_top,setup_slack_ns,0.009329
+ccs_top,power_mw,31.2861
+ccs_top,setup_slack_ns,0.013744
 ccs_top,synth_cells,12210
 ccs_top,timed_endpoints,16472
-ccs_top,wire_length_um,549393
+ccs_top,wire_length_um,546413
 ccs_top_eco,bench_cycles_per_kbase,2021
 ccs_top_eco,bench_equal_ends_cycles_per_kbase,2096
 ccs_top_eco,cell_area_um2,3302.22

@@ -70,24 +70,22 @@ The flat check's worst path runs from ``u_packer.rec_ready[0]_reg`` to
 3. Sign-off
 ===========
 
-``signoff run signoff/ccs_top.toml --record`` (six cores) had passed 26
-checks when this record was written: lock, size, structure, design,
-equivalence, RTL, parasitics, bench, electrical, slack, placement,
-crossings, corners, coverage, grid, exceptions, clocks, constraints, SDC,
-power, gate-level runs, macros, LVS, drop, routing and mutants. The drop check,
-which read 2.81% on VSS and 2.88% on VDD on every top from top-28 to
-top-43, passes::
+``signoff run signoff/ccs_top.toml --record`` (six cores) ended::
+
+    FAIL  levels       0 of 1 items passed
+            fail fold_engine: no run of its own has judged this GDS
+    SIGNOFF FAIL ccs_top (not signed off): 28 passed; failed: levels
+
+Every other check passed, with setup +13.7 ps and hold +6.1 ps, DRC on
+336 of 1,680 windows, mutants and the gate-level runs. ``levels`` fails
+because the partition's own run (fe-34) failed. The drop check, which
+read 2.81% on VSS and 2.88% on VDD on every top from top-28 to top-43,
+passes with 1.20%::
 
     PASS  ir           2 of 2 items passed, 1160 s
-            note: static, with ideal supplies: VSS at the 200 points of
-            power.sources; VDD at the 205 points of power.sources
             note: nothing fails under the pending row ccs_top:ir:drop/* in
             signoff 1.6d: remove the row if its fault is mended
 
-The row is dropped. The cause of the change was not traced. DRC,
-levels, goals, faults and the record had not reported, and the run had
-written no report, so no setup or hold figure is given here and
-``runs/signoff.csv`` keeps top-43's figures. The top's ``levels`` check
-reads the partition's run, which failed (record fe-34). The late change
-was not taken onto this top, and no hand-off views or pin order were
-written for it.
+The row is dropped; the cause of the change was not traced. The run
+wrote its figures to ``runs/signoff.csv``. The late change was not taken
+onto this top, and no hand-off views or pin order were written for it.

@@ -51,7 +51,7 @@ step, beside the top's run and a sign-off run, and was not started again.
 | Check                               | fe-34 and top-47 |
 |-------------------------------------|------------------|
 | `signoff run`, partition (fe-34)   | fail on three counts: slew at the port register branch's clock buffers 328.0 ps against 320 ps (3 pins), setup at SS -41.8 ps at `beat_data[60]` against the budgets derived on fe-31 and top-43, port register skew at FF 48.8 ps against 45.45 ps; lock, size, structure, placement, design, equivalence, LVS, crossings, grid, parasitics, corners, power, routing, macros, exceptions, constraints, SDC, bench, drop (`ir`), RTL, coverage, the gate-level runs, DRC, mutants and goals pass (`SIGNOFF FAIL fold_engine`, 25 passed); hold +8.2 ps |
-| `signoff run`, top (top-47)        | had not finished when this file was written: 26 checks passed, slack (setup and hold in every mode and corner), electrical, clocks, crossings, equivalence, LVS, drop (`ir`), mutants, placement, routing, the gate-level runs, bench and coverage among them; DRC, levels, goals, faults and the record had not reported |
+| `signoff run`, top (top-47)        | `SIGNOFF FAIL ccs_top`: 28 passed, DRC, LVS, equivalence, mutants, the gate-level runs and drop (1.20%) among them; setup +13.7 ps, hold +6.1 ps; failed: `levels`, because the partition's own run (fe-34) failed |
 | Flat timing at SS                  | fail: slack +0.6 ps, but 19 partition pins used beyond their budgets (worst `beat_data[39]` 653.3 ps of 624 ps, `rec_ready` 345.4 ps of 294 ps) and 12 pins over their slew limit (the port clock buffers above, 328.0 ps, in each partition) |
 | Flat timing at FF, hold budgets    | pass, +6.1 ps, every hold budget held |
 | Scan shift                         | pass, 4 chains and 19 chains |
@@ -60,10 +60,10 @@ step, beside the top's run and a sign-off run, and was not started again.
 
 Neither level is signed off. The partition fails sign-off on the slew
 and skew of its port register branch and on one setup path against the
-budgets file (see Status). The top's run had passed every check that had
-reported, sign-off's drop check among them, which had read more than 2%
-on every earlier top (release 1.0 to top-43); its `levels` check reads
-the partition's run, which failed.
+budgets file (see Status). The top passes every check but `levels`,
+sign-off's drop check among them (1.20%), which had read more than 2% on
+every earlier top (release 1.0 to top-43); `levels` fails because no
+passing run of the partition has judged its GDS.
 
 ![Top routed, run top-47](runs/ccs_top_top-47.png)
 
@@ -131,11 +131,11 @@ on the layout of the mended RTL.
 | Power, partition at TT          | -                              | 64.2 mW on the workload (late change 64.1 mW)    | release                   | 6b69223 |
 | Cells, partition routed         | planned 48,000 (corrected)     | 60,626 placed and routed, 53,056 synthesized     | release, fe-31            | 6b69223 |
 | Cells, block at all levels      | about 95,000 (requirements), corrected in specification section 1.2.1 | 208,123 logic cells: four partitions at 49,187 and the top's 11,375 | release, top-37 | 6b69223 |
-| Routed setup and hold, top      | 0 ps or better                 | top-47: pass in every mode and corner (sign-off run not finished, so no figure); top-37 +9.5 ps and +5.5 ps | top-47 sign-off; release | 3652987 |
+| Routed setup and hold, top      | 0 ps or better                 | top-47: +13.7 ps setup, +6.1 ps hold (top-37: +9.5 ps and +5.5 ps) | top-47 sign-off; release | 3652987 |
 | Port register skew, top         | at most 45.45 ps               | 43.1 ps                                          | release, top-37           | 6b69223 |
 | Slew, capacitance, fanout, top  | at most 320 ps slew            | pass at every corner and mode, top-47 (partition fe-34: miss, 328.0 ps at 3 port clock buffer inputs) | top-47 and fe-34 sign-off | 3652987 |
 | Gate-level runs                 | every run passes               | 24 of 24 at each of the four levels              | release                   | 6b69223 |
-| Static IR drop, top             | at most 2% (3% shared out)     | top-47: pass by sign-off; top-37: 2.88% by sign-off, 1.38% VSS and 1.02% VDD at the joins by the own check | top-47 sign-off; release | 3652987 |
+| Static IR drop, top             | at most 2% (3% shared out)     | top-47: 1.20% by sign-off; top-37: 2.88% by sign-off, 1.38% VSS and 1.02% VDD at the joins by the own check | top-47 sign-off; release | 3652987 |
 | Power, block at TT              | -                              | 287.7 mW (late change 287.2 mW)                  | release                   | 6b69223 |
 | DRC, LVS, equivalence, top      | clean                          | pass: no judged DRC marker on 336 of 1,680 windows, LVS and equivalence pass, router 0 violations (both) | release | 6b69223 |
 | Flat timing, both levels        | 0 ps or better                 | fe-34 and top-47: SS +0.6 ps but 19 pins over their budgets and 12 over their slew limit (fail), FF +6.1 ps | `make checks` | 3652987 |
@@ -173,8 +173,9 @@ Closed:
 - Crossing skew on run top-47: -20.4 ps at SS, -13.9 ps at TT and
   -12.9 ps at FF against the specification's 45 ps (`make targets`),
   with the top's round taking one pad off `aclk`'s root.
-- Sign-off's drop check on run top-47 passes (signoff 1.6d), where it
-  read 2.81% and 2.88% on every earlier top; its tool row is dropped.
+- Sign-off's drop check on run top-47 passes with 1.20% (signoff 1.6d),
+  where it read 2.81% and 2.88% on every earlier top; its tool row is
+  dropped.
 - Hand-off views and pin order of both levels of the RTL before the
   mends (`doc/pins_fold_engine.rst`, `doc/pins_ccs_top.rst`, runs fe-31
   and top-43); not written for fe-34 and top-47.
