@@ -3,6 +3,51 @@
 # ============================================================================
 
 # ============================================================================
+# Root of the register tree
+# ============================================================================
+
+# The tree step hangs late port registers, in groups of neighbours, on
+# clock buffers of their own, most of them fed from the root net of the
+# register tree, and does so in two passes: a group that the second pass
+# moves leaves the first pass's buffer without a load. In run fe-34 the
+# root net, driven by one BUFx12, carried 48 loads across the partition,
+# 16 of them such empty buffers, and sign-off read 328.0 ps of slew at its
+# far pins at SS (limit 320 ps) and port registers on them up to 48.8 ps
+# after the mean at FF (limit 45.45 ps), since the wire's delay does not
+# scale with the corner as the cells' does. The empty buffers are removed,
+# and a buffer that feeds eight or more port clock buffers (the root's;
+# a clock gate is left as it is) is upsized. On fe-34's final database, timed
+# on placement estimates, that took the worst slew at those pins from
+# 363.4 to 303.8 ps at SS and the latest port register from 64.0 to
+# 47.7 ps after the mean at FF (70.8 to 46.0 ps at SS).
+set root_buffer BUFx16f_ASAP7_75t_L
+set empty 0
+set feeds {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match port_clock_buffer_* [$inst getName]]} continue
+    set output [[$inst findITerm Y] getNet]
+    if {$output eq "NULL" || [llength [$output getITerms]] <= 1} {
+        odb::dbInst_destroy $inst
+        if {$output ne "NULL"} {
+            odb::dbNet_destroy $output
+        }
+        incr empty
+        continue
+    }
+    dict incr feeds [[[$inst findITerm A] getNet] getName]
+}
+utl::info FLW 84 "$empty port clock buffers without a load removed."
+dict for {name count} $feeds {
+    if {$count < 8} continue
+    set driver [get_pins -of_objects [get_nets $name] -filter "direction==output"]
+    set cell [get_cells -of_objects $driver]
+    set master [get_property $cell ref_name]
+    if {![string match BUF* $master]} continue
+    replace_cell $cell $root_buffer
+    utl::info FLW 84 "$name feeds $count port clock buffers: its driver [get_full_name $cell] goes from $master to $root_buffer."
+}
+
+# ============================================================================
 # Early port registers
 # ============================================================================
 
@@ -40,10 +85,22 @@ foreach iterm [dict keys [port_registers {clk scan_en} 1]] {
 # follows cost run fe-34 up to 14 ps (+5.7 ps in the round, -8.2 ps at
 # the final stage), and sign-off read run fe-28's input paths up to
 # 1.2 ps worse than the flow.
-# The repair can stop on a net whose global route misses one of its pins
-# (RSZ-0074, run fe-34: net _01538_ of u_front.u_writer.closed_length[10]_reg).
-# The moves made until then stay, and the repair goes on without
-# rebuffering.
+# The repair builds its buffer trees on the global routes, and those that
+# the routed database holds miss pins on some nets (RSZ-0074: in run
+# fe-34 net _01538_ of u_front.u_writer.closed_length[10]_reg stopped the
+# repair twice; once the root buffer above had changed the clock
+# arrivals it stopped before any move, and with each such net set
+# dont_touch it stopped on four more, then on ODB-0372). The global
+# routes are therefore made again, with the adjustments of the global
+# route stage, before the repair; every signal wire is routed again
+# after it in any case. Should the repair still stop so, the moves made
+# until then stay and it goes on without rebuffering.
+global_route -end_incremental
+foreach {layers adjustment} $route_adjustments {
+    set_global_routing_layer_adjustment $layers $adjustment
+}
+global_route -congestion_iterations 100
+global_route -start_incremental
 use_slvt 1
 if {[catch {repair_timing -setup -skip_buffer_removal -setup_margin 15 -max_utilization $max_utilization} message]} {
     if {![string match *RSZ-0074* $message]} {

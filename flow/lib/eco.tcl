@@ -72,6 +72,11 @@ dict for {name state} $after {
         incr changed
     }
 }
+dict for {name state} $before {
+    if {![dict exists $after $name]} {
+        incr changed
+    }
+}
 global_route -end_incremental
 
 # ============================================================================
