@@ -14,15 +14,19 @@
 # 16 of them such empty buffers, and sign-off read 328.0 ps of slew at its
 # far pins at SS (limit 320 ps) and port registers on them up to 48.8 ps
 # after the mean at FF (limit 45.45 ps), since the wire's delay does not
-# scale with the corner as the cells' does. The empty buffers are removed,
-# and a buffer that feeds eight or more port clock buffers (the root's;
-# a clock gate is left as it is) is upsized. On fe-34's final database, timed
-# on placement estimates, that took the worst slew at those pins from
-# 363.4 to 303.8 ps at SS and the latest port register from 64.0 to
-# 47.7 ps after the mean at FF (70.8 to 46.0 ps at SS).
-set root_buffer BUFx16f_ASAP7_75t_L
+# scale with the corner as the cells' does. The empty buffers are
+# removed. On fe-34's final database, timed on placement estimates, that
+# took the worst slew at those pins from 363.4 to 329.3 ps at SS and the
+# latest port register from 64.0 to 53.5 ps after the mean at FF (sign-off
+# read 48.8 ps where these estimates read 64.0 ps). Upsizing the root's
+# driver as well (BUFx16f, run fe-35) made the registers on the root's
+# port clock buffers early: sign-off read port skew at FF within its
+# limit, but u_front.u_ingress.adapter[70]_reg 48.7 ps ahead of the mean
+# at SS and u_accumulator.ring_used[10]_reg, on a buffer fed from the
+# root, 33.7 ps ahead and 14.7 ps short of setup from rec_ready at the
+# plan's budget, which the reroute had moved after the repair. The root
+# keeps its driver.
 set empty 0
-set feeds {}
 foreach inst [[ord::get_db_block] getInsts] {
     if {![string match port_clock_buffer_* [$inst getName]]} continue
     set output [[$inst findITerm Y] getNet]
@@ -32,33 +36,26 @@ foreach inst [[ord::get_db_block] getInsts] {
             odb::dbNet_destroy $output
         }
         incr empty
-        continue
     }
-    dict incr feeds [[[$inst findITerm A] getNet] getName]
 }
 utl::info FLW 84 "$empty port clock buffers without a load removed."
-dict for {name count} $feeds {
-    if {$count < 8} continue
-    set driver [get_pins -of_objects [get_nets $name] -filter "direction==output"]
-    set cell [get_cells -of_objects $driver]
-    set master [get_property $cell ref_name]
-    if {![string match BUF* $master]} continue
-    replace_cell $cell $root_buffer
-    utl::info FLW 84 "$name feeds $count port clock buffers: its driver [get_full_name $cell] goes from $master to $root_buffer."
-}
 
 # ============================================================================
 # Early port registers
 # ============================================================================
 
-# Port registers that the tree left more than 30 ps ahead of the mean at
-# SS (run fe-28: u_front.u_writer.ahead[10]_reg at -60.7 ps) get clock
-# buffers in front of their clock pins until they are within it, ahead of
-# the repair below, which then mends their paths. The round's reroute
-# moves the clock wires too: in run fe-34, with a bound of 40 ps,
+# Port registers that the tree left ahead of the mean at SS (run fe-28:
+# u_front.u_writer.ahead[10]_reg at -60.7 ps) get clock buffers in front
+# of their clock pins until they are within the bound, ahead of the
+# repair below, which then mends their paths. The round's reroute moves
+# the clock wires too: in run fe-34, with a bound of 40 ps,
 # u_front.u_beat_queue.eor_last_reg ended 51.5 ps ahead and 8.2 ps short
-# of setup.
-set early_bound 30.0
+# of setup, and in run fe-35, with 30 ps and the root's driver upsized,
+# sign-off read u_front.u_ingress.adapter[70]_reg 48.7 ps ahead (limit
+# 45.45 ps) and u_accumulator.ring_used[10]_reg, on a port clock buffer
+# fed from the root, 33.7 ps ahead and 28.7 ps short of setup from
+# rec_ready. The bound is therefore 15 ps.
+set early_bound 15.0
 set mean [mean_clock_arrival clk ss]
 foreach iterm [dict keys [port_registers {clk scan_en} 1]] {
     set name [[$iterm getInst] getName]
@@ -81,15 +78,17 @@ foreach iterm [dict keys [port_registers {clk scan_en} 1]] {
 
 # Repair of the last setup and hold misses on extracted parasitics. The
 # beat queue's clock gates take their enables from registers, so they are
-# no longer delayed here. Setup keeps 15 ps, because the reroute that
+# no longer delayed here. Setup keeps 20 ps, because the reroute that
 # follows cost run fe-34 up to 14 ps (+5.7 ps in the round, -8.2 ps at
-# the final stage), and sign-off read run fe-28's input paths up to
-# 1.2 ps worse than the flow.
+# the final stage) and run fe-35 up to 29 ps at a margin of 15 ps (the
+# path from rec_ready, whose capture register the reroute left early),
+# and sign-off read run fe-28's input paths up to 1.2 ps worse than the
+# flow.
 # The repair builds its buffer trees on the global routes, and those that
 # the routed database holds miss pins on some nets (RSZ-0074: in run
 # fe-34 net _01538_ of u_front.u_writer.closed_length[10]_reg stopped the
-# repair twice; once the root buffer above had changed the clock
-# arrivals it stopped before any move, and with each such net set
+# repair twice; in run fe-35, with the root's driver upsized, it stopped
+# before any move, and with each such net set
 # dont_touch it stopped on four more, then on ODB-0372). The global
 # routes are therefore made again, with the adjustments of the global
 # route stage, before the repair; every signal wire is routed again
@@ -101,13 +100,57 @@ foreach {layers adjustment} $route_adjustments {
 }
 global_route -congestion_iterations 100
 global_route -start_incremental
+
+# ============================================================================
+# Input ports without a buffer
+# ============================================================================
+
+# An input port whose net reaches a cell other than a buffer or delay cell
+# gets a buffer of its own. scan_en is left out: case analysis holds it in
+# every mode, and its net is a buffer tree of its own. In run fe-35
+# scan_in[1] went straight to the scan input of
+# u_front.u_ingress.adapter[70]_reg (sign-off's port_buffers check),
+# where in run fe-34 the round's hold repair had put a buffer by chance.
+set port_buffers 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$bterm getName] eq "scan_en"} continue
+    if {[sta::is_clock_src [sta::get_port_pin [get_ports [$bterm getName]]]]} continue
+    set bare {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && ![regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
+            lappend bare [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        }
+    }
+    if {![llength $bare]} continue
+    set label [string map {[ _ ] _} [$bterm getName]]
+    lassign [[[lindex [$net getITerms] 0] getInst] getLocation] x y
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $bare \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name port_buffer_$label -net_name port_buffer_${label}_net
+    utl::info FLW 86 "[$bterm getName]: a buffer ahead of [llength $bare] pins that no buffer drove."
+    incr port_buffers
+}
+utl::info FLW 86 "$port_buffers input ports got a buffer."
+
+# ============================================================================
+# Slew
+# ============================================================================
+
+# In run fe-35 sign-off read 11 data pins over the 320 ps slew limit at SS
+# (worst _58163_/B, 324.7 ps) after the round's reroute. The round repairs
+# slew and capacitance with a 10% margin before timing, as the late
+# change's round does.
+repair_design -slew_margin 10 -cap_margin 10 -max_utilization $max_utilization
+
 use_slvt 1
-if {[catch {repair_timing -setup -skip_buffer_removal -setup_margin 15 -max_utilization $max_utilization} message]} {
+if {[catch {repair_timing -setup -skip_buffer_removal -setup_margin 20 -max_utilization $max_utilization} message]} {
     if {![string match *RSZ-0074* $message]} {
         error $message
     }
     utl::warn FLW 77 "Setup repair stopped on a global route ($message), and runs again without rebuffering."
-    repair_timing -setup -skip_buffer_removal -skip_buffering -setup_margin 15 -max_utilization $max_utilization
+    repair_timing -setup -skip_buffer_removal -skip_buffering -setup_margin 20 -max_utilization $max_utilization
 }
 use_slvt 0
 use_delay_cells 1
