@@ -21,7 +21,7 @@ CTS_LIB       := flow/lib/clock_tree.tcl flow/lib/clocking.tcl flow/lib/kit.tcl 
                  flow/lib/report.tcl
 GROUTE_LIB    := flow/lib/global_route.tcl flow/lib/kit.tcl flow/lib/floorplan_util.tcl flow/lib/report.tcl
 DROUTE_LIB    := flow/lib/detail_route.tcl flow/lib/kit.tcl
-FINAL_LIB     := flow/lib/final.tcl flow/lib/clocking.tcl flow/lib/kit.tcl flow/lib/floorplan_util.tcl \
+FINAL_LIB     := flow/lib/final.tcl flow/lib/swap.tcl flow/lib/clocking.tcl flow/lib/kit.tcl flow/lib/floorplan_util.tcl \
                  flow/lib/report.tcl
 VIEWS_LIB     := flow/lib/views.tcl flow/lib/kit.tcl
 ECO_LIB       := flow/lib/eco.tcl flow/lib/extract.tcl flow/lib/clocking.tcl flow/lib/kit.tcl \
@@ -128,6 +128,7 @@ $(2)/8_eco.odb: $(2)/8_eco.key
 
 $(2)/9_final.odb $(2)/9_final.def $(2)/9_final.v $(2)/9_final.spef &: $(2)/9_final.key
 	ROUTED_STAGE=$(5) $$(call $(3),final,9_final)
+	$$(call $(3),swap,9_swap)
 endef
 
 

@@ -33,8 +33,14 @@
 #       --use build/checks/flat/budgets_pins_ss.txt --use build/checks_eco/flat/budgets_pins_ss.txt \
 #       --room build/checks/flat/room_ss.txt --room build/checks_eco/flat/room_ss.txt
 #
+# A group that no top named measures (cfg_spare, which only the late
+# change reads) fails, unless --keep names an earlier budgets file: its
+# pins in that group then keep that file's budgets, and the header says
+# so.
+#
 # Exits non-zero when a table is missing, a line does not parse, a group
-# of the plan is measured on no top, or a pin raised has no room figure.
+# of the plan is measured on no top and not kept, a kept group has no
+# line in the kept file's summary, or a pin raised has no room figure.
 
 import argparse
 import math
@@ -142,6 +148,30 @@ def group_of(port):
     return re.sub(r"\[\d+\]$", "", port)
 
 
+def kept_budgets(path):
+    """Group name -> (summary line, [(direction, port, used, room, budget)]) of an earlier file."""
+    try:
+        lines = open(path).read().splitlines()
+    except OSError as error:
+        fail(f"cannot read {path}: {error}")
+    summaries = {}
+    pins = []
+    runs = re.search(r"room tables of runs (.*?);", "\n".join(lines[:12]))
+    summaries[None] = runs.group(1) if runs else "not named"
+    for number, line in enumerate(lines):
+        match = re.fullmatch(r"# (\w+): plan \d+, .*", line)
+        if match:
+            summaries[match.group(1)] = line[2:]
+        match = re.fullmatch(r"set_(input|output)_delay\s+\{\*\}\$core -max (\d+) \[get_ports \{([^}]+)\}\]", line)
+        if match:
+            note = re.fullmatch(r"# (\S+): use (-?\d+\.\d), room (-?\d+\.\d)", lines[number - 1]) if number else None
+            if not note or note.group(1) != match.group(3):
+                fail(f"line {number + 1} of {path} has no use and room line above it")
+            pins.append((match.group(1), match.group(3), float(note.group(2)), float(note.group(3)),
+                         int(match.group(2))))
+    return summaries, pins
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--runs", required=True, help="the runs whose tables are read, for the header")
@@ -149,7 +179,9 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--use", action="append", required=True)
     parser.add_argument("--room", action="append", required=True)
+    parser.add_argument("--keep", help="an earlier budgets file whose budgets a group measured on no top keeps")
     args = parser.parse_args()
+    kept_summaries, kept_pins = kept_budgets(args.keep) if args.keep else ({}, [])
 
     ports, _ = plan_budgets(args.plan)
     use = measured(args.use)
@@ -164,6 +196,13 @@ def main():
         plan = ports[first][1]
         measured_pins = [(port, used) for (port, dir_), used in use.items()
                          if dir_ == direction and group_of(port) in groups]
+        if groups and not measured_pins and args.keep:
+            if name not in kept_summaries:
+                fail(f"group {name} is measured on no top and has no line in {args.keep}")
+            kept = [pin for pin in kept_pins if pin[0] == direction and group_of(pin[1]) in groups]
+            pins.extend(kept)
+            rows.append((name, plan, None, len(kept), 0, [], kept_summaries[name]))
+            continue
         for group in groups:
             if not any(group_of(port) == group for port, _ in measured_pins):
                 fail(f"group {group} ({direction}) is measured on no top")
@@ -182,7 +221,7 @@ def main():
                 pins.append((direction, port, used, limit, budget))
                 raised += 1
         worst = max((used for _, used in measured_pins), default=None)
-        rows.append((name, plan, worst, raised, len(measured_pins), short))
+        rows.append((name, plan, worst, raised, len(measured_pins), short, None))
 
     with open(args.out, "w") as out:
         out.write("# " + "=" * 76 + "\n")
@@ -196,7 +235,11 @@ def main():
         out.write("# half-way between its largest use and its least room in the partition,\n")
         out.write("# at most that room; the others keep the plan's budget.\n\n")
         out.write("source /opt/signoff/sdc.tcl\nset core [at_mean_arrival clk]\n\n")
-        for name, plan, worst, raised, total, short in rows:
+        for name, plan, worst, raised, total, short, kept in rows:
+            if kept:
+                out.write(f"# {name}: measured on no top named above; kept from the budgets file derived on runs "
+                          f"{kept_summaries[None]}, where it read: {kept}\n")
+                continue
             shown = "not timed in this mode" if worst is None else f"latest use {worst:.1f}"
             out.write(f"# {name}: plan {plan}, {shown}, {raised} of {total} pins raised")
             out.write(f"; use beyond room at {' '.join(short)}\n" if short else "\n")
@@ -206,7 +249,10 @@ def main():
             out.write(f"# {port}: use {used:.1f}, room {limit:.1f}\n")
             out.write(f"{command} {{*}}$core -max {budget} [get_ports {{{port}}}]\n")
 
-    for name, plan, worst, raised, total, short in rows:
+    for name, plan, worst, raised, total, short, kept in rows:
+        if kept:
+            print(f"{name:<16} kept from {args.keep}: {raised} pins")
+            continue
         shown = "-" if worst is None else f"{worst:.1f}"
         print(f"{name:<16} plan {plan:>4}  latest {shown:>6}  {raised:>3} of {total:>3} pins raised"
               + (f"  use beyond room: {' '.join(short)}" if short else ""))

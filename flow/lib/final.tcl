@@ -53,6 +53,66 @@ set_propagated_clock [all_clocks]
 foreach corner $corners {
     read_spef -corner $corner $stage_dir/9_final.spef
 }
+
+# ============================================================================
+# Flavour swaps
+# ============================================================================
+
+# The ECO round's reroute leaves setup within a few ps at a few endpoints
+# (run fe-36: -3.3 ps at an SRAM's write data at SS in sign-off's timing,
+# -0.1 ps from rec_ready, where this session, with both corners loaded,
+# reads +1.7 ps). Each cell on the worst path to an endpoint
+# within the swap margin that is not SLVT takes the SLVT master of the
+# same footprint, which needs no new routing and leaves the parasitics
+# as extracted; a swap that takes the worst hold slack below the lesser
+# of half the hold margin and its value before is undone. Extraction has
+# dropped the router's patches from this session's database, so the
+# swaps go to 9_final.swaps, which flow/lib/swap.tcl applies to the
+# database saved above in a session of its own.
+set swap_margin 8.0
+set swaps 0
+set swap_list {}
+for {set round 0} {$round < 4} {incr round} {
+    # Names first: a path object is not read again once timing changes.
+    set cells {}
+    foreach path [find_timing_paths -path_delay max -slack_max $swap_margin \
+                      -group_path_count 100 -endpoint_path_count 1] {
+        foreach point [get_property $path points] {
+            set pin [get_property $point pin]
+            if {[get_property $pin is_port]} continue
+            lappend cells [get_full_name [get_cells -of_objects $pin]]
+        }
+    }
+    set changed 0
+    foreach name [lsort -unique $cells] {
+        set cell [get_cells $name]
+        set master [get_property $cell ref_name]
+        if {![regexp {^(.+)_ASAP7_75t_[LR]$} $master -> base]} continue
+        # One Liberty cell for each corner, all of one name.
+        set swapped [lindex [get_lib_cells -quiet */${base}_ASAP7_75t_SL] 0]
+        if {$swapped eq ""} continue
+        set hold_before [expr {[sta::worst_slack_cmd min] * 1e12}]
+        replace_cell $cell [get_name $swapped]
+        set hold_after [expr {[sta::worst_slack_cmd min] * 1e12}]
+        if {$hold_after < min($hold_before, $hold_margin / 2.0)} {
+            replace_cell $cell $master
+            utl::info FLW 87 [format "%s: %s kept, since %s left hold at %.1f ps" $name $master [get_name $swapped] $hold_after]
+            continue
+        }
+        utl::info FLW 87 [format "%s: %s to %s, worst hold %.1f ps" $name $master [get_name $swapped] $hold_after]
+        lappend swap_list [list [[sta::sta_to_db_inst $cell] getName] [get_name $swapped]]
+        incr changed
+    }
+    incr swaps $changed
+    if {!$changed} break
+}
+utl::info FLW 87 "$swaps cells swapped to SLVT on paths within $swap_margin ps of setup."
+set channel [open $stage_dir/9_final.swaps w]
+foreach swap $swap_list {
+    puts $channel $swap
+}
+close $channel
+
 report_clocking $stage_dir/9_final.clock
 report_stage 9_final
 foreach line [report_path_classes $stage_dir/9_final.paths] {
