@@ -16,7 +16,7 @@ set core [at_mean_arrival clk]
 # beat_data_in: plan 620, latest use 653.3, 17 of 64 pins raised; use beyond room at beat_data[39]
 # beat_valid_in: plan 620, latest use 639.2, 1 of 1 pins raised
 # beat_ready_out: plan 660, latest use 667.6, 1 of 1 pins raised
-# rec_ready_in: plan 280, latest use 345.4, 0 of 1 pins raised; use beyond room at rec_ready
+# rec_ready_in: plan 280, latest use 345.4, 1 of 1 pins raised; use beyond room at rec_ready
 # rec_valid_out: plan 540, latest use 566.0, 1 of 1 pins raised
 # rec_last_out: plan 540, latest use 460.7, 0 of 1 pins raised
 # rec_data_out: plan 540, latest use 511.8, 0 of 116 pins raised
@@ -41,7 +41,7 @@ set_input_delay  {*}$core -max 641 [get_ports {beat_data[10]}]
 # beat_data[16]: use 623.6, room 644.2
 set_input_delay  {*}$core -max 634 [get_ports {beat_data[16]}]
 # beat_data[24]: use 647.1, room 648.0
-set_input_delay  {*}$core -max 648 [get_ports {beat_data[24]}]
+set_input_delay  {*}$core -max 647 [get_ports {beat_data[24]}]
 # beat_data[30]: use 626.3, room 649.2
 set_input_delay  {*}$core -max 638 [get_ports {beat_data[30]}]
 # beat_data[35]: use 624.8, room 647.1
@@ -49,7 +49,7 @@ set_input_delay  {*}$core -max 636 [get_ports {beat_data[35]}]
 # beat_data[38]: use 631.5, room 644.8
 set_input_delay  {*}$core -max 638 [get_ports {beat_data[38]}]
 # beat_data[39]: use 653.3, room 644.2
-set_input_delay  {*}$core -max 644 [get_ports {beat_data[39]}]
+set_input_delay  {*}$core -max 643 [get_ports {beat_data[39]}]
 # beat_data[41]: use 621.1, room 643.5
 set_input_delay  {*}$core -max 632 [get_ports {beat_data[41]}]
 # beat_data[42]: use 626.2, room 643.1
@@ -284,6 +284,8 @@ set_input_delay  {*}$core -max 563 [get_ports {cfg_spare[13]}]
 set_input_delay  {*}$core -max 558 [get_ports {cfg_spare[14]}]
 # cfg_spare[15]: use 436.4, room 657.7
 set_input_delay  {*}$core -max 547 [get_ports {cfg_spare[15]}]
+# rec_ready: use 345.4, room 283.3
+set_input_delay  {*}$core -max 282 [get_ports {rec_ready}]
 # scan_in[0]: use 405.2, room 642.3
 set_input_delay  {*}$core -max 524 [get_ports {scan_in[0]}]
 # scan_in[1]: use 474.1, room 742.4
@@ -294,5 +296,5 @@ set_input_delay  {*}$core -max 606 [get_ports {scan_in[2]}]
 set_input_delay  {*}$core -max 575 [get_ports {scan_in[3]}]
 # beat_ready: use 667.6, room 719.1
 set_output_delay {*}$core -max 693 [get_ports {beat_ready}]
-# rec_valid: use 566.0, room 646.1
+# rec_valid: use 566.0, room 646.0
 set_output_delay {*}$core -max 606 [get_ports {rec_valid}]

@@ -15,7 +15,7 @@
 #
 #   budget = the larger of the plan's budget and half-way between the
 #            pin's largest use and its least room, rounded to 1 ps, but
-#            never more than that room, rounded down to 1 ps
+#            never more than that room, rounded down to 1 ps, less 1 ps
 #
 # so that the spare time of such a pin is shared between the levels, and
 # the partition as built meets every budget. A pin whose use exceeds its
@@ -70,6 +70,12 @@ GROUPS = [
     ("scan_in_in", "input", "{scan_in[*]}", ['"scan_in*"'], ["scan_in"]),
     ("scan_out_out", "output", "{scan_out[*]}", ['"scan_out*"'], ["scan_out"]),
 ]
+
+# Room that a raised budget leaves: sign-off extracts the partition
+# itself and read the path from beat_data[24] 0.02 ps slower than make
+# port-room did on the flow's parasitics (run fe-36), so a budget at the
+# room rounded down missed by that much (ps).
+ROOM_MARGIN = 1
 
 # Hold budgets of the inputs in the flow's SDC, by group (ps)
 HOLD = {
@@ -214,7 +220,7 @@ def main():
             if (port, direction) not in room:
                 fail(f"{port} ({direction}) has no room figure")
             limit = room[(port, direction)]
-            budget = min(math.floor(limit), max(plan, round((used + limit) / 2)))
+            budget = min(math.floor(limit) - ROOM_MARGIN, max(plan, round((used + limit) / 2)))
             if used > limit:
                 short.append(port)
             if budget > plan:
