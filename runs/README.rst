@@ -85,6 +85,8 @@ top-45  ccs_top     acf3b01 final        0.0      0.0       0.0      0         0
 top-46  ccs_top     acf3b01 final        0.0      0.0       0.0      0         0       160,439     22,467
 fe-34   fold_engine d7485eb final        0.0      0.0       0.0      0         0       29,860      63,039
 top-47  ccs_top     d7485eb final        0.0      0.0       0.0      0         0       160,439     22,401
+fe-35   fold_engine d7485eb final        -13.9    -0.0      0.0      0         0       29,860      63,020
+fe-36   fold_engine d7485eb final        0.0      0.0       0.0      0         0       29,860      63,046
 ======= =========== ======= ============ ======== ========= ======== ========= ======= =========== ========
 
 Runs fe-4 and top-5 were made twice and gave the same figures, since the
@@ -148,7 +150,12 @@ with the three mends of the front control, the writer and the emitter
 (record fe-34), and run top-47 the top on its views with the crossing
 rebalance in its change round (record top-47). Record layout-acf3b01
 keeps the figures of top-43 and eco-10, the layout of record before
-fe-34.
+fe-34. Runs fe-35 and fe-36 took fe-34's routed database through a new
+change round: fe-35's upsized the register tree's root and left the
+registers on it early (record fe-35), fe-36's kept the root, and its
+final stage swapped 27 cells to SLVT (record fe-36). fe-36 is the
+partition of record; its top, run top-48, was being built when this
+table was last written.
 
 Release 1.0's ``make signoff`` (record release-1.0) ran on the databases
 of fe-31, top-37, eco-4 and eco-6 and built none of them again, so it has
@@ -216,6 +223,8 @@ top-45.rst         Runs top-45 and top-46: crossing rebalance alone on top-43, c
 layout-acf3b01.rst Last layout of the RTL before the mends: top-43 and eco-10 built again
 fe-34.rst          Partition of the mended RTL, repair round started three times
 top-47.rst         Top on fe-34: crossing skew met, sign-off drop check passes
+fe-35.rst          Change round with the register tree's root upsized
+fe-36.rst          Partition with the port register branch mended, flavour swaps
 excerpts/          Short report excerpts of the runs named in them
 ================== ==================================================================
 
@@ -236,8 +245,8 @@ M9 in grey, and so do ``fold_engine_fe-26.png``, ``ccs_top_top-26.png``,
 ``fold_engine_fe-28.png``, ``ccs_top_top-28.png`` and
 ``fold_engine_fe-31.png`` for the runs named, and ``ccs_top_top-37.png``
 the final GDS of run top-37, ``ccs_top_top-43.png`` that of run
-top-43, and ``fold_engine_fe-34.png`` and ``ccs_top_top-47.png`` those of
-runs fe-34 and top-47.
+top-43, ``fold_engine_fe-34.png`` and ``ccs_top_top-47.png`` those of
+runs fe-34 and top-47, and ``fold_engine_fe-36.png`` that of run fe-36.
 
 ``fold_engine_fe-31_placed.png`` and ``ccs_top_top-37_placed.png`` show
 the placed databases of the runs of record (top-37 keeps the placement of

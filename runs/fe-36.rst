@@ -61,7 +61,8 @@ fe-36 against top-47's use then gave each pin's room, and
 ``scripts/derive_budgets.py`` derived the budgets again from top-47's use
 and fe-36's room (commit ``24a79f1``); the late change's ``cfg_spare``
 pins, which no frozen top uses, keep the budgets derived on top-43 and
-eco-10 (``--keep``). With them, ``--only slack`` read -3.3 ps into the
+eco-10 (``--keep``); that file set each raised budget at its room
+rounded down. With it, ``--only slack`` read -3.3 ps into the
 SRAM's write data, -0.1 ps at ``u_accumulator.ring_used[10]_reg`` from
 ``rec_ready`` (at the plan's 280 ps; the room table gives 279.9 ps) and
 -0.0 ps at ``u_front.u_beat_queue.stage_data[24]_reg``: 3 of 17,026
@@ -81,3 +82,51 @@ and repair buffers from RVT, seven gates and two registers from LVT,
 ``ring_used[10]_reg`` and ``open_half_reg`` among them), none undone,
 with the worst hold at 7.5 ps in the stage's own timing. The stage then
 read +5.0 ps from ``rec_ready`` and no setup miss.
+
+4. Budgets 1 ps inside the room
+===============================
+
+The first full sign-off run on the swapped database passed every check
+that had reported when it read -0.018 ps at
+``u_front.u_beat_queue.stage_data[24]_reg`` from ``beat_data[24]``,
+whose budget was its room rounded down: sign-off extracts the partition
+itself and read that path 0.02 ps slower than ``make port-room`` did on
+the flow's parasitics. That run was stopped. ``derive_budgets.py`` now
+leaves 1 ps of the room (commit ``6db3455``). ``make port-room`` was run
+again on the swapped database, with the budgets file that top-47's flat
+run had read (it takes each pin's budget from the use table; run with
+the file derived above, it gave wrong rooms), and the budgets were
+derived again: ``rec_ready`` is raised to 282 ps (room 283.3 ps after
+the swap of ``ring_used[10]_reg``), and ``beat_data[39]`` and
+``rec_ready`` remain used by top-47 beyond fe-36's room (653.3 ps
+against 644.2 ps, 345.4 ps against 283.3 ps).
+
+5. Sign-off
+===========
+
+``signoff run signoff/fold_engine.toml --record`` (signoff 1.6d, six
+cores, beside the top's layout run and a CI run), on commit ``6db3455``::
+
+    SIGNOFF PASS fold_engine: 28 passed; not applicable: frozen, antenna,
+    rebuilt, levels, faults, record
+
+=================================== ============================================
+Item                                fe-36
+=================================== ============================================
+Setup, worst corner                 +1.0 ps
+Hold, worst corner                  +8.3 ps
+Port register skew                  36.1 ps (SS), 28.0 ps (TT), 31.7 ps (FF)
+Worst slew                          279.3 ps at SS (``place6455/A``)
+Static drop                         0.71% (VDD), 0.60% (VSS), at the template store's SRAM
+Power at TT                         64.3 mW on the workload
+DRC                                 pass, 258 rules; GDS and database agree
+LVS, equivalence                    pass
+Gate-level runs                     24 of 24
+Mutants                             30 of 30 (all), 18 of 20 (control)
+Coverage                            99.85% lines, 99.69% branches
+Cells                               63,046 (52,410 synthesized, sign-off's count)
+=================================== ============================================
+
+The run wrote its figures to ``runs/signoff.csv``. Its top (run top-48,
+on fe-36's views) was still being routed when this record was written,
+and the late change was not taken onto fe-36.

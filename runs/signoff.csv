@@ -31,18 +31,18 @@ ccs_top_eco,wire_length_um,555279
 fold_engine,bench_cycles_per_kbase,2021
 fold_engine,bench_drain_cycles_per_kbase,2345
 fold_engine,bench_equal_ends_cycles_per_kbase,2096
-fold_engine,cell_area_um2,8234.1
+fold_engine,cell_area_um2,8232.93
 fold_engine,core_area_um2,29859.8
 fold_engine,die_area_um2,30611
 fold_engine,excepted_endpoints,0
 fold_engine,exceptions,2
-fold_engine,hold_slack_ns,0.008203
+fold_engine,hold_slack_ns,0.008276
 fold_engine,period_ns,0.909
-fold_engine,power_mw,64.5329
-fold_engine,setup_slack_ns,-0.041777
+fold_engine,power_mw,64.2886
+fold_engine,setup_slack_ns,0.000982
 fold_engine,synth_cells,52410
 fold_engine,timed_endpoints,34308
-fold_engine,wire_length_um,377817
+fold_engine,wire_length_um,377571
 fold_engine_eco,bench_cycles_per_kbase,2021
 fold_engine_eco,bench_equal_ends_cycles_per_kbase,2096
 fold_engine_eco,cell_area_um2,8118.51

@@ -40,37 +40,39 @@ limits hold as goals.
 
 ## Layout of the mended RTL
 
-The committed flow builds the partition as run fe-34 and the top on its
-views as run top-47 (`make gds` at eight threads, flow of commit
-`3652987`, records fe-34 and top-47). Each ran its sign-off once, with
-`signoff run ... --record` (signoff 1.6d), and the own checks ran with
-`make -k checks`. The late change was not taken onto these databases:
-its partition round was ended by the kernel for memory in its routing
-step, beside the top's run and a sign-off run, and was not started again.
+The layout of record is the partition of run fe-36 and the top built on
+its views, run top-48 (`make gds` at eight threads, flow of commit
+`6db3455`, record fe-36; top-48 was still being routed when this commit
+was made and has no record yet). fe-36 is fe-34's routed partition
+(same RTL, stages up to routing as fe-34 built them) taken through the
+change round of commit `404ca38`: the round removes the port clock
+buffers that the tree step leaves without a load (16 of them on the
+register tree's root net, whose far pins read 328.0 ps of slew on fe-34),
+clocks port registers more than 15 ps ahead of the mean later, buffers
+input ports that reach logic directly, makes the global routes again and
+repairs slew, setup and hold before routing every net again. The final
+stage then swaps cells on paths within 8 ps of setup to SLVT of the same
+footprint (27 cells on fe-36, no wire changed). The budgets of single
+pins in `constraints/fold_engine.budgets.sdc` were derived again on
+top-47's use and fe-36's room, 1 ps inside the room (record fe-36).
 
-| Check                               | fe-34 and top-47 |
+| Check                               | fe-36 and top-48 |
 |-------------------------------------|------------------|
-| `signoff run`, partition (fe-34)   | fail on three counts: slew at the port register branch's clock buffers 328.0 ps against 320 ps (3 pins), setup at SS -41.8 ps at `beat_data[60]` against the budgets derived on fe-31 and top-43, port register skew at FF 48.8 ps against 45.45 ps; lock, size, structure, placement, design, equivalence, LVS, crossings, grid, parasitics, corners, power, routing, macros, exceptions, constraints, SDC, bench, drop (`ir`), RTL, coverage, the gate-level runs, DRC, mutants and goals pass (`SIGNOFF FAIL fold_engine`, 25 passed); hold +8.2 ps |
-| `signoff run`, top (top-47)        | `SIGNOFF FAIL ccs_top`: 28 passed, DRC, LVS, equivalence, mutants, the gate-level runs and drop (1.20%) among them; setup +13.7 ps, hold +6.1 ps; failed: `levels`, because the partition's own run (fe-34) failed |
-| Flat timing at SS                  | fail: slack +0.6 ps, but 19 partition pins used beyond their budgets (worst `beat_data[39]` 653.3 ps of 624 ps, `rec_ready` 345.4 ps of 294 ps) and 12 pins over their slew limit (the port clock buffers above, 328.0 ps, in each partition) |
-| Flat timing at FF, hold budgets    | pass, +6.1 ps, every hold budget held |
-| Scan shift                         | pass, 4 chains and 19 chains |
-| Targets                            | pass: crossing skew -20.4 ps at SS, -13.9 ps at TT, -12.9 ps at FF against the specification's 45 ps; utilization, SLVT, channels and trace latency pass |
-| Top's own drop check               | failed without a figure: it reads each partition's power from the partition's sign-off report, which had not been written; sign-off's own drop check passes on this top |
+| `signoff run`, partition (fe-36)   | `SIGNOFF PASS fold_engine`: 28 passed (6 not applicable), setup +1.0 ps and hold +8.3 ps at the worst corner, port register skew 36.1 ps at SS, 28.0 ps at TT and 31.7 ps at FF, worst slew 279.3 ps, drop 0.71% (VDD) and 0.60% (VSS), 64.3 mW at TT, DRC (258 rules), LVS, equivalence, the gate-level runs (24 of 24), mutants (30 of 30, 18 of 20) and coverage (99.85%, 99.69%) pass |
+| `signoff run`, top (top-48)        | not run: the top's layout was being built when this commit was made; top-47 (on fe-34) passed every check but `levels` |
+| Flat timing, scan shift, targets, own drop check | not run on fe-36 and top-48 (on fe-34 and top-47: flat timing at SS failed on budgets and on the port clock buffers' slew, which fe-36 mends; scan shift, targets and flat timing at FF passed) |
+| Late change                        | not built on fe-36 and top-48 |
 
-Neither level is signed off. The partition fails sign-off on the slew
-and skew of its port register branch and on one setup path against the
-budgets file (see Status). The top passes every check but `levels`,
-sign-off's drop check among them (1.20%), which had read more than 2% on
-every earlier top (release 1.0 to top-43); `levels` fails because no
-passing run of the partition has judged its GDS.
+The partition is signed off on the mended RTL (run of commit `6db3455`,
+figures in `runs/signoff.csv`). The top is not: its layout on fe-36's
+views had not reached its final stage when this commit was made, and it
+has had no sign-off run (see Status).
 
-![Top routed, run top-47](runs/ccs_top_top-47.png)
+![Partition routed, run fe-36](runs/fold_engine_fe-36.png)
 
-The picture shows the routed top of run top-47 (M1 to M7, as drawn by
-`scripts/layout_picture.py`): the four partitions in two rows around the
-spine, the channel between the west and east columns with the north pins
-at its top, and the packer SRAMs in the east column.
+The picture shows the routed partition of run fe-36 (M1 to M6, as drawn
+by `scripts/layout_picture.py`): the eight SRAMs, six of them in the
+north half, with the logic around and below them.
 
 ## Layouts of the RTL before the mends
 
@@ -112,8 +114,9 @@ on top-43 and eco-10.
 The following table gives the specification's targets against the
 measured figures. "Release" means the `make signoff` of commit `6b69223`
 on fe-31, top-37, eco-4 and eco-6 (record release-1.0), whose RTL is the
-one before the three mends; rows that name fe-34 or top-47 were measured
-on the layout of the mended RTL.
+one before the three mends; rows that name fe-34, fe-36 or top-47 were
+measured on layouts of the mended RTL, fe-36 being the partition of
+record.
 
 | Target                          | Limit                          | Measured                                         | Run                       | Commit  |
 |---------------------------------|--------------------------------|--------------------------------------------------|---------------------------|---------|
@@ -123,18 +126,18 @@ on the layout of the mended RTL.
 | Throughput, workload            | at most 2,100 cycles per kbase | 2,021 (RTL at both levels, mended RTL; gate-level runs of top-47 pass) | CI, top-47 sign-off | 4ed57fb |
 | Throughput, four equal wells ending together | at most 2,100     | 2,096 (mended RTL)                               | CI                        | 4ed57fb |
 | Throughput, drain               | -                              | 2,345                                            | release                   | 6b69223 |
-| Routed setup at SS, partition   | 0 ps or better                 | fe-34: miss, -41.8 ps at `beat_data[60]` against the budgets file derived on fe-31 and top-43 (7 endpoints); fe-31: +6.1 ps | fe-34 sign-off; release | 3652987 |
-| Routed hold, partition          | 0 ps or better                 | +7.1 ps, worst mode (late change +4.9 ps)        | release, fe-31 and eco-4  | 6b69223 |
-| Port register skew, partition   | at most 45.45 ps               | fe-34: miss, 48.8 ps at FF (`evt_busy_reg`, 4 of 388 registers over); fe-31: 44.8 ps | fe-34 sign-off; release | 3652987 |
-| DRC, LVS, router, partition     | clean                          | pass, no judged DRC marker on 65 of 324 windows, router 0 violations (both) | release | 6b69223 |
-| Static IR drop, partition       | at most 1%                     | 0.71%                                            | release, fe-31            | 6b69223 |
-| Power, partition at TT          | -                              | 64.2 mW on the workload (late change 64.1 mW)    | release                   | 6b69223 |
-| Cells, partition routed         | planned 48,000 (corrected)     | 60,626 placed and routed, 53,056 synthesized     | release, fe-31            | 6b69223 |
+| Routed setup at SS, partition   | 0 ps or better                 | fe-36: +1.0 ps (budgets derived on top-47 and fe-36; fe-34: -41.8 ps against the budgets derived on fe-31 and top-43) | fe-36 sign-off | 6db3455 |
+| Routed hold, partition          | 0 ps or better                 | fe-36: +8.3 ps; release: +7.1 ps, worst mode (late change +4.9 ps) | fe-36 sign-off; release, fe-31 and eco-4 | 6db3455 |
+| Port register skew, partition   | at most 45.45 ps               | fe-36: 36.1 ps at SS, 28.0 ps at TT, 31.7 ps at FF (fe-34: miss, 48.8 ps at FF) | fe-36 sign-off | 6db3455 |
+| DRC, LVS, router, partition     | clean                          | fe-36: DRC (258 rules), LVS and equivalence pass, router 0 violations; release: no judged DRC marker on 65 of 324 windows | fe-36 sign-off; release | 6db3455 |
+| Static IR drop, partition       | at most 1%                     | fe-36: 0.71% (VDD), 0.60% (VSS)                 | fe-36 sign-off            | 6db3455 |
+| Power, partition at TT          | -                              | fe-36: 64.3 mW on the workload; release: 64.2 mW (late change 64.1 mW) | fe-36 sign-off; release | 6db3455 |
+| Cells, partition routed         | planned 48,000 (corrected)     | fe-36: 63,046 placed and routed, 52,410 synthesized (fe-31: 60,626 and 53,056) | fe-36; release | 6db3455 |
 | Cells, block at all levels      | about 95,000 (requirements), corrected in specification section 1.2.1 | 208,123 logic cells: four partitions at 49,187 and the top's 11,375 | release, top-37 | 6b69223 |
 | Routed setup and hold, top      | 0 ps or better                 | top-47: +13.7 ps setup, +6.1 ps hold (top-37: +9.5 ps and +5.5 ps) | top-47 sign-off; release | 3652987 |
 | Port register skew, top         | at most 45.45 ps               | 43.1 ps                                          | release, top-37           | 6b69223 |
-| Slew, capacitance, fanout, top  | at most 320 ps slew            | pass at every corner and mode, top-47 (partition fe-34: miss, 328.0 ps at 3 port clock buffer inputs) | top-47 and fe-34 sign-off | 3652987 |
-| Gate-level runs                 | every run passes               | 24 of 24 at each of the four levels              | release                   | 6b69223 |
+| Slew, capacitance, fanout, top  | at most 320 ps slew            | pass at every corner and mode, top-47; partition fe-36: pass, worst 279.3 ps (fe-34: miss, 328.0 ps at 3 port clock buffer inputs) | top-47 and fe-36 sign-off | 6db3455 |
+| Gate-level runs                 | every run passes               | fe-36: 24 of 24; release: 24 of 24 at each of the four levels | fe-36 sign-off; release | 6db3455 |
 | Static IR drop, top             | at most 2% (3% shared out)     | top-47: 1.20% by sign-off; top-37: 2.88% by sign-off, 1.38% VSS and 1.02% VDD at the joins by the own check | top-47 sign-off; release | 3652987 |
 | Power, block at TT              | -                              | 287.7 mW (late change 287.2 mW)                  | release                   | 6b69223 |
 | DRC, LVS, equivalence, top      | clean                          | pass: no judged DRC marker on 336 of 1,680 windows, LVS and equivalence pass, router 0 violations (both) | release | 6b69223 |
@@ -178,30 +181,36 @@ Closed:
   dropped.
 - Hand-off views and pin order of both levels of the RTL before the
   mends (`doc/pins_fold_engine.rst`, `doc/pins_ccs_top.rst`, runs fe-31
-  and top-43); not written for fe-34 and top-47.
+  and top-43); not written for fe-36 and top-48.
+- Partition of the mended RTL, run fe-36: `SIGNOFF PASS fold_engine`
+  (28 passed, signoff 1.6d, commit `6db3455`), with the port register
+  branch's slew and skew and the setup misses of fe-34 mended in the
+  change round and the final stage.
 
 Open (each in `signoff/pending` or listed here):
-- Partition, run fe-34: sign-off fails on three counts (each a row in
-  `signoff/pending`). The slew at the inputs of the port register
-  branch's clock buffers reads 328.0 ps at SS against 320 ps
-  (`port_clock_buffer_1_32/A`, 3 pins), and its registers' skew at FF
-  reads 48.8 ps against 45.45 ps (`evt_busy_reg`, 4 of 388 registers):
-  the branch's long wires do not scale with the corner. Setup at SS reads
-  -41.8 ps at `beat_data[60]`, whose budget of 675 ps in the budgets file
-  was derived on fe-31 and top-43 and exceeds fe-34's room. The last
-  partition signed off is fe-31, on the RTL before the mends.
-- The late change is not built on fe-34 and top-47, so neither ECO level
-  has a database or a sign-off run on the mended RTL.
-- Flat timing at SS on fe-34 and top-47 fails on budgets and slew with
-  a slack of +0.6 ps: 19 partition pins are used beyond the budgets file
-  (worst `beat_data[39]` 653.3 ps of 624 ps, `rec_ready` 345.4 ps of
-  294 ps), and the port register branch's clock buffer inputs (328.0 ps
-  at SS) are over their limit in all four partitions. At FF it passes
-  (+6.1 ps).
-- Top, run top-47: its sign-off run had not finished (DRC, levels,
-  goals, faults and the record not reported), and its own drop check did not
-  run for want of the partition's report.
-- The budgets of single pins were not derived again on fe-34 and top-47.
+- Top of the layout of record, run top-48: `make gds` was routing it when
+  this commit was made. It has had no
+  sign-off run, so `ccs_top` is not signed off on the mended RTL
+  (top-47, on fe-34, passed every check but `levels`).
+- The late change is not built on fe-36 and top-48, so neither ECO level
+  has a database or a sign-off run on the mended RTL, and its drop row
+  (`ccs_top_eco:ir:drop/*`, a tool row) could not be tried again.
+- Flat timing, scan shift, targets and the top's own drop check were not
+  run on fe-36 and top-48. On fe-34 and top-47, flat timing at SS failed
+  on budgets and on the port clock buffers' slew; top-47 uses `rec_ready`
+  (345.4 ps) and `beat_data[39]` (653.3 ps) beyond fe-36's room
+  (283.3 ps and 644.2 ps), so those two pins fail the flat check until
+  the top comes within them.
+- The budgets in the tree were derived on top-47's use (the top before
+  fe-36) and fe-36's room; the late change's `cfg_spare` pins, which no
+  frozen top uses, keep the budgets derived on top-43 and eco-10
+  (`scripts/derive_budgets.py --keep`). `make port-room` takes each pin's
+  budget from the flat run's use table, so it must read the budgets file
+  that the flat run read; run with a later file it gives wrong rooms.
+- Hand-off views and pin order are not written for fe-36 and top-48.
+- The tree step's second pass of port registers leaves the first pass's
+  buffers without a load on the root net; the change round removes them
+  (16 on fe-36), the tree step itself was not changed.
 - Three mutants drawn at the top survive, all in the partition's logic:
   `fold_band.sv:913` (the end column's select, whose two inputs are equal
   whenever it is loaded), `fold_adapter_matcher.sv:319` (the matcher's
@@ -221,8 +230,9 @@ Open (each in `signoff/pending` or listed here):
   16 of the register file) are plain flops on no scan chain.
 - The top's and the partition's repair rounds route every net again, so
   their slew and setup results move by up to 14 ps between the round and
-  the final stage (runs top-33 to top-41, fe-34); the margins are not
-  known in advance.
+  the final stage (runs top-33 to top-41, fe-34), and by up to 29 ps on
+  fe-35, whose clock wires changed most; the margins are not known in
+  advance.
 - The ECO's router runs with the clock tree's non-default rules taken
   off, since a routed database read back shows spacing markers at those
   nets that the session which drew them did not (record eco-3); wires
