@@ -172,7 +172,10 @@ $(ENGINE_ABSTRACT) &: $(ENGINE_DIR)/abstract.key
 ENGINE_OPENROAD = $(call openroad_run,fold_engine,$(1),$(2))
 $(eval $(call routed_stages,fold_engine,$(ENGINE_DIR),ENGINE_OPENROAD,,8_eco))
 
-$(ENGINE_DIR)/9_final.gds: $(ENGINE_DIR)/9_final.def flow/lib/stream.py
+# The GDS is keyed by content like every stage, so that a checkout laid
+# anew does not stream it again.
+$(eval $(call stage_key,fold_engine,gds,$(ENGINE_DIR)/9_final.def flow/lib/stream.py))
+$(ENGINE_DIR)/9_final.gds: $(ENGINE_DIR)/gds.key
 	$(call stream_run,fold_engine,$(ENGINE_DIR),,)
 
 # One session for each corner, because with several loaded the fast view
@@ -223,7 +226,8 @@ $(TOP_DIR)/5_place.odb: $(TOP_DIR)/5_place.key
 # Every later stage also restarts when the partition's views change.
 $(eval $(call routed_stages,ccs_top,$(TOP_DIR),TOP_OPENROAD,$(ENGINE_VIEW),8_eco))
 
-$(TOP_DIR)/9_final.gds: $(TOP_DIR)/9_final.def $(ENGINE_DIR)/9_final.gds flow/lib/stream.py
+$(eval $(call stage_key,ccs_top,gds,$(TOP_DIR)/9_final.def $(ENGINE_DIR)/9_final.gds flow/lib/stream.py))
+$(TOP_DIR)/9_final.gds: $(TOP_DIR)/gds.key
 	$(call stream_run,ccs_top,$(TOP_DIR),$(ENGINE_DIR)/fold_engine.lef,$(ENGINE_DIR)/9_final.gds)
 
 # ============================================================================

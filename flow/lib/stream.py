@@ -78,4 +78,7 @@ if errors:
 # The name ends in .tmp until the make rule moves it into place.
 save_options = db.SaveLayoutOptions()
 save_options.format = "GDS2"
+# No time stamps, so that the same database always gives the same bytes:
+# sign-off's levels check matches a partition's GDS by its content.
+save_options.gds2_write_timestamps = False
 result.write(OUT, save_options)
