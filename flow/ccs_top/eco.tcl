@@ -84,6 +84,154 @@ proc rebalance_crossings {clock reference} {
         [dict size $own] [dict size $theirs]]
 }
 
+
+# ============================================================================
+# Clock pins: early port registers and slew at the leaves
+# ============================================================================
+
+# Each register's clock latency as sign-off measures it: at the slow
+# corner, without the SDC's derates. A pin's arrival_max_rise carries the
+# late derate (1.05), so against the mean it reads about 25 ps late: in
+# run top-48 u_stream_port.m_axis_tdata[141]_reg, behind the stream
+# port's head gate, had an arrival of 506.0 ps against a mean of
+# 523.3 ps, and sign-off read its latency as 475.0 ps, 48.3 ps ahead of
+# the mean (limit 45.45 ps, 29 of 938 port registers over).
+proc latency_ss {} {
+    set latency {}
+    dict for {clock pins} [::clock_arrival::latencies] {
+        dict for {pin corners} $pins {
+            dict set latency [get_full_name $pin] [expr {1e12 * [dict get $corners ss]}]
+        }
+    }
+    return $latency
+}
+
+# Port registers of clk more than 30 ps ahead of the mean are clocked
+# later. The reroute that follows moves clock arrivals by up to about
+# 15 ps, which the bound leaves of the limit. In run top-48 they were 119
+# port registers behind the stream port's head gate, 33 to 48 ps ahead.
+# A leaf net most of whose registers are such early port registers gets a
+# pad buffer ahead of its driver, so that the leaf keeps its wires; each
+# register still ahead by more than the bound then gets a clock buffer of
+# its own in front of its clock pin, as the partition's round gives its
+# early port registers.
+set early_bound 30.0
+set mean [mean_clock_arrival clk ss]
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set clk_port_registers {}
+foreach iterm [dict keys [port_registers {clk aclk scan_en} 1]] {
+    set pin [get_pins "[[$iterm getInst] getName]/CLK"]
+    if {[get_property [get_property $pin clocks] full_name] eq "clk"} {
+        lappend clk_port_registers $iterm
+    }
+}
+proc early_registers {iterms mean bound} {
+    set latency [latency_ss]
+    set early {}
+    foreach iterm $iterms {
+        set key [get_full_name [get_pins "[[$iterm getInst] getName]/CLK"]]
+        if {[dict exists $latency $key] && [dict get $latency $key] < $mean - $bound} {
+            dict set early $iterm [dict get $latency $key]
+        }
+    }
+    return $early
+}
+set by_leaf {}
+dict for {iterm value} [early_registers $clk_port_registers $mean $early_bound] {
+    dict lappend by_leaf [[$iterm getNet] getName] $iterm
+}
+set leaf_pads 0
+dict for {name iterms} $by_leaf {
+    set net [[ord::get_db_block] findNet $name]
+    set driver ""
+    set registers 0
+    foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} {
+            set driver [$other getInst]
+        } elseif {[regexp {^(SDFH|DFFHQN)} [[[$other getInst] getMaster] getName]]} {
+            incr registers
+        }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]] || 2 * [llength $iterms] <= $registers} continue
+    lassign [[$driver findITerm A] getAvgXY] found x y
+    set label [string map {\\ {} / _ . _ [ _ ] _} [$driver getName]]
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins "[$driver getName]/A"] \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name early_leaf_$label -net_name early_leaf_${label}_net
+    utl::info FLW 76 [format "%s: pad ahead of the leaf driver, %d of its %d registers early port registers" \
+        $name [llength $iterms] $registers]
+    incr leaf_pads
+}
+set early 0
+dict for {iterm value} [early_registers $clk_port_registers $mean $early_bound] {
+    set name [[$iterm getInst] getName]
+    set label [string map {\\ {} / _ . _ [ _ ] _} $name]
+    lassign [[$iterm getInst] getLocation] x y
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins "$name/CLK"] \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name early_clock_$label -net_name early_clock_${label}_net
+    utl::info FLW 76 [format "%s clocked later: latency %.1f ps against a mean of %.1f ps" $name $value $mean]
+    incr early
+}
+utl::info FLW 78 "Early port registers of clk: $leaf_pads pads ahead of leaf drivers, $early registers clocked later one by one."
+
+# Sign-off holds clock pins to 60 ps of slew at TT. In run top-48 the
+# leaf net clknet_4_15__leaf_aclk_root_net ran 67 um down the channel
+# from its BUFx12 to three of its eight registers
+# (u_regfile.write_word[0..2]_reg), which read 70 to 73 ps at SS on the
+# flow's extracted wires and 66.3 ps at TT at sign-off. A stronger driver
+# does not mend it: on top-48's final database a BUFx24 left 65.2 ps. So
+# the registers of a leaf net whose clock pins read more than 55 ps at
+# SS move to a copy of the leaf's driver, placed at their centre and fed
+# from the driver's own input net, so that they stay at the same depth
+# of the tree.
+set clock_slew_target 55.0
+set far {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp {^(SDFH|DFFHQN)} [[$inst getMaster] getName]]} continue
+    set pin [get_pins -quiet "[$inst getName]/CLK"]
+    if {$pin eq "" || [get_property $pin slew_max] <= $clock_slew_target} continue
+    set iterm [$inst findITerm CLK]
+    dict lappend far [[$iterm getNet] getName] $iterm
+    utl::info FLW 79 [format "%s: %.1f ps of clock slew" [get_full_name $pin] [get_property $pin slew_max]]
+}
+set split 0
+dict for {name iterms} $far {
+    set net [[ord::get_db_block] findNet $name]
+    set driver ""
+    foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} {
+            set driver [$other getInst]
+        }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} continue
+    set feed [[$driver findITerm A] getNet]
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $iterms {
+        lassign [pin_centre $iterm] x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    set copy_name [$driver getName]_far_$split
+    set copy [odb::dbInst_create [ord::get_db_block] [$driver getMaster] $copy_name]
+    set branch [odb::dbNet_create [ord::get_db_block] ${copy_name}_net]
+    $branch setSigType CLOCK
+    [$copy findITerm Y] connect $branch
+    foreach iterm $iterms {
+        $iterm disconnect
+        $iterm connect $branch
+    }
+    [$copy findITerm A] connect $feed
+    $copy setLocation [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]
+    $copy setPlacementStatus PLACED
+    connect_supplies
+    utl::info FLW 79 "$name: [llength $iterms] registers moved to $copy_name, a copy of [$driver getName]"
+    incr split
+}
+utl::info FLW 79 "$split clock leaf nets split for slew."
+
+# The crossings are balanced on the clock tree as this section leaves it.
 foreach {clock reference} $balanced_clocks {
     rebalance_crossings $clock $reference
 }
