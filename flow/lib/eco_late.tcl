@@ -384,6 +384,15 @@ proc held_repair {args} {
                     set net [[$inst findITerm $pin] getNet]
                 }
             }
+        } elseif {[string match *ODB-0373* "$messages $message"] && [lindex $args 0] eq "repair_timing" && "-setup" in $args
+                  && "-skip_buffering" ni $args} {
+            # Setup repair on the late change of run fe-36 rebuffered onto
+            # a frozen net (ODB-0373, net6912) after 16 endpoints at
+            # -11.6 ps. The moves made until then stay, and the repair
+            # goes on by sizing and swapping alone.
+            utl::warn FLW 323 "[lindex $args 0] connected a pin to a frozen net ($message), and runs again without rebuffering."
+            lappend args -skip_buffering
+            continue
         } else {
             error $message
         }
