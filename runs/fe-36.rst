@@ -127,6 +127,11 @@ Coverage                            99.85% lines, 99.69% branches
 Cells                               63,046 (52,410 synthesized, sign-off's count)
 =================================== ============================================
 
-The run wrote its figures to ``runs/signoff.csv``. Its top (run top-48,
-on fe-36's views) was still being routed when this record was written,
-and the late change was not taken onto fe-36.
+The run wrote its figures to ``runs/signoff.csv``.
+
+The GDS was streamed again when a new checkout made ``flow/lib/stream.py``
+newer by date (record top-48), and once more by commit ``04448b1``, which
+writes it without time stamps. ``signoff run signoff/fold_engine.toml
+--record -j 6`` on that GDS (commit ``04448b1``) gave ``SIGNOFF PASS
+fold_engine`` with 28 passed and the figures above unchanged (setup
++0.98 ps, hold +8.28 ps, port register skew 36.1 ps, drop 0.71%).
