@@ -263,7 +263,10 @@ shows spacing markers at those nets that no pass clears (record eco-3 in
 ``runs/``). Where the router stops on a pin without access, or leaves
 markers after 16 passes, the nets at fault (the pin's net, or every net
 that a marker names) get new global routes, lose their wires, and the
-round runs again, up to four times. Such nets are most often frozen nets
+round runs again, up to four times; the first attempt starts from the
+nets that earlier rounds on the same final database found at fault,
+where ``eco/LEVEL.route_faults`` lists them (``eco/fold_engine.route_faults``
+names the two of the partition's round on run fe-36). Such nets are most often frozen nets
 beside the new cells, such as M2 wires over a new flop's M2 obstruction,
 whose old guides hold them on M2 there (record eco-5). Where the round
 still fails, every signal net is routed again on the kept guides, and a
@@ -272,10 +275,11 @@ partition's timing views are then written one corner to a session by
 ``flow/lib/views.tcl``, and each level's GDS by ``flow/lib/stream.py``.
 
 Because the repairs hold every frozen cell, a frozen path that only the
-flat timing across both levels sees as late is not repaired by them. The
-patch step therefore also gives the frozen cells listed in
-``eco/ccs_top.resize`` the master named beside each, before the new cells
-are legalized, and their nets are routed again with the change's own.
+flat timing across both levels sees as late is not repaired by them. Up
+to commit ``c37edf8`` the patch step therefore also gave the frozen cells
+listed in ``eco/ccs_top.resize`` the master named beside each, before the
+new cells were legalized, and their nets were routed again with the
+change's own; the flow names no such list now.
 The list holds the two ``BUFx2`` repeaters of
 ``u_dispatcher.beat_data[59]`` on the spine, which became ``BUFx4`` (run
 eco-7), since the partition's timing views charge no input slew to the

@@ -117,10 +117,13 @@ $(2)/1_place.odb: $(2)/1_place.key
 
 # The route step runs again in a new session while its round leaves
 # faults (FLW-0306), at most four times, the nets at fault so far in
-# 1_patch.faults.
-$(eval $(call eco_key,$(2),1_patch,$(2)/1_place.odb $(ECO_SCRIPTS)))
+# 1_patch.faults. The nets that earlier rounds on the same final
+# database found at fault are listed in eco/LEVEL.route_faults, where
+# there is one, and the first attempt starts from them.
+$(eval $(call eco_key,$(2),1_patch,$(2)/1_place.odb $(ECO_SCRIPTS) $(wildcard eco/$(1).route_faults)))
 $(2)/1_patch.odb: $(2)/1_patch.key
 	rm -f $(2)/1_patch.faults
+	$(if $(wildcard eco/$(1).route_faults),cp eco/$(1).route_faults $(2)/1_patch.faults)
 	@for attempt in 1 2 3 4; do \
 	    echo "route step, attempt $$$$attempt"; \
 	    if $$(call eco_session,$(1),$(2),route,,$(4),$(5),$(6),$(7),$$$$attempt) \

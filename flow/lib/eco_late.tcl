@@ -384,13 +384,15 @@ proc held_repair {args} {
                     set net [[$inst findITerm $pin] getNet]
                 }
             }
-        } elseif {[string match *ODB-0373* "$messages $message"] && [lindex $args 0] eq "repair_timing" && "-setup" in $args
-                  && "-skip_buffering" ni $args} {
+        } elseif {[regexp {ODB-0373|RSZ-0074} "$messages $message"] && [lindex $args 0] eq "repair_timing"
+                  && "-setup" in $args && "-skip_buffering" ni $args} {
             # Setup repair on the late change of run fe-36 rebuffered onto
-            # a frozen net (ODB-0373, net6912) after 16 endpoints at
-            # -11.6 ps. The moves made until then stay, and the repair
-            # goes on by sizing and swapping alone.
-            utl::warn FLW 323 "[lindex $args 0] connected a pin to a frozen net ($message), and runs again without rebuffering."
+            # a frozen net (ODB-0373, net6912), and in another round
+            # stopped on a global route that misses pins (RSZ-0074, net
+            # _11548_), as the frozen flow's change round does. The moves
+            # made until then stay, and the repair goes on by sizing and
+            # swapping alone.
+            utl::warn FLW 323 "[lindex $args 0] stopped on a frozen net or a global route ($message), and runs again without rebuffering."
             lappend args -skip_buffering
             continue
         } else {
@@ -429,9 +431,16 @@ proc write_names {file names} {
     close $channel
 }
 
+# One name a line; empty lines and lines from # on are skipped.
 proc read_names {file} {
     set channel [open $file]
-    set names [split [string trim [read $channel]] \n]
+    set names {}
+    foreach line [split [read $channel] \n] {
+        set line [string trim $line]
+        if {$line ne "" && ![string match #* $line]} {
+            lappend names $line
+        }
+    }
     close $channel
     return $names
 }
