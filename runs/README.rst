@@ -87,6 +87,8 @@ fe-34   fold_engine d7485eb final        0.0      0.0       0.0      0         0
 top-47  ccs_top     d7485eb final        0.0      0.0       0.0      0         0       160,439     22,401
 fe-35   fold_engine d7485eb final        -13.9    -0.0      0.0      0         0       29,860      63,020
 fe-36   fold_engine d7485eb final        0.0      0.0       0.0      0         0       29,860      63,046
+top-48  ccs_top     d7485eb final        0.0      0.0       0.0      0         0       160,439     22,650
+top-49  ccs_top     d7485eb final        0.0      0.0       0.0      0         0       160,439     22,733
 ======= =========== ======= ============ ======== ========= ======== ========= ======= =========== ========
 
 Runs fe-4 and top-5 were made twice and gave the same figures, since the
@@ -154,8 +156,11 @@ fe-34. Runs fe-35 and fe-36 took fe-34's routed database through a new
 change round: fe-35's upsized the register tree's root and left the
 registers on it early (record fe-35), fe-36's kept the root, and its
 final stage swapped 27 cells to SLVT (record fe-36). fe-36 is the
-partition of record; its top, run top-48, was being built when this
-table was last written.
+partition of record. Run top-48 built the top on fe-36's views with
+top-47's flow and failed sign-off on clock port skew and clock slew
+(record top-48); run top-49 took top-48's routed database through the
+change round of commit ``c0a3962``, which mends both, and is the top of
+record (record top-49).
 
 Release 1.0's ``make signoff`` (record release-1.0) ran on the databases
 of fe-31, top-37, eco-4 and eco-6 and built none of them again, so it has
@@ -225,6 +230,8 @@ fe-34.rst          Partition of the mended RTL, repair round started three times
 top-47.rst         Top on fe-34: crossing skew met, sign-off drop check passes
 fe-35.rst          Change round with the register tree's root upsized
 fe-36.rst          Partition with the port register branch mended, flavour swaps
+top-48.rst         Top on fe-36: clock port skew and clock slew missed, GDS streamed again
+top-49.rst         Top of record on fe-36: early port registers and a far clock leaf mended
 excerpts/          Short report excerpts of the runs named in them
 ================== ==================================================================
 
@@ -246,7 +253,8 @@ M9 in grey, and so do ``fold_engine_fe-26.png``, ``ccs_top_top-26.png``,
 ``fold_engine_fe-31.png`` for the runs named, and ``ccs_top_top-37.png``
 the final GDS of run top-37, ``ccs_top_top-43.png`` that of run
 top-43, ``fold_engine_fe-34.png`` and ``ccs_top_top-47.png`` those of
-runs fe-34 and top-47, and ``fold_engine_fe-36.png`` that of run fe-36.
+runs fe-34 and top-47, ``fold_engine_fe-36.png`` that of run fe-36 and
+``ccs_top_top-49.png`` that of run top-49.
 
 ``fold_engine_fe-31_placed.png`` and ``ccs_top_top-37_placed.png`` show
 the placed databases of the runs of record (top-37 keeps the placement of
