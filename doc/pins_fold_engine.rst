@@ -7,7 +7,7 @@ fold_engine pin order
 =====================
 
 This file is generated. It was written by ``scripts/pin_order.tcl``
-(``make pin-order``) from ``build/fold_engine/9_final.odb`` of run fe-31, and is
+(``make pin-order``) from ``build/fold_engine/9_final.odb`` of run fe-36, and is
 written again, not edited, when the pins move.
 
 1. Outline
