@@ -89,6 +89,8 @@ fe-35   fold_engine d7485eb final        -13.9    -0.0      0.0      0         0
 fe-36   fold_engine d7485eb final        0.0      0.0       0.0      0         0       29,860      63,046
 top-48  ccs_top     d7485eb final        0.0      0.0       0.0      0         0       160,439     22,650
 top-49  ccs_top     d7485eb final        0.0      0.0       0.0      0         0       160,439     22,733
+eco-11  fold_engine d7485eb eco          -0.1     -0.0      0.0      0         0       29,860      63,348
+eco-12  ccs_top     d7485eb eco          0.0      0.0       0.0      0         0       160,439     22,810
 ======= =========== ======= ============ ======== ========= ======== ========= ======= =========== ========
 
 Runs fe-4 and top-5 were made twice and gave the same figures, since the
@@ -160,7 +162,9 @@ partition of record. Run top-48 built the top on fe-36's views with
 top-47's flow and failed sign-off on clock port skew and clock slew
 (record top-48); run top-49 took top-48's routed database through the
 change round of commit ``c0a3962``, which mends both, and is the top of
-record (record top-49).
+record (record top-49). Runs eco-11 and eco-12 took the late change into
+fe-36 and top-49 (record eco-11); eco-11 fails its sign-off on slew and
+setup, and eco-12 was built on eco-11's views.
 
 Release 1.0's ``make signoff`` (record release-1.0) ran on the databases
 of fe-31, top-37, eco-4 and eco-6 and built none of them again, so it has
@@ -232,6 +236,7 @@ fe-35.rst          Change round with the register tree's root upsized
 fe-36.rst          Partition with the port register branch mended, flavour swaps
 top-48.rst         Top on fe-36: clock port skew and clock slew missed, GDS streamed again
 top-49.rst         Top of record on fe-36: early port registers and a far clock leaf mended
+eco-11.rst         Late change on fe-36 (eco-11) and top-49 (eco-12): partition sign-off FAIL
 excerpts/          Short report excerpts of the runs named in them
 ================== ==================================================================
 

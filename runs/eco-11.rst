@@ -71,5 +71,62 @@ flow's parasitics.
 3. Sign-off
 ===========
 
-``signoff run signoff/fold_engine_eco.toml --record -j 6`` on commit
-``f257f07``: ECO_SIGNOFF
+The first run, on commit ``f257f07``, failed the frozen check: its
+exceptions still named the cells that the round removed from the
+earlier partition (fe-31), and the round on fe-36 removes eleven gates
+and a hold buffer of other names. Commit ``57cfb82`` names them, and
+``signoff run signoff/fold_engine_eco.toml --record -j 6`` on it ended::
+
+    FAIL  electrical   11 of 13 items passed, 410 s
+            fail slew/func/SS: 34 pins over; worst _67048_/A 0.3576 ns (at most 0.32), place6651/A 0.3576 ns (at most 0.32)
+    FAIL  slack        35 of 36 items passed, 418 s
+            fail setup/func/SS: -0.000129 ns (at least 0), u_front.u_control.next_start[4]_reg/QN to u_front.u_pass_buffer.u_row.request_reg/D; 1 of 17084 endpoints miss, by 0.000129 ns in all
+    SIGNOFF FAIL fold_engine_eco (not signed off): 27 passed; failed: slack, electrical
+
+Every other check passed, ``frozen``, DRC, LVS, equivalence, the bench,
+coverage, mutants, the gate-level runs and the drop check among them.
+
+4. Causes
+=========
+
+- Slew: the 34 pins are the loads of net ``_01730_``, driven by the
+  frozen register ``u_front.u_control.tag_read_reg`` (SDFHx1, QN), to
+  which the patch adds 16 new gates (``eco__67149_`` and on), 32 loads
+  in all. repair_design would have buffered ahead of a frozen load
+  (``_67045_/A``, dont_touch in the round), so the round held the whole
+  net and left it unrepaired. The late change on the RTL before the
+  mends (eco-4) passed the slew check; how its patch loaded this
+  register was not compared.
+- Setup: setup repair stopped on a global route that misses pins
+  (RSZ-0074, net ``_11548_``) and went on without rebuffering; sizing
+  alone left the path from ``next_start[4]_reg`` to ``request_reg`` at
+  -0.1 ps on the flow's parasitics, and sign-off read -0.13 ps.
+
+Neither is mended in this run. A repair that buffers the new loads of a
+frozen driver apart from its frozen ones, or a stronger master for the
+frozen register (the round's resize list), would address the first; the
+second needs the global routes made again before the repair, as the
+frozen flow's round does.
+
+5. The top's late change, run eco-12
+====================================
+
+Run eco-12 took the late change into top-49's final database with
+``make eco-late-ccs_top`` at eight threads (commit ``57cfb82``), on
+eco-11's timing views. Its round gave, both corners loaded in one
+session:
+
+=================================== ======================
+Figure                              eco-12
+=================================== ======================
+Cells added, removed                141, 64
+Nets routed again                   190
+Router markers                      0
+Setup before, patched, after        +15.4, +13.0, +13.0 ps
+Hold before, patched, after         +8.4, +8.4, +8.4 ps
+Cells                               22,810
+=================================== ======================
+
+Its sign-off run (``signoff/ccs_top_eco.toml``) was started when this
+record was written; its ``levels`` check cannot pass while eco-11 fails
+its own.

@@ -2,18 +2,18 @@ name,figure,value
 ccs_top,bench_cycles_per_kbase,2021
 ccs_top,bench_drain_cycles_per_kbase,2345
 ccs_top,bench_equal_ends_cycles_per_kbase,2096
-ccs_top,cell_area_um2,3255.32
+ccs_top,cell_area_um2,3281.52
 ccs_top,core_area_um2,160439
 ccs_top,die_area_um2,163920
 ccs_top,excepted_endpoints,0
 ccs_top,exceptions,2
-ccs_top,hold_slack_ns,0.006085
+ccs_top,hold_slack_ns,0.008395
 ccs_top,period_ns,0.909
-ccs_top,power_mw,31.2861
-ccs_top,setup_slack_ns,0.013744
+ccs_top,power_mw,288.62
+ccs_top,setup_slack_ns,0.014535
 ccs_top,synth_cells,12210
 ccs_top,timed_endpoints,16472
-ccs_top,wire_length_um,546413
+ccs_top,wire_length_um,552380
 ccs_top_eco,bench_cycles_per_kbase,2021
 ccs_top_eco,bench_equal_ends_cycles_per_kbase,2096
 ccs_top_eco,cell_area_um2,3302.22
@@ -45,15 +45,15 @@ fold_engine,timed_endpoints,34308
 fold_engine,wire_length_um,377571
 fold_engine_eco,bench_cycles_per_kbase,2021
 fold_engine_eco,bench_equal_ends_cycles_per_kbase,2096
-fold_engine_eco,cell_area_um2,8118.51
+fold_engine_eco,cell_area_um2,8270.62
 fold_engine_eco,core_area_um2,29859.8
 fold_engine_eco,die_area_um2,30611
 fold_engine_eco,excepted_endpoints,0
 fold_engine_eco,exceptions,2
-fold_engine_eco,hold_slack_ns,0.004902
+fold_engine_eco,hold_slack_ns,0.007509
 fold_engine_eco,period_ns,0.909
-fold_engine_eco,power_mw,64.0529
-fold_engine_eco,setup_slack_ns,0.001093
-fold_engine_eco,synth_cells,52679
-fold_engine_eco,timed_endpoints,34420
-fold_engine_eco,wire_length_um,371560
+fold_engine_eco,power_mw,64.1369
+fold_engine_eco,setup_slack_ns,-0.000129
+fold_engine_eco,synth_cells,52617
+fold_engine_eco,timed_endpoints,34424
+fold_engine_eco,wire_length_um,379478

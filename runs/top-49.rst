@@ -111,5 +111,12 @@ in section 4.
 ==================================
 
 ``signoff run signoff/ccs_top.toml --record -j 6`` on commit ``cd61ad0``,
-whose pending rows hold the drop check's tool row and no levels row:
-its verdict is added here when the run ends.
+whose pending rows hold the drop check's tool row and no levels row,
+ended::
+
+    OPEN  ir           0 of 2 items passed, 1038 s
+            fail drop/VSS: 2.8196 % (at most 2), 19.7 mV at u_eng0 (89.64, 302.913) [open: tool: ...]
+    SIGNOFF OPEN ccs_top (not signed off): 28 passed; open: ir
+
+with the figures of section 3 unchanged; ``levels`` passed on fe-36's
+run. The run wrote its figures to ``runs/signoff.csv``.

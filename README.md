@@ -41,38 +41,53 @@ limits hold as goals.
 ## Layout of the mended RTL
 
 The layout of record is the partition of run fe-36 and the top built on
-its views, run top-48 (`make gds` at eight threads, flow of commit
-`6db3455`, record fe-36; top-48 was still being routed when this commit
-was made and has no record yet). fe-36 is fe-34's routed partition
-(same RTL, stages up to routing as fe-34 built them) taken through the
-change round of commit `404ca38`: the round removes the port clock
-buffers that the tree step leaves without a load (16 of them on the
-register tree's root net, whose far pins read 328.0 ps of slew on fe-34),
-clocks port registers more than 15 ps ahead of the mean later, buffers
-input ports that reach logic directly, makes the global routes again and
-repairs slew, setup and hold before routing every net again. The final
-stage then swaps cells on paths within 8 ps of setup to SLVT of the same
-footprint (27 cells on fe-36, no wire changed). The budgets of single
-pins in `constraints/fold_engine.budgets.sdc` were derived again on
-top-47's use and fe-36's room, 1 ps inside the room (record fe-36).
+its views, run top-49 (`make gds` at eight threads; records fe-36 and
+top-49). fe-36 is fe-34's routed partition (same RTL, stages up to
+routing as fe-34 built them) taken through the change round of commit
+`404ca38`: the round removes the port clock buffers that the tree step
+leaves without a load (16 of them on the register tree's root net, whose
+far pins read 328.0 ps of slew on fe-34), clocks port registers more
+than 15 ps ahead of the mean later, buffers input ports that reach logic
+directly, makes the global routes again and repairs slew, setup and hold
+before routing every net again. The final stage then swaps cells on
+paths within 8 ps of setup to SLVT of the same footprint (27 cells on
+fe-36, no wire changed). The budgets of single pins in
+`constraints/fold_engine.budgets.sdc` were derived on top-47's use and
+fe-36's room, 1 ps inside the room (record fe-36).
 
-| Check                               | fe-36 and top-48 |
+top-49 is the top built on fe-36's views (run top-48, flow of commit
+`6db3455`) taken from its routed database through the top's change round
+of commit `c0a3962`. That round first clocks later the top's port
+registers of `clk` that stand more than 30 ps ahead of the mean, judged
+by the latency that sign-off reads (15 pad buffers ahead of leaf drivers
+and 8 buffers at single registers: on top-48, 119 registers behind the
+stream port's head gate and one other gate stood 33 to 48 ps ahead), and
+moves the far registers of a clock leaf net over 55 ps of slew to a copy
+of its driver (three `write_word` registers of the register file, 66.3 ps
+at TT on top-48); it then balances the crossings, and repairs slew,
+setup and hold as before.
+
+| Check                               | fe-36 and top-49 |
 |-------------------------------------|------------------|
-| `signoff run`, partition (fe-36)   | `SIGNOFF PASS fold_engine`: 28 passed (6 not applicable), setup +1.0 ps and hold +8.3 ps at the worst corner, port register skew 36.1 ps at SS, 28.0 ps at TT and 31.7 ps at FF, worst slew 279.3 ps, drop 0.71% (VDD) and 0.60% (VSS), 64.3 mW at TT, DRC (258 rules), LVS, equivalence, the gate-level runs (24 of 24), mutants (30 of 30, 18 of 20) and coverage (99.85%, 99.69%) pass |
-| `signoff run`, top (top-48)        | not run: the top's layout was being built when this commit was made; top-47 (on fe-34) passed every check but `levels` |
-| Flat timing, scan shift, targets, own drop check | not run on fe-36 and top-48 (on fe-34 and top-47: flat timing at SS failed on budgets and on the port clock buffers' slew, which fe-36 mends; scan shift, targets and flat timing at FF passed) |
-| Late change                        | not built on fe-36 and top-48 |
-
-The partition is signed off on the mended RTL (run of commit `6db3455`,
-figures in `runs/signoff.csv`). The top is not: its layout on fe-36's
-views had not reached its final stage when this commit was made, and it
-has had no sign-off run (see Status).
+| `signoff run`, partition (fe-36)   | `SIGNOFF PASS fold_engine`: 28 passed (6 not applicable), setup +1.0 ps and hold +8.3 ps at the worst corner, port register skew 36.1 ps at SS, 28.0 ps at TT and 31.7 ps at FF, worst slew 279.3 ps, drop 0.71% (VDD) and 0.60% (VSS), 64.3 mW at TT, DRC (258 rules), LVS, equivalence, the gate-level runs (24 of 24), mutants (30 of 30, 18 of 20) and coverage (99.85%, 99.69%) pass (commit `04448b1`, on the GDS written without time stamps) |
+| `signoff run`, top (top-49)        | `SIGNOFF OPEN ccs_top`: 28 passed, open only on the drop check, whose row is a tool row (2.82% and 2.89% at `u_eng0`; see Status); setup +14.5 ps and hold +8.4 ps at the worst corner, port register skew 29.1 ps (`clk`) and 27.8 ps (`aclk`) at SS, clock slew 26.2 ps at TT, DRC (258 rules), LVS, equivalence, the gate-level runs (24 of 24), mutants and `levels` pass (commit `cd61ad0`) |
+| Flat timing at SS                  | fail: -12.9 ps from `u_packer.rec_ready[2]_reg` to `u_eng2/u_accumulator.ring_used[10]_reg` (the top on the partition's views reads +14.5 ps there), and 43 partition pins used beyond their budgets (worst `rec_ready` 350.0 ps against 282 ps) |
+| Flat timing at FF, scan shift      | pass: +7.5 ps of hold, every hold budget held; 4 and 19 chains shift a 512-bit pattern intact |
+| Targets                            | pass: crossing skew -36.0 ps at SS, -34.5 ps at TT, -33.5 ps at FF (limit 45 ps) |
+| Own drop check of the top          | pass: 1.57% (VSS) and 1.18% (VDD) at the top's cells, 1.38% and 1.02% at the partitions' joins |
+| Late change                        | Run eco-11, the late change on fe-36: `SIGNOFF FAIL fold_engine_eco` on slew (34 pins at up to 357.6 ps against 320 ps) and setup (-0.13 ps), 27 checks passed (commit `57cfb82`); its top, run eco-12 on top-49, was built (setup +13.0 ps and hold +8.4 ps by the flow) and its sign-off run had not ended when this commit was made (see Status) |
 
 ![Partition routed, run fe-36](runs/fold_engine_fe-36.png)
 
 The picture shows the routed partition of run fe-36 (M1 to M6, as drawn
 by `scripts/layout_picture.py`): the eight SRAMs, six of them in the
 north half, with the logic around and below them.
+
+![Top routed, run top-49](runs/ccs_top_top-49.png)
+
+The picture shows the routed top of run top-49 (M1 to M7, same script):
+the four partitions, the channels between them, and the two SRAMs of
+the packer's queue on the east edge.
 
 ## Layouts of the RTL before the mends
 
@@ -106,24 +121,25 @@ placement of both ECO levels are held to the frozen databases by
 sign-off's `frozen` check. The partition's sign-off, the flat check and
 `make port-room` read `constraints/fold_engine.budgets.sdc`, the budgets
 of single pins that `scripts/derive_budgets.py` derives on the final tops
-(*floorplan and clocking*, section 5.2); the file in the tree was derived
-on top-43 and eco-10.
+(*floorplan and clocking*, section 5.2); for those layouts it was
+derived on top-43 and eco-10, and the file in the tree now is that of
+the mended RTL (section above).
 
 ## Targets and measured results
 
 The following table gives the specification's targets against the
 measured figures. "Release" means the `make signoff` of commit `6b69223`
 on fe-31, top-37, eco-4 and eco-6 (record release-1.0), whose RTL is the
-one before the three mends; rows that name fe-34, fe-36 or top-47 were
-measured on layouts of the mended RTL, fe-36 being the partition of
-record.
+one before the three mends; rows that name fe-34, fe-36, top-47 or top-49
+were measured on layouts of the mended RTL, fe-36 and top-49 being the
+layout of record.
 
 | Target                          | Limit                          | Measured                                         | Run                       | Commit  |
 |---------------------------------|--------------------------------|--------------------------------------------------|---------------------------|---------|
 | Testbench against the model     | every run passes               | 15 of 15 and 16 of 16 items at the two levels, also with the late change | release | 6b69223 |
 | Mutants caught                  | 26 of 30, 14 of 20 control     | partition 30 of 30 and 18 of 20, top 27 of 30 and 20 of 20; late change's partition 30 of 30 and 18 of 20 (its top 27 of 30 and 20 of 20 in a separate run) | CI on the mended RTL | 4ed57fb |
 | Coverage, lines and branches    | at least 90% each              | 99.85% and 99.69% (partition), 99.87% and 99.72% (top), the same to 0.01 with the late change | CI on the mended RTL | 4ed57fb |
-| Throughput, workload            | at most 2,100 cycles per kbase | 2,021 (RTL at both levels, mended RTL; gate-level runs of top-47 pass) | CI, top-47 sign-off | 4ed57fb |
+| Throughput, workload            | at most 2,100 cycles per kbase | 2,021 (RTL at both levels, mended RTL; gate-level runs of top-49 pass) | CI, top-49 sign-off | 4ed57fb, 9f6c47f |
 | Throughput, four equal wells ending together | at most 2,100     | 2,096 (mended RTL)                               | CI                        | 4ed57fb |
 | Throughput, drain               | -                              | 2,345                                            | release                   | 6b69223 |
 | Routed setup at SS, partition   | 0 ps or better                 | fe-36: +1.0 ps (budgets derived on top-47 and fe-36; fe-34: -41.8 ps against the budgets derived on fe-31 and top-43) | fe-36 sign-off | 6db3455 |
@@ -134,16 +150,16 @@ record.
 | Power, partition at TT          | -                              | fe-36: 64.3 mW on the workload; release: 64.2 mW (late change 64.1 mW) | fe-36 sign-off; release | 6db3455 |
 | Cells, partition routed         | planned 48,000 (corrected)     | fe-36: 63,046 placed and routed, 52,410 synthesized (fe-31: 60,626 and 53,056) | fe-36; release | 6db3455 |
 | Cells, block at all levels      | about 95,000 (requirements), corrected in specification section 1.2.1 | 208,123 logic cells: four partitions at 49,187 and the top's 11,375 | release, top-37 | 6b69223 |
-| Routed setup and hold, top      | 0 ps or better                 | top-47: +13.7 ps setup, +6.1 ps hold (top-37: +9.5 ps and +5.5 ps) | top-47 sign-off; release | 3652987 |
-| Port register skew, top         | at most 45.45 ps               | 43.1 ps                                          | release, top-37           | 6b69223 |
-| Slew, capacitance, fanout, top  | at most 320 ps slew            | pass at every corner and mode, top-47; partition fe-36: pass, worst 279.3 ps (fe-34: miss, 328.0 ps at 3 port clock buffer inputs) | top-47 and fe-36 sign-off | 6db3455 |
+| Routed setup and hold, top      | 0 ps or better                 | top-49: +14.5 ps setup, +8.4 ps hold (top-37: +9.5 ps and +5.5 ps) | top-49 sign-off; release | 9f6c47f |
+| Port register skew, top         | at most 45.45 ps               | top-49: 29.1 ps (clk) and 27.8 ps (aclk) at SS (top-48: miss, 48.3 ps) | top-49 sign-off | 9f6c47f |
+| Slew, capacitance, fanout, top  | at most 320 ps slew, 60 ps at clock pins at TT | pass at every corner and mode, top-49, clock pins 26.2 ps at TT (top-48: miss, 66.3 ps); partition fe-36: pass, worst 279.3 ps (fe-34: miss, 328.0 ps at 3 port clock buffer inputs) | top-49 and fe-36 sign-off | 9f6c47f |
 | Gate-level runs                 | every run passes               | fe-36: 24 of 24; release: 24 of 24 at each of the four levels | fe-36 sign-off; release | 6db3455 |
-| Static IR drop, top             | at most 2% (3% shared out)     | top-47: 1.20% by sign-off; top-37: 2.88% by sign-off, 1.38% VSS and 1.02% VDD at the joins by the own check | top-47 sign-off; release | 3652987 |
+| Static IR drop, top             | at most 2% (3% shared out)     | top-49: 2.82% (VSS) and 2.89% (VDD) by sign-off (tool row; top-47 and top-48: 1.20%), 1.57% and 1.18% at the top's cells and 1.38% and 1.02% at the joins by the own check | top-49 sign-off, `make checks` | 9f6c47f |
 | Power, block at TT              | -                              | 287.7 mW (late change 287.2 mW)                  | release                   | 6b69223 |
 | DRC, LVS, equivalence, top      | clean                          | pass: no judged DRC marker on 336 of 1,680 windows, LVS and equivalence pass, router 0 violations (both) | release | 6b69223 |
-| Flat timing, both levels        | 0 ps or better                 | fe-34 and top-47: SS +0.6 ps but 19 pins over their budgets and 12 over their slew limit (fail), FF +6.1 ps | `make checks` | 3652987 |
+| Flat timing, both levels        | 0 ps or better                 | fe-36 and top-49: SS -12.9 ps and 43 pins over their budgets (fail), FF +7.5 ps | `make checks` | 9f6c47f |
 | Outline, pins, SRAMs            | 174.96 um partition, 415.26 x 394.74 um die, 34 SRAMs | as locked; the late change keeps pins, pin order, outline and placement | release | 6b69223 |
-| Crossing skew, `aclk` to `clk`  | at most 45 ps at every corner  | -20.4 ps at SS, -13.9 ps at TT, -12.9 ps at FF (top-43: miss, -53.9 ps at SS) | top-47, `make targets` | 3652987 |
+| Crossing skew, `aclk` to `clk`  | at most 45 ps at every corner  | top-49: -36.0 ps at SS, -34.5 ps at TT, -33.5 ps at FF (top-48: miss, -45.6 ps at FF) | top-49, `make targets` | 9f6c47f |
 | Trace bus latency               | exactly two cycles             | 257 of 257 bits at two cycles, scan ports left out | release, top-37         | 6b69223 |
 | No control output unknown after reset | four-state simulation    | pass, frozen RTL and late change                 | `make four-state` in CI   | c133214 |
 
@@ -173,41 +189,64 @@ Closed:
 - Constraints by mode for both levels and a Tcl flow that takes both
   levels from synthesis through routing, a repair round on the routed
   database, GDS and timing views, with scan chains stitched by location.
-- Crossing skew on run top-47: -20.4 ps at SS, -13.9 ps at TT and
-  -12.9 ps at FF against the specification's 45 ps (`make targets`),
+- Crossing skew on run top-49: -36.0 ps at SS, -34.5 ps at TT and
+  -33.5 ps at FF against the specification's 45 ps (`make targets`),
   with the top's round taking one pad off `aclk`'s root.
-- Sign-off's drop check on run top-47 passes with 1.20% (signoff 1.6d),
-  where it read 2.81% and 2.88% on every earlier top; its tool row is
-  dropped.
-- Hand-off views and pin order of both levels of the RTL before the
-  mends (`doc/pins_fold_engine.rst`, `doc/pins_ccs_top.rst`, runs fe-31
-  and top-43); not written for fe-36 and top-48.
 - Partition of the mended RTL, run fe-36: `SIGNOFF PASS fold_engine`
-  (28 passed, signoff 1.6d, commit `6db3455`), with the port register
-  branch's slew and skew and the setup misses of fe-34 mended in the
-  change round and the final stage.
+  (28 passed, signoff 1.6d, commits `6db3455` and `04448b1`), with the
+  port register branch's slew and skew and the setup misses of fe-34
+  mended in the change round and the final stage.
+- Top of the mended RTL, run top-49: every sign-off check passes but the
+  drop check, whose row is a tool row (below); port register skew and
+  clock slew, which top-48 missed, are mended in the top's change round.
+- The GDS of both levels is keyed by content and written without time
+  stamps, so the same database gives the same bytes.
+- Hand-off views of fe-36 and top-49 (`make views`, under `build/views`)
+  and their pin order (`doc/pins_fold_engine.rst`, `doc/pins_ccs_top.rst`,
+  written again by `make pin-order`; the pins did not move).
 
 Open (each in `signoff/pending` or listed here):
-- Top of the layout of record, run top-48: `make gds` was routing it when
-  this commit was made. It has had no
-  sign-off run, so `ccs_top` is not signed off on the mended RTL
-  (top-47, on fe-34, passed every check but `levels`).
-- The late change is not built on fe-36 and top-48, so neither ECO level
-  has a database or a sign-off run on the mended RTL, and its drop row
-  (`ccs_top_eco:ir:drop/*`, a tool row) could not be tried again.
-- Flat timing, scan shift, targets and the top's own drop check were not
-  run on fe-36 and top-48. On fe-34 and top-47, flat timing at SS failed
-  on budgets and on the port clock buffers' slew; top-47 uses `rec_ready`
-  (345.4 ps) and `beat_data[39]` (653.3 ps) beyond fe-36's room
-  (283.3 ps and 644.2 ps), so those two pins fail the flat check until
-  the top comes within them.
+- Sign-off's drop check on the top (`ccs_top:ir:drop/*`, a tool row):
+  top-49 reads 2.82% (VSS) and 2.89% (VDD) at `u_eng0`, as every top
+  from top-28 to top-43 did, where top-47 and top-48, on the same grid
+  and joins, read 1.20%; the check feeds each partition at 16 points on
+  M1 where the layout joins it at 512 V6 arrays a net. The own check
+  (`make ir-top`) stands in and passes (1.57% and 1.18% at the top's
+  cells, 1.38% and 1.02% at the joins). With that row, `ccs_top` on top-49 is `SIGNOFF OPEN`
+  (commit `cd61ad0`), not signed off.
+- The late change on the mended RTL is not signed off. Its partition
+  (run eco-11, on fe-36) fails sign-off on slew at 34 pins of the net of
+  `u_front.u_control.tag_read_reg/QN`, a frozen register to which the
+  patch adds 16 loads (32 in all), and which the repair held because one
+  of its frozen loads is dont_touch; and on setup by 0.13 ps at
+  `u_front.u_pass_buffer.u_row.request_reg`, which setup repair left
+  after it stopped on a global route (RSZ-0074) and went on without
+  rebuffering. The top's late change (run eco-12, on top-49) was built
+  and its sign-off run had not ended when this commit was made; its
+  `levels` check cannot pass while eco-11 fails. The late change's flat
+  check and views were not run on the mended RTL, and its drop row
+  (`ccs_top_eco:ir:drop/*`, a tool row) was not tried again.
+- Flat timing at SS fails on fe-36 and top-49: -12.9 ps from
+  `u_packer.rec_ready[2]_reg` to `u_eng2/u_accumulator.ring_used[10]_reg`,
+  where the top timed on the partition's views reads +14.5 ps, and 43
+  partition pins used beyond their budgets (`rec_ready` 350.0 ps, beyond
+  fe-36's room of 283.3 ps). The 27 ps between the views and the flat
+  run at that pin was not traced.
 - The budgets in the tree were derived on top-47's use (the top before
-  fe-36) and fe-36's room; the late change's `cfg_spare` pins, which no
-  frozen top uses, keep the budgets derived on top-43 and eco-10
-  (`scripts/derive_budgets.py --keep`). `make port-room` takes each pin's
-  budget from the flat run's use table, so it must read the budgets file
-  that the flat run read; run with a later file it gives wrong rooms.
-- Hand-off views and pin order are not written for fe-36 and top-48.
+  fe-36) and fe-36's room, and were not derived again on top-49; the
+  late change's `cfg_spare` pins, which no frozen top uses, keep the
+  budgets derived on top-43 and eco-10 (`scripts/derive_budgets.py
+  --keep`). `make port-room` takes each pin's budget from the flat run's
+  use table, so it must read the budgets file that the flat run read; run
+  with a later file it gives wrong rooms.
+- The late change's hand-off views were not written on the mended RTL.
+- The flow's steps that judge port registers against the mean clock
+  arrival (the tree step's hanging of late port registers, the
+  partition's round, the blocks' balance) read a pin's `arrival_max_rise`,
+  which carries the SDC's late derate of 1.05, against a mean without
+  it, so they read every register about 25 ps later than sign-off does;
+  only the top's round of commit `c0a3962` reads sign-off's latency.
+  fe-36 passes port register skew as built.
 - The tree step's second pass of port registers leaves the first pass's
   buffers without a load on the root net; the change round removes them
   (16 on fe-36), the tree step itself was not changed.
@@ -237,8 +276,9 @@ Open (each in `signoff/pending` or listed here):
   off, since a routed database read back shows spacing markers at those
   nets that the session which drew them did not (record eco-3); wires
   already drawn keep their spacing.
-- CI takes about 30 minutes at six jobs on this machine beside other
-  runs; its time at ten jobs was not measured.
+- CI took 3,824 s at four jobs on this machine, niced beside layout and
+  sign-off runs (commit `9f6c47f`), and about 30 minutes at six jobs
+  alone in earlier sessions; its time at ten jobs was not measured.
 
 ## Repository
 
