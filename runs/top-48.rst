@@ -104,9 +104,10 @@ Read on top-48's final database in sessions of the flow's own (ss and
 ff loaded, the flow's parasitics):
 
 - The 29 port registers over the limit, and 90 more between 33 and
-  48 ps ahead of the mean, are behind the stream port's head gate
-  (``u_stream_port.u_head_gate.u_icg``, one pad between the trunk and the
-  gate) and the gate of ``clock_tap_16``. Their latency as sign-off
+  48 ps ahead of the mean, are on the leaves of ``clock_tap_12``,
+  ``clock_tap_14``, ``clock_tap_16`` and ``clock_tap_18``; ``clock_tap_18``
+  is behind the stream port's head gate (``u_stream_port.u_head_gate.u_icg``,
+  one pad between the trunk and the gate). Their latency as sign-off
   measures it, without the SDC's derates, is 475 to 490 ps against a
   mean of 523.3 ps. The flow's steps that judge port registers read a
   pin's ``arrival_max_rise``, which carries the late derate of 1.05

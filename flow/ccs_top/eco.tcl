@@ -109,7 +109,8 @@ proc latency_ss {} {
 # Port registers of clk more than 30 ps ahead of the mean are clocked
 # later. The reroute that follows moves clock arrivals by up to about
 # 15 ps, which the bound leaves of the limit. In run top-48 they were 119
-# port registers behind the stream port's head gate, 33 to 48 ps ahead.
+# port registers on the leaves of four clock taps, one of them behind the
+# stream port's head gate, 33 to 48 ps ahead.
 # A leaf net most of whose registers are such early port registers gets a
 # pad buffer ahead of its driver, so that the leaf keeps its wires; each
 # register still ahead by more than the bound then gets a clock buffer of

@@ -60,8 +60,9 @@ top-49 is the top built on fe-36's views (run top-48, flow of commit
 of commit `c0a3962`. That round first clocks later the top's port
 registers of `clk` that stand more than 30 ps ahead of the mean, judged
 by the latency that sign-off reads (15 pad buffers ahead of leaf drivers
-and 8 buffers at single registers: on top-48, 119 registers behind the
-stream port's head gate and one other gate stood 33 to 48 ps ahead), and
+and 8 buffers at single registers: on top-48, 119 port registers on the
+leaves of four clock taps, one of them behind the stream port's head
+gate, stood 33 to 48 ps ahead), and
 moves the far registers of a clock leaf net over 55 ps of slew to a copy
 of its driver (three `write_word` registers of the register file, 66.3 ps
 at TT on top-48); it then balances the crossings, and repairs slew,
