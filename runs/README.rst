@@ -164,7 +164,7 @@ top-47's flow and failed sign-off on clock port skew and clock slew
 change round of commit ``c0a3962``, which mends both, and is the top of
 record (record top-49). Runs eco-11 and eco-12 took the late change into
 fe-36 and top-49 (record eco-11); eco-11 fails its sign-off on slew and
-setup, and eco-12 was built on eco-11's views.
+setup, and eco-12, built on eco-11's views, fails only on ``levels``.
 
 Release 1.0's ``make signoff`` (record release-1.0) ran on the databases
 of fe-31, top-37, eco-4 and eco-6 and built none of them again, so it has

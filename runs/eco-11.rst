@@ -127,6 +127,17 @@ Hold before, patched, after         +8.4, +8.4, +8.4 ps
 Cells                               22,810
 =================================== ======================
 
-Its sign-off run (``signoff/ccs_top_eco.toml``) was started when this
-record was written; its ``levels`` check cannot pass while eco-11 fails
-its own.
+``signoff run signoff/ccs_top_eco.toml --record -j 6`` (commit
+``57cfb82``) ended::
+
+    OPEN  ir           0 of 2 items passed, 1095 s
+            fail drop/VSS: 2.813 % (at most 2), 19.7 mV at u_eng0 (89.64, 302.913) [open: tool: ...]
+    FAIL  levels       0 of 1 items passed, 0 s
+            fail fold_engine: build/signoff/fold_engine_eco/report.json says FAIL
+    SIGNOFF FAIL ccs_top_eco (not signed off): 28 passed; failed: levels; open: ir
+
+Every other check passed: setup +13.0 ps, hold +8.4 ps, port register
+skew 29.1 ps, clock slew 31.3 ps at TT, ``frozen`` (the exceptions name
+the 64 tie cells of the partitions' ``cfg_spare`` pins, as before), DRC,
+LVS, mutants and the gate-level runs. ``levels`` fails because eco-11
+fails its own run; the drop check is open on its tool row.

@@ -16,18 +16,18 @@ ccs_top,timed_endpoints,16472
 ccs_top,wire_length_um,552380
 ccs_top_eco,bench_cycles_per_kbase,2021
 ccs_top_eco,bench_equal_ends_cycles_per_kbase,2096
-ccs_top_eco,cell_area_um2,3302.22
+ccs_top_eco,cell_area_um2,3299.94
 ccs_top_eco,core_area_um2,160439
 ccs_top_eco,die_area_um2,163920
 ccs_top_eco,excepted_endpoints,0
 ccs_top_eco,exceptions,2
-ccs_top_eco,hold_slack_ns,0.005908
+ccs_top_eco,hold_slack_ns,0.008391
 ccs_top_eco,period_ns,0.909
-ccs_top_eco,power_mw,287.623
-ccs_top_eco,setup_slack_ns,0.009396
+ccs_top_eco,power_mw,288.032
+ccs_top_eco,setup_slack_ns,0.012974
 ccs_top_eco,synth_cells,12331
 ccs_top_eco,timed_endpoints,16632
-ccs_top_eco,wire_length_um,555279
+ccs_top_eco,wire_length_um,557614
 fold_engine,bench_cycles_per_kbase,2021
 fold_engine,bench_drain_cycles_per_kbase,2345
 fold_engine,bench_equal_ends_cycles_per_kbase,2096

@@ -76,7 +76,7 @@ setup and hold as before.
 | Flat timing at FF, scan shift      | pass: +7.5 ps of hold, every hold budget held; 4 and 19 chains shift a 512-bit pattern intact |
 | Targets                            | pass: crossing skew -36.0 ps at SS, -34.5 ps at TT, -33.5 ps at FF (limit 45 ps) |
 | Own drop check of the top          | pass: 1.57% (VSS) and 1.18% (VDD) at the top's cells, 1.38% and 1.02% at the partitions' joins |
-| Late change                        | Run eco-11, the late change on fe-36: `SIGNOFF FAIL fold_engine_eco` on slew (34 pins at up to 357.6 ps against 320 ps) and setup (-0.13 ps), 27 checks passed (commit `57cfb82`); its top, run eco-12 on top-49, was built (setup +13.0 ps and hold +8.4 ps by the flow) and its sign-off run had not ended when this commit was made (see Status) |
+| Late change                        | Run eco-11, the late change on fe-36: `SIGNOFF FAIL fold_engine_eco` on slew (34 pins at up to 357.6 ps against 320 ps) and setup (-0.13 ps), 27 checks passed (commit `57cfb82`); its top, run eco-12 on top-49: `SIGNOFF FAIL ccs_top_eco`, 28 passed, failed only on `levels` (eco-11's run fails) and open on the drop check's tool row, setup +13.0 ps and hold +8.4 ps (see Status) |
 
 ![Partition routed, run fe-36](runs/fold_engine_fe-36.png)
 
@@ -222,11 +222,11 @@ Open (each in `signoff/pending` or listed here):
   of its frozen loads is dont_touch; and on setup by 0.13 ps at
   `u_front.u_pass_buffer.u_row.request_reg`, which setup repair left
   after it stopped on a global route (RSZ-0074) and went on without
-  rebuffering. The top's late change (run eco-12, on top-49) was built
-  and its sign-off run had not ended when this commit was made; its
-  `levels` check cannot pass while eco-11 fails. The late change's flat
-  check and views were not run on the mended RTL, and its drop row
-  (`ccs_top_eco:ir:drop/*`, a tool row) was not tried again.
+  rebuffering. The top's late change (run eco-12, on top-49) passes
+  every check but `levels`, which fails while eco-11 fails, and the drop
+  check, open on its tool row (`ccs_top_eco:ir:drop/*`: 2.81% and 2.88%
+  at `u_eng0`). The late change's flat check and views were not run on
+  the mended RTL.
 - Flat timing at SS fails on fe-36 and top-49: -12.9 ps from
   `u_packer.rec_ready[2]_reg` to `u_eng2/u_accumulator.ring_used[10]_reg`,
   where the top timed on the partition's views reads +14.5 ps, and 43
