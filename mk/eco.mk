@@ -170,7 +170,8 @@ CORNERS=$(1) BLOCK=fold_engine STAGE_DIR=$(ENGINE_ECO) THREADS=$(FLOW_THREADS) T
     > $(ENGINE_ECO)/logs/views_$(1).log 2>&1 || { tail -30 $(ENGINE_ECO)/logs/views_$(1).log; exit 1; }
 endef
 
-$(eval $(call eco_key,$(ENGINE_ECO),views,$(ENGINE_ECO)/9_final.odb $(ENGINE_ECO)/9_final.spef flow/lib/views.tcl \
+$(eval $(call eco_key,$(ENGINE_ECO),views,$(ENGINE_ECO)/9_final.odb $(ENGINE_ECO)/9_final.spef \
+    flow/lib/views.tcl flow/lib/view_arcs.tcl \
     flow/lib/kit.tcl flow/fold_engine/setup.tcl flow/fold_engine/route_setup.tcl constraints/fold_engine.func.sdc))
 $(ECO_ENGINE_VIEWS) &: $(ENGINE_ECO)/views.key
 	$(call eco_views,ss)

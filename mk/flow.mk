@@ -23,7 +23,7 @@ GROUTE_LIB    := flow/lib/global_route.tcl flow/lib/kit.tcl flow/lib/floorplan_u
 DROUTE_LIB    := flow/lib/detail_route.tcl flow/lib/kit.tcl
 FINAL_LIB     := flow/lib/final.tcl flow/lib/swap.tcl flow/lib/clocking.tcl flow/lib/kit.tcl flow/lib/floorplan_util.tcl \
                  flow/lib/report.tcl
-VIEWS_LIB     := flow/lib/views.tcl flow/lib/kit.tcl
+VIEWS_LIB     := flow/lib/views.tcl flow/lib/view_arcs.tcl flow/lib/kit.tcl
 ECO_LIB       := flow/lib/eco.tcl flow/lib/extract.tcl flow/lib/clocking.tcl flow/lib/kit.tcl \
                  flow/lib/floorplan_util.tcl flow/lib/report.tcl
 
@@ -145,7 +145,8 @@ $(eval $(call stage_key,fold_engine,4_gplace,$(ENGINE_DIR)/3_pdn.odb $(GPLACE_LI
     flow/fold_engine/setup.tcl constraints/fold_engine.func.sdc))
 $(eval $(call stage_key,fold_engine,5_place,$(ENGINE_DIR)/4_gplace.odb $(DPLACE_LIB) \
     flow/fold_engine/setup.tcl constraints/fold_engine.func.sdc))
-$(eval $(call stage_key,fold_engine,abstract,$(ENGINE_DIR)/5_place.odb flow/lib/abstract.tcl flow/lib/kit.tcl \
+$(eval $(call stage_key,fold_engine,abstract,$(ENGINE_DIR)/5_place.odb flow/lib/abstract.tcl \
+    flow/lib/view_arcs.tcl flow/lib/kit.tcl \
     flow/fold_engine/setup.tcl constraints/fold_engine.func.sdc))
 
 $(ENGINE_DIR)/1_synth.v: $(ENGINE_DIR)/1_synth.key

@@ -20,7 +20,7 @@ endif
 
 VIEWS_CORNERS := ss tt ff
 VIEWS_MODES   := func shift
-VIEWS_SCRIPTS := flow/lib/views.tcl flow/lib/kit.tcl
+VIEWS_SCRIPTS := flow/lib/views.tcl flow/lib/view_arcs.tcl flow/lib/kit.tcl
 VIEWS_WORK    := $(VIEWS_DIR)/work
 
 .PHONY: views handoff-fold_engine handoff-ccs_top pin-order views-help

@@ -25,6 +25,17 @@ estimate_parasitics -placement
 set view $view_dir/${block_name}_$corner.lib
 write_timing_model -library_name ${block_name}_$corner $view
 
+# The view's setup and hold values of the inputs are timed again with the
+# derates (flow/lib/view_arcs.tcl).
+set data_inputs {}
+foreach port [all_inputs] {
+    if {![sta::is_clock_src [sta::get_port_pin $port]]} {
+        lappend data_inputs $port
+    }
+}
+source flow/lib/view_arcs.tcl
+derate_view_arcs $view $data_inputs
+
 # Before its clock tree exists the block's clock pin drives every register
 # directly, and the view would carry that net's delay (near 3 ns) as
 # insertion delay and its load as pin capacitance. Both are cleared, so

@@ -39,6 +39,12 @@ set_input_transition -max $input_slew_limit $data_inputs
 set_input_transition -min 0 $data_inputs
 write_timing_model -library_name ${block_name}_$corner $stage_dir/${block_name}_$corner.lib
 
+# The view's setup and hold values of the inputs are timed again with the
+# derates (flow/lib/view_arcs.tcl).
+source flow/lib/view_arcs.tcl
+set lib $stage_dir/${block_name}_$corner.lib
+derate_view_arcs $lib $data_inputs
+
 # The view gives each input one setup and hold value for an ideal edge and
 # sets no slew limit, so a level built on it would neither see what a slow
 # edge costs inside nor repair it: on run top-37 at SS, 425 of the
@@ -49,7 +55,6 @@ write_timing_model -library_name ${block_name}_$corner $stage_dir/${block_name}_
 # above repairs to like any other pin limit and which keeps that cost near
 # 55 ps (0.34 ps a ps of slew). Clock inputs keep none, as the clock tree
 # has its own limit.
-set lib $stage_dir/${block_name}_$corner.lib
 set channel [open $lib]
 set text [read $channel]
 close $channel
