@@ -408,11 +408,59 @@ proc held_repair {args} {
     utl::error FLW 319 "[lindex $args 0] stopped on frozen pins 50 times."
 }
 
-proc repair_change {} {
+# A held net whose frozen driver the patch gives new loads is left as it
+# is: on run eco-11, net _01730_ of the frozen register
+# u_front.u_control.tag_read_reg drove 34 pins at up to 357.6 ps at SS,
+# 16 of them new, as one frozen load (_67045_/A) is dont_touch. The new
+# loads of such a net are moved behind a buffer of their own at their
+# centre, so that the frozen driver keeps its frozen loads and the
+# buffer, and the buffer's net is free to repair. Returns the number of
+# nets so split.
+proc split_held_nets {start_cells} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set split 0
+    foreach net $::held_nets {
+        set new {}
+        set frozen 0
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[dict exists $start_cells [$inst getName]]} {
+                incr frozen
+                continue
+            }
+            set pin_name "[$inst getName]/[[$iterm getMTerm] getName]"
+            lappend new [get_pins [string map {[ \\[ ] \\]} $pin_name]]
+            lassign [$inst getLocation] x y
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+        }
+        if {!$frozen || ![llength $new]} continue
+        set x [expr {$sum_x / [llength $new] / $dbu}]
+        set y [expr {$sum_y / [llength $new] / $dbu}]
+        set name [$net getName]
+        $net setDoNotTouch 0
+        insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $new -location [list $x $y] \
+            -buffer_name eco_split_$split -net_name eco_split_${split}_net
+        $net setDoNotTouch 1
+        utl::info FLW 324 "Held net $name: its [llength $new] new loads moved behind buffer eco_split_$split,\
+            its $frozen frozen loads stay."
+        incr split
+    }
+    return $split
+}
+
+proc repair_change {start_cells} {
     global setup_margin max_utilization hold_margin
     set ::held_nets {}
     unset_case_analysis [get_ports scan_en]
     held_repair repair_design -slew_margin 10 -cap_margin 10
+    if {[split_held_nets $start_cells]} {
+        held_repair repair_design -slew_margin 10 -cap_margin 10
+    }
     set_case_analysis 0 [get_ports scan_en]
     use_slvt 1
     held_repair repair_timing -setup -skip_buffer_removal -setup_margin $setup_margin -max_utilization $max_utilization
@@ -872,9 +920,17 @@ if {$step eq "repair"} {
 
     set cells_before [cell_states]
     set pins_before [net_pins]
+    # The repair builds its buffer trees on the global routes, and those of
+    # the patched database miss pins on some nets: on run eco-11, setup
+    # repair stopped on net _11548_ (RSZ-0074), went on without
+    # rebuffering and left -0.13 ps at
+    # u_front.u_pass_buffer.u_row.request_reg. The global routes are
+    # therefore made again, with the adjustments of the global route
+    # stage, before the repair, as the frozen flow's change round does.
     foreach {layers adjustment} $route_adjustments {
         set_global_routing_layer_adjustment $layers $adjustment
     }
+    global_route -congestion_iterations 100
     global_route -start_incremental
 
     set start_cells {}
@@ -884,7 +940,7 @@ if {$step eq "repair"} {
     }
     close $channel
     set held [hold_frozen $start_cells [read_names $stage_dir/1_patch.nets]]
-    repair_change
+    repair_change $start_cells
     release_frozen $held
 
     legalize_new $cells_before
