@@ -557,6 +557,17 @@ slow corner's clock-to-output. The constraints for the views leave out
 arc. The clock pin carries the partition's insertion delay in its
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs.
 
+``write_timing_model`` times the view without the constraints' derates,
+so its setup and hold values at the inputs are the nominal data path
+against the nominal capture clock, where sign-off and the flat run take
+the data path 5% late and the capture clock 5% early for setup, and the
+other way round for hold. ``flow/lib/view_arcs.tcl`` therefore times each
+input's setup and hold values again from an ideal edge at the pin, once
+without the derates, which must give the values that
+``write_timing_model`` wrote, and once with them, and writes the derated
+values into the view. The clock-to-output tables stay as written, since
+the top derates the view's delays like those of any cell.
+
 6.5 Repair round on the routed database
 ---------------------------------------
 

@@ -330,7 +330,11 @@ script that writes the partition's views for the top's own flow, in one
 OpenROAD session for each corner. With several corners loaded, the fast
 model would take the slow corner's clock-to-output. The models are written
 from the ``func`` constraints without ``set_driving_cell``, which
-``write_timing_model`` would otherwise add to every arc. The clock pins
+``write_timing_model`` would otherwise add to every arc. Its setup and
+hold values at the inputs leave out the constraints' derates, so
+``flow/lib/view_arcs.tcl`` times them again with the derates and writes
+those values into the model, after checking that the same timing without
+the derates gives the values written. The clock pins
 carry the level's insertion delay in their ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs. The top's models are timed on the
 partition's models from the same ``make views``. The models should be

@@ -123,3 +123,23 @@ views-help:
 	@echo "make handoff-BLOCK                 the same for one level"
 	@echo "make pin-order PINS_RUN_fold_engine=RUN PINS_RUN_ccs_top=RUN"
 	@echo "                                   pin order of both levels in $(PINS_DIR)/pins_BLOCK.rst"
+
+# ============================================================================
+# Bad input of the view check
+# ============================================================================
+
+# The check of flow/lib/view_arcs.tcl must stop on a view whose written
+# value is not the one timed again (tests/cases/view_arcs_bad). It reads
+# the routed partition, so it is not part of CI.
+.PHONY: view-arcs-bad
+view-arcs-bad: $(FLOW_BUILD)/fold_engine/9_final.odb $(FLOW_BUILD)/fold_engine/9_final.spef
+	rm -rf $(VIEWS_DIR)/view_arcs_bad
+	mkdir -p $(VIEWS_DIR)/view_arcs_bad
+	ln -s $(abspath $(FLOW_BUILD))/fold_engine/9_final.odb $(VIEWS_DIR)/view_arcs_bad/9_final.odb
+	ln -s $(abspath $(FLOW_BUILD))/fold_engine/9_final.spef $(VIEWS_DIR)/view_arcs_bad/9_final.spef
+	BLOCK=fold_engine STAGE_DIR=$(VIEWS_DIR)/view_arcs_bad CORNERS=ss THREADS=$(VIEWS_THREADS) TMPDIR=/tmp EXTRA_LEFS= \
+	    EXTRA_LIBS_SS= EXTRA_LIBS_TT= EXTRA_LIBS_FF= \
+	    openroad -exit -no_init -no_splash tests/cases/view_arcs_bad/run.tcl \
+	    > $(VIEWS_DIR)/view_arcs_bad/run.log 2>&1; status=$$?; \
+	    grep "VIEW ARCS BAD" $(VIEWS_DIR)/view_arcs_bad/run.log || tail -5 $(VIEWS_DIR)/view_arcs_bad/run.log; \
+	    grep -q "VIEW ARCS BAD: pass" $(VIEWS_DIR)/view_arcs_bad/run.log && [ $$status -eq 0 ]
