@@ -453,8 +453,15 @@ proc split_held_nets {start_cells} {
     return $split
 }
 
+# Setup is repaired to a margin of its own: on run eco-13 the repair
+# reached 0 ps on the global routes' estimate, and the reroute and
+# extraction that follow left -0.46 ps at
+# u_front.u_pass_buffer.u_row.request_reg. Frozen paths within the margin
+# stay as they are, since their cells are held.
+set late_setup_margin 10
+
 proc repair_change {start_cells} {
-    global setup_margin max_utilization hold_margin
+    global late_setup_margin max_utilization hold_margin
     set ::held_nets {}
     unset_case_analysis [get_ports scan_en]
     held_repair repair_design -slew_margin 10 -cap_margin 10
@@ -463,7 +470,8 @@ proc repair_change {start_cells} {
     }
     set_case_analysis 0 [get_ports scan_en]
     use_slvt 1
-    held_repair repair_timing -setup -skip_buffer_removal -setup_margin $setup_margin -max_utilization $max_utilization
+    held_repair repair_timing -setup -skip_buffer_removal -setup_margin $late_setup_margin \
+        -max_utilization $max_utilization
     use_slvt 0
     use_delay_cells 1
     held_repair repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
