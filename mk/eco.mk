@@ -147,8 +147,9 @@ endef
 
 # Frozen cells that the round gives a stronger master, with the reason in
 # a file of its own. eco/ccs_top.resize names cells of run top-43, and the
-# flow reads it up to commit c37edf8 (run eco-10).
-ECO_RESIZE_fold_engine :=
+# flow reads it up to commit c37edf8 (run eco-10); eco/fold_engine.resize
+# names cells of run fe-36.
+ECO_RESIZE_fold_engine := eco/fold_engine.resize
 ECO_RESIZE_ccs_top     :=
 
 $(eval $(call eco_start_key,fold_engine))

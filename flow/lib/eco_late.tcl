@@ -453,11 +453,11 @@ proc split_held_nets {start_cells} {
     return $split
 }
 
-# Setup is repaired to a margin of its own: on run eco-13 the repair
-# reached 0 ps on the global routes' estimate, and the reroute and
-# extraction that follow left -0.46 ps at
-# u_front.u_pass_buffer.u_row.request_reg. Frozen paths within the margin
-# stay as they are, since their cells are held.
+# Setup is repaired to a margin of its own, so that the reroute and the
+# extraction that follow the repair leave the new paths met. Frozen paths
+# within the margin stay as they are, since their cells are held: one
+# that the patch slows is mended by resizing its cells
+# (eco/LEVEL.resize).
 set late_setup_margin 10
 
 proc repair_change {start_cells} {
