@@ -91,6 +91,10 @@ top-48  ccs_top     d7485eb final        0.0      0.0       0.0      0         0
 top-49  ccs_top     d7485eb final        0.0      0.0       0.0      0         0       160,439     22,733
 eco-11  fold_engine d7485eb eco          -0.1     -0.0      0.0      0         0       29,860      63,348
 eco-12  ccs_top     d7485eb eco          0.0      0.0       0.0      0         0       160,439     22,810
+top-50  ccs_top     d7485eb final        0.0      0.0       0.0      0         0       160,439     22,656
+eco-13  fold_engine d7485eb eco          -0.5     -0.0      +7.5     0         0       29,860      63,349
+eco-14  fold_engine d7485eb eco          -0.5     -0.0      +7.5     0         0       29,860      63,349
+eco-15  fold_engine d7485eb eco          +1.5     0.0       +7.5     0         0       29,860      63,349
 ======= =========== ======= ============ ======== ========= ======== ========= ======= =========== ========
 
 Runs fe-4 and top-5 were made twice and gave the same figures, since the
@@ -161,10 +165,14 @@ final stage swapped 27 cells to SLVT (record fe-36). fe-36 is the
 partition of record. Run top-48 built the top on fe-36's views with
 top-47's flow and failed sign-off on clock port skew and clock slew
 (record top-48); run top-49 took top-48's routed database through the
-change round of commit ``c0a3962``, which mends both, and is the top of
-record (record top-49). Runs eco-11 and eco-12 took the late change into
+change round of commit ``c0a3962``, which mends both (record top-49). Runs eco-11 and eco-12 took the late change into
 fe-36 and top-49 (record eco-11); eco-11 fails its sign-off on slew and
-setup, and eco-12, built on eco-11's views, fails only on ``levels``.
+setup, and eco-12, built on eco-11's views, fails only on ``levels``. Run
+top-50 built the top again from the floorplan on fe-36's views, written
+anew with the derates that ``write_timing_model`` leaves out (record
+top-50); top-50 is the top of record. Runs eco-13 to eco-15 took the
+late change into fe-36 with three new rounds, and run eco-16 into
+top-50 on eco-15's views (record eco-15).
 
 Release 1.0's ``make signoff`` (record release-1.0) ran on the databases
 of fe-31, top-37, eco-4 and eco-6 and built none of them again, so it has
@@ -237,6 +245,8 @@ fe-36.rst          Partition with the port register branch mended, flavour swaps
 top-48.rst         Top on fe-36: clock port skew and clock slew missed, GDS streamed again
 top-49.rst         Top of record on fe-36: early port registers and a far clock leaf mended
 eco-11.rst         Late change on fe-36 (eco-11) and top-49 (eco-12): partition sign-off FAIL
+top-50.rst         Top of record on fe-36's derated views; budgets derived on it
+eco-15.rst         Late change on fe-36 (eco-13 to eco-15) and top-50 (eco-16)
 excerpts/          Short report excerpts of the runs named in them
 ================== ==================================================================
 
@@ -259,7 +269,8 @@ M9 in grey, and so do ``fold_engine_fe-26.png``, ``ccs_top_top-26.png``,
 the final GDS of run top-37, ``ccs_top_top-43.png`` that of run
 top-43, ``fold_engine_fe-34.png`` and ``ccs_top_top-47.png`` those of
 runs fe-34 and top-47, ``fold_engine_fe-36.png`` that of run fe-36 and
-``ccs_top_top-49.png`` that of run top-49.
+``ccs_top_top-49.png`` and ``ccs_top_top-50.png`` those of runs top-49
+and top-50.
 
 ``fold_engine_fe-31_placed.png`` and ``ccs_top_top-37_placed.png`` show
 the placed databases of the runs of record (top-37 keeps the placement of

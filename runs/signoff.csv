@@ -2,18 +2,18 @@ name,figure,value
 ccs_top,bench_cycles_per_kbase,2021
 ccs_top,bench_drain_cycles_per_kbase,2345
 ccs_top,bench_equal_ends_cycles_per_kbase,2096
-ccs_top,cell_area_um2,3281.52
+ccs_top,cell_area_um2,3286.16
 ccs_top,core_area_um2,160439
 ccs_top,die_area_um2,163920
 ccs_top,excepted_endpoints,0
 ccs_top,exceptions,2
-ccs_top,hold_slack_ns,0.008395
+ccs_top,hold_slack_ns,0.008611
 ccs_top,period_ns,0.909
-ccs_top,power_mw,288.62
-ccs_top,setup_slack_ns,0.014535
+ccs_top,power_mw,288.434
+ccs_top,setup_slack_ns,0.013833
 ccs_top,synth_cells,12210
 ccs_top,timed_endpoints,16472
-ccs_top,wire_length_um,552380
+ccs_top,wire_length_um,551084
 ccs_top_eco,bench_cycles_per_kbase,2021
 ccs_top_eco,bench_equal_ends_cycles_per_kbase,2096
 ccs_top_eco,cell_area_um2,3299.94
@@ -39,7 +39,7 @@ fold_engine,exceptions,2
 fold_engine,hold_slack_ns,0.008276
 fold_engine,period_ns,0.909
 fold_engine,power_mw,64.2886
-fold_engine,setup_slack_ns,0.000982
+fold_engine,setup_slack_ns,0.002235
 fold_engine,synth_cells,52410
 fold_engine,timed_endpoints,34308
 fold_engine,wire_length_um,377571

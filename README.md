@@ -151,16 +151,16 @@ layout of record.
 | Power, partition at TT          | -                              | fe-36: 64.3 mW on the workload; release: 64.2 mW (late change 64.1 mW) | fe-36 sign-off; release | 6db3455 |
 | Cells, partition routed         | planned 48,000 (corrected)     | fe-36: 63,046 placed and routed, 52,410 synthesized (fe-31: 60,626 and 53,056) | fe-36; release | 6db3455 |
 | Cells, block at all levels      | about 95,000 (requirements), corrected in specification section 1.2.1 | 208,123 logic cells: four partitions at 49,187 and the top's 11,375 | release, top-37 | 6b69223 |
-| Routed setup and hold, top      | 0 ps or better                 | top-49: +14.5 ps setup, +8.4 ps hold (top-37: +9.5 ps and +5.5 ps) | top-49 sign-off; release | 9f6c47f |
-| Port register skew, top         | at most 45.45 ps               | top-49: 29.1 ps (clk) and 27.8 ps (aclk) at SS (top-48: miss, 48.3 ps) | top-49 sign-off | 9f6c47f |
-| Slew, capacitance, fanout, top  | at most 320 ps slew, 60 ps at clock pins at TT | pass at every corner and mode, top-49, clock pins 26.2 ps at TT (top-48: miss, 66.3 ps); partition fe-36: pass, worst 279.3 ps (fe-34: miss, 328.0 ps at 3 port clock buffer inputs) | top-49 and fe-36 sign-off | 9f6c47f |
+| Routed setup and hold, top      | 0 ps or better                 | top-50: +13.8 ps setup, +8.6 ps hold, on the partition's derated views (top-37: +9.5 ps and +5.5 ps) | top-50 sign-off; release | 6794b94 |
+| Port register skew, top         | at most 45.45 ps               | top-50: 26.6 ps (clk) at SS, and 41.5 ps (aclk, whose limit is 90.9 ps) (top-48: miss, 48.3 ps) | top-50 sign-off | 6794b94 |
+| Slew, capacitance, fanout, top  | at most 320 ps slew, 60 ps at clock pins at TT | pass at every corner and mode, top-50, clock pins 36.4 ps at TT (top-48: miss, 66.3 ps); partition fe-36: pass, worst 279.3 ps (fe-34: miss, 328.0 ps at 3 port clock buffer inputs) | top-50 and fe-36 sign-off | 6794b94 |
 | Gate-level runs                 | every run passes               | fe-36: 24 of 24; release: 24 of 24 at each of the four levels | fe-36 sign-off; release | 6db3455 |
 | Static IR drop, top             | at most 2% (3% shared out)     | top-49: 2.82% (VSS) and 2.89% (VDD) by sign-off (tool row; top-47 and top-48: 1.20%), 1.57% and 1.18% at the top's cells and 1.38% and 1.02% at the joins by the own check | top-49 sign-off, `make checks` | 9f6c47f |
 | Power, block at TT              | -                              | 287.7 mW (late change 287.2 mW)                  | release                   | 6b69223 |
 | DRC, LVS, equivalence, top      | clean                          | pass: no judged DRC marker on 336 of 1,680 windows, LVS and equivalence pass, router 0 violations (both) | release | 6b69223 |
-| Flat timing, both levels        | 0 ps or better                 | fe-36 and top-49: SS -12.9 ps and 43 pins over their budgets (fail), FF +7.5 ps | `make checks` | 9f6c47f |
+| Flat timing, both levels        | 0 ps or better                 | fe-36 and top-50: SS +13.3 ps, with two partition pins used beyond their budgets and their room (fail, as on fe-31 and top-43), FF +4.9 ps | `make checks` | 5d3a47d |
 | Outline, pins, SRAMs            | 174.96 um partition, 415.26 x 394.74 um die, 34 SRAMs | as locked; the late change keeps pins, pin order, outline and placement | release | 6b69223 |
-| Crossing skew, `aclk` to `clk`  | at most 45 ps at every corner  | top-49: -36.0 ps at SS, -34.5 ps at TT, -33.5 ps at FF (top-48: miss, -45.6 ps at FF) | top-49, `make targets` | 9f6c47f |
+| Crossing skew, `aclk` to `clk`  | at most 45 ps at every corner  | top-50: -35.2 ps at SS, -32.2 ps at TT, -29.7 ps at FF (top-48: miss, -45.6 ps at FF) | top-50, `make targets` | 5c1f50b |
 | Trace bus latency               | exactly two cycles             | 257 of 257 bits at two cycles, scan ports left out | release, top-37         | 6b69223 |
 | No control output unknown after reset | four-state simulation    | pass, frozen RTL and late change                 | `make four-state` in CI   | c133214 |
 
