@@ -7,7 +7,7 @@ ccs_top pin order
 =================
 
 This file is generated. It was written by ``scripts/pin_order.tcl``
-(``make pin-order``) from ``build/ccs_top/9_final.odb`` of run top-49, and is
+(``make pin-order``) from ``build/ccs_top/9_final.odb`` of run top-50, and is
 written again, not edited, when the pins move.
 
 1. Outline
