@@ -463,18 +463,21 @@ integrator must know, with the figure of the run that shows each.
 =============================== ============================================ =====================================
 Limit                           Effect                                       Figure and run
 =============================== ============================================ =====================================
-Partition timing views at the   Each data input carries a 160 ps slew limit  Flat timing at SS on fe-31 and
-partition's inputs              and a setup value taken at that slew (hold   top-43: +7.5 ps, no pin over its
-                                at an ideal edge), so a top on the views     limit. Release 1.0's views had
-                                repairs and charges the slow edges. A top    neither: -1.8 ps and 15 pins over
-                                that drives an input more slowly than 160 ps 320 ps on fe-31 and top-37
-                                breaks sign-off's slew check at that pin.
-Partition port budgets          The partition is built to the plan's         Flat timing at SS on fe-31 and
-                                budgets and signed off with single pins      top-43 with the derived budgets:
-                                raised within its room to the final top's    ``rec_ready`` 338.6 ps of 294 ps,
-                                use (section 5); two pins have no room for   ``beat_data[39]`` 635.4 ps of
-                                that use, since the port register branch is  624 ps; every other pin within
-                                early at SS and late at FF.                  its budget
+Partition timing views at the   Each data input carries a 160 ps slew limit  Flat timing at SS on fe-36 and
+partition's inputs              and a setup value taken at that slew (hold   top-50: +13.3 ps, +41.9 ps into the
+                                at an ideal edge), with the constraints'     partitions where the top on the
+                                derates, so a top on the views repairs and   views reads +26.6 ps, no pin over
+                                charges the slow edges. A top that drives    its limit. On top-49, whose views
+                                an input more slowly than 160 ps breaks      had no derates: -12.9 ps flat
+                                sign-off's slew check at that pin.           where the views read +14.5 ps
+Partition port budgets          The partition is built to the plan's         Flat timing at SS on fe-36 and
+                                budgets and signed off with single pins      top-50 with the derived budgets:
+                                raised within its room to the final top's    ``rec_ready`` 291.5 ps of 281 ps,
+                                use (section 5); two pins have no room for   ``beat_data[41]`` 644.0 ps of
+                                that use by the budgets' count, which sets   641 ps; every other pin within
+                                the budget ahead of a driving cell and from  its budget; the flat run meets
+                                a late reference clock, while the flat run   setup through both with over 40 ps
+                                meets setup through both.
 Crossing skew                   The tree step balances ``aclk`` on           Targets on top-47: -20.4 ps at SS
                                 placement estimates, so the top's change     against 45 ps (top-43, before the
                                 round takes pads off its root on the         rebalance: -53.9 ps, a miss)

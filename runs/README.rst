@@ -95,6 +95,7 @@ top-50  ccs_top     d7485eb final        0.0      0.0       0.0      0         0
 eco-13  fold_engine d7485eb eco          -0.5     -0.0      +7.5     0         0       29,860      63,349
 eco-14  fold_engine d7485eb eco          -0.5     -0.0      +7.5     0         0       29,860      63,349
 eco-15  fold_engine d7485eb eco          +1.5     0.0       +7.5     0         0       29,860      63,349
+eco-16  ccs_top     d7485eb eco          +13.7    0.0       +8.6     0         0       160,439     22,740
 ======= =========== ======= ============ ======== ========= ======== ========= ======= =========== ========
 
 Runs fe-4 and top-5 were made twice and gave the same figures, since the

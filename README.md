@@ -41,42 +41,45 @@ limits hold as goals.
 ## Layout of the mended RTL
 
 The layout of record is the partition of run fe-36 and the top built on
-its views, run top-49 (`make gds` at eight threads; records fe-36 and
-top-49). fe-36 is fe-34's routed partition (same RTL, stages up to
-routing as fe-34 built them) taken through the change round of commit
-`404ca38`: the round removes the port clock buffers that the tree step
-leaves without a load (16 of them on the register tree's root net, whose
-far pins read 328.0 ps of slew on fe-34), clocks port registers more
-than 15 ps ahead of the mean later, buffers input ports that reach logic
-directly, makes the global routes again and repairs slew, setup and hold
-before routing every net again. The final stage then swaps cells on
-paths within 8 ps of setup to SLVT of the same footprint (27 cells on
-fe-36, no wire changed). The budgets of single pins in
-`constraints/fold_engine.budgets.sdc` were derived on top-47's use and
-fe-36's room, 1 ps inside the room (record fe-36).
+its views, run top-50 (records fe-36 and top-50). fe-36 is fe-34's routed
+partition (same RTL, stages up to routing as fe-34 built them) taken
+through the change round of commit `404ca38`: the round removes the port
+clock buffers that the tree step leaves without a load (16 of them on
+the register tree's root net, whose far pins read 328.0 ps of slew on
+fe-34), clocks port registers more than 15 ps ahead of the mean later,
+buffers input ports that reach logic directly, makes the global routes
+again and repairs slew, setup and hold before routing every net again.
+The final stage then swaps cells on paths within 8 ps of setup to SLVT of
+the same footprint (27 cells on fe-36, no wire changed).
 
-top-49 is the top built on fe-36's views (run top-48, flow of commit
-`6db3455`) taken from its routed database through the top's change round
-of commit `c0a3962`. That round first clocks later the top's port
+The partition's timing views give each input's setup and hold values
+with the constraints' derates (`flow/lib/view_arcs.tcl`, commit
+`3d8dbbe`). `write_timing_model` leaves the derates out, and the views
+before that commit read the paths into the partition up to 41.1 ps too
+well at SS: the top built on them (top-49) read +14.5 ps at `rec_ready`
+where the flat run read -12.9 ps (record top-50). top-50 is the top built
+again from the floorplan on the derated views of fe-36 (`make gds` at
+eight threads, commit `5c1f50b`), with the flow and change round of
+top-49 (commit `c0a3962`): the round clocks later the top's port
 registers of `clk` that stand more than 30 ps ahead of the mean, judged
-by the latency that sign-off reads (15 pad buffers ahead of leaf drivers
-and 8 buffers at single registers: on top-48, 119 port registers on the
-leaves of four clock taps, one of them behind the stream port's head
-gate, stood 33 to 48 ps ahead), and
-moves the far registers of a clock leaf net over 55 ps of slew to a copy
-of its driver (three `write_word` registers of the register file, 66.3 ps
-at TT on top-48); it then balances the crossings, and repairs slew,
-setup and hold as before.
+by the latency that sign-off reads (16 pad buffers ahead of leaf drivers
+on top-50), moves the far registers of a clock leaf net over 55 ps of
+slew to a copy of its driver (none on top-50), balances the crossings,
+and repairs slew, setup and hold on the extracted wires before routing
+every net again. The budgets of single pins in
+`constraints/fold_engine.budgets.sdc` were derived on top-50's use and
+the rooms of fe-36 and of the late change's partition (run eco-14), 1 ps
+inside the least room (commit `5d3a47d`).
 
-| Check                               | fe-36 and top-49 |
+| Check                               | fe-36 and top-50 |
 |-------------------------------------|------------------|
-| `signoff run`, partition (fe-36)   | `SIGNOFF PASS fold_engine`: 28 passed (6 not applicable), setup +1.0 ps and hold +8.3 ps at the worst corner, port register skew 36.1 ps at SS, 28.0 ps at TT and 31.7 ps at FF, worst slew 279.3 ps, drop 0.71% (VDD) and 0.60% (VSS), 64.3 mW at TT, DRC (258 rules), LVS, equivalence, the gate-level runs (24 of 24), mutants (30 of 30, 18 of 20) and coverage (99.85%, 99.69%) pass (commit `04448b1`, on the GDS written without time stamps) |
-| `signoff run`, top (top-49)        | `SIGNOFF OPEN ccs_top`: 28 passed, open only on the drop check, whose row is a tool row (2.82% and 2.89% at `u_eng0`; see Status); setup +14.5 ps and hold +8.4 ps at the worst corner, port register skew 29.1 ps (`clk`) and 27.8 ps (`aclk`) at SS, clock slew 26.2 ps at TT, DRC (258 rules), LVS, equivalence, the gate-level runs (24 of 24), mutants and `levels` pass (commit `cd61ad0`) |
-| Flat timing at SS                  | fail: -12.9 ps from `u_packer.rec_ready[2]_reg` to `u_eng2/u_accumulator.ring_used[10]_reg` (the top on the partition's views reads +14.5 ps there), and 43 partition pins used beyond their budgets (worst `rec_ready` 350.0 ps against 282 ps) |
-| Flat timing at FF, scan shift      | pass: +7.5 ps of hold, every hold budget held; 4 and 19 chains shift a 512-bit pattern intact |
-| Targets                            | pass: crossing skew -36.0 ps at SS, -34.5 ps at TT, -33.5 ps at FF (limit 45 ps) |
-| Own drop check of the top          | pass: 1.57% (VSS) and 1.18% (VDD) at the top's cells, 1.38% and 1.02% at the partitions' joins |
-| Late change                        | Run eco-11, the late change on fe-36: `SIGNOFF FAIL fold_engine_eco` on slew (34 pins at up to 357.6 ps against 320 ps) and setup (-0.13 ps), 27 checks passed (commit `57cfb82`); its top, run eco-12 on top-49: `SIGNOFF FAIL ccs_top_eco`, 28 passed, failed only on `levels` (eco-11's run fails) and open on the drop check's tool row, setup +13.0 ps and hold +8.4 ps (see Status) |
+| `signoff run`, partition (fe-36)   | `SIGNOFF PASS fold_engine`: 28 passed (6 not applicable), setup +2.2 ps and hold +8.3 ps at the worst corner, port register skew 36.1 ps at SS, 28.0 ps at TT and 31.7 ps at FF, worst slew 279.3 ps, drop 0.71% (VDD) and 0.60% (VSS), 64.3 mW at TT, DRC, LVS, equivalence, the gate-level runs (24 of 24), mutants and coverage pass (commit `5d3a47d`, on the budgets derived on top-50) |
+| `signoff run`, top (top-50)        | `SIGNOFF OPEN ccs_top`: 28 passed, open only on the drop check, whose row is a tool row (2.82% and 2.89% at `u_eng0`; see Status); setup +13.8 ps and hold +8.6 ps at the worst corner, port register skew 26.6 ps (`clk`) and 41.5 ps (`aclk`, limit 90.9 ps) at SS, clock slew 36.4 ps at TT, DRC, LVS, equivalence, the gate-level runs (24 of 24), mutants and `levels` pass (commit `6794b94`) |
+| Flat timing at SS                  | slack +13.3 ps (+41.9 ps into the partitions, +44.5 ps through `rec_ready`), no pin over its slew limit; fail on two partition pins used beyond their budgets, each beyond the least room (`rec_ready` 291.5 ps against 281 ps, `beat_data[41]` 644.0 ps against 641 ps; see Status) |
+| Flat timing at FF, scan shift      | pass: +4.9 ps of hold, every hold budget held; 4 and 19 chains shift a 512-bit pattern intact |
+| Targets                            | pass: crossing skew -35.2 ps at SS, -32.2 ps at TT, -29.7 ps at FF (limit 45 ps) |
+| Own drop check of the top          | pass: 1.50% (VSS) and 1.14% (VDD) at the top's cells, 1.38% and 1.02% at the partitions' joins |
+| Late change                        | Run eco-15, the late change on fe-36: `SIGNOFF PASS fold_engine_eco`, 29 passed, setup +1.7 ps and hold +7.5 ps, `frozen` passes (commit `5d3a47d`); its top, run eco-16 on top-50: `SIGNOFF OPEN ccs_top_eco`, 29 passed, open only on the drop check's tool row (2.81% and 2.88% at `u_eng0`), setup +12.7 ps and hold +8.6 ps, `levels` and `frozen` pass (commit `44d34c9`); flat at SS +3.6 ps with four pins over their budgets (two beyond their room), flat at FF +5.5 ps (records eco-15) |
 
 ![Partition routed, run fe-36](runs/fold_engine_fe-36.png)
 
@@ -84,9 +87,9 @@ The picture shows the routed partition of run fe-36 (M1 to M6, as drawn
 by `scripts/layout_picture.py`): the eight SRAMs, six of them in the
 north half, with the logic around and below them.
 
-![Top routed, run top-49](runs/ccs_top_top-49.png)
+![Top routed, run top-50](runs/ccs_top_top-50.png)
 
-The picture shows the routed top of run top-49 (M1 to M7, same script):
+The picture shows the routed top of run top-50 (M1 to M7, same script):
 the four partitions, the channels between them, and the two SRAMs of
 the packer's queue on the east edge.
 
@@ -131,31 +134,31 @@ the mended RTL (section above).
 The following table gives the specification's targets against the
 measured figures. "Release" means the `make signoff` of commit `6b69223`
 on fe-31, top-37, eco-4 and eco-6 (record release-1.0), whose RTL is the
-one before the three mends; rows that name fe-34, fe-36, top-47 or top-49
-were measured on layouts of the mended RTL, fe-36 and top-49 being the
-layout of record.
+one before the three mends; rows that name fe-34, fe-36, top-47, top-48
+or top-50 were measured on layouts of the mended RTL, fe-36 and top-50
+being the layout of record.
 
 | Target                          | Limit                          | Measured                                         | Run                       | Commit  |
 |---------------------------------|--------------------------------|--------------------------------------------------|---------------------------|---------|
 | Testbench against the model     | every run passes               | 15 of 15 and 16 of 16 items at the two levels, also with the late change | release | 6b69223 |
 | Mutants caught                  | 26 of 30, 14 of 20 control     | partition 30 of 30 and 18 of 20, top 27 of 30 and 20 of 20; late change's partition 30 of 30 and 18 of 20 (its top 27 of 30 and 20 of 20 in a separate run) | CI on the mended RTL | 4ed57fb |
 | Coverage, lines and branches    | at least 90% each              | 99.85% and 99.69% (partition), 99.87% and 99.72% (top), the same to 0.01 with the late change | CI on the mended RTL | 4ed57fb |
-| Throughput, workload            | at most 2,100 cycles per kbase | 2,021 (RTL at both levels, mended RTL; gate-level runs of top-49 pass) | CI, top-49 sign-off | 4ed57fb, 9f6c47f |
+| Throughput, workload            | at most 2,100 cycles per kbase | 2,021 (RTL at both levels, mended RTL; gate-level runs of top-50 pass) | CI, top-50 sign-off | 4ed57fb, 6794b94 |
 | Throughput, four equal wells ending together | at most 2,100     | 2,096 (mended RTL)                               | CI                        | 4ed57fb |
 | Throughput, drain               | -                              | 2,345                                            | release                   | 6b69223 |
-| Routed setup at SS, partition   | 0 ps or better                 | fe-36: +1.0 ps (budgets derived on top-47 and fe-36; fe-34: -41.8 ps against the budgets derived on fe-31 and top-43) | fe-36 sign-off | 6db3455 |
-| Routed hold, partition          | 0 ps or better                 | fe-36: +8.3 ps; release: +7.1 ps, worst mode (late change +4.9 ps) | fe-36 sign-off; release, fe-31 and eco-4 | 6db3455 |
-| Port register skew, partition   | at most 45.45 ps               | fe-36: 36.1 ps at SS, 28.0 ps at TT, 31.7 ps at FF (fe-34: miss, 48.8 ps at FF) | fe-36 sign-off | 6db3455 |
-| DRC, LVS, router, partition     | clean                          | fe-36: DRC (258 rules), LVS and equivalence pass, router 0 violations; release: no judged DRC marker on 65 of 324 windows | fe-36 sign-off; release | 6db3455 |
-| Static IR drop, partition       | at most 1%                     | fe-36: 0.71% (VDD), 0.60% (VSS)                 | fe-36 sign-off            | 6db3455 |
-| Power, partition at TT          | -                              | fe-36: 64.3 mW on the workload; release: 64.2 mW (late change 64.1 mW) | fe-36 sign-off; release | 6db3455 |
+| Routed setup at SS, partition   | 0 ps or better                 | fe-36: +2.2 ps (budgets derived on top-50, fe-36 and eco-14; +1.0 ps on those derived on top-47; fe-34: -41.8 ps against the budgets derived on fe-31 and top-43) | fe-36 sign-off | 5d3a47d |
+| Routed hold, partition          | 0 ps or better                 | fe-36: +8.3 ps; release: +7.1 ps, worst mode (late change +4.9 ps) | fe-36 sign-off; release, fe-31 and eco-4 | 5d3a47d |
+| Port register skew, partition   | at most 45.45 ps               | fe-36: 36.1 ps at SS, 28.0 ps at TT, 31.7 ps at FF (fe-34: miss, 48.8 ps at FF) | fe-36 sign-off | 5d3a47d |
+| DRC, LVS, router, partition     | clean                          | fe-36: DRC (258 rules), LVS and equivalence pass, router 0 violations; release: no judged DRC marker on 65 of 324 windows | fe-36 sign-off; release | 5d3a47d |
+| Static IR drop, partition       | at most 1%                     | fe-36: 0.71% (VDD), 0.60% (VSS)                 | fe-36 sign-off            | 5d3a47d |
+| Power, partition at TT          | -                              | fe-36: 64.3 mW on the workload; release: 64.2 mW (late change 64.1 mW) | fe-36 sign-off; release | 5d3a47d |
 | Cells, partition routed         | planned 48,000 (corrected)     | fe-36: 63,046 placed and routed, 52,410 synthesized (fe-31: 60,626 and 53,056) | fe-36; release | 6db3455 |
 | Cells, block at all levels      | about 95,000 (requirements), corrected in specification section 1.2.1 | 208,123 logic cells: four partitions at 49,187 and the top's 11,375 | release, top-37 | 6b69223 |
 | Routed setup and hold, top      | 0 ps or better                 | top-50: +13.8 ps setup, +8.6 ps hold, on the partition's derated views (top-37: +9.5 ps and +5.5 ps) | top-50 sign-off; release | 6794b94 |
 | Port register skew, top         | at most 45.45 ps               | top-50: 26.6 ps (clk) at SS, and 41.5 ps (aclk, whose limit is 90.9 ps) (top-48: miss, 48.3 ps) | top-50 sign-off | 6794b94 |
 | Slew, capacitance, fanout, top  | at most 320 ps slew, 60 ps at clock pins at TT | pass at every corner and mode, top-50, clock pins 36.4 ps at TT (top-48: miss, 66.3 ps); partition fe-36: pass, worst 279.3 ps (fe-34: miss, 328.0 ps at 3 port clock buffer inputs) | top-50 and fe-36 sign-off | 6794b94 |
-| Gate-level runs                 | every run passes               | fe-36: 24 of 24; release: 24 of 24 at each of the four levels | fe-36 sign-off; release | 6db3455 |
-| Static IR drop, top             | at most 2% (3% shared out)     | top-49: 2.82% (VSS) and 2.89% (VDD) by sign-off (tool row; top-47 and top-48: 1.20%), 1.57% and 1.18% at the top's cells and 1.38% and 1.02% at the joins by the own check | top-49 sign-off, `make checks` | 9f6c47f |
+| Gate-level runs                 | every run passes               | fe-36: 24 of 24; release: 24 of 24 at each of the four levels | fe-36 sign-off; release | 5d3a47d |
+| Static IR drop, top             | at most 2% (3% shared out)     | top-50: 2.82% (VSS) and 2.89% (VDD) by sign-off (tool row; top-47 and top-48: 1.20%), 1.50% and 1.14% at the top's cells and 1.38% and 1.02% at the joins by the own check | top-50 sign-off, `make ir-top` | 6794b94 |
 | Power, block at TT              | -                              | 287.7 mW (late change 287.2 mW)                  | release                   | 6b69223 |
 | DRC, LVS, equivalence, top      | clean                          | pass: no judged DRC marker on 336 of 1,680 windows, LVS and equivalence pass, router 0 violations (both) | release | 6b69223 |
 | Flat timing, both levels        | 0 ps or better                 | fe-36 and top-50: SS +13.3 ps, with two partition pins used beyond their budgets and their room (fail, as on fe-31 and top-43), FF +4.9 ps | `make checks` | 5d3a47d |
@@ -190,57 +193,84 @@ Closed:
 - Constraints by mode for both levels and a Tcl flow that takes both
   levels from synthesis through routing, a repair round on the routed
   database, GDS and timing views, with scan chains stitched by location.
-- Crossing skew on run top-49: -36.0 ps at SS, -34.5 ps at TT and
-  -33.5 ps at FF against the specification's 45 ps (`make targets`),
+- Crossing skew on run top-50: -35.2 ps at SS, -32.2 ps at TT and
+  -29.7 ps at FF against the specification's 45 ps (`make targets`),
   with the top's round taking one pad off `aclk`'s root.
 - Partition of the mended RTL, run fe-36: `SIGNOFF PASS fold_engine`
-  (28 passed, signoff 1.6d, commits `6db3455` and `04448b1`), with the
-  port register branch's slew and skew and the setup misses of fe-34
-  mended in the change round and the final stage.
-- Top of the mended RTL, run top-49: every sign-off check passes but the
-  drop check, whose row is a tool row (below); port register skew and
-  clock slew, which top-48 missed, are mended in the top's change round.
+  (28 passed, signoff 1.6d, commit `5d3a47d`, on the budgets derived on
+  top-50), with the port register branch's slew and skew and the setup
+  misses of fe-34 mended in the change round and the final stage.
+- The partition's timing views carry the constraints' derates in their
+  setup and hold values (`flow/lib/view_arcs.tcl`), which
+  `write_timing_model` leaves out; the step checks that the same timing
+  without the derates gives the values written, and stops on a view that
+  differs (`make view-arcs-bad`).
+- Top of the mended RTL, run top-50, built on those views: every
+  sign-off check passes but the drop check, whose row is a tool row
+  (below); the flat run at SS meets setup (+13.3 ps), where on top-49,
+  built on the views without derates, it missed by 12.9 ps.
 - The GDS of both levels is keyed by content and written without time
   stamps, so the same database gives the same bytes.
-- Hand-off views of fe-36 and top-49 (`make views`, under `build/views`)
-  and their pin order (`doc/pins_fold_engine.rst`, `doc/pins_ccs_top.rst`,
-  written again by `make pin-order`; the pins did not move).
+- Hand-off views of fe-36 and top-50 (`make views`, under `build/views`),
+  with derated setup and hold values (up to 41.1 ps changed at SS in the
+  partition's, 66.6 ps in the top's), and their pin order
+  (`doc/pins_fold_engine.rst`, `doc/pins_ccs_top.rst`, written again by
+  `make pin-order`; the pins did not move), and of the late change
+  (eco-15 and eco-16, `make views VIEWS_FROM=eco`, under
+  `build/views_eco`), whose pins `frozen` holds to fe-36's and top-50's.
+- Late change's partition on the mended RTL, run eco-15:
+  `SIGNOFF PASS fold_engine_eco` (29 passed, commit `5d3a47d`): the round
+  moves the new loads of a frozen net that the repair holds behind a
+  buffer of their own, and gives two frozen gates on a frozen path that
+  the patch loads the SLVT flavour of their footprint
+  (`eco/fold_engine.resize`).
 
 Open (each in `signoff/pending` or listed here):
 - Sign-off's drop check on the top (`ccs_top:ir:drop/*`, a tool row):
-  top-49 reads 2.82% (VSS) and 2.89% (VDD) at `u_eng0`, as every top
-  from top-28 to top-43 did, where top-47 and top-48, on the same grid
-  and joins, read 1.20%; the check feeds each partition at 16 points on
-  M1 where the layout joins it at 512 V6 arrays a net. The own check
-  (`make ir-top`) stands in and passes (1.57% and 1.18% at the top's
-  cells, 1.38% and 1.02% at the joins). With that row, `ccs_top` on top-49 is `SIGNOFF OPEN`
-  (commit `cd61ad0`), not signed off.
-- The late change on the mended RTL is not signed off. Its partition
-  (run eco-11, on fe-36) fails sign-off on slew at 34 pins of the net of
-  `u_front.u_control.tag_read_reg/QN`, a frozen register to which the
-  patch adds 16 loads (32 in all), and which the repair held because one
-  of its frozen loads is dont_touch; and on setup by 0.13 ps at
-  `u_front.u_pass_buffer.u_row.request_reg`, which setup repair left
-  after it stopped on a global route (RSZ-0074) and went on without
-  rebuffering. The top's late change (run eco-12, on top-49) passes
-  every check but `levels`, which fails while eco-11 fails, and the drop
-  check, open on its tool row (`ccs_top_eco:ir:drop/*`: 2.81% and 2.88%
-  at `u_eng0`). The late change's flat check and views were not run on
-  the mended RTL.
-- Flat timing at SS fails on fe-36 and top-49: -12.9 ps from
-  `u_packer.rec_ready[2]_reg` to `u_eng2/u_accumulator.ring_used[10]_reg`,
-  where the top timed on the partition's views reads +14.5 ps, and 43
-  partition pins used beyond their budgets (`rec_ready` 350.0 ps, beyond
-  fe-36's room of 283.3 ps). The 27 ps between the views and the flat
-  run at that pin was not traced.
-- The budgets in the tree were derived on top-47's use (the top before
-  fe-36) and fe-36's room, and were not derived again on top-49; the
-  late change's `cfg_spare` pins, which no frozen top uses, keep the
-  budgets derived on top-43 and eco-10 (`scripts/derive_budgets.py
-  --keep`). `make port-room` takes each pin's budget from the flat run's
-  use table, so it must read the budgets file that the flat run read; run
-  with a later file it gives wrong rooms.
-- The late change's hand-off views were not written on the mended RTL.
+  top-50 reads 2.82% (VSS) and 2.89% (VDD) at `u_eng0`, as top-49 and
+  every top from top-28 to top-43 did, where top-47 and top-48, on the
+  same grid and joins, read 1.20%; the check feeds each partition at 16
+  points on M1 where the layout joins it at 512 V6 arrays a net. The own
+  check (`make ir-top`) stands in and passes (1.50% and 1.14% at the
+  top's cells, 1.38% and 1.02% at the joins). With that row, `ccs_top` on
+  top-50 is `SIGNOFF OPEN` (commit `6794b94`), not signed off.
+- The late change's top (run eco-16, on top-50) is `SIGNOFF OPEN
+  ccs_top_eco`, not signed off: its drop check reads 2.81% (VSS) and
+  2.88% (VDD) at `u_eng0` (`ccs_top_eco:ir:drop/*`, a tool row, as on
+  the frozen top); the own check stands in and passes (1.50% and 1.14%
+  at the top's cells, 1.38% and 1.02% at the joins). Every other check
+  passes (commit `44d34c9`), `levels` on eco-15's run among them.
+- The late change's flat check at SS meets setup (+3.6 ps) and fails on
+  four partition pins over their budgets: `rec_ready` and
+  `beat_data[41]`, beyond their room as on the frozen top, and two
+  `cfg_adapter` bits within their room, which the budgets derived on
+  top-50's use alone leave at the plan's 370 ps (worst 373.4 ps); at FF
+  it passes with +5.5 ps.
+- Flat timing at SS on fe-36 and top-50 meets setup (+13.3 ps) and fails
+  on two partition pins used beyond their budgets, each beyond the least
+  room of fe-36 and the late change's partition: `rec_ready` (291.5 ps
+  against 281 ps) and `beat_data[41]` (644.0 ps against 641 ps), as
+  `rec_ready` and `beat_data[39]` were on fe-31 and top-43. The flat run
+  meets setup through both with over 40 ps to spare: the use counts from
+  the flat arrival at the first pin inside the partition and the nominal
+  mean clock arrival, the room from the input of the SDC's driving cell
+  (22.5 ps at `rec_ready`) and the late clock arrival at a reference
+  register, and only the flat run has clock reconvergence credit across
+  the partition's edge; at `rec_ready` the two differed by 53.8 ps at zero
+  slack (record top-50). That bookkeeping was not changed.
+- The budgets in the tree were derived on top-50's use and the rooms of
+  fe-36 and of the late change's partition of run eco-14; the late
+  change's `cfg_spare` pins, which no frozen top uses, keep the budgets
+  derived on top-43 and eco-10 (`scripts/derive_budgets.py --keep`).
+  `make port-room` takes each pin's budget from the flat run's use table,
+  so it must read the budgets file that the flat run read; run with a
+  later file it gives wrong rooms.
+- The views characterize setup at the inputs' slew limit of 160 ps, so
+  the top reads its paths into the partitions up to about 15 ps worse
+  than the flat run (+26.6 ps on the views, +41.9 ps flat, on top-50). At
+  FF the worst hold out of the partitions reads +13.6 ps on the views
+  and +4.9 ps flat (the path from `u_eng3`'s `rec_data[84]` register reads
+  +14.4 ps on the views); that difference was not traced.
 - The flow's steps that judge port registers against the mean clock
   arrival (the tree step's hanging of late port registers, the
   partition's round, the blocks' balance) read a pin's `arrival_max_rise`,
@@ -277,8 +307,8 @@ Open (each in `signoff/pending` or listed here):
   off, since a routed database read back shows spacing markers at those
   nets that the session which drew them did not (record eco-3); wires
   already drawn keep their spacing.
-- CI took 3,824 s at four jobs on this machine, niced beside layout and
-  sign-off runs (commit `9f6c47f`), and about 30 minutes at six jobs
+- CI took 3,942 s at two jobs on this machine, niced beside layout and
+  sign-off runs (commit `1419b05`), and about 30 minutes at six jobs
   alone in earlier sessions; its time at ten jobs was not measured.
 
 ## Repository
