@@ -255,7 +255,13 @@ read 1,125 hold endpoints that the extracted frozen top does not have).
 Both repairs hold every frozen cell, and every net that the change did
 not touch, dont_touch, so that they neither resize nor move frozen cells
 nor take up the frozen design's own misses; a repair that would buffer
-ahead of a frozen pin holds that net as well and runs again. Only the
+ahead of a frozen pin holds that net as well and runs again. In the
+repair on extracted parasitics, the new loads of each net that the slew
+repair so held then move behind a buffer of their own at their centre,
+so that the frozen driver keeps its frozen loads, and the slew repair
+runs again on the buffer's net (run eco-13: 16 new loads of
+``u_front.u_control.tag_read_reg``). That repair makes the global routes
+again first, and repairs setup to a margin of 10 ps. Only the
 wires of nets whose pins changed or moved are removed before detailed
 routing (``odb::dbWire_destroy``), and the router runs with the clock
 tree's non-default rules taken off, since a routed database read back
@@ -266,7 +272,7 @@ that a marker names) get new global routes, lose their wires, and the
 round runs again, up to four times; the first attempt starts from the
 nets that earlier rounds on the same final database found at fault,
 where ``eco/LEVEL.route_faults`` lists them (``eco/fold_engine.route_faults``
-names the two of the partition's round on run fe-36). Such nets are most often frozen nets
+names the three of the partition's rounds on run fe-36). Such nets are most often frozen nets
 beside the new cells, such as M2 wires over a new flop's M2 obstruction,
 whose old guides hold them on M2 there (record eco-5). Where the round
 still fails, every signal net is routed again on the kept guides, and a
@@ -274,17 +280,23 @@ step that still leaves markers fails. The
 partition's timing views are then written one corner to a session by
 ``flow/lib/views.tcl``, and each level's GDS by ``flow/lib/stream.py``.
 
-Because the repairs hold every frozen cell, a frozen path that only the
-flat timing across both levels sees as late is not repaired by them. Up
-to commit ``c37edf8`` the patch step therefore also gave the frozen cells
-listed in ``eco/ccs_top.resize`` the master named beside each, before the
-new cells were legalized, and their nets were routed again with the
-change's own; the flow names no such list now.
-The list holds the two ``BUFx2`` repeaters of
-``u_dispatcher.beat_data[59]`` on the spine, which became ``BUFx4`` (run
-eco-7), since the partition's timing views charge no input slew to the
-partition and the flat run missed by 1.0 ps on that path. The
-partition's round reads no such list.
+Because the repairs hold every frozen cell, a frozen path that the patch
+loads, or that only the flat timing across both levels sees as late, is
+not repaired by them. The patch step therefore gives the frozen cells
+listed in ``eco/LEVEL.resize`` the master named beside each, before the
+new cells are legalized, and their nets are routed again with the
+change's own. ``eco/fold_engine.resize`` gives two gates of run fe-36 the
+SLVT flavour of their footprint, on the frozen path from
+``u_front.u_control.next_start[4]_reg`` to
+``u_front.u_pass_buffer.u_row.request_reg``, whose register and first
+inverter the patch gives two loads each (run eco-14: -0.46 ps at SS
+without them). ``eco/ccs_top.resize`` was read up to commit ``c37edf8``;
+the top's round names no such list now.
+Up to run eco-7 that list held the two ``BUFx2`` repeaters of
+``u_dispatcher.beat_data[59]`` on the spine, which became ``BUFx4``, since
+the partition's timing views then charged no input slew to the partition
+and the flat run missed by 1.0 ps on that path; its last form names five
+decode cells of run top-43 (record eco-10).
 ``signoff/fold_engine_eco.toml`` and ``signoff/ccs_top_eco.toml`` judge
 the results with the frozen limits.
 
