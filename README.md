@@ -344,6 +344,7 @@ the sign-off command `signoff`, which is the project's sign-off. Only
     make gds                 # both levels from synthesis to GDS and timing views
     make checks              # scan shift, flat timing, targets and the top's own drop check on the final databases
     make checks-bad          # the own checks on their bad inputs, each of which must fail
+    make view-arcs-bad       # the timing views' check of derated setup and hold on its bad input (routed partition)
     make checks-eco          # scan shift, flat timing and the top's own drop check on the late change's databases
     make views               # hand-off views of both levels (GDS, LEF, Liberty, netlist, SPEF, SDC)
     make pin-order           # pin order of both levels from their final databases
