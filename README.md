@@ -79,7 +79,7 @@ inside the least room (commit `5d3a47d`).
 | Flat timing at FF, scan shift      | pass: +4.9 ps of hold, every hold budget held; 4 and 19 chains shift a 512-bit pattern intact |
 | Targets                            | pass: crossing skew -35.2 ps at SS, -32.2 ps at TT, -29.7 ps at FF (limit 45 ps) |
 | Own drop check of the top          | pass: 1.50% (VSS) and 1.14% (VDD) at the top's cells, 1.38% and 1.02% at the partitions' joins |
-| Late change                        | Run eco-15, the late change on fe-36: `SIGNOFF PASS fold_engine_eco`, 29 passed, setup +1.7 ps and hold +7.5 ps, `frozen` passes (commit `5d3a47d`); its top, run eco-16 on top-50: `SIGNOFF OPEN ccs_top_eco`, 29 passed, open only on the drop check's tool row (2.81% and 2.88% at `u_eng0`), setup +12.7 ps and hold +8.6 ps, `levels` and `frozen` pass (commit `44d34c9`); flat at SS +3.6 ps with four pins over their budgets (two beyond their room), flat at FF +5.5 ps (records eco-15) |
+| Late change                        | Run eco-15, the late change on fe-36: `SIGNOFF PASS fold_engine_eco`, 29 passed, setup +1.7 ps and hold +7.5 ps, `frozen` passes (commit `5d3a47d`); its top, run eco-16 on top-50: `SIGNOFF OPEN ccs_top_eco`, 29 passed, open only on the drop check's tool row (2.81% and 2.88% at `u_eng0`), setup +12.7 ps and hold +8.6 ps, `levels` and `frozen` pass (commit `44d34c9`); flat at SS +3.6 ps with four pins over their budgets (two beyond their room), flat at FF +5.5 ps (record eco-15) |
 
 ![Partition routed, run fe-36](runs/fold_engine_fe-36.png)
 
