@@ -307,9 +307,10 @@ Open (each in `signoff/pending` or listed here):
   off, since a routed database read back shows spacing markers at those
   nets that the session which drew them did not (record eco-3); wires
   already drawn keep their spacing.
-- CI took 3,942 s at two jobs on this machine, niced beside layout and
-  sign-off runs (commit `1419b05`), and about 30 minutes at six jobs
-  alone in earlier sessions; its time at ten jobs was not measured.
+- CI took 3,157 s at four jobs on this machine, niced beside other runs
+  (commit `44d34c9`), 3,942 s at two jobs (commit `1419b05`), and about
+  30 minutes at six jobs alone in earlier sessions; its time at ten jobs
+  was not measured.
 
 ## Repository
 
